@@ -1,0 +1,337 @@
+.. ============================================================================
+.. interface.rst : ports, configuration words and report beats
+.. ============================================================================
+
+=====================================
+Dalhart-SSBM interface specification
+=====================================
+
+1 Overview
+==========
+
+Dalhart-SSBM takes SS/PBCH block samples of up to four NR FR2 carriers and
+eight antenna ports on a 64-bit sample stream in the clk_rx domain, and
+reports SS-RSRP, mean delay and RMS delay spread of up to 128 tracked beams on
+a 64-bit AXI4-Stream in the clk_core domain. This document gives what is seen
+at the ports, completely enough to verify the block from. The internal
+pipeline is described in the design specification.
+
+2 Ports
+=======
+
+Table 2.1 lists every port. Times are at the SS corner.
+
+.. table:: Table 2.1 Ports
+
+   ===============  ====  =====  ====================================  =====
+   Port             Dir   Width  Timing                                Edge
+   ===============  ====  =====  ====================================  =====
+   clk_core         in    1      1.475 GHz (678 ps)                    south
+   clk_rx           in    1      491.52 MHz (2034.5 ps), asynchronous  west
+   clk_shift        in    1      100 MHz, scan shift only              south
+   rst_core_n       in    1      asynchronous, active low              south
+   rst_rx_n         in    1      asynchronous, active low              west
+   rx_valid         in    1      clk_rx, 900 ps max, 80 ps min         west
+   rx_data          in    64     as rx_valid                           west
+   rx_tag           in    16     as rx_valid                           west
+   rpt_tdata        out   64     clk_core, 340 ps                      east
+   rpt_tvalid       out   1      clk_core, 340 ps                      east
+   rpt_tlast        out   1      clk_core, 340 ps                      east
+   rpt_tready       in    1      clk_core, 300 ps                      east
+   test_mode        in    1      static                                south
+   scan_en          in    1      clk_shift, 4 ns                       south
+   scan_in          in    80     clk_shift, 4 ns                       south
+   scan_out         out   80     clk_shift, 4 ns                       south
+   ===============  ====  =====  ====================================  =====
+
+In functional operation test_mode and scan_en are 0 and scan_out is 0.
+
+3 Sample stream
+===============
+
+3.1 Beats
+---------
+
+A beat is accepted on every rising clk_rx edge with rx_valid high. There is no
+backpressure. A sample beat carries two complex samples as shown in Table 3.1.
+Each component is a 16-bit two's complement number.
+
+.. table:: Table 3.1 Sample beat
+
+   =========  ==========================
+   Bits       Field
+   =========  ==========================
+   15:0       I of sample 2j
+   31:16      Q of sample 2j
+   47:32      I of sample 2j+1
+   63:48      Q of sample 2j+1
+   =========  ==========================
+
+A symbol is 256 samples (128 beats) of one OFDM symbol with the cyclic prefix
+removed, sample 0 first. A carrier-port is the SSS symbol and both PBCH
+symbols of one carrier and antenna port, sent as symbols 1, 2 and 3 of the
+SS/PBCH block in that order, 384 beats. Carrier-ports may follow one another
+back to back or with any gap, and at most one starts in any 1.9 us.
+Configuration beats may be placed between carrier-ports.
+
+3.2 Tag
+-------
+
+rx_tag qualifies each beat as given in Table 3.2.
+
+.. table:: Table 3.2 rx_tag
+
+   =======  ===========  ========================================================
+   Bits     Field        Meaning
+   =======  ===========  ========================================================
+   0        cfg          1: configuration word (section 4); all other fields 0
+   1        sym_start    1: first beat of a symbol
+   3:2      carrier      carrier 0 to 3
+   6:4      port         antenna port 0 to 7
+   8:7      symbol       1 (PBCH), 2 (SSS), 3 (PBCH); 0 is not used
+   11:9     burst_pos    SSB index bits 5:3 of the block
+   12       parity       toggles from one SSB burst to the next
+   15:13    reserved     0
+   =======  ===========  ========================================================
+
+The carrier, port, burst_pos and parity fields are constant over a
+carrier-port. A new value of parity starts a new burst.
+
+3.3 Acceptance and drops
+------------------------
+
+After either reset ends, and after a drop, the block accepts from the first
+configuration beat or the first beat of a carrier-port's symbol 1 (sym_start
+with symbol 1), whichever comes first. Beats before that are discarded.
+
+A carrier-port is dropped whole when any of these occurs. The block then
+discards its remaining beats and counts one dropped carrier-port.
+
+- A beat arrives while the sample FIFO is full.
+- A symbol has fewer or more than 128 beats, or the symbols do not arrive as
+  1, 2, 3.
+- rst_rx_n is asserted during it.
+- Both RE buffer halves are still in use when its first beat is taken by the
+  core.
+
+A configuration packet cut by a drop or a reset is discarded whole.
+
+4 Configuration
+===============
+
+4.1 Packets
+-----------
+
+Configuration words are beats with rx_tag bit 0 set. A packet is a sequence
+of configuration words ending in a COMMIT word. Words write shadow registers.
+COMMIT copies the whole shadow set to the active set at the next carrier-port
+boundary, which is the first beat of the next carrier-port's symbol 1. A
+carrier-port uses the active set in force at its first beat. A packet without
+COMMIT, or cut by a drop or a reset, leaves the active set unchanged, and the
+shadow set is reloaded from the active set at the start of the next packet.
+Words with an opcode not listed are ignored. Bits not listed are ignored.
+
+.. table:: Table 4.1 Configuration words, opcode in rx_data[63:60]
+
+   ======  ======  =============================================================
+   Opcode  Name    Fields
+   ======  ======  =============================================================
+   1       CELL    [57:56] carrier, [54:52] cell slot, [48] enable, [9:0] N_ID
+   2       DETECT  [9:0] det_threshold, [19:16] confirm_count,
+                   [26:24] filter_shift, [41:32] margin
+   3       REPORT  [3:0] report_period, [11:8] rel_threshold,
+                   [25:16] first_threshold
+   F       COMMIT  none
+   ======  ======  =============================================================
+
+4.2 Registers
+-------------
+
+Table 4.2 gives each active register, its reset value and its unit. Log values
+are 16 log2 of a power, unsigned Q6.4, so one unit is 0.188 dB and 16 units
+are 3.01 dB.
+
+.. table:: Table 4.2 Active configuration
+
+   ================  =====  =====  ===========================================
+   Register          Bits   Reset  Meaning
+   ================  =====  =====  ===========================================
+   cell enable       1      0      per carrier and cell slot, 32 in all
+   N_ID              10     0      physical cell ID, 0 to 1007
+   det_threshold     10     64     detection: rsrp - noise at least this (log)
+   confirm_count     4      2      bursts in a row above detection to confirm
+   filter_shift      3      2      RSRP filter over bursts, 0 takes the latest
+   margin            10     16     a beam displaces a slot holder when this
+                                   much stronger (log)
+   report_period     4      4      bursts per report; 0 acts as 1
+   rel_threshold     4      5      bins below peak / 2^rel_threshold are not
+                                   counted in the moments
+   first_threshold   10     64     first-path search: bin power over noise
+                                   per bin (log)
+   ================  =====  =====  ===========================================
+
+A COMMIT that changes a cell's N_ID or its enable clears that cell's beams
+(all 64 of its SSB indices on its carrier) and frees their profile slots when
+applied. Results of jobs that were measured with the old N_ID are discarded.
+
+5 Measurement
+=============
+
+5.1 Units
+---------
+
+The DFT of a symbol is Y[b] = sum over n of x[n] exp(-j 2 pi b n / 256), with
+x[n] the input samples in LSB. Subcarrier k (0 to 239) of the SS/PBCH block is
+bin (k - 120) mod 256. Power is in LSB^2 of Y. A delay bin is
+1 / (512 x 120 kHz) = 16.276 ns.
+
+5.2 Results of one cell-port
+----------------------------
+
+For each enabled cell of the carrier of a carrier-port, the block measures:
+
+- the hypothesis h (0 to 7) of the PBCH DMRS with the highest delay-tolerant
+  score, which gives the SSB index {burst_pos, h};
+- rsrp, the linear mean of the channel power per resource element
+  (SS-RSRP, 3GPP TS 38.215, section 5.1.1), as a log value;
+- noise, the noise power per resource element, as a log value;
+- a 64-bin power delay profile, bin 8 at the cell's delay origin.
+
+A cell-port is detected when rsrp - noise is at least det_threshold.
+
+5.3 Beams
+---------
+
+A beam is {carrier, cell slot, SSB index}, 2,048 in all. For each burst a
+beam's burst RSRP is the largest rsrp over its detected cell-ports (3GPP
+TS 38.215, section 5.1.1: not lower than any receiver branch). At the end of
+each burst every beam is updated as follows.
+
+- Seen in the burst: filtered RSRP y becomes y + (x - y) / 2^filter_shift
+  (arithmetic shift, truncated) with x its burst RSRP, or x on its first burst,
+  and its run count rises by one, up to 7. It is confirmed while its run count
+  is at least confirm_count.
+- Not seen: its run count becomes 0 and it is no longer confirmed. Its slot,
+  if any, is freed at the next report.
+
+5.4 Slots and profiles
+----------------------
+
+Profiles are kept for up to 128 beams, in slots. At each report boundary,
+after the report walk, unconfirmed beams lose their slots. Then confirmed
+beams without a slot are taken in beam order (carrier, cell slot, SSB index).
+Each takes the lowest free slot, or, when no slot is free, the slot of the
+weakest holder, but only when its filtered RSRP exceeds the holder's by more
+than margin. A slot that changes owner is emptied before
+the new owner's profiles are added. Each detected cell-port of a beam with a
+slot adds its 64 bins into the slot's profile, scaled to a common unit of
+2^12 LSB^2, saturating at 2^32 - 1.
+
+5.5 Delay origin
+----------------
+
+Each cell has a delay origin in bins, 0 after reset and after its N_ID
+changes. Profiles place the origin at bin 8. At each report boundary the
+origin moves to the earliest path seen during the period: the earliest bin,
+over the 128 bins from origin - 64 to origin + 63, whose power is at least
+the noise per bin times 2^(first_threshold / 16), over all detected
+cell-ports of that cell. The origin changes only at report boundaries, so all
+profiles of a report period share one origin.
+
+6 Report
+========
+
+6.1 Walk
+--------
+
+A report boundary comes after every report_period bursts, once every
+cell-port of the last burst has been measured. The report then walks the 128
+slots in order and sends two beats for each slot that holds a beam, then one
+status beat with rpt_tlast high. Each slot's profile is read and cleared
+as it is walked. rpt_tvalid stays high until rpt_tready takes each beat, and
+the beat does not change while it waits. Measurement goes on during a walk
+and any stall.
+
+6.2 Moments
+-----------
+
+For the slot's profile P[n] (n = 0 to 63), with peak P_max, the bins with
+P[n] at least P_max / 2^rel_threshold (integer division) count. Over them
+M0 = sum P[n], M1 = sum n P[n], M2 = sum n^2 P[n], computed exactly. With
+V = M0 M2 - M1^2 and the origin in force during the period, the results in
+units of 2^-16 bins are as follows.
+
+- mean delay = floor(M1 2^16 / M0) + (origin - 8) 2^16
+- RMS delay spread = floor(isqrt(V 2^32) / M0), isqrt being the integer
+  square root
+
+A profile with M0 = 0 reports both as 0 and sets the flag empty.
+
+6.3 Beats
+---------
+
+Table 6.1 gives the three kinds of beat.
+
+.. table:: Table 6.1 Report beats
+
+   =====  ======  =======================================================
+   Beat   Bits    Field
+   =====  ======  =======================================================
+   beam   63:62   2 (first beat of a beam)
+   A      61:55   slot
+          54:53   carrier
+          52:50   cell slot
+          49:44   SSB index
+          43:34   N_ID
+          33:24   filtered RSRP (log)
+          23:14   noise of the beam's last detected cell-port (log)
+          13:7    number of bins counted in the moments
+          6:1     reserved, 0
+          0       empty (M0 = 0)
+   beam   63:62   3 (second beat of a beam)
+   B      61:32   mean delay, signed, 14 integer and 16 fraction bits
+          31:0    RMS delay spread, unsigned, 16 integer and 16 fraction bits
+   status 63:62   1
+          61:46   carrier-ports received since reset of the rx domain
+          45:30   carrier-ports dropped since reset (both domains' counts)
+          29:14   cell-port profiles computed since the core reset
+          13:0    RE components saturated since the core reset, saturating
+   =====  ======  =======================================================
+
+Counters wrap at their width unless stated.
+
+7 Resets
+========
+
+rst_core_n and rst_rx_n are asserted asynchronously and released in step
+with their clocks. Table 7.1 gives what each does alone.
+
+.. table:: Table 7.1 Resets
+
+   ===========  ================================================================
+   Reset        Effect
+   ===========  ================================================================
+   rst_rx_n     The rx domain and the whole sample FIFO are reset. A carrier-port
+                in progress is dropped. Configuration, beams, profiles and slots
+                are kept. The rx counters restart at 0.
+   rst_core_n   Every core unit and the whole sample FIFO are reset, rpt_tvalid
+                is low, and beams, profiles and slots are cleared by a sweep of
+                256 cycles. Beats are discarded while the core is in reset.
+                Configuration returns to Table 4.2.
+   ===========  ================================================================
+
+8 Accuracy
+==========
+
+The block is judged against an ideal floating-point computation of section 5
+and 6 on the same input, with these tolerances: rsrp and noise within 0.5 dB
+at SNR of 10 dB or more per RE; the winning hypothesis exact at SNR of 0 dB or
+more; mean delay within 0.5 bins and RMS delay spread within 0.5 bins on
+channels of up to four paths; counters exact.
+
+9 Throughput
+============
+
+Each lane finishes one cell-port profile per 512 clk_core cycles. With two
+lanes the block measures eight cells on every carrier-port at one carrier-port
+per 1.9 us without a miss.

@@ -1,0 +1,28 @@
+// ============================================================================
+// ram_1p_256x256.sv : single-port 256x256 SRAM, registered read
+// ============================================================================
+module ram_1p_256x256 (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         wr_en,
+  input  logic [7:0]   addr,
+  input  logic [255:0] wr_data,
+  output logic [255:0] rd_data
+);
+
+  logic [255:0] macro_rdata;
+
+  fakeram7_256x256 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (wr_en),
+    .addr_in (addr),
+    .wd_in   (wr_data),
+    .rd_out  (macro_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    rd_data <= macro_rdata;
+  end
+
+endmodule

@@ -1,0 +1,33 @@
+// ============================================================================
+// ram_2p_128x64.sv : two-port 128x64 register file, registered read
+// ============================================================================
+module ram_2p_128x64 (
+  input  logic        clk,
+  input  logic        wr_en,
+  input  logic [6:0]  wr_addr,
+  input  logic [63:0] wr_data,
+  input  logic [63:0] wr_mask,
+  input  logic        rd_en,
+  input  logic [6:0]  rd_addr,
+  output logic [63:0] rd_data
+);
+
+  logic [63:0] macro_rdata;
+
+  fakeregfile_128x64 u_macro (
+    .wclk      (clk),
+    .wen_in    (wr_en),
+    .waddr_in  (wr_addr),
+    .wdata_in  (wr_data),
+    .wmask_in  (wr_mask),
+    .rclk      (clk),
+    .ren_in    (rd_en),
+    .raddr_in  (rd_addr),
+    .rdata_out (macro_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    rd_data <= macro_rdata;
+  end
+
+endmodule
