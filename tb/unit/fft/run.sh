@@ -1,0 +1,13 @@
+#!/bin/sh
+# ============================================================================
+# run.sh : builds and runs the transform, RE buffer and scheduler checks
+# ============================================================================
+set -e
+here=$(cd "$(dirname "$0")" && pwd)
+"$here/build.sh"
+"$here/build_sched.sh"
+status=0
+python3 "$here/run_fft.py" || status=1
+"$here/obj_sched/Vtb_rebuf_sched" | grep -v '^-' || status=1
+"$here/obj_sched/Vtb_rebuf_sched" | grep -q ' 0 failed' || status=1
+exit $status
