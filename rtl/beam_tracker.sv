@@ -26,6 +26,1149 @@ module beam_tracker
   input  logic [3:0]              report_period,
 
   output logic [31:0][7:0]        cell_origin,
-  output logic                    profile_done
+  output logic                    profile_done,
+
+  output logic                    update_valid,
+  input  logic                    update_ready,
+  output logic                    update_clear,
+  output logic [6:0]              update_slot,
+  output logic [2:0]              update_word,
+  output logic [255:0]            update_data,
+
+  output logic                    walk_start,
+  input  logic                    walk_ready,
+  input  logic                    walk_done,
+  input  logic                    slot_request,
+  input  logic [6:0]              slot_index,
+  output logic                    slot_reply,
+  output logic                    slot_holds,
+  output logic [10:0]             slot_beam,
+  output logic [9:0]              slot_nid,
+  output logic [9:0]              slot_rsrp,
+  output logic [9:0]              slot_noise,
+  output logic [7:0]              slot_origin
 );
+
+  // Beam-table operations
+  localparam logic [2:0] BEAM_READ    = 3'd0;
+  localparam logic [2:0] BEAM_MERGE   = 3'd1;
+  localparam logic [2:0] BEAM_SETSLOT = 3'd2;
+  localparam logic [2:0] BEAM_AGE     = 3'd3;
+  localparam logic [2:0] BEAM_CLEAR   = 3'd4;
+
+  // Beam-table requesters, highest priority first
+  localparam logic [1:0] SOURCE_CLEAR  = 2'd0;
+  localparam logic [1:0] SOURCE_SWEEP  = 2'd1;
+  localparam logic [1:0] SOURCE_SLOT   = 2'd2;
+  localparam logic [1:0] SOURCE_RESULT = 2'd3;
+
+  localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
+
+  logic reset;
+
+  always_ff @(posedge clk) begin
+    reset <= !rst_n;
+  end
+
+  // ==========================================================================
+  // Beam table and its arbiter
+  // ==========================================================================
+
+  logic         table_sweeping;
+  logic         table_valid;
+  logic         table_ready;
+  logic [2:0]   table_operation;
+  logic [7:0]   table_word;
+  logic [2:0]   table_entry;
+  logic [9:0]   table_operand;
+  logic [1:0]   table_source;
+  logic         done_valid;
+  logic [2:0]   done_operation;
+  logic [2:0]   done_entry;
+  logic [1:0]   done_source;
+  logic [255:0] done_data;
+
+  logic         clear_request;
+  logic [7:0]   clear_table_word;
+  logic         sweep_request;
+  logic [7:0]   sweep_word;
+  logic         slot_table_request;
+  logic [2:0]   slot_table_operation;
+  logic [7:0]   slot_table_word;
+  logic [2:0]   slot_table_entry;
+  logic [9:0]   slot_table_operand;
+  logic         result_table_request;
+  logic [2:0]   result_table_operation;
+  logic [7:0]   result_table_word;
+  logic [2:0]   result_table_entry;
+  logic [9:0]   result_table_operand;
+
+  logic         clear_grant;
+  logic         sweep_grant;
+  logic         slot_table_grant;
+  logic         result_table_grant;
+
+  always_comb begin
+    table_valid     = 1'b1;
+    table_operation = result_table_operation;
+    table_word      = result_table_word;
+    table_entry     = result_table_entry;
+    table_operand   = result_table_operand;
+    table_source    = SOURCE_RESULT;
+    if (clear_request) begin
+      table_operation = BEAM_CLEAR;
+      table_word      = clear_table_word;
+      table_entry     = 3'd0;
+      table_operand   = 10'd0;
+      table_source    = SOURCE_CLEAR;
+    end else if (sweep_request) begin
+      table_operation = BEAM_AGE;
+      table_word      = sweep_word;
+      table_entry     = 3'd0;
+      table_operand   = 10'd0;
+      table_source    = SOURCE_SWEEP;
+    end else if (slot_table_request) begin
+      table_operation = slot_table_operation;
+      table_word      = slot_table_word;
+      table_entry     = slot_table_entry;
+      table_operand   = slot_table_operand;
+      table_source    = SOURCE_SLOT;
+    end else if (!result_table_request) begin
+      table_valid     = 1'b0;
+    end
+  end
+
+  assign clear_grant        = table_ready && clear_request;
+  assign sweep_grant        = table_ready && table_source == SOURCE_SWEEP && sweep_request;
+  assign slot_table_grant   = table_ready && table_source == SOURCE_SLOT && slot_table_request;
+  assign result_table_grant = table_ready && table_source == SOURCE_RESULT && result_table_request;
+
+  beam_table u_table (
+    .clk               (clk),
+    .reset             (reset),
+    .sweeping          (table_sweeping),
+    .request_valid     (table_valid),
+    .request_ready     (table_ready),
+    .request_operation (table_operation),
+    .request_word      (table_word),
+    .request_entry     (table_entry),
+    .request_operand   (table_operand),
+    .request_source    (table_source),
+    .done_valid        (done_valid),
+    .done_operation    (done_operation),
+    .done_word         (),
+    .done_entry        (done_entry),
+    .done_source       (done_source),
+    .done_data         (done_data)
+  );
+
+  // ==========================================================================
+  // Slot table
+  // ==========================================================================
+
+  logic [127:0]       slot_valid;
+  logic [127:0]       slot_open;
+  logic [127:0][10:0] slot_owner;
+  logic [127:0][9:0]  slot_last_noise;
+
+  // Write requests
+  logic               assign_write;
+  logic [6:0]         assign_target;
+  logic [10:0]        assign_beam;
+  logic               open_write;
+  logic               free_write;
+  logic [6:0]         free_slot;
+  logic               cell_free;
+  logic [4:0]         cell_free_index;
+  logic               noise_write;
+  logic [6:0]         noise_slot;
+  logic [9:0]         noise_value;
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (reset) begin
+        slot_valid[slot] <= 1'b0;
+        slot_open[slot]  <= 1'b0;
+      end else if (assign_write && assign_target == 7'(slot)) begin
+        slot_valid[slot] <= 1'b1;
+        slot_open[slot]  <= 1'b0;
+      end else begin
+        if (cell_free && slot_owner[slot][10:6] == cell_free_index) begin
+          slot_valid[slot] <= 1'b0;
+        end else if (free_write && free_slot == 7'(slot)) begin
+          slot_valid[slot] <= 1'b0;
+        end
+        if (open_write && assign_target == 7'(slot)) begin
+          slot_open[slot] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (assign_write && assign_target == 7'(slot)) begin
+        slot_owner[slot]      <= assign_beam;
+        slot_last_noise[slot] <= 10'd0;
+      end else if (noise_write && noise_slot == 7'(slot)) begin
+        slot_last_noise[slot] <= noise_value;
+      end
+    end
+  end
+
+  // One read port, shared by the two engines, the result engine first. An
+  // access is accepted when the port is free and its data is valid in the
+  // cycle of its done pulse, two cycles later.
+  logic       port_busy;
+  logic       port_phase;
+  logic       port_for_result;
+  logic [6:0] port_index;
+  logic       slot_port_request;
+  logic [6:0] slot_port_index;
+  logic       slot_port_done;
+  logic       result_port_request;
+  logic [6:0] result_port_index;
+  logic       result_port_done;
+  logic       slot_port_accept;
+  logic       result_port_accept;
+  logic       read_valid;
+  logic       read_open;
+  logic [10:0] read_owner;
+  logic [9:0]  read_noise;
+
+  assign result_port_accept = !port_busy && result_port_request;
+  assign slot_port_accept   = !port_busy && !result_port_request && slot_port_request;
+  assign slot_port_done     = port_busy && port_phase && !port_for_result;
+  assign result_port_done   = port_busy && port_phase && port_for_result;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_busy <= 1'b0;
+    end else if (result_port_accept || slot_port_accept) begin
+      port_busy  <= 1'b1;
+      port_phase <= 1'b0;
+    end else if (port_busy && port_phase) begin
+      port_busy <= 1'b0;
+    end else begin
+      port_phase <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_port_accept) begin
+      port_index      <= result_port_index;
+      port_for_result <= 1'b1;
+    end else if (slot_port_accept) begin
+      port_index      <= slot_port_index;
+      port_for_result <= 1'b0;
+    end
+    read_valid <= slot_valid[port_index];
+    read_open  <= slot_open[port_index];
+    read_owner <= slot_owner[port_index];
+    read_noise <= slot_last_noise[port_index];
+  end
+
+  // Lowest free slot
+  logic       free_any;
+  logic [6:0] free_lowest;
+
+  always_ff @(posedge clk) begin
+    free_any    <= 1'b0;
+    free_lowest <= 7'd0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (!slot_valid[slot]) begin
+        free_any    <= 1'b1;
+        free_lowest <= 7'(slot);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Cell clear
+  // ==========================================================================
+
+  logic [31:0] clear_pending;
+  logic        clear_active;
+  logic [4:0]  clear_cell;
+  logic [2:0]  clear_word;
+  logic [4:0]  clear_lowest;
+  logic [31:0] clear_finished;
+
+  always_comb begin
+    clear_lowest = 5'd0;
+    for (int c = 31; c >= 0; c--) begin
+      if (clear_pending[c]) begin
+        clear_lowest = 5'(c);
+      end
+    end
+  end
+
+  assign clear_request    = clear_active;
+  assign clear_table_word = {clear_cell, clear_word};
+  assign clear_finished   = (clear_grant && clear_word == 3'd7) ? (32'd1 << clear_cell) : 32'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clear_pending <= 32'd0;
+      clear_active  <= 1'b0;
+      cell_free     <= 1'b0;
+    end else begin
+      clear_pending <= (clear_pending & ~clear_finished) | cell_changed;
+      cell_free     <= 1'b0;
+      if (!clear_active && clear_pending != 32'd0) begin
+        clear_active <= 1'b1;
+        cell_free    <= 1'b1;
+      end else if (clear_grant && clear_word == 3'd7) begin
+        clear_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!clear_active) begin
+      clear_cell <= clear_lowest;
+      clear_word <= 3'd0;
+    end else if (clear_grant) begin
+      clear_word <= clear_word + 3'd1;
+    end
+  end
+
+  assign cell_free_index = clear_cell;
+
+  // ==========================================================================
+  // Burst sweep and report boundary
+  // ==========================================================================
+
+  typedef enum logic [4:0] {
+    SLOT_IDLE,
+    SERVE,
+    SERVE_LOOK,
+    SERVE_READ,
+    REASSIGN_WAIT,
+    FREE_LOOK,
+    FREE_READ,
+    CAND_READ,
+    CAND_WAIT,
+    CAND_LOOK,
+    CAND_CHECK,
+    SEARCH_LOOK,
+    SEARCH_READ,
+    ASSIGN_SET,
+    ASSIGN_WAIT,
+    ASSIGN_CLEAR
+  } slot_state_t;
+
+  slot_state_t slot_state;
+  logic        reassigning;
+  logic        result_idle;
+  logic        burst_pending;
+  logic        sweep_active;
+  logic [3:0]  burst_count;
+  logic [3:0]  period;
+  logic        report_pending;
+  logic        walk_go;
+
+  assign reassigning   = slot_state != SLOT_IDLE && slot_state != SERVE
+                      && slot_state != SERVE_LOOK && slot_state != SERVE_READ
+                      && slot_state != REASSIGN_WAIT;
+  assign sweep_request = sweep_active;
+  assign period        = (report_period == 4'd0) ? 4'd1 : report_period;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      burst_pending  <= 1'b0;
+      sweep_active   <= 1'b0;
+      sweep_word     <= 8'd0;
+      burst_count    <= 4'd0;
+      report_pending <= 1'b0;
+    end else begin
+      if (burst_done) begin
+        burst_pending <= 1'b1;
+      end
+      if (!sweep_active && burst_pending && result_idle && !reassigning && !table_sweeping) begin
+        sweep_active <= 1'b1;
+        sweep_word   <= 8'd0;
+        if (!burst_done) begin
+          burst_pending <= 1'b0;
+        end
+      end else if (sweep_grant) begin
+        sweep_word <= sweep_word + 8'd1;
+        if (sweep_word == 8'hFF) begin
+          sweep_active <= 1'b0;
+          if (burst_count + 4'd1 >= period) begin
+            burst_count    <= 4'd0;
+            report_pending <= 1'b1;
+          end else begin
+            burst_count <= burst_count + 4'd1;
+          end
+        end
+      end
+      if (walk_go) begin
+        report_pending <= 1'b0;
+      end
+    end
+  end
+
+  assign walk_go = report_pending && slot_state == SLOT_IDLE && walk_ready && !walk_start;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      walk_start <= 1'b0;
+    end else begin
+      walk_start <= walk_go;
+    end
+  end
+
+  // ==========================================================================
+  // Delay origins
+  // ==========================================================================
+
+  logic [31:0]      earliest_valid;
+  logic [31:0][8:0] earliest;
+  logic [31:0][7:0] period_origin;
+  logic             earliest_write;
+  logic [4:0]       earliest_cell;
+  logic [8:0]       earliest_value;
+
+  for (genvar c = 0; c < 32; c++) begin : g_origin
+    logic [7:0] moved;
+    logic       hit;
+
+    assign hit = earliest_write && earliest_cell == 5'(c);
+
+    always_comb begin
+      if ($signed(earliest[c]) > 9'sd127) begin
+        moved = 8'd127;
+      end else if ($signed(earliest[c]) < -9'sd128) begin
+        moved = 8'h80;
+      end else begin
+        moved = earliest[c][7:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        cell_origin[c]    <= 8'd0;
+        earliest_valid[c] <= 1'b0;
+      end else if (cell_changed[c]) begin
+        cell_origin[c]    <= 8'd0;
+        earliest_valid[c] <= 1'b0;
+      end else if (walk_go) begin
+        if (earliest_valid[c]) begin
+          cell_origin[c] <= moved;
+        end
+        earliest_valid[c] <= hit;
+      end else if (hit) begin
+        earliest_valid[c] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (walk_go) begin
+        period_origin[c] <= cell_origin[c];
+      end
+      if (hit) begin
+        earliest[c] <= earliest_value;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Slot engine: walk service, frees, candidates and owner changes
+  // ==========================================================================
+
+  logic         port_waiting;
+  logic [10:0]  held_owner;
+  logic [9:0]   held_noise;
+  logic [6:0]   walk_slot;
+  logic [255:0] candidate_word_data;
+  logic [7:0]   candidate_word;
+  logic [2:0]   candidate_entry;
+  logic [9:0]   candidate_filtered;
+  logic [2:0]   candidate_run;
+  logic [6:0]   candidate_slot;
+  logic         candidate_stale;
+  logic         stale_now;
+  logic         candidate_owned;
+  logic         candidate_confirmed;
+  logic         candidate_wanted;
+  logic         weakest_known;
+  logic         weakest_found;
+  logic [9:0]   weakest_filtered;
+  logic [6:0]   weakest_slot;
+  logic [6:0]   search_slot;
+  logic [10:0]  weakest_limit;
+  logic         slot_clear_request;
+  logic         slot_clear_grant;
+  logic [2:0]   slot_clear_word;
+  logic         result_busy;
+  logic [31:0]  done_entry_raw;
+  logic         awaiting;
+  logic         returned;
+  logic         looking;
+  logic         reading;
+  logic         entry_done;
+  logic         word_done;
+
+  assign done_entry_raw      = done_data[32*done_entry +: 32];
+  assign candidate_filtered  = candidate_word_data[32*candidate_entry + 22 +: 10];
+  assign candidate_run       = candidate_word_data[32*candidate_entry + 9 +: 3];
+  assign candidate_slot      = candidate_word_data[32*candidate_entry +: 7];
+  assign stale_now           = candidate_stale || clear_pending[candidate_word[7:3]]
+                            || (clear_active && clear_cell == candidate_word[7:3]);
+  assign candidate_confirmed = {1'b0, candidate_run} >= confirm_count && !stale_now;
+  assign candidate_wanted    = candidate_confirmed && !candidate_owned;
+  assign weakest_limit       = {1'b0, weakest_filtered} + {1'b0, margin};
+  assign entry_done          = candidate_entry == 3'd7;
+  assign word_done           = candidate_word == 8'hFF;
+
+  // Slot-table reads
+  assign looking           = slot_state == SERVE_LOOK || slot_state == FREE_LOOK
+                          || (slot_state == CAND_LOOK && candidate_confirmed) || slot_state == SEARCH_LOOK;
+  assign slot_port_request = looking && !port_waiting;
+
+  always_comb begin
+    case (slot_state)
+      SERVE_LOOK:  slot_port_index = slot_index;
+      FREE_LOOK:   slot_port_index = walk_slot;
+      CAND_LOOK:   slot_port_index = candidate_slot;
+      default:     slot_port_index = search_slot;
+    endcase
+  end
+
+  // Beam-table reads, each waiting for its own return
+  assign reading              = slot_state == SERVE_READ || slot_state == FREE_READ
+                             || slot_state == SEARCH_READ;
+  assign slot_table_request   = (reading && !awaiting) || slot_state == CAND_READ || slot_state == ASSIGN_SET;
+  assign slot_table_operation = (slot_state == ASSIGN_SET) ? BEAM_SETSLOT : BEAM_READ;
+  assign slot_clear_request   = slot_state == ASSIGN_CLEAR;
+  assign returned             = done_valid && done_source == SOURCE_SLOT && done_operation == BEAM_READ;
+
+  always_comb begin
+    slot_table_word    = held_owner[10:3];
+    slot_table_entry   = held_owner[2:0];
+    slot_table_operand = {3'd0, assign_target};
+    if (slot_state == CAND_READ || slot_state == ASSIGN_SET) begin
+      slot_table_word  = candidate_word;
+      slot_table_entry = candidate_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_state    <= SLOT_IDLE;
+      awaiting      <= 1'b0;
+      port_waiting  <= 1'b0;
+      slot_reply    <= 1'b0;
+      assign_write  <= 1'b0;
+      open_write    <= 1'b0;
+      free_write    <= 1'b0;
+      weakest_known <= 1'b0;
+    end else begin
+      slot_reply   <= 1'b0;
+      assign_write <= 1'b0;
+      open_write   <= 1'b0;
+      free_write   <= 1'b0;
+      if (assign_write || cell_free) begin
+        weakest_known <= 1'b0;
+      end
+      if (slot_table_grant && slot_table_operation == BEAM_READ) begin
+        awaiting <= 1'b1;
+      end else if (returned) begin
+        awaiting <= 1'b0;
+      end
+      if (slot_port_accept) begin
+        port_waiting <= 1'b1;
+      end else if (slot_port_done) begin
+        port_waiting <= 1'b0;
+      end
+
+      case (slot_state)
+        SLOT_IDLE: begin
+          if (walk_go) begin
+            slot_state <= SERVE;
+          end
+        end
+
+        // Walk service
+        SERVE: begin
+          if (walk_done) begin
+            slot_state <= REASSIGN_WAIT;
+          end else if (slot_request) begin
+            slot_state <= SERVE_LOOK;
+          end
+        end
+        SERVE_LOOK: begin
+          if (slot_port_done && !read_valid) begin
+            slot_reply <= 1'b1;
+            slot_state <= SERVE;
+          end else if (slot_port_done) begin
+            slot_state <= SERVE_READ;
+          end
+        end
+        SERVE_READ: begin
+          if (awaiting && returned) begin
+            slot_reply <= 1'b1;
+            slot_state <= SERVE;
+          end
+        end
+
+        // A pending burst sweep goes first, so that one burst's state is used
+        REASSIGN_WAIT: begin
+          if (!burst_pending && !sweep_active) begin
+            slot_state <= FREE_LOOK;
+          end
+        end
+
+        // Unconfirmed holders lose their slots
+        FREE_LOOK: begin
+          if (slot_port_done && read_valid) begin
+            slot_state <= FREE_READ;
+          end else if (slot_port_done && walk_slot == 7'd127) begin
+            slot_state <= CAND_READ;
+          end
+        end
+        FREE_READ: begin
+          if (awaiting && returned) begin
+            if ({1'b0, done_entry_raw[11:9]} < confirm_count) begin
+              free_write <= 1'b1;
+            end
+            if (walk_slot == 7'd127) begin
+              slot_state <= CAND_READ;
+            end else begin
+              slot_state <= FREE_LOOK;
+            end
+          end
+        end
+
+        // Confirmed beams without a slot, in beam order
+        CAND_READ: begin
+          if (slot_table_grant) begin
+            slot_state <= CAND_WAIT;
+          end
+        end
+        CAND_WAIT: begin
+          if (returned) begin
+            slot_state <= CAND_LOOK;
+          end
+        end
+        // Beams that are not confirmed need no lookup
+        CAND_LOOK: begin
+          if (!candidate_confirmed && !port_waiting) begin
+            if (!entry_done) begin
+              slot_state <= CAND_LOOK;
+            end else if (!word_done) begin
+              slot_state <= CAND_READ;
+            end else begin
+              slot_state <= SLOT_IDLE;
+            end
+          end else if (slot_port_done) begin
+            slot_state <= CAND_CHECK;
+          end
+        end
+        CAND_CHECK: begin
+          if (candidate_wanted && free_any) begin
+            assign_write <= 1'b1;
+            slot_state   <= ASSIGN_SET;
+          end else if (candidate_wanted && !weakest_known) begin
+            slot_state <= SEARCH_LOOK;
+          end else if (candidate_wanted && {1'b0, candidate_filtered} > weakest_limit) begin
+            assign_write <= 1'b1;
+            slot_state   <= ASSIGN_SET;
+          end else if (!entry_done) begin
+            slot_state <= CAND_LOOK;
+          end else if (!word_done) begin
+            slot_state <= CAND_READ;
+          end else begin
+            slot_state <= SLOT_IDLE;
+          end
+        end
+
+        // Weakest holder, one compare for each holder's beam entry
+        SEARCH_LOOK: begin
+          if (slot_port_done && read_valid) begin
+            slot_state <= SEARCH_READ;
+          end else if (slot_port_done && search_slot == 7'd127) begin
+            weakest_known <= weakest_found;
+            slot_state    <= CAND_CHECK;
+          end
+        end
+        SEARCH_READ: begin
+          if (awaiting && returned && search_slot == 7'd127) begin
+            weakest_known <= 1'b1;
+            slot_state    <= CAND_CHECK;
+          end else if (awaiting && returned) begin
+            slot_state <= SEARCH_LOOK;
+          end
+        end
+
+        // Owner change: beam entry, wait for updates in flight, clear, open
+        ASSIGN_SET: begin
+          if (slot_table_grant) begin
+            slot_state <= ASSIGN_WAIT;
+          end
+        end
+        ASSIGN_WAIT: begin
+          if (!result_busy) begin
+            slot_state <= ASSIGN_CLEAR;
+          end
+        end
+        ASSIGN_CLEAR: begin
+          if (slot_clear_grant && slot_clear_word == 3'd7) begin
+            open_write <= 1'b1;
+            if (!entry_done) begin
+              slot_state <= CAND_LOOK;
+            end else if (!word_done) begin
+              slot_state <= CAND_READ;
+            end else begin
+              slot_state <= SLOT_IDLE;
+            end
+          end
+        end
+
+        default: begin
+          slot_state <= SLOT_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign slot_clear_grant = update_ready && slot_clear_request;
+
+  // Engine registers
+  always_ff @(posedge clk) begin
+    if (slot_port_done) begin
+      held_owner <= read_owner;
+      held_noise <= read_noise;
+    end
+    case (slot_state)
+      SLOT_IDLE: begin
+        walk_slot       <= 7'd0;
+        candidate_word  <= 8'd0;
+        candidate_entry <= 3'd0;
+      end
+      SERVE: begin
+        walk_slot <= 7'd0;
+      end
+      FREE_LOOK: begin
+        if (slot_port_done && !read_valid) begin
+          walk_slot <= walk_slot + 7'd1;
+        end
+      end
+      FREE_READ: begin
+        if (awaiting && returned) begin
+          walk_slot <= walk_slot + 7'd1;
+        end
+      end
+      CAND_READ: begin
+        candidate_entry <= 3'd0;
+      end
+      CAND_WAIT: begin
+        if (returned) begin
+          candidate_word_data <= done_data;
+        end
+      end
+      CAND_LOOK: begin
+        candidate_owned <= read_valid && read_owner == {candidate_word, candidate_entry};
+        if (!candidate_confirmed && !port_waiting) begin
+          candidate_entry <= candidate_entry + 3'd1;
+          if (entry_done) begin
+            candidate_word <= candidate_word + 8'd1;
+          end
+        end
+      end
+      CAND_CHECK: begin
+        search_slot   <= 7'd0;
+        weakest_found <= 1'b0;
+        if (!candidate_wanted
+            || (!free_any && weakest_known && {1'b0, candidate_filtered} <= weakest_limit)) begin
+          candidate_entry <= candidate_entry + 3'd1;
+          if (entry_done) begin
+            candidate_word <= candidate_word + 8'd1;
+          end
+        end
+      end
+      SEARCH_LOOK: begin
+        if (slot_port_done && !read_valid) begin
+          search_slot <= search_slot + 7'd1;
+        end
+      end
+      SEARCH_READ: begin
+        if (awaiting && returned) begin
+          search_slot <= search_slot + 7'd1;
+          if (!weakest_found || done_entry_raw[31:22] < weakest_filtered) begin
+            weakest_found    <= 1'b1;
+            weakest_filtered <= done_entry_raw[31:22];
+            weakest_slot     <= search_slot;
+          end
+        end
+      end
+      ASSIGN_CLEAR: begin
+        if (slot_clear_grant) begin
+          slot_clear_word <= slot_clear_word + 3'd1;
+          if (slot_clear_word == 3'd7) begin
+            candidate_entry <= candidate_entry + 3'd1;
+            if (entry_done) begin
+              candidate_word <= candidate_word + 8'd1;
+            end
+          end
+        end
+      end
+      default: begin
+      end
+    endcase
+    if (slot_state == CAND_CHECK) begin
+      slot_clear_word <= 3'd0;
+      if (free_any) begin
+        assign_target <= free_lowest;
+      end else begin
+        assign_target <= weakest_slot;
+      end
+      assign_beam <= {candidate_word, candidate_entry};
+    end
+  end
+
+  // Stale candidates: a cell change after the word was read
+  always_ff @(posedge clk) begin
+    if (slot_state == CAND_READ) begin
+      candidate_stale <= 1'b0;
+    end else if (cell_changed[candidate_word[7:3]]) begin
+      candidate_stale <= 1'b1;
+    end
+  end
+
+  // Free the slot just read
+  always_ff @(posedge clk) begin
+    if (slot_state == FREE_READ && returned) begin
+      free_slot <= walk_slot;
+    end
+  end
+
+  // Walk replies
+  always_ff @(posedge clk) begin
+    slot_holds  <= slot_state == SERVE_READ;
+    slot_beam   <= (slot_state == SERVE_READ) ? held_owner : read_owner;
+    slot_nid    <= cell_nid[held_owner[10:6]];
+    slot_rsrp   <= done_entry_raw[31:22];
+    slot_noise  <= held_noise;
+    slot_origin <= period_origin[held_owner[10:6]];
+  end
+
+  // ==========================================================================
+  // Result engine
+  // ==========================================================================
+
+  typedef enum logic [3:0] {
+    RESULT_IDLE,
+    RESULT_HEADER,
+    RESULT_CHECK,
+    RESULT_GATE,
+    RESULT_READ,
+    RESULT_WAIT,
+    RESULT_LOOKUP,
+    RESULT_DECIDE,
+    RESULT_FILTER,
+    RESULT_MERGE,
+    RESULT_SCALE,
+    RESULT_TAKE,
+    RESULT_ADD,
+    RESULT_DRAIN
+  } result_state_t;
+
+  result_state_t      result_state;
+  logic [LANE_BITS-1:0] lane;
+  logic [LANE_BITS-1:0] lane_next;
+  logic               lane_found;
+  logic               results_blocked;
+  lane_result_t       header;
+  lane_result_t       incoming;
+  logic [4:0]         header_cell;
+  logic [10:0]        header_beam;
+  logic               cell_ok;
+  logic               detected;
+  logic [31:0]        result_entry;
+  logic               lookup_valid;
+  logic               lookup_open;
+  logic [10:0]        lookup_owner;
+  logic [10:0]        difference;
+  logic [10:0]        shifted;
+  logic [9:0]         proposed;
+  logic               adding;
+  logic [6:0]         result_slot;
+  logic [2:0]         bin;
+  logic [3:0]         beat;
+  logic               beat_last;
+  logic               earliest_seen;
+  logic [8:0]         earliest_old;
+  logic [8:0]         first_path;
+  logic               result_add_request;
+  logic               result_add_grant;
+  logic [LANES-1:0]   transfer;
+  logic [255:0]       staging;
+  logic               scaler_busy;
+  logic               scaled_valid;
+  logic [2:0]         scaled_index;
+  logic [31:0]        scaled_value;
+
+  assign results_blocked = burst_pending || sweep_active || table_sweeping;
+  assign result_idle     = result_state == RESULT_IDLE;
+  assign transfer        = res_valid & res_ready;
+  assign incoming        = lane_result_t'(res_data[lane][$bits(lane_result_t)-1:0]);
+  assign header_cell     = {header.hdr.carrier, header.cell_index};
+  assign header_beam     = {header.hdr.carrier, header.cell_index, header.hdr.burst_pos, header.hyp};
+  assign first_path      = {header.origin[7], header.origin} + {header.first_bin[7], header.first_bin};
+  assign result_busy     = result_state == RESULT_LOOKUP || result_state == RESULT_DECIDE
+                        || result_state == RESULT_FILTER || result_state == RESULT_MERGE
+                        || result_state == RESULT_SCALE || result_state == RESULT_TAKE
+                        || result_state == RESULT_ADD;
+
+  // Round robin over lanes with a result waiting
+  always_comb begin
+    lane_found = 1'b0;
+    lane_next  = lane;
+    for (int step = 1; step <= LANES; step++) begin
+      if (!lane_found && res_valid[(int'(lane) + step) % LANES]) begin
+        lane_found = 1'b1;
+        lane_next  = LANE_BITS'((int'(lane) + step) % LANES);
+      end
+    end
+  end
+
+  // Checks against the active configuration, refreshed every cycle
+  always_ff @(posedge clk) begin
+    cell_ok  <= cell_en[header_cell] && cell_nid[header_cell] == header.n_id;
+    detected <= {1'b0, header.rsrp} >= {1'b0, header.noise} + {1'b0, det_threshold};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      result_state <= RESULT_IDLE;
+      lane         <= '0;
+      res_ready    <= '0;
+      profile_done <= 1'b0;
+    end else begin
+      profile_done <= 1'b0;
+      case (result_state)
+        RESULT_IDLE: begin
+          if (!results_blocked && lane_found) begin
+            lane                 <= lane_next;
+            res_ready[lane_next] <= 1'b1;
+            result_state         <= RESULT_HEADER;
+          end
+        end
+        RESULT_HEADER: begin
+          if (transfer[lane]) begin
+            res_ready[lane] <= 1'b0;
+            profile_done    <= 1'b1;
+            result_state    <= RESULT_CHECK;
+          end
+        end
+        RESULT_CHECK: begin
+          result_state <= RESULT_GATE;
+        end
+        RESULT_GATE: begin
+          if (cell_ok && detected) begin
+            result_state <= RESULT_READ;
+          end else begin
+            res_ready[lane] <= 1'b1;
+            result_state    <= RESULT_DRAIN;
+          end
+        end
+        RESULT_READ: begin
+          if (result_table_grant) begin
+            result_state <= RESULT_WAIT;
+          end
+        end
+        RESULT_WAIT: begin
+          if (done_valid && done_source == SOURCE_RESULT && done_operation == BEAM_READ) begin
+            result_state <= RESULT_LOOKUP;
+          end
+        end
+        RESULT_LOOKUP: begin
+          if (result_port_done) begin
+            result_state <= RESULT_DECIDE;
+          end
+        end
+        RESULT_DECIDE: begin
+          result_state <= RESULT_FILTER;
+        end
+        RESULT_FILTER: begin
+          result_state <= RESULT_MERGE;
+        end
+        RESULT_MERGE: begin
+          if (!cell_ok) begin
+            res_ready[lane] <= 1'b1;
+            result_state    <= RESULT_DRAIN;
+          end else if (result_table_grant && adding) begin
+            result_state <= RESULT_SCALE;
+          end else if (result_table_grant) begin
+            res_ready[lane] <= 1'b1;
+            result_state    <= RESULT_DRAIN;
+          end
+        end
+        RESULT_SCALE: begin
+          if (res_valid[lane] && bin == 3'd7) begin
+            res_ready[lane] <= 1'b1;
+            result_state    <= RESULT_TAKE;
+          end
+        end
+        RESULT_TAKE: begin
+          if (transfer[lane]) begin
+            res_ready[lane] <= 1'b0;
+            result_state    <= RESULT_ADD;
+          end
+        end
+        RESULT_ADD: begin
+          if (result_add_grant && beat_last) begin
+            result_state <= RESULT_IDLE;
+          end else if (result_add_grant) begin
+            result_state <= RESULT_SCALE;
+          end
+        end
+        default: begin
+          if (transfer[lane] && res_last[lane]) begin
+            res_ready[lane] <= 1'b0;
+            result_state    <= RESULT_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Result registers
+  always_ff @(posedge clk) begin
+    case (result_state)
+      RESULT_HEADER: begin
+        header <= incoming;
+        bin    <= 3'd0;
+        beat   <= 4'd0;
+      end
+      RESULT_WAIT: begin
+        result_entry <= done_entry_raw;
+      end
+      RESULT_LOOKUP: begin
+        difference    <= {1'b0, header.rsrp} - {1'b0, result_entry[31:22]};
+        earliest_seen <= earliest_valid[header_cell];
+        earliest_old  <= earliest[header_cell];
+      end
+      RESULT_DECIDE: begin
+        adding      <= lookup_valid && lookup_open && lookup_owner == header_beam && cell_ok;
+        result_slot <= result_entry[6:0];
+        shifted     <= $signed(difference) >>> filter_shift;
+      end
+      RESULT_FILTER: begin
+        if (result_entry[7]) begin
+          proposed <= result_entry[31:22] + shifted[9:0];
+        end else begin
+          proposed <= header.rsrp;
+        end
+      end
+      RESULT_SCALE: begin
+        if (res_valid[lane]) begin
+          bin <= bin + 3'd1;
+        end
+      end
+      RESULT_TAKE: begin
+        beat_last <= res_last[lane];
+      end
+      RESULT_ADD: begin
+        if (result_add_grant) begin
+          beat <= beat + 4'd1;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Slot lookup through the shared read port
+  logic result_port_taken;
+
+  assign result_port_request = result_state == RESULT_LOOKUP && !result_port_taken;
+  assign result_port_index   = result_entry[6:0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      result_port_taken <= 1'b0;
+    end else if (result_port_accept) begin
+      result_port_taken <= 1'b1;
+    end else if (result_port_done) begin
+      result_port_taken <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_port_done) begin
+      lookup_valid <= read_valid;
+      lookup_open  <= read_open;
+      lookup_owner <= read_owner;
+    end
+  end
+
+  assign result_table_request   = result_state == RESULT_READ || (result_state == RESULT_MERGE && cell_ok);
+  assign result_table_operation = (result_state == RESULT_MERGE) ? BEAM_MERGE : BEAM_READ;
+  assign result_table_word      = header_beam[10:3];
+  assign result_table_entry     = header_beam[2:0];
+  assign result_table_operand   = proposed;
+
+  // Noise of the slot and the cell's earliest path
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      noise_write    <= 1'b0;
+      earliest_write <= 1'b0;
+    end else begin
+      noise_write    <= result_state == RESULT_DECIDE && lookup_valid && lookup_open
+                     && lookup_owner == header_beam && cell_ok;
+      earliest_write <= result_state == RESULT_DECIDE && cell_ok && header.first_valid
+                     && (!earliest_seen || $signed(first_path) < $signed(earliest_old));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    noise_slot     <= result_entry[6:0];
+    noise_value    <= header.noise;
+    earliest_cell  <= header_cell;
+    earliest_value <= first_path;
+  end
+
+  // Serial bin scaling into the staging word
+  bin_scaler u_scaler (
+    .clk       (clk),
+    .reset     (reset),
+    .in_valid  (result_state == RESULT_SCALE && res_valid[lane]),
+    .in_index  (bin),
+    .mantissa  (res_data[lane][16*bin +: 16]),
+    .exponent  (header.bin_exp),
+    .busy      (scaler_busy),
+    .out_valid (scaled_valid),
+    .out_index (scaled_index),
+    .out_value (scaled_value)
+  );
+
+  always_ff @(posedge clk) begin
+    if (scaled_valid) begin
+      staging[32*scaled_index +: 32] <= scaled_value;
+    end
+  end
+
+  assign result_add_request = result_state == RESULT_ADD && !scaler_busy && !scaled_valid;
+  assign result_add_grant   = update_ready && !slot_clear_request && result_add_request;
+
+  // ==========================================================================
+  // Profile requests, owner-change clears first
+  // ==========================================================================
+
+  always_comb begin
+    update_valid = slot_clear_request || result_add_request;
+    update_clear = slot_clear_request;
+    update_data  = staging;
+    if (slot_clear_request) begin
+      update_slot = assign_target;
+      update_word = slot_clear_word;
+    end else begin
+      update_slot = result_slot;
+      update_word = beat[2:0];
+    end
+  end
+
 endmodule

@@ -1,0 +1,537 @@
+.. ============================================================================
+.. backend.rst : beam tracker, profile accumulator and report
+.. ============================================================================
+
+==============================================================
+beam_tracker, profile_accum and report unit datasheet
+==============================================================
+
+1 Function
+==========
+
+The back end turns lane results into reported beams. beam_tracker takes one
+lane result at a time, keeps the state of all 2,048 beams in the beam table,
+adds the profiles of beams that hold a slot, ages the beams at every burst
+end and reassigns the 128 slots at every report boundary. profile_accum holds
+the 128 profiles in four SRAMs and applies updates, clears and reads to them.
+report walks the slots at each report boundary, computes the moments, mean
+delay and RMS spread of each profile and sends the AXI4-Stream beats.
+
+Both SRAM-backed stores use one read-modify-write loop, module rmw_loop:
+four macros in profile_accum and one in beam_table, which beam_tracker
+instantiates. Table 1.1 lists the modules.
+
+.. table:: Table 1.1 Modules
+
+   ===============  =============  ==============================================
+   Module           Parent         Function
+   ===============  =============  ==============================================
+   rmw_loop         beam_table,    four-cycle loop, bypass, reset sweep, macros
+                    profile_accum
+   beam_table       beam_tracker   beam entry operations on the loop
+   bin_scaler       beam_tracker   one bin to the 2^12 LSB^2 profile unit
+   beam_tracker     ssbm           result engine, sweep, slots, origins
+   profile_accum    ssbm           add, clear, read and read-and-clear of words
+   report_moments   report         two passes over a profile, M0, M1, M2
+   report_variance  report_arith   V = M0 M2 - M1^2
+   report_isqrt     report_arith   isqrt(V 2^32)
+   report_divider   report_arith   22-bit quotients
+   report_arith     report         mean and spread from the moments
+   report           ssbm           walk, beats, snapshot and counters
+   ===============  =============  ==============================================
+
+2 Ports between the units
+=========================
+
+The ports that the rest of the top drives are given in the interface
+specification and the design specification. Table 2.1 lists the signals
+added between the three units. Every data field is driven from a register.
+update_ready and readout_ready come from the accumulator's arbiter in the
+same cycle as the request.
+
+.. table:: Table 2.1 Back-end signals
+
+   ==================  =====  =============  ======================================
+   Signal              Width  From           Meaning
+   ==================  =====  =============  ======================================
+   update_valid        1      beam_tracker   add or clear one profile word
+   update_clear        1      beam_tracker   1 clears, 0 adds update_data
+   update_slot         7      beam_tracker   slot
+   update_word         3      beam_tracker   word, bins 8w to 8w+7
+   update_data         256    beam_tracker   eight scaled bins, bin 8w+j at bit 32j
+   update_ready        1      profile_accum  the request is taken this cycle
+   readout_valid       1      report         read one profile word
+   readout_keep        1      report         1 reads, 0 reads and clears
+   readout_slot        7      report         slot
+   readout_word        3      report         word
+   readout_ready       1      profile_accum  the read is taken this cycle
+   readout_data_valid  1      profile_accum  one-cycle pulse, data returned
+   readout_data        256    profile_accum  held until the next read returns
+   lock_valid          1      report         updates of lock_slot are held
+   lock_slot           7      report         slot being walked
+   walk_start          1      beam_tracker   one-cycle pulse, a walk begins
+   walk_ready          1      report         the report can begin a walk
+   slot_request        1      report         one-cycle pulse for slot_index
+   slot_index          7      report         slot asked for
+   slot_reply          1      beam_tracker   one-cycle pulse, slot fields valid
+   slot_holds          1      beam_tracker   the slot holds a beam
+   slot_beam           11     beam_tracker   {carrier, cell slot, SSB index}
+   slot_nid            10     beam_tracker   active N_ID of the beam's cell
+   slot_rsrp           10     beam_tracker   filtered RSRP
+   slot_noise          10     beam_tracker   noise of the last added result
+   slot_origin         8      beam_tracker   origin of the cell during the period
+   walk_done           1      report         one-cycle pulse, last read taken
+   ==================  =====  =============  ======================================
+
+3 Read-modify-write loop
+========================
+
+3.1 Timing
+----------
+
+Every access to a profile word or a beam-table word is one pass of the same
+fixed loop. An access is granted in cycle 0 and its macro inputs are loaded
+into flops at the end of that cycle. Table 3.1 gives the cycles that follow.
+
+.. table:: Table 3.1 Loop cycles of an access granted in cycle 0
+
+   =====  =========  ===========================================================
+   Cycle  Stage      Work
+   =====  =========  ===========================================================
+   1      read       read request at the macro, inputs straight from flops
+   2      compare    read data registered in the wrapper; the address is
+                     compared with the accesses in modify and write, and the
+                     source of the old value is registered one-hot
+   3      modify     one-hot select of the old value, the operation, result
+                     registered as the write data
+   4      write      write data at the macro; the same register is the first
+                     bypass source
+   5      last       the written word is held one more cycle in the
+                     last-written register, the second bypass source
+   =====  =========  ===========================================================
+
+The diagram below shows three accesses to one word of one macro. A and B are
+granted in consecutive cycles. C would be granted in cycle 3, where the
+macro is busy with the write of A, so it is held to cycle 4.
+
+::
+
+   cycle        0     1       2        3        4        5        6        7
+   A            grant read    compare  modify   write    last
+   B                  grant   read     compare  modify   write    last
+                                       B <- A (write data)
+   C (held)                            held     grant    read     compare  modify
+                                                         (A in memory, B in write data)
+
+The select cycle holds only the one-hot select, the operation and the
+result multiplexer. The select registers are copied once for every 16 bits
+of the word, so that none drives more than 16 loads.
+
+3.2 Bypass
+----------
+
+The old value that an access sees in its modify cycle is the youngest of the
+following, in this order.
+
+1. The write data register, when the access one cycle ahead is to the same
+   word (distance 1).
+2. The last-written register, when the access two cycles ahead is to the
+   same word (distance 2).
+3. The registered read data of the access's own macro.
+
+A single-port macro cannot read and write in one cycle. A request whose
+macro will be written in the cycle of its read is held, which is the case
+exactly when the access in the modify stage targets the same macro. On one
+macro an access therefore never follows another at distance 3, and a held
+access is granted at distance 4, when the macro already holds the written
+value. Four immediate assertions in rmw_loop check that no read is granted
+at a write-back and that the registered select matches the youngest older
+access to the same word.
+
+3.3 Operations
+--------------
+
+Table 3.2 gives the operations of the profile accumulator. Each bin is a
+32-bit unsigned value.
+
+.. table:: Table 3.2 Profile operations
+
+   ==============  ==========  =================================================
+   Operation       Requester   New word and return
+   ==============  ==========  =================================================
+   update          tracker     each bin old + update_data, saturating at
+                               2^32 - 1
+   clear           tracker     zero
+   read            report      unchanged, old value returned
+   read-and-clear  report      zero, old value returned
+   ==============  ==========  =================================================
+
+3.4 Outcome of two accesses
+---------------------------
+
+Two accesses to one word always take effect in grant order: the second sees
+the word exactly as the first left it, whatever their distance. Table 3.3
+gives the outcome for every pair of update (U), clear (C) and read-and-clear
+(R), with w the word before the first access, a and b the operands, and + the
+saturating add. Distance 3 on one macro is held to 4, so rows 3 and 4 are the
+same.
+
+.. table:: Table 3.3 Same-word pairs at distances 1 to 4
+
+   ======  ========  ==================  ==================  ==================
+   First   Second    First returns       Second returns      Word after
+   ======  ========  ==================  ==================  ==================
+   U a     U b                                               w + a + b
+   U a     C                                                 0
+   U a     R                             w + a               0
+   C       U b                                               b
+   C       C                                                 0
+   C       R                             0                   0
+   R       U b       w                                       b
+   R       C         w                                       0
+   R       R         w                   0                   0
+   ======  ========  ==================  ==================  ==================
+
+For two different words of one macro the results are those of the two
+accesses alone, and only the grant of the second changes: at distance 3 it
+is held one cycle. Accesses to different macros never wait for each other.
+The read operation behaves as read-and-clear without the clear. In the beam
+table the same rule holds for its own operations (section 4.1).
+
+3.5 Arbitration
+---------------
+
+profile_accum grants one access per cycle. A read from the report goes
+first, and an update or clear from the tracker is granted when the report
+has no request or when the report's macro is held. An update of the slot in
+lock_slot is held while lock_valid is high. Inside the tracker the clears of
+an owner change go before the updates of results.
+
+The beam table grants one access per cycle in the fixed order cell clear,
+burst sweep, slot engine, result engine.
+
+3.6 Reset sweep
+---------------
+
+After the unit's reset register is released, each loop writes zeros to
+addresses 0 to 255 of all its macros, one a cycle, for 256 cycles. No
+request is granted meanwhile: update_ready and readout_ready are low and
+res_ready stays low.
+
+4 Beam tracker
+==============
+
+4.1 Beam entry
+--------------
+
+A beam is {carrier, cell slot, SSB index}, 11 bits, with SSB index
+{burst_pos, hyp}. Beam b is entry b[2:0] of word b[10:3]. Table 4.1 gives
+the entry. The filter is applied with the candidate value, so that the
+burst sweep needs no arithmetic.
+
+.. table:: Table 4.1 Beam entry
+
+   =====  ==========  =====================================================
+   Bits   Field       Meaning
+   =====  ==========  =====================================================
+   31:22  filtered    filtered RSRP y (log)
+   21:12  candidate   largest y + (x - y) / 2^filter_shift of this burst,
+                      or x when known is 0, over the detected results
+   11:9   run         bursts in a row seen, up to 7
+   8      seen        seen in the current burst
+   7      known       y holds a value (the beam has been seen before)
+   6:0    slot        last slot assigned to the beam
+   =====  ==========  =====================================================
+
+The candidate is exact because y only changes at the burst sweep and the
+filter is non-decreasing in x, so its largest value belongs to the burst
+RSRP x. The beam holds a slot when that slot is valid and its owner is the
+beam. A slot number left in the entry after the beam lost the slot is never
+trusted.
+
+Table 4.2 gives the beam-table operations.
+
+.. table:: Table 4.2 Beam-table operations
+
+   ========  ===============  ===============================================
+   Name      Requester        Effect
+   ========  ===============  ===============================================
+   read      result, slot     word unchanged, old word returned
+   merge     result           entry: seen = 1, candidate = its largest value
+   set slot  slot engine      entry: slot field written
+   age       burst sweep      every entry as section 4.3
+   clear     cell clear       word zero
+   ========  ===============  ===============================================
+
+4.2 Results
+-----------
+
+The tracker takes one result at a time, round robin over the lanes, and
+holds res_ready low on the other lane. profile_done pulses once for every
+result header taken. A result is handled in this order.
+
+1. The cell (carrier x 8 + cell slot) must be enabled with the result's
+   N_ID, and rsrp must be at least noise + det_threshold. Otherwise its
+   eight bin beats are taken and dropped.
+2. The beam's entry is read. The candidate is y + ((rsrp - y) >> filter_shift)
+   with an arithmetic shift, or rsrp when known is 0, and is merged into the
+   entry. The cell check is repeated when the merge is issued.
+3. The slot in the entry is looked up in the slot table. When it is valid,
+   open and owned by the beam, the slot's noise becomes the result's noise
+   and each of the eight bin beats becomes one update of the slot's words 0
+   to 7.
+4. With first_valid, origin + first_bin lowers the cell's earliest path of
+   the period.
+
+Each bin is scaled serially, one a cycle, to floor(m 2^bin_exp / 2^12),
+saturating at 2^32 - 1. A result that adds takes about 110 cycles from its
+header to its last update, and one that does not about 21 with its beats.
+
+New results are not taken from a burst_done pulse until the burst sweep has
+finished, so that no result of the next burst is counted in the old one.
+
+4.3 Burst sweep
+---------------
+
+After burst_done, once the result in progress has merged and no slot
+reassignment is running, the sweep ages all 256 words. Each entry becomes as
+follows.
+
+- seen: filtered = candidate, known = 1, run = min(run + 1, 7)
+- not seen: run = 0
+- in both cases seen = 0
+
+A beam is confirmed while run is at least confirm_count. The sweep takes
+511 cycles (reads and writes share the one macro port). Every
+report_period sweeps (0 counts as 1) make a report boundary.
+
+4.4 Slot table
+--------------
+
+The slot table holds in flops, for each of the 128 slots, valid, open, the
+owner's beam and the noise of the owner's last detected result that was
+added. valid and open are reset. One read port is shared by the result
+engine, which goes first, and the slot engine. It returns the entry two
+cycles after the access is accepted.
+
+4.5 Report boundary and walk service
+------------------------------------
+
+At a boundary, when the slot engine is idle and the report can begin, the
+tracker moves the origins (section 4.8) and pulses walk_start. For every
+slot_request it replies with the slot's fields. For a slot that holds a
+beam, slot_rsrp is the filtered RSRP read from the beam table at that time,
+slot_nid the cell's active N_ID and slot_origin the cell's origin in force
+during the period. Results, sweeps and cell clears go on during the walk.
+
+4.6 Slot reassignment
+---------------------
+
+After walk_done, and after any burst sweep that is pending, the slot engine
+updates the slots from the beam table of that moment.
+
+1. Every valid slot whose owner is not confirmed is freed.
+2. All beams are taken in beam order. A confirmed beam that does not hold a
+   slot takes the lowest free slot. When no slot is free, the weakest holder
+   is found by a sequential search over the slots, one beam-table read and
+   one compare for each holder, lowest slot first on equal RSRP. The beam
+   takes that slot only when its filtered RSRP exceeds the holder's by more
+   than margin. The weakest holder is searched again after every change of
+   the table.
+
+A beam whose cell has a clear pending or received one after its word was
+read is not taken. Sweeps wait for the reassignment to finish. Without a
+displacement the reassignment took about 3,500 cycles in the unit check, and
+each search for the weakest holder added 1,500 to 2,500.
+
+4.7 Owner change
+----------------
+
+A slot changes owner in these steps.
+
+1. The slot table entry gets the new owner with open = 0. From this cycle no
+   result of the old owner passes the ownership check, and no result of the
+   new owner is added.
+2. The new owner's entry gets the slot number.
+3. The engine waits until the result engine has no result between its slot
+   lookup and its last update. Those updates have then all been granted.
+4. The slot's eight words are cleared through the loop, after every update
+   granted before them.
+5. open is set.
+
+Late results of the old owner are therefore never added to the new owner's
+profile. The unit check of section 7 sends results of the old owner through
+the change.
+
+4.8 Cell changes and origins
+----------------------------
+
+A cell_changed pulse queues the cell for a clear. Cells are cleared one at a
+time, lowest first. Every slot owned by a beam of the cell is freed in one
+cycle, then the cell's eight beam-table words are cleared. The pulse also
+sets the cell's origin to 0 and drops its earliest path. This happens on a
+change of the cell's enable as well as of its N_ID.
+
+cell_origin is a signed bin count per cell, 0 after reset. At walk start
+every cell with an earliest path in the period takes it as its origin,
+saturated to -128 to 127, and the previous origins are kept for the walk.
+
+5 Profile accumulator
+=====================
+
+Slot s word w (bins 8w to 8w+7) is macro s[6:5], address {s[4:0], w}, and
+bin 8w+j sits in bits [32j+31:32j]. The operand of an update travels with
+the access through the three stages up to the modify cycle, so updates can
+follow each other at distance 1. The returned word of a read is registered
+and held until the next read returns.
+
+6 Report
+========
+
+6.1 Walk
+--------
+
+At walk_start the report latches rel_threshold and toggles snap_req_tgl. It
+then asks for slots 0 to 127 in order. A slot that holds a beam is handed to
+the moment stage, which reads its profile twice.
+
+1. The first pass reads words 7 to 0 without clearing and finds the peak.
+2. The second pass reads and clears words 7 to 0 and forms the sums.
+
+lock_valid holds every update of the slot from the first read to the last,
+so both passes see the same profile. The next read of a pass is issued while
+bin 4 of the current word is taken, which keeps each word in the return
+register for its eight bins. walk_done is pulsed once the last read of the
+walk has been granted.
+
+The moment stage, the arithmetic and the beat output work on three slots at
+once. A slot that holds a beam takes about 210 cycles. A walk of 128 such
+slots took 27,025 cycles in the unit check with random stalls on both sides.
+
+6.2 Moments
+-----------
+
+Bins are taken from 63 down to 0, and a bin counts when it is at least
+peak >> rel_threshold. Three running sums replace the products.
+
+- S = S + P[n]
+- A = A + S (the S of the step before), for the 64 bins
+- B = B + A (the A of the step before), for the 64 bins and one empty step
+
+After the pass M0 = S, M1 = A and M2 = 2B - M1, since B = sum n (n + 1) / 2
+P[n]. M0 has 38 bits, M1 43 and M2 49. Each sum is split into a 24-bit low
+half and a high half that runs one cycle behind on the registered carry.
+
+6.3 Mean and spread
+-------------------
+
+Table 6.1 gives the arithmetic. Every adder is 33 bits or less, with
+registered carries between the halves of wider values. When M0 is 0 both
+results are 0 and the beam's beat A has empty set.
+
+.. table:: Table 6.1 Report arithmetic
+
+   ====================  ======================  ====================  ======
+   Step                  Method                  Width                 Cycles
+   ====================  ======================  ====================  ======
+   V = M0 M2 - M1^2      shift and add of        96-bit accumulator    47
+                         M2, -M1 or M2 - M1 per  in three 32-bit
+                         bit pair, limbs skewed  limbs, V < 2^86
+                         by a cycle each
+   floor(M1 2^16 / M0)   restoring division,     39-bit remainder      44
+                         two cycles a bit        in two halves
+   isqrt(V 2^32)         digit recurrence, two   62-bit remainder      118
+                         cycles a bit            in two halves
+   floor(root / M0)      restoring division      as above              44
+   ====================  ======================  ====================  ======
+
+The division of M1 runs beside the variance. Both quotients fit 22 bits
+because M1 <= 63 M0 and the spread is less than 32 bins. floor(root / M0)
+equals the interface's floor(isqrt(V 2^32) / M0) exactly.
+
+The mean delay field is floor(M1 2^16 / M0) + (origin - 8) 2^16 with the
+origin of section 4.5.
+
+6.4 Beats, snapshot and counters
+--------------------------------
+
+The beam beats and the status beat are those of the interface
+specification. The output registers load the next beat when rpt_tvalid is
+low or rpt_tready is high, and a beat does not change while it waits. A
+status beat still waiting goes before the beams of the next walk.
+
+snap_ack_tgl is taken through a two-stage sync_cell. When it equals
+snap_req_tgl, snap_received and snap_dropped, which the rx side holds
+stable, are registered together with the core's drop, profile and
+saturation counters. The status beat follows once every beam of the walk
+has been sent and the snapshot has arrived.
+
+7 Verification
+==============
+
+The unit checks stand in tb/unit/backend and run in Verilator with run.sh,
+which prints a pass and fail count. They also pass in the four-state
+simulator. Table 7.1 lists them.
+
+.. table:: Table 7.1 Unit checks
+
+   ================  ==============================================================
+   Check             Content
+   ================  ==============================================================
+   tb_profile_pairs  every pair of update, clear, read-and-clear and read at
+                     distances 1 to 4, on one word and on two words of one
+                     macro, against a model; 2,000 random accesses on a few
+                     words of all four macros; the slot lock; no request
+                     taken during the reset sweep
+   tb_beam_pairs     every pair of merge, clear and read at distances 1 to 4,
+                     on one word and on the next word; 3,000 random
+                     accesses of all five operations on four words
+   tb_bin_scaler     12,800 bins over every exponent against
+                     floor(m 2^e / 2^12) saturated
+   tb_report         four walks, 254 profiles from report_vectors.py, which
+                     computes section 6.2 of the interface in Python;
+                     random stalls on the reads and on rpt_tready, beats held
+                     while stalled, latched rel_threshold, status counters
+                     with the saturation count driven past its limit
+   tb_backend_slots  tracker, accumulator and report together: a beam takes
+                     slot 0, loses it unconfirmed, and a second beam takes it
+                     while 24 results of the old owner arrive through the
+                     change; the next report holds the new owner's results
+                     alone. Then 128 holders fill the slots, a beam within
+                     margin leaves them, and a stronger one displaces the
+                     weakest holder.
+   ================  ==============================================================
+
+Each check was seen to fail on a changed design: without the second bypass
+source (the assertion fires), without the write-back hold, without
+saturation, with a strict threshold compare, with a wrong square-root trial,
+without the ownership check and without the owner-change clear.
+
+Not covered by these checks: more than one pending cell clear at once,
+report boundaries that arrive while a walk is still running (they are served
+by one walk, so two periods merge), results that meet the burst sweep from
+both lanes under stall, and a filter_shift change in the middle of a burst
+(the candidate uses the value in force when each result is taken).
+
+8 Size and timing
+=================
+
+Each unit was synthesized alone for the ASAP7 LVT SS libraries at 678 ps,
+with 100 ps input and output delays. The figures are estimates with ideal
+clocks and fan-out wires, before any repair, and rest on the macros'
+typical views.
+
+.. table:: Table 8.1 Synthesis of each unit alone
+
+   =============  =====  =========  ===========  =====================================
+   Unit           Cells  Registers  Worst slack  Worst stage
+   =============  =====  =========  ===========  =====================================
+   beam_tracker   22091  5721       -5.5 ps      result engine state decode, fan-out
+                                                 of 66 before buffering
+   profile_accum  6623   2757       -31.0 ps     loop modify cycle: select, 32-bit
+                                                 add, saturation
+   report         7341   1856       -7.3 ps      square-root remainder half
+   =============  =====  =========  ===========  =====================================
+
+The slot table is the largest part of the tracker: 2,944 flops with their
+write enables and a 23-bit, 128-way read port.

@@ -1,0 +1,73 @@
+// ============================================================================
+// tb_bin_scaler.sv : bin scaling against floor(m 2^e / 2^12), saturated
+// ============================================================================
+module tb_bin_scaler;
+
+  logic        clk = 1'b0;
+  logic        reset = 1'b1;
+  logic        in_valid = 1'b0;
+  logic [2:0]  in_index = '0;
+  logic [15:0] mantissa = '0;
+  logic [5:0]  exponent = '0;
+  logic        busy;
+  logic        out_valid;
+  logic [2:0]  out_index;
+  logic [31:0] out_value;
+
+  always #1 clk = !clk;
+
+  bin_scaler dut (.*);
+
+  logic [31:0] expected [$];
+  int          errors = 0;
+  int          checks = 0;
+
+  function automatic logic [31:0] reference(logic [15:0] m, logic [5:0] e);
+    logic [79:0] wide;
+    wide = {64'd0, m} << e;
+    wide = wide >> 12;
+    return (wide > 80'hFFFF_FFFF) ? 32'hFFFF_FFFF : wide[31:0];
+  endfunction
+
+  always @(negedge clk) begin
+    if (out_valid) begin
+      logic [31:0] value;
+      value = expected.pop_front();
+      checks++;
+      if (out_value !== value) begin
+        $display("FAIL scaled %h expected %h", out_value, value);
+        errors++;
+      end
+    end
+  end
+
+  initial begin
+    repeat (3) @(negedge clk);
+    reset = 1'b0;
+    for (int e = 0; e < 64; e++) begin
+      for (int trial = 0; trial < 200; trial++) begin
+        logic [15:0] m;
+        case (trial)
+          0:       m = 16'd0;
+          1:       m = 16'd1;
+          2:       m = 16'hFFFF;
+          default: m = 16'($urandom) >> $urandom_range(0, 15);
+        endcase
+        in_valid = 1'b1;
+        mantissa = m;
+        exponent = 6'(e);
+        expected.push_back(reference(m, 6'(e)));
+        @(negedge clk);
+      end
+    end
+    in_valid = 1'b0;
+    repeat (6) @(negedge clk);
+    if (errors == 0 && expected.size() == 0) begin
+      $display("PASS bin scaler: %0d bins checked", checks);
+    end else begin
+      $display("FAIL bin scaler: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
