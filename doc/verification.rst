@@ -1,0 +1,385 @@
+.. ============================================================================
+.. verification.rst : test plan of the top-level testbench
+.. ============================================================================
+
+===================================
+Dalhart-SSBM top-level verification
+===================================
+
+1 Testbench
+===========
+
+The top-level testbench ``ssbm_tb`` (tb/ssbm_tb.sv) instantiates ``ssbm dut``
+with its default parameters and checks it through its ports only, against the
+interface specification (doc/interface.rst). It is written from that
+specification and from the reference model in model/, not from the RTL. It
+runs in Verilator (``--binary --timing``) and in the simulator, uses no DPI,
+writes no files and reaches into no instance.
+
+Each run reads three files from tests/cases/RUN/, which the case generator
+writes:
+
+- wave.hex, the sample beats of every distinct carrier-port of the run, 384
+  beats each;
+- stim.hex, the stimulus program (carrier-ports with their tags, gain,
+  pacing and events, configuration words, idle time, walk waits and the
+  rpt_tready pattern);
+- expect.hex, the expected report walks, beat by beat, with the bounds of
+  each field.
+
+A carrier-port of the program names a waveform and a gain. The bench scales
+every sample component s to (s g + 2048) >> 12, saturated to 16 bits, which
+the model repeats bit for bit, so one waveform serves many levels, tags and
+bursts.
+
+1.1 Clocks and drive
+--------------------
+
+Table 1.1 gives the clocks and the drive of the inputs.
+
+.. table:: Table 1.1 Clocks and inputs
+
+   ==============  ==========================================================
+   Port            Drive
+   ==============  ==========================================================
+   clk_core        678 ps, or +period_ns, held low during a forced overflow
+   clk_rx          2034.5 ps (2034 ps at the 1 ps resolution), or +rx_period_ns
+   clk_shift       idle (0), because test_mode is 0
+   rst_core_n      low at time 0, asserted asynchronously, released 0.3 ns
+                   after a clk_core edge
+   rst_rx_n        low at time 0, asserted asynchronously, released 0.9 ns
+                   after a clk_rx edge together with the next beat
+   rx_valid, rx_*  launched 0.9 ns after the clk_rx edge (the input delay)
+   rpt_tready      changed 0.3 ns after the clk_core edge
+   test_mode,      0
+   scan_en,
+   scan_in
+   ==============  ==========================================================
+
+A reset in mid-traffic is asserted 0.6 ns after the beat it is placed on is
+launched, before the clk_rx edge that would capture that beat.
+
+1.2 Checks
+----------
+
+Every beat taken (rpt_tvalid and rpt_tready high at a clk_core edge) is
+compared with the next expected beat. Table 1.2 lists the checks.
+
+.. table:: Table 1.2 Checks of every run
+
+   ========================  ==================================================
+   Item                      Check
+   ========================  ==================================================
+   beat order                beat A, beat B for each expected slot in slot
+                             order, then the status beat with rpt_tlast;
+                             rpt_tlast on no other beat
+   slot, carrier, cell,      exact
+   SSB index, N_ID
+   filtered RSRP, noise      within the model's bounds (section 2.2)
+   reserved bits of beat A   0
+   empty, bins, mean delay,  within the bounds of one of the expected
+   RMS spread                alternatives (section 2.3)
+   status counters           within the expected range, a single value where
+                             nothing races the walk
+   stalled beat              rpt_tvalid, rpt_tdata and rpt_tlast unchanged
+                             until taken
+   core reset                rpt_tvalid low from the third clk_core edge of
+                             the reset on
+   rpt_tvalid                never unknown out of reset
+   scan_out                  0 in every cycle
+   end of run                every expected walk seen, and no beat in the
+                             next 2,000 clk_rx cycles
+   ========================  ==================================================
+
+A run ends with BENCH PASS, or BENCH FAIL with the error count and the first
+error. A walk that does not complete within the time its wait allows, or a
+run past its watchdog (twice the stimulus time plus 200 us), fails the run.
+
+2 Reference model
+=================
+
+The model (model/ssbm_model.py, with the sequences in model/nr.py) computes
+the report of sections 5 and 6 of the interface specification for the
+stimulus of a run. model/gen_cases.py describes the twelve runs and writes
+their files. ``python3 model/gen_cases.py`` regenerates every file byte for
+byte from fixed seeds, after running model/selftest.py.
+
+2.1 Signals
+-----------
+
+The SS/PBCH block follows 3GPP TS 38.211: the SSS of section 7.4.2.3 at
+k = 56 to 182 of symbol 2, the PBCH DMRS of section 7.4.1.4.1 with the Gold
+sequence of section 5.2.1 and the mapping of section 7.4.3.1 (v = N_ID mod 4,
+i_SSB the three LSBs of the SSB index for L_max = 64), and QPSK PBCH data
+elsewhere. The time samples of a symbol are the inverse DFT of the REs times
+the channel, so that the forward DFT of section 5.1 gives them back. A
+channel has up to four paths, with delays in bins of 16.276 ns (fractional
+delays allowed) and complex gains. White Gaussian noise is added and the
+samples are rounded to 16 bits.
+
+The self-test compares the Gold sequence with a second computation by a
+GF(2) matrix advance, the SSS of all 1008 N_ID with a shift-register
+computation, and the DMRS c_init and RE positions with values typed from the
+standard. ``python3 model/selftest.py --inject gold`` (or sss, dmrs)
+corrupts one reference and must fail.
+
+2.2 Estimated values
+--------------------
+
+Values that the block estimates are carried as integer bounds: the ideal
+value on the same input, widened by the tolerance of section 8 of the
+interface specification (0.5 dB, or 2.66 log units). Table 2.1 gives the
+ideal value of each.
+
+.. table:: Table 2.1 Ideal values
+
+   =============  =============================================================
+   Value          Ideal
+   =============  =============================================================
+   rsrp           mean of abs(H_k)^2 over the cell's SSS REs, and over its SSS
+                  and DMRS REs together; the bounds span both
+   noise          mean power of the input's DFT less the cell's own REs, over
+                  the SSS REs, the DMRS REs and both; the bounds span all three
+   hypothesis     the transmitted i_SSB
+   burst RSRP     the largest bounds over the detected cell-ports of the beam
+   filtered RSRP  the filter of section 5.3 run on the lower and on the upper
+                  bounds, which gives exact bounds because the filter is
+                  monotonic in both inputs
+   =============  =============================================================
+
+A cell-port counts as detected when even its worst bounds give rsrp - noise
+of det_threshold or more, and as missed when even its best bounds stay below.
+The slot rules of section 5.4 are applied in the same way. A schedule in
+which any such decision rests on the tolerance is rejected by the generator,
+so every expected beat follows from the specification.
+
+2.3 Profiles and moments
+------------------------
+
+The model's profile of a cell-port is the power of the unnormalised 512-point
+inverse transform of the ideal channel on subcarriers 0 to 239, in units of
+2^12 LSB^2, placed in absolute delay bins. The moments of section 6.2 are
+computed on the integer sum of a slot's profiles exactly as specified, with
+integer division and the integer square root. The expected mean delay and
+spread are these values plus or minus 0.5 bins (32,768 units of 2^-16 bin).
+The expected bin count is the count at a threshold 0.5 dB either side of
+P_max / 2^rel_threshold, widened by two bins for each path.
+
+A profile is checked only when it is trusted: it must neither fall below 64
+units nor reach 2^31 over the range of scales that the interface allows, its
+paths must span 26 bins or less, and, while the cell's delay origin is still
+0, they must lie within bins -5 to 50. Otherwise empty, bins, mean and spread
+of that beam are not checked.
+
+A profile whose job can finish during a walk is counted either in that walk
+or in the next period. Each such profile gets a group, and a beam's
+expected fields are given for every choice of its groups. The bench accepts
+any choice that matches, and holds each group to one choice over all the
+walks in which it appears. A profile counted twice or lost therefore fails.
+
+2.4 Counters
+------------
+
+Counters are exact where nothing can race the walk. The carrier-port that
+starts a burst, and every carrier-port sent before the bench next waits for
+a walk, may or may not be counted in that walk's status beat, and the
+expected range covers both. Most runs start each burst with a carrier-port
+of noise alone on carrier 3, whose only enabled cell (N_ID 1000) is never
+transmitted, and wait for the walk. That leaves a range of one in the
+received and computed counts, and no profile in the race. RE saturations are counted from the
+forward transform's shift rule (fft256 unit datasheet, section 4), with
+components within one LSB of the clipping level counted either way.
+
+3 Runs
+======
+
+Table 3.1 lists the runs. Each is selected by its plusarg; the sign-off tool
+adds +period_ns=0.678.
+
+.. table:: Table 3.1 Runs
+
+   ============  ==================  ==========================================
+   Run           Plusargs            Checks
+   ============  ==================  ==========================================
+   workload      +test=workload      12 carrier-ports at 1.9 us with eight
+                                     cells a carrier, one and then two
+                                     carrier-ports from idle lanes, two
+                                     saturating bursts of eight; counters,
+                                     their balance, and the two figures
+   reset_core    +test=reset_core    rst_core_n at beats 1, 60 and 127 of
+                                     symbols 1, 2 and 3, configuration from
+                                     the first clk_rx cycle after each, cut
+                                     beats after the configuration, then two
+                                     bursts measured correctly
+   reset_rx      +test=reset_rx      rst_rx_n at the same beats, a packet cut
+                                     by a reset, configuration from the first
+                                     cycle after each, beams kept
+   overflow      +test=overflow      clk_core held for 300 clk_rx cycles
+                                     inside a carrier-port: it is dropped and
+                                     counted, its beam keeps the other port's
+                                     profile only, the next one is measured
+   backpressure  +test=backpressure  rpt_tready low for 1 to 3,000 cycles at
+                                     random over three walks of six beams
+   config        +test=config        N_ID change, cell enable and disable in
+                                     mid-burst, a packet without COMMIT and an
+                                     unknown opcode: old beams gone in the
+                                     next walk, new cells in the one after
+   profile_rmw   +test=profile_rmw   six beams, each updated from two ports
+                                     with different delays, then a burst sent
+                                     during a walk stalled at random
+   delay         +test=delay         cells 200 ns early and late, two paths at
+                                     0 and 400 ns (mean and spread 200 ns), a
+                                     four-path channel and a cell 6 dB down
+   levels        +test=levels        input rms of 8,000 and of 6 LSB, and two
+                                     ports of one beam 6 dB apart
+   burst_end     +test=burst_end     last carrier-port of each burst with
+                                     eight jobs and 10 us of silence after it
+   slots         +test=slots         132 beams, then levels moving near rank
+                                     128, three beams leaving and two
+                                     arriving, then a core reset and 24 new
+                                     beams at once
+   even_pacing   +test=even_pacing   one beat every 4.95 ns, each
+                                     carrier-port right behind the last, eight
+                                     cells a carrier; nothing dropped
+   ============  ==================  ==========================================
+
+The workload also takes +lanes=N, the lane count of the design under test,
+which is 2 by default.
+
+3.1 Review findings
+-------------------
+
+Table 3.2 gives the findings of the design review that the runs cover.
+
+.. table:: Table 3.2 Coverage of review findings
+
+   ========================  ================  ================================
+   Finding                   Run               How
+   ========================  ================  ================================
+   DR-6, DR-18               delay             early, late and -6 dB cells;
+                                               mean and spread against the
+                                               ideal within 0.5 bins
+   DR-7                      levels            RSRP within 0.5 dB at both ends
+   DR-8                      burst_end         last carrier-port's beam holds
+                                               a slot after its burst; walk
+                                               within 2.6 us of the next
+                                               burst's first beat
+   DR-9                      reset_core,       each reset alone at three
+                             reset_rx,         beats, cut beats discarded,
+                             overflow          overflow dropped and counted
+   DR-10                     reset_core,       configuration from the first
+                             reset_rx, config  cycle after a reset; N_ID change
+                                               in mid-traffic
+   DR-11, DR-14              profile_rmw       profiles of two ports and a
+                                               racing burst, each counted once
+   DR-12                     slots             hysteresis at rank 128, leaving
+                                               beams, many new beams after a
+                                               reset
+   DR-13                     reset_core        traffic right after the sweep
+   DR-16                     levels            two ports 6 dB apart, mean delay
+                                               weighted by their powers
+   DR-17                     delay             spread of the two-path channel
+                                               within 0.5 bins
+   SR-1                      delay             paths at 0 and 400 ns inside
+                                               the window
+   SR-3                      even_pacing       evenly paced carrier-ports,
+                                               nothing dropped
+   SR-4                      slots             leaving beams lose their slots,
+                                               empty profiles flagged
+   SR-5                      config, slots     old N_ID and old owners' results
+                                               absent from the new owner
+   ========================  ================  ================================
+
+The walk that closes a burst may wait for the next burst's first
+carrier-port in full (0.78 us), for its transform and for the tracker's
+burst-end pass, about 2 us in all. A last carrier-port whose symbols wait
+for that next carrier-port to push them out adds its eight jobs on top, 1.39
+us on two lanes (4 x 512 cycles), so burst_end allows 2.6 us.
+
+3.2 Figures
+-----------
+
+The workload run prints the two figures of the sign-off limits. Table 3.3
+gives how they are measured from the ports.
+
+.. table:: Table 3.3 Figures
+
+   ==============  ============================================================
+   Figure          Measurement
+   ==============  ============================================================
+   burst_drops     cell-port jobs of the paced burst (12 carrier-ports, eight
+                   cells each) less the profiles-computed count of its walk,
+                   0 at least, because the next burst's first job may be in
+                   that count
+   profile_cycles  (T2 - T1) / 4 in clk_core cycles, rounded down, where T1
+                   is the time from the first beat of a carrier-port of eight
+                   jobs on idle lanes to the status beat of its walk, and T2
+                   the same for two such carrier-ports back to back (four more
+                   rounds of each lane)
+   ==============  ============================================================
+
+The second carrier-port of T2 arrives 384 clk_rx cycles after the first,
+well before the lanes finish the first one's 2,048 cycles of work, and the
+two RE buffer halves hold both, so the lanes work without a break. Each span
+starts with the same forward transform and ends with the same drain of the
+lanes at the burst end (lane scheduler unit datasheet, section 5) and the
+same walk, which holds no beams because confirm_count is 7. Each measured
+burst opens 5 us ahead with a carrier-port of its own, so that the slot
+search after the previous walk is over. The difference of the spans then
+holds the four rounds and about two cycles by which the lanes' start-up
+differs, which the rounding takes off (at 512 cycles a round the difference
+reads 2,050). The two carrier-ports start less than 1.9 us apart, which
+section 3.1 of the interface excludes in normal traffic, but no drop rule
+applies to them. The lane count comes from +lanes (2 by default). The
+saturating bursts that follow are there for the drop rule of section 3.3
+and for activity.
+
+4 Readings of the specification
+===============================
+
+The interface specification leaves the following points open. The bench
+takes the reading given here, and where two readings remain it accepts both.
+
+- A reset ends at its port. Beats in the first clk_rx cycles after it may
+  be lost in the reset synchronizers, so the configuration sent there starts
+  with six words of opcode 0, which are ignored either way.
+- A carrier-port cut by a reset, and the cut beats sent after it, may or may
+  not be counted as received and as dropped. A cut by rst_rx_n may be counted
+  by either domain, so after that reset it may be lost with the rx counters.
+- The profiles-computed count includes every job of an enabled cell on an
+  accepted carrier-port, detected or not.
+- RSRP may use the SSS alone or the SSS and the PBCH DMRS (3GPP TS 38.215,
+  section 5.1.1), and noise any of these RE sets.
+- A beam's filtered RSRP after a burst in which it was not seen restarts
+  from x, or continues the filter. The bounds span both.
+- The noise of a beam's last detected cell-port: the ports of one burst may
+  finish in either order, so the bounds span all of them.
+- The interface does not tie a profile bin to RE power. The lane unit
+  datasheet (section 7.2) takes the unnormalised sum over subcarriers, which
+  makes the largest input level saturate a slot, so profiles are checked
+  only where no allowed scale makes them vanish or saturate.
+- Mean delay and spread use the origin in force, which the block chooses.
+  The absolute values do not depend on it while the window holds the
+  paths, which section 2.3 requires.
+- A neighbour 6 dB below the serving cell on the same carrier-port has an
+  SNR per RE of about -6 dB, below both the 10 dB of section 8 and the
+  lowest det_threshold (0). The delay run therefore places the -6 dB cell
+  on its own carrier-port, 200 ns early, with the serving cells' noise.
+- A new parity starts a burst (section 3.2). The lane scheduler's unit
+  datasheet (section 5) starts one only at a carrier-port with an enabled
+  cell, so every carrier-port that starts a burst in the bench has one.
+- The bench keeps configuration changes off the first carrier-port of a
+  burst, and keeps report_period constant within a run, because the order of
+  a COMMIT and a burst end on one beat is not specified.
+
+5 Not covered
+=============
+
+The bench cannot choose the cycle in which two lanes' updates, or an update
+and the walk's read-and-clear, meet on one profile or beam-table word, so
+the distances 1 to 4 of DR-11 need a test at the loop's own ports. The
+winning hypothesis below 10 dB SNR, the saturation of a slot's profile,
+report_period above 1, a COMMIT pending while a new packet starts, and the
+wrap of the 16-bit counters are not run. Scan and the OCC are outside this
+bench. Accuracy of rsrp and noise beyond the 0.5 dB of section 8 is not
+measured.

@@ -1,0 +1,632 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py : stimulus and expected report of every bench run
+# ============================================================================
+"""Writes tests/cases/RUN/{wave,stim,expect}.hex for the top-level testbench.
+
+Run from anywhere: python3 model/gen_cases.py [RUN ...]. The seeds are
+fixed, so the files are the same on every run.
+"""
+
+import math
+import pathlib
+import sys
+
+import numpy as np
+
+import selftest
+import ssbm_model as sm
+from ssbm_model import (CarrierPort, Cell, Config, Idle, Reset, Tready, WaitWalk,
+                        cell_word, detect_word, report_word, COMMIT_WORD, NOP_WORD)
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+BASE_AMPLITUDE = 4096.0
+RX_PERIOD_NS = 2.0345
+CP_SPACING = 934
+BEATS = 384
+BIN_NS = 1e9 / (512 * 120e3)
+SENTINEL_N_ID = 1000
+
+
+# ----------------------------------------------------------------------------
+# Run description
+# ----------------------------------------------------------------------------
+
+class Run:
+    def __init__(self, name, seed, track_beams=True, auto_wait=True):
+        self.name = name
+        self.auto_wait = auto_wait
+        self.last_parity = None
+        self.rng = np.random.default_rng(seed)
+        self.waves = []
+        self.schedule = []
+        self.track_beams = track_beams
+        self.parity = 0
+        self.figures = {}
+        self.relations = {}
+
+    def wave(self, cells, snr_db=20.0, noise_rms=None, amplitude=BASE_AMPLITUDE):
+        if noise_rms is None:
+            noise_rms = amplitude / (16.0 * math.sqrt(10 ** (snr_db / 10)))
+        seed = int(self.rng.integers(1 << 31))
+        self.waves.append(sm.Waveform(cells, noise_rms, seed))
+        return len(self.waves) - 1
+
+    def cell(self, n_id, hypothesis, delays=(0.0,), powers_db=None, amplitude=BASE_AMPLITUDE):
+        powers_db = powers_db or [0.0] * len(delays)
+        powers = np.array([10 ** (p / 10) for p in powers_db])
+        powers /= powers.sum()
+        phases = self.rng.uniform(0, 2 * np.pi, len(delays))
+        paths = [(math.sqrt(p) * np.exp(1j * phi), d)
+                 for p, phi, d in zip(powers, phases, delays)]
+        return Cell(n_id, hypothesis, paths, amplitude)
+
+    def single(self, n_id, hypothesis, delay=0.0, amplitude=BASE_AMPLITUDE):
+        return self.wave([self.cell(n_id, hypothesis, (delay,), amplitude=amplitude)],
+                         amplitude=amplitude)
+
+    def config(self, words):
+        self.schedule.append(Config(list(words)))
+
+    def setup(self, cells, nops=0, det=64, confirm=1, filt=2, margin=16,
+              period=1, rel=5, first=64):
+        # Carrier 3 always has an enabled cell, absent from every waveform, so
+        # that the carrier-port starting a burst has a job (a carrier-port
+        # without one need not start a burst in the design).
+        cells = dict(cells)
+        if not any(carrier == 3 for carrier, _ in cells):
+            cells[(3, 7)] = SENTINEL_N_ID
+        words = [NOP_WORD] * nops
+        words += [cell_word(c, s, 1, n) for (c, s), n in sorted(cells.items())]
+        words += [detect_word(det, confirm, filt, margin), report_word(period, rel, first),
+                  COMMIT_WORD]
+        self.config(words)
+
+    def cp(self, wave, carrier, port=0, burst_pos=0, **kw):
+        self.schedule.append(CarrierPort(wave, carrier, port, burst_pos, self.parity, **kw))
+
+        # The first carrier-port of a burst ends the last one. Waiting for
+        # its walk keeps later profiles out of the race with the walk.
+        if self.auto_wait and self.last_parity is not None and self.parity != self.last_parity:
+            self.wait()
+        self.last_parity = self.parity
+
+    def next_burst(self):
+        self.parity ^= 1
+
+    def new_burst(self, quiet, **kw):
+        """Start a burst with a carrier-port that no beam takes a profile from."""
+        self.next_burst()
+        self.cp(quiet, 3, 7, 0, **kw)
+
+    def idle(self, microseconds):
+        self.schedule.append(Idle(int(microseconds * 1000 / RX_PERIOD_NS)))
+
+    def wait(self, timeout_us=80, latency_ns=0):
+        if self.schedule and isinstance(self.schedule[-1], WaitWalk):
+            item = self.schedule[-1]
+            item.timeout_us = max(item.timeout_us, timeout_us)
+        else:
+            item = WaitWalk(0, timeout_us)
+            self.schedule.append(item)
+        item.latency_ns = latency_ns
+
+    def tready(self, mode, low_max=0, high_max=0):
+        self.schedule.append(Tready(mode, low_max, high_max))
+
+
+# ----------------------------------------------------------------------------
+# File output
+# ----------------------------------------------------------------------------
+
+def hex_lines(width_bits, values):
+    digits = width_bits // 4
+    return "".join(f"{v & ((1 << width_bits) - 1):0{digits}x}\n" for v in values)
+
+
+def header(run, what):
+    return (f"// {what} of run {run.name}, generated by model/gen_cases.py"
+            " from fixed seeds: do not edit\n")
+
+
+def stim_words(run, walks, watchdog_us):
+    words = [(0x0E << 120) | (len(walks) << 0) | (watchdog_us << 16)]
+    for item in run.schedule:
+        if isinstance(item, CarrierPort):
+            event = {"": 0, "core_reset": 1, "rx_reset": 2, "core_hold": 3}[item.event]
+            tag = (item.carrier << 2) | (item.port << 4) | (item.burst_pos << 9) | (item.parity << 12)
+            mark = 1 if item.mark else 0
+            words.append((0x01 << 120) | (item.wave << 104) | (item.gain << 88) | (tag << 72)
+                         | (item.spacing << 56) | (item.pacing << 52) | (item.first_beat << 43)
+                         | (item.last_beat << 34) | (event << 30) | (item.event_beat << 21)
+                         | (item.event_length << 5) | (mark << 4))
+        elif isinstance(item, Config):
+            words += [(0x02 << 120) | word for word in item.words]
+        elif isinstance(item, Idle):
+            words.append((0x03 << 120) | item.cycles)
+        elif isinstance(item, WaitWalk):
+            latency = item.latency_ns // 10
+            words.append((0x04 << 120) | (latency << 48) | (item.timeout_us << 16) | item.walks)
+        elif isinstance(item, Tready):
+            words.append((0x05 << 120) | (item.high_max << 32) | (item.low_max << 16) | item.mode)
+        elif isinstance(item, Reset):
+            words.append((0x07 << 120) | ({"core": 1, "rx": 2}[item.kind] << 32) | item.cycles)
+    words.append(0x0F << 120)
+    return words
+
+
+def signed32(value):
+    return max(-(1 << 31), min((1 << 31) - 1, value)) & 0xFFFFFFFF
+
+
+def expect_words(walks):
+    words = []
+    for walk in walks:
+        for beam in walk.beams:
+            words.append((0xB << 60) | (len(beam.groups) << 57) | (beam.slot << 50)
+                         | (beam.carrier << 48) | (beam.cell << 45) | (beam.ssb << 39)
+                         | (beam.n_id << 29))
+            words.append((beam.rsrp[0] << 50) | (beam.rsrp[1] << 40)
+                         | (beam.noise[0] << 30) | (beam.noise[1] << 20))
+            groups = beam.groups + [0] * (2 - len(beam.groups))
+            words.append((groups[0] << 16) | groups[1])
+            for alt in beam.alternatives:
+                words.append((alt.empty << 62) | ((1 if alt.checked else 0) << 61)
+                             | (alt.bins[0] << 7) | alt.bins[1])
+                words.append((signed32(alt.mean[0]) << 32) | signed32(alt.mean[1]))
+                words.append((alt.spread[0] << 32) | min(alt.spread[1], 0xFFFFFFFF))
+        status = walk.status
+        relation = status.relation or (0, 0, 0)
+        words.append((0x5 << 60) | ((1 if status.relation else 0) << 3) | status.figure)
+        clip = lambda pair, top: (min(pair[0], top), min(pair[1], top))
+        received = clip(status.received, sm.COUNTER_MAX)
+        dropped = clip(status.dropped, sm.COUNTER_MAX)
+        computed = clip(status.computed, sm.COUNTER_MAX)
+        saturated = clip(status.saturated, sm.SATURATION_MAX)
+        words.append((received[0] << 48) | (received[1] << 32) | (dropped[0] << 16) | dropped[1])
+        words.append((computed[0] << 48) | (computed[1] << 32) | (saturated[0] << 16) | saturated[1])
+        words.append((relation[0] << 48) | (relation[1] << 32) | (relation[2] << 16)
+                     | getattr(status, "figure_jobs", 0))
+    words.append(0xE << 60)
+    return words
+
+
+def estimate_us(run):
+    total = 0.0
+    for item in run.schedule:
+        if isinstance(item, CarrierPort):
+            total += max(item.spacing, item.last_beat - item.first_beat) * RX_PERIOD_NS / 1000
+        elif isinstance(item, Idle):
+            total += item.cycles * RX_PERIOD_NS / 1000
+        elif isinstance(item, Config):
+            total += len(item.words) * RX_PERIOD_NS / 1000
+        elif isinstance(item, WaitWalk):
+            total += 10
+    return total
+
+
+def write_run(run):
+    model = sm.BlockModel(run.waves, track_beams=run.track_beams)
+    walks = model.run(run.schedule)
+    for index, figure in run.figures.items():
+        walks[index].status.figure, walks[index].status.figure_jobs = figure
+    for index, relation in run.relations.items():
+        walks[index].status.relation = relation
+
+    directory = CASES / run.name
+    directory.mkdir(parents=True, exist_ok=True)
+    beats = [b for wave in run.waves for b in wave.beats()]
+    watchdog = int(estimate_us(run) * 2 + 200)
+    (directory / "wave.hex").write_text(header(run, "Sample beats") + hex_lines(64, beats))
+    (directory / "stim.hex").write_text(header(run, "Stimulus") + hex_lines(128, stim_words(run, walks, watchdog)))
+    (directory / "expect.hex").write_text(header(run, "Expected report") + hex_lines(64, expect_words(walks)))
+    beams = sum(len(w.beams) for w in walks)
+    print(f"{run.name:13s} {len(run.waves):3d} waves {len(walks):2d} walks {beams:4d} beams"
+          f" {estimate_us(run):7.1f} us")
+    return walks
+
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+def run_workload():
+    run = Run("workload", 101, track_beams=False, auto_wait=False)
+    ids = {(c, s): 8 * c + 3 * s + 40 * c + 1 for c in range(3) for s in range(8)}
+    waves = {}
+    for carrier in range(3):
+        for variant in range(2):
+            cells = []
+            for slot in range(8):
+                delays = sorted(run.rng.uniform(-4, 20, 1 + (slot % 2)))
+                amplitude = BASE_AMPLITUDE * 10 ** (run.rng.uniform(-6, 0) / 20)
+                cells.append(run.cell(ids[(carrier, slot)], int(run.rng.integers(8)),
+                                      delays, amplitude=amplitude))
+            waves[(carrier, variant)] = run.wave(cells)
+    quiet = run.wave([])
+    run.setup(ids, confirm=7)
+
+    # paced burst, eight cells a carrier
+    for port in range(4):
+        for carrier in range(3):
+            run.cp(waves[(carrier, port % 2)], carrier, port, 0)
+    run.next_burst()
+    run.cp(quiet, 3, 7)
+    run.wait()
+
+    # From idle lanes, one carrier-port and then two back to back. The spans
+    # differ by four rounds of the lanes. Each burst opens with a
+    # carrier-port of its own 5 us ahead, so the walk and slot search of the
+    # burst before are over. After the pair, the next burst's first
+    # carrier-port must wait until the first half is released (about 2.7 us)
+    # and come before the lanes drain (about 4.9 us).
+    for count, trigger in ((1, BEATS), (2, 1770 - BEATS)):
+        run.next_burst()
+        run.cp(quiet, 3, 7)
+        run.wait()
+        run.idle(5)
+        for index in range(count):
+            run.cp(waves[(index, 0)], index, 0, 1, spacing=0 if index == 0 else BEATS,
+                   mark=index == 0)
+        run.next_burst()
+        run.cp(quiet, 3, 7, spacing=trigger)
+        run.wait()
+
+    # saturating bursts: both RE buffer halves fill and carrier-ports drop
+    for burst in range(2):
+        run.next_burst()
+        for index in range(8):
+            carrier = index % 3
+            run.cp(waves[(carrier, index % 2)], carrier, index, 2, spacing=BEATS, may_drop=True)
+    run.idle(8)
+    run.next_burst()
+    run.cp(quiet, 3, 7)
+    run.wait()
+
+    run.figures = {0: (1, 8 * 12), 2: (2, 8), 4: (3, 16)}
+    run.relations = {7: (8, 34, 43)}
+    return run
+
+
+def reset_case(run, kind, beat, leftover, cells, waves, quiet):
+    """One reset in mid-traffic, configuration at the first cycle after it."""
+    run.cp(waves[0][0], 0, 0, 1, event=kind, event_beat=beat, event_length=10,
+           last_beat=min(BEATS, beat + 10))
+    run.setup(cells, nops=6)
+    if leftover:
+        run.cp(waves[0][0], 0, 0, 1, first_beat=beat + 10, spacing=0)
+
+
+def run_reset(kind, seed):
+    run = Run(f"reset_{kind}", seed)
+    cells = {(0, 0): 137, (1, 2): 602}
+    waves = [[run.single(137, 2, 3.0)], [run.single(602, 5, 9.5)]]
+    quiet = run.wave([])
+    run.setup(cells)
+
+    def two_bursts(first_pos):
+        for burst in range(2):
+            if burst:
+                run.new_burst(quiet)
+            run.cp(waves[0][0], 0, 0, first_pos, spacing=0 if burst == 0 else CP_SPACING)
+            run.cp(waves[1][0], 1, 1, first_pos)
+        run.new_burst(quiet)
+
+    two_bursts(1)
+    cases = [(1, False), (128 + 60, True), (256 + 127, False)]
+    for beat, leftover in cases:
+        if kind == "core":
+            reset_case(run, "core_reset", beat, leftover, cells, waves, quiet)
+            two_bursts(1)
+        else:
+            # a packet cut by a reset must not reach the active set
+            run.config([cell_word(0, 0, 1, 900), detect_word(0, 1, 2, 16)])
+            run.schedule.append(Reset("rx"))
+            run.config([cell_word(1, 2, 1, 901)])
+            reset_case(run, "rx_reset", beat, leftover, cells, waves, quiet)
+            run.cp(waves[0][0], 0, 0, 1, spacing=0)
+            run.cp(waves[1][0], 1, 1, 1)
+            run.new_burst(quiet)
+    return run
+
+
+def run_overflow():
+    run = Run("overflow", 104)
+    cells = {(0, 0): 211, (1, 0): 388, (2, 0): 45}
+    near = run.single(211, 6, 2.0)
+    far = run.single(211, 6, 18.0)
+    second = run.single(388, 1, 7.0)
+    third = run.single(45, 3, 11.0)
+    quiet = run.wave([])
+    run.setup(cells)
+    for burst in range(2):
+        if burst:
+            run.new_burst(quiet)
+        run.cp(near, 0, 0, 2)
+        if burst:
+            run.cp(far, 0, 1, 2, event="core_hold", event_beat=150, event_length=300)
+        else:
+            run.cp(far, 0, 1, 2)
+        run.cp(second, 1, 0, 2)
+        run.cp(third, 2, 0, 2)
+    run.new_burst(quiet)
+    return run
+
+
+def run_backpressure():
+    run = Run("backpressure", 105)
+    cells = {(0, 0): 17, (1, 1): 555, (2, 2): 1006}
+    waves = []
+    for carrier, n_id in enumerate((17, 555, 1006)):
+        waves.append([run.single(n_id, h, 2.0 + 3 * carrier + h / 2) for h in (1, 5)])
+    quiet = run.wave([])
+    run.tready(1, 3000, 40)
+    run.setup(cells)
+
+    def six():
+        for port in range(2):
+            for carrier in range(3):
+                run.cp(waves[carrier][port], carrier, port, 4)
+
+    six()
+    for _ in range(3):
+        run.new_burst(quiet)
+        run.wait(timeout_us=400)
+        six()
+    run.new_burst(quiet)
+    run.wait(timeout_us=400)
+    return run
+
+
+def run_config():
+    run = Run("config", 106)
+    old = run.single(100, 3, 4.0)
+    new = run.single(517, 6, 8.0)
+    added = run.single(42, 0, 1.5)
+    kept = run.single(250, 2, 6.0)
+    other = run.single(301, 4, 3.0)
+    ignored = run.single(77, 7, 2.0)
+    quiet = run.wave([])
+    run.setup({(0, 0): 100, (1, 2): 301, (2, 0): 250})
+
+    # burst 1, with a packet that never commits
+    run.cp(old, 0, 0, 0)
+    run.config([cell_word(1, 3, 1, 77), detect_word(0, 1, 2, 16)])
+    run.cp(other, 1, 0, 0)
+    run.cp(ignored, 1, 1, 0)
+    run.cp(kept, 2, 0, 0)
+
+    # burst 2: N_ID change, an enable and a disable in mid-burst
+    run.new_burst(quiet)
+    run.cp(old, 0, 0, 0)
+    run.cp(other, 1, 0, 0)
+    run.cp(kept, 2, 0, 0)
+    run.idle(8)
+    run.config([cell_word(0, 0, 1, 517), (0x7 << 60) | 0x3FF, cell_word(0, 1, 1, 42),
+                cell_word(1, 2, 0, 301), COMMIT_WORD])
+    run.cp(new, 0, 0, 0)
+    run.cp(added, 0, 1, 0)
+    run.cp(other, 1, 0, 0)
+    run.cp(ignored, 1, 1, 0)
+    run.cp(kept, 2, 0, 0)
+
+    # burst 3 shows the new cells
+    run.new_burst(quiet)
+    run.cp(new, 0, 0, 0)
+    run.cp(added, 0, 1, 0)
+    run.cp(kept, 2, 0, 0)
+    run.new_burst(quiet)
+    return run
+
+
+def run_profile_rmw():
+    run = Run("profile_rmw", 107, auto_wait=False)
+    cells = {(0, 0): 321, (1, 0): 722, (2, 0): 64}
+    shapes = {}
+    for carrier, n_id in enumerate((321, 722, 64)):
+        for h in (2, 7):
+            shapes[(carrier, h)] = {name: run.single(n_id, h, delay)
+                                    for name, delay in (("A", 2.0), ("B", 22.0), ("C", 6.0))}
+    quiet = run.wave([])
+    run.setup(cells)
+    beams = sorted(shapes)
+
+    for (carrier, h) in beams:
+        run.cp(shapes[(carrier, h)]["A"], carrier, 0, 3)
+    run.new_burst(quiet)
+    run.wait()
+    for (carrier, h) in beams:
+        run.cp(shapes[(carrier, h)]["A"], carrier, 0, 3)
+        run.cp(shapes[(carrier, h)]["B"], carrier, 1, 3)
+
+    # burst 3 races the walk of burst 2, which is stalled at random
+    run.next_burst()
+    run.tready(1, 2000, 8)
+    for (carrier, h) in beams:
+        run.cp(shapes[(carrier, h)]["C"], carrier, 2, 3)
+    run.new_burst(quiet)
+    run.wait(timeout_us=200)
+    return run
+
+
+def run_delay():
+    run = Run("delay", 108)
+    shift = 200.0 / BIN_NS
+    cells = {(0, 0): 12, (1, 0): 413, (2, 0): 814, (3, 0): 999, (3, 1): 506}
+    waves = {
+        (0, 0): run.single(12, 1, -shift),
+        (0, 1): run.single(12, 1, -shift),
+        (1, 0): run.single(413, 4, shift),
+        (1, 1): run.single(413, 4, shift),
+        (2, 0): run.wave([run.cell(814, 0, (0.0, 2 * shift))]),
+        (2, 1): run.wave([run.cell(814, 0, (0.0, 2 * shift))]),
+        (3, 0): run.wave([run.cell(999, 5, (1.3, 5.2, 9.1, 15.6), (0, -3, -6, -9))]),
+        (3, 1): run.single(506, 3, -shift, amplitude=BASE_AMPLITUDE / 2),
+    }
+    quiet = run.wave([])
+    run.setup(cells)
+    for burst in range(2):
+        if burst:
+            run.new_burst(quiet)
+        for (carrier, port), wave in sorted(waves.items()):
+            run.cp(wave, carrier, port, 5)
+    run.new_burst(quiet)
+    return run
+
+
+def run_levels():
+    run = Run("levels", 109)
+    cells = {(0, 0): 5, (1, 0): 640, (2, 0): 333}
+    to_amplitude = 256 / math.sqrt(240)
+    largest = run.single(5, 2, 1.0, amplitude=8000 * to_amplitude)
+    smallest = run.single(640, 6, 5.0, amplitude=6 * to_amplitude)
+    low = run.single(333, 1, 3.0)
+    high = run.single(333, 1, 19.0, amplitude=2 * BASE_AMPLITUDE)
+    quiet = run.wave([])
+    run.setup(cells)
+    for burst in range(2):
+        if burst:
+            run.new_burst(quiet)
+        run.cp(largest, 0, 0, 6)
+        run.cp(smallest, 1, 0, 6)
+        run.cp(low, 2, 0, 6)
+        run.cp(high, 2, 1, 6)
+    run.new_burst(quiet)
+    return run
+
+
+def run_burst_end():
+    run = Run("burst_end", 110)
+    cells = {(0, 0): 90, (1, 0): 190}
+    cells.update({(2, s): 290 + s for s in range(8)})
+    first = run.single(90, 1, 2.0)
+    second = run.single(190, 2, 5.0)
+    last = run.single(290, 3, 8.0)
+    quiet = run.wave([])
+    run.setup(cells)
+
+    # The last carrier-port of each burst has eight jobs (1.39 us of lane
+    # time) and nothing follows it for 10 us. The walk may need the next
+    # carrier-port in full (0.78 us), its transform and the burst-end pass,
+    # but not those eight jobs as well.
+    for burst in range(2):
+        if burst:
+            run.new_burst(quiet, mark=True)
+            run.wait(latency_ns=2600)
+        run.cp(first, 0, 0, 7)
+        run.cp(second, 1, 0, 7)
+        run.cp(last, 2, 0, 7)
+        run.idle(10)
+    run.new_burst(quiet, mark=True)
+    run.wait(latency_ns=2600)
+    return run
+
+
+def run_slots():
+    run = Run("slots", 111)
+    n_id = 713
+    cells = {(c, 0): n_id for c in range(4)}
+    waves = [run.single(n_id, h, 3.0 + h) for h in range(8)]
+    quiet = run.wave([])
+
+    def gain(delta):
+        return int(round(4096 * 2 ** (delta / 32)))
+
+    beams = [(c, pos, h) for c in range(4) for pos in range(8) for h in range(8)]
+    levels = {beam: 0.0 for beam in beams[:132]}
+
+    # bottom holders and the late beams that compete for their slots
+    weakest = {beams[5]: -40, beams[40]: -32, beams[77]: -24}
+    levels.update(weakest)
+    late = {beams[128]: -10, beams[129]: -24, beams[130]: -8, beams[131]: -30}
+    levels.update(late)
+    run.setup(cells, confirm=1, filt=1)
+
+    def send(levels_now):
+        for (carrier, pos, h), delta in sorted(levels_now.items()):
+            run.cp(waves[h], carrier, h, pos, gain=gain(delta))
+
+    send(levels)
+
+    # burst 2: levels move within the margin, three holders leave, two arrive
+    run.new_burst(quiet)
+    second = dict(levels)
+    second.update({beams[77]: -20, beams[129]: -27, beams[131]: -36, beams[40]: -29})
+    for gone in (beams[10], beams[11], beams[12]):
+        del second[gone]
+    second[beams[140]] = 4
+    second[beams[141]] = -36
+    send(second)
+
+    # burst 3 is a single carrier-port, so walk 3 shows the new slots
+    run.new_burst(quiet)
+    run.wait(timeout_us=200)
+    run.cp(waves[0], 0, 0, 0, gain=gain(0))
+    run.new_burst(quiet)
+    run.wait(timeout_us=200)
+
+    # core reset, then many new beams at once
+    run.cp(waves[1], 0, 1, 0, event="core_reset", event_beat=128 + 60, event_length=10,
+           last_beat=128 + 70)
+    run.setup({(c, 1): 808 for c in range(4)}, nops=6, confirm=1)
+    new_waves = [run.single(808, h, 6.0) for h in range(8)]
+    run.next_burst()
+    for index in range(24):
+        carrier, pos, h = index % 4, (index // 4) % 8, (index * 3) % 8
+        run.cp(new_waves[h], carrier, h, pos, spacing=CP_SPACING if index else 0,
+               gain=gain(-index))
+    run.new_burst(quiet)
+    run.cp(new_waves[0], 0, 0, 0)
+    run.new_burst(quiet)
+    run.wait(timeout_us=200)
+    return run
+
+
+def run_even_pacing():
+    run = Run("even_pacing", 112)
+    cells = {}
+    present = {0: 0, 1: 3, 2: 5}
+    for carrier in range(3):
+        for slot in range(8):
+            cells[(carrier, slot)] = 100 * carrier + 11 * slot + 7
+    waves = {(c, p): run.single(cells[(c, present[c])], 2 * p + c, 2.0 + 4 * c + p)
+             for c in range(3) for p in range(2)}
+    quiet = run.wave([])
+    run.setup(cells)
+    for burst in range(3):
+        if burst:
+            run.new_burst(quiet, pacing=1)
+        if burst < 2:
+            for port in range(2):
+                for carrier in range(3):
+                    run.cp(waves[(carrier, port)], carrier, port, 2, pacing=1)
+    return run
+
+
+RUNS = {
+    "workload": run_workload,
+    "reset_core": lambda: run_reset("core", 102),
+    "reset_rx": lambda: run_reset("rx", 103),
+    "overflow": run_overflow,
+    "backpressure": run_backpressure,
+    "config": run_config,
+    "profile_rmw": run_profile_rmw,
+    "delay": run_delay,
+    "levels": run_levels,
+    "burst_end": run_burst_end,
+    "slots": run_slots,
+    "even_pacing": run_even_pacing,
+}
+
+
+def main(names):
+    if selftest.run(None, quiet=True):
+        sys.exit("sequence self-test failed")
+    for name in names or RUNS:
+        write_run(RUNS[name]())
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])

@@ -1,0 +1,152 @@
+#!/usr/bin/env python3
+# ============================================================================
+# selftest.py : checks of the NR sequence generators
+# ============================================================================
+"""Compares the generators of nr.py with second, independent computations.
+
+--inject NAME corrupts one reference on purpose (gold, sss or dmrs), and
+the test must then fail.
+"""
+
+import argparse
+import sys
+
+import numpy as np
+
+import nr
+
+
+# ----------------------------------------------------------------------------
+# Gold sequence by a GF(2) matrix advance
+# ----------------------------------------------------------------------------
+
+def _step_matrix(taps):
+    """Columns of the one-step map of a 31-bit shift register state."""
+    columns = []
+    for bit in range(31):
+        state = 1 << bit
+        feedback = 0
+        for tap in taps:
+            feedback ^= (state >> tap) & 1
+        columns.append((state >> 1) | (feedback << 30))
+    return columns
+
+
+def _apply(columns, state):
+    result = 0
+    bit = 0
+    while state:
+        if state & 1:
+            result ^= columns[bit]
+        state >>= 1
+        bit += 1
+    return result
+
+
+def _compose(outer, inner):
+    return [_apply(outer, column) for column in inner]
+
+
+def _power(columns, exponent):
+    result = [1 << bit for bit in range(31)]
+    base = columns
+    while exponent:
+        if exponent & 1:
+            result = _compose(base, result)
+        base = _compose(base, base)
+        exponent >>= 1
+    return result
+
+
+def gold_by_matrix(c_init, length, offset=nr.GOLD_OFFSET):
+    x1_step = _step_matrix((3, 0))
+    x2_step = _step_matrix((3, 2, 1, 0))
+    x1 = _apply(_power(x1_step, offset), 1)
+    x2 = _apply(_power(x2_step, offset), c_init)
+    out = []
+    for _ in range(length):
+        out.append((x1 ^ x2) & 1)
+        x1 = _apply(x1_step, x1)
+        x2 = _apply(x2_step, x2)
+    return np.array(out, dtype=np.uint8)
+
+
+# ----------------------------------------------------------------------------
+# SSS by integer shift registers
+# ----------------------------------------------------------------------------
+
+def _m_sequence_register(taps):
+    state = 1
+    out = []
+    for _ in range(127):
+        out.append(state & 1)
+        feedback = 0
+        for tap in taps:
+            feedback ^= (state >> tap) & 1
+        state = (state >> 1) | (feedback << 6)
+    return np.array(out)
+
+
+def sss_by_register(n_id, x0_taps=(4, 0)):
+    x0 = 1 - 2 * _m_sequence_register(x0_taps)
+    x1 = 1 - 2 * _m_sequence_register((1, 0))
+    n_id1, n_id2 = divmod(n_id, 3)
+    m0 = 15 * (n_id1 // 112) + 5 * n_id2
+    m1 = n_id1 % 112
+    return np.roll(x0, -m0) * np.roll(x1, -m1)
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+def run(inject, quiet=False):
+    failures = []
+
+    def check(name, ok):
+        if not quiet or not ok:
+            print(f"{'pass' if ok else 'FAIL'}  {name}")
+        if not ok:
+            failures.append(name)
+
+    offset = nr.GOLD_OFFSET - 1 if inject == "gold" else nr.GOLD_OFFSET
+    for c_init in (0, 1, 0x12345, (1 << 31) - 1, nr.dmrs_c_init(1007, 7)):
+        check(f"gold c_init {c_init:#x}, 288 bits",
+              np.array_equal(nr.gold(c_init, 288),
+                             gold_by_matrix(c_init, 288, offset)))
+
+    # x0 and x1 of the SSS from their first seven values onwards
+    prefix = [int(v) for v in "100000010010011"]
+    check("SSS x0 prefix", nr._SSS_X0[:15] == prefix)
+    check("SSS m-sequences balanced",
+          sum(nr._SSS_X0) == 64 and sum(nr._SSS_X1) == 64)
+
+    x0_taps = (3, 0) if inject == "sss" else (4, 0)
+    check("SSS of all 1008 N_ID",
+          all(np.array_equal(nr.sss(n), sss_by_register(n, x0_taps))
+              for n in range(1008)))
+    check("SSS distinct over N_ID",
+          len({nr.sss(n).tobytes() for n in range(1008)}) == 1008)
+
+    # c_init for L_max = 64: 2^11 (i+1)(N_ID/4+1) + 2^6 (i+1) + N_ID mod 4
+    expected = (2048 * 8 * 252 + 64 * 8 + 3) if inject != "dmrs" else 0
+    check("DMRS c_init N_ID 1007 i_SSB 7", nr.dmrs_c_init(1007, 7) == expected)
+    places = nr.dmrs_positions(517)
+    check("DMRS 144 REs, v = 1",
+          len(places) == 144 and places[0] == (1, 1) and places[60] == (2, 1)
+          and places[72] == (2, 193) and places[-1] == (3, 237))
+
+    if not quiet:
+        print(f"{len(failures)} failed")
+    return 1 if failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--inject", choices=("gold", "sss", "dmrs"))
+    args = parser.parse_args()
+    sys.exit(run(args.inject))
+
+
+if __name__ == "__main__":
+    main()

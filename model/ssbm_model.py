@@ -1,0 +1,748 @@
+# ============================================================================
+# ssbm_model.py : reference model of the measurement and report
+# ============================================================================
+"""Expected report of a stimulus schedule, with the accuracy bounds.
+
+Values that the block estimates (rsrp, noise, delays) are carried as integer
+intervals: the ideal floating-point value widened by the tolerance of the
+interface specification, section 8. Decisions taken on such values
+(detection, slot ranking) must be decided by the intervals, otherwise the
+schedule is rejected with AmbiguousCase, so that every expected beat follows
+from the specification alone.
+"""
+
+import math
+from dataclasses import dataclass, field
+
+import numpy as np
+
+import nr
+
+LOG_TOLERANCE = 0.5 * 16 / (10 * math.log10(2))
+DELAY_TOLERANCE = 0.5
+BIN_SLACK_DB = 0.5
+PROFILE_UNIT = 4096.0
+SLOTS = 128
+COUNTER_MAX = 0xFFFF
+SATURATION_MAX = 0x3FFF
+
+# Profile scale: the interface does not tie a bin to RE power. The model
+# takes the unnormalised sum over subcarriers, and trusts a profile only when
+# it neither vanishes at 2^-18 of that scale (a 1/512-normalised transform)
+# nor saturates at it.
+PROFILE_GAIN_RANGE = (1.0, float(1 << 18))
+
+RESET_CONFIG = dict(det_threshold=64, confirm_count=2, filter_shift=2,
+                    margin=16, report_period=4, rel_threshold=5,
+                    first_threshold=64)
+
+
+class AmbiguousCase(Exception):
+    pass
+
+
+def log16(power):
+    return 16.0 * math.log2(power) if power > 0 else -1e9
+
+
+def log_interval(values):
+    low = math.ceil(min(log16(v) for v in values) - LOG_TOLERANCE)
+    high = math.floor(max(log16(v) for v in values) + LOG_TOLERANCE)
+    return (max(0, min(1023, low)), max(0, min(1023, high)))
+
+
+def hull(a, b):
+    if a is None:
+        return b
+    if b is None:
+        return a
+    return (min(a[0], b[0]), max(a[1], b[1]))
+
+
+def add(counter, low, high=None):
+    return (counter[0] + low, counter[1] + (low if high is None else high))
+
+
+# ----------------------------------------------------------------------------
+# Waveforms
+# ----------------------------------------------------------------------------
+
+@dataclass
+class Cell:
+    n_id: int
+    hypothesis: int
+    paths: list
+    amplitude: float
+
+
+class Waveform:
+    """Samples of one carrier-port: cells, channels, noise, 16-bit rounding."""
+
+    def __init__(self, cells, noise_rms, seed):
+        rng = np.random.default_rng(seed)
+        self.cells = cells
+        self.clean = {}
+        total = np.zeros((3, nr.FFT_SIZE), dtype=np.complex128)
+        for cell in cells:
+            response = nr.channel_response(cell.paths) * cell.amplitude
+            res = nr.block_grid(cell.n_id, cell.hypothesis, rng) * response[None, :]
+            self.clean[cell.n_id] = (cell, response, res)
+            total += nr.grid_to_time(res)
+        noise = (rng.standard_normal((3, nr.FFT_SIZE))
+                 + 1j * rng.standard_normal((3, nr.FFT_SIZE))) * noise_rms / math.sqrt(2)
+        total += noise
+        self.i = np.clip(np.floor(total.real + 0.5), -32768, 32767).astype(np.int64)
+        self.q = np.clip(np.floor(total.imag + 0.5), -32768, 32767).astype(np.int64)
+
+    def beats(self):
+        words = []
+        for symbol in range(3):
+            for pair in range(128):
+                word = 0
+                for half in range(2):
+                    n = 2 * pair + half
+                    word |= (int(self.i[symbol, n]) & 0xFFFF) << (32 * half)
+                    word |= (int(self.q[symbol, n]) & 0xFFFF) << (32 * half + 16)
+                words.append(word)
+        return words
+
+
+def apply_gain(values, gain):
+    """Sample scaling of the testbench: (s g + 2048) >> 12, saturated."""
+    scaled = (values * gain + 2048) >> 12
+    return np.clip(scaled, -32768, 32767)
+
+
+# ----------------------------------------------------------------------------
+# One cell-port
+# ----------------------------------------------------------------------------
+
+@dataclass
+class CellPort:
+    hypothesis: int
+    rsrp: tuple
+    noise: tuple
+    profile: np.ndarray
+    paths: list
+    detected: bool
+
+
+def re_sets(n_id):
+    sss = [(s - 1, k) for s, k in nr.sss_positions()]
+    pilots = [(s - 1, k) for s, k in nr.dmrs_positions(n_id)]
+    return {"sss": sss, "dmrs": pilots, "both": sss + pilots}
+
+
+def mean_power(values, places):
+    return float(np.mean([abs(values[s, k]) ** 2 for s, k in places]))
+
+
+class Measurer:
+    def __init__(self, waveforms):
+        self.waveforms = waveforms
+        self.cache = {}
+
+    def grid(self, wave_index, gain):
+        key = ("grid", wave_index, gain)
+        if key not in self.cache:
+            wave = self.waveforms[wave_index]
+            samples = apply_gain(wave.i, gain) + 1j * apply_gain(wave.q, gain)
+            self.cache[key] = (nr.time_to_grid(samples), samples)
+        return self.cache[key]
+
+    def saturations(self, wave_index, gain):
+        """RE components clipped at 127 after the energy shift, as a range.
+
+        The shift is max(0, floor((floor(log2 E) + 1) / 2) - 5) of the
+        symbol energy E, and an RE is round(Y / 2^s). Components within one
+        LSB of the clipping level may go either way.
+        """
+        key = ("saturation", wave_index, gain)
+        if key not in self.cache:
+            grid, samples = self.grid(wave_index, gain)
+            low = high = 0
+            for symbol in range(3):
+                energy = int(sum(int(v.real) ** 2 + int(v.imag) ** 2 for v in samples[symbol]))
+                shift = 0 if energy == 0 else max(0, (energy.bit_length() - 1 + 1) // 2 - 5)
+                parts = np.abs(np.concatenate([grid[symbol].real, grid[symbol].imag])) / 2 ** shift
+                low += int(np.sum(parts > 128.5))
+                high += int(np.sum(parts > 126.5))
+            self.cache[key] = (low, high)
+        return self.cache[key]
+
+    def measure(self, wave_index, gain, n_id, det_threshold):
+        key = ("cell", wave_index, gain, n_id, det_threshold)
+        if key in self.cache:
+            return self.cache[key]
+        wave = self.waveforms[wave_index]
+        result = None
+        if n_id not in wave.clean and det_threshold < 32:
+            raise AmbiguousCase(f"absent N_ID {n_id} with det_threshold {det_threshold}")
+        if n_id in wave.clean:
+            cell, response, res = wave.clean[n_id]
+            scale = gain / 4096.0
+            grid, _ = self.grid(wave_index, gain)
+            own = res * scale
+            noise = grid - own
+            places = re_sets(n_id)
+            rsrp = log_interval([mean_power(own, places["sss"]),
+                                 mean_power(own, places["both"])])
+            noise_power = log_interval([mean_power(noise, places[name])
+                                        for name in ("sss", "dmrs", "both")])
+            margin = (rsrp[0] - noise_power[1], rsrp[1] - noise_power[0])
+            if margin[0] >= det_threshold:
+                detected = True
+            elif margin[1] < det_threshold:
+                detected = False
+            else:
+                raise AmbiguousCase(f"detection of N_ID {n_id} on waveform {wave_index}"
+                                    f" gain {gain}: rsrp - noise {margin}, threshold {det_threshold}")
+            padded = np.zeros(nr.PROFILE_SIZE, dtype=np.complex128)
+            padded[:nr.SUBCARRIERS] = response * scale
+            profile = np.abs(np.fft.ifft(padded) * nr.PROFILE_SIZE) ** 2 / PROFILE_UNIT
+            paths = [delay for gain_, delay in cell.paths if abs(gain_) > 0]
+            result = CellPort(cell.hypothesis, rsrp, noise_power, profile, paths, detected)
+        self.cache[key] = result
+        return result
+
+
+# ----------------------------------------------------------------------------
+# Profile moments
+# ----------------------------------------------------------------------------
+
+@dataclass
+class Moments:
+    empty: int
+    bins: tuple
+    mean: tuple
+    spread: tuple
+    checked: bool
+
+
+def report_fields(profile, delays, rel_threshold):
+    """Interface section 6.2 on integer bins, delays being absolute bins."""
+    peak = max(profile)
+    threshold = peak >> rel_threshold
+    m0 = m1 = m2 = 0
+    for power, n in zip(profile, delays):
+        if power >= threshold:
+            m0 += power
+            m1 += n * power
+            m2 += n * n * power
+    if m0 == 0:
+        return 0, 0
+    variance = m0 * m2 - m1 * m1
+    return (m1 << 16) // m0, math.isqrt(variance << 32) // m0
+
+
+def moments(contributions, rel_threshold, settled=True):
+    """Expected fields of beats A and B for a sum of cell-port profiles.
+
+    The model's own profile is the unnormalised inverse transform of the
+    ideal channel, in units of 2^12 LSB^2, with the slot's saturation, and
+    the moments are the exact integer arithmetic of section 6.2 on it.
+    """
+    if not contributions:
+        return Moments(1, (0, 0), (0, 0), (0, 0), True)
+    total = sum(c.profile for c in contributions)
+    paths = sorted({d for c in contributions for d in c.paths})
+    first = math.floor(min(paths))
+    delays = list(range(first - 8, first + 41))
+    power = total[np.array(delays) % nr.PROFILE_SIZE]
+    bins = [min(int(p), (1 << 32) - 1) for p in power]
+    peak = max(bins)
+    low_gain, high_gain = PROFILE_GAIN_RANGE
+    trusted = (peak / high_gain * low_gain >= 64
+               and peak < 2 ** 31
+               and max(paths) - min(paths) <= 26
+               and (settled or (min(paths) >= -5 and max(paths) <= 50)))
+    mean, spread = report_fields(bins, delays, rel_threshold)
+    threshold = peak / 2 ** rel_threshold
+    slack = 10 ** (BIN_SLACK_DB / 10)
+    bins_low = int(sum(p >= threshold * slack for p in power)) - 2 * len(paths)
+    bins_high = int(sum(p >= threshold / slack for p in power)) + 2 * len(paths)
+    half = int(DELAY_TOLERANCE * 65536)
+    return Moments(0 if trusted else 3,
+                   (max(1, bins_low), min(64, bins_high)),
+                   (mean - half, mean + half),
+                   (max(0, spread - half), spread + half),
+                   trusted)
+
+
+# ----------------------------------------------------------------------------
+# Schedule items
+# ----------------------------------------------------------------------------
+
+@dataclass
+class CarrierPort:
+    wave: int
+    carrier: int
+    port: int
+    burst_pos: int
+    parity: int
+    gain: int = 4096
+    spacing: int = 934
+    pacing: int = 0
+    first_beat: int = 0
+    last_beat: int = 384
+    event: str = ""
+    event_beat: int = 0
+    event_length: int = 0
+    may_drop: bool = False
+    mark: bool = False
+
+
+@dataclass
+class Reset:
+    kind: str
+    cycles: int = 10
+
+
+@dataclass
+class Config:
+    words: list
+
+
+@dataclass
+class Idle:
+    cycles: int
+
+
+@dataclass
+class WaitWalk:
+    walks: int
+    timeout_us: int = 60
+    latency_ns: int = 0
+
+
+@dataclass
+class Tready:
+    mode: int
+    low_max: int = 0
+    high_max: int = 0
+
+
+def cell_word(carrier, slot, enable, n_id):
+    return (0x1 << 60) | (carrier << 56) | (slot << 52) | (enable << 48) | n_id
+
+
+def detect_word(det_threshold=64, confirm_count=2, filter_shift=2, margin=16):
+    return ((0x2 << 60) | (margin << 32) | (filter_shift << 24)
+            | (confirm_count << 16) | det_threshold)
+
+
+def report_word(report_period=4, rel_threshold=5, first_threshold=64):
+    return (0x3 << 60) | (first_threshold << 16) | (rel_threshold << 8) | report_period
+
+
+COMMIT_WORD = 0xF << 60
+NOP_WORD = 0
+
+
+# ----------------------------------------------------------------------------
+# Expected walks
+# ----------------------------------------------------------------------------
+
+@dataclass
+class BeamRecord:
+    slot: int
+    carrier: int
+    cell: int
+    ssb: int
+    n_id: int
+    rsrp: tuple
+    noise: tuple
+    groups: list
+    alternatives: list
+
+
+@dataclass
+class StatusRecord:
+    received: tuple
+    dropped: tuple
+    computed: tuple
+    saturated: tuple
+    relation: tuple = None
+    figure: int = 0
+
+
+@dataclass
+class Walk:
+    beams: list
+    status: StatusRecord = None
+
+
+@dataclass
+class Beam:
+    filtered: dict = field(default_factory=dict)
+    run: int = 0
+    confirmed: bool = False
+    slot: int = None
+    noise: tuple = None
+    seen_once: bool = False
+
+
+def filter_step(y, x, shift):
+    return y + ((x - y) >> shift)
+
+
+class BlockModel:
+    """Beam tracker, slots, profiles and report walks of sections 5 and 6."""
+
+    def __init__(self, waveforms, track_beams=True):
+        self.measurer = Measurer(waveforms)
+        self.track_beams = track_beams
+        self.walks = []
+        self.notes = []
+        self.group_count = 0
+        self.received = (0, 0)
+        self.rx_dropped = (0, 0)
+        self.core_reset()
+
+    # ------------------------------------------------------------------------
+    # Resets
+    # ------------------------------------------------------------------------
+
+    def core_reset(self):
+        self.config = dict(RESET_CONFIG)
+        self.cells = {(c, s): (0, 0) for c in range(4) for s in range(8)}
+        self.shadow = None
+        self.pending = None
+        self.beams = {}
+        self.slots = [None] * SLOTS
+        self.accumulated = [[] for _ in range(SLOTS)]
+        self.burst_seen = {}
+        self.period_cells = set()
+        self.settled = set()
+        self.parity = None
+        self.bursts = 0
+        self.computed = (0, 0)
+        self.core_dropped = (0, 0)
+        self.saturated = (0, 0)
+        self.open_walk = None
+        self.counting = []
+
+    def rx_reset(self):
+        self.received = (0, 0)
+        self.rx_dropped = (0, 0)
+        self.shadow = None
+
+    # ------------------------------------------------------------------------
+    # Configuration
+    # ------------------------------------------------------------------------
+
+    def config_word(self, word):
+        if self.shadow is None:
+            self.shadow = dict(config=dict(self.config), cells=dict(self.cells))
+        opcode = word >> 60
+        if opcode == 1:
+            key = ((word >> 56) & 3, (word >> 52) & 7)
+            self.shadow["cells"][key] = ((word >> 48) & 1, word & 0x3FF)
+        elif opcode == 2:
+            self.shadow["config"].update(det_threshold=word & 0x3FF,
+                                         confirm_count=(word >> 16) & 0xF,
+                                         filter_shift=(word >> 24) & 7,
+                                         margin=(word >> 32) & 0x3FF)
+        elif opcode == 3:
+            self.shadow["config"].update(report_period=word & 0xF,
+                                         rel_threshold=(word >> 8) & 0xF,
+                                         first_threshold=(word >> 16) & 0x3FF)
+        elif opcode == 0xF:
+            self.pending = self.shadow
+            self.shadow = None
+
+    def end_packet(self):
+        self.shadow = None
+
+    def apply_pending(self):
+        if self.pending is None:
+            return False
+        new = self.pending
+        self.pending = None
+        if new["config"]["report_period"] != self.config["report_period"] and self.bursts:
+            raise AmbiguousCase("report_period changed inside a report period")
+        changed = [key for key in self.cells if new["cells"][key] != self.cells[key]]
+        self.config = new["config"]
+        self.cells = new["cells"]
+        for carrier, slot in changed:
+            self.clear_cell(carrier, slot)
+        return bool(changed)
+
+    def clear_cell(self, carrier, cell):
+        for key in [k for k in self.beams if k[0] == carrier and k[1] == cell]:
+            beam = self.beams.pop(key)
+            if beam.slot is not None:
+                self.slots[beam.slot] = None
+                self.accumulated[beam.slot] = []
+        for key in [k for k in self.burst_seen if k[0] == carrier and k[1] == cell]:
+            del self.burst_seen[key]
+        self.settled.discard((carrier, cell))
+        self.period_cells.discard((carrier, cell))
+
+    # ------------------------------------------------------------------------
+    # Carrier-ports
+    # ------------------------------------------------------------------------
+
+    def carrier_port(self, cp, lost=False):
+        if lost:
+            if self.pending is not None:
+                raise AmbiguousCase("configuration pending on a dropped carrier-port")
+            self.received = add(self.received, 1)
+            self.rx_dropped = add(self.rx_dropped, 1)
+            self.end_packet()
+            return
+
+        changed = self.apply_pending()
+        self.end_packet()
+        if self.parity is not None and cp.parity != self.parity:
+            if changed:
+                raise AmbiguousCase("configuration change on the first carrier-port of a burst")
+            self.burst_end()
+        self.parity = cp.parity
+        racing = self.open_walk is not None
+
+        self.received = add(self.received, 1)
+        if cp.may_drop:
+            self.rx_dropped = add(self.rx_dropped, 0, 1)
+        low, high = self.measurer.saturations(cp.wave, cp.gain)
+        self.saturated = (min(self.saturated[0] + low, SATURATION_MAX),
+                          min(self.saturated[1] + high, SATURATION_MAX))
+        jobs = [(cell, n_id) for (carrier, cell), (enable, n_id) in sorted(self.cells.items())
+                if carrier == cp.carrier and enable]
+        self.computed = add(self.computed, 0 if cp.may_drop else len(jobs), len(jobs))
+        if not self.track_beams:
+            return
+        if cp.may_drop:
+            raise AmbiguousCase("a carrier-port that may be dropped while beams are tracked")
+
+        for cell, n_id in jobs:
+            result = self.measurer.measure(cp.wave, cp.gain, n_id, self.config["det_threshold"])
+            if result is None or not result.detected:
+                continue
+            key = (cp.carrier, cell, cp.burst_pos * 8 + result.hypothesis)
+            self.burst_seen.setdefault(key, []).append(result)
+            self.period_cells.add((cp.carrier, cell))
+            beam = self.beams.get(key)
+            if racing:
+                self.racing_contribution(key, result)
+            elif beam is not None and beam.slot is not None:
+                self.accumulated[beam.slot].append((result, None, None))
+
+    def racing_contribution(self, key, result):
+        """A profile finishing during a walk lands before or after its read.
+
+        Group bit 1 means before the read, in the open walk; bit 0 means
+        after it, in the next period, or nowhere when the beam has no slot
+        at that time.
+        """
+        walk, snapshot = self.open_walk
+        old_slot = snapshot.get(key)
+        beam = self.beams.get(key)
+        new_slot = beam.slot if beam is not None else None
+        if old_slot is None and new_slot is None:
+            return
+        if old_slot is not None and new_slot is not None and old_slot != new_slot:
+            raise AmbiguousCase(f"beam {key} changes slot while its profile races the walk")
+        group = self.group_count
+        self.group_count += 1
+        if old_slot is not None:
+            for record in walk.beams:
+                if record.slot == old_slot:
+                    record.pending.append((result, group, 1))
+                    record.noise = hull(record.noise, result.noise)
+        if new_slot is not None:
+            self.accumulated[new_slot].append((result, group, 0))
+
+    # ------------------------------------------------------------------------
+    # Bursts and report boundaries
+    # ------------------------------------------------------------------------
+
+    def burst_end(self):
+        config = self.config
+        for key, beam in self.beams.items():
+            if key not in self.burst_seen:
+                beam.run = 0
+                beam.confirmed = False
+        for key, results in self.burst_seen.items():
+            beam = self.beams.setdefault(key, Beam())
+            x = (max(r.rsrp[0] for r in results), max(r.rsrp[1] for r in results))
+            if not beam.seen_once:
+                beam.filtered = {"restart": x, "continue": x}
+            else:
+                shift = config["filter_shift"]
+                cont = beam.filtered["continue"]
+                beam.filtered["continue"] = (filter_step(cont[0], x[0], shift),
+                                             filter_step(cont[1], x[1], shift))
+                if beam.run == 0:
+                    beam.filtered["restart"] = x
+                else:
+                    rest = beam.filtered["restart"]
+                    beam.filtered["restart"] = (filter_step(rest[0], x[0], shift),
+                                                filter_step(rest[1], x[1], shift))
+            beam.seen_once = True
+            beam.run = min(beam.run + 1, 7)
+            beam.confirmed = beam.run >= config["confirm_count"]
+            noise = None
+            for r in results:
+                noise = hull(noise, r.noise)
+            beam.noise = noise
+        self.burst_seen = {}
+        self.bursts += 1
+        if self.bursts >= max(1, config["report_period"]):
+            self.bursts = 0
+            self.report_boundary()
+
+    def filtered(self, beam):
+        return hull(beam.filtered["restart"], beam.filtered["continue"])
+
+    def report_boundary(self):
+        self.close_walk()
+        walk = Walk([])
+        snapshot = {}
+        for slot, key in enumerate(self.slots):
+            if key is None:
+                continue
+            beam = self.beams[key]
+            snapshot[key] = slot
+            record = BeamRecord(slot, key[0], key[1], key[2],
+                                self.cells[(key[0], key[1])][1],
+                                self.filtered(beam), beam.noise, [], [])
+            record.base = self.accumulated[slot]
+            record.pending = []
+            record.rel_threshold = self.config["rel_threshold"]
+            record.settled = (key[0], key[1]) in self.settled
+            walk.beams.append(record)
+        walk.status = StatusRecord(self.received, self.total_dropped(),
+                                   self.computed, self.saturated)
+        self.walks.append(walk)
+        self.counting.append(walk)
+        self.accumulated = [[] for _ in range(SLOTS)]
+
+        self.settled |= self.period_cells
+        self.period_cells = set()
+        self.assign_slots()
+        self.open_walk = (walk, snapshot)
+
+    def total_dropped(self):
+        return add(self.rx_dropped, *self.core_dropped)
+
+    def close_counters(self):
+        """Carrier-ports sent before the bench waits may reach any open status."""
+        for walk in self.counting:
+            walk.status.received = (walk.status.received[0], self.received[1])
+            walk.status.dropped = (walk.status.dropped[0], self.total_dropped()[1])
+            walk.status.computed = (walk.status.computed[0], self.computed[1])
+            walk.status.saturated = (walk.status.saturated[0], self.saturated[1])
+        self.counting = []
+
+    def close_walk(self):
+        if self.open_walk is None:
+            return
+        walk, _ = self.open_walk
+        for record in walk.beams:
+            self.finish_record(record)
+        self.open_walk = None
+
+    def finish_record(self, record):
+        contributions = record.base + record.pending
+        groups = sorted({g for _, g, _ in contributions if g is not None})
+        if len(groups) > 2:
+            raise AmbiguousCase(f"slot {record.slot} has more than two racing profiles")
+        record.groups = groups
+        for choice in range(1 << len(groups)):
+            bits = {g: (choice >> i) & 1 for i, g in enumerate(groups)}
+            chosen = [r for r, g, want in contributions if g is None or bits[g] == want]
+            record.alternatives.append(moments(chosen, record.rel_threshold, record.settled))
+
+    # ------------------------------------------------------------------------
+    # Slot assignment, section 5.4
+    # ------------------------------------------------------------------------
+
+    def assign_slots(self):
+        margin = self.config["margin"]
+        for slot, key in enumerate(self.slots):
+            if key is not None and not self.beams[key].confirmed:
+                self.beams[key].slot = None
+                self.slots[slot] = None
+        for key in sorted(self.beams):
+            beam = self.beams[key]
+            if not beam.confirmed or beam.slot is not None:
+                continue
+            if None in self.slots:
+                self.take_slot(key, self.slots.index(None))
+                continue
+            strength = self.filtered(beam)
+            holders = [(self.filtered(self.beams[k]), s) for s, k in enumerate(self.slots)]
+            floor_high = min(h[0][1] for h in holders)
+            bottom = [h for h in holders if h[0][0] <= floor_high]
+            if all(strength[1] - h[0][0] <= margin for h in bottom):
+                continue
+            if len(bottom) != 1:
+                raise AmbiguousCase(f"beam {key}: weakest holder not unique")
+            (weakest, slot), = bottom
+            if strength[0] - weakest[1] > margin:
+                self.beams[self.slots[slot]].slot = None
+                self.take_slot(key, slot)
+            elif strength[1] - weakest[0] > margin:
+                raise AmbiguousCase(f"beam {key} against slot {slot}: margin undecided")
+
+    def take_slot(self, key, slot):
+        self.slots[slot] = key
+        self.beams[key].slot = slot
+        self.accumulated[slot] = []
+
+    # ------------------------------------------------------------------------
+    # Schedule
+    # ------------------------------------------------------------------------
+
+    def run(self, schedule):
+        for item in schedule:
+            if isinstance(item, Config):
+                for word in item.words:
+                    self.config_word(word)
+            elif isinstance(item, WaitWalk):
+                self.close_walk()
+                self.close_counters()
+                item.walks = len(self.walks)
+            elif isinstance(item, Reset):
+                if self.open_walk is not None:
+                    raise AmbiguousCase("reset while a walk is open")
+                if item.kind == "core":
+                    self.core_reset()
+                else:
+                    self.rx_reset()
+            elif isinstance(item, CarrierPort):
+                self.schedule_carrier_port(item)
+        self.close_walk()
+        self.close_counters()
+        return self.walks
+
+    def schedule_carrier_port(self, cp):
+        if cp.first_beat > 0:
+            # leftover beats of a cut carrier-port: no symbol 1, so no new
+            # carrier-port, but a count is not excluded
+            self.received = add(self.received, 0, 1)
+            self.rx_dropped = add(self.rx_dropped, 0, 1)
+            self.end_packet()
+            return
+        if cp.event == "core_reset":
+            if self.open_walk is not None or self.counting:
+                raise AmbiguousCase("core reset while a walk is open")
+            self.received = add(self.received, 0, 1)
+            self.rx_dropped = add(self.rx_dropped, 0, 1)
+            self.core_reset()
+            return
+        if cp.event == "rx_reset":
+            if self.open_walk is not None:
+                raise AmbiguousCase("rx reset while a walk is open")
+            if self.parity is not None and cp.parity != self.parity:
+                raise AmbiguousCase("rx reset on the first carrier-port of a burst")
+            self.core_dropped = add(self.core_dropped, 0, 1)
+            self.rx_reset()
+            return
+        if cp.event == "core_hold":
+            if self.parity is not None and cp.parity != self.parity:
+                raise AmbiguousCase("overflow on the first carrier-port of a burst")
+            self.carrier_port(cp, lost=True)
+            return
+        self.carrier_port(cp)
