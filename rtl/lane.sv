@@ -27,4 +27,266 @@ module lane
   output logic                 out_last,
   output logic [127:0]         out_data
 );
+
+  // Phase B hands sample k to the transform at frame position k. It is
+  // started at this position, 34 cycles ahead of frame position 0.
+  localparam logic [8:0] START_POS = 9'd478;
+
+  // --------------------------------------------------------------------------
+  // Reset, read data registers, frame counter
+  // --------------------------------------------------------------------------
+
+  logic             rst;
+  logic [2:0]       data_valid;
+  logic [2:0][63:0] data;
+  logic [8:0]       frame_pos;
+
+  always_ff @(posedge clk) begin
+    rst <= ~rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      data_valid <= '0;
+    end else begin
+      data_valid <= rd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data <= rd_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_pos <= '0;
+    end else begin
+      frame_pos <= frame_pos + 9'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read ports
+  // --------------------------------------------------------------------------
+
+  logic [2:0]      a_push;
+  logic [6:0]      a_addr;
+  logic [2:0]      a_full;
+  logic [2:0]      a_data;
+  logic [2:0]      b_want;
+  logic [2:0][6:0] b_addr;
+  logic [2:0]      b_take;
+  logic [2:0]      b_data;
+
+  for (genvar m = 0; m < 3; m++) begin : g_port
+    lane_rd_port u_port (
+      .clk        (clk),
+      .rst        (rst),
+      .a_push     (a_push[m]),
+      .a_addr     (a_addr),
+      .a_full     (a_full[m]),
+      .b_want     (b_want[m]),
+      .b_addr     (b_addr[m]),
+      .b_take     (b_take[m]),
+      .rd_req     (rd_req[m]),
+      .rd_addr    (rd_addr[m]),
+      .rd_gnt     (rd_gnt[m]),
+      .data_valid (data_valid[m]),
+      .a_data     (a_data[m]),
+      .b_data     (b_data[m])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Phase A
+  // --------------------------------------------------------------------------
+
+  logic              a_done;
+  logic              a_take_job;
+  job_t              a_job;
+  logic [2:0]        a_hyp;
+  logic [9:0]        a_metric;
+  logic signed [7:0] a_delay;
+  logic [30:0]       a_x2_seed;
+
+  lane_phase_a u_phase_a (
+    .clk           (clk),
+    .rst           (rst),
+    .job_valid     (job_valid),
+    .job_ready     (job_ready),
+    .job           (job),
+    .rd_push       (a_push),
+    .rd_addr       (a_addr),
+    .rd_full       (a_full),
+    .rd_data_valid (a_data),
+    .rd_data       (data),
+    .done          (a_done),
+    .take          (a_take_job),
+    .done_job      (a_job),
+    .hyp           (a_hyp),
+    .metric        (a_metric),
+    .delay_est     (a_delay),
+    .x2_seed       (a_x2_seed)
+  );
+
+  // --------------------------------------------------------------------------
+  // Phase B and the job header it carries
+  // --------------------------------------------------------------------------
+
+  logic               b_ready;
+  logic               b_idle;
+  logic               b_start;
+  logic [4:0]         b_exponent;
+  logic signed [11:0] feed_i;
+  logic signed [11:0] feed_q;
+  logic               feed_first;
+  lane_result_t       b_header;
+  logic [2:0][4:0]    a_shift;
+
+  assign a_shift = {a_job.shift3, a_job.shift2, a_job.shift1};
+
+  lane_phase_b u_phase_b (
+    .clk           (clk),
+    .rst           (rst),
+    .job_valid     (a_done),
+    .job_take      (a_take_job),
+    .job_half      (a_job.half),
+    .job_n_id      (a_job.n_id),
+    .job_origin    (a_job.origin),
+    .job_shift     (a_shift),
+    .x2_seed       (a_x2_seed),
+    .idle          (b_idle),
+    .ready         (b_ready),
+    .start         (b_start),
+    .exponent      (b_exponent),
+    .rd_want       (b_want),
+    .rd_addr       (b_addr),
+    .rd_take       (b_take),
+    .rd_data_valid (b_data),
+    .rd_data       (data),
+    .feed_i        (feed_i),
+    .feed_q        (feed_q),
+    .feed_first    (feed_first),
+    .b_done        (b_done),
+    .b_done_half   (b_done_half)
+  );
+
+  always_ff @(posedge clk) begin
+    if (a_take_job) begin
+      b_header            <= '0;
+      b_header.hdr        <= a_job.hdr;
+      b_header.cell_index <= a_job.cell_index;
+      b_header.n_id       <= a_job.n_id;
+      b_header.origin     <= a_job.origin;
+      b_header.hyp        <= a_hyp;
+      b_header.metric     <= a_metric;
+      b_header.delay_est  <= a_delay;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Job start and frame slots
+  // --------------------------------------------------------------------------
+
+  // A job starts only when the job three places before it has left the
+  // lane, so that its span bank and its entry in the job table are free
+  // before it needs them, whatever the output stalls.
+  logic [1:0]   in_flight;
+  logic         sent;
+  logic [1:0]   start_tag;
+  lane_result_t info [4];
+  logic         pend_valid;
+  logic [1:0]   pend_tag;
+  logic [4:0]   info_exp [4];
+  logic         slot1_valid;
+  logic [1:0]   slot1_tag;
+  logic         slot2_valid;
+  logic [1:0]   slot2_tag;
+  logic [1:0]   end_tag;
+  logic [1:0]   head_tag;
+
+  assign b_start = b_ready && (frame_pos == START_POS) && (in_flight != 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_flight   <= '0;
+      start_tag   <= '0;
+      pend_valid  <= 1'b0;
+      slot1_valid <= 1'b0;
+      slot2_valid <= 1'b0;
+    end else begin
+      in_flight <= in_flight + 2'(b_start) - 2'(sent);
+      if (b_start) begin
+        start_tag  <= start_tag + 2'd1;
+        pend_valid <= 1'b1;
+      end else if (frame_pos == 9'd0) begin
+        pend_valid <= 1'b0;
+      end
+      if (frame_pos == 9'd0) begin
+        slot1_valid <= pend_valid;
+        slot2_valid <= slot1_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_start) begin
+      info[start_tag]     <= b_header;
+      info_exp[start_tag] <= b_exponent;
+      pend_tag            <= start_tag;
+    end
+    if (frame_pos == 9'd0) begin
+      slot1_tag <= pend_tag;
+      slot2_tag <= slot1_tag;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Transform and phase C
+  // --------------------------------------------------------------------------
+
+  logic [8:0]         h_pos;
+  logic signed [15:0] h_i;
+  logic signed [15:0] h_q;
+
+  lane_ifft u_ifft (
+    .clk       (clk),
+    .rst       (rst),
+    .frame_pos (frame_pos),
+    .in_i      (feed_i),
+    .in_q      (feed_q),
+    .out_pos   (h_pos),
+    .out_i     (h_i),
+    .out_q     (h_q)
+  );
+
+  lane_phase_c u_phase_c (
+    .clk             (clk),
+    .rst             (rst),
+    .t               (h_pos),
+    .h_i             (h_i),
+    .h_q             (h_q),
+    .job_valid       (slot2_valid),
+    .job_tag         (slot2_tag),
+    .first_threshold (first_threshold),
+    .end_tag         (end_tag),
+    .end_exponent    (info_exp[end_tag]),
+    .head_tag        (head_tag),
+    .head_info       (info[head_tag]),
+    .out_valid       (out_valid),
+    .out_ready       (out_ready),
+    .out_last        (out_last),
+    .out_data        (out_data),
+    .sent            (sent)
+  );
+
+  assign busy = !job_ready || !b_idle || (in_flight != 2'd0);
+
+  // Sample 0 of a job must meet frame position 0
+  always_ff @(posedge clk) begin
+    if (!rst && feed_first) begin
+      assert (frame_pos == 9'd0);
+    end
+  end
+
 endmodule

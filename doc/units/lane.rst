@@ -1,0 +1,625 @@
+.. ============================================================================
+.. lane.rst : measurement lane, one cell-port profile per job
+.. ============================================================================
+
+================
+Measurement lane
+================
+
+1 Function
+==========
+
+A lane measures one cell on one carrier-port per job. It reads the cell's
+PBCH DMRS and SSS resource elements from one half of the RE buffer, finds
+the SSB index hypothesis and the cell's delay, estimates the channel on all
+240 subcarriers, takes a zero-padded 512-point inverse transform and sends a
+64-bin power delay profile with RSRP, noise and first-path results.
+
+The work is split into three phases that run on different jobs at once.
+
+- Phase A reads the 144 DMRS resource elements and scores the eight
+  hypotheses (section 4).
+- Phase B reads the winning DMRS and the SSS again, forms the channel
+  estimate and feeds the transform one subcarrier a cycle (section 5).
+- Phase C turns the transform output into power, measures noise and RSRP,
+  searches the first path and sends the result (section 7).
+
+The transform runs without pause on a 512-cycle frame, so a lane finishes one
+job every 512 cycles when jobs are waiting and its output is taken
+(section 9). The top contains LANES lanes, and each lane contains four
+register-file macros (section 10).
+
+2 Ports
+=======
+
+Table 2.1 lists the ports. All are on clk_core. Outputs come from flops.
+
+.. table:: Table 2.1 Ports
+
+   ===============  ===  =====  ===================================================
+   Port             Dir  Width  Function
+   ===============  ===  =====  ===================================================
+   clk              in   1      clk_core
+   rst_n            in   1      synchronized core reset, active low
+   job_valid        in   1      a job is offered
+   job_ready        out  1      phase A takes the job in this cycle if job_valid,
+                                low while the lane is in reset
+   job              in   46     job_t (Table 3.1)
+   first_threshold  in   10     first-path threshold, Q6.4 log2 units
+   rd_req           out  3      read request, one per RE buffer macro
+   rd_addr          out  3x7    word address, half x 64 + word
+   rd_gnt           in   3      request granted in this cycle
+   rd_valid         in   3      read data of this lane is on rd_data
+   rd_data          in   3x64   read data, shared by the lanes
+   b_done           out  1      one-cycle pulse, phase B has read its last RE
+   b_done_half      out  1      half of the job that raised b_done
+   busy             out  1      a job is in the lane, unsent output included
+   out_valid        out  1      result beat valid
+   out_ready        in   1      result beat taken when both are high
+   out_last         out  1      last beat of a result
+   out_data         out  128    result beat (Table 3.2)
+   ===============  ===  =====  ===================================================
+
+A request on rd_req stays with its address until rd_gnt. Read data are
+matched to requests by rd_valid, in request order for each macro, so the
+lane does not depend on the read latency. A request is never withdrawn.
+rst_n clears every control register through one local reset register. The
+datapath, the transform and the macros are not reset, and data left in them
+never reaches a result, because every job carries its own valid flags.
+
+3 Jobs and results
+==================
+
+Table 3.1 gives the job fields that the lane uses.
+
+.. table:: Table 3.1 Job fields (job_t)
+
+   ==========  ======  ============================================================
+   Field       Bits    Use
+   ==========  ======  ============================================================
+   half        1       RE buffer half, bit 6 of every rd_addr
+   hdr         9       carrier, port, burst position and parity, copied to the result
+   cell_index  3       copied to the result
+   n_id        10      physical cell ID N_ID, 0 to 1007
+   origin      8       signed, bin at which the cell's first path is expected
+   shift1..3   5 each  RE scaling of symbols 1, 2, 3: RE = Y / 2^shift
+   ==========  ======  ============================================================
+
+A result is nine beats. Beat 0 carries lane_result_t in out_data[85:0] with
+out_data[127:86] zero. Beats 1 to 8 carry the profile: beat b holds bins
+8(b-1) to 8(b-1)+7, bin 8(b-1)+j in out_data[16j+15:16j]. out_last is high
+on beat 8. Table 3.2 gives the fields of beat 0.
+
+.. table:: Table 3.2 Result header (lane_result_t)
+
+   ===========  ====  ===========================================================
+   Field        Bits  Value
+   ===========  ====  ===========================================================
+   hdr          9     from the job
+   cell_index   3     from the job
+   n_id         10    from the job
+   origin       8     from the job
+   hyp          3     winning hypothesis h* (section 4.4)
+   metric       10    16 log2 abs(S_h*), Q6.4 (section 4.4)
+   rsrp         10    16 log2 RSRP, Q6.4 (section 7.4)
+   noise        10    16 log2 N, Q6.4 (section 7.3)
+   bin_exp      6     profile exponent (section 7.2)
+   first_valid  1     a bin passed the first-path test (section 7.5)
+   first_bin    8     signed, first path bin minus 8, 0 when first_valid is 0
+   delay_est    8     signed, delay estimate in bins (section 4.5)
+   ===========  ====  ===========================================================
+
+In the formulas below, x >> s is an arithmetic shift right (floor), and
+lg(x) is the log function of section 8.
+
+4 Phase A
+=========
+
+4.1 Reads
+---------
+
+The PBCH DMRS of a cell occupies subcarriers k = 4n + v with v = N_ID mod 4
+(3GPP TS 38.211, section 7.4.3.1, Table 7.4.3.1-1). DMRS index m runs over
+144 resource elements as shown in Table 4.1, and RE m is lane v of its word,
+I in bits [16v+7:16v] and Q in bits [16v+15:16v+8].
+
+.. table:: Table 4.1 DMRS index and RE buffer word
+
+   =========  =========  ======  ==============
+   m          Symbol     Macro   Word
+   =========  =========  ======  ==============
+   0 to 59    1 (PBCH)   0       m
+   60 to 71   2 (SSS)    1       m - 60
+   72 to 83   2 (SSS)    1       m - 24
+   84 to 143  3 (PBCH)   2       m - 84
+   =========  =========  ======  ==============
+
+Phase A reads m = 0 to 143 in order, one request a cycle at most. Before it
+moves from macro 0 to macro 1 and from macro 1 to macro 2 it waits for all
+its outstanding data, so data always arrive in m order.
+
+4.2 Reference sequence
+----------------------
+
+The reference of hypothesis h (0 to 7, the three LSBs of the SSB index,
+L_max = 64) is r_h(m) = ((1 - 2c(2m)) + j(1 - 2c(2m+1))) / sqrt(2)
+(3GPP TS 38.211, section 7.4.1.4.1). c is the Gold sequence of 3GPP TS
+38.211, section 5.2.1, with N_c = 1600 and
+
+  c_init = 2^11 (h + 1)(floor(N_ID / 4) + 1) + 2^6 (h + 1) + (N_ID mod 4).
+
+The three terms occupy bits 21:11, 9:6 and 1:0 of c_init and do not
+overlap. The lane keeps each m-sequence as a 31-bit window, bit i holding
+x(n + i). The x1 window at n = 1600 is the constant 31'h5e485840, and the x2
+window at n = 1600 is M c_init over GF(2), where bit i of the result is the
+parity of c_init AND row i of Table 4.2. The rows were made by stepping the
+x2 recurrence 1600 times from each unit vector. The windows move two steps
+for each DMRS index, so that at index m bit i of x1 XOR bit i of x2 is
+c(2m + i).
+
+.. table:: Table 4.2 Rows of the x2 advance matrix M (1600 steps)
+
+   ===  ============  ===  ============  ===  ============  ===  ============
+   Row  Mask          Row  Mask          Row  Mask          Row  Mask
+   ===  ============  ===  ============  ===  ============  ===  ============
+   0    31'h0099110e  8    31'h19110e0f  16   31'h110e0e0e  24   31'h0e0e0ffe
+   1    31'h0132221c  9    31'h32221c1e  17   31'h221c1c1c  25   31'h1c1c1ffc
+   2    31'h02644438  10   31'h6444383c  18   31'h44383838  26   31'h38383ff8
+   3    31'h04c88870  11   31'h48887077  19   31'h0870707f  27   31'h70707ff0
+   4    31'h099110e0  12   31'h1110e0e1  20   31'h10e0e0fe  28   31'h60e0ffef
+   5    31'h132221c0  13   31'h2221c1c2  21   31'h21c1c1fc  29   31'h41c1ffd1
+   6    31'h26444380  14   31'h44438384  22   31'h438383f8  30   31'h0383ffad
+   7    31'h4c888700  15   31'h08870707  23   31'h070707ff
+   ===  ============  ===  ============  ===  ============  ===  ============
+
+Phase B starts its symbol 2 and symbol 3 windows at m = 60 and m = 84. Their
+x1 windows are the constants 31'h40dbcc52 (n = 1720) and 31'h28d8e460
+(n = 1768). Their x2 windows are the winner's M c_init stepped 120 and 168
+times, eight steps a cycle.
+
+4.3 Score
+---------
+
+For each pair of neighbouring pilots in one symbol (m - 1, m), with m in
+1..59, 61..71, 73..83 or 85..143 (140 pairs), the lane forms
+
+  q_m = RE_m conj(RE_{m-1}),  qI = I_m I_{m-1} + Q_m Q_{m-1},
+  qQ = Q_m I_{m-1} - I_m Q_{m-1},
+
+from the raw 8-bit REs. With x = c(2m-2) XOR c(2m), y = c(2m-1) XOR
+c(2m+1) and s = c(2m-2) XOR c(2m-1) of hypothesis h, the product
+u = r_h(m-1) conj(r_h(m)) is one of four values, and S_h accumulates q_m u
+as given in Table 4.3.
+
+.. table:: Table 4.3 Score update
+
+   =====  =====  =====  ====  ====================
+   x      y      s      u     S_h += (I, Q)
+   =====  =====  =====  ====  ====================
+   0      0      any    1     (qI, qQ)
+   1      1      any    -1    (-qI, -qQ)
+   0      1      0      +j    (-qQ, qI)
+   0      1      1      -j    (qQ, -qI)
+   1      0      0      -j    (qQ, -qI)
+   1      0      1      +j    (-qQ, qI)
+   =====  =====  =====  ====  ====================
+
+This is the delay-tolerant score: S_h = sum of z_m conj(z_{m-1}) with
+z_m = RE_m conj(r_h(m)). The components of S_h are 24-bit signed and cannot
+overflow (140 x 32,768 < 2^23).
+
+4.4 Winner and metric
+---------------------
+
+The eight scores are normalized by one common shift. With
+a(x) = x for x >= 0 and -x - 1 otherwise, A is the OR of a(S_hI) and a(S_hQ)
+over all h, p = msb(A) (0 when A = 0) and sh_a = max(0, p - 10). Then
+xI_h = S_hI >> sh_a and xQ_h = S_hQ >> sh_a are 12-bit signed, and
+E_h = xI_h^2 + xQ_h^2. The winner h* is the lowest h with the largest E_h.
+
+  metric = 0 when E_h* = 0, else min(1023, (lg(E_h*) + 32 sh_a) >> 1).
+
+4.5 Delay estimate
+------------------
+
+A path at d bins of the 512-point transform turns the pilot-pair phase by
+-2 pi 4 d / 512, so d = -angle(S_h*) x 64 / pi. The angle is found by a
+10-step CORDIC on (x, y) = (xI_h*, xQ_h*) in 14-bit signed arithmetic, with
+angles in units of 2 pi / 4096.
+
+1. If x < 0, (x, y, t) = (-x, -y, 2048), else (x, y, t) = (x, y, 0).
+2. For i = 0 to 9: if y >= 0, (x, y, t) = (x + (y >> i), y - (x >> i),
+   t + A_i), else (x, y, t) = (x - (y >> i), y + (x >> i), t - A_i),
+   with A = 512, 302, 160, 81, 41, 20, 10, 5, 3, 1
+   (round(atan(2^-i) x 4096 / 2 pi)).
+3. t is taken modulo 4096 as a signed 12-bit value ts.
+4. d = (16 - ts) >> 5, and delay_est = ((d + 64) mod 128) - 64, so +64
+   reads as -64.
+
+5 Phase B
+=========
+
+5.1 Common exponent
+-------------------
+
+Phase B works at the exponent e = max(shift1, shift2, shift3), so every
+estimate is in units of 2^e Y. A component x of symbol s is rescaled with
+d_s = min(15, e - shift_s) as
+
+  R(x, d) = 4x when d = 0, else (4x + 2^(d-1)) >> d.
+
+5.2 Pilot estimates
+-------------------
+
+For word w = 0 to 59 the lane takes the DMRS RE of lane v from each symbol
+that carries one: symbols 1 and 3 always, symbol 2 for w in 0..11 and
+48..59. With a = 1 - 2c(2m) and b = 1 - 2c(2m+1) of the winner's sequence
+at that symbol's m (Table 4.1),
+
+  zI = R(a I + b Q, d_s),  zQ = R(a Q - b I, d_s),
+
+which is 4 sqrt(2) times the LS estimate. The pilot of word w is
+
+  P_w = 2 (z1 + z3) for w in 12..47, else P_w = z1 + 2 z2 + z3,
+
+14-bit signed, 16 sqrt(2) times the combined LS estimate.
+
+5.3 SSS estimates
+-----------------
+
+The SSS sequence d_SSS(n), n = 0..126, follows 3GPP TS 38.211, section
+7.4.2.3, with N_ID1 = floor(N_ID / 3) (computed as (683 N_ID) >> 11, exact
+for N_ID up to 1007), N_ID2 = N_ID mod 3, m0 = 15 floor(N_ID1 / 112) +
+5 N_ID2 and m1 = N_ID1 mod 112. For k = 56 to 182 on symbol 2 the estimate
+is sI = R(d I, d_2), sQ = R(d Q, d_2) with d = d_SSS(k - 56), 11-bit signed.
+
+5.4 Rotation
+------------
+
+Every estimate at subcarrier k is turned by exp(+j 2 pi k (origin - 8) /
+512), so that a path at origin bins lands on bin 8 of the profile. The phase
+index is ph = (k (origin - 8)) mod 512. The angle of a quarter-wave table T
+is looked up as c = T[r], s = T[128 - r] with r = ph mod 128, and the
+quadrant q = ph >> 7 maps (c, s) to (c, s), (-s, c), (-c, -s) and (s, -c)
+for q = 0, 1, 2, 3. A complex value (pI, pQ) is rotated with F fraction
+bits as
+
+  rot(p) = ((pI c - pQ s + 2^(F-1)) >> F, (pI s + pQ c + 2^(F-1)) >> F).
+
+Table 5.1 gives the two tables. No entry lies on a rounding tie.
+
+.. table:: Table 5.1 Rotation tables
+
+   =========  ============================================  ====  ===========
+   Use        T[r], r = 0..128                              F     Result
+   =========  ============================================  ====  ===========
+   pilot      round(1024 cos(2 pi r / 512))                 10    P'_w, 14 bit
+   SSS        round(1024 sqrt(2) cos(2 pi r / 512))         8     S'_k, 14 bit
+   =========  ============================================  ====  ===========
+
+The pilot uses k = 4w + v. The SSS table carries sqrt(2) and F = 8 carries
+a factor 4, so S'_k is on the scale of P'_w.
+
+5.5 Interpolation and combination
+---------------------------------
+
+For subcarrier k = 4w + l (l = k mod 4) the bracketing pilots and the weight
+j are:
+
+- l >= v: (A, B, j) = (P'_w, P'_w+1, l - v), except (P'_59, -, 0) when
+  w = 59 and l > v;
+- l < v: (A, B, j) = (P'_w-1, P'_w, l - v + 4), except (P'_0, -, 0) when
+  w = 0.
+
+D_k = (4 - j) A + j B is the linear interpolation times 4. The combined
+estimate is X_k = D_k + 4 S'_k for k = 56 to 182 and X_k = 2 D_k elsewhere,
+17-bit signed, which is 128 sqrt(2) 2^-e times the estimate in Y units.
+
+5.6 Band-edge taper and transform input
+---------------------------------------
+
+The outer eight subcarriers at each band edge are tapered to keep the band
+edge sidelobes out of the noise bins (section 7.3). With c_k = 2k + 1 for
+k = 0..7, c_k = 2(239 - k) + 1 for k = 232..239 and c_k = 16 otherwise,
+
+  U_k = clip((X_k c_k + 128) >> 8, -2047, 2047) per component,
+
+12-bit signed. The transform input is sample i = k for k = 0..239 (conjugated,
+section 6) and zero for i = 240..511. Feeding subcarrier k at i = k instead
+of (k - 120) mod 512 only multiplies every output bin by a unit phase, so
+the powers are unchanged.
+
+6 Inverse transform
+===================
+
+The transform is a 512-point radix-2^2 single-path delay feedback (SDF)
+pipeline in decimation in frequency. It computes the forward DFT of the
+conjugated input, (UI_k, -UQ_k), whose bin n is the conjugate of
+sum_k U_k exp(+j 2 pi k n / 512). Stage s = 1..9 has span L = 2^(9-s).
+Stages 1 and 2, 3 and 4, 5 and 6, 7 and 8 form radix-2^2 pairs, and stage 9
+is a radix-2 stage. Table 6.1 gives each stage.
+
+.. table:: Table 6.1 Transform stages
+
+   =====  ====  ==========  =======  ======  ==============================
+   Stage  Span  Trivial -j  Scaled   Width   Delay line
+   =====  ====  ==========  =======  ======  ==============================
+   1      256   no          no       13      128x64 macro, two samples a word
+   2      128   yes         no       14      128x64 macro
+   3      64    no          no       15      64x64 macro
+   4      32    yes         no       16      flops
+   5      16    no          yes      16      flops
+   6      8     yes         yes      16      flops
+   7      4     no          yes      16      flops
+   8      2     yes         yes      16      flops
+   9      1     no          yes      16      flops
+   =====  ====  ==========  =======  ======  ==============================
+
+At stage s the element at position q of each block of 2L is combined with
+the one at q + L: the upper output is a + b and the lower is a - b. In a
+scaled stage each output is (a +- b + 1) >> 1. In a stage with the trivial
+multiply, b is first replaced by -j b (bI, bQ become bQ, -bI) when the
+position within the block of 4L is 3L or more. After stages 2, 4 and 6 the
+element at position p, with q = p mod 4L, b1 = floor(q / 2L),
+b2 = floor(q / L) mod 2 and r1 = q mod L (L the span of the pair's second
+stage), is multiplied by W_4L^m with m = r1 (b1 + 2 b2):
+
+  (re, im) = ((xI wI - xQ wQ + 2^10) >> 11, (xI wQ + xQ wI + 2^10) >> 11),
+
+with wI = round(2048 cos(2 pi m / 4L)) and wQ = round(-2048 sin(2 pi m /
+4L)), taken from a quarter-wave table of 129 entries as in section 5.4 (no
+entry is a tie). The lane forms the two sums from three products,
+c (a + b), a (d - c) and b (c + d), which gives the same integers. After
+stage 8 the multiply is by W_8^m, m = r1 (b1 + 2 b2), r1 = q mod 2: m = 0
+passes, m = 2 gives (xQ, -xI), and m = 1 and 3 give
+(((xI + xQ) 1448 + 2^10) >> 11, ((xQ - xI) 1448 + 2^10) >> 11) and
+(((xQ - xI) 1448 + 2^10) >> 11, ((-xI - xQ) 1448 + 2^10) >> 11).
+
+The widths in Table 6.1 hold for every input, since only inputs 0..239 are
+nonzero. The output at position t (0..511) is bin n = bitrev9(t), 16-bit
+signed per component, and
+
+  h_out[n] = conj(h_Y[n]) sqrt(2) / (4 x 2^e), with
+  h_Y[n] = sum_k w_k H'_k exp(+j 2 pi k n / 512),
+
+where H'_k is the rotated combined estimate in Y units and w_k = c_k / 16,
+so that abs(h_Y[n])^2 = abs(h_out[n])^2 2^(2e+3). The result differs from
+the exact value by the rounding of the five scaled stages and the twiddles,
+about 1 LSB rms.
+
+7 Phase C
+=========
+
+7.1 Power and bin classes
+-------------------------
+
+P[n] = hI^2 + hQ^2 of each output, 32-bit unsigned. Table 7.1 gives the
+classes of bins.
+
+.. table:: Table 7.1 Bin classes
+
+   ========  ===========================  ==========================================
+   Class     Bins n                        Use
+   ========  ===========================  ==========================================
+   window    0..63                        profile, RSRP, exponent
+   tail      208..239 and 336..367        noise (64 bins)
+   span      456..511 and 0..71           first path, n - 512 for n >= 456
+   ========  ===========================  ==========================================
+
+The tail lies in the middle of the gaps between the window's images at
++128, +256 and +384 bins, away from the interpolator's images of paths up to
+bin 63. Span bins are kept in the span store (section 10) in transform
+order and read back in bin order.
+
+7.2 Profile bins
+----------------
+
+The span bins are kept as 16-bit floats (section 10): with
+f = max(0, msb(P) - 10), the stored value is Ps = (P >> f) << f, which keeps
+11 significant bits. With Pmax the largest window bin (before this rounding),
+x = max(0, msb(Pmax) - 15) and
+
+  m[n] = Ps[n] >> x,  bin_exp = min(63, x + 2e + 3),
+
+so that abs(h_Y[n])^2 = m[n] 2^bin_exp within the truncation of m, in units of
+Y^2 (Y the unnormalised 256-point DFT output, section 6). bin_exp is exact
+for e up to 22.
+
+7.3 Noise
+---------
+
+For white noise of power N per RE of Y, the expected power of bin n is
+G(n) N 2^-(2e+3) in P units. G is the noise gain of sections 5 and 6
+(the sum over all noise sources of the squared magnitude of their response
+at bin n), computed from the exact weights above and averaged over v = 0..3.
+Its mean over the tail is G_T = 32.219 and its sum over the window is
+G_W = 11,430. With ST the sum of P over the tail,
+
+  noise = 0 when ST = 0, else clamp(lg(ST) + 32e + 48 - 176, 0, 1023),
+
+where 176 = round(16 log2(64 G_T)).
+
+7.4 RSRP
+--------
+
+RSRP is the linear mean of the channel power per RE (SS-RSRP, 3GPP TS
+38.215, section 5.1.1), taken as the window power less the window noise,
+divided by 512 times the taper energy sum_k w_k^2 = 229.3125. With SW the
+sum of P over the window,
+
+  sh = max(0, msb(SW) - 15), sw = SW >> sh, st = min(ST >> sh, 65535),
+  diff = sw - ((st x 1419) >> 8),
+  rsrp = 0 when diff <= 0, else clamp(lg(diff) + 16 sh + 32e + 48 - 269,
+  0, 1023),
+
+where 1419 = round(256 G_W / (64 G_T)) and 269 =
+round(16 log2(512 x 229.3125)).
+
+7.5 First path
+--------------
+
+The noise per bin at bin n is ST G(n) / (64 G_T) in P units. Bin n of the
+span qualifies when
+
+  ST = 0, or Ps[n] > 0 and lg(Ps[n]) >= lg(ST) + first_threshold + GS[g],
+
+with g = floor(abs(n) / 4), lg(Ps[n]) = lg(P[n]) because lg reads only 7
+significant bits, first_threshold sampled when the job's transform output
+ends, and GS[g] = round(16 log2(G_g / (64 G_T))), G_g
+the mean of G over the span bins with abs(n) in 4g..4g+3. The search runs
+from n = -56 to 71, and the first qualifying bin gives first_valid = 1 and
+first_bin = n - 8. Table 7.2 gives GS.
+
+.. table:: Table 7.2 Span noise gain GS[g], Q6.4
+
+   ====  ====  ====  ====  ====  ====  ====  ====  ====
+   g     0     1     2     3     4     5     6     7     8
+   GS    -48   -48   -49   -50   -50   -52   -53   -55   -57
+   g     9     10    11    12    13    14    15    16    17
+   GS    -59   -61   -64   -66   -69   -72   -75   -78   -81
+   ====  ====  ====  ====  ====  ====  ====  ====  ====
+
+8 Log function
+==============
+
+For an unsigned x > 0, with e = msb(x) and f = bits e-1..e-6 of x (zero
+below bit 0), lg(x) = 16 e + LT[f], which is floor(16 log2 x) within one
+unit. lg(0) = 0. LT[f] = floor(16 log2(1 + (2f + 1) / 128)), as listed in
+Table 8.1.
+
+.. table:: Table 8.1 Log table LT[f]
+
+   =========  ================================================
+   f          LT[f]
+   =========  ================================================
+   0..15      0 0 0 1 1 1 2 2 2 3 3 3 4 4 4 5
+   16..31     5 5 5 6 6 6 6 7 7 7 7 8 8 8 8 9
+   32..47     9 9 9 10 10 10 10 11 11 11 11 11 12 12 12 12
+   48..63     13 13 13 13 13 14 14 14 14 14 14 15 15 15 15 15
+   =========  ================================================
+
+9 Timeline
+==========
+
+The lane runs on a free 512-cycle frame counter, frame_pos, which starts at
+0 in the first cycle after reset. Let frame f be the frame in which the
+samples of a job enter the transform. Table 9.1 gives the events of one job
+with the output taken at once.
+
+.. table:: Table 9.1 Timeline of a job
+
+   ========================================  =======  ===========  =====
+   Event                                     Frame    frame_pos    Phase
+   ========================================  =======  ===========  =====
+   job started (rule below)                  f - 1    478          B
+   DMRS reads of word w, all symbols         f - 1    479 + 4w     B
+   SSS reads of word w (14..45), macro 1     f - 1    488 + 4w     B
+   sample k at the transform input           f        k            B
+   b_done                                    f        215          B
+   phase B free for the next set-up          f        240          B
+   transform output t                        f + 1    21 + t       C
+   end of the stream (t = 511)               f + 2    20           C
+   noise, RSRP and exponent done             f + 2    33           C
+   first-path scan of the 128 span bins      f + 2    35 to 168    C
+   header beat                               f + 2    172          C
+   last beat                                 f + 2    284          C
+   ========================================  =======  ===========  =====
+
+Positions past 511 fall in the next frame. A read request is made at the
+position given and is granted within four cycles under contention. Phase B
+takes the data of DMRS word w from its queue 11 cycles after the request and
+those of SSS word w 13 cycles after, and queues of two words absorb the
+spread of the grants.
+
+Phase A takes a job whenever it is idle, so it works on job j + 1 while
+phase B holds job j. It reads the 144 DMRS REs, at most one a cycle, and
+needs about 50 cycles beyond its reads: 10 for the seeds, 8 for the common
+shift, 11 for the winner, 3 for the metric, 10 for the angle and 3 for the
+winner's seed. Its requests wait in a queue of two in each read port. Within
+one lane phase B has priority on every read port, and a port holds a
+request that it has already loaded until it is granted. Phase B takes the
+result of phase A when it is idle and spends at most 118 cycles on its
+set-up (the longest is stepping the SSS generators to m1 = 111).
+
+A job starts at frame_pos 478 when phase B is set up and fewer than three
+earlier jobs are still in the lane (started and not yet sent). A job that
+misses this point waits a whole frame. The rule holds the span bank and the
+job table entry of a job (section 10) until its last beat has been taken,
+whatever the stalls of the output, so a stalled output stalls the lane and
+no result is lost.
+
+In steady state a job starts at frame_pos 478 of every frame, so the lane
+finishes one job every 512 cycles. Phase A then has about 620 cycles for a
+job, from taking it at frame_pos 241 of frame f to frame_pos 360 of frame
+f + 1, when phase B must begin its set-up, and it needs about 330 under
+contention. The back end of phase C is busy about 250 cycles of each 512.
+The latency from the start of a job to its last beat is 1,342 cycles with
+the output taken at once.
+
+busy is high while phase A holds a job, phase B is not idle, or a started
+job has not been sent. When no job starts, phase B feeds zeros, so the
+transform is flushed on zeros. Stream positions that belong to no job are
+ignored by phase C, and data left in the transform and the macros never
+reach a result.
+
+10 Memories
+===========
+
+Table 10.1 gives the four register-file macros of a lane. Each is behind
+its wrapper (2-cycle read latency, registered output), its inputs come
+straight from flops, its write mask is tied to all ones, and its read data
+are used only after the wrapper's register.
+
+.. table:: Table 10.1 Macros of a lane
+
+   ========================  =============  ======================================
+   Instance                  Wrapper        Use
+   ========================  =============  ======================================
+   u_ifft.u_stage1           ram_2p_128x64  delay of 256 samples, two samples a
+                                            word, written every second cycle
+   u_ifft.u_stage2           ram_2p_128x64  delay of 128 samples
+   u_ifft.u_stage3           ram_2p_64x64   delay of 64 samples
+   u_phase_c.u_span_store    ram_2p_128x64  span store, four banks of 32 words
+   ========================  =============  ======================================
+
+A delay sample occupies two sign-extended 16-bit fields {Q, I} in bits 31:0
+of its word. In stage 1 the later sample of each pair is in bits 63:32. The
+256-sample delay fits one macro at two samples a word, so the fourth macro
+holds the span store.
+
+The span store keeps the 128 span bins of a job as 16-bit floats {f[4:0],
+mantissa[10:0]} of value mantissa x 2^f (section 7.2). One span bin arrives
+in each group of four transform positions t, so a word holds the span bins
+of t = 16a to 16a + 15, that of group g = floor(t / 4) in bits
+16(g mod 4) + 15 to 16(g mod 4), at address {tag, a}. Span bin n is read
+back from group g = bitrev7(n mod 128). The tag is the job's 2-bit number,
+counted at each start. It also selects the job's entry in a four-entry job
+table that holds hdr, cell_index, n_id, origin, hyp, metric, delay_est and
+the exponent e from the start of the job until its last beat.
+
+11 Limits
+=========
+
+The tail bins contain, besides noise, the leakage of the cell's own paths
+through the band edges and the interpolator's images. Table 11.1 gives, for
+one path at the profile bin shown, the per-RE SNR at which this leakage
+equals the noise in the tail (the worst of v = 0..3). The measured
+rsrp - noise saturates near this value.
+
+.. table:: Table 11.1 Leakage into the tail, as a per-RE SNR
+
+   ==========  ====  ====  ====  ====  ====  ====  ====
+   Path bin    0     8     16    24    32    48    60
+   SNR (dB)    38    41    40    35    31    25    21
+   ==========  ====  ====  ====  ====  ====  ====  ====
+
+The first-path test compares each bin with the noise alone. Band sidelobes
+lie about 25 to 30 dB below a path, so a path more than first_threshold
+plus about 25 dB above the noise per bin makes its own sidelobes qualify,
+and first_bin then lies up to about 15 bins before the path.
+
+REs of other cells on the carrier-port that carry no reference of the cell
+measured count as noise in every result.
+
+bin_exp saturates at 63 for e above 22. A symbol whose shift is 10 or more
+below the largest has its REs rounded to zero (section 5.1).

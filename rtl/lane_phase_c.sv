@@ -1,0 +1,691 @@
+// ============================================================================
+// lane_phase_c.sv : power, noise, RSRP, first path and result beats
+// ============================================================================
+module lane_phase_c
+  import ssbm_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst,
+
+  input  logic [8:0]         t,
+  input  logic signed [15:0] h_i,
+  input  logic signed [15:0] h_q,
+
+  input  logic               job_valid,
+  input  logic [1:0]         job_tag,
+  input  logic [9:0]         first_threshold,
+
+  output logic [1:0]         end_tag,
+  input  logic [4:0]         end_exponent,
+  output logic [1:0]         head_tag,
+  input  lane_result_t       head_info,
+
+  output logic               out_valid,
+  input  logic               out_ready,
+  output logic               out_last,
+  output logic [127:0]       out_data,
+  output logic               sent
+);
+
+  // round(16 log2(64 G_T)), round(16 log2(512 x 229.3125)), round(256 G_W / (64 G_T))
+  localparam logic [9:0]  C_TAIL   = 10'd176;
+  localparam logic [9:0]  C_RSRP   = 10'd269;
+  localparam logic [11:0] R_WINDOW = 12'd1419;
+
+  function automatic logic signed [11:0] span_gain(input logic [4:0] group);
+    case (group)
+      5'd0  : span_gain = -12'sd48;
+      5'd1  : span_gain = -12'sd48;
+      5'd2  : span_gain = -12'sd49;
+      5'd3  : span_gain = -12'sd50;
+      5'd4  : span_gain = -12'sd50;
+      5'd5  : span_gain = -12'sd52;
+      5'd6  : span_gain = -12'sd53;
+      5'd7  : span_gain = -12'sd55;
+      5'd8  : span_gain = -12'sd57;
+      5'd9  : span_gain = -12'sd59;
+      5'd10 : span_gain = -12'sd61;
+      5'd11 : span_gain = -12'sd64;
+      5'd12 : span_gain = -12'sd66;
+      5'd13 : span_gain = -12'sd69;
+      5'd14 : span_gain = -12'sd72;
+      5'd15 : span_gain = -12'sd75;
+      5'd16 : span_gain = -12'sd78;
+      5'd17 : span_gain = -12'sd81;
+      default : span_gain = -12'sd81;
+    endcase
+  endfunction
+
+  function automatic logic [5:0] top_bit(input logic [37:0] x);
+    top_bit = '0;
+    for (int i = 0; i < 38; i++) begin
+      if (x[i]) begin
+        top_bit = 6'(i);
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Power of each output: squares of both halves of each component
+  // --------------------------------------------------------------------------
+
+  logic [8:0]         t_0;
+  logic [8:0]         t_1;
+  logic [8:0]         t_2;
+  logic [8:0]         t_3;
+  logic signed [15:0] h_i_0;
+  logic signed [15:0] h_q_0;
+  logic [15:0]        hh_i;
+  logic [15:0]        hh_q;
+  logic signed [16:0] hl_i;
+  logic signed [16:0] hl_q;
+  logic [15:0]        ll_i;
+  logic [15:0]        ll_q;
+  logic [31:0]        power;
+
+  always_ff @(posedge clk) begin
+    h_i_0 <= h_i;
+    h_q_0 <= h_q;
+    t_0   <= t;
+    t_1   <= t_0;
+    t_2   <= t_1;
+    t_3   <= t_2;
+  end
+
+  // x^2 = hi^2 2^16 + 2 hi lo 2^8 + lo^2, hi signed, lo unsigned
+  logic signed [7:0] high_i;
+  logic signed [7:0] high_q;
+  logic signed [8:0] low_i;
+  logic signed [8:0] low_q;
+
+  assign high_i = h_i_0[15:8];
+  assign high_q = h_q_0[15:8];
+  assign low_i  = {1'b0, h_i_0[7:0]};
+  assign low_q  = {1'b0, h_q_0[7:0]};
+
+  always_ff @(posedge clk) begin
+    hh_i <= 16'(high_i * high_i);
+    hh_q <= 16'(high_q * high_q);
+    hl_i <= high_i * low_i;
+    hl_q <= high_q * low_q;
+    ll_i <= h_i_0[7:0] * h_i_0[7:0];
+    ll_q <= h_q_0[7:0] * h_q_0[7:0];
+  end
+
+  // power lines up with t_2
+  always_ff @(posedge clk) begin
+    power <= ({16'(hh_i) + 16'(hh_q), 16'd0}) + (32'(hl_i) <<< 9) + (32'(hl_q) <<< 9) +
+             32'(ll_i) + 32'(ll_q);
+  end
+
+  // --------------------------------------------------------------------------
+  // Job of the stream that starts at t_2 = 0, and the one that ended
+  // --------------------------------------------------------------------------
+
+  // The job tag also names the span store bank of the job
+  logic               first_2;
+  logic               stream_valid;
+  logic [1:0]         stream_tag;
+  logic               active_2;
+  logic [1:0]         bank_2;
+  logic               prev_valid;
+  logic [1:0]         prev_tag;
+
+  always_ff @(posedge clk) begin
+    first_2 <= (t_1 == 9'd0);
+  end
+
+  assign active_2 = first_2 ? job_valid : stream_valid;
+  assign bank_2   = first_2 ? job_tag : stream_tag;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stream_valid <= 1'b0;
+      prev_valid   <= 1'b0;
+    end else if (first_2) begin
+      stream_valid <= job_valid;
+      prev_valid   <= stream_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_2) begin
+      stream_tag <= job_tag;
+      prev_tag   <= stream_tag;
+    end
+  end
+
+  // Bin n = bitrev9(t); r = n mod 128 = bitrev7(t[8:2]). The classes are
+  // decoded a cycle early, as they gate wide sums.
+  logic [6:0] r_1;
+  logic       window_pos;
+  logic       tail_pos;
+  logic       span_pos;
+  logic       window_2;
+  logic       tail_2;
+  logic       span_2;
+
+  always_comb begin
+    for (int i = 0; i < 7; i++) begin
+      r_1[i] = t_1[8 - i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window_pos <= (t_1[2:0] == 3'd0);
+    tail_pos   <= (t_1[0] ^ t_1[1]) && t_1[2] && (t_1[3] ^ t_1[4]);
+    span_pos   <= ((t_1[1:0] == 2'd0) && (r_1 <= 7'd71)) || ((t_1[1:0] == 2'd3) && (r_1 >= 7'd72));
+  end
+
+  assign window_2 = active_2 && window_pos;
+  assign tail_2   = active_2 && tail_pos;
+  assign span_2   = active_2 && span_pos;
+
+  // --------------------------------------------------------------------------
+  // Window and tail sums, split in two halves with a registered carry
+  // --------------------------------------------------------------------------
+
+  logic [19:0] win_lo;
+  logic [17:0] win_hi;
+  logic        win_carry;
+  logic [11:0] win_top;
+  logic [19:0] tail_lo;
+  logic [17:0] tail_hi;
+  logic        tail_carry;
+  logic [11:0] tail_top;
+  logic [31:0] win_max;
+  logic [20:0] win_lo_next;
+  logic [20:0] tail_lo_next;
+  logic [19:0] end_win_lo;
+  logic [19:0] end_tail_lo;
+  logic [31:0] end_max;
+
+  assign win_lo_next  = (first_2 ? 21'd0 : 21'(win_lo)) + (window_2 ? 21'(power[19:0]) : 21'd0);
+  assign tail_lo_next = (first_2 ? 21'd0 : 21'(tail_lo)) + (tail_2 ? 21'(power[19:0]) : 21'd0);
+
+  always_ff @(posedge clk) begin
+    win_lo     <= win_lo_next[19:0];
+    win_carry  <= win_lo_next[20];
+    win_top    <= window_2 ? power[31:20] : 12'd0;
+    tail_lo    <= tail_lo_next[19:0];
+    tail_carry <= tail_lo_next[20];
+    tail_top   <= tail_2 ? power[31:20] : 12'd0;
+
+    if (first_2) begin
+      end_win_lo  <= win_lo;
+      end_tail_lo <= tail_lo;
+      end_max     <= win_max;
+      win_max     <= window_2 ? power : 32'd0;
+    end else if (window_2 && (power > win_max)) begin
+      win_max <= power;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    win_hi  <= ((t_3 == 9'd0) ? 18'd0 : win_hi) + 18'(win_top) + 18'(win_carry);
+    tail_hi <= ((t_3 == 9'd0) ? 18'd0 : tail_hi) + 18'(tail_top) + 18'(tail_carry);
+  end
+
+  // --------------------------------------------------------------------------
+  // Span store: four span bins a word as 16-bit floats, four banks
+  // --------------------------------------------------------------------------
+
+  logic        span_3;
+  logic [1:0]  bank_3;
+  logic [31:0] power_3;
+  logic [4:0]  float_exp_3;
+  logic [4:0]  float_exp;
+  logic [5:0]  power_top;
+  logic [15:0] float_3;
+  logic [47:0] span_stage;
+  logic        store_wr_en;
+  logic [6:0]  store_wr_addr;
+  logic [63:0] store_wr_data;
+  logic        store_rd_en;
+  logic [6:0]  store_rd_addr;
+  logic [63:0] store_rd_data;
+
+  assign power_top = top_bit({6'd0, power});
+  assign float_exp = (power_top > 6'd10) ? 5'(power_top - 6'd10) : 5'd0;
+
+  always_ff @(posedge clk) begin
+    span_3      <= span_2;
+    bank_3      <= bank_2;
+    power_3     <= power;
+    float_exp_3 <= float_exp;
+  end
+
+  assign float_3 = {float_exp_3, 11'(power_3 >> float_exp_3)};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_wr_en <= 1'b0;
+    end else begin
+      store_wr_en <= span_3 && (t_3[3:2] == 2'd3);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (span_3) begin
+      span_stage[16 * t_3[3:2] +: 16] <= float_3;
+    end
+    store_wr_addr <= {bank_3, t_3[8:4]};
+    store_wr_data <= {float_3, span_stage};
+  end
+
+  ram_2p_128x64 u_span_store (
+    .clk     (clk),
+    .wr_en   (store_wr_en),
+    .wr_addr (store_wr_addr),
+    .wr_data (store_wr_data),
+    .wr_mask ({64{1'b1}}),
+    .rd_en   (store_rd_en),
+    .rd_addr (store_rd_addr),
+    .rd_data (store_rd_data)
+  );
+
+  // --------------------------------------------------------------------------
+  // End of a job: noise, RSRP, exponent
+  // --------------------------------------------------------------------------
+
+  logic               end_start;
+  logic [3:0]         end_step;
+  logic               end_busy;
+  logic [37:0]        sum_win;
+  logic [37:0]        sum_tail;
+  logic [9:0]         end_threshold;
+  logic [4:0]         bin_shift;
+  logic [4:0]         sum_shift;
+  logic [15:0]        win_scaled;
+  logic [15:0]        tail_scaled;
+  logic signed [28:0] tail_weighted;
+  logic signed [20:0] diff;
+  logic [37:0]        log_in;
+  logic [9:0]         log_out;
+  logic               log_zero;
+  logic [9:0]         log_tail;
+  logic               tail_zero;
+  logic [5:0]         max_top;
+  logic [5:0]         win_top_bit;
+  logic [37:0]        tail_shifted;
+  logic signed [12:0] rsrp_sum;
+  logic signed [12:0] noise_sum;
+  logic [6:0]         exp_sum;
+
+  // The low halves are taken when the next stream starts, the high halves
+  // one cycle later, when their last carry has been added.
+  assign end_start = prev_valid && (t_3 == 9'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      end_busy <= 1'b0;
+      end_step <= '0;
+    end else if (end_start) begin
+      end_busy <= 1'b1;
+      end_step <= '0;
+    end else if (end_busy) begin
+      end_step <= end_step + 4'd1;
+      if (end_step == 4'd8) begin
+        end_busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (end_start) begin
+      sum_win       <= {win_hi, end_win_lo};
+      sum_tail      <= {tail_hi, end_tail_lo};
+      end_tag       <= prev_tag;
+      end_threshold <= first_threshold;
+    end
+  end
+
+  assign max_top      = top_bit({6'd0, end_max});
+  assign win_top_bit  = top_bit(sum_win);
+  assign tail_shifted = sum_tail >> sum_shift;
+
+  always_ff @(posedge clk) begin
+    case (end_step)
+      4'd0 : begin
+        bin_shift <= (max_top > 6'd15) ? 5'(max_top - 6'd15) : 5'd0;
+        sum_shift <= (win_top_bit > 6'd15) ? 5'(win_top_bit - 6'd15) : 5'd0;
+      end
+      4'd1 : begin
+        win_scaled  <= 16'(sum_win >> sum_shift);
+        tail_scaled <= (tail_shifted > 38'd65535) ? 16'hffff : 16'(tail_shifted);
+      end
+      4'd4 : begin
+        diff <= 21'(win_scaled) - 21'(tail_weighted >>> 8);
+      end
+      default : begin
+      end
+    endcase
+  end
+
+  lane_mul #(.AW(17), .BW(12)) u_tail_weight (
+    .clk     (clk),
+    .a       ($signed({1'b0, tail_scaled})),
+    .b       ($signed(R_WINDOW)),
+    .product (tail_weighted)
+  );
+
+  // One log unit: the tail sum at step 0, the difference at step 5
+  assign log_in = (end_step < 4'd4) ? sum_tail : ((diff > 0) ? 38'(diff) : 38'd0);
+
+  lane_log16 #(.WIDTH(38)) u_log (
+    .clk       (clk),
+    .value     (log_in),
+    .log_value (log_out),
+    .zero      (log_zero)
+  );
+
+  always_ff @(posedge clk) begin
+    if (end_step == 4'd2) begin
+      log_tail  <= log_out;
+      tail_zero <= log_zero;
+    end
+  end
+
+  assign rsrp_sum  = 13'(log_out) + 13'({sum_shift, 4'd0}) + 13'({end_exponent, 5'd0}) +
+                     13'sd48 - 13'(C_RSRP);
+  assign noise_sum = 13'(log_tail) + 13'({end_exponent, 5'd0}) + 13'sd48 - 13'(C_TAIL);
+  assign exp_sum   = 7'(bin_shift) + 7'({end_exponent, 1'b0}) + 7'd3;
+
+  // --------------------------------------------------------------------------
+  // Queue of finished jobs, two deep
+  // --------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [1:0]         tag;
+    logic [9:0]         rsrp;
+    logic [9:0]         noise;
+    logic [5:0]         bin_exp;
+    logic [4:0]         bin_shift;
+    logic signed [11:0] threshold;
+    logic               tail_zero;
+  } scan_job_t;
+
+  scan_job_t   queue [2];
+  logic [1:0]  queue_count;
+  logic        queue_wr;
+  logic        queue_rd;
+  logic        queue_push;
+  logic        queue_pop;
+  scan_job_t   finished;
+
+  assign queue_push = end_busy && (end_step == 4'd8);
+
+  always_comb begin
+    finished.tag       = end_tag;
+    finished.rsrp      = ((diff <= 0) || log_zero || (rsrp_sum < 0)) ? 10'd0 :
+                         ((rsrp_sum > 13'sd1023) ? 10'd1023 : 10'(rsrp_sum));
+    finished.noise     = (tail_zero || (noise_sum < 0)) ? 10'd0 :
+                         ((noise_sum > 13'sd1023) ? 10'd1023 : 10'(noise_sum));
+    finished.bin_exp   = (exp_sum > 7'd63) ? 6'd63 : 6'(exp_sum);
+    finished.bin_shift = bin_shift;
+    finished.threshold = 12'(log_tail) + 12'(end_threshold);
+    finished.tail_zero = tail_zero;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count <= '0;
+      queue_wr    <= 1'b0;
+      queue_rd    <= 1'b0;
+    end else begin
+      queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
+      queue_wr    <= queue_wr ^ queue_push;
+      queue_rd    <= queue_rd ^ queue_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue[queue_wr] <= finished;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Back end: scan the span bins, then send the header and the window bins
+  // --------------------------------------------------------------------------
+
+  typedef enum logic [2:0] {IDLE, SCAN, HEAD, READ, WAIT} back_t;
+
+  back_t       back;
+  scan_job_t   job_q;
+  logic [6:0]  count;
+  logic [2:0]  beat;
+  logic        reading;
+  logic [6:0]  read_si;
+  logic [6:0]  read_r;
+  logic [6:0]  read_g;
+  logic [2:0]  valid_pipe;
+  logic [5:0]  scan_pipe;
+  logic [1:0]  slot_1;
+  logic [1:0]  slot_2;
+  logic [1:0]  slot_3;
+  logic        scan_done;
+  logic        staged;
+  logic [2:0]  staged_count;
+  logic        sent_bins;
+  logic        head_ready;
+  logic        load;
+
+  assign queue_pop = (back == IDLE) && (queue_count != 2'd0);
+  assign load      = !out_valid || out_ready;
+  assign reading   = (back == SCAN) || (back == READ);
+  assign read_si   = (back == SCAN) ? count : 7'({beat, count[2:0]} + 7'd56);
+  assign read_r    = read_si + 7'd72;
+
+  always_comb begin
+    for (int i = 0; i < 7; i++) begin
+      read_g[i] = read_r[6 - i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      back        <= IDLE;
+      count       <= '0;
+      store_rd_en <= 1'b0;
+    end else begin
+      store_rd_en <= reading;
+      case (back)
+        IDLE : begin
+          if (queue_pop) begin
+            back  <= SCAN;
+            count <= '0;
+          end
+        end
+        SCAN : begin
+          count <= count + 7'd1;
+          if (count == 7'd127) begin
+            back <= HEAD;
+          end
+        end
+        HEAD : begin
+          if (scan_done) begin
+            back <= WAIT;
+          end
+        end
+        READ : begin
+          count <= count + 7'd1;
+          if (count[2:0] == 3'd7) begin
+            back <= WAIT;
+          end
+        end
+        default : begin
+          // One beat is read at a time, once the previous one has gone out
+          if (!out_valid && !head_ready && !staged && (staged_count == 3'd0) && (valid_pipe == 3'd0)) begin
+            if (sent_bins) begin
+              back <= IDLE;
+            end else begin
+              back  <= READ;
+              count <= '0;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      job_q <= queue[queue_rd];
+    end
+    store_rd_addr <= {job_q.tag, read_g[6:2]};
+    slot_1        <= read_g[1:0];
+    slot_2        <= slot_1;
+    slot_3        <= slot_2;
+  end
+
+  // Read data are valid two cycles after the address register
+  logic [15:0] float_rd;
+  logic [31:0] power_rd;
+  logic [31:0] scan_power;
+  logic [6:0]  si_1;
+  logic [6:0]  si_2;
+  logic [6:0]  si_3;
+  logic [6:0]  si_4;
+  logic [6:0]  si_5;
+  logic [6:0]  si_6;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_pipe <= '0;
+      scan_pipe  <= '0;
+    end else begin
+      valid_pipe <= {valid_pipe[1:0], back == READ};
+      scan_pipe  <= {scan_pipe[4:0], back == SCAN};
+    end
+  end
+
+  assign float_rd = store_rd_data[16 * slot_3 +: 16];
+  assign power_rd = 32'(float_rd[10:0]) << float_rd[15:11];
+
+  always_ff @(posedge clk) begin
+    scan_power <= power_rd;
+    si_1       <= read_si;
+    si_2       <= si_1;
+    si_3       <= si_2;
+    si_4       <= si_3;
+    si_5       <= si_4;
+    si_6       <= si_5;
+  end
+
+  // --------------------------------------------------------------------------
+  // First path
+  // --------------------------------------------------------------------------
+
+  logic [9:0]         scan_log;
+  logic               scan_zero;
+  logic [4:0]         scan_group;
+  logic signed [11:0] scan_limit;
+  logic               qualify;
+  logic               first_found;
+  logic [6:0]         first_si;
+
+  lane_log16 #(.WIDTH(32)) u_scan_log (
+    .clk       (clk),
+    .value     (scan_power),
+    .log_value (scan_log),
+    .zero      (scan_zero)
+  );
+
+  assign scan_group = (si_6 >= 7'd56) ? 5'((si_6 - 7'd56) >> 2) : 5'((7'd56 - si_6) >> 2);
+  assign scan_limit = job_q.threshold + span_gain(scan_group);
+  assign qualify    = job_q.tail_zero || (!scan_zero && ($signed({2'b00, scan_log}) >= scan_limit));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_found <= 1'b0;
+      scan_done   <= 1'b0;
+    end else begin
+      if (queue_pop) begin
+        first_found <= 1'b0;
+      end else if (scan_pipe[5] && qualify && !first_found) begin
+        first_found <= 1'b1;
+      end
+      scan_done <= scan_pipe[5] && (si_6 == 7'd127);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_pipe[5] && qualify && !first_found) begin
+      first_si <= si_6;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Result beats
+  // --------------------------------------------------------------------------
+
+  // Bins are shifted into out_data while out_valid is low, so a beat is read
+  // only after the previous one has been taken.
+  lane_result_t header;
+  logic [15:0]  mantissa;
+
+  assign head_tag  = job_q.tag;
+  assign mantissa  = 16'(power_rd >> job_q.bin_shift);
+
+  always_comb begin
+    header             = head_info;
+    header.rsrp        = job_q.rsrp;
+    header.noise       = job_q.noise;
+    header.bin_exp     = job_q.bin_exp;
+    header.first_valid = first_found;
+    header.first_bin   = first_found ? 8'(first_si) - 8'd64 : 8'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      staged_count <= '0;
+      staged       <= 1'b0;
+      beat         <= '0;
+      head_ready   <= 1'b0;
+      sent_bins    <= 1'b0;
+      out_valid    <= 1'b0;
+      out_last     <= 1'b0;
+    end else begin
+      if (valid_pipe[2]) begin
+        staged_count <= staged_count + 3'd1;
+        if (staged_count == 3'd7) begin
+          staged <= 1'b1;
+        end
+      end
+      if (scan_done) begin
+        head_ready <= 1'b1;
+        sent_bins  <= 1'b0;
+        beat       <= '0;
+      end
+      if (out_valid && out_ready) begin
+        out_valid <= 1'b0;
+        out_last  <= 1'b0;
+      end
+      if (load && head_ready) begin
+        out_valid  <= 1'b1;
+        out_last   <= 1'b0;
+        head_ready <= 1'b0;
+      end else if (load && staged) begin
+        out_valid <= 1'b1;
+        out_last  <= (beat == 3'd7);
+        staged    <= 1'b0;
+        beat      <= beat + 3'd1;
+        if (beat == 3'd7) begin
+          sent_bins <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load && head_ready) begin
+      out_data <= 128'(header);
+    end else if (valid_pipe[2]) begin
+      out_data <= {mantissa, out_data[127:16]};
+    end
+  end
+
+  assign sent = out_valid && out_ready && out_last;
+
+endmodule

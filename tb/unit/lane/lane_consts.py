@@ -1,0 +1,161 @@
+#!/usr/bin/env python3
+# ============================================================================
+# lane_consts.py : derives the lane's fixed tables and constants
+# ============================================================================
+"""Prints the constants typed into the lane RTL and its specification.
+
+Every value is derived here from first principles: the Gold sequence
+recurrences of 3GPP TS 38.211, section 5.2.1, the interpolator structure and
+the quarter-wave tables.
+"""
+import math
+import numpy as np
+
+NC = 1600
+
+
+# ----------------------------------------------------------------------------
+# Gold sequence advance
+# ----------------------------------------------------------------------------
+
+def x1_step(state):
+    # state bit i holds x1(n+i); new bit is x1(n+31) = x1(n+3) ^ x1(n)
+    new = ((state >> 3) ^ state) & 1
+    return (state >> 1) | (new << 30)
+
+
+def x2_step(state):
+    new = ((state >> 3) ^ (state >> 2) ^ (state >> 1) ^ state) & 1
+    return (state >> 1) | (new << 30)
+
+
+def advance(step, state, count):
+    for _ in range(count):
+        state = step(state)
+    return state
+
+
+def x2_matrix(count):
+    """Row i is the mask of c_init bits whose XOR gives x2(count + i)."""
+    cols = [advance(x2_step, 1 << j, count) for j in range(31)]
+    rows = []
+    for i in range(31):
+        mask = 0
+        for j in range(31):
+            if (cols[j] >> i) & 1:
+                mask |= 1 << j
+        rows.append(mask)
+    return rows
+
+
+X2_ROWS = x2_matrix(NC)
+X1_AT = {m: advance(x1_step, 1, NC + 2 * m) for m in (0, 60, 84)}
+
+
+# ----------------------------------------------------------------------------
+# Log table, rotation tables, twiddles
+# ----------------------------------------------------------------------------
+
+LOG_TABLE = [int(math.floor(16 * math.log2(1 + (2 * i + 1) / 128))) for i in range(64)]
+COS_PILOT = [int(round(1024 * math.cos(2 * math.pi * r / 512))) for r in range(129)]
+COS_SSS = [int(round(1024 * math.sqrt(2) * math.cos(2 * math.pi * r / 512))) for r in range(129)]
+CORDIC_ANGLE = [int(round(math.atan(2.0 ** -i) * 4096 / (2 * math.pi))) for i in range(10)]
+TAPER = [2 * k + 1 for k in range(8)]
+TAIL = list(range(208, 240)) + list(range(336, 368))
+
+
+def twiddle(n, m):
+    return (int(round(2048 * math.cos(2 * math.pi * m / n))),
+            int(round(-2048 * math.sin(2 * math.pi * m / n))))
+
+
+# ----------------------------------------------------------------------------
+# Noise gain of the estimator
+# ----------------------------------------------------------------------------
+
+def weights(v):
+    """Linear map from unit-variance RE noise to the transform input X_k."""
+    def pilot(n):
+        if 12 <= n <= 47:
+            return {('s1', n): 0.5, ('s3', n): 0.5}
+        return {('s1', n): 0.25, ('s3', n): 0.25, ('s2', n): 0.5}
+    rows = {}
+    for k in range(240):
+        w, l = k >> 2, k & 3
+        if l >= v:
+            a, b, j = w, w + 1, l - v
+            if w == 59 and j > 0:
+                b, j = None, 0
+        else:
+            a, b, j = w - 1, w, l - v + 4
+            if w == 0:
+                a, b, j = 0, None, 0
+        d = {}
+        for key, val in pilot(a).items():
+            d[key] = d.get(key, 0) + val * (4 - j) / 4
+        if j:
+            for key, val in pilot(b).items():
+                d[key] = d.get(key, 0) + val * j / 4
+        if 56 <= k <= 182:
+            d = {key: val / 2 for key, val in d.items()}
+            d[('sss', k)] = 0.5
+        taper = 1.0
+        if k < 8:
+            taper = TAPER[k] / 16
+        elif k > 231:
+            taper = TAPER[239 - k] / 16
+        rows[k] = {key: val * taper for key, val in d.items()}
+    keys = sorted({key for d in rows.values() for key in d})
+    index = {key: i for i, key in enumerate(keys)}
+    mat = np.zeros((len(keys), 240))
+    for k, d in rows.items():
+        for key, val in d.items():
+            mat[index[key], k] = val
+    return mat
+
+
+def noise_gain():
+    n = np.arange(512)
+    basis = np.exp(2j * np.pi * np.outer(np.arange(240), n) / 512)
+    gains = [np.sum(np.abs(weights(v) @ basis) ** 2, axis=0) for v in range(4)]
+    return np.mean(gains, axis=0)
+
+
+GAIN = noise_gain()
+GAIN_TAIL = float(np.mean(GAIN[TAIL]))
+GAIN_WINDOW = float(np.sum(GAIN[0:64]))
+TAPER_ENERGY = 224 + 2 * sum((t / 16) ** 2 for t in TAPER)
+C_TAIL = int(round(16 * math.log2(64 * GAIN_TAIL)))
+C_RSRP = int(round(16 * math.log2(512 * TAPER_ENERGY)))
+R_WINDOW = int(round(256 * GAIN_WINDOW / (64 * GAIN_TAIL)))
+
+
+def span_gain_table():
+    table = []
+    for g in range(18):
+        mags = [a for a in range(4 * g, 4 * g + 4)]
+        vals = []
+        for a in mags:
+            for n in (a, -a):
+                if -56 <= n <= 71:
+                    vals.append(GAIN[n % 512])
+        table.append(int(round(16 * math.log2(np.mean(vals) / (64 * GAIN_TAIL)))))
+    return table
+
+
+GAIN_SPAN = span_gain_table()
+
+
+if __name__ == '__main__':
+    print("x2 rows (1600 steps):")
+    for i, r in enumerate(X2_ROWS):
+        print("  %2d 31'h%08x" % (i, r))
+    for m, s in X1_AT.items():
+        print("x1 at m=%d: 31'h%08x" % (m, s))
+    print("log table:", LOG_TABLE)
+    print("cos pilot:", COS_PILOT)
+    print("cos sss:", COS_SSS)
+    print("cordic:", CORDIC_ANGLE)
+    print("gain tail mean %.4f window sum %.3f taper energy %.4f" % (GAIN_TAIL, GAIN_WINDOW, TAPER_ENERGY))
+    print("C_TAIL", C_TAIL, "C_RSRP", C_RSRP, "R_WINDOW", R_WINDOW)
+    print("span gain table:", GAIN_SPAN)
