@@ -193,7 +193,9 @@ For each enabled cell of the carrier of a carrier-port, the block measures:
 - the hypothesis h (0 to 7) of the PBCH DMRS with the highest delay-tolerant
   score, which gives the SSB index {burst_pos, h};
 - rsrp, the linear mean of the channel power per resource element
-  (SS-RSRP, 3GPP TS 38.215, section 5.1.1), as a log value;
+  (SS-RSRP, 3GPP TS 38.215, section 5.1.1), as a log value, taken from the
+  128-bin span of section 5.5 so that a cell far from its origin is still
+  measured;
 - noise, the noise power per resource element, as a log value;
 - a 64-bin power delay profile, bin 8 at the cell's delay origin.
 
@@ -234,8 +236,9 @@ Each cell has a delay origin in bins, 0 after reset and after its N_ID
 changes. Profiles place the origin at bin 8. At each report boundary the
 origin moves to the earliest path seen during the period: the earliest bin,
 over the 128 bins from origin - 64 to origin + 63, whose power is at least
-the noise per bin times 2^(first_threshold / 16), over all detected
-cell-ports of that cell. The origin changes only at report boundaries, so all
+the noise per bin times 2^(first_threshold / 16) and at least the span's
+peak / 128 (21 dB down, so that sidelobes of a strong path are not taken for
+a path), over all detected cell-ports of that cell. The origin changes only at report boundaries, so all
 profiles of a report period share one origin.
 
 6 Report
