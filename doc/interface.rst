@@ -95,12 +95,15 @@ rx_tag qualifies each beat as given in Table 3.2.
    =======  ===========  ========================================================
 
 The carrier, port, burst_pos and parity fields are constant over a
-carrier-port. A new value of parity starts a new burst.
+carrier-port. A carrier-port with at least one enabled cell whose parity
+differs from that of the last such carrier-port starts a new burst.
 
 3.3 Acceptance and drops
 ------------------------
 
-After either reset ends, and after a drop, the block accepts from the first
+A reset ends when both reset ports are high. Beats sampled on the first four
+rising clk_rx edges after that may be discarded. After either reset ends,
+and after a drop, the block accepts from the first
 configuration beat or the first beat of a carrier-port's symbol 1 (sym_start
 with symbol 1), whichever comes first. Beats before that are discarded.
 
@@ -196,7 +199,9 @@ For each enabled cell of the carrier of a carrier-port, the block measures:
   (SS-RSRP, 3GPP TS 38.215, section 5.1.1), as a log value, taken from the
   128-bin span of section 5.5 so that a cell far from its origin is still
   measured;
-- noise, the noise power per resource element, as a log value;
+- noise, the power per resource element of everything that is not the
+  cell's own signal, thermal noise and the other cells of the carrier-port
+  alike, as a log value;
 - a 64-bin power delay profile, bin 8 at the cell's delay origin.
 
 A cell-port is detected when rsrp - noise is at least det_threshold.
@@ -335,6 +340,7 @@ channels of up to four paths; counters exact.
 9 Throughput
 ============
 
-Each lane finishes one cell-port profile per 512 clk_core cycles. With two
-lanes the block measures eight cells on every carrier-port at one carrier-port
-per 1.9 us without a miss.
+Each lane finishes one cell-port profile per 512 clk_core cycles. The block
+is built with one lane (LANES = 1), which measures five cells on every
+carrier-port at one carrier-port per 1.9 us without a miss. Two lanes would
+measure eight.
