@@ -282,29 +282,31 @@ Table 6.1 gives the three kinds of beat.
 
 .. table:: Table 6.1 Report beats
 
-   =====  ======  =======================================================
-   Beat   Bits    Field
-   =====  ======  =======================================================
-   beam   63:62   2 (first beat of a beam)
-   A      61:55   slot
-          54:53   carrier
-          52:50   cell slot
-          49:44   SSB index
-          43:34   N_ID
-          33:24   filtered RSRP (log)
-          23:14   noise of the beam's last detected cell-port (log)
-          13:7    number of bins counted in the moments
-          6:1     reserved, 0
-          0       empty (M0 = 0)
-   beam   63:62   3 (second beat of a beam)
-   B      61:32   mean delay, signed, 14 integer and 16 fraction bits
-          31:0    RMS delay spread, unsigned, 16 integer and 16 fraction bits
-   status 63:62   1
-          61:46   carrier-ports received since reset of the rx domain
-          45:30   carrier-ports dropped since reset (both domains' counts)
-          29:14   cell-port profiles computed since the core reset
-          13:0    RE components saturated since the core reset, saturating
-   =====  ======  =======================================================
+   ======  ======  =======================================================
+   Beat    Bits    Field
+   ======  ======  =======================================================
+   A       63:62   2, first beat of a beam
+   \       61:55   slot
+   \       54:53   carrier
+   \       52:50   cell slot
+   \       49:44   SSB index
+   \       43:34   N_ID
+   \       33:24   filtered RSRP (log)
+   \       23:14   noise of the beam's last detected cell-port (log)
+   \       13:7    number of bins counted in the moments
+   \       6:1     reserved, 0
+   \       0       empty (M0 = 0)
+   B       63:62   3, second beat of a beam
+   \       61:32   mean delay, signed, 14 integer and 16 fraction bits
+   \       31:0    RMS delay spread, unsigned, 16 integer and 16 fraction
+                   bits
+   status  63:62   1
+   \       61:46   carrier-ports received since the rx domain's reset
+   \       45:30   carrier-ports dropped since reset, both domains' counts
+   \       29:14   cell-port profiles computed since the core reset
+   \       13:0    RE components saturated since the core reset,
+                   saturating
+   ======  ======  =======================================================
 
 Counters wrap at their width unless stated.
 

@@ -1,0 +1,264 @@
+.. ============================================================================
+.. spec.rst : design specification of the measurement engine
+.. ============================================================================
+
+==================================
+Dalhart-SSBM design specification
+==================================
+
+.. sectnum::
+   :depth: 2
+
+Design
+======
+
+Dalhart-SSBM measures NR FR2 SS/PBCH blocks for a drive-test scanner. It
+takes the front end's sample stream on clk_rx, transforms the SSS symbol and
+both PBCH symbols of every carrier-port, estimates the channel of each
+configured cell on every antenna port, tracks the beams that it finds, and
+reports SS-RSRP, mean delay and RMS delay spread of up to 128 beams on a
+64-bit AXI4-Stream. It is one flat ASAP7 block named ``ssbm`` with 18 SRAM
+macros, sized by the parameter ``LANES`` (planned 2). clk_core runs at
+1.475 GHz (678 ps) at the SS corner (0.63 V, 100 C). The ports, configuration
+words, report fields and reset behaviour are given in the interface
+specification, which this document does not repeat.
+
+Data flow
+=========
+
+Data flows west to east through the units of Table 2.1. Every unit boundary
+is registered on the sending side.
+
+.. table:: Table 2.1 Units
+
+   ====================  ==============  ======  ===============================================
+   Unit                  Module          Clock   Function
+   ====================  ==============  ======  ===============================================
+   Ingress               rx_ingress      clk_rx  input registers, acceptance, rx counters
+   Sample FIFO           cdc_fifo        both    16 beats x 80 bits, Gray pointers
+   Parser                ingress_parser  core    symbol framing, drops, configuration words
+   Configuration         config_regs     core    shadow and active registers
+   Forward transform     fft256          core    256-point radix-2^2 SDF, block scaling
+   RE buffer             re_buffer       core    two halves of three symbols
+   Lane scheduler        lane_sched      core    cell jobs to lanes, half release, burst ends
+   Measurement lane      lane            core    hypotheses, delay, LS, interpolation,
+                                                 512-point inverse transform, power, noise
+   Beam tracker          beam_tracker    core    beam table, confirmation, slots, origins
+   Profile accumulator   profile_accum   core    read-add-write of 64-bin profiles
+   Report                report          core    moments, divide, square root, stream
+   ====================  ==============  ======  ===============================================
+
+A job is one cell on one carrier-port. The scheduler issues a job for every
+enabled cell of the carrier once the carrier-port's three symbols are in the
+RE buffer. A lane scores the eight PBCH-DMRS hypotheses, forms the channel
+estimate, transforms it into a 512-bin delay profile and sends 64 bins with
+RSRP and noise to the tracker, which updates the beam and adds the bins into
+the beam's profile slot. At each report boundary the report unit walks the
+slots.
+
+Rates
+=====
+
+A carrier-port is 384 beats and arrives at most once every 1.9 us, which is
+2,802 clk_core cycles. The FIFO's read side takes one beat every second core
+cycle at most, 737 Mbeat/s against 491.52 Mbeat/s written, and the forward
+transform takes a sample in every cycle, so the FIFO drains faster than it
+fills. Eight cells of a carrier-port on two lanes need 4 x 512 = 2,048 cycles
+of lane time, and five cells on one lane need 2,560, both inside 2,802.
+
+Clocks, modes and resets
+========================
+
+Clocks
+------
+
+Each functional clock passes through its own on-chip clock controller at the
+root of its tree. Table 4.1 gives the clocks. Each is created on its port
+under the port's name in every mode and keeps the name through the OCC.
+
+.. table:: Table 4.1 Clocks
+
+   =========  ==========  ===========  ==============  ====================================
+   Clock      Source      Period       Setup, hold     Reaches
+   =========  ==========  ===========  ==============  ====================================
+   clk_core   chip PLL    678 ps       20 ps, 8 ps     every unit but the ingress
+   clk_rx     front end   2034.5 ps    60 ps, 8 ps     ingress, FIFO write side
+   clk_shift  tester      10 ns        300 ps, 8 ps    both trees, in shift mode only
+   =========  ==========  ===========  ==============  ====================================
+
+On-chip clock controller
+------------------------
+
+The OCC (module occ) holds a functional-clock gate, a shift-clock gate and an
+OR2 that merges them, all kit cells kept through synthesis. The shift gate
+is enabled by test_mode and scan_en. The functional gate is enabled by
+test_mode low, or by the pulse window. A three-flop synchronizer of scan_en
+runs on the ungated functional clock. When it has seen scan_en low for
+WAIT_CYCLES cycles, the window opens for exactly two functional cycles
+(launch and capture) and then stays closed until scan_en has been high
+again. WAIT_CYCLES is 16 for clk_core (10.8 ns) and 6 for clk_rx (12.2 ns),
+longer than one clk_shift period. Both gates latch their enables in the low
+phase of their own clock, and the wait ensures that the shift gate has closed
+and scan_en has settled at every scan flop before the launch pulse, so
+neither switch makes a runt pulse. The OCC's own flops are not scanned.
+
+Modes
+-----
+
+Table 4.2 gives the three sign-off modes. They share one layout and one set
+of trees. The flow itself times one constraint set with test_mode and scan_en
+free, because the timer passes no clock edge through a gate whose enable is
+held at 1.
+
+.. table:: Table 4.2 Modes
+
+   =======  =========  =========  ==============================  ================================
+   Mode     test_mode  scan_en    Clocks at the registers         Constraint notes
+   =======  =========  =========  ==============================  ================================
+   func     0          0          clk_core, clk_rx                crossings bounded by max delay
+   shift    1          free       clk_shift                       window held closed by case
+                                                                  analysis on its flop
+   capture  1          0          clk_core, clk_rx in the window  launch to capture at the
+                                                                  functional periods
+   =======  =========  =========  ==============================  ================================
+
+Resets
+------
+
+rst_core_n and rst_rx_n are asynchronous at the port. Each goes through a
+two-flop reset synchronizer (DFFASRHQNx1, not scanned) that asserts at once
+and releases on its own clock. The FIFO and the parser are reset by either
+port through two more synchronizers, one per clock. The rx side releases at
+least two clk_rx edges (4.1 ns) after the raw reset and the core side within
+two clk_core edges (1.4 ns), so the write side always leaves reset after the
+read side. Functional registers take the synchronized reset synchronously,
+because ASAP7 scan flops have no reset pin. In test mode the synchronizers
+are bypassed and the tester drives reset directly. What each reset does alone
+is given in the interface specification, section 7.
+
+Crossings
+=========
+
+Table 5.1 lists every crossing. Each is bounded in the constraints by a
+maximum delay that ignores clock latency, with the hold check of the same
+path removed, and each exception carries its written reason. The bound is one
+clk_core period (678 ps), which keeps the bit skew of a Gray pointer within
+one read clock, except for scan_en into each OCC, which is bounded by its
+4 ns port budget plus one period of that OCC's clock (4,678 ps and 6,035 ps).
+There are no clock groups.
+
+.. table:: Table 5.1 Crossings
+
+   ===========================  ============  ======================================
+   Crossing                     Direction     Scheme
+   ===========================  ============  ======================================
+   FIFO write pointer           rx to core    Gray code, two-flop synchronizer
+   FIFO read pointer            core to rx    Gray code, two-flop synchronizer
+   FIFO words                   rx to core    qualified by the synchronized pointer
+   Status snapshot request      core to rx    toggle, two-flop synchronizer
+   Status snapshot acknowledge  rx to core    toggle, two-flop synchronizer
+   rx status counters           rx to core    held data qualified by the acknowledge
+   Resets                       port to both  reset synchronizer
+   scan_en into each OCC        port to both  three-flop synchronizer
+   ===========================  ============  ======================================
+
+Every asynchronous input is synchronized before any logic uses it, as the
+discussion "VHDL Synchronization: two stage FF on all inputs?" recommends.
+No single-cycle pulse crosses from the core to clk_rx, since a 678 ps pulse
+can fall between two clk_rx edges. Events cross as toggles instead, and data
+crosses only while held stable. The pointer synchronizers use two stages and
+Gray code, so that a pointer sampled in mid-change is off by at most one
+position. The case in "ESNUG 281 Item 6: Synch Probs W/ 2 Clock Domains W/
+Close Freqs", where data was lost between two clocks of nearly equal
+frequency, came from a binary value sampled while several bits changed,
+which Gray coding prevents.
+
+Units
+=====
+
+The sections below give each unit's pipeline, arithmetic and the outcome
+wherever two requests meet.
+
+.. include:: units/ingress.rst
+
+.. include:: units/fft256.rst
+
+.. include:: units/re_buffer.rst
+
+.. include:: units/lane_sched.rst
+
+.. include:: units/lane.rst
+
+.. include:: units/backend.rst
+
+Memories
+========
+
+Table 7.1 maps the memories to kit macros. Each stands behind its own wrapper
+with a project model for simulation. The macros have typical views only
+(access 218 ps, setup and hold 50 ps), so every figure that rests on them is
+an estimate. Their read data is registered in the wrapper before any logic,
+and their inputs come straight from flops.
+
+.. table:: Table 7.1 Memories
+
+   ===================  ======================  =====  ================
+   Memory               Macro                   Count  Wrapper
+   ===================  ======================  =====  ================
+   RE buffer            fakeregfile_128x64      3      ram_2p_128x64
+   Forward delay lines  fakeregfile_128x64      1      ram_2p_128x64
+                        fakeregfile_64x64       1      ram_2p_64x64
+   Lane delay lines     fakeregfile_128x64      3 x 2  ram_2p_128x64
+                        fakeregfile_64x64       1 x 2  ram_2p_64x64
+   Profiles             fakeram7_256x256        4      ram_1p_256x256
+   Beam table           fakeram7_256x256        1      ram_1p_256x256
+   ===================  ======================  =====  ================
+
+Only the RE buffer uses the write masks of the register files. The delay
+lines tie them to all ones.
+
+Scan and test
+=============
+
+Flops are swapped to SDFHx1 after the floorplan and stitched by location
+after global placement into 80 chains, each of one clock domain and at most
+450 flops. No chain ends on a synchronizer's first stage. The reset
+synchronizers and the OCC flops are not scanned. Each scan output is the AND
+of its chain's last flop and scan_en, so it is constant in functional and
+capture modes. ASAP7's SDFHx1 has only an inverted output, so a chain
+inverts at every flop.
+
+.. include:: units/floorplan.rst
+
+Timing budget
+=============
+
+A clk_core stage has 678 ps. Table 10.1 derives what is left for logic.
+
+.. table:: Table 10.1 Stage budget at SS
+
+   ===================================  ========
+   Item                                 ps
+   ===================================  ========
+   Period                               678
+   Setup uncertainty                    -20
+   Local skew                           -25
+   Derate on the unshared clock path    -15
+   Derate on the data path (5%)         -25
+   Scan flop clock to output            -85
+   Setup                                -25
+   Left for logic                       about 480
+   ===================================  ========
+
+That is about 15 loaded LVT gates. So 16 x 16 multiplies take two stages,
+adders wider than 32 bits are split, SRAM read data (240 ps with the
+typical-view derate) is registered first, and the profile loop's select, add
+and saturation stay within one placement cluster.
+
+The report outputs have 340 ps of output delay, so data must reach the rpt
+pins 678 - 340 - 20 = 318 ps after the clock edge at the port. With the
+output flops clocked at insertion delay t and 85 ps of clock to output, t
+must stay below about 200 ps including the output buffer. The report's
+output flops are therefore tapped early on the core tree, whose insertion
+including the OCC is budgeted at 250 ps, within the 380 ps limit and 60 ps of
+skew.
