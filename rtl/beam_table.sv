@@ -71,6 +71,8 @@ module beam_table (
     .issue_macro    (2'd0),
     .issue_address  (request_word),
     .issue_tag      (issue_tag),
+    .compare_valid  (),
+    .compare_tag    (),
     .modify_valid   (modify_valid),
     .modify_macro   (),
     .modify_address (modify_address),

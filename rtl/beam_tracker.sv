@@ -8,6 +8,7 @@ module beam_tracker
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   input  logic [LANES-1:0]        res_valid,
   output logic [LANES-1:0]        res_ready,
@@ -167,53 +168,70 @@ module beam_tracker
   // ==========================================================================
 
   logic [127:0]       slot_valid;
-  logic [127:0]       slot_open;
   logic [127:0][10:0] slot_owner;
   logic [127:0][9:0]  slot_last_noise;
+  logic               slot_changing;
 
   // Write requests
   logic               assign_write;
   logic [6:0]         assign_target;
-  logic [10:0]        assign_beam;
   logic               open_write;
   logic               free_write;
   logic [6:0]         free_slot;
   logic               cell_free;
   logic [4:0]         cell_free_index;
-  logic               noise_write;
-  logic [6:0]         noise_slot;
-  logic [9:0]         noise_value;
+  logic               assign_now;
+  logic [6:0]         assign_target_now;
+  logic               noise_now;
+  logic [127:0]       entry_write;
+  logic [7:0][10:0]   entry_owner;
+  logic [7:0][9:0]    entry_noise;
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (reset) begin
         slot_valid[slot] <= 1'b0;
-        slot_open[slot]  <= 1'b0;
       end else if (assign_write && assign_target == 7'(slot)) begin
         slot_valid[slot] <= 1'b1;
-        slot_open[slot]  <= 1'b0;
-      end else begin
-        if (cell_free && slot_owner[slot][10:6] == cell_free_index) begin
-          slot_valid[slot] <= 1'b0;
-        end else if (free_write && free_slot == 7'(slot)) begin
-          slot_valid[slot] <= 1'b0;
-        end
-        if (open_write && assign_target == 7'(slot)) begin
-          slot_open[slot] <= 1'b1;
-        end
+      end else if (cell_free && slot_owner[slot][10:6] == cell_free_index) begin
+        slot_valid[slot] <= 1'b0;
+      end else if (free_write && free_slot == 7'(slot)) begin
+        slot_valid[slot] <= 1'b0;
       end
     end
   end
 
+  // Only the slot of an owner change is valid and not open, from the owner
+  // write to the end of its clear
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (assign_write && assign_target == 7'(slot)) begin
-        slot_owner[slot]      <= assign_beam;
-        slot_last_noise[slot] <= 10'd0;
-      end else if (noise_write && noise_slot == 7'(slot)) begin
-        slot_last_noise[slot] <= noise_value;
-      end
+    if (reset) begin
+      slot_changing <= 1'b0;
+    end else if (assign_write) begin
+      slot_changing <= 1'b1;
+    end else if (open_write) begin
+      slot_changing <= 1'b0;
     end
+  end
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic        entry_clock;
+    logic [10:0] owner;
+    logic [9:0]  noise;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (entry_write[slot]),
+      .scan_en (scan_en),
+      .gclk    (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      owner <= entry_owner[slot / 16];
+      noise <= entry_noise[slot / 16];
+    end
+
+    assign slot_owner[slot]      = owner;
+    assign slot_last_noise[slot] = noise;
   end
 
   // One read port, shared by the two engines, the result engine first. An
@@ -263,7 +281,7 @@ module beam_tracker
       port_for_result <= 1'b0;
     end
     read_valid <= slot_valid[port_index];
-    read_open  <= slot_open[port_index];
+    read_open  <= !(slot_changing && port_index == assign_target);
     read_owner <= slot_owner[port_index];
     read_noise <= slot_last_noise[port_index];
   end
@@ -429,6 +447,16 @@ module beam_tracker
   logic             earliest_write;
   logic [4:0]       earliest_cell;
   logic [8:0]       earliest_value;
+  logic             period_clock;
+
+  // Origins move in the cycle of walk_start, and the ones of the ended
+  // period are kept for the walk
+  clock_gate u_period_gate (
+    .clk     (clk),
+    .enable  (walk_start),
+    .scan_en (scan_en),
+    .gclk    (period_clock)
+  );
 
   for (genvar c = 0; c < 32; c++) begin : g_origin
     logic [7:0] moved;
@@ -453,7 +481,7 @@ module beam_tracker
       end else if (cell_changed[c]) begin
         cell_origin[c]    <= 8'd0;
         earliest_valid[c] <= 1'b0;
-      end else if (walk_go) begin
+      end else if (walk_start) begin
         if (earliest_valid[c]) begin
           cell_origin[c] <= moved;
         end
@@ -463,10 +491,11 @@ module beam_tracker
       end
     end
 
+    always_ff @(posedge period_clock) begin
+      period_origin[c] <= cell_origin[c];
+    end
+
     always_ff @(posedge clk) begin
-      if (walk_go) begin
-        period_origin[c] <= cell_origin[c];
-      end
       if (hit) begin
         earliest[c] <= earliest_value;
       end
@@ -481,7 +510,6 @@ module beam_tracker
   logic [10:0]  held_owner;
   logic [9:0]   held_noise;
   logic [6:0]   walk_slot;
-  logic [255:0] candidate_word_data;
   logic [7:0]   candidate_word;
   logic [2:0]   candidate_entry;
   logic [9:0]   candidate_filtered;
@@ -509,11 +537,11 @@ module beam_tracker
   logic         reading;
   logic         entry_done;
   logic         word_done;
+  logic         last_candidate;
+  logic         assign_take;
+  logic         noise_window;
 
   assign done_entry_raw      = done_data[32*done_entry +: 32];
-  assign candidate_filtered  = candidate_word_data[32*candidate_entry + 22 +: 10];
-  assign candidate_run       = candidate_word_data[32*candidate_entry + 9 +: 3];
-  assign candidate_slot      = candidate_word_data[32*candidate_entry +: 7];
   assign stale_now           = candidate_stale || clear_pending[candidate_word[7:3]]
                             || (clear_active && clear_cell == candidate_word[7:3]);
   assign candidate_confirmed = {1'b0, candidate_run} >= confirm_count && !stale_now;
@@ -521,6 +549,11 @@ module beam_tracker
   assign weakest_limit       = {1'b0, weakest_filtered} + {1'b0, margin};
   assign entry_done          = candidate_entry == 3'd7;
   assign word_done           = candidate_word == 8'hFF;
+  assign last_candidate      = entry_done && word_done;
+  assign assign_take         = candidate_wanted
+                            && (free_any || (weakest_known && {1'b0, candidate_filtered} > weakest_limit));
+  assign assign_now          = slot_state == CAND_CHECK && assign_take && !noise_window;
+  assign assign_target_now   = free_any ? free_lowest : weakest_slot;
 
   // Slot-table reads
   assign looking           = slot_state == SERVE_LOOK || slot_state == FREE_LOOK
@@ -655,9 +688,7 @@ module beam_tracker
         // Beams that are not confirmed need no lookup
         CAND_LOOK: begin
           if (!candidate_confirmed && !port_waiting) begin
-            if (!entry_done) begin
-              slot_state <= CAND_LOOK;
-            end else if (!word_done) begin
+            if (!last_candidate) begin
               slot_state <= CAND_READ;
             end else begin
               slot_state <= SLOT_IDLE;
@@ -667,17 +698,14 @@ module beam_tracker
           end
         end
         CAND_CHECK: begin
-          if (candidate_wanted && free_any) begin
+          if (assign_now) begin
             assign_write <= 1'b1;
             slot_state   <= ASSIGN_SET;
+          end else if (assign_take) begin
+            slot_state <= CAND_CHECK;
           end else if (candidate_wanted && !weakest_known) begin
             slot_state <= SEARCH_LOOK;
-          end else if (candidate_wanted && {1'b0, candidate_filtered} > weakest_limit) begin
-            assign_write <= 1'b1;
-            slot_state   <= ASSIGN_SET;
-          end else if (!entry_done) begin
-            slot_state <= CAND_LOOK;
-          end else if (!word_done) begin
+          end else if (!last_candidate) begin
             slot_state <= CAND_READ;
           end else begin
             slot_state <= SLOT_IDLE;
@@ -716,9 +744,7 @@ module beam_tracker
         ASSIGN_CLEAR: begin
           if (slot_clear_grant && slot_clear_word == 3'd7) begin
             open_write <= 1'b1;
-            if (!entry_done) begin
-              slot_state <= CAND_LOOK;
-            end else if (!word_done) begin
+            if (!last_candidate) begin
               slot_state <= CAND_READ;
             end else begin
               slot_state <= SLOT_IDLE;
@@ -760,12 +786,11 @@ module beam_tracker
           walk_slot <= walk_slot + 7'd1;
         end
       end
-      CAND_READ: begin
-        candidate_entry <= 3'd0;
-      end
       CAND_WAIT: begin
         if (returned) begin
-          candidate_word_data <= done_data;
+          candidate_filtered <= done_entry_raw[31:22];
+          candidate_run      <= done_entry_raw[11:9];
+          candidate_slot     <= done_entry_raw[6:0];
         end
       end
       CAND_LOOK: begin
@@ -819,12 +844,7 @@ module beam_tracker
     endcase
     if (slot_state == CAND_CHECK) begin
       slot_clear_word <= 3'd0;
-      if (free_any) begin
-        assign_target <= free_lowest;
-      end else begin
-        assign_target <= weakest_slot;
-      end
-      assign_beam <= {candidate_word, candidate_entry};
+      assign_target   <= assign_target_now;
     end
   end
 
@@ -905,9 +925,11 @@ module beam_tracker
   logic               result_add_grant;
   logic [LANES-1:0]   transfer;
   logic [255:0]       staging;
+  logic               header_open;
+  logic               header_clock;
   logic               scaler_busy;
   logic               scaled_valid;
-  logic [2:0]         scaled_index;
+  logic [7:0]         scaled_select;
   logic [31:0]        scaled_value;
 
   assign results_blocked = burst_pending || sweep_active || table_sweeping;
@@ -917,6 +939,7 @@ module beam_tracker
   assign header_cell     = {header.hdr.carrier, header.cell_index};
   assign header_beam     = {header.hdr.carrier, header.cell_index, header.hdr.burst_pos, header.hyp};
   assign first_path      = {header.origin[7], header.origin} + {header.first_bin[7], header.first_bin};
+  assign noise_window    = result_state == RESULT_LOOKUP || result_state == RESULT_DECIDE;
   assign result_busy     = result_state == RESULT_LOOKUP || result_state == RESULT_DECIDE
                         || result_state == RESULT_FILTER || result_state == RESULT_MERGE
                         || result_state == RESULT_SCALE || result_state == RESULT_TAKE
@@ -946,6 +969,7 @@ module beam_tracker
       lane         <= '0;
       res_ready    <= '0;
       profile_done <= 1'b0;
+      header_open  <= 1'b0;
     end else begin
       profile_done <= 1'b0;
       case (result_state)
@@ -953,6 +977,7 @@ module beam_tracker
           if (!results_blocked && lane_found) begin
             lane                 <= lane_next;
             res_ready[lane_next] <= 1'b1;
+            header_open          <= 1'b1;
             result_state         <= RESULT_HEADER;
           end
         end
@@ -960,6 +985,7 @@ module beam_tracker
           if (transfer[lane]) begin
             res_ready[lane] <= 1'b0;
             profile_done    <= 1'b1;
+            header_open     <= 1'b0;
             result_state    <= RESULT_CHECK;
           end
         end
@@ -1039,9 +1065,8 @@ module beam_tracker
   always_ff @(posedge clk) begin
     case (result_state)
       RESULT_HEADER: begin
-        header <= incoming;
-        bin    <= 3'd0;
-        beat   <= 4'd0;
+        bin  <= 3'd0;
+        beat <= 4'd0;
       end
       RESULT_WAIT: begin
         result_entry <= done_entry_raw;
@@ -1081,6 +1106,18 @@ module beam_tracker
     endcase
   end
 
+  // The header register follows the lane while the header is offered
+  clock_gate u_header_gate (
+    .clk     (clk),
+    .enable  (header_open),
+    .scan_en (scan_en),
+    .gclk    (header_clock)
+  );
+
+  always_ff @(posedge header_clock) begin
+    header <= incoming;
+  end
+
   // Slot lookup through the shared read port
   logic result_port_taken;
 
@@ -1112,43 +1149,84 @@ module beam_tracker
   assign result_table_operand   = proposed;
 
   // Noise of the slot and the cell's earliest path
+  assign noise_now = result_state == RESULT_DECIDE && lookup_valid && lookup_open
+                  && lookup_owner == header_beam && cell_ok;
+
+  // Owner and noise are written through one port, a cycle after the one-hot
+  // select is registered. An owner change waits while a result is between
+  // its lookup and its noise write, so the two never meet and a noise write
+  // never restores an old owner.
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (reset) begin
+        entry_write[slot] <= 1'b0;
+      end else begin
+        entry_write[slot] <= (assign_now && assign_target_now == 7'(slot))
+                          || (noise_now && result_entry[6:0] == 7'(slot));
+      end
+    end
+  end
+
+  // One copy of the write data for every 16 slots
+  always_ff @(posedge clk) begin
+    for (int copy = 0; copy < 8; copy++) begin
+      if (assign_now) begin
+        entry_owner[copy] <= {candidate_word, candidate_entry};
+        entry_noise[copy] <= 10'd0;
+      end else begin
+        entry_owner[copy] <= header_beam;
+        entry_noise[copy] <= header.noise;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      noise_write    <= 1'b0;
       earliest_write <= 1'b0;
     end else begin
-      noise_write    <= result_state == RESULT_DECIDE && lookup_valid && lookup_open
-                     && lookup_owner == header_beam && cell_ok;
       earliest_write <= result_state == RESULT_DECIDE && cell_ok && header.first_valid
                      && (!earliest_seen || $signed(first_path) < $signed(earliest_old));
     end
   end
 
   always_ff @(posedge clk) begin
-    noise_slot     <= result_entry[6:0];
-    noise_value    <= header.noise;
     earliest_cell  <= header_cell;
     earliest_value <= first_path;
   end
 
   // Serial bin scaling into the staging word
   bin_scaler u_scaler (
-    .clk       (clk),
-    .reset     (reset),
-    .in_valid  (result_state == RESULT_SCALE && res_valid[lane]),
-    .in_index  (bin),
-    .mantissa  (res_data[lane][16*bin +: 16]),
-    .exponent  (header.bin_exp),
-    .busy      (scaler_busy),
-    .out_valid (scaled_valid),
-    .out_index (scaled_index),
-    .out_value (scaled_value)
+    .clk        (clk),
+    .reset      (reset),
+    .in_valid   (result_state == RESULT_SCALE && res_valid[lane]),
+    .in_index   (bin),
+    .mantissa   (res_data[lane][16*bin +: 16]),
+    .exponent   (header.bin_exp),
+    .busy       (scaler_busy),
+    .out_valid  (scaled_valid),
+    .out_select (scaled_select),
+    .out_value  (scaled_value)
   );
 
-  always_ff @(posedge clk) begin
-    if (scaled_valid) begin
-      staging[32*scaled_index +: 32] <= scaled_value;
+  // The staging word is the update operand. The accumulator takes it three
+  // cycles after the grant, and the first bin of the next beat lands here
+  // four cycles after the grant at the earliest.
+  for (genvar staged = 0; staged < 8; staged++) begin : g_staging
+    logic        staging_clock;
+    logic [31:0] bin_value;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (scaled_select[staged]),
+      .scan_en (scan_en),
+      .gclk    (staging_clock)
+    );
+
+    always_ff @(posedge staging_clock) begin
+      bin_value <= scaled_value;
     end
+
+    assign staging[32*staged +: 32] = bin_value;
   end
 
   assign result_add_request = result_state == RESULT_ADD && !scaler_busy && !scaled_valid;

@@ -12,7 +12,7 @@ module bin_scaler (
 
   output logic        busy,
   output logic        out_valid,
-  output logic [2:0]  out_index,
+  output logic [7:0]  out_select,
   output logic [31:0] out_value
 );
 
@@ -34,10 +34,12 @@ module bin_scaler (
       held_valid   <= 1'b0;
       coarse_valid <= 1'b0;
       out_valid    <= 1'b0;
+      out_select   <= 8'd0;
     end else begin
       held_valid   <= in_valid;
       coarse_valid <= held_valid;
       out_valid    <= coarse_valid;
+      out_select   <= coarse_valid ? 8'(1) << coarse_index : 8'd0;
     end
   end
 
@@ -71,7 +73,6 @@ module bin_scaler (
   assign fine = coarse << fine_shift;
 
   always_ff @(posedge clk) begin
-    out_index <= coarse_index;
     if (saturate) begin
       out_value <= 32'hFFFF_FFFF;
     end else begin

@@ -11,11 +11,36 @@ rtl/rx_ingress.sv
 rtl/cdc_fifo.sv
 rtl/ingress_parser.sv
 rtl/config_regs.sv
+rtl/fft_bf_mem.sv
+rtl/fft_bf_reg.sv
+rtl/fft_twiddle_rom.sv
+rtl/fft_twiddle.sv
+rtl/fft_energy.sv
+rtl/fft_round.sv
 rtl/fft256.sv
 rtl/re_buffer.sv
 rtl/lane_sched.sv
+rtl/lane_log16.sv
+rtl/lane_mul.sv
+rtl/lane_cmul.sv
+rtl/lane_rd_port.sv
+rtl/lane_phase_a.sv
+rtl/lane_phase_b.sv
+rtl/lane_sdf_stage.sv
+rtl/lane_twiddle.sv
+rtl/lane_twiddle8.sv
+rtl/lane_ifft.sv
+rtl/lane_phase_c.sv
 rtl/lane.sv
+rtl/rmw_loop.sv
+rtl/beam_table.sv
+rtl/bin_scaler.sv
 rtl/beam_tracker.sv
 rtl/profile_accum.sv
+rtl/report_moments.sv
+rtl/report_variance.sv
+rtl/report_isqrt.sv
+rtl/report_divider.sv
+rtl/report_arith.sv
 rtl/report.sv
 rtl/ssbm.sv

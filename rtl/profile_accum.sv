@@ -6,6 +6,7 @@ module profile_accum
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         update_valid,
   output logic         update_ready,
@@ -49,7 +50,7 @@ module profile_accum
   logic         issue_valid;
   logic [1:0]   issue_macro;
   logic [7:0]   issue_address;
-  logic [257:0] issue_tag;
+  logic [1:0]   issue_tag;
 
   assign readout_free  = !macro_blocked[readout_slot[6:5]];
   assign update_free   = !macro_blocked[update_slot[6:5]];
@@ -62,12 +63,12 @@ module profile_accum
       issue_valid   = 1'b1;
       issue_macro   = readout_slot[6:5];
       issue_address = {readout_slot[4:0], readout_word};
-      issue_tag     = {readout_keep ? OPERATION_READ : OPERATION_READOUT, update_data};
+      issue_tag     = readout_keep ? OPERATION_READ : OPERATION_READOUT;
     end else begin
       issue_valid   = update_valid && update_ready;
       issue_macro   = update_slot[6:5];
       issue_address = {update_slot[4:0], update_word};
-      issue_tag     = {update_clear ? OPERATION_CLEAR : OPERATION_ADD, update_data};
+      issue_tag     = update_clear ? OPERATION_CLEAR : OPERATION_ADD;
     end
   end
 
@@ -75,16 +76,15 @@ module profile_accum
   // Loop
   // --------------------------------------------------------------------------
 
-  logic         modify_valid;
-  logic [257:0] modify_tag;
+  logic         compare_valid;
+  logic [1:0]   compare_operation;
   logic [255:0] modify_old;
   logic [255:0] modify_new;
-  logic [1:0]   modify_operation;
-  logic [255:0] modify_operand;
 
   rmw_loop #(
     .MACROS    (4),
-    .TAG_WIDTH (258)
+    .TAG_WIDTH (2),
+    .IDLE_ZERO (1'b1)
   ) u_loop (
     .clk            (clk),
     .reset          (reset),
@@ -94,55 +94,82 @@ module profile_accum
     .issue_macro    (issue_macro),
     .issue_address  (issue_address),
     .issue_tag      (issue_tag),
-    .modify_valid   (modify_valid),
+    .compare_valid  (compare_valid),
+    .compare_tag    (compare_operation),
+    .modify_valid   (),
     .modify_macro   (),
     .modify_address (),
-    .modify_tag     (modify_tag),
+    .modify_tag     (),
     .modify_old     (modify_old),
     .modify_new     (modify_new)
   );
 
-  assign modify_operation = modify_tag[257:256];
-  assign modify_operand   = modify_tag[255:0];
+  // --------------------------------------------------------------------------
+  // Operation, decoded in the compare cycle
+  // --------------------------------------------------------------------------
+
+  // One copy of each decode per 8 bits, as for the bypass select. Both are
+  // low without an access, so the write data is zero during the sweep.
+  logic [31:0] add_select;
+  logic [31:0] keep_select;
+  logic        return_select;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      add_select    <= '0;
+      keep_select   <= '0;
+      return_select <= 1'b0;
+    end else begin
+      add_select    <= {32{compare_valid && compare_operation == OPERATION_ADD}};
+      keep_select   <= {32{compare_valid && compare_operation == OPERATION_READ}};
+      return_select <= compare_valid && compare_operation[1];
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Saturating add
   // --------------------------------------------------------------------------
 
+  // update_data is the operand of the update granted three cycles earlier
   for (genvar bin = 0; bin < 8; bin++) begin : g_bin
     logic [32:0] sum;
+    logic [31:0] saturated;
+    logic [31:0] add_mask;
+    logic [31:0] keep_mask;
 
-    assign sum = {1'b0, modify_old[32*bin +: 32]} + {1'b0, modify_operand[32*bin +: 32]};
-
-    always_comb begin
-      if (modify_operation == OPERATION_READ) begin
-        modify_new[32*bin +: 32] = modify_old[32*bin +: 32];
-      end else if (modify_operation != OPERATION_ADD) begin
-        modify_new[32*bin +: 32] = 32'd0;
-      end else if (sum[32]) begin
-        modify_new[32*bin +: 32] = 32'hFFFF_FFFF;
-      end else begin
-        modify_new[32*bin +: 32] = sum[31:0];
-      end
+    assign sum       = {1'b0, modify_old[32*bin +: 32]} + {1'b0, update_data[32*bin +: 32]};
+    assign saturated = sum[31:0] | {32{sum[32]}};
+    for (genvar part = 0; part < 4; part++) begin : g_part
+      assign add_mask[8*part +: 8]  = {8{add_select[4*bin+part]}};
+      assign keep_mask[8*part +: 8] = {8{keep_select[4*bin+part]}};
     end
+
+    assign modify_new[32*bin +: 32] = (add_mask & saturated) | (keep_mask & modify_old[32*bin +: 32]);
   end
 
   // --------------------------------------------------------------------------
   // Read and read-and-clear return
   // --------------------------------------------------------------------------
 
+  logic return_clock;
+
+  clock_gate u_return_gate (
+    .clk     (clk),
+    .enable  (return_select),
+    .scan_en (scan_en),
+    .gclk    (return_clock)
+  );
+
   always_ff @(posedge clk) begin
     if (reset) begin
       readout_data_valid <= 1'b0;
     end else begin
-      readout_data_valid <= modify_valid && modify_operation[1];
+      readout_data_valid <= return_select;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (modify_valid && modify_operation[1]) begin
-      readout_data <= modify_old;
-    end
+  always_ff @(posedge return_clock) begin
+    readout_data <= modify_old;
   end
 
 endmodule

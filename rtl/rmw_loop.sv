@@ -3,7 +3,8 @@
 // ============================================================================
 module rmw_loop #(
   parameter int MACROS    = 4,
-  parameter int TAG_WIDTH = 8
+  parameter int TAG_WIDTH = 8,
+  parameter bit IDLE_ZERO = 1'b0
 ) (
   input  logic                 clk,
   input  logic                 reset,
@@ -15,6 +16,9 @@ module rmw_loop #(
   input  logic [1:0]           issue_macro,
   input  logic [7:0]           issue_address,
   input  logic [TAG_WIDTH-1:0] issue_tag,
+
+  output logic                 compare_valid,
+  output logic [TAG_WIDTH-1:0] compare_tag,
 
   output logic                 modify_valid,
   output logic [1:0]           modify_macro,
@@ -56,10 +60,8 @@ module rmw_loop #(
   logic [7:0]           read_address;
   logic [TAG_WIDTH-1:0] read_tag;
 
-  logic                 compare_valid;
   logic [1:0]           compare_macro;
   logic [7:0]           compare_address;
-  logic [TAG_WIDTH-1:0] compare_tag;
 
   logic                 write_valid;
   logic [1:0]           write_macro;
@@ -104,11 +106,19 @@ module rmw_loop #(
     last_data       <= write_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (sweeping) begin
-      write_data <= 256'd0;
-    end else begin
+  // With IDLE_ZERO the user returns zero whenever modify_valid is low, which
+  // covers the sweep and keeps the mask off the modify cycle
+  if (IDLE_ZERO) begin : g_user_zero
+    always_ff @(posedge clk) begin
       write_data <= modify_new;
+    end
+  end else begin : g_loop_zero
+    always_ff @(posedge clk) begin
+      if (sweeping) begin
+        write_data <= 256'd0;
+      end else begin
+        write_data <= modify_new;
+      end
     end
   end
 
@@ -162,31 +172,31 @@ module rmw_loop #(
   // Bypass match, registered one-hot
   // --------------------------------------------------------------------------
 
-  // One copy of each select per 16 bits keeps the fanout off the add cycle
+  // One copy of each select per 8 bits keeps the fanout off the add cycle
   logic                           match_modify;
   logic                           match_write;
-  logic [15:0]                    from_write;
-  logic [15:0]                    from_last;
-  logic [MACROS-1:0][15:0]        from_ram;
+  logic [31:0]                    from_write;
+  logic [31:0]                    from_last;
+  logic [MACROS-1:0][31:0]        from_ram;
 
   assign match_modify = modify_valid && {modify_macro, modify_address} == {compare_macro, compare_address};
   assign match_write  = write_valid && {write_macro, write_address} == {compare_macro, compare_address};
 
   always_ff @(posedge clk) begin
-    from_write <= {16{compare_valid && match_modify}};
-    from_last  <= {16{compare_valid && !match_modify && match_write}};
+    from_write <= {32{compare_valid && match_modify}};
+    from_last  <= {32{compare_valid && !match_modify && match_write}};
     for (int m = 0; m < MACROS; m++) begin
-      from_ram[m] <= {16{compare_valid && !match_modify && !match_write && compare_macro == 2'(m)}};
+      from_ram[m] <= {32{compare_valid && !match_modify && !match_write && compare_macro == 2'(m)}};
     end
   end
 
   always_comb begin
-    for (int part = 0; part < 16; part++) begin
-      modify_old[16*part +: 16] = ({16{from_write[part]}} & write_data[16*part +: 16])
-                                | ({16{from_last[part]}} & last_data[16*part +: 16]);
+    for (int part = 0; part < 32; part++) begin
+      modify_old[8*part +: 8] = ({8{from_write[part]}} & write_data[8*part +: 8])
+                              | ({8{from_last[part]}} & last_data[8*part +: 8]);
       for (int m = 0; m < MACROS; m++) begin
-        modify_old[16*part +: 16] = modify_old[16*part +: 16]
-                                  | ({16{from_ram[m][part]}} & ram_data[m][16*part +: 16]);
+        modify_old[8*part +: 8] = modify_old[8*part +: 8]
+                                | ({8{from_ram[m][part]}} & ram_data[m][8*part +: 8]);
       end
     end
   end

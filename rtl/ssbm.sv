@@ -4,7 +4,7 @@
 module ssbm
   import ssbm_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        clk_core,
   input  logic        clk_rx,
@@ -252,6 +252,7 @@ module ssbm
   fft256 u_fft (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .smp_valid    (smp_valid),
     .smp_sof      (smp_sof),
     .smp_tag      (smp_tag),
@@ -340,6 +341,7 @@ module ssbm
     lane u_lane (
       .clk         (core_clk),
       .rst_n       (core_rst_n),
+      .scan_en     (scan_en),
       .job_valid   (job_valid[index]),
       .job_ready   (job_ready[index]),
       .job         (job),
@@ -363,11 +365,39 @@ module ssbm
   // Beam tracker, profile accumulator and report
   // --------------------------------------------------------------------------
 
-  logic profile_done;
+  logic         profile_done;
+  logic         update_valid;
+  logic         update_ready;
+  logic         update_clear;
+  logic [6:0]   update_slot;
+  logic [2:0]   update_word;
+  logic [255:0] update_data;
+  logic         readout_valid;
+  logic         readout_ready;
+  logic         readout_keep;
+  logic [6:0]   readout_slot;
+  logic [2:0]   readout_word;
+  logic         readout_data_valid;
+  logic [255:0] readout_data;
+  logic         lock_valid;
+  logic [6:0]   lock_slot;
+  logic         walk_start;
+  logic         walk_ready;
+  logic         walk_done;
+  logic         slot_request;
+  logic [6:0]   slot_index;
+  logic         slot_reply;
+  logic         slot_holds;
+  logic [10:0]  slot_beam;
+  logic [9:0]   slot_nid;
+  logic [9:0]   slot_rsrp;
+  logic [9:0]   slot_noise;
+  logic [7:0]   slot_origin;
 
   beam_tracker #(.LANES(LANES)) u_tracker (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .res_valid       (res_valid),
     .res_ready       (res_ready),
     .res_last        (res_last),
@@ -382,29 +412,84 @@ module ssbm
     .margin          (margin),
     .report_period   (report_period),
     .cell_origin     (cell_origin),
-    .profile_done    (profile_done)
+    .profile_done    (profile_done),
+    .update_valid    (update_valid),
+    .update_ready    (update_ready),
+    .update_clear    (update_clear),
+    .update_slot     (update_slot),
+    .update_word     (update_word),
+    .update_data     (update_data),
+    .walk_start      (walk_start),
+    .walk_ready      (walk_ready),
+    .walk_done       (walk_done),
+    .slot_request    (slot_request),
+    .slot_index      (slot_index),
+    .slot_reply      (slot_reply),
+    .slot_holds      (slot_holds),
+    .slot_beam       (slot_beam),
+    .slot_nid        (slot_nid),
+    .slot_rsrp       (slot_rsrp),
+    .slot_noise      (slot_noise),
+    .slot_origin     (slot_origin)
   );
 
   profile_accum u_accum (
-    .clk   (core_clk),
-    .rst_n (core_rst_n)
+    .clk                (core_clk),
+    .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
+    .update_valid       (update_valid),
+    .update_ready       (update_ready),
+    .update_clear       (update_clear),
+    .update_slot        (update_slot),
+    .update_word        (update_word),
+    .update_data        (update_data),
+    .readout_valid      (readout_valid),
+    .readout_ready      (readout_ready),
+    .readout_keep       (readout_keep),
+    .readout_slot       (readout_slot),
+    .readout_word       (readout_word),
+    .lock_valid         (lock_valid),
+    .lock_slot          (lock_slot),
+    .readout_data_valid (readout_data_valid),
+    .readout_data       (readout_data)
   );
 
   report u_report (
-    .clk           (core_clk),
-    .rst_n         (core_rst_n),
-    .rel_threshold (rel_threshold),
-    .snap_req_tgl  (snap_req_tgl),
-    .snap_ack_tgl  (snap_ack_tgl),
-    .snap_received (snap_received),
-    .snap_dropped  (snap_dropped),
-    .cp_drop       (cp_drop),
-    .sat_inc       (sat_inc),
-    .profile_done  (profile_done),
-    .rpt_tdata     (rpt_tdata),
-    .rpt_tvalid    (rpt_tvalid),
-    .rpt_tlast     (rpt_tlast),
-    .rpt_tready    (rpt_tready)
+    .clk                (core_clk),
+    .rst_n              (core_rst_n),
+    .rel_threshold      (rel_threshold),
+    .snap_req_tgl       (snap_req_tgl),
+    .snap_ack_tgl       (snap_ack_tgl),
+    .snap_received      (snap_received),
+    .snap_dropped       (snap_dropped),
+    .cp_drop            (cp_drop),
+    .sat_inc            (sat_inc),
+    .profile_done       (profile_done),
+    .walk_start         (walk_start),
+    .walk_ready         (walk_ready),
+    .walk_done          (walk_done),
+    .slot_request       (slot_request),
+    .slot_index         (slot_index),
+    .slot_reply         (slot_reply),
+    .slot_holds         (slot_holds),
+    .slot_beam          (slot_beam),
+    .slot_nid           (slot_nid),
+    .slot_rsrp          (slot_rsrp),
+    .slot_noise         (slot_noise),
+    .slot_origin        (slot_origin),
+    .readout_valid      (readout_valid),
+    .readout_ready      (readout_ready),
+    .readout_keep       (readout_keep),
+    .readout_slot       (readout_slot),
+    .readout_word       (readout_word),
+    .readout_data_valid (readout_data_valid),
+    .readout_data       (readout_data),
+    .lock_valid         (lock_valid),
+    .lock_slot          (lock_slot),
+    .rpt_tdata          (rpt_tdata),
+    .rpt_tvalid         (rpt_tvalid),
+    .rpt_tlast          (rpt_tlast),
+    .rpt_tready         (rpt_tready)
   );
 
 endmodule

@@ -47,7 +47,11 @@ The ports that the rest of the top drives are given in the interface
 specification and the design specification. Table 2.1 lists the signals
 added between the three units. Every data field is driven from a register.
 update_ready and readout_ready come from the accumulator's arbiter in the
-same cycle as the request.
+same cycle as the request. The operand of an update is not taken with the
+request. The accumulator reads update_data in the third cycle after the
+grant, in its modify cycle, so the tracker's staging register serves as the
+operand store. beam_tracker and profile_accum also take scan_en, which goes
+to the test pins of their clock gates.
 
 .. table:: Table 2.1 Back-end signals
 
@@ -58,7 +62,9 @@ same cycle as the request.
    update_clear        1      beam_tracker   1 clears, 0 adds update_data
    update_slot         7      beam_tracker   slot
    update_word         3      beam_tracker   word, bins 8w to 8w+7
-   update_data         256    beam_tracker   eight scaled bins, bin 8w+j at bit 32j
+   update_data         256    beam_tracker   eight scaled bins, bin 8w+j at bit 32j,
+                                             of the update granted three cycles
+                                             before
    update_ready        1      profile_accum  the request is taken this cycle
    readout_valid       1      report         read one profile word
    readout_keep        1      report         1 reads, 0 reads and clears
@@ -102,8 +108,9 @@ into flops at the end of that cycle. Table 3.1 gives the cycles that follow.
    2      compare    read data registered in the wrapper; the address is
                      compared with the accesses in modify and write, and the
                      source of the old value is registered one-hot
-   3      modify     one-hot select of the old value, the operation, result
-                     registered as the write data
+   3      modify     one-hot select of the old value, the operand from
+                     update_data, the operation, result registered as the
+                     write data
    4      write      write data at the macro; the same register is the first
                      bypass source
    5      last       the written word is held one more cycle in the
@@ -123,9 +130,12 @@ macro is busy with the write of A, so it is held to cycle 4.
    C (held)                            held     grant    read     compare  modify
                                                          (A in memory, B in write data)
 
-The select cycle holds only the one-hot select, the operation and the
-result multiplexer. The select registers are copied once for every 16 bits
-of the word, so that none drives more than 16 loads.
+The select cycle holds only the one-hot select, the add, its saturation and
+the operation mask. The bypass select and the operation decode are
+registered in the compare cycle and copied once for every 8 bits of the
+word, so that none drives more than 8 loads. The decode is low without an
+access, so the write data is zero during the reset sweep without a mask in
+the modify cycle.
 
 3.2 Bypass
 ----------
@@ -284,8 +294,10 @@ result header taken. A result is handled in this order.
    the period.
 
 Each bin is scaled serially, one a cycle, to floor(m 2^bin_exp / 2^12),
-saturating at 2^32 - 1. A result that adds takes about 110 cycles from its
-header to its last update, and one that does not about 21 with its beats.
+saturating at 2^32 - 1, and lands in its 32-bit part of the staging
+register, which has one clock gate for each bin. A result that adds takes
+about 110 cycles from its header to its last update, and one that does not
+about 21 with its beats.
 
 New results are not taken from a burst_done pulse until the burst sweep has
 finished, so that no result of the next burst is counted in the old one.
@@ -308,11 +320,22 @@ report_period sweeps (0 counts as 1) make a report boundary.
 4.4 Slot table
 --------------
 
-The slot table holds in flops, for each of the 128 slots, valid, open, the
+The slot table holds in flops, for each of the 128 slots, valid, the
 owner's beam and the noise of the owner's last detected result that was
-added. valid and open are reset. One read port is shared by the result
-engine, which goes first, and the slot engine. It returns the entry two
-cycles after the access is accepted.
+added. valid is reset. A slot is open unless it is the slot of the owner
+change in progress, so one flag and the change's target stand for the open
+bits. One read port is shared by the result engine, which goes first, and
+the slot engine. It returns the entry two cycles after the access is
+accepted.
+
+Owner and noise are written through one write port. Each slot entry has
+its own clock gate, enabled by a one-hot register that is loaded one cycle
+ahead together with the write data. An owner change writes the new owner
+and noise 0. A result that adds writes its beam as the owner with its
+noise. An owner change is therefore held while a result is between its slot
+lookup and its noise write, so the two writes never meet and a noise write
+never brings back an owner that the lookup did not see. The write data is
+copied once for every 16 slots.
 
 4.5 Report boundary and walk service
 ------------------------------------
@@ -331,18 +354,19 @@ After walk_done, and after any burst sweep that is pending, the slot engine
 updates the slots from the beam table of that moment.
 
 1. Every valid slot whose owner is not confirmed is freed.
-2. All beams are taken in beam order. A confirmed beam that does not hold a
-   slot takes the lowest free slot. When no slot is free, the weakest holder
+2. All beams are taken in beam order, one beam-table read for each beam,
+   which keeps only the entry's filtered RSRP, run and slot. A confirmed
+   beam that does not hold a slot takes the lowest free slot. When no slot is free, the weakest holder
    is found by a sequential search over the slots, one beam-table read and
    one compare for each holder, lowest slot first on equal RSRP. The beam
    takes that slot only when its filtered RSRP exceeds the holder's by more
    than margin. The weakest holder is searched again after every change of
    the table.
 
-A beam whose cell has a clear pending or received one after its word was
+A beam whose cell has a clear pending or received one after its entry was
 read is not taken. Sweeps wait for the reassignment to finish. Without a
-displacement the reassignment took about 3,500 cycles in the unit check, and
-each search for the weakest holder added 1,500 to 2,500.
+displacement the reassignment of 2,048 beams takes about 12,300 cycles
+(six a beam), and each search for the weakest holder adds 1,500 to 2,500.
 
 4.7 Owner change
 ----------------
@@ -372,18 +396,23 @@ cycle, then the cell's eight beam-table words are cleared. The pulse also
 sets the cell's origin to 0 and drops its earliest path. This happens on a
 change of the cell's enable as well as of its N_ID.
 
-cell_origin is a signed bin count per cell, 0 after reset. At walk start
-every cell with an earliest path in the period takes it as its origin,
-saturated to -128 to 127, and the previous origins are kept for the walk.
+cell_origin is a signed bin count per cell, 0 after reset. In the cycle of
+walk_start every cell with an earliest path in the period takes it as its
+origin, saturated to -128 to 127, and the previous origins are kept for the
+walk in a register bank behind one clock gate, enabled by walk_start.
 
 5 Profile accumulator
 =====================
 
 Slot s word w (bins 8w to 8w+7) is macro s[6:5], address {s[4:0], w}, and
-bin 8w+j sits in bits [32j+31:32j]. The operand of an update travels with
-the access through the three stages up to the modify cycle, so updates can
-follow each other at distance 1. The returned word of a read is registered
-and held until the next read returns.
+bin 8w+j sits in bits [32j+31:32j]. Only the operation travels with an
+access. The operand of an update is read from update_data in the modify
+cycle, three cycles after the grant, so updates can follow each other at
+distance 1 as long as the requester presents each operand in its own modify
+cycle. The tracker writes the first bin of its next beat into the staging
+register four cycles after a grant at the earliest, so the operand is
+stable when it is read. The returned word of a read is registered behind a
+clock gate that opens for the return and held until the next read returns.
 
 6 Report
 ========
@@ -480,14 +509,16 @@ simulator. Table 7.1 lists them.
    ================  ==============================================================
    tb_profile_pairs  every pair of update, clear, read-and-clear and read at
                      distances 1 to 4, on one word and on two words of one
-                     macro, against a model; 2,000 random accesses on a few
+                     macro, against a model, with each operand presented
+                     three cycles after its grant; 2,000 random accesses on a few
                      words of all four macros; the slot lock; no request
                      taken during the reset sweep
    tb_beam_pairs     every pair of merge, clear and read at distances 1 to 4,
                      on one word and on the next word; 3,000 random
                      accesses of all five operations on four words
    tb_bin_scaler     12,800 bins over every exponent against
-                     floor(m 2^e / 2^12) saturated
+                     floor(m 2^e / 2^12) saturated, and the one-hot bin
+                     select of each
    tb_report         four walks, 254 profiles from report_vectors.py, which
                      computes section 6.2 of the interface in Python;
                      random stalls on the reads and on rpt_tready, beats held
@@ -505,7 +536,8 @@ simulator. Table 7.1 lists them.
 Each check was seen to fail on a changed design: without the second bypass
 source (the assertion fires), without the write-back hold, without
 saturation, with a strict threshold compare, with a wrong square-root trial,
-without the ownership check and without the owner-change clear.
+without the ownership check, without the owner-change clear and with the
+bin select taken one stage early.
 
 Not covered by these checks: more than one pending cell clear at once,
 report boundaries that arrive while a walk is still running (they are served
@@ -526,12 +558,20 @@ typical views.
    =============  =====  =========  ===========  =====================================
    Unit           Cells  Registers  Worst slack  Worst stage
    =============  =====  =========  ===========  =====================================
-   beam_tracker   22091  5721       -5.5 ps      result engine state decode, fan-out
-                                                 of 66 before buffering
-   profile_accum  6623   2757       -31.0 ps     loop modify cycle: select, 32-bit
-                                                 add, saturation
+   beam_tracker   15387  5775       38.2 ps      slot valid bits from the cell clear
+                                                 compare
+   profile_accum  5112   2148       -13.5 ps     loop modify cycle: select, 32-bit
+                                                 add, saturation fan-out
    report         7341   1856       -7.3 ps      square-root remainder half
    =============  =====  =========  ===========  =====================================
 
-The slot table is the largest part of the tracker: 2,944 flops with their
-write enables and a 23-bit, 128-way read port.
+The back end comes to 27,840 cells. The tracker holds 138 clock gates, one
+for each slot entry, each staging bin, the header and the kept origins, and
+the accumulator one for the returned word. The slot table is still the
+largest part of the tracker: 2,688 gated flops for owner and noise, 128
+reset valid bits and a 22-bit, 128-way read port.
+
+The modify cycle misses by 13.5 ps in this count, which times every net at
+its full fan-out. Synthesis itself rates the cycle as met once the
+saturation net, which drives all 32 bits of its bin, is buffered, and it
+trades the rest of the cycle for area.

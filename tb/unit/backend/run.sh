@@ -9,8 +9,8 @@ cd "$(dirname "$0")/../../.."
 build=${BUILD_DIR:-build/unit_backend}
 mkdir -p "$build"
 
-rtl="rtl/ssbm_pkg.sv rtl/sync_cell.sv rtl/ram_1p_256x256.sv tb/macros/fakeram7_256x256.sv
-     rtl/rmw_loop.sv rtl/beam_table.sv rtl/bin_scaler.sv rtl/beam_tracker.sv rtl/profile_accum.sv
+rtl="rtl/ssbm_pkg.sv rtl/sync_cell.sv rtl/clock_gate.sv rtl/ram_1p_256x256.sv tb/cells/kit_cells.v
+     tb/macros/fakeram7_256x256.sv rtl/rmw_loop.sv rtl/beam_table.sv rtl/bin_scaler.sv rtl/beam_tracker.sv rtl/profile_accum.sv
      rtl/report_moments.sv rtl/report_variance.sv rtl/report_isqrt.sv rtl/report_divider.sv
      rtl/report_arith.sv rtl/report.sv"
 

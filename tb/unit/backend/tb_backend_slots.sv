@@ -69,6 +69,7 @@ module tb_backend_slots;
   beam_tracker #(.LANES(LANES)) u_tracker (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .res_valid       (res_valid),
     .res_ready       (res_ready),
     .res_last        (res_last),
@@ -107,6 +108,7 @@ module tb_backend_slots;
   profile_accum u_accum (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (1'b0),
     .update_valid       (update_valid),
     .update_ready       (update_ready),
     .update_clear       (update_clear),

@@ -11,7 +11,7 @@ module tb_bin_scaler;
   logic [5:0]  exponent = '0;
   logic        busy;
   logic        out_valid;
-  logic [2:0]  out_index;
+  logic [7:0]  out_select;
   logic [31:0] out_value;
 
   always #1 clk = !clk;
@@ -19,6 +19,7 @@ module tb_bin_scaler;
   bin_scaler dut (.*);
 
   logic [31:0] expected [$];
+  logic [2:0]  expected_index [$];
   int          errors = 0;
   int          checks = 0;
 
@@ -34,6 +35,10 @@ module tb_bin_scaler;
       logic [31:0] value;
       value = expected.pop_front();
       checks++;
+      if (out_select !== 8'(1) << expected_index.pop_front()) begin
+        $display("FAIL select %b", out_select);
+        errors++;
+      end
       if (out_value !== value) begin
         $display("FAIL scaled %h expected %h", out_value, value);
         errors++;
@@ -54,9 +59,11 @@ module tb_bin_scaler;
           default: m = 16'($urandom) >> $urandom_range(0, 15);
         endcase
         in_valid = 1'b1;
+        in_index = 3'(trial);
         mantissa = m;
         exponent = 6'(e);
         expected.push_back(reference(m, 6'(e)));
+        expected_index.push_back(3'(trial));
         @(negedge clk);
       end
     end

@@ -15,7 +15,8 @@ module tb_profile_pairs;
   logic         update_clear = 1'b0;
   logic [6:0]   update_slot = '0;
   logic [2:0]   update_word = '0;
-  logic [255:0] update_data = '0;
+  logic [255:0] update_data;
+  logic [255:0] update_operand = '0;
   logic         readout_valid = 1'b0;
   logic         readout_ready;
   logic         readout_keep = 1'b0;
@@ -28,9 +29,21 @@ module tb_profile_pairs;
 
   always #1 clk = !clk;
 
+  // The operand of an update is presented in the third cycle after its grant
+  logic [2:0][255:0] operand_line = '0;
+
+  always @(posedge clk) begin
+    operand_line[0] <= (update_valid && update_ready) ? update_operand : 'x;
+    operand_line[1] <= operand_line[0];
+    operand_line[2] <= operand_line[1];
+  end
+
+  assign update_data = operand_line[2];
+
   profile_accum dut (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (1'b0),
     .update_valid       (update_valid),
     .update_ready       (update_ready),
     .update_clear       (update_clear),
@@ -137,7 +150,7 @@ module tb_profile_pairs;
       update_clear = operation == CLEAR;
       update_slot  = slot;
       update_word  = word;
-      update_data  = operand;
+      update_operand = operand;
       #0;
       while (!update_ready) begin
         @(negedge clk);
