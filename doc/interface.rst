@@ -333,11 +333,25 @@ with their clocks. Table 7.1 gives what each does alone.
 8 Accuracy
 ==========
 
-The block is judged against an ideal floating-point computation of section 5
-and 6 on the same input, with these tolerances: rsrp and noise within 0.5 dB
-at SNR of 10 dB or more per RE; the winning hypothesis exact at SNR of 0 dB or
-more; mean delay within 0.5 bins and RMS delay spread within 0.5 bins on
-channels of up to four paths; counters exact.
+The block is judged against an ideal floating-point computation of sections
+5 and 6 on the same input, at SNR per RE of 10 to 25 dB, with the
+tolerances of Table 8.1. Above 25 dB the rounding of the 8-bit REs, about
+38 dB under the RE power, adds to the noise reading. The noise tolerance
+allows for the scatter of an estimate taken from about 130 independent tail
+values, whose standard deviation is about 0.65 dB.
+
+.. table:: Table 8.1 Tolerances
+
+   ==================  ===========================================
+   Result              Tolerance
+   ==================  ===========================================
+   rsrp                0.5 dB
+   noise               1.5 dB for one cell-port
+   hypothesis          exact at SNR of 0 dB or more
+   mean delay          0.5 bins, channels of up to four paths
+   RMS delay spread    0.5 bins, channels of up to four paths
+   counters            exact
+   ==================  ===========================================
 
 9 Throughput
 ============
