@@ -6,6 +6,7 @@ module lane
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 job_valid,
   output logic                 job_ready,
@@ -112,6 +113,7 @@ module lane
   lane_phase_a u_phase_a (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .job_valid     (job_valid),
     .job_ready     (job_ready),
     .job           (job),
@@ -148,6 +150,7 @@ module lane
   lane_phase_b u_phase_b (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .job_valid     (a_done),
     .job_take      (a_take_job),
     .job_half      (a_job.half),
@@ -190,7 +193,9 @@ module lane
 
   // A job starts only when the job three places before it has left the
   // lane, so that its span bank and its entry in the job table are free
-  // before it needs them, whatever the output stalls.
+  // before it needs them, whatever the output stalls. The entry of
+  // start_tag is free at every start position, so it is written there
+  // whether the job starts or not.
   logic [1:0]   in_flight;
   logic         sent;
   logic [1:0]   start_tag;
@@ -204,6 +209,8 @@ module lane
   logic [1:0]   slot2_tag;
   logic [1:0]   end_tag;
   logic [1:0]   head_tag;
+  logic [3:0]   info_en;
+  logic [3:0]   info_clk;
 
   assign b_start = b_ready && (frame_pos == START_POS) && (in_flight != 2'd3);
 
@@ -230,10 +237,34 @@ module lane
   end
 
   always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      info_en[e] <= (frame_pos == START_POS - 9'd1) && (start_tag == 2'(e));
+    end
+  end
+
+  for (genvar e = 0; e < 4; e++) begin : g_info
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (info_en[e]),
+      .scan_en (scan_en),
+      .gclk    (info_clk[e])
+    );
+
+    lane_result_t entry;
+    logic [4:0]   entry_exp;
+
+    always_ff @(posedge info_clk[e]) begin
+      entry     <= b_header;
+      entry_exp <= b_exponent;
+    end
+
+    assign info[e]     = entry;
+    assign info_exp[e] = entry_exp;
+  end
+
+  always_ff @(posedge clk) begin
     if (b_start) begin
-      info[start_tag]     <= b_header;
-      info_exp[start_tag] <= b_exponent;
-      pend_tag            <= start_tag;
+      pend_tag <= start_tag;
     end
     if (frame_pos == 9'd0) begin
       slot1_tag <= pend_tag;
@@ -263,6 +294,7 @@ module lane
   lane_phase_c u_phase_c (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .t               (h_pos),
     .h_i             (h_i),
     .h_q             (h_q),

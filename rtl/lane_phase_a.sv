@@ -6,6 +6,7 @@ module lane_phase_a
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   input  logic                   job_valid,
   output logic                   job_ready,
@@ -273,16 +274,58 @@ module lane_phase_a
   assign pair_start = (consume_m == 8'd0) || (consume_m == 8'd60) ||
                       (consume_m == 8'd72) || (consume_m == 8'd84);
 
+  // Generator clocks: word h loads its seed at INIT step h + 2, and all
+  // step with each pilot after the first. The enables are taken a cycle
+  // ahead from the same conditions.
+  logic       gen_step_en;
+  logic [7:0] x2_en;
+  logic       x1_en;
+  logic [7:0] x2_clk;
+  logic       x1_clk;
+
+  assign gen_step_en = (|rd_data_valid) && (state == READ) && ((consume_m != 8'd0) || data_in);
+
   always_ff @(posedge clk) begin
-    if ((state == INIT) && (step >= 4'd2)) begin
-      x1_state                  <= X1_START;
-      x2_state[3'(step - 4'd2)] <= seed_state;
-    end else if ((state == READ) && data_in && (consume_m != 8'd0)) begin
+    for (int h = 0; h < 8; h++) begin
+      x2_en[h] <= ((state == INIT) && (step == 4'(h + 1))) || gen_step_en;
+    end
+    x1_en <= ((state == INIT) && (step >= 4'd1) && (step <= 4'd8)) || gen_step_en;
+  end
+
+  clock_gate u_x1_gate (
+    .clk     (clk),
+    .enable  (x1_en),
+    .scan_en (scan_en),
+    .gclk    (x1_clk)
+  );
+
+  always_ff @(posedge x1_clk) begin
+    if (state == INIT) begin
+      x1_state <= X1_START;
+    end else begin
       x1_state <= x1_step2(x1_state);
-      for (int h = 0; h < 8; h++) begin
-        x2_state[h] <= x2_step2(x2_state[h]);
+    end
+  end
+
+  for (genvar h = 0; h < 8; h++) begin : g_x2
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (x2_en[h]),
+      .scan_en (scan_en),
+      .gclk    (x2_clk[h])
+    );
+
+    logic [30:0] word;
+
+    always_ff @(posedge x2_clk[h]) begin
+      if (state == INIT) begin
+        word <= seed_state;
+      end else begin
+        word <= x2_step2(word);
       end
     end
+
+    assign x2_state[h] = word;
   end
 
   // u = r(m-1) conj(r(m)): 0 is +1, 1 is -1, 2 is +j, 3 is -j
@@ -386,17 +429,27 @@ module lane_phase_a
   logic signed [23:0] score_q [8];
 
   logic clear_scores;
+  logic score_en;
+  logic score_clk;
 
   always_ff @(posedge clk) begin
     clear_scores <= (state == INIT);
+    score_en     <= (state == INIT) || pipe_valid[2];
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_score_gate (
+    .clk     (clk),
+    .enable  (score_en),
+    .scan_en (scan_en),
+    .gclk    (score_clk)
+  );
+
+  always_ff @(posedge score_clk) begin
     for (int h = 0; h < 8; h++) begin
       if (clear_scores) begin
         score_i[h] <= '0;
         score_q[h] <= '0;
-      end else if (pipe_valid[3]) begin
+      end else begin
         case (code_4[h])
           2'd0 : begin
             score_i[h] <= score_i[h] + 24'(pair_i);

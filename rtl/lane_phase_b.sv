@@ -4,6 +4,7 @@
 module lane_phase_b (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   input  logic                   job_valid,
   output logic                   job_take,
@@ -725,9 +726,24 @@ module lane_phase_b (
     if (rd_data_valid[2]) begin
       queue2[wr2] <= rd_data[2][16 * v +: 16];
     end
-    if (sss_pop) begin
-      sss_word <= queue1[rd1];
-    end
+  end
+
+  logic sss_en;
+  logic sss_clk;
+
+  always_ff @(posedge clk) begin
+    sss_en <= feeding && (bc[1:0] == 2'd1) && (bc >= 9'd77) && (bc <= 9'd201);
+  end
+
+  clock_gate u_sss_gate (
+    .clk     (clk),
+    .enable  (sss_en),
+    .scan_en (scan_en),
+    .gclk    (sss_clk)
+  );
+
+  always_ff @(posedge sss_clk) begin
+    sss_word <= queue1[rd1];
   end
 
   // --------------------------------------------------------------------------
@@ -782,14 +798,26 @@ module lane_phase_b (
   assign re_sym[1] = queue1_lane[rd1];
   assign re_sym[2] = queue2[rd02];
 
+  logic pop_en;
+  logic pop_clk;
+
   always_ff @(posedge clk) begin
-    if (pilot_pop) begin
-      for (int s = 0; s < 3; s++) begin
-        pop_re[s]  <= (pilot_data && ((s != 1) || sym2_word)) ? re_sym[s] : 16'd0;
-        pop_seq[s] <= {gen_x1[s][1] ^ gen_x2[s][1], gen_x1[s][0] ^ gen_x2[s][0]};
-      end
-      pop_sym2 <= sym2_word;
+    pop_en <= feeding && (bc[1:0] == 2'd2) && (bc >= 9'd10) && (bc <= 9'd250);
+  end
+
+  clock_gate u_pop_gate (
+    .clk     (clk),
+    .enable  (pop_en),
+    .scan_en (scan_en),
+    .gclk    (pop_clk)
+  );
+
+  always_ff @(posedge pop_clk) begin
+    for (int s = 0; s < 3; s++) begin
+      pop_re[s]  <= (pilot_data && ((s != 1) || sym2_word)) ? re_sym[s] : 16'd0;
+      pop_seq[s] <= {gen_x1[s][1] ^ gen_x2[s][1], gen_x1[s][0] ^ gen_x2[s][0]};
     end
+    pop_sym2 <= sym2_word;
   end
 
   // LS estimate times 4 sqrt(2): z = RE (a - jb)

@@ -6,6 +6,7 @@ module lane_phase_c
 (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
 
   input  logic [8:0]         t,
   input  logic signed [15:0] h_i,
@@ -27,38 +28,177 @@ module lane_phase_c
   output logic               sent
 );
 
-  // round(16 log2(64 G_T)), round(16 log2(512 x 229.3125)), round(256 G_W / (64 G_T))
-  localparam logic [9:0]  C_TAIL   = 10'd176;
-  localparam logic [9:0]  C_RSRP   = 10'd269;
-  localparam logic [11:0] R_WINDOW = 12'd1419;
+  // round(16 log2(128 G_T)), round(16 log2(512 x 229.3125)) - 32,
+  // round(256 G_S / (128 G_T)) with the gain correction in G_S
+  localparam logic [9:0]  C_TAIL = 10'd192;
+  localparam logic [9:0]  C_RSRP = 10'd237;
+  localparam logic [11:0] R_SPAN = 12'd474;
+
+  // 16 log2(128), the first path's least ratio to the span peak
+  localparam logic [9:0]  C_PEAK = 10'd112;
 
   function automatic logic signed [11:0] span_gain(input logic [4:0] group);
     case (group)
-      5'd0  : span_gain = -12'sd48;
-      5'd1  : span_gain = -12'sd48;
-      5'd2  : span_gain = -12'sd49;
-      5'd3  : span_gain = -12'sd50;
-      5'd4  : span_gain = -12'sd50;
-      5'd5  : span_gain = -12'sd52;
-      5'd6  : span_gain = -12'sd53;
-      5'd7  : span_gain = -12'sd55;
-      5'd8  : span_gain = -12'sd57;
-      5'd9  : span_gain = -12'sd59;
-      5'd10 : span_gain = -12'sd61;
-      5'd11 : span_gain = -12'sd64;
-      5'd12 : span_gain = -12'sd66;
-      5'd13 : span_gain = -12'sd69;
-      5'd14 : span_gain = -12'sd72;
-      5'd15 : span_gain = -12'sd75;
-      5'd16 : span_gain = -12'sd78;
-      5'd17 : span_gain = -12'sd81;
-      default : span_gain = -12'sd81;
+      5'd0  : span_gain = -12'sd96;
+      5'd1  : span_gain = -12'sd96;
+      5'd2  : span_gain = -12'sd96;
+      5'd3  : span_gain = -12'sd96;
+      5'd4  : span_gain = -12'sd97;
+      5'd5  : span_gain = -12'sd97;
+      5'd6  : span_gain = -12'sd97;
+      5'd7  : span_gain = -12'sd97;
+      5'd8  : span_gain = -12'sd98;
+      5'd9  : span_gain = -12'sd98;
+      5'd10 : span_gain = -12'sd98;
+      5'd11 : span_gain = -12'sd99;
+      5'd12 : span_gain = -12'sd99;
+      5'd13 : span_gain = -12'sd99;
+      5'd14 : span_gain = -12'sd100;
+      5'd15 : span_gain = -12'sd100;
+      5'd16 : span_gain = -12'sd100;
+      5'd17 : span_gain = -12'sd100;
+      default : span_gain = -12'sd100;
     endcase
   endfunction
 
-  function automatic logic [5:0] top_bit(input logic [37:0] x);
+  // round(256 / g(n)) for span bin n, indexed by n mod 128
+  function automatic logic [9:0] correction(input logic [6:0] r);
+    case (r)
+      7'd0   : correction = 10'd256;
+      7'd1   : correction = 10'd256;
+      7'd2   : correction = 10'd256;
+      7'd3   : correction = 10'd257;
+      7'd4   : correction = 10'd257;
+      7'd5   : correction = 10'd258;
+      7'd6   : correction = 10'd259;
+      7'd7   : correction = 10'd259;
+      7'd8   : correction = 10'd261;
+      7'd9   : correction = 10'd262;
+      7'd10  : correction = 10'd263;
+      7'd11  : correction = 10'd265;
+      7'd12  : correction = 10'd266;
+      7'd13  : correction = 10'd268;
+      7'd14  : correction = 10'd270;
+      7'd15  : correction = 10'd272;
+      7'd16  : correction = 10'd275;
+      7'd17  : correction = 10'd277;
+      7'd18  : correction = 10'd280;
+      7'd19  : correction = 10'd282;
+      7'd20  : correction = 10'd286;
+      7'd21  : correction = 10'd289;
+      7'd22  : correction = 10'd292;
+      7'd23  : correction = 10'd296;
+      7'd24  : correction = 10'd299;
+      7'd25  : correction = 10'd304;
+      7'd26  : correction = 10'd308;
+      7'd27  : correction = 10'd312;
+      7'd28  : correction = 10'd317;
+      7'd29  : correction = 10'd322;
+      7'd30  : correction = 10'd327;
+      7'd31  : correction = 10'd332;
+      7'd32  : correction = 10'd338;
+      7'd33  : correction = 10'd344;
+      7'd34  : correction = 10'd350;
+      7'd35  : correction = 10'd357;
+      7'd36  : correction = 10'd364;
+      7'd37  : correction = 10'd371;
+      7'd38  : correction = 10'd379;
+      7'd39  : correction = 10'd386;
+      7'd40  : correction = 10'd395;
+      7'd41  : correction = 10'd403;
+      7'd42  : correction = 10'd412;
+      7'd43  : correction = 10'd422;
+      7'd44  : correction = 10'd432;
+      7'd45  : correction = 10'd442;
+      7'd46  : correction = 10'd453;
+      7'd47  : correction = 10'd464;
+      7'd48  : correction = 10'd476;
+      7'd49  : correction = 10'd488;
+      7'd50  : correction = 10'd501;
+      7'd51  : correction = 10'd514;
+      7'd52  : correction = 10'd528;
+      7'd53  : correction = 10'd542;
+      7'd54  : correction = 10'd558;
+      7'd55  : correction = 10'd573;
+      7'd56  : correction = 10'd590;
+      7'd57  : correction = 10'd607;
+      7'd58  : correction = 10'd625;
+      7'd59  : correction = 10'd644;
+      7'd60  : correction = 10'd664;
+      7'd61  : correction = 10'd684;
+      7'd62  : correction = 10'd705;
+      7'd63  : correction = 10'd728;
+      7'd64  : correction = 10'd751;
+      7'd65  : correction = 10'd775;
+      7'd66  : correction = 10'd800;
+      7'd67  : correction = 10'd826;
+      7'd68  : correction = 10'd853;
+      7'd69  : correction = 10'd881;
+      7'd70  : correction = 10'd911;
+      7'd71  : correction = 10'd941;
+      7'd72  : correction = 10'd590;
+      7'd73  : correction = 10'd573;
+      7'd74  : correction = 10'd558;
+      7'd75  : correction = 10'd542;
+      7'd76  : correction = 10'd528;
+      7'd77  : correction = 10'd514;
+      7'd78  : correction = 10'd501;
+      7'd79  : correction = 10'd488;
+      7'd80  : correction = 10'd476;
+      7'd81  : correction = 10'd464;
+      7'd82  : correction = 10'd453;
+      7'd83  : correction = 10'd442;
+      7'd84  : correction = 10'd432;
+      7'd85  : correction = 10'd422;
+      7'd86  : correction = 10'd412;
+      7'd87  : correction = 10'd403;
+      7'd88  : correction = 10'd395;
+      7'd89  : correction = 10'd386;
+      7'd90  : correction = 10'd379;
+      7'd91  : correction = 10'd371;
+      7'd92  : correction = 10'd364;
+      7'd93  : correction = 10'd357;
+      7'd94  : correction = 10'd350;
+      7'd95  : correction = 10'd344;
+      7'd96  : correction = 10'd338;
+      7'd97  : correction = 10'd332;
+      7'd98  : correction = 10'd327;
+      7'd99  : correction = 10'd322;
+      7'd100 : correction = 10'd317;
+      7'd101 : correction = 10'd312;
+      7'd102 : correction = 10'd308;
+      7'd103 : correction = 10'd304;
+      7'd104 : correction = 10'd299;
+      7'd105 : correction = 10'd296;
+      7'd106 : correction = 10'd292;
+      7'd107 : correction = 10'd289;
+      7'd108 : correction = 10'd286;
+      7'd109 : correction = 10'd282;
+      7'd110 : correction = 10'd280;
+      7'd111 : correction = 10'd277;
+      7'd112 : correction = 10'd275;
+      7'd113 : correction = 10'd272;
+      7'd114 : correction = 10'd270;
+      7'd115 : correction = 10'd268;
+      7'd116 : correction = 10'd266;
+      7'd117 : correction = 10'd265;
+      7'd118 : correction = 10'd263;
+      7'd119 : correction = 10'd262;
+      7'd120 : correction = 10'd261;
+      7'd121 : correction = 10'd259;
+      7'd122 : correction = 10'd259;
+      7'd123 : correction = 10'd258;
+      7'd124 : correction = 10'd257;
+      7'd125 : correction = 10'd257;
+      7'd126 : correction = 10'd256;
+      7'd127 : correction = 10'd256;
+      default : correction = 10'd256;
+    endcase
+  endfunction
+
+  function automatic logic [5:0] top_bit(input logic [38:0] x);
     top_bit = '0;
-    for (int i = 0; i < 38; i++) begin
+    for (int i = 0; i < 39; i++) begin
       if (x[i]) begin
         top_bit = 6'(i);
       end
@@ -72,7 +212,9 @@ module lane_phase_c
   logic [8:0]         t_0;
   logic [8:0]         t_1;
   logic [8:0]         t_2;
-  logic [8:0]         t_3;
+  logic [8:0]         u_1;
+  logic [8:0]         u_2;
+  logic [8:0]         u_3;
   logic signed [15:0] h_i_0;
   logic signed [15:0] h_q_0;
   logic [15:0]        hh_i;
@@ -89,7 +231,9 @@ module lane_phase_c
     t_0   <= t;
     t_1   <= t_0;
     t_2   <= t_1;
-    t_3   <= t_2;
+    u_1   <= t_2;
+    u_2   <= u_1;
+    u_3   <= u_2;
   end
 
   // x^2 = hi^2 2^16 + 2 hi lo 2^8 + lo^2, hi signed, lo unsigned
@@ -119,7 +263,43 @@ module lane_phase_c
   end
 
   // --------------------------------------------------------------------------
-  // Job of the stream that starts at t_2 = 0, and the one that ended
+  // Gain correction of the span bins, 4 Pc = P round(256 / g(n))
+  // --------------------------------------------------------------------------
+
+  // The other bins pass as P. Pc lines up with u_2, and every step below
+  // works on the corrected stream.
+  logic [6:0]         r_t1;
+  logic               span_t1;
+  logic [10:0]        gain_2;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // P C / 1024 stays below P, so 32 bits hold it
+  logic signed [44:0] corrected;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0]        power_c;
+
+  always_comb begin
+    for (int i = 0; i < 7; i++) begin
+      r_t1[i] = t_1[8 - i];
+    end
+  end
+
+  assign span_t1 = ((t_1[1:0] == 2'd0) && (r_t1 <= 7'd71)) || ((t_1[1:0] == 2'd3) && (r_t1 >= 7'd72));
+
+  always_ff @(posedge clk) begin
+    gain_2 <= span_t1 ? {1'b0, correction(r_t1)} : 11'd1024;
+  end
+
+  lane_mul #(.AW(33), .BW(12)) u_correct (
+    .clk     (clk),
+    .a       ($signed({1'b0, power})),
+    .b       ($signed({1'b0, gain_2})),
+    .product (corrected)
+  );
+
+  assign power_c = corrected[41:10];
+
+  // --------------------------------------------------------------------------
+  // Job of the stream that starts at u_2 = 0, and the one that ended
   // --------------------------------------------------------------------------
 
   // The job tag also names the span store bank of the job
@@ -132,7 +312,7 @@ module lane_phase_c
   logic [1:0]         prev_tag;
 
   always_ff @(posedge clk) begin
-    first_2 <= (t_1 == 9'd0);
+    first_2 <= (u_1 == 9'd0);
   end
 
   assign active_2 = first_2 ? job_valid : stream_valid;
@@ -167,14 +347,14 @@ module lane_phase_c
 
   always_comb begin
     for (int i = 0; i < 7; i++) begin
-      r_1[i] = t_1[8 - i];
+      r_1[i] = u_1[8 - i];
     end
   end
 
   always_ff @(posedge clk) begin
-    window_pos <= (t_1[2:0] == 3'd0);
-    tail_pos   <= (t_1[0] ^ t_1[1]) && t_1[2] && (t_1[3] ^ t_1[4]);
-    span_pos   <= ((t_1[1:0] == 2'd0) && (r_1 <= 7'd71)) || ((t_1[1:0] == 2'd3) && (r_1 >= 7'd72));
+    window_pos <= (u_1[2:0] == 3'd0);
+    tail_pos   <= (u_1[0] ^ u_1[1]) && u_1[2];
+    span_pos   <= ((u_1[1:0] == 2'd0) && (r_1 <= 7'd71)) || ((u_1[1:0] == 2'd3) && (r_1 >= 7'd72));
   end
 
   assign window_2 = active_2 && window_pos;
@@ -182,48 +362,58 @@ module lane_phase_c
   assign span_2   = active_2 && span_pos;
 
   // --------------------------------------------------------------------------
-  // Window and tail sums, split in two halves with a registered carry
+  // Span and tail sums, split in two halves with a registered carry, and the
+  // window and span peaks
   // --------------------------------------------------------------------------
 
-  logic [19:0] win_lo;
-  logic [17:0] win_hi;
-  logic        win_carry;
-  logic [11:0] win_top;
+  logic [19:0] span_lo;
+  logic [18:0] span_hi;
+  logic        span_carry;
+  logic [11:0] span_top;
   logic [19:0] tail_lo;
-  logic [17:0] tail_hi;
+  logic [18:0] tail_hi;
   logic        tail_carry;
   logic [11:0] tail_top;
   logic [31:0] win_max;
-  logic [20:0] win_lo_next;
+  logic [31:0] span_max;
+  logic [20:0] span_lo_next;
   logic [20:0] tail_lo_next;
-  logic [19:0] end_win_lo;
+  logic [19:0] end_span_lo;
   logic [19:0] end_tail_lo;
   logic [31:0] end_max;
+  logic [31:0] end_span_max;
 
-  assign win_lo_next  = (first_2 ? 21'd0 : 21'(win_lo)) + (window_2 ? 21'(power[19:0]) : 21'd0);
-  assign tail_lo_next = (first_2 ? 21'd0 : 21'(tail_lo)) + (tail_2 ? 21'(power[19:0]) : 21'd0);
+  assign span_lo_next = (first_2 ? 21'd0 : 21'(span_lo)) + (span_2 ? 21'(power_c[19:0]) : 21'd0);
+  assign tail_lo_next = (first_2 ? 21'd0 : 21'(tail_lo)) + (tail_2 ? 21'(power_c[19:0]) : 21'd0);
 
   always_ff @(posedge clk) begin
-    win_lo     <= win_lo_next[19:0];
-    win_carry  <= win_lo_next[20];
-    win_top    <= window_2 ? power[31:20] : 12'd0;
+    span_lo    <= span_lo_next[19:0];
+    span_carry <= span_lo_next[20];
+    span_top   <= span_2 ? power_c[31:20] : 12'd0;
     tail_lo    <= tail_lo_next[19:0];
     tail_carry <= tail_lo_next[20];
-    tail_top   <= tail_2 ? power[31:20] : 12'd0;
+    tail_top   <= tail_2 ? power_c[31:20] : 12'd0;
 
     if (first_2) begin
-      end_win_lo  <= win_lo;
-      end_tail_lo <= tail_lo;
-      end_max     <= win_max;
-      win_max     <= window_2 ? power : 32'd0;
-    end else if (window_2 && (power > win_max)) begin
-      win_max <= power;
+      end_span_lo  <= span_lo;
+      end_tail_lo  <= tail_lo;
+      end_max      <= win_max;
+      end_span_max <= span_max;
+      win_max      <= window_2 ? power_c : 32'd0;
+      span_max     <= span_2 ? power_c : 32'd0;
+    end else begin
+      if (window_2 && (power_c > win_max)) begin
+        win_max <= power_c;
+      end
+      if (span_2 && (power_c > span_max)) begin
+        span_max <= power_c;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    win_hi  <= ((t_3 == 9'd0) ? 18'd0 : win_hi) + 18'(win_top) + 18'(win_carry);
-    tail_hi <= ((t_3 == 9'd0) ? 18'd0 : tail_hi) + 18'(tail_top) + 18'(tail_carry);
+    span_hi <= ((u_3 == 9'd0) ? 19'd0 : span_hi) + 19'(span_top) + 19'(span_carry);
+    tail_hi <= ((u_3 == 9'd0) ? 19'd0 : tail_hi) + 19'(tail_top) + 19'(tail_carry);
   end
 
   // --------------------------------------------------------------------------
@@ -245,13 +435,13 @@ module lane_phase_c
   logic [6:0]  store_rd_addr;
   logic [63:0] store_rd_data;
 
-  assign power_top = top_bit({6'd0, power});
+  assign power_top = top_bit({7'd0, power_c});
   assign float_exp = (power_top > 6'd10) ? 5'(power_top - 6'd10) : 5'd0;
 
   always_ff @(posedge clk) begin
     span_3      <= span_2;
     bank_3      <= bank_2;
-    power_3     <= power;
+    power_3     <= power_c;
     float_exp_3 <= float_exp;
   end
 
@@ -261,15 +451,38 @@ module lane_phase_c
     if (rst) begin
       store_wr_en <= 1'b0;
     end else begin
-      store_wr_en <= span_3 && (t_3[3:2] == 2'd3);
+      store_wr_en <= span_3 && (u_3[3:2] == 2'd3);
     end
   end
 
+  logic [2:0] stage_en;
+  logic [2:0] stage_clk;
+
   always_ff @(posedge clk) begin
-    if (span_3) begin
-      span_stage[16 * t_3[3:2] +: 16] <= float_3;
+    for (int j = 0; j < 3; j++) begin
+      stage_en[j] <= span_2 && (u_2[3:2] == 2'(j));
     end
-    store_wr_addr <= {bank_3, t_3[8:4]};
+  end
+
+  for (genvar j = 0; j < 3; j++) begin : g_stage
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (stage_en[j]),
+      .scan_en (scan_en),
+      .gclk    (stage_clk[j])
+    );
+
+    logic [15:0] slot;
+
+    always_ff @(posedge stage_clk[j]) begin
+      slot <= float_3;
+    end
+
+    assign span_stage[16 * j +: 16] = slot;
+  end
+
+  always_ff @(posedge clk) begin
+    store_wr_addr <= {bank_3, u_3[8:4]};
     store_wr_data <= {float_3, span_stage};
   end
 
@@ -291,30 +504,31 @@ module lane_phase_c
   logic               end_start;
   logic [3:0]         end_step;
   logic               end_busy;
-  logic [37:0]        sum_win;
-  logic [37:0]        sum_tail;
+  logic [38:0]        sum_span;
+  logic [38:0]        sum_tail;
   logic [9:0]         end_threshold;
   logic [4:0]         bin_shift;
   logic [4:0]         sum_shift;
-  logic [15:0]        win_scaled;
+  logic [15:0]        span_scaled;
   logic [15:0]        tail_scaled;
   logic signed [28:0] tail_weighted;
   logic signed [20:0] diff;
-  logic [37:0]        log_in;
+  logic [38:0]        log_in;
   logic [9:0]         log_out;
   logic               log_zero;
   logic [9:0]         log_tail;
   logic               tail_zero;
+  logic [9:0]         log_peak;
   logic [5:0]         max_top;
-  logic [5:0]         win_top_bit;
-  logic [37:0]        tail_shifted;
+  logic [5:0]         span_top_bit;
+  logic [38:0]        tail_shifted;
   logic signed [12:0] rsrp_sum;
   logic signed [12:0] noise_sum;
   logic [6:0]         exp_sum;
 
   // The low halves are taken when the next stream starts, the high halves
   // one cycle later, when their last carry has been added.
-  assign end_start = prev_valid && (t_3 == 9'd0);
+  assign end_start = prev_valid && (u_3 == 9'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -333,29 +547,29 @@ module lane_phase_c
 
   always_ff @(posedge clk) begin
     if (end_start) begin
-      sum_win       <= {win_hi, end_win_lo};
+      sum_span      <= {span_hi, end_span_lo};
       sum_tail      <= {tail_hi, end_tail_lo};
       end_tag       <= prev_tag;
       end_threshold <= first_threshold;
     end
   end
 
-  assign max_top      = top_bit({6'd0, end_max});
-  assign win_top_bit  = top_bit(sum_win);
+  assign max_top      = top_bit({7'd0, end_max});
+  assign span_top_bit = top_bit(sum_span);
   assign tail_shifted = sum_tail >> sum_shift;
 
   always_ff @(posedge clk) begin
     case (end_step)
       4'd0 : begin
         bin_shift <= (max_top > 6'd15) ? 5'(max_top - 6'd15) : 5'd0;
-        sum_shift <= (win_top_bit > 6'd15) ? 5'(win_top_bit - 6'd15) : 5'd0;
+        sum_shift <= (span_top_bit > 6'd15) ? 5'(span_top_bit - 6'd15) : 5'd0;
       end
       4'd1 : begin
-        win_scaled  <= 16'(sum_win >> sum_shift);
-        tail_scaled <= (tail_shifted > 38'd65535) ? 16'hffff : 16'(tail_shifted);
+        span_scaled <= 16'(sum_span >> sum_shift);
+        tail_scaled <= (tail_shifted > 39'd65535) ? 16'hffff : 16'(tail_shifted);
       end
       4'd4 : begin
-        diff <= 21'(win_scaled) - 21'(tail_weighted >>> 8);
+        diff <= 21'(span_scaled) - 21'(tail_weighted >>> 8);
       end
       default : begin
       end
@@ -365,14 +579,25 @@ module lane_phase_c
   lane_mul #(.AW(17), .BW(12)) u_tail_weight (
     .clk     (clk),
     .a       ($signed({1'b0, tail_scaled})),
-    .b       ($signed(R_WINDOW)),
+    .b       ($signed(R_SPAN)),
     .product (tail_weighted)
   );
 
-  // One log unit: the tail sum at step 0, the difference at step 5
-  assign log_in = (end_step < 4'd4) ? sum_tail : ((diff > 0) ? 38'(diff) : 38'd0);
+  // One log unit: the tail sum at step 0, the span peak at step 1, the
+  // difference from step 5
+  always_comb begin
+    if (end_step == 4'd0) begin
+      log_in = sum_tail;
+    end else if (end_step == 4'd1) begin
+      log_in = 39'(end_span_max);
+    end else if (diff > 0) begin
+      log_in = 39'(diff);
+    end else begin
+      log_in = '0;
+    end
+  end
 
-  lane_log16 #(.WIDTH(38)) u_log (
+  lane_log16 #(.WIDTH(39)) u_log (
     .clk       (clk),
     .value     (log_in),
     .log_value (log_out),
@@ -384,12 +609,15 @@ module lane_phase_c
       log_tail  <= log_out;
       tail_zero <= log_zero;
     end
+    if (end_step == 4'd3) begin
+      log_peak <= log_out;
+    end
   end
 
   assign rsrp_sum  = 13'(log_out) + 13'({sum_shift, 4'd0}) + 13'({end_exponent, 5'd0}) +
                      13'sd48 - 13'(C_RSRP);
   assign noise_sum = 13'(log_tail) + 13'({end_exponent, 5'd0}) + 13'sd48 - 13'(C_TAIL);
-  assign exp_sum   = 7'(bin_shift) + 7'({end_exponent, 1'b0}) + 7'd3;
+  assign exp_sum   = 7'(bin_shift) + 7'({end_exponent, 1'b0}) + 7'd5;
 
   // --------------------------------------------------------------------------
   // Queue of finished jobs, two deep
@@ -402,6 +630,7 @@ module lane_phase_c
     logic [5:0]         bin_exp;
     logic [4:0]         bin_shift;
     logic signed [11:0] threshold;
+    logic signed [10:0] peak_limit;
     logic               tail_zero;
   } scan_job_t;
 
@@ -416,15 +645,16 @@ module lane_phase_c
   assign queue_push = end_busy && (end_step == 4'd8);
 
   always_comb begin
-    finished.tag       = end_tag;
-    finished.rsrp      = ((diff <= 0) || log_zero || (rsrp_sum < 0)) ? 10'd0 :
-                         ((rsrp_sum > 13'sd1023) ? 10'd1023 : 10'(rsrp_sum));
-    finished.noise     = (tail_zero || (noise_sum < 0)) ? 10'd0 :
-                         ((noise_sum > 13'sd1023) ? 10'd1023 : 10'(noise_sum));
-    finished.bin_exp   = (exp_sum > 7'd63) ? 6'd63 : 6'(exp_sum);
-    finished.bin_shift = bin_shift;
-    finished.threshold = 12'(log_tail) + 12'(end_threshold);
-    finished.tail_zero = tail_zero;
+    finished.tag        = end_tag;
+    finished.rsrp       = ((diff <= 0) || log_zero || (rsrp_sum < 0)) ? 10'd0 :
+                          ((rsrp_sum > 13'sd1023) ? 10'd1023 : 10'(rsrp_sum));
+    finished.noise      = (tail_zero || (noise_sum < 0)) ? 10'd0 :
+                          ((noise_sum > 13'sd1023) ? 10'd1023 : 10'(noise_sum));
+    finished.bin_exp    = (exp_sum > 7'd63) ? 6'd63 : 6'(exp_sum);
+    finished.bin_shift  = bin_shift;
+    finished.threshold  = 12'(log_tail) + 12'(end_threshold);
+    finished.peak_limit = 11'(log_peak) - 11'(C_PEAK);
+    finished.tail_zero  = tail_zero;
   end
 
   always_ff @(posedge clk) begin
@@ -439,10 +669,31 @@ module lane_phase_c
     end
   end
 
+  // Each entry is written when its turn comes at step 8
+  logic [1:0] queue_en;
+  logic [1:0] queue_clk;
+
   always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue[queue_wr] <= finished;
+    for (int e = 0; e < 2; e++) begin
+      queue_en[e] <= end_busy && (end_step == 4'd7) && (queue_wr == 1'(e));
     end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_queue
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (queue_en[e]),
+      .scan_en (scan_en),
+      .gclk    (queue_clk[e])
+    );
+
+    scan_job_t entry;
+
+    always_ff @(posedge queue_clk[e]) begin
+      entry <= finished;
+    end
+
+    assign queue[e] = entry;
   end
 
   // --------------------------------------------------------------------------
@@ -581,6 +832,8 @@ module lane_phase_c
   logic               scan_zero;
   logic [4:0]         scan_group;
   logic signed [11:0] scan_limit;
+  logic               noise_pass;
+  logic               peak_pass;
   logic               qualify;
   logic               first_found;
   logic [6:0]         first_si;
@@ -594,7 +847,9 @@ module lane_phase_c
 
   assign scan_group = (si_6 >= 7'd56) ? 5'((si_6 - 7'd56) >> 2) : 5'((7'd56 - si_6) >> 2);
   assign scan_limit = job_q.threshold + span_gain(scan_group);
-  assign qualify    = job_q.tail_zero || (!scan_zero && ($signed({2'b00, scan_log}) >= scan_limit));
+  assign noise_pass = job_q.tail_zero || ($signed({2'b00, scan_log}) >= scan_limit);
+  assign peak_pass  = $signed({1'b0, scan_log}) >= job_q.peak_limit;
+  assign qualify    = !scan_zero && noise_pass && peak_pass;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -41,6 +41,7 @@ Table 2.1 lists the ports. All are on clk_core. Outputs come from flops.
    ===============  ===  =====  ===================================================
    clk              in   1      clk_core
    rst_n            in   1      synchronized core reset, active low
+   scan_en          in   1      opens every clock gate of the lane (section 10)
    job_valid        in   1      a job is offered
    job_ready        out  1      phase A takes the job in this cycle if job_valid,
                                 low while the lane is in reset
@@ -101,10 +102,10 @@ on beat 8. Table 3.2 gives the fields of beat 0.
    origin       8     from the job
    hyp          3     winning hypothesis h* (section 4.4)
    metric       10    16 log2 abs(S_h*), Q6.4 (section 4.4)
-   rsrp         10    16 log2 RSRP, Q6.4 (section 7.4)
-   noise        10    16 log2 N, Q6.4 (section 7.3)
-   bin_exp      6     profile exponent (section 7.2)
-   first_valid  1     a bin passed the first-path test (section 7.5)
+   rsrp         10    16 log2 RSRP, Q6.4 (section 7.5)
+   noise        10    16 log2 N, Q6.4 (section 7.4)
+   bin_exp      6     profile exponent (section 7.3)
+   first_valid  1     a bin passed the first-path test (section 7.6)
    first_bin    8     signed, first path bin minus 8, 0 when first_valid is 0
    delay_est    8     signed, delay estimate in bins (section 4.5)
    ===========  ====  ===========================================================
@@ -319,7 +320,7 @@ estimate is X_k = D_k + 4 S'_k for k = 56 to 182 and X_k = 2 D_k elsewhere,
 ---------------------------------------
 
 The outer eight subcarriers at each band edge are tapered to keep the band
-edge sidelobes out of the noise bins (section 7.3). With c_k = 2k + 1 for
+edge sidelobes out of the noise bins (section 7.4). With c_k = 2k + 1 for
 k = 0..7, c_k = 2(239 - k) + 1 for k = 232..239 and c_k = 16 otherwise,
 
   U_k = clip((X_k c_k + 128) >> 8, -2047, 2047) per component,
@@ -364,9 +365,9 @@ element at position p, with q = p mod 4L, b1 = floor(q / 2L),
 b2 = floor(q / L) mod 2 and r1 = q mod L (L the span of the pair's second
 stage), is multiplied by W_4L^m with m = r1 (b1 + 2 b2):
 
-  (re, im) = ((xI wI - xQ wQ + 2^10) >> 11, (xI wQ + xQ wI + 2^10) >> 11),
+  (re, im) = ((xI wI - xQ wQ + 2^8) >> 9, (xI wQ + xQ wI + 2^8) >> 9),
 
-with wI = round(2048 cos(2 pi m / 4L)) and wQ = round(-2048 sin(2 pi m /
+with wI = round(512 cos(2 pi m / 4L)) and wQ = round(-512 sin(2 pi m /
 4L)), taken from a quarter-wave table of 129 entries as in section 5.4 (no
 entry is a tie). The lane forms the two sums from three products,
 c (a + b), a (d - c) and b (c + d), which gives the same integers. After
@@ -385,7 +386,9 @@ signed per component, and
 where H'_k is the rotated combined estimate in Y units and w_k = c_k / 16,
 so that abs(h_Y[n])^2 = abs(h_out[n])^2 2^(2e+3). The result differs from
 the exact value by the rounding of the five scaled stages and the twiddles,
-about 1 LSB rms.
+about 1.3 LSB rms. The twiddles carry 9 fraction bits. With 11 fraction
+bits the error is 1.0 LSB rms, and the noise reading of section 7.4 and the
+limits of section 11 change by less than 0.3 dB.
 
 7 Phase C
 =========
@@ -401,83 +404,113 @@ classes of bins.
    ========  ===========================  ==========================================
    Class     Bins n                        Use
    ========  ===========================  ==========================================
-   window    0..63                        profile, RSRP, exponent
-   tail      208..239 and 336..367        noise (64 bins)
-   span      456..511 and 0..71           first path, n - 512 for n >= 456
+   window    0..63                        profile, exponent
+   tail      192..255 and 320..383        noise (128 bins)
+   span      456..511 and 0..71           RSRP, first path, n - 512 for n >= 456
    ========  ===========================  ==========================================
 
-The tail lies in the middle of the gaps between the window's images at
-+128, +256 and +384 bins, away from the interpolator's images of paths up to
-bin 63. Span bins are kept in the span store (section 10) in transform
-order and read back in bin order.
+The tail lies between the span's images at +128, +256 and +384 bins, away
+from the interpolator's images of paths near the origin. Span bins are kept
+in the span store (section 10) in transform order and read back in bin order.
 
-7.2 Profile bins
+7.2 Gain correction
+-------------------
+
+Linear interpolation between pilots four subcarriers apart passes a path at
+bin n with the power gain g(n) < 1, which falls from 1 at bin 0 to 0.98 at
+bin 8, 0.81 at bin 28 and 0.35 at bin 63. g(n) is computed from the exact
+weights of sections 5 and 6, averaged over v = 0..3. Every span bin is
+corrected before any other step:
+
+  Pc[n] = (P[n] C[n]) >> 10,  C[n] = round(256 / g(n)),
+
+so that Pc[n] is a quarter of the power of a path at bin n. C[n] lies between
+256 and 941, and Pc[n] < P[n]. Table 7.2 gives C by the distance of n from
+bin 0. The other bins pass as Pc[n] = P[n].
+
+.. table:: Table 7.2 Gain correction C[n] for n = 0..71 (n < 0 uses C[-n])
+
+   =========  ===================================================================
+   n          C[n]
+   =========  ===================================================================
+   0..11      256 256 256 257 257 258 259 259 261 262 263 265
+   12..23     266 268 270 272 275 277 280 282 286 289 292 296
+   24..35     299 304 308 312 317 322 327 332 338 344 350 357
+   36..47     364 371 379 386 395 403 412 422 432 442 453 464
+   48..59     476 488 501 514 528 542 558 573 590 607 625 644
+   60..71     664 684 705 728 751 775 800 826 853 881 911 941
+   =========  ===================================================================
+
+7.3 Profile bins
 ----------------
 
 The span bins are kept as 16-bit floats (section 10): with
-f = max(0, msb(P) - 10), the stored value is Ps = (P >> f) << f, which keeps
-11 significant bits. With Pmax the largest window bin (before this rounding),
-x = max(0, msb(Pmax) - 15) and
+f = max(0, msb(Pc) - 10), the stored value is Ps = (Pc >> f) << f, which
+keeps 11 significant bits. With Pmax the largest window value of Pc (before
+this rounding), x = max(0, msb(Pmax) - 15) and
 
-  m[n] = Ps[n] >> x,  bin_exp = min(63, x + 2e + 3),
+  m[n] = Ps[n] >> x,  bin_exp = min(63, x + 2e + 5),
 
-so that abs(h_Y[n])^2 = m[n] 2^bin_exp within the truncation of m, in units of
-Y^2 (Y the unnormalised 256-point DFT output, section 6). bin_exp is exact
-for e up to 22.
+so that abs(h_Y[n])^2 / g(n) = m[n] 2^bin_exp within the truncation of m, in
+units of Y^2 (Y the unnormalised 256-point DFT output, section 6). bin_exp is
+exact for e up to 21.
 
-7.3 Noise
+7.4 Noise
 ---------
 
 For white noise of power N per RE of Y, the expected power of bin n is
 G(n) N 2^-(2e+3) in P units. G is the noise gain of sections 5 and 6
 (the sum over all noise sources of the squared magnitude of their response
 at bin n), computed from the exact weights above and averaged over v = 0..3.
-Its mean over the tail is G_T = 32.219 and its sum over the window is
-G_W = 11,430. With ST the sum of P over the tail,
+Its mean over the tail is G_T = 32.294. With ST the sum of P over the tail,
 
-  noise = 0 when ST = 0, else clamp(lg(ST) + 32e + 48 - 176, 0, 1023),
+  noise = 0 when ST = 0, else clamp(lg(ST) + 32e + 48 - 192, 0, 1023),
 
-where 176 = round(16 log2(64 G_T)).
+where 192 = round(16 log2(128 G_T)).
 
-7.4 RSRP
+7.5 RSRP
 --------
 
 RSRP is the linear mean of the channel power per RE (SS-RSRP, 3GPP TS
-38.215, section 5.1.1), taken as the window power less the window noise,
-divided by 512 times the taper energy sum_k w_k^2 = 229.3125. With SW the
-sum of P over the window,
+38.215, section 5.1.1), taken as the corrected span power less its noise,
+divided by 512 times the taper energy sum_k w_k^2 = 229.3125. With SS the
+sum of Pc over the span, and G_S = 7,658.4 the sum over the span of
+G(n) C[n] / 1024,
 
-  sh = max(0, msb(SW) - 15), sw = SW >> sh, st = min(ST >> sh, 65535),
-  diff = sw - ((st x 1419) >> 8),
-  rsrp = 0 when diff <= 0, else clamp(lg(diff) + 16 sh + 32e + 48 - 269,
+  sh = max(0, msb(SS) - 15), ss = SS >> sh, st = min(ST >> sh, 65535),
+  diff = ss - ((st x 474) >> 8),
+  rsrp = 0 when diff <= 0, else clamp(lg(diff) + 16 sh + 32e + 48 - 237,
   0, 1023),
 
-where 1419 = round(256 G_W / (64 G_T)) and 269 =
-round(16 log2(512 x 229.3125)).
+where 474 = round(256 G_S / (128 G_T)) and 237 =
+round(16 log2(512 x 229.3125)) - 32, the 32 undoing the quarter of Pc.
 
-7.5 First path
+7.6 First path
 --------------
 
-The noise per bin at bin n is ST G(n) / (64 G_T) in P units. Bin n of the
-span qualifies when
+The noise per bin at bin n is ST G(n) C[n] / (1024 x 128 G_T) in Pc units,
+and PS is the largest Pc over the span. Bin n of the span qualifies when
+Ps[n] > 0 and
 
-  ST = 0, or Ps[n] > 0 and lg(Ps[n]) >= lg(ST) + first_threshold + GS[g],
+  ST = 0 or lg(Ps[n]) >= lg(ST) + first_threshold + GS[g], and
+  lg(Ps[n]) >= lg(PS) - 112,
 
-with g = floor(abs(n) / 4), lg(Ps[n]) = lg(P[n]) because lg reads only 7
-significant bits, first_threshold sampled when the job's transform output
-ends, and GS[g] = round(16 log2(G_g / (64 G_T))), G_g
-the mean of G over the span bins with abs(n) in 4g..4g+3. The search runs
-from n = -56 to 71, and the first qualifying bin gives first_valid = 1 and
-first_bin = n - 8. Table 7.2 gives GS.
+with g = floor(abs(n) / 4), first_threshold sampled when the job's
+transform output ends, GS[g] = round(16 log2(G_g / (128 G_T))), G_g the mean
+of G(n) C[n] / 1024 over the span bins with abs(n) in 4g..4g+3, and 112 =
+16 log2(128). The second test is the interface's peak / 128 rule, taken to
+the resolution of lg (about 0.2 dB). The search runs from n = -56 to 71, and
+the first qualifying bin gives first_valid = 1 and first_bin = n - 8. Table
+7.3 gives GS.
 
-.. table:: Table 7.2 Span noise gain GS[g], Q6.4
+.. table:: Table 7.3 Span noise gain GS[g], Q6.4
 
-   ====  ====  ====  ====  ====  ====  ====  ====  ====
+   ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
    g     0     1     2     3     4     5     6     7     8
-   GS    -48   -48   -49   -50   -50   -52   -53   -55   -57
+   GS    -96   -96   -96   -96   -97   -97   -97   -97   -98
    g     9     10    11    12    13    14    15    16    17
-   GS    -59   -61   -64   -66   -69   -72   -75   -78   -81
-   ====  ====  ====  ====  ====  ====  ====  ====  ====
+   GS    -98   -98   -99   -99   -99   -100  -100  -100  -100
+   ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
 
 8 Log function
 ==============
@@ -519,10 +552,11 @@ with the output taken at once.
    phase B free for the next set-up          f        240          B
    transform output t                        f + 1    21 + t       C
    end of the stream (t = 511)               f + 2    20           C
-   noise, RSRP and exponent done             f + 2    33           C
-   first-path scan of the 128 span bins      f + 2    35 to 168    C
-   header beat                               f + 2    172          C
-   last beat                                 f + 2    284          C
+   gain-corrected stream ends                f + 2    22           C
+   noise, RSRP and exponent done             f + 2    35           C
+   first-path scan of the 128 span bins      f + 2    37 to 170    C
+   header beat                               f + 2    174          C
+   last beat                                 f + 2    286          C
    ========================================  =======  ===========  =====
 
 Positions past 511 fall in the next frame. A read request is made at the
@@ -553,7 +587,7 @@ finishes one job every 512 cycles. Phase A then has about 620 cycles for a
 job, from taking it at frame_pos 241 of frame f to frame_pos 360 of frame
 f + 1, when phase B must begin its set-up, and it needs about 330 under
 contention. The back end of phase C is busy about 250 cycles of each 512.
-The latency from the start of a job to its last beat is 1,342 cycles with
+The latency from the start of a job to its last beat is 1,344 cycles with
 the output taken at once.
 
 busy is high while phase A holds a job, phase B is not idle, or a started
@@ -588,38 +622,70 @@ of its word. In stage 1 the later sample of each pair is in bits 63:32. The
 holds the span store.
 
 The span store keeps the 128 span bins of a job as 16-bit floats {f[4:0],
-mantissa[10:0]} of value mantissa x 2^f (section 7.2). One span bin arrives
+mantissa[10:0]} of value mantissa x 2^f (section 7.3). One span bin arrives
 in each group of four transform positions t, so a word holds the span bins
 of t = 16a to 16a + 15, that of group g = floor(t / 4) in bits
 16(g mod 4) + 15 to 16(g mod 4), at address {tag, a}. Span bin n is read
 back from group g = bitrev7(n mod 128). The tag is the job's 2-bit number,
 counted at each start. It also selects the job's entry in a four-entry job
 table that holds hdr, cell_index, n_id, origin, hyp, metric, delay_est and
-the exponent e from the start of the job until its last beat.
+the exponent e from the start of the job until its last beat. The entry
+of the next tag is never in use at a start position, because at most three
+jobs are in the lane, so it is written at every start position whether a
+job starts or not.
+
+Words that are loaded only now and then take their clock from the project's
+clock gate, one gate a word or group of words, with the enable from a flop
+set one cycle ahead and scan_en on the test input, so these words have no
+hold multiplexer. With scan_en high every gated word loads on each clock.
+Table 10.2 lists them.
+
+.. table:: Table 10.2 Clock-gated words
+
+   ==============================  ====  ==========================================
+   Words                           Bits  Loaded
+   ==============================  ====  ==========================================
+   phase A scores, eight pairs     384   at set-up and with each pilot pair
+   phase A x2 generators, eight    248   each at its seed step, and with each pilot
+   phase A x1 generator            31    at set-up and with each pilot
+   phase B pilot REs and codes     55    once every four cycles while feeding
+   phase B SSS word                64    once every four cycles of the SSS
+   job table entries, four         91    at each start position, for its tag
+   finished-job queue, two         47    at step 8 of the end sequence
+   span store staging, three       16    with each span bin, for its slot
+   ==============================  ====  ==========================================
 
 11 Limits
 =========
 
-The tail bins contain, besides noise, the leakage of the cell's own paths
-through the band edges and the interpolator's images. Table 11.1 gives, for
-one path at the profile bin shown, the per-RE SNR at which this leakage
-equals the noise in the tail (the worst of v = 0..3). The measured
-rsrp - noise saturates near this value.
+The tail bins contain, besides noise, the rounding of the REs to 8 bits
+(section 5, about 38 dB below the RE power), the rounding of the transform
+and the leakage of the cell's own paths through the band edges and the
+interpolator's images. Table 11.1 gives, for one noiseless path at the
+profile bin shown and REs at an rms of 32 LSB, the measured rsrp - noise
+(the worst of v = 0..3). The measured rsrp - noise saturates near this
+value, and the noise reads high by 10 log10(1 + 10^((SNR - L) / 10)) dB for a
+per-RE SNR above the table's value L.
 
-.. table:: Table 11.1 Leakage into the tail, as a per-RE SNR
+.. table:: Table 11.1 Floor of rsrp - noise for one path
 
    ==========  ====  ====  ====  ====  ====  ====  ====
    Path bin    0     8     16    24    32    48    60
-   SNR (dB)    38    41    40    35    31    25    21
+   L (dB)      34    36    33    32    29    24    17
    ==========  ====  ====  ====  ====  ====  ====  ====
 
-The first-path test compares each bin with the noise alone. Band sidelobes
-lie about 25 to 30 dB below a path, so a path more than first_threshold
-plus about 25 dB above the noise per bin makes its own sidelobes qualify,
-and first_bin then lies up to about 15 bins before the path.
+The noise reading of one carrier-port is an estimate from the 128 tail bins,
+whose noise is correlated over about four bins, and it scatters about the
+noise of that carrier-port's REs with a standard deviation of about 0.65 dB
+at an SNR of 20 dB. The gain correction of section 7.2 makes RSRP and the
+profile independent of the path's bin within 0.05 dB in that case.
+
+The first-path test takes sidelobes of a strong path that lie less than
+21 dB below the span's peak for a path, so first_bin may lie up to about
+six bins before the path.
 
 REs of other cells on the carrier-port that carry no reference of the cell
 measured count as noise in every result.
 
-bin_exp saturates at 63 for e above 22. A symbol whose shift is 10 or more
+bin_exp saturates at 63 for e above 21. A symbol whose shift is 10 or more
 below the largest has its REs rounded to zero (section 5.1).

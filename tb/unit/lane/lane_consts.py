@@ -61,20 +61,21 @@ COS_PILOT = [int(round(1024 * math.cos(2 * math.pi * r / 512))) for r in range(1
 COS_SSS = [int(round(1024 * math.sqrt(2) * math.cos(2 * math.pi * r / 512))) for r in range(129)]
 CORDIC_ANGLE = [int(round(math.atan(2.0 ** -i) * 4096 / (2 * math.pi))) for i in range(10)]
 TAPER = [2 * k + 1 for k in range(8)]
-TAIL = list(range(208, 240)) + list(range(336, 368))
+TAIL = list(range(192, 256)) + list(range(320, 384))
+SPAN = list(range(456, 512)) + list(range(0, 72))
 
 
 def twiddle(n, m):
-    return (int(round(2048 * math.cos(2 * math.pi * m / n))),
-            int(round(-2048 * math.sin(2 * math.pi * m / n))))
+    return (int(round(512 * math.cos(2 * math.pi * m / n))),
+            int(round(-512 * math.sin(2 * math.pi * m / n))))
 
 
 # ----------------------------------------------------------------------------
 # Noise gain of the estimator
 # ----------------------------------------------------------------------------
 
-def weights(v):
-    """Linear map from unit-variance RE noise to the transform input X_k."""
+def weight_rows(v):
+    """Weight of each estimate source (symbol and pilot, or SSS subcarrier) in X_k."""
     def pilot(n):
         if 12 <= n <= 47:
             return {('s1', n): 0.5, ('s3', n): 0.5}
@@ -105,6 +106,12 @@ def weights(v):
         elif k > 231:
             taper = TAPER[239 - k] / 16
         rows[k] = {key: val * taper for key, val in d.items()}
+    return rows
+
+
+def weights(v):
+    """Linear map from unit-variance RE noise to the transform input X_k."""
+    rows = weight_rows(v)
     keys = sorted({key for d in rows.values() for key in d})
     index = {key: i for i, key in enumerate(keys)}
     mat = np.zeros((len(keys), 240))
@@ -123,11 +130,35 @@ def noise_gain():
 
 GAIN = noise_gain()
 GAIN_TAIL = float(np.mean(GAIN[TAIL]))
-GAIN_WINDOW = float(np.sum(GAIN[0:64]))
 TAPER_ENERGY = 224 + 2 * sum((t / 16) ** 2 for t in TAPER)
-C_TAIL = int(round(16 * math.log2(64 * GAIN_TAIL)))
-C_RSRP = int(round(16 * math.log2(512 * TAPER_ENERGY)))
-R_WINDOW = int(round(256 * GAIN_WINDOW / (64 * GAIN_TAIL)))
+C_TAIL = int(round(16 * math.log2(len(TAIL) * GAIN_TAIL)))
+C_RSRP = int(round(16 * math.log2(512 * TAPER_ENERGY))) - 32
+C_PEAK = 112
+
+
+
+
+def signal_gain(n):
+    """Power gain at bin n of a path at bin n, against the exact estimate."""
+    total = 0.0
+    for v in range(4):
+        rows = weight_rows(v)
+        acc = 0j
+        for k, d in rows.items():
+            x = 0j
+            for (kind, where), val in d.items():
+                place = where if kind == 'sss' else 4 * where + v
+                x += val * np.exp(-2j * np.pi * place * n / 512)
+            acc += x * np.exp(2j * np.pi * k * n / 512)
+        total += abs(acc) ** 2
+    return total / 4 / (TAPER_ENERGY_LINEAR ** 2)
+
+
+TAPER_ENERGY_LINEAR = 224 + 2 * sum(t / 16 for t in TAPER)
+SIGNAL_GAIN = {n: signal_gain(n) for n in range(-56, 72)}
+CORRECTION = {n: int(round(256 / SIGNAL_GAIN[n])) for n in range(-56, 72)}
+GAIN_SPAN_SUM = float(sum(GAIN[n % 512] * CORRECTION[n] / 1024 for n in range(-56, 72)))
+R_SPAN = int(round(256 * GAIN_SPAN_SUM / (len(TAIL) * GAIN_TAIL)))
 
 
 def span_gain_table():
@@ -138,8 +169,8 @@ def span_gain_table():
         for a in mags:
             for n in (a, -a):
                 if -56 <= n <= 71:
-                    vals.append(GAIN[n % 512])
-        table.append(int(round(16 * math.log2(np.mean(vals) / (64 * GAIN_TAIL)))))
+                    vals.append(GAIN[n % 512] * CORRECTION[n] / 1024)
+        table.append(int(round(16 * math.log2(np.mean(vals) / (len(TAIL) * GAIN_TAIL)))))
     return table
 
 
@@ -156,6 +187,7 @@ if __name__ == '__main__':
     print("cos pilot:", COS_PILOT)
     print("cos sss:", COS_SSS)
     print("cordic:", CORDIC_ANGLE)
-    print("gain tail mean %.4f window sum %.3f taper energy %.4f" % (GAIN_TAIL, GAIN_WINDOW, TAPER_ENERGY))
-    print("C_TAIL", C_TAIL, "C_RSRP", C_RSRP, "R_WINDOW", R_WINDOW)
+    print("gain tail mean %.4f span sum %.3f taper energy %.4f" % (GAIN_TAIL, GAIN_SPAN_SUM, TAPER_ENERGY))
+    print("C_TAIL", C_TAIL, "C_RSRP", C_RSRP, "R_SPAN", R_SPAN)
+    print("correction:", [CORRECTION[r if r <= 71 else r - 128] for r in range(128)])
     print("span gain table:", GAIN_SPAN)

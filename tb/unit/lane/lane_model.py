@@ -264,7 +264,7 @@ def transform(xin):
             else:
                 wr = np.array([K.twiddle(big, int(x))[0] for x in m])
                 wi = np.array([K.twiddle(big, int(x))[1] for x in m])
-                re, im = (re * wr - im * wi + 1024) >> 11, (re * wi + im * wr + 1024) >> 11
+                re, im = (re * wr - im * wi + 256) >> 9, (re * wi + im * wr + 256) >> 9
             check(re, WIDTH[stage]); check(im, WIDTH[stage])
     return re, im          # in output order t; bin n = bitrev(t)
 
@@ -305,32 +305,36 @@ def phase_c(re, im, top, threshold):
     power = {}
     for t in range(512):
         power[bitrev(t, 9)] = int(re[t]) ** 2 + int(im[t]) ** 2
+    for n in range(-56, 72):
+        power[n % 512] = (power[n % 512] * K.CORRECTION[n]) >> 10
     sum_tail = sum(power[n] for n in K.TAIL)
-    sum_win = sum(power[n] for n in range(64))
+    sum_span = sum(power[n] for n in K.SPAN)
     max_win = max(power[n] for n in range(64))
+    max_span = max(power[n] for n in K.SPAN)
     x = max(0, msb(max_win) - 15)
-    bin_exp = min(63, x + 2 * top + 3)
+    bin_exp = min(63, x + 2 * top + 5)
     bins = [stored(power[n]) >> x for n in range(64)]
     noise = 0 if sum_tail == 0 else clamp(log16(sum_tail) + 32 * top + 48 - K.C_TAIL, 0, 1023)
-    sh = max(0, msb(sum_win) - 23)
-    sw = sum_win >> sh
-    st = min(sum_tail >> sh, (1 << 24) - 1)
-    diff = sw - ((st * K.R_WINDOW) >> 8)
+    sh = max(0, msb(sum_span) - 15)
+    ss = sum_span >> sh
+    st = min(sum_tail >> sh, 65535)
+    diff = ss - ((st * K.R_SPAN) >> 8)
     rsrp = 0 if diff <= 0 else clamp(log16(diff) + 16 * sh + 32 * top + 48 - K.C_RSRP, 0, 1023)
     base = log16(sum_tail) + threshold
+    peak_limit = log16(max_span) - K.C_PEAK
     first = None
     for si in range(128):
         n = (si - 56) % 512
         g = abs(si - 56) >> 2
-        p = power[n]
-        ok = sum_tail == 0 or (p != 0 and log16(p) >= base + K.GAIN_SPAN[g])
-        if ok:
+        p = stored(power[n])
+        noise_pass = sum_tail == 0 or log16(p) >= base + K.GAIN_SPAN[g]
+        if p != 0 and noise_pass and log16(p) >= peak_limit:
             first = si
             break
     return dict(bins=bins, bin_exp=bin_exp, noise=noise, rsrp=rsrp,
                 first_valid=int(first is not None),
                 first_bin=(first - 64) if first is not None else 0,
-                power=power, sum_tail=sum_tail, sum_win=sum_win, x=x)
+                power=power, sum_tail=sum_tail, sum_span=sum_span, x=x)
 
 
 def run_job(syms, n_id, origin, shifts, threshold):

@@ -13,6 +13,7 @@ if [ ! -x "$build/Vtb_lane" ] || [ -n "$REBUILD" ]; then
     "$root/rtl/ssbm_pkg.sv" \
     "$root/tb/macros/fakeregfile_128x64.sv" "$root/tb/macros/fakeregfile_64x64.sv" \
     "$root/rtl/ram_2p_128x64.sv" "$root/rtl/ram_2p_64x64.sv" \
+    "$root/tb/cells/kit_cells.v" "$root/rtl/clock_gate.sv" \
     $(grep '/lane' "$root/rtl/files.f" | sed "s|^|$root/|") \
     "$here/tb_lane.sv" > "$build/build.log"
 fi

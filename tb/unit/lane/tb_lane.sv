@@ -29,6 +29,7 @@ module tb_lane;
   lane dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .job_valid       (job_valid),
     .job_ready       (job_ready),
     .job             (job),
