@@ -292,7 +292,8 @@ Table 6.1 gives the three kinds of beat.
    \       49:44   SSB index
    \       43:34   N_ID
    \       33:24   filtered RSRP (log)
-   \       23:14   noise of the beam's last detected cell-port (log)
+   \       23:14   noise (log) of the last detected cell-port added to
+                   the slot since the beam took it, 0 if none
    \       13:7    number of bins counted in the moments
    \       6:1     reserved, 0
    \       0       empty (M0 = 0)

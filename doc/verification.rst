@@ -46,7 +46,8 @@ Table 1.1 gives the clocks and the drive of the inputs.
    clk_rx          2034.5 ps (2034 ps at the 1 ps resolution), or +rx_period_ns
    clk_shift       idle (0), because test_mode is 0
    rst_core_n      low at time 0, asserted asynchronously, released 0.3 ns
-                   after a clk_core edge
+                   after the first clk_core edge that follows the launch of
+                   the next beat
    rst_rx_n        low at time 0, asserted asynchronously, released 0.9 ns
                    after a clk_rx edge together with the next beat
    rx_valid, rx_*  launched 0.9 ns after the clk_rx edge (the input delay)
@@ -57,7 +58,9 @@ Table 1.1 gives the clocks and the drive of the inputs.
    ==============  ==========================================================
 
 A reset in mid-traffic is asserted 0.6 ns after the beat it is placed on is
-launched, before the clk_rx edge that would capture that beat.
+launched, before the clk_rx edge that would capture that beat. Either reset
+is released before the clk_rx edge that samples the beat launched with it,
+so that beat falls on the first edge after both resets are high.
 
 1.2 Checks
 ----------
@@ -136,10 +139,14 @@ ideal value of each.
    =============  =============================================================
    Value          Ideal
    =============  =============================================================
-   rsrp           mean of abs(H_k)^2 over the cell's SSS REs, and over its SSS
-                  and DMRS REs together; the bounds span both
-   noise          mean power of the input's DFT less the cell's own REs, over
-                  the SSS REs, the DMRS REs and both; the bounds span all three
+   rsrp           mean of abs(H_k)^2 over the cell's SSS REs, over its SSS
+                  and DMRS REs together, and the power of the channel's
+                  512-point profile in the 128-bin span per subcarrier, with
+                  the span at origin 0 and at the first path; the bounds span
+                  all four
+   noise          mean power of the input's DFT less the cell's own REs, which
+                  leaves thermal noise and the other cells alike, over the SSS
+                  REs, the DMRS REs and both; the bounds span all three
    hypothesis     the transmitted i_SSB
    burst RSRP     the largest bounds over the detected cell-ports of the beam
    filtered RSRP  the filter of section 5.3 run on the lower and on the upper
@@ -164,6 +171,9 @@ integer division and the integer square root. The expected mean delay and
 spread are these values plus or minus 0.5 bins (32,768 units of 2^-16 bin).
 The expected bin count is the count at a threshold 0.5 dB either side of
 P_max / 2^rel_threshold, widened by two bins for each path.
+
+A slot without a profile in the period (M0 = 0) is expected empty with all
+64 bins counted, because every bin is at least P_max / 2^rel_threshold = 0.
 
 A profile is checked only when it is trusted: it must neither fall below 64
 units nor reach 2^31 over the range of scales that the interface allows, its
@@ -201,19 +211,20 @@ adds +period_ns=0.678.
    ============  ==================  ==========================================
    Run           Plusargs            Checks
    ============  ==================  ==========================================
-   workload      +test=workload      12 carrier-ports at 1.9 us with eight
+   workload      +test=workload      12 carrier-ports at 1.9 us with five
                                      cells a carrier, one and then two
-                                     carrier-ports from idle lanes, two
+                                     carrier-ports from an idle lane, two
                                      saturating bursts of eight; counters,
                                      their balance, and the two figures
    reset_core    +test=reset_core    rst_core_n at beats 1, 60 and 127 of
                                      symbols 1, 2 and 3, configuration from
-                                     the first clk_rx cycle after each, cut
+                                     the first clk_rx edge after each, its
+                                     first required word on the fifth, cut
                                      beats after the configuration, then two
                                      bursts measured correctly
    reset_rx      +test=reset_rx      rst_rx_n at the same beats, a packet cut
                                      by a reset, configuration from the first
-                                     cycle after each, beams kept
+                                     edge after each, beams kept
    overflow      +test=overflow      clk_core held for 300 clk_rx cycles
                                      inside a carrier-port: it is dropped and
                                      counted, its beam keeps the other port's
@@ -223,28 +234,36 @@ adds +period_ns=0.678.
    config        +test=config        N_ID change, cell enable and disable in
                                      mid-burst, a packet without COMMIT and an
                                      unknown opcode: old beams gone in the
-                                     next walk, new cells in the one after
+                                     next walk, new cells in the one after;
+                                     a carrier-port of a carrier without
+                                     enabled cells, with the next burst's
+                                     parity, does not end the burst
    profile_rmw   +test=profile_rmw   six beams, each updated from two ports
                                      with different delays, then a burst sent
                                      during a walk stalled at random
    delay         +test=delay         cells 200 ns early and late, two paths at
                                      0 and 400 ns (mean and spread 200 ns), a
                                      four-path channel and a cell 6 dB down
-   levels        +test=levels        input rms of 8,000 and of 6 LSB, and two
-                                     ports of one beam 6 dB apart
+   levels        +test=levels        input rms of 8,000 and of 6 LSB, two
+                                     ports of one beam 6 dB apart, and a cell
+                                     with a neighbour 16 dB down that is not
+                                     configured, whose noise includes it
    burst_end     +test=burst_end     last carrier-port of each burst with
-                                     eight jobs and 10 us of silence after it
+                                     five jobs and 10 us of silence after it
    slots         +test=slots         132 beams, then levels moving near rank
                                      128, three beams leaving and two
                                      arriving, then a core reset and 24 new
                                      beams at once
    even_pacing   +test=even_pacing   one beat every 4.95 ns, each
-                                     carrier-port right behind the last, eight
+                                     carrier-port right behind the last, five
                                      cells a carrier; nothing dropped
    ============  ==================  ==========================================
 
-The workload also takes +lanes=N, the lane count of the design under test,
-which is 2 by default.
+The block is built with one lane, which measures five cells a carrier-port at
+one carrier-port per 1.9 us (interface specification, section 9). No run
+enables more than five cells on a carrier, and the generator refuses a
+configuration with more. The workload also takes +lanes=N, the lane count of
+the design under test, which is 1 by default.
 
 3.1 Review findings
 -------------------
@@ -268,7 +287,7 @@ Table 3.2 gives the findings of the design review that the runs cover.
                              reset_rx,         beats, cut beats discarded,
                              overflow          overflow dropped and counted
    DR-10                     reset_core,       configuration from the first
-                             reset_rx, config  cycle after a reset; N_ID change
+                             reset_rx, config  edge after a reset; N_ID change
                                                in mid-traffic
    DR-11, DR-14              profile_rmw       profiles of two ports and a
                                                racing burst, each counted once
@@ -293,8 +312,8 @@ Table 3.2 gives the findings of the design review that the runs cover.
 The walk that closes a burst may wait for the next burst's first
 carrier-port in full (0.78 us), for its transform and for the tracker's
 burst-end pass, about 2 us in all. A last carrier-port whose symbols wait
-for that next carrier-port to push them out adds its eight jobs on top, 1.39
-us on two lanes (4 x 512 cycles), so burst_end allows 2.6 us.
+for that next carrier-port to push them out adds its five jobs on top, 1.74
+us on one lane (5 x 512 cycles), so burst_end allows 2.6 us.
 
 3.2 Figures
 -----------
@@ -307,32 +326,38 @@ gives how they are measured from the ports.
    ==============  ============================================================
    Figure          Measurement
    ==============  ============================================================
-   burst_drops     cell-port jobs of the paced burst (12 carrier-ports, eight
+   burst_drops     cell-port jobs of the paced burst (12 carrier-ports, five
                    cells each) less the profiles-computed count of its walk,
                    0 at least, because the next burst's first job may be in
                    that count
-   profile_cycles  (T2 - T1) / 4 in clk_core cycles, rounded down, where T1
-                   is the time from the first beat of a carrier-port of eight
-                   jobs on idle lanes to the status beat of its walk, and T2
-                   the same for two such carrier-ports back to back (four more
-                   rounds of each lane)
+   profile_cycles  (T2 - T1) / 5 in clk_core cycles, rounded down, where T1
+                   is the time from the first beat of a carrier-port of five
+                   jobs on an idle lane to the status beat of its walk, and T2
+                   the same for two such carrier-ports back to back (five more
+                   rounds of the lane)
    ==============  ============================================================
 
 The second carrier-port of T2 arrives 384 clk_rx cycles after the first,
-well before the lanes finish the first one's 2,048 cycles of work, and the
-two RE buffer halves hold both, so the lanes work without a break. Each span
+well before the lane finishes the first one's 2,560 cycles of work, and the
+two RE buffer halves hold both, so the lane works without a break. Each span
 starts with the same forward transform and ends with the same drain of the
-lanes at the burst end (lane scheduler unit datasheet, section 5) and the
+lane at the burst end (lane scheduler unit datasheet, section 5) and the
 same walk, which holds no beams because confirm_count is 7. Each measured
 burst opens 5 us ahead with a carrier-port of its own, so that the slot
-search after the previous walk is over. The difference of the spans then
-holds the four rounds and about two cycles by which the lanes' start-up
-differs, which the rounding takes off (at 512 cycles a round the difference
-reads 2,050). The two carrier-ports start less than 1.9 us apart, which
-section 3.1 of the interface excludes in normal traffic, but no drop rule
-applies to them. The lane count comes from +lanes (2 by default). The
-saturating bursts that follow are there for the drop rule of section 3.3
-and for activity.
+search after the previous walk is over. The carrier-port that ends the
+burst of T2 starts 3.6 us after the pair, after the first half is released
+(about 2.7 us, or 3.1 us when the first job waits a whole lane frame) and
+early enough to be in the RE buffer before the lane drains (about 5.2 us).
+
+Both spans start a fixed time after a walk, to the nearest clk_rx cycle
+(three clk_core cycles), so they start at nearly the same point of the
+lane's 512-cycle frame. The difference of the spans holds the five rounds
+and those few cycles, and the figure reads 511 or 512 at 512 cycles a
+round. The two carrier-ports start less than 1.9 us apart, which section
+3.1 of the interface excludes in normal traffic, but no drop rule applies to
+them. The lane count comes from +lanes (1 by default). The saturating
+bursts that follow are there for the drop rule of section 3.3 and for
+activity.
 
 4 Readings of the specification
 ===============================
@@ -340,20 +365,29 @@ and for activity.
 The interface specification leaves the following points open. The bench
 takes the reading given here, and where two readings remain it accepts both.
 
-- A reset ends at its port. Beats in the first clk_rx cycles after it may
-  be lost in the reset synchronizers, so the configuration sent there starts
-  with six words of opcode 0, which are ignored either way.
+- A reset ends when both reset ports are high, and beats sampled on the
+  first four clk_rx edges after that may be discarded (section 3.3). The
+  configuration sent from the first edge therefore starts with four words
+  of opcode 0, ignored either way, and its first word that must be taken
+  falls on the fifth edge. A discarded beat counts as not sent, so it does
+  not cut the packet that it begins.
 - A carrier-port cut by a reset, and the cut beats sent after it, may or may
   not be counted as received and as dropped. A cut by rst_rx_n may be counted
   by either domain, so after that reset it may be lost with the rx counters.
 - The profiles-computed count includes every job of an enabled cell on an
   accepted carrier-port, detected or not.
 - RSRP may use the SSS alone or the SSS and the PBCH DMRS (3GPP TS 38.215,
-  section 5.1.1), and noise any of these RE sets.
+  section 5.1.1), or all 240 subcarriers through the 128-bin span of
+  section 5.5, and noise any of the RE sets of the SSS and the PBCH DMRS.
+- Noise counts every other cell of the carrier-port, configured or not,
+  with the thermal noise (section 5.2).
 - A beam's filtered RSRP after a burst in which it was not seen restarts
   from x, or continues the filter. The bounds span both.
 - The noise of a beam's last detected cell-port: the ports of one burst may
-  finish in either order, so the bounds span all of them.
+  finish in either order, so the bounds span all of them. A beam not seen
+  in the last burst reports the noise of its last detected cell-port of an
+  earlier burst.
+- A profile with M0 = 0 counts all 64 bins (section 2.3).
 - The interface does not tie a profile bin to RE power. The lane unit
   datasheet (section 7.2) takes the unnormalised sum over subcarriers, which
   makes the largest input level saturate a slot, so profiles are checked
@@ -361,13 +395,19 @@ takes the reading given here, and where two readings remain it accepts both.
 - Mean delay and spread use the origin in force, which the block chooses.
   The absolute values do not depend on it while the window holds the
   paths, which section 2.3 requires.
-- A neighbour 6 dB below the serving cell on the same carrier-port has an
-  SNR per RE of about -6 dB, below both the 10 dB of section 8 and the
-  lowest det_threshold (0). The delay run therefore places the -6 dB cell
-  on its own carrier-port, 200 ns early, with the serving cells' noise.
-- A new parity starts a burst (section 3.2). The lane scheduler's unit
-  datasheet (section 5) starts one only at a carrier-port with an enabled
-  cell, so every carrier-port that starts a burst in the bench has one.
+- A neighbour 6 dB below the serving cell on the same carrier-port counts
+  the serving cell as noise, so its SINR per RE is about -6 dB, below both
+  the 10 dB of section 8 and the lowest det_threshold (0). The delay run
+  therefore places the -6 dB cell on its own carrier-port, 200 ns early,
+  with the serving cells' noise.
+- Only a carrier-port with an enabled cell starts a burst or sets the
+  parity that the next one is compared with (section 3.2). Every
+  carrier-port that starts a burst in the bench has an enabled cell, which
+  is why carrier 3 always has one.
+- Whether a dropped carrier-port can start a burst is not stated. In the
+  runs that track beams no carrier-port that can be dropped carries a new
+  parity, and the generator rejects a schedule in which one does. In the
+  workload's saturating bursts the number of walks is the same either way.
 - The bench keeps configuration changes off the first carrier-port of a
   burst, and keeps report_period constant within a run, because the order of
   a COMMIT and a burst end on one beat is not specified.
@@ -375,10 +415,18 @@ takes the reading given here, and where two readings remain it accepts both.
 5 Not covered
 =============
 
-The bench cannot choose the cycle in which two lanes' updates, or an update
-and the walk's read-and-clear, meet on one profile or beam-table word, so
-the distances 1 to 4 of DR-11 need a test at the loop's own ports. The
-winning hypothesis below 10 dB SNR, the saturation of a slot's profile,
+The bench cannot choose the cycle in which two updates, or an update and
+the walk's read-and-clear, meet on one profile or beam-table word, so the
+distances 1 to 4 of DR-11 need a test at the loop's own ports. The bench
+runs the top with its default of one lane, so two lanes are not run.
+
+The delay origin is seen at the ports only through the window. A first
+path taken a few bins early, on a sidelobe within 21 dB of the peak, still
+leaves every profile of the runs inside the window, so the two tests of
+section 5.5 (first_threshold and the span's peak / 128) are not checked on
+their own.
+
+The winning hypothesis below 10 dB SNR, the saturation of a slot's profile,
 report_period above 1, a COMMIT pending while a new packet starts, and the
 wrap of the 16-bit counters are not run. Scan and the OCC are outside this
 bench. Accuracy of rsrp and noise beyond the 0.5 dB of section 8 is not

@@ -26,6 +26,8 @@ BASE_AMPLITUDE = 4096.0
 RX_PERIOD_NS = 2.0345
 CP_SPACING = 934
 BEATS = 384
+LANE_CELLS = 5
+RESET_END_BEATS = 4
 BIN_NS = 1e9 / (512 * 120e3)
 SENTINEL_N_ID = 1000
 
@@ -72,19 +74,25 @@ class Run:
 
     def setup(self, cells, nops=0, det=64, confirm=1, filt=2, margin=16,
               period=1, rel=5, first=64):
-        # Carrier 3 always has an enabled cell, absent from every waveform, so
-        # that the carrier-port starting a burst has a job (a carrier-port
-        # without one need not start a burst in the design).
+        # Carrier 3 always has an enabled cell, absent from every waveform,
+        # because a carrier-port without one does not start a burst.
         cells = dict(cells)
         if not any(carrier == 3 for carrier, _ in cells):
             cells[(3, 7)] = SENTINEL_N_ID
+        for carrier in range(4):
+            if sum(1 for c, _ in cells if c == carrier) > LANE_CELLS:
+                raise ValueError(f"run {self.name}: more than {LANE_CELLS} cells on carrier {carrier}")
         words = [NOP_WORD] * nops
         words += [cell_word(c, s, 1, n) for (c, s), n in sorted(cells.items())]
         words += [detect_word(det, confirm, filt, margin), report_word(period, rel, first),
                   COMMIT_WORD]
         self.config(words)
 
-    def cp(self, wave, carrier, port=0, burst_pos=0, **kw):
+    def cp(self, wave, carrier, port=0, burst_pos=0, parity=None, **kw):
+        if parity is not None:
+            # a carrier-port without enabled cells, outside the burst order
+            self.schedule.append(CarrierPort(wave, carrier, port, burst_pos, parity, **kw))
+            return
         self.schedule.append(CarrierPort(wave, carrier, port, burst_pos, self.parity, **kw))
 
         # The first carrier-port of a burst ends the last one. Waiting for
@@ -234,12 +242,12 @@ def write_run(run):
 
 def run_workload():
     run = Run("workload", 101, track_beams=False, auto_wait=False)
-    ids = {(c, s): 8 * c + 3 * s + 40 * c + 1 for c in range(3) for s in range(8)}
+    ids = {(c, s): 8 * c + 3 * s + 40 * c + 1 for c in range(3) for s in range(LANE_CELLS)}
     waves = {}
     for carrier in range(3):
         for variant in range(2):
             cells = []
-            for slot in range(8):
+            for slot in range(LANE_CELLS):
                 delays = sorted(run.rng.uniform(-4, 20, 1 + (slot % 2)))
                 amplitude = BASE_AMPLITUDE * 10 ** (run.rng.uniform(-6, 0) / 20)
                 cells.append(run.cell(ids[(carrier, slot)], int(run.rng.integers(8)),
@@ -248,7 +256,7 @@ def run_workload():
     quiet = run.wave([])
     run.setup(ids, confirm=7)
 
-    # paced burst, eight cells a carrier
+    # paced burst, the full cell load of one lane
     for port in range(4):
         for carrier in range(3):
             run.cp(waves[(carrier, port % 2)], carrier, port, 0)
@@ -256,12 +264,13 @@ def run_workload():
     run.cp(quiet, 3, 7)
     run.wait()
 
-    # From idle lanes, one carrier-port and then two back to back. The spans
-    # differ by four rounds of the lanes. Each burst opens with a
+    # From an idle lane, one carrier-port and then two back to back. The
+    # spans differ by five rounds of the lane. Each burst opens with a
     # carrier-port of its own 5 us ahead, so the walk and slot search of the
     # burst before are over. After the pair, the next burst's first
-    # carrier-port must wait until the first half is released (about 2.7 us)
-    # and come before the lanes drain (about 4.9 us).
+    # carrier-port must start after the first half is released (about 2.7
+    # us, 3.1 us with a whole frame of wait) and be in the RE buffer before
+    # the lane drains (about 5.2 us), so it starts 3.6 us after the pair.
     for count, trigger in ((1, BEATS), (2, 1770 - BEATS)):
         run.next_burst()
         run.cp(quiet, 3, 7)
@@ -285,8 +294,11 @@ def run_workload():
     run.cp(quiet, 3, 7)
     run.wait()
 
-    run.figures = {0: (1, 8 * 12), 2: (2, 8), 4: (3, 16)}
-    run.relations = {7: (8, 34, 43)}
+    # Carrier 3 carries one job a carrier-port against five elsewhere. Its
+    # five carrier-ports before the last walk give 4 x 5, and the last one
+    # may be counted as received, computed or both.
+    run.figures = {0: (1, LANE_CELLS * 12), 2: (2, LANE_CELLS), 4: (3, 2 * LANE_CELLS)}
+    run.relations = {7: (LANE_CELLS, 4 * 5 - 1, 4 * 5 + LANE_CELLS)}
     return run
 
 
@@ -294,7 +306,7 @@ def reset_case(run, kind, beat, leftover, cells, waves, quiet):
     """One reset in mid-traffic, configuration at the first cycle after it."""
     run.cp(waves[0][0], 0, 0, 1, event=kind, event_beat=beat, event_length=10,
            last_beat=min(BEATS, beat + 10))
-    run.setup(cells, nops=6)
+    run.setup(cells, nops=RESET_END_BEATS)
     if leftover:
         run.cp(waves[0][0], 0, 0, 1, first_beat=beat + 10, spacing=0)
 
@@ -412,9 +424,11 @@ def run_config():
     run.cp(ignored, 1, 1, 0)
     run.cp(kept, 2, 0, 0)
 
-    # burst 3 shows the new cells
+    # burst 3 shows the new cells. Carrier 1 has no enabled cell now, so its
+    # carrier-port with the next burst's parity does not end the burst.
     run.new_burst(quiet)
     run.cp(new, 0, 0, 0)
+    run.cp(other, 1, 0, 0, parity=run.parity ^ 1)
     run.cp(added, 0, 1, 0)
     run.cp(kept, 2, 0, 0)
     run.new_burst(quiet)
@@ -478,12 +492,17 @@ def run_delay():
 
 def run_levels():
     run = Run("levels", 109)
-    cells = {(0, 0): 5, (1, 0): 640, (2, 0): 333}
+    cells = {(0, 0): 5, (1, 0): 640, (2, 0): 333, (3, 0): 222}
     to_amplitude = 256 / math.sqrt(240)
     largest = run.single(5, 2, 1.0, amplitude=8000 * to_amplitude)
     smallest = run.single(640, 6, 5.0, amplitude=6 * to_amplitude)
     low = run.single(333, 1, 3.0)
     high = run.single(333, 1, 19.0, amplitude=2 * BASE_AMPLITUDE)
+
+    # A cell that is not configured, 16 dB down, counts as noise: about
+    # 14.5 dB of SINR against 20 dB of SNR.
+    crowded = run.wave([run.cell(222, 4, (2.0,)),
+                        run.cell(223, 1, (7.0,), amplitude=BASE_AMPLITUDE * 10 ** (-16 / 20))])
     quiet = run.wave([])
     run.setup(cells)
     for burst in range(2):
@@ -493,6 +512,7 @@ def run_levels():
         run.cp(smallest, 1, 0, 6)
         run.cp(low, 2, 0, 6)
         run.cp(high, 2, 1, 6)
+        run.cp(crowded, 3, 0, 6)
     run.new_burst(quiet)
     return run
 
@@ -500,17 +520,17 @@ def run_levels():
 def run_burst_end():
     run = Run("burst_end", 110)
     cells = {(0, 0): 90, (1, 0): 190}
-    cells.update({(2, s): 290 + s for s in range(8)})
+    cells.update({(2, s): 290 + s for s in range(LANE_CELLS)})
     first = run.single(90, 1, 2.0)
     second = run.single(190, 2, 5.0)
     last = run.single(290, 3, 8.0)
     quiet = run.wave([])
     run.setup(cells)
 
-    # The last carrier-port of each burst has eight jobs (1.39 us of lane
+    # The last carrier-port of each burst has five jobs (1.74 us of lane
     # time) and nothing follows it for 10 us. The walk may need the next
     # carrier-port in full (0.78 us), its transform and the burst-end pass,
-    # but not those eight jobs as well.
+    # but not those five jobs as well.
     for burst in range(2):
         if burst:
             run.new_burst(quiet, mark=True)
@@ -570,7 +590,7 @@ def run_slots():
     # core reset, then many new beams at once
     run.cp(waves[1], 0, 1, 0, event="core_reset", event_beat=128 + 60, event_length=10,
            last_beat=128 + 70)
-    run.setup({(c, 1): 808 for c in range(4)}, nops=6, confirm=1)
+    run.setup({(c, 1): 808 for c in range(4)}, nops=RESET_END_BEATS, confirm=1)
     new_waves = [run.single(808, h, 6.0) for h in range(8)]
     run.next_burst()
     for index in range(24):
@@ -587,9 +607,9 @@ def run_slots():
 def run_even_pacing():
     run = Run("even_pacing", 112)
     cells = {}
-    present = {0: 0, 1: 3, 2: 5}
+    present = {0: 0, 1: 3, 2: 4}
     for carrier in range(3):
-        for slot in range(8):
+        for slot in range(LANE_CELLS):
             cells[(carrier, slot)] = 100 * carrier + 11 * slot + 7
     waves = {(c, p): run.single(cells[(c, present[c])], 2 * p + c, 2.0 + 4 * c + p)
              for c in range(3) for p in range(2)}

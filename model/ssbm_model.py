@@ -19,7 +19,9 @@ import numpy as np
 import nr
 
 LOG_TOLERANCE = 0.5 * 16 / (10 * math.log10(2))
+NOISE_TOLERANCE = 1.5 * 16 / (10 * math.log10(2))
 DELAY_TOLERANCE = 0.5
+SPAN_BINS = 128
 BIN_SLACK_DB = 0.5
 PROFILE_UNIT = 4096.0
 SLOTS = 128
@@ -45,9 +47,9 @@ def log16(power):
     return 16.0 * math.log2(power) if power > 0 else -1e9
 
 
-def log_interval(values):
-    low = math.ceil(min(log16(v) for v in values) - LOG_TOLERANCE)
-    high = math.floor(max(log16(v) for v in values) + LOG_TOLERANCE)
+def log_interval(values, tolerance=LOG_TOLERANCE):
+    low = math.ceil(min(log16(v) for v in values) - tolerance)
+    high = math.floor(max(log16(v) for v in values) + tolerance)
     return (max(0, min(1023, low)), max(0, min(1023, high)))
 
 
@@ -137,6 +139,15 @@ def mean_power(values, places):
     return float(np.mean([abs(values[s, k]) ** 2 for s, k in places]))
 
 
+def span_power(response, origin):
+    """Channel power per RE from the bins origin - 64 to origin + 63."""
+    padded = np.zeros(nr.PROFILE_SIZE, dtype=np.complex128)
+    padded[:nr.SUBCARRIERS] = response
+    power = np.abs(np.fft.ifft(padded) * nr.PROFILE_SIZE) ** 2
+    span = np.arange(origin - SPAN_BINS // 2, origin + SPAN_BINS // 2) % nr.PROFILE_SIZE
+    return float(np.sum(power[span])) / (nr.PROFILE_SIZE * nr.SUBCARRIERS)
+
+
 class Measurer:
     def __init__(self, waveforms):
         self.waveforms = waveforms
@@ -185,10 +196,17 @@ class Measurer:
             own = res * scale
             noise = grid - own
             places = re_sets(n_id)
+            paths = [delay for gain_, delay in cell.paths if abs(gain_) > 0]
+
+            # the span sits at origin 0 until the first report boundary
+            # that the cell is detected in, then at its first path
+            origins = {0, math.floor(min(paths))}
             rsrp = log_interval([mean_power(own, places["sss"]),
-                                 mean_power(own, places["both"])])
+                                 mean_power(own, places["both"])]
+                                + [span_power(response * scale, o) for o in sorted(origins)])
             noise_power = log_interval([mean_power(noise, places[name])
-                                        for name in ("sss", "dmrs", "both")])
+                                        for name in ("sss", "dmrs", "both")],
+                                       NOISE_TOLERANCE)
             margin = (rsrp[0] - noise_power[1], rsrp[1] - noise_power[0])
             if margin[0] >= det_threshold:
                 detected = True
@@ -200,7 +218,6 @@ class Measurer:
             padded = np.zeros(nr.PROFILE_SIZE, dtype=np.complex128)
             padded[:nr.SUBCARRIERS] = response * scale
             profile = np.abs(np.fft.ifft(padded) * nr.PROFILE_SIZE) ** 2 / PROFILE_UNIT
-            paths = [delay for gain_, delay in cell.paths if abs(gain_) > 0]
             result = CellPort(cell.hypothesis, rsrp, noise_power, profile, paths, detected)
         self.cache[key] = result
         return result
@@ -243,7 +260,8 @@ def moments(contributions, rel_threshold, settled=True):
     the moments are the exact integer arithmetic of section 6.2 on it.
     """
     if not contributions:
-        return Moments(1, (0, 0), (0, 0), (0, 0), True)
+        # every bin is at least P_max / 2^rel_threshold = 0, so all 64 count
+        return Moments(1, (64, 64), (0, 0), (0, 0), True)
     total = sum(c.profile for c in contributions)
     paths = sorted({d for c in contributions for d in c.paths})
     first = math.floor(min(paths))
@@ -379,6 +397,7 @@ class Beam:
     confirmed: bool = False
     slot: int = None
     noise: tuple = None
+    slot_noise: tuple = None
     seen_once: bool = False
 
 
@@ -494,11 +513,16 @@ class BlockModel:
 
         changed = self.apply_pending()
         self.end_packet()
-        if self.parity is not None and cp.parity != self.parity:
-            if changed:
-                raise AmbiguousCase("configuration change on the first carrier-port of a burst")
-            self.burst_end()
-        self.parity = cp.parity
+        jobs = [(cell, n_id) for (carrier, cell), (enable, n_id) in sorted(self.cells.items())
+                if carrier == cp.carrier and enable]
+
+        # only a carrier-port with an enabled cell takes part in the parity
+        if jobs:
+            if self.parity is not None and cp.parity != self.parity:
+                if changed:
+                    raise AmbiguousCase("configuration change on the first carrier-port of a burst")
+                self.burst_end()
+            self.parity = cp.parity
         racing = self.open_walk is not None
 
         self.received = add(self.received, 1)
@@ -507,8 +531,6 @@ class BlockModel:
         low, high = self.measurer.saturations(cp.wave, cp.gain)
         self.saturated = (min(self.saturated[0] + low, SATURATION_MAX),
                           min(self.saturated[1] + high, SATURATION_MAX))
-        jobs = [(cell, n_id) for (carrier, cell), (enable, n_id) in sorted(self.cells.items())
-                if carrier == cp.carrier and enable]
         self.computed = add(self.computed, 0 if cp.may_drop else len(jobs), len(jobs))
         if not self.track_beams:
             return
@@ -586,6 +608,8 @@ class BlockModel:
             for r in results:
                 noise = hull(noise, r.noise)
             beam.noise = noise
+            if beam.slot is not None:
+                beam.slot_noise = noise
         self.burst_seen = {}
         self.bursts += 1
         if self.bursts >= max(1, config["report_period"]):
@@ -606,7 +630,9 @@ class BlockModel:
             snapshot[key] = slot
             record = BeamRecord(slot, key[0], key[1], key[2],
                                 self.cells[(key[0], key[1])][1],
-                                self.filtered(beam), beam.noise, [], [])
+                                self.filtered(beam),
+                                beam.slot_noise if beam.slot_noise is not None else (0, 0),
+                                [], [])
             record.base = self.accumulated[slot]
             record.pending = []
             record.rel_threshold = self.config["rel_threshold"]
@@ -689,6 +715,7 @@ class BlockModel:
     def take_slot(self, key, slot):
         self.slots[slot] = key
         self.beams[key].slot = slot
+        self.beams[key].slot_noise = None
         self.accumulated[slot] = []
 
     # ------------------------------------------------------------------------

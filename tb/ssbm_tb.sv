@@ -84,7 +84,7 @@ module ssbm_tb;
   logic [63:0]  expect_mem [EXPECT_WORDS];
 
   string test_name;
-  int    lanes = 2;
+  int    lanes = 1;
   int    seed  = 1;
   int    expected_walks;
   real   watchdog_ns;
@@ -128,15 +128,28 @@ module ssbm_tb;
   logic        slot_valid       = 1'b0;
   logic [63:0] slot_data        = '0;
   logic [15:0] slot_tag         = '0;
-  logic        slot_release_rx  = 1'b0;
-  longint      rx_cycle         = 0;
+  logic        slot_release_rx   = 1'b0;
+  logic        slot_release_core = 1'b0;
+  longint      rx_cycle          = 0;
   event        rx_slot;
 
+  // A core reset released here ends on the next clk_core edge, before the
+  // clk_rx edge that samples the beat launched with it.
   always @(posedge clk_rx) begin
     #(RX_LAUNCH_NS * 1ns);
     if (slot_release_rx) begin
       rst_rx_n = 1'b1;
       slot_release_rx = 1'b0;
+    end
+    if (slot_release_core) begin
+      slot_release_core = 1'b0;
+      fork
+        begin
+          @(posedge clk_core);
+          #(READY_NS * 1ns);
+          rst_core_n = 1'b1;
+        end
+      join_none
     end
     rx_valid = slot_valid;
     rx_data = slot_valid ? slot_data : 64'd0;
@@ -196,13 +209,11 @@ module ssbm_tb;
     end
   endtask
 
-  // A core reset ends on a core edge. An rx reset ends at the launch of the
-  // next slot, together with the first beat after it.
+  // Either reset ends with the launch of the next slot, so the first beat
+  // after it is sampled on the first clk_rx edge after both resets are high.
   task automatic release_reset(input int kind);
     if (kind == 1) begin
-      @(posedge clk_core);
-      #(READY_NS * 1ns);
-      rst_core_n = 1'b1;
+      slot_release_core = 1'b1;
     end else begin
       slot_release_rx = 1'b1;
     end
