@@ -29,4 +29,248 @@ module ingress_parser
   output logic [15:0] smp_i,
   output logic [15:0] smp_q
 );
+
+  // --------------------------------------------------------------------------
+  // Local reset
+  // --------------------------------------------------------------------------
+
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
+  // --------------------------------------------------------------------------
+  // FIFO read, one word in two cycles at most
+  // --------------------------------------------------------------------------
+
+  logic        word_valid;
+  logic [79:0] word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      fifo_rd_en <= 1'b0;
+      word_valid <= 1'b0;
+    end else begin
+      fifo_rd_en <= ~fifo_rd_en & ~fifo_empty;
+      word_valid <= fifo_rd_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word <= fifo_rd_data;
+  end
+
+  // --------------------------------------------------------------------------
+  // Word decode
+  // --------------------------------------------------------------------------
+
+  logic [15:0] word_tag;
+  logic [63:0] word_data;
+  logic        word_config;
+  logic        word_commit;
+  logic        word_trunc;
+  logic        word_sym_start;
+  logic [1:0]  word_symbol;
+  logic        word_cp_first;
+  cp_hdr_t     word_hdr;
+
+  assign word_tag       = word[79:64];
+  assign word_data      = word[63:0];
+  assign word_config    = word_tag[TAG_CFG];
+  assign word_commit    = word_config & (word_data[63:60] == OP_COMMIT);
+  assign word_trunc     = word_tag[TAG_TRUNC];
+  assign word_sym_start = word_tag[TAG_SYM_START];
+  assign word_symbol    = word_tag[TAG_SYMBOL +: 2];
+  assign word_cp_first  = ~word_config & word_sym_start & (word_symbol == 2'd1);
+
+  assign word_hdr.carrier   = word_tag[TAG_CARRIER +: 2];
+  assign word_hdr.port      = word_tag[TAG_PORT +: 3];
+  assign word_hdr.burst_pos = word_tag[TAG_BURST_POS +: 3];
+  assign word_hdr.parity    = word_tag[TAG_PARITY];
+
+  // --------------------------------------------------------------------------
+  // Framing
+  // --------------------------------------------------------------------------
+
+  logic       frame_active;
+  logic [1:0] frame_symbol;
+  logic [6:0] beat_index;
+  logic       cp_accepted;
+  logic       cp_half;
+
+  logic symbol_done;
+  logic in_order;
+  logic cut;
+  logic continues;
+  logic cp_end;
+  logic starts;
+
+  // A beat continues the carrier-port when it is the next beat of the
+  // current symbol or the first beat of the next symbol
+  assign symbol_done = (beat_index == 7'd127);
+  assign in_order    = word_sym_start ? (symbol_done & (word_symbol == frame_symbol + 2'd1))
+                                      : (~symbol_done & (word_symbol == frame_symbol));
+
+  // A configuration word inside a carrier-port also breaks it
+  assign cut       = word_valid & frame_active & (word_trunc | word_config | ~in_order);
+  assign continues = word_valid & frame_active & ~cut;
+  assign cp_end    = continues & ~word_sym_start & (frame_symbol == 2'd3) & (beat_index == 7'd126);
+  assign starts    = word_valid & word_cp_first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      frame_active <= 1'b0;
+      frame_symbol <= 2'd0;
+      beat_index   <= 7'd0;
+    end else if (starts) begin
+      frame_active <= 1'b1;
+      frame_symbol <= 2'd1;
+      beat_index   <= 7'd0;
+    end else if (continues) begin
+      frame_active <= ~cp_end;
+      if (word_sym_start) begin
+        frame_symbol <= word_symbol;
+        beat_index   <= 7'd0;
+      end else begin
+        beat_index <= beat_index + 7'd1;
+      end
+    end else if (cut) begin
+      frame_active <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Configuration words
+  // --------------------------------------------------------------------------
+
+  logic packet_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      packet_open <= 1'b0;
+    end else if (word_valid) begin
+      packet_open <= word_config & ~word_commit;
+    end
+  end
+
+  // Held through reset, because a reset of either domain cuts the packet
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      cfg_valid <= 1'b0;
+      cfg_abort <= 1'b1;
+    end else begin
+      cfg_valid <= word_valid & word_config;
+      cfg_abort <= word_valid & packet_open & (word_trunc | ~word_config);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Second stage
+  // --------------------------------------------------------------------------
+
+  logic        stage_start;
+  logic        stage_freed;
+  logic        stage_emit;
+  logic        stage_sof;
+  logic [1:0]  stage_symbol;
+  logic [63:0] stage_data;
+  cp_hdr_t     stage_hdr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      stage_start <= 1'b0;
+      stage_freed <= 1'b0;
+      stage_emit  <= 1'b0;
+    end else begin
+      stage_start <= starts;
+      stage_freed <= cut & cp_accepted;
+      stage_emit  <= continues & cp_accepted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_valid) begin
+      stage_sof    <= word_sym_start;
+      stage_symbol <= word_symbol;
+      stage_data   <= word_data;
+      stage_hdr    <= word_hdr;
+    end
+  end
+
+  assign cfg_data = stage_data;
+
+  // --------------------------------------------------------------------------
+  // Abort, boundary and start
+  // --------------------------------------------------------------------------
+
+  // cp_abort and cp_boundary leave one cycle ahead of cp_start. wr_free is
+  // sampled in that cycle, before the RE buffer has seen the abort, so the
+  // half of an aborted carrier-port counts as free here.
+  logic start_ok;
+  logic start_half;
+  logic emit_first;
+  logic emit_second;
+  logic tag_half;
+
+  assign start_ok   = wr_free | stage_freed;
+  assign start_half = wr_free ? wr_half : cp_half;
+  assign emit_first = (stage_start & start_ok) | stage_emit;
+  assign tag_half   = stage_start ? start_half : cp_half;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      cp_abort    <= 1'b1;
+      cp_boundary <= 1'b0;
+      cp_start    <= 1'b0;
+      cp_drop     <= frame_active & cp_accepted;
+      cp_accepted <= 1'b0;
+      cp_half     <= 1'b0;
+    end else begin
+      cp_abort    <= cut & cp_accepted;
+      cp_boundary <= starts;
+      cp_start    <= stage_start & start_ok;
+      cp_drop     <= (cut & ~word_trunc & cp_accepted) | (stage_start & ~start_ok);
+      if (stage_start) begin
+        cp_accepted <= start_ok;
+      end
+      if (stage_start & start_ok) begin
+        cp_half <= start_half;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_start & start_ok) begin
+      cp_hdr <= stage_hdr;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Samples, two a word on consecutive cycles
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      smp_valid   <= 1'b0;
+      smp_sof     <= 1'b0;
+      emit_second <= 1'b0;
+    end else begin
+      smp_valid   <= emit_first | emit_second;
+      smp_sof     <= emit_first & stage_sof;
+      emit_second <= emit_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit_first) begin
+      smp_tag <= {tag_half, stage_symbol - 2'd1};
+      smp_i   <= stage_data[15:0];
+      smp_q   <= stage_data[31:16];
+    end else begin
+      smp_i <= stage_data[47:32];
+      smp_q <= stage_data[63:48];
+    end
+  end
+
 endmodule

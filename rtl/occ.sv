@@ -24,10 +24,12 @@ module occ #(
   // The window opens only after synchronized scan_en has been low for
   // WAIT_CYCLES, which is longer than one clk_shift period. By then the shift
   // gate has closed and scan_en has settled at every scan flop.
-  logic [4:0] wait_count;
-  logic       armed;
-  logic       window_q;
-  logic       second_pulse;
+  localparam int COUNT_BITS = $clog2(WAIT_CYCLES + 1);
+
+  logic [COUNT_BITS-1:0] wait_count;
+  logic                  armed;
+  logic                  window_q;
+  logic                  second_pulse;
 
   always_ff @(posedge clk_func) begin
     if (scan_en_sync) begin
@@ -41,11 +43,11 @@ module occ #(
         window_q <= 1'b0;
       end
     end else if (armed) begin
-      if (wait_count == 5'(WAIT_CYCLES - 1)) begin
+      if (wait_count == COUNT_BITS'(WAIT_CYCLES - 1)) begin
         armed    <= 1'b0;
         window_q <= 1'b1;
       end else begin
-        wait_count <= wait_count + 5'd1;
+        wait_count <= wait_count + 1'b1;
       end
     end
   end
