@@ -116,6 +116,7 @@ discards its remaining beats and counts one dropped carrier-port.
 - rst_rx_n is asserted during it.
 - Both RE buffer halves are still in use when its first beat is taken by the
   core.
+- A configuration word arrives inside it.
 
 A configuration packet cut by a drop or a reset is discarded whole.
 
@@ -133,6 +134,9 @@ carrier-port uses the active set in force at its first beat. A packet without
 COMMIT, or cut by a drop or a reset, leaves the active set unchanged, and the
 shadow set is reloaded from the active set at the start of the next packet.
 Words with an opcode not listed are ignored. Bits not listed are ignored.
+A packet that starts while an earlier COMMIT waits for its boundary builds on
+the same shadow set, so if that packet is cut, the waiting COMMIT is
+discarded with it.
 
 .. table:: Table 4.1 Configuration words, opcode in rx_data[63:60]
 
