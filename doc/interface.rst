@@ -248,7 +248,9 @@ over the 128 bins from origin - 64 to origin + 63, whose power is at least
 the noise per bin times 2^(first_threshold / 16) and at least the span's
 peak / 128 (21 dB down, so that sidelobes of a strong path are not taken for
 a path), over all detected cell-ports of that cell. The origin changes only at report boundaries, so all
-profiles of a report period share one origin.
+profiles of a report period share one origin. The move takes effect at the
+end of the period's last burst, before any cell-port of the next period is
+measured.
 
 6 Report
 ========

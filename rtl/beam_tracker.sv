@@ -449,11 +449,17 @@ module beam_tracker
   logic [8:0]       earliest_value;
   logic             period_clock;
 
-  // Origins move in the cycle of walk_start, and the ones of the ended
-  // period are kept for the walk
+  // Origins move at the burst end that closes a report period, before the
+  // scheduler issues the next burst's first job, and the ones of the ended
+  // period are kept for the walk. Every result of the ended period has
+  // passed its first-path update by then, since the lanes are idle.
+  logic origin_move;
+
+  assign origin_move = burst_done && burst_count + 4'd1 >= period;
+
   clock_gate u_period_gate (
     .clk     (clk),
-    .enable  (walk_start),
+    .enable  (origin_move),
     .scan_en (scan_en),
     .gclk    (period_clock)
   );
@@ -481,7 +487,7 @@ module beam_tracker
       end else if (cell_changed[c]) begin
         cell_origin[c]    <= 8'd0;
         earliest_valid[c] <= 1'b0;
-      end else if (walk_start) begin
+      end else if (origin_move) begin
         if (earliest_valid[c]) begin
           cell_origin[c] <= moved;
         end
@@ -905,6 +911,7 @@ module beam_tracker
   logic [4:0]         header_cell;
   logic [10:0]        header_beam;
   logic               cell_ok;
+  logic               origin_ok;
   logic               detected;
   logic [31:0]        result_entry;
   logic               lookup_valid;
@@ -960,6 +967,10 @@ module beam_tracker
   // Checks against the active configuration, refreshed every cycle
   always_ff @(posedge clk) begin
     cell_ok  <= cell_en[header_cell] && cell_nid[header_cell] == header.n_id;
+
+    // A job measured before its cell's origin moved adds nothing to the new
+    // period's profile, so every profile of a period shares one origin
+    origin_ok <= header.origin == cell_origin[header_cell];
     detected <= {1'b0, header.rsrp} >= {1'b0, header.noise} + {1'b0, det_threshold};
   end
 
@@ -1077,7 +1088,7 @@ module beam_tracker
         earliest_old  <= earliest[header_cell];
       end
       RESULT_DECIDE: begin
-        adding      <= lookup_valid && lookup_open && lookup_owner == header_beam && cell_ok;
+        adding      <= lookup_valid && lookup_open && lookup_owner == header_beam && cell_ok && origin_ok;
         result_slot <= result_entry[6:0];
         shifted     <= $signed(difference) >>> filter_shift;
       end

@@ -158,7 +158,9 @@ module lane_sched
 
   assign free_lane = (job_valid == '0) ? job_ready : '0;
   assign start     = head_valid & ~started[head] & (~need_burst | lanes_idle);
-  assign issue     = head_valid & started[head] & (free_lane != '0);
+  // No job leaves in the cycle of burst_done, because the tracker moves the
+  // cell origins at that edge and the job must carry the new one
+  assign issue     = head_valid & started[head] & (free_lane != '0) & ~burst_done;
 
   always_comb begin
     done_add = '0;
