@@ -341,7 +341,8 @@ copied once for every 16 slots.
 ------------------------------------
 
 At a boundary, when the slot engine is idle and the report can begin, the
-tracker moves the origins (section 4.8) and pulses walk_start. For every
+tracker pulses walk_start. The origins have already moved at the burst end
+that closed the period (section 4.8). For every
 slot_request it replies with the slot's fields. For a slot that holds a
 beam, slot_rsrp is the filtered RSRP read from the beam table at that time,
 slot_nid the cell's active N_ID and slot_origin the cell's origin in force
@@ -397,9 +398,13 @@ sets the cell's origin to 0 and drops its earliest path. This happens on a
 change of the cell's enable as well as of its N_ID.
 
 cell_origin is a signed bin count per cell, 0 after reset. In the cycle of
-walk_start every cell with an earliest path in the period takes it as its
-origin, saturated to -128 to 127, and the previous origins are kept for the
-walk in a register bank behind one clock gate, enabled by walk_start.
+the burst_done that closes a report period every cell with an earliest path
+in the period takes it as its origin, saturated to -128 to 127, and the
+previous origins are kept for the walk in a register bank behind one clock
+gate. The lanes are idle at burst_done, so every result of the period has
+passed its first-path update, and the scheduler issues no job in that cycle,
+so the next period's first job carries the new origin. A result whose origin
+differs from its cell's origin in force adds nothing to a profile.
 
 5 Profile accumulator
 =====================
