@@ -74,4 +74,10 @@ are named as in the verification plan. No requirement was eased.
                                                                 a stale N_ID are discarded
    SR-6   serious   report outputs could not meet 340 ps with   core tree including the OCC budgeted at     sign-off timing of the rpt
                     360 ps of clock insertion                   about 250 ps, output flops tapped early     ports
+   SR-7   serious   evenly paced carrier-ports at 1.9 us with   the RE buffer assigns a half at the first   even_pacing
+                    five cells a carrier lost 2 of the first 6  RE of symbol 1, the samples carry a
+                    for want of a free half, because a half     sequence bit, a carrier-port without a
+                    taken at the first beat was held through    free half then is dropped and counted
+                    the 1.9 us of input, the transform and      once, and the cell list is copied at the
+                    five jobs                                   assignment
    =====  ========  ==========================================  ==========================================  ==============================

@@ -114,8 +114,8 @@ discards its remaining beats and counts one dropped carrier-port.
 - A symbol has fewer or more than 128 beats, or the symbols do not arrive as
   1, 2, 3.
 - rst_rx_n is asserted during it.
-- Both RE buffer halves are still in use when its first beat is taken by the
-  core.
+- Both RE buffer halves are still in use when the forward transform writes
+  its first resource element.
 - A configuration word arrives inside it.
 
 A configuration packet cut by a drop or a reset is discarded whole.

@@ -18,8 +18,7 @@ module ingress_parser
   output logic        cp_boundary,
   output logic        cp_start,
   output cp_hdr_t     cp_hdr,
-  input  logic        wr_free,
-  input  logic        wr_half,
+  output logic        cp_sequence,
   output logic        cp_abort,
   output logic        cp_drop,
 
@@ -97,7 +96,6 @@ module ingress_parser
   logic [1:0] frame_symbol;
   logic [6:0] beat_index;
   logic       cp_accepted;
-  logic       cp_half;
 
   logic symbol_done;
   logic in_order;
@@ -170,7 +168,6 @@ module ingress_parser
   // --------------------------------------------------------------------------
 
   logic        stage_start;
-  logic        stage_freed;
   logic        stage_emit;
   logic        stage_sof;
   logic [1:0]  stage_symbol;
@@ -180,11 +177,9 @@ module ingress_parser
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       stage_start <= 1'b0;
-      stage_freed <= 1'b0;
       stage_emit  <= 1'b0;
     end else begin
       stage_start <= starts;
-      stage_freed <= cut & cp_accepted;
       stage_emit  <= continues & cp_accepted;
     end
   end
@@ -204,44 +199,45 @@ module ingress_parser
   // Abort, boundary and start
   // --------------------------------------------------------------------------
 
-  // cp_abort and cp_boundary leave one cycle ahead of cp_start. wr_free is
-  // sampled in that cycle, before the RE buffer has seen the abort, so the
-  // half of an aborted carrier-port counts as free here.
-  logic start_ok;
-  logic start_half;
+  // Every first beat starts a carrier-port. The RE buffer assigns its half
+  // later, at the first RE write, and the samples carry a sequence bit that
+  // alternates from one started carrier-port to the next.
   logic emit_first;
   logic emit_second;
-  logic tag_half;
+  logic tag_sequence;
 
-  assign start_ok   = wr_free | stage_freed;
-  assign start_half = wr_free ? wr_half : cp_half;
-  assign emit_first = (stage_start & start_ok) | stage_emit;
-  assign tag_half   = stage_start ? start_half : cp_half;
+  assign emit_first   = stage_start | stage_emit;
+  assign tag_sequence = stage_start ? ~cp_sequence : cp_sequence;
 
+  // cp_accepted marks that the carrier-port in framing has had its cp_start.
+  // It is cleared at a first beat, so a reset before that beat's cp_start
+  // aborts nothing.
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
-      cp_abort    <= 1'b1;
+      cp_abort    <= frame_active & cp_accepted;
       cp_boundary <= 1'b0;
       cp_start    <= 1'b0;
       cp_drop     <= frame_active & cp_accepted;
       cp_accepted <= 1'b0;
-      cp_half     <= 1'b0;
+      cp_sequence <= 1'b0;
     end else begin
       cp_abort    <= cut & cp_accepted;
       cp_boundary <= starts;
-      cp_start    <= stage_start & start_ok;
-      cp_drop     <= (cut & ~word_trunc & cp_accepted) | (stage_start & ~start_ok);
-      if (stage_start) begin
-        cp_accepted <= start_ok;
+      cp_start    <= stage_start;
+      cp_drop     <= cut & ~word_trunc & cp_accepted;
+      if (starts) begin
+        cp_accepted <= 1'b0;
+      end else if (stage_start) begin
+        cp_accepted <= 1'b1;
       end
-      if (stage_start & start_ok) begin
-        cp_half <= start_half;
+      if (stage_start) begin
+        cp_sequence <= ~cp_sequence;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage_start & start_ok) begin
+    if (stage_start) begin
       cp_hdr <= stage_hdr;
     end
   end
@@ -264,7 +260,7 @@ module ingress_parser
 
   always_ff @(posedge clk) begin
     if (emit_first) begin
-      smp_tag <= {tag_half, stage_symbol - 2'd1};
+      smp_tag <= {tag_sequence, stage_symbol - 2'd1};
       smp_i   <= stage_data[15:0];
       smp_q   <= stage_data[31:16];
     end else begin

@@ -9,8 +9,8 @@ module lane_sched
   input  logic                   clk,
   input  logic                   rst_n,
 
-  input  logic                   cp_start,
-  input  logic                   wr_half,
+  input  logic                   cp_assign,
+  input  logic                   assign_half,
   input  logic [31:0]            cell_en,
   input  logic [31:0][9:0]       cell_nid,
   input  logic [31:0][7:0]       cell_origin,
@@ -39,11 +39,9 @@ module lane_sched
   end
 
   // --------------------------------------------------------------------------
-  // Cell list of the carrier, copied the cycle after cp_start
+  // Cell list of the carrier, copied when the RE buffer assigns the half
   // --------------------------------------------------------------------------
 
-  logic                 copy_pending;
-  logic                 copy_half;
   logic [1:0]           copy_carrier;
   logic [1:0][7:0]      cells;
   logic [1:0][7:0]      cells_copy;
@@ -53,7 +51,7 @@ module lane_sched
   logic [3:0]           enabled_count;
   logic [7:0]           carrier_en;
 
-  assign copy_carrier = half_hdr[copy_half].carrier;
+  assign copy_carrier = half_hdr[assign_half].carrier;
   assign carrier_en   = cell_en[8*copy_carrier +: 8];
 
   always_comb begin
@@ -63,27 +61,13 @@ module lane_sched
     end
   end
 
+  // A half still queued here is never overwritten by a stray assignment
   always_ff @(posedge clk) begin
-    if (reset) begin
-      copy_pending <= 1'b0;
-    end else begin
-      copy_pending <= cp_start;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (cp_start) begin
-      copy_half <= wr_half;
-    end
-  end
-
-  // A half still queued here is never overwritten by a stray cp_start
-  always_ff @(posedge clk) begin
-    if (copy_pending & ~active[copy_half]) begin
-      total[copy_half]      <= enabled_count;
-      cells_copy[copy_half] <= carrier_en;
+    if (cp_assign & ~active[assign_half]) begin
+      total[assign_half]      <= enabled_count;
+      cells_copy[assign_half] <= carrier_en;
       for (int c = 0; c < 8; c++) begin
-        nid[copy_half][c] <= cell_nid[8*copy_carrier + c];
+        nid[assign_half][c] <= cell_nid[8*copy_carrier + c];
       end
     end
   end

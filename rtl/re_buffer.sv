@@ -11,9 +11,12 @@ module re_buffer
 
   input  logic                        cp_start,
   input  cp_hdr_t                     cp_hdr,
+  input  logic                        cp_sequence,
   input  logic                        cp_abort,
-  output logic                        wr_free,
-  output logic                        wr_half,
+  output logic                        cp_assign,
+  output logic                        assign_half,
+  input  logic                        parser_drop,
+  output logic                        cp_drop,
 
   input  logic                        re_wr_en,
   input  logic [2:0]                  re_wr_tag,
@@ -51,64 +54,124 @@ module re_buffer
   end
 
   // --------------------------------------------------------------------------
-  // Half states
+  // Carrier-port waiting for its first RE
   // --------------------------------------------------------------------------
 
-  half_state_t [1:0] state;
-  logic [1:0][1:0]   next_symbol;
-  logic              last_taken;
-  logic              open_half;
-  logic              open_valid;
-  logic [1:0]        is_free;
-  logic              done_half;
-  logic [1:0]        done_symbol;
-  logic              done_accept;
-  logic              done_final;
+  // One entry is enough. A carrier-port's first RE leaves the transform 27
+  // cycles after the last sample of its symbol 1, long before its framing
+  // can end, and a carrier-port cut earlier is removed by its abort, so the
+  // next cp_start always finds the entry empty.
+  logic    waiting;
+  logic    waiting_sequence;
+  cp_hdr_t waiting_hdr;
+  logic    remove_waiting;
 
-  assign is_free[0] = (state[0] == FREE);
-  assign is_free[1] = (state[1] == FREE);
-  assign wr_free    = |is_free;
+  assign remove_waiting = cp_abort & waiting;
+
+  // --------------------------------------------------------------------------
+  // Open carrier-port and half states
+  // --------------------------------------------------------------------------
+
+  // The open carrier-port is the one whose REs arrive. It writes its half, or
+  // none when it was dropped for want of a free half.
+  half_state_t [1:0] state;
+  logic              last_taken;
+  logic              open_valid;
+  logic              open_sequence;
+  logic              open_half;
+  logic              open_dropped;
+  logic [1:0]        open_symbol;
+  logic              open_writing;
+  logic              drop_waiting;
+
+  assign open_writing = open_valid & ~open_dropped;
+
+  // A half released in this cycle can be taken at once
+  logic [1:0] is_free;
+  logic       any_free;
+  logic       take_half;
+
+  for (genvar half = 0; half < 2; half++) begin : g_free
+    assign is_free[half] = (state[half] == FREE)
+                         | (half_release & (release_half == 1'(half)) & (state[half] == READY));
+  end
 
   // Alternate when both halves are free, so that a half just aborted is the
   // last one taken again
-  assign wr_half = (&is_free) ? ~last_taken : is_free[1];
+  assign any_free  = |is_free;
+  assign take_half = (&is_free) ? ~last_taken : is_free[1];
+
+  // First RE of the waiting carrier-port
+  logic wr_sequence;
+  logic wr_open;
+  logic first_write;
+  logic take;
+  logic drop;
+
+  assign wr_sequence = re_wr_tag[2];
+  assign wr_open     = open_valid & (open_sequence == wr_sequence);
+  assign first_write = re_wr_en & ~wr_open & waiting & ~remove_waiting
+                     & (waiting_sequence == wr_sequence);
+  assign take        = first_write & any_free;
+  assign drop        = first_write & ~any_free;
 
   // Symbols count in order 1, 2, 3. A symbol of an aborted carrier-port that
-  // leaves the transform after its half was taken again only leaves a shift,
-  // which the real symbol overwrites later.
-  assign done_half   = sym_done_tag[2];
+  // leaves the transform after the next carrier-port of the same sequence bit
+  // opened only leaves stale REs and a shift, which the real symbol
+  // overwrites later, and it never completes the count.
+  logic       done_accept;
+  logic [1:0] done_symbol;
+  logic       done_final;
+
   assign done_symbol = sym_done_tag[1:0];
-  assign done_accept = sym_done & (state[done_half] == WRITING) & (done_symbol != 2'd3);
-  assign done_final  = done_accept & (done_symbol == 2'd2)
-                     & (next_symbol[done_half] == 2'd2);
+  assign done_accept = sym_done & open_valid & (open_sequence == sym_done_tag[2])
+                     & (done_symbol != 2'd3);
+  assign done_final  = done_accept & (done_symbol == 2'd2) & (open_symbol == 2'd2);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      state       <= {FREE, FREE};
-      next_symbol <= '0;
-      last_taken  <= 1'b1;
-      open_valid  <= 1'b0;
-      open_half   <= 1'b0;
-      cp_ready    <= 1'b0;
+      waiting      <= 1'b0;
+      state        <= {FREE, FREE};
+      last_taken   <= 1'b1;
+      open_valid   <= 1'b0;
+      open_dropped <= 1'b0;
+      open_symbol  <= 2'd0;
+      cp_ready     <= 1'b0;
+      cp_assign    <= 1'b0;
+      drop_waiting <= 1'b0;
     end else begin
-      cp_ready <= 1'b0;
+      cp_ready  <= 1'b0;
+      cp_assign <= 1'b0;
 
       // Completion of a symbol
-      if (done_accept & (done_symbol == next_symbol[done_half]) & ~done_final) begin
-        next_symbol[done_half] <= next_symbol[done_half] + 2'd1;
+      if (done_accept & (done_symbol == open_symbol) & ~done_final) begin
+        open_symbol <= open_symbol + 2'd1;
       end
-      if (done_final & ~(cp_abort & open_valid & (open_half == done_half))) begin
-        state[done_half] <= READY;
+      if (done_final & ~open_dropped) begin
+        state[open_half] <= READY;
         cp_ready         <= 1'b1;
-        if (open_half == done_half) begin
-          open_valid <= 1'b0;
-        end
+      end
+      if (done_final) begin
+        open_valid <= 1'b0;
       end
 
-      // Abort of the carrier-port being written
-      if (cp_abort & open_valid & (state[open_half] == WRITING)) begin
-        state[open_half] <= FREE;
-        open_valid       <= 1'b0;
+      // A dropped carrier-port that completes is counted here, in a cycle
+      // without a drop from the parser. One that breaks is counted there.
+      if (cp_drop) begin
+        drop_waiting <= 1'b0;
+      end
+      if (done_final & open_dropped) begin
+        drop_waiting <= 1'b1;
+      end
+
+      // Abort of the youngest carrier-port, waiting or open
+      if (remove_waiting) begin
+        waiting <= 1'b0;
+      end else if (cp_abort & open_valid) begin
+        open_valid <= 1'b0;
+        if (~open_dropped) begin
+          state[open_half] <= FREE;
+        end
       end
 
       // Release by the scheduler
@@ -116,31 +179,46 @@ module re_buffer
         state[release_half] <= FREE;
       end
 
+      // First RE: the half is taken, or the carrier-port is dropped
+      if (first_write) begin
+        waiting       <= 1'b0;
+        open_valid    <= 1'b1;
+        open_dropped  <= drop;
+        open_symbol   <= 2'd0;
+      end
+      if (take) begin
+        state[take_half] <= WRITING;
+        last_taken       <= take_half;
+        cp_assign        <= 1'b1;
+      end
+
       // Start of a carrier-port
-      if (cp_start & wr_free) begin
-        state[wr_half]       <= WRITING;
-        next_symbol[wr_half] <= 2'd0;
-        last_taken           <= wr_half;
-        open_half            <= wr_half;
-        open_valid           <= 1'b1;
+      if (cp_start) begin
+        waiting <= 1'b1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    cp_ready_half <= done_half;
-  end
-
-  // --------------------------------------------------------------------------
-  // Header and shifts
-  // --------------------------------------------------------------------------
+  assign cp_drop = drop_waiting & ~parser_drop;
 
   always_ff @(posedge clk) begin
-    if (cp_start & wr_free) begin
-      half_hdr[wr_half] <= cp_hdr;
+    if (cp_start) begin
+      waiting_sequence <= cp_sequence;
+      waiting_hdr      <= cp_hdr;
     end
-    if (done_accept) begin
-      half_shift[done_half][done_symbol] <= sym_shift;
+    if (first_write) begin
+      open_sequence <= wr_sequence;
+    end
+    if (take) begin
+      open_half           <= take_half;
+      assign_half         <= take_half;
+      half_hdr[take_half] <= waiting_hdr;
+    end
+    if (done_accept & open_writing) begin
+      half_shift[open_half][done_symbol] <= sym_shift;
+    end
+    if (done_final) begin
+      cp_ready_half <= open_half;
     end
   end
 
@@ -153,8 +231,10 @@ module re_buffer
   logic [63:0] wr_data;
   logic [63:0] wr_mask;
   logic        wr_take;
+  logic        wr_half;
 
-  assign wr_take = re_wr_en & (state[re_wr_tag[2]] == WRITING) & (re_wr_tag[1:0] != 2'd3);
+  assign wr_take = re_wr_en & ((wr_open & open_writing) | take) & (re_wr_tag[1:0] != 2'd3);
+  assign wr_half = take ? take_half : open_half;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -165,7 +245,7 @@ module re_buffer
   end
 
   always_ff @(posedge clk) begin
-    wr_addr <= {re_wr_tag[2], re_wr_word};
+    wr_addr <= {wr_half, re_wr_word};
     wr_data <= {4{re_wr_data}};
     wr_mask <= 64'hFFFF << (16 * re_wr_lane);
   end

@@ -65,17 +65,28 @@ module rx_ingress
   // the core alone. The tail of a packet that such a reset cut is then skipped
   // instead of being taken for a new packet.
   logic packet_open;
+  logic packet_open_next;
+  logic packet_first;
+  logic opened_last;
+  logic packet_fresh;
   logic packet_start;
+
+  assign packet_open_next = in_valid ? (is_config & ~is_commit) : packet_open;
+  assign packet_first     = in_valid & is_config & ~packet_open;
 
   always_ff @(posedge clk) begin
     if (!rx_rst_n_q) begin
       packet_open <= 1'b0;
-    end else if (in_valid) begin
-      packet_open <= is_config & ~is_commit;
+    end else begin
+      packet_open <= packet_open_next;
     end
   end
 
-  assign packet_start = is_config & ~packet_open;
+  always_ff @(posedge clk) begin
+    opened_last <= packet_first;
+  end
+
+  assign packet_start = is_config & (~packet_open | packet_fresh);
 
   // --------------------------------------------------------------------------
   // Acceptance
@@ -107,6 +118,19 @@ module rx_ingress
         accepting     <= 1'b0;
         trunc_pending <= 1'b1;
       end
+    end
+  end
+
+  // The FIFO reset leaves this unit two clk_rx edges after the reset ports are
+  // high. A packet that opened on one of the last two beats judged in reset
+  // started after the reset, so it is fresh and its next word starts it again.
+  always_ff @(posedge clk) begin
+    if (!rx_rst_n_q) begin
+      packet_fresh <= 1'b0;
+    end else if (!fifo_rst_n_q) begin
+      packet_fresh <= packet_open_next & (packet_first | opened_last);
+    end else if (accept | ~packet_open_next) begin
+      packet_fresh <= 1'b0;
     end
   end
 

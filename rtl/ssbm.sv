@@ -158,9 +158,10 @@ module ssbm
   logic             cp_boundary;
   logic             cp_start;
   cp_hdr_t          cp_hdr;
-  logic             wr_free;
-  logic             wr_half;
+  logic             cp_sequence;
   logic             cp_abort;
+  logic             parser_drop;
+  logic             rebuf_drop;
   logic             cp_drop;
   logic             smp_valid;
   logic             smp_sof;
@@ -192,10 +193,9 @@ module ssbm
     .cp_boundary  (cp_boundary),
     .cp_start     (cp_start),
     .cp_hdr       (cp_hdr),
-    .wr_free      (wr_free),
-    .wr_half      (wr_half),
+    .cp_sequence  (cp_sequence),
     .cp_abort     (cp_abort),
-    .cp_drop      (cp_drop),
+    .cp_drop      (parser_drop),
     .smp_valid    (smp_valid),
     .smp_sof      (smp_sof),
     .smp_tag      (smp_tag),
@@ -242,6 +242,8 @@ module ssbm
   logic [1:0][2:0][4:0]       half_shift;
   logic                       half_release;
   logic                       release_half;
+  logic                       cp_assign;
+  logic                       assign_half;
 
   logic [LANES-1:0][2:0]      rd_req;
   logic [LANES-1:0][2:0][6:0] rd_addr;
@@ -274,9 +276,12 @@ module ssbm
     .rst_n         (core_rst_n),
     .cp_start      (cp_start),
     .cp_hdr        (cp_hdr),
+    .cp_sequence   (cp_sequence),
     .cp_abort      (cp_abort),
-    .wr_free       (wr_free),
-    .wr_half       (wr_half),
+    .cp_assign     (cp_assign),
+    .assign_half   (assign_half),
+    .parser_drop   (parser_drop),
+    .cp_drop       (rebuf_drop),
     .re_wr_en      (re_wr_en),
     .re_wr_tag     (re_wr_tag),
     .re_wr_word    (re_wr_word),
@@ -298,6 +303,10 @@ module ssbm
     .rd_data       (rd_data)
   );
 
+  // Each drop is counted by the parser or by the RE buffer, and the RE buffer
+  // keeps its pulse out of the parser's cycles
+  assign cp_drop = parser_drop | rebuf_drop;
+
   // --------------------------------------------------------------------------
   // Scheduler and lanes
   // --------------------------------------------------------------------------
@@ -317,8 +326,8 @@ module ssbm
   lane_sched #(.LANES(LANES)) u_sched (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
-    .cp_start      (cp_start),
-    .wr_half       (wr_half),
+    .cp_assign     (cp_assign),
+    .assign_half   (assign_half),
     .cell_en       (cell_en),
     .cell_nid      (cell_nid),
     .cell_origin   (cell_origin),

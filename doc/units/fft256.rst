@@ -43,7 +43,7 @@ Table 2.1 lists the ports. All are synchronous to clk. Outputs are registered.
    scan_en       in   1      opens every clock gate of the delay lines
    smp_valid     in   1      a sample this cycle
    smp_sof       in   1      sample 0 of a symbol
-   smp_tag       in   3      {half, symbol - 1}, read with smp_sof
+   smp_tag       in   3      {sequence, symbol - 1}, read with smp_sof
    smp_i, smp_q  in   16     sample, two's complement
    re_wr_en      out  1      an RE this cycle
    re_wr_tag     out  3      tag of the symbol the RE belongs to

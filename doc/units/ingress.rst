@@ -82,6 +82,17 @@ the next packet is taken whole. After an rx reset the first configuration word
 is taken as the start of a packet, because the ingress has no record of the
 stream before that reset.
 
+The FIFO reset reaches the acceptance logic two clk_rx edges after the reset
+ports are high, so the beats sampled on those two edges are judged while the
+ingress still holds the FIFO reset, although they came after the reset. A
+packet that opens on one of them started after the reset and is marked fresh.
+The next word of a fresh packet is an acceptance point, and the packet is
+taken from it, which is what the interface specification asks of a packet
+that starts on the first edges after a reset. A packet that opened on an
+earlier beat was cut by the reset and its tail is skipped. A reset release
+that falls within the setup window of a clk_rx edge moves this line by one
+edge.
+
 While the FIFO reset is asserted on the rx side every beat is discarded. The
 FIFO reset synchronizer releases on the second clk_rx edge after both reset
 ports are high, and the first beat that can be taken is the one sampled on the
@@ -211,13 +222,15 @@ fifo_rd_en.
    r+1    word registered, framing decoded
    r+2    cfg_valid and cfg_data, cfg_abort, cp_boundary, cp_abort, and
           cp_drop of a framing break
-   r+3    cp_start and cp_hdr, cp_drop when no half is free, sample 0 with
-          smp_sof on the first beat of a symbol
+   r+3    cp_start, cp_hdr and cp_sequence, sample 0 with smp_sof on the
+          first beat of a symbol
    r+4    sample 1
    =====  ===================================================================
 
 The next read comes at r+2 at the earliest, so the samples of consecutive words
-follow without a gap when the FIFO keeps up. smp_tag is {half, symbol - 1},
+follow without a gap when the FIFO keeps up. smp_tag is {sequence, symbol - 1},
+where the sequence bit alternates from one started carrier-port to the next
+and is 1 for the first carrier-port after a reset of the parser,
 sample 0 of a beat is rx_data[31:0] and sample 1 is rx_data[63:32], I in the
 low half. There is no backpressure from the transform, and smp_valid has a gap
 whenever the FIFO runs empty.
@@ -244,8 +257,11 @@ carrier-port stands.
 4.3 Aborts and drops
 --------------------
 
-Table 4.2 gives the outputs for each outcome of a carrier-port. "Taken" means
-that cp_start was issued for it.
+Table 4.2 gives the outputs for each outcome of a carrier-port. Every first
+beat of a symbol 1 starts a carrier-port. "Taken" means that cp_start was
+issued for it, and a word that breaks it in the cycle before cannot stop that.
+A carrier-port that the RE buffer drops for want of a free half is started
+here and counted there (section 7).
 
 .. table:: Table 4.2 Outcomes of a carrier-port
 
@@ -253,30 +269,29 @@ that cp_start was issued for it.
    Outcome                                     cp_start  cp_abort  cp_drop
    ==========================================  ========  ========  =======
    complete                                    1         0         0
-   no free half at its first beat              0         0         1
    taken, broken by framing                    1         1         1
    taken, broken by the truncated flag         1         1         0
-   taken, cut by a reset of the parser         1         held      1
-   not taken, then broken or cut               0         0         0
+   taken, cut by a reset of the parser         1         1         1
+   cut before its cp_start                     0         0         0
    ==========================================  ========  ========  =======
 
-cp_abort is held high for the whole reset of the parser, from the cycle after
-the FIFO reset reaches it to the cycle after it is released, because the FIFO
-reset comes from either port reset and cuts the carrier-port in progress. The
-cp_drop of a reset cut is one pulse, in the first cycle of the reset. The beats
-of a broken carrier-port are discarded until the next acceptance point
+cp_abort and cp_drop of a reset cut are one pulse each, in the first cycle of
+the parser's reset, and only when a taken carrier-port is in framing. The
+FIFO reset comes from either port reset and cuts that carrier-port. A
+carrier-port whose framing has ended is not aborted by a reset of the parser,
+because its REs still leave the transform and complete in the RE buffer. The
+beats of a broken carrier-port are discarded until the next acceptance point
 (section 2.2).
 
 4.4 Handshake with the RE buffer
 --------------------------------
 
-wr_free and wr_half are sampled in cycle r+2 of a first beat, the cycle in which
-cp_abort leaves for a carrier-port that the same word breaks. The parser counts
-the half of that aborted carrier-port as free, because the RE buffer returns it
-to the writer, and takes it when wr_free is low. cp_start follows in r+3, so
-cp_abort and cp_start never share a cycle. The RE buffer must keep wr_half
-unchanged while wr_free is high, except at cp_start, and must return the half
-of an aborted carrier-port to the writer.
+The parser takes no input from the RE buffer. cp_start passes the header and
+the sequence bit of every started carrier-port, and the RE buffer assigns a
+half when the carrier-port's first RE leaves the transform. cp_abort always
+names the youngest started carrier-port, and it leaves in r+2, one cycle
+ahead of the cp_start of a carrier-port that the same word starts, so the
+two never share a cycle.
 
 4.5 Configuration words
 -----------------------
@@ -343,9 +358,10 @@ Table 6.1 gives the outcome where events meet on one resource.
    two committed packets before one boundary           applied together
    cfg_abort and cfg_valid in one cycle                the open packet is discarded, the word
                                                        starts a new packet
-   one word breaks a carrier-port and starts the next  cp_abort at r+2, cp_start at r+3 on the
-                                                       freed half
-   no free half, then a framing break                  one cp_drop
+   one word breaks a carrier-port and starts the next  cp_abort at r+2, cp_start at r+3 with the
+                                                       next sequence bit
+   packet from the first clk_rx edge after a reset     words on the first two edges lost, the
+                                                       packet taken from its next word
    configuration word inside a carrier-port            carrier-port broken, word taken
    ==================================================  ===========================================
 
@@ -355,10 +371,12 @@ Table 6.1 gives the outcome where events meet on one resource.
 The status beat reports the sum of the rx count and the core count. A
 carrier-port that loses a sample beat at the full FIFO is counted once by the
 ingress, and the parser does not count its abort on the truncated flag. The
-parser counts the drops for no free half, framing breaks and reset cuts with
-cp_drop. A carrier-port that meets two of these causes, such as one dropped
-for no free half that then loses a beat at the FIFO, is counted by both
-domains.
+parser counts framing breaks and reset cuts with cp_drop. The RE buffer counts
+a carrier-port that it dropped for want of a free half, only if the
+carrier-port completes, so that one broken later is counted by the parser
+alone. The top ORs the two core pulses, which the RE buffer keeps apart. A
+carrier-port that the RE buffer dropped and that then loses a beat at the
+FIFO is counted in the rx domain only.
 
 8 Verification
 ==============
@@ -377,20 +395,24 @@ in the four-state simulator. Table 8.1 lists them.
                     and 678 ps, the FIFO full and refusing, 40 resets of either port
                     in mid-traffic (7 to 21 ns wide, and 1 to 3 ns in the short-reset
                     run), a scoreboard on every word
-   tb_chain         the four units and the four reset synchronizers as in the top, an
-                    RE buffer model, 21 directed cases and 6 counter snapshots:
-                    configuration before traffic,
-                    back-to-back carrier-ports, each framing break, no free half, a
-                    freed half reused, packets cut or stacked, overflow with the core
-                    clock slowed, each reset in a carrier-port or packet, a beat one
-                    cycle before and in the first cycle of acceptance
+   tb_chain         the four units and the four reset synchronizers as in the top, a
+                    check of the sequence bit at every cp_start and sample, 22
+                    directed cases and 6 counter snapshots: configuration before
+                    traffic, back-to-back carrier-ports, each framing break, a
+                    carrier-port broken in symbol 1, packets cut or stacked, overflow
+                    with the core clock slowed, each reset in a carrier-port or
+                    packet, a packet from the first clk_rx edge after a core reset
+                    and one from the last edge of it, a beat one cycle before and in
+                    the first cycle of acceptance
    ===============  ==================================================================
 
 Each bench has an input that must fail and is run as an expected failure:
 tb_fifo with FAULT=1 (a scoreboard that keeps refused writes) and tb_chain with
-FAULT=1 (an RE buffer that offers a half when none is free). Mutants of the
-RTL, each changing one rule of sections 2 to 5, were also run by hand against
-tb_chain, and each failed it. A configuration word carries symbol 0, so the
+FAULT=1 (a carrier-port that loses a beat the checks are not told of).
+Mutants of the RTL, each changing one rule of sections 2 to 5, were also run
+by hand against tb_chain, and each failed it. For the fresh packet of section
+2.2 these were the ingress without the rule, a window of three beats and a
+window without its limit. A configuration word carries symbol 0, so the
 symbol check alone already breaks a carrier-port on it, and a mutant without
 the configuration-word rule passes for that reason.
 
@@ -434,6 +456,8 @@ results. Slack is the synthesis estimate, which spends spare time on area.
    config_regs     3,003  829        451.9       19
    ==============  =====  =========  ==========  ===========
 
+The figures were taken before the fresh-packet rule and the sequence bit,
+which add two registers to rx_ingress and remove one from ingress_parser.
 The FIFO and the configuration registers exceed their first estimates. Each
 stored bit takes a flop, the inverter on its QN output and an enable
 multiplexer, and the FIFO adds the 16-to-1 read multiplexer. The configuration

@@ -25,8 +25,8 @@ Table 2.1 lists the ports. L is the parameter LANES.
    ==============  ===  ==========  ============================================
    Port            Dir  Width       Meaning
    ==============  ===  ==========  ============================================
-   cp_start        in   1           a carrier-port starts in half wr_half
-   wr_half         in   1           the half it takes
+   cp_assign       in   1           the RE buffer assigned half assign_half
+   assign_half     in   1           the half assigned
    cell_en         in   32          cell enables, index carrier x 8 + cell
    cell_nid        in   32 x 10     N_ID of each cell
    cell_origin     in   32 x 8      delay origin of each cell
@@ -48,13 +48,28 @@ All outputs are registered.
 3 Cell lists
 ============
 
-In the cycle after cp_start the unit copies the enables and N_IDs of the eight
-cells of the half's carrier (taken from half_hdr, which the RE buffer loads at
-cp_start) into that half's list, with the count of enabled cells. A
-configuration applied at the carrier-port boundary, in the cycle of cp_start,
-is therefore included. The list of a half that is still queued is never
-overwritten. The delay origin is not copied. It is read from cell_origin when
-the job is issued.
+In the cycle of cp_assign the unit copies the enables and N_IDs of the eight
+cells of the half's carrier (taken from half_hdr, which the RE buffer loads
+with the assignment) into that half's list, with the count of enabled cells.
+The list of a half that is still queued is never overwritten. The delay
+origin is not copied. It is read from cell_origin when the job is issued.
+
+The RE buffer assigns the half at the carrier-port's first RE, which leaves
+the transform 27 cycles after the last sample of symbol 1. A carrier-port
+keeps the configuration in force at its first beat for the following reasons.
+
+- A configuration is applied at a carrier-port boundary, the first beat of a
+  carrier-port's symbol 1, and the parser signals the boundary before the
+  carrier-port's cp_start. The assignment follows cp_start, so a
+  configuration applied at the carrier-port's own boundary is included.
+- The next boundary is the first beat of the next carrier-port. At most one
+  carrier-port starts in any 1.9 us (2,802 cycles), and the assignment comes
+  about 950 cycles after cp_start at even pacing and earlier in a burst.
+  Whatever the pacing, the next carrier-port can start only after this one's
+  256 beats of symbols 2 and 3, at least 512 cycles after the last sample of
+  symbol 1, so the copy always precedes it.
+- A carrier-port broken before the next boundary takes no list, because its
+  half is freed or it never had one.
 
 4 Queue and issue
 =================
@@ -118,9 +133,17 @@ not change the kept parity.
 ======
 
 A lane takes a job every 512 cycles. With two lanes, eight cells of one
-carrier-port take 4 x 512 = 2,048 cycles of lane time, within the 2,802 cycles
-between carrier-ports. Issue adds two cycles per job at most. The scheduler
-holds at most two halves, which is all the RE buffer has.
+carrier-port take 4 x 512 = 2,048 cycles of lane time, and with one lane five
+cells take 2,560, both within the 2,802 cycles between carrier-ports. Issue
+adds two cycles per job at most. The scheduler holds at most two halves, which
+is all the RE buffer has.
+
+With one lane, five cells and evenly paced carrier-ports at 1.9 us, the
+even_pacing run of the top-level bench gives the following times from a
+carrier-port's cp_start. Its half is assigned after 953 cycles, is READY after
+3,078 and is released after 5,766. The next-but-one carrier-port takes its
+first RE after 6,557 cycles, so the half is free with about 790 cycles to
+spare. A half taken at cp_start would have been needed again after 5,604.
 
 7 Outcomes of meeting requests
 ==============================

@@ -10,4 +10,10 @@ status=0
 python3 "$here/run_fft.py" || status=1
 "$here/obj_sched/Vtb_rebuf_sched" | grep -v '^-' || status=1
 "$here/obj_sched/Vtb_rebuf_sched" | grep -q ' 0 failed' || status=1
+if "$here/obj_sched/Vtb_rebuf_sched" +fault | grep -q ' 0 failed'; then
+  echo "tb_rebuf_sched +fault passed, a failure was expected"
+  status=1
+else
+  echo "tb_rebuf_sched +fault failed as expected"
+fi
 exit $status

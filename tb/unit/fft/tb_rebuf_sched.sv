@@ -11,9 +11,12 @@ module tb_rebuf_sched;
 
   logic                       cp_start = 1'b0;
   cp_hdr_t                    cp_hdr = '0;
+  logic                       cp_sequence = 1'b0;
   logic                       cp_abort = 1'b0;
-  logic                       wr_free;
-  logic                       wr_half;
+  logic                       cp_assign;
+  logic                       assign_half;
+  logic                       parser_drop = 1'b0;
+  logic                       cp_drop;
   logic                       re_wr_en = 1'b0;
   logic [2:0]                 re_wr_tag = '0;
   logic [5:0]                 re_wr_word = '0;
@@ -48,14 +51,21 @@ module tb_rebuf_sched;
   int errors = 0;
   int checks = 0;
 
+  // +fault starts each carrier-port with the wrong sequence bit, which the
+  // checks must catch
+  bit fault = 1'b0;
+
   re_buffer #(.LANES(LANES)) u_rebuf (
     .clk           (clk),
     .rst_n         (rst_n),
     .cp_start      (cp_start),
     .cp_hdr        (cp_hdr),
+    .cp_sequence   (cp_sequence),
     .cp_abort      (cp_abort),
-    .wr_free       (wr_free),
-    .wr_half       (wr_half),
+    .cp_assign     (cp_assign),
+    .assign_half   (assign_half),
+    .parser_drop   (parser_drop),
+    .cp_drop       (cp_drop),
     .re_wr_en      (re_wr_en),
     .re_wr_tag     (re_wr_tag),
     .re_wr_word    (re_wr_word),
@@ -80,8 +90,8 @@ module tb_rebuf_sched;
   lane_sched #(.LANES(LANES)) u_sched (
     .clk           (clk),
     .rst_n         (rst_n),
-    .cp_start      (cp_start),
-    .wr_half       (wr_half),
+    .cp_assign     (cp_assign),
+    .assign_half   (assign_half),
     .cell_en       (cell_en),
     .cell_nid      (cell_nid),
     .cell_origin   (cell_origin),
@@ -150,6 +160,16 @@ module tb_rebuf_sched;
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Monitors of the new outputs
+  // --------------------------------------------------------------------------
+
+  int   assign_count = 0;
+  logic last_assign  = 1'b0;
+  int   ready_count  = 0;
+  int   drop_count   = 0;
+  int   rebuf_writes = 0;
+
   always @(posedge clk) begin
     if (burst_done) begin
       burst_count++;
@@ -161,16 +181,37 @@ module tb_rebuf_sched;
     if (half_release) begin
       release_count[release_half]++;
     end
+    if (cp_assign) begin
+      assign_count++;
+      last_assign = assign_half;
+    end
+    if (cp_ready) begin
+      ready_count++;
+    end
+    if (cp_drop) begin
+      drop_count++;
+      if (parser_drop) begin
+        errors++;
+        $display("FAIL at %0t: RE buffer drop in a cycle of a parser drop", $time);
+      end
+    end
+    if (u_rebuf.wr_en != '0) begin
+      rebuf_writes++;
+    end
   end
 
   // --------------------------------------------------------------------------
   // Stimulus helpers
   // --------------------------------------------------------------------------
 
-  task automatic start_cp(input logic [1:0] carrier, input logic parity, output logic half);
-    half = wr_half;
-    cp_start      = 1'b1;
-    cp_hdr        = '0;
+  logic sequence_bit = 1'b0;
+
+  task automatic start_cp(input logic [1:0] carrier, input logic parity, output logic tag_bit);
+    tag_bit        = ~sequence_bit;
+    sequence_bit   = tag_bit;
+    cp_start       = 1'b1;
+    cp_sequence    = fault ? ~tag_bit : tag_bit;
+    cp_hdr         = '0;
     cp_hdr.carrier = carrier;
     cp_hdr.port    = 3'(carrier + 1);
     cp_hdr.parity  = parity;
@@ -178,49 +219,51 @@ module tb_rebuf_sched;
     cp_start = 1'b0;
   endtask
 
-  function automatic logic [15:0] re_value(input logic half, input int symbol, input int k);
-    return 16'(half * 16'h4000 + symbol * 16'h1000 + k * 7 + 1);
+  task automatic abort_cp();
+    cp_abort = 1'b1;
+    tick();
+    cp_abort = 1'b0;
+  endtask
+
+  function automatic logic [15:0] re_value(input int id, input int symbol, input int k);
+    return 16'(id * 16'h2000 + symbol * 16'h0800 + k * 7 + 1);
   endfunction
 
-  task automatic write_symbol(input logic half, input int symbol, input logic [4:0] shift);
-    for (int k = 0; k < 240; k++) begin
+  task automatic write_res(input logic tag_bit, input int id, input int symbol,
+                           input int first, input int last);
+    for (int k = first; k <= last; k++) begin
       re_wr_en   = 1'b1;
-      re_wr_tag  = {half, 2'(symbol)};
+      re_wr_tag  = {tag_bit, 2'(symbol)};
       re_wr_word = 6'(k / 4);
       re_wr_lane = 2'(k % 4);
-      re_wr_data = re_value(half, symbol, k);
+      re_wr_data = re_value(id, symbol, k);
       tick();
     end
     re_wr_en = 1'b0;
-    tick();
-    finish_symbol(half, symbol, shift);
   endtask
 
-  task automatic finish_symbol(input logic half, input int symbol, input logic [4:0] shift);
+  task automatic finish_symbol(input logic tag_bit, input int symbol, input logic [4:0] shift);
     sym_done     = 1'b1;
-    sym_done_tag = {half, 2'(symbol)};
+    sym_done_tag = {tag_bit, 2'(symbol)};
     sym_shift    = shift;
     tick();
     sym_done = 1'b0;
   endtask
 
-  task automatic release_and_wait(input logic half);
-    int guard = 0;
-    while (u_rebuf.state[half] != 2'd0 && guard < 5000) begin
-      tick();
-      guard++;
-    end
+  task automatic write_symbol(input logic tag_bit, input int id, input int symbol,
+                              input logic [4:0] shift);
+    write_res(tag_bit, id, symbol, 0, 239);
+    tick();
+    finish_symbol(tag_bit, symbol, shift);
   endtask
 
   // Reads word on a macro from one lane and returns the data
   task automatic read_word(input int lane, input int macro, input logic [6:0] addr,
                            output logic [63:0] data);
-    int waited = 0;
     rd_req[lane][macro]  = 1'b1;
     rd_addr[lane][macro] = addr;
     while (!rd_gnt[lane][macro]) begin
       tick();
-      waited++;
     end
     tick();
     rd_req[lane][macro] = 1'b0;
@@ -229,15 +272,30 @@ module tb_rebuf_sched;
     data = rd_data[macro];
   endtask
 
+  task automatic wait_free();
+    int guard = 0;
+    while (u_rebuf.state != '0 && guard < 5000) begin
+      tick();
+      guard++;
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // Cases
   // --------------------------------------------------------------------------
 
+  logic        seq_a;
+  logic        seq_b;
+  logic        seq_c;
   logic        half_a;
   logic        half_b;
   logic [63:0] data;
+  int          writes_mark;
+  int          jobs_mark;
+  int          assign_mark;
 
   initial begin
+    fault = $test$plusargs("fault");
     for (int lane = 0; lane < LANES; lane++) begin
       lane_timer[lane] = 0;
     end
@@ -247,36 +305,47 @@ module tb_rebuf_sched;
     rst_n = 1'b1;
     tick(3);
 
-    // ---- Free after reset, first half, header and write mapping -----------
-    expect_true(wr_free && u_rebuf.state == '0, "both halves free after reset");
+    // ---- Half taken at the first RE, header, cell list, write mapping ------
+    expect_true(u_rebuf.state == '0, "both halves free after reset");
     for (int c = 0; c < 32; c++) begin
       cell_nid[c]    = 10'(100 + c);
       cell_origin[c] = 8'(c);
     end
     cell_en = 32'h0000_0500;               // carrier 1, cells 0 and 2
-    start_cp(2'd1, 1'b0, half_a);
-    cell_en[8 + 5] = 1'b1;                 // applied in the cycle after cp_start
+    start_cp(2'd1, 1'b0, seq_a);
+    tick(20);
+    expect_true(u_rebuf.state == '0 && assign_count == 0, "cp_start takes no half");
+    cell_en[8 + 5] = 1'b1;                 // applied before the first RE
+    write_res(seq_a, 1, 0, 0, 0);
     tick();
+    expect_true(assign_count == 1, "first RE assigns a half");
+    half_a = last_assign;
     cell_en[8 + 7] = 1'b1;                 // too late for this carrier-port
-    expect_true(u_rebuf.state[half_a] == 2'd1, "cp_start takes the half to WRITING");
-    expect_true(half_hdr[half_a].carrier == 2'd1, "header held for the half");
-    write_symbol(half_a, 0, 5'd3);
-    write_symbol(half_a, 1, 5'd4);
-    expect_true(!cp_ready, "not ready before the third symbol");
+    expect_true(u_rebuf.state[half_a] == 2'd1, "assigned half is WRITING");
+    expect_true(half_hdr[half_a].carrier == 2'd1 && half_hdr[half_a].port == 3'd2,
+                "header loaded at the assignment");
+    write_res(seq_a, 1, 0, 1, 239);
+    tick();
+    finish_symbol(seq_a, 0, 5'd3);
+    write_symbol(seq_a, 1, 1, 5'd4);
+    expect_true(!cp_ready && ready_count == 0, "not ready before the third symbol");
     lane_hold = 1'b1;
-    write_symbol(half_a, 2, 5'd5);
-    expect_true(u_rebuf.state[half_a] == 2'd2, "READY after three symbols");
+    write_symbol(seq_a, 1, 2, 5'd5);
+    tick();
+    expect_true(u_rebuf.state[half_a] == 2'd2 && ready_count == 1, "READY after three symbols");
     expect_true(half_shift[half_a][0] == 5'd3 && half_shift[half_a][1] == 5'd4
                 && half_shift[half_a][2] == 5'd5, "shifts of the three symbols");
 
     // Read back through the arbiters while the lanes hold their jobs off
+    read_word(0, 0, {half_a, 6'd0}, data);
+    expect_true(data[15:0] == re_value(1, 0, 0), "first RE written into the assigned half");
     read_word(0, 1, {half_a, 6'd10}, data);
     for (int lane = 0; lane < 4; lane++) begin
-      expect_true(data[16*lane +: 16] == re_value(half_a, 1, 40 + lane),
+      expect_true(data[16*lane +: 16] == re_value(1, 1, 40 + lane),
                   $sformatf("macro 1 word 10 lane %0d", lane));
     end
     read_word(1, 2, {half_a, 6'd59}, data);
-    expect_true(data[63:48] == re_value(half_a, 2, 239), "last RE in word 59 lane 3");
+    expect_true(data[63:48] == re_value(1, 2, 239), "last RE in word 59 lane 3");
 
     // Two lanes on one macro in one cycle: both served, in turn
     rd_req[0][0] = 1'b1;
@@ -306,7 +375,7 @@ module tb_rebuf_sched;
     expect_true(taken.size() == 3, $sformatf("three jobs issued, got %0d", taken.size()));
     if (taken.size() == 3) begin
       expect_true(taken[0].cell_index == 0 && taken[1].cell_index == 2
-                  && taken[2].cell_index == 5, "jobs in cell order, copy after cp_start");
+                  && taken[2].cell_index == 5, "jobs in cell order, list copied at the first RE");
       expect_true(taken_lane[0] == 0 && taken_lane[1] == 1, "lowest ready lane first");
       expect_true(taken[1].n_id == 10'(100 + 8 + 2) && taken[1].origin == 8'(8 + 2)
                   && taken[1].hdr.carrier == 2'd1 && taken[1].shift2 == 5'd4
@@ -314,32 +383,51 @@ module tb_rebuf_sched;
     end
     expect_true(release_count[half_a] == 1, "half released after phase B of all jobs");
     expect_true(burst_count == 0, "no burst end before the first carrier-port");
-    release_and_wait(half_a);
-    expect_true(u_rebuf.state[half_a] == 2'd0, "released half is FREE");
+    wait_free();
+    expect_true(u_rebuf.state == '0, "released half is FREE");
 
-    // ---- Abort, abort against start, stale symbol ---------------------------
-    start_cp(2'd0, 1'b0, half_b);
-    expect_true(half_b != half_a, "halves alternate");
-    write_symbol(half_b, 0, 5'd1);
-    cp_abort = 1'b1;
+    // ---- Abort before the first RE, stale REs of the aborted tag_bit ------
+    start_cp(2'd0, 1'b0, seq_b);
+    abort_cp();
+    writes_mark = rebuf_writes;
+    write_res(seq_b, 2, 0, 0, 7);
+    tick(3);
+    expect_true(assign_count == 1 && u_rebuf.state == '0 && rebuf_writes == writes_mark,
+                "REs of a carrier-port aborted before its first RE are ignored");
+    start_cp(2'd0, 1'b0, seq_c);
+    expect_true(seq_c != seq_b, "tag_bit bit alternates");
+    write_res(seq_b, 2, 0, 8, 9);
+    tick(3);
+    expect_true(assign_count == 1, "stale REs of the other tag_bit assign nothing");
+    write_res(seq_c, 3, 0, 0, 3);
     tick();
-    cp_abort = 1'b0;
+    expect_true(assign_count == 2, "first RE of the new carrier-port assigns a half");
+    half_b = last_assign;
+    expect_true(half_b != half_a, "halves alternate when both are free");
+
+    // ---- Abort of the open carrier-port, stale symbol afterwards -----------
+    write_res(seq_c, 3, 0, 4, 239);
+    tick();
+    finish_symbol(seq_c, 0, 5'd1);
+    abort_cp();
     expect_true(u_rebuf.state[half_b] == 2'd0, "cp_abort frees the WRITING half");
-    start_cp(2'd0, 1'b0, half_b);
-    cp_abort = 1'b1;
-    start_cp(2'd0, 1'b0, half_a);          // abort of the first and start of a second together
-    cp_abort = 1'b0;
-    expect_true(u_rebuf.state[half_b] == 2'd0 && u_rebuf.state[half_a] == 2'd1,
-                "abort and start in one cycle: old half FREE, new half WRITING");
-    finish_symbol(half_a, 2, 5'd9);        // stale third symbol of an older carrier-port
-    expect_true(u_rebuf.next_symbol[half_a] == 2'd0 && u_rebuf.state[half_a] == 2'd1,
-                "stale third symbol ignored");
-    finish_symbol(half_a, 0, 5'd7);        // stale first symbol, then the real one
-    write_symbol(half_a, 0, 5'd2);
+    start_cp(2'd1, 1'b0, seq_a);
+    writes_mark = rebuf_writes;
+    write_res(seq_c, 3, 1, 0, 239);        // stale second symbol of the aborted one
+    tick();
+    finish_symbol(seq_c, 1, 5'd9);
+    tick(3);
+    expect_true(assign_count == 2 && rebuf_writes == writes_mark && u_rebuf.state == '0,
+                "stale symbol of an aborted carrier-port reaches no half");
+    write_res(seq_a, 4, 0, 0, 239);
+    tick();
+    expect_true(assign_count == 3 && last_assign == ~half_b, "aborted half is the second choice");
+    half_a = last_assign;
+    finish_symbol(seq_a, 0, 5'd2);
 
     // A read granted with the write of the same word returns the old word
     re_wr_en   = 1'b1;
-    re_wr_tag  = {half_a, 2'd0};
+    re_wr_tag  = {seq_a, 2'd0};
     re_wr_word = 6'd3;
     re_wr_lane = 2'd1;
     re_wr_data = 16'hBEEF;
@@ -349,7 +437,7 @@ module tb_rebuf_sched;
     re_wr_en = 1'b0;
     rd_req   = '0;
     tick(2);
-    expect_true(rd_valid[0][0] && rd_data[0][31:16] == re_value(half_a, 0, 13),
+    expect_true(rd_valid[0][0] && rd_data[0][31:16] == re_value(4, 0, 13),
                 "read in the cycle of the write returns the old word");
     read_word(0, 0, {half_a, 6'd3}, data);
     expect_true(data[31:16] == 16'hBEEF, "later read returns the new word");
@@ -362,41 +450,126 @@ module tb_rebuf_sched;
     release u_sched.release_half;
     expect_true(u_rebuf.state[half_a] == 2'd1, "release of a WRITING half ignored");
 
-    write_symbol(half_a, 1, 5'd2);
-    expect_true(u_rebuf.state[half_a] == 2'd1, "still WRITING after two symbols");
+    // ---- Last sym_done of one carrier-port with the first RE of the next ---
+    write_symbol(seq_a, 4, 1, 5'd2);
+    write_res(seq_a, 4, 2, 0, 239);
+    start_cp(2'd1, 1'b0, seq_b);
+    sym_done     = 1'b1;
+    sym_done_tag = {seq_a, 2'd2};
+    sym_shift    = 5'd2;
+    re_wr_en     = 1'b1;
+    re_wr_tag    = {seq_b, 2'd0};
+    re_wr_word   = 6'd0;
+    re_wr_lane   = 2'd0;
+    re_wr_data   = re_value(5, 0, 0);
+    tick();
+    sym_done = 1'b0;
+    re_wr_en = 1'b0;
+    tick();
+    expect_true(u_rebuf.state[half_a] == 2'd2 && u_rebuf.state[~half_a] == 2'd1
+                && last_assign == ~half_a && assign_count == 4,
+                "final sym_done and the next first RE in one cycle");
+    write_res(seq_b, 5, 0, 1, 239);
+    tick();
+    finish_symbol(seq_b, 0, 5'd1);
+    write_symbol(seq_b, 5, 1, 5'd1);
+    write_symbol(seq_b, 5, 2, 5'd1);
+    tick(600);
+    wait_free();
+    expect_true(u_rebuf.state == '0 && ready_count == 3, "both carrier-ports measured and released");
 
-    // Held abort during a parser reset
-    cp_abort = 1'b1;
-    tick(5);
-    cp_abort = 1'b0;
-    expect_true(u_rebuf.state == '0, "held abort leaves both halves FREE");
-
-    // ---- Both halves in use, zero-cell half, burst end -----------------------
+    // ---- Both halves in use: the next carrier-port is dropped -------------
     cell_en = '0;
-    cell_en[3 * 8 + 1] = 1'b1;             // carrier 3, one cell
+    cell_en[3 * 8 + 1] = 1'b1;             // carrier 3, two cells
     cell_en[3 * 8 + 6] = 1'b1;
-    start_cp(2'd3, 1'b1, half_a);          // parity changes: burst end first
-    start_cp(2'd2, 1'b1, half_b);          // carrier 2 has no cell
-    expect_true(!wr_free, "no half free with both WRITING");
+    cell_en[1 * 8 + 4] = 1'b1;             // carrier 1, one cell
+    lane_hold = 1'b1;
+    jobs_mark = taken.size();
+    start_cp(2'd3, 1'b1, seq_a);           // parity changes: burst end first
+    for (int symbol = 0; symbol < 3; symbol++) begin
+      write_symbol(seq_a, 6, symbol, 5'd1);
+    end
+    start_cp(2'd1, 1'b1, seq_b);
+    for (int symbol = 0; symbol < 3; symbol++) begin
+      write_symbol(seq_b, 7, symbol, 5'd1);
+    end
+    expect_true(u_rebuf.state == {2'd2, 2'd2}, "both halves READY and held");
+    start_cp(2'd3, 1'b1, seq_c);
+    writes_mark = rebuf_writes;
+    write_res(seq_c, 8, 0, 0, 239);
+    tick();
+    finish_symbol(seq_c, 0, 5'd1);
+    write_symbol(seq_c, 8, 1, 5'd1);
+    write_res(seq_c, 8, 2, 0, 239);
+    parser_drop = 1'b1;                    // a parser drop in the same cycle defers it
+    finish_symbol(seq_c, 2, 5'd1);
+    tick(2);
+    expect_true(drop_count == 0, "drop deferred while the parser drops");
+    parser_drop = 1'b0;
+    tick(2);
+    expect_true(drop_count == 1 && rebuf_writes == writes_mark && ready_count == 5
+                && assign_count == 6, "no free half at the first RE: dropped, counted once");
+    read_word(0, 0, {1'b0, 6'd0}, data);
+    expect_true(data[15:0] != re_value(8, 0, 0), "dropped carrier-port wrote no half 0");
+    read_word(0, 0, {1'b1, 6'd0}, data);
+    expect_true(data[15:0] != re_value(8, 0, 0), "dropped carrier-port wrote no half 1");
+
+    // A dropped carrier-port that is then aborted is counted by the parser
+    start_cp(2'd3, 1'b1, seq_a);
+    write_res(seq_a, 9, 0, 0, 239);
+    tick();
+    finish_symbol(seq_a, 0, 5'd1);
+    abort_cp();
+    tick(4);
+    expect_true(drop_count == 1 && assign_count == 6, "aborted drop not counted here");
+
+    lane_hold = 1'b0;
+    tick(600);
+    expect_true(burst_count == 1, "one burst end at the parity change");
+    expect_true(taken.size() == jobs_mark + 3,
+                $sformatf("jobs of the new burst issued, %0d of 3", taken.size() - jobs_mark));
+    wait_free();
+    expect_true(u_rebuf.state == '0, "both halves released");
+
+    // ---- Half without cells, released at once ------------------------------
     begin
-      int earlier;
       int released;
-      earlier  = taken.size();
-      released = release_count[half_b];
+      start_cp(2'd2, 1'b1, seq_b);
+      released = release_count[0] + release_count[1];
       for (int symbol = 0; symbol < 3; symbol++) begin
-        finish_symbol(half_a, symbol, 5'd1);
-      end
-      tick(2);
-      for (int symbol = 0; symbol < 3; symbol++) begin
-        finish_symbol(half_b, symbol, 5'd1);
+        write_symbol(seq_b, 10, symbol, 5'd1);
       end
       tick(3);
-      expect_true(release_count[half_b] == released + 1, "half without cells released at once");
-      tick(300);
-      expect_true(burst_count == 1, "one burst end at the parity change");
-      expect_true(taken.size() == earlier + 2,
-                  $sformatf("jobs of the new burst issued, %0d of 2", taken.size() - earlier));
+      expect_true(release_count[0] + release_count[1] == released + 1,
+                  "half without cells released at once");
     end
+
+    // ---- A half released in the cycle of the first RE is taken ------------
+    lane_hold = 1'b1;
+    start_cp(2'd1, 1'b1, seq_a);
+    for (int symbol = 0; symbol < 3; symbol++) begin
+      write_symbol(seq_a, 11, symbol, 5'd1);
+    end
+    half_a = last_assign;
+    start_cp(2'd1, 1'b1, seq_b);
+    for (int symbol = 0; symbol < 3; symbol++) begin
+      write_symbol(seq_b, 12, symbol, 5'd1);
+    end
+    start_cp(2'd1, 1'b1, seq_c);
+    assign_mark = assign_count;
+    force u_sched.half_release = 1'b1;
+    force u_sched.release_half = half_a;
+    re_wr_en   = 1'b1;
+    re_wr_tag  = {seq_c, 2'd0};
+    re_wr_word = 6'd0;
+    re_wr_lane = 2'd0;
+    tick();
+    re_wr_en = 1'b0;
+    release u_sched.half_release;
+    release u_sched.release_half;
+    tick();
+    expect_true(assign_count == assign_mark + 1 && last_assign == half_a
+                && u_rebuf.state[half_a] == 2'd1, "half released with the first RE is taken");
 
     tick(10);
     $display("%0d passed, %0d failed", checks - errors, errors);

@@ -2,8 +2,8 @@
 // tb_chain.sv : ingress to configuration, framing, drops and resets
 // ============================================================================
 module tb_chain #(
-  // 1: the RE buffer model offers a half although none is free, which the
-  // checks must catch
+  // 1: one carrier-port loses a beat of symbol 2 without the checks being
+  // told, which they must catch
   parameter int FAULT = 0
 );
 
@@ -89,8 +89,7 @@ module tb_chain #(
   logic             cp_boundary;
   logic             cp_start;
   cp_hdr_t          cp_hdr;
-  logic             wr_free;
-  logic             wr_half;
+  logic             cp_sequence;
   logic             cp_abort;
   logic             cp_drop;
   logic             smp_valid;
@@ -111,8 +110,7 @@ module tb_chain #(
     .cp_boundary  (cp_boundary),
     .cp_start     (cp_start),
     .cp_hdr       (cp_hdr),
-    .wr_free      (wr_free),
-    .wr_half      (wr_half),
+    .cp_sequence  (cp_sequence),
     .cp_abort     (cp_abort),
     .cp_drop      (cp_drop),
     .smp_valid    (smp_valid),
@@ -160,23 +158,19 @@ module tb_chain #(
   endtask
 
   // --------------------------------------------------------------------------
-  // RE buffer model
+  // Sequence bit
   // --------------------------------------------------------------------------
 
-  // A half is busy from cp_start until the lanes release it, lane_cycles after
-  // its carrier-port completes. An aborted half returns to the writer. The
-  // offered half stays the same while it is free.
-  logic [1:0] half_busy   = 2'b00;
-  int         lane_left [2] = '{0, 0};
-  int         lane_cycles = 50;
-  logic       force_busy  = 1'b0;
-  logic       offer       = 1'b0;
-  logic       free_q      = 1'b0;
-  logic       writing     = 1'b0;
-  logic       write_half  = 1'b0;
+  // The parser alternates the bit from one started carrier-port to the next
+  // and restarts from 0 at its reset, so the first carrier-port after a reset
+  // carries 1
+  logic last_sequence = 1'b0;
 
-  assign wr_free = free_q;
-  assign wr_half = offer;
+  always @(posedge clk_core) begin
+    if (!fifo_core_rst_n) begin
+      last_sequence = 1'b0;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Carrier-port monitor
@@ -208,15 +202,13 @@ module tb_chain #(
       if (cp_abort) begin
         fail("cp_start and cp_abort in one cycle");
       end
-      if (!free_q) begin
-        fail("cp_start without a free half");
+      if (cp_sequence !== ~last_sequence) begin
+        fail($sformatf("cp_start with sequence bit %b after %b", cp_sequence, last_sequence));
       end
-      cur_active   = 1'b1;
-      cur_position = 0;
-      cur_id       = -1;
-      writing      = 1'b1;
-      write_half   = offer;
-      half_busy[offer] = 1'b1;
+      last_sequence = cp_sequence;
+      cur_active    = 1'b1;
+      cur_position  = 0;
+      cur_id        = -1;
     end
 
     // Samples
@@ -245,30 +237,29 @@ module tb_chain #(
         if (smp_sof !== (cur_position % 256 == 0)) begin
           fail($sformatf("carrier-port %0d sample %0d sof %b", cur_id, cur_position, smp_sof));
         end
-        if (smp_tag !== {write_half, 2'(symbol - 1)}) begin
+        if (smp_tag !== {last_sequence, 2'(symbol - 1)}) begin
           fail($sformatf("carrier-port %0d sample %0d tag %b", cur_id, cur_position, smp_tag));
         end
         cur_position++;
         if (cur_position == 768) begin
           completed.push_back(cur_id);
           cur_active = 1'b0;
-          writing    = 1'b0;
-          lane_left[write_half] = lane_cycles;
         end
       end
     end
 
-    // Abort, held through the parser reset
-    if (cp_abort && !abort_prev) begin
+    // Abort, one pulse for a started carrier-port, also at a parser reset
+    if (cp_abort) begin
       cp_aborts++;
-    end
-    if (cp_abort && cur_active) begin
-      aborted.push_back(cur_id);
-      cur_active = 1'b0;
-    end
-    if (cp_abort && writing) begin
-      writing = 1'b0;
-      half_busy[write_half] = 1'b0;
+      if (abort_prev) begin
+        fail("cp_abort longer than one cycle");
+      end
+      if (!cur_active) begin
+        fail("cp_abort without a started carrier-port");
+      end else begin
+        aborted.push_back(cur_id);
+        cur_active = 1'b0;
+      end
     end
     abort_prev = cp_abort;
 
@@ -287,22 +278,6 @@ module tb_chain #(
       changes++;
       changed_cells = changed_cells | cell_changed;
     end
-
-    // Lanes release the halves
-    for (int half = 0; half < 2; half++) begin
-      if (lane_left[half] > 0) begin
-        lane_left[half]--;
-        if (lane_left[half] == 0) begin
-          half_busy[half] = 1'b0;
-        end
-      end
-    end
-
-    // Offer for the next cycle
-    if (half_busy[offer]) begin
-      offer = ~offer;
-    end
-    free_q <= (FAULT != 0) ? 1'b1 : (~force_busy & ~half_busy[offer]);
   end
 
   // --------------------------------------------------------------------------
@@ -365,7 +340,7 @@ module tb_chain #(
   task automatic send_cp(input int id, input int carrier);
     name_cp(id, carrier);
     symbol_beats(id, 1, 128);
-    symbol_beats(id, 2, 128);
+    symbol_beats(id, 2, (FAULT != 0 && id == 3) ? 127 : 128);
     symbol_beats(id, 3, 128);
   endtask
 
@@ -570,30 +545,14 @@ module tb_chain #(
     expect_counts("cut by the next symbol 1", 1, 1, 1, 0);
     received_total += 2;
 
-    // No free half: dropped once, even when it also breaks
-    force_busy = 1'b1;
-    name_cp(13, 3);
-    symbol_beats(13, 1, 128);
-    symbol_beats(13, 2, 100);
-    symbol_beats(13, 3, 128);
+    // A carrier-port is started whatever the RE buffer holds, and one broken
+    // in its first symbol is counted once
+    send_cp(13, 3);
+    name_cp(14, 3);
+    symbol_beats(14, 1, 100);
+    send_cp(15, 3);
     settle();
-    force_busy = 1'b0;
-    send_cp(14, 3);
-    settle();
-    expect_counts("no free half", 1, 0, 1, 0);
-    received_total += 2;
-
-    // Both halves held: the half of the cut carrier-port goes to the next
-    lane_cycles = 20000;
-    send_cp(15, 0);
-    name_cp(16, 0);
-    symbol_beats(16, 1, 128);
-    symbol_beats(16, 2, 10);
-    send_cp(17, 0);
-    settle();
-    expect_counts("half reused after a cut", 2, 1, 1, 0);
-    #14000000;
-    lane_cycles = 50;
+    expect_counts("started without a half, broken in symbol 1", 2, 1, 1, 0);
     received_total += 3;
 
     // Configuration word inside a carrier-port, packet cut by the next one
@@ -752,6 +711,58 @@ module tb_chain #(
     settle();
     expect_counts("core reset in a carrier-port", 1, 1, 1, 0);
     received_total += 2;
+
+    // A packet from the first clk_rx edge after a core reset: its words in
+    // the FIFO reset are lost and the rest is taken
+    rst_core_n = 1'b0;
+    idle(10);
+    fork
+      begin
+        @(posedge clk_rx);
+        #10;
+        rst_core_n = 1'b1;
+      end
+    join_none
+    for (int index = 0; index < 4; index++) begin
+      send_word(64'd0);
+    end
+    send_word(cell_word(2, 3, 1, 77));
+    send_word(COMMIT_WORD);
+    send_cp(4, 2);
+    settle();
+    expect_cell(2, 3, 1, 77);
+    expect_changed(32'h0008_0000, 1);
+    expect_counts("packet from the first edge after a core reset", 1, 0, 0, 0);
+    received_total += 1;
+
+    // A packet whose first word is sampled on the last edge of a core reset
+    // is cut by it and skipped whole, and the next packet is taken
+    rst_core_n = 1'b0;
+    idle(10);
+    send_word(cell_word(2, 4, 1, 78));
+    fork
+      begin
+        @(posedge clk_rx);
+        #10;
+        rst_core_n = 1'b1;
+      end
+    join_none
+    for (int index = 0; index < 3; index++) begin
+      send_word(64'd0);
+    end
+    send_word(cell_word(2, 5, 1, 79));
+    send_word(COMMIT_WORD);
+    send_word(cell_word(2, 6, 1, 80));
+    send_word(COMMIT_WORD);
+    send_cp(5, 2);
+    settle();
+    expect_cell(2, 3, 0, 0);
+    expect_cell(2, 4, 0, 0);
+    expect_cell(2, 5, 0, 0);
+    expect_cell(2, 6, 1, 80);
+    expect_changed(32'h0040_0000, 1);
+    expect_counts("packet cut on the last edge of a core reset", 1, 0, 0, 0);
+    received_total += 1;
     expect_rx_counts("rx counts after core resets", received_total, 0);
 
     // First beat after an rx reset: one cycle early is discarded with its

@@ -1,0 +1,347 @@
+.. ============================================================================
+.. floorplan.rst : floorplan, power grid and clocking of the block
+.. ============================================================================
+
+==========================================
+Floorplan, power grid and clocking
+==========================================
+
+1 Outline
+=========
+
+The block is one flat ASAP7 layout. Its core is a rectangle sized from the
+synthesized netlist at 66% starting utilization, counting standard cells
+(with the scan flops that replace the plain flops) and macros over the core
+area. The layout flow computes the outline itself before the floorplan is
+drawn (``flow/floorplan_pre.tcl``), so the outline follows the netlist.
+
+The core height is that of the west column of three 256x256 macros, unless
+the area would then need an aspect (height over width) below 1.0, in which
+case the core is square. The width is the core area over the height,
+rounded up to whole sites. Table 1.1 gives the derivation for the netlist
+at LANES = 1.
+
+.. table:: Table 1.1 Core outline
+
+   =================================  =============  ==========================
+   Quantity                           Value          Derivation
+   =================================  =============  ==========================
+   Standard cells, scan flops in      19,237 um2     17,171 + 2,066 for scan
+   Macros                             16,399 um2     5 x 2,793 + 9 register
+                                                     files
+   Core area                          53,994 um2     35,636 / 0.66
+   Macro column                       256.32 um      3 x 84 + 2 x 2.16
+   Core height                        256.50 um      950 rows of 0.27 um
+   Core width                         210.55 um      53,994 / 256.5, 3,899 sites
+   Aspect                             1.22           limit 1.0 to 1.5
+   Core margin                        2.16 um        8 rows, holds the pins
+   Die                                214.87 x 260.82 um
+   =================================  =============  ==========================
+
+A change of the netlist's area moves the width first. The height grows only
+once the core would be wider than high, which happens above 43,400 um2 of
+cells and macros (a core of 65,800 um2).
+
+2 Macros
+========
+
+2.1 Placement
+-------------
+
+The macros are found by master and by the hierarchy of their unit, never by
+a list of names (``flow/floorplan_plan.tcl``). Data flows from the west edge
+to the east edge. All fakeram pins sit on the left edge of the macro on M4,
+so orientation R0 puts the pins west and MY puts them east. Table 2.1 lists
+the groups. x is measured from the core's west edge.
+
+.. table:: Table 2.1 Macro groups
+
+   ==================  ===========================  ======  =======================================
+   Group               Macros                       Orient  Position
+   ==================  ===========================  ======  =======================================
+   Profiles, west      u_accum 256x256, two         MY      west column, north and south ends
+   Beam table          u_tracker 256x256            MY      west column, centred, next to tracker
+   Profiles, east      u_accum 256x256, two         R0      east edge, north and south ends
+   Forward transform   u_fft 128x64 and 64x64       MY      west edge, above and below the rx pins
+   RE buffer           u_rebuf 128x64, three        R0      column 30 um east of the transform's
+   Lane 0              lane 128x64 three, 64x64     MY R0   north edge from the west corner:
+                                                    MY R0   macro, 20 um, two back to back, 20 um,
+                                                            macro
+   Lane 1              as lane 0                    as      south edge, when LANES = 2
+                                                    lane 0
+   ==================  ===========================  ======  =======================================
+
+The two 256x256 columns face each other across a 30 um channel that holds
+the accumulator and the tracker, so the east part is 2 x 33.25 + 30 =
+96.5 um wide. The report sits between the two east macros, under its pins.
+In a lane group every pin edge faces a 20 um channel of the lane's logic.
+The group is 4 x 8.36 + 2 x 20 = 73.44 um wide and leaves at least 14 um to
+the west column for the rest of the lane. The west part is 114 um wide at
+LANES = 1.
+
+``place_macro`` puts every macro's pins on the M4 tracks. A macro on the
+north edge that the snap would push past the core moves down one track
+(48 nm). Every macro is placed FIRM.
+
+2.2 Keep-outs
+-------------
+
+Rows are cut 1.08 um (4 rows, or 20 sites) around every macro. Inside a
+stacked column the macros stand 2.16 um apart, which the two halos cover,
+so no row is left between them. Where the core is higher than the column,
+the gaps hold full rows.
+
+Each fakeram input needs about 50 ps of hold, which is several hold buffers
+at the fast corner. A soft blockage 6 um wide runs along every macro's pin
+edge, full height. Global placement leaves it empty, and the hold buffers
+and early clock buffers that come later are legalized into it. Table 2.2
+compares the room with the need at five BUFx2 of 0.073 um2 an input.
+
+.. table:: Table 2.2 Room for hold buffers at the pin edge
+
+   ==================  ======  ===========  ============
+   Macro               Inputs  Need (um2)   Band (um2)
+   ==================  ======  ===========  ============
+   fakeregfile_128x64  146     53           202
+   fakeregfile_64x64   146     53           168
+   fakeram7_256x256    267     97           504
+   ==================  ======  ===========  ============
+
+2.3 Taps
+--------
+
+Taps and end caps stand every 25 um along a row. A row piece shorter than
+14 um beside a macro would get no tap, so such pieces are removed when the
+taps are placed (``-row_min_width``). Sign-off allows 30 um from a cell to a
+tap on ASAP7.
+
+3 Pins
+======
+
+Every port sits on its edge at a pitch of 0.384 um, eight tracks of M4 on
+the west and east edges and of M5 on the south edge, in the 2.16 um margin
+between die and core. Table 3.1 gives the groups.
+
+.. table:: Table 3.1 Pin groups
+
+   =====  =====  ============================================  ====  ==============================
+   Edge   Layer  Ports                                         Pins  Position
+   =====  =====  ============================================  ====  ==============================
+   west   M4     rx_data, rx_tag, clk_rx, rst_rx_n, rx_valid   83    centred on the edge, 31.9 um
+   east   M4     rpt_tdata, rpt_tvalid, rpt_tlast, rpt_tready  67    centred on the edge, 25.7 um
+   south  M5     scan_en, test_mode, clk_shift, clk_core,      5     middle of the free stretch
+                 rst_core_n                                          nearest the die's middle
+   south  M5     scan_in[i] beside scan_out[i], i = 0 to 79    160   the other free stretches,
+                                                                     west to east
+   =====  =====  ============================================  ====  ==============================
+
+The clock pins clk_rx, clk_core and clk_shift sit in the middle of their
+groups. The forward transform's macros stand 4 um clear of the west group
+on either side. On the south edge only the stretches between macros that
+touch the edge take pins, each 1 um clear of the macros. Supply pins are the
+M9 straps.
+
+4 Power grid
+============
+
+4.1 Layers
+----------
+
+The grid runs from the M1 and M2 rails of the rows to an M8 and M9 mesh fed
+by flip-chip bumps (``flow/pdn.tcl``). Table 4.1 lists the straps. Widths
+and pitches are in um, and each pitch holds one VDD and one VSS strap.
+
+.. table:: Table 4.1 Power straps
+
+   ======  =====  =======  =====  ==========================================
+   Layer   Width  Spacing  Pitch  Where
+   ======  =====  =======  =====  ==========================================
+   M1, M2  0.018  rail     0.54   every row
+   M5      0.12   0.072    5.4    whole core
+   M5      0.12   0.072    5.4    added, offset 2.7, over the west part
+   M5      0.12   0.072    2.16   over every macro (its macro grid)
+   M6      0.288  0.096    5.4    whole core
+   M6      0.288  0.096    5.4    added, offset 2.7, over each lane band
+   M7      0.544  0.544    12.5   whole core
+   M8      1.6    2.4      8.0    whole core
+   M9      1.6    2.4      8.0    whole core, block supply pins
+   ======  =====  =======  =====  ==========================================
+
+The west part holds the lanes and every register file, so its M5 straps
+are doubled over its full width, and the M6 straps over the two lane bands
+between the core edges and the RE buffer column. The macros' M4 supply pins
+run across each macro every 0.768 um and are crossed by the M5 straps of
+the macro grid. Vias between M6 and M7 use a cut pitch of 0.078 um and
+between M8 and M9 one of 0.114 um, which the deck's via spacing needs. M8
+and M9 carry the extraction rules' resistance (8.4 and 8.9 mohm/um) for the
+flow's own analysis.
+
+4.2 Bumps and feed points
+-------------------------
+
+The bumps are 16 um pads on M9 at a 50 um pitch for each rail. They stand
+on a lattice of 25 um centred on the die, VDD where both lattice indices
+are even and VSS where both are odd, so the two rails form a checkerboard
+with each rail at 50 um. With an M9 strap of each rail every 8 um, every
+pad lies over two straps of its own rail. The feed points for the sign-off
+drop analysis are three points on each such strap under the pad (at the
+pad's centre and 1 um inside its two ends). The PDN stage writes them as
+``[power]`` sources in ``power_sources.toml`` and the pad list in
+``bumps.txt``, both in the layout's report folder (``flow/bumps.tcl``).
+
+The drop limit is 3% of the supply on each rail. At 0.7 V that is 21 mV.
+
+5 Clocks
+========
+
+5.1 OCCs and trees
+------------------
+
+Each OCC stands just inside the edge by its functional clock pin: the core
+OCC above clk_core and clk_shift on the south edge, the rx OCC by clk_rx on
+the west edge. Global placement spreads an OCC's cells along their loads,
+so they are gathered at their pin after global placement and legalized
+with the rest. The port's net into the OCC then stays short, and the tree
+starts at the OCC's merge gate.
+
+The trees are built with SLVT buffers (BUFx16f, BUFx12, BUFx8, BUFx4),
+clusters of up to 24 sinks within 40 um, and clock wiring on M5 to M7. The
+registers' clock gates in the RTL are balanced by the tree builder.
+
+5.2 Early sinks
+---------------
+
+The macros and the flops that drive the report outputs are taken off the
+tree before it is built and hung on it afterwards (``flow/cts_pre.tcl``,
+``flow/cts_post.tcl``). Left on it, the tree builder puts the macros on a
+tree of their own, clocked well ahead of the registers. Each macro gets a
+BUFx12 of its own at its clock pins, whose 50 fF would otherwise slow a
+tap and every register behind it, and the report flops are hung in groups
+of twelve behind one BUFx12 each. Each buffer's input goes to a tap of the
+register tree within 50 um. The nearest taps of each level of the tree are
+tried, and the one that brings the sinks closest to the middle of 5 to
+30 ps ahead of the tree's mean register latency is kept. A macro clocked
+ahead of the flops that feed it gains that much hold margin on its inputs,
+and a report flop clocked ahead gains it on its output path. The tree
+itself spreads by about 30 ps, so the window keeps the skew inside 60 ps.
+
+5.3 Budgets
+-----------
+
+Table 5.1 gives the insertion budget from port to register. The limit is
+380 ps in every mode and the skew limit 60 ps in every tree. The report
+outputs' 340 ps budget counts from the mean clock arrival, so the report
+flops' own earliness is what they gain.
+
+.. table:: Table 5.1 Insertion budget, slow corner
+
+   ============================  ========  ========
+   Part                          Budget    Limit
+   ============================  ========  ========
+   Port to merge gate (OCC)      60 ps
+   Core tree, merge to register  250 ps
+   Total, core                   310 ps    380 ps
+   rx tree, port to register     200 ps    380 ps
+   Skew, each tree               30 ps     60 ps
+   ============================  ========  ========
+
+In shift mode clk_shift reaches the core OCC from the south edge in about
+25 ps and the rx OCC on the west edge in about 160 ps, which the rx tree's
+shorter insertion leaves within the limit.
+
+6 Scan
+======
+
+Every DFFHQN flop is swapped to SDFHx1 after the floorplan, except the OCCs'
+own flops. The reset synchronizers are DFFASRHQN and stay as they are. The
+database cannot swap masters with different pins, so each flop is built
+anew under its own name, with SE on scan_en (``flow/scan_swap.tcl``).
+Repair may then size a scan flop up within the SDFH family.
+
+After global placement the scan flops of each domain are sorted along a
+Hilbert curve over the die and cut into equal chains, so that each chain is
+a compact patch (``flow/scan_stitch.tcl``). Each domain gets chains in
+proportion to its flops, 80 in all. SI takes the previous flop's QN, so
+the chains invert. A chain that would end on a synchronizer's first stage
+ends on its nearest other flop. The chains are ordered west to east by
+their centre and take the scan ports of the same order. Each chain's last
+QN goes to pin A of its scan output gate. Both scan ports of a chain get a
+BUFx2 at the port, because the flow's port buffering passes over the kept
+scan output gates. The report ``scan_chains.rpt`` lists each chain's
+domain, length and first and last flop, and ``scan_chains_order.txt`` every
+flop in shift order.
+
+The limit of 450 flops a chain holds 36,000 flops on 80 chains.
+
+7 Flow
+======
+
+The flow is OpenROAD-flow-scripts on the asap7 platform with the project's
+hooks, run by ``flow/layout.mk``, which the top Makefile includes. Each
+stage runs again when the content of its inputs changes, and every later
+stage with it. Table 7.1 lists the stages.
+
+.. table:: Table 7.1 Stages
+
+   =========  ==================  ==========================================  ==========================
+   Stage      Settings            Hooks                                       Result
+   =========  ==================  ==========================================  ==========================
+   floorplan  config, floorplan   floorplan_pre, pins, scan_swap, macros,     ssbm_floorplan.def
+                                  tapcell, pdn, bumps
+   place      place               global_place_post (OCCs), scan_stitch       ssbm_placed.def
+   cts        cts                 cts_pre, cts_post                           ssbm_cts.def
+   route      route               route_pre, route_post                       ssbm_routed.def,
+                                                                              ssbm_routed.v
+   final      finish              final_post                                  ssbm_final.def, .gds
+   views                          views                                       views/
+   =========  ==================  ==========================================  ==========================
+
+Setup and hold are repaired at both corners (SS and FF) with a hold margin
+of 10 ps. After the tree the constraints are read again, so that the port
+budgets take the tree's mean arrival. Signals route on M2 to M7 and clocks
+on M5 to M7. The kit has no antenna rules, so the antenna rounds find
+nothing to mend, and it has no metal fill for this flow, so the fill
+stage places filler cells only. The hand-off views are the GDS, an
+abstract LEF, Liberty for the slow, typical and fast corners (each written
+in a session of its own, without port drivers), the netlist, SPEF for each
+corner and the three mode SDCs.
+
+8 Checks
+========
+
+``scripts/check_floorplan.tcl`` (``make layout-check``) holds the layout
+and the flow settings to the targets of Table 8.1, reading each DEF in an
+OpenROAD session of its own. A part that cannot run counts as failed.
+
+.. table:: Table 8.1 Floorplan check
+
+   ==================  =================================================================
+   Item                Target
+   ==================  =================================================================
+   settings            start utilization 0.66, MAX_ROUTING_LAYER M7, 80 chains of at
+                       most 450, MIN_ROUTING_LAYER within M1 to M7
+   start_utilization   cells and macros over the core at the floorplan, 66% +- 0.5%
+   core_aspect         1.0 to 1.5
+   macros              R0 or MY, on the manufacturing grid, pins on the M4 tracks, inside
+                       the core, no overlap
+   pin_keepouts        a soft blockage on every macro's pin edge
+   short_rows          no row under 14 um
+   pin_sides           each port on its edge, on M1 to M7
+   supply_pins         on M9
+   macro_halos         no placed cell within 1.08 um of a macro
+   scan_chains         80 chains traced from scan_in[i] to scan_out[i], each of one OCC's
+                       domain, at most 450 flops, no OCC or reset flop, no tail on a
+                       synchronizer's first stage, every scan flop on a chain
+   chain_report        the stitcher's report lists the same count
+   signal_layers       no signal wire above M7 (routed layout)
+   slvt_share          SLVT cells at most 35% (routed layout)
+   ==================  =================================================================
+
+``scripts/check_clocks.tcl`` (``make clock-check``) measures insertion from
+port to every register and macro clock pin and the skew of each tree, in
+each mode at SS and FF, with the final parasitics. Each mode's SDC holds an
+OCC gate's enable by case analysis, after which the timer passes no edge
+through the gate, so the script creates one clock at a time on its port and
+times the gate that the mode opens: clk_core and clk_rx through the
+functional gates in func and capture, clk_shift through the shift gates in
+shift.
