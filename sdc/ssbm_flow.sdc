@@ -1,0 +1,52 @@
+# ============================================================================
+# ssbm_flow.sdc : synthesis and layout, all modes at once
+# ============================================================================
+
+# test_mode and scan_en are left free, so that both clocks of each OCC reach
+# the registers and the timer passes edges through both gates. Read again
+# after clock tree synthesis with ::clock_tree_built set.
+set ssbm_mode flow
+set sdc_dir   [file dirname [info script]]
+
+source [file join $sdc_dir ssbm_clocks.tcl]
+source [file join $sdc_dir ssbm_ports.tcl]
+source [file join $sdc_dir ssbm_crossings.tcl]
+
+# ----------------------------------------------------------------------------
+# Test against functional clocks
+# ----------------------------------------------------------------------------
+
+# The OCC merge never passes the functional and the shift clock together.
+# A change of mode leaves at least six functional periods between the last
+# shift edge and the launch pulse, and at least one shift period between the
+# capture pulse and the first shift edge. Each bound is the period of the
+# capturing clock, so it eases no real path and the capturing clock's own
+# uncertainty applies.
+set_max_delay 678 -from [get_clocks clk_shift] -to [get_clocks clk_core]
+# As above, for the rx tree
+set_max_delay 2034.5 -from [get_clocks clk_shift] -to [get_clocks clk_rx]
+# As above, from capture back into shift
+set_max_delay 10000 -from [get_clocks {clk_core clk_rx}] -to [get_clocks clk_shift]
+
+# The same pairs have no hold relation either: the shift and the functional
+# edges never fall in one window, and each mode SDC times its own clocks
+# alone. Hold from clk_shift to clk_shift stays, which the chains need.
+set_false_path -hold -from [get_clocks clk_shift] -to [get_clocks {clk_core clk_rx}]
+# As above, from the functional clocks into shift
+set_false_path -hold -from [get_clocks {clk_core clk_rx}] -to [get_clocks clk_shift]
+
+set scan_inputs [get_ports {scan_en scan_in*}]
+
+# scan_en and scan_in change only while the functional gates are shut, after
+# the tester's 4 ns on clk_shift. One functional period then bounds their
+# paths into functional registers, as for the OCC synchronizers.
+set_max_delay 4678 -from $scan_inputs -to [get_clocks clk_core]
+# As above, for the rx registers
+set_max_delay 6034.5 -from $scan_inputs -to [get_clocks clk_rx]
+# In shift the report outputs are strobed on clk_shift, as the shift SDC
+# times them. Here they carry only their functional budget on clk_core, which
+# a path launched by clk_shift never meets at the tester.
+set_false_path -from [get_clocks clk_shift] -to [get_ports {rpt_tdata* rpt_tvalid rpt_tlast}]
+# scan_out moves only while scan_en is high, so from a functional clock it
+# keeps the shift period less the tester's strobe
+set_max_delay 6000 -from [get_clocks {clk_core clk_rx}] -to [get_ports scan_out*]
