@@ -1,0 +1,77 @@
+# ============================================================================
+# tools.mk : command lines of synthesis, layout, simulation and equivalence
+# ============================================================================
+
+SYNTH_EXE  := gatesyn
+SIM_EXE    := poppy
+EQUIV_EXE  := eqcheck
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# $(call synthesize,LANES,DIR)
+synthesize = SSBM_LIBS="$(SLOW_LIBS)" $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(THREADS) > $(2)/synth.log 2>&1
+
+# Stamp text: a change of tool, script or libraries redoes the stage. The
+# thread count leaves the netlist as it is.
+SYNTH_SETTINGS = $(SYNTH_EXE) $(shell $(SYNTH_EXE) --version) tools/synth.tcl $(SLOW_LIBS)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
+	$(call synthesize,$(LANES),$(SYNTH_DIR)) || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
+
+$(COUNT_DIR)/ssbm.v: $(COUNT_DIR)/inputs.stamp
+	$(call synthesize,2,$(COUNT_DIR)) || { tail -20 $(COUNT_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]' $(COUNT_DIR)/synth.log
+
+# The router's command lines stand in tools/layout_tools.mk, which
+# flow/layout.mk includes
+
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+# $(call simulate_four_state,FILE_LIST,TOP,SEED)
+simulate_four_state = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3)
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+comma := ,
+EQUIV_LIBERTY = $(subst ' ','$(comma) ',$(patsubst %,'%',$(SLOW_LIBS)))
+
+# $(call equiv_reference,JOB_DIR,EXTRA_OPTIONS): the RTL as word-level cells
+equiv_reference = $(SYNTH_EXE) ref --top ssbm $(foreach lib,$(SLOW_LIBS),--lib $(lib)) -G LANES=$(LANES) \
+                    $(2) -o $(1)/in/ssbm_ref.v --findings $(1)/in/findings.txt $(RTL_FILES) > $(1)/reference.log 2>&1
+
+# $(call equiv_job,JOB_DIR,CONSTANTS,HINTS)
+equiv_job = sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@CONSTANTS@|$(2)|" -e "s|@HINTS@|$(3)|" \
+              -e "s|@THREADS@|$(THREADS)|" tools/equiv_job.yaml > $(1)/job.yaml
+
+# Only exit 0 is a pass: 1 is a difference and 2 no answer
+equiv_run = cd $(1) && cd "$$(pwd -P)" && status=0 && \
+              { $(EQUIV_EXE) --config job.yaml > run.log 2>&1 || status=$$?; } && \
+              { grep -E 'Verdict|diagnosis' run.log | tail -4 || true; } && exit $$status
+
+# Synthesized netlist, guided by the stages that synthesis wrote
+$(EQUIV_DIR)/synth/pass: $(EQUIV_DIR)/synth/inputs.stamp
+	rm -rf $(EQUIV_DIR)/synth/in $@ && mkdir -p $(EQUIV_DIR)/synth/in
+	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/synth/in/ssbm.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/synth/in/stages
+	$(call equiv_reference,$(EQUIV_DIR)/synth,)
+	$(call equiv_job,$(EQUIV_DIR)/synth,,'in/stages')
+	$(call equiv_run,$(EQUIV_DIR)/synth)
+	touch $@
+
+# Last netlist of the layout, compared in functional mode with scan_en low.
+# The scan outputs are rewired by stitching, so they leave both sides.
+$(EQUIV_DIR)/layout/pass: $(EQUIV_DIR)/layout/inputs.stamp
+	rm -rf $(EQUIV_DIR)/layout/in $@ && mkdir -p $(EQUIV_DIR)/layout/in
+	tclsh scripts/drop_outputs.tcl $(LAYOUT_FINAL_NETLIST) $(EQUIV_DIR)/layout/in/ssbm.v scan_out
+	$(call equiv_reference,$(EQUIV_DIR)/layout,--remove-port scan_out)
+	$(call equiv_job,$(EQUIV_DIR)/layout,scan_en: 0,)
+	$(call equiv_run,$(EQUIV_DIR)/layout)
+	touch $@
