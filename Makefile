@@ -1,0 +1,152 @@
+# ============================================================================
+# Makefile : ssbm from RTL to GDS, with its checks and sign-off
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+FLOW_HOME ?= /opt/orfs/flow
+LANES     ?= 1
+THREADS   ?= 4
+
+BUILD     := build
+SYNTH_DIR := $(BUILD)/synth
+COUNT_DIR := $(BUILD)/synth_lanes2
+EQUIV_DIR := $(BUILD)/equiv
+CI_DIR    := $(BUILD)/ci
+STAMP     := scripts/stage_stamp.sh
+SIGNOFF   := signoff run signoff/ssbm.toml
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+RTL_LIST  := rtl/files.f
+RTL_FILES := $(shell grep -Ev '^[[:space:]]*(#|//|$$)' $(RTL_LIST))
+SDC_FILES := $(sort $(wildcard sdc/*.sdc sdc/*.tcl))
+
+# ASAP7 LVT at the slow corner. The first library sets the units, so the
+# macros come last.
+LIB_DIR   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+             $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+             $(LIB_DIR)/fakeram7_256x256.lib \
+             $(LIB_DIR)/fakeregfile_128x64.lib \
+             $(LIB_DIR)/fakeregfile_64x64.lib
+
+# ----------------------------------------------------------------------------
+# Names shared with the layout
+# ----------------------------------------------------------------------------
+
+SYNTH_NETLIST := $(SYNTH_DIR)/ssbm.v
+SYNTH_SDC     := $(SYNTH_DIR)/ssbm.sdc
+
+# flow/layout.mk may set these to its own results, and add its own checks
+# to the sign-off run
+PROJECT_CHECKS :=
+LAYOUT_PLACED_DEF    ?= $(BUILD)/layout/ssbm_placed.def
+LAYOUT_FINAL_NETLIST ?= $(BUILD)/layout/ssbm_final.v
+LAYOUT_CHECKS        ?= $(BUILD)/layout/ci_checks.txt
+
+-include flow/layout.mk
+include tools/tools.mk
+include scripts/checks.mk
+
+.PHONY: all synth cells equiv equiv-layout bench mutants early layout-gate ci signoff clean FORCE
+FORCE:
+
+all: synth equiv layout
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
+
+$(SYNTH_DIR)/inputs.stamp: FORCE
+	@$(STAMP) $@ '$(SYNTH_SETTINGS) lanes $(LANES)' $(RTL_LIST) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+
+$(COUNT_DIR)/inputs.stamp: FORCE
+	@$(STAMP) $@ '$(SYNTH_SETTINGS) lanes 2' $(RTL_LIST) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+
+# One file, since the layout flow copies its SDC away from the files that
+# it sources
+$(SYNTH_DIR)/sdc.stamp: FORCE
+	@$(STAMP) $@ '' $(SDC_FILES) scripts/flatten_sdc.tcl
+
+$(SYNTH_SDC): $(SYNTH_DIR)/sdc.stamp
+	tclsh scripts/flatten_sdc.tcl sdc/ssbm_flow.sdc $@
+
+# Cell counts for both lane counts, the second at two lanes
+cells: $(SYNTH_NETLIST) $(COUNT_DIR)/ssbm.v
+	@for dir in $(SYNTH_DIR) $(COUNT_DIR); do \
+	  printf '%-20s %s\n' $$dir "$$(head -4 $$dir/ssbm.results.rpt | tail -3 | tr '\n' ' ')"; \
+	done
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+equiv: $(EQUIV_DIR)/synth/pass
+
+$(EQUIV_DIR)/synth/inputs.stamp: FORCE $(SYNTH_NETLIST)
+	@$(STAMP) $@ 'lanes $(LANES) $(SLOW_LIBS)' $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv_job.yaml
+
+equiv-layout: $(EQUIV_DIR)/layout/pass
+
+$(EQUIV_DIR)/layout/inputs.stamp: FORCE
+	@$(STAMP) $@ 'lanes $(LANES) $(SLOW_LIBS)' $(LAYOUT_FINAL_NETLIST) $(RTL_FILES) tools/equiv_job.yaml \
+	  scripts/drop_outputs.tcl
+
+# ----------------------------------------------------------------------------
+# Function and constraints (sign-off tool, own folders when run side by side)
+# ----------------------------------------------------------------------------
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	$(SIGNOFF) --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
+
+# On the placed DEF once the layout has one, else on the synthesized netlist
+EARLY_INPUT = $(if $(wildcard $(LAYOUT_PLACED_DEF)),$(LAYOUT_PLACED_DEF),$(SYNTH_NETLIST))
+
+early: synth
+	$(SIGNOFF) --early $(EARLY_INPUT) -j $(THREADS) --out $(BUILD)/signoff/early
+
+# Counts and slack that the layout reports, against signoff/pending
+layout-gate:
+	tclsh scripts/layout_gate.tcl $(LAYOUT_CHECKS) signoff/pending
+
+# ----------------------------------------------------------------------------
+# Continuous integration and sign-off
+# ----------------------------------------------------------------------------
+
+# Stages in turn, chains joined by commas side by side, targets joined by '>'
+# in turn (scripts/run_steps.sh). Every target runs even when an earlier one
+# fails, and the last line counts them.
+CI_STEPS ?= synth \
+            equiv,bench>mutants^bench,layout-ci>layout-gate>layout-check \
+            early,equiv-layout
+
+ci:
+	@scripts/run_steps.sh $(CI_DIR) $(foreach stage,$(CI_STEPS),'$(stage)')
+
+# From a clean checkout: every result, then the whole sign-off run and the
+# project's own checks
+SIGNOFF_STEPS ?= synth cells,equiv,layout equiv-layout full-signoff $(PROJECT_CHECKS)
+
+.PHONY: full-signoff
+full-signoff:
+	$(SIGNOFF) -j $(THREADS)
+
+signoff:
+	@scripts/run_steps.sh $(BUILD)/signoff_steps $(foreach stage,$(SIGNOFF_STEPS),'$(stage)')
+
+clean:
+	rm -rf $(SYNTH_DIR) $(COUNT_DIR) $(EQUIV_DIR) $(CI_DIR) $(BUILD)/signoff $(BUILD)/signoff_steps

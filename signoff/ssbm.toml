@@ -1,0 +1,76 @@
+# ============================================================================
+# ssbm.toml : sign-off configuration of the ssbm block
+# ============================================================================
+
+include = "signoff/ssbm.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/ssbm.v"
+def   = "build/layout/ssbm_final.def"
+gds   = "build/layout/ssbm_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["sdc/ssbm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["sdc/ssbm_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["sdc/ssbm_capture.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_rx_n"]
+modes  = ["func"]
+reason = "asynchronous resets, released by a two-flop synchronizer in each domain that they reach"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_rx_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester drives both resets on clk_shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["scan_en"]
+to     = ["u_occ_core.u_sync_scan_en.stage*", "u_occ_rx.u_sync_scan_en.stage*"]
+stages = 3
+reason = "scan_en enters each OCC through a three-flop synchronizer on the ungated functional clock"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched after the floorplan, which moves each scan output gate onto its chain's last flop"
