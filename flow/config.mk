@@ -1,0 +1,72 @@
+# ============================================================================
+# config.mk : layout flow settings of ssbm on asap7
+# ============================================================================
+
+FLOW_DIR     := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME     = ssbm
+export DESIGN_NICKNAME = ssbm
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+SSBM_NETLIST  ?= $(PROJECT_ROOT)/build/synth/ssbm.v
+SSBM_FLOW_SDC ?= $(PROJECT_ROOT)/sdc/ssbm_flow.sdc
+
+export SYNTH_NETLIST_FILES = $(SSBM_NETLIST)
+export SDC_FILE            = $(SSBM_FLOW_SDC)
+export SSBM_FLOW_SDC
+export FLOW_DIR
+
+MACRO_NAMES = fakeram7_256x256 fakeregfile_128x64 fakeregfile_64x64
+MACRO_LEFS  = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+MACRO_LIBS  = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+# LVT gives the flops and clock buffers, SLVT is left to repair
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# The platform bars every scan flop and clock gate. Scan flops are freed so
+# that repair can size them, and DFFHQx4 is barred because it has no scan
+# twin. The platform's config.mk assigns this list after this file, which
+# the override keeps from taking effect.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDFL*
+
+# Wire RC of the platform, with the clock on M5 and values for M8 and M9
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
+
+# ----------------------------------------------------------------------------
+# Routing layers and repair margins, read from the floorplan on
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M5
+export MAX_ROUTING_LAYER     = M7
+
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
+export TNS_END_PERCENT    = 100
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+include $(FLOW_DIR)/floorplan.mk
+include $(FLOW_DIR)/place.mk
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk
+include $(FLOW_DIR)/finish.mk

@@ -1,0 +1,262 @@
+# ============================================================================
+# cts_post.tcl : early sinks hung on the tree, then timing repair
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Port budgets count from the tree's mean arrival, so the constraints are
+# read again now that the tree stands
+set ::clock_tree_built 1
+source $::env(SSBM_FLOW_SDC)
+estimate_parasitics -placement
+
+# Latency below an OCC's merge gate, the same for every clock that it passes
+proc tree_latency { pin_name root } {
+  set pin [get_pins $pin_name]
+  return [expr { [get_property $pin arrival_max_rise] - [get_property [get_pins $root] arrival_max_rise] }]
+}
+
+proc pin_name { iterm } {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Box around every pin of a net
+proc net_box { net } {
+  set boxes [lmap iterm [$net getITerms] {location $iterm}]
+  set xs [lmap point $boxes {lindex $point 0}]
+  set ys [lmap point $boxes {lindex $point 1}]
+  return [list [::tcl::mathfunc::min {*}$xs] [::tcl::mathfunc::min {*}$ys] \
+    [::tcl::mathfunc::max {*}$xs] [::tcl::mathfunc::max {*}$ys]]
+}
+
+proc location { iterm } {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# ----------------------------------------------------------------------------
+# Taps and register latency of each tree
+# ----------------------------------------------------------------------------
+
+# Taps are the nets behind the tree's buffers on ungated branches, walked
+# from the merge gate down. Registers behind clock gates count towards the
+# mean but offer no tap.
+set trees [dict create]
+foreach source [lsort -unique [lmap entry $::ssbm_early_pins {lindex $entry 1}]] {
+  set root_inst [$block findInst "$source.u_merge"]
+  set root      "[$root_inst getName]/Y"
+  set taps      {}
+  set sum       0.0
+  set count     0
+  set sample    {}
+  set queue     [list [list [[$root_inst findITerm Y] getNet] 1]]
+  while { $queue != {} } {
+    lassign [lindex $queue 0] net ungated
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^(BUF|INV|HB)} $master] } {
+        set out [[$inst findITerm Y] getNet]
+        if { $ungated } {
+          lappend taps [list $out [tree_latency "[$inst getName]/Y" $root] [net_box $out]]
+        }
+        lappend queue [list $out $ungated]
+      } elseif { [string match ICG* $master] } {
+        lappend queue [list [[$inst findITerm GCLK] getNet] 0]
+      } elseif { [[$iterm getMTerm] getName] == "CLK" } {
+        set sum [expr { $sum + [tree_latency [pin_name $iterm] $root] }]
+        if { $count % 50 == 0 } {
+          lappend sample $iterm
+        }
+        incr count
+      }
+    }
+  }
+  dict set trees $source [list $root $taps [expr { $sum / max($count, 1) }] $sample]
+}
+
+# ----------------------------------------------------------------------------
+# Early sinks
+# ----------------------------------------------------------------------------
+
+# Early sinks hang in groups, each behind a clock buffer of its own: a
+# macro's clock pins, whose 50 fF would slow a tap and every register
+# behind it, or up to SSBM_EARLY_GROUP report flops that lie together. For
+# each buffer the nearest taps of each level are tried in turn, and the one
+# whose sinks
+# then run ahead of the tree's mean register latency by closest to the
+# middle of SSBM_EARLY_MIN_PS to SSBM_EARLY_MAX_PS is kept. A tap takes
+# three such buffers at most.
+set early_min $::env(SSBM_EARLY_MIN_PS)
+set early_max $::env(SSBM_EARLY_MAX_PS)
+set target    [expr { ($early_min + $early_max) / 2.0 }]
+set tries     $::env(SSBM_EARLY_TRIES)
+set reach     $::env(SSBM_EARLY_REACH)
+set master    [[ord::get_db] findMaster $::env(SSBM_EARLY_BUFFER)]
+set used      {}
+
+# Taps within reach that run ahead of the mean by more than the window's
+# start: the nearest few of each level of the tree, levels told apart by
+# 20 ps steps. A far tap would carry the buffer's wire on a trunk and slow
+# every register behind it.
+proc candidate_taps { taps mean x y per_level } {
+  upvar used used early_min early_min dbu dbu reach reach
+  set levels [dict create]
+  foreach tap $taps {
+    lassign $tap net latency where
+    set ahead [expr { $mean - $latency }]
+    if { $ahead < $early_min || [llength [lsearch -all -exact $used $net]] >= 3 } {
+      continue
+    }
+    lassign $where x0 y0 x1 y1
+    set dx [expr { max(0, max($x0 - $x, $x - $x1)) }]
+    set dy [expr { max(0, max($y0 - $y, $y - $y1)) }]
+    set distance [expr { ($dx + $dy) / double($dbu) }]
+    if { $distance > $reach } {
+      continue
+    }
+    dict lappend levels [expr { int($ahead / 20) }] [list $net $distance]
+  }
+  set found {}
+  dict for {level entries} $levels {
+    foreach entry [lrange [lsort -real -index 1 $entries] 0 [expr { $per_level - 1 }]] {
+      lappend found [lindex $entry 0]
+    }
+  }
+  return $found
+}
+
+proc mean_latency { pins root } {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr { $sum + [tree_latency [pin_name $pin] $root] }]
+  }
+  return [expr { $sum / [llength $pins] }]
+}
+
+# Groups as {name source x y pins}
+set groups {}
+set flops  {}
+foreach entry $::ssbm_early_pins {
+  lassign $entry iterm source
+  set inst [$iterm getInst]
+  if { [[$inst getMaster] getType] != "BLOCK" } {
+    lappend flops [concat $entry [location $iterm]]
+    continue
+  }
+  set index [lsearch -exact -index 0 $groups [$inst getName]]
+  if { $index >= 0 } {
+    set group [lindex $groups $index]
+    lset groups $index 4 [concat [lindex $group 4] [list $iterm]]
+    continue
+  }
+
+  # The buffer stands just outside the macro's pin edge
+  set box     [$iterm getBBox]
+  set outline [$inst getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  if { abs($x - [$outline xMin]) < abs($x - [$outline xMax]) } {
+    set x [expr { [$outline xMin] - 2 * $dbu }]
+  } else {
+    set x [expr { [$outline xMax] + $dbu }]
+  }
+  lappend groups [list [$inst getName] $source $x $y [list $iterm]]
+}
+
+# Report flops in strips of the group size, by position
+set size  $::env(SSBM_EARLY_GROUP)
+set flops [lsort -integer -index 2 [lsort -integer -index 3 $flops]]
+for { set first 0 } { $first < [llength $flops] } { incr first $size } {
+  set members [lrange $flops $first [expr { $first + $size - 1 }]]
+  set x [expr { round([::tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members])) }]
+  set y [expr { round([::tcl::mathop::+ {*}[lmap member $members {lindex $member 3}]] / double([llength $members])) }]
+  lappend groups [list "report_outputs_[expr { $first / $size }]" [lindex $members 0 1] $x $y \
+    [lmap member $members {lindex $member 0}]]
+}
+
+set hung {}
+foreach group $groups {
+  lassign $group name source x y pins
+  lassign [dict get $trees $source] root taps mean sample
+  regsub -all {[^A-Za-z0-9]+} [string map {\\ ""} $name] _ name
+  set buffer [odb::dbInst_create $block $master "${name}_early_clock_buffer"]
+  set net    [odb::dbNet_create $block "${name}_early_clock"]
+  $net setSigType CLOCK
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    $pin connect $net
+    lappend hung $pin
+  }
+
+  set input [$buffer findITerm A]
+  set best ""
+  set best_miss 1e30
+  # Each try is timed against every fiftieth register, since the taps'
+  # added loads move the registers too
+  foreach tap [candidate_taps $taps $mean $x $y $tries] {
+    $input connect $tap
+    estimate_parasitics -placement
+    set ahead [expr { [mean_latency $sample $root] - [mean_latency $pins $root] }]
+    set miss [expr { abs($ahead - $target) }]
+    if { $miss < $best_miss } {
+      set best_miss $miss
+      set best $tap
+    }
+    $input disconnect
+  }
+  if { $best == "" } {
+    error "Clock: no free tap within $reach um runs $early_min ps or more ahead for $name."
+  }
+  $input connect $best
+  lappend used $best
+}
+
+# Latencies as built, against the registers' mean as it now stands
+estimate_parasitics -placement
+set means [dict create]
+dict for {source tree} $trees {
+  set root [lindex $tree 0]
+  set sum 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if { $clock == "NULL" || [$clock getNet] == "NULL" || [lsearch -exact $hung $clock] >= 0 } {
+      continue
+    }
+    if { [[$inst getMaster] getType] != "BLOCK" && [ssbm_clock_source $clock] == $source } {
+      set sum [expr { $sum + [tree_latency [pin_name $clock] $root] }]
+      incr count
+    }
+  }
+  dict set means $source [expr { $sum / max($count, 1) }]
+}
+set report [open $::env(REPORTS_DIR)/early_taps.rpt w]
+puts $report [format "%-64s %8s %8s %8s" sink mean_ps sink_ps ahead_ps]
+foreach iterm $hung {
+  set source [ssbm_clock_source $iterm]
+  set root    [lindex [dict get $trees $source] 0]
+  set mean    [dict get $means $source]
+  set latency [tree_latency [pin_name $iterm] $root]
+  puts $report [format "%-64s %8.1f %8.1f %8.1f" [pin_name $iterm] $mean $latency [expr { $mean - $latency }]]
+}
+close $report
+puts "Clock: [llength $hung] early sinks hung on the register trees behind [llength $groups] buffers"
+
+# ----------------------------------------------------------------------------
+# Timing repair with the tree in place
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

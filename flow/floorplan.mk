@@ -1,0 +1,47 @@
+# ============================================================================
+# floorplan.mk : floorplan, macros, taps and power grid settings
+# ============================================================================
+
+# Cells and macros over the core at the start, scan flops counted
+export SSBM_START_UTIL   = 0.66
+export SSBM_ASPECT_MIN   = 1.0
+export SSBM_ASPECT_MAX   = 1.5
+export SSBM_CORE_MARGIN  = 2.16
+export SSBM_MACRO_GAP    = 2.16
+export SSBM_CHANNEL      = 30.0
+export SSBM_RF_CHANNEL   = 20.0
+export SSBM_FFT_CHANNEL  = 30.0
+
+# Ports at eight tracks, macros kept clear of the west and east pin groups
+export SSBM_PIN_PITCH     = 0.384
+export SSBM_PIN_CLEARANCE = 4.0
+
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan_pre.tcl
+export FOOTPRINT_TCL      = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+export REMOVE_ABC_BUFFERS  = 1
+export TIE_SEPARATION      = 5
+
+# ----------------------------------------------------------------------------
+# Macros, taps and power grid
+# ----------------------------------------------------------------------------
+
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+
+# Hold buffers at the macro pins: soft keep-out along the pin edge
+export SSBM_PIN_KEEPOUT = 6.0
+
+# Row pieces shorter than this get no tap and are removed
+export SSBM_ROW_MIN_WIDTH = 14.0
+
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL      = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/bumps.tcl
+
+# Flip-chip bump pads of each rail on M9
+export SSBM_BUMP_PITCH = 50.0
+export SSBM_BUMP_SIZE  = 16.0

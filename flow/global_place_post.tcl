@@ -1,0 +1,28 @@
+# ============================================================================
+# global_place_post.tcl : OCCs at their clock pins, then scan chains
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+
+# Each OCC stands just inside the edge by its functional clock pin, so that
+# the port's net into the OCC stays short and the tree starts at the merge
+# gate. Global placement spreads the OCC's cells along their many loads,
+# hence they are gathered here and legalized by detailed placement.
+foreach {occ port} {u_occ_core clk_core u_occ_rx clk_rx} {
+  set box [[$block findBTerm $port] getBBox]
+  set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) }]
+  set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) }]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if { [string first "$occ." [ssbm_plain_name $inst]] == 0 } {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts "Clock: $moved cells of $occ gathered at $port"
+}
+
+source $::env(FLOW_DIR)/scan_stitch.tcl

@@ -1,0 +1,174 @@
+# ============================================================================
+# layout.mk : layout stages, from the synthesized netlist to GDS
+# ============================================================================
+
+include tools/layout_tools.mk
+
+LAYOUT_DIR      ?= $(abspath build/layout)
+LAYOUT_CONFIG   := $(abspath flow/config.mk)
+LAYOUT_STAMPS   := $(LAYOUT_DIR)/stamps
+LAYOUT_RESULTS  := $(LAYOUT_DIR)/results/asap7/ssbm/base
+LAYOUT_REPORTS  := $(LAYOUT_DIR)/reports/asap7/ssbm/base
+LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/asap7
+LAYOUT_THREADS  ?= 8
+
+# The synthesized netlist and its flow SDC, flattened into one file because
+# the flow copies the SDC away from the files that it sources
+LAYOUT_NETLIST  ?= $(or $(SYNTH_NETLIST),build/synth/ssbm.v)
+LAYOUT_SDC      ?= $(or $(SYNTH_SDC),build/synth/ssbm.sdc)
+
+# Results that the rest of the project reads
+LAYOUT_PLACED_DEF    := $(LAYOUT_DIR)/ssbm_placed.def
+LAYOUT_FINAL_NETLIST := $(LAYOUT_DIR)/ssbm_routed.v
+LAYOUT_CHECKS        := $(LAYOUT_DIR)/ci_checks.txt
+PROJECT_CHECKS       += layout-check clock-check
+
+LAYOUT_FLOW = $(MAKE) --no-print-directory -C $(LAYOUT_DIR) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(LAYOUT_DIR) NUM_CORES=$(LAYOUT_THREADS) \
+  OPENROAD_EXE=$(LAYOUT_PNR_EXE) SSBM_NETLIST=$(abspath $(LAYOUT_NETLIST)) \
+  SSBM_FLOW_SDC=$(abspath $(LAYOUT_SDC))
+
+LAYOUT_RUN = $(LAYOUT_PNR_EXE) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
+
+# ----------------------------------------------------------------------------
+# Inputs of each stage
+# ----------------------------------------------------------------------------
+
+LAYOUT_COMMON_INPUTS = flow/config.mk flow/wire_rc.tcl flow/common.tcl tools/layout_tools.mk
+
+LAYOUT_FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_COMMON_INPUTS) \
+  flow/floorplan.mk flow/floorplan_pre.tcl flow/floorplan_plan.tcl flow/pins.tcl flow/scan_swap.tcl \
+  flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/bumps.tcl
+LAYOUT_PLACE_INPUTS = $(LAYOUT_STAMPS)/floorplan flow/place.mk flow/global_place_post.tcl \
+  flow/scan_stitch.tcl
+LAYOUT_CTS_INPUTS   = $(LAYOUT_STAMPS)/place flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
+LAYOUT_ROUTE_INPUTS = $(LAYOUT_STAMPS)/cts flow/route.mk flow/route_pre.tcl flow/route_post.tcl \
+  flow/write_netlist.tcl
+LAYOUT_FINAL_INPUTS = $(LAYOUT_STAMPS)/route flow/finish.mk flow/final_post.tcl
+LAYOUT_VIEWS_INPUTS = $(LAYOUT_STAMPS)/final flow/views.tcl $(wildcard sdc/*.sdc sdc/*.tcl)
+
+# A stage runs again when the content of its inputs changes, and then every
+# later stage too. $(1) stage, $(2) inputs, $(3) commands, $(4) later stages
+define layout_stage
+	@mkdir -p $(LAYOUT_STAMPS)
+	@hash=$$(cat $(2) | sha1sum | cut -c1-40); \
+	if [ -f $(LAYOUT_STAMPS)/$(1) ] && [ "$$(cat $(LAYOUT_STAMPS)/$(1))" = "$$hash" ]; then \
+	  echo "layout $(1): inputs unchanged"; \
+	else \
+	  rm -f $(addprefix $(LAYOUT_STAMPS)/,$(1) $(4)) && \
+	  $(3) && \
+	  echo $$hash > $(LAYOUT_STAMPS)/$(1); \
+	fi
+endef
+
+# Size and timing of a stage, with its failing paths by unit
+layout_report = ODB_FILE=$(LAYOUT_RESULTS)/$(1).odb STAGE=$(2) REPORT_FILE=$(LAYOUT_REPORTS)/stage_$(1).rpt \
+  SSBM_FLOW_SDC=$(abspath $(LAYOUT_SDC)) FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(LAYOUT_PLATFORM) \
+  $(LAYOUT_RUN) flow/report_stage.tcl > $(LAYOUT_DIR)/logs/stage_$(1).log
+
+# Database to DEF, which sign-off and the picture read
+layout_def = mkdir -p $(LAYOUT_DIR)/logs && ODB_FILE=$(LAYOUT_RESULTS)/$(1).odb DEF_FILE=$(LAYOUT_DIR)/$(2).def \
+  $(LAYOUT_RUN) $(FLOW_HOME)/scripts/write_def.tcl > $(LAYOUT_DIR)/logs/$(2)_def.log
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+.PHONY: layout-reports layout layout-ci layout-floorplan layout-place layout-cts layout-route layout-final \
+  layout-views layout-picture layout-check clock-check layout-clean
+
+layout: layout-views layout-reports
+
+# Size and timing of every stage that stands, from global placement on
+layout-reports:
+	@for entry in 3_3_place_gp:placed 3_place:placed 4_cts:cts 5_route:routed; do \
+	  stage=$${entry%%:*}; kind=$${entry##*:}; \
+	  if [ -f $(LAYOUT_RESULTS)/$$stage.odb ]; then \
+	    $(call layout_report,$$stage,$$kind) || exit 1; \
+	    head -8 $(LAYOUT_REPORTS)/stage_$$stage.rpt; \
+	  fi; \
+	done
+
+# Continuous integration stops after detailed routing
+layout-ci: layout-route
+	RESULTS_DIR=$(LAYOUT_RESULTS) REPORTS_DIR=$(LAYOUT_REPORTS) PLATFORM_DIR=$(LAYOUT_PLATFORM) \
+	FLOW_DIR=$(abspath flow) SSBM_FLOW_SDC=$(abspath $(LAYOUT_SDC)) CHECKS_FILE=$(LAYOUT_CHECKS) \
+	$(LAYOUT_RUN) flow/ci_checks.tcl > $(LAYOUT_DIR)/logs/ci_checks.log
+	cat $(LAYOUT_CHECKS)
+
+layout-floorplan: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
+	$(call layout_stage,floorplan,$(LAYOUT_FLOORPLAN_INPUTS), \
+	  mkdir -p $(LAYOUT_RESULTS) $(LAYOUT_DIR)/logs && \
+	  rm -f $(LAYOUT_RESULTS)/* && \
+	  cp $(abspath $(LAYOUT_NETLIST)) $(LAYOUT_RESULTS)/1_2_yosys.v && \
+	  cp $(abspath $(LAYOUT_SDC)) $(LAYOUT_RESULTS)/1_2_yosys.sdc && \
+	  $(LAYOUT_FLOW) do-1_synth do-floorplan && \
+	  $(call layout_def,2_floorplan,ssbm_floorplan), \
+	  place cts route final views)
+
+layout-place: layout-floorplan
+	$(call layout_stage,place,$(LAYOUT_PLACE_INPUTS), \
+	  $(LAYOUT_FLOW) do-place && \
+	  $(call layout_def,3_3_place_gp,ssbm_global_placed) && \
+	  $(call layout_def,3_place,ssbm_placed), \
+	  cts route final views)
+
+layout-cts: layout-place
+	$(call layout_stage,cts,$(LAYOUT_CTS_INPUTS), \
+	  $(LAYOUT_FLOW) do-cts && \
+	  $(call layout_def,4_cts,ssbm_cts), \
+	  route final views)
+
+layout-route: layout-cts
+	$(call layout_stage,route,$(LAYOUT_ROUTE_INPUTS), \
+	  $(LAYOUT_FLOW) do-route && \
+	  $(call layout_def,5_route,ssbm_routed) && \
+	  ODB_FILE=$(LAYOUT_RESULTS)/5_route.odb VERILOG_FILE=$(LAYOUT_FINAL_NETLIST) \
+	  $(LAYOUT_RUN) flow/write_netlist.tcl > $(LAYOUT_DIR)/logs/ssbm_routed_v.log, \
+	  final views)
+
+layout-final: layout-route
+	$(call layout_stage,final,$(LAYOUT_FINAL_INPUTS), \
+	  $(LAYOUT_FLOW) do-finish do-gds && \
+	  cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_DIR)/ssbm_final.gds && \
+	  $(call layout_def,6_final,ssbm_final), \
+	  views)
+
+# Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode
+layout-views: layout-final
+	$(call layout_stage,views,$(LAYOUT_VIEWS_INPUTS), \
+	  mkdir -p $(LAYOUT_DIR)/views && \
+	  tclsh scripts/flatten_sdc.tcl sdc/ssbm_func.sdc $(LAYOUT_DIR)/views/ssbm_func_flat.sdc && \
+	  for corner in slow typical fast; do \
+	    CORNER_NAME=$$corner VIEWS_DIR=$(LAYOUT_DIR)/views ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb \
+	    FUNC_SDC=$(LAYOUT_DIR)/views/ssbm_func_flat.sdc PLATFORM_DIR=$(LAYOUT_PLATFORM) \
+	    $(LAYOUT_RUN) flow/views.tcl > $(LAYOUT_DIR)/logs/views_$$corner.log || exit 1; \
+	  done && \
+	  cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_DIR)/views/ssbm.gds && \
+	  cp sdc/ssbm_func.sdc sdc/ssbm_shift.sdc sdc/ssbm_capture.sdc $(LAYOUT_DIR)/views/,)
+
+# ----------------------------------------------------------------------------
+# Picture and the project's own checks
+# ----------------------------------------------------------------------------
+
+LAYOUT_PICTURE_DEF ?= $(lastword $(wildcard $(LAYOUT_DIR)/ssbm_placed.def $(LAYOUT_DIR)/ssbm_final.def))
+
+layout-picture:
+	DEF_FILE=$(LAYOUT_PICTURE_DEF) PNG_FILE=$(LAYOUT_DIR)/ssbm_layout.png \
+	PLATFORM_DIR=$(LAYOUT_PLATFORM) QT_QPA_PLATFORM=offscreen \
+	$(LAYOUT_OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log
+
+layout-check:
+	FLOORPLAN_DEF=$(LAYOUT_DIR)/ssbm_floorplan.def PLACED_DEF=$(LAYOUT_DIR)/ssbm_placed.def \
+	ROUTED_DEF=$(wildcard $(LAYOUT_DIR)/ssbm_final.def) CHAIN_REPORT=$(LAYOUT_REPORTS)/scan_chains.rpt \
+	FLOW_CONFIG=$(LAYOUT_CONFIG) PLATFORM_DIR=$(LAYOUT_PLATFORM) \
+	$(LAYOUT_OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Insertion and skew of the final trees, with the final parasitics
+clock-check:
+	DEF_FILE=$(LAYOUT_DIR)/ssbm_final.def SPEF_FILE=$(LAYOUT_RESULTS)/6_final.spef \
+	PLATFORM_DIR=$(LAYOUT_PLATFORM) $(LAYOUT_OPENROAD) -no_init -no_splash -exit scripts/check_clocks.tcl
+
+layout-clean:
+	rm -rf $(LAYOUT_DIR)/results $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports \
+	  $(LAYOUT_DIR)/objects $(LAYOUT_STAMPS)

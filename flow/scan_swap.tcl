@@ -1,0 +1,39 @@
+# ============================================================================
+# scan_swap.tcl : scan flops in place of plain flops
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+
+set block   [ord::get_db_block]
+set db      [ord::get_db]
+set master  [$db findMaster $::ssbm_scan_master]
+set scan_en [[$block findBTerm scan_en] getNet]
+
+# The database cannot swap masters with different pins, so each flop is
+# built anew under its own name. SI stays open until the chains are
+# stitched after global placement.
+set count 0
+foreach flop [ssbm_scan_candidates $block] {
+  set name [$flop getName]
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$flop findITerm $pin] getNet]
+  }
+  set dont_touch [$flop isDoNotTouch]
+  odb::dbInst_destroy $flop
+
+  set scan_flop [odb::dbInst_create $block $master $name]
+  foreach pin {D CLK QN} {
+    set net [dict get $nets $pin]
+    if { $net != "NULL" } {
+      [$scan_flop findITerm $pin] connect $net
+    }
+  }
+  [$scan_flop findITerm SE] connect $scan_en
+  if { $dont_touch } {
+    $scan_flop setDoNotTouch 1
+  }
+  incr count
+}
+
+puts "Scan: $count flops swapped to $::ssbm_scan_master"
