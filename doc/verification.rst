@@ -53,8 +53,8 @@ Table 1.1 gives the clocks and the drive of the inputs.
    rx_valid, rx_*  launched 0.9 ns after the clk_rx edge (the input delay)
    rpt_tready      changed 0.3 ns after the clk_core edge
    test_mode,      0
-   scan_en,
-   scan_in
+   scan_en
+   scan_in         a new pseudo-random value 0.3 ns after every clk_core edge
    ==============  ==========================================================
 
 A reset in mid-traffic is asserted 0.6 ns after the beat it is placed on is
@@ -82,6 +82,8 @@ compared with the next expected beat. Table 1.2 lists the checks.
    reserved bits of beat A   0
    empty, bins, mean delay,  within the bounds of one of the expected
    RMS spread                alternatives (section 2.3)
+   one counted bin           RMS spread 0 and mean delay a whole bin, exactly,
+                             because V = 0 and M1 / M0 = n
    status counters           within the expected range, a single value where
                              nothing races the walk
    stalled beat              rpt_tvalid, rpt_tdata and rpt_tlast unchanged
@@ -89,7 +91,7 @@ compared with the next expected beat. Table 1.2 lists the checks.
    core reset                rpt_tvalid low from the third clk_core edge of
                              the reset on
    rpt_tvalid                never unknown out of reset
-   scan_out                  0 in every cycle
+   scan_out                  0 in every cycle, with scan_in random
    end of run                every expected walk seen, and no beat in the
                              next 2,000 clk_rx cycles
    ========================  ==================================================
@@ -198,7 +200,11 @@ of noise alone on carrier 3, whose only enabled cell (N_ID 1000) is never
 transmitted, and wait for the walk. That leaves a range of one in the
 received and computed counts, and no profile in the race. RE saturations are counted from the
 forward transform's shift rule (fft256 unit datasheet, section 4), with
-components within one LSB of the clipping level counted either way.
+components within one LSB of the clipping level counted either way. The
+levels run adds eight carrier-ports of six tones each, off the SSS and off
+the DMRS of its carrier's cell, whose 36 components a carrier-port lie far
+above the clipping level while every other RE is 0. Its last walk expects
+exactly 288.
 
 3 Runs
 ======
@@ -237,7 +243,13 @@ adds +period_ns=0.678.
                                      next walk, new cells in the one after;
                                      a carrier-port of a carrier without
                                      enabled cells, with the next burst's
-                                     parity, does not end the burst
+                                     parity, does not end the burst; the
+                                     uncommitted packet's filter_shift of 0
+                                     does not reach a beam 6 dB louder in
+                                     its second burst; carrier 3 cell 7
+                                     keeps its beam through a COMMIT that
+                                     leaves it unchanged, then loses it to
+                                     an N_ID change and takes a new one
    profile_rmw   +test=profile_rmw   six beams, each updated from two ports
                                      with different delays, then a burst sent
                                      during a walk stalled at random
@@ -247,17 +259,25 @@ adds +period_ns=0.678.
    levels        +test=levels        input rms of 8,000 and of 6 LSB, two
                                      ports of one beam 6 dB apart, and a cell
                                      with a neighbour 16 dB down that is not
-                                     configured, whose noise includes it
+                                     configured, whose noise includes it;
+                                     288 saturated RE components, exact
    burst_end     +test=burst_end     last carrier-port of each burst with
                                      five jobs and 10 us of silence after it
-   slots         +test=slots         132 beams, then levels moving near rank
-                                     128, three beams leaving and two
-                                     arriving, then a core reset and 24 new
-                                     beams at once
+   slots         +test=slots         132 beams from 44 carrier-ports, then
+                                     levels moving near rank 128, three
+                                     beams leaving and two arriving, then a
+                                     core reset and 24 new beams at once
    even_pacing   +test=even_pacing   one beat every 4.95 ns, each
                                      carrier-port right behind the last, five
                                      cells a carrier; nothing dropped
    ============  ==================  ==========================================
+
+In the slots run, carriers 1 and 2 hold the same N_ID in all five cell
+slots. Each of their carrier-ports then gives five beams of one level, 110
+in all from 22 carrier-ports, and the two bursts of 132 beams take 84 us each
+instead of 250 us. Carriers 0 and 3 keep one cell slot, so that the bottom
+holders and the beams that compete for their slots each have a level of
+their own and the weakest holder is unique.
 
 The block is built with one lane, which measures five cells a carrier-port at
 one carrier-port per 1.9 us (interface specification, section 9). No run
@@ -411,6 +431,17 @@ takes the reading given here, and where two readings remain it accepts both.
 - The bench keeps configuration changes off the first carrier-port of a
   burst, and keeps report_period constant within a run, because the order of
   a COMMIT and a burst end on one beat is not specified.
+- Section 5.4 assigns slots at the report boundary after the walk, but
+  gives no time by which that slot search ends while measurement goes on.
+  A profile of a beam's first period in a new slot that finishes during the
+  search is lost by the block, which the config run showed for carrier 3
+  cell 7 when its carrier-port followed the walk at the usual 1.9 us. The
+  config run therefore sends that carrier-port 6 us after the walk, as the
+  workload does before each measured span. The interface specification now
+  states the outcome (section 5.4: such a cell-port adds nothing), but no run
+  sends a cell-port into the search window, so that outcome is not tested.
+- Two cell slots of one carrier may hold the same N_ID. Each measures the
+  carrier-port on its own and tracks its own beams.
 
 5 Not covered
 =============
@@ -425,6 +456,54 @@ path taken a few bins early, on a sidelobe within 21 dB of the peak, still
 leaves every profile of the runs inside the window, so the two tests of
 section 5.5 (first_threshold and the span's peak / 128) are not checked on
 their own.
+
+5.1 Mutants
+-----------
+
+The sign-off draw over all modules catches 24 of 30, under the bar of 26,
+and the miss stands in tb/pending. The control draw catches 17 of 20. Table
+5.1 gives the mutants of the first draw that no run catches, and why.
+
+.. table:: Table 5.1 Surviving mutants
+
+   ===========================  ==============================================
+   Mutant                       Reason
+   ===========================  ==============================================
+   report_isqrt step[2]         No effect at the ports. The counter is read
+   inverted                     with bit 2 inverted in both phases of a bit,
+                                so the low phase writes step xor 4 and the
+                                high phase, which alone tests for the last
+                                step and counts, sees the true value. The
+                                root is the same for every input.
+   ingress_parser cp_hdr        No effect at the ports. The port field of
+   port bit 0 stuck at 1        the carrier-port header travels with the
+                                job, but the tracker keys beams on carrier,
+                                cell slot, burst position and hypothesis,
+                                and no unit reads the port.
+   lane_sdf_stage rd_en stuck   No effect at the ports. The extra reads of
+   at 1 (first inverse          the delay line change the read word only in
+   transform stage)             the cycles in which it is not taken, because
+                                both samples of a word are taken from it in
+                                the cycle after the intended read.
+   fft_twiddle c_re bit 0       An error of 2^-13 of a twiddle coefficient.
+   stuck at 0 (second           It moves a few REs by one LSB after the
+   twiddle)                     8-bit rounding, which changes rsrp and noise
+                                by a unit at most, far inside the 0.5 dB and
+                                1.5 dB of interface section 8.
+   lane_log16 lead bit 2 stuck  The first-path test of interface section 5.5
+   at 1 (phase C span scan)     takes a wrong log fraction, so the origin
+                                moves by a sidelobe. The origin is seen at
+                                the ports only through the window, and
+                                every profile of the runs stays inside it
+                                (section 5).
+   bin_scaler held_mantissa[2]  The saturation test misses only for a bin
+   stuck at 0                   of mantissa 4 to 7 at a block exponent of 42
+                                or 43, a bin some 40 dB under its job's
+                                largest that alone reaches 2^32 units. The
+                                interface does not tie the profile scale to
+                                the input (section 4), so the model cannot
+                                place such a bin.
+   ===========================  ==============================================
 
 The winning hypothesis below 10 dB SNR, the saturation of a slot's profile,
 report_period above 1, a COMMIT pending while a new packet starts, and the

@@ -56,6 +56,10 @@ class Run:
         self.waves.append(sm.Waveform(cells, noise_rms, seed))
         return len(self.waves) - 1
 
+    def tones(self, subcarriers, amplitude):
+        self.waves.append(sm.ToneWaveform(subcarriers, amplitude))
+        return len(self.waves) - 1
+
     def cell(self, n_id, hypothesis, delays=(0.0,), powers_db=None, amplitude=BASE_AMPLITUDE):
         powers_db = powers_db or [0.0] * len(delays)
         powers = np.array([10 ** (p / 10) for p in powers_db])
@@ -400,21 +404,28 @@ def run_config():
     kept = run.single(250, 2, 6.0)
     other = run.single(301, 4, 3.0)
     ignored = run.single(77, 7, 2.0)
+    corner = run.single(950, 5, 5.0)
+    renamed = run.single(951, 1, 4.0)
     quiet = run.wave([])
-    run.setup({(0, 0): 100, (1, 2): 301, (2, 0): 250})
+    run.setup({(0, 0): 100, (1, 2): 301, (2, 0): 250, (3, 6): SENTINEL_N_ID, (3, 7): 950})
+    louder = 2 * 4096
 
-    # burst 1, with a packet that never commits
+    # Burst 1, with a packet that never commits. Its filter_shift of 0 must
+    # not reach the filter, which the kept beam's rising level would show.
     run.cp(old, 0, 0, 0)
-    run.config([cell_word(1, 3, 1, 77), detect_word(0, 1, 2, 16)])
+    run.config([cell_word(1, 3, 1, 77), detect_word(0, 1, 0, 16)])
     run.cp(other, 1, 0, 0)
     run.cp(ignored, 1, 1, 0)
     run.cp(kept, 2, 0, 0)
+    run.cp(corner, 3, 1, 0)
 
-    # burst 2: N_ID change, an enable and a disable in mid-burst
+    # Burst 2: N_ID change, an enable and a disable in mid-burst. Carrier 3
+    # cell 7, the last cell, keeps its beam through this COMMIT.
     run.new_burst(quiet)
     run.cp(old, 0, 0, 0)
     run.cp(other, 1, 0, 0)
-    run.cp(kept, 2, 0, 0)
+    run.cp(kept, 2, 0, 0, gain=louder)
+    run.cp(corner, 3, 1, 0)
     run.idle(8)
     run.config([cell_word(0, 0, 1, 517), (0x7 << 60) | 0x3FF, cell_word(0, 1, 1, 42),
                 cell_word(1, 2, 0, 301), COMMIT_WORD])
@@ -422,7 +433,7 @@ def run_config():
     run.cp(added, 0, 1, 0)
     run.cp(other, 1, 0, 0)
     run.cp(ignored, 1, 1, 0)
-    run.cp(kept, 2, 0, 0)
+    run.cp(kept, 2, 0, 0, gain=louder)
 
     # burst 3 shows the new cells. Carrier 1 has no enabled cell now, so its
     # carrier-port with the next burst's parity does not end the burst.
@@ -431,6 +442,18 @@ def run_config():
     run.cp(other, 1, 0, 0, parity=run.parity ^ 1)
     run.cp(added, 0, 1, 0)
     run.cp(kept, 2, 0, 0)
+    run.cp(corner, 3, 1, 0)
+    run.idle(8)
+    run.config([cell_word(3, 7, 1, 951), COMMIT_WORD])
+    run.cp(renamed, 3, 1, 0)
+
+    # Burst 4: the renamed cell 7 of carrier 3 has taken a slot. The slot
+    # search after a walk has no stated end, so its profile waits 6 us.
+    run.new_burst(quiet)
+    run.wait()
+    run.idle(6)
+    run.cp(renamed, 3, 1, 0)
+    run.new_burst(quiet)
     run.new_burst(quiet)
     return run
 
@@ -503,6 +526,9 @@ def run_levels():
     # 14.5 dB of SINR against 20 dB of SNR.
     crowded = run.wave([run.cell(222, 4, (2.0,)),
                         run.cell(223, 1, (7.0,), amplitude=BASE_AMPLITUDE * 10 ** (-16 / 20))])
+    # Six tones off the SSS and off the DMRS of N_ID 222 (k = 2 mod 4), 36
+    # components well above the clipping level in each carrier-port
+    saturating = run.tones([4 * index for index in range(6)], 1.2e6)
     quiet = run.wave([])
     run.setup(cells)
     for burst in range(2):
@@ -513,6 +539,11 @@ def run_levels():
         run.cp(low, 2, 0, 6)
         run.cp(high, 2, 1, 6)
         run.cp(crowded, 3, 0, 6)
+
+    # saturation count past 256
+    run.new_burst(quiet)
+    for port in range(8):
+        run.cp(saturating, 3, port, 6)
     run.new_burst(quiet)
     return run
 
@@ -547,21 +578,27 @@ def run_burst_end():
 def run_slots():
     run = Run("slots", 111)
     n_id = 713
-    cells = {(c, 0): n_id for c in range(4)}
     waves = [run.single(n_id, h, 3.0 + h) for h in range(8)]
     quiet = run.wave([])
 
     def gain(delta):
         return int(round(4096 * 2 ** (delta / 32)))
 
-    beams = [(c, pos, h) for c in range(4) for pos in range(8) for h in range(8)]
-    levels = {beam: 0.0 for beam in beams[:132]}
+    # Carriers 1 and 2 carry the cell in all five cell slots, so each of
+    # their carrier-ports gives five beams of one level. Carriers 0 and 3
+    # give one beam each, and hold the levels near rank 128.
+    cells = {(0, 0): n_id, (3, 0): n_id}
+    cells.update({(c, s): n_id for c in (1, 2) for s in range(LANE_CELLS)})
+    single = [(0, pos, h) for pos in range(2) for h in range(8)][:12]
+    bulk = [(c, pos, h) for c in (1, 2) for pos in range(2) for h in range(8)]
+    bulk = bulk[:11] + bulk[16:27]
+    late_side = [(3, pos, h) for pos in range(2) for h in range(8)]
+    levels = {cp: 0.0 for cp in single + bulk + late_side[:10]}
 
-    # bottom holders and the late beams that compete for their slots
-    weakest = {beams[5]: -40, beams[40]: -32, beams[77]: -24}
-    levels.update(weakest)
-    late = {beams[128]: -10, beams[129]: -24, beams[130]: -8, beams[131]: -30}
-    levels.update(late)
+    # Beams in order: 12 on carrier 0, 110 on carriers 1 and 2, then 10 on
+    # carrier 3, of which the last four compete for the bottom holders' slots.
+    levels.update({single[5]: -40, single[9]: -32, late_side[2]: -24})
+    levels.update({late_side[6]: -10, late_side[7]: -24, late_side[8]: -8, late_side[9]: -30})
     run.setup(cells, confirm=1, filt=1)
 
     def send(levels_now):
@@ -573,11 +610,11 @@ def run_slots():
     # burst 2: levels move within the margin, three holders leave, two arrive
     run.new_burst(quiet)
     second = dict(levels)
-    second.update({beams[77]: -20, beams[129]: -27, beams[131]: -36, beams[40]: -29})
-    for gone in (beams[10], beams[11], beams[12]):
+    second.update({late_side[2]: -20, late_side[7]: -27, late_side[9]: -36, single[9]: -29})
+    for gone in (single[10], single[11], late_side[3]):
         del second[gone]
-    second[beams[140]] = 4
-    second[beams[141]] = -36
+    second[late_side[10]] = 4
+    second[late_side[11]] = -36
     send(second)
 
     # burst 3 is a single carrier-port, so walk 3 shows the new slots

@@ -109,6 +109,25 @@ class Waveform:
         return words
 
 
+class ToneWaveform(Waveform):
+    """A few strong subcarriers at 45 degrees, no cell and no noise.
+
+    Every component of a tone lands far above the RE clipping level, and
+    every other RE at 0, so the saturation count is exact.
+    """
+
+    def __init__(self, subcarriers, amplitude):
+        self.cells = []
+        self.clean = {}
+        grid = np.zeros((3, nr.SUBCARRIERS), dtype=np.complex128)
+        for symbol in range(3):
+            for index, k in enumerate(subcarriers):
+                grid[symbol, k] = amplitude * np.exp(1j * np.pi * (0.25 + 0.5 * ((index + symbol) % 4)))
+        total = nr.grid_to_time(grid)
+        self.i = np.clip(np.floor(total.real + 0.5), -32768, 32767).astype(np.int64)
+        self.q = np.clip(np.floor(total.imag + 0.5), -32768, 32767).astype(np.int64)
+
+
 def apply_gain(values, gain):
     """Sample scaling of the testbench: (s g + 2048) >> 12, saturated."""
     scaled = (values * gain + 2048) >> 12

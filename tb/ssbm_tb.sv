@@ -42,6 +42,7 @@ module ssbm_tb;
   logic [63:0] rpt_tdata;
   logic        rpt_tvalid;
   logic        rpt_tlast;
+  logic [79:0] scan_in    = '0;
   logic [79:0] scan_out;
 
   ssbm dut (
@@ -52,7 +53,7 @@ module ssbm_tb;
     .rst_rx_n   (rst_rx_n),
     .test_mode  (1'b0),
     .scan_en    (1'b0),
-    .scan_in    (80'd0),
+    .scan_in    (scan_in),
     .scan_out   (scan_out),
     .rx_valid   (rx_valid),
     .rx_data    (rx_data),
@@ -73,6 +74,26 @@ module ssbm_tb;
   always begin
     #(rx_period_ns / 2.0 * 1ns);
     clk_rx = ~clk_rx;
+  end
+
+  // --------------------------------------------------------------------------
+  // Scan inputs
+  // --------------------------------------------------------------------------
+
+  // scan_in changes at random on every clk_core edge. With scan_en at 0,
+  // scan_out must stay 0 whatever it carries.
+  logic [31:0] scan_state = 32'h6a09_e667;
+
+  function automatic logic [31:0] next_scan_word();
+    scan_state ^= scan_state << 13;
+    scan_state ^= scan_state >> 17;
+    scan_state ^= scan_state << 5;
+    return scan_state;
+  endfunction
+
+  always @(posedge clk_core) begin
+    #(READY_NS * 1ns);
+    scan_in = 80'({next_scan_word(), next_scan_word(), next_scan_word()});
   end
 
   // --------------------------------------------------------------------------
@@ -424,6 +445,12 @@ module ssbm_tb;
     end
     if (a[6:1] != 6'd0) begin
       fail($sformatf("walk %0d slot %0d: reserved bits %b", walks_done, a[61:55], a[6:1]));
+    end
+
+    // One counted bin gives V = 0 and M1 / M0 = n exactly
+    if (!a[0] && a[13:7] == 7'd1 && (b[31:0] != 32'd0 || b[47:32] != 16'd0)) begin
+      fail($sformatf("walk %0d slot %0d: one bin counted, mean %0d spread %0d (2^-16 bins), expected a whole bin and 0",
+                     walks_done, a[61:55], $signed(b[61:32]), b[31:0]));
     end
 
     matched = 0;
