@@ -2,13 +2,18 @@
 # ssbm.toml : sign-off configuration of the ssbm block
 # ============================================================================
 
-include = "signoff/ssbm.limits.toml"
+include = ["signoff/ssbm.limits.toml", "signoff/ssbm_power.toml"]
 design  = "design.json"
 
+# A run can judge a copy of the results (-D layout=... -D synth=...)
+[vars]
+synth  = "build/synth"
+layout = "build/layout"
+
 [files]
-synth = "build/synth/ssbm.v"
-def   = "build/layout/ssbm_final.def"
-gds   = "build/layout/ssbm_final.gds"
+synth = "$synth/ssbm.v"
+def   = "$layout/ssbm_final.def"
+gds   = "$layout/ssbm_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -66,6 +71,16 @@ stages = 3
 reason = "scan_en enters each OCC through a three-flop synchronizer on the ungated functional clock"
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The feed points under the bump pads are written by the power grid stage of
+# the layout. The committed copy must equal the one of the current floorplan.
+[[rebuilt]]
+committed = "signoff/ssbm_power.toml"
+built     = "build/layout/reports/asap7/ssbm/base/power_sources.toml"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
@@ -74,3 +89,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched after the floorplan, which moves each scan output gate onto its chain's last flop"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["rx_tag[13]", "rx_tag[14]", "rx_tag[15]"]
+reason = "reserved tag bits, which the interface specification (Table 3.2) requires to be 0 and the block ignores"
