@@ -58,17 +58,34 @@ modes  = ["func"]
 reason = "asynchronous resets, released by a two-flop synchronizer in each domain that they reach"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_rx_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester drives both resets on clk_shift"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["scan_en"]
+modes  = ["shift"]
 to     = ["u_occ_core.u_sync_scan_en.stage*", "u_occ_rx.u_sync_scan_en.stage*"]
 stages = 3
 reason = "scan_en enters each OCC through a three-flop synchronizer on the ungated functional clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo.wr_gray", "u_fifo.rd_gray"]
+reason = "FIFO pointers in Gray code, so a pointer sampled while it changes is off by one position at most; two-flop synchronizer a bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_report.snap_req_tgl", "u_ingress.snap_ack_tgl"]
+reason = "status snapshot request and acknowledge cross as toggles, never as single-cycle pulses; two-flop synchronizer each"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo.words"]
+to     = ["u_parser.word"]
+reason = "FIFO words are read only below the synchronized write pointer, so a word is stable for at least two clk_core cycles before it is read"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ingress.snap_received", "u_ingress.snap_dropped"]
+to     = ["u_report.status_received", "u_report.status_rx_dropped"]
+reason = "rx counters are copied into held registers before the acknowledge toggles, and the report reads them only after the synchronized acknowledge"
 
 # ----------------------------------------------------------------------------
 # Power
