@@ -57,7 +57,9 @@ set_false_path -hold -from $held_counts -to [get_clocks clk_core]
 # Resets
 # ----------------------------------------------------------------------------
 
-if {$ssbm_mode in {func flow}} {
+# The flow times the raw resets as the tester's shift-mode inputs instead,
+# so that repair pads their removal at the synchronizers
+if {$ssbm_mode eq "func"} {
   set reset_ports [get_ports {rst_core_n rst_rx_n}]
   set reset_pins  [get_pins {u_rst_*.u_first/RESETN u_rst_*.u_second/SETN}]
 

@@ -46,7 +46,28 @@ set_max_delay 6034.5 -from $scan_inputs -to [get_clocks clk_rx]
 # In shift the report outputs are strobed on clk_shift, as the shift SDC
 # times them. Here they carry only their functional budget on clk_core, which
 # a path launched by clk_shift never meets at the tester.
-set_false_path -from [get_clocks clk_shift] -to [get_ports {rpt_tdata* rpt_tvalid rpt_tlast}]
+set_false_path -from [get_clocks clk_shift] -through [get_ports {rpt_tdata* rpt_tvalid rpt_tlast}] -to [get_clocks clk_core]
 # scan_out moves only while scan_en is high, so from a functional clock it
 # keeps the shift period less the tester's strobe
 set_max_delay 6000 -from [get_clocks {clk_core clk_rx}] -to [get_ports scan_out*]
+
+# ----------------------------------------------------------------------------
+# Shift budgets
+# ----------------------------------------------------------------------------
+
+# In shift every port is driven and strobed by the tester on clk_shift. Its
+# budgets are added to the functional ones, so that repair also pads the
+# shift mode's short paths (raw resets into the reset synchronizers, rx
+# inputs into the ingress registers).
+set tester_clock   [at_mean_arrival clk_shift]
+set tester_inputs  [get_ports {rst_core_n rst_rx_n test_mode rx_valid rx_data* rx_tag* rpt_tready}]
+set tester_outputs [get_ports {rpt_tdata* rpt_tvalid rpt_tlast}]
+set_input_delay  {*}$tester_clock -max 4000 -add_delay $tester_inputs
+set_input_delay  {*}$tester_clock -min 0    -add_delay $tester_inputs
+set_output_delay {*}$tester_clock -max 4000 -add_delay $tester_outputs
+set_output_delay {*}$tester_clock -min 0    -add_delay $tester_outputs
+
+# The tester's shift-mode inputs are captured by clk_shift alone, since the
+# functional gates are shut while it drives them. Their functional budgets
+# above stay as they are.
+set_false_path -setup -from [get_clocks clk_shift] -through $tester_inputs -to [get_clocks {clk_core clk_rx}]
