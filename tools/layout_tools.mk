@@ -7,4 +7,3 @@
 # OpenROAD cannot read laypnr's databases (pictures go through a DEF).
 LAYOUT_PNR_EXE     ?= $(shell command -v laypnr)
 LAYOUT_OPENROAD    ?= $(shell command -v openroad)
-LAYOUT_PNR_VERSION  = $(shell $(LAYOUT_PNR_EXE) -version 2>/dev/null | head -1)

@@ -3,7 +3,6 @@
 # ============================================================================
 
 SYNTH_EXE  := gatesyn
-SIM_EXE    := poppy
 EQUIV_EXE  := eqcheck
 
 # ----------------------------------------------------------------------------
@@ -26,29 +25,23 @@ $(COUNT_DIR)/ssbm.v: $(COUNT_DIR)/inputs.stamp
 	grep -E 'FLOW-04[0-2]' $(COUNT_DIR)/synth.log
 
 # The router's command lines stand in tools/layout_tools.mk, which
-# flow/layout.mk includes
-
-
-# ----------------------------------------------------------------------------
-# Simulation
-# ----------------------------------------------------------------------------
-
-# $(call simulate_four_state,FILE_LIST,TOP,SEED)
-simulate_four_state = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3)
+# flow/layout.mk includes, and the simulator's in tools/simulator.sh and
+# tools/checks_tools.sh
 
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 
+# $(call equiv_liberty,FILES): a quoted list for the job file
 comma := ,
-EQUIV_LIBERTY = $(subst ' ','$(comma) ',$(patsubst %,'%',$(SLOW_LIBS)))
+equiv_liberty = $(subst ' ','$(comma) ',$(patsubst %,'%',$(1)))
 
 # $(call equiv_reference,JOB_DIR,EXTRA_OPTIONS): the RTL as word-level cells
 equiv_reference = $(SYNTH_EXE) ref --top ssbm $(foreach lib,$(SLOW_LIBS),--lib $(lib)) -G LANES=$(LANES) \
                     $(2) -o $(1)/in/ssbm_ref.v --findings $(1)/in/findings.txt $(RTL_FILES) > $(1)/reference.log 2>&1
 
-# $(call equiv_job,JOB_DIR,CONSTANTS,HINTS)
-equiv_job = sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@CONSTANTS@|$(2)|" -e "s|@HINTS@|$(3)|" \
+# $(call equiv_job,JOB_DIR,CONSTANTS,HINTS,LIBERTY)
+equiv_job = sed -e "s|@LIBERTY@|$(call equiv_liberty,$(4))|" -e "s|@CONSTANTS@|$(2)|" -e "s|@HINTS@|$(3)|" \
               -e "s|@THREADS@|$(THREADS)|" tools/equiv_job.yaml > $(1)/job.yaml
 
 # Only exit 0 is a pass: 1 is a difference and 2 no answer
@@ -62,16 +55,19 @@ $(EQUIV_DIR)/synth/pass: $(EQUIV_DIR)/synth/inputs.stamp
 	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/synth/in/ssbm.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/synth/in/stages
 	$(call equiv_reference,$(EQUIV_DIR)/synth,)
-	$(call equiv_job,$(EQUIV_DIR)/synth,,'in/stages')
+	$(call equiv_job,$(EQUIV_DIR)/synth,,'in/stages',$(SLOW_LIBS))
 	$(call equiv_run,$(EQUIV_DIR)/synth)
 	touch $@
 
 # Last netlist of the layout, compared in functional mode with scan_en low.
-# The scan outputs are rewired by stitching, so they leave both sides.
+# The scan outputs are rewired by stitching, so they leave both sides. The
+# stages of synthesis guide this proof too: without them it took twenty
+# times as long.
 $(EQUIV_DIR)/layout/pass: $(EQUIV_DIR)/layout/inputs.stamp
 	rm -rf $(EQUIV_DIR)/layout/in $@ && mkdir -p $(EQUIV_DIR)/layout/in
 	tclsh scripts/drop_outputs.tcl $(LAYOUT_FINAL_NETLIST) $(EQUIV_DIR)/layout/in/ssbm.v scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/layout/in/stages
 	$(call equiv_reference,$(EQUIV_DIR)/layout,--remove-port scan_out)
-	$(call equiv_job,$(EQUIV_DIR)/layout,scan_en: 0,)
+	$(call equiv_job,$(EQUIV_DIR)/layout,scan_en: 0,'in/stages',$(SLOW_LIBS) $(SLVT_LIBS))
 	$(call equiv_run,$(EQUIV_DIR)/layout)
 	touch $@
