@@ -39,6 +39,14 @@ SLOW_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
              $(LIB_DIR)/fakeregfile_128x64.lib \
              $(LIB_DIR)/fakeregfile_64x64.lib
 
+# Timing repair in the layout also takes SLVT cells, which the proof of the
+# layout's netlist needs
+SLVT_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+             $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
+
 # ----------------------------------------------------------------------------
 # Names shared with the layout
 # ----------------------------------------------------------------------------
@@ -100,7 +108,7 @@ $(EQUIV_DIR)/synth/inputs.stamp: FORCE $(SYNTH_NETLIST)
 equiv-layout: $(EQUIV_DIR)/layout/pass
 
 $(EQUIV_DIR)/layout/inputs.stamp: FORCE
-	@$(STAMP) $@ 'lanes $(LANES) $(SLOW_LIBS)' $(LAYOUT_FINAL_NETLIST) $(RTL_FILES) tools/equiv_job.yaml \
+	@$(STAMP) $@ 'lanes $(LANES) $(SLOW_LIBS) $(SLVT_LIBS)' $(LAYOUT_FINAL_NETLIST) $(RTL_FILES) tools/equiv_job.yaml \
 	  scripts/drop_outputs.tcl
 
 # ----------------------------------------------------------------------------
@@ -119,9 +127,12 @@ EARLY_INPUT = $(if $(wildcard $(LAYOUT_PLACED_DEF)),$(LAYOUT_PLACED_DEF),$(SYNTH
 early: synth
 	$(SIGNOFF) --early $(EARLY_INPUT) -j $(THREADS) --out $(BUILD)/signoff/early
 
-# Counts and slack that the layout reports, against signoff/pending
+# Counts and slack that the layout reports, against the list of open items
+# (the sign-off tool takes one list, in signoff/ or tb/)
+PENDING := $(firstword $(wildcard signoff/pending tb/pending))
+
 layout-gate:
-	tclsh scripts/layout_gate.tcl $(LAYOUT_CHECKS) signoff/pending
+	tclsh scripts/layout_gate.tcl $(LAYOUT_CHECKS) $(PENDING)
 
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
@@ -131,8 +142,7 @@ layout-gate:
 # in turn (scripts/run_steps.sh). Every target runs even when an earlier one
 # fails, and the last line counts them.
 CI_STEPS ?= synth \
-            equiv,bench>mutants^bench,layout-ci>layout-gate>layout-check \
-            early,equiv-layout
+            equiv,bench>mutants^bench,layout-ci>layout-gate>layout-check>equiv-layout>early
 
 ci:
 	@scripts/run_steps.sh $(CI_DIR) $(foreach stage,$(CI_STEPS),'$(stage)')

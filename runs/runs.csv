@@ -1,3 +1,16 @@
 run,date,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um2
 synth_r1_lanes1,2026-12-22,1cda485,synthesis,-0.033,,,,,111711,33315
 synth_r1_lanes2,2026-12-22,1cda485,synthesis,-0.037,,,,,155492,40800
+layout_r1,2026-12-22,63d6c49,cts,-0.073,-3.478,-0.119,,,212228,48783
+layout_r2,2026-12-22,63d6c49,cts (SDC copy with cross-clock hold false),,,,,,,
+layout_r3,2026-12-22,db376ae,detailed route (931 violations left),0.010,0.000,0.010,48,931,127618,37134
+layout_r4,2026-12-22,db376ae,views,0.015,0.000,0.006,11,0,132348,37557
+layout_r5,2026-12-22,db376ae,views,0.015,0.000,0.006,11,0,132348,37557
+layout_r6,2026-12-22,db376ae,views,0.012,0.000,-0.012,164,0,125849,37103
+layout_r7,2026-12-22,db376ae,views,0.013,0.000,0.000,77,0,122978,36822
+synth_r2_lanes1,2026-12-22,c67954e,synthesis,-0.032,,,,,111932,33368
+synth_r2_lanes2,2026-12-22,c67954e,synthesis,-0.034,,,,,156229,40857
+layout_r8,2026-12-22,ff5aaa6,views (46 forked chains),0.019,0.000,0.010,19,0,122164,36762
+layout_r9,2026-12-22,ff5aaa6,views,0.027,0.000,0.004,14,0,122163,36761
+layout_r10,2026-12-22,ff5aaa6,views,0.024,0.000,0.014,22,0,140207,38122
+layout_r11,2026-12-22,ff5aaa6,views,0.013,0.000,0.012,6,0,140381,38069

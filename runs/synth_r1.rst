@@ -2,9 +2,9 @@
 .. synth_r1.rst : first synthesis of the full RTL, both lane counts
 .. ============================================================================
 
-=======================================
+============================================
 Run synth_r1: trial synthesis, LANES 1 and 2
-=======================================
+============================================
 
 1 Run
 =====

@@ -6,7 +6,7 @@
 #
 # CHECKS holds one figure a line, a name and a number, as the layout writes
 # it after detailed routing. The counts must be 0. Router violations and
-# negative slack pass only while signoff/pending lists them.
+# negative slack pass only while the list of open items names them.
 
 lassign $argv checks_path pending_path
 

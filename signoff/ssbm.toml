@@ -57,13 +57,9 @@ from   = ["rst_core_n", "rst_rx_n"]
 modes  = ["func"]
 reason = "asynchronous resets, released by a two-flop synchronizer in each domain that they reach"
 
-[[crossing]]
-scheme = "synchroniser"
-from   = ["scan_en"]
-modes  = ["shift"]
-to     = ["u_occ_core.u_sync_scan_en.stage*", "u_occ_rx.u_sync_scan_en.stage*"]
-stages = 3
-reason = "scan_en enters each OCC through a three-flop synchronizer on the ungated functional clock"
+# scan_en into each OCC's synchronizer has no entry: the crossing search
+# holds scan_en at 0, as [[inserted]] states, so it never meets that path. The
+# shift SDC bounds it at 4 ns plus one period of the OCC's clock.
 
 [[crossing]]
 scheme = "synchroniser"
@@ -95,7 +91,7 @@ reason = "rx counters are copied into held registers before the acknowledge togg
 # the layout. The committed copy must equal the one of the current floorplan.
 [[rebuilt]]
 committed = "signoff/ssbm_power.toml"
-built     = "build/layout/reports/asap7/ssbm/base/power_sources.toml"
+built     = "$layout/reports/asap7/ssbm/base/power_sources.toml"
 
 # ----------------------------------------------------------------------------
 # Scan
