@@ -461,7 +461,7 @@ their own.
 -----------
 
 The sign-off draw over all modules catches 24 of 30, under the bar of 26,
-and the miss stands in tb/pending. The control draw catches 17 of 20. Table
+and the miss stands in signoff/pending. The control draw catches 17 of 20. Table
 5.1 gives the mutants of the first draw that no run catches, and why.
 
 .. table:: Table 5.1 Surviving mutants
