@@ -26,28 +26,38 @@ proc m9_straps { net } {
   return $straps
 }
 
-# Pads in a checkerboard: a lattice of half the bump pitch centred on the
-# die, VDD where both lattice indices are even and VSS where both are odd,
-# so that each rail's pads stand at the bump pitch. A pad feeds every strap
-# of its rail under its footprint, at three points along each strap.
-set step    [expr { $pitch / 2.0 }]
-set columns [expr { int(floor(($die_w - $pad) / $step)) + 1 }]
-set rows    [expr { int(floor(($die_h - $pad) / $step)) + 1 }]
-set x_start [expr { ($die_w - ($columns - 1) * $step) / 2.0 }]
-set y_start [expr { ($die_h - ($rows - 1) * $step) / 2.0 }]
+# Pads in alternating rows: each rail has a lattice at the bump pitch centred
+# on the die, VDD's moved a quarter pitch north and VSS's a quarter pitch
+# south, so that the rows of the two rails alternate half a pitch apart in the
+# same columns. The diagonal checkerboard used before left each rail 45 um
+# from two die edges (62 um at the corners, 2.3% and 2.4% drop by sign-off's
+# method on r12); the rows leave 32.6 um east and west and 17.9 or 42.9 um
+# north and south (2.1% on both rails). A pad feeds every strap of its rail
+# under its footprint, at three points along each strap.
+set quarter [expr { $pitch / 4.0 }]
+set columns [expr { int(floor(($die_w - $pad) / $pitch)) + 1 }]
+set rows    [expr { int(floor(($die_h - $pad - 2 * $quarter) / $pitch)) + 1 }]
+set x_start [expr { ($die_w - ($columns - 1) * $pitch) / 2.0 }]
+set y_centre [expr { ($die_h - ($rows - 1) * $pitch) / 2.0 }]
 
+# The project keeps this file as signoff/ssbm_power.toml, so it carries that
+# file's banner
 set toml [open $::env(REPORTS_DIR)/power_sources.toml w]
+puts $toml "# [string repeat = 76]"
+puts $toml "# ssbm_power.toml : supply feed points under the bump pads"
+puts $toml "# [string repeat = 76]"
+puts $toml ""
 puts $toml {[power]}
 set pads [open $::env(REPORTS_DIR)/bumps.txt w]
 puts $pads [format "%-4s %9s %9s" net x_um y_um]
-foreach net_name {VDD VSS} parity {0 1} {
+foreach net_name {VDD VSS} shift [list $quarter [expr { -$quarter }]] {
   set net    [$block findNet $net_name]
   set straps [m9_straps $net]
   set points {}
-  for { set column $parity } { $column < $columns } { incr column 2 } {
-    for { set row $parity } { $row < $rows } { incr row 2 } {
-      set x [expr { $x_start + $column * $step }]
-      set y [expr { $y_start + $row * $step }]
+  for { set column 0 } { $column < $columns } { incr column } {
+    for { set row 0 } { $row < $rows } { incr row } {
+      set x [expr { $x_start + $column * $pitch }]
+      set y [expr { $y_centre + $shift + $row * $pitch }]
       puts $pads [format "%-4s %9.3f %9.3f" $net_name $x $y]
       foreach strap $straps {
         lassign $strap x0 x1 y0 y1

@@ -67,3 +67,44 @@ proc ssbm_is_kit_cell { inst } {
   }
   return [regexp {^g_scan_out\[\d+\]\.u_scan_out\.u_gate$} $name]
 }
+
+# The flow's port buffering skips a port whose loads include kept kit
+# cells, such as the scan output gates and the reset synchronizers, so such
+# ports are buffered here. A buffer stands at the port and takes over the
+# port's side of the net; an input can take several in a row.
+proc ssbm_buffer_port { block port_net name { stages 1 } } {
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set bterm  [lindex [$port_net getBTerms] 0]
+  set core   [$block getCoreArea]
+  set box    [$bterm getBBox]
+  set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) }]
+  set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) }]
+  set input [expr { [$bterm getIoType] == "INPUT" }]
+  set net $port_net
+  for { set stage 1 } { $stage <= ($input ? $stages : 1) } { incr stage } {
+    set suffix [expr { $stage == 1 ? "" : "_$stage" }]
+    set buffer [odb::dbInst_create $block $master "${name}_port_buffer$suffix"]
+    set inner  [odb::dbNet_create $block "${name}_port_net$suffix"]
+    foreach iterm [$net getITerms] {
+      if { $input && [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $inner
+      $inst setDoNotTouch $kept
+    }
+    if { $input } {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+      set net $inner
+    } else {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}

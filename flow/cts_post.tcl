@@ -252,6 +252,15 @@ foreach iterm $hung {
 close $report
 puts "Clock: [llength $hung] early sinks hung on the register trees behind [llength $groups] buffers"
 
+# Supplies of the new buffers
+global_connect
+
+# ----------------------------------------------------------------------------
+# Scan chains in clock order
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/scan_reorder.tcl
+
 # ----------------------------------------------------------------------------
 # Timing repair with the tree in place
 # ----------------------------------------------------------------------------

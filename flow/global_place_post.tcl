@@ -1,5 +1,5 @@
 # ============================================================================
-# global_place_post.tcl : OCCs at their clock pins, then scan chains
+# global_place_post.tcl : OCCs at their pins, port buffers, scan chains
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
@@ -24,5 +24,30 @@ foreach {occ port} {u_occ_core clk_core u_occ_rx clk_rx} {
   }
   puts "Clock: $moved cells of $occ gathered at $port"
 }
+
+# Ports without a port buffer
+# The scan ports are left to the stitching, which changes their loads, and
+# the clock ports to the tree.
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net  [$bterm getNet]
+  if { $net == "NULL" || [regexp {^(clk_|scan_in|scan_out)} $name]
+       || [lsearch {POWER GROUND} [$bterm getSigType]] >= 0 } {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if { ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]] } {
+      set bare 1
+    }
+  }
+  if { $bare } {
+    regsub -all {[^A-Za-z0-9]+} $name _ label
+    ssbm_buffer_port $block $net $label
+    incr buffered
+  }
+}
+puts "Ports: $buffered buffered by hand"
 
 source $::env(FLOW_DIR)/scan_stitch.tcl

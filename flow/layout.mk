@@ -41,7 +41,8 @@ LAYOUT_FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_COMMON_INPUTS
   flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/bumps.tcl
 LAYOUT_PLACE_INPUTS = $(LAYOUT_STAMPS)/floorplan flow/place.mk flow/global_place_post.tcl \
   flow/scan_stitch.tcl
-LAYOUT_CTS_INPUTS   = $(LAYOUT_STAMPS)/place flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
+LAYOUT_CTS_INPUTS   = $(LAYOUT_STAMPS)/place flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl \
+  flow/scan_reorder.tcl
 LAYOUT_ROUTE_INPUTS = $(LAYOUT_STAMPS)/cts flow/route.mk flow/route_pre.tcl flow/route_post.tcl \
   flow/write_netlist.tcl
 LAYOUT_FINAL_INPUTS = $(LAYOUT_STAMPS)/route flow/finish.mk flow/final_post.tcl

@@ -53,11 +53,13 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 \
   -offset [expr { 0.513 + 2.7 + 5.4 * floor(($cy1 - $cy0 - $band) / 5.4) }] -number_of_straps $m6_count
 
 # Upper mesh
-# Each rail has an M9 strap every 8 um, so that every 16 um bump pad lies
-# over two straps of its own rail.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 12.5 -offset 3.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+# Sign-off read 3.5% on VDD and 3.9% on VSS at register files near the die
+# edges with 1.6 um M8 and M9 straps every 8 um and M7 every 12.5 um. M8 and
+# M9 straps are now at M8's widest (2 um) every 6 um, and M7 every 6.25 um.
+# Each rail then has two or three M9 straps under every 16 um bump pad.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 6.25 -offset 3.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -14,16 +14,14 @@ foreach name {fakeram7_256x256 fakeregfile_128x64 fakeregfile_64x64} {
 }
 read_def $::env(DEF_FILE)
 
-# Cells, macros and signal wires, without the grid and the fill. The view
+# Cells, macros, blockages and pins, without wires, grid and fill. The view
 # settings need the GUI, which runs the procedure and closes.
 proc ssbm_picture { } {
   gui::fit
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Instances/*" visible true
-  gui::set_display_controls "Nets/*" visible true
-  gui::set_display_controls "Nets/Power" visible false
-  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Instances/Blockages" visible true
@@ -31,7 +29,7 @@ proc ssbm_picture { } {
   gui::set_display_controls "Misc/Detailed view" visible true
   set block  [ord::get_db_block]
   set height [expr { double([[$block getDieArea] dy]) / [$block getDbUnitsPerMicron] }]
-  save_image -resolution [expr { $height / 700.0 }] $::env(PNG_FILE)
+  save_image -resolution [expr { $height / 480.0 }] $::env(PNG_FILE)
 }
 
 gui::show ssbm_picture false

@@ -69,24 +69,28 @@ place_column $east [expr { $die_w - 0.096 }] $ymid
 # South: clocks and test next to the core OCC, then the scan ports
 # ----------------------------------------------------------------------------
 
-# The clock group takes the free stretch nearest the middle of the die,
-# where the core OCC stands. Scan ports fill the other stretches from west to
-# east, each chain's input beside its output.
+# The clock group stands in the free stretch nearest the middle of the die,
+# as near the middle as the stretch allows, and the core OCC above it. Scan
+# ports fill the rest of the stretches from west to east, each chain's input
+# beside its output.
 set plan  [ssbm_macro_plan $block]
 set spans [ssbm_south_spans $block $plan]
 set xmid  [expr { $die_w / 2.0 }]
 set best  0
+set best_distance 1e30
 foreach span $spans index [lsearch -all $spans *] {
   lassign $span x0 x1
-  lassign [lindex $spans $best] b0 b1
-  if { abs(($x0 + $x1) / 2 - $xmid) < abs(($b0 + $b1) / 2 - $xmid) } {
+  set distance [expr { max(0.0, max($x0 - $xmid, $xmid - $x1)) }]
+  if { $distance < $best_distance } {
     set best $index
+    set best_distance $distance
   }
 }
 lassign [lindex $spans $best] x0 x1
 set clock_group {scan_en test_mode clk_shift clk_core rst_core_n}
-set middle [expr { ($x0 + $x1) / 2.0 }]
-set first  [expr { $middle - ([llength $clock_group] + 1) * $pitch / 2.0 }]
+set half   [expr { ([llength $clock_group] + 1) * $pitch / 2.0 }]
+set middle [expr { min(max($xmid, $x0 + $half + $pitch), $x1 - $half - $pitch) }]
+set first  [expr { $middle - $half }]
 place_row $clock_group [list [list $first $x1]]
 set last [expr { $first + ([llength $clock_group] + 1) * $pitch }]
 

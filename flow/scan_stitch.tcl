@@ -32,31 +32,6 @@ proc hilbert_index { x y } {
   return $index
 }
 
-# The flow's port buffering skips the kept scan output gates, so these ports
-# are buffered here. The buffer stands at the port and takes over the port's
-# side of the net.
-proc buffer_port { block port_net name } {
-  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-  set buffer [odb::dbInst_create $block $master "${name}_port_buffer"]
-  set inner  [odb::dbNet_create $block "${name}_port_net"]
-  set bterm  [lindex [$port_net getBTerms] 0]
-  foreach iterm [$port_net getITerms] {
-    $iterm disconnect
-    $iterm connect $inner
-  }
-  if { [$bterm getIoType] == "INPUT" } {
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $inner
-  } else {
-    [$buffer findITerm A] connect $inner
-    [$buffer findITerm Y] connect $port_net
-  }
-  set box  [$bterm getBBox]
-  set core [$block getCoreArea]
-  $buffer setLocation [expr { max([$box xMin], [$core xMin]) }] [$core yMin]
-  $buffer setPlacementStatus PLACED
-}
-
 proc is_sync_first_stage { inst } {
   return [regexp {u_sync[^.]*\.stage\[0\]} [ssbm_plain_name $inst]]
 }
@@ -185,14 +160,16 @@ foreach entry [lsort -real -index 0 $built] {
   $tail_a connect $previous
   $gate setDoNotTouch 1
 
+  # The chain's first flop becomes the latest-clocked one of the chain
+  # once the chains are reordered after the tree, and the port gives it
+  # hold only against the tree's mean arrival. Three buffers at the port add
+  # about 25 ps at the fast corner to a path with 4 ns to spare.
   if { [llength [$head getBTerms]] == 1 } {
-    buffer_port $block $head "scan_in_$index"
+    ssbm_buffer_port $block $head "scan_in_$index" 3
   }
   set out_net [[$gate findITerm Y] getNet]
   if { [llength [$out_net getBTerms]] == 1 } {
-    $gate setDoNotTouch 0
-    buffer_port $block $out_net "scan_out_$index"
-    $gate setDoNotTouch 1
+    ssbm_buffer_port $block $out_net "scan_out_$index"
   }
 
   set domain [string range $source 6 end]
@@ -205,5 +182,8 @@ foreach entry [lsort -real -index 0 $built] {
 }
 close $report
 close $order
+
+# Supplies of the port buffers
+global_connect
 
 puts "Scan: $total flops in $chains chains, [dict size $domains] domains"

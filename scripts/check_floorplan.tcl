@@ -88,17 +88,20 @@ proc clock_source { iterm } {
   return none
 }
 
-# Instance that a net leads to through buffers, with the pin it enters
-proc loads_through_buffers { net } {
+# Pins that a net leads to through buffers and inverters, which repair
+# puts on long scan wires in pairs
+proc loads_through_buffers { net { inverted 0 } } {
   set found {}
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] } {
       continue
     }
-    set inst [$iterm getInst]
-    if { [regexp {^BUF} [[$inst getMaster] getName]] } {
-      set found [concat $found [loads_through_buffers [[$inst findITerm Y] getNet]]]
-    } else {
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(BUF|INV)} $master] } {
+      set flip [expr { $inverted ^ [string match INV* $master] }]
+      set found [concat $found [loads_through_buffers [[$inst findITerm Y] getNet] $flip]]
+    } elseif { !$inverted } {
       lappend found $iterm
     }
   }
@@ -317,7 +320,16 @@ proc check_placed { } {
   }
   verdict [expr { $inside == 0 }] macro_halos "$inside cells within 1.08 um of a macro"
 
-  # Chains, traced from each scan input
+  # The chains are checked on the last layout given, since the order
+  # changes after the tree
+  if { ![info exists ::env(ROUTED_DEF)] || $::env(ROUTED_DEF) == "" } {
+    check_chains $block
+  }
+}
+
+# Chains traced from each scan input, against the stitcher's report
+proc check_chains { block } {
+  global targets
   set flops [dict create]
   foreach inst [$block getInsts] {
     if { [$inst findITerm SI] != "NULL" } {
@@ -430,23 +442,33 @@ proc check_routed { } {
   global targets
   load_layout $::env(ROUTED_DEF)
   set block [ord::get_db_block]
+  check_chains $block
 
+  # Signal wiring above M7, read from the DEF's NETS section
   set high 0
-  foreach net [$block getNets] {
-    if { [$net isSpecial] || [lsearch {POWER GROUND} [$net getSigType]] >= 0 } {
+  set section ""
+  set flagged 0
+  set channel [open $::env(ROUTED_DEF)]
+  while { [gets $channel line] >= 0 } {
+    if { [regexp {^(SPECIALNETS|NETS)\s} $line -> section] } {
       continue
     }
-    set wire [$net getWire]
-    if { $wire == "NULL" } {
+    if { [string match "END *NETS*" $line] } {
+      set section ""
       continue
     }
-    foreach shape [$wire getShapes] {
-      if { [regexp {^(M8|M9|Pad)$} [[$shape getTechLayer] getName]] } {
-        incr high
-        break
-      }
+    if { $section != "NETS" } {
+      continue
+    }
+    if { [regexp {^\s*- } $line] } {
+      set flagged 0
+    }
+    if { !$flagged && [regexp {(ROUTED|NEW)\s+(M8|M9|Pad)\s} $line] } {
+      incr high
+      set flagged 1
     }
   }
+  close $channel
   verdict [expr { $high == 0 }] signal_layers "$high signal nets above [dict get $targets top_layer]"
 
   set cells 0

@@ -129,8 +129,8 @@ between die and core. Table 3.1 gives the groups.
    =====  =====  ============================================  ====  ==============================
    west   M4     rx_data, rx_tag, clk_rx, rst_rx_n, rx_valid   83    centred on the edge, 31.9 um
    east   M4     rpt_tdata, rpt_tvalid, rpt_tlast, rpt_tready  67    centred on the edge, 25.7 um
-   south  M5     scan_en, test_mode, clk_shift, clk_core,      5     middle of the free stretch
-                 rst_core_n                                          nearest the die's middle
+   south  M5     scan_en, test_mode, clk_shift, clk_core,      5     as near the die's middle as
+                 rst_core_n                                          the free stretches allow
    south  M5     scan_in[i] beside scan_out[i], i = 0 to 79    160   the other free stretches,
                                                                      west to east
    =====  =====  ============================================  ====  ==============================
@@ -162,9 +162,9 @@ and pitches are in um, and each pitch holds one VDD and one VSS strap.
    M5      0.12   0.072    2.16   over every macro (its macro grid)
    M6      0.288  0.096    5.4    whole core
    M6      0.288  0.096    5.4    added, offset 2.7, over each lane band
-   M7      0.544  0.544    12.5   whole core
-   M8      1.6    2.4      8.0    whole core
-   M9      1.6    2.4      8.0    whole core, block supply pins
+   M7      0.544  0.544    6.25   whole core
+   M8      2.0    1.0      6.0    whole core
+   M9      2.0    1.0      6.0    whole core, block supply pins
    ======  =====  =======  =====  ==========================================
 
 The west part holds the lanes and every register file, so its M5 straps
@@ -182,14 +182,19 @@ flow's own analysis.
 The bumps are 16 um pads on M9 at a 50 um pitch for each rail. They stand
 on a lattice of 25 um centred on the die, VDD where both lattice indices
 are even and VSS where both are odd, so the two rails form a checkerboard
-with each rail at 50 um. With an M9 strap of each rail every 8 um, every
-pad lies over two straps of its own rail. The feed points for the sign-off
-drop analysis are three points on each such strap under the pad (at the
-pad's centre and 1 um inside its two ends). The PDN stage writes them as
+with each rail at 50 um. With an M9 strap of each rail every 6 um, every
+pad lies over two or three straps of its own rail. The feed points for the
+sign-off drop analysis are three points on each such strap under the pad
+(at the pad's centre and 1 um inside its two ends). The PDN stage writes them as
 ``[power]`` sources in ``power_sources.toml`` and the pad list in
 ``bumps.txt``, both in the layout's report folder (``flow/bumps.tcl``).
 
 The drop limit is 3% of the supply on each rail. At 0.7 V that is 21 mV.
+With 1.6 um M8 and M9 straps every 8 um and M7 every 12.5 um, sign-off read
+3.5% on VDD and 3.9% on VSS, at register files near the west and north
+edges, where the nearest pad of a rail stands up to 40 um away. M8 and M9
+carry the current to those corners, so they were widened to M8's widest
+(2 um, every 6 um) and M7 was doubled.
 
 5 Clocks
 ========
@@ -267,9 +272,19 @@ ends on its nearest other flop. The chains are ordered west to east by
 their centre and take the scan ports of the same order. Each chain's last
 QN goes to pin A of its scan output gate. Both scan ports of a chain get a
 BUFx2 at the port, because the flow's port buffering passes over the kept
-scan output gates. The report ``scan_chains.rpt`` lists each chain's
-domain, length and first and last flop, and ``scan_chains_order.txt`` every
-flop in shift order.
+scan output gates. A scan input gets three in a row, about 25 ps at FF: the
+reordering below makes the chain's first flop its latest-clocked one,
+while the port's budget counts from the tree's mean arrival.
+
+Once the tree stands, each chain keeps its flops and ports but is
+reordered (``flow/scan_reorder.tcl``): its flops are grouped by the leaf net
+of the tree that clocks them, the groups follow each other in order of
+falling clock latency, and the flops of a group keep their stitching order.
+In shift no flop then captures much later than the flop that feeds it, so
+the scan inputs need few hold buffers, and the wires stay inside the
+chain's patch. The report ``scan_chains.rpt`` lists each chain's domain,
+length and first and last flop, and ``scan_chains_order.txt`` every flop in
+shift order, both as reordered.
 
 The limit of 450 flops a chain holds 36,000 flops on 80 chains.
 
@@ -289,15 +304,16 @@ stage with it. Table 7.1 lists the stages.
    floorplan  config, floorplan   floorplan_pre, pins, scan_swap, macros,     ssbm_floorplan.def
                                   tapcell, pdn, bumps
    place      place               global_place_post (OCCs), scan_stitch       ssbm_placed.def
-   cts        cts                 cts_pre, cts_post                           ssbm_cts.def
+   cts        cts                 cts_pre, cts_post, scan_reorder             ssbm_cts.def
    route      route               route_pre, route_post                       ssbm_routed.def,
                                                                               ssbm_routed.v
    final      finish              final_post                                  ssbm_final.def, .gds
    views                          views                                       views/
    =========  ==================  ==========================================  ==========================
 
-Setup and hold are repaired at both corners (SS and FF) with a hold margin
-of 10 ps. After the tree the constraints are read again, so that the port
+Setup and hold are repaired at both corners (SS and FF), with a hold
+margin of 10 ps after the tree and 20 ps at global route, because detailed
+routing took about 10 ps of hold slack from the repaired paths. After the tree the constraints are read again, so that the port
 budgets take the tree's mean arrival. Signals route on M2 to M7 and clocks
 on M5 to M7. The kit has no antenna rules, so the antenna rounds find
 nothing to mend, and it has no metal fill for this flow, so the fill
@@ -341,7 +357,8 @@ OpenROAD session of its own. A part that cannot run counts as failed.
 port to every register and macro clock pin and the skew of each tree, in
 each mode at SS and FF, with the final parasitics. Each mode's SDC holds an
 OCC gate's enable by case analysis, after which the timer passes no edge
-through the gate, so the script creates one clock at a time on its port and
-times the gate that the mode opens: clk_core and clk_rx through the
-functional gates in func and capture, clk_shift through the shift gates in
-shift.
+through the gate, so the script creates one clock at a time on its port,
+holds the other clock ports at 0 and times the gate that the mode opens:
+clk_core and clk_rx through the functional gates in func and capture,
+clk_shift through the shift gates in shift. Each clock is timed in an
+OpenROAD session of its own.
