@@ -116,7 +116,7 @@ $(EQUIV_DIR)/layout/inputs.stamp: FORCE
 # ----------------------------------------------------------------------------
 
 bench:
-	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench
 
 mutants:
 	$(SIGNOFF) --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
