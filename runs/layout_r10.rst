@@ -2,9 +2,9 @@
 .. layout_r10.rst : current netlist, a forked chain and the hold margin
 .. ============================================================================
 
-=================================================================
+==================================================================
 Runs layout_r8 to layout_r11: current netlist, chains, hold margin
-=================================================================
+==================================================================
 
 1 Runs
 ======

@@ -2,9 +2,9 @@
 .. layout_r4.rst : first routed layout, one lane
 .. ============================================================================
 
-===========================================
+============================================
 Run layout_r4: first routed layout, one lane
-===========================================
+============================================
 
 1 Run
 =====

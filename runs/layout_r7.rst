@@ -2,9 +2,9 @@
 .. layout_r7.rst : scan chains reordered by clock leaf after the tree
 .. ============================================================================
 
-=====================================================
+=======================================================
 Runs layout_r6 and layout_r7: scan order after the tree
-=====================================================
+=======================================================
 
 1 Cause
 =======

@@ -14,3 +14,9 @@ layout_r8,2026-12-22,ff5aaa6,views (46 forked chains),0.019,0.000,0.010,19,0,122
 layout_r9,2026-12-22,ff5aaa6,views,0.027,0.000,0.004,14,0,122163,36761
 layout_r10,2026-12-22,ff5aaa6,views,0.024,0.000,0.014,22,0,140207,38122
 layout_r11,2026-12-22,ff5aaa6,views,0.013,0.000,0.012,6,0,140381,38069
+layout_r12,2026-12-22,ff5aaa6,views,0.021,0.000,0.008,18,0,122675,36988
+layout_r13,2026-12-22,d72e3f2,views,0.010,0.000,0.005,20,0,125039,37191
+layout_r14,2026-12-22,d72e3f2,views (r13 with bumps in rows),0.010,0.000,0.005,20,0,125039,37191
+layout_r15,2026-12-22,588ad2f,views,0.010,0.000,0.005,23,0,125461,37210
+signoff_r1,2026-12-22,3227771,sign-off (whole run),-4.074,,-0.234,,0,132348,
+signoff_r2,2026-12-22,d72e3f2,sign-off (no bench, mutants, drc),-0.449,,,,,125039,37191
