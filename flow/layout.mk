@@ -161,7 +161,7 @@ layout-picture:
 
 layout-check:
 	FLOORPLAN_DEF=$(LAYOUT_DIR)/ssbm_floorplan.def PLACED_DEF=$(LAYOUT_DIR)/ssbm_placed.def \
-	ROUTED_DEF=$(wildcard $(LAYOUT_DIR)/ssbm_final.def) CHAIN_REPORT=$(LAYOUT_REPORTS)/scan_chains.rpt \
+	ROUTED_DEF=$(lastword $(wildcard $(LAYOUT_DIR)/ssbm_routed.def $(LAYOUT_DIR)/ssbm_final.def)) CHAIN_REPORT=$(LAYOUT_REPORTS)/scan_chains.rpt \
 	FLOW_CONFIG=$(LAYOUT_CONFIG) PLATFORM_DIR=$(LAYOUT_PLATFORM) \
 	$(LAYOUT_OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
