@@ -19,24 +19,23 @@ The core height is that of the west column of three 256x256 macros, unless
 the area would then need an aspect (height over width) below 1.0, in which
 case the core is square. The width is the core area over the height,
 rounded up to whole sites. Table 1.1 gives the derivation for the netlist
-at LANES = 1.
+at LANES = 1 (synthesis of 04:46, layout_r15).
 
 .. table:: Table 1.1 Core outline
 
-   =================================  =============  ==========================
-   Quantity                           Value          Derivation
-   =================================  =============  ==========================
-   Standard cells, scan flops in      19,237 um2     17,171 + 2,066 for scan
-   Macros                             16,399 um2     5 x 2,793 + 9 register
-                                                     files
-   Core area                          53,994 um2     35,636 / 0.66
-   Macro column                       256.32 um      3 x 84 + 2 x 2.16
-   Core height                        256.50 um      950 rows of 0.27 um
-   Core width                         210.55 um      53,994 / 256.5, 3,899 sites
-   Aspect                             1.22           limit 1.0 to 1.5
-   Core margin                        2.16 um        8 rows, holds the pins
-   Die                                214.87 x 260.82 um
-   =================================  =============  ==========================
+   =============================  ==================  ==============================
+   Quantity                       Value               Derivation
+   =============================  ==================  ==============================
+   Standard cells, scan flops in  19,267 um2          17,203 + 2,064 for scan
+   Macros                         16,399 um2          5 x 2,793 + 9 register files
+   Core area                      54,047 um2          35,666 / 0.66
+   Macro column                   256.32 um           3 x 84 + 2 x 2.16
+   Core height                    256.50 um           950 rows of 0.27 um
+   Core width                     210.71 um           54,047 / 256.5, in whole sites
+   Aspect                         1.22                limit 1.0 to 1.5
+   Core margin                    2.16 um             8 rows, holds the pins
+   Die                            215.03 x 260.82 um  core and margins
+   =============================  ==================  ==============================
 
 A change of the netlist's area moves the width first. The height grows only
 once the core would be wider than high, which happens above 43,400 um2 of
@@ -179,22 +178,42 @@ flow's own analysis.
 4.2 Bumps and feed points
 -------------------------
 
-The bumps are 16 um pads on M9 at a 50 um pitch for each rail. They stand
-on a lattice of 25 um centred on the die, VDD where both lattice indices
-are even and VSS where both are odd, so the two rails form a checkerboard
-with each rail at 50 um. With an M9 strap of each rail every 6 um, every
-pad lies over two or three straps of its own rail. The feed points for the
+The bumps are 16 um pads on M9 at a 50 um pitch for each rail. Each rail
+has its own lattice at that pitch, centred on the die and moved a quarter
+pitch (12.5 um) north for VDD and south for VSS, so that rows of VDD pads
+and rows of VSS pads alternate 25 um apart in the same columns (9 um
+between pads). With an M9 strap of each rail every 6 um, every pad lies
+over two or three straps of its own rail. The feed points for the
 sign-off drop analysis are three points on each such strap under the pad
 (at the pad's centre and 1 um inside its two ends). The PDN stage writes them as
 ``[power]`` sources in ``power_sources.toml`` and the pad list in
 ``bumps.txt``, both in the layout's report folder (``flow/bumps.tcl``).
+The committed ``signoff/ssbm_power.toml`` is a copy of that file and must
+be copied again whenever the core or the grid changes.
 
 The drop limit is 3% of the supply on each rail. At 0.7 V that is 21 mV.
-With 1.6 um M8 and M9 straps every 8 um and M7 every 12.5 um, sign-off read
-3.5% on VDD and 3.9% on VSS, at register files near the west and north
-edges, where the nearest pad of a rail stands up to 40 um away. M8 and M9
-carry the current to those corners, so they were widened to M8's widest
-(2 um, every 6 um) and M7 was doubled.
+Table 4.2 gives the drop by sign-off's method (its instance powers from
+the first whole sign-off run, its layer resistances) for the grids and bump
+arrangements tried.
+
+.. table:: Table 4.2 Static drop by grid and bumps
+
+   ==========================================================  =========  =========  =========
+   Grid, bumps                                                 Layout     VDD        VSS
+   ==========================================================  =========  =========  =========
+   M8/M9 1.6 um every 8 um, M7 every 12.5 um; diagonal          03:35      3.49%      3.89%
+   M8/M9 2 um every 6 um, M7 every 6.25 um; diagonal            r12        2.32%      2.42%
+   the same, rows of each rail's pads 25 um apart               r14        2.10%      2.06%
+   ==========================================================  =========  =========  =========
+
+The worst points are register files at the west and north edges. In the
+diagonal checkerboard used first (VDD where both indices of a 25 um lattice
+are even, VSS where both are odd), each rail's nearest pad stood 45 um from
+two die edges. Making M7, M8 and M9 near-ideal in the analysis took r12's
+VSS drop from 16.9 mV to 7.3 mV, so most of the drop lies in the spread from
+the pads, which the wider upper straps and the alternating rows address.
+The whole sign-off run on r14, with its own workload (190 mW), read 2.13%
+on both rails.
 
 5 Clocks
 ========
@@ -312,9 +331,12 @@ stage with it. Table 7.1 lists the stages.
    =========  ==================  ==========================================  ==========================
 
 Setup and hold are repaired at both corners (SS and FF), with a hold
-margin of 10 ps after the tree and 20 ps at global route, because detailed
-routing took about 10 ps of hold slack from the repaired paths. After the tree the constraints are read again, so that the port
-budgets take the tree's mean arrival. Signals route on M2 to M7 and clocks
+margin of 10 ps after the tree and at global route (20 ps cost some 18,000
+buffers, ``runs/layout_r10.rst``). After the tree the constraints are read
+again, so that the port budgets take the tree's mean arrival; every port
+delay of the first reading is unset before, since the budgets that the SDC
+adds with ``-add_delay`` would otherwise stand beside the first reading's,
+which count from the bare clock edge (``runs/layout_r12.rst``). Signals route on M2 to M7 and clocks
 on M5 to M7. The kit has no antenna rules, so the antenna rounds find
 nothing to mend, and it has no metal fill for this flow, so the fill
 stage places filler cells only. The hand-off views are the GDS, an
