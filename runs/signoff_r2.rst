@@ -31,7 +31,21 @@ Table 1 compares the classes that failed in signoff_r1.
    electrical            2 ports without buffer           pass, 19 of 19
    ir                    3.49% VDD, 3.89% VSS             pass, 2.13%
    slack                 18 items, to -4.07 ns            2 items, recovery to -449 ps
+   sdc                   scan_in input delay in func      pass, 31 of 31
+   exceptions            4 match no path                  pass, 3 of 3
    ====================  ===============================  =============================
+
+The run ended as follows. The goals check has no bench figures in a run
+without the bench, which signoff_r1 measured (profile_cycles 512,
+burst_drops 0).
+
+::
+
+   SIGNOFF FAIL ssbm (not signed off): 22 passed; failed: slack, goals;
+   not applicable: antenna; not run: bench, coverage, mutants, gatesim,
+   frozen, drc, levels, faults, record
+   figures: synth_cells=1.1159e+05 core_area_um2=54047 power_mw=189.71
+   setup_slack_ns=-0.44867 hold_slack_ns=0.004991
 
 ::
 
