@@ -8,7 +8,15 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # Port budgets count from the tree's mean arrival, so the constraints are
-# read again now that the tree stands
+# read again now that the tree stands. The first reading's port delays go
+# first: the SDC adds the tester's budgets with -add_delay, and the old
+# delays from the bare clock edge would stay beside them.
+suppress_message STA 3442
+foreach clock [all_clocks] {
+  unset_input_delay  -clock $clock [all_inputs]
+  unset_output_delay -clock $clock [all_outputs]
+}
+unsuppress_message STA 3442
 set ::clock_tree_built 1
 source $::env(SSBM_FLOW_SDC)
 estimate_parasitics -placement

@@ -146,3 +146,19 @@ review's budget of 250 ps at SS; its skew rose from 39 ps (layout_r9) to
 ci_checks: every count 0, setup_wns_ns 0.010, hold_wns_ns 0.005.
 scripts/check_floorplan.tcl: 17 of 17 passed (80 chains of 354 to 375
 flops, as listed; SLVT 17.3% of 125,461 cells).
+
+7 Sign-off slack and clocks (layout_r15)
+========================================
+
+A sign-off run limited to slack and clocks, on a copy of layout_r15:
+
+::
+
+   FAIL  slack   63 of 65 items passed
+           fail pending/recovery/func/SS: nothing fails under the pending row ...: remove the row
+           fail pending/recovery/func/TT: (the same)
+   PASS  clocks  21 of 21 items passed
+   figures: setup_slack_ns=0.031499 hold_slack_ns=0.006073
+
+The recovery miss of layout_r14 is gone; the two failing items are the open
+items listed for it.
