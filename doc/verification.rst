@@ -198,13 +198,18 @@ a walk, may or may not be counted in that walk's status beat, and the
 expected range covers both. Most runs start each burst with a carrier-port
 of noise alone on carrier 3, whose only enabled cell (N_ID 1000) is never
 transmitted, and wait for the walk. That leaves a range of one in the
-received and computed counts, and no profile in the race. RE saturations are counted from the
-forward transform's shift rule (fft256 unit datasheet, section 4), with
-components within one LSB of the clipping level counted either way. The
-levels run adds eight carrier-ports of six tones each, off the SSS and off
-the DMRS of its carrier's cell, whose 36 components a carrier-port lie far
-above the clipping level while every other RE is 0. Its last walk expects
-exactly 288.
+received and computed counts, and no profile in the race. RE saturations are
+counted exactly, from the arithmetic of the forward transform that the fft256
+unit datasheet fixes in section 4 (coefficient table, fraction bits after each
+twiddle, shift rule, output rounding), through the bit-accurate transform of
+model/fft_model.py, which the unit check of tb/unit/fft compares RE by RE with
+the unit. The levels run adds eight carrier-ports of six tones each, off the
+SSS and off the DMRS of its carrier's cell, whose 36 components a
+carrier-port lie far above the clipping level while every other RE is 0
+(288 in its third walk), and then two carrier-ports of eight such tones
+whose 48 components lie 0.016 to 0.61 LSB above the rounding point of the
+clipping level, so that each is clipped only if the transform keeps to that
+arithmetic down to the last bit of every coefficient (384 in its last walk).
 
 3 Runs
 ======
@@ -260,7 +265,9 @@ adds +period_ns=0.678.
                                      ports of one beam 6 dB apart, and a cell
                                      with a neighbour 16 dB down that is not
                                      configured, whose noise includes it;
-                                     288 saturated RE components, exact
+                                     288 saturated RE components far above
+                                     the clipping level and 96 just above
+                                     it, exact
    burst_end     +test=burst_end     last carrier-port of each burst with
                                      five jobs and 10 us of silence after it
    slots         +test=slots         132 beams from 44 carrier-ports, then

@@ -529,6 +529,12 @@ def run_levels():
     # Six tones off the SSS and off the DMRS of N_ID 222 (k = 2 mod 4), 36
     # components well above the clipping level in each carrier-port
     saturating = run.tones([4 * index for index in range(6)], 1.2e6)
+    # Eight tones, also off the SSS and the DMRS, whose 48 components a
+    # carrier-port lie 0.016 to 0.61 LSB above the rounding point of the
+    # clipping level (127.5 after a shift of 5): each is clipped only if
+    # the transform keeps to the arithmetic of the fft256 unit datasheet,
+    # section 4, down to the last bit of every twiddle coefficient
+    boundary = run.tones([4 * index for index in range(8)], 5779.8)
     quiet = run.wave([])
     run.setup(cells)
     for burst in range(2):
@@ -544,6 +550,10 @@ def run_levels():
     run.new_burst(quiet)
     for port in range(8):
         run.cp(saturating, 3, port, 6)
+    # clipping decided by the last bit
+    run.new_burst(quiet)
+    for port in range(2):
+        run.cp(boundary, 3, port, 6)
     run.new_burst(quiet)
     return run
 

@@ -8,7 +8,9 @@ intervals: the ideal floating-point value widened by the tolerance of the
 interface specification, section 8. Decisions taken on such values
 (detection, slot ranking) must be decided by the intervals, otherwise the
 schedule is rejected with AmbiguousCase, so that every expected beat follows
-from the specification alone.
+from the specification alone. Counters are exact; the count of clipped RE
+components follows the arithmetic of the fft256 unit datasheet, section 4,
+through the bit-accurate transform of fft_model.py.
 """
 
 import math
@@ -16,6 +18,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
+import fft_model
 import nr
 
 LOG_TOLERANCE = 0.5 * 16 / (10 * math.log10(2))
@@ -112,8 +115,9 @@ class Waveform:
 class ToneWaveform(Waveform):
     """A few strong subcarriers at 45 degrees, no cell and no noise.
 
-    Every component of a tone lands far above the RE clipping level, and
-    every other RE at 0, so the saturation count is exact.
+    Every other RE is 0. A tone's components may lie far above the RE
+    clipping level or within a fraction of an LSB of it: the saturation
+    count is exact either way (Measurer.saturations).
     """
 
     def __init__(self, subcarriers, amplitude):
@@ -181,23 +185,22 @@ class Measurer:
         return self.cache[key]
 
     def saturations(self, wave_index, gain):
-        """RE components clipped at 127 after the energy shift, as a range.
+        """RE components clipped at 127 after the energy shift, exactly.
 
-        The shift is max(0, floor((floor(log2 E) + 1) / 2) - 5) of the
-        symbol energy E, and an RE is round(Y / 2^s). Components within one
-        LSB of the clipping level may go either way.
+        The fft256 unit datasheet (section 4) fixes the transform's
+        arithmetic: the coefficient table, the fraction bits after each
+        twiddle, the shift max(0, floor((floor(log2 E) + 1) / 2) - 5) of the
+        symbol energy E and the rounding of the output. fft_model.py follows
+        it bit for bit, so the count is exact (returned as a range of one).
         """
         key = ("saturation", wave_index, gain)
         if key not in self.cache:
-            grid, samples = self.grid(wave_index, gain)
-            low = high = 0
+            _, samples = self.grid(wave_index, gain)
+            count = 0
             for symbol in range(3):
-                energy = int(sum(int(v.real) ** 2 + int(v.imag) ** 2 for v in samples[symbol]))
-                shift = 0 if energy == 0 else max(0, (energy.bit_length() - 1 + 1) // 2 - 5)
-                parts = np.abs(np.concatenate([grid[symbol].real, grid[symbol].imag])) / 2 ** shift
-                low += int(np.sum(parts > 128.5))
-                high += int(np.sum(parts > 126.5))
-            self.cache[key] = (low, high)
+                writes, _ = fft_model.resource_elements(list(samples[symbol]))
+                count += sum(clipped for _, _, _, clipped in writes)
+            self.cache[key] = (count, count)
         return self.cache[key]
 
     def measure(self, wave_index, gain, n_id, det_threshold):

@@ -9,9 +9,11 @@ import sys
 
 import numpy as np
 
-import fft_model
-
 HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, '..', '..', '..', 'model'))
+
+import fft_model  # noqa: E402  (model/fft_model.py)
+
 TAGS = [0, 1, 2, 4, 5, 6]
 
 
