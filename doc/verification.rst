@@ -183,6 +183,24 @@ paths must span 26 bins or less, and, while the cell's delay origin is still
 0, they must lie within bins -5 to 50. Otherwise empty, bins, mean and spread
 of that beam are not checked.
 
+For a cell listed as exact (N_ID 77 in the delay run), the model follows the
+delay origin of interface section 5.5 and the profile to the bit. The
+interface leaves the estimate whose bins the origin's tests judge to the
+design, and a path's sidelobes lie close to peak / 128, so the ideal channel
+cannot place the first path to the bin. The lane unit datasheet (sections 5
+to 7) fixes that estimate, the first-path test and the 64 bins with their
+exponent, and model/lane_model.py follows it on the REs of model/fft_model.py.
+The model then moves the cell's origin to its earliest first path at each
+report boundary, and expects the beam's empty flag, bin count, mean delay and
+spread exactly, from the bins scaled as the back end scales them
+(floor(m 2^bin_exp / 2^12), saturating) and summed in the slot. rsrp and
+noise of such a cell keep the bounds of section 2.2. The origins that the
+model computes this way for every cell of the delay, levels, profile_rmw,
+config, slots, overflow, backpressure, burst_end and even_pacing runs were
+compared once with those that the RTL sets, printed by a copy of the RTL
+with a display in the tracker, and all agreed; that comparison is not part
+of the bench.
+
 A profile whose job can finish during a walk is counted either in that walk
 or in the next period. Each such profile gets a group, and a beam's
 expected fields are given for every choice of its groups. The bench accepts
@@ -260,7 +278,10 @@ adds +period_ns=0.678.
                                      during a walk stalled at random
    delay         +test=delay         cells 200 ns early and late, two paths at
                                      0 and 400 ns (mean and spread 200 ns), a
-                                     four-path channel and a cell 6 dB down
+                                     four-path channel and a cell 6 dB down;
+                                     then an exact cell whose origin moves to
+                                     a sidelobe and whose next profile, 30
+                                     bins after it, is checked to the bit
    levels        +test=levels        input rms of 8,000 and of 6 LSB, two
                                      ports of one beam 6 dB apart, and a cell
                                      with a neighbour 16 dB down that is not
@@ -458,11 +479,31 @@ the walk's read-and-clear, meet on one profile or beam-table word, so the
 distances 1 to 4 of DR-11 need a test at the loop's own ports. The bench
 runs the top with its default of one lane, so two lanes are not run.
 
-The delay origin is seen at the ports only through the window. A first
-path taken a few bins early, on a sidelobe within 21 dB of the peak, still
-leaves every profile of the runs inside the window, so the two tests of
-section 5.5 (first_threshold and the span's peak / 128) are not checked on
-their own.
+The delay origin is seen at the ports only through the window. For most
+cells the model does not know the origin to the bin, and a first path taken
+a few bins early, on a sidelobe within 21 dB of the peak, still leaves their
+profiles inside the window. Only the exact cell of the delay run (section
+2.3) checks the two tests of interface section 5.5 (first_threshold and the
+span's peak / 128) through the bit-level lane model, for one channel.
+
+The noise reading grows with the distance of a path from the cell's
+origin, because the interpolator's image of the path at +128 bins comes
+close to the noise tail (lane unit datasheet, section 7.1). For one path at
+20 dB SNR, tb/unit/lane/probe_late_path.py (the lane's arithmetic through
+the bit-level models; it is a probe, not a check) gives the readings of
+Table 5.0 against the ideal bounds of 268 to 285. From about 25 bins after
+the origin the reading leaves the 1.5 dB of interface section 8 for that
+noise draw, and at 53 to 55 bins it is 5 to 7 dB high. The runs keep their
+paths within 26 bins of the first (section 2.3), and no run has a path
+late in the window with the ideal bounds checked; the weakness is in the
+design and stays open.
+
+.. table:: Table 5.0 Noise reading against the path's distance from the origin
+
+   =============  ====  ====  ====  ====  ====  ====  ====  ====  ====
+   Bins after     0     20    30    40    45    48    50    53    55
+   Noise read     284   284   286   291   293   296   299   313   321
+   =============  ====  ====  ====  ====  ====  ====  ====  ====  ====
 
 5.1 Mutants
 -----------

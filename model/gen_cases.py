@@ -48,6 +48,7 @@ class Run:
         self.parity = 0
         self.figures = {}
         self.relations = {}
+        self.exact_cells = set()
 
     def wave(self, cells, snr_db=20.0, noise_rms=None, amplitude=BASE_AMPLITUDE):
         if noise_rms is None:
@@ -220,7 +221,7 @@ def estimate_us(run):
 
 
 def write_run(run):
-    model = sm.BlockModel(run.waves, track_beams=run.track_beams)
+    model = sm.BlockModel(run.waves, track_beams=run.track_beams, exact_cells=run.exact_cells)
     walks = model.run(run.schedule)
     for index, figure in run.figures.items():
         walks[index].status.figure, walks[index].status.figure_jobs = figure
@@ -491,7 +492,7 @@ def run_profile_rmw():
 def run_delay():
     run = Run("delay", 108)
     shift = 200.0 / BIN_NS
-    cells = {(0, 0): 12, (1, 0): 413, (2, 0): 814, (3, 0): 999, (3, 1): 506}
+    cells = {(0, 0): 12, (0, 1): 77, (1, 0): 413, (2, 0): 814, (3, 0): 999, (3, 1): 506}
     waves = {
         (0, 0): run.single(12, 1, -shift),
         (0, 1): run.single(12, 1, -shift),
@@ -509,6 +510,24 @@ def run_delay():
             run.new_burst(quiet)
         for (carrier, port), wave in sorted(waves.items()):
             run.cp(wave, carrier, port, 5)
+
+    # Exact origin and window (interface sections 5.5 and 6.2). N_ID 77 is
+    # measured once with a path at bin 20; its origin then moves to the
+    # first path that the test of section 5.5 finds, a few bins earlier on
+    # a sidelobe. Its next profile, with the path 30 bins after that
+    # origin, is checked exactly: the model takes the first path and the
+    # 64 bins bit for bit from the arithmetic of the lane unit datasheet
+    # (Measurer.first_path, Measurer.window_bins), so an origin a bin off,
+    # which rotates the estimate otherwise and moves the window, changes
+    # the mean, the spread or the bin count.
+    run.exact_cells.add((0, 1))
+    first_wave = run.single(77, 6, 20.0)
+    origin = sm.Measurer(run.waves).first_path(first_wave, 4096, 77, 0, 64)
+    later_wave = run.single(77, 6, float(origin + 30))
+    run.new_burst(quiet)
+    run.cp(first_wave, 0, 0, 5)
+    run.new_burst(quiet)
+    run.cp(later_wave, 0, 0, 5)
     run.new_burst(quiet)
     return run
 

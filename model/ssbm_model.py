@@ -14,11 +14,12 @@ through the bit-accurate transform of fft_model.py.
 """
 
 import math
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 import numpy as np
 
 import fft_model
+import lane_model
 import nr
 
 LOG_TOLERANCE = 0.5 * 16 / (10 * math.log10(2))
@@ -36,6 +37,9 @@ SATURATION_MAX = 0x3FFF
 # it neither vanishes at 2^-18 of that scale (a 1/512-normalised transform)
 # nor saturates at it.
 PROFILE_GAIN_RANGE = (1.0, float(1 << 18))
+
+# Delay origin, interface section 5.5, as a signed byte
+ORIGIN_RANGE = (-128, 127)
 
 RESET_CONFIG = dict(det_threshold=64, confirm_count=2, filter_shift=2,
                     margin=16, report_period=4, rel_threshold=5,
@@ -150,6 +154,9 @@ class CellPort:
     profile: np.ndarray
     paths: list
     detected: bool
+    # the 64 window bins in units of 2^12 LSB^2 as the lane and the bin
+    # scaling compute them, for cells checked on their exact origin
+    exact_bins: list = None
 
 
 def re_sets(n_id):
@@ -203,8 +210,52 @@ class Measurer:
             self.cache[key] = (count, count)
         return self.cache[key]
 
-    def measure(self, wave_index, gain, n_id, det_threshold):
-        key = ("cell", wave_index, gain, n_id, det_threshold)
+    def elements(self, wave_index, gain):
+        """The 8-bit REs and shifts of the forward transform, bit for bit."""
+        key = ("elements", wave_index, gain)
+        if key not in self.cache:
+            _, samples = self.grid(wave_index, gain)
+            symbols, shifts = [], []
+            for symbol in range(3):
+                writes, shift = fft_model.resource_elements(list(samples[symbol]))
+                row = [None] * nr.SUBCARRIERS
+                for k, i, q, _ in writes:
+                    row[k] = (i, q)
+                symbols.append(row)
+                shifts.append(shift)
+            self.cache[key] = (symbols, shifts)
+        return self.cache[key]
+
+    def first_path(self, wave_index, gain, n_id, origin, first_threshold):
+        """First path of a cell-port in absolute bins, or None without one.
+
+        The interface leaves the estimate whose bins the peak / 128 and noise
+        tests of section 5.5 judge to the design, and sidelobes of a path sit
+        near peak / 128, so the ideal channel cannot place the first path to
+        the bin. The lane unit datasheet (sections 5 to 7) fixes that
+        estimate and the test bit for bit; lane_model.py follows it on the
+        REs of fft_model.py.
+        """
+        job = self.lane_job(wave_index, gain, n_id, origin, first_threshold)
+        return origin + job["first_bin"] if job["first_valid"] else None
+
+    def lane_job(self, wave_index, gain, n_id, origin, first_threshold):
+        key = ("lane", wave_index, gain, n_id, origin, first_threshold)
+        if key not in self.cache:
+            symbols, shifts = self.elements(wave_index, gain)
+            self.cache[key] = lane_model.run_job(symbols, n_id, origin, shifts, first_threshold)
+        return self.cache[key]
+
+    def window_bins(self, wave_index, gain, n_id, origin, first_threshold):
+        """The lane's 64 bins, scaled as the back end scales them:
+        floor(m 2^bin_exp / 2^12), saturated at 2^32 - 1."""
+        job = self.lane_job(wave_index, gain, n_id, origin, first_threshold)
+        return [min((1 << 32) - 1, (m << job["bin_exp"]) >> 12) for m in job["bins"]]
+
+    def measure(self, wave_index, gain, n_id, det_threshold, origin=None):
+        """A cell-port's results; origin, when the model knows it exactly,
+        places the RSRP span, which otherwise may sit at 0 or at the path."""
+        key = ("cell", wave_index, gain, n_id, det_threshold, origin)
         if key in self.cache:
             return self.cache[key]
         wave = self.waveforms[wave_index]
@@ -222,7 +273,7 @@ class Measurer:
 
             # the span sits at origin 0 until the first report boundary
             # that the cell is detected in, then at its first path
-            origins = {0, math.floor(min(paths))}
+            origins = {0, math.floor(min(paths))} if origin is None else {origin}
             rsrp = log_interval([mean_power(own, places["sss"]),
                                  mean_power(own, places["both"])]
                                 + [span_power(response * scale, o) for o in sorted(origins)])
@@ -274,28 +325,44 @@ def report_fields(profile, delays, rel_threshold):
     return (m1 << 16) // m0, math.isqrt(variance << 32) // m0
 
 
-def moments(contributions, rel_threshold, settled=True):
+def moments(contributions, rel_threshold, settled=True, origin=None):
     """Expected fields of beats A and B for a sum of cell-port profiles.
 
     The model's own profile is the unnormalised inverse transform of the
     ideal channel, in units of 2^12 LSB^2, with the slot's saturation, and
     the moments are the exact integer arithmetic of section 6.2 on it.
+    With the period's origin known exactly, the 64 bins are those of the
+    window, origin - 8 to origin + 55, wherever the paths lie.
     """
     if not contributions:
         # every bin is at least P_max / 2^rel_threshold = 0, so all 64 count
         return Moments(1, (64, 64), (0, 0), (0, 0), True)
+    if origin is not None and all(c.exact_bins is not None for c in contributions):
+        # exact: the slot's saturating sum of the lane's scaled bins
+        profile = [min((1 << 32) - 1, sum(column)) for column in
+                   zip(*(c.exact_bins for c in contributions))]
+        delays = list(range(origin - 8, origin + 56))
+        if max(profile) == 0:
+            return Moments(1, (64, 64), (0, 0), (0, 0), True)
+        mean, spread = report_fields(profile, delays, rel_threshold)
+        counted = sum(1 for p in profile if p >= max(profile) >> rel_threshold)
+        return Moments(0, (counted, counted), (mean, mean), (spread, spread), True)
     total = sum(c.profile for c in contributions)
     paths = sorted({d for c in contributions for d in c.paths})
     first = math.floor(min(paths))
-    delays = list(range(first - 8, first + 41))
+    if origin is None:
+        delays = list(range(first - 8, first + 41))
+    else:
+        delays = list(range(origin - 8, origin + 56))
     power = total[np.array(delays) % nr.PROFILE_SIZE]
     bins = [min(int(p), (1 << 32) - 1) for p in power]
     peak = max(bins)
     low_gain, high_gain = PROFILE_GAIN_RANGE
     trusted = (peak / high_gain * low_gain >= 64
                and peak < 2 ** 31
-               and max(paths) - min(paths) <= 26
-               and (settled or (min(paths) >= -5 and max(paths) <= 50)))
+               and (origin is not None
+                    or (max(paths) - min(paths) <= 26
+                        and (settled or (min(paths) >= -5 and max(paths) <= 50)))))
     mean, spread = report_fields(bins, delays, rel_threshold)
     threshold = peak / 2 ** rel_threshold
     slack = 10 ** (BIN_SLACK_DB / 10)
@@ -430,9 +497,12 @@ def filter_step(y, x, shift):
 class BlockModel:
     """Beam tracker, slots, profiles and report walks of sections 5 and 6."""
 
-    def __init__(self, waveforms, track_beams=True):
+    def __init__(self, waveforms, track_beams=True, exact_cells=()):
         self.measurer = Measurer(waveforms)
         self.track_beams = track_beams
+        # cells (carrier, cell slot) whose profiles are checked on the
+        # window of their exact origin
+        self.exact_cells = set(exact_cells)
         self.walks = []
         self.notes = []
         self.group_count = 0
@@ -455,6 +525,8 @@ class BlockModel:
         self.burst_seen = {}
         self.period_cells = set()
         self.settled = set()
+        self.origin = {(c, s): 0 for c in range(4) for s in range(8)}
+        self.period_first = {}
         self.parity = None
         self.bursts = 0
         self.computed = (0, 0)
@@ -519,6 +591,8 @@ class BlockModel:
             del self.burst_seen[key]
         self.settled.discard((carrier, cell))
         self.period_cells.discard((carrier, cell))
+        self.origin[(carrier, cell)] = 0
+        self.period_first.pop((carrier, cell), None)
 
     # ------------------------------------------------------------------------
     # Carrier-ports
@@ -560,9 +634,31 @@ class BlockModel:
             raise AmbiguousCase("a carrier-port that may be dropped while beams are tracked")
 
         for cell, n_id in jobs:
-            result = self.measurer.measure(cp.wave, cp.gain, n_id, self.config["det_threshold"])
+            exact = (cp.carrier, cell) in self.exact_cells
+            result = self.measurer.measure(cp.wave, cp.gain, n_id, self.config["det_threshold"],
+                                           self.origin[(cp.carrier, cell)] if exact else None)
             if result is None or not result.detected:
+                # the origin follows detected cell-ports only: keep a cell
+                # whose window is checked clear of undetected first paths
+                if exact and self.measurer.first_path(
+                        cp.wave, cp.gain, n_id, self.origin[(cp.carrier, cell)],
+                        self.config["first_threshold"]) is not None:
+                    raise AmbiguousCase(f"undetected cell-port of cell {cp.carrier},{cell}"
+                                        " with a first path")
                 continue
+            first = self.measurer.first_path(cp.wave, cp.gain, n_id, self.origin[(cp.carrier, cell)],
+                                             self.config["first_threshold"])
+            if first is not None:
+                self.period_first.setdefault((cp.carrier, cell), []).append(first)
+            if exact:
+                job = self.measurer.lane_job(cp.wave, cp.gain, n_id, self.origin[(cp.carrier, cell)],
+                                             self.config["first_threshold"])
+                if job["hyp"] != result.hypothesis:
+                    raise AmbiguousCase(f"cell {cp.carrier},{cell}: the lane's hypothesis"
+                                        f" {job['hyp']} is not the transmitted one")
+                result = replace(result, exact_bins=self.measurer.window_bins(
+                    cp.wave, cp.gain, n_id, self.origin[(cp.carrier, cell)],
+                    self.config["first_threshold"]))
             key = (cp.carrier, cell, cp.burst_pos * 8 + result.hypothesis)
             self.burst_seen.setdefault(key, []).append(result)
             self.period_cells.add((cp.carrier, cell))
@@ -659,6 +755,8 @@ class BlockModel:
             record.pending = []
             record.rel_threshold = self.config["rel_threshold"]
             record.settled = (key[0], key[1]) in self.settled
+            record.origin = self.origin[(key[0], key[1])]
+            record.exact = (key[0], key[1]) in self.exact_cells
             walk.beams.append(record)
         walk.status = StatusRecord(self.received, self.total_dropped(),
                                    self.computed, self.saturated)
@@ -668,8 +766,15 @@ class BlockModel:
 
         self.settled |= self.period_cells
         self.period_cells = set()
+        self.move_origins()
         self.assign_slots()
         self.open_walk = (walk, snapshot)
+
+    def move_origins(self):
+        """Section 5.5: each cell's origin moves to its earliest first path."""
+        for cell_key, firsts in self.period_first.items():
+            self.origin[cell_key] = max(ORIGIN_RANGE[0], min(ORIGIN_RANGE[1], min(firsts)))
+        self.period_first = {}
 
     def total_dropped(self):
         return add(self.rx_dropped, *self.core_dropped)
@@ -697,10 +802,16 @@ class BlockModel:
         if len(groups) > 2:
             raise AmbiguousCase(f"slot {record.slot} has more than two racing profiles")
         record.groups = groups
+        origin = None
+        if record.exact:
+            if groups:
+                raise AmbiguousCase(f"slot {record.slot}: racing profile on an exact origin")
+            origin = record.origin
         for choice in range(1 << len(groups)):
             bits = {g: (choice >> i) & 1 for i, g in enumerate(groups)}
             chosen = [r for r, g, want in contributions if g is None or bits[g] == want]
-            record.alternatives.append(moments(chosen, record.rel_threshold, record.settled))
+            record.alternatives.append(moments(chosen, record.rel_threshold, record.settled,
+                                               origin))
 
     # ------------------------------------------------------------------------
     # Slot assignment, section 5.4

@@ -6,6 +6,7 @@ import os
 import subprocess
 import sys
 import numpy as np
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', '..', '..', 'model'))
 import lane_model as M
 
 BUILD = os.environ.get('BUILD_DIR', '/tmp/lane_ifft_build')

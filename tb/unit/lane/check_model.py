@@ -2,6 +2,9 @@
 # ============================================================================
 # check_model.py : model self-checks, Gold advance and transform
 # ============================================================================
+import os
+import sys
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', '..', '..', 'model'))
 import numpy as np, lane_model as M, lane_consts as K
 rng=np.random.default_rng(1)
 # gold check vs matrix

@@ -2,6 +2,9 @@
 # ============================================================================
 # check_physics.py : model results against known synthetic channels
 # ============================================================================
+import os
+import sys
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', '..', '..', 'model'))
 import math, numpy as np, lane_model as M, make_case as C
 rng=np.random.default_rng(7)
 def db(x): return 10*math.log10(x)

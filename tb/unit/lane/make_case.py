@@ -5,6 +5,9 @@
 import math
 import numpy as np
 
+import os
+import sys
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', '..', '..', 'model'))
 import lane_model as M
 
 
