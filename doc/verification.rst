@@ -508,9 +508,14 @@ design and stays open.
 5.1 Mutants
 -----------
 
-The sign-off draw over all modules catches 24 of 30, under the bar of 26,
-and the miss stands in signoff/pending. The control draw catches 17 of 20. Table
-5.1 gives the mutants of the first draw that no run catches, and why.
+The sign-off draw over all modules catches 26 of 30 (bar 26), with two more
+proved equivalent and one set aside, and the control draw catches 17 of 20
+(bar 14), in run signoff_mut3 (commit bc91f47). The twiddle coefficient's
+last bit (fft_twiddle c_re bit 0) is caught by the clipping-boundary tones
+of the levels run (section 2.4), and a wrong log fraction in the span scan
+(lane_log16 lead bit 2) by the exact cell of the delay run (section 2.3);
+both survived before those checks. Table 5.1 gives the four that no run
+catches, and why.
 
 .. table:: Table 5.1 Surviving mutants
 
@@ -533,24 +538,17 @@ and the miss stands in signoff/pending. The control draw catches 17 of 20. Table
    transform stage)             the cycles in which it is not taken, because
                                 both samples of a word are taken from it in
                                 the cycle after the intended read.
-   fft_twiddle c_re bit 0       An error of 2^-13 of a twiddle coefficient.
-   stuck at 0 (second           It moves a few REs by one LSB after the
-   twiddle)                     8-bit rounding, which changes rsrp and noise
-                                by a unit at most, far inside the 0.5 dB and
-                                1.5 dB of interface section 8.
-   lane_log16 lead bit 2 stuck  The first-path test of interface section 5.5
-   at 1 (phase C span scan)     takes a wrong log fraction, so the origin
-                                moves by a sidelobe. The origin is seen at
-                                the ports only through the window, and
-                                every profile of the runs stays inside it
-                                (section 5).
    bin_scaler held_mantissa[2]  The saturation test misses only for a bin
-   stuck at 0                   of mantissa 4 to 7 at a block exponent of 42
-                                or 43, a bin some 40 dB under its job's
-                                largest that alone reaches 2^32 units. The
-                                interface does not tie the profile scale to
-                                the input (section 4), so the model cannot
-                                place such a bin.
+   stuck at 0                   of mantissa 4 to 7 at a bin exponent of 42
+                                or 43 (lane unit datasheet, section 7.3:
+                                x + 2e + 5 with e the transform's shift,
+                                at most 15). That needs a shift of 15,
+                                symbols at the full 16-bit scale, and a
+                                peak bin with x of 7 or more. The strongest
+                                input of the runs (levels, rms 8,000) gives
+                                a shift of 12 and a bin exponent of 34
+                                (bit-level lane model). This is reasoning,
+                                not a proof that no input reaches it.
    ===========================  ==============================================
 
 The winning hypothesis below 10 dB SNR, the saturation of a slot's profile,

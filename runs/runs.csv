@@ -20,3 +20,4 @@ layout_r14,2026-12-22,d72e3f2,views (r13 with bumps in rows),0.010,0.000,0.005,2
 layout_r15,2026-12-22,588ad2f,views,0.010,0.000,0.005,23,0,125461,37210
 signoff_r1,2026-12-22,3227771,sign-off (whole run),-4.074,,-0.234,,0,132348,
 signoff_r2,2026-12-22,d72e3f2,sign-off (no bench, mutants, drc),-0.449,,,,,125039,37191
+signoff_mut3,2026-12-22,bc91f47,mutants only (26/30 all; 17/20 control),,,,,,,
