@@ -275,7 +275,9 @@ adds +period_ns=0.678.
                                      an N_ID change and takes a new one
    profile_rmw   +test=profile_rmw   six beams, each updated from two ports
                                      with different delays, then a burst sent
-                                     during a walk stalled at random
+                                     during a walk stalled at random; then a
+                                     walk of 115 holders raced by the
+                                     results of six carrier-ports
    delay         +test=delay         cells 200 ns early and late, two paths at
                                      0 and 400 ns (mean and spread 200 ns), a
                                      four-path channel and a cell 6 dB down;
@@ -306,6 +308,15 @@ in all from 22 carrier-ports, and the two bursts of 132 beams take 84 us each
 instead of 250 us. Carriers 0 and 3 keep one cell slot, so that the bottom
 holders and the beams that compete for their slots each have a level of
 their own and the weakest holder is unique.
+
+The last walk of profile_rmw serves one of its 115 holders every 174
+clk_core cycles, while the lane delivers a result every 512 cycles and each
+result looks up its slot on the read port that the slot engine also uses.
+Three of those lookups fall between the slot-table read of a reply and the
+beam-table read that completes it, where the reply must keep the owner that
+it read rather than follow the read port. The holders come from 23
+carrier-ports, a count chosen for that placement (22 to 25 give one to
+three such lookups).
 
 The block is built with one lane, which measures five cells a carrier-port at
 one carrier-port per 1.9 us (interface specification, section 9). No run
@@ -516,6 +527,15 @@ of the levels run (section 2.4), and a wrong log fraction in the span scan
 (lane_log16 lead bit 2) by the exact cell of the delay run (section 2.3);
 both survived before those checks. Table 5.1 gives the four that no run
 catches, and why.
+
+The held-owner load of the slot engine (beam_tracker held_owner with
+slot_port_done stuck at 1 as its enable) survived the control draw, because
+the bench waited for nearly every walk before it sent results, and the one
+racing burst met a walk of six holders. With the load enabled in every
+cycle, a reply that a result lookup meets between its two reads reports the
+owner of the result's slot. The last walk of profile_rmw (section 3) now
+fails it with three wrong beams, and the control draw catches 18 of 20 in
+the mutants run of commit adac13f.
 
 .. table:: Table 5.1 Surviving mutants
 
