@@ -51,12 +51,46 @@ module profile_accum
   logic [1:0]   issue_macro;
   logic [7:0]   issue_address;
   logic [1:0]   issue_tag;
+  logic         adding_held;
+  logic         adding_through;
 
   assign readout_free  = !macro_blocked[readout_slot[6:5]];
   assign update_free   = !macro_blocked[update_slot[6:5]];
-  assign readout_ready = readout_free && !sweeping;
-  assign update_ready  = update_free && !sweeping && !(readout_valid && readout_free)
-                      && !(lock_valid && update_slot == lock_slot);
+  assign readout_ready = readout_free && !sweeping && !adding_held;
+  assign update_ready  = update_free && !sweeping && !(readout_valid && readout_ready)
+                      && !(lock_valid && update_slot == lock_slot && !adding_through);
+
+  // --------------------------------------------------------------------------
+  // Result adds in progress
+  // --------------------------------------------------------------------------
+
+  // A result adds words 0 to 7 of one slot in order. When the report locks
+  // that slot after word 0, the remaining words pass the lock and the
+  // report's first read waits for word 7, so that the profile falls whole
+  // into one report period. An add of another slot also ends the sequence.
+  logic       adding_open;
+  logic [6:0] adding_slot;
+  logic       adding_grant;
+
+  assign adding_grant   = update_valid && update_ready && !update_clear;
+  assign adding_held    = lock_valid && adding_open && readout_slot == adding_slot;
+  assign adding_through = adding_open && update_slot == adding_slot && !update_clear;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      adding_open <= 1'b0;
+    end else if (adding_grant && update_word == 3'd0) begin
+      adding_open <= 1'b1;
+    end else if (adding_grant && (update_word == 3'd7 || update_slot != adding_slot)) begin
+      adding_open <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (adding_grant && update_word == 3'd0) begin
+      adding_slot <= update_slot;
+    end
+  end
 
   always_comb begin
     if (readout_valid && readout_ready) begin
