@@ -270,7 +270,8 @@ slots in order and sends two beats for each slot that holds a beam, then one
 status beat with rpt_tlast high. Each slot's profile is read and cleared
 as it is walked. rpt_tvalid stays high until rpt_tready takes each beat, and
 the beat does not change while it waits. Measurement goes on during a walk
-and any stall.
+and any stall. A cell-port's profile that is added while its slot is walked
+counts whole, either in the walk's period or in the next.
 
 6.2 Moments
 -----------

@@ -276,8 +276,8 @@ adds +period_ns=0.678.
    profile_rmw   +test=profile_rmw   six beams, each updated from two ports
                                      with different delays, then a burst sent
                                      during a walk stalled at random; then a
-                                     walk of 115 holders raced by the
-                                     results of six carrier-ports
+                                     walk of 128 holders raced by the
+                                     results of ten carrier-ports
    delay         +test=delay         cells 200 ns early and late, two paths at
                                      0 and 400 ns (mean and spread 200 ns), a
                                      four-path channel and a cell 6 dB down;
@@ -309,14 +309,18 @@ instead of 250 us. Carriers 0 and 3 keep one cell slot, so that the bottom
 holders and the beams that compete for their slots each have a level of
 their own and the weakest holder is unique.
 
-The last walk of profile_rmw serves one of its 115 holders every 174
-clk_core cycles, while the lane delivers a result every 512 cycles and each
-result looks up its slot on the read port that the slot engine also uses.
-Three of those lookups fall between the slot-table read of a reply and the
-beam-table read that completes it, where the reply must keep the owner that
-it read rather than follow the read port. The holders come from 23
-carrier-ports, a count chosen for that placement (22 to 25 give one to
-three such lookups).
+The last walk of profile_rmw serves all 128 slots, filled by eight beams of
+carrier 0 and by 120 beams from 24 carrier-ports of carriers 1 and 2, while
+ten carrier-ports deliver results. A slot is served about every 174 clk_core
+cycles and a result arrives every 512, and each result looks up its slot on
+the read port that the slot engine also uses, so some lookups fall between
+the slot-table read of a reply and the beam-table read that completes it,
+where the reply must keep the owner that it read. One result's add of slot
+71 begins 11 cycles before the walk locks that slot. On the RTL of the
+freeze the lock held the last seven words of that add until after the
+read-and-clear, so the walk reported slot 71 from one word and the run
+failed (commit 899ebd5). The accumulator now lets such an add finish before
+the walk's first read (back-end datasheet, section 3.5).
 
 The block is built with one lane, which measures five cells a carrier-port at
 one carrier-port per 1.9 us (interface specification, section 9). No run

@@ -214,8 +214,16 @@ table the same rule holds for its own operations (section 4.1).
 profile_accum grants one access per cycle. A read from the report goes
 first, and an update or clear from the tracker is granted when the report
 has no request or when the report's macro is held. An update of the slot in
-lock_slot is held while lock_valid is high. Inside the tracker the clears of
-an owner change go before the updates of results.
+lock_slot is held while lock_valid is high, unless it continues a result's
+add that began before the lock. Inside the tracker the clears of an owner
+change go before the updates of results.
+
+A result adds words 0 to 7 of its slot in order. The accumulator marks the
+add from the grant of word 0 to the grant of word 7, and an add of another
+slot also ends the mark. While a marked add and the lock name one slot, the
+remaining words of the add are granted and the report's reads of that slot
+wait for word 7. A profile that races the walk therefore falls whole into
+one report period, the walk's or the next.
 
 The beam table grants one access per cycle in the fixed order cell clear,
 burst sweep, slot engine, result engine.
@@ -433,7 +441,8 @@ the moment stage, which reads its profile twice.
 2. The second pass reads and clears words 7 to 0 and forms the sums.
 
 lock_valid holds every update of the slot from the first read to the last,
-so both passes see the same profile. The next read of a pass is issued while
+so both passes see the same profile. A result's add that began before the
+lock finishes first (section 3.5). The next read of a pass is issued while
 bin 4 of the current word is taken, which keeps each word in the return
 register for its eight bins. walk_done is pulsed once the last read of the
 walk has been granted.
