@@ -103,7 +103,8 @@
       "+test=levels",
       "+test=burst_end",
       "+test=slots",
-      "+test=even_pacing"
+      "+test=even_pacing",
+      "+test=score_shift"
     ],
     "timescale": "1ns/1ps"
   },

@@ -714,6 +714,43 @@ def run_even_pacing():
     return run
 
 
+def run_score_shift():
+    run = Run("score_shift", 123)
+    n_id = 713
+    gain = 2560
+
+    # Two paths 61 bins apart turn the products of neighbouring pilots
+    # nearly half a cycle against each other, so the score of the
+    # transmitted hypothesis 2 almost cancels. It still wins phase A, by
+    # 0.4 % in energy over hypothesis 6, and its I component passes 2^13
+    # only with the last DMRS pair (m = 143), which sets the common shift
+    # to 3 (lane unit datasheet, section 4.4). A shift taken before that
+    # pair is in the score wraps the component and hands the win to
+    # hypothesis 6. At 4 dB SNR the image of the late path stays well under
+    # the noise, so the noise reading keeps to its bounds.
+    echo = run.wave([run.cell(n_id, 2, (1.0, 62.0), (0, -0.6))], snr_db=4.0)
+    job = sm.Measurer(run.waves).lane_job(echo, gain, n_id, 0, 64)
+    if job["hyp"] != 2 or job["a"]["shift"] != 3:
+        raise sm.AmbiguousCase(f"run {run.name}: the lane takes hypothesis {job['hyp']}"
+                               f" at shift {job['a']['shift']}")
+
+    # Each burst opens with a cell 10 dB under the noise on carrier 1,
+    # missed by any reading, because at a det_threshold below 32 a
+    # carrier-port of noise alone could be detected. The echo follows 6 us
+    # after the walk, once the slot search is over.
+    opener = run.wave([run.cell(388, 5, (3.0,))], snr_db=-10.0)
+    run.setup({(0, 0): n_id, (1, 0): 388}, det=8)
+    run.cp(echo, 0, 0, 0, gain=gain)
+    for burst in range(3):
+        run.next_burst()
+        run.cp(opener, 1, 0, 0)
+        if burst < 2:
+            run.wait()
+            run.idle(6)
+            run.cp(echo, 0, 0, 0, gain=gain)
+    return run
+
+
 RUNS = {
     "workload": run_workload,
     "reset_core": lambda: run_reset("core", 102),
@@ -727,6 +764,7 @@ RUNS = {
     "burst_end": run_burst_end,
     "slots": run_slots,
     "even_pacing": run_even_pacing,
+    "score_shift": run_score_shift,
 }
 
 
