@@ -103,8 +103,7 @@
       "+test=levels",
       "+test=burst_end",
       "+test=slots",
-      "+test=even_pacing",
-      "+test=score_shift"
+      "+test=even_pacing"
     ],
     "timescale": "1ns/1ps"
   },

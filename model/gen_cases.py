@@ -552,6 +552,44 @@ def run_delay():
     run.new_burst(quiet)
     run.cp(later_wave, 0, 0, 5)
     run.new_burst(quiet)
+
+    # Phase A's common shift set by the last DMRS pair. Two paths 61 bins
+    # apart turn the products of neighbouring pilots nearly half a cycle
+    # against each other, so the score of the transmitted hypothesis 2
+    # almost cancels. It still wins, by 0.4 % in energy over hypothesis 6,
+    # and its I component passes 2^13 only with the pair m = 143, which sets
+    # the shift to 3 (lane unit datasheet, section 4.4). A shift taken
+    # before that pair is in the score wraps the component and hands the
+    # win to hypothesis 6. At 4 dB SNR the image of the late path stays
+    # well under the noise, so the noise reading keeps to its bounds. The
+    # echo has a seed of its own, so the waveforms above keep theirs.
+    own = Run(run.name, 123)
+    own.wave([own.cell(713, 2, (1.0, 62.0), (0, -0.6))], snr_db=4.0)
+    run.waves += own.waves
+    echo = len(run.waves) - 1
+    gain = 2560
+    job = sm.Measurer(run.waves).lane_job(echo, gain, 713, 0, 64)
+    if job["hyp"] != 2 or job["a"]["shift"] != 3:
+        raise sm.AmbiguousCase(f"run {run.name}: the lane takes hypothesis {job['hyp']}"
+                               f" at shift {job['a']['shift']}")
+
+    # Each burst opens with a cell 10 dB under the noise on carrier 1,
+    # missed by any reading, because at a det_threshold below 32 a
+    # carrier-port of noise alone could be detected. The echo follows 6 us
+    # after each walk, once the slot search is over.
+    opener = run.wave([run.cell(388, 5, (3.0,))], snr_db=-10.0)
+    run.idle(6)
+    run.config([cell_word(0, 0, 1, 713), cell_word(0, 1, 0, 77), cell_word(1, 0, 1, 388),
+                cell_word(2, 0, 0, 814), cell_word(3, 0, 0, 999), cell_word(3, 1, 0, 506),
+                cell_word(3, 7, 0, SENTINEL_N_ID), detect_word(8, 1, 2, 16), COMMIT_WORD])
+    run.cp(echo, 0, 0, 0, gain=gain)
+    for burst in range(3):
+        run.next_burst()
+        run.cp(opener, 1, 0, 0)
+        if burst < 2:
+            run.wait()
+            run.idle(6)
+            run.cp(echo, 0, 0, 0, gain=gain)
     return run
 
 
@@ -714,42 +752,6 @@ def run_even_pacing():
     return run
 
 
-def run_score_shift():
-    run = Run("score_shift", 123)
-    n_id = 713
-    gain = 2560
-
-    # Two paths 61 bins apart turn the products of neighbouring pilots
-    # nearly half a cycle against each other, so the score of the
-    # transmitted hypothesis 2 almost cancels. It still wins phase A, by
-    # 0.4 % in energy over hypothesis 6, and its I component passes 2^13
-    # only with the last DMRS pair (m = 143), which sets the common shift
-    # to 3 (lane unit datasheet, section 4.4). A shift taken before that
-    # pair is in the score wraps the component and hands the win to
-    # hypothesis 6. At 4 dB SNR the image of the late path stays well under
-    # the noise, so the noise reading keeps to its bounds.
-    echo = run.wave([run.cell(n_id, 2, (1.0, 62.0), (0, -0.6))], snr_db=4.0)
-    job = sm.Measurer(run.waves).lane_job(echo, gain, n_id, 0, 64)
-    if job["hyp"] != 2 or job["a"]["shift"] != 3:
-        raise sm.AmbiguousCase(f"run {run.name}: the lane takes hypothesis {job['hyp']}"
-                               f" at shift {job['a']['shift']}")
-
-    # Each burst opens with a cell 10 dB under the noise on carrier 1,
-    # missed by any reading, because at a det_threshold below 32 a
-    # carrier-port of noise alone could be detected. The echo follows 6 us
-    # after the walk, once the slot search is over.
-    opener = run.wave([run.cell(388, 5, (3.0,))], snr_db=-10.0)
-    run.setup({(0, 0): n_id, (1, 0): 388}, det=8)
-    run.cp(echo, 0, 0, 0, gain=gain)
-    for burst in range(3):
-        run.next_burst()
-        run.cp(opener, 1, 0, 0)
-        if burst < 2:
-            run.wait()
-            run.idle(6)
-            run.cp(echo, 0, 0, 0, gain=gain)
-    return run
-
 
 RUNS = {
     "workload": run_workload,
@@ -764,7 +766,6 @@ RUNS = {
     "burst_end": run_burst_end,
     "slots": run_slots,
     "even_pacing": run_even_pacing,
-    "score_shift": run_score_shift,
 }
 
 
