@@ -162,6 +162,11 @@ The slot rules of section 5.4 are applied in the same way. A schedule in
 which any such decision rests on the tolerance is rejected by the generator,
 so every expected beat follows from the specification.
 
+For the echo cell of the delay run (section 3), whose transmitted
+hypothesis wins phase A narrowly, the generator confirms the win with the
+bit-level lane model on the REs of model/fft_model.py and refuses the case
+otherwise.
+
 2.3 Profiles and moments
 ------------------------
 
@@ -283,7 +288,11 @@ adds +period_ns=0.678.
                                      four-path channel and a cell 6 dB down;
                                      then an exact cell whose origin moves to
                                      a sidelobe and whose next profile, 30
-                                     bins after it, is checked to the bit
+                                     bins after it, is checked to the bit;
+                                     then a two-path echo at 4 dB SNR whose
+                                     phase A score passes a power of two on
+                                     the last DMRS pair, reported with its
+                                     SSB index in two walks
    levels        +test=levels        input rms of 8,000 and of 6 LSB, two
                                      ports of one beam 6 dB apart, and a cell
                                      with a neighbour 16 dB down that is not
@@ -321,6 +330,18 @@ freeze the lock held the last seven words of that add until after the
 read-and-clear, so the walk reported slot 71 from one word and the run
 failed (commit 899ebd5). The accumulator now lets such an add finish before
 the walk's first read (back-end datasheet, section 3.5).
+
+The delay run ends with a new configuration: det_threshold 8, N_ID 713 on
+carrier 0 and a cell 10 dB under the noise on carrier 1, which opens each
+burst because at a det_threshold below 32 a carrier-port of noise alone
+could be detected. The echo of N_ID 713 has two paths 61 bins apart at
+nearly equal power, which turn the products of neighbouring pilots nearly
+half a cycle against each other. The score of the transmitted hypothesis 2
+therefore almost cancels and leads that of hypothesis 6 by 0.4 %, and its I
+component passes 2^13 only with the last pair (m = 143), which sets the
+common shift to 3 (lane unit datasheet, section 4.4). At 4 dB SNR the
+image of the late path stays under the noise, so the noise reading (347 by
+the bit-level lane model) keeps within its bounds of 332 to 350.
 
 The block is built with one lane, which measures five cells a carrier-port at
 one carrier-port per 1.9 us (interface specification, section 9). No run
@@ -524,13 +545,18 @@ design and stays open.
 -----------
 
 The sign-off draw over all modules catches 26 of 30 (bar 26), with two more
-proved equivalent and one set aside, and the control draw catches 17 of 20
-(bar 14), in run signoff_mut3 (commit bc91f47). The twiddle coefficient's
+proved equivalent and one set aside, and the control draw catches 18 of 20
+(bar 14), in run signoff_mut4 (commit cfdbeee). The twiddle coefficient's
 last bit (fft_twiddle c_re bit 0) is caught by the clipping-boundary tones
 of the levels run (section 2.4), and a wrong log fraction in the span scan
 (lane_log16 lead bit 2) by the exact cell of the delay run (section 2.3);
-both survived before those checks. Table 5.1 gives the four that no run
-catches, and why.
+both survived before those checks. A phase A that leaves READ while its
+product pipeline still holds the last DMRS pair (lane_phase_a pipe_valid
+== 0 stuck at 1) is caught by the echo cell of the delay run (section 3),
+whose beam of SSB index 2 is then missing from walks 5 and 6. Table 5.1
+gives the four survivors of the sign-off draw and one of the control draw,
+and why. The other control survivor (beam_tracker slot_port_done stuck at
+1) is not analysed here.
 
 The held-owner load of the slot engine (beam_tracker held_owner with
 slot_port_done stuck at 1 as its enable) survived the control draw, because
@@ -573,10 +599,23 @@ the mutants run of commit adac13f.
                                 a shift of 12 and a bin exponent of 34
                                 (bit-level lane model). This is reasoning,
                                 not a proof that no input reaches it.
+   lane_phase_b sss_en with     No effect at the ports. The extra loads of
+   bc >= 77 stuck at 1          sss_word, at the clock edges that end bc =
+   (control draw)               4j + 2 (j = 0 to 18) of each job, are
+                                overwritten at the edge that ends bc = 78,
+                                before the first SSS subcarrier (k = 56)
+                                reads the word at bc = 79. Values read
+                                earlier belong to k of 55 or less, for
+                                which the combination takes the pilots
+                                alone. A probe bound to the unit in one
+                                simulation of the delay run found the
+                                mutant's register equal to the design's at
+                                bc = 79 to 205 of all 42 jobs. The probe is
+                                not part of the bench.
    ===========================  ==============================================
 
-The winning hypothesis below 10 dB SNR, the saturation of a slot's profile,
-report_period above 1, a COMMIT pending while a new packet starts, and the
-wrap of the 16-bit counters are not run. Scan and the OCC are outside this
-bench. Accuracy of rsrp and noise beyond the 0.5 dB of section 8 is not
-measured.
+The winning hypothesis below 10 dB SNR (except for the echo cell of the
+delay run), the saturation of a slot's profile, report_period above 1, a
+COMMIT pending while a new packet starts, and the wrap of the 16-bit
+counters are not run. Scan and the OCC are outside this bench. Accuracy
+of rsrp and noise beyond the 0.5 dB of section 8 is not measured.

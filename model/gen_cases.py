@@ -561,8 +561,8 @@ def run_delay():
     # the shift to 3 (lane unit datasheet, section 4.4). A shift taken
     # before that pair is in the score wraps the component and hands the
     # win to hypothesis 6. At 4 dB SNR the image of the late path stays
-    # well under the noise, so the noise reading keeps to its bounds. The
-    # echo has a seed of its own, so the waveforms above keep theirs.
+    # under the noise, so the noise reading keeps to its bounds. The echo
+    # has a seed of its own, so the waveforms above keep theirs.
     own = Run(run.name, 123)
     own.wave([own.cell(713, 2, (1.0, 62.0), (0, -0.6))], snr_db=4.0)
     run.waves += own.waves

@@ -22,3 +22,4 @@ signoff_r1,2026-12-22,3227771,sign-off (whole run),-4.074,,-0.234,,0,132348,
 signoff_r2,2026-12-22,d72e3f2,sign-off (no bench, mutants, drc),-0.449,,,,,125039,37191
 signoff_mut3,2026-12-22,bc91f47,mutants only (26/30 all; 17/20 control),,,,,,,
 signoff_r3,2026-12-22,f49c60f,sign-off (whole run) SIGNOFF PASS on layout_r15,0.031,0.000,0.006,,0,125461,36998
+signoff_mut4,2026-12-22,cfdbeee,mutants only (26/30 all; 18/20 control),,,,,,,
