@@ -487,28 +487,31 @@ def run_profile_rmw():
     run.new_burst(quiet)
     run.wait(timeout_us=200)
 
-    # Results racing the slot replies of a full walk. Carriers 1 and 2 take
-    # their N_ID in all five cell slots, so 24 carrier-ports give 120 beams,
-    # and carrier 0 adds eight, which fill the 128 slots and still hold them
-    # in the walk after a burst of noise alone. Ten carrier-ports of results
-    # then meet that walk: their lookups fall between the slot-table and
-    # beam-table reads of replies, and one result's add of slot 71 starts
-    # just before the walk locks that slot.
+    # Results racing two long walks. Carriers 1 and 2 take their N_ID in all
+    # five cell slots, so that each of their carrier-ports gives five beams,
+    # which still hold their slots in the walk after a burst of noise alone.
+    # A slot is served about every 174 cycles and a result arrives every 512.
+    # In the first walk (eight beams of carrier 0 and 120 from 24
+    # carrier-ports) one result's add of slot 71 begins 11 cycles before the
+    # walk locks that slot. In the second (115 beams from 23 carrier-ports)
+    # result lookups fall between the slot-table and beam-table reads of a
+    # reply. Both placements rest on these counts.
     run.tready(0)
     crowd = dict(cells)
     crowd.update({(c, s): n_id for c, n_id in ((1, 722), (2, 64)) for s in range(LANE_CELLS)})
     run.setup(crowd)
-    ports = [(c, pos, h) for pos in range(8) for c in (1, 2) for h in (2, 7)][:24]
-    singles = [(0, pos, h) for pos in range(4) for h in (2, 7)]
-    for carrier, pos, h in singles + ports:
-        run.cp(shapes[(carrier, h)]["A"], carrier, 0, pos)
-    run.new_burst(quiet)
-    run.wait()
-    run.idle(10)
-    run.new_burst(quiet)
-    for carrier, pos, h in ports[:10]:
-        run.cp(shapes[(carrier, h)]["A"], carrier, 0, pos)
-    run.wait(timeout_us=200)
+    for single_count, port_count in ((8, 24), (0, 23)):
+        ports = [(c, pos, h) for pos in range(8) for c in (1, 2) for h in (2, 7)][:port_count]
+        singles = [(0, pos, h) for pos in range(4) for h in (2, 7)][:single_count]
+        for carrier, pos, h in singles + ports:
+            run.cp(shapes[(carrier, h)]["A"], carrier, 0, pos)
+        run.new_burst(quiet)
+        run.wait()
+        run.idle(10)
+        run.new_burst(quiet)
+        for carrier, pos, h in ports[:6]:
+            run.cp(shapes[(carrier, h)]["A"], carrier, 0, pos)
+        run.wait(timeout_us=200)
     return run
 
 
