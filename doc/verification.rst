@@ -280,9 +280,9 @@ adds +period_ns=0.678.
                                      an N_ID change and takes a new one
    profile_rmw   +test=profile_rmw   six beams, each updated from two ports
                                      with different delays, then a burst sent
-                                     during a walk stalled at random; then a
-                                     walk of 128 holders raced by the
-                                     results of ten carrier-ports
+                                     during a walk stalled at random; then
+                                     walks of 128 and 115 holders, each
+                                     raced by six carrier-ports
    delay         +test=delay         cells 200 ns early and late, two paths at
                                      0 and 400 ns (mean and spread 200 ns), a
                                      four-path channel and a cell 6 dB down;
@@ -318,18 +318,20 @@ instead of 250 us. Carriers 0 and 3 keep one cell slot, so that the bottom
 holders and the beams that compete for their slots each have a level of
 their own and the weakest holder is unique.
 
-The last walk of profile_rmw serves all 128 slots, filled by eight beams of
-carrier 0 and by 120 beams from 24 carrier-ports of carriers 1 and 2, while
-ten carrier-ports deliver results. A slot is served about every 174 clk_core
-cycles and a result arrives every 512, and each result looks up its slot on
-the read port that the slot engine also uses, so some lookups fall between
-the slot-table read of a reply and the beam-table read that completes it,
-where the reply must keep the owner that it read. One result's add of slot
-71 begins 11 cycles before the walk locks that slot. On the RTL of the
-freeze the lock held the last seven words of that add until after the
-read-and-clear, so the walk reported slot 71 from one word and the run
-failed (commit 899ebd5). The accumulator now lets such an add finish before
-the walk's first read (back-end datasheet, section 3.5).
+Two long walks end profile_rmw, each raced by the results of six
+carrier-ports. A slot is served about every 174 clk_core cycles and a
+result arrives every 512. The first walk serves all 128 slots, filled by
+eight beams of carrier 0 and by 120 beams from 24 carrier-ports of carriers
+1 and 2, and one result's add of slot 71 begins 11 cycles before the walk
+locks that slot. On the RTL of the freeze the lock held the last seven
+words of that add until after the read-and-clear, so the walk reported
+slot 71 from one word and the run failed (commit 899ebd5). The accumulator
+now lets such an add finish before the walk's first read (back-end
+datasheet, section 3.5). In the second walk, of 115 holders from 23
+carrier-ports, result lookups on the read port that the slot engine also
+uses fall between the slot-table read of a reply and the beam-table read
+that completes it, where the reply must keep the owner that it read. Both
+placements rest on these counts of holders.
 
 The delay run ends with a new configuration: det_threshold 8, N_ID 713 on
 carrier 0 and a cell 10 dB under the noise on carrier 1, which opens each
@@ -545,27 +547,27 @@ design and stays open.
 -----------
 
 The sign-off draw over all modules catches 26 of 30 (bar 26), with two more
-proved equivalent and one set aside, and the control draw catches 18 of 20
-(bar 14), in run signoff_mut4 (commit cfdbeee). The twiddle coefficient's
+proved equivalent and one set aside, and the control draw catches 19 of 20
+(bar 14), in run signoff_r5b (commit 6534fd1). The twiddle coefficient's
 last bit (fft_twiddle c_re bit 0) is caught by the clipping-boundary tones
 of the levels run (section 2.4), and a wrong log fraction in the span scan
-(lane_log16 lead bit 2) by the exact cell of the delay run (section 2.3);
-both survived before those checks. A phase A that leaves READ while its
-product pipeline still holds the last DMRS pair (lane_phase_a pipe_valid
-== 0 stuck at 1) is caught by the echo cell of the delay run (section 3),
-whose beam of SSB index 2 is then missing from walks 5 and 6. Table 5.1
-gives the four survivors of the sign-off draw and one of the control draw,
-and why. The other control survivor (beam_tracker slot_port_done stuck at
-1) is not analysed here.
+(lane_log16 lead bit 2) by the exact cell of the delay run (section 2.3).
+A phase A that leaves READ while its product pipeline still holds the last
+DMRS pair (lane_phase_a pipe_valid == 0 stuck at 1) is caught by the echo
+cell of the delay run (section 3), whose beam of SSB index 2 is then
+missing from walks 5 and 6. All three survived before those checks.
 
 The held-owner load of the slot engine (beam_tracker held_owner with
-slot_port_done stuck at 1 as its enable) survived the control draw, because
-the bench waited for nearly every walk before it sent results, and the one
-racing burst met a walk of six holders. With the load enabled in every
-cycle, a reply that a result lookup meets between its two reads reports the
-owner of the result's slot. The last walk of profile_rmw (section 3) now
-fails it with three wrong beams, and the control draw catches 18 of 20 in
-the mutants run of commit adac13f.
+slot_port_done stuck at 1 as its enable) survived while the bench waited
+for nearly every walk before it sent results. With the load enabled in
+every cycle, a reply that a result lookup meets between its two reads
+reports the owner of the result's slot. The second racing walk of
+profile_rmw (section 3) fails it at walk 6 slot 40. The first racing walk,
+which found the split profile, does not, and no count of holders tried
+gave one walk that does both.
+
+Table 5.1 gives the four survivors of the sign-off draw and the one of the
+control draw, and why.
 
 .. table:: Table 5.1 Surviving mutants
 

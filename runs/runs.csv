@@ -23,3 +23,7 @@ signoff_r2,2026-12-22,d72e3f2,sign-off (no bench, mutants, drc),-0.449,,,,,12503
 signoff_mut3,2026-12-22,bc91f47,mutants only (26/30 all; 17/20 control),,,,,,,
 signoff_r3,2026-12-22,f49c60f,sign-off (whole run) SIGNOFF PASS on layout_r15,0.031,0.000,0.006,,0,125461,36998
 signoff_mut4,2026-12-22,cfdbeee,mutants only (26/30 all; 18/20 control),,,,,,,
+signoff_r4,2026-12-22,f388824,make signoff from an empty build folder: SIGNOFF PASS on layout_r15 rebuilt,0.031,0.000,0.006,,0,125461,36998
+layout_r16,2026-12-22,f88da3b,views,0.003,0.000,0.005,17,0,123489,36844
+signoff_r5,2026-12-22,97520f8,sign-off (whole run) SIGNOFF PASS on layout_r16,0.030,0.000,0.006,,0,123489,36844
+signoff_r5b,2026-12-22,6534fd1,"bench, coverage, mutants (26/30 all; 19/20 control), gatesim",,,,,,,
