@@ -567,53 +567,82 @@ which found the split profile, does not, and no count of holders tried
 gave one walk that does both.
 
 Table 5.1 gives the four survivors of the sign-off draw and the one of the
-control draw, and why.
+control draw (run signoff_r5b, repeated by run mutant_proofs), and how each
+is answered. A proof compares the netlist of the mutated module, from
+synthesis, with the original RTL of that module in the equivalence tool,
+from reset, and passes only with exit code 0. ``make mutant-proofs``
+repeats every proof and also gives each job a wrong variant of its
+mutant, which must end in a difference. The run record mutant_proofs gives
+the tool's verdicts and times.
 
 .. table:: Table 5.1 Surviving mutants
 
    ===========================  ==============================================
-   Mutant                       Reason
+   Mutant                       Answer
    ===========================  ==============================================
-   report_isqrt step[2]         No effect at the ports. The counter is read
-   inverted                     with bit 2 inverted in both phases of a bit,
-                                so the low phase writes step xor 4 and the
+   report_isqrt step[2]         Proved on report_isqrt: equivalent (exit 0)
+   inverted                     in 69 s, and the wrong variant (bit 2
+                                inverted in the end test alone) differs.
+                                The counter is read with bit 2
+                                inverted, also by its own hold, so the low
+                                phase of a bit writes step xor 4 and the
                                 high phase, which alone tests for the last
-                                step and counts, sees the true value. The
-                                root is the same for every input.
-   ingress_parser cp_hdr        No effect at the ports. The port field of
-   port bit 0 stuck at 1        the carrier-port header travels with the
-                                job, but the tracker keys beams on carrier,
-                                cell slot, burst position and hypothesis,
-                                and no unit reads the port.
-   lane_sdf_stage rd_en stuck   No effect at the ports. The extra reads of
-   at 1 (first inverse          the delay line change the read word only in
-   transform stage)             the cycles in which it is not taken, because
-                                both samples of a word are taken from it in
-                                the cycle after the intended read.
-   bin_scaler held_mantissa[2]  The saturation test misses only for a bin
-   stuck at 0                   of mantissa 4 to 7 at a bin exponent of 42
-                                or 43 (lane unit datasheet, section 7.3:
-                                x + 2e + 5 with e the transform's shift,
-                                at most 15). That needs a shift of 15,
-                                symbols at the full 16-bit scale, and a
-                                peak bin with x of 7 or more. The strongest
-                                input of the runs (levels, rms 8,000) gives
-                                a shift of 12 and a bin exponent of 34
-                                (bit-level lane model). This is reasoning,
-                                not a proof that no input reaches it.
-   lane_phase_b sss_en with     No effect at the ports. The extra loads of
-   bc >= 77 stuck at 1          sss_word, at the clock edges that end bc =
-   (control draw)               4j + 2 (j = 0 to 18) of each job, are
+                                step and counts, sees the true value.
+   ingress_parser cp_hdr        Stays a survivor, not proved. The port field
+   port bit 0 stuck at 1        travels with the job, but the tracker keys
+                                beams on carrier, cell slot, burst position
+                                and hypothesis, and no unit reads the port,
+                                so the proof is on the top. With registers
+                                that no reset sets chosen after the reset,
+                                as in the block's own proof, it ended with
+                                no answer after 1,752 s. A first job, on a
+                                netlist that did not keep the registers of
+                                the RTL, reported a difference at a write
+                                pin of the forward transform's first RAM,
+                                which the port cannot reach, and is not
+                                counted.
+   lane_sdf_stage rd_en stuck   Stays a survivor, not proved. The extra
+   at 1 (first inverse          reads change the read word only in the
+   transform stage)             cycles in which it is not taken, because
+                                both samples of a word are taken in the
+                                cycle after the intended read. That holds
+                                only while the position counts, so the
+                                proof is on the lane, with the register
+                                file built from its model. The job, on a
+                                netlist that did not keep the registers of
+                                the RTL, reported a difference at a write
+                                pin of the third stage's RAM after 1,701 s,
+                                which was not traced.
+   bin_scaler held_mantissa[2]  Stays a survivor. The saturation test misses
+   stuck at 0                   only for a bin of mantissa 4 to 7 at a bin
+                                exponent of 42 or 43, and no input at the
+                                ports reaches 42. The estimate is linear in
+                                each symbol's samples, so abs(h_Y[n]) is at
+                                most 32768 sqrt(2) x 256 times the 2-norm of
+                                the RE weights of bin n, summed over symbols
+                                1 to 3 (lane unit datasheet, sections 5 and
+                                6). With allowances for the rounding of the
+                                REs and of the transform, abs(h_Y)^2 C[n] /
+                                256 stays below 2^56.66 over every window
+                                bin and v. A bin exponent E needs 2^(E + 15),
+                                because the largest bin keeps 16 significant
+                                bits (section 7.3), so the exponent is 41 at
+                                most. The strongest input of the runs
+                                (levels, rms 8,000) reaches 34.
+                                tb/unit/lane/probe_bin_exp.py prints the
+                                bound. The mutant needs inputs that the
+                                ports cannot give, so the equivalence tool,
+                                which knows no such constraint, cannot prove
+                                it either.
+   lane_phase_b sss_en with     Stays a survivor, not proved. The extra
+   bc >= 77 stuck at 1          loads of sss_word, at the edges that end
+   (control draw)               bc = 4j + 2 (j = 0 to 18) of each job, are
                                 overwritten at the edge that ends bc = 78,
                                 before the first SSS subcarrier (k = 56)
-                                reads the word at bc = 79. Values read
-                                earlier belong to k of 55 or less, for
-                                which the combination takes the pilots
-                                alone. A probe bound to the unit in one
-                                simulation of the delay run found the
-                                mutant's register equal to the design's at
-                                bc = 79 to 205 of all 42 jobs. The probe is
-                                not part of the bench.
+                                reads the word at bc = 79. The proof on
+                                lane_phase_b ended with no answer after
+                                1,687 s, and after 1,690 s with registers
+                                that no reset sets chosen after the reset.
    ===========================  ==============================================
 
 The winning hypothesis below 10 dB SNR (except for the echo cell of the
