@@ -102,9 +102,16 @@ moves the last step. It ended in a difference in 3 s::
 
    Verdict: NOT-EQUIVALENT (exit 1)
 
-The wrong variants of the other three (carrier bit 0 stuck at 1, rd_en
-inverted, and the first SSS load skipped) were not run, because their
-proofs did not pass.
+The wrong variant of mutant 95 skips the first SSS load of each job. Its
+job on lane_phase_b, with kept registers and chosen_after_reset, found the
+difference in 14 s and named the register that the patch changes::
+
+   suspect: sss_en$_DFF_P_ (DFFHQNx1_ASAP7_75t_L) net at its data, should
+   be the complement of the golden's _374_; a change here can mend all
+   Verdict: NOT-EQUIVALENT (exit 1)
+
+The wrong variants of mutants 23 and 26 (rd_en inverted, carrier bit 0
+stuck at 1) were not run, because their proofs did not pass.
 
 4 Bin scaler
 ============
