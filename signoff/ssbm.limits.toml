@@ -102,3 +102,13 @@ max    = 512
 [[goal]]
 figure = "bench_burst_drops"
 max    = 0
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Die of the frozen RTL's floorplan at 66% starting utilization (core
+# 210.6 x 256.5 um and its margin), so that later work keeps the outline
+[[goal]]
+figure = "die_area_um2"
+max    = 56100
