@@ -51,12 +51,15 @@ foreach inst [ssbm_scan_candidates $block] {
   set scan_delta [expr { $scan_delta + [master_area $scan_master] - [master_area [$inst getMaster]] }]
 }
 
-set util      $::env(SSBM_START_UTIL)
-set core_area [expr { ($cell_area + $scan_delta + $macro_area) / $util }]
+# The outline is fixed at that of the frozen RTL's floorplan, which the
+# limits bound as a die area. Later netlists are placed in it, and their
+# starting utilization is checked against the target.
+set core_w    $::env(SSBM_CORE_WIDTH)
+set core_h    $::env(SSBM_CORE_HEIGHT)
+set util      [expr { ($cell_area + $scan_delta + $macro_area) / ($core_w * $core_h) }]
+set aspect    [expr { $core_h / $core_w }]
 
-# The height is that of the west column of three 256x256 macros, unless
-# the area would then need an aspect below the lowest allowed, in which
-# case the core takes that aspect
+# Grid and the west column of three 256x256 macros
 set ram       [$db findMaster fakeram7_256x256]
 set ram_h     [expr { double([$ram getHeight]) / $dbu }]
 set gap       $::env(SSBM_MACRO_GAP)
@@ -69,19 +72,26 @@ foreach lib [$db getLibs] {
 set row_h     [expr { double([$site getHeight]) / $dbu }]
 set site_w    [expr { double([$site getWidth]) / $dbu }]
 set stack_h   [expr { 3 * $ram_h + 2 * $gap }]
-set core_h    [expr { max($stack_h, sqrt($core_area * $::env(SSBM_ASPECT_MIN))) }]
-set core_h    [expr { ceil($core_h / $row_h) * $row_h }]
-set core_w    [expr { ceil($core_area / $core_h / $site_w) * $site_w }]
-set aspect    [expr { $core_h / $core_w }]
 
 puts [format "Floorplan: cells %.1f um2 (scan %.1f), macros %.1f um2" \
   [expr { $cell_area + $scan_delta }] $scan_delta $macro_area]
-puts [format "Floorplan: core %.2f x %.2f um at %.0f%%, aspect %.3f" \
+puts [format "Floorplan: core %.2f x %.2f um at %.2f%%, aspect %.3f" \
   $core_w $core_h [expr { 100 * $util }] $aspect]
 
+if { abs(fmod($core_h / $row_h + 0.5, 1.0) - 0.5) > 1e-6 || abs(fmod($core_w / $site_w + 0.5, 1.0) - 0.5) > 1e-6 } {
+  error [format "Floorplan: core %.2f x %.2f um is off the %.3f x %.3f um site grid." \
+    $core_w $core_h $site_w $row_h]
+}
+if { $core_h < $stack_h } {
+  error [format "Floorplan: core height %.2f um is below the macro column's %.2f um." $core_h $stack_h]
+}
 if { $aspect < $::env(SSBM_ASPECT_MIN) || $aspect > $::env(SSBM_ASPECT_MAX) } {
   error [format "Floorplan: core aspect %.3f is outside %s to %s." \
     $aspect $::env(SSBM_ASPECT_MIN) $::env(SSBM_ASPECT_MAX)]
+}
+if { abs($util - $::env(SSBM_START_UTIL)) > $::env(SSBM_UTIL_TOLERANCE) } {
+  error [format "Floorplan: starting utilization %.2f%% is more than %.1f points from %.0f%%." \
+    [expr { 100 * $util }] [expr { 100 * $::env(SSBM_UTIL_TOLERANCE) }] [expr { 100 * $::env(SSBM_START_UTIL) }]]
 }
 
 set margin $::env(SSBM_CORE_MARGIN)
