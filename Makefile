@@ -151,9 +151,13 @@ ci:
 # project's own checks
 SIGNOFF_STEPS ?= synth cells,equiv,layout equiv-layout full-signoff $(PROJECT_CHECKS)
 
+# SIGNOFF_FLAGS=--release judges the release bars, and --record renews
+# runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 .PHONY: full-signoff
 full-signoff:
-	$(SIGNOFF) -j $(THREADS)
+	$(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff:
 	@scripts/run_steps.sh $(BUILD)/signoff_steps $(foreach stage,$(SIGNOFF_STEPS),'$(stage)')
