@@ -528,13 +528,12 @@ The noise reading grows with the distance of a path from the cell's
 origin, because the interpolator's image of the path at +128 bins comes
 close to the noise tail (lane unit datasheet, section 7.1). For one path at
 20 dB SNR, tb/unit/lane/probe_late_path.py (the lane's arithmetic through
-the bit-level models; it is a probe, not a check) gives the readings of
-Table 5.0 against the ideal bounds of 268 to 285. From about 25 bins after
-the origin the reading leaves the 1.5 dB of interface section 8 for that
-noise draw, and at 53 to 55 bins it is 5 to 7 dB high. The runs keep their
-paths within 26 bins of the first (section 2.3), and no run has a path
-late in the window with the ideal bounds checked; the weakness is in the
-design and stays open.
+the bit-level models) gives the readings of Table 5.0 against the ideal
+bounds of 268 to 285. From about 25 bins after the origin the reading
+leaves the 1.5 dB of interface section 8 for that noise draw, and at 53 to
+55 bins it is 5 to 7 dB high. The bench runs keep their paths within 26
+bins of the first (section 2.3), so none of them checks a path late in the
+window. The weakness is in the design and stays open.
 
 .. table:: Table 5.0 Noise reading against the path's distance from the origin
 
@@ -542,6 +541,37 @@ design and stays open.
    Bins after     0     20    30    40    45    48    50    53    55
    Noise read     284   284   286   291   293   296   299   313   321
    =============  ====  ====  ====  ====  ====  ====  ====  ====  ====
+
+The unit check tb/unit/lane/check_late_path.py holds the lane RTL to those
+bounds. It runs jobs of N_ID 77 at origin 15 on a single path 5, 30, 45 or
+55 bins after the origin, at 20 dB SNR, with six noise draws (seeds 200 to
+205). Each draw is shared by the four distances, so that only the delay
+differs. The REs come from the bit-level transform model, and the bounds are
+the reference model's ideal noise of the same samples widened by 1.5 dB
+(section 2.2), so the verdict does not rest on the bit-level lane model.
+Every job runs in both simulators. A distance passes when each of its six
+readings, in each simulator, lies within its bounds, and a job without a
+result counts as a failure. The path at 5 bins is the control.
+
+On the lane RTL of commit d260cb3 the check ends with 2 passed, 2 failed,
+in 33 s with the build and 7 s without it. Both simulators read the same
+noise in every job. Table 5.1 gives the readings against the upper bounds
+(the lower bounds, 268 to 271, are never approached). At 30 bins the
+readings lie up to 4 units (0.75 dB) above those at 5 bins and stay inside
+for these draws. At 45 bins four readings of six are above the bound, and
+at 55 bins all six are, by 6.2 to 7.0 dB. The check stays in as a listed
+miss until the lane is changed.
+
+.. table:: Table 5.1 Noise check of single paths on the lane RTL
+
+   ==========  ===========  ============  =======  ======================
+   Bins after  Noise read   Upper bounds  Outside  Worst above the bound
+   ==========  ===========  ============  =======  ======================
+   5           276 to 281   285 to 289    0 of 6   none
+   30          276 to 285   285 to 289    0 of 6   none
+   45          285 to 291   285 to 289    4 of 6   0.75 dB
+   55          322          285 to 289    6 of 6   6.96 dB
+   ==========  ===========  ============  =======  ======================
 
 5.1 Mutants
 -----------
@@ -566,10 +596,10 @@ profile_rmw (section 3) fails it at walk 6 slot 40. The first racing walk,
 which found the split profile, does not, and no count of holders tried
 gave one walk that does both.
 
-Table 5.1 gives the four survivors of the sign-off draw and the one of the
+Table 5.2 gives the four survivors of the sign-off draw and the one of the
 control draw, and why.
 
-.. table:: Table 5.1 Surviving mutants
+.. table:: Table 5.2 Surviving mutants
 
    ===========================  ==============================================
    Mutant                       Reason
