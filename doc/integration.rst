@@ -1,0 +1,544 @@
+.. ============================================================================
+.. integration.rst : the block as the chip receives it
+.. ============================================================================
+
+==================================
+Dalhart-SSBM integration datasheet
+==================================
+
+1 Block
+=======
+
+``ssbm`` is one flat ASAP7 hard block with 14 SRAM macros, two functional
+clock domains (clk_core at 678 ps and clk_rx at 2034.5 ps), an on-chip
+clock controller (OCC) at the root of each tree, and 80 scan chains shifted
+on clk_shift. It is signed off in three modes (func, shift, capture) at the
+SS, TT and FF corners by run signoff_r5 on the layout of run layout_r16.
+Its function, ports and report format are given in the interface
+specification.
+
+Every figure in this datasheet names the run that produced it. When a new
+layout is made, the figures are refreshed from its run record and from the
+sign-off run that judges it, and the run names are changed with them.
+Figures marked layout_r15 were read from that layout's final DEF and
+reports, because the layout_r16 record does not list them. They follow
+from the flow's scripts and are expected to carry over, but they have not
+been measured on layout_r16.
+
+Table 1.1 gives the outline, contents and layers.
+
+.. table:: Table 1.1 Outline and layers
+
+   ===========================  ==========================================  ==========
+   Item                         Value                                       Run
+   ===========================  ==========================================  ==========
+   Die                          214.92 x 260.82 um, 56,055 um2              signoff_r5
+   Core                         210.60 x 256.50 um, 54,019 um2, 950 rows    layout_r16
+   Die to core                  2.16 um on every side, holds the pins       layout_r16
+   Utilization, start / routed  65.95% / 68.6%                              layout_r16
+   Cells, routed                123,489, of which 28,478 registers          signoff_r5
+   Macros                       5 fakeram7_256x256, 7 fakeregfile_128x64,
+                                2 fakeregfile_64x64
+   Signal routing               M2 to M7, cell pins on M1
+   Clock routing                M5 to M7
+   Supply                       M1 and M2 rails, straps on M5 to M9,
+                                block supply pins on M9
+   Corners                      SS (0.63 V, 100 C), TT and FF
+   ===========================  ==========================================  ==========
+
+The die is the core plus the 2.16 um margin on each side, and the core is
+sized from the netlist at 66% starting utilization with the height of a
+column of three 256x256 macros (Floorplan, power grid and clocking,
+section 1). The abstract LEF obstructs M1 to M9 over the whole outline, so
+no chip wiring passes over the block and every connection is made at its
+pins. The macros are placed FIRM with 1.08 um halos. The four profile memories and the beam
+table stand in two columns in the east part, and the register files of the
+forward transform, the RE buffer and the lane stand in the west part
+(Floorplan, power grid and clocking, section 2).
+
+2 Pins
+======
+
+2.1 Placement
+-------------
+
+Every signal pin lies on the die edge at a pitch of 0.384 um (eight
+tracks). Pins on the west and east edges are 0.192 x 0.024 um on M4, and
+pins on the south edge are 0.024 x 0.192 um on M5. The north edge has no
+pins. Table 2.1 gives the groups, with the positions read from the final
+DEF.
+
+.. table:: Table 2.1 Pin groups
+
+   =====  =====  ====  ================================================  ====================  ==========
+   Edge   Layer  Pins  Order, from the south or the west end             Span (um)             Run
+   =====  =====  ====  ================================================  ====================  ==========
+   west   M4     83    rx_data[0] to [31], rx_valid, rst_rx_n, clk_rx,   y 114.684 to 146.172  layout_r15
+                       rx_tag[0] to [15], rx_data[32] to [63]
+   east   M4     67    rpt_tdata[0] to [31], rpt_tready, rpt_tlast,      y 117.756 to 143.100  layout_r15
+                       rpt_tvalid, rpt_tdata[32] to [63]
+   south  M5     5     scan_en, test_mode, clk_shift, clk_core,          x 106.764 to 108.300  layout_r15
+                       rst_core_n
+   south  M5     160   scan_in[0], scan_out[0], scan_in[1], and so on    x 3.564 to 64.620     layout_r15
+                       to scan_out[79]
+   =====  =====  ====  ================================================  ====================  ==========
+
+The west and east groups are centred on the core's mid-height (y = 130.41
+um), the east group lying between the two east profile memories. The
+south clock group stands in the free stretch of the south edge nearest the
+die's middle, with the core OCC just inside the edge above it. Each chain's
+scan input sits beside its scan output, chain 0 at the west end. The
+supply pins are described in section 7.
+
+The pin sides given in the interface specification (section 2) and in
+Floorplan, power grid and clocking (section 3) agree with the DEF for every
+port.
+
+2.2 Port budgets
+----------------
+
+Table 2.2 gives the port delays of the constraints (``sdc/ssbm_ports.tcl``),
+which match the port entries of the sign-off limits. The percentage is of
+the period of the port's clock.
+
+.. table:: Table 2.2 Port budgets
+
+   ============================  =========  ====  ==================  ==================  =============
+   Ports                         Clock      Dir   Max                 Min                 Modes
+   ============================  =========  ====  ==================  ==================  =============
+   rx_valid, rx_data, rx_tag     clk_rx     in    900 ps (44.2%)      80 ps (3.9%)        func, capture
+   rpt_tready                    clk_core   in    300 ps (44.2%)      0                   func, capture
+   rpt_tdata, rpt_tvalid,        clk_core   out   340 ps (50.1%)      0                   func, capture
+   rpt_tlast
+   scan_en, scan_in              clk_shift  in    4 ns (40%)          0                   every mode
+   scan_out                      clk_shift  out   4 ns (40%)          0                   every mode
+   every other port              clk_shift  both  4 ns (40%)          0                   shift
+   ============================  =========  ====  ==================  ==================  =============
+
+test_mode is static. The resets are asynchronous. In the func mode their
+wires to the synchronizers are bounded by one clk_core period, and in the
+shift mode they are timed as tester inputs (section 6).
+
+Every budget counts from the mean arrival of its clock at the block's
+registers, not from the clock edge at the port. Once the tree is built, the
+constraints give each port delay a reference pin, the register clock pin
+whose latency lies nearest the tree's mean, found separately at each
+corner. The sign-off command counts its timing the same way, and on ASAP7
+it holds the registers on port paths within 5% of the period or 30 ps of
+the mean. Run signoff_r5 measured a port skew of 15 ps.
+
+For the chip this means that an input delay of 900 ps on rx_data is the
+time from the clk_rx edge at the block's registers (port edge plus the
+block's mean insertion) to the data at the block's pin. An output delay of
+340 ps on rpt_tdata is the time that the chip needs from the block's pin to
+its capturing register, counted against the next clk_core edge at the
+block's registers. The block takes the rest of the period, less the setup
+uncertainty of section 3.
+
+3 Clocks
+========
+
+3.1 Clocks and trees
+--------------------
+
+Table 3.1 gives the three clock ports. Each clock is created on its own port
+in every mode and keeps its name through its OCC.
+
+.. table:: Table 3.1 Clocks
+
+   =========  =========  ===================  ==============  ================================
+   Clock      Period     Uncertainty, setup   Tree            Registers reached
+              (ps)       / hold (ps)
+   =========  =========  ===================  ==============  ================================
+   clk_core   678        20 / 8               u_occ_core      every unit but the ingress,
+                                                              SRAM macros
+   clk_rx     2034.5     60 / 8               u_occ_rx        ingress, sample FIFO write side
+   clk_shift  10,000     300 / 8              both OCCs        every scan flop, in shift only
+   =========  =========  ===================  ==============  ================================
+
+clk_core and clk_rx are asynchronous to each other. Every crossing between
+them goes through a synchronizer and is bounded in the constraints by a
+maximum delay (design specification, section 5). clk_shift enters on the
+south edge and reaches the core OCC next to it and the rx OCC on the west
+edge. The trees are built from SLVT buffers.
+
+3.2 Insertion and skew
+----------------------
+
+Table 3.2 gives the insertion from each clock port to every register and
+macro clock pin of its tree, and the tree's skew, as measured by the
+project's clock check (``make clock-check``) with the final parasitics. The
+capture mode opens the same gates as the func mode, so its figures are the
+func figures. The check's limits are 380 ps of insertion and 60 ps of skew.
+
+.. table:: Table 3.2 Insertion and skew by mode and corner
+
+   =============  ======  =========  =========  ===============  ========  ===============  ==========
+   Mode           Corner  Port       Tree       Insertion (ps)   Skew      Macros (ps)      Run
+   =============  ======  =========  =========  ===============  ========  ===============  ==========
+   func, capture  SS      clk_core   core       265 to 302       36 ps     265 to 276       layout_r16
+   func, capture  FF      clk_core   core       173 to 199       26 ps     173 to 183       layout_r16
+   func, capture  SS      clk_rx     rx         158 to 164       6 ps      none             layout_r15
+   func, capture  FF      clk_rx     rx         100 to 109       9 ps      none             layout_r15
+   shift          SS      clk_shift  core       252 to 302       49 ps     252 to 284       layout_r15
+   shift          SS      clk_shift  rx         278 to 284       6 ps      none             layout_r15
+   shift          FF      clk_shift  core       163 to 200       38 ps     163 to 185       layout_r15
+   shift          FF      clk_shift  rx         184 to 193       9 ps      none             layout_r15
+   =============  ======  =========  =========  ===============  ========  ===============  ==========
+
+The record of layout_r16 lists only its clk_core lines. The layout_r15
+rows come from the clock check on that layout, whose trees reached the same
+registers less the eight added by the profile accumulator fix, and must be
+replaced with the clock check's lines of the current layout. Run signoff_r5
+measured, by its own method, a clk_core latency of 289 ps in func mode and
+303 ps in shift mode at SS, a clock skew of 28 ps and a clock slew of
+24.2 ps.
+
+3.3 What the chip balances against
+----------------------------------
+
+The block's clock ports are the roots of its own trees, and the chip's
+clock tree ends at those ports. The constraints contain no
+``set_clock_latency``. They create each clock on its port and propagate it
+through the block's trees, so the insertion of Table 3.2 is part of the
+block and must not be entered again at the chip. The chip balances as
+follows.
+
+- Chip registers that exchange data with the block on clk_core or clk_rx
+  are balanced against the block's registers, not against its clock pin.
+  The chip's clock must reach the block's port earlier than its own
+  registers by the block's mean insertion, which lies within the ranges
+  of Table 3.2 at each corner.
+- The port budgets of Table 2.2 assume that alignment. Any skew between
+  the chip's registers and the block's mean arrival comes out of those
+  budgets.
+- The chip's jitter and skew at each clock port must fit within the setup
+  and hold uncertainties of Table 3.1, which the block has already taken
+  from its periods.
+- clk_shift is timed against the tester's 4 ns budgets in every mode, so
+  its insertion needs no balancing at the chip beyond those budgets.
+
+4 At-speed capture
+==================
+
+Each OCC holds a gate for its functional clock, a gate for clk_shift and an
+OR2 that merges them (``rtl/occ.sv``). With test_mode high, the shift gate
+passes clk_shift while scan_en is high. A three-flop synchronizer of
+scan_en runs on the free-running functional clock. Once it has seen
+scan_en low for WAIT_CYCLES cycles, the functional gate opens for exactly
+two cycles of its own clock (launch and capture) and stays closed until
+scan_en has been high again. WAIT_CYCLES is 16 for clk_core and 6 for
+clk_rx. Both gates latch their enables in the low phase of their clock, so
+no switch between them makes a runt pulse.
+
+Table 4.1 gives the sequence for one capture. The times after the scan_en
+fall are those of a zero-delay simulation of both OCCs. The two OCCs run
+independently, so the clk_core and clk_rx pulses have no fixed phase to
+each other.
+
+.. table:: Table 4.1 Capture sequence
+
+   ====  ===================================  =======================================================
+   Step  Action                               Timing
+   ====  ===================================  =======================================================
+   1     test_mode high, clk_core and clk_rx  test_mode stays high for the whole test. Both
+         running                              functional clocks run whenever test_mode is high.
+   2     Shift: scan_en high, clk_shift       Section 5. scan_en must have been high for at least
+         pulses                               four cycles of each functional clock (8.2 ns of
+                                              clk_rx), which re-arms both OCCs. A full load does.
+   3     scan_en falls                        At any point of the clk_shift period. The shift gates
+                                              close at the next clk_shift low phase.
+   4     Wait                                 Three synchronizer cycles and WAIT_CYCLES.
+   5     clk_core launch and capture          20th and 21st clk_core rise after the fall: launch
+                                              12.9 to 13.6 ns after it, capture 678 ps later.
+   6     clk_rx launch and capture            10th and 11th clk_rx rise after the fall: launch 18.3
+                                              to 20.3 ns after it, capture 2034.5 ps later.
+   7     scan_en rises, shift out             Not before 30 ns after the fall (below). The next
+                                              clk_shift rise unloads the chains.
+   ====  ===================================  =======================================================
+
+The last capture pulse comes at most 22.4 ns after the scan_en fall in the
+zero-delay simulation. The constraints leave the wire from the scan_en
+port to each OCC's synchronizer at most one period of that OCC's clock
+after the tester's 4 ns, so the rx pulses can come up to 2.0 ns later in
+the layout. scan_en is therefore held low for at least 30 ns (three
+clk_shift periods). The OCC testbench (``tb/occ``) holds it low for
+100 ns.
+
+The OCC testbench drives both OCCs at their periods with free-running clocks
+of unrelated phase, and lets scan_en fall at 113 instants spread over the
+clk_shift period, with fine steps next to both clk_shift edges. Every
+capture gave exactly two pulses at the functional period, with no runt, in
+Verilator and in the four-state simulator (6 of 6 cases as expected,
+including the expected failure of a one-cycle wait). In the sign-off modes,
+capture launches and captures at the functional periods, so its setup
+slack equals the func figures (+29.9 ps at SS, run signoff_r5).
+
+Paths that cross between clk_core and clk_rx launch in one domain's window
+and are captured in the other's at no fixed distance. Their capture is not
+predictable, so the pattern generator must mask it.
+
+5 Scan
+======
+
+5.1 Chains
+----------
+
+Every functional flop is a scan flop (SDFHx1), stitched into 80 chains,
+each of a single clock domain, so no chain needs a lockup element. The
+reset synchronizers and the OCC flops are not scanned. Chain i runs from
+scan_in[i] to scan_out[i], and the chains are numbered west to east by
+their centres. Each chain takes SI from the previous flop's QN, so the data
+inverts at every flop. The chain order by flop, as reordered after the
+clock tree, is written by the layout to ``scan_chains_order.txt`` and the
+summary to ``scan_chains.rpt`` (in the layout's report folder), which the
+pattern generator needs. Table 5.1 gives the chains.
+
+.. table:: Table 5.1 Scan chains
+
+   ======  ===========================  ======  ===============  ==========
+   Domain  Chains                       Count   Flops a chain    Run
+   ======  ===========================  ======  ===============  ==========
+   all     0 to 79                      80      354 to 375       layout_r16
+   core    all but 19, 27, 35 and 46    76      354 or 355       layout_r15
+   rx      19, 27, 35, 46               4       375              layout_r15
+   ======  ===========================  ======  ===============  ==========
+
+The scan shift check (``make scan-shift``) shifts every chain of the
+routed netlist and passed on layout_r16 (86 passed, 0 failed). The chain
+limit is 450 flops.
+
+5.2 Modes and shift
+-------------------
+
+Table 5.2 gives the value of each test input in each mode.
+
+.. table:: Table 5.2 Test inputs by mode
+
+   =======  =========  ====================  ============  ==========================================
+   Mode     test_mode  scan_en               Resets        Clocks at the registers
+   =======  =========  ====================  ============  ==========================================
+   func     0          0                     functional    clk_core, clk_rx
+   shift    1          1                     held high     clk_shift, through both shift gates
+   capture  1          0 (section 4)         held high     two pulses of clk_core and of clk_rx
+   =======  =========  ====================  ============  ==========================================
+
+Shift runs at 100 MHz (10 ns) on the clk_shift port. The tester changes
+scan_in and scan_en within 4 ns of a clk_shift rise and strobes scan_out
+with a 4 ns output budget (Table 2.2). Each scan input has three BUFx2 in a
+row at the port, because the reordered chain starts on its latest-clocked
+flop, and each scan output has one. A chain is at most 375 flops long, so
+a load takes 375 clk_shift cycles (3.75 us), overlapped with the unload
+of the previous pattern.
+
+Each scan output is the AND of its chain's last flop and scan_en
+(``rtl/scan_out_gate.sv``), so scan_out is 0 whenever scan_en is 0, in the
+func and capture modes alike. In functional use test_mode and scan_en are
+tied or driven to 0. In test mode the reset synchronizers are bypassed and
+the resets are taken straight from the ports, so the tester holds
+rst_core_n and rst_rx_n high through shift and capture.
+
+6 Resets
+========
+
+Table 6.1 gives the two reset ports. Both are active low.
+
+.. table:: Table 6.1 Resets
+
+   ===========  =====  ==========  =============================  ======================================
+   Port         Edge   Clock       Release                        Effect when asserted alone
+   ===========  =====  ==========  =============================  ======================================
+   rst_core_n   south  clk_core    within two clk_core edges      every core unit and the sample FIFO
+                                   (1.4 ns)                       reset, rpt_tvalid low, beams, profiles
+                                                                  and slots cleared by a 256-cycle
+                                                                  sweep, configuration to reset values
+   rst_rx_n     west   clk_rx      at least two clk_rx edges      rx domain and the sample FIFO reset, a
+                                   (4.1 ns)                       carrier-port in progress dropped, rx
+                                                                  counters restart, configuration,
+                                                                  beams, profiles and slots kept
+   ===========  =====  ==========  =============================  ======================================
+
+Each port is asserted asynchronously and released through a two-flop
+synchronizer on its own clock (``rtl/reset_sync.sv``), which asserts its
+output at once and releases it on the second edge. The FIFO and the parser
+are reset by either port through two more synchronizers, and the write
+side always leaves reset after the read side. Functional registers take
+the synchronized reset at a clock edge, because the ASAP7 scan flops have
+no reset pin, so both clocks must run while a reset is asserted. rpt_tvalid
+is low from the third clk_core edge of a core reset. The testbench holds
+the first reset for ten clk_rx cycles.
+
+After both resets are high, beats on the first four clk_rx rises may be
+discarded, and the block accepts from the first configuration beat or the
+first beat of a symbol 1 (interface specification, section 3.3). The bench
+runs reset_core and reset_rx, which assert each reset alone at three points
+of a carrier-port, pass in run signoff_r5b. The four-state reset check of
+the RTL and the synthesized netlist found no output unknown after the
+release (layout_r16).
+
+7 Power and supply
+==================
+
+Table 7.1 gives the power and the static drop of run signoff_r5. Power is
+that of the functional mode at the typical corner (0.7 V), on a workload
+simulated on the final netlist at 678 ps, without glitches.
+
+.. table:: Table 7.1 Power and drop
+
+   ==========================  ===============================  ==========
+   Figure                      Value                            Run
+   ==========================  ===============================  ==========
+   Power, workload             189.8 mW                         signoff_r5
+   of which macros             121.6 mW (estimate)              signoff_r5
+   of which clock              19.1 mW                          signoff_r5
+   of which leakage            2.25 mW                          signoff_r5
+   Static IR drop, VDD / VSS   2.11% / 2.11% (14.8 mV), limit   signoff_r5
+                               3% (21 mV)
+   ==========================  ===============================  ==========
+
+The block's supply pins are its M9 straps, 35 for VDD and 35 for VSS. They
+run north to south over the core (y 2.15 to 258.67 um), 2.0 um wide, with
+one strap of each rail every 6.0 um. VSS straps are centred at x = 4.16 +
+6k um and VDD straps at x = 7.16 + 6k um (layout_r15). Below them the grid
+steps down through M8 to M5 straps to the M1 and M2 rails (Floorplan,
+power grid and clocking, section 4).
+
+The drop of Table 7.1 was computed with each rail fed at its bump pads
+only, with the supply ideal at every feed point. Each rail has 20 pads of
+16 um on M9 at a 50 um pitch, in four columns and five rows. The rows of
+the two rails alternate 25 um apart, so every pad lies over two or three
+straps of its own rail. The feed points are three points on each such
+strap under the pad (``signoff/ssbm_power.toml``, written by
+``flow/bumps.tcl``). Table 7.2 gives the pad centres.
+
+.. table:: Table 7.2 Bump pad centres
+
+   =====  ==================================  ==========================================
+   Rail   x (um)                              y (um)
+   =====  ==================================  ==========================================
+   VDD    32.5, 82.5, 132.5, 182.5            42.9, 92.9, 142.9, 192.9, 242.9
+   VSS    32.5, 82.5, 132.5, 182.5            17.9, 67.9, 117.9, 167.9, 217.9
+   =====  ==================================  ==========================================
+
+The chip's bumps, or its grid above the block, must feed each rail at
+these sites at least. A chip that feeds the block elsewhere, or through a
+grid whose own drop is not small against 21 mV, must run the drop analysis
+again with its own feed points, and the chip's drop down to the M9 straps
+adds to the block's.
+
+8 Surroundings
+==============
+
+8.1 What the block expects
+--------------------------
+
+Table 8.1 gives the conditions under which the block was signed off.
+
+.. table:: Table 8.1 Conditions at the ports
+
+   =====================  ==================================================================
+   Item                   Condition
+   =====================  ==================================================================
+   Input drive            a BUFx4_ASAP7_75t_L at every input, clock ports included
+   Output load            10 fF at every output
+   Clocks                 jitter and skew at the port within the uncertainties of Table
+                          3.1, clk_core and clk_rx free-running in test mode
+   Resets                 asserted asynchronously with both clocks running, released at any
+                          time, held high in shift and capture
+   test_mode, scan_en     0 in functional use, test_mode static
+   Sample stream          one beat on every clk_rx rise with rx_valid high, no
+                          backpressure, at most one carrier-port starting in any 1.9 us
+   Report stream          AXI4-Stream rules of Table 8.2
+   =====================  ==================================================================
+
+The sample stream has no ready signal. A carrier-port is 384 beats of three
+symbols of 128 beats, in the order 1, 2, 3, and configuration beats go
+between carrier-ports. A carrier-port that breaks these rules, or that
+arrives while the sample FIFO is full, is dropped whole and counted
+(interface specification, section 3.3). Table 8.2 gives the report
+stream's handshake.
+
+.. table:: Table 8.2 Report stream handshake
+
+   ==============================  =========================================================
+   Rule                            Behaviour
+   ==============================  =========================================================
+   Transfer                        a beat is taken at a clk_core rise with rpt_tvalid and
+                                   rpt_tready both high
+   Hold                            once high, rpt_tvalid stays high and rpt_tdata and
+                                   rpt_tlast stay unchanged until the beat is taken
+   Stall                           rpt_tready may be held low for any time, and measurement
+                                   goes on meanwhile
+   Packet                          two beats for each slot that holds a beam, then one
+                                   status beat with rpt_tlast high
+   Reset                           rpt_tvalid is low during a core reset
+   ==============================  =========================================================
+
+8.2 Estimates
+-------------
+
+The SRAM macros have typical timing views only (access 218 ps, setup and
+hold 50 ps), which the constraints derate by 10% instead of 5%. Every
+figure that rests on them is an estimate: the setup and hold slacks of the
+macro paths, the macro power and therefore the total power, the static
+drop, and the insertion to the macro clock pins. Beyond that, runs
+signoff_r5 and signoff_r5b left the following unchecked or sampled:
+
+- DRC ran on 119 of the 594 windows.
+- LVS traces metal and vias to the cells' pins with no device extracted,
+  and the SRAMs are black boxes.
+- 1,652 of the 88,150 compare points of the routed netlist's equivalence
+  rest on 20,000 random cycles, scan_out is not compared, and only
+  scan_en = 0 is taken.
+- One set of RC rules serves every corner, and glitch power is left out.
+- The top-level bench does not toggle clk_shift.
+
+8.3 Open weaknesses
+-------------------
+
+The block meets every target of the project's sign-off. These weaknesses
+remain open (Dalhart-SSBM top-level verification, section 5).
+
+- Four mutants of the sign-off draw and one of the control draw survive.
+  Four change no output but are not proved so, and one needs a bin
+  exponent that no run reaches.
+- The noise reading rises for a path late in the delay window, 5 to 7 dB
+  high at 53 to 55 bins after the origin. No run checks such a path
+  against the ideal bounds.
+- The slot search after a walk (about 8 us) and two lanes are not run, and
+  the update distances of the read-modify-write loop need a test at the
+  loop's own ports.
+- The racing walks of the profile_rmw run depend on the cycles at which
+  results meet the walk. A timing change in the layout can move them, and
+  the bench would then pass without racing.
+- Hold at the FF corner has 5.8 ps of margin (run signoff_r5).
+
+9 Views
+=======
+
+Table 9.1 lists the hand-off views, which the layout writes to
+``build/layout/views``. The run of each view is filled in when the views of
+the current layout are built. The mode SDCs source the constraint files
+that stand beside them in ``sdc/`` and the sign-off command's ``sdc.tcl``,
+which sets the mean-arrival reference of section 2.2, so these go with the
+SDCs or are written into them.
+
+.. table:: Table 9.1 Views
+
+   ===========================  ==========================================  ==========
+   View                         File                                        Run
+   ===========================  ==========================================  ==========
+   Layout                       ssbm.gds                                    (pending)
+   Abstract                     ssbm.lef                                    (pending)
+   Timing, functional mode      ssbm_slow.lib, ssbm_typical.lib,            (pending)
+                                ssbm_fast.lib
+   Timing, capture mode         (pending)                                   (pending)
+   Netlist with scan            ssbm.v                                      (pending)
+   Parasitics                   ssbm_slow.spef, ssbm_typical.spef,          (pending)
+                                ssbm_fast.spef
+   Constraints                  ssbm_func.sdc, ssbm_shift.sdc,              (pending)
+                                ssbm_capture.sdc
+   Scan chain order             scan_chains.rpt, scan_chains_order.txt      (pending)
+   Run records                  runs/layout_r16.rst, runs/signoff_r5.rst,   layout_r16,
+                                runs/signoff.csv                            signoff_r5
+   ===========================  ==========================================  ==========
