@@ -11,6 +11,7 @@ module tb_occ #(
   localparam real CORE_PERIOD  = 678.0;
   localparam real RX_PERIOD    = 2034.5;
   localparam real SHIFT_PERIOD = 10000.0;
+  localparam int  CHAIN_LENGTH = 375;
 
   // --------------------------------------------------------------------------
   // Clocks, free-running and unrelated in phase
@@ -63,6 +64,13 @@ module tb_occ #(
     .clk_out   (rx_out)
   );
 
+  // Pulse window against the OCC's own synchronized scan_en
+  bind occ occ_window_check u_window_check (
+    .clk_func     (clk_func),
+    .scan_en_sync (scan_en_sync),
+    .window_q     (window_q)
+  );
+
   occ_pulse_check #(.NAME("clk_core"), .PERIOD(CORE_PERIOD)) u_check_core (
     .clk_out    (core_out),
     .enable     (checking),
@@ -85,6 +93,7 @@ module tb_occ #(
   // steps sit next to both clk_shift edges.
   real offsets [$];
   int  failed_offsets = 0;
+  int  window_failures;
 
   initial begin
     offsets = '{1.0, 2.0, 5.0, 10.0, 20.0, 50.0, 4990.0, 4995.0, 4999.0, 5001.0, 5005.0, 5010.0, 9990.0, 9999.0};
@@ -97,6 +106,9 @@ module tb_occ #(
     repeat (4) @(posedge clk_shift);
     @(negedge clk_shift);
     checking = 1'b1;
+
+    // Load of a full chain
+    repeat (CHAIN_LENGTH) @(posedge clk_shift);
 
     foreach (offsets[index]) begin
       int failures_before;
@@ -141,12 +153,26 @@ module tb_occ #(
     $display("  clk_rx    %7d %9d %9d %9.1f ps %9.1f ps %9.1f ps %9d", u_check_rx.pulses, u_check_rx.captures,
              u_check_rx.capture_good, u_check_rx.width_min, u_check_rx.period_min, u_check_rx.period_max, u_check_rx.failures);
     $display("  scan_en instants with a failure: %0d", failed_offsets);
+    $display("");
+    $display("Pulse window with synchronized scan_en high (window_shut_in_shift)");
+    $display("  clock      cycles   rises   falls  failures");
+    $display("  clk_core  %7d %7d %7d %9d", u_occ_core.u_window_check.shift_cycles, u_occ_core.u_window_check.rises,
+             u_occ_core.u_window_check.falls, u_occ_core.u_window_check.failures);
+    $display("  clk_rx    %7d %7d %7d %9d", u_occ_rx.u_window_check.shift_cycles, u_occ_rx.u_window_check.rises,
+             u_occ_rx.u_window_check.falls, u_occ_rx.u_window_check.failures);
 
-    if (u_check_core.failures + u_check_rx.failures != 0) begin
+    // Every scan_en instant must reach both windows as a fall and a rise
+    window_failures = u_occ_core.u_window_check.failures + u_occ_rx.u_window_check.failures;
+    if (u_occ_core.u_window_check.rises < offsets.size() || u_occ_rx.u_window_check.rises < offsets.size()) begin
+      $display("BENCH FAIL window check saw fewer scan_en rises than instants");
+      window_failures++;
+    end
+
+    if (u_check_core.failures + u_check_rx.failures + window_failures != 0) begin
       if (EXPECT_FAIL != 0) begin
         $display("BENCH FAIL as expected for this bad input");
       end
-      $error("BENCH FAIL tb_occ: %0d failed checks", u_check_core.failures + u_check_rx.failures);
+      $error("BENCH FAIL tb_occ: %0d failed checks", u_check_core.failures + u_check_rx.failures + window_failures);
       $fatal(1);
     end
     $display("BENCH PASS tb_occ");
