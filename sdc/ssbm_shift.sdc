@@ -13,6 +13,7 @@ set_case_analysis 1 [get_ports test_mode]
 # window counters cleared. The timer cannot see that through the
 # synchronizers, so each window flop is held at 0, which its inverted output
 # carries as 1.
+# Checked by assertion window_shut_in_shift (occ_window_check) in bench tb_occ
 set_case_analysis 1 [get_pins u_occ_*.window_q*/QN]
 
 source [file join $sdc_dir ssbm_ports.tcl]
