@@ -44,8 +44,10 @@ are named as in the verification plan. No requirement was eased.
                     and the transform out of step               cut carrier-ports aborted throughout        overflow
    DR-10  serious   configuration before traffic was lost, and  shadow registers, commit at a carrier-port  config, reset_core, reset_rx
                     an N_ID change in mid-job merged two cells  boundary, N_ID carried in each job
-   DR-11  serious   the profile loop bypassed distance 1 only   second bypass source, compares in cycle 2,  profile_rmw, unit tests at
-                                                                operation-dependent result                  distances 1 to 4, assertions
+   DR-11  serious   the profile loop bypassed distance 1 only   second bypass source, compares in cycle 2,  profile_rmw, back-end unit
+                                                                operation-dependent result                  checks tb_profile_pairs and
+                                                                                                            tb_beam_pairs at distances 1
+                                                                                                            to 4, assertions
    DR-12  serious   beams near rank 128 swapped slots several   filtered RSRP, a margin, reassignment only  slots
                     times a burst, and two beams took slot 0    at a report boundary by sequential search
                     after a reset
@@ -63,7 +65,8 @@ are named as in the verification plan. No requirement was eased.
                     so with paths at 0 and 400 ns the first     threshold over the 128-bin span, changed
                     path wrapped out of the window              only at report boundaries
    SR-2   serious   capture pulses could fire while clk_shift   the window waits one clk_shift period       OCC simulation, scan_en swept
-                    was still high and before scan_en settled   after synchronized scan_en falls            over the shift period
+                    was still high and before scan_en settled   after synchronized scan_en falls            over the shift period, the
+                                                                                                            window_shut_in_shift assertion
    SR-3   serious   a blocking 256-cycle zero flush overflowed  every SDF stage keeps its own position and   even_pacing
                     the FIFO with evenly paced carrier-ports    drains on its own, so input never stops
    SR-4   serious   a beam that disappeared kept its slot and   burst-end sweep ages every beam, a lost     slots

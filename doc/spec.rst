@@ -122,6 +122,10 @@ held at 1.
                                                                   functional periods
    =======  =========  =========  ==============================  ================================
 
+The shift mode's case analysis on the window flops is checked in the OCC
+simulation by the assertion window_shut_in_shift, which requires the window
+to be shut in every cycle that follows one with synchronized scan_en high.
+
 Resets
 ------
 

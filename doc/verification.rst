@@ -513,9 +513,13 @@ takes the reading given here, and where two readings remain it accepts both.
 =============
 
 The bench cannot choose the cycle in which two updates, or an update and
-the walk's read-and-clear, meet on one profile or beam-table word, so the
-distances 1 to 4 of DR-11 need a test at the loop's own ports. The bench
-runs the top with its default of one lane, so two lanes are not run.
+the walk's read-and-clear, meet on one profile or beam-table word. The
+distances 1 to 4 of DR-11 are therefore tested at the loop's own ports by
+the back-end unit checks tb_profile_pairs and tb_beam_pairs (beam_tracker,
+profile_accum and report unit datasheet, section 7), which run with the
+other back-end unit checks in CI and in sign-off (``make unit-backend``).
+The bench runs the top with its default of one lane, so two lanes are not
+run.
 
 The delay origin is seen at the ports only through the window. For most
 cells the model does not know the origin to the bin, and a first path taken

@@ -513,8 +513,9 @@ has been sent and the snapshot has arrived.
 ==============
 
 The unit checks stand in tb/unit/backend and run in Verilator with run.sh,
-which prints a pass and fail count. They also pass in the four-state
-simulator. Table 7.1 lists them.
+which prints a pass and fail count. ``make unit-backend`` runs them in CI
+and in sign-off, and a check passes only with a clean exit and its PASS
+line. They also pass in the four-state simulator. Table 7.1 lists them.
 
 .. table:: Table 7.1 Unit checks
 
