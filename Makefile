@@ -135,6 +135,20 @@ layout-gate:
 	tclsh scripts/layout_gate.tcl $(LAYOUT_CHECKS) $(PENDING)
 
 # ----------------------------------------------------------------------------
+# Unit and OCC simulations
+# ----------------------------------------------------------------------------
+
+.PHONY: unit-backend occ
+
+unit-backend:
+	@mkdir -p $(BUILD)/unit_backend
+	BUILD_DIR=$(BUILD)/unit_backend THREADS=$(THREADS) tb/unit/backend/run.sh | tee $(BUILD)/unit_backend/run.log
+
+occ:
+	@mkdir -p $(BUILD)/occ
+	OCC_WORK=$(abspath $(BUILD)/occ) tb/occ/run.sh | tee $(BUILD)/occ/run.log
+
+# ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 
@@ -142,14 +156,14 @@ layout-gate:
 # in turn (scripts/run_steps.sh). Every target runs even when an earlier one
 # fails, and the last line counts them.
 CI_STEPS ?= synth \
-            equiv,bench>mutants^bench,layout-ci>layout-gate>layout-check>equiv-layout>early
+            equiv,bench>mutants^bench,layout-ci>layout-gate>layout-check>equiv-layout>early,unit-backend>occ
 
 ci:
 	@scripts/run_steps.sh $(CI_DIR) $(foreach stage,$(CI_STEPS),'$(stage)')
 
 # From a clean checkout: every result, then the whole sign-off run and the
 # project's own checks
-SIGNOFF_STEPS ?= synth cells,equiv,layout equiv-layout full-signoff $(PROJECT_CHECKS)
+SIGNOFF_STEPS ?= synth cells,equiv,layout,unit-backend>occ equiv-layout full-signoff $(PROJECT_CHECKS)
 
 .PHONY: full-signoff
 full-signoff:
