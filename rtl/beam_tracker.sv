@@ -902,8 +902,10 @@ module beam_tracker
   } result_state_t;
 
   result_state_t      result_state;
+  logic [LANE_BITS-1:0] lane_q;
   logic [LANE_BITS-1:0] lane;
   logic [LANE_BITS-1:0] lane_next;
+  logic [LANE_BITS-1:0] lane_step;
   logic               lane_found;
   logic               results_blocked;
   lane_result_t       header;
@@ -952,14 +954,19 @@ module beam_tracker
                         || result_state == RESULT_SCALE || result_state == RESULT_TAKE
                         || result_state == RESULT_ADD;
 
+  // One lane stays at lane 0, because a lane number of one bit would read
+  // past the end of the one-entry lane arrays
+  assign lane = (LANES > 1) ? lane_q : '0;
+
   // Round robin over lanes with a result waiting
   always_comb begin
     lane_found = 1'b0;
     lane_next  = lane;
     for (int step = 1; step <= LANES; step++) begin
-      if (!lane_found && res_valid[(int'(lane) + step) % LANES]) begin
+      lane_step = LANE_BITS'((int'(lane) + step) % LANES);
+      if (!lane_found && res_valid[lane_step]) begin
         lane_found = 1'b1;
-        lane_next  = LANE_BITS'((int'(lane) + step) % LANES);
+        lane_next  = lane_step;
       end
     end
   end
@@ -977,7 +984,7 @@ module beam_tracker
   always_ff @(posedge clk) begin
     if (reset) begin
       result_state <= RESULT_IDLE;
-      lane         <= '0;
+      lane_q       <= '0;
       res_ready    <= '0;
       profile_done <= 1'b0;
       header_open  <= 1'b0;
@@ -986,7 +993,7 @@ module beam_tracker
       case (result_state)
         RESULT_IDLE: begin
           if (!results_blocked && lane_found) begin
-            lane                 <= lane_next;
+            lane_q               <= lane_next;
             res_ready[lane_next] <= 1'b1;
             header_open          <= 1'b1;
             result_state         <= RESULT_HEADER;

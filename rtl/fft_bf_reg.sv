@@ -68,7 +68,10 @@ module fft_bf_reg #(
   logic                    b_sof;
   logic                    b_end;
   logic                    b_rotate;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // A one-word line reads no address
   logic [AW-1:0]           b_addr;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [DELAY-1:0]        b_select;
 
   // One flop a word holds the write enable for that word's clock gate
@@ -131,7 +134,14 @@ module fft_bf_reg #(
   logic signed [WIDTH:0] write_re;
   logic signed [WIDTH:0] write_im;
 
-  assign read_addr = drain ? drain_addr : b_addr;
+  // A one-word line is read at word 0 alone, because its one-bit address
+  // would reach past the end of the line
+  if (LOG_DELAY > 0) begin : g_read_addr
+    assign read_addr = drain ? drain_addr : b_addr;
+  end else begin : g_read_addr_one
+    assign read_addr = 1'b0;
+  end
+
   assign read_re   = line_re[read_addr];
   assign read_im   = line_im[read_addr];
 
