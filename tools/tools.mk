@@ -36,9 +36,12 @@ $(COUNT_DIR)/ssbm.v: $(COUNT_DIR)/inputs.stamp
 comma := ,
 equiv_liberty = $(subst ' ','$(comma) ',$(patsubst %,'%',$(1)))
 
-# $(call equiv_reference,JOB_DIR,EXTRA_OPTIONS): the RTL as word-level cells
+# $(call equiv_reference,JOB_DIR,EXTRA_OPTIONS): the RTL as word-level cells.
+# A read that can pass the end of an array stops the job here, since the
+# proof lets no x of the reference off and would only run out of time.
 equiv_reference = $(SYNTH_EXE) ref --top ssbm $(foreach lib,$(SLOW_LIBS),--lib $(lib)) -G LANES=$(LANES) \
-                    $(2) -o $(1)/in/ssbm_ref.v --findings $(1)/in/findings.txt $(RTL_FILES) > $(1)/reference.log 2>&1
+                    $(2) -o $(1)/in/ssbm_ref.v --findings $(1)/in/findings.txt $(RTL_FILES) > $(1)/reference.log 2>&1 && \
+                  { ! grep -H 'can pass the end' $(1)/in/findings.txt; }
 
 # $(call equiv_job,JOB_DIR,CONSTANTS,HINTS,LIBERTY)
 equiv_job = sed -e "s|@LIBERTY@|$(call equiv_liberty,$(4))|" -e "s|@CONSTANTS@|$(2)|" -e "s|@HINTS@|$(3)|" \
