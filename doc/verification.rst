@@ -621,3 +621,38 @@ delay run), the saturation of a slot's profile, report_period above 1, a
 COMMIT pending while a new packet starts, and the wrap of the 16-bit
 counters are not run. Scan and the OCC are outside this bench. Accuracy
 of rsrp and noise beyond the 0.5 dB of section 8 is not measured.
+
+6 Equivalence
+=============
+
+The synthesized netlist at LANES = 1 is proved equal to the RTL by the
+equivalence tool from both resets held for eight ticks, with clk_core,
+clk_rx and clk_shift counted. The routed netlist is proved in the same way
+with scan_en held at 0 and scan_out taken off both sides. Registers may be
+merged or moved, and glitches on clocks and resets are not judged.
+
+One allowance remains: a register that no reset sets may power up as the
+proof needs, because the datapath registers have no reset. An x of the RTL
+is not let off, so the netlist must agree with every value that it could
+take. The RTL must therefore read no array past its end at either lane
+count, which the reference of the RTL checks before each proof.
+
+Table 6.1 gives the reads that did so before commit 266efeb.
+
+.. table:: Table 6.1 Reads past the end of an array
+
+   ============  ========================  =====  ==============================
+   Module        Arrays                    LANES  Index
+   ============  ========================  =====  ==============================
+   fft_bf_reg    line_re, line_im          both   read_addr of the last forward
+                                                  stage, whose line is one word
+   beam_tracker  res_data, res_valid,      1      lane, one bit wide
+                 res_last, transfer
+   beam_tracker  res_valid                 2      (lane + step) % LANES, as a
+                                                  signed integer
+   ============  ========================  =====  ==============================
+
+In run synth_r3 the synthesized netlist was proved in 57 s with the
+allowance for registers alone. The same proof on the former RTL had no
+answer after 11 minutes and was stopped. The routed netlist has not been
+proved without the allowance for x, since no layout was run for this RTL.
