@@ -65,7 +65,7 @@ LAYOUT_CHECKS        ?= $(BUILD)/layout/ci_checks.txt
 include tools/tools.mk
 include scripts/checks.mk
 
-.PHONY: all synth cells equiv equiv-layout bench mutants early layout-gate ci signoff clean FORCE
+.PHONY: all synth cells equiv equiv-layout bench race-monitor mutants early layout-gate ci signoff clean FORCE
 FORCE:
 
 all: synth equiv layout
@@ -118,6 +118,10 @@ $(EQUIV_DIR)/layout/inputs.stamp: FORCE
 bench:
 	$(SIGNOFF) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench
 
+# profile_rmw on the RTL with monitors bound in, which count its races
+race-monitor:
+	BUILD_DIR=$(BUILD)/race_monitor tb/monitors/run.sh
+
 mutants:
 	$(SIGNOFF) --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
 
@@ -142,14 +146,14 @@ layout-gate:
 # in turn (scripts/run_steps.sh). Every target runs even when an earlier one
 # fails, and the last line counts them.
 CI_STEPS ?= synth \
-            equiv,bench>mutants^bench,layout-ci>layout-gate>layout-check>equiv-layout>early
+            equiv,bench>mutants^bench,race-monitor,layout-ci>layout-gate>layout-check>equiv-layout>early
 
 ci:
 	@scripts/run_steps.sh $(CI_DIR) $(foreach stage,$(CI_STEPS),'$(stage)')
 
 # From a clean checkout: every result, then the whole sign-off run and the
 # project's own checks
-SIGNOFF_STEPS ?= synth cells,equiv,layout equiv-layout full-signoff $(PROJECT_CHECKS)
+SIGNOFF_STEPS ?= synth cells,equiv,layout,race-monitor equiv-layout full-signoff $(PROJECT_CHECKS)
 
 # SIGNOFF_FLAGS=--release judges the release bars, and --record renews
 # runs/signoff.csv

@@ -333,6 +333,43 @@ uses fall between the slot-table read of a reply and the beam-table read
 that completes it, where the reply must keep the owner that it read. Both
 placements rest on these counts of holders.
 
+The ports cannot show that these races take place, because a result
+arrives 1,805 to 2,131 cycles after its carrier-port's last beat, as the
+port drifts against the lane's 512-cycle frame. The race monitor step
+(``make race-monitor``, tb/monitors/run.sh) therefore runs profile_rmw on
+the RTL in Verilator with monitors bound into the design, which the bench
+of the sign-off tool never compiles. Walks are counted from the tracker's
+walk start, from 0 as the bench counts them. Table 3.2 gives what is
+counted in each walk.
+
+.. table:: Table 3.2 Race counts
+
+   ==================  ============  ============================================
+   Count               Bound to      Event
+   ==================  ============  ============================================
+   adds across the     profile       a result add of slot s whose word 0 is
+   lock                accumulator   granted before the walk locks s and whose
+                                     word 7 is granted after it
+   lookups in a reply  beam tracker  a result's slot lookup that completes
+                                     while the slot engine reads the beam
+                                     table for a reply, between the
+                                     slot-table read and the reply
+   ==================  ============  ============================================
+
+The step prints the counts of every walk and fails when walk 4 has no add
+across the lock, when walk 6 has no lookup in a reply, when the two
+monitors count different walks, when the bench does not pass, or when a
+line is missing. On the RTL of this commit walk 4 has one add across the
+lock (slot 71) and walk 6 one lookup in a reply (slot 40), and no other
+walk has either. Copies of the run with rpt_tready stalled at random during
+both racing walks were tried and not kept. With stalls of up to 400 cycles
+the bench passed and the step failed with no lookup in a reply in walk 6,
+and with stalls of up to 2,000 cycles it failed with neither race in its
+walk. Delaying all the racers, or all but the first, by 0.2 to 1 us moved
+neither race, because the walk waits for the first racer and the results
+keep to the lane's frame. The step runs in the continuous integration and
+in the sign-off steps, in about one minute with its build.
+
 The delay run ends with a new configuration: det_threshold 8, N_ID 713 on
 carrier 0 and a cell 10 dB under the noise on carrier 1, which opens each
 burst because at a det_threshold below 32 a carrier-port of noise alone
@@ -354,9 +391,9 @@ the design under test, which is 1 by default.
 3.1 Review findings
 -------------------
 
-Table 3.2 gives the findings of the design review that the runs cover.
+Table 3.3 gives the findings of the design review that the runs cover.
 
-.. table:: Table 3.2 Coverage of review findings
+.. table:: Table 3.3 Coverage of review findings
 
    ========================  ================  ================================
    Finding                   Run               How
@@ -404,10 +441,10 @@ us on one lane (5 x 512 cycles), so burst_end allows 2.6 us.
 3.2 Figures
 -----------
 
-The workload run prints the two figures of the sign-off limits. Table 3.3
+The workload run prints the two figures of the sign-off limits. Table 3.4
 gives how they are measured from the ports.
 
-.. table:: Table 3.3 Figures
+.. table:: Table 3.4 Figures
 
    ==============  ============================================================
    Figure          Measurement

@@ -304,8 +304,9 @@ result header taken. A result is handled in this order.
 Each bin is scaled serially, one a cycle, to floor(m 2^bin_exp / 2^12),
 saturating at 2^32 - 1, and lands in its 32-bit part of the staging
 register, which has one clock gate for each bin. A result that adds takes
-about 110 cycles from its header to its last update, and one that does not
-about 21 with its beats.
+about 180 cycles from its header to its last update, and one that does not
+about 21 with its beats. In run profile_rmw on the RTL a header at frame
+position 176 had word 0 granted at 200 and word 7 at 354, 178 cycles.
 
 New results are not taken from a burst_done pulse until the burst sweep has
 finished, so that no result of the next burst is counted in the old one.
