@@ -454,6 +454,20 @@ def run_config():
     run.wait()
     run.idle(6)
     run.cp(renamed, 3, 1, 0)
+
+    # Burst 5: two new beams, (0, 0, 14) early in beam order and (3, 7, 57)
+    # late. The slot search after the walk reaches the first about 400
+    # cycles after the walk and the second about 10,600 cycles after it.
+    run.new_burst(quiet)
+    run.cp(new, 0, 0, 1)
+    run.cp(renamed, 3, 1, 7)
+
+    # Burst 6: the late beam's result arrives about 3,800 cycles after the
+    # walk and adds nothing to its new slot, the early beam's arrives about
+    # 6,500 cycles after it and adds
+    run.new_burst(quiet)
+    run.cp(renamed, 3, 1, 7)
+    run.cp(new, 0, 0, 1)
     run.new_burst(quiet)
     run.new_burst(quiet)
     return run

@@ -41,6 +41,20 @@ PROFILE_GAIN_RANGE = (1.0, float(1 << 18))
 # Delay origin, interface section 5.5, as a signed byte
 ORIGIN_RANGE = (-128, 127)
 
+# Slot search after a walk, interface section 5.4, in clk_core cycles after
+# the status beat of the walk. The model does not follow the search. A
+# result of a beam that the search gives a slot adds nothing when it arrives
+# SEARCH_MARGIN cycles before the earliest time the search can reach the
+# beam, and is refused when it may arrive before that time with less margin.
+# A later result adds, as the slot's weakest-holder searches only delay the
+# search further.
+CORE_PER_RX = 2.0345 / 0.678
+RESULT_LATENCY = (1805, 2131)
+JOB_CYCLES = 512
+SEARCH_START = 300
+SEARCH_PER_BEAM = 5
+SEARCH_MARGIN = 2000
+
 RESET_CONFIG = dict(det_threshold=64, confirm_count=2, filter_shift=2,
                     margin=16, report_period=4, rel_threshold=5,
                     first_threshold=64)
@@ -534,6 +548,9 @@ class BlockModel:
         self.saturated = (0, 0)
         self.open_walk = None
         self.counting = []
+        self.search = None
+        self.search_clock = 0.0
+        self.unslotted = set()
 
     def rx_reset(self):
         self.received = (0, 0)
@@ -633,7 +650,8 @@ class BlockModel:
         if cp.may_drop:
             raise AmbiguousCase("a carrier-port that may be dropped while beams are tracked")
 
-        for cell, n_id in jobs:
+        last_beat = self.search_clock + (cp.last_beat - cp.first_beat) * CORE_PER_RX
+        for order, (cell, n_id) in enumerate(jobs):
             exact = (cp.carrier, cell) in self.exact_cells
             result = self.measurer.measure(cp.wave, cp.gain, n_id, self.config["det_threshold"],
                                            self.origin[(cp.carrier, cell)] if exact else None)
@@ -666,7 +684,25 @@ class BlockModel:
             if racing:
                 self.racing_contribution(key, result)
             elif beam is not None and beam.slot is not None:
-                self.accumulated[beam.slot].append((result, None, None))
+                arrival = (last_beat + RESULT_LATENCY[0] + JOB_CYCLES * order,
+                           last_beat + RESULT_LATENCY[1] + JOB_CYCLES * (order + 1))
+                if self.before_search(key, arrival):
+                    self.unslotted.add(key)
+                else:
+                    self.accumulated[beam.slot].append((result, None, None))
+
+    def before_search(self, key, arrival):
+        """Section 5.4: a result that the slot search has not yet met adds nothing."""
+        if self.search is None or key not in self.search:
+            return False
+        beam_index = (key[0] << 9) | (key[1] << 6) | key[2]
+        reach = SEARCH_START + SEARCH_PER_BEAM * beam_index
+        if arrival[1] + SEARCH_MARGIN <= reach:
+            return True
+        if arrival[0] < reach:
+            raise AmbiguousCase(f"beam {key}: result at {arrival[0]:.0f} to {arrival[1]:.0f} cycles,"
+                                f" slot search from {reach}")
+        return False
 
     def racing_contribution(self, key, result):
         """A profile finishing during a walk lands before or after its read.
@@ -726,9 +762,10 @@ class BlockModel:
             for r in results:
                 noise = hull(noise, r.noise)
             beam.noise = noise
-            if beam.slot is not None:
+            if beam.slot is not None and key not in self.unslotted:
                 beam.slot_noise = noise
         self.burst_seen = {}
+        self.unslotted = set()
         self.bursts += 1
         if self.bursts >= max(1, config["report_period"]):
             self.bursts = 0
@@ -819,6 +856,7 @@ class BlockModel:
 
     def assign_slots(self):
         margin = self.config["margin"]
+        self.search = set()
         for slot, key in enumerate(self.slots):
             if key is not None and not self.beams[key].confirmed:
                 self.beams[key].slot = None
@@ -829,6 +867,7 @@ class BlockModel:
                 continue
             if None in self.slots:
                 self.take_slot(key, self.slots.index(None))
+                self.search.add(key)
                 continue
             strength = self.filtered(beam)
             holders = [(self.filtered(self.beams[k]), s) for s, k in enumerate(self.slots)]
@@ -842,6 +881,7 @@ class BlockModel:
             if strength[0] - weakest[1] > margin:
                 self.beams[self.slots[slot]].slot = None
                 self.take_slot(key, slot)
+                self.search.add(key)
             elif strength[1] - weakest[0] > margin:
                 raise AmbiguousCase(f"beam {key} against slot {slot}: margin undecided")
 
@@ -860,9 +900,15 @@ class BlockModel:
             if isinstance(item, Config):
                 for word in item.words:
                     self.config_word(word)
+                self.search_clock += len(item.words) * CORE_PER_RX
+            elif isinstance(item, Idle):
+                self.search_clock += item.cycles * CORE_PER_RX
             elif isinstance(item, WaitWalk):
+                if self.open_walk is None:
+                    self.search = None
                 self.close_walk()
                 self.close_counters()
+                self.search_clock = 0.0
                 item.walks = len(self.walks)
             elif isinstance(item, Reset):
                 if self.open_walk is not None:
@@ -873,6 +919,7 @@ class BlockModel:
                     self.rx_reset()
             elif isinstance(item, CarrierPort):
                 self.schedule_carrier_port(item)
+                self.search_clock += max(item.spacing, item.last_beat - item.first_beat) * CORE_PER_RX
         self.close_walk()
         self.close_counters()
         return self.walks
