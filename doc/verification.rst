@@ -206,6 +206,23 @@ compared once with those that the RTL sets, printed by a copy of the RTL
 with a display in the tracker, and all agreed; that comparison is not part
 of the bench.
 
+A result of a beam that the slot search after a walk gives a slot adds
+nothing to it when it arrives before the search reaches the beam
+(interface specification, section 5.4). The model takes a result to arrive
+1,805 to 2,131 cycles after its carrier-port's last beat, plus 512 cycles
+for each job ahead of it, counted from the status beat that the bench waited
+for, and the search to reach beam b no earlier than 300 + 5 b cycles after
+that beat. A result at least 2,000 cycles before that time adds nothing, a
+result after it adds, and a schedule in between is rejected. The config
+run sends two new beams into the search. Beam (3, 7, 57) gets a slot about
+10,600 cycles after its walk, and its next result, at about 3,800 cycles,
+must leave the slot empty in the next walk. Beam (0, 0, 14) gets a slot
+after about 470 cycles, and its result at about 5,800 cycles must add.
+These times come from a probe bound to the tracker in one simulation of the
+config run, which is not part of the bench. A copy of the model without the
+rule, and one that dropped the early beam's result as well, each made the
+bench fail in walk 5 of the config run.
+
 A profile whose job can finish during a walk is counted either in that walk
 or in the next period. Each such profile gets a group, and a beam's
 expected fields are given for every choice of its groups. The bench accepts
@@ -277,7 +294,9 @@ adds +period_ns=0.678.
                                      its second burst; carrier 3 cell 7
                                      keeps its beam through a COMMIT that
                                      leaves it unchanged, then loses it to
-                                     an N_ID change and takes a new one
+                                     an N_ID change and takes a new one;
+                                     two new beams meet the slot search
+                                     after a walk (section 2.3)
    profile_rmw   +test=profile_rmw   six beams, each updated from two ports
                                      with different delays, then a burst sent
                                      during a walk stalled at random; then
@@ -541,8 +560,9 @@ takes the reading given here, and where two readings remain it accepts both.
   cell 7 when its carrier-port followed the walk at the usual 1.9 us. The
   config run therefore sends that carrier-port 6 us after the walk, as the
   workload does before each measured span. The interface specification now
-  states the outcome (section 5.4: such a cell-port adds nothing), but no run
-  sends a cell-port into the search window, so that outcome is not tested.
+  states the outcome (section 5.4: such a cell-port adds nothing), which the
+  config run checks for one beam late and one early in beam order (section
+  2.3).
 - Two cell slots of one carrier may hold the same N_ID. Each measures the
   carrier-port on its own and tracks its own beams.
 
