@@ -206,6 +206,23 @@ compared once with those that the RTL sets, printed by a copy of the RTL
 with a display in the tracker, and all agreed; that comparison is not part
 of the bench.
 
+A result of a beam that the slot search after a walk gives a slot adds
+nothing to it when it arrives before the search reaches the beam
+(interface specification, section 5.4). The model takes a result to arrive
+1,805 to 2,131 cycles after its carrier-port's last beat, plus 512 cycles
+for each job ahead of it, counted from the status beat that the bench waited
+for, and the search to reach beam b no earlier than 300 + 5 b cycles after
+that beat. A result at least 2,000 cycles before that time adds nothing, a
+result after it adds, and a schedule in between is rejected. The config
+run sends two new beams into the search. Beam (3, 7, 57) gets a slot about
+10,600 cycles after its walk, and its next result, at about 3,800 cycles,
+must leave the slot empty in the next walk. Beam (0, 0, 14) gets a slot
+after about 470 cycles, and its result at about 5,800 cycles must add.
+These times come from a probe bound to the tracker in one simulation of the
+config run, which is not part of the bench. A copy of the model without the
+rule, and one that dropped the early beam's result as well, each made the
+bench fail in walk 5 of the config run.
+
 A profile whose job can finish during a walk is counted either in that walk
 or in the next period. Each such profile gets a group, and a beam's
 expected fields are given for every choice of its groups. The bench accepts
@@ -277,7 +294,9 @@ adds +period_ns=0.678.
                                      its second burst; carrier 3 cell 7
                                      keeps its beam through a COMMIT that
                                      leaves it unchanged, then loses it to
-                                     an N_ID change and takes a new one
+                                     an N_ID change and takes a new one;
+                                     two new beams meet the slot search
+                                     after a walk (section 2.3)
    profile_rmw   +test=profile_rmw   six beams, each updated from two ports
                                      with different delays, then a burst sent
                                      during a walk stalled at random; then
@@ -333,6 +352,43 @@ uses fall between the slot-table read of a reply and the beam-table read
 that completes it, where the reply must keep the owner that it read. Both
 placements rest on these counts of holders.
 
+The ports cannot show that these races take place, because a result
+arrives 1,805 to 2,131 cycles after its carrier-port's last beat, as the
+port drifts against the lane's 512-cycle frame. The race monitor step
+(``make race-monitor``, tb/monitors/run.sh) therefore runs profile_rmw on
+the RTL in Verilator with monitors bound into the design, which the bench
+of the sign-off tool never compiles. Walks are counted from the tracker's
+walk start, from 0 as the bench counts them. Table 3.2 gives what is
+counted in each walk.
+
+.. table:: Table 3.2 Race counts
+
+   ==================  ============  ============================================
+   Count               Bound to      Event
+   ==================  ============  ============================================
+   adds across the     profile       a result add of slot s whose word 0 is
+   lock                accumulator   granted before the walk locks s and whose
+                                     word 7 is granted after it
+   lookups in a reply  beam tracker  a result's slot lookup that completes
+                                     while the slot engine reads the beam
+                                     table for a reply, between the
+                                     slot-table read and the reply
+   ==================  ============  ============================================
+
+The step prints the counts of every walk and fails when walk 4 has no add
+across the lock, when walk 6 has no lookup in a reply, when the two
+monitors count different walks, when the bench does not pass, or when a
+line is missing. On the RTL of this commit walk 4 has one add across the
+lock (slot 71) and walk 6 one lookup in a reply (slot 40), and no other
+walk has either. Copies of the run with rpt_tready stalled at random during
+both racing walks were tried and not kept. With stalls of up to 400 cycles
+the bench passed and the step failed with no lookup in a reply in walk 6,
+and with stalls of up to 2,000 cycles it failed with neither race in its
+walk. Delaying all the racers, or all but the first, by 0.2 to 1 us moved
+neither race, because the walk waits for the first racer and the results
+keep to the lane's frame. The step runs in the continuous integration and
+in the sign-off steps, in about one minute with its build.
+
 The delay run ends with a new configuration: det_threshold 8, N_ID 713 on
 carrier 0 and a cell 10 dB under the noise on carrier 1, which opens each
 burst because at a det_threshold below 32 a carrier-port of noise alone
@@ -354,9 +410,9 @@ the design under test, which is 1 by default.
 3.1 Review findings
 -------------------
 
-Table 3.2 gives the findings of the design review that the runs cover.
+Table 3.3 gives the findings of the design review that the runs cover.
 
-.. table:: Table 3.2 Coverage of review findings
+.. table:: Table 3.3 Coverage of review findings
 
    ========================  ================  ================================
    Finding                   Run               How
@@ -404,10 +460,10 @@ us on one lane (5 x 512 cycles), so burst_end allows 2.6 us.
 3.2 Figures
 -----------
 
-The workload run prints the two figures of the sign-off limits. Table 3.3
+The workload run prints the two figures of the sign-off limits. Table 3.4
 gives how they are measured from the ports.
 
-.. table:: Table 3.3 Figures
+.. table:: Table 3.4 Figures
 
    ==============  ============================================================
    Figure          Measurement
@@ -504,8 +560,9 @@ takes the reading given here, and where two readings remain it accepts both.
   cell 7 when its carrier-port followed the walk at the usual 1.9 us. The
   config run therefore sends that carrier-port 6 us after the walk, as the
   workload does before each measured span. The interface specification now
-  states the outcome (section 5.4: such a cell-port adds nothing), but no run
-  sends a cell-port into the search window, so that outcome is not tested.
+  states the outcome (section 5.4: such a cell-port adds nothing), which the
+  config run checks for one beam late and one early in beam order (section
+  2.3).
 - Two cell slots of one carrier may hold the same N_ID. Each measures the
   carrier-port on its own and tracks its own beams.
 
