@@ -238,8 +238,8 @@ the new owner's profiles are added. Each detected cell-port of a beam with a
 slot adds its 64 bins into the slot's profile, scaled to a common unit of
 2^12 LSB^2, saturating at 2^32 - 1.
 
-The slot search visits the 2,048 beams in turn, about six clk_core cycles a
-beam (12,300 cycles, 8.3 us, after the walk), and each weakest-holder search
+The slot search visits the 2,048 beams in turn, about five clk_core cycles
+a beam (10,600 cycles, 7.2 us, after the walk), and each weakest-holder search
 adds up to about 2,500 cycles. Measurement goes on meanwhile. A detected
 cell-port of a beam that this search gives a slot adds nothing to the slot
 when its result arrives before the search has reached the beam.

@@ -375,8 +375,9 @@ updates the slots from the beam table of that moment.
 
 A beam whose cell has a clear pending or received one after its entry was
 read is not taken. Sweeps wait for the reassignment to finish. Without a
-displacement the reassignment of 2,048 beams takes about 12,300 cycles
-(six a beam), and each search for the weakest holder adds 1,500 to 2,500.
+displacement the reassignment of 2,048 beams takes about 10,600 cycles
+(about 390 to start, then five a beam, as measured in the config run), and
+each search for the weakest holder adds 1,500 to 2,500.
 
 4.7 Owner change
 ----------------
