@@ -46,7 +46,8 @@ LAYOUT_CTS_INPUTS   = $(LAYOUT_STAMPS)/place flow/cts.mk flow/cts_pre.tcl flow/c
 LAYOUT_ROUTE_INPUTS = $(LAYOUT_STAMPS)/cts flow/route.mk flow/route_pre.tcl flow/route_post.tcl \
   flow/write_netlist.tcl
 LAYOUT_FINAL_INPUTS = $(LAYOUT_STAMPS)/route flow/finish.mk flow/final_post.tcl
-LAYOUT_VIEWS_INPUTS = $(LAYOUT_STAMPS)/final flow/views.tcl $(wildcard sdc/*.sdc sdc/*.tcl)
+LAYOUT_VIEWS_INPUTS = $(LAYOUT_STAMPS)/final flow/views.tcl scripts/flatten_sdc.tcl scripts/resolve_sdc.tcl \
+  $(wildcard sdc/*.sdc sdc/*.tcl)
 
 # A stage runs again when the content of its inputs changes, and then every
 # later stage too. $(1) stage, $(2) inputs, $(3) commands, $(4) later stages
@@ -135,18 +136,28 @@ layout-final: layout-route
 	  $(call layout_def,6_final,ssbm_final), \
 	  views)
 
-# Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode
+# Hand-off views: GDS, LEF, netlist, and by corner SPEF and a timing model of
+# the func and capture modes, then a numeric SDC for each mode
+VIEWS_DIR    := $(LAYOUT_DIR)/views
+VIEWS_WORK   := $(LAYOUT_DIR)/views_work
+
 layout-views: layout-final
 	$(call layout_stage,views,$(LAYOUT_VIEWS_INPUTS), \
-	  mkdir -p $(LAYOUT_DIR)/views && \
-	  tclsh scripts/flatten_sdc.tcl sdc/ssbm_func.sdc $(LAYOUT_DIR)/views/ssbm_func_flat.sdc && \
-	  for corner in slow typical fast; do \
-	    CORNER_NAME=$$corner VIEWS_DIR=$(LAYOUT_DIR)/views ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb \
-	    FUNC_SDC=$(LAYOUT_DIR)/views/ssbm_func_flat.sdc PLATFORM_DIR=$(LAYOUT_PLATFORM) \
-	    $(LAYOUT_RUN) flow/views.tcl > $(LAYOUT_DIR)/logs/views_$$corner.log || exit 1; \
+	  rm -rf $(VIEWS_DIR) $(VIEWS_WORK) && mkdir -p $(VIEWS_DIR) $(VIEWS_WORK) $(LAYOUT_DIR)/logs && \
+	  for mode in func capture shift; do \
+	    tclsh scripts/flatten_sdc.tcl sdc/ssbm_$$mode.sdc $(VIEWS_WORK)/ssbm_$${mode}_flat.sdc || exit 1; \
 	  done && \
-	  cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_DIR)/views/ssbm.gds && \
-	  cp sdc/ssbm_func.sdc sdc/ssbm_shift.sdc sdc/ssbm_capture.sdc $(LAYOUT_DIR)/views/,)
+	  for corner in slow typical fast; do \
+	    for mode in func capture shift; do \
+	      CORNER_NAME=$$corner MODE_NAME=$$mode VIEWS_DIR=$(VIEWS_DIR) WORK_DIR=$(VIEWS_WORK) \
+	      ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb PLATFORM_DIR=$(LAYOUT_PLATFORM) \
+	      $(LAYOUT_RUN) flow/views.tcl > $(LAYOUT_DIR)/logs/views_$${corner}_$$mode.log || exit 1; \
+	    done; \
+	  done && \
+	  for mode in func capture shift; do \
+	    tclsh scripts/resolve_sdc.tcl $$mode sdc/ssbm_$$mode.sdc $(VIEWS_WORK) $(VIEWS_DIR)/ssbm_$$mode.sdc || exit 1; \
+	  done && \
+	  cp $(LAYOUT_RESULTS)/6_final.gds $(VIEWS_DIR)/ssbm.gds,)
 
 # ----------------------------------------------------------------------------
 # Picture and the project's own checks
