@@ -47,7 +47,7 @@ LAYOUT_ROUTE_INPUTS = $(LAYOUT_STAMPS)/cts flow/route.mk flow/route_pre.tcl flow
   flow/write_netlist.tcl
 LAYOUT_FINAL_INPUTS = $(LAYOUT_STAMPS)/route flow/finish.mk flow/final_post.tcl
 LAYOUT_VIEWS_INPUTS = $(LAYOUT_STAMPS)/final flow/views.tcl scripts/flatten_sdc.tcl scripts/resolve_sdc.tcl \
-  $(wildcard sdc/*.sdc sdc/*.tcl)
+  scripts/check_views.tcl scripts/check_views.py $(wildcard sdc/*.sdc sdc/*.tcl)
 
 # A stage runs again when the content of its inputs changes, and then every
 # later stage too. $(1) stage, $(2) inputs, $(3) commands, $(4) later stages
@@ -137,9 +137,10 @@ layout-final: layout-route
 	  views)
 
 # Hand-off views: GDS, LEF, netlist, and by corner SPEF and a timing model of
-# the func and capture modes, then a numeric SDC for each mode
+# the func and capture modes, then a numeric SDC for each mode and their check
 VIEWS_DIR    := $(LAYOUT_DIR)/views
 VIEWS_WORK   := $(LAYOUT_DIR)/views_work
+VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 layout-views: layout-final
 	$(call layout_stage,views,$(LAYOUT_VIEWS_INPUTS), \
@@ -157,7 +158,9 @@ layout-views: layout-final
 	  for mode in func capture shift; do \
 	    tclsh scripts/resolve_sdc.tcl $$mode sdc/ssbm_$$mode.sdc $(VIEWS_WORK) $(VIEWS_DIR)/ssbm_$$mode.sdc || exit 1; \
 	  done && \
-	  cp $(LAYOUT_RESULTS)/6_final.gds $(VIEWS_DIR)/ssbm.gds,)
+	  cp $(LAYOUT_RESULTS)/6_final.gds $(VIEWS_DIR)/ssbm.gds && \
+	  $(VIEWS_PYTHON) scripts/check_views.py $(VIEWS_DIR) --logs $(LAYOUT_DIR)/logs/check_views \
+	    --platform $(LAYOUT_PLATFORM) --openroad $(LAYOUT_OPENROAD) --threads $(LAYOUT_THREADS),)
 
 # ----------------------------------------------------------------------------
 # Picture and the project's own checks
