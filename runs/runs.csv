@@ -27,3 +27,4 @@ signoff_r4,2026-12-22,f388824,make signoff from an empty build folder: SIGNOFF P
 layout_r16,2026-12-22,f88da3b,views,0.003,0.000,0.005,17,0,123489,36844
 signoff_r5,2026-12-22,97520f8,sign-off (whole run) SIGNOFF PASS on layout_r16,0.030,0.000,0.006,,0,123489,36844
 signoff_r5b,2026-12-22,6534fd1,"bench, coverage, mutants (26/30 all; 19/20 control), gatesim",,,,,,,
+views_r1,2026-12-22,481f4a7,views of layout_r16 (15 read back),,,,,,123489,36844
