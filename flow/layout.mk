@@ -137,7 +137,8 @@ layout-final: layout-route
 	  views)
 
 # Hand-off views: GDS, LEF, netlist, and by corner SPEF and a timing model of
-# the func and capture modes, then a numeric SDC for each mode and their check
+# the func and capture modes, then a numeric SDC for each mode, the scan
+# chains and their check
 VIEWS_DIR    := $(LAYOUT_DIR)/views
 VIEWS_WORK   := $(LAYOUT_DIR)/views_work
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -159,6 +160,8 @@ layout-views: layout-final
 	    tclsh scripts/resolve_sdc.tcl $$mode sdc/ssbm_$$mode.sdc $(VIEWS_WORK) $(VIEWS_DIR)/ssbm_$$mode.sdc || exit 1; \
 	  done && \
 	  cp $(LAYOUT_RESULTS)/6_final.gds $(VIEWS_DIR)/ssbm.gds && \
+	  cp $(LAYOUT_REPORTS)/scan_chains.rpt $(VIEWS_DIR)/ssbm_scan_chains.rpt && \
+	  cp $(LAYOUT_REPORTS)/scan_chains_order.txt $(VIEWS_DIR)/ssbm_scan_order.txt && \
 	  $(VIEWS_PYTHON) scripts/check_views.py $(VIEWS_DIR) --logs $(LAYOUT_DIR)/logs/check_views \
 	    --platform $(LAYOUT_PLATFORM) --openroad $(LAYOUT_OPENROAD) --threads $(LAYOUT_THREADS),)
 

@@ -26,6 +26,7 @@ def views_list():
     views += [("liberty", f"ssbm_{corner}.lib", corner) for corner in CORNERS]
     views += [("liberty", f"ssbm_capture_{corner}.lib", corner) for corner in CORNERS]
     views += [("spef", f"ssbm_{corner}.spef", corner) for corner in CORNERS]
+    views += [("chains", "ssbm_scan_chains.rpt", None), ("order", "ssbm_scan_order.txt", None)]
     return views
 
 
@@ -101,12 +102,48 @@ def check_gds(path):
     return []
 
 
+SCAN_CHAINS = 80
+
+
+def check_chains(views, name):
+    """The chain table and the flop order agree, chain by chain."""
+    table = {}
+    with open(os.path.join(views, "ssbm_scan_chains.rpt")) as report:
+        lines = report.read().splitlines()
+    if not lines or not lines[0].startswith("chain"):
+        return ["no chain table header"]
+    for line in lines[1:]:
+        fields = line.split()
+        if len(fields) < 3 or not fields[0].isdigit() or not fields[2].isdigit():
+            return [f"unparsed chain line: {line[:60]}"]
+        table[int(fields[0])] = int(fields[2])
+    if sorted(table) != list(range(SCAN_CHAINS)):
+        return [f"{len(table)} chains, not {SCAN_CHAINS}"]
+    if name == "ssbm_scan_chains.rpt":
+        return []
+    counts = {}
+    with open(os.path.join(views, name)) as order:
+        for line in order:
+            fields = line.split()
+            if len(fields) != 3 or not fields[0].isdigit():
+                return [f"unparsed order line: {line.strip()[:60]}"]
+            counts[int(fields[0])] = counts.get(int(fields[0]), 0) + 1
+    if counts != table:
+        return ["flop order disagrees with the chain table"]
+    return []
+
+
 def check(args, kind, name, corner, ports):
     path = os.path.join(args.views, name)
     if not os.path.isfile(path) or os.path.getsize(path) == 0:
         return ["missing or empty"], None
     if kind == "gds":
         return check_gds(path), None
+    if kind in ("chains", "order"):
+        try:
+            return check_chains(args.views, name), None
+        except OSError as error:
+            return [str(error)], None
 
     results, problems = session(args, kind, path, corner, name + ".log")
     if kind == "netlist":
