@@ -516,29 +516,56 @@ remain open (Dalhart-SSBM top-level verification, section 5).
 9 Views
 =======
 
-Table 9.1 lists the hand-off views, which the layout writes to
-``build/layout/views``. The run of each view is filled in when the views of
-the current layout are built. The mode SDCs source the constraint files
-that stand beside them in ``sdc/`` and the sign-off command's ``sdc.tcl``,
-which sets the mean-arrival reference of section 2.2, so these go with the
-SDCs or are written into them.
+The block ``ssbm`` is handed off as the views of the routed layout
+layout_r16, written by the views stage (``make layout-views``) into
+``build/layout/views``. Table 9.1 lists each view, its file, the tool that
+reads it back at the end of that stage and the run that built it.
 
-.. table:: Table 9.1 Views
+.. table:: Table 9.1 Hand-off views
 
-   ===========================  ==========================================  ==========
-   View                         File                                        Run
-   ===========================  ==========================================  ==========
-   Layout                       ssbm.gds                                    (pending)
-   Abstract                     ssbm.lef                                    (pending)
-   Timing, functional mode      ssbm_slow.lib, ssbm_typical.lib,            (pending)
-                                ssbm_fast.lib
-   Timing, capture mode         (pending)                                   (pending)
-   Netlist with scan            ssbm.v                                      (pending)
-   Parasitics                   ssbm_slow.spef, ssbm_typical.spef,          (pending)
-                                ssbm_fast.spef
-   Constraints                  ssbm_func.sdc, ssbm_shift.sdc,              (pending)
-                                ssbm_capture.sdc
-   Scan chain order             scan_chains.rpt, scan_chains_order.txt      (pending)
-   Run records                  runs/layout_r16.rst, runs/signoff_r5.rst,   layout_r16,
-                                runs/signoff.csv                            signoff_r5
-   ===========================  ==========================================  ==========
+   ===========================  ==============================  ==========================  ===========
+   View                         File                            Read back by                Run
+   ===========================  ==============================  ==========================  ===========
+   Layout                       ``ssbm.gds``                    KLayout stream reader       layout_r16
+   Abstract                     ``ssbm.lef``                    OpenROAD, after tech LEF    views_r1
+   Netlist with scan            ``ssbm.v``                      OpenSTA, link_design        views_r1
+   Parasitics, per corner       ``ssbm_slow.spef`` and so on    OpenSTA, on the netlist     views_r1
+   Timing model, func           ``ssbm_slow.lib`` and so on     OpenSTA, read_liberty       views_r1
+   Timing model, capture        ``ssbm_capture_slow.lib`` ...   OpenSTA, read_liberty       views_r1
+   Constraints, per mode        ``ssbm_func.sdc``,              OpenSTA, on the netlist     views_r1
+                                ``ssbm_shift.sdc``,
+                                ``ssbm_capture.sdc``
+   Scan chains and flop order   ``ssbm_scan_chains.rpt``,       the views check, 80 chains  views_r1
+                                ``ssbm_scan_order.txt``
+   ===========================  ==============================  ==========================  ===========
+
+The corners are slow (SS), typical (TT) and fast (FF). Each timing model is
+written in a session of its own corner and mode, from the mode's
+constraints without ``set_driving_cell``, because the model would otherwise
+count the clock port's driver into every arc. The shift mode has no model.
+
+The abstract carries the signal pins on M4 and M5 and the supply pins
+``VDD`` and ``VSS`` on M9, with every layer that the block uses, M1 to M9,
+obstructed over the whole block.
+
+The SDC of each mode stands alone. Variables, branches and sourced files of
+the project's constraints are resolved, and the comments travel with the
+commands. In the project's constraints a port budget counts from the mean
+clock arrival at the registers. In the hand-off SDC every port delay is a
+number against its clock's port, which holds the slow corner's arrival:
+the late one for ``-max`` and the early one for ``-min``. The comment above
+each group of port delays gives the mean, early and late arrival at every
+corner, so at typical and fast the delays move by the difference. Table 9.2
+gives the mean arrivals of the func mode.
+
+.. table:: Table 9.2 Mean clock arrival at the registers, func mode (ps)
+
+   =========  ======  =======  ======
+   Clock      Slow    Typical  Fast
+   =========  ======  =======  ======
+   clk_core   282.1   217.5    182.9
+   clk_rx     165.2   126.1    105.4
+   =========  ======  =======  ======
+
+clk_shift reaches no register in the func and capture modes, so its port
+delays there are the budgets themselves.
