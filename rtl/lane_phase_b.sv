@@ -1052,6 +1052,8 @@ module lane_phase_b (
   logic               valid_3;
   logic signed [16:0] comb_i;
   logic signed [16:0] comb_q;
+  logic signed [16:0] base_i;
+  logic signed [16:0] base_q;
   logic [4:0]         taper;
   logic signed [21:0] taper_i;
   logic signed [21:0] taper_q;
@@ -1121,14 +1123,20 @@ module lane_phase_b (
     valid_1 <= valid_0;
   end
 
-  // The Q component is negated here, so the transform sees the conjugate
+  // The SSS band is taken as 32 D + a (4 S' - D), with a the taper, so that
+  // its weight ramps in over eight subcarriers at each edge. The Q component
+  // is negated here, so the transform sees the conjugate.
   always_ff @(posedge clk) begin
     if ((k_1 >= 8'd56) && (k_1 <= 8'd182)) begin
-      comb_i <= 17'(interp_i) + (17'(sss_out_i) <<< 2);
-      comb_q <= -17'(interp_q) - (17'(sss_out_q) <<< 2);
+      comb_i <= (17'(sss_out_i) <<< 2) - 17'(interp_i);
+      comb_q <= 17'(interp_q) - (17'(sss_out_q) <<< 2);
+      base_i <= 17'(interp_i);
+      base_q <= -17'(interp_q);
     end else begin
       comb_i <= 17'(interp_i) <<< 1;
       comb_q <= -(17'(interp_q) <<< 1);
+      base_i <= '0;
+      base_q <= '0;
     end
     k_2     <= k_1;
     valid_2 <= valid_1;
@@ -1139,14 +1147,18 @@ module lane_phase_b (
       taper <= {k_1[3:0], 1'b1};
     end else if (k_1 > 8'd231) begin
       taper <= {4'(8'd239 - k_1), 1'b1};
+    end else if ((k_1 >= 8'd56) && (k_1 < 8'd64)) begin
+      taper <= {1'b0, k_1[2:0], 1'b1};
+    end else if ((k_1 > 8'd174) && (k_1 <= 8'd182)) begin
+      taper <= {4'(8'd182 - k_1), 1'b1};
     end else begin
       taper <= 5'd16;
     end
   end
 
   always_ff @(posedge clk) begin
-    taper_i <= 22'(comb_i) * $signed({1'b0, taper});
-    taper_q <= 22'(comb_q) * $signed({1'b0, taper});
+    taper_i <= 22'(comb_i) * $signed({1'b0, taper}) + (22'(base_i) <<< 5);
+    taper_q <= 22'(comb_q) * $signed({1'b0, taper}) + (22'(base_q) <<< 5);
     k_3     <= k_2;
     valid_3 <= valid_2;
   end
