@@ -61,7 +61,7 @@ COS_PILOT = [int(round(1024 * math.cos(2 * math.pi * r / 512))) for r in range(1
 COS_SSS = [int(round(1024 * math.sqrt(2) * math.cos(2 * math.pi * r / 512))) for r in range(129)]
 CORDIC_ANGLE = [int(round(math.atan(2.0 ** -i) * 4096 / (2 * math.pi))) for i in range(10)]
 TAPER = [2 * k + 1 for k in range(8)]
-TAIL = list(range(192, 256)) + list(range(320, 384))
+TAIL = list(range(208, 264)) + list(range(344, 392))
 SPAN = list(range(456, 512)) + list(range(0, 72))
 
 
@@ -73,6 +73,11 @@ def twiddle(n, m):
 # ----------------------------------------------------------------------------
 # Noise gain of the estimator
 # ----------------------------------------------------------------------------
+
+def sss_mix(k):
+    """SSS weight a_k in 32nds of X_k, ramped over eight subcarriers at each SSS edge."""
+    return min(2 * min(k - 56, 182 - k) + 1, 16)
+
 
 def weight_rows(v):
     """Weight of each estimate source (symbol and pilot, or SSS subcarrier) in X_k."""
@@ -98,8 +103,9 @@ def weight_rows(v):
             for key, val in pilot(b).items():
                 d[key] = d.get(key, 0) + val * j / 4
         if 56 <= k <= 182:
-            d = {key: val / 2 for key, val in d.items()}
-            d[('sss', k)] = 0.5
+            mix = sss_mix(k) / 32
+            d = {key: val * (1 - mix) for key, val in d.items()}
+            d[('sss', k)] = mix
         taper = 1.0
         if k < 8:
             taper = TAPER[k] / 16

@@ -202,12 +202,16 @@ def phase_b(syms, n_id, origin, shifts, hyp):
             si, sq = rescale(d * i, delta[1]), rescale(d * q, delta[1])
             c, s = cos_sin(K.COS_SSS, (k * o8) % 512)
             ri, rq = rotate(si, sq, c, s, 8)
-            xi, xq = di + 4 * ri, dq + 4 * rq
+            # 32 D + a (4 S' - D), which is 16 (D + 4 S') inside the ramps
+            xi, xq = 4 * ri - di, 4 * rq - dq
+            ck, base_i, base_q = K.sss_mix(k), 32 * di, 32 * dq
         else:
             xi, xq = 2 * di, 2 * dq
+            ck = 2 * k + 1 if k < 8 else (2 * (239 - k) + 1 if k > 231 else 16)
+            base_i = base_q = 0
         assert -(1 << 16) <= xi < (1 << 16) and -(1 << 16) <= xq < (1 << 16)
-        ck = 2 * k + 1 if k < 8 else (2 * (239 - k) + 1 if k > 231 else 16)
-        out.append((clamp((xi * ck + 128) >> 8, -2047, 2047), clamp((xq * ck + 128) >> 8, -2047, 2047)))
+        out.append((clamp((xi * ck + base_i + 128) >> 8, -2047, 2047),
+                    clamp((xq * ck + base_q + 128) >> 8, -2047, 2047)))
     return out, top
 
 
