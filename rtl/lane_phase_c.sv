@@ -28,36 +28,36 @@ module lane_phase_c
   output logic               sent
 );
 
-  // round(16 log2(104 G_T)), round(16 log2(512 x 229.3125)) - 32,
-  // round(256 G_S / (104 G_T)) with the gain correction in G_S
-  localparam logic [9:0]  C_TAIL = 10'd185;
+  // round(16 log2(128 G_T)), round(16 log2(512 x 229.3125)) - 32,
+  // round(256 G_S / (128 G_T)) with the gain correction in G_S
+  localparam logic [9:0]  C_TAIL = 10'd190;
   localparam logic [9:0]  C_RSRP = 10'd237;
-  localparam logic [11:0] R_SPAN = 12'd664;
+  localparam logic [11:0] R_SPAN = 12'd540;
 
   // 16 log2(128), the first path's least ratio to the span peak
   localparam logic [9:0]  C_PEAK = 10'd112;
 
   function automatic logic signed [11:0] span_gain(input logic [4:0] group);
     case (group)
-      5'd0  : span_gain = -12'sd88;
-      5'd1  : span_gain = -12'sd88;
-      5'd2  : span_gain = -12'sd89;
-      5'd3  : span_gain = -12'sd89;
-      5'd4  : span_gain = -12'sd89;
-      5'd5  : span_gain = -12'sd89;
-      5'd6  : span_gain = -12'sd89;
-      5'd7  : span_gain = -12'sd89;
-      5'd8  : span_gain = -12'sd90;
-      5'd9  : span_gain = -12'sd90;
-      5'd10 : span_gain = -12'sd91;
-      5'd11 : span_gain = -12'sd91;
-      5'd12 : span_gain = -12'sd91;
-      5'd13 : span_gain = -12'sd92;
-      5'd14 : span_gain = -12'sd92;
-      5'd15 : span_gain = -12'sd92;
-      5'd16 : span_gain = -12'sd93;
-      5'd17 : span_gain = -12'sd93;
-      default : span_gain = -12'sd93;
+      5'd0  : span_gain = -12'sd93;
+      5'd1  : span_gain = -12'sd93;
+      5'd2  : span_gain = -12'sd93;
+      5'd3  : span_gain = -12'sd93;
+      5'd4  : span_gain = -12'sd94;
+      5'd5  : span_gain = -12'sd94;
+      5'd6  : span_gain = -12'sd94;
+      5'd7  : span_gain = -12'sd94;
+      5'd8  : span_gain = -12'sd95;
+      5'd9  : span_gain = -12'sd95;
+      5'd10 : span_gain = -12'sd95;
+      5'd11 : span_gain = -12'sd96;
+      5'd12 : span_gain = -12'sd96;
+      5'd13 : span_gain = -12'sd97;
+      5'd14 : span_gain = -12'sd97;
+      5'd15 : span_gain = -12'sd97;
+      5'd16 : span_gain = -12'sd97;
+      5'd17 : span_gain = -12'sd98;
+      default : span_gain = -12'sd98;
     endcase
   endfunction
 
@@ -353,7 +353,8 @@ module lane_phase_c
 
   always_ff @(posedge clk) begin
     window_pos <= (u_1[2:0] == 3'd0);
-    tail_pos   <= ((u_1[1:0] == 2'b10) && (r_1 >= 7'd80)) ||
+    tail_pos   <= ((u_1[1:0] == 2'b00) && (r_1 >= 7'd112)) ||
+                  ((u_1[1:0] == 2'b10) && ((r_1 < 7'd8) || (r_1 >= 7'd80))) ||
                   ((u_1[1:0] == 2'b01) && ((r_1 < 7'd8) || (r_1 >= 7'd88))) ||
                   ((u_1[1:0] == 2'b11) && (r_1 < 7'd8));
     span_pos   <= ((u_1[1:0] == 2'd0) && (r_1 <= 7'd71)) || ((u_1[1:0] == 2'd3) && (r_1 >= 7'd72));
