@@ -61,7 +61,7 @@ COS_PILOT = [int(round(1024 * math.cos(2 * math.pi * r / 512))) for r in range(1
 COS_SSS = [int(round(1024 * math.sqrt(2) * math.cos(2 * math.pi * r / 512))) for r in range(129)]
 CORDIC_ANGLE = [int(round(math.atan(2.0 ** -i) * 4096 / (2 * math.pi))) for i in range(10)]
 TAPER = [2 * k + 1 for k in range(8)]
-TAIL = list(range(208, 264)) + list(range(344, 392))
+TAIL = list(range(112, 136)) + list(range(208, 264)) + list(range(344, 392))
 SPAN = list(range(456, 512)) + list(range(0, 72))
 
 
