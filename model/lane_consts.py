@@ -183,6 +183,22 @@ def span_gain_table():
 GAIN_SPAN = span_gain_table()
 
 
+def tail_scatter(draws=1500, seed=5):
+    """Spread in dB of the noise reading about the noise of its own REs."""
+    rng = np.random.default_rng(seed)
+    basis = np.exp(2j * np.pi * np.outer(np.arange(240), np.arange(512)) / 512)
+    errors = []
+    for v in range(4):
+        response = weights(v) @ basis
+        shape = (draws, response.shape[0])
+        noise = (rng.standard_normal(shape) + 1j * rng.standard_normal(shape)) / math.sqrt(2)
+        own = np.mean(np.abs(noise) ** 2, axis=1)
+        tail = (np.abs(noise @ response) ** 2)[:, TAIL].sum(axis=1)
+        errors.append(10 * np.log10(tail / (len(TAIL) * GAIN_TAIL) / own))
+    errors = np.concatenate(errors)
+    return float(np.std(errors)), float(np.mean(np.abs(errors) > 1.5))
+
+
 if __name__ == '__main__':
     print("x2 rows (1600 steps):")
     for i, r in enumerate(X2_ROWS):
@@ -197,3 +213,5 @@ if __name__ == '__main__':
     print("C_TAIL", C_TAIL, "C_RSRP", C_RSRP, "R_SPAN", R_SPAN)
     print("correction:", [CORRECTION[r if r <= 71 else r - 128] for r in range(128)])
     print("span gain table:", GAIN_SPAN)
+    print("noise reading scatter %.2f dB, %.1f %% beyond 1.5 dB" % tuple(
+        x * y for x, y in zip(tail_scatter(), (1, 100))))
