@@ -312,9 +312,19 @@ j are:
 - l < v: (A, B, j) = (P'_w-1, P'_w, l - v + 4), except (P'_0, -, 0) when
   w = 0.
 
-D_k = (4 - j) A + j B is the linear interpolation times 4. The combined
-estimate is X_k = D_k + 4 S'_k for k = 56 to 182 and X_k = 2 D_k elsewhere,
-17-bit signed, which is 128 sqrt(2) 2^-e times the estimate in Y units.
+D_k = (4 - j) A + j B is the linear interpolation times 4. Outside the SSS
+band the combined estimate is X_k = 2 D_k. In the SSS band (k = 56 to 182)
+it is
+
+  X_k = 2 D_k + a_k (4 S'_k - D_k) / 16,
+  a_k = min(2 min(k - 56, 182 - k) + 1, 16),
+
+which is D_k + 4 S'_k from eight subcarriers inside each SSS edge on. X_k is
+128 sqrt(2) 2^-e times the estimate in Y units. The weight a_k of the SSS
+ramps in as 1, 3, .. 15 over the outer eight subcarriers of the SSS band,
+because a step of the pilot weight at the SSS edges gives the
+interpolator's images of a late path sidelobes that reach every noise bin
+(section 7.4).
 
 5.6 Band-edge taper and transform input
 ---------------------------------------
@@ -322,11 +332,16 @@ estimate is X_k = D_k + 4 S'_k for k = 56 to 182 and X_k = 2 D_k elsewhere,
 The outer eight subcarriers at each band edge are tapered to keep the band
 edge sidelobes out of the noise bins (section 7.4). With c_k = 2k + 1 for
 k = 0..7, c_k = 2(239 - k) + 1 for k = 232..239 and c_k = 16 otherwise,
+each component is
 
-  U_k = clip((X_k c_k + 128) >> 8, -2047, 2047) per component,
+  U_k = clip((2 D_k c_k + 128) >> 8, -2047, 2047) outside the SSS band,
+  U_k = clip((32 D_k + a_k (4 S'_k - D_k) + 128) >> 8, -2047, 2047) in it,
 
-12-bit signed. The transform input is sample i = k for k = 0..239 (conjugated,
-section 6) and zero for i = 240..511. Feeding subcarrier k at i = k instead
+12-bit signed, which is (X_k c_k) / 256 rounded once. The SSS band takes
+4 S'_k - D_k (17-bit signed) through the taper's multiplier with a_k in
+place of c_k, and 32 D_k is added to the product. The transform input is
+sample i = k for k = 0..239 (conjugated, section 6) and zero for
+i = 240..511. Feeding subcarrier k at i = k instead
 of (k - 120) mod 512 only multiplies every output bin by a unit phase, so
 the powers are unchanged.
 
@@ -401,31 +416,38 @@ classes of bins.
 
 .. table:: Table 7.1 Bin classes
 
-   ========  ===========================  ==========================================
+   ========  ============================  =========================================
    Class     Bins n                        Use
-   ========  ===========================  ==========================================
-   window    0..63                        profile, exponent
-   tail      192..255 and 320..383        noise (128 bins)
-   span      456..511 and 0..71           RSRP, first path, n - 512 for n >= 456
-   ========  ===========================  ==========================================
+   ========  ============================  =========================================
+   window    0..63                         profile, exponent
+   tail      112..135, 208..263, 344..391  noise (128 bins)
+   span      456..511 and 0..71            RSRP, first path, n - 512 for n >= 456
+   ========  ============================  =========================================
 
-The tail lies between the span's images at +128, +256 and +384 bins, away
-from the interpolator's images of paths near the origin. Span bins are kept
-in the span store (section 10) in transform order and read back in bin order.
+The interpolator repeats every window path at +128, +256 and +384 bins, and
+the image at +384 (-128) of a path late in the window is nearly as strong as
+the path. Its response is zero at bins 128, 256 and 384, and the tail takes
+the bins from 16, 48 and 40 bins below those zeros to 8 bins above them,
+where the images of window paths and their sidelobes are weakest. Bins
+further above the zeros would take the images of the first path, and bins
+below 208 and 344 the near side of a late path's images.
+
+Span bins are kept in the span store (section 10) in transform order and
+read back in bin order.
 
 7.2 Gain correction
 -------------------
 
 Linear interpolation between pilots four subcarriers apart passes a path at
 bin n with the power gain g(n) < 1, which falls from 1 at bin 0 to 0.98 at
-bin 8, 0.81 at bin 28 and 0.35 at bin 63. g(n) is computed from the exact
+bin 8, 0.80 at bin 28 and 0.34 at bin 63. g(n) is computed from the exact
 weights of sections 5 and 6, averaged over v = 0..3. Every span bin is
 corrected before any other step:
 
   Pc[n] = (P[n] C[n]) >> 10,  C[n] = round(256 / g(n)),
 
 so that Pc[n] is a quarter of the power of a path at bin n. C[n] lies between
-256 and 941, and Pc[n] < P[n]. Table 7.2 gives C by the distance of n from
+256 and 984, and Pc[n] < P[n]. Table 7.2 gives C by the distance of n from
 bin 0. The other bins pass as Pc[n] = P[n].
 
 .. table:: Table 7.2 Gain correction C[n] for n = 0..71 (n < 0 uses C[-n])
@@ -433,12 +455,12 @@ bin 0. The other bins pass as Pc[n] = P[n].
    =========  ===================================================================
    n          C[n]
    =========  ===================================================================
-   0..11      256 256 256 257 257 258 259 259 261 262 263 265
-   12..23     266 268 270 272 275 277 280 282 286 289 292 296
-   24..35     299 304 308 312 317 322 327 332 338 344 350 357
-   36..47     364 371 379 386 395 403 412 422 432 442 453 464
-   48..59     476 488 501 514 528 542 558 573 590 607 625 644
-   60..71     664 684 705 728 751 775 800 826 853 881 911 941
+   0..11      256 256 256 257 257 258 259 260 261 262 263 265
+   12..23     267 268 270 273 275 278 280 283 286 290 293 297
+   24..35     301 305 309 314 319 324 329 335 341 347 353 360
+   36..47     367 375 382 391 399 408 418 427 438 448 460 472
+   48..59     484 497 510 524 539 554 570 587 605 623 642 662
+   60..71     683 705 728 752 777 803 830 858 888 918 950 984
    =========  ===================================================================
 
 7.3 Profile bins
@@ -462,11 +484,11 @@ For white noise of power N per RE of Y, the expected power of bin n is
 G(n) N 2^-(2e+3) in P units. G is the noise gain of sections 5 and 6
 (the sum over all noise sources of the squared magnitude of their response
 at bin n), computed from the exact weights above and averaged over v = 0..3.
-Its mean over the tail is G_T = 32.294. With ST the sum of P over the tail,
+Its mean over the tail is G_T = 29.246. With ST the sum of P over the tail,
 
-  noise = 0 when ST = 0, else clamp(lg(ST) + 32e + 48 - 192, 0, 1023),
+  noise = 0 when ST = 0, else clamp(lg(ST) + 32e + 48 - 190, 0, 1023),
 
-where 192 = round(16 log2(128 G_T)).
+where 190 = round(16 log2(128 G_T)).
 
 7.5 RSRP
 --------
@@ -474,15 +496,15 @@ where 192 = round(16 log2(128 G_T)).
 RSRP is the linear mean of the channel power per RE (SS-RSRP, 3GPP TS
 38.215, section 5.1.1), taken as the corrected span power less its noise,
 divided by 512 times the taper energy sum_k w_k^2 = 229.3125. With SS the
-sum of Pc over the span, and G_S = 7,658.4 the sum over the span of
+sum of Pc over the span, and G_S = 7,901.7 the sum over the span of
 G(n) C[n] / 1024,
 
   sh = max(0, msb(SS) - 15), ss = SS >> sh, st = min(ST >> sh, 65535),
-  diff = ss - ((st x 474) >> 8),
+  diff = ss - ((st x 540) >> 8),
   rsrp = 0 when diff <= 0, else clamp(lg(diff) + 16 sh + 32e + 48 - 237,
   0, 1023),
 
-where 474 = round(256 G_S / (128 G_T)) and 237 =
+where 540 = round(256 G_S / (128 G_T)) and 237 =
 round(16 log2(512 x 229.3125)) - 32, the 32 undoing the quarter of Pc.
 
 7.6 First path
@@ -507,9 +529,9 @@ the first qualifying bin gives first_valid = 1 and first_bin = n - 8. Table
 
    ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
    g     0     1     2     3     4     5     6     7     8
-   GS    -96   -96   -96   -96   -97   -97   -97   -97   -98
+   GS    -93   -93   -93   -93   -94   -94   -94   -94   -95
    g     9     10    11    12    13    14    15    16    17
-   GS    -98   -98   -99   -99   -99   -100  -100  -100  -100
+   GS    -95   -95   -96   -96   -97   -97   -97   -97   -98
    ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
 
 8 Log function
@@ -663,26 +685,47 @@ The tail bins contain, besides noise, the rounding of the REs to 8 bits
 and the leakage of the cell's own paths through the band edges and the
 interpolator's images. Table 11.1 gives, for one noiseless path at the
 profile bin shown and REs at an rms of 32 LSB, the measured rsrp - noise
-(the worst of v = 0..3). The measured rsrp - noise saturates near this
-value, and the noise reads high by 10 log10(1 + 10^((SNR - L) / 10)) dB for a
-per-RE SNR above the table's value L.
+(the worst of v = 0..3 and three path phases, from
+tb/unit/lane/probe_late_path.py --floor). The measured rsrp - noise
+saturates near this value, and the noise reads high by
+10 log10(1 + 10^((SNR - L) / 10)) dB for a per-RE SNR above the table's
+value L.
 
 .. table:: Table 11.1 Floor of rsrp - noise for one path
 
    ==========  ====  ====  ====  ====  ====  ====  ====
    Path bin    0     8     16    24    32    48    60
-   L (dB)      34    36    33    32    29    24    17
+   L (dB)      30    30    30    30    29    28    28
    ==========  ====  ====  ====  ====  ====  ====  ====
 
+Without the SSS weight ramp of section 5.5 and with the tail at 192..255
+and 320..383, the same probe gives 30, 30, 30, 30, 29, 24 and 18 dB, and a
+path 53 to 55 bins after the origin read 7 to 8 dB high at 20 dB SNR. A single
+path late in the window still raises the reading a little. For the noise
+draw of tb/unit/lane/probe_late_path.py the reading stays at 279 to 283
+from 0 to 55 bins after the origin at 20 dB SNR (ideal bounds 268 to 285).
+At 25 dB SNR it rises from 256 to 260, one unit above the bounds of 242 to
+259 at 49 to 51 and 55 bins.
+
 The noise reading of one carrier-port is an estimate from the 128 tail bins,
-whose noise is correlated over about four bins, and it scatters about the
-noise of that carrier-port's REs with a standard deviation of about 0.65 dB
-at an SNR of 20 dB. The gain correction of section 7.2 makes RSRP and the
-profile independent of the path's bin within 0.05 dB in that case.
+whose noise is correlated over a few bins, and it scatters about the noise
+of that carrier-port's REs with a standard deviation of about 0.73 dB
+(0.71 dB with the earlier estimator and tail). About 4 % of the readings
+lie more than 1.5 dB from the noise of their REs. model/lane_consts.py
+prints both figures from 6,000 draws of white noise through the exact
+weights of sections 5 and 6. The gain correction of section 7.2 makes RSRP
+and the profile independent of the path's bin within 0.05 dB at an SNR of
+20 dB.
 
 The first-path test takes sidelobes of a strong path that lie less than
 21 dB below the span's peak for a path, so first_bin may lie up to about
-six bins before the path.
+six bins before the path. A strong path more than 55 bins after the origin
+has an image 128 bins earlier on the pilot grid that is nearly as strong,
+and a sidelobe of that image can pass both tests. The origin then moves
+about 63 bins early, and the span loses the late path. The echo cell of
+the top-level delay run (two paths 61 bins apart at 4 dB SNR) does so at
+first_threshold 64, where a sidelobe at bin -55 passes the noise test by 4
+units.
 
 REs of other cells on the carrier-port that carry no reference of the cell
 measured count as noise in every result.
