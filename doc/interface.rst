@@ -351,8 +351,9 @@ The block is judged against an ideal floating-point computation of sections
 5 and 6 on the same input, at SNR per RE of 10 to 25 dB, with the
 tolerances of Table 8.1. Above 25 dB the rounding of the 8-bit REs, about
 38 dB under the RE power, adds to the noise reading. The noise tolerance
-allows for the scatter of an estimate taken from about 130 independent tail
-values, whose standard deviation is about 0.65 dB.
+allows for the scatter of an estimate taken from 128 bins of the delay
+profile that hold no path, whose standard deviation is about 0.75 dB, so
+that about 4 % of single readings lie outside it even without a bias.
 
 .. table:: Table 8.1 Tolerances
 

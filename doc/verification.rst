@@ -342,8 +342,13 @@ half a cycle against each other. The score of the transmitted hypothesis 2
 therefore almost cancels and leads that of hypothesis 6 by 0.4 %, and its I
 component passes 2^13 only with the last pair (m = 143), which sets the
 common shift to 3 (lane unit datasheet, section 4.4). At 4 dB SNR the
-image of the late path stays under the noise, so the noise reading (347 by
-the bit-level lane model) keeps within its bounds of 332 to 350.
+image of the late path stays under the noise, so the noise reading (343 by
+the bit-level lane model) keeps within its bounds of 332 to 350. The echo
+is measured at first_threshold 80. At 64 a sidelobe of the late path's
+image 128 bins earlier passes the first-path test, the origin moves about
+63 bins early and the echo is no longer detected (section 5). The
+generator checks through the bit-level lane model that the echo's first
+path stays at its origin.
 
 The block is built with one lane, which measures five cells a carrier-port at
 one carrier-port per 1.9 us (interface specification, section 9). No run
@@ -524,23 +529,26 @@ profiles inside the window. Only the exact cell of the delay run (section
 2.3) checks the two tests of interface section 5.5 (first_threshold and the
 span's peak / 128) through the bit-level lane model, for one channel.
 
-The noise reading grows with the distance of a path from the cell's
-origin, because the interpolator's image of the path at +128 bins comes
-close to the noise tail (lane unit datasheet, section 7.1). For one path at
-20 dB SNR, tb/unit/lane/probe_late_path.py (the lane's arithmetic through
-the bit-level models) gives the readings of Table 5.0 against the ideal
-bounds of 268 to 285. From about 25 bins after the origin the reading
-leaves the 1.5 dB of interface section 8 for that noise draw, and at 53 to
-55 bins it is 5 to 7 dB high. The bench runs keep their paths within 26
-bins of the first (section 2.3), so none of them checks a path late in the
-window. The weakness is in the design and stays open.
+The noise reading grew with the distance of a path from the cell's origin,
+because the interpolator's images of a late path had sidelobes that reached
+the noise tail. The lane now ramps the SSS weight in at the SSS band edges
+and takes the noise from bins next to the zeros of the interpolator's
+response (lane unit datasheet, sections 5.5 and 7.1). For one path at 20
+dB SNR, tb/unit/lane/probe_late_path.py (the lane's arithmetic through the
+bit-level models) gives the readings of Table 5.0 against the ideal bounds
+of 268 to 285, on commit d260cb3 and on this lane. At 25 dB SNR the same
+draw reads 256 to 260 against bounds of 242 to 259, one unit above them at
+49 to 51 and 55 bins (264 to 319 on commit d260cb3 from 25 bins on). The
+bench runs keep their paths within 26 bins of the first (section 2.3), so
+none of them checks a path late in the window.
 
 .. table:: Table 5.0 Noise reading against the path's distance from the origin
 
-   =============  ====  ====  ====  ====  ====  ====  ====  ====  ====
-   Bins after     0     20    30    40    45    48    50    53    55
-   Noise read     284   284   286   291   293   296   299   313   321
-   =============  ====  ====  ====  ====  ====  ====  ====  ====  ====
+   ==============  ====  ====  ====  ====  ====  ====  ====  ====  ====
+   Bins after      0     20    30    40    45    48    50    53    55
+   Before (read)   284   284   286   291   293   296   299   313   321
+   After (read)    281   282   282   281   281   282   283   282   282
+   ==============  ====  ====  ====  ====  ====  ====  ====  ====  ====
 
 The unit check tb/unit/lane/check_late_path.py holds the lane RTL to those
 bounds. It runs jobs of N_ID 77 at origin 15 on a single path 5, 30, 45 or
@@ -553,25 +561,37 @@ Every job runs in both simulators. A distance passes when each of its six
 readings, in each simulator, lies within its bounds, and a job without a
 result counts as a failure. The path at 5 bins is the control.
 
-On the lane RTL of commit d260cb3 the check ends with 2 passed, 2 failed,
-in 33 s with the build and 7 s without it. Both simulators read the same
-noise in every job. Table 5.1 gives the readings against the upper bounds
-(the lower bounds, 268 to 271, are never approached). At 30 bins the
-readings lie up to 4 units (0.75 dB) above those at 5 bins and stay inside
-for these draws. At 45 bins four readings of six are above the bound, and
-at 55 bins all six are, by 6.2 to 7.0 dB. The check stays in as a listed
-miss until the lane is changed.
+On the lane RTL of commit d260cb3 the check ends with 2 passed, 2 failed.
+At 45 bins four readings of six are above the bound, and at 55 bins all
+six are, by 6.2 to 7.0 dB. On this lane it ends with 4 passed, 0 failed,
+and both simulators read the same noise in every job. Table 5.1 gives the
+readings against the upper bounds (the lower bounds, 268 to 271, are never
+approached), and its last column holds for this lane. The smallest margin
+is one unit, at 55 bins in draw 1.
 
 .. table:: Table 5.1 Noise check of single paths on the lane RTL
 
-   ==========  ===========  ============  =======  ======================
-   Bins after  Noise read   Upper bounds  Outside  Worst above the bound
-   ==========  ===========  ============  =======  ======================
-   5           276 to 281   285 to 289    0 of 6   none
-   30          276 to 285   285 to 289    0 of 6   none
-   45          285 to 291   285 to 289    4 of 6   0.75 dB
-   55          322          285 to 289    6 of 6   6.96 dB
-   ==========  ===========  ============  =======  ======================
+   ==========  ==============  =============  ============  =======
+   Bins after  Read, d260cb3   Read, now      Upper bounds  Outside
+   ==========  ==============  =============  ============  =======
+   5           276 to 281      279 to 284     285 to 289    0 of 6
+   30          276 to 285      279 to 285     285 to 289    0 of 6
+   45          285 to 291      278 to 286     285 to 289    0 of 6
+   55          322             280 to 286     285 to 289    0 of 6
+   ==========  ==============  =============  ============  =======
+
+The check runs one N_ID (v = 1), paths on whole bins and 20 dB SNR only.
+Late paths at 25 dB SNR, which still read up to about 1.5 dB high, are not
+checked.
+
+A strong path more than 55 bins after the origin has an image 128 bins
+earlier on the pilot grid, and a sidelobe of that image can pass the
+first-path test, which then moves the origin about 63 bins early (lane unit
+datasheet, section 11). The echo cell of the delay run does so at
+first_threshold 64 (a sidelobe at bin -55 passes the noise test by 4
+units; on commit d260cb3, whose noise reading was 0.75 dB higher for that
+cell, it missed by 1 unit), and is measured at 80 for that reason. No run
+checks the origin of such a cell, and the weakness stays open.
 
 5.1 Mutants
 -----------
