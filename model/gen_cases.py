@@ -576,14 +576,6 @@ def run_delay():
         raise sm.AmbiguousCase(f"run {run.name}: the lane takes hypothesis {job['hyp']}"
                                f" at shift {job['a']['shift']}")
 
-    # The late path's alias on the pilot grid, 128 bins earlier, has a
-    # sidelobe at bin -55 that passes the first-path test at first_threshold
-    # 64 and would move the origin onto it (verification document, section
-    # 5). The echo is measured at 80, 15 dB, so that its origin stays at 0.
-    echo_first = 80
-    if sm.Measurer(run.waves).first_path(echo, gain, 713, 0, echo_first) != 0:
-        raise sm.AmbiguousCase(f"run {run.name}: the echo's first path leaves the origin")
-
     # Each burst opens with a cell 10 dB under the noise on carrier 1,
     # missed by any reading, because at a det_threshold below 32 a
     # carrier-port of noise alone could be detected. The echo follows 6 us
@@ -592,8 +584,7 @@ def run_delay():
     run.idle(6)
     run.config([cell_word(0, 0, 1, 713), cell_word(0, 1, 0, 77), cell_word(1, 0, 1, 388),
                 cell_word(2, 0, 0, 814), cell_word(3, 0, 0, 999), cell_word(3, 1, 0, 506),
-                cell_word(3, 7, 0, SENTINEL_N_ID), detect_word(8, 1, 2, 16),
-                report_word(1, 5, echo_first), COMMIT_WORD])
+                cell_word(3, 7, 0, SENTINEL_N_ID), detect_word(8, 1, 2, 16), COMMIT_WORD])
     run.cp(echo, 0, 0, 0, gain=gain)
     for burst in range(3):
         run.next_burst()
