@@ -141,6 +141,10 @@ C_TAIL = int(round(16 * math.log2(len(TAIL) * GAIN_TAIL)))
 C_RSRP = int(round(16 * math.log2(512 * TAPER_ENERGY))) - 32
 C_PEAK = 112
 
+# Alias guard: the last G span bins, whose images fall in the first G
+ALIAS_GUARD = 8
+EDGE = list(range(72 - ALIAS_GUARD, 72))
+
 
 
 

@@ -326,19 +326,30 @@ def phase_c(re, im, top, threshold):
     rsrp = 0 if diff <= 0 else clamp(log16(diff) + 16 * sh + 32 * top + 48 - K.C_RSRP, 0, 1023)
     base = log16(sum_tail) + threshold
     peak_limit = log16(max_span) - K.C_PEAK
+
+    # Edge peak, first largest in transform order
+    edge_max, edge = 0, 0
+    for t in range(512):
+        n = bitrev(t, 9)
+        if n in K.EDGE and power[n] > edge_max:
+            edge_max, edge = power[n], n - K.EDGE[0]
+    edge_limit = log16(edge_max)
+
     first = None
     for si in range(128):
         n = (si - 56) % 512
         g = abs(si - 56) >> 2
         p = stored(power[n])
         noise_pass = sum_tail == 0 or log16(p) >= base + K.GAIN_SPAN[g]
-        if p != 0 and noise_pass and log16(p) >= peak_limit:
+        alias_pass = si > edge or log16(p) >= edge_limit
+        if p != 0 and noise_pass and log16(p) >= peak_limit and alias_pass:
             first = si
             break
     return dict(bins=bins, bin_exp=bin_exp, noise=noise, rsrp=rsrp,
                 first_valid=int(first is not None),
                 first_bin=(first - 64) if first is not None else 0,
-                power=power, sum_tail=sum_tail, sum_span=sum_span, x=x)
+                power=power, sum_tail=sum_tail, sum_span=sum_span, x=x,
+                edge=edge, edge_max=edge_max)
 
 
 def run_job(syms, n_id, origin, shifts, threshold):

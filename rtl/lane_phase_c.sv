@@ -341,9 +341,12 @@ module lane_phase_c
   logic       window_pos;
   logic       tail_pos;
   logic       span_pos;
+  logic       edge_pos;
+  logic [2:0] edge_bin_2;
   logic       window_2;
   logic       tail_2;
   logic       span_2;
+  logic       edge_2;
 
   always_comb begin
     for (int i = 0; i < 7; i++) begin
@@ -358,11 +361,15 @@ module lane_phase_c
                   ((u_1[1:0] == 2'b01) && ((r_1 < 7'd8) || (r_1 >= 7'd88))) ||
                   ((u_1[1:0] == 2'b11) && (r_1 < 7'd8));
     span_pos   <= ((u_1[1:0] == 2'd0) && (r_1 <= 7'd71)) || ((u_1[1:0] == 2'd3) && (r_1 >= 7'd72));
+    // edge: span bins 64..71
+    edge_pos   <= (u_1[1:0] == 2'd0) && (r_1[6:3] == 4'b1000);
+    edge_bin_2 <= r_1[2:0];
   end
 
   assign window_2 = active_2 && window_pos;
   assign tail_2   = active_2 && tail_pos;
   assign span_2   = active_2 && span_pos;
+  assign edge_2   = active_2 && edge_pos;
 
   // --------------------------------------------------------------------------
   // Span and tail sums, split in two halves with a registered carry, and the
@@ -385,6 +392,10 @@ module lane_phase_c
   logic [19:0] end_tail_lo;
   logic [31:0] end_max;
   logic [31:0] end_span_max;
+  logic [31:0] edge_max;
+  logic [2:0]  edge_bin;
+  logic [31:0] end_edge_max;
+  logic [2:0]  end_edge_bin;
 
   assign span_lo_next = (first_2 ? 21'd0 : 21'(span_lo)) + (span_2 ? 21'(power_c[19:0]) : 21'd0);
   assign tail_lo_next = (first_2 ? 21'd0 : 21'(tail_lo)) + (tail_2 ? 21'(power_c[19:0]) : 21'd0);
@@ -402,14 +413,22 @@ module lane_phase_c
       end_tail_lo  <= tail_lo;
       end_max      <= win_max;
       end_span_max <= span_max;
+      end_edge_max <= edge_max;
+      end_edge_bin <= edge_bin;
       win_max      <= window_2 ? power_c : 32'd0;
       span_max     <= span_2 ? power_c : 32'd0;
+      edge_max     <= 32'd0;
+      edge_bin     <= 3'd0;
     end else begin
       if (window_2 && (power_c > win_max)) begin
         win_max <= power_c;
       end
       if (span_2 && (power_c > span_max)) begin
         span_max <= power_c;
+      end
+      if (edge_2 && (power_c > edge_max)) begin
+        edge_max <= power_c;
+        edge_bin <= edge_bin_2;
       end
     end
   end
@@ -522,6 +541,7 @@ module lane_phase_c
   logic [9:0]         log_tail;
   logic               tail_zero;
   logic [9:0]         log_peak;
+  logic [9:0]         log_edge;
   logic [5:0]         max_top;
   logic [5:0]         span_top_bit;
   logic [38:0]        tail_shifted;
@@ -586,13 +606,15 @@ module lane_phase_c
     .product (tail_weighted)
   );
 
-  // One log unit: the tail sum at step 0, the span peak at step 1, the
-  // difference from step 5
+  // One log unit: the tail sum at step 0, the span peak at step 1, the edge
+  // peak at step 2, the difference from step 5
   always_comb begin
     if (end_step == 4'd0) begin
       log_in = sum_tail;
     end else if (end_step == 4'd1) begin
       log_in = 39'(end_span_max);
+    end else if (end_step == 4'd2) begin
+      log_in = 39'(end_edge_max);
     end else if (diff > 0) begin
       log_in = 39'(diff);
     end else begin
@@ -615,6 +637,9 @@ module lane_phase_c
     if (end_step == 4'd3) begin
       log_peak <= log_out;
     end
+    if (end_step == 4'd4) begin
+      log_edge <= log_out;
+    end
   end
 
   assign rsrp_sum  = 13'(log_out) + 13'({sum_shift, 4'd0}) + 13'({end_exponent, 5'd0}) +
@@ -634,6 +659,8 @@ module lane_phase_c
     logic [4:0]         bin_shift;
     logic signed [11:0] threshold;
     logic signed [10:0] peak_limit;
+    logic [9:0]         edge_limit;
+    logic [2:0]         edge_bin;
     logic               tail_zero;
   } scan_job_t;
 
@@ -657,6 +684,8 @@ module lane_phase_c
     finished.bin_shift  = bin_shift;
     finished.threshold  = 12'(log_tail) + 12'(end_threshold);
     finished.peak_limit = 11'(log_peak) - 11'(C_PEAK);
+    finished.edge_limit = log_edge;
+    finished.edge_bin   = end_edge_bin;
     finished.tail_zero  = tail_zero;
   end
 
@@ -837,6 +866,7 @@ module lane_phase_c
   logic signed [11:0] scan_limit;
   logic               noise_pass;
   logic               peak_pass;
+  logic               alias_pass;
   logic               qualify;
   logic               first_found;
   logic [6:0]         first_si;
@@ -852,7 +882,10 @@ module lane_phase_c
   assign scan_limit = job_q.threshold + span_gain(scan_group);
   assign noise_pass = job_q.tail_zero || ($signed({2'b00, scan_log}) >= scan_limit);
   assign peak_pass  = $signed({1'b0, scan_log}) >= job_q.peak_limit;
-  assign qualify    = !scan_zero && noise_pass && peak_pass;
+  // The image of an edge path lies 128 bins earlier. A bin up to eight bins
+  // above that image must be as strong as the edge peak to be taken.
+  assign alias_pass = (si_6 > 7'(job_q.edge_bin)) || (scan_log >= job_q.edge_limit);
+  assign qualify    = !scan_zero && noise_pass && peak_pass && alias_pass;
 
   always_ff @(posedge clk) begin
     if (rst) begin
