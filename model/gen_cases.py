@@ -576,6 +576,13 @@ def run_delay():
         raise sm.AmbiguousCase(f"run {run.name}: the lane takes hypothesis {job['hyp']}"
                                f" at shift {job['a']['shift']}")
 
+    # A sidelobe of the late path's image, 128 bins earlier, passes the noise
+    # and peak tests at bin -55. The alias guard of the lane has to keep the
+    # first path at the early path, or the origin moves 63 bins early.
+    first = sm.Measurer(run.waves).first_path(echo, gain, 713, 0, 64)
+    if first is None or abs(first - 1) > 8:
+        raise sm.AmbiguousCase(f"run {run.name}: the echo's first path is at {first}")
+
     # Each burst opens with a cell 10 dB under the noise on carrier 1,
     # missed by any reading, because at a det_threshold below 32 a
     # carrier-port of noise alone could be detected. The echo follows 6 us
