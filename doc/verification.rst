@@ -292,7 +292,8 @@ adds +period_ns=0.678.
                                      then a two-path echo at 4 dB SNR whose
                                      phase A score passes a power of two on
                                      the last DMRS pair, reported with its
-                                     SSB index in two walks
+                                     SSB index in two walks, its first
+                                     path held by the alias rule
    levels        +test=levels        input rms of 8,000 and of 6 LSB, two
                                      ports of one beam 6 dB apart, and a cell
                                      with a neighbour 16 dB down that is not
@@ -344,11 +345,12 @@ component passes 2^13 only with the last pair (m = 143), which sets the
 common shift to 3 (lane unit datasheet, section 4.4). At 4 dB SNR the
 image of the late path stays under the noise, so the noise reading (343 by
 the bit-level lane model) keeps within its bounds of 332 to 350. The echo
-is measured at first_threshold 80. At 64 a sidelobe of the late path's
-image 128 bins earlier passes the first-path test, the origin moves about
-63 bins early and the echo is no longer detected (section 5). The
-generator checks through the bit-level lane model that the echo's first
-path stays at its origin.
+is measured at first_threshold 64, where a sidelobe of the late path's
+image 128 bins earlier passes the noise and peak tests. The alias rule of
+interface section 5.5 rejects it (section 5). The generator checks through
+the bit-level lane model that the echo's first path lies within 8 bins of
+its early path, and it refuses the run when the model's guard is taken out
+(first path at -63).
 
 The block is built with one lane, which measures five cells a carrier-port at
 one carrier-port per 1.9 us (interface specification, section 9). No run
@@ -526,8 +528,9 @@ The delay origin is seen at the ports only through the window. For most
 cells the model does not know the origin to the bin, and a first path taken
 a few bins early, on a sidelobe within 21 dB of the peak, still leaves their
 profiles inside the window. Only the exact cell of the delay run (section
-2.3) checks the two tests of interface section 5.5 (first_threshold and the
-span's peak / 128) through the bit-level lane model, for one channel.
+2.3) checks the first_threshold and peak / 128 tests of interface section
+5.5 through the bit-level lane model, for one channel, and only its echo
+cell checks the alias rule (below).
 
 The noise reading grew with the distance of a path from the cell's origin,
 because the interpolator's images of a late path had sidelobes that reached
@@ -585,13 +588,30 @@ Late paths at 25 dB SNR, which still read up to about 1.5 dB high, are not
 checked.
 
 A strong path more than 55 bins after the origin has an image 128 bins
-earlier on the pilot grid, and a sidelobe of that image can pass the
-first-path test, which then moves the origin about 63 bins early (lane unit
-datasheet, section 11). The echo cell of the delay run does so at
-first_threshold 64 (a sidelobe at bin -55 passes the noise test by 4
-units; on commit d260cb3, whose noise reading was 0.75 dB higher for that
-cell, it missed by 1 unit), and is measured at 80 for that reason. No run
-checks the origin of such a cell, and the weakness stays open.
+earlier on the pilot grid, and a sidelobe of that image passed the noise and
+peak tests of interface section 5.5 in the echo cell of the delay run at
+first_threshold 64, by 4 units at bin -55. Its origin moved 63 bins early,
+the span lost the late path and the echo was missed in walks 5 and 6. The
+delay run failed on that lane with these lines:
+
+::
+
+   ERROR at 70931.343 ns: walk 5 slot 0: noise 0 outside 332 to 350
+   ERROR at 81260.673 ns: walk 6: no beam in slot 0 (carrier 0 cell 0 SSB 2 N_ID 713)
+
+The first-path rule of interface section 5.5 now rejects a bin near the
+image of the strongest edge path unless it is at least as strong (lane unit
+datasheet, section 7.6). The echo is measured at first_threshold 64, its
+first path is at bin 6 and its origin moves 2 bins. The delay run is the
+test of the rule at the top, and all twelve runs pass. The lane unit check
+tb/unit/lane/check_alias.py runs the bit-level model on 90 channels, an
+early path 40 to 60 bins ahead of a 3 dB stronger late path at bins 58 to
+71, at 20 dB SNR (seeds 300 to 302). It finds all 90 early paths within 8
+bins, and 30 of 90 with the guard taken out (--no-guard). It checks the
+model only. The lane RTL follows the model through run_lane.py, whose five
+jobs do not reach the guard, so in the RTL the rule is checked only through
+the delay run's echo. A path beyond the span has its image in the span
+itself, and no run checks that case.
 
 5.1 Mutants
 -----------

@@ -511,11 +511,14 @@ round(16 log2(512 x 229.3125)) - 32, the 32 undoing the quarter of Pc.
 --------------
 
 The noise per bin at bin n is ST G(n) C[n] / (1024 x 128 G_T) in Pc units,
-and PS is the largest Pc over the span. Bin n of the span qualifies when
-Ps[n] > 0 and
+and PS is the largest Pc over the span. PE is the largest Pc over the edge
+bins 64..71, and e is its bin (the first of equal values in transform
+order, e = 64 when every edge bin is zero). Bin n of the span qualifies
+when Ps[n] > 0 and
 
   ST = 0 or lg(Ps[n]) >= lg(ST) + first_threshold + GS[g], and
-  lg(Ps[n]) >= lg(PS) - 112,
+  lg(Ps[n]) >= lg(PS) - 112, and
+  n > e - 128 + G or lg(Ps[n]) >= lg(PE), with G = 8,
 
 with g = floor(abs(n) / 4), first_threshold sampled when the job's
 transform output ends, GS[g] = round(16 log2(G_g / (128 G_T))), G_g the mean
@@ -524,6 +527,39 @@ of G(n) C[n] / 1024 over the span bins with abs(n) in 4g..4g+3, and 112 =
 the resolution of lg (about 0.2 dB). The search runs from n = -56 to 71, and
 the first qualifying bin gives first_valid = 1 and first_bin = n - 8. Table
 7.3 gives GS.
+
+The third test is the alias guard. The interpolator cannot tell a path at
+bin n from the image of a path at n + 128, and that image is nearly as
+strong as the path (section 7.1). Only paths in the edge bins have images
+whose sidelobes reach the span, so a bin up to G bins above the image of the
+edge peak is taken only when it is at least as strong as that peak. A real
+path there is lost when a stronger path lies about 128 bins later, which
+the lane cannot tell from its own image.
+
+G follows from the width of the image's sidelobes. Table 7.4 gives, for one
+noiseless path (hypotheses 2 and 5 agree within two units), lg(Ps) - lg(PS) +
+112 at k bins above the image, where a positive value passes the peak test.
+Up to k = 6 the image passes it. From k = 7 on every value is at least 24
+units (4.5 dB) below it, and from k = 9 on at least 28 units. G = 8 covers
+the six bins with two bins of margin, and the edge bin e then needs 3 bits.
+
+.. table:: Table 7.4 Image of a late path against the peak test, lg units
+
+   ======  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+   Bin     k=0   1     2     3     4     5     6     7     8     9
+   ======  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+   66.5    .     .     .     .     .     .     18    -24   -38   -65
+   68.0    .     .     .     .     -2    6     7     -132  -33   -127
+   69.3    .     .     .     43    25    -16   17    -53   -31   -91
+   70.0    .     .     -21   45    -1    7     7     -128  -34   -118
+   70.7    .     46    26    42    -75   18    -7    -49   -45   -66
+   71.5    86    27    40    38    -57   22    -20   -34   -57   -53
+   ======  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+
+A dot marks a bin below the span. The guard costs 123 registers: the edge
+peak and its bin, their copies at the end of the job, lg(PE) from the log
+unit's free step 2, and 13 bits in each of the two queue entries and the
+scanned job.
 
 .. table:: Table 7.3 Span noise gain GS[g], Q6.4
 
@@ -721,11 +757,14 @@ The first-path test takes sidelobes of a strong path that lie less than
 21 dB below the span's peak for a path, so first_bin may lie up to about
 six bins before the path. A strong path more than 55 bins after the origin
 has an image 128 bins earlier on the pilot grid that is nearly as strong,
-and a sidelobe of that image can pass both tests. The origin then moves
-about 63 bins early, and the span loses the late path. The echo cell of
-the top-level delay run (two paths 61 bins apart at 4 dB SNR) does so at
-first_threshold 64, where a sidelobe at bin -55 passes the noise test by 4
-units.
+and a sidelobe of that image can pass the noise and peak tests. The alias
+guard of section 7.6 rejects it. Without the guard the echo cell of the
+top-level delay run (two paths 61 bins apart at 4 dB SNR) takes a sidelobe
+at bin -55 at first_threshold 64, which passes the noise test by 4 units,
+and its origin moves 63 bins early. With the guard its first path is at
+bin 6, a sidelobe of the early path at bin 9, and the origin moves 2 bins.
+A path at bins 72 and above has its image in the span itself, and the guard
+does not reject that image.
 
 REs of other cells on the carrier-port that carry no reference of the cell
 measured count as noise in every result.
