@@ -608,9 +608,11 @@ tb/unit/lane/check_alias.py runs the bit-level model on 90 channels, an
 early path 40 to 60 bins ahead of a 3 dB stronger late path at bins 58 to
 71, at 20 dB SNR (seeds 300 to 302). It finds all 90 early paths within 8
 bins, and 30 of 90 with the guard taken out (--no-guard). It checks the
-model only. The lane RTL follows the model through run_lane.py, whose five
-jobs do not reach the guard, so in the RTL the rule is checked only through
-the delay run's echo. A path beyond the span has its image in the span
+model only. In the RTL the rule is checked by the delay run's echo and by
+two of the seven jobs of tb/unit/lane/run_lane.py (N_ID 1000 at origin -21
+and N_ID 503 at origin -50), which put a path in the edge bins. With the
+guard taken out of the RTL those two jobs fail (first_bin -63 and -64
+against 48 and 44 by the model) and the other five pass. A path beyond the span has its image in the span
 itself, and no run checks that case.
 
 5.1 Mutants

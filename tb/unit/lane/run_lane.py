@@ -69,6 +69,9 @@ def build(threshold, contention, stall, rng):
         dict(half=1, hdr=0x0c2, cell_index=1, n_id=1000, origin=20, truth=half1[0], noise=noise1),
         dict(half=0, hdr=0x1a5, cell_index=0, n_id=503, origin=4, truth=half0[0], noise=noise0),
         dict(half=0, hdr=0x1a5, cell_index=3, n_id=17, origin=0, truth=half0[1], noise=noise0),
+        # origins that put a path in the edge bins, so the alias guard decides
+        dict(half=1, hdr=0x0c2, cell_index=1, n_id=1000, origin=-21, truth=half1[0], noise=noise1),
+        dict(half=0, hdr=0x1a5, cell_index=0, n_id=503, origin=-50, truth=half0[0], noise=noise0),
     ]
     for j in jobs:
         sh = shifts0 if j['half'] == 0 else shifts1
