@@ -557,9 +557,9 @@ the six bins with two bins of margin, and the edge bin e then needs 3 bits.
    ======  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
 
 A dot marks a bin below the span. The guard costs 123 registers: the edge
-peak and its bin, their copies at the end of the job, lg(PE) from the log
-unit's free step 2, and 13 bits in each of the two queue entries and the
-scanned job.
+peak and its bin, their copies at the end of the job, lg(PE), taken from
+the shared log unit in an idle cycle of the job's end, and 13 bits in each
+of the two queue entries and in the scanned job.
 
 .. table:: Table 7.3 Span noise gain GS[g], Q6.4
 
