@@ -311,7 +311,8 @@ adds +period_ns=0.678.
                                      then a two-path echo at 4 dB SNR whose
                                      phase A score passes a power of two on
                                      the last DMRS pair, reported with its
-                                     SSB index in two walks
+                                     SSB index in two walks, its first
+                                     path held by the alias rule
    levels        +test=levels        input rms of 8,000 and of 6 LSB, two
                                      ports of one beam 6 dB apart, and a cell
                                      with a neighbour 16 dB down that is not
@@ -398,8 +399,14 @@ half a cycle against each other. The score of the transmitted hypothesis 2
 therefore almost cancels and leads that of hypothesis 6 by 0.4 %, and its I
 component passes 2^13 only with the last pair (m = 143), which sets the
 common shift to 3 (lane unit datasheet, section 4.4). At 4 dB SNR the
-image of the late path stays under the noise, so the noise reading (347 by
-the bit-level lane model) keeps within its bounds of 332 to 350.
+image of the late path stays under the noise, so the noise reading (343 by
+the bit-level lane model) keeps within its bounds of 332 to 350. The echo
+is measured at first_threshold 64, where a sidelobe of the late path's
+image 128 bins earlier passes the noise and peak tests. The alias rule of
+interface section 5.5 rejects it (section 5). The generator checks through
+the bit-level lane model that the echo's first path lies within 8 bins of
+its early path, and it refuses the run when the model's guard is taken out
+(first path at -63).
 
 The block is built with one lane, which measures five cells a carrier-port at
 one carrier-port per 1.9 us (interface specification, section 9). No run
@@ -582,26 +589,30 @@ The delay origin is seen at the ports only through the window. For most
 cells the model does not know the origin to the bin, and a first path taken
 a few bins early, on a sidelobe within 21 dB of the peak, still leaves their
 profiles inside the window. Only the exact cell of the delay run (section
-2.3) checks the two tests of interface section 5.5 (first_threshold and the
-span's peak / 128) through the bit-level lane model, for one channel.
+2.3) checks the first_threshold and peak / 128 tests of interface section
+5.5 through the bit-level lane model, for one channel, and only its echo
+cell checks the alias rule (below).
 
-The noise reading grows with the distance of a path from the cell's
-origin, because the interpolator's image of the path at +128 bins comes
-close to the noise tail (lane unit datasheet, section 7.1). For one path at
-20 dB SNR, tb/unit/lane/probe_late_path.py (the lane's arithmetic through
-the bit-level models) gives the readings of Table 5.0 against the ideal
-bounds of 268 to 285. From about 25 bins after the origin the reading
-leaves the 1.5 dB of interface section 8 for that noise draw, and at 53 to
-55 bins it is 5 to 7 dB high. The bench runs keep their paths within 26
-bins of the first (section 2.3), so none of them checks a path late in the
-window. The weakness is in the design and stays open.
+The noise reading grew with the distance of a path from the cell's origin,
+because the interpolator's images of a late path had sidelobes that reached
+the noise tail. The lane now ramps the SSS weight in at the SSS band edges
+and takes the noise from bins next to the zeros of the interpolator's
+response (lane unit datasheet, sections 5.5 and 7.1). For one path at 20
+dB SNR, tb/unit/lane/probe_late_path.py (the lane's arithmetic through the
+bit-level models) gives the readings of Table 5.0 against the ideal bounds
+of 268 to 285, on commit d260cb3 and on this lane. At 25 dB SNR the same
+draw reads 256 to 260 against bounds of 242 to 259, one unit above them at
+49 to 51 and 55 bins (264 to 319 on commit d260cb3 from 25 bins on). The
+bench runs keep their paths within 26 bins of the first (section 2.3), so
+none of them checks a path late in the window.
 
 .. table:: Table 5.0 Noise reading against the path's distance from the origin
 
-   =============  ====  ====  ====  ====  ====  ====  ====  ====  ====
-   Bins after     0     20    30    40    45    48    50    53    55
-   Noise read     284   284   286   291   293   296   299   313   321
-   =============  ====  ====  ====  ====  ====  ====  ====  ====  ====
+   ==============  ====  ====  ====  ====  ====  ====  ====  ====  ====
+   Bins after      0     20    30    40    45    48    50    53    55
+   Before (read)   284   284   286   291   293   296   299   313   321
+   After (read)    281   282   282   281   281   282   283   282   282
+   ==============  ====  ====  ====  ====  ====  ====  ====  ====  ====
 
 The unit check tb/unit/lane/check_late_path.py holds the lane RTL to those
 bounds. It runs jobs of N_ID 77 at origin 15 on a single path 5, 30, 45 or
@@ -614,25 +625,56 @@ Every job runs in both simulators. A distance passes when each of its six
 readings, in each simulator, lies within its bounds, and a job without a
 result counts as a failure. The path at 5 bins is the control.
 
-On the lane RTL of commit d260cb3 the check ends with 2 passed, 2 failed,
-in 33 s with the build and 7 s without it. Both simulators read the same
-noise in every job. Table 5.1 gives the readings against the upper bounds
-(the lower bounds, 268 to 271, are never approached). At 30 bins the
-readings lie up to 4 units (0.75 dB) above those at 5 bins and stay inside
-for these draws. At 45 bins four readings of six are above the bound, and
-at 55 bins all six are, by 6.2 to 7.0 dB. The check stays in as a listed
-miss until the lane is changed.
+On the lane RTL of commit d260cb3 the check ends with 2 passed, 2 failed.
+At 45 bins four readings of six are above the bound, and at 55 bins all
+six are, by 6.2 to 7.0 dB. On this lane it ends with 4 passed, 0 failed,
+and both simulators read the same noise in every job. Table 5.1 gives the
+readings against the upper bounds (the lower bounds, 268 to 271, are never
+approached), and its last column holds for this lane. The smallest margin
+is one unit, at 55 bins in draw 1.
 
 .. table:: Table 5.1 Noise check of single paths on the lane RTL
 
-   ==========  ===========  ============  =======  ======================
-   Bins after  Noise read   Upper bounds  Outside  Worst above the bound
-   ==========  ===========  ============  =======  ======================
-   5           276 to 281   285 to 289    0 of 6   none
-   30          276 to 285   285 to 289    0 of 6   none
-   45          285 to 291   285 to 289    4 of 6   0.75 dB
-   55          322          285 to 289    6 of 6   6.96 dB
-   ==========  ===========  ============  =======  ======================
+   ==========  ==============  =============  ============  =======
+   Bins after  Read, d260cb3   Read, now      Upper bounds  Outside
+   ==========  ==============  =============  ============  =======
+   5           276 to 281      279 to 284     285 to 289    0 of 6
+   30          276 to 285      279 to 285     285 to 289    0 of 6
+   45          285 to 291      278 to 286     285 to 289    0 of 6
+   55          322             280 to 286     285 to 289    0 of 6
+   ==========  ==============  =============  ============  =======
+
+The check runs one N_ID (v = 1), paths on whole bins and 20 dB SNR only.
+Late paths at 25 dB SNR, which still read up to about 1.5 dB high, are not
+checked.
+
+A strong path more than 55 bins after the origin has an image 128 bins
+earlier on the pilot grid, and a sidelobe of that image passed the noise and
+peak tests of interface section 5.5 in the echo cell of the delay run at
+first_threshold 64, by 4 units at bin -55. Its origin moved 63 bins early,
+the span lost the late path and the echo was missed in walks 5 and 6. The
+delay run failed on that lane with these lines:
+
+::
+
+   ERROR at 70931.343 ns: walk 5 slot 0: noise 0 outside 332 to 350
+   ERROR at 81260.673 ns: walk 6: no beam in slot 0 (carrier 0 cell 0 SSB 2 N_ID 713)
+
+The first-path rule of interface section 5.5 now rejects a bin near the
+image of the strongest edge path unless it is at least as strong (lane unit
+datasheet, section 7.6). The echo is measured at first_threshold 64, its
+first path is at bin 6 and its origin moves 2 bins. The delay run is the
+test of the rule at the top, and all twelve runs pass. The lane unit check
+tb/unit/lane/check_alias.py runs the bit-level model on 90 channels, an
+early path 40 to 60 bins ahead of a 3 dB stronger late path at bins 58 to
+71, at 20 dB SNR (seeds 300 to 302). It finds all 90 early paths within 8
+bins, and 30 of 90 with the guard taken out (--no-guard). It checks the
+model only. In the RTL the rule is checked by the delay run's echo and by
+two of the seven jobs of tb/unit/lane/run_lane.py (N_ID 1000 at origin -21
+and N_ID 503 at origin -50), which put a path in the edge bins. With the
+guard taken out of the RTL those two jobs fail (first_bin -63 and -64
+against 48 and 44 by the model) and the other five pass. A path beyond the span has its image in the span
+itself, and no run checks that case.
 
 5.1 Mutants
 -----------

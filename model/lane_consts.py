@@ -61,7 +61,7 @@ COS_PILOT = [int(round(1024 * math.cos(2 * math.pi * r / 512))) for r in range(1
 COS_SSS = [int(round(1024 * math.sqrt(2) * math.cos(2 * math.pi * r / 512))) for r in range(129)]
 CORDIC_ANGLE = [int(round(math.atan(2.0 ** -i) * 4096 / (2 * math.pi))) for i in range(10)]
 TAPER = [2 * k + 1 for k in range(8)]
-TAIL = list(range(192, 256)) + list(range(320, 384))
+TAIL = list(range(112, 136)) + list(range(208, 264)) + list(range(344, 392))
 SPAN = list(range(456, 512)) + list(range(0, 72))
 
 
@@ -73,6 +73,11 @@ def twiddle(n, m):
 # ----------------------------------------------------------------------------
 # Noise gain of the estimator
 # ----------------------------------------------------------------------------
+
+def sss_mix(k):
+    """SSS weight a_k in 32nds of X_k, ramped over eight subcarriers at each SSS edge."""
+    return min(2 * min(k - 56, 182 - k) + 1, 16)
+
 
 def weight_rows(v):
     """Weight of each estimate source (symbol and pilot, or SSS subcarrier) in X_k."""
@@ -98,8 +103,9 @@ def weight_rows(v):
             for key, val in pilot(b).items():
                 d[key] = d.get(key, 0) + val * j / 4
         if 56 <= k <= 182:
-            d = {key: val / 2 for key, val in d.items()}
-            d[('sss', k)] = 0.5
+            mix = sss_mix(k) / 32
+            d = {key: val * (1 - mix) for key, val in d.items()}
+            d[('sss', k)] = mix
         taper = 1.0
         if k < 8:
             taper = TAPER[k] / 16
@@ -134,6 +140,10 @@ TAPER_ENERGY = 224 + 2 * sum((t / 16) ** 2 for t in TAPER)
 C_TAIL = int(round(16 * math.log2(len(TAIL) * GAIN_TAIL)))
 C_RSRP = int(round(16 * math.log2(512 * TAPER_ENERGY))) - 32
 C_PEAK = 112
+
+# Alias guard: the last G span bins, whose images fall in the first G
+ALIAS_GUARD = 8
+EDGE = list(range(72 - ALIAS_GUARD, 72))
 
 
 
@@ -177,6 +187,22 @@ def span_gain_table():
 GAIN_SPAN = span_gain_table()
 
 
+def tail_scatter(draws=1500, seed=5):
+    """Spread in dB of the noise reading about the noise of its own REs."""
+    rng = np.random.default_rng(seed)
+    basis = np.exp(2j * np.pi * np.outer(np.arange(240), np.arange(512)) / 512)
+    errors = []
+    for v in range(4):
+        response = weights(v) @ basis
+        shape = (draws, response.shape[0])
+        noise = (rng.standard_normal(shape) + 1j * rng.standard_normal(shape)) / math.sqrt(2)
+        own = np.mean(np.abs(noise) ** 2, axis=1)
+        tail = (np.abs(noise @ response) ** 2)[:, TAIL].sum(axis=1)
+        errors.append(10 * np.log10(tail / (len(TAIL) * GAIN_TAIL) / own))
+    errors = np.concatenate(errors)
+    return float(np.std(errors)), float(np.mean(np.abs(errors) > 1.5))
+
+
 if __name__ == '__main__':
     print("x2 rows (1600 steps):")
     for i, r in enumerate(X2_ROWS):
@@ -191,3 +217,5 @@ if __name__ == '__main__':
     print("C_TAIL", C_TAIL, "C_RSRP", C_RSRP, "R_SPAN", R_SPAN)
     print("correction:", [CORRECTION[r if r <= 71 else r - 128] for r in range(128)])
     print("span gain table:", GAIN_SPAN)
+    print("noise reading scatter %.2f dB, %.1f %% beyond 1.5 dB" % tuple(
+        x * y for x, y in zip(tail_scatter(), (1, 100))))
