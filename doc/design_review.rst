@@ -9,9 +9,9 @@ Dalhart-SSBM plan review
 1 Findings
 ==========
 
-The plan was reviewed against the requirements before design work, by
-reviewers who worked concrete cases through it. A second review of the plan
-followed. Table 1.1 keeps each finding with its failing case, severity, the
+The plan was reviewed against the requirements before design work, with
+concrete cases worked through it, and reviewed a second time after that.
+Table 1.1 keeps each finding with its failing case, severity, the
 fix now in the specification and the test or run that covers it. Bench runs
 are named as in the verification plan. No requirement was eased.
 
@@ -20,22 +20,23 @@ are named as in the verification plan. No requirement was eased.
    =====  ========  ==========================================  ==========================================  ==============================
    Item   Severity  Failing case                                Fix                                         Cover
    =====  ========  ==========================================  ==========================================  ==============================
-   DR-1   serious   two 33.25 um macro columns and a 30 um      outline redrawn from the macro outlines,    floorplan run, floorplan check
-                    channel need 96.5 um, but the east third    about 182 x 266 um, three-high west
-                    of a 216 um core is 72 um                   column, two-high east column
-   DR-2   serious   the loop's add cycle with match, 256-way    match made in cycle 2 and registered        placed timing in runs/, the
-                    select, bypass, add and saturation came to  one-hot, cycle 3 holds select, add and      loop's worst path listed
-                    520 ps against a 450 ps stage               saturation
-   DR-3   serious   scan_en with 4 ns of input delay failed a   bounded at 4 ns plus one period of the      early sign-off, shift mode
-                    678 ps bound into the OCC synchronizer      OCC's clock                                 timing
+   DR-1   serious   two 33.25 um macro columns and a 30 um      outline redrawn from the macro outlines,    layout-check: utilization,
+                    channel need 96.5 um, but the east third    about 182 x 266 um, three-high west         macro orientation, pin sides;
+                    of a 216 um core is 72 um                   column, two-high east column                layout picture
+   DR-2   serious   the loop's add cycle with match, 256-way    match made in cycle 2 and registered        sign-off slack, func at SS;
+                    select, bypass, add and saturation came to  one-hot, cycle 3 holds select, add and      the loop's worst path in the
+                    520 ps against a 450 ps stage               saturation                                  sign-off run records
+   DR-3   serious   scan_en with 4 ns of input delay failed a   bounded at 4 ns plus one period of the      early sign-off and sign-off
+                    678 ps bound into the OCC synchronizer      OCC's clock                                 slack in shift mode
    DR-4   serious   one feed point per bump gave 3.6 to 5.5%    feed points are 16 um pads at 50 um pitch,  sign-off ir check with the
                     of static drop                              wide M8 and M9 straps, added M5 and M6      workload's power
                                                                 straps over the lanes
-   DR-5   serious   tracker, slot table and hold buffers took   sequential slot search, tied delay-line     cell counts in runs/
-                    the routed netlist near 125,000 cells       masks, macro clock pins hung early on the
+   DR-5   serious   tracker, slot table and hold buffers took   sequential slot search, tied delay-line     sign-off size check, cells
+                    the routed netlist near 125,000 cells       masks, macro clock pins hung early on the   after synthesis and routing
                                                                 register tree
-   DR-6   serious   a neighbour 200 ns early fell outside the   per-cell delay origin, rotation to guard    delay
-                    window and the noise tail read 2 dB high    bin 8, tail bins with a noise-gain table
+   DR-6   serious   a neighbour 200 ns early fell outside the   per-cell delay origin, rotation to guard    delay; lane unit check
+                    window and the noise tail read 2 dB high    bin 8, tail bins with a noise-gain table    check_late_path.py (paths at
+                                                                                                            5 to 55 bins, ideal bounds)
    DR-7   serious   a peak-based shift left REs at 1 to 2 LSB   shift from the symbol's input energy,       levels
                                                                 REs at about 32 LSB rms, saturation count
    DR-8   serious   the last symbol of a burst stayed in the    every SDF stage drains on its own, the      burst_end
@@ -44,30 +45,32 @@ are named as in the verification plan. No requirement was eased.
                     and the transform out of step               cut carrier-ports aborted throughout        overflow
    DR-10  serious   configuration before traffic was lost, and  shadow registers, commit at a carrier-port  config, reset_core, reset_rx
                     an N_ID change in mid-job merged two cells  boundary, N_ID carried in each job
-   DR-11  serious   the profile loop bypassed distance 1 only   second bypass source, compares in cycle 2,  profile_rmw, back-end unit
-                                                                operation-dependent result                  checks tb_profile_pairs and
+   DR-11  serious   the profile loop bypassed distance 1 only   second bypass source, compares in cycle 2,  profile_rmw and its race
+                                                                operation-dependent result                  monitor; back-end unit checks
+                                                                                                            tb_profile_pairs and
                                                                                                             tb_beam_pairs at distances 1
-                                                                                                            to 4, assertions
+                                                                                                            to 4, with assertions
    DR-12  serious   beams near rank 128 swapped slots several   filtered RSRP, a margin, reassignment only  slots
                     times a burst, and two beams took slot 0    at a report boundary by sequential search
                     after a reset
    DR-13  minor     clears through the loop take 512 cycles     write-only reset sweep of 256 cycles        reset_core
-   DR-14  minor     two lanes rewrite one beam-table word       beam table uses the profile loop            profile_rmw, unit tests
-   DR-15  minor     the stock macro tree spread 14 SRAMs over   macro clock pins hung on the register tree  skew and insertion script
-                    165 ps                                      after the tree is built
+   DR-14  minor     two lanes rewrite one beam-table word       beam table uses the profile loop            profile_rmw, back-end unit
+                                                                                                            check tb_beam_pairs
+   DR-15  minor     the stock macro tree spread 14 SRAMs over   macro clock pins hung on the register tree  clock check (make
+                    165 ps                                      after the tree is built                     clock-check), sign-off clocks
    DR-16  minor     shifts were kept but never undone           power carries mantissa and exponent to the  levels
                                                                 profile add
-   DR-17  minor     spread from 1,601 - 1,600 with 8 fraction   M0 M2 - M1^2 exact, 16 fraction bits        report unit test, delay
-                    bits was 15% off
+   DR-17  minor     spread from 1,601 - 1,600 with 8 fraction   M0 M2 - M1^2 exact, 16 fraction bits        back-end unit check
+                    bits was 15% off                                                                        tb_report, delay
    DR-18  minor     a coherent score lost 28 dB for a cell      delay-tolerant score of DR-6                delay
                     100 ns off
-   SR-1   serious   the pilot phase step gives the mean delay,  origin from the earliest bin above a        delay
-                    so with paths at 0 and 400 ns the first     threshold over the 128-bin span, changed
-                    path wrapped out of the window              only at report boundaries
+   SR-1   serious   the pilot phase step gives the mean delay,  origin from the earliest bin above a        delay, with its echo cell;
+                    so with paths at 0 and 400 ns the first     threshold over the 128-bin span, changed    lane unit run_lane.py jobs
+                    path wrapped out of the window              only at report boundaries                   with a path in the edge bins
    SR-2   serious   capture pulses could fire while clk_shift   the window waits one clk_shift period       OCC simulation, scan_en swept
                     was still high and before scan_en settled   after synchronized scan_en falls            over the shift period, the
                                                                                                             window_shut_in_shift assertion
-   SR-3   serious   a blocking 256-cycle zero flush overflowed  every SDF stage keeps its own position and   even_pacing
+   SR-3   serious   a blocking 256-cycle zero flush overflowed  every SDF stage keeps its own position and  even_pacing
                     the FIFO with evenly paced carrier-ports    drains on its own, so input never stops
    SR-4   serious   a beam that disappeared kept its slot and   burst-end sweep ages every beam, a lost     slots
                     its confirmation, and M0 = 0 divided by     beam loses its slot at the next report,
@@ -75,8 +78,8 @@ are named as in the verification plan. No requirement was eased.
    SR-5   serious   late results of a slot's old owner or of a  a slot changing owner is blocked, drained   config, slots
                     cell's old N_ID were added to the new one   and cleared before it opens; results with
                                                                 a stale N_ID are discarded
-   SR-6   serious   report outputs could not meet 340 ps with   core tree including the OCC budgeted at     sign-off timing of the rpt
-                    360 ps of clock insertion                   about 250 ps, output flops tapped early     ports
+   SR-6   serious   report outputs could not meet 340 ps with   core tree including the OCC budgeted at     sign-off slack of the rpt
+                    360 ps of clock insertion                   about 250 ps, output flops tapped early     ports in each mode
    SR-7   serious   evenly paced carrier-ports at 1.9 us with   the RE buffer assigns a half at the first   even_pacing
                     five cells a carrier lost 2 of the first 6  RE of symbol 1, the samples carry a
                     for want of a free half, because a half     sequence bit, a carrier-port without a
