@@ -142,11 +142,25 @@ layout-gate:
 # Unit and OCC simulations
 # ----------------------------------------------------------------------------
 
-.PHONY: unit-backend occ
+.PHONY: unit-backend unit-lane occ
 
 unit-backend:
 	@mkdir -p $(BUILD)/unit_backend
 	BUILD_DIR=$(BUILD)/unit_backend THREADS=$(THREADS) tb/unit/backend/run.sh | tee $(BUILD)/unit_backend/run.log
+
+# The lane against its bit-level model, the noise of late paths against the
+# ideal bounds, and the first-path alias guard. Each must end with a count
+# of passes and no failure.
+UNIT_LANE := $(BUILD)/unit_lane
+
+unit-lane:
+	@mkdir -p $(UNIT_LANE)
+	BUILD_DIR=$(abspath $(UNIT_LANE))/run_lane python3 tb/unit/lane/run_lane.py | tee $(UNIT_LANE)/run_lane.log
+	python3 tb/unit/lane/check_late_path.py --build $(abspath $(UNIT_LANE))/late_path | tee $(UNIT_LANE)/late_path.log
+	python3 tb/unit/lane/check_alias.py | tee $(UNIT_LANE)/alias.log
+	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(UNIT_LANE)/run_lane.log
+	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(UNIT_LANE)/late_path.log
+	grep -Eq '^([1-9][0-9]*) of \1 early paths found: pass$$' $(UNIT_LANE)/alias.log
 
 occ:
 	@mkdir -p $(BUILD)/occ
@@ -160,14 +174,14 @@ occ:
 # in turn (scripts/run_steps.sh). Every target runs even when an earlier one
 # fails, and the last line counts them.
 CI_STEPS ?= synth \
-            equiv,bench>mutants^bench,layout-ci>layout-gate>layout-check>equiv-layout>early,unit-backend>occ>race-monitor
+            equiv,bench>mutants^bench,layout-ci>layout-gate>layout-check>equiv-layout>early,unit-backend>occ>race-monitor>unit-lane
 
 ci:
 	@scripts/run_steps.sh $(CI_DIR) $(foreach stage,$(CI_STEPS),'$(stage)')
 
 # From a clean checkout: every result, then the whole sign-off run and the
 # project's own checks
-SIGNOFF_STEPS ?= synth cells,equiv,layout,unit-backend>occ>race-monitor equiv-layout full-signoff $(PROJECT_CHECKS)
+SIGNOFF_STEPS ?= synth cells,equiv,layout,unit-backend>occ>race-monitor>unit-lane equiv-layout full-signoff $(PROJECT_CHECKS)
 
 # SIGNOFF_FLAGS=--release judges the release bars, and --record renews
 # runs/signoff.csv
