@@ -57,8 +57,10 @@ export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER     = M7
 
+# Hold into the SRAM input pins at the fast corner came to +0.5 ps in
+# sign-off with a margin of 10 ps (run layout_r17), so repair keeps 15
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 10
+export HOLD_SLACK_MARGIN  = 15
 export TNS_END_PERCENT    = 100
 
 # ----------------------------------------------------------------------------
