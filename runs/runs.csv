@@ -30,3 +30,4 @@ signoff_r5b,2026-12-22,6534fd1,"bench, coverage, mutants (26/30 all; 19/20 contr
 synth_r3_lanes1,2026-12-22,266efeb,synthesis and equivalence without the x allowance (proved 57 s),-0.151,,,,,111993,33353
 synth_r3_lanes2,2026-12-22,266efeb,synthesis,-0.194,,,,,155952,40822
 views_r1,2026-12-22,481f4a7,views of layout_r16 (15 read back),,,,,,123489,36844
+layout_r17,2026-12-22,494fccb,views; sign-off slack preview,0.022,0.000,0.0005,68,0,124847,36991
