@@ -65,7 +65,7 @@ LAYOUT_CHECKS        ?= $(BUILD)/layout/ci_checks.txt
 include tools/tools.mk
 include scripts/checks.mk
 
-.PHONY: all synth cells equiv equiv-layout bench mutants early layout-gate ci signoff clean FORCE
+.PHONY: all synth cells equiv equiv-layout bench race-monitor mutants early layout-gate ci signoff clean FORCE
 FORCE:
 
 all: synth equiv layout
@@ -118,6 +118,10 @@ $(EQUIV_DIR)/layout/inputs.stamp: FORCE
 bench:
 	$(SIGNOFF) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench
 
+# profile_rmw on the RTL with monitors bound in, which count its races
+race-monitor:
+	BUILD_DIR=$(BUILD)/race_monitor tb/monitors/run.sh
+
 mutants:
 	$(SIGNOFF) --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
 
@@ -135,6 +139,34 @@ layout-gate:
 	tclsh scripts/layout_gate.tcl $(LAYOUT_CHECKS) $(PENDING)
 
 # ----------------------------------------------------------------------------
+# Unit and OCC simulations
+# ----------------------------------------------------------------------------
+
+.PHONY: unit-backend unit-lane occ
+
+unit-backend:
+	@mkdir -p $(BUILD)/unit_backend
+	BUILD_DIR=$(BUILD)/unit_backend THREADS=$(THREADS) tb/unit/backend/run.sh | tee $(BUILD)/unit_backend/run.log
+
+# The lane against its bit-level model, the noise of late paths against the
+# ideal bounds, and the first-path alias guard. Each must end with a count
+# of passes and no failure.
+UNIT_LANE := $(BUILD)/unit_lane
+
+unit-lane:
+	@mkdir -p $(UNIT_LANE)
+	BUILD_DIR=$(abspath $(UNIT_LANE))/run_lane python3 tb/unit/lane/run_lane.py | tee $(UNIT_LANE)/run_lane.log
+	python3 tb/unit/lane/check_late_path.py --build $(abspath $(UNIT_LANE))/late_path | tee $(UNIT_LANE)/late_path.log
+	python3 tb/unit/lane/check_alias.py | tee $(UNIT_LANE)/alias.log
+	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(UNIT_LANE)/run_lane.log
+	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(UNIT_LANE)/late_path.log
+	grep -Eq '^([1-9][0-9]*) of \1 early paths found: pass$$' $(UNIT_LANE)/alias.log
+
+occ:
+	@mkdir -p $(BUILD)/occ
+	OCC_WORK=$(abspath $(BUILD)/occ) tb/occ/run.sh | tee $(BUILD)/occ/run.log
+
+# ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 
@@ -142,18 +174,22 @@ layout-gate:
 # in turn (scripts/run_steps.sh). Every target runs even when an earlier one
 # fails, and the last line counts them.
 CI_STEPS ?= synth \
-            equiv,bench>mutants^bench,layout-ci>layout-gate>layout-check>equiv-layout>early
+            equiv,bench>mutants^bench,layout-ci>layout-gate>layout-check>equiv-layout>early,unit-backend>occ>race-monitor>unit-lane
 
 ci:
 	@scripts/run_steps.sh $(CI_DIR) $(foreach stage,$(CI_STEPS),'$(stage)')
 
 # From a clean checkout: every result, then the whole sign-off run and the
 # project's own checks
-SIGNOFF_STEPS ?= synth cells,equiv,layout equiv-layout full-signoff $(PROJECT_CHECKS)
+SIGNOFF_STEPS ?= synth cells,equiv,layout,unit-backend>occ>race-monitor>unit-lane equiv-layout full-signoff $(PROJECT_CHECKS)
+
+# SIGNOFF_FLAGS=--release judges the release bars, and --record renews
+# runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: full-signoff
 full-signoff:
-	$(SIGNOFF) -j $(THREADS)
+	$(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff:
 	@scripts/run_steps.sh $(BUILD)/signoff_steps $(foreach stage,$(SIGNOFF_STEPS),'$(stage)')

@@ -238,8 +238,8 @@ the new owner's profiles are added. Each detected cell-port of a beam with a
 slot adds its 64 bins into the slot's profile, scaled to a common unit of
 2^12 LSB^2, saturating at 2^32 - 1.
 
-The slot search visits the 2,048 beams in turn, about six clk_core cycles a
-beam (12,300 cycles, 8.3 us, after the walk), and each weakest-holder search
+The slot search visits the 2,048 beams in turn, about five clk_core cycles
+a beam (10,600 cycles, 7.2 us, after the walk), and each weakest-holder search
 adds up to about 2,500 cycles. Measurement goes on meanwhile. A detected
 cell-port of a beam that this search gives a slot adds nothing to the slot
 when its result arrives before the search has reached the beam.
@@ -253,7 +253,11 @@ origin moves to the earliest path seen during the period: the earliest bin,
 over the 128 bins from origin - 64 to origin + 63, whose power is at least
 the noise per bin times 2^(first_threshold / 16) and at least the span's
 peak / 128 (21 dB down, so that sidelobes of a strong path are not taken for
-a path), over all detected cell-ports of that cell. The origin changes only at report boundaries, so all
+a path), over all detected cell-ports of that cell. A path in the last 8
+bins of the span, at origin + 56 to origin + 63, has an image 128 bins
+earlier that the estimate cannot tell from a path. A bin no more than 8 bins
+above the image of the strongest of those 8 bins is therefore taken only
+when its power is at least that of the strongest. The origin changes only at report boundaries, so all
 profiles of a report period share one origin. The move takes effect at the
 end of the period's last burst, before any cell-port of the next period is
 measured.
@@ -351,8 +355,9 @@ The block is judged against an ideal floating-point computation of sections
 5 and 6 on the same input, at SNR per RE of 10 to 25 dB, with the
 tolerances of Table 8.1. Above 25 dB the rounding of the 8-bit REs, about
 38 dB under the RE power, adds to the noise reading. The noise tolerance
-allows for the scatter of an estimate taken from about 130 independent tail
-values, whose standard deviation is about 0.65 dB.
+allows for the scatter of an estimate taken from 128 bins of the delay
+profile that hold no path, whose standard deviation is about 0.75 dB, so
+that about 4 % of single readings lie outside it even without a bias.
 
 .. table:: Table 8.1 Tolerances
 

@@ -206,6 +206,23 @@ compared once with those that the RTL sets, printed by a copy of the RTL
 with a display in the tracker, and all agreed; that comparison is not part
 of the bench.
 
+A result of a beam that the slot search after a walk gives a slot adds
+nothing to it when it arrives before the search reaches the beam
+(interface specification, section 5.4). The model takes a result to arrive
+1,805 to 2,131 cycles after its carrier-port's last beat, plus 512 cycles
+for each job ahead of it, counted from the status beat that the bench waited
+for, and the search to reach beam b no earlier than 300 + 5 b cycles after
+that beat. A result at least 2,000 cycles before that time adds nothing, a
+result after it adds, and a schedule in between is rejected. The config
+run sends two new beams into the search. Beam (3, 7, 57) gets a slot about
+10,600 cycles after its walk, and its next result, at about 3,800 cycles,
+must leave the slot empty in the next walk. Beam (0, 0, 14) gets a slot
+after about 470 cycles, and its result at about 5,800 cycles must add.
+These times come from a probe bound to the tracker in one simulation of the
+config run, which is not part of the bench. A copy of the model without the
+rule, and one that dropped the early beam's result as well, each made the
+bench fail in walk 5 of the config run.
+
 A profile whose job can finish during a walk is counted either in that walk
 or in the next period. Each such profile gets a group, and a beam's
 expected fields are given for every choice of its groups. The bench accepts
@@ -277,7 +294,9 @@ adds +period_ns=0.678.
                                      its second burst; carrier 3 cell 7
                                      keeps its beam through a COMMIT that
                                      leaves it unchanged, then loses it to
-                                     an N_ID change and takes a new one
+                                     an N_ID change and takes a new one;
+                                     two new beams meet the slot search
+                                     after a walk (section 2.3)
    profile_rmw   +test=profile_rmw   six beams, each updated from two ports
                                      with different delays, then a burst sent
                                      during a walk stalled at random; then
@@ -292,7 +311,8 @@ adds +period_ns=0.678.
                                      then a two-path echo at 4 dB SNR whose
                                      phase A score passes a power of two on
                                      the last DMRS pair, reported with its
-                                     SSB index in two walks
+                                     SSB index in two walks, its first
+                                     path held by the alias rule
    levels        +test=levels        input rms of 8,000 and of 6 LSB, two
                                      ports of one beam 6 dB apart, and a cell
                                      with a neighbour 16 dB down that is not
@@ -333,6 +353,43 @@ uses fall between the slot-table read of a reply and the beam-table read
 that completes it, where the reply must keep the owner that it read. Both
 placements rest on these counts of holders.
 
+The ports cannot show that these races take place, because a result
+arrives 1,805 to 2,131 cycles after its carrier-port's last beat, as the
+port drifts against the lane's 512-cycle frame. The race monitor step
+(``make race-monitor``, tb/monitors/run.sh) therefore runs profile_rmw on
+the RTL in Verilator with monitors bound into the design, which the bench
+of the sign-off tool never compiles. Walks are counted from the tracker's
+walk start, from 0 as the bench counts them. Table 3.2 gives what is
+counted in each walk.
+
+.. table:: Table 3.2 Race counts
+
+   ==================  ============  ============================================
+   Count               Bound to      Event
+   ==================  ============  ============================================
+   adds across the     profile       a result add of slot s whose word 0 is
+   lock                accumulator   granted before the walk locks s and whose
+                                     word 7 is granted after it
+   lookups in a reply  beam tracker  a result's slot lookup that completes
+                                     while the slot engine reads the beam
+                                     table for a reply, between the
+                                     slot-table read and the reply
+   ==================  ============  ============================================
+
+The step prints the counts of every walk and fails when walk 4 has no add
+across the lock, when walk 6 has no lookup in a reply, when the two
+monitors count different walks, when the bench does not pass, or when a
+line is missing. On the RTL of this commit walk 4 has one add across the
+lock (slot 71) and walk 6 one lookup in a reply (slot 40), and no other
+walk has either. Copies of the run with rpt_tready stalled at random during
+both racing walks were tried and not kept. With stalls of up to 400 cycles
+the bench passed and the step failed with no lookup in a reply in walk 6,
+and with stalls of up to 2,000 cycles it failed with neither race in its
+walk. Delaying all the racers, or all but the first, by 0.2 to 1 us moved
+neither race, because the walk waits for the first racer and the results
+keep to the lane's frame. The step runs in the continuous integration and
+in the sign-off steps, in about one minute with its build.
+
 The delay run ends with a new configuration: det_threshold 8, N_ID 713 on
 carrier 0 and a cell 10 dB under the noise on carrier 1, which opens each
 burst because at a det_threshold below 32 a carrier-port of noise alone
@@ -342,8 +399,14 @@ half a cycle against each other. The score of the transmitted hypothesis 2
 therefore almost cancels and leads that of hypothesis 6 by 0.4 %, and its I
 component passes 2^13 only with the last pair (m = 143), which sets the
 common shift to 3 (lane unit datasheet, section 4.4). At 4 dB SNR the
-image of the late path stays under the noise, so the noise reading (347 by
-the bit-level lane model) keeps within its bounds of 332 to 350.
+image of the late path stays under the noise, so the noise reading (343 by
+the bit-level lane model) keeps within its bounds of 332 to 350. The echo
+is measured at first_threshold 64, where a sidelobe of the late path's
+image 128 bins earlier passes the noise and peak tests. The alias rule of
+interface section 5.5 rejects it (section 5). The generator checks through
+the bit-level lane model that the echo's first path lies within 8 bins of
+its early path, and it refuses the run when the model's guard is taken out
+(first path at -63).
 
 The block is built with one lane, which measures five cells a carrier-port at
 one carrier-port per 1.9 us (interface specification, section 9). No run
@@ -354,9 +417,9 @@ the design under test, which is 1 by default.
 3.1 Review findings
 -------------------
 
-Table 3.2 gives the findings of the design review that the runs cover.
+Table 3.3 gives the findings of the design review that the runs cover.
 
-.. table:: Table 3.2 Coverage of review findings
+.. table:: Table 3.3 Coverage of review findings
 
    ========================  ================  ================================
    Finding                   Run               How
@@ -404,10 +467,10 @@ us on one lane (5 x 512 cycles), so burst_end allows 2.6 us.
 3.2 Figures
 -----------
 
-The workload run prints the two figures of the sign-off limits. Table 3.3
+The workload run prints the two figures of the sign-off limits. Table 3.4
 gives how they are measured from the ports.
 
-.. table:: Table 3.3 Figures
+.. table:: Table 3.4 Figures
 
    ==============  ============================================================
    Figure          Measurement
@@ -504,8 +567,9 @@ takes the reading given here, and where two readings remain it accepts both.
   cell 7 when its carrier-port followed the walk at the usual 1.9 us. The
   config run therefore sends that carrier-port 6 us after the walk, as the
   workload does before each measured span. The interface specification now
-  states the outcome (section 5.4: such a cell-port adds nothing), but no run
-  sends a cell-port into the search window, so that outcome is not tested.
+  states the outcome (section 5.4: such a cell-port adds nothing), which the
+  config run checks for one beam late and one early in beam order (section
+  2.3).
 - Two cell slots of one carrier may hold the same N_ID. Each measures the
   carrier-port on its own and tracks its own beams.
 
@@ -513,35 +577,104 @@ takes the reading given here, and where two readings remain it accepts both.
 =============
 
 The bench cannot choose the cycle in which two updates, or an update and
-the walk's read-and-clear, meet on one profile or beam-table word, so the
-distances 1 to 4 of DR-11 need a test at the loop's own ports. The bench
-runs the top with its default of one lane, so two lanes are not run.
+the walk's read-and-clear, meet on one profile or beam-table word. The
+distances 1 to 4 of DR-11 are therefore tested at the loop's own ports by
+the back-end unit checks tb_profile_pairs and tb_beam_pairs (beam_tracker,
+profile_accum and report unit datasheet, section 7), which run with the
+other back-end unit checks in CI and in sign-off (``make unit-backend``).
+The bench runs the top with its default of one lane, so two lanes are not
+run.
 
 The delay origin is seen at the ports only through the window. For most
 cells the model does not know the origin to the bin, and a first path taken
 a few bins early, on a sidelobe within 21 dB of the peak, still leaves their
 profiles inside the window. Only the exact cell of the delay run (section
-2.3) checks the two tests of interface section 5.5 (first_threshold and the
-span's peak / 128) through the bit-level lane model, for one channel.
+2.3) checks the first_threshold and peak / 128 tests of interface section
+5.5 through the bit-level lane model, for one channel, and only its echo
+cell checks the alias rule (below).
 
-The noise reading grows with the distance of a path from the cell's
-origin, because the interpolator's image of the path at +128 bins comes
-close to the noise tail (lane unit datasheet, section 7.1). For one path at
-20 dB SNR, tb/unit/lane/probe_late_path.py (the lane's arithmetic through
-the bit-level models; it is a probe, not a check) gives the readings of
-Table 5.0 against the ideal bounds of 268 to 285. From about 25 bins after
-the origin the reading leaves the 1.5 dB of interface section 8 for that
-noise draw, and at 53 to 55 bins it is 5 to 7 dB high. The runs keep their
-paths within 26 bins of the first (section 2.3), and no run has a path
-late in the window with the ideal bounds checked; the weakness is in the
-design and stays open.
+The noise reading grew with the distance of a path from the cell's origin,
+because the interpolator's images of a late path had sidelobes that reached
+the noise tail. The lane now ramps the SSS weight in at the SSS band edges
+and takes the noise from bins next to the zeros of the interpolator's
+response (lane unit datasheet, sections 5.5 and 7.1). For one path at 20
+dB SNR, tb/unit/lane/probe_late_path.py (the lane's arithmetic through the
+bit-level models) gives the readings of Table 5.0 against the ideal bounds
+of 268 to 285, on commit d260cb3 and on this lane. At 25 dB SNR the same
+draw reads 256 to 260 against bounds of 242 to 259, one unit above them at
+49 to 51 and 55 bins (264 to 319 on commit d260cb3 from 25 bins on). The
+bench runs keep their paths within 26 bins of the first (section 2.3), so
+none of them checks a path late in the window.
 
 .. table:: Table 5.0 Noise reading against the path's distance from the origin
 
-   =============  ====  ====  ====  ====  ====  ====  ====  ====  ====
-   Bins after     0     20    30    40    45    48    50    53    55
-   Noise read     284   284   286   291   293   296   299   313   321
-   =============  ====  ====  ====  ====  ====  ====  ====  ====  ====
+   ==============  ====  ====  ====  ====  ====  ====  ====  ====  ====
+   Bins after      0     20    30    40    45    48    50    53    55
+   Before (read)   284   284   286   291   293   296   299   313   321
+   After (read)    281   282   282   281   281   282   283   282   282
+   ==============  ====  ====  ====  ====  ====  ====  ====  ====  ====
+
+The unit check tb/unit/lane/check_late_path.py holds the lane RTL to those
+bounds. It runs jobs of N_ID 77 at origin 15 on a single path 5, 30, 45 or
+55 bins after the origin, at 20 dB SNR, with six noise draws (seeds 200 to
+205). Each draw is shared by the four distances, so that only the delay
+differs. The REs come from the bit-level transform model, and the bounds are
+the reference model's ideal noise of the same samples widened by 1.5 dB
+(section 2.2), so the verdict does not rest on the bit-level lane model.
+Every job runs in both simulators. A distance passes when each of its six
+readings, in each simulator, lies within its bounds, and a job without a
+result counts as a failure. The path at 5 bins is the control.
+
+On the lane RTL of commit d260cb3 the check ends with 2 passed, 2 failed.
+At 45 bins four readings of six are above the bound, and at 55 bins all
+six are, by 6.2 to 7.0 dB. On this lane it ends with 4 passed, 0 failed,
+and both simulators read the same noise in every job. Table 5.1 gives the
+readings against the upper bounds (the lower bounds, 268 to 271, are never
+approached), and its last column holds for this lane. The smallest margin
+is one unit, at 55 bins in draw 1.
+
+.. table:: Table 5.1 Noise check of single paths on the lane RTL
+
+   ==========  ==============  =============  ============  =======
+   Bins after  Read, d260cb3   Read, now      Upper bounds  Outside
+   ==========  ==============  =============  ============  =======
+   5           276 to 281      279 to 284     285 to 289    0 of 6
+   30          276 to 285      279 to 285     285 to 289    0 of 6
+   45          285 to 291      278 to 286     285 to 289    0 of 6
+   55          322             280 to 286     285 to 289    0 of 6
+   ==========  ==============  =============  ============  =======
+
+The check runs one N_ID (v = 1), paths on whole bins and 20 dB SNR only.
+Late paths at 25 dB SNR, which still read up to about 1.5 dB high, are not
+checked.
+
+A strong path more than 55 bins after the origin has an image 128 bins
+earlier on the pilot grid, and a sidelobe of that image passed the noise and
+peak tests of interface section 5.5 in the echo cell of the delay run at
+first_threshold 64, by 4 units at bin -55. Its origin moved 63 bins early,
+the span lost the late path and the echo was missed in walks 5 and 6. The
+delay run failed on that lane with these lines:
+
+::
+
+   ERROR at 70931.343 ns: walk 5 slot 0: noise 0 outside 332 to 350
+   ERROR at 81260.673 ns: walk 6: no beam in slot 0 (carrier 0 cell 0 SSB 2 N_ID 713)
+
+The first-path rule of interface section 5.5 now rejects a bin near the
+image of the strongest edge path unless it is at least as strong (lane unit
+datasheet, section 7.6). The echo is measured at first_threshold 64, its
+first path is at bin 6 and its origin moves 2 bins. The delay run is the
+test of the rule at the top, and all twelve runs pass. The lane unit check
+tb/unit/lane/check_alias.py runs the bit-level model on 90 channels, an
+early path 40 to 60 bins ahead of a 3 dB stronger late path at bins 58 to
+71, at 20 dB SNR (seeds 300 to 302). It finds all 90 early paths within 8
+bins, and 30 of 90 with the guard taken out (--no-guard). It checks the
+model only. In the RTL the rule is checked by the delay run's echo and by
+two of the seven jobs of tb/unit/lane/run_lane.py (N_ID 1000 at origin -21
+and N_ID 503 at origin -50), which put a path in the edge bins. With the
+guard taken out of the RTL those two jobs fail (first_bin -63 and -64
+against 48 and 44 by the model) and the other five pass. A path beyond the span has its image in the span
+itself, and no run checks that case.
 
 5.1 Mutants
 -----------
@@ -566,7 +699,7 @@ profile_rmw (section 3) fails it at walk 6 slot 40. The first racing walk,
 which found the split profile, does not, and no count of holders tried
 gave one walk that does both.
 
-Table 5.1 gives the four survivors of the sign-off draw and the one of the
+Table 5.2 gives the four survivors of the sign-off draw and the one of the
 control draw (run signoff_r5b, repeated by run mutant_proofs), and how each
 is answered. A proof compares the netlist of the mutated module, from
 synthesis, with the original RTL of that module in the equivalence tool,
@@ -575,7 +708,7 @@ repeats every proof and also gives each job a wrong variant of its
 mutant, which must end in a difference. The run record mutant_proofs gives
 the tool's verdicts and times.
 
-.. table:: Table 5.1 Surviving mutants
+.. table:: Table 5.2 Surviving mutants
 
    ===========================  ==============================================
    Mutant                       Answer
@@ -650,3 +783,38 @@ delay run), the saturation of a slot's profile, report_period above 1, a
 COMMIT pending while a new packet starts, and the wrap of the 16-bit
 counters are not run. Scan and the OCC are outside this bench. Accuracy
 of rsrp and noise beyond the 0.5 dB of section 8 is not measured.
+
+6 Equivalence
+=============
+
+The synthesized netlist at LANES = 1 is proved equal to the RTL by the
+equivalence tool from both resets held for eight ticks, with clk_core,
+clk_rx and clk_shift counted. The routed netlist is proved in the same way
+with scan_en held at 0 and scan_out taken off both sides. Registers may be
+merged or moved, and glitches on clocks and resets are not judged.
+
+One allowance remains: a register that no reset sets may power up as the
+proof needs, because the datapath registers have no reset. An x of the RTL
+is not let off, so the netlist must agree with every value that it could
+take. The RTL must therefore read no array past its end at either lane
+count, which the reference of the RTL checks before each proof.
+
+Table 6.1 gives the reads that did so before commit 266efeb.
+
+.. table:: Table 6.1 Reads past the end of an array
+
+   ============  ========================  =====  ==============================
+   Module        Arrays                    LANES  Index
+   ============  ========================  =====  ==============================
+   fft_bf_reg    line_re, line_im          both   read_addr of the last forward
+                                                  stage, whose line is one word
+   beam_tracker  res_data, res_valid,      1      lane, one bit wide
+                 res_last, transfer
+   beam_tracker  res_valid                 2      (lane + step) % LANES, as a
+                                                  signed integer
+   ============  ========================  =====  ==============================
+
+In run synth_r3 the synthesized netlist was proved in 57 s with the
+allowance for registers alone. The same proof on the former RTL had no
+answer after 11 minutes and was stopped. The routed netlist has not been
+proved without the allowance for x, since no layout was run for this RTL.

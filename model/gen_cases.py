@@ -454,6 +454,20 @@ def run_config():
     run.wait()
     run.idle(6)
     run.cp(renamed, 3, 1, 0)
+
+    # Burst 5: two new beams, (0, 0, 14) early in beam order and (3, 7, 57)
+    # late. The slot search after the walk reaches the first about 400
+    # cycles after the walk and the second about 10,600 cycles after it.
+    run.new_burst(quiet)
+    run.cp(new, 0, 0, 1)
+    run.cp(renamed, 3, 1, 7)
+
+    # Burst 6: the late beam's result arrives about 3,800 cycles after the
+    # walk and adds nothing to its new slot, the early beam's arrives about
+    # 6,500 cycles after it and adds
+    run.new_burst(quiet)
+    run.cp(renamed, 3, 1, 7)
+    run.cp(new, 0, 0, 1)
     run.new_burst(quiet)
     run.new_burst(quiet)
     return run
@@ -575,6 +589,13 @@ def run_delay():
     if job["hyp"] != 2 or job["a"]["shift"] != 3:
         raise sm.AmbiguousCase(f"run {run.name}: the lane takes hypothesis {job['hyp']}"
                                f" at shift {job['a']['shift']}")
+
+    # A sidelobe of the late path's image, 128 bins earlier, passes the noise
+    # and peak tests at bin -55. The alias guard of the lane has to keep the
+    # first path at the early path, or the origin moves 63 bins early.
+    first = sm.Measurer(run.waves).first_path(echo, gain, 713, 0, 64)
+    if first is None or abs(first - 1) > 8:
+        raise sm.AmbiguousCase(f"run {run.name}: the echo's first path is at {first}")
 
     # Each burst opens with a cell 10 dB under the noise on carrier 1,
     # missed by any reading, because at a det_threshold below 32 a

@@ -30,34 +30,34 @@ module lane_phase_c
 
   // round(16 log2(128 G_T)), round(16 log2(512 x 229.3125)) - 32,
   // round(256 G_S / (128 G_T)) with the gain correction in G_S
-  localparam logic [9:0]  C_TAIL = 10'd192;
+  localparam logic [9:0]  C_TAIL = 10'd190;
   localparam logic [9:0]  C_RSRP = 10'd237;
-  localparam logic [11:0] R_SPAN = 12'd474;
+  localparam logic [11:0] R_SPAN = 12'd540;
 
   // 16 log2(128), the first path's least ratio to the span peak
   localparam logic [9:0]  C_PEAK = 10'd112;
 
   function automatic logic signed [11:0] span_gain(input logic [4:0] group);
     case (group)
-      5'd0  : span_gain = -12'sd96;
-      5'd1  : span_gain = -12'sd96;
-      5'd2  : span_gain = -12'sd96;
-      5'd3  : span_gain = -12'sd96;
-      5'd4  : span_gain = -12'sd97;
-      5'd5  : span_gain = -12'sd97;
-      5'd6  : span_gain = -12'sd97;
-      5'd7  : span_gain = -12'sd97;
-      5'd8  : span_gain = -12'sd98;
-      5'd9  : span_gain = -12'sd98;
-      5'd10 : span_gain = -12'sd98;
-      5'd11 : span_gain = -12'sd99;
-      5'd12 : span_gain = -12'sd99;
-      5'd13 : span_gain = -12'sd99;
-      5'd14 : span_gain = -12'sd100;
-      5'd15 : span_gain = -12'sd100;
-      5'd16 : span_gain = -12'sd100;
-      5'd17 : span_gain = -12'sd100;
-      default : span_gain = -12'sd100;
+      5'd0  : span_gain = -12'sd93;
+      5'd1  : span_gain = -12'sd93;
+      5'd2  : span_gain = -12'sd93;
+      5'd3  : span_gain = -12'sd93;
+      5'd4  : span_gain = -12'sd94;
+      5'd5  : span_gain = -12'sd94;
+      5'd6  : span_gain = -12'sd94;
+      5'd7  : span_gain = -12'sd94;
+      5'd8  : span_gain = -12'sd95;
+      5'd9  : span_gain = -12'sd95;
+      5'd10 : span_gain = -12'sd95;
+      5'd11 : span_gain = -12'sd96;
+      5'd12 : span_gain = -12'sd96;
+      5'd13 : span_gain = -12'sd97;
+      5'd14 : span_gain = -12'sd97;
+      5'd15 : span_gain = -12'sd97;
+      5'd16 : span_gain = -12'sd97;
+      5'd17 : span_gain = -12'sd98;
+      default : span_gain = -12'sd98;
     endcase
   endfunction
 
@@ -71,121 +71,121 @@ module lane_phase_c
       7'd4   : correction = 10'd257;
       7'd5   : correction = 10'd258;
       7'd6   : correction = 10'd259;
-      7'd7   : correction = 10'd259;
+      7'd7   : correction = 10'd260;
       7'd8   : correction = 10'd261;
       7'd9   : correction = 10'd262;
       7'd10  : correction = 10'd263;
       7'd11  : correction = 10'd265;
-      7'd12  : correction = 10'd266;
+      7'd12  : correction = 10'd267;
       7'd13  : correction = 10'd268;
       7'd14  : correction = 10'd270;
-      7'd15  : correction = 10'd272;
+      7'd15  : correction = 10'd273;
       7'd16  : correction = 10'd275;
-      7'd17  : correction = 10'd277;
+      7'd17  : correction = 10'd278;
       7'd18  : correction = 10'd280;
-      7'd19  : correction = 10'd282;
+      7'd19  : correction = 10'd283;
       7'd20  : correction = 10'd286;
-      7'd21  : correction = 10'd289;
-      7'd22  : correction = 10'd292;
-      7'd23  : correction = 10'd296;
-      7'd24  : correction = 10'd299;
-      7'd25  : correction = 10'd304;
-      7'd26  : correction = 10'd308;
-      7'd27  : correction = 10'd312;
-      7'd28  : correction = 10'd317;
-      7'd29  : correction = 10'd322;
-      7'd30  : correction = 10'd327;
-      7'd31  : correction = 10'd332;
-      7'd32  : correction = 10'd338;
-      7'd33  : correction = 10'd344;
-      7'd34  : correction = 10'd350;
-      7'd35  : correction = 10'd357;
-      7'd36  : correction = 10'd364;
-      7'd37  : correction = 10'd371;
-      7'd38  : correction = 10'd379;
-      7'd39  : correction = 10'd386;
-      7'd40  : correction = 10'd395;
-      7'd41  : correction = 10'd403;
-      7'd42  : correction = 10'd412;
-      7'd43  : correction = 10'd422;
-      7'd44  : correction = 10'd432;
-      7'd45  : correction = 10'd442;
-      7'd46  : correction = 10'd453;
-      7'd47  : correction = 10'd464;
-      7'd48  : correction = 10'd476;
-      7'd49  : correction = 10'd488;
-      7'd50  : correction = 10'd501;
-      7'd51  : correction = 10'd514;
-      7'd52  : correction = 10'd528;
-      7'd53  : correction = 10'd542;
-      7'd54  : correction = 10'd558;
-      7'd55  : correction = 10'd573;
-      7'd56  : correction = 10'd590;
-      7'd57  : correction = 10'd607;
-      7'd58  : correction = 10'd625;
-      7'd59  : correction = 10'd644;
-      7'd60  : correction = 10'd664;
-      7'd61  : correction = 10'd684;
-      7'd62  : correction = 10'd705;
-      7'd63  : correction = 10'd728;
-      7'd64  : correction = 10'd751;
-      7'd65  : correction = 10'd775;
-      7'd66  : correction = 10'd800;
-      7'd67  : correction = 10'd826;
-      7'd68  : correction = 10'd853;
-      7'd69  : correction = 10'd881;
-      7'd70  : correction = 10'd911;
-      7'd71  : correction = 10'd941;
-      7'd72  : correction = 10'd590;
-      7'd73  : correction = 10'd573;
-      7'd74  : correction = 10'd558;
-      7'd75  : correction = 10'd542;
-      7'd76  : correction = 10'd528;
-      7'd77  : correction = 10'd514;
-      7'd78  : correction = 10'd501;
-      7'd79  : correction = 10'd488;
-      7'd80  : correction = 10'd476;
-      7'd81  : correction = 10'd464;
-      7'd82  : correction = 10'd453;
-      7'd83  : correction = 10'd442;
-      7'd84  : correction = 10'd432;
-      7'd85  : correction = 10'd422;
-      7'd86  : correction = 10'd412;
-      7'd87  : correction = 10'd403;
-      7'd88  : correction = 10'd395;
-      7'd89  : correction = 10'd386;
-      7'd90  : correction = 10'd379;
-      7'd91  : correction = 10'd371;
-      7'd92  : correction = 10'd364;
-      7'd93  : correction = 10'd357;
-      7'd94  : correction = 10'd350;
-      7'd95  : correction = 10'd344;
-      7'd96  : correction = 10'd338;
-      7'd97  : correction = 10'd332;
-      7'd98  : correction = 10'd327;
-      7'd99  : correction = 10'd322;
-      7'd100 : correction = 10'd317;
-      7'd101 : correction = 10'd312;
-      7'd102 : correction = 10'd308;
-      7'd103 : correction = 10'd304;
-      7'd104 : correction = 10'd299;
-      7'd105 : correction = 10'd296;
-      7'd106 : correction = 10'd292;
-      7'd107 : correction = 10'd289;
+      7'd21  : correction = 10'd290;
+      7'd22  : correction = 10'd293;
+      7'd23  : correction = 10'd297;
+      7'd24  : correction = 10'd301;
+      7'd25  : correction = 10'd305;
+      7'd26  : correction = 10'd309;
+      7'd27  : correction = 10'd314;
+      7'd28  : correction = 10'd319;
+      7'd29  : correction = 10'd324;
+      7'd30  : correction = 10'd329;
+      7'd31  : correction = 10'd335;
+      7'd32  : correction = 10'd341;
+      7'd33  : correction = 10'd347;
+      7'd34  : correction = 10'd353;
+      7'd35  : correction = 10'd360;
+      7'd36  : correction = 10'd367;
+      7'd37  : correction = 10'd375;
+      7'd38  : correction = 10'd382;
+      7'd39  : correction = 10'd391;
+      7'd40  : correction = 10'd399;
+      7'd41  : correction = 10'd408;
+      7'd42  : correction = 10'd418;
+      7'd43  : correction = 10'd427;
+      7'd44  : correction = 10'd438;
+      7'd45  : correction = 10'd448;
+      7'd46  : correction = 10'd460;
+      7'd47  : correction = 10'd472;
+      7'd48  : correction = 10'd484;
+      7'd49  : correction = 10'd497;
+      7'd50  : correction = 10'd510;
+      7'd51  : correction = 10'd524;
+      7'd52  : correction = 10'd539;
+      7'd53  : correction = 10'd554;
+      7'd54  : correction = 10'd570;
+      7'd55  : correction = 10'd587;
+      7'd56  : correction = 10'd605;
+      7'd57  : correction = 10'd623;
+      7'd58  : correction = 10'd642;
+      7'd59  : correction = 10'd662;
+      7'd60  : correction = 10'd683;
+      7'd61  : correction = 10'd705;
+      7'd62  : correction = 10'd728;
+      7'd63  : correction = 10'd752;
+      7'd64  : correction = 10'd777;
+      7'd65  : correction = 10'd803;
+      7'd66  : correction = 10'd830;
+      7'd67  : correction = 10'd858;
+      7'd68  : correction = 10'd888;
+      7'd69  : correction = 10'd918;
+      7'd70  : correction = 10'd950;
+      7'd71  : correction = 10'd984;
+      7'd72  : correction = 10'd605;
+      7'd73  : correction = 10'd587;
+      7'd74  : correction = 10'd570;
+      7'd75  : correction = 10'd554;
+      7'd76  : correction = 10'd539;
+      7'd77  : correction = 10'd524;
+      7'd78  : correction = 10'd510;
+      7'd79  : correction = 10'd497;
+      7'd80  : correction = 10'd484;
+      7'd81  : correction = 10'd472;
+      7'd82  : correction = 10'd460;
+      7'd83  : correction = 10'd448;
+      7'd84  : correction = 10'd438;
+      7'd85  : correction = 10'd427;
+      7'd86  : correction = 10'd418;
+      7'd87  : correction = 10'd408;
+      7'd88  : correction = 10'd399;
+      7'd89  : correction = 10'd391;
+      7'd90  : correction = 10'd382;
+      7'd91  : correction = 10'd375;
+      7'd92  : correction = 10'd367;
+      7'd93  : correction = 10'd360;
+      7'd94  : correction = 10'd353;
+      7'd95  : correction = 10'd347;
+      7'd96  : correction = 10'd341;
+      7'd97  : correction = 10'd335;
+      7'd98  : correction = 10'd329;
+      7'd99  : correction = 10'd324;
+      7'd100 : correction = 10'd319;
+      7'd101 : correction = 10'd314;
+      7'd102 : correction = 10'd309;
+      7'd103 : correction = 10'd305;
+      7'd104 : correction = 10'd301;
+      7'd105 : correction = 10'd297;
+      7'd106 : correction = 10'd293;
+      7'd107 : correction = 10'd290;
       7'd108 : correction = 10'd286;
-      7'd109 : correction = 10'd282;
+      7'd109 : correction = 10'd283;
       7'd110 : correction = 10'd280;
-      7'd111 : correction = 10'd277;
+      7'd111 : correction = 10'd278;
       7'd112 : correction = 10'd275;
-      7'd113 : correction = 10'd272;
+      7'd113 : correction = 10'd273;
       7'd114 : correction = 10'd270;
       7'd115 : correction = 10'd268;
-      7'd116 : correction = 10'd266;
+      7'd116 : correction = 10'd267;
       7'd117 : correction = 10'd265;
       7'd118 : correction = 10'd263;
       7'd119 : correction = 10'd262;
       7'd120 : correction = 10'd261;
-      7'd121 : correction = 10'd259;
+      7'd121 : correction = 10'd260;
       7'd122 : correction = 10'd259;
       7'd123 : correction = 10'd258;
       7'd124 : correction = 10'd257;
@@ -341,9 +341,12 @@ module lane_phase_c
   logic       window_pos;
   logic       tail_pos;
   logic       span_pos;
+  logic       edge_pos;
+  logic [2:0] edge_bin_2;
   logic       window_2;
   logic       tail_2;
   logic       span_2;
+  logic       edge_2;
 
   always_comb begin
     for (int i = 0; i < 7; i++) begin
@@ -353,13 +356,20 @@ module lane_phase_c
 
   always_ff @(posedge clk) begin
     window_pos <= (u_1[2:0] == 3'd0);
-    tail_pos   <= (u_1[0] ^ u_1[1]) && u_1[2];
+    tail_pos   <= ((u_1[1:0] == 2'b00) && (r_1 >= 7'd112)) ||
+                  ((u_1[1:0] == 2'b10) && ((r_1 < 7'd8) || (r_1 >= 7'd80))) ||
+                  ((u_1[1:0] == 2'b01) && ((r_1 < 7'd8) || (r_1 >= 7'd88))) ||
+                  ((u_1[1:0] == 2'b11) && (r_1 < 7'd8));
     span_pos   <= ((u_1[1:0] == 2'd0) && (r_1 <= 7'd71)) || ((u_1[1:0] == 2'd3) && (r_1 >= 7'd72));
+    // edge: span bins 64..71
+    edge_pos   <= (u_1[1:0] == 2'd0) && (r_1[6:3] == 4'b1000);
+    edge_bin_2 <= r_1[2:0];
   end
 
   assign window_2 = active_2 && window_pos;
   assign tail_2   = active_2 && tail_pos;
   assign span_2   = active_2 && span_pos;
+  assign edge_2   = active_2 && edge_pos;
 
   // --------------------------------------------------------------------------
   // Span and tail sums, split in two halves with a registered carry, and the
@@ -382,6 +392,10 @@ module lane_phase_c
   logic [19:0] end_tail_lo;
   logic [31:0] end_max;
   logic [31:0] end_span_max;
+  logic [31:0] edge_max;
+  logic [2:0]  edge_bin;
+  logic [31:0] end_edge_max;
+  logic [2:0]  end_edge_bin;
 
   assign span_lo_next = (first_2 ? 21'd0 : 21'(span_lo)) + (span_2 ? 21'(power_c[19:0]) : 21'd0);
   assign tail_lo_next = (first_2 ? 21'd0 : 21'(tail_lo)) + (tail_2 ? 21'(power_c[19:0]) : 21'd0);
@@ -399,14 +413,22 @@ module lane_phase_c
       end_tail_lo  <= tail_lo;
       end_max      <= win_max;
       end_span_max <= span_max;
+      end_edge_max <= edge_max;
+      end_edge_bin <= edge_bin;
       win_max      <= window_2 ? power_c : 32'd0;
       span_max     <= span_2 ? power_c : 32'd0;
+      edge_max     <= 32'd0;
+      edge_bin     <= 3'd0;
     end else begin
       if (window_2 && (power_c > win_max)) begin
         win_max <= power_c;
       end
       if (span_2 && (power_c > span_max)) begin
         span_max <= power_c;
+      end
+      if (edge_2 && (power_c > edge_max)) begin
+        edge_max <= power_c;
+        edge_bin <= edge_bin_2;
       end
     end
   end
@@ -519,6 +541,7 @@ module lane_phase_c
   logic [9:0]         log_tail;
   logic               tail_zero;
   logic [9:0]         log_peak;
+  logic [9:0]         log_edge;
   logic [5:0]         max_top;
   logic [5:0]         span_top_bit;
   logic [38:0]        tail_shifted;
@@ -583,13 +606,15 @@ module lane_phase_c
     .product (tail_weighted)
   );
 
-  // One log unit: the tail sum at step 0, the span peak at step 1, the
-  // difference from step 5
+  // One log unit: the tail sum at step 0, the span peak at step 1, the edge
+  // peak at step 2, the difference from step 5
   always_comb begin
     if (end_step == 4'd0) begin
       log_in = sum_tail;
     end else if (end_step == 4'd1) begin
       log_in = 39'(end_span_max);
+    end else if (end_step == 4'd2) begin
+      log_in = 39'(end_edge_max);
     end else if (diff > 0) begin
       log_in = 39'(diff);
     end else begin
@@ -612,6 +637,9 @@ module lane_phase_c
     if (end_step == 4'd3) begin
       log_peak <= log_out;
     end
+    if (end_step == 4'd4) begin
+      log_edge <= log_out;
+    end
   end
 
   assign rsrp_sum  = 13'(log_out) + 13'({sum_shift, 4'd0}) + 13'({end_exponent, 5'd0}) +
@@ -631,6 +659,8 @@ module lane_phase_c
     logic [4:0]         bin_shift;
     logic signed [11:0] threshold;
     logic signed [10:0] peak_limit;
+    logic [9:0]         edge_limit;
+    logic [2:0]         edge_bin;
     logic               tail_zero;
   } scan_job_t;
 
@@ -654,6 +684,8 @@ module lane_phase_c
     finished.bin_shift  = bin_shift;
     finished.threshold  = 12'(log_tail) + 12'(end_threshold);
     finished.peak_limit = 11'(log_peak) - 11'(C_PEAK);
+    finished.edge_limit = log_edge;
+    finished.edge_bin   = end_edge_bin;
     finished.tail_zero  = tail_zero;
   end
 
@@ -834,6 +866,7 @@ module lane_phase_c
   logic signed [11:0] scan_limit;
   logic               noise_pass;
   logic               peak_pass;
+  logic               alias_pass;
   logic               qualify;
   logic               first_found;
   logic [6:0]         first_si;
@@ -849,7 +882,10 @@ module lane_phase_c
   assign scan_limit = job_q.threshold + span_gain(scan_group);
   assign noise_pass = job_q.tail_zero || ($signed({2'b00, scan_log}) >= scan_limit);
   assign peak_pass  = $signed({1'b0, scan_log}) >= job_q.peak_limit;
-  assign qualify    = !scan_zero && noise_pass && peak_pass;
+  // The image of an edge path lies 128 bins earlier. A bin up to eight bins
+  // above that image must be as strong as the edge peak to be taken.
+  assign alias_pass = (si_6 > 7'(job_q.edge_bin)) || (scan_log >= job_q.edge_limit);
+  assign qualify    = !scan_zero && noise_pass && peak_pass && alias_pass;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -304,8 +304,9 @@ result header taken. A result is handled in this order.
 Each bin is scaled serially, one a cycle, to floor(m 2^bin_exp / 2^12),
 saturating at 2^32 - 1, and lands in its 32-bit part of the staging
 register, which has one clock gate for each bin. A result that adds takes
-about 110 cycles from its header to its last update, and one that does not
-about 21 with its beats.
+about 180 cycles from its header to its last update, and one that does not
+about 21 with its beats. In run profile_rmw on the RTL a header at frame
+position 176 had word 0 granted at 200 and word 7 at 354, 178 cycles.
 
 New results are not taken from a burst_done pulse until the burst sweep has
 finished, so that no result of the next burst is counted in the old one.
@@ -374,8 +375,9 @@ updates the slots from the beam table of that moment.
 
 A beam whose cell has a clear pending or received one after its entry was
 read is not taken. Sweeps wait for the reassignment to finish. Without a
-displacement the reassignment of 2,048 beams takes about 12,300 cycles
-(six a beam), and each search for the weakest holder adds 1,500 to 2,500.
+displacement the reassignment of 2,048 beams takes about 10,600 cycles
+(about 390 to start, then five a beam, as measured in the config run), and
+each search for the weakest holder adds 1,500 to 2,500.
 
 4.7 Owner change
 ----------------
@@ -513,8 +515,9 @@ has been sent and the snapshot has arrived.
 ==============
 
 The unit checks stand in tb/unit/backend and run in Verilator with run.sh,
-which prints a pass and fail count. They also pass in the four-state
-simulator. Table 7.1 lists them.
+which prints a pass and fail count. ``make unit-backend`` runs them in CI
+and in sign-off, and a check passes only with a clean exit and its PASS
+line. They also pass in the four-state simulator. Table 7.1 lists them.
 
 .. table:: Table 7.1 Unit checks
 
