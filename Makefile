@@ -142,7 +142,7 @@ layout-gate:
 # Unit and OCC simulations
 # ----------------------------------------------------------------------------
 
-.PHONY: unit-backend unit-lane occ
+.PHONY: unit-backend unit-lane mutant-tests occ
 
 unit-backend:
 	@mkdir -p $(BUILD)/unit_backend
@@ -162,6 +162,17 @@ unit-lane:
 	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(UNIT_LANE)/late_path.log
 	grep -Eq '^([1-9][0-9]*) of \1 early paths found: pass$$' $(UNIT_LANE)/alias.log
 
+# Survivors of the mutant check that a unit check now catches. Each patch
+# is applied to a copy of rtl/, and its check must fail with its own message.
+MUTANT_TESTS := bin_scaler_sat sdf_rd_en sss_en
+
+mutant-tests:
+	@mkdir -p $(BUILD)/mutant_tests
+	for name in $(MUTANT_TESTS); do \
+	  BUILD_DIR=$(abspath $(BUILD)/mutant_tests) THREADS=$(THREADS) tb/mutants/run.sh $$name || true; \
+	done | tee $(BUILD)/mutant_tests/run.log
+	test "$$(grep -c '^PASS' $(BUILD)/mutant_tests/run.log)" -eq $(words $(MUTANT_TESTS))
+
 occ:
 	@mkdir -p $(BUILD)/occ
 	OCC_WORK=$(abspath $(BUILD)/occ) tb/occ/run.sh | tee $(BUILD)/occ/run.log
@@ -174,14 +185,14 @@ occ:
 # in turn (scripts/run_steps.sh). Every target runs even when an earlier one
 # fails, and the last line counts them.
 CI_STEPS ?= synth \
-            equiv,bench>mutants^bench,layout-ci>layout-gate>layout-check>equiv-layout>early,unit-backend>occ>race-monitor>unit-lane
+            equiv,bench>mutants^bench,layout-ci>layout-gate>layout-check>equiv-layout>early,unit-backend>occ>race-monitor>unit-lane>mutant-tests
 
 ci:
 	@scripts/run_steps.sh $(CI_DIR) $(foreach stage,$(CI_STEPS),'$(stage)')
 
 # From a clean checkout: every result, then the whole sign-off run and the
 # project's own checks
-SIGNOFF_STEPS ?= synth cells,equiv,layout,unit-backend>occ>race-monitor>unit-lane equiv-layout full-signoff $(PROJECT_CHECKS)
+SIGNOFF_STEPS ?= synth cells,equiv,layout,unit-backend>occ>race-monitor>unit-lane>mutant-tests equiv-layout full-signoff $(PROJECT_CHECKS)
 
 # SIGNOFF_FLAGS=--release judges the release bars, and --record renews
 # runs/signoff.csv

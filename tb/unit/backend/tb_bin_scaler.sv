@@ -46,18 +46,31 @@ module tb_bin_scaler;
     end
   end
 
+  // Saturation edges: every leading-one position at its smallest and
+  // largest mantissa, and every mantissa below 16
+  logic [15:0] edges [$];
+
+  initial begin
+    for (int m = 0; m < 16; m++) begin
+      edges.push_back(16'(m));
+    end
+    for (int lead = 4; lead < 16; lead++) begin
+      edges.push_back(16'(1) << lead);
+      edges.push_back(16'((32'(1) << (lead + 1)) - 1));
+    end
+  end
+
   initial begin
     repeat (3) @(negedge clk);
     reset = 1'b0;
     for (int e = 0; e < 64; e++) begin
-      for (int trial = 0; trial < 200; trial++) begin
+      for (int trial = 0; trial < 200 + edges.size(); trial++) begin
         logic [15:0] m;
-        case (trial)
-          0:       m = 16'd0;
-          1:       m = 16'd1;
-          2:       m = 16'hFFFF;
-          default: m = 16'($urandom) >> $urandom_range(0, 15);
-        endcase
+        if (trial < edges.size()) begin
+          m = edges[trial];
+        end else begin
+          m = 16'($urandom) >> $urandom_range(0, 15);
+        end
         in_valid = 1'b1;
         in_index = 3'(trial);
         mantissa = m;

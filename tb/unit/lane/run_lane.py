@@ -27,6 +27,11 @@ RESULT_FIELDS = [('delay_est', 8), ('first_bin', 8), ('first_valid', 1), ('bin_e
                  ('n_id', 10), ('cell_index', 3), ('hdr', 9)]
 SIGNED = {'delay_est', 'first_bin', 'origin'}
 
+# Power intent, per job: reads of the delay RAMs of transform stages 1 to 3
+# in the job's 512-cycle frame, and loads of the SSS word in phase B
+FRAME_READS = [256, 512, 512]
+SSS_LOADS = 32
+
 
 def pack(fields, values):
     word, pos = 0, 0
@@ -106,6 +111,7 @@ def main():
                        env=dict(os.environ, BUILD_DIR=BUILD))
 
     beats, accepts, b_done, end = [], [], [], None
+    frame_reads, sss_loads = {}, {}
     for line in open(os.path.join(BUILD, 'case_out.txt')):
         f = line.split()
         if f[0] == 'beat':
@@ -114,6 +120,10 @@ def main():
             accepts.append(int(f[2]))
         elif f[0] == 'b_done':
             b_done.append((int(f[1]), int(f[2])))
+        elif f[0] == 'reads':
+            frame_reads[int(f[1])] = [int(x) for x in f[2:5]]
+        elif f[0] == 'sss_loads':
+            sss_loads[int(f[1])] = int(f[2])
         elif f[0] in ('end', 'timeout'):
             end = (f[0], int(f[1]))
     passed = failed = 0
@@ -124,7 +134,7 @@ def main():
     if len(results) != len(jobs):
         print('expected %d results, got %d' % (len(jobs), len(results)))
         failed += 1
-    for j, res in zip(jobs, results):
+    for index, (j, res) in enumerate(zip(jobs, results)):
         origin = j['origin'] + (1 if args.bad else 0)
         exp = M.run_job(j['syms'], j['n_id'], origin, (j['shift1'], j['shift2'], j['shift3']),
                         args.threshold)
@@ -153,6 +163,14 @@ def main():
         if lasts != [0] * 8 + [1]:
             print('out_last pattern', lasts)
             ok = False
+        if frame_reads.get(index) != FRAME_READS:
+            print('job %d: delay RAM reads of stages 1 to 3 %s, schedule %s' % (
+                index, frame_reads.get(index, 'missing'), FRAME_READS))
+            ok = False
+        if sss_loads.get(index) != SSS_LOADS:
+            print('job %d: SSS word loads %s, schedule %d' % (
+                index, sss_loads.get(index, 'missing'), SSS_LOADS))
+            ok = False
         passed += ok
         failed += not ok
         n_id, hyp, paths = j['truth']
@@ -163,12 +181,17 @@ def main():
                   head['first_bin'] if head['first_valid'] else '-', head['rsrp'] * 3.0103 / 16,
                   rsrp_true, head['noise'] * 3.0103 / 16, 10 * math.log10(j['noise']),
                   int(np.argmax(bins))))
+    if len(frame_reads) != len(jobs) or len(sss_loads) != len(jobs):
+        print('activity of %d and %d jobs for %d jobs' % (len(frame_reads), len(sss_loads), len(jobs)))
+        failed += 1
     done = [c for c, _ in b_done]
     last_beats = [r[-1][0] for r in results]
     if len(last_beats) > 1:
         gaps = np.diff(last_beats)
         print('cycles between results:', list(gaps))
     print('b_done at', done)
+    print('delay RAM reads per job frame:', [frame_reads.get(i) for i in range(len(jobs))])
+    print('SSS word loads per job:', [sss_loads.get(i) for i in range(len(jobs))])
     print('%d passed, %d failed' % (passed, failed))
     return 1 if failed else 0
 

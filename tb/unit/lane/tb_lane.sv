@@ -150,6 +150,54 @@ module tb_lane;
   end
 
   // --------------------------------------------------------------------------
+  // Activity of the transform's delay RAMs and of the SSS word load
+  // --------------------------------------------------------------------------
+
+  // The read enables are taken at the RAM ports, so that a change of the
+  // connection is seen as well as one of the schedule.
+  localparam int FRAME = 512;
+
+  integer frame_left = 0;
+  integer frame_job  = 0;
+  integer reads [3];
+  integer sss_loads  = 0;
+  integer b_jobs     = 0;
+
+  logic [2:0] read_enable;
+
+  assign read_enable = {dut.u_ifft.u_stage3.g_macro64.u_delay.rd_en,
+                        dut.u_ifft.u_stage2.g_macro128.u_delay.rd_en,
+                        dut.u_ifft.u_stage1.g_packed.u_delay.rd_en};
+
+  always @(posedge clk) begin
+    if (dut.feed_first) begin
+      frame_left <= FRAME - 1;
+      for (int stage = 0; stage < 3; stage++) begin
+        reads[stage] <= int'(read_enable[stage]);
+      end
+    end else if (frame_left > 0) begin
+      frame_left <= frame_left - 1;
+      for (int stage = 0; stage < 3; stage++) begin
+        reads[stage] <= reads[stage] + int'(read_enable[stage]);
+      end
+      if (frame_left == 1) begin
+        $fwrite(fd, "reads %0d %0d %0d %0d\n", frame_job, reads[0] + int'(read_enable[0]),
+                reads[1] + int'(read_enable[1]), reads[2] + int'(read_enable[2]));
+        frame_job <= frame_job + 1;
+      end
+    end
+
+    if (dut.u_phase_b.u_sss_gate.enable) begin
+      sss_loads <= sss_loads + 1;
+    end
+    if (b_done) begin
+      $fwrite(fd, "sss_loads %0d %0d\n", b_jobs, sss_loads);
+      b_jobs    <= b_jobs + 1;
+      sss_loads <= 0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Output, with stalls
   // --------------------------------------------------------------------------
 
