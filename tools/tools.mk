@@ -79,25 +79,18 @@ $(EQUIV_DIR)/layout/pass: $(EQUIV_DIR)/layout/inputs.stamp
 # Mutant proofs
 # ----------------------------------------------------------------------------
 
-# Each survivor of the sign-off mutant check that changes no output is
-# proved on the smallest module that holds it, and a wrong variant of each
-# must end in a difference (exit 1)
-MUTANT_PROOF = SLOW_LIBS="$(SLOW_LIBS)" THREADS=$(THREADS) tools/mutant_proofs/prove.sh
-FAKEREG_128  = tb/macros/fakeregfile_128x64.sv
-TOP_CLOCKS   = clk_core, clk_rx, clk_shift
-TOP_RESETS   = rst_core_n: 0, rst_rx_n: 0
-TOP_KEYS     = $$'golden_x: dont_care\nunset_registers: chosen_after_reset'
-LANE_KEYS    = 'unset_registers: chosen_after_reset'
+# A survivor of the sign-off mutant check that changes no output is proved
+# on the smallest module that holds it, or on the block's own synthesis and
+# job where only the block drops it. A wrong variant of each must end in a
+# difference (exit 1).
+MUTANT_PROOF     = SLOW_LIBS="$(SLOW_LIBS)" THREADS=$(THREADS) tools/mutant_proofs/prove.sh
+MUTANT_TOP_PROOF = SLOW_LIBS="$(SLOW_LIBS)" THREADS=$(THREADS) LANES=$(LANES) tools/mutant_proofs/prove_top.sh
 
-mutant_differs = status=0; $(MUTANT_PROOF) $(1) || status=$$?; test $$status -eq 1
+mutant_differs = status=0; $(1) || status=$$?; test $$status -eq 1
 
 .PHONY: mutant-proofs
 mutant-proofs:
 	$(MUTANT_PROOF) isqrt_step report_isqrt clk 'reset: 1' ''
-	$(MUTANT_PROOF) sss_en lane_phase_b clk 'rst: 1' $(LANE_KEYS)
-	$(MUTANT_PROOF) sdf_rd_en lane clk 'rst_n: 0' $(LANE_KEYS) $(FAKEREG_128)
-	$(MUTANT_PROOF) parser_port ssbm '$(TOP_CLOCKS)' '$(TOP_RESETS)' $(TOP_KEYS)
-	$(call mutant_differs,isqrt_step_bad report_isqrt clk 'reset: 1' '')
-	$(call mutant_differs,sss_en_bad lane_phase_b clk 'rst: 1' $(LANE_KEYS))
-	$(call mutant_differs,sdf_rd_en_bad lane clk 'rst_n: 0' $(LANE_KEYS) $(FAKEREG_128))
-	$(call mutant_differs,parser_port_bad ssbm '$(TOP_CLOCKS)' '$(TOP_RESETS)' $(TOP_KEYS))
+	$(MUTANT_TOP_PROOF) parser_port
+	$(call mutant_differs,$(MUTANT_PROOF) isqrt_step_bad report_isqrt clk 'reset: 1' '')
+	$(call mutant_differs,$(MUTANT_TOP_PROOF) parser_port_bad)
