@@ -713,6 +713,32 @@ Table 10.2 lists them.
    span store staging, three       16    with each span bin, for its slot
    ==============================  ====  ==========================================
 
+10.1 Activity
+-------------
+
+A delay RAM is read, and a gated word is loaded, only in cycles whose data
+are taken. The transform runs in every frame, and in each 512-cycle frame
+stage 1 reads one word in every second cycle (its read enable follows bit 0
+of the stage position), and both samples of the word are used, the second
+one from a hold register in the next cycle. Stages 2 and 3 read in every
+cycle from the end of reset, because their butterflies take the delayed
+sample in every cycle. Phase B loads the SSS word once for each of its 32
+words, at the ends of bc = 78 + 4w (w = 0 to 31), one cycle before the word
+is first used. Table 10.3 gives the counts of one job, which the lane unit
+check holds exactly. The frame of a job is counted from its first sample at
+the transform input, and the SSS loads from its start to b_done.
+
+.. table:: Table 10.3 Reads and loads of one job
+
+   ===========================  ======
+   Enable                       Cycles
+   ===========================  ======
+   u_ifft.u_stage1 read enable  256
+   u_ifft.u_stage2 read enable  512
+   u_ifft.u_stage3 read enable  512
+   phase B SSS word gate        32
+   ===========================  ======
+
 11 Limits
 =========
 
