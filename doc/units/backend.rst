@@ -533,9 +533,12 @@ line. They also pass in the four-state simulator. Table 7.1 lists them.
    tb_beam_pairs     every pair of merge, clear and read at distances 1 to 4,
                      on one word and on the next word; 3,000 random
                      accesses of all five operations on four words
-   tb_bin_scaler     12,800 bins over every exponent against
+   tb_bin_scaler     15,360 bins over every exponent against
                      floor(m 2^e / 2^12) saturated, and the one-hot bin
-                     select of each
+                     select of each. At each exponent the mantissas 0
+                     to 15 and the smallest and largest of each
+                     leading-one position come first, then 200 random
+                     ones, so that every saturation edge is driven.
    tb_report         four walks, 254 profiles from report_vectors.py, which
                      computes section 6.2 of the interface in Python;
                      random stalls on the reads and on rpt_tready, beats held
@@ -554,7 +557,9 @@ Each check was seen to fail on a changed design: without the second bypass
 source (the assertion fires), without the write-back hold, without
 saturation, with a strict threshold compare, with a wrong square-root trial,
 without the ownership check, without the owner-change clear and with the
-bin select taken one stage early.
+bin select taken one stage early. With bit 2 of the mantissa left out of the
+leading-one search, tb_bin_scaler fails at exponents 42 and 43 (``make
+mutant-tests``).
 
 Not covered by these checks: more than one pending cell clear at once,
 report boundaries that arrive while a walk is still running (they are served
