@@ -700,13 +700,15 @@ which found the split profile, does not, and no count of holders tried
 gave one walk that does both.
 
 Table 5.2 gives the four survivors of the sign-off draw and the one of the
-control draw (run signoff_r5b, repeated by run mutant_proofs), and how each
-is answered. A proof compares the netlist of the mutated module, from
-synthesis, with the original RTL of that module in the equivalence tool,
-from reset, and passes only with exit code 0. ``make mutant-proofs``
-repeats every proof and also gives each job a wrong variant of its
-mutant, which must end in a difference. The run record mutant_proofs gives
-the tool's verdicts and times.
+control draw, and how each is answered. None of them changes an output in
+any run of the bench, so the sign-off counts above stay as they are. Three
+are caught by unit checks instead, each seen to fail with its mutant
+applied to a copy of the RTL (``make mutant-tests``, in CI and sign-off
+after the lane unit checks). A proof compares the mutated design, from
+synthesis, with the original RTL in the equivalence tool and counts only
+with exit code 0, and ``make mutant-proofs`` gives each proof a wrong
+variant that must end in a difference. The run record mutant_proofs gives
+the commands, verdicts and times.
 
 .. table:: Table 5.2 Surviving mutants
 
@@ -714,69 +716,72 @@ the tool's verdicts and times.
    Mutant                       Answer
    ===========================  ==============================================
    report_isqrt step[2]         Proved on report_isqrt: equivalent (exit 0)
-   inverted                     in 69 s, and the wrong variant (bit 2
-                                inverted in the end test alone) differs.
-                                The counter is read with bit 2
-                                inverted, also by its own hold, so the low
-                                phase of a bit writes step xor 4 and the
-                                high phase, which alone tests for the last
-                                step and counts, sees the true value.
+   inverted                     in 136 s at four threads, and the wrong
+                                variant (bit 2 inverted in the end test
+                                alone) differs in 4 s. The counter is read
+                                with bit 2 inverted, also by its own hold,
+                                so the low phase of a bit writes step xor 4
+                                and the high phase, which alone tests for
+                                the last step and counts, sees the true
+                                value.
    ingress_parser cp_hdr        Stays a survivor, not proved. The port field
    port bit 0 stuck at 1        travels with the job, but the tracker keys
                                 beams on carrier, cell slot, burst position
-                                and hypothesis, and no unit reads the port,
-                                so the proof is on the top. With registers
-                                that no reset sets chosen after the reset,
-                                as in the block's own proof, it ended with
-                                no answer after 1,752 s. A first job, on a
-                                netlist that did not keep the registers of
-                                the RTL, reported a difference at a write
-                                pin of the forward transform's first RAM,
-                                which the port cannot reach, and is not
-                                counted.
-   lane_sdf_stage rd_en stuck   Stays a survivor, not proved. The extra
-   at 1 (first inverse          reads change the read word only in the
-   transform stage)             cycles in which it is not taken, because
-                                both samples of a word are taken in the
-                                cycle after the intended read. That holds
-                                only while the position counts, so the
-                                proof is on the lane, with the register
-                                file built from its model. The job, on a
-                                netlist that did not keep the registers of
-                                the RTL, reported a difference at a write
-                                pin of the third stage's RAM after 1,701 s,
-                                which was not traced.
-   bin_scaler held_mantissa[2]  Stays a survivor. The saturation test misses
-   stuck at 0                   only for a bin of mantissa 4 to 7 at a bin
-                                exponent of 42 or 43, and no input at the
-                                ports reaches 42. The estimate is linear in
-                                each symbol's samples, so abs(h_Y[n]) is at
-                                most 32768 sqrt(2) x 256 times the 2-norm of
-                                the RE weights of bin n, summed over symbols
-                                1 to 3 (lane unit datasheet, sections 5 and
-                                6). With allowances for the rounding of the
-                                REs and of the transform, abs(h_Y)^2 C[n] /
-                                256 stays below 2^56.66 over every window
-                                bin and v. A bin exponent E needs 2^(E + 15),
-                                because the largest bin keeps 16 significant
-                                bits (section 7.3), so the exponent is 41 at
-                                most. The strongest input of the runs
-                                (levels, rms 8,000) reaches 34.
+                                and hypothesis and no unit reads the port,
+                                so synthesis of the block drops the
+                                register. The proof was run on the top with
+                                the block's own job, the mutated RTL
+                                synthesized as the block is, and ended with
+                                no answer after 1,790 s at four threads,
+                                with 774 registers of the reference left
+                                unpaired. Its wrong variant (carrier bit 0
+                                stuck at 1) also ended with no answer, after
+                                1,800 s, so this job cannot tell the two
+                                apart.
+   lane_sdf_stage rd_en stuck   Caught by the lane unit check (run_lane.py),
+   at 1 (first inverse          which counts the read enables of the three
+   transform stage)             delay RAMs of the transform in each job's
+                                frame against the schedule of the lane unit
+                                datasheet (section 10.1). The mutant reads
+                                512 words a frame against 256 in all seven
+                                jobs. At the ports it changes nothing,
+                                because both samples of a word are taken in
+                                the cycle after the intended read, and the
+                                extra reads only cost power.
+   bin_scaler held_mantissa[2]  Caught by tb_bin_scaler, which now drives
+   stuck at 0                   mantissas 0 to 15 and the smallest and
+                                largest mantissa of every leading-one
+                                position at each of the 64 exponents. The
+                                mutant misses the saturation of mantissas 4
+                                to 7 at exponents 42 and 43 (24 errors). The
+                                bench cannot reach it, because no input at
+                                the ports gives a bin exponent above 41.
+                                The estimate is linear in each symbol's
+                                samples, so abs(h_Y[n]) is at most 32768
+                                sqrt(2) x 256 times the 2-norm of the RE
+                                weights of bin n, summed over symbols 1 to 3
+                                (lane unit datasheet, sections 5 and 6).
+                                With allowances for the rounding,
+                                abs(h_Y)^2 C[n] / 256 stays below 2^56.71
+                                over every window bin and v, and exponent E
+                                needs 2^(E + 15) (lane unit datasheet,
+                                section 7.3).
                                 tb/unit/lane/probe_bin_exp.py prints the
-                                bound. The mutant needs inputs that the
-                                ports cannot give, so the equivalence tool,
-                                which knows no such constraint, cannot prove
-                                it either.
-   lane_phase_b sss_en with     Stays a survivor, not proved. The extra
-   bc >= 77 stuck at 1          loads of sss_word, at the edges that end
-   (control draw)               bc = 4j + 2 (j = 0 to 18) of each job, are
-                                overwritten at the edge that ends bc = 78,
-                                before the first SSS subcarrier (k = 56)
-                                reads the word at bc = 79. The proof on
-                                lane_phase_b ended with no answer after
-                                1,687 s, and after 1,690 s with registers
-                                that no reset sets chosen after the reset.
+                                bound.
+   lane_phase_b sss_en with     Caught by the lane unit check, which counts
+   bc >= 77 stuck at 1          the loads of the SSS word gate in each job
+   (control draw)               against 32 (lane unit datasheet, section
+                                10.1). The mutant loads it 51 times, adding
+                                the edges that end bc = 4j + 2 (j = 0 to
+                                18). Those loads are overwritten at the edge
+                                that ends bc = 78, before the first SSS
+                                subcarrier (k = 56) reads the word at bc =
+                                79, so no output changes.
    ===========================  ==============================================
+
+The module proofs of the rd_en and sss_en mutants, which ended without an
+answer after about 1,700 s each, are left out of ``make mutant-proofs``
+because the unit checks now catch both.
 
 The winning hypothesis below 10 dB SNR (except for the echo cell of the
 delay run), the saturation of a slot's profile, report_period above 1, a
