@@ -1,146 +1,161 @@
 .. ============================================================================
-.. mutant_proofs.rst : proofs and bounds for the five surviving mutants
+.. mutant_proofs.rst : answers to the five surviving mutants
 .. ============================================================================
 
-=======================================================
-Run mutant_proofs: the survivors of signoff_r5b answered
-=======================================================
+==================================================
+Run mutant_proofs: tests and proofs for survivors
+==================================================
 
 1 Run
 =====
 
-The mutant check was repeated on the RTL of commit d260cb3 (``signoff run
-signoff/ssbm.toml --only mutants -j 4``, 877 s). It gave the counts of
-signoff_r5b: 26 of 30 caught in the draw over all modules, with two proved
-equivalent and one set aside, and 19 of 20 in the control draw. Its
-mutants.csv places the five survivors as Table 1 shows.
+The survivors of sign-off run signoff_r5b were answered on commit 68c348a,
+whose RTL is that of main at commit 2ee7c42 (the lane's new phase B,
+fft_bf_reg and beam_tracker included). Table 1 places them, as the mutant
+check's mutants.csv gives them.
 
 .. table:: Table 1. Survivors and their places
 
    ======  =======  ===========================================================
    Number  Draw     Place and change
    ======  =======  ===========================================================
-   23      all      rtl/lane_sdf_stage.sv:99, u_ifft.u_stage1.g_packed.rd_en
+   23      all      rtl/lane_sdf_stage.sv, u_ifft.u_stage1.g_packed.rd_en
                     stuck at 1
-   24      all      rtl/report_isqrt.sv:51, step[2] inverted (register output)
-   26      all      rtl/ingress_parser.sv:239, cp_hdr[4] (port bit 0) stuck at
-                    1 (register output)
-   31      all      rtl/bin_scaler.sv:59, held_mantissa[2] stuck at 0 as the
+   24      all      rtl/report_isqrt.sv, step[2] inverted (register output)
+   26      all      rtl/ingress_parser.sv, cp_hdr[4] (port bit 0) stuck at 1
+                    (register output)
+   31      all      rtl/bin_scaler.sv, held_mantissa[2] stuck at 0 as the
                     condition of the leading-one search
-   95      control  rtl/lane_phase_b.sv:735, bc >= 77 stuck at 1 in sss_en
+   95      control  rtl/lane_phase_b.sv, bc >= 77 stuck at 1 in sss_en
    ======  =======  ===========================================================
 
-Each of the four that were held to change no output was written as a patch
-of the RTL and proved with ``make mutant-proofs``: the mutated module is
-synthesized, and the equivalence tool compares it with the original RTL of
-the same module from reset (mode reset, reset held eight cycles). Only exit
-code 0 counts as a proof.
+Three are now caught by unit checks and two are given to the equivalence
+tool. Every run used four threads or fewer, on a machine shared with other
+runs (load average 13 to 15), so times are wall-clock and only indicative.
 
-2 Results
-=========
+.. table:: Table 2. Commands
 
-Table 2 gives the verdicts. Times are wall-clock for the equivalence step
-alone, with the thread count shown.
+   ==================================================  ==========================
+   Command                                             Result
+   ==================================================  ==========================
+   ``make unit-backend THREADS=4``                     5 passed, 0 failed
+   ``make unit-lane THREADS=4``                        7 passed, 0 failed; 4
+                                                       passed, 0 failed; 90 of
+                                                       90 early paths found
+   ``make mutant-tests THREADS=4``                     3 of 3 mutants caught
+   Jobs isqrt_step and isqrt_step_bad of ``make        equivalent; difference
+   mutant-proofs``, by its script, THREADS=4
+   Jobs parser_port and parser_port_bad, by its        no answer, both
+   script, THREADS=4, side by side
+   ``python3 tb/unit/lane/probe_bin_exp.py``           largest bin exponent 41
+   ==================================================  ==========================
 
-.. table:: Table 2. Proofs
+2 Unit checks
+=============
 
-   ===========  ============  =======  ==========  ==========================
-   Mutant       Module        Threads  Time        Verdict
-   ===========  ============  =======  ==========  ==========================
-   24           report_isqrt  4        69 s        equivalent (exit 0)
-   95           lane_phase_b  2        1,687 s     no answer (exit 2)
-   95           lane_phase_b  1        1,690 s     no answer (exit 2), with
-                                                   chosen_after_reset
-   23           lane          2        382 s       stopped, no answer
-   23           lane          1        1,701 s     difference (exit 1), with
-                                                   chosen_after_reset, not
-                                                   traced
-   26           ssbm          2        1,586 s     difference (exit 1) at the
-                                                   forward transform, not
-                                                   counted
-   26           ssbm          2        1,752 s     no answer (exit 2), with
-                                                   chosen_after_reset and
-                                                   registers kept
-   ===========  ============  =======  ==========  ==========================
+tb_bin_scaler now drives, at each of the 64 exponents, mantissas 0 to 15
+and the smallest and largest mantissa of each leading-one position from 4
+to 15, before its 200 random mantissas. The lane bench counts, in each
+job, the cycles in which the read enable of each delay RAM of the inverse
+transform is high over the job's 512-cycle frame, and the cycles in which
+phase B's SSS word gate is enabled from one b_done to the next.
+run_lane.py fails a job whose counts differ from lane unit datasheet Table
+10.3 (256, 512, 512 and 32), or lack a line.
 
-The verdict of mutant 24::
+``make mutant-tests`` applies each mutant's patch to a copy of rtl/ and
+runs its check there, which must fail with its own message. Table 3 gives
+the counts with and without the mutants.
 
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate
-   of mode reset, with registers free (not paired one to one), assuming the
-   run starts from a reset, 8 ticks of clk: reset=1
+.. table:: Table 3. Unit checks with and without the mutant
 
-Only mutant 24 is proved, on a netlist whose registers were not kept. Its
-repeat with kept registers, at one thread, had no verdict after 300 s when
-this record was written. The jobs of mutants 95 and 23, and the first
-job of mutant 26, ran on netlists from a synthesis that did not keep the
-registers of the RTL. Both differences lie at write pins of RAMs that
-their jobs compare pin for pin::
+   ==============  ====================  ====================  ===============
+   Mutant          Count                 Design                Mutant
+   ==============  ====================  ====================  ===============
+   31 bin_scaler   bins wrong of 15,360  0                     24
+   23 sdf_rd_en    stage 1 reads a frame 256 in 7 of 7 jobs    512 in 7 of 7
+   95 sss_en       SSS word loads a job  32 in 7 of 7 jobs     51 in 7 of 7
+   ==============  ====================  ====================  ===============
 
-   Found difference for PO: u_fft.u_stage1.g_ram128.u_ram.u_macro.wdata_in[63]
-   Found difference for PO: u_ifft.u_stage3.g_macro64.u_delay.u_macro.wdata_in[27]
+In each mutated lane run every result still matched the bit-level model,
+so the activity lines alone failed the seven jobs::
 
-The port bit of mutant 26 cannot reach the forward transform, so that
-difference comes from the netlist and not from the mutant. The synthesis of
-the proofs now keeps the registers, as the block's own synthesis does, and
-the second job of mutant 26 ran on such a netlist. The difference of
-mutant 23 was not traced, and its job was not repeated with kept registers.
-The last verdict of mutant 26::
+   job 0: delay RAM reads of stages 1 to 3 [512, 512, 512], schedule [256, 512, 512]
+   0 passed, 7 failed
 
-   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a
-   relation used up its share at 1752 s; no-proof no relation between the
-   registers was found
+   job 0: SSS word loads 51, schedule 32
+   0 passed, 7 failed
 
-Mutants 23, 26 and 95 therefore stay survivors, with the reasons of the
-verification document (section 5.1), and ``make mutant-proofs`` fails at
-the first of them.
+The bin scaler's first errors were::
 
-3 Wrong variants
-================
+   FAIL scaled 00000000 expected ffffffff
+   FAIL scaled 40000000 expected ffffffff
+   FAIL bin scaler: 24 errors
 
-The wrong variant of mutant 24 inverts bit 2 in the end test alone, which
-moves the last step. It ended in a difference in 3 s::
+A copy of the lane run's output with the lines of two jobs taken out failed
+those jobs (``SSS word loads missing``, ``delay RAM reads of stages 1 to 3
+missing``) and the line count, with 5 passed, 3 failed.
 
-   Verdict: NOT-EQUIVALENT (exit 1)
+The full-block bench still cannot reach mutant 31. probe_bin_exp.py, on the
+new phase B, bounds abs(h_Y)^2 C / 256 by 2^56.71 (v = 3, bin 3), against
+2^56.66 before, so the largest bin exponent that the ports can give is
+still 41, and the mutant needs 42 or 43.
 
-The wrong variant of mutant 95 skips the first SSS load of each job. Its
-job on lane_phase_b, with kept registers and chosen_after_reset, found the
-difference in 14 s and named the register that the patch changes::
+3 Proofs
+========
 
-   suspect: sss_en$_DFF_P_ (DFFHQNx1_ASAP7_75t_L) net at its data, should
-   be the complement of the golden's _374_; a change here can mend all
-   Verdict: NOT-EQUIVALENT (exit 1)
+Table 4 gives the verdicts of the equivalence tool. Times are wall-clock for
+the equivalence step alone, at four threads. The tool's own lines are
+among the log excerpts in tools/.
 
-The wrong variants of mutants 23 and 26 (rd_en inverted, carrier bit 0
-stuck at 1) were not run, because their proofs did not pass.
+.. table:: Table 4. Proofs
 
-4 Bin scaler
-============
+   ================  ============  ==========  ==========================
+   Job               Design        Time        Verdict
+   ================  ============  ==========  ==========================
+   isqrt_step        report_isqrt  136 s       equivalent (exit 0)
+   isqrt_step_bad    report_isqrt  4 s         difference (exit 1)
+   parser_port       ssbm          1,790 s     no answer (exit 2)
+   parser_port_bad   ssbm          1,800 s     no answer (exit 2)
+   ================  ============  ==========  ==========================
 
-Mutant 31 makes the saturation test miss a bin of mantissa 4 to 7 at a bin
-exponent of 42 or 43. tb/unit/lane/probe_bin_exp.py bounds the exponent
-over every input of the ports: the estimate is linear in each symbol's
-samples, so abs(h_Y[n]) is at most the full scale times 256 times the
-2-norm of the RE weights of bin n, summed over the three symbols. With
-rounding allowances it prints::
+Mutant 24 is proved again on this RTL, in 136 s against 69 s on commit
+d260cb3 on a quieter machine, and its wrong variant, which moves the last
+step, differs.
 
-   largest abs(h_Y)^2 C / 256: 2^56.66 (v = 0, bin 3)
-   largest bin exponent: 41
-   bin exponent 42 needs 2^57: not reachable
-   bin exponent 43 needs 2^58: not reachable
+Mutant 26 was given the block's own proof. The reference is the original RTL
+written as ``make equiv`` writes it, the netlist is the synthesis of the
+mutated RTL by the block's own script (143 s, with its reference), and the
+job is the block's own, in mode replace with the stages of that synthesis as
+hints, its budget cut to 1,800 s. On the original RTL the same job proved
+the block in 70 s at four threads (``make equiv``). Synthesis removed the
+stored port bit as unused, as expected, while the rest of the header kept
+its registers. The job ran out of its budget with no relation found and 774
+registers of the reference without a partner, among them 18 that no port
+rests on. The wrong variant, carrier bit 0 stuck at 1, ran out of the same
+budget with no answer, so this job can tell neither mutant from the design,
+and mutant 26 stays a survivor. ``make mutant-proofs`` therefore fails at
+the parser_port job.
 
-No bench run can therefore reach the mutant, and the equivalence tool,
-which knows no constraint on the inputs, cannot prove it either. It stays a
-survivor. No bench run was changed.
+4 Former proofs
+===============
+
+The run of this name on commit d260cb3 gave mutants 23 and 95 module proofs
+(on lane and lane_phase_b, from reset, with registers that no reset sets
+chosen after the reset). Neither was proved. The job of 23 ended after
+1,701 s with a difference at a RAM write pin, on a netlist that did not keep
+the registers of the RTL, which was not traced, and that of 95 ended with
+no answer after 1,690 s. The wrong variant of 95 differed in 14 s. The unit checks of
+section 2 supersede them, and their jobs and patches have left ``make
+mutant-proofs``. Mutant 24 was proved there in 69 s, and mutant 26 ended
+without an answer after 1,752 s on its own module synthesis of the top.
 
 5 Not run
 =========
 
-The bench and the mutant check were not run again, because neither the
-bench nor the RTL changed. The first attempt on lane_phase_b, with
-registers that no reset sets started at fixed values, ended without an
-answer after 1,687 s::
-
-   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a
-   relation used up its share at 1687 s; no-proof no relation between the
-   registers was found; the reset leaves registers unset, so it may hold
-   with unset_registers: chosen_after_reset
+The top-level bench and the sign-off mutant check were not run on this
+commit, whose RTL is newer than that of signoff_r5b. The counts quoted in
+the verification document (26 of 30, 19 of 20) are those of signoff_r5b.
+The sign-off check runs the bench alone, so the three mutants caught here
+still count as survivors there. The wrong variants of mutants 23 and 95
+were not rerun, and mutant 26 was not tried with a larger budget or more
+threads.
