@@ -95,6 +95,10 @@ A copy of the lane run's output with the lines of two jobs taken out failed
 those jobs (``SSS word loads missing``, ``delay RAM reads of stages 1 to 3
 missing``) and the line count, with 5 passed, 3 failed.
 
+The harness itself was given, in a copy of the tree, an sss_en patch that
+changes only a comment. The lane check then passed, and run.sh reported
+``FAIL sss_en: not caught, exit 0`` and exited with 1.
+
 The full-block bench still cannot reach mutant 31. probe_bin_exp.py, on the
 new phase B, bounds abs(h_Y)^2 C / 256 by 2^56.71 (v = 3, bin 3), against
 2^56.66 before, so the largest bin exponent that the ports can give is
