@@ -1,6 +1,6 @@
 #!/bin/bash
 # ============================================================================
-# prove_top.sh : block synthesis of a mutant against the RTL, by eqcheck
+# prove_top.sh : a mutant's block synthesis against the RTL, by eqcheck
 # ============================================================================
 #
 # tools/mutant_proofs/prove_top.sh NAME, from the project's root, with
