@@ -43,10 +43,11 @@ runs (load average 13 to 15), so times are wall-clock and only indicative.
                                                        passed, 0 failed; 90 of
                                                        90 early paths found
    ``make mutant-tests THREADS=4``                     3 of 3 mutants caught
-   Jobs isqrt_step and isqrt_step_bad of ``make        equivalent; difference
-   mutant-proofs``, by its script, THREADS=4
-   Jobs parser_port and parser_port_bad, by its        no answer, both
-   script, THREADS=4, side by side
+   ``make mutant-proofs``, jobs isqrt_step and         equivalent; difference
+   isqrt_step_bad by its script, THREADS=4
+   ``make mutant-proofs``, jobs parser_port and        no answer, both
+   parser_port_bad by its script, THREADS=4, side
+   by side
    ``python3 tb/unit/lane/probe_bin_exp.py``           largest bin exponent 41
    ==================================================  ==========================
 
@@ -68,13 +69,13 @@ the counts with and without the mutants.
 
 .. table:: Table 3. Unit checks with and without the mutant
 
-   ==============  ====================  ====================  ===============
-   Mutant          Count                 Design                Mutant
-   ==============  ====================  ====================  ===============
-   31 bin_scaler   bins wrong of 15,360  0                     24
-   23 sdf_rd_en    stage 1 reads a frame 256 in 7 of 7 jobs    512 in 7 of 7
-   95 sss_en       SSS word loads a job  32 in 7 of 7 jobs     51 in 7 of 7
-   ==============  ====================  ====================  ===============
+   ==============  ======================  ==================  ===============
+   Mutant          Count                   Design              Mutant
+   ==============  ======================  ==================  ===============
+   31 bin_scaler   bins wrong of 15,360    0                   24
+   23 sdf_rd_en    stage 1 reads a frame   256 in 7 of 7 jobs  512 in 7 of 7
+   95 sss_en       SSS word loads a job    32 in 7 of 7 jobs   51 in 7 of 7
+   ==============  ======================  ==================  ===============
 
 In each mutated lane run every result still matched the bit-level model,
 so the activity lines alone failed the seven jobs::
