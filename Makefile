@@ -142,11 +142,18 @@ layout-gate:
 # Unit and OCC simulations
 # ----------------------------------------------------------------------------
 
-.PHONY: unit-backend unit-lane mutant-tests occ
+.PHONY: unit-backend unit-ingress unit-lane mutant-tests occ
 
 unit-backend:
 	@mkdir -p $(BUILD)/unit_backend
 	BUILD_DIR=$(BUILD)/unit_backend THREADS=$(THREADS) tb/unit/backend/run.sh | tee $(BUILD)/unit_backend/run.log
+
+# Ingress, FIFO, parser and configuration, lint and benches in both
+# simulators, with the fault runs expected to fail
+unit-ingress:
+	@mkdir -p $(BUILD)/unit_ingress
+	INGRESS_WORK=$(abspath $(BUILD)/unit_ingress) tb/unit/ingress/run.sh | tee $(BUILD)/unit_ingress/run.log
+	grep -Eq '^unit_ingress: [1-9][0-9]* passed, 0 failed$$' $(BUILD)/unit_ingress/run.log
 
 # The lane against its bit-level model, the noise of late paths against the
 # ideal bounds, and the first-path alias guard. Each must end with a count
@@ -164,7 +171,7 @@ unit-lane:
 
 # Survivors of the mutant check that a unit check now catches. Each patch
 # is applied to a copy of rtl/, and its check must fail with its own message.
-MUTANT_TESTS := bin_scaler_sat sdf_rd_en sss_en
+MUTANT_TESTS := bin_scaler_sat sdf_rd_en sss_en parser_port
 
 mutant-tests:
 	@mkdir -p $(BUILD)/mutant_tests
@@ -185,14 +192,14 @@ occ:
 # in turn (scripts/run_steps.sh). Every target runs even when an earlier one
 # fails, and the last line counts them.
 CI_STEPS ?= synth \
-            equiv,bench>mutants^bench,layout-ci>layout-gate>layout-check>equiv-layout>early,unit-backend>occ>race-monitor>unit-lane>mutant-tests
+            equiv,bench>mutants^bench,layout-ci>layout-gate>layout-check>equiv-layout>early,unit-backend>unit-ingress>occ>race-monitor>unit-lane>mutant-tests
 
 ci:
 	@scripts/run_steps.sh $(CI_DIR) $(foreach stage,$(CI_STEPS),'$(stage)')
 
 # From a clean checkout: every result, then the whole sign-off run and the
 # project's own checks
-SIGNOFF_STEPS ?= synth cells,equiv,layout,unit-backend>occ>race-monitor>unit-lane>mutant-tests equiv-layout full-signoff $(PROJECT_CHECKS)
+SIGNOFF_STEPS ?= synth cells,equiv,layout,unit-backend>unit-ingress>occ>race-monitor>unit-lane>mutant-tests equiv-layout full-signoff $(PROJECT_CHECKS)
 
 # SIGNOFF_FLAGS=--release judges the release bars, and --record renews
 # runs/signoff.csv

@@ -26,6 +26,12 @@ case $name in
     command="BUILD_DIR=$build/unit python3 tb/unit/lane/run_lane.py"
     catch='SSS word loads 51,'
     ;;
+  parser_port)
+    # The chain bench's message stands in its own log, which is appended
+    command="INGRESS_WORK=$build/unit SIMULATOR_HOOK=$PWD/tools/simulator.sh tb/unit/ingress/run.sh; \
+             status=\$?; cat $build/unit/chain.verilator.log; exit \$status"
+    catch='BENCH FAIL carrier-port [0-9]* header [0-9a-f]*, expected'
+    ;;
   *)
     echo "FAIL $name: no unit check for this mutant"
     exit 1
