@@ -701,7 +701,7 @@ gave one walk that does both.
 
 Table 5.2 gives the four survivors of the sign-off draw and the one of the
 control draw, and how each is answered. None of them changes an output in
-any run of the bench, so the sign-off counts above stay as they are. Three
+any run of the bench, so the sign-off counts above stay as they are. Four
 are caught by unit checks instead, each seen to fail with its mutant
 applied to a copy of the RTL (``make mutant-tests``, in CI and sign-off
 after the lane unit checks). A proof compares the mutated design, from
@@ -724,20 +724,22 @@ the commands, verdicts and times.
                                 and the high phase, which alone tests for
                                 the last step and counts, sees the true
                                 value.
-   ingress_parser cp_hdr        Stays a survivor, not proved. The port field
-   port bit 0 stuck at 1        travels with the job, but the tracker keys
-                                beams on carrier, cell slot, burst position
-                                and hypothesis and no unit reads the port,
-                                so synthesis of the block drops the
-                                register. The proof was run on the top with
-                                the block's own job, the mutated RTL
-                                synthesized as the block is, and ended with
-                                no answer after 1,790 s at four threads,
-                                with 774 registers of the reference left
-                                unpaired. Its wrong variant (carrier bit 0
-                                stuck at 1) also ended with no answer, after
-                                1,800 s, so this job cannot tell the two
-                                apart.
+   ingress_parser cp_hdr        Caught by the chain bench of the ingress unit
+   port bit 0 stuck at 1        checks (tb_chain, ``make unit-ingress``),
+                                which compares the parser's carrier-port
+                                header with the tag of every carrier-port it
+                                sent. The mutant fails it in both simulators
+                                (header 0b0 against 0a0 for carrier-port 2).
+                                At the ports it changes nothing, because no
+                                unit after the parser reads the port, and
+                                synthesis of the block drops the register.
+                                The proof on the top with the block's own
+                                job ended with no answer after 1,790 s at
+                                four threads, with 774 registers of the
+                                reference left unpaired, and its wrong
+                                variant (carrier bit 0 stuck at 1) also
+                                ended with no answer after 1,800 s, so that
+                                job cannot tell the two apart.
    lane_sdf_stage rd_en stuck   Caught by the lane unit check (run_lane.py),
    at 1 (first inverse          which counts the read enables of the three
    transform stage)             delay RAMs of the transform in each job's

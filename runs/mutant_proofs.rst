@@ -29,8 +29,9 @@ check's mutants.csv gives them.
    95      control  rtl/lane_phase_b.sv, bc >= 77 stuck at 1 in sss_en
    ======  =======  ===========================================================
 
-Three are now caught by unit checks and two are given to the equivalence
-tool. Every run used four threads or fewer, on a machine shared with other
+Three were caught by unit checks and two were given to the equivalence
+tool. The proof of mutant 26 gave no answer, and the ingress unit checks
+then caught it (section 3.1). Every run used four threads or fewer, on a machine shared with other
 runs (load average 13 to 15), so times are wall-clock and only indicative.
 
 .. table:: Table 2. Commands
@@ -138,8 +139,26 @@ its registers. The job ran out of its budget with no relation found and 774
 registers of the reference without a partner, among them 18 that no port
 rests on. The wrong variant, carrier bit 0 stuck at 1, ran out of the same
 budget with no answer, so this job can tell neither mutant from the design,
-and mutant 26 stays a survivor. ``make mutant-proofs`` therefore fails at
-the parser_port job.
+so no proof of mutant 26 exists. ``make mutant-proofs`` therefore fails at
+the parser_port job. Mutant 26 is caught by a unit check instead (section
+3.1).
+
+3.1 Port bit in the ingress unit checks
+---------------------------------------
+
+The chain bench of the ingress unit checks (tb/unit/ingress/tb_chain.sv)
+compares the parser's carrier-port header with the tag of every
+carrier-port it sends, and its carrier-ports take ports 0 to 7. Those
+checks ran in neither CI nor sign-off. On commit 610ce8b they became ``make
+unit-ingress`` (22 passed, 0 failed, 3 min 24 s), in CI and in ``make
+signoff`` after the back-end unit checks, and mutant 26 joined ``make
+mutant-tests`` as tb/mutants/parser_port.patch. With the mutant applied,
+the chain bench fails in both simulators and the fault runs still fail as
+expected::
+
+   BENCH FAIL carrier-port 2 header 0b0, expected 0a0
+   chain verilator, expect pass       FAILED
+   chain four-state, expect pass      FAILED
 
 4 Former proofs
 ===============
