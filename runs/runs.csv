@@ -34,3 +34,4 @@ views_r1,2026-12-22,481f4a7,views of layout_r16 (15 read back),,,,,,123489,36844
 layout_r17,2026-12-22,494fccb,views; sign-off slack preview,0.022,0.000,0.0005,68,0,124847,36991
 mutant_proofs,2026-12-22,68c348a,"unit checks catch 3 survivors (make mutant-tests 3/3), survivor proofs (1 of 2 proved, 1 no answer)",,,,,,,
 layout_r18,2026-12-22,2ee7c42,views; sign-off slack preview,0.023,0.000,0.0093,65,0,127207,37401
+signoff_r6,2026-12-23,bd88b97,whole sign-off with --record (SIGNOFF PASS),0.023,0.000,0.0093,,0,127207,37189
