@@ -13,17 +13,15 @@ Dalhart-SSBM integration datasheet
 clock domains (clk_core at 678 ps and clk_rx at 2034.5 ps), an on-chip
 clock controller (OCC) at the root of each tree, and 80 scan chains shifted
 on clk_shift. It is signed off in three modes (func, shift, capture) at the
-SS, TT and FF corners by run signoff_r5 on the layout of run layout_r16.
+SS, TT and FF corners by run signoff_r6 on the layout of run layout_r18.
 Its function, ports and report format are given in the interface
 specification.
 
 Every figure in this datasheet names the run that produced it. When a new
 layout is made, the figures are refreshed from its run record and from the
 sign-off run that judges it, and the run names are changed with them.
-Figures marked layout_r15 were read from that layout's final DEF and
-reports, because the layout_r16 record does not list them. They follow
-from the flow's scripts and are expected to carry over, but they have not
-been measured on layout_r16.
+Figures of layout_r18 were read from its final DEF and reports and from the
+project's own checks on it.
 
 Table 1.1 gives the outline, contents and layers.
 
@@ -32,11 +30,11 @@ Table 1.1 gives the outline, contents and layers.
    ===========================  ==========================================  ==========
    Item                         Value                                       Run
    ===========================  ==========================================  ==========
-   Die                          214.92 x 260.82 um, 56,055 um2              signoff_r5
-   Core                         210.60 x 256.50 um, 54,019 um2, 950 rows    layout_r16
-   Die to core                  2.16 um on every side, holds the pins       layout_r16
-   Utilization, start / routed  65.95% / 68.6%                              layout_r16
-   Cells, routed                123,489, of which 28,478 registers          signoff_r5
+   Die                          214.92 x 260.82 um, 56,055 um2              signoff_r6
+   Core                         210.60 x 256.50 um, 54,019 um2, 950 rows    layout_r18
+   Die to core                  2.16 um on every side, holds the pins       layout_r18
+   Utilization, start / routed  66.11% / 69.2%                              layout_r18
+   Cells, routed                127,207, of which 28,634 registers          signoff_r6
    Macros                       5 fakeram7_256x256, 7 fakeregfile_128x64,
                                 2 fakeregfile_64x64
    Signal routing               M2 to M7, cell pins on M1
@@ -73,13 +71,13 @@ DEF.
    =====  =====  ====  ================================================  ====================  ==========
    Edge   Layer  Pins  Order, from the south or the west end             Span (um)             Run
    =====  =====  ====  ================================================  ====================  ==========
-   west   M4     83    rx_data[0] to [31], rx_valid, rst_rx_n, clk_rx,   y 114.684 to 146.172  layout_r15
+   west   M4     83    rx_data[0] to [31], rx_valid, rst_rx_n, clk_rx,   y 114.684 to 146.172  layout_r18
                        rx_tag[0] to [15], rx_data[32] to [63]
-   east   M4     67    rpt_tdata[0] to [31], rpt_tready, rpt_tlast,      y 117.756 to 143.100  layout_r15
+   east   M4     67    rpt_tdata[0] to [31], rpt_tready, rpt_tlast,      y 117.756 to 143.100  layout_r18
                        rpt_tvalid, rpt_tdata[32] to [63]
-   south  M5     5     scan_en, test_mode, clk_shift, clk_core,          x 106.764 to 108.300  layout_r15
+   south  M5     5     scan_en, test_mode, clk_shift, clk_core,          x 106.716 to 108.252  layout_r18
                        rst_core_n
-   south  M5     160   scan_in[0], scan_out[0], scan_in[1], and so on    x 3.564 to 64.620     layout_r15
+   south  M5     160   scan_in[0], scan_out[0], scan_in[1], and so on    x 3.564 to 64.620     layout_r18
                        to scan_out[79]
    =====  =====  ====  ================================================  ====================  ==========
 
@@ -125,7 +123,7 @@ constraints give each port delay a reference pin, the register clock pin
 whose latency lies nearest the tree's mean, found separately at each
 corner. The sign-off command counts its timing the same way, and on ASAP7
 it holds the registers on port paths within 5% of the period or 30 ps of
-the mean. Run signoff_r5 measured a port skew of 15 ps.
+the mean. Run signoff_r6 measured a port skew of 29 ps.
 
 For the chip this means that an input delay of 900 ps on rx_data is the
 time from the clk_rx edge at the block's registers (port edge plus the
@@ -176,23 +174,19 @@ func figures. The check's limits are 380 ps of insertion and 60 ps of skew.
    =============  ======  =========  =========  ===============  ========  ===============  ==========
    Mode           Corner  Port       Tree       Insertion (ps)   Skew      Macros (ps)      Run
    =============  ======  =========  =========  ===============  ========  ===============  ==========
-   func, capture  SS      clk_core   core       265 to 302       36 ps     265 to 276       layout_r16
-   func, capture  FF      clk_core   core       173 to 199       26 ps     173 to 183       layout_r16
-   func, capture  SS      clk_rx     rx         158 to 164       6 ps      none             layout_r15
-   func, capture  FF      clk_rx     rx         100 to 109       9 ps      none             layout_r15
-   shift          SS      clk_shift  core       252 to 302       49 ps     252 to 284       layout_r15
-   shift          SS      clk_shift  rx         278 to 284       6 ps      none             layout_r15
-   shift          FF      clk_shift  core       163 to 200       38 ps     163 to 185       layout_r15
-   shift          FF      clk_shift  rx         184 to 193       9 ps      none             layout_r15
+   func, capture  SS      clk_core   core       265 to 321       55 ps     265 to 295       layout_r18
+   func, capture  FF      clk_core   core       172 to 207       34 ps     177 to 197       layout_r18
+   func, capture  SS      clk_rx     rx         161 to 165       4 ps      none             layout_r18
+   func, capture  FF      clk_rx     rx         104 to 110       6 ps      none             layout_r18
+   shift          SS      clk_shift  core       263 to 318       55 ps     263 to 292       layout_r18
+   shift          SS      clk_shift  rx         274 to 278       4 ps      none             layout_r18
+   shift          FF      clk_shift  core       171 to 206       35 ps     176 to 195       layout_r18
+   shift          FF      clk_shift  rx         182 to 188       6 ps      none             layout_r18
    =============  ======  =========  =========  ===============  ========  ===============  ==========
 
-The record of layout_r16 lists only its clk_core lines. The layout_r15
-rows come from the clock check on that layout, whose trees reached the same
-registers less the eight added by the profile accumulator fix, and must be
-replaced with the clock check's lines of the current layout. Run signoff_r5
-measured, by its own method, a clk_core latency of 289 ps in func mode and
-303 ps in shift mode at SS, a clock skew of 28 ps and a clock slew of
-24.2 ps.
+Run signoff_r6 measured, by its own method, a clk_core latency of 288 ps
+in func mode and 279 ps in shift mode at SS, a clock skew of 46 ps and a
+clock slew of 28.0 ps.
 
 3.3 What the chip balances against
 ----------------------------------
@@ -272,7 +266,7 @@ capture gave exactly two pulses at the functional period, with no runt, in
 Verilator and in the four-state simulator (6 of 6 cases as expected,
 including the expected failure of a one-cycle wait). In the sign-off modes,
 capture launches and captures at the functional periods, so its setup
-slack equals the func figures (+29.9 ps at SS, run signoff_r5).
+slack equals the func figures (+23.2 ps at SS, run signoff_r6).
 
 Paths that cross between clk_core and clk_rx launch in one domain's window
 and are captured in the other's at no fixed distance. Their capture is not
@@ -299,13 +293,14 @@ pattern generator needs. Table 5.1 gives the chains.
    ======  ===========================  ======  ===============  ==========
    Domain  Chains                       Count   Flops a chain    Run
    ======  ===========================  ======  ===============  ==========
-   all     0 to 79                      80      354 to 375       layout_r16
-   core    all but 19, 27, 35 and 46    76      354 or 355       layout_r15
-   rx      19, 27, 35, 46               4       375              layout_r15
+   all     0 to 79                      80      356 to 375       layout_r18
+   core    all but 27, 38, 42 and 47    76      356 or 357       layout_r18
+   rx      27, 38, 42, 47               4       375              layout_r18
    ======  ===========================  ======  ===============  ==========
 
 The scan shift check (``make scan-shift``) shifts every chain of the
-routed netlist and passed on layout_r16 (86 passed, 0 failed). The chain
+routed netlist and passed on layout_r18 in run signoff_r6 (86 passed, 0
+failed). The chain
 limit is 450 flops.
 
 5.2 Modes and shift
@@ -372,14 +367,14 @@ After both resets are high, beats on the first four clk_rx rises may be
 discarded, and the block accepts from the first configuration beat or the
 first beat of a symbol 1 (interface specification, section 3.3). The bench
 runs reset_core and reset_rx, which assert each reset alone at three points
-of a carrier-port, pass in run signoff_r5b. The four-state reset check of
+of a carrier-port, pass in run signoff_r6. The four-state reset check of
 the RTL and the synthesized netlist found no output unknown after the
-release (layout_r16).
+release (run signoff_r6, 13 passed).
 
 7 Power and supply
 ==================
 
-Table 7.1 gives the power and the static drop of run signoff_r5. Power is
+Table 7.1 gives the power and the static drop of run signoff_r6. Power is
 that of the functional mode at the typical corner (0.7 V), on a workload
 simulated on the final netlist at 678 ps, without glitches.
 
@@ -388,18 +383,18 @@ simulated on the final netlist at 678 ps, without glitches.
    ==========================  ===============================  ==========
    Figure                      Value                            Run
    ==========================  ===============================  ==========
-   Power, workload             189.8 mW                         signoff_r5
-   of which macros             121.6 mW (estimate)              signoff_r5
-   of which clock              19.1 mW                          signoff_r5
-   of which leakage            2.25 mW                          signoff_r5
-   Static IR drop, VDD / VSS   2.11% / 2.11% (14.8 mV), limit   signoff_r5
+   Power, workload             189.3 mW                         signoff_r6
+   of which macros             121.6 mW (estimate)              signoff_r6
+   of which clock              17.9 mW                          signoff_r6
+   of which leakage            2.30 mW                          signoff_r6
+   Static IR drop, VDD / VSS   2.13% / 2.13% (14.9 mV), limit   signoff_r6
                                3% (21 mV)
    ==========================  ===============================  ==========
 
 The block's supply pins are its M9 straps, 35 for VDD and 35 for VSS. They
 run north to south over the core (y 2.15 to 258.67 um), 2.0 um wide, with
 one strap of each rail every 6.0 um. VSS straps are centred at x = 4.16 +
-6k um and VDD straps at x = 7.16 + 6k um (layout_r15). Below them the grid
+6k um and VDD straps at x = 7.16 + 6k um (layout_r18). Below them the grid
 steps down through M8 to M5 straps to the M1 and M2 rails (Floorplan,
 power grid and clocking, section 4).
 
@@ -481,13 +476,13 @@ The SRAM macros have typical timing views only (access 218 ps, setup and
 hold 50 ps), which the constraints derate by 10% instead of 5%. Every
 figure that rests on them is an estimate: the setup and hold slacks of the
 macro paths, the macro power and therefore the total power, the static
-drop, and the insertion to the macro clock pins. Beyond that, runs
-signoff_r5 and signoff_r5b left the following unchecked or sampled:
+drop, and the insertion to the macro clock pins. Beyond that, run
+signoff_r6 left the following unchecked or sampled:
 
 - DRC ran on 119 of the 594 windows.
 - LVS traces metal and vias to the cells' pins with no device extracted,
   and the SRAMs are black boxes.
-- 1,652 of the 88,150 compare points of the routed netlist's equivalence
+- 1,615 of the 88,617 compare points of the routed netlist's equivalence
   rest on 20,000 random cycles, scan_out is not compared, and only
   scan_en = 0 is taken.
 - One set of RC rules serves every corner, and glitch power is left out.
@@ -499,25 +494,28 @@ signoff_r5 and signoff_r5b left the following unchecked or sampled:
 The block meets every target of the project's sign-off. These weaknesses
 remain open (Dalhart-SSBM top-level verification, section 5).
 
-- Four mutants of the sign-off draw and one of the control draw survive.
-  Four change no output but are not proved so, and one needs a bin
-  exponent that no run reaches.
-- The noise reading rises for a path late in the delay window, 5 to 7 dB
-  high at 53 to 55 bins after the origin. No run checks such a path
-  against the ideal bounds.
-- The slot search after a walk (about 8 us) and two lanes are not run, and
-  the update distances of the read-modify-write loop need a test at the
-  loop's own ports.
-- The racing walks of the profile_rmw run depend on the cycles at which
-  results meet the walk. A timing change in the layout can move them, and
-  the bench would then pass without racing.
-- Hold at the FF corner has 5.8 ps of margin (run signoff_r5).
+- The sign-off mutant check runs the top-level bench alone, and four
+  mutants of its draw and one of the control draw change no output in any
+  bench run. One of them is proved equivalent, and unit checks catch the
+  other four (``make mutant-tests``). The bin scaler's mutant needs a bin
+  exponent of 42 or 43, which no input at the ports can give.
+- A path late in the delay window reads the noise within the bounds at 20
+  dB SNR. At 25 dB SNR the bit-level model reads one unit above the
+  upper bound at 49 to 51 and 55 bins after the origin, and no check
+  covers that case.
+- The first-path alias guard finds a real early path to within 8 bins when
+  a stronger path lies 128 bins later on the pilot grid. A path beyond the
+  span, whose image falls inside it, is not run.
+- Two lanes are not run.
+- Hold at the FF corner has 9.3 ps of margin, on the RE buffer's macro
+  pins, and the core tree's skew is 55 ps against the limit of 60 ps (run
+  layout_r18). Both rest on the macros' typical views.
 
 9 Views
 =======
 
 The block ``ssbm`` is handed off as the views of the routed layout
-layout_r16, written by the views stage (``make layout-views``) into
+layout_r18, written by the views stage (``make layout-views``) into
 ``build/layout/views``. Table 9.1 lists each view, its file, the tool that
 reads it back at the end of that stage and the run that built it.
 
@@ -526,16 +524,16 @@ reads it back at the end of that stage and the run that built it.
    ===========================  ==============================  ==========================  ===========
    View                         File                            Read back by                Run
    ===========================  ==============================  ==========================  ===========
-   Layout                       ``ssbm.gds``                    KLayout stream reader       layout_r16
-   Abstract                     ``ssbm.lef``                    OpenROAD, after tech LEF    views_r1
-   Netlist with scan            ``ssbm.v``                      OpenSTA, link_design        views_r1
-   Parasitics, per corner       ``ssbm_slow.spef`` and so on    OpenSTA, on the netlist     views_r1
-   Timing model, func           ``ssbm_slow.lib`` and so on     OpenSTA, read_liberty       views_r1
-   Timing model, capture        ``ssbm_capture_slow.lib`` ...   OpenSTA, read_liberty       views_r1
-   Constraints, per mode        ``ssbm_func.sdc``,              OpenSTA, on the netlist     views_r1
+   Layout                       ``ssbm.gds``                    KLayout stream reader       signoff_r6
+   Abstract                     ``ssbm.lef``                    OpenROAD, after tech LEF    signoff_r6
+   Netlist with scan            ``ssbm.v``                      OpenSTA, link_design        signoff_r6
+   Parasitics, per corner       ``ssbm_slow.spef`` and so on    OpenSTA, on the netlist     signoff_r6
+   Timing model, func           ``ssbm_slow.lib`` and so on     OpenSTA, read_liberty       signoff_r6
+   Timing model, capture        ``ssbm_capture_slow.lib`` ...   OpenSTA, read_liberty       signoff_r6
+   Constraints, per mode        ``ssbm_func.sdc``,              OpenSTA, on the netlist     signoff_r6
                                 ``ssbm_shift.sdc``,
                                 ``ssbm_capture.sdc``
-   Scan chains and flop order   ``ssbm_scan_chains.rpt``,       the views check, 80 chains  views_r1
+   Scan chains and flop order   ``ssbm_scan_chains.rpt``,       the views check, 80 chains  signoff_r6
                                 ``ssbm_scan_order.txt``
    ===========================  ==============================  ==========================  ===========
 
@@ -558,13 +556,13 @@ each group of port delays gives the mean, early and late arrival at every
 corner, so at typical and fast the delays move by the difference. Table 9.2
 gives the mean arrivals of the func mode.
 
-.. table:: Table 9.2 Mean clock arrival at the registers, func mode (ps)
+.. table:: Table 9.2 Mean clock arrival at the registers, func mode (ps), layout_r18
 
    =========  ======  =======  ======
    Clock      Slow    Typical  Fast
    =========  ======  =======  ======
-   clk_core   282.1   217.5    182.9
-   clk_rx     165.2   126.1    105.4
+   clk_core   288.4   223.3    188.4
+   clk_rx     167.4   128.6    108.0
    =========  ======  =======  ======
 
 clk_shift reaches no register in the func and capture modes, so its port

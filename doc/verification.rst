@@ -679,10 +679,11 @@ itself, and no run checks that case.
 5.1 Mutants
 -----------
 
-The sign-off draw over all modules catches 26 of 30 (bar 26), with two more
-proved equivalent and one set aside, and the control draw catches 19 of 20
-(bar 14), in run signoff_r5b (commit 6534fd1). The twiddle coefficient's
-last bit (fft_twiddle c_re bit 0) is caught by the clipping-boundary tones
+The sign-off draw over all modules catches 26 of 30 (bar 26) and the
+control draw 19 of 20 (bar 14), in runs signoff_r5b (commit 6534fd1) and
+signoff_r6 (commit bd88b97), with the same five survivors. In signoff_r5b
+two more were proved equivalent and one was set aside. The twiddle
+coefficient's last bit (fft_twiddle c_re bit 0) is caught by the clipping-boundary tones
 of the levels run (section 2.4), and a wrong log fraction in the span scan
 (lane_log16 lead bit 2) by the exact cell of the delay run (section 2.3).
 A phase A that leaves READ while its product pipeline still holds the last
