@@ -35,3 +35,4 @@ layout_r17,2026-12-22,494fccb,views; sign-off slack preview,0.022,0.000,0.0005,6
 mutant_proofs,2026-12-22,68c348a,"unit checks catch 3 survivors (make mutant-tests 3/3), survivor proofs (1 of 2 proved, 1 no answer)",,,,,,,
 layout_r18,2026-12-22,2ee7c42,views; sign-off slack preview,0.023,0.000,0.0093,65,0,127207,37401
 signoff_r6,2026-12-23,bd88b97,whole sign-off with --record (SIGNOFF PASS),0.023,0.000,0.0093,,0,127207,37189
+signoff_r7,2026-12-23,b30c39a,release 1.0: make signoff --release from a clean checkout (SIGNOFF PASS; 17 of 17 steps),0.023,0.000,0.0093,,0,127207,37189
