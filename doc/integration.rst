@@ -14,6 +14,8 @@ clock domains (clk_core at 678 ps and clk_rx at 2034.5 ps), an on-chip
 clock controller (OCC) at the root of each tree, and 80 scan chains shifted
 on clk_shift. It is signed off in three modes (func, shift, capture) at the
 SS, TT and FF corners by run signoff_r6 on the layout of run layout_r18.
+Release 1.0 (commit b30c39a) is signed off by run signoff_r7, with the
+release bars, and its figures equal those of signoff_r6.
 Its function, ports and report format are given in the interface
 specification.
 
