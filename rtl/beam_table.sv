@@ -59,9 +59,14 @@ module beam_table (
   logic [255:0] modify_old;
   logic [255:0] modify_new;
 
+  // Tag bits 13 to 10 are the merge, set-slot, age and clear flags, and an
+  // operation with none of them keeps its word. A clear still reads, since
+  // done_data returns the old word of every operation.
   rmw_loop #(
-    .MACROS    (1),
-    .TAG_WIDTH (30)
+    .MACROS     (1),
+    .TAG_WIDTH  (30),
+    .KEEP_MASK  (30'h3C00),
+    .KEEP_VALUE (30'h0)
   ) u_loop (
     .clk            (clk),
     .reset          (reset),

@@ -115,10 +115,15 @@ module profile_accum
   logic [255:0] modify_old;
   logic [255:0] modify_new;
 
+  // A clear does not use the old word, and a read keeps it
   rmw_loop #(
-    .MACROS    (4),
-    .TAG_WIDTH (2),
-    .IDLE_ZERO (1'b1)
+    .MACROS        (4),
+    .TAG_WIDTH     (2),
+    .IDLE_ZERO     (1'b1),
+    .NO_READ_MASK  (2'b11),
+    .NO_READ_VALUE (OPERATION_CLEAR),
+    .KEEP_MASK     (2'b11),
+    .KEEP_VALUE    (OPERATION_READ)
   ) u_loop (
     .clk            (clk),
     .reset          (reset),

@@ -2,9 +2,15 @@
 // rmw_loop.sv : read-modify-write loop over single-port 256x256 SRAMs
 // ============================================================================
 module rmw_loop #(
-  parameter int MACROS    = 4,
-  parameter int TAG_WIDTH = 8,
-  parameter bit IDLE_ZERO = 1'b0
+  parameter int                   MACROS        = 4,
+  parameter int                   TAG_WIDTH     = 8,
+  parameter bit                   IDLE_ZERO     = 1'b0,
+  // Operations whose tag matches under the mask: NO_READ ones do not use the
+  // old word, KEEP ones leave it unchanged. The defaults match no tag.
+  parameter logic [TAG_WIDTH-1:0] NO_READ_MASK  = '0,
+  parameter logic [TAG_WIDTH-1:0] NO_READ_VALUE = '1,
+  parameter logic [TAG_WIDTH-1:0] KEEP_MASK     = '0,
+  parameter logic [TAG_WIDTH-1:0] KEEP_VALUE    = '1
 ) (
   input  logic                 clk,
   input  logic                 reset,
@@ -130,21 +136,33 @@ module rmw_loop #(
   logic [MACROS-1:0]        ram_write;
   logic [MACROS-1:0][7:0]   ram_address;
   logic [MACROS-1:0][255:0] ram_data;
+  logic                     issue_reads;
+  logic                     modify_writes;
+
+  // An operation that does not use its old word does not read it, and one
+  // that leaves the word unchanged does not write it back (the bypass still
+  // forwards it). macro_blocked is as before, so the ports keep their timing.
+  assign issue_reads   = (issue_tag & NO_READ_MASK) != NO_READ_VALUE;
+  assign modify_writes = (modify_tag & KEEP_MASK) != KEEP_VALUE;
 
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
     logic write_back;
     logic read_request;
+    logic write_word;
+    logic read_word;
 
     assign write_back   = modify_valid && modify_macro == 2'(m);
     assign read_request = issue_valid && issue_macro == 2'(m);
+    assign write_word   = write_back && modify_writes;
+    assign read_word    = read_request && issue_reads;
 
     always_ff @(posedge clk) begin
       if (reset) begin
         ram_enable[m] <= 1'b0;
         ram_write[m]  <= 1'b0;
       end else begin
-        ram_enable[m] <= sweeping || write_back || read_request;
-        ram_write[m]  <= sweeping || write_back;
+        ram_enable[m] <= sweeping || write_word || read_word;
+        ram_write[m]  <= sweeping || write_word;
       end
     end
 
