@@ -1,5 +1,5 @@
 // ============================================================================
-// ram_1p_256x256.sv : single-port 256x256 SRAM, registered read
+// ram_1p_256x256.sv : single-port 256x256 SRAM, gated clock, registered read
 // ============================================================================
 module ram_1p_256x256 (
   input  logic         clk,
@@ -11,9 +11,20 @@ module ram_1p_256x256 (
 );
 
   logic [255:0] macro_rdata;
+  logic         macro_clk;
+
+  // The macro's timing view charges its energy on every clock edge, whatever
+  // the enable, so its clock runs only in cycles with an access. The macro
+  // is on no scan chain, so the gate's test enable is tied off.
+  clock_gate u_gate (
+    .clk     (clk),
+    .enable  (enable),
+    .scan_en (1'b0),
+    .gclk    (macro_clk)
+  );
 
   fakeram7_256x256 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (wr_en),
     .addr_in (addr),
