@@ -24,10 +24,11 @@ read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef [list $lef_dir/fakeram7_256x256.lef $lef_dir/fakeregfile_128x64.lef $lef_dir/fakeregfile_64x64.lef]
 flow_source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
-# DFFHQx4 and DFFLQx4 have no scan twin. Scan flops and clock gates come
-# only from the layout's scan swap and the RTL. The platform's small-drive
-# cells stay barred as in the router's repair.
-set_dont_use {DFFHQx4_ASAP7_75t_L DFFLQx4_ASAP7_75t_L SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+# DFFHQx4 and DFFLQx4 have no scan twin. Scan flops come only from the
+# layout's scan swap, and clock gates from the RTL and the gating below,
+# which takes ICGx1 alone. The platform's small-drive cells stay barred as
+# in the router's repair.
+set_dont_use {DFFHQx4_ASAP7_75t_L DFFLQx4_ASAP7_75t_L SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -69,6 +70,11 @@ read_sdc -read_dir /opt/signoff sdc/ssbm_flow.sdc
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
+
+# Banks of eight or more register bits that share an enable get a clock
+# gate in place of a feedback multiplexer on each bit. The gates take
+# scan_en on their test enable, as the RTL's own gates do.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
 
 synthesize -effort high -stages $out_dir/stages
 
