@@ -72,8 +72,8 @@ read_sdc -read_dir /opt/signoff sdc/ssbm_flow.sdc
 # ----------------------------------------------------------------------------
 
 # Banks of eight or more register bits that share an enable get a clock
-# gate in place of a feedback multiplexer on each bit. The gates take
-# scan_en on their test enable, as the RTL's own gates do.
+# gate in place of a feedback multiplexer on each bit. Their test enable
+# comes tied low, and the layout's scan swap connects it to scan_en.
 set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
 
 synthesize -effort high -stages $out_dir/stages
