@@ -183,7 +183,7 @@ module beam_tracker
   logic               assign_now;
   logic [6:0]         assign_target_now;
   logic               noise_now;
-  logic [127:0]       entry_write;
+  logic [127:0]       entry_write_n;
   logic [7:0][10:0]   entry_owner;
   logic [7:0][9:0]    entry_noise;
 
@@ -213,25 +213,27 @@ module beam_tracker
     end
   end
 
+  // Owner and noise are stored inverted. They take the inverted outputs of
+  // the write data, and the read port takes theirs.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic        entry_clock;
-    logic [10:0] owner;
-    logic [9:0]  noise;
+    logic [10:0] owner_n;
+    logic [9:0]  noise_n;
 
     clock_gate u_gate (
       .clk     (clk),
-      .enable  (entry_write[slot]),
+      .enable  (~entry_write_n[slot]),
       .scan_en (scan_en),
       .gclk    (entry_clock)
     );
 
     always_ff @(posedge entry_clock) begin
-      owner <= entry_owner[slot / 16];
-      noise <= entry_noise[slot / 16];
+      owner_n <= ~entry_owner[slot / 16];
+      noise_n <= ~entry_noise[slot / 16];
     end
 
-    assign slot_owner[slot]      = owner;
-    assign slot_last_noise[slot] = noise;
+    assign slot_owner[slot]      = ~owner_n;
+    assign slot_last_noise[slot] = ~noise_n;
   end
 
   // One read port, shared by the two engines, the result engine first. An
@@ -444,6 +446,7 @@ module beam_tracker
   logic [31:0]      earliest_valid;
   logic [31:0][8:0] earliest;
   logic [31:0][7:0] period_origin;
+  logic [31:0][7:0] cell_origin_n;
   logic             earliest_write;
   logic [4:0]       earliest_cell;
   logic [8:0]       earliest_value;
@@ -480,22 +483,26 @@ module beam_tracker
       end
     end
 
+    // Stored inverted, so that the copy into period_origin and the port take
+    // the flops' inverted outputs
     always_ff @(posedge clk) begin
       if (reset) begin
-        cell_origin[c]    <= 8'd0;
+        cell_origin_n[c]  <= 8'hFF;
         earliest_valid[c] <= 1'b0;
       end else if (cell_changed[c]) begin
-        cell_origin[c]    <= 8'd0;
+        cell_origin_n[c]  <= 8'hFF;
         earliest_valid[c] <= 1'b0;
       end else if (origin_move) begin
         if (earliest_valid[c]) begin
-          cell_origin[c] <= moved;
+          cell_origin_n[c] <= ~moved;
         end
         earliest_valid[c] <= hit;
       end else if (hit) begin
         earliest_valid[c] <= 1'b1;
       end
     end
+
+    assign cell_origin[c] = ~cell_origin_n[c];
 
     always_ff @(posedge period_clock) begin
       period_origin[c] <= cell_origin[c];
@@ -1173,14 +1180,15 @@ module beam_tracker
   // Owner and noise are written through one port, a cycle after the one-hot
   // select is registered. An owner change waits while a result is between
   // its lookup and its noise write, so the two never meet and a noise write
-  // never restores an old owner.
+  // never restores an old owner. The select is stored inverted, so that the
+  // flops' inverted outputs drive the gates' enables.
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (reset) begin
-        entry_write[slot] <= 1'b0;
+        entry_write_n[slot] <= 1'b1;
       end else begin
-        entry_write[slot] <= (assign_now && assign_target_now == 7'(slot))
-                          || (noise_now && result_entry[6:0] == 7'(slot));
+        entry_write_n[slot] <= !((assign_now && assign_target_now == 7'(slot))
+                                 || (noise_now && result_entry[6:0] == 7'(slot)));
       end
     end
   end
@@ -1231,7 +1239,7 @@ module beam_tracker
   // four cycles after the grant at the earliest.
   for (genvar staged = 0; staged < 8; staged++) begin : g_staging
     logic        staging_clock;
-    logic [31:0] bin_value;
+    logic [31:0] bin_value_n;
 
     clock_gate u_gate (
       .clk     (clk),
@@ -1240,11 +1248,13 @@ module beam_tracker
       .gclk    (staging_clock)
     );
 
+    // Stored inverted. The flops take the scaler's inverted outputs and give
+    // the true operand.
     always_ff @(posedge staging_clock) begin
-      bin_value <= scaled_value;
+      bin_value_n <= ~scaled_value;
     end
 
-    assign staging[32*staged +: 32] = bin_value;
+    assign staging[32*staged +: 32] = ~bin_value_n;
   end
 
   assign result_add_request = result_state == RESULT_ADD && !scaler_busy && !scaled_valid;

@@ -145,7 +145,14 @@ module config_regs
   // Active set, taken at a carrier-port boundary
   // --------------------------------------------------------------------------
 
-  logic [31:0] cell_differs;
+  logic [31:0]      cell_differs;
+  logic [31:0]      cell_en_n;
+  logic [31:0][9:0] cell_nid_n;
+
+  // Cell enables and IDs are stored inverted, and the flops' inverted outputs
+  // give the true values to their many readers
+  assign cell_en  = ~cell_en_n;
+  assign cell_nid = ~cell_nid_n;
 
   for (genvar index = 0; index < 32; index++) begin : g_differs
     assign cell_differs[index] = (shadow_en[index] != cell_en[index]) | (shadow_nid[index] != cell_nid[index]);
@@ -153,8 +160,8 @@ module config_regs
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
-      cell_en         <= '0;
-      cell_nid        <= '0;
+      cell_en_n       <= '1;
+      cell_nid_n      <= '1;
       cell_changed    <= '0;
       det_threshold   <= 10'd64;
       confirm_count   <= 4'd2;
@@ -166,8 +173,8 @@ module config_regs
     end else begin
       cell_changed <= apply ? cell_differs : '0;
       if (apply) begin
-        cell_en         <= shadow_en;
-        cell_nid        <= shadow_nid;
+        cell_en_n       <= ~shadow_en;
+        cell_nid_n      <= ~shadow_nid;
         det_threshold   <= shadow_det_threshold;
         confirm_count   <= shadow_confirm_count;
         filter_shift    <= shadow_filter_shift;

@@ -144,11 +144,14 @@ module fft_bf_mem #(
     end
   end
 
+  // Stages alternate in polarity, so that each flop takes the inverted output
+  // of the one before it. The middle address and the first and last samples
+  // are stored inverted.
   always_ff @(posedge clk) begin
     p_rotate <= {p_rotate[1:0], rotate};
-    p_addr   <= {p_addr[1:0], addr};
-    p_x_re   <= {p_x_re[1:0], in_re};
-    p_x_im   <= {p_x_im[1:0], in_im};
+    p_addr   <= {~p_addr[1:0], addr};
+    p_x_re   <= ~{p_x_re[1:0], in_re};
+    p_x_im   <= ~{p_x_im[1:0], in_im};
   end
 
   // --------------------------------------------------------------------------
@@ -157,7 +160,9 @@ module fft_bf_mem #(
 
   logic                  wr_en;
   logic [AW-1:0]         wr_addr;
+  logic [AW-1:0]         wr_addr_n;
   logic [63:0]           wr_data;
+  logic [63:0]           wr_data_n;
   logic [63:0]           rd_data;
   logic signed [WIDTH:0] y_re;
   logic signed [WIDTH:0] y_im;
@@ -207,8 +212,8 @@ module fft_bf_mem #(
   logic signed [WIDTH:0]   next_re;
   logic signed [WIDTH:0]   next_im;
 
-  assign x_re    = p_x_re[2];
-  assign x_im    = p_x_im[2];
+  assign x_re    = ~p_x_re[2];
+  assign x_im    = ~p_x_im[2];
   assign rot     = p_rotate[2];
   assign op_re   = rot ? (WIDTH+1)'(x_im) : (WIDTH+1)'(x_re);
   assign op_im   = rot ? (WIDTH+1)'(x_re) : (WIDTH+1)'(x_im);
@@ -228,9 +233,13 @@ module fft_bf_mem #(
   end
 
   always_ff @(posedge clk) begin
-    wr_addr <= p_addr[2];
-    wr_data <= {{PAD{1'b0}}, next_im, next_re};
+    wr_addr_n <= ~p_addr[2];
+    wr_data_n <= ~{{PAD{1'b0}}, next_im, next_re};
   end
+
+  // Stored inverted, so that the macro takes the flops' inverted outputs
+  assign wr_addr = ~wr_addr_n;
+  assign wr_data = ~wr_data_n;
 
   // --------------------------------------------------------------------------
   // Output

@@ -172,6 +172,7 @@ module ingress_parser
   logic        stage_sof;
   logic [1:0]  stage_symbol;
   logic [63:0] stage_data;
+  logic [63:0] stage_data_n;
   cp_hdr_t     stage_hdr;
 
   always_ff @(posedge clk) begin
@@ -188,12 +189,15 @@ module ingress_parser
     if (word_valid) begin
       stage_sof    <= word_sym_start;
       stage_symbol <= word_symbol;
-      stage_data   <= word_data;
+      stage_data_n <= ~word_data;
       stage_hdr    <= word_hdr;
     end
   end
 
-  assign cfg_data = stage_data;
+  // Stored inverted. The flops take the FIFO word's inverted outputs and give
+  // the true data to the samples and the configuration.
+  assign stage_data = ~stage_data_n;
+  assign cfg_data   = stage_data;
 
   // --------------------------------------------------------------------------
   // Abort, boundary and start

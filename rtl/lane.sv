@@ -143,6 +143,7 @@ module lane
   logic signed [11:0] feed_q;
   logic               feed_first;
   lane_result_t       b_header;
+  lane_result_t       b_header_n;
   logic [2:0][4:0]    a_shift;
 
   assign a_shift = {a_job.shift3, a_job.shift2, a_job.shift1};
@@ -174,18 +175,22 @@ module lane
     .b_done_half   (b_done_half)
   );
 
+  // Stored inverted. The flops take phase A's inverted outputs, and the job
+  // table's entries take theirs.
   always_ff @(posedge clk) begin
     if (a_take_job) begin
-      b_header            <= '0;
-      b_header.hdr        <= a_job.hdr;
-      b_header.cell_index <= a_job.cell_index;
-      b_header.n_id       <= a_job.n_id;
-      b_header.origin     <= a_job.origin;
-      b_header.hyp        <= a_hyp;
-      b_header.metric     <= a_metric;
-      b_header.delay_est  <= a_delay;
+      b_header_n            <= '1;
+      b_header_n.hdr        <= ~a_job.hdr;
+      b_header_n.cell_index <= ~a_job.cell_index;
+      b_header_n.n_id       <= ~a_job.n_id;
+      b_header_n.origin     <= ~a_job.origin;
+      b_header_n.hyp        <= ~a_hyp;
+      b_header_n.metric     <= ~a_metric;
+      b_header_n.delay_est  <= ~a_delay;
     end
   end
+
+  assign b_header = ~b_header_n;
 
   // --------------------------------------------------------------------------
   // Job start and frame slots

@@ -307,6 +307,11 @@ module lane_phase_a
     end
   end
 
+  // Bit pairs 2-3, 6-7 and so on of each x2 word are stored inverted. A
+  // shift moves a bit two places, between pairs of opposite polarity, so
+  // every flop takes the inverted output of its source.
+  localparam logic [30:0] X2_INVERTED = 31'h4CCC_CCCC;
+
   for (genvar h = 0; h < 8; h++) begin : g_x2
     clock_gate u_gate (
       .clk     (clk),
@@ -319,13 +324,13 @@ module lane_phase_a
 
     always_ff @(posedge x2_clk[h]) begin
       if (state == INIT) begin
-        word <= seed_state;
+        word <= seed_state ^ X2_INVERTED;
       end else begin
-        word <= x2_step2(word);
+        word <= x2_step2(word ^ X2_INVERTED) ^ X2_INVERTED;
       end
     end
 
-    assign x2_state[h] = word;
+    assign x2_state[h] = word ^ X2_INVERTED;
   end
 
   // u = r(m-1) conj(r(m)): 0 is +1, 1 is -1, 2 is +j, 3 is -j

@@ -453,6 +453,7 @@ module lane_phase_c
   logic        store_wr_en;
   logic [6:0]  store_wr_addr;
   logic [63:0] store_wr_data;
+  logic [63:0] store_wr_data_n;
   logic        store_rd_en;
   logic [6:0]  store_rd_addr;
   logic [63:0] store_rd_data;
@@ -504,9 +505,12 @@ module lane_phase_c
   end
 
   always_ff @(posedge clk) begin
-    store_wr_addr <= {bank_3, u_3[8:4]};
-    store_wr_data <= {float_3, span_stage};
+    store_wr_addr   <= {bank_3, u_3[8:4]};
+    store_wr_data_n <= ~{float_3, span_stage};
   end
+
+  // Stored inverted, so that the macro takes the flops' inverted outputs
+  assign store_wr_data = ~store_wr_data_n;
 
   ram_2p_128x64 u_span_store (
     .clk     (clk),

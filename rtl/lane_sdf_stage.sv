@@ -214,20 +214,23 @@ module lane_sdf_stage #(
 
   end else begin : g_flops
 
+    // Even taps hold the sample inverted and odd taps hold it true. Every
+    // flop then takes the inverted output of the one before it, and the last
+    // tap, which is even, gives the true sample.
     logic signed [WOUT-1:0] line_i [SPAN - 1];
     logic signed [WOUT-1:0] line_q [SPAN - 1];
 
     always_ff @(posedge clk) begin
-      line_i[0] <= fb_i;
-      line_q[0] <= fb_q;
+      line_i[0] <= ~fb_i;
+      line_q[0] <= ~fb_q;
       for (int i = 1; i < SPAN - 1; i++) begin
-        line_i[i] <= line_i[i - 1];
-        line_q[i] <= line_q[i - 1];
+        line_i[i] <= ~line_i[i - 1];
+        line_q[i] <= ~line_q[i - 1];
       end
     end
 
-    assign d_i = line_i[SPAN - 2];
-    assign d_q = line_q[SPAN - 2];
+    assign d_i = ~line_i[SPAN - 2];
+    assign d_q = ~line_q[SPAN - 2];
 
   end
 

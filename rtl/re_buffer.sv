@@ -230,6 +230,8 @@ module re_buffer
   logic [6:0]  wr_addr;
   logic [63:0] wr_data;
   logic [63:0] wr_mask;
+  logic [63:0] wr_data_n;
+  logic [63:0] wr_mask_n;
   logic        wr_take;
   logic        wr_half;
 
@@ -245,10 +247,14 @@ module re_buffer
   end
 
   always_ff @(posedge clk) begin
-    wr_addr <= {wr_half, re_wr_word};
-    wr_data <= {4{re_wr_data}};
-    wr_mask <= 64'hFFFF << (16 * re_wr_lane);
+    wr_addr   <= {wr_half, re_wr_word};
+    wr_data_n <= ~{4{re_wr_data}};
+    wr_mask_n <= ~(64'hFFFF << (16 * re_wr_lane));
   end
+
+  // Stored inverted, so that the macros take the flops' inverted outputs
+  assign wr_data = ~wr_data_n;
+  assign wr_mask = ~wr_mask_n;
 
   // --------------------------------------------------------------------------
   // Read ports, round robin over the lanes on each macro

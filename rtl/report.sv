@@ -176,7 +176,7 @@ module report
   // Moments
   // --------------------------------------------------------------------------
 
-  slot_info_t  moment_info;
+  slot_info_t  moment_info_n;
   logic        moment_valid;
   logic        moment_ready;
   logic [37:0] m0;
@@ -184,9 +184,11 @@ module report
   logic [48:0] m2;
   logic [6:0]  counted;
 
+  // Stored inverted, between the true walk and arithmetic copies, so that
+  // each copy takes the inverted outputs of the one before it
   always_ff @(posedge clk) begin
     if (walk_state == WALK_HOLD && moments_idle) begin
-      moment_info <= walk_info;
+      moment_info_n <= ~walk_info;
     end
   end
 
@@ -230,7 +232,7 @@ module report
 
   always_ff @(posedge clk) begin
     if (moment_ready) begin
-      arith_info    <= moment_info;
+      arith_info    <= ~moment_info_n;
       arith_counted <= counted;
       arith_empty   <= m0 == 38'd0;
     end
@@ -254,8 +256,8 @@ module report
   // Beat assembly
   // --------------------------------------------------------------------------
 
-  logic [63:0] beat_a;
-  logic [63:0] beat_b;
+  logic [63:0] beat_a_n;
+  logic [63:0] beat_b_n;
   logic        beat_b_next;
   logic [29:0] mean_delay;
   logic [8:0]  origin_offset;
@@ -270,18 +272,20 @@ module report
     end
   end
 
+  // Both beats are stored inverted. They take the inverted outputs of the
+  // arithmetic copy and give true words to the output register.
   always_ff @(posedge clk) begin
     if (arith_ready) begin
-      beat_a <= {2'd2,
-                 arith_info.slot,
-                 arith_info.beam,
-                 arith_info.nid,
-                 arith_info.rsrp,
-                 arith_info.noise,
-                 arith_counted,
-                 6'd0,
-                 arith_empty};
-      beat_b <= {2'd3, mean_delay, 10'd0, spread};
+      beat_a_n <= ~{2'd2,
+                    arith_info.slot,
+                    arith_info.beam,
+                    arith_info.nid,
+                    arith_info.rsrp,
+                    arith_info.noise,
+                    arith_counted,
+                    6'd0,
+                    arith_empty};
+      beat_b_n <= ~{2'd3, mean_delay, 10'd0, spread};
     end
   end
 
@@ -387,9 +391,9 @@ module report
       if (status_pending) begin
         rpt_tdata <= {2'd1, status_received, status_dropped, status_profiles, status_saturated};
       end else if (beam_pending && beat_b_next) begin
-        rpt_tdata <= beat_b;
+        rpt_tdata <= ~beat_b_n;
       end else if (beam_pending) begin
-        rpt_tdata <= beat_a;
+        rpt_tdata <= ~beat_a_n;
       end
     end
   end

@@ -134,10 +134,15 @@ module rx_ingress
     end
   end
 
-  // FIFO word
+  // FIFO word, stored inverted. The flops take the input registers' inverted
+  // outputs and give the true word to the FIFO.
+  logic [79:0] fifo_wr_data_n;
+
   always_ff @(posedge clk) begin
-    fifo_wr_data <= {trunc_pending | lost, 2'b00, in_tag[12:0], in_data};
+    fifo_wr_data_n <= ~{trunc_pending | lost, 2'b00, in_tag[12:0], in_data};
   end
+
+  assign fifo_wr_data = ~fifo_wr_data_n;
 
   // --------------------------------------------------------------------------
   // Status counters
