@@ -10,7 +10,7 @@ import sys
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 MACRO_OUTPUTS = ("rd_out", "rdata_out")
-INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]\.]*)\s*\(\s*$")
+INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]\.]*)\s*\((.*)$")
 CONNECTION = re.compile(r"\.([A-Za-z_][A-Za-z0-9_]*)\s*\(\s*(.*?)\s*\)\s*,?\s*$")
 
 
@@ -60,14 +60,24 @@ def read_netlist(path):
                 match = INSTANCE.match(line)
                 if match and match.group(1) not in ("module", "wire", "input", "output", "assign"):
                     current = (match.group(2), match.group(1), {})
-                continue
+                    # A netlist may open the first connection on the same line
+                    stripped = match.group(3).strip()
+                    if not stripped:
+                        continue
+                else:
+                    continue
             if stripped.startswith(");"):
                 cells[current[0]] = (current[1], current[2])
                 current = None
                 continue
-            match = CONNECTION.search(stripped)
-            if match:
-                current[2][match.group(1)] = bits(match.group(2))
+            for piece in re.findall(r"\.[A-Za-z_][A-Za-z0-9_]*\s*\([^()]*\)", stripped):
+                match = CONNECTION.search(piece)
+                if match:
+                    current[2][match.group(1)] = bits(match.group(2))
+            if stripped.endswith(");"):
+                cells[current[0]] = (current[1], current[2])
+                current = None
+            continue
     return cells, ports
 
 
