@@ -82,3 +82,4 @@ foreach net_name {VDD VSS} shift [list $quarter [expr { -$quarter }]] {
 }
 close $toml
 close $pads
+set ::ssbm_place_spares 1; source $::env(FLOW_DIR)/spare_cells.tcl

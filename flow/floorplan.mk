@@ -2,13 +2,11 @@
 # floorplan.mk : floorplan, macros, taps and power grid settings
 # ============================================================================
 
-# Cells and macros over the core at the start, scan flops counted. The
-# core is that of the frozen RTL at 66%, so that the die stays within its
-# limit of 56,100 um2 (214.92 x 260.82 um with the margin).
+# Cells, spare cells and macros over the core at the start, scan flops
+# counted. The core's height is that of the west macro column and its width
+# follows from the netlist's area.
 export SSBM_START_UTIL     = 0.66
 export SSBM_UTIL_TOLERANCE = 0.005
-export SSBM_CORE_WIDTH     = 210.60
-export SSBM_CORE_HEIGHT    = 256.50
 export SSBM_ASPECT_MIN   = 1.0
 export SSBM_ASPECT_MAX   = 1.5
 export SSBM_CORE_MARGIN  = 2.16

@@ -51,14 +51,6 @@ foreach inst [ssbm_scan_candidates $block] {
   set scan_delta [expr { $scan_delta + [master_area $scan_master] - [master_area [$inst getMaster]] }]
 }
 
-# The outline is fixed at that of the frozen RTL's floorplan, which the
-# limits bound as a die area. Later netlists are placed in it, and their
-# starting utilization is checked against the target.
-set core_w    $::env(SSBM_CORE_WIDTH)
-set core_h    $::env(SSBM_CORE_HEIGHT)
-set util      [expr { ($cell_area + $scan_delta + $macro_area) / ($core_w * $core_h) }]
-set aspect    [expr { $core_h / $core_w }]
-
 # Grid and the west column of three 256x256 macros
 set ram       [$db findMaster fakeram7_256x256]
 set ram_h     [expr { double([$ram getHeight]) / $dbu }]
@@ -73,8 +65,26 @@ set row_h     [expr { double([$site getHeight]) / $dbu }]
 set site_w    [expr { double([$site getWidth]) / $dbu }]
 set stack_h   [expr { 3 * $ram_h + 2 * $gap }]
 
-puts [format "Floorplan: cells %.1f um2 (scan %.1f), macros %.1f um2" \
-  [expr { $cell_area + $scan_delta }] $scan_delta $macro_area]
+# The core is as high as the west column of 256x256 macros, rounded up to
+# whole rows, and as wide as the starting utilization then needs, in whole
+# sites. Spare cells join the cell area, and their count follows the core,
+# so the width is settled in a few rounds.
+source $::env(FLOW_DIR)/spare_cells.tcl
+set target   $::env(SSBM_START_UTIL)
+set core_h   [expr { ceil($stack_h / $row_h - 1e-6) * $row_h }]
+set core_w   [expr { ($cell_area + $scan_delta + $macro_area) / $target / $core_h }]
+set spare_area 0.0
+for { set round 0 } { $round < 4 } { incr round } {
+  set spare_area [ssbm_spare_area $core_w $core_h]
+  set needed [expr { ($cell_area + $scan_delta + $spare_area + $macro_area) / $target / $core_h }]
+  set core_w [expr { ceil($needed / $site_w - 1e-6) * $site_w }]
+}
+set spare_area [ssbm_spare_area $core_w $core_h]
+set util   [expr { ($cell_area + $scan_delta + $spare_area + $macro_area) / ($core_w * $core_h) }]
+set aspect [expr { $core_h / $core_w }]
+
+puts [format "Floorplan: cells %.1f um2 (scan %.1f, spares %.1f), macros %.1f um2" \
+  [expr { $cell_area + $scan_delta + $spare_area }] $scan_delta $spare_area $macro_area]
 puts [format "Floorplan: core %.2f x %.2f um at %.2f%%, aspect %.3f" \
   $core_w $core_h [expr { 100 * $util }] $aspect]
 

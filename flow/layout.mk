@@ -38,7 +38,7 @@ LAYOUT_COMMON_INPUTS = flow/config.mk flow/wire_rc.tcl flow/common.tcl tools/lay
 
 LAYOUT_FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_COMMON_INPUTS) \
   flow/floorplan.mk flow/floorplan_pre.tcl flow/floorplan_plan.tcl flow/pins.tcl flow/scan_swap.tcl \
-  flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/bumps.tcl
+  flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/bumps.tcl flow/spare_cells.tcl
 LAYOUT_PLACE_INPUTS = $(LAYOUT_STAMPS)/floorplan flow/place.mk flow/global_place_post.tcl \
   flow/scan_stitch.tcl
 LAYOUT_CTS_INPUTS   = $(LAYOUT_STAMPS)/place flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl \
