@@ -55,6 +55,20 @@ proc ssbm_clock_source { iterm } {
   return none
 }
 
+# A clock gate whose gated clock reaches macro pins and nothing else
+proc ssbm_macro_gate { gate } {
+  set net [[$gate findITerm GCLK] getNet]
+  if { $net == "NULL" } {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] != "BLOCK" } {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Cells that the RTL instantiates from the kit
 proc ssbm_is_kit_cell { inst } {
   set master [[$inst getMaster] getName]

@@ -58,10 +58,14 @@ export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER     = M7
 
 # Hold into the SRAM input pins at the fast corner came to +0.5 ps in
-# sign-off with a margin of 10 ps (run layout_r17), so repair keeps 15
+# sign-off with a margin of 10 ps (run layout_r17), so those pins keep 15.
+# Register paths are repaired to 5 ps, and the routed database's ECO takes
+# any endpoint that routing leaves below that.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 15
+export HOLD_SLACK_MARGIN  = 5
 export TNS_END_PERCENT    = 100
+export SSBM_CLOCK_HOLD_UNCERTAINTY_PS = 8
+export SSBM_MACRO_HOLD_MARGIN_PS      = 10
 
 # ----------------------------------------------------------------------------
 # Stages

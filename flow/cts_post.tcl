@@ -149,20 +149,27 @@ proc mean_latency { pins root } {
   return [expr { $sum / [llength $pins] }]
 }
 
-# Groups as {name source x y pins}
+# Groups as {name source x y pins timed}, where the timed pins are those
+# whose arrival counts: the macro's own pins behind a macro's clock gate
 set groups {}
 set flops  {}
 foreach entry $::ssbm_early_pins {
-  lassign $entry iterm source
+  lassign $entry iterm source timed
   set inst [$iterm getInst]
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    lassign [location $iterm] x y
+    lappend groups [list [$inst getName] $source [expr { $x + $dbu }] $y [list $iterm] $timed]
+    continue
+  }
   if { [[$inst getMaster] getType] != "BLOCK" } {
-    lappend flops [concat $entry [location $iterm]]
+    lappend flops [concat [lrange $entry 0 1] [location $iterm]]
     continue
   }
   set index [lsearch -exact -index 0 $groups [$inst getName]]
   if { $index >= 0 } {
     set group [lindex $groups $index]
     lset groups $index 4 [concat [lindex $group 4] [list $iterm]]
+    lset groups $index 5 [concat [lindex $group 5] [list $iterm]]
     continue
   }
 
@@ -176,7 +183,7 @@ foreach entry $::ssbm_early_pins {
   } else {
     set x [expr { [$outline xMax] + $dbu }]
   }
-  lappend groups [list [$inst getName] $source $x $y [list $iterm]]
+  lappend groups [list [$inst getName] $source $x $y [list $iterm] [list $iterm]]
 }
 
 # Report flops in strips of the group size, by position
@@ -186,47 +193,77 @@ for { set first 0 } { $first < [llength $flops] } { incr first $size } {
   set members [lrange $flops $first [expr { $first + $size - 1 }]]
   set x [expr { round([::tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members])) }]
   set y [expr { round([::tcl::mathop::+ {*}[lmap member $members {lindex $member 3}]] / double([llength $members])) }]
-  lappend groups [list "report_outputs_[expr { $first / $size }]" [lindex $members 0 1] $x $y \
-    [lmap member $members {lindex $member 0}]]
+  set pins [lmap member $members {lindex $member 0}]
+  lappend groups [list "report_outputs_[expr { $first / $size }]" [lindex $members 0 1] $x $y $pins $pins]
 }
 
 set hung {}
+set timed_pins {}
 foreach group $groups {
-  lassign $group name source x y pins
+  lassign $group name source x y pins timed
   lassign [dict get $trees $source] root taps mean sample
   regsub -all {[^A-Za-z0-9]+} [string map {\\ ""} $name] _ name
-  set buffer [odb::dbInst_create $block $master "${name}_early_clock_buffer"]
-  set net    [odb::dbNet_create $block "${name}_early_clock"]
-  $net setSigType CLOCK
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm Y] connect $net
+  foreach pin $timed {
+    lappend timed_pins $pin
+  }
+
+  # A macro's clock gate already drives the macro's pin, so it hangs on the
+  # tap itself, and it may reach twice as far for a tap early enough to
+  # cover its own delay
+  set first_master [[[[lindex $pins 0] getInst] getMaster] getName]
+  set gate [expr { [llength $pins] == 1 && [string match ICG* $first_master] }]
+  if { $gate } {
+    set input [lindex $pins 0]
+    set group_reach [expr { 2 * $reach }]
+    set group_target [expr { ($::env(SSBM_GATE_EARLY_MIN_PS) + $::env(SSBM_GATE_EARLY_MAX_PS)) / 2.0 }]
+  } else {
+    set buffer [odb::dbInst_create $block $master "${name}_early_clock_buffer"]
+    set net    [odb::dbNet_create $block "${name}_early_clock"]
+    $net setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins {
+      $pin connect $net
+    }
+    set input [$buffer findITerm A]
+    set group_reach $reach
+    set group_target $target
+  }
   foreach pin $pins {
-    $pin connect $net
     lappend hung $pin
   }
 
-  set input [$buffer findITerm A]
+  set input_inst [$input getInst]
+  set kept [$input_inst isDoNotTouch]
+  $input_inst setDoNotTouch 0
   set best ""
   set best_miss 1e30
+  set tried {}
   # Each try is timed against every fiftieth register, since the taps'
   # added loads move the registers too
+  set saved_reach $reach
+  set reach $group_reach
   foreach tap [candidate_taps $taps $mean $x $y $tries] {
     $input connect $tap
     estimate_parasitics -placement
-    set ahead [expr { [mean_latency $sample $root] - [mean_latency $pins $root] }]
-    set miss [expr { abs($ahead - $target) }]
+    set ahead [expr { [mean_latency $sample $root] - [mean_latency $timed $root] }]
+    lappend tried [format %.1f $ahead]
+    set miss [expr { abs($ahead - $group_target) }]
     if { $miss < $best_miss } {
       set best_miss $miss
       set best $tap
     }
     $input disconnect
   }
+  set reach $saved_reach
   if { $best == "" } {
-    error "Clock: no free tap within $reach um runs $early_min ps or more ahead for $name."
+    error "Clock: no free tap within $group_reach um runs $early_min ps or more ahead for $name."
   }
   $input connect $best
+  $input_inst setDoNotTouch $kept
   lappend used $best
+  puts "Clock: $name tried [llength $tried] taps, ahead $tried ps"
 }
 
 # Latencies as built, against the registers' mean as it now stands
@@ -250,7 +287,7 @@ dict for {source tree} $trees {
 }
 set report [open $::env(REPORTS_DIR)/early_taps.rpt w]
 puts $report [format "%-64s %8s %8s %8s" sink mean_ps sink_ps ahead_ps]
-foreach iterm $hung {
+foreach iterm $timed_pins {
   set source [ssbm_clock_source $iterm]
   set root    [lindex [dict get $trees $source] 0]
   set mean    [dict get $means $source]
@@ -272,6 +309,24 @@ source $::env(FLOW_DIR)/scan_reorder.tcl
 # ----------------------------------------------------------------------------
 # Timing repair with the tree in place
 # ----------------------------------------------------------------------------
+
+# The macros' timing views are typical only, so hold into their pins is
+# repaired with a margin above the registers' own. The pin's uncertainty
+# takes the place of the clock's, so it holds both.
+set macro_hold [expr { $::env(SSBM_CLOCK_HOLD_UNCERTAINTY_PS) + $::env(SSBM_MACRO_HOLD_MARGIN_PS) }]
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] != "BLOCK" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { [lsearch -exact {clk wclk rclk} [[$iterm getMTerm] getName]] >= 0 } {
+      lappend macro_clocks [pin_name $iterm]
+    }
+  }
+}
+set_clock_uncertainty -hold $macro_hold [get_pins $macro_clocks]
+puts "Clock: hold uncertainty $macro_hold ps on [llength $macro_clocks] macro clock pins"
 
 estimate_parasitics -placement
 repair_timing_helper

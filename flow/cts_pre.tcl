@@ -12,7 +12,31 @@ set block [ord::get_db_block]
 # taps that clock them early.
 set ::ssbm_early_pins {}
 
-# Macro clock pins
+# Macro clock pins. A macro whose clock comes from a gate of its own hangs
+# by that gate's clock pin, so the gate stays in front of it; its arrival is
+# still timed at the macro's pins.
+# Global placement leaves a macro's gate between its enable register and the
+# macro, and the gated clock's wire then makes the macro late. The gate
+# moves to just outside the macro's pin edge, and detailed placement after
+# the tree legalizes it.
+proc ssbm_place_at_pin { gate iterm } {
+  set dbu     [[ord::get_db_block] getDbUnitsPerMicron]
+  set box     [$iterm getBBox]
+  set outline [[$iterm getInst] getBBox]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  if { abs([$box xMin] - [$outline xMin]) < abs([$box xMax] - [$outline xMax]) } {
+    set x [expr { [$outline xMin] - 4 * $dbu }]
+  } else {
+    set x [expr { [$outline xMax] + 2 * $dbu }]
+  }
+  set kept [$gate isDoNotTouch]
+  $gate setDoNotTouch 0
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  $gate setDoNotTouch $kept
+}
+
+set gates {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] != "BLOCK" } {
     continue
@@ -22,8 +46,19 @@ foreach inst [$block getInsts] {
       continue
     }
     set source [ssbm_clock_source $iterm]
-    if { $source != "none" } {
-      lappend ::ssbm_early_pins [list $iterm $source]
+    if { $source == "none" } {
+      continue
+    }
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    if { [string match ICG* [[$driver getMaster] getName]] && [ssbm_macro_gate $driver] } {
+      if { [lsearch -exact $gates $driver] < 0 } {
+        lappend gates $driver
+        ssbm_place_at_pin $driver $iterm
+        set pins [lmap load [[$iterm getNet] getITerms] {expr { [$load isInputSignal] ? $load : [continue] }}]
+        lappend ::ssbm_early_pins [list [$driver findITerm CLK] $source $pins]
+      }
+    } else {
+      lappend ::ssbm_early_pins [list $iterm $source [list $iterm]]
     }
   }
 }
@@ -42,7 +77,7 @@ foreach bterm [$block getBTerms] {
     set driver [$output getInst]
     set clock [$driver findITerm CLK]
     if { $clock != "NULL" } {
-      lappend ::ssbm_early_pins [list $clock [ssbm_clock_source $clock]]
+      lappend ::ssbm_early_pins [list $clock [ssbm_clock_source $clock] [list $clock]]
       break
     }
     if { ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]] } {
@@ -52,7 +87,14 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# A macro's clock gate is a kept kit cell, which the database will not
+# rewire while it is kept
 foreach entry $::ssbm_early_pins {
-  [lindex $entry 0] disconnect
+  set iterm [lindex $entry 0]
+  set inst  [$iterm getInst]
+  set kept  [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $inst setDoNotTouch $kept
 }
 puts "Clock: [llength $::ssbm_early_pins] early sinks taken off before the tree"
