@@ -45,7 +45,8 @@ LAYOUT_CTS_INPUTS   = $(LAYOUT_STAMPS)/place flow/cts.mk flow/cts_pre.tcl flow/c
   flow/scan_reorder.tcl
 LAYOUT_ROUTE_INPUTS = $(LAYOUT_STAMPS)/cts flow/route.mk flow/route_pre.tcl flow/route_post.tcl \
   flow/write_netlist.tcl
-LAYOUT_FINAL_INPUTS = $(LAYOUT_STAMPS)/route flow/finish.mk flow/final_post.tcl
+LAYOUT_ECO_INPUTS   = $(LAYOUT_STAMPS)/route flow/eco.tcl
+LAYOUT_FINAL_INPUTS = $(LAYOUT_STAMPS)/eco flow/finish.mk flow/final_post.tcl
 LAYOUT_VIEWS_INPUTS = $(LAYOUT_STAMPS)/final flow/views.tcl scripts/flatten_sdc.tcl scripts/resolve_sdc.tcl \
   scripts/check_views.tcl scripts/check_views.py $(wildcard sdc/*.sdc sdc/*.tcl)
 
@@ -76,7 +77,7 @@ layout_def = mkdir -p $(LAYOUT_DIR)/logs && ODB_FILE=$(LAYOUT_RESULTS)/$(1).odb 
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: layout-reports layout layout-ci layout-floorplan layout-place layout-cts layout-route layout-final \
+.PHONY: layout-reports layout layout-ci layout-floorplan layout-place layout-cts layout-route layout-eco layout-final \
   layout-views layout-picture layout-check clock-check layout-clean
 
 layout: layout-views layout-reports
@@ -91,8 +92,8 @@ layout-reports:
 	  fi; \
 	done
 
-# Continuous integration stops after detailed routing
-layout-ci: layout-route
+# Continuous integration stops after detailed routing and its ECO
+layout-ci: layout-eco
 	RESULTS_DIR=$(LAYOUT_RESULTS) REPORTS_DIR=$(LAYOUT_REPORTS) PLATFORM_DIR=$(LAYOUT_PLATFORM) \
 	FLOW_DIR=$(abspath flow) SSBM_FLOW_SDC=$(abspath $(LAYOUT_SDC)) CHECKS_FILE=$(LAYOUT_CHECKS) \
 	$(LAYOUT_RUN) flow/ci_checks.tcl > $(LAYOUT_DIR)/logs/ci_checks.log
@@ -106,30 +107,46 @@ layout-floorplan: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 	  cp $(abspath $(LAYOUT_SDC)) $(LAYOUT_RESULTS)/1_2_yosys.sdc && \
 	  $(LAYOUT_FLOW) do-1_synth do-floorplan && \
 	  $(call layout_def,2_floorplan,ssbm_floorplan), \
-	  place cts route final views)
+	  place cts route eco final views)
 
 layout-place: layout-floorplan
 	$(call layout_stage,place,$(LAYOUT_PLACE_INPUTS), \
 	  $(LAYOUT_FLOW) do-place && \
 	  $(call layout_def,3_3_place_gp,ssbm_global_placed) && \
 	  $(call layout_def,3_place,ssbm_placed), \
-	  cts route final views)
+	  cts route eco final views)
 
 layout-cts: layout-place
 	$(call layout_stage,cts,$(LAYOUT_CTS_INPUTS), \
 	  $(LAYOUT_FLOW) do-cts && \
 	  $(call layout_def,4_cts,ssbm_cts), \
-	  route final views)
+	  route eco final views)
 
 layout-route: layout-cts
 	$(call layout_stage,route,$(LAYOUT_ROUTE_INPUTS), \
-	  $(LAYOUT_FLOW) do-route && \
+	  $(LAYOUT_FLOW) do-route, \
+	  eco final views)
+
+# ECO on the routed database: hold buffers on the endpoints that routing
+# left below the margin at the fast corner, then SLVT cells with setup to
+# spare back to LVT. It reads the router's filled database, so it can run
+# again, and writes the one that the finishing stage takes.
+SSBM_ECO_HOLD_PS      ?= 5
+SSBM_ECO_VT_MARGIN_PS ?= 40
+
+layout-eco: layout-route
+	$(call layout_stage,eco,$(LAYOUT_ECO_INPUTS), \
+	  ODB_FILE=$(LAYOUT_RESULTS)/5_3_fillcell.odb ECO_ODB_FILE=$(LAYOUT_RESULTS)/5_route.odb \
+	  SSBM_ECO_REPORT=$(LAYOUT_REPORTS)/eco.rpt SSBM_ECO_HOLD_PS=$(SSBM_ECO_HOLD_PS) \
+	  SSBM_ECO_VT_MARGIN_PS=$(SSBM_ECO_VT_MARGIN_PS) SSBM_FLOW_SDC=$(abspath $(LAYOUT_SDC)) \
+	  FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(LAYOUT_PLATFORM) \
+	  $(LAYOUT_RUN) flow/eco.tcl > $(LAYOUT_DIR)/logs/eco.log && \
 	  $(call layout_def,5_route,ssbm_routed) && \
 	  ODB_FILE=$(LAYOUT_RESULTS)/5_route.odb VERILOG_FILE=$(LAYOUT_FINAL_NETLIST) \
 	  $(LAYOUT_RUN) flow/write_netlist.tcl > $(LAYOUT_DIR)/logs/ssbm_routed_v.log, \
 	  final views)
 
-layout-final: layout-route
+layout-final: layout-eco
 	$(call layout_stage,final,$(LAYOUT_FINAL_INPUTS), \
 	  $(LAYOUT_FLOW) do-finish do-gds && \
 	  cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_DIR)/ssbm_final.gds && \
