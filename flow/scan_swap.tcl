@@ -37,3 +37,27 @@ foreach flop [ssbm_scan_candidates $block] {
 }
 
 puts "Scan: $count flops swapped to $::ssbm_scan_master"
+
+# Clock gates of the synthesis come with their test enable tied low, and
+# they must pass the shift clock to their registers, so their test enable
+# takes scan_en as the RTL's own gates do. A macro's own gate keeps its tie,
+# since the macros are on no chain.
+set rewired 0
+foreach gate [$block getInsts] {
+  if { ![string match ICG* [[$gate getMaster] getName]] || [ssbm_macro_gate $gate] } {
+    continue
+  }
+  set test [$gate findITerm SE]
+  set net  [$test getNet]
+  set tie  [expr { $net == "NULL" ? "NULL" : [$net getFirstOutput] }]
+  if { $tie == "NULL" || ![string match TIELO* [[[$tie getInst] getMaster] getName]] } {
+    continue
+  }
+  set kept [$gate isDoNotTouch]
+  $gate setDoNotTouch 0
+  $test disconnect
+  $test connect $scan_en
+  $gate setDoNotTouch $kept
+  incr rewired
+}
+puts "Scan: $rewired clock gates take scan_en on their test enable"
