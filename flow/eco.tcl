@@ -113,7 +113,16 @@ proc figures { label } {
     leakage   [slow_leakage ${report_root}_power_$label.rpt]]
 }
 
-extract_parasitics -for_timing -ext_model_file $rules
+# Parasitics of the routed wires, read back for each corner
+proc extract_routed { rules spef } {
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+extract_routed $rules ${report_root}_before.spef
 set before [figures before]
 step_done extract
 
@@ -240,7 +249,7 @@ global_connect
 check_placement
 step_done fill
 
-extract_parasitics -for_timing -ext_model_file $rules
+extract_routed $rules ${report_root}_hold.spef
 set after_hold [figures hold]
 step_done extract_again
 
