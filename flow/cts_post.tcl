@@ -207,26 +207,31 @@ foreach group $groups {
     lappend timed_pins $pin
   }
 
-  # A macro's clock gate already drives the macro's pin, so it hangs on the
-  # tap itself, and it may reach twice as far for a tap early enough to
-  # cover its own delay
+  # A macro behind its own clock gate may take a tap across most of the die,
+  # because the macros at the north end lie far from the clock root on the
+  # south edge and the taps near them run late. Its buffer then stands at
+  # the tap and drives the long wire to the gate, so the tap sees one pin
+  # (runs layout_r26 and layout_r27). The tries are timed with that wire.
   set first_master [[[[lindex $pins 0] getInst] getMaster] getName]
   set gate [expr { [llength $pins] == 1 && [string match ICG* $first_master] }]
+  set buffer [odb::dbInst_create $block $master "${name}_early_clock_buffer"]
+  set net    [odb::dbNet_create $block "${name}_early_clock"]
+  $net setSigType CLOCK
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    set inst [$pin getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $pin connect $net
+    $inst setDoNotTouch $kept
+  }
+  set input [$buffer findITerm A]
   if { $gate } {
-    set input [lindex $pins 0]
-    set group_reach [expr { 2 * $reach }]
+    set group_reach [expr { $::env(SSBM_GATE_REACH_FACTOR) * $reach }]
     set group_target [expr { ($::env(SSBM_GATE_EARLY_MIN_PS) + $::env(SSBM_GATE_EARLY_MAX_PS)) / 2.0 }]
   } else {
-    set buffer [odb::dbInst_create $block $master "${name}_early_clock_buffer"]
-    set net    [odb::dbNet_create $block "${name}_early_clock"]
-    $net setSigType CLOCK
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm Y] connect $net
-    foreach pin $pins {
-      $pin connect $net
-    }
-    set input [$buffer findITerm A]
     set group_reach $reach
     set group_target $target
   }
@@ -234,9 +239,6 @@ foreach group $groups {
     lappend hung $pin
   }
 
-  set input_inst [$input getInst]
-  set kept [$input_inst isDoNotTouch]
-  $input_inst setDoNotTouch 0
   set best ""
   set best_miss 1e30
   set tried {}
@@ -245,6 +247,9 @@ foreach group $groups {
   set saved_reach $reach
   set reach $group_reach
   foreach tap [candidate_taps $taps $mean $x $y $tries] {
+    if { $gate } {
+      $buffer setLocation {*}[[[$tap getFirstOutput] getInst] getLocation]
+    }
     $input connect $tap
     estimate_parasitics -placement
     set ahead [expr { [mean_latency $sample $root] - [mean_latency $timed $root] }]
@@ -260,8 +265,10 @@ foreach group $groups {
   if { $best == "" } {
     error "Clock: no free tap within $group_reach um runs $early_min ps or more ahead for $name."
   }
+  if { $gate } {
+    $buffer setLocation {*}[[[$best getFirstOutput] getInst] getLocation]
+  }
   $input connect $best
-  $input_inst setDoNotTouch $kept
   lappend used $best
   puts "Clock: $name tried [llength $tried] taps, ahead $tried ps"
 }
