@@ -221,6 +221,22 @@ and their inputs come straight from flops.
 Only the RE buffer uses the write masks of the register files. The delay
 lines tie them to all ones.
 
+The 256x256 wrapper runs the macro's clock through a clock gate enabled by
+the macro's own enable, so the macro is clocked only in cycles with an
+access. The macro's timing view charges its energy on every clock edge,
+whatever the enable, and the profile memories see no access for most of a
+report period. The gate's test enable is tied low, since no macro is on a
+scan chain. The register files keep a free-running clock, because the lane
+and RE buffer benches compile their wrappers without the clock gate, so
+their enables change no power figure.
+
+The read-modify-write loop in front of the 256x256 macros skips the macro's
+read for an operation that does not use the old word (a profile clear)
+and its write-back for one that leaves the word as it was (a profile read,
+a beam-table read, a beam-table update with no flag to change). The
+bypass still forwards every result, and a blocked access is held exactly
+as before, so the loop's ports keep their timing.
+
 Scan and test
 =============
 
@@ -230,7 +246,20 @@ after global placement into 80 chains, each of one clock domain and at most
 synchronizers and the OCC flops are not scanned. Each scan output is the AND
 of its chain's last flop and scan_en, so it is constant in functional and
 capture modes. ASAP7's SDFHx1 has only an inverted output, so a chain
-inverts at every flop.
+inverts at every flop. Clock gates take scan_en on their test enable, the
+RTL's own and those that synthesis infers for banks of eight or more
+register bits with a shared enable.
+
+The kit's flops give only the inverted stored value, so a register whose
+true value is read costs an inverter after its output. Where that inverter
+can go, the RTL stores the complement instead: registers named with the
+suffix ``_n`` hold the complement of the value that they stand for, with
+reset values to match, and the delay-line taps of the lane's transform
+stages 4 to 8 (``line_i``, ``line_q``), the forward transform's address
+and data pipeline (``p_addr``, ``p_x_re``, ``p_x_im``) and phase A's second
+correlation words (``g_x2[].word``, bit pairs 2-3, 6-7 and so on) alternate
+polarity from one stage or bit pair to the next. A test pattern that loads
+such a register loads its stored value.
 
 .. include:: units/floorplan.rst
 

@@ -36,3 +36,16 @@ mutant_proofs,2026-12-22,68c348a,"unit checks catch 3 survivors (make mutant-tes
 layout_r18,2026-12-22,2ee7c42,views; sign-off slack preview,0.023,0.000,0.0093,65,0,127207,37401
 signoff_r6,2026-12-23,bd88b97,whole sign-off with --record (SIGNOFF PASS),0.023,0.000,0.0093,,0,127207,37189
 signoff_r7,2026-12-23,b30c39a,release 1.0: make signoff --release from a clean checkout (SIGNOFF PASS; 17 of 17 steps),0.023,0.000,0.0093,,0,127207,37189
+baseline_r1,2026-12-23,b30c39a,"power, macro duty and census of release 1.0 (189.3 mW, 111,861 cells, 14,754 flop inverters)",,,,,,111861,33401
+synth_r4_lanes1,2026-12-23,2f3392c,synthesis with clock gating (752 gates) and gated 256x256 clocks,-0.176,,,,,108386,33085
+synth_r5_lanes1,2026-12-23,603441d,synthesis with registers stored inverted (9575 flop inverters),-0.193,,,,,105832,33047
+layout_r19,2026-12-23,d28f803,route (gated macros up to 83 ps late),0.002,0.000,0.004,52,0,125238,37036
+layout_r20,2026-12-23,d28f803,route (gate at the pin edge; macros still 90 ps late),,,,,0,,
+layout_r21,2026-12-23,bb751f5,route (gate on the tap; spare cells),0.0015,0.000,0.0043,,0,125901,37111
+layout_r22,2026-12-23,179663b,final with ECO; clock check fails at FF (62 ps),0.0015,0.000,0.0051,52,0,125910,37111
+layout_r23,2026-12-23,603441d,final; core tree 66 ps at SS,,,,,0,,
+layout_r24,2026-12-23,bf78ba0,stopped in the tree step (scan enable of inferred gates mended),,,,,,,
+layout_r25,2026-12-23,eedb137,final; skew bound 35 ps; core tree 61 ps at SS,0.0030,0.000,0.0050,,0,122728,37027
+layout_r26,2026-12-23,eedb137,final; clusters of 20 in 30 um; north macro 72 ps late (91 ps skew),0.0045,0.000,0.0052,134,0,123512,37080
+layout_r27,2026-12-23,eedb137,ECO failed (setup -11.7 ps at SS after taps 200 um away),-0.0117,,,,0,,
+layout_r28,2026-12-23,5d012f6,final; every own check passes (core tree 59 ps),0.0216,0.000,0.0051,96,0,122185,36973

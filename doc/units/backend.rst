@@ -158,6 +158,19 @@ value. Four immediate assertions in rmw_loop check that no read is granted
 at a write-back and that the registered select matches the youngest older
 access to the same word.
 
+Each user names, by a mask and value on the tag, the operations that do
+not use the old word and those that leave it unchanged (parameters
+``NO_READ_MASK``, ``NO_READ_VALUE``, ``KEEP_MASK``, ``KEEP_VALUE``). The
+loop then enables the macro for no read or no write-back in those cycles.
+The profiles name the clear as needing no read and the plain read as
+keeping its word. The beam table names an operation with none of the
+merge, set-slot, age and clear flags as keeping its word; its clears still
+read, because the table returns the old word of every operation. The
+bypass still forwards every result, and the hold of an access that meets
+a write-back to its macro is decided as before, so the loop's timing at
+its ports does not change. Over the workload the beam table's enabled
+cycles fell from 35,527 to 20,068 (run baseline_r1).
+
 3.3 Operations
 --------------
 

@@ -15,31 +15,33 @@ synthesized netlist at 66% starting utilization, counting standard cells
 area. The layout flow computes the outline itself before the floorplan is
 drawn (``flow/floorplan_pre.tcl``), so the outline follows the netlist.
 
-The core height is that of the west column of three 256x256 macros, unless
-the area would then need an aspect (height over width) below 1.0, in which
-case the core is square. The width is the core area over the height,
-rounded up to whole sites. Table 1.1 gives the derivation for the netlist
-at LANES = 1 (synthesis of 04:46, layout_r15).
+The core height is that of the west column of three 256x256 macros,
+rounded up to whole rows, and the width is the area that 66% needs over
+that height, rounded up to whole sites. The spare cells (section 2.4) count
+in the cell area, and since their number follows the core's size, the
+width is settled in a few rounds. Table 1.1 gives the derivation for the
+netlist of synth_r5 at LANES = 1 (layout_r28).
 
 .. table:: Table 1.1 Core outline
 
-   =============================  ==================  ==============================
+   =============================  ==================  ====================================
    Quantity                       Value               Derivation
-   =============================  ==================  ==============================
-   Standard cells, scan flops in  19,267 um2          17,203 + 2,064 for scan
+   =============================  ==================  ====================================
+   Standard cells, scan flops in  18,979 um2          16,903 + 2,076 for scan
+   Spare cells                    129 um2             130 groups of eight cells
    Macros                         16,399 um2          5 x 2,793 + 9 register files
-   Core area                      54,047 um2          35,666 / 0.66
+   Core area                      53,811 um2          35,507 / 0.66, in whole sites
    Macro column                   256.32 um           3 x 84 + 2 x 2.16
    Core height                    256.50 um           950 rows of 0.27 um
-   Core width                     210.71 um           54,047 / 256.5, in whole sites
+   Core width                     209.79 um           3,885 sites of 0.054 um
    Aspect                         1.22                limit 1.0 to 1.5
    Core margin                    2.16 um             8 rows, holds the pins
-   Die                            215.03 x 260.82 um  core and margins
-   =============================  ==================  ==============================
+   Die                            214.11 x 260.82 um  core and margins, 55,844 um2
+   =============================  ==================  ====================================
 
-A change of the netlist's area moves the width first. The height grows only
-once the core would be wider than high, which happens above 43,400 um2 of
-cells and macros (a core of 65,800 um2).
+A change of the netlist's area moves the width. Release 1.0 kept the
+outline of its frozen RTL (210.60 x 256.50 um); release 1.1 returns to the
+outline that the netlist gives, 0.81 um narrower.
 
 2 Macros
 ========
@@ -113,6 +115,43 @@ Taps and end caps stand every 25 um along a row. A row piece shorter than
 14 um beside a macro would get no tap, so such pieces are removed when the
 taps are placed (``-row_min_width``). Sign-off allows 30 um from a cell to a
 tap on ASAP7.
+
+2.4 Spare cells
+---------------
+
+A spread of tied-off spare cells is placed for later metal-only changes
+(``flow/spare_cells.tcl``, from the power grid step). Groups stand on a
+grid whose pitch is 30 um over the square root of two, each snapped to the
+nearest free stretch of a row, and groups that fall on a macro move to its
+edge. Each group holds one TIELOx1, INVx2, BUFx2, NAND2x1, NOR2x1, AO22x1,
+OAI22x1 and SDFHx1, all LVT, with every input on the group's tie cell. The
+spare flops hang on the clock tree of their region, the rx tree by the rx
+pins and the RE buffer column and the core tree elsewhere, take SE from
+scan_en and sit on the scan chains. The gates and ties are kept from
+repair. The flops are not, because the tree builder refuses a kept sink,
+and their fixed placement and their chain keep them. The spares are placed
+before global placement with a fixed status and count in the starting
+utilization, so the core's width takes them into account. The script
+writes ``spare_cells.rpt`` and fails if any kind lies more than 35 um from
+a point of the core outside the macros. Table 2.2 gives the spread of the
+final layout (layout_r28, ``spare_cells.rpt``).
+
+.. table:: Table 2.2 Spare cells
+
+   ==========  ===================  =====  ==========  =======================
+   Kind        Cell                 Count  Area (um2)  Farthest core point (um)
+   ==========  ===================  =====  ==========  =======================
+   tie         TIELOx1              130    5.7         17.9
+   inverter    INVx2                130    7.6         18.1
+   buffer      BUFx2                130    9.5         18.3
+   NAND2       NAND2x1              130    11.4        18.6
+   NOR2        NOR2x1               130    11.4        19.0
+   AO22        AO22x1               130    17.1        19.4
+   OAI22       OAI22x1              130    19.0        19.9
+   flop, core  SDFHx1               118    43.0        20.7 outside the rx region
+   flop, rx    SDFHx1               12     4.4         14.8 inside the rx region
+   total                            1,040  128.9
+   ==========  ===================  =====  ==========  =======================
 
 3 Pins
 ======
@@ -229,8 +268,14 @@ with the rest. The port's net into the OCC then stays short, and the tree
 starts at the OCC's merge gate.
 
 The trees are built with SLVT buffers (BUFx16f, BUFx12, BUFx8, BUFx4),
-clusters of up to 24 sinks within 40 um, and clock wiring on M5 to M7. The
-registers' clock gates in the RTL are balanced by the tree builder.
+clusters of up to 20 sinks within 30 um, and clock wiring on M5 to M7. The
+registers' clock gates, 227 from the RTL and 752 from synthesis, are
+balanced by the tree builder. The tree builder bounds its own skew at a
+tenth of the period unless told otherwise, and routing adds about 25 ps to
+what it builds, so the bound is set to 35 ps (``CTS_ARGS`` in
+``flow/cts.mk``). Smaller clusters than the release's 24 sinks within
+40 um shorten the leaf wires, which took the tree's own skew from 35 to
+33 ps (runs layout_r25 and layout_r26).
 
 5.2 Early sinks
 ---------------
@@ -242,7 +287,13 @@ tree of their own, clocked well ahead of the registers. Each macro gets a
 BUFx12 of its own at its clock pins, whose 50 fF would otherwise slow a
 tap and every register behind it, and the report flops are hung in groups
 of twelve behind one BUFx12 each. Each buffer's input goes to a tap of the
-register tree within 50 um. The nearest taps of each level of the tree are
+register tree within 50 um. The five 256x256 macros take their clock from a
+clock gate in their wrapper, which runs the clock only in cycles with an
+access. Such a macro hangs by its gate's clock pin, with no buffer, on a
+tap within 100 um, and its arrival is timed at the macro's own pin. The
+gate is moved to the macro's pin edge before the tree, and its window is 0
+to 15 ps ahead, because the gate's delay shrinks more than the tree's from
+the slow to the fast corner (``runs/layout_r19.rst``). The nearest taps of each level of the tree are
 tried, and the one that brings the sinks closest to the middle of 5 to
 30 ps ahead of the tree's mean register latency is kept. A macro clocked
 ahead of the flops that feed it gains that much hold margin on its inputs,
@@ -280,7 +331,12 @@ Every DFFHQN flop is swapped to SDFHx1 after the floorplan, except the OCCs'
 own flops. The reset synchronizers are DFFASRHQN and stay as they are. The
 database cannot swap masters with different pins, so each flop is built
 anew under its own name, with SE on scan_en (``flow/scan_swap.tcl``).
-Repair may then size a scan flop up within the SDFH family.
+Repair may then size a scan flop up within the SDFH family. The clock gates
+that synthesis infers come with their test enable tied low, and the same
+step connects it to scan_en, so that their registers shift. The macros'
+own gates keep their tie, since no macro is on a chain. The spare flops
+(section 2.4) are scan flops from the start and join the chains of their
+domain.
 
 After global placement the scan flops of each domain are sorted along a
 Hilbert curve over the die and cut into equal chains, so that each chain is
@@ -324,15 +380,25 @@ stage with it. Table 7.1 lists the stages.
                                   tapcell, pdn, bumps
    place      place               global_place_post (OCCs), scan_stitch       ssbm_placed.def
    cts        cts                 cts_pre, cts_post, scan_reorder             ssbm_cts.def
-   route      route               route_pre, route_post                       ssbm_routed.def,
+   route      route               route_pre, route_post
+   eco                            eco                                         ssbm_routed.def,
                                                                               ssbm_routed.v
    final      finish              final_post                                  ssbm_final.def, .gds
    views                          views                                       views/
    =========  ==================  ==========================================  ==========================
 
-Setup and hold are repaired at both corners (SS and FF), with a hold
-margin of 10 ps after the tree and at global route (20 ps cost some 18,000
-buffers, ``runs/layout_r10.rst``). After the tree the constraints are read
+Setup and hold are repaired at both corners (SS and FF) after the tree and
+at global route. Register paths are repaired to a hold margin of 5 ps. The
+macros' clock pins keep 15 ps, because the macros' timing views are typical
+only: their hold uncertainty is raised by 10 ps for the repair
+(``SSBM_MACRO_HOLD_MARGIN_PS``), which the sign-off constraints do not
+carry. Release 1.0 repaired every endpoint to 15 ps. After detailed
+routing an ECO stage (``flow/eco.tcl``) reads the routed database with its
+extracted parasitics, puts a delay buffer in front of every endpoint still
+below 5 ps at FF, routes the touched nets again, and then swaps SLVT cells
+whose every pin keeps 40 ps of setup at SS back to LVT, in batches that are
+undone when a bound is broken. It fails on a router violation, on negative
+setup at SS or on negative hold at FF. After the tree the constraints are read
 again, so that the port budgets take the tree's mean arrival; every port
 delay of the first reading is unset before, since the budgets that the SDC
 adds with ``-add_delay`` would otherwise stand beside the first reading's,
