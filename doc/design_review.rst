@@ -87,3 +87,39 @@ are named as in the verification plan. No requirement was eased.
                     the 1.9 us of input, the transform and      once, and the cell list is copied at the
                     five jobs                                   assignment
    =====  ========  ==========================================  ==========================================  ==============================
+
+2 Changes of release 1.1
+========================
+
+Release 1.1 changes the clocking of the 256x256 macros, the loop's
+accesses, clock gating and register polarity. These changes were not put
+to a separate review before they were made. The faults that their own
+runs and checks found are kept in Table 2.1 in the same form, each with
+its failing case and its cover.
+
+.. table:: Table 2.1 Faults found in the changes of release 1.1
+
+   =====  ========  ==========================================  ==========================================  ==============================
+   Item   Severity  Failing case                                Fix                                         Cover
+   =====  ========  ==========================================  ==========================================  ==============================
+   RC-1   serious   a macro behind its own clock gate was       the gate hangs by its clock pin, timed at   early_taps.rpt of each layout,
+                    timed at the gate, so the gate's delay      the macro's pin, moved to the pin edge      clock-check (layout_r19 to
+                    made it 83 ps late                                                                      layout_r21)
+   RC-2   serious   a gated macro 21 ps ahead at SS ran 13 ps   a window of 0 to 15 ps for gated macros     clock-check at FF (layout_r22)
+                    ahead of every register at FF, 62 ps of
+                    skew
+   RC-3   serious   the inferred clock gates came with their    the scan swap connects their test enable    scan-shift (55 of 80 chains
+                    test enable tied low, so their registers    to scan_en                                  failed, then 86 of 86)
+                    never shifted
+   RC-4   serious   984 clock gates let the tree spread to      skew bound of 35 ps, clusters of 20 sinks   clock-check (layout_r23,
+                    66 ps, and 61 ps with a 35 ps bound         within 30 um                                layout_r25, layout_r28)
+   RC-5   serious   the northern profile macro found no tap     a tap up to 200 um away, through a buffer   clock-check, ECO stage's setup
+                    early enough (72 ps late), and a long wire  at the tap                                  bound (layout_r26 to
+                    on an upper tap put a register at 397 ps                                                layout_r28)
+                    and missed setup by 11.7 ps
+   RC-6   serious   a beam-table clear without its read broke   the clear keeps its read                    tb_beam_pairs
+                    the old word that done_data returns
+   RC-7   minor     lane transform reads in idle frames could   left as it is: the locked lane check       run_lane.py
+                    not be dropped without changing the         counts 256, 512 and 512 reads a job
+                    counted reads of a job frame
+   =====  ========  ==========================================  ==========================================  ==============================

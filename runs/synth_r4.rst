@@ -78,7 +78,7 @@ Table 1 compares the runs.
 
 The estimate of the layout (FLOW-040) is the synthesis tool's own and is
 not met at synthesis in any of the three runs; the layout's repair closes
-it (run layout_r25). The equivalence proof of the synthesized netlist
+it (run layout_r28). The equivalence proof of the synthesized netlist
 passed on synth_r5 (``make equiv``, exit 0, EQUIVALENT). The aim of fewer
 than 3,000 inverters driven by a flop is missed: the largest remaining
 sources are the FIFO words (1,248), feedback loops of accumulators and
