@@ -41,10 +41,12 @@ puts "Scan: $count flops swapped to $::ssbm_scan_master"
 # Clock gates of the synthesis come with their test enable tied low, and
 # they must pass the shift clock to their registers, so their test enable
 # takes scan_en as the RTL's own gates do. A macro's own gate keeps its tie,
-# since the macros are on no chain.
+# since the macros are on no chain, and so do the OCCs' gates, whose tie
+# keeps the functional clock out of shift.
 set rewired 0
 foreach gate [$block getInsts] {
-  if { ![string match ICG* [[$gate getMaster] getName]] || [ssbm_macro_gate $gate] } {
+  if { ![string match ICG* [[$gate getMaster] getName]] || [ssbm_macro_gate $gate]
+       || [string match u_occ_* [ssbm_plain_name $gate]] } {
     continue
   }
   set test [$gate findITerm SE]

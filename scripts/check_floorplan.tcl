@@ -320,11 +320,74 @@ proc check_placed { } {
   }
   verdict [expr { $inside == 0 }] macro_halos "$inside cells within 1.08 um of a macro"
 
+  # Test enables of the clock gates. The OCCs' gates keep the RTL's tie,
+  # which holds the functional clock out of shift, and so do the gates in
+  # front of macros, which are on no chain. Every other gate takes scan_en,
+  # through buffers only, so that its registers shift.
+  set gates 0
+  set wrong {}
+  foreach inst [$block getInsts] {
+    if { ![string match ICG* [[$inst getMaster] getName]] } {
+      continue
+    }
+    incr gates
+    set net  [[$inst findITerm SE] getNet]
+    set name [plain $inst]
+    set kept [expr { [string match u_occ_* $name] || [feeds_only_macros $inst] }]
+    if { $kept ? ![tie_low $net] : ![from_port $net scan_en] } {
+      lappend wrong $name
+    }
+  }
+  verdict [expr { $gates > 0 && $wrong == {} }] gate_test_enables \
+    "$gates clock gates, [llength $wrong] with the wrong test enable [lrange $wrong 0 3]"
+
   # The chains are checked on the last layout given, since the order
   # changes after the tree
   if { ![info exists ::env(ROUTED_DEF)] || $::env(ROUTED_DEF) == "" } {
     check_chains $block
   }
+}
+
+# A net driven by a tie-low cell
+proc tie_low { net } {
+  if { $net == "NULL" || [$net getFirstOutput] == "NULL" } {
+    return 0
+  }
+  return [string match TIELO* [[[[$net getFirstOutput] getInst] getMaster] getName]]
+}
+
+# A net that a port drives, not inverted, through buffers and the inverter
+# pairs that repair puts on a long net
+proc from_port { net port } {
+  set inverted 0
+  for { set depth 0 } { $depth < 64 && $net != "NULL" } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getName] == $port } {
+        return [expr { !$inverted }]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]] } {
+      return 0
+    }
+    set inverted [expr { $inverted ^ [string match INV* [[[$driver getInst] getMaster] getName]] }]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# A clock gate whose gated clock reaches macro pins and nothing else
+proc feeds_only_macros { gate } {
+  set net [[$gate findITerm GCLK] getNet]
+  if { $net == "NULL" } {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && ![is_macro [$iterm getInst]] } {
+      return 0
+    }
+  }
+  return 1
 }
 
 # Chains traced from each scan input, against the stitcher's report

@@ -334,7 +334,8 @@ anew under its own name, with SE on scan_en (``flow/scan_swap.tcl``).
 Repair may then size a scan flop up within the SDFH family. The clock gates
 that synthesis infers come with their test enable tied low, and the same
 step connects it to scan_en, so that their registers shift. The macros'
-own gates keep their tie, since no macro is on a chain. The spare flops
+own gates keep their tie, since no macro is on a chain, and so do the OCCs'
+gates, whose tie in the RTL keeps the functional clock out of shift. The spare flops
 (section 2.4) are scan flops from the start and join the chains of their
 domain.
 
@@ -433,6 +434,9 @@ OpenROAD session of its own. A part that cannot run counts as failed.
    pin_sides           each port on its edge, on M1 to M7
    supply_pins         on M9
    macro_halos         no placed cell within 1.08 um of a macro
+   gate_test_enables   the OCCs' gates and the gates in front of macros keep their tie
+                       low, every other clock gate takes scan_en through buffers and
+                       inverter pairs
    scan_chains         80 chains traced from scan_in[i] to scan_out[i], each of one OCC's
                        domain, at most 450 flops, no OCC or reset flop, no tail on a
                        synchronizer's first stage, every scan flop on a chain
