@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ================================================================
-Runs layout_r24 to layout_r28: core tree skew and the final layout
+Runs layout_r24 to layout_r29: core tree skew and the final layout
 ================================================================
 
 1 Runs
@@ -30,8 +30,11 @@ the clock tree step. The tree builder's own figures come from its log
                                                            299 to 332 ps                  72 ps late
    layout_r27  as r26, gated macros on taps up to 200 um   not read        not read       ECO fails, setup
                away, hung directly                                                        -11.7 ps at SS
-   layout_r28  as r27, through a buffer at the tap         32.7 ps,        59 ps          passes
-                                                           299 to 332 ps
+   layout_r28  as r27, through a buffer at the tap         32.7 ps,        59 ps          passes, but the
+                                                           299 to 332 ps                  OCC gates' test
+                                                                                          enable on scan_en
+   layout_r29  as r28, OCC gates keep their tied test      not read        40 ps          passes
+               enable (commit df2c24f)
    ==========  ==========================================  ==============  =============  ===============
 
 Trials of the tree step alone, on the placed database of layout_r24,
@@ -69,86 +72,110 @@ layout_r28 places the gated macro's buffer at the tap instead, so the tap
 drives one pin and the buffer drives the long wire. The northern profile
 macros then run 17 and 32 ps late, inside the registers' own spread.
 
-3 The final layout
+3 The OCC gates' test enable
+============================
+
+A reading of the final DEF of layout_r28 for the integration notes found
+the test enable of both OCCs' functional and shift gates on scan_en. The
+RTL ties them low, so that the functional gate stays shut in shift. The
+scan swap of commit bf78ba0 had moved every gate whose test enable was
+tied low onto scan_en, to mend the inferred gates, and the OCCs' gates
+with them. In shift the trees would then have carried clk_core or clk_rx
+besides clk_shift. No check had caught it: the scan shift check runs
+clk_shift alone, the equivalence proofs hold scan_en at 0, and the OCC
+simulation runs the RTL. Commit df2c24f leaves the OCCs' gates alone in
+the scan swap, and the floorplan check now holds the test enable of every
+clock gate (item gate_test_enables). It fails on a copy of the placed DEF
+with the core OCC's functional gate moved onto scan_en::
+
+   FAIL  gate_test_enables  984 clock gates, 1 with the wrong test enable u_occ_core.u_func_gate
+
+4 The final layout
 ==================
 
-layout_r28 is the layout of release 1.1. Its worst setup paths at SS with
-the final parasitics lie in the forward transform's twiddle multiplier and
-the lane's tail weight, its worst hold at FF on a tracker slot::
+layout_r29 is the layout of release 1.1, made by ``make layout-final`` at
+commit df2c24f from the netlist of synth_r5. Its worst setup paths at SS
+with the final parasitics lie in the forward transform's energy
+multiplier and the profile loop's bypass, its worst hold at FF in the
+lane's phase C::
 
-   Startpoint: u_fft.u_twiddle2.p_k1_high[1]$_DFF_P_
-   Endpoint: u_fft.u_twiddle2.out_re[13]$_DFF_P_              21.6   slack (MET)
-   Startpoint: g_lane[0].u_lane.u_phase_c.tail_scaled[2]$_DFFE_PP_
-   Endpoint: g_lane[0].u_lane.u_phase_c.u_tail_weight.low_q[19]$_DFF_P_  22.5   slack (MET)
-   Startpoint: u_tracker.entry_owner[77]$_DFF_P_
-   Endpoint: u_tracker.g_slot[118].owner_n[0]$_DFF_P_          5.1   slack (MET)
+   Startpoint: u_fft.u_energy.a_q_hh[2]$_DFF_P_
+   Endpoint: u_fft.u_energy.b_energy[27]$_DFF_P_                    9.0   slack (MET)
+   Startpoint: u_accum.u_loop.last_data[135]$_DFF_P_
+   Endpoint: u_accum.u_loop.write_data[157]$_DFF_P_                10.8   slack (MET)
+   Startpoint: g_lane[0].u_lane.u_phase_c.gain_2[7]$_DFF_P_
+   Endpoint: g_lane[0].u_lane.u_phase_c.u_correct.low_q[7]$_DFF_P_   7.3   slack (MET)
 
-The ECO stage (``reports/.../eco.rpt``) found 12 endpoints below 5 ps at
-FF, the worst at +0.8 ps, and buffered them all in one round; the router
-left no violation. It then swapped 5,498 SLVT cells back to LVT::
+The profile loop's bypass is among the worst setup paths again, 10.8 ps
+at SS in the flow's own timing. The ECO stage (``reports/.../eco.rpt``)
+found no endpoint below 5 ps at FF, so it routed nothing again, and it
+swapped 7,019 SLVT cells back to LVT::
 
                                         before   after hold     after Vt
-   hold endpoints < 5 ps, FF                12            0            0
-   setup WNS SS (ps)                     21.49        21.49        21.59
-   hold WNS FF (ps)                       0.83         5.06         5.06
-   SLVT cells                            21851        21851        16353
-   leakage SS (mW)                       4.890        4.890        4.660
+   hold endpoints < 5 ps, FF                 0            0            0
+   setup WNS SS (ps)                      9.00         9.00         9.00
+   hold WNS FF (ps)                       7.32         7.32         7.32
+   SLVT cells                            23797        23797        16778
+   leakage SS (mW)                       4.980        4.980        4.680
 
-Global routing ended with 96 tracks of overflow on 93 gcell edges (the
-release's layout_r18 had 65), in the channel between the east macro
-columns and by the forward transform's register files, and detailed
-routing cleared them with no violation. The layout picture is
-``doc/ssbm_layout.png``.
+Global routing ended with 35 tracks of overflow on 35 gcell edges (the
+release's layout_r18 had 65), and detailed routing cleared them with no
+violation. The layout picture is ``doc/ssbm_layout.png``.
 
 Table 2 gives the project's clock check. The core tree's skew at SS is
-59 ps against the limit of 60 ps, so 1 ps is left. Its latest sinks are
-the two northern profile macros behind their gates (up to 343 ps) and its
-earliest are registers of the report's arithmetic (284 ps). What moves it
-is the tap that the northern gated macros find: a tap run further ahead
-there, or the macros' early window, moves the skew by up to the 32 ps by
-which the later macro now runs behind the mean. Hold into those two
-macros is repaired to the macros' 15 ps margin at their late clock.
+40 ps against the limit of 60 ps, so 20 ps are left, and 45 ps at FF. The
+same tree settings gave 59 ps in layout_r28, whose placement differed only
+by the four rewired test enables, so the margin is a property of the run
+as much as of the settings. What moves it is the tap that the two
+northern profile macros find (they ran 17 and 32 ps behind the mean in
+layout_r28) and the spread of the gated branches, of which the tracker's
+128 slot gates are the latest.
 
-.. table:: Table 2. Clock check of layout_r28
+.. table:: Table 2. Clock check of layout_r29
 
    =============  ======  =========  =====  ==============  ====  ============
    Mode           Corner  Clock      Tree   Insertion (ps)  Skew  Macros (ps)
    =============  ======  =========  =====  ==============  ====  ============
-   func, capture  SS      clk_core   core   284 to 343      59    291 to 343
-   func, capture  SS      clk_rx     rx     194 to 201      7     none
-   shift          SS      clk_shift  core   284 to 342      59    291 to 342
-   shift          SS      clk_shift  rx     288 to 295      7     none
-   func, capture  FF      clk_core   core   164 to 217      53    164 to 204
-   func, capture  FF      clk_rx     rx     128 to 133      5     none
-   shift          FF      clk_shift  core   164 to 217      53    164 to 204
-   shift          FF      clk_shift  rx     195 to 201      5     none
+   func, capture  SS      clk_core   core   298 to 338      40    302 to 325
+   func, capture  SS      clk_rx     rx     166 to 188      22    none
+   shift          SS      clk_shift  core   297 to 336      40    300 to 324
+   shift          SS      clk_shift  rx     288 to 309      22    none
+   func, capture  FF      clk_core   core   176 to 220      45    175 to 204
+   func, capture  FF      clk_rx     rx     106 to 123      17    none
+   shift          FF      clk_shift  core   175 to 220      45    175 to 203
+   shift          FF      clk_shift  rx     188 to 205      17    none
    =============  ======  =========  =====  ==============  ====  ============
 
-Own checks on layout_r28: floorplan and scan 17 of 17 (start utilization
-65.96%, 80 chains of 358 to 378 flops), scan shift 86 of 86, SLVT share 3
-of 3, clock check 12 of 12, and the routed netlist proved equal to the RTL
-with ``scan_en`` at 0 (``make equiv-layout``, exit 0). Table 3 compares the
-final layout with release 1.0.
+Own checks on layout_r29: floorplan and scan 18 of 18 (start utilization
+65.92%, 80 chains of 358 to 378 flops, every clock gate's test enable as
+it must be), scan shift 86 of 86, SLVT share 3 of 3, clock check 12 of 12,
+and the routed netlist proved equal to the RTL with ``scan_en`` at 0
+(``make equiv-layout``, exit 0). Table 3 compares the final layout with
+release 1.0.
 
-.. table:: Table 3. layout_r18 (release 1.0) and layout_r28
+.. table:: Table 3. layout_r18 (release 1.0) and layout_r29
 
    =======================================  ==========  ==========
-   Figure                                   layout_r18  layout_r28
+   Figure                                   layout_r18  layout_r29
    =======================================  ==========  ==========
    Cells, synthesis                         111,861     105,832
-   Cells, routed                            127,207     122,185
-   Hold buffers                             8,444       7,002
+   Cells, routed                            127,207     123,386
+   Hold buffers                             8,444       8,165
    Spare cells                              0           1,040
-   SLVT share                               18.9%       13.4%
+   SLVT share                               18.9%       13.6%
    Core                                     210.60 x    209.79 x
                                             256.50 um   256.50 um
-   Starting utilization                     66.11%      65.96%
-   Setup WNS, routed, SS, flow (ps)         +10.2       +21.6
-   Hold WNS, routed, FF, flow (ps)          +11.5       +5.1
+   Starting utilization                     66.11%      65.92%
+   Setup WNS, routed, SS, flow (ps)         +10.2       +9.0
+   Hold WNS, routed, FF, flow (ps)          +11.5       +7.3
+   Global route overflow                    65          35
    Router violations                        0           0
    =======================================  ==========  ==========
 
-The flow's hold figure of layout_r28 counts register paths at their own
-5 ps margin, and the macro pins with their extra 10 ps. Not run on these
-layouts before the whole sign-off: gate-level simulation and the
-sign-off's DRC and LVS.
+The hold buffers fell by 279 only, although register paths are repaired
+to 5 ps instead of 15. The likely cause, not measured here, is the 752
+inferred gates: their registers are clocked behind a gate, later than the
+registers that feed them, and need hold buffers that release 1.0 did not. The flow's hold figure counts
+register paths at their own 5 ps margin and the macro pins with their
+extra 10 ps. Gate-level simulation, DRC and LVS were left to the whole
+sign-off (run signoff_r8).

@@ -48,4 +48,5 @@ layout_r24,2026-12-23,bf78ba0,stopped in the tree step (scan enable of inferred 
 layout_r25,2026-12-23,eedb137,final; skew bound 35 ps; core tree 61 ps at SS,0.0030,0.000,0.0050,,0,122728,37027
 layout_r26,2026-12-23,eedb137,final; clusters of 20 in 30 um; north macro 72 ps late (91 ps skew),0.0045,0.000,0.0052,134,0,123512,37080
 layout_r27,2026-12-23,eedb137,ECO failed (setup -11.7 ps at SS after taps 200 um away),-0.0117,,,,0,,
-layout_r28,2026-12-23,5d012f6,final; every own check passes (core tree 59 ps),0.0216,0.000,0.0051,96,0,122185,36973
+layout_r28,2026-12-23,5d012f6,final; core tree 59 ps; OCC gates' test enable found on scan_en,0.0216,0.000,0.0051,96,0,122185,36973
+layout_r29,2026-12-23,df2c24f,final; OCC gates keep their tied test enable; every own check passes (core tree 40 ps),0.0090,0.000,0.0073,35,0,123386,37076

@@ -20,7 +20,7 @@ rounded up to whole rows, and the width is the area that 66% needs over
 that height, rounded up to whole sites. The spare cells (section 2.4) count
 in the cell area, and since their number follows the core's size, the
 width is settled in a few rounds. Table 1.1 gives the derivation for the
-netlist of synth_r5 at LANES = 1 (layout_r28).
+netlist of synth_r5 at LANES = 1 (layout_r29).
 
 .. table:: Table 1.1 Core outline
 
@@ -134,7 +134,7 @@ before global placement with a fixed status and count in the starting
 utilization, so the core's width takes them into account. The script
 writes ``spare_cells.rpt`` and fails if any kind lies more than 35 um from
 a point of the core outside the macros. Table 2.2 gives the spread of the
-final layout (layout_r28, ``spare_cells.rpt``).
+final layout (layout_r29, ``spare_cells.rpt``).
 
 .. table:: Table 2.2 Spare cells
 
