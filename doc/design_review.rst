@@ -119,7 +119,7 @@ its failing case and its cover.
                     and missed setup by 11.7 ps
    RC-6   serious   a beam-table clear without its read broke   the clear keeps its read                    tb_beam_pairs
                     the old word that done_data returns
-   RC-7   minor     lane transform reads in idle frames could   left as it is: the locked lane check       run_lane.py
-                    not be dropped without changing the         counts 256, 512 and 512 reads a job
+   RC-7   minor     lane transform reads in idle frames could   left as it is, because the locked lane      run_lane.py
+                    not be dropped without changing the         check counts 256, 512 and 512 reads a job
                     counted reads of a job frame
    =====  ========  ==========================================  ==========================================  ==============================

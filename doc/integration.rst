@@ -13,30 +13,34 @@ Dalhart-SSBM integration datasheet
 clock domains (clk_core at 678 ps and clk_rx at 2034.5 ps), an on-chip
 clock controller (OCC) at the root of each tree, and 80 scan chains shifted
 on clk_shift. It is signed off in three modes (func, shift, capture) at the
-SS, TT and FF corners by run signoff_r6 on the layout of run layout_r18.
-Release 1.0 (commit b30c39a) is signed off by run signoff_r7, with the
-release bars, and its figures equal those of signoff_r6.
-Its function, ports and report format are given in the interface
-specification.
+SS, TT and FF corners. Release 1.1 is the layout described here, that of
+run layout_r29. It is built from commit @RELEASE_COMMIT@ and signed off by
+run @RELEASE_RUN@, and its sign-off figures are those of run signoff_r8.
+Release 1.0 is commit b30c39a (signoff_r7), and its datasheet is this file
+at that commit. The block's function, ports and report format are given in
+the interface specification.
 
 Every figure in this datasheet names the run that produced it. When a new
 layout is made, the figures are refreshed from its run record and from the
 sign-off run that judges it, and the run names are changed with them.
-Figures of layout_r18 were read from its final DEF and reports and from the
-project's own checks on it.
+Figures of layout_r29, which was made from commit df2c24f, were read from
+its final DEF and reports and from the project's own checks on it (run
+record ``runs/layout_r25.rst``).
 
 Table 1.1 gives the outline, contents and layers.
 
 .. table:: Table 1.1 Outline and layers
 
-   ===========================  ==========================================  ==========
-   Item                         Value                                       Run
-   ===========================  ==========================================  ==========
-   Die                          214.92 x 260.82 um, 56,055 um2              signoff_r6
-   Core                         210.60 x 256.50 um, 54,019 um2, 950 rows    layout_r18
-   Die to core                  2.16 um on every side, holds the pins       layout_r18
-   Utilization, start / routed  66.11% / 69.2%                              layout_r18
-   Cells, routed                127,207, of which 28,634 registers          signoff_r6
+   ===========================  =========================================  ==========
+   Item                         Value                                      Run
+   ===========================  =========================================  ==========
+   Die                          214.11 x 260.82 um, 55,844 um2             layout_r29
+   Core                         209.79 x 256.50 um, 53,811 um2, 950 rows   layout_r29
+   Die to core                  2.16 um on every side, holds the pins      layout_r29
+   Utilization, start / routed  65.92% / 69.3%                             layout_r29
+   Cells, routed                123,386, of which 28,766 registers,        layout_r29
+                                spare flops included
+   Spare cells                  1,040 in 130 groups, 130 of them flops     layout_r29
    Macros                       5 fakeram7_256x256, 7 fakeregfile_128x64,
                                 2 fakeregfile_64x64
    Signal routing               M2 to M7, cell pins on M1
@@ -44,17 +48,20 @@ Table 1.1 gives the outline, contents and layers.
    Supply                       M1 and M2 rails, straps on M5 to M9,
                                 block supply pins on M9
    Corners                      SS (0.63 V, 100 C), TT and FF
-   ===========================  ==========================================  ==========
+   ===========================  =========================================  ==========
 
 The die is the core plus the 2.16 um margin on each side, and the core is
-sized from the netlist at 66% starting utilization with the height of a
-column of three 256x256 macros (Floorplan, power grid and clocking,
-section 1). The abstract LEF obstructs M1 to M9 over the whole outline, so
-no chip wiring passes over the block and every connection is made at its
-pins. The macros are placed FIRM with 1.08 um halos. The four profile memories and the beam
-table stand in two columns in the east part, and the register files of the
-forward transform, the RE buffer and the lane stand in the west part
-(Floorplan, power grid and clocking, section 2).
+sized from the netlist at 66% starting utilization, spare cells included,
+with the height of a column of three 256x256 macros (Floorplan, power grid
+and clocking, section 1). The abstract LEF obstructs M1 to M9 over the
+whole outline, so no chip wiring passes over the block and every
+connection is made at its pins. The macros are placed FIRM with 1.08 um
+halos. The four profile memories and the beam table stand in two columns
+in the east part, and the register files of the forward transform, the RE
+buffer and the lane stand in the west part (Floorplan, power grid and
+clocking, section 2). In layout_r29 the two 256x256 columns span x =
+115.48 to 148.73 um and x = 178.68 to 211.93 um, and the RE buffer column
+spans x = 40.51 to 48.87 um.
 
 2 Pins
 ======
@@ -70,18 +77,18 @@ DEF.
 
 .. table:: Table 2.1 Pin groups
 
-   =====  =====  ====  ================================================  ====================  ==========
-   Edge   Layer  Pins  Order, from the south or the west end             Span (um)             Run
-   =====  =====  ====  ================================================  ====================  ==========
-   west   M4     83    rx_data[0] to [31], rx_valid, rst_rx_n, clk_rx,   y 114.684 to 146.172  layout_r18
+   =====  =====  ====  ===============================================  ====================  ==========
+   Edge   Layer  Pins  Order, from the south or the west end            Span (um)             Run
+   =====  =====  ====  ===============================================  ====================  ==========
+   west   M4     83    rx_data[0] to [31], rx_valid, rst_rx_n, clk_rx,  y 114.684 to 146.172  layout_r29
                        rx_tag[0] to [15], rx_data[32] to [63]
-   east   M4     67    rpt_tdata[0] to [31], rpt_tready, rpt_tlast,      y 117.756 to 143.100  layout_r18
+   east   M4     67    rpt_tdata[0] to [31], rpt_tready, rpt_tlast,     y 117.756 to 143.100  layout_r29
                        rpt_tvalid, rpt_tdata[32] to [63]
-   south  M5     5     scan_en, test_mode, clk_shift, clk_core,          x 106.716 to 108.252  layout_r18
+   south  M5     5     scan_en, test_mode, clk_shift, clk_core,         x 106.284 to 107.820  layout_r29
                        rst_core_n
-   south  M5     160   scan_in[0], scan_out[0], scan_in[1], and so on    x 3.564 to 64.620     layout_r18
+   south  M5     160   scan_in[0], scan_out[0], scan_in[1], and so on   x 3.564 to 64.620     layout_r29
                        to scan_out[79]
-   =====  =====  ====  ================================================  ====================  ==========
+   =====  =====  ====  ===============================================  ====================  ==========
 
 The west and east groups are centred on the core's mid-height (y = 130.41
 um), the east group lying between the two east profile memories. The
@@ -103,17 +110,17 @@ the period of the port's clock.
 
 .. table:: Table 2.2 Port budgets
 
-   ============================  =========  ====  ==================  ==================  =============
-   Ports                         Clock      Dir   Max                 Min                 Modes
-   ============================  =========  ====  ==================  ==================  =============
-   rx_valid, rx_data, rx_tag     clk_rx     in    900 ps (44.2%)      80 ps (3.9%)        func, capture
-   rpt_tready                    clk_core   in    300 ps (44.2%)      0                   func, capture
-   rpt_tdata, rpt_tvalid,        clk_core   out   340 ps (50.1%)      0                   func, capture
+   =========================  =========  ====  ==============  ============  =============
+   Ports                      Clock      Dir   Max             Min           Modes
+   =========================  =========  ====  ==============  ============  =============
+   rx_valid, rx_data, rx_tag  clk_rx     in    900 ps (44.2%)  80 ps (3.9%)  func, capture
+   rpt_tready                 clk_core   in    300 ps (44.2%)  0             func, capture
+   rpt_tdata, rpt_tvalid,     clk_core   out   340 ps (50.1%)  0             func, capture
    rpt_tlast
-   scan_en, scan_in              clk_shift  in    4 ns (40%)          0                   every mode
-   scan_out                      clk_shift  out   4 ns (40%)          0                   every mode
-   every other port              clk_shift  both  4 ns (40%)          0                   shift
-   ============================  =========  ====  ==================  ==================  =============
+   scan_en, scan_in           clk_shift  in    4 ns (40%)      0             every mode
+   scan_out                   clk_shift  out   4 ns (40%)      0             every mode
+   every other port           clk_shift  both  4 ns (40%)      0             shift
+   =========================  =========  ====  ==============  ============  =============
 
 test_mode is static. The resets are asynchronous. In the func mode their
 wires to the synchronizers are bounded by one clk_core period, and in the
@@ -125,7 +132,7 @@ constraints give each port delay a reference pin, the register clock pin
 whose latency lies nearest the tree's mean, found separately at each
 corner. The sign-off command counts its timing the same way, and on ASAP7
 it holds the registers on port paths within 5% of the period or 30 ps of
-the mean. Run signoff_r6 measured a port skew of 29 ps.
+the mean. Run signoff_r8 measured a port skew of 29 ps.
 
 For the chip this means that an input delay of 900 ps on rx_data is the
 time from the clk_rx edge at the block's registers (port edge plus the
@@ -146,15 +153,15 @@ in every mode and keeps its name through its OCC.
 
 .. table:: Table 3.1 Clocks
 
-   =========  =========  ===================  ==============  ================================
-   Clock      Period     Uncertainty, setup   Tree            Registers reached
-              (ps)       / hold (ps)
-   =========  =========  ===================  ==============  ================================
-   clk_core   678        20 / 8               u_occ_core      every unit but the ingress,
-                                                              SRAM macros
-   clk_rx     2034.5     60 / 8               u_occ_rx        ingress, sample FIFO write side
-   clk_shift  10,000     300 / 8              both OCCs        every scan flop, in shift only
-   =========  =========  ===================  ==============  ================================
+   =========  ======  ==================  ==========  ===============================
+   Clock      Period  Uncertainty, setup  Tree        Registers reached
+              (ps)    / hold (ps)
+   =========  ======  ==================  ==========  ===============================
+   clk_core   678     20 / 8              u_occ_core  every unit but the ingress,
+                                                      SRAM macros
+   clk_rx     2034.5  60 / 8              u_occ_rx    ingress, sample FIFO write side
+   clk_shift  10,000  300 / 8             both OCCs   every scan flop, in shift only
+   =========  ======  ==================  ==========  ===============================
 
 clk_core and clk_rx are asynchronous to each other. Every crossing between
 them goes through a synchronizer and is bounded in the constraints by a
@@ -173,22 +180,28 @@ func figures. The check's limits are 380 ps of insertion and 60 ps of skew.
 
 .. table:: Table 3.2 Insertion and skew by mode and corner
 
-   =============  ======  =========  =========  ===============  ========  ===============  ==========
-   Mode           Corner  Port       Tree       Insertion (ps)   Skew      Macros (ps)      Run
-   =============  ======  =========  =========  ===============  ========  ===============  ==========
-   func, capture  SS      clk_core   core       265 to 321       55 ps     265 to 295       layout_r18
-   func, capture  FF      clk_core   core       172 to 207       34 ps     177 to 197       layout_r18
-   func, capture  SS      clk_rx     rx         161 to 165       4 ps      none             layout_r18
-   func, capture  FF      clk_rx     rx         104 to 110       6 ps      none             layout_r18
-   shift          SS      clk_shift  core       263 to 318       55 ps     263 to 292       layout_r18
-   shift          SS      clk_shift  rx         274 to 278       4 ps      none             layout_r18
-   shift          FF      clk_shift  core       171 to 206       35 ps     176 to 195       layout_r18
-   shift          FF      clk_shift  rx         182 to 188       6 ps      none             layout_r18
-   =============  ======  =========  =========  ===============  ========  ===============  ==========
+   =============  ======  =========  ====  ==============  =====  ===========  ==========
+   Mode           Corner  Port       Tree  Insertion (ps)  Skew   Macros (ps)  Run
+   =============  ======  =========  ====  ==============  =====  ===========  ==========
+   func, capture  SS      clk_core   core  298 to 338      40 ps  302 to 325   layout_r29
+   func, capture  FF      clk_core   core  176 to 220      45 ps  175 to 204   layout_r29
+   func, capture  SS      clk_rx     rx    166 to 188      22 ps  none         layout_r29
+   func, capture  FF      clk_rx     rx    106 to 123      17 ps  none         layout_r29
+   shift          SS      clk_shift  core  297 to 336      40 ps  300 to 324   layout_r29
+   shift          SS      clk_shift  rx    288 to 309      22 ps  none         layout_r29
+   shift          FF      clk_shift  core  175 to 220      45 ps  175 to 203   layout_r29
+   shift          FF      clk_shift  rx    188 to 205      17 ps  none         layout_r29
+   =============  ======  =========  ====  ==============  =====  ===========  ==========
 
-Run signoff_r6 measured, by its own method, a clk_core latency of 288 ps
-in func mode and 279 ps in shift mode at SS, a clock skew of 46 ps and a
-clock slew of 28.0 ps.
+The five 256x256 macros take their clock through a clock gate in their
+wrapper, and their insertion is counted at the macro's own pin. The core
+tree's skew at SS is 40 ps, 20 ps within the limit.
+
+Run signoff_r8 measured, by its own method, a clk_core latency of
+322 ps in func mode and
+300 ps in shift mode at SS, a clock skew of
+47 ps and a clock slew of
+27.6 ps.
 
 3.3 What the chip balances against
 ----------------------------------
@@ -234,9 +247,9 @@ each other.
 
 .. table:: Table 4.1 Capture sequence
 
-   ====  ===================================  =======================================================
+   ====  ===================================  =====================================================
    Step  Action                               Timing
-   ====  ===================================  =======================================================
+   ====  ===================================  =====================================================
    1     test_mode high, clk_core and clk_rx  test_mode stays high for the whole test. Both
          running                              functional clocks run whenever test_mode is high.
    2     Shift: scan_en high, clk_shift       Section 5. scan_en must have been high for at least
@@ -251,7 +264,7 @@ each other.
                                               to 20.3 ns after it, capture 2034.5 ps later.
    7     scan_en rises, shift out             Not before 30 ns after the fall (below). The next
                                               clk_shift rise unloads the chains.
-   ====  ===================================  =======================================================
+   ====  ===================================  =====================================================
 
 The last capture pulse comes at most 22.4 ns after the scan_en fall in the
 zero-delay simulation. The constraints leave the wire from the scan_en
@@ -268,7 +281,8 @@ capture gave exactly two pulses at the functional period, with no runt, in
 Verilator and in the four-state simulator (6 of 6 cases as expected,
 including the expected failure of a one-cycle wait). In the sign-off modes,
 capture launches and captures at the functional periods, so its setup
-slack equals the func figures (+23.2 ps at SS, run signoff_r6).
+slack equals the func figures (+30.1 ps at SS, run
+signoff_r8).
 
 Paths that cross between clk_core and clk_rx launch in one domain's window
 and are captured in the other's at no fixed distance. Their capture is not
@@ -280,9 +294,10 @@ predictable, so the pattern generator must mask it.
 5.1 Chains
 ----------
 
-Every functional flop is a scan flop (SDFHx1), stitched into 80 chains,
-each of a single clock domain, so no chain needs a lockup element. The
-reset synchronizers and the OCC flops are not scanned. Chain i runs from
+Every functional flop is a scan flop (SDFHx1, sized up within the SDFH
+family where repair needed it), stitched into 80 chains, each of a single
+clock domain, so no chain needs a lockup element. The reset synchronizers
+and the OCC flops are not scanned. Chain i runs from
 scan_in[i] to scan_out[i], and the chains are numbered west to east by
 their centres. Each chain takes SI from the previous flop's QN, so the data
 inverts at every flop. The chain order by flop, as reordered after the
@@ -292,17 +307,38 @@ pattern generator needs. Table 5.1 gives the chains.
 
 .. table:: Table 5.1 Scan chains
 
-   ======  ===========================  ======  ===============  ==========
-   Domain  Chains                       Count   Flops a chain    Run
-   ======  ===========================  ======  ===============  ==========
-   all     0 to 79                      80      356 to 375       layout_r18
-   core    all but 27, 38, 42 and 47    76      356 or 357       layout_r18
-   rx      27, 38, 42, 47               4       375              layout_r18
-   ======  ===========================  ======  ===============  ==========
+   ======  ========================  =====  =============  ==========
+   Domain  Chains                    Count  Flops a chain  Run
+   ======  ========================  =====  =============  ==========
+   all     0 to 79                   80     358 to 378     layout_r29
+   core    all but 8, 21, 23 and 31  76     358 or 359     layout_r29
+   rx      8, 21, 23, 31             4      378            layout_r29
+   ======  ========================  =====  =============  ==========
+
+The 130 spare flops (section 10) are on the chains of their domain, the
+118 core flops spread over the core chains and the 12 rx flops on the four
+rx chains.
+They shift like any other flop. Their D is tied low, so a capture loads
+them with 0.
+
+Every clock gate that clocks registers takes scan_en on its test enable,
+so it passes the shift clock whatever its functional enable. This holds
+for the RTL's own gates and for those that synthesis infers. The gates of
+the 256x256 macros keep their test enable tied low, since no macro is on a
+chain.
+
+Registers stored inverted in the RTL hold the complement of the value that
+they stand for. They are the registers named with the suffix ``_n`` and the
+delay-line taps of alternating polarity listed in the design specification
+(Scan and test): ``line_i`` and ``line_q`` of the lane's transform stages 4
+to 8, ``p_addr``, ``p_x_re`` and ``p_x_im`` of the forward transform, and
+bit pairs 2-3, 6-7 and so on of phase A's ``g_x2[].word``. A pattern
+generator that works from the RTL names and values must load and expect
+the complement in these registers. One that works from the netlist needs
+no correction, because the netlist's flops hold the stored value.
 
 The scan shift check (``make scan-shift``) shifts every chain of the
-routed netlist and passed on layout_r18 in run signoff_r6 (86 passed, 0
-failed). The chain
+routed netlist and passed on layout_r29 (86 passed, 0 failed). The chain
 limit is 450 flops.
 
 5.2 Modes and shift
@@ -312,21 +348,22 @@ Table 5.2 gives the value of each test input in each mode.
 
 .. table:: Table 5.2 Test inputs by mode
 
-   =======  =========  ====================  ============  ==========================================
-   Mode     test_mode  scan_en               Resets        Clocks at the registers
-   =======  =========  ====================  ============  ==========================================
-   func     0          0                     functional    clk_core, clk_rx
-   shift    1          1                     held high     clk_shift, through both shift gates
-   capture  1          0 (section 4)         held high     two pulses of clk_core and of clk_rx
-   =======  =========  ====================  ============  ==========================================
+   =======  =========  =============  ==========  ====================================
+   Mode     test_mode  scan_en        Resets      Clocks at the registers
+   =======  =========  =============  ==========  ====================================
+   func     0          0              functional  clk_core, clk_rx
+   shift    1          1              held high   clk_shift, through both shift gates
+   capture  1          0 (section 4)  held high   two pulses of clk_core and of clk_rx
+   =======  =========  =============  ==========  ====================================
 
 Shift runs at 100 MHz (10 ns) on the clk_shift port. The tester changes
 scan_in and scan_en within 4 ns of a clk_shift rise and strobes scan_out
-with a 4 ns output budget (Table 2.2). Each scan input has three BUFx2 in a
-row at the port, because the reordered chain starts on its latest-clocked
-flop, and each scan output has one. A chain is at most 375 flops long, so
-a load takes 375 clk_shift cycles (3.75 us), overlapped with the unload
-of the previous pattern.
+with a 4 ns output budget (Table 2.2). Each scan input is buffered at the
+port, because the reordered chain starts on its latest-clocked flop. The
+stitcher puts three BUFx2 in a row there, which hold and slew repair then
+resize and extend, and each scan output has one buffer. A chain is at most
+378 flops long, so a load takes 378 clk_shift cycles (3.78 us), overlapped
+with the unload of the previous pattern.
 
 Each scan output is the AND of its chain's last flop and scan_en
 (``rtl/scan_out_gate.sv``), so scan_out is 0 whenever scan_en is 0, in the
@@ -342,18 +379,18 @@ Table 6.1 gives the two reset ports. Both are active low.
 
 .. table:: Table 6.1 Resets
 
-   ===========  =====  ==========  =============================  ======================================
-   Port         Edge   Clock       Release                        Effect when asserted alone
-   ===========  =====  ==========  =============================  ======================================
-   rst_core_n   south  clk_core    within two clk_core edges      every core unit and the sample FIFO
-                                   (1.4 ns)                       reset, rpt_tvalid low, beams, profiles
-                                                                  and slots cleared by a 256-cycle
-                                                                  sweep, configuration to reset values
-   rst_rx_n     west   clk_rx      at least two clk_rx edges      rx domain and the sample FIFO reset, a
-                                   (4.1 ns)                       carrier-port in progress dropped, rx
-                                                                  counters restart, configuration,
-                                                                  beams, profiles and slots kept
-   ===========  =====  ==========  =============================  ======================================
+   ==========  =====  ========  =========================  ======================================
+   Port        Edge   Clock     Release                    Effect when asserted alone
+   ==========  =====  ========  =========================  ======================================
+   rst_core_n  south  clk_core  within two clk_core edges  every core unit and the sample FIFO
+                                (1.4 ns)                   reset, rpt_tvalid low, beams, profiles
+                                                           and slots cleared by a 256-cycle
+                                                           sweep, configuration to reset values
+   rst_rx_n    west   clk_rx    at least two clk_rx edges  rx domain and the sample FIFO reset, a
+                                (4.1 ns)                   carrier-port in progress dropped, rx
+                                                           counters restart, configuration,
+                                                           beams, profiles and slots kept
+   ==========  =====  ========  =========================  ======================================
 
 Each port is asserted asynchronously and released through a two-flop
 synchronizer on its own clock (``rtl/reset_sync.sv``), which asserts its
@@ -368,54 +405,70 @@ the first reset for ten clk_rx cycles.
 After both resets are high, beats on the first four clk_rx rises may be
 discarded, and the block accepts from the first configuration beat or the
 first beat of a symbol 1 (interface specification, section 3.3). The bench
-runs reset_core and reset_rx, which assert each reset alone at three points
-of a carrier-port, pass in run signoff_r6. The four-state reset check of
-the RTL and the synthesized netlist found no output unknown after the
-release (run signoff_r6, 13 passed).
+runs reset_core and reset_rx assert each reset alone at three points of a
+carrier-port, and both passed in run signoff_r8. The four-state reset
+check of the RTL and the synthesized netlist looks for any output unknown
+after the release (``make reset-x``, 13 of 13 passed on the netlist of
+synth_r5 and in run signoff_r9).
 
 7 Power and supply
 ==================
 
-Table 7.1 gives the power and the static drop of run signoff_r6. Power is
+Table 7.1 gives the power and the static drop of run signoff_r8. Power is
 that of the functional mode at the typical corner (0.7 V), on a workload
 simulated on the final netlist at 678 ps, without glitches.
 
 .. table:: Table 7.1 Power and drop
 
-   ==========================  ===============================  ==========
-   Figure                      Value                            Run
-   ==========================  ===============================  ==========
-   Power, workload             189.3 mW                         signoff_r6
-   of which macros             121.6 mW (estimate)              signoff_r6
-   of which clock              17.9 mW                          signoff_r6
-   of which leakage            2.30 mW                          signoff_r6
-   Static IR drop, VDD / VSS   2.13% / 2.13% (14.9 mV), limit   signoff_r6
-                               3% (21 mV)
-   ==========================  ===============================  ==========
+   =========================  ================  ==========
+   Figure                     Value             Run
+   =========================  ================  ==========
+   Power, workload            162.0 mW          signoff_r8
+   of which macros            102.4 mW          signoff_r8
+                              (estimate)
+   of which clock             18.9 mW           signoff_r8
+   of which leakage           2.24 mW           signoff_r8
+                              mW
+   Static IR drop, VDD / VSS  2.12% /           signoff_r8
+                              2.22%
+                              (15.6 mV),
+                              limit 3% (21 mV)
+   =========================  ================  ==========
 
 The block's supply pins are its M9 straps, 35 for VDD and 35 for VSS. They
 run north to south over the core (y 2.15 to 258.67 um), 2.0 um wide, with
 one strap of each rail every 6.0 um. VSS straps are centred at x = 4.16 +
-6k um and VDD straps at x = 7.16 + 6k um (layout_r18). Below them the grid
+6k um and VDD straps at x = 7.16 + 6k um (layout_r29). Below them the grid
 steps down through M8 to M5 straps to the M1 and M2 rails (Floorplan,
 power grid and clocking, section 4).
 
 The drop of Table 7.1 was computed with each rail fed at its bump pads
 only, with the supply ideal at every feed point. Each rail has 20 pads of
-16 um on M9 at a 50 um pitch, in four columns and five rows. The rows of
-the two rails alternate 25 um apart, so every pad lies over two or three
-straps of its own rail. The feed points are three points on each such
-strap under the pad (``signoff/ssbm_power.toml``, written by
-``flow/bumps.tcl``). Table 7.2 gives the pad centres.
+16 um on M9 at a 50 um pitch, in four columns and five rows, on a lattice
+centred on the die. The rows of the two rails alternate 25 um apart, so
+every pad lies over two or three straps of its own rail. The feed points
+are three points on each such strap under the pad
+(``signoff/ssbm_power.toml``, written by ``flow/bumps.tcl``), 165 for VDD
+and 150 for VSS in layout_r29. Table 7.2 gives the pad centres of
+layout_r29 (``bumps.txt``).
 
 .. table:: Table 7.2 Bump pad centres
 
-   =====  ==================================  ==========================================
-   Rail   x (um)                              y (um)
-   =====  ==================================  ==========================================
-   VDD    32.5, 82.5, 132.5, 182.5            42.9, 92.9, 142.9, 192.9, 242.9
-   VSS    32.5, 82.5, 132.5, 182.5            17.9, 67.9, 117.9, 167.9, 217.9
-   =====  ==================================  ==========================================
+   ====  ================================  ====================================
+   Rail  x (um)                            y (um)
+   ====  ================================  ====================================
+   VDD   32.055, 82.055, 132.055, 182.055  42.91, 92.91, 142.91, 192.91, 242.91
+   VSS   32.055, 82.055, 132.055, 182.055  17.91, 67.91, 117.91, 167.91, 217.91
+   ====  ================================  ====================================
+
+From west to east, a VDD pad lies over three, two, three and three straps
+in the four columns, and a VSS pad over two, three, three and two. The die
+of release 1.1 is 0.81 um narrower than that of release 1.0, so the
+lattice lies 0.405 um further west. Each VSS pad of the westmost column
+now lies over the straps at x = 28.16 and 34.16 um only, one fewer than in
+release 1.0, and so does each VSS pad of the eastmost column (x = 178.16
+and 184.16 um), while those of the third column gained the strap at x =
+124.16 um.
 
 The chip's bumps, or its grid above the block, must feed each rail at
 these sites at least. A chip that feeds the block elsewhere, or through a
@@ -433,20 +486,20 @@ Table 8.1 gives the conditions under which the block was signed off.
 
 .. table:: Table 8.1 Conditions at the ports
 
-   =====================  ==================================================================
-   Item                   Condition
-   =====================  ==================================================================
-   Input drive            a BUFx4_ASAP7_75t_L at every input, clock ports included
-   Output load            10 fF at every output
-   Clocks                 jitter and skew at the port within the uncertainties of Table
-                          3.1, clk_core and clk_rx free-running in test mode
-   Resets                 asserted asynchronously with both clocks running, released at any
-                          time, held high in shift and capture
-   test_mode, scan_en     0 in functional use, test_mode static
-   Sample stream          one beat on every clk_rx rise with rx_valid high, no
-                          backpressure, at most one carrier-port starting in any 1.9 us
-   Report stream          AXI4-Stream rules of Table 8.2
-   =====================  ==================================================================
+   ==================  =================================================================
+   Item                Condition
+   ==================  =================================================================
+   Input drive         a BUFx4_ASAP7_75t_L at every input, clock ports included
+   Output load         10 fF at every output
+   Clocks              jitter and skew at the port within the uncertainties of Table
+                       3.1, clk_core and clk_rx free-running in test mode
+   Resets              asserted asynchronously with both clocks running, released at any
+                       time, held high in shift and capture
+   test_mode, scan_en  0 in functional use, test_mode static
+   Sample stream       one beat on every clk_rx rise with rx_valid high, no
+                       backpressure, at most one carrier-port starting in any 1.9 us
+   Report stream       AXI4-Stream rules of Table 8.2
+   ==================  =================================================================
 
 The sample stream has no ready signal. A carrier-port is 384 beats of three
 symbols of 128 beats, in the order 1, 2, 3, and configuration beats go
@@ -457,19 +510,19 @@ stream's handshake.
 
 .. table:: Table 8.2 Report stream handshake
 
-   ==============================  =========================================================
-   Rule                            Behaviour
-   ==============================  =========================================================
-   Transfer                        a beat is taken at a clk_core rise with rpt_tvalid and
-                                   rpt_tready both high
-   Hold                            once high, rpt_tvalid stays high and rpt_tdata and
-                                   rpt_tlast stay unchanged until the beat is taken
-   Stall                           rpt_tready may be held low for any time, and measurement
-                                   goes on meanwhile
-   Packet                          two beats for each slot that holds a beam, then one
-                                   status beat with rpt_tlast high
-   Reset                           rpt_tvalid is low during a core reset
-   ==============================  =========================================================
+   ========  ========================================================
+   Rule      Behaviour
+   ========  ========================================================
+   Transfer  a beat is taken at a clk_core rise with rpt_tvalid and
+             rpt_tready both high
+   Hold      once high, rpt_tvalid stays high and rpt_tdata and
+             rpt_tlast stay unchanged until the beat is taken
+   Stall     rpt_tready may be held low for any time, and measurement
+             goes on meanwhile
+   Packet    two beats for each slot that holds a beam, then one
+             status beat with rpt_tlast high
+   Reset     rpt_tvalid is low during a core reset
+   ========  ========================================================
 
 8.2 Estimates
 -------------
@@ -479,13 +532,15 @@ hold 50 ps), which the constraints derate by 10% instead of 5%. Every
 figure that rests on them is an estimate: the setup and hold slacks of the
 macro paths, the macro power and therefore the total power, the static
 drop, and the insertion to the macro clock pins. Beyond that, run
-signoff_r6 left the following unchecked or sampled:
+signoff_r8 left the following unchecked or sampled:
 
-- DRC ran on 119 of the 594 windows.
+- DRC ran on 119 of the
+  594 windows.
 - LVS traces metal and vias to the cells' pins with no device extracted,
   and the SRAMs are black boxes.
-- 1,615 of the 88,617 compare points of the routed netlist's equivalence
-  rest on 20,000 random cycles, scan_out is not compared, and only
+- 1,597 of the 88,752
+  compare points of the routed netlist's equivalence rest on 20,000
+  random cycles, scan_out is not compared, and only
   scan_en = 0 is taken.
 - One set of RC rules serves every corner, and glitch power is left out.
 - The top-level bench does not toggle clk_shift.
@@ -509,35 +564,38 @@ remain open (Dalhart-SSBM top-level verification, section 5).
   a stronger path lies 128 bins later on the pilot grid. A path beyond the
   span, whose image falls inside it, is not run.
 - Two lanes are not run.
-- Hold at the FF corner has 9.3 ps of margin, on the RE buffer's macro
-  pins, and the core tree's skew is 55 ps against the limit of 60 ps (run
-  layout_r18). Both rest on the macros' typical views.
+- Hold at the FF corner has 7.0 ps of margin
+  (run signoff_r8), and the core tree's skew at SS is 40 ps against the
+  limit of 60 ps (run layout_r29). The skew moves with the taps that the
+  two northern profile macros behind their own clock gates find (59 ps in
+  layout_r28), and it rests on the macros' typical views, as does hold at
+  the macro pins.
 
 9 Views
 =======
 
 The block ``ssbm`` is handed off as the views of the routed layout
-layout_r18, written by the views stage (``make layout-views``) into
+layout_r29, written by the views stage (``make layout-views``) into
 ``build/layout/views``. Table 9.1 lists each view, its file, the tool that
 reads it back at the end of that stage and the run that built it.
 
 .. table:: Table 9.1 Hand-off views
 
-   ===========================  ==============================  ==========================  ===========
-   View                         File                            Read back by                Run
-   ===========================  ==============================  ==========================  ===========
-   Layout                       ``ssbm.gds``                    KLayout stream reader       signoff_r6
-   Abstract                     ``ssbm.lef``                    OpenROAD, after tech LEF    signoff_r6
-   Netlist with scan            ``ssbm.v``                      OpenSTA, link_design        signoff_r6
-   Parasitics, per corner       ``ssbm_slow.spef`` and so on    OpenSTA, on the netlist     signoff_r6
-   Timing model, func           ``ssbm_slow.lib`` and so on     OpenSTA, read_liberty       signoff_r6
-   Timing model, capture        ``ssbm_capture_slow.lib`` ...   OpenSTA, read_liberty       signoff_r6
-   Constraints, per mode        ``ssbm_func.sdc``,              OpenSTA, on the netlist     signoff_r6
-                                ``ssbm_shift.sdc``,
-                                ``ssbm_capture.sdc``
-   Scan chains and flop order   ``ssbm_scan_chains.rpt``,       the views check, 80 chains  signoff_r6
-                                ``ssbm_scan_order.txt``
-   ===========================  ==============================  ==========================  ===========
+   ==========================  =============================  ==========================  ==========
+   View                        File                           Read back by                Run
+   ==========================  =============================  ==========================  ==========
+   Layout                      ``ssbm.gds``                   KLayout stream reader       signoff_r8
+   Abstract                    ``ssbm.lef``                   OpenROAD, after tech LEF    signoff_r8
+   Netlist with scan           ``ssbm.v``                     OpenSTA, link_design        signoff_r8
+   Parasitics, per corner      ``ssbm_slow.spef`` and so on   OpenSTA, on the netlist     signoff_r8
+   Timing model, func          ``ssbm_slow.lib`` and so on    OpenSTA, read_liberty       signoff_r8
+   Timing model, capture       ``ssbm_capture_slow.lib`` ...  OpenSTA, read_liberty       signoff_r8
+   Constraints, per mode       ``ssbm_func.sdc``,             OpenSTA, on the netlist     signoff_r8
+                               ``ssbm_shift.sdc``,
+                               ``ssbm_capture.sdc``
+   Scan chains and flop order  ``ssbm_scan_chains.rpt``,      the views check, 80 chains  signoff_r8
+                               ``ssbm_scan_order.txt``
+   ==========================  =============================  ==========================  ==========
 
 The corners are slow (SS), typical (TT) and fast (FF). Each timing model is
 written in a session of its own corner and mode, from the mode's
@@ -558,14 +616,77 @@ each group of port delays gives the mean, early and late arrival at every
 corner, so at typical and fast the delays move by the difference. Table 9.2
 gives the mean arrivals of the func mode.
 
-.. table:: Table 9.2 Mean clock arrival at the registers, func mode (ps), layout_r18
+.. table:: Table 9.2 Mean clock arrival at the registers, func mode (ps), signoff_r8
 
-   =========  ======  =======  ======
-   Clock      Slow    Typical  Fast
-   =========  ======  =======  ======
-   clk_core   288.4   223.3    188.4
-   clk_rx     167.4   128.6    108.0
-   =========  ======  =======  ======
+   ========  ====  =======  ====
+   Clock     Slow  Typical  Fast
+   ========  ====  =======  ====
+   clk_core  322   248      208
+   clk_rx    183   141      119
+   ========  ====  =======  ====
 
 clk_shift reaches no register in the func and capture modes, so its port
 delays there are the budgets themselves.
+
+10 Spare cells
+==============
+
+The block holds 1,040 tied-off spare cells for later metal-only changes,
+in 130 groups on a grid of 10 columns and 13 rows at a pitch of 20.98 x
+19.73 um over the core (``flow/spare_cells.tcl``). Each group is placed on
+the nearest free stretch of a row, and a group that falls on a macro is
+moved to the macro's edge, by at most 30.66 um in layout_r29. A group
+holds one cell of each kind of Table 10.1, all LVT, side by side from west
+to east in the order of the table, with a fixed placement. Column 0 is the
+westmost and row 0 the southmost.
+
+The gates and the tie cell are named ``spare_<kind>_<column>_<row>``, with
+the kinds ``tie``, ``inv``, ``buf``, ``nand2``, ``nor2``, ``ao22`` and
+``oai22`` (for example ``spare_nand2_3_4``). The flops are named
+``spare_flop_core_<column>_<row>`` or ``spare_flop_rx_<column>_<row>`` after
+their clock domain. Every input of the gates and the flop's D are on the
+group's own tie net ``spare_low_<column>_<row>``, which its TIELOx1 holds
+low. The gates' outputs are left open.
+
+Table 10.1 gives the count of each kind and the farthest point of the core,
+outside the macros, from the nearest spare of that kind, sampled every
+5 um (layout_r29, ``spare_cells.rpt``).
+
+.. table:: Table 10.1 Spare cells
+
+   ==========  =======  =====  ============================  ==========
+   Kind        Cell     Count  Farthest core point (um)      Run
+   ==========  =======  =====  ============================  ==========
+   tie         TIELOx1  130    17.91                         layout_r29
+   inverter    INVx2    130    18.10                         layout_r29
+   buffer      BUFx2    130    18.34                         layout_r29
+   NAND2       NAND2x1  130    18.63                         layout_r29
+   NOR2        NOR2x1   130    18.96                         layout_r29
+   AO22        AO22x1   130    19.36                         layout_r29
+   OAI22       OAI22x1  130    19.86                         layout_r29
+   flop, core  SDFHx1   118    20.72, outside the rx region  layout_r29
+   flop, rx    SDFHx1   12     14.79, inside the rx region   layout_r29
+   total                1,040
+   ==========  =======  =====  ============================  ==========
+
+The rx region runs from the west edge to x = 78.9 um and from y = 102.7 to
+158.2 um, around the rx pins and the RE buffer column, and holds the 12
+groups of columns 0 to 3 and rows 5 to 7. Counting the flops of both
+domains together, every core point lies within 19.27 um of a spare flop.
+
+Each spare flop is clocked by the tree of its domain, from u_occ_core or
+u_occ_rx, takes SE from scan_en and sits on a scan chain of its domain
+(section 5.1). The gates, the ties and the tie nets are marked dont_touch,
+so repair leaves them as placed. The flops are not marked, because the
+tree builder does not accept a kept sink, and their fixed placement and
+their chain keep them in the layout.
+
+An ECO uses a spare cell in place. The inputs that the change needs are
+disconnected from the group's tie net and connected by metal to the
+changed logic, and so is the output. Inputs that the change does not use
+stay on the tie net. The dont_touch mark of the cell and of the tie net
+must be cleared for the edit, because the database does not change the
+connections of a kept cell or net, and set again after it. A spare flop is
+used by moving only its D from the tie net. Its clock, SE and place on the
+chain stay, so it keeps shifting, and its QN takes the new loads beside
+the next flop's SI.

@@ -835,17 +835,17 @@ input. Table 7.1 lists them.
 
 .. table:: Table 7.1 Checks of release 1.1
 
-   ==========================  =========================================  ==========================================
-   Check                       What it holds                              Seen to fail
-   ==========================  =========================================  ==========================================
+   ===========================  =========================================  ==========================================
+   Check                        What it holds                              Seen to fail
+   ===========================  =========================================  ==========================================
    ``tb/monitors/run_duty.sh``  each macro's enabled cycles and used        a wrong instance path, a missing macro
-                               reads over a bench run, and no read data    line, a run without BENCH PASS (run
-                               taken without a read two cycles before      baseline_r1)
-   ECO stage                   no router violation, setup at SS and hold   a Vt margin of -30 ps (setup -29.98 ps),
-   (``flow/eco.tcl``)          at FF not negative after the ECO            and layout_r27 (setup -11.68 ps)
-   Spare cells                 every kind within 35 um of every core       a limit of 5 um (every kind 14.8 to
-   (``flow/spare_cells.tcl``)  point outside the macros                    20.7 um away)
-   ==========================  =========================================  ==========================================
+                                reads over a bench run, and no read data    line, a run without BENCH PASS (run
+                                taken without a read two cycles before      baseline_r1)
+   ECO stage                    no router violation, setup at SS and hold   a Vt margin of -30 ps (setup -29.98 ps),
+   (``flow/eco.tcl``)           at FF not negative after the ECO            and layout_r27 (setup -11.68 ps)
+   Spare cells                  every kind within 35 um of every core       a limit of 5 um (every kind 14.8 to
+   (``flow/spare_cells.tcl``)   point outside the macros                    20.7 um away)
+   ===========================  =========================================  ==========================================
 
 The duty monitor is a measurement run and is not part of CI. The RTL of
 release 1.1 passes the same locked benches as release 1.0: the twelve

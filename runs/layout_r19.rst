@@ -2,9 +2,9 @@
 .. layout_r19.rst : gated macro clocks and clock gates on the trees
 .. ============================================================================
 
-=========================================================================
+==========================================================================
 Runs layout_r19 to layout_r23: gated macro clocks and clock gates on trees
-=========================================================================
+==========================================================================
 
 1 Runs
 ======
@@ -27,7 +27,7 @@ commits named in Table 1. Timing is the flow's own, from
    layout_r19  synthesis gating, gated 256x256 clocks,        d28f803, 2f3392c, 0226412
                hold margin 15 ps at the macros and 5 ps
                on register paths, core from the netlist
-   layout_r20  each macro's clock gate moved to the          3229467 (part)
+   layout_r20  each macro's clock gate moved to the           3229467 (part)
                macro's pin edge before the tree
    layout_r21  the gate hangs on the tap itself, twice the    3229467, bb751f5
                reach; spare cells

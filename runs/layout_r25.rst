@@ -2,9 +2,9 @@
 .. layout_r25.rst : core tree skew with clock gates, final layout
 .. ============================================================================
 
-================================================================
+==================================================================
 Runs layout_r24 to layout_r29: core tree skew and the final layout
-================================================================
+==================================================================
 
 1 Runs
 ======

@@ -2,9 +2,9 @@
 .. synth_r4.rst : clock gating, gated SRAM clocks, complement storage
 .. ============================================================================
 
-====================================================================
+======================================================================
 Runs synth_r4 and synth_r5: clock gating and registers stored inverted
-====================================================================
+======================================================================
 
 1 Runs
 ======
