@@ -14,8 +14,8 @@ clock domains (clk_core at 678 ps and clk_rx at 2034.5 ps), an on-chip
 clock controller (OCC) at the root of each tree, and 80 scan chains shifted
 on clk_shift. It is signed off in three modes (func, shift, capture) at the
 SS, TT and FF corners. Release 1.1 is the layout described here, that of
-run layout_r29. It is built from commit @RELEASE_COMMIT@ and signed off by
-run @RELEASE_RUN@, and its sign-off figures are those of run signoff_r8.
+run layout_r29. It is built from commit 2b2f1d9 and signed off by
+run signoff_r9, and its sign-off figures are those of run signoff_r8.
 Release 1.0 is commit b30c39a (signoff_r7), and its datasheet is this file
 at that commit. The block's function, ports and report format are given in
 the interface specification.

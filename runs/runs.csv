@@ -51,3 +51,4 @@ layout_r27,2026-12-23,eedb137,ECO failed (setup -11.7 ps at SS after taps 200 um
 layout_r28,2026-12-23,5d012f6,final; core tree 59 ps; OCC gates' test enable found on scan_en,0.0216,0.000,0.0051,96,0,122185,36973
 layout_r29,2026-12-23,df2c24f,final; OCC gates keep their tied test enable; every own check passes (core tree 40 ps),0.0090,0.000,0.0073,35,0,123386,37076
 signoff_r8,2026-12-23,2b2f1d9,whole sign-off of layout_r29 with --record (SIGNOFF PASS),0.030,0.000,0.0070,,0,123386,37076
+signoff_r9,2026-12-23,2b2f1d9,release 1.1: make signoff --release from a clean checkout (SIGNOFF PASS; 17 of 17 steps),0.030,0.000,0.0070,,0,123386,37076
