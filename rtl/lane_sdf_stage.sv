@@ -157,7 +157,9 @@ module lane_sdf_stage #(
 
     assign wr_data = {32'd0, 16'(fb_q), 16'(fb_i)};
 
-    ram_2p_128x64 u_delay (
+    // Stages 2 and 3 have their enables high in every cycle after reset,
+    // so their register file runs on the free clock
+    ram_2p_128x64 #(.GATED(1'b0)) u_delay (
       .clk     (clk),
       .wr_en   (run),
       .wr_addr (wr_addr),
@@ -193,7 +195,8 @@ module lane_sdf_stage #(
 
     assign wr_data = {32'd0, 16'(fb_q), 16'(fb_i)};
 
-    ram_2p_64x64 u_delay (
+    // As above: the enables are high in every cycle after reset
+    ram_2p_64x64 #(.GATED(1'b0)) u_delay (
       .clk     (clk),
       .wr_en   (run),
       .wr_addr (wr_addr),
