@@ -21,7 +21,7 @@ LAYOUT_SDC      ?= $(or $(SYNTH_SDC),build/synth/ssbm.sdc)
 LAYOUT_PLACED_DEF    := $(LAYOUT_DIR)/ssbm_placed.def
 LAYOUT_FINAL_NETLIST := $(LAYOUT_DIR)/ssbm_routed.v
 LAYOUT_CHECKS        := $(LAYOUT_DIR)/ci_checks.txt
-PROJECT_CHECKS       += layout-check clock-check
+PROJECT_CHECKS       += layout-check clock-check hold-census
 
 LAYOUT_FLOW = $(MAKE) --no-print-directory -C $(LAYOUT_DIR) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(LAYOUT_DIR) NUM_CORES=$(LAYOUT_THREADS) \
@@ -78,7 +78,7 @@ layout_def = mkdir -p $(LAYOUT_DIR)/logs && ODB_FILE=$(LAYOUT_RESULTS)/$(1).odb 
 # ----------------------------------------------------------------------------
 
 .PHONY: layout-reports layout layout-ci layout-floorplan layout-place layout-cts layout-route layout-eco layout-final \
-  layout-views layout-picture layout-check clock-check layout-clean
+  layout-views layout-picture layout-check clock-check hold-census hold-census-selftest layout-clean
 
 layout: layout-views layout-reports
 
@@ -203,6 +203,18 @@ layout-check:
 clock-check:
 	DEF_FILE=$(LAYOUT_DIR)/ssbm_final.def SPEF_FILE=$(LAYOUT_RESULTS)/6_final.spef \
 	PLATFORM_DIR=$(LAYOUT_PLATFORM) $(LAYOUT_OPENROAD) -no_init -no_splash -exit scripts/check_clocks.tcl
+
+# Hold buffers of the final layout by the endpoint that needed them
+hold-census:
+	@mkdir -p $(LAYOUT_REPORTS)
+	ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb PLATFORM_DIR=$(LAYOUT_PLATFORM) \
+	$(LAYOUT_RUN) scripts/hold_census.tcl > $(LAYOUT_REPORTS)/hold_census.rpt; \
+	status=$$?; cat $(LAYOUT_REPORTS)/hold_census.rpt; exit $$status
+
+# The placed database has no hold buffers, so the census must fail on it
+hold-census-selftest:
+	! ODB_FILE=$(LAYOUT_RESULTS)/3_place.odb PLATFORM_DIR=$(LAYOUT_PLATFORM) \
+	$(LAYOUT_RUN) scripts/hold_census.tcl
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)/results $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports \

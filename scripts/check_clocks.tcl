@@ -4,7 +4,8 @@
 
 # Run by OpenROAD without arguments, it times the layout in DEF_FILE with
 # SPEF_FILE (or placement estimates without one), and prints one line a
-# mode, corner and tree, then the totals.
+# mode, corner and tree, its insertion by sink group, one line on its gated
+# macros, then the totals.
 #
 # Each mode's own SDC holds an OCC gate's enable at 1 by case analysis, and
 # the timer then passes no edge through the gate. The clocks are therefore
@@ -13,6 +14,11 @@
 # the functional gates in func and capture, clk_shift through the shift
 # gates in shift. Sinks are every register and macro clock pin behind each
 # OCC's merge gate, so the macros count towards skew.
+#
+# A macro behind a clock gate must arrive between the earliest and the
+# latest register of its tree. The flow taps such gates early on the tree
+# to make up for the gate's own delay, and this item shows whether the tap
+# still does after routing.
 
 set script_dir [file normalize [file dirname [info script]]]
 
@@ -32,18 +38,17 @@ proc plain { inst } {
   return [string map {\\ ""} [$inst getName]]
 }
 
-# Register and macro clock pins behind an OCC's merge gate, through clock
-# gates, buffers and inverters
-proc tree_sinks { block occ } {
-  set merge [$block findInst "$occ.u_merge"]
-  if { $merge == "NULL" } {
-    error "no merge gate $occ.u_merge"
-  }
-  set sinks {}
-  set queue [list [[$merge findITerm Y] getNet]]
+# Sink group of a clock gate, from the pins that its gated clock reaches
+# through buffers, inverters and later gates
+proc gate_group { gate } {
+  set loads {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
   while { $queue != {} } {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
+    if { $net == "NULL" } {
+      continue
+    }
     foreach iterm [$net getITerms] {
       if { ![$iterm isInputSignal] } {
         continue
@@ -55,8 +60,54 @@ proc tree_sinks { block occ } {
       } elseif { [regexp {^(BUF|INV|HB)} $master] } {
         lappend queue [[$inst findITerm Y] getNet]
       } else {
-        set macro [expr { [[$inst getMaster] getType] == "BLOCK" }]
-        lappend sinks [list "[$inst getName]/[[$iterm getMTerm] getName]" $macro]
+        lappend loads "$master/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if { $loads != {} && [lsearch -all -inline -not -regexp $loads {^fakeram7_256x256/clk$}] == {} } {
+    return gates_sram
+  }
+  if { $loads != {} && [lsearch -all -inline -not -regexp $loads {^fakeregfile_\w+/(wclk|rclk)$}] == {} } {
+    return gates_regfile
+  }
+  return [expr { [string match {clockgate$*} [plain $gate]] ? "gates_bank" : "gates_rtl" }]
+}
+
+proc sink_group { inst } {
+  set master [[$inst getMaster] getName]
+  if { [[$inst getMaster] getType] == "BLOCK" } {
+    return [expr { [string match fakeregfile* $master] ? "regfile" : "sram" }]
+  }
+  return [expr { [regexp {^(DFF|SDF)} $master] ? "registers" : "other" }]
+}
+
+# Register and macro clock pins behind an OCC's merge gate, through clock
+# gates, buffers and inverters, each as {pin group gated}. The gates' own
+# clock pins come with them.
+proc tree_sinks { block occ } {
+  set merge [$block findInst "$occ.u_merge"]
+  if { $merge == "NULL" } {
+    error "no merge gate $occ.u_merge"
+  }
+  set sinks {}
+  set queue [list [list [[$merge findITerm Y] getNet] 0]]
+  while { $queue != {} } {
+    lassign [lindex $queue 0] net gated
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin    "[$inst getName]/[[$iterm getMTerm] getName]"
+      if { [string match ICG* $master] } {
+        lappend sinks [list $pin [gate_group $inst] $gated]
+        lappend queue [list [[$inst findITerm GCLK] getNet] 1]
+      } elseif { [regexp {^(BUF|INV|HB)} $master] } {
+        lappend queue [list [[$inst findITerm Y] getNet] $gated]
+      } else {
+        lappend sinks [list $pin [sink_group $inst] $gated]
       }
     }
   }
@@ -120,12 +171,30 @@ proc measure { corner clock } {
   foreach occ $occs {
     set latencies {}
     set macro_latencies {}
+    set groups [dict create]
     foreach sink [tree_sinks $block $occ] {
-      lassign $sink name macro
+      lassign $sink name group gated
       set latency [get_property [get_pins $name] arrival_max_rise]
+      dict lappend groups $group $latency
+      if { [string match gates_* $group] } {
+        continue
+      }
       lappend latencies $latency
-      if { $macro } {
+      if { $group in {sram regfile} } {
         lappend macro_latencies $latency
+        if { $gated } {
+          puts [format "GATED %s %s %.1f" $occ [string map {\\ ""} $name] $latency]
+        }
+      }
+    }
+    foreach group {registers sram regfile gates_rtl gates_bank gates_sram gates_regfile other} {
+      set values [expr { [dict exists $groups $group] ? [dict get $groups $group] : {} }]
+      if { $values == {} } {
+        puts "GROUP $occ $group 0"
+      } else {
+        puts [format "GROUP %s %s %d %.1f %.1f %.1f" $occ $group [llength $values] \
+          [::tcl::mathfunc::min {*}$values] [expr { [::tcl::mathop::+ {*}$values] / [llength $values] }] \
+          [::tcl::mathfunc::max {*}$values]]
       }
     }
     set macro_range [expr { $macro_latencies == {} ? "none" : [format "%.0f to %.0f" \
@@ -162,6 +231,8 @@ foreach corner {slow fast} {
   }
 }
 set measured [dict create]
+set groups   [dict create]
+set gated    [dict create]
 while { $queue != {} } {
   set running {}
   foreach job [lrange $queue 0 [expr { $jobs - 1 }]] {
@@ -180,6 +251,10 @@ while { $queue != {} } {
     foreach line [split $output \n] {
       if { [regexp {^MEASURED (\S+) (\d+) (\S+) (\S+) \{(.*)\}$} $line -> occ count low high macro] } {
         dict set measured $corner $clock $occ [list $count $low $high $macro]
+      } elseif { [regexp {^GROUP (\S+) (\S+) (\d+)(.*)$} $line -> occ group count values] } {
+        dict set groups $corner $clock $occ $group [list $count {*}$values]
+      } elseif { [regexp {^GATED (\S+) (\S+) (\S+)$} $line -> occ pin arrival] } {
+        dict lappend gated "$corner $clock $occ" [list $pin $arrival]
       } elseif { $line == "DONE" } {
         set done 1
       }
@@ -207,6 +282,56 @@ foreach corner {slow fast} {
       if { $mode == "func" && $occ == "u_occ_core" } {
         puts [format "NOTE  core tree %.0f ps at most against a budget of %d ps" $high [dict get $limits core_budget]]
       }
+
+      # Insertion by sink group
+      foreach group {registers sram regfile gates_rtl gates_bank gates_sram gates_regfile other} {
+        if { ![dict exists $groups $corner $clock $occ $group] } {
+          set figures {0}
+        } else {
+          set figures [dict get $groups $corner $clock $occ $group]
+        }
+        if { [lindex $figures 0] == 0 } {
+          if { $group != "other" } {
+            puts [format "      %-14s sinks %6d" $group 0]
+          }
+          continue
+        }
+        lassign $figures number minimum mean maximum
+        puts [format "      %-14s sinks %6d  insertion %5.0f min %5.0f mean %5.0f max ps  skew %4.0f ps" \
+          $group $number $minimum $mean $maximum [expr { $maximum - $minimum }]]
+      }
+
+      # Gated macro clock pins inside the registers' span
+      if { ![dict exists $groups $corner $clock $occ registers] \
+        || [lindex [dict get $groups $corner $clock $occ registers] 0] == 0 } {
+        puts [format "FAIL  %-8s %-5s %-10s %-10s gated macros  no register sinks to compare with" \
+          $mode $corner $clock $occ]
+        incr failed
+        continue
+      }
+      lassign [dict get $groups $corner $clock $occ registers] -> first -> last
+      set pins [expr { [dict exists $gated "$corner $clock $occ"] ? [dict get $gated "$corner $clock $occ"] : {} }]
+      if { $pins == {} } {
+        puts [format "PASS  %-8s %-5s %-10s %-10s gated macros %3d  registers %5.0f to %5.0f ps" \
+          $mode $corner $clock $occ 0 $first $last]
+        incr passed
+        continue
+      }
+      set worst ""
+      foreach entry $pins {
+        lassign $entry pin arrival
+        set margin [expr { min($arrival - $first, $last - $arrival) }]
+        if { $worst == "" || $margin < [lindex $worst 2] } {
+          set worst [list $pin $arrival $margin]
+        }
+      }
+      lassign $worst pin arrival margin
+      set where [expr { $margin >= 0 ? "inside" : ($arrival < $first ? "early" : "late") }]
+      set ok [expr { $margin >= 0 }]
+      puts [format "%s  %-8s %-5s %-10s %-10s gated macros %3d  registers %5.0f to %5.0f ps  worst %s %.0f ps, %.0f ps %s" \
+        [expr { $ok ? "PASS" : "FAIL" }] $mode $corner $clock $occ [llength $pins] $first $last \
+        $pin $arrival [expr { abs($margin) }] $where]
+      incr [expr { $ok ? "passed" : "failed" }]
     }
   }
 }
