@@ -142,7 +142,7 @@ layout-gate:
 # Unit and OCC simulations
 # ----------------------------------------------------------------------------
 
-.PHONY: unit-backend unit-ingress unit-lane mutant-tests occ
+.PHONY: unit-backend unit-ingress unit-lane unit-lane-idle unit-wrapper macro-edges capture-pulses mutant-tests occ
 
 unit-backend:
 	@mkdir -p $(BUILD)/unit_backend
@@ -169,6 +169,35 @@ unit-lane:
 	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(UNIT_LANE)/late_path.log
 	grep -Eq '^([1-9][0-9]*) of \1 early paths found: pass$$' $(UNIT_LANE)/alias.log
 
+# Lane jobs followed by idle frames and between them, against the model
+unit-lane-idle:
+	@mkdir -p $(UNIT_LANE)
+	BUILD_DIR=$(abspath $(UNIT_LANE))/idle tb/unit/lane/run_idle.sh | tee $(UNIT_LANE)/idle.log
+	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(UNIT_LANE)/idle.log
+
+# Gated register file wrappers against ungated twins, with two bad copies
+unit-wrapper:
+	@mkdir -p $(BUILD)/unit_wrapper
+	BUILD_DIR=$(abspath $(BUILD)/unit_wrapper) tb/unit/wrapper/run.sh | tee $(BUILD)/unit_wrapper/run.log
+	grep -Eq '^unit_wrapper: [1-9][0-9]* passed, 0 failed$$' $(BUILD)/unit_wrapper/run.log
+
+# Every macro clock pin gets an edge in each cycle with its enable high
+macro-edges:
+	@mkdir -p $(BUILD)/macro_edges
+	BUILD_DIR=$(abspath $(BUILD)/macro_edges) tb/monitors/run_edges.sh | tee $(BUILD)/macro_edges/run.log
+	grep -q '^PASS macro edges$$' $(BUILD)/macro_edges/run.log
+
+# Capture pulses of the synthesized netlist at each macro clock pin, and the
+# same with one read gate held open, which must fail
+capture-pulses: $(SYNTH_NETLIST)
+	@mkdir -p $(BUILD)/capture
+	python3 tb/unit/wrapper/run_capture.py --netlist $(SYNTH_NETLIST) --work $(abspath $(BUILD)/capture) \
+	  --threads $(THREADS) | tee $(BUILD)/capture/run.log
+	python3 tb/unit/wrapper/run_capture.py --netlist $(SYNTH_NETLIST) --work $(abspath $(BUILD)/capture_bad) \
+	  --threads $(THREADS) --bad | tee $(BUILD)/capture/bad.log
+	grep -q '^PASS capture pulses$$' $(BUILD)/capture/run.log
+	grep -q '^PASS capture pulses, bad input' $(BUILD)/capture/bad.log
+
 # Survivors of the mutant check that a unit check now catches. Each patch
 # is applied to a copy of rtl/, and its check must fail with its own message.
 MUTANT_TESTS := bin_scaler_sat sdf_rd_en sss_en parser_port
@@ -192,14 +221,14 @@ occ:
 # in turn (scripts/run_steps.sh). Every target runs even when an earlier one
 # fails, and the last line counts them.
 CI_STEPS ?= synth \
-            equiv,bench>mutants^bench,layout-ci>layout-gate>layout-check>equiv-layout>early,unit-backend>unit-ingress>occ>race-monitor>unit-lane>mutant-tests
+            equiv,bench>mutants^bench,layout-ci>layout-gate>layout-check>equiv-layout>early,unit-backend>unit-ingress>occ>race-monitor>unit-lane>unit-lane-idle>unit-wrapper>macro-edges>mutant-tests>capture-pulses
 
 ci:
 	@scripts/run_steps.sh $(CI_DIR) $(foreach stage,$(CI_STEPS),'$(stage)')
 
 # From a clean checkout: every result, then the whole sign-off run and the
 # project's own checks
-SIGNOFF_STEPS ?= synth cells,equiv,layout,unit-backend>unit-ingress>occ>race-monitor>unit-lane>mutant-tests equiv-layout full-signoff $(PROJECT_CHECKS)
+SIGNOFF_STEPS ?= synth cells,equiv,layout,unit-backend>unit-ingress>occ>race-monitor>unit-lane>unit-lane-idle>unit-wrapper>macro-edges>mutant-tests>capture-pulses equiv-layout full-signoff $(PROJECT_CHECKS)
 
 # SIGNOFF_FLAGS=--release judges the release bars, and --record renews
 # runs/signoff.csv
