@@ -78,7 +78,7 @@ layout_def = mkdir -p $(LAYOUT_DIR)/logs && ODB_FILE=$(LAYOUT_RESULTS)/$(1).odb 
 # ----------------------------------------------------------------------------
 
 .PHONY: layout-reports layout layout-ci layout-floorplan layout-place layout-cts layout-route layout-eco layout-final \
-  layout-views layout-picture layout-check clock-check hold-census hold-census-selftest layout-clean
+  layout-views layout-picture layout-check clock-check hold-census hold-census-selftest macro-paths layout-clean
 
 layout: layout-views layout-reports
 
@@ -215,6 +215,13 @@ hold-census:
 hold-census-selftest:
 	! ODB_FILE=$(LAYOUT_RESULTS)/3_place.odb PLATFORM_DIR=$(LAYOUT_PLATFORM) \
 	$(LAYOUT_RUN) scripts/hold_census.tcl
+
+# Read setup at SS and input hold at FF of every macro, functional mode
+macro-paths:
+	@mkdir -p $(LAYOUT_REPORTS)
+	DEF_FILE=$(LAYOUT_DIR)/ssbm_final.def SPEF_FILE=$(LAYOUT_RESULTS)/6_final.spef \
+	PLATFORM_DIR=$(LAYOUT_PLATFORM) $(LAYOUT_PNR_EXE) -no_init -no_splash -exit scripts/macro_paths.tcl \
+	  > $(LAYOUT_REPORTS)/macro_paths.rpt; status=$$?; cat $(LAYOUT_REPORTS)/macro_paths.rpt; exit $$status
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)/results $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports \
