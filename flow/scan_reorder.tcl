@@ -1,14 +1,16 @@
 # ============================================================================
-# scan_reorder.tcl : chains reordered by clock leaf after the tree
+# scan_reorder.tcl : chains reordered along the clock tree
 # ============================================================================
 
 # Sourced by cts_post.tcl, which defines tree_latency and the OCC roots.
 # Each chain keeps its flops and ports. Its flops are grouped by the leaf
-# net of the tree that clocks them, the groups go in order of falling clock
-# latency, and the flops of a group in their stitching order. In shift no
-# flop then captures much later than the flop that feeds it, so the hold
-# buffers that the location order needed on the scan inputs fall away,
-# while the wires stay inside the chain's patch.
+# net of the tree that clocks them, and the groups go in the order of a
+# depth-first walk of the tree, siblings in order of falling latency. Most
+# hops then join flops of one leaf, and the rest join leaves that part
+# near the bottom of the tree, so that little clock path is left outside
+# the common part for the derates to act on. Ordering by latency alone
+# (release 1.1) joined leaves that part at the root, and 2,329 scan inputs
+# took hold buffers (run layout_r29).
 
 set order_file $::env(REPORTS_DIR)/scan_chains_order.txt
 
@@ -30,7 +32,7 @@ proc scan_loads { net { inverted 0 } } {
       if { !$inverted } {
         lappend found $iterm
       }
-    } elseif { [regexp {^(BUF|INV)} $master] && ![$inst isDoNotTouch] } {
+    } elseif { [regexp {^(BUF|HB|INV)} $master] && ![$inst isDoNotTouch] } {
       set flip [expr { $inverted ^ [string match INV* $master] }]
       set found [concat $found [scan_loads [[$inst findITerm Y] getNet] $flip]]
     }
@@ -65,6 +67,50 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Rank of every net of each tree in a depth-first walk
+proc tree_ranks { root_inst } {
+  set root  "[$root_inst getName]/Y"
+  set ranks [dict create]
+  set stack [list [[$root_inst findITerm Y] getNet]]
+  while { $stack != {} } {
+    set net   [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if { [dict exists $ranks [$net getName]] } {
+      continue
+    }
+    dict set ranks [$net getName] [dict size $ranks]
+    set children {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^(BUF|INV|HB)} $master] } {
+        set out Y
+      } elseif { [string match ICG* $master] && [[$iterm getMTerm] getName] == "CLK" } {
+        set out GCLK
+      } else {
+        continue
+      }
+      set child [[$inst findITerm $out] getNet]
+      if { $child != "NULL" } {
+        lappend children [list [tree_latency "[$inst getName]/$out" $root] $child]
+      }
+    }
+    # The stack pops the last pushed first, so the latest sibling goes last
+    foreach entry [lsort -real -increasing -index 0 $children] {
+      lappend stack [lindex $entry 1]
+    }
+  }
+  return $ranks
+}
+
+set ranks [dict create]
+foreach domain [lsort -unique [dict values $domains]] {
+  dict set ranks $domain [tree_ranks [$block findInst "u_occ_$domain.u_merge"]]
+}
+
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 set order  [open $order_file w]
 puts $report [format "%-6s %-11s %6s  %-s" chain domain flops "first / last"]
@@ -72,17 +118,19 @@ set freed 0
 
 foreach index [lsort -integer [dict keys $members]] {
   set flops [dict get $members $index]
-  set root   "u_occ_[dict get $domains $index].u_merge/Y"
   set leaves [dict create]
   foreach inst $flops {
     dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
   }
+  set tree_rank [dict get $ranks [dict get $domains $index]]
   set keyed {}
   dict for {leaf group} $leaves {
-    set first [lindex $group 0]
-    lappend keyed [list [tree_latency "[$first getName]/CLK" $root] $group]
+    if { ![dict exists $tree_rank $leaf] } {
+      error "Scan: leaf net $leaf of chain $index is not on the tree of u_occ_[dict get $domains $index]."
+    }
+    lappend keyed [list [dict get $tree_rank $leaf] $group]
   }
-  set sorted [concat {*}[lmap entry [lsort -real -decreasing -index 0 $keyed] {lindex $entry 1}]]
+  set sorted [concat {*}[lmap entry [lsort -integer -increasing -index 0 $keyed] {lindex $entry 1}]]
 
   # A chain must not end on a synchronizer's first stage
   if { [is_sync_first_stage [lindex $sorted end]] } {
@@ -139,4 +187,4 @@ foreach index [lsort -integer [dict keys $members]] {
 }
 close $report
 close $order
-puts "Scan: [dict size $members] chains ordered by clock leaf and latency, $freed cells freed"
+puts "Scan: [dict size $members] chains ordered by a walk of the clock tree, $freed cells freed"

@@ -98,7 +98,7 @@ proc loads_through_buffers { net { inverted 0 } } {
     }
     set inst   [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if { [regexp {^(BUF|INV)} $master] } {
+    if { [regexp {^(BUF|HB|INV)} $master] } {
       set flip [expr { $inverted ^ [string match INV* $master] }]
       set found [concat $found [loads_through_buffers [[$inst findITerm Y] getNet] $flip]]
     } elseif { !$inverted } {
