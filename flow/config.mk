@@ -61,7 +61,9 @@ export MAX_ROUTING_LAYER     = M7
 # sign-off with a margin of 10 ps (run layout_r17), so those pins keep 15.
 # Register paths are repaired to 5 ps, and the routed database's ECO takes
 # any endpoint that routing leaves below that.
-export SETUP_SLACK_MARGIN = 0
+# Setup at SS read 11.8 ps at global route and -1.1 ps from the routed
+# extraction on one transform path (run layout_r34), so repair keeps 10 ps
+export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN  = 5
 export TNS_END_PERCENT    = 100
 export SSBM_CLOCK_HOLD_UNCERTAINTY_PS = 8

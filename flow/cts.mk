@@ -12,6 +12,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # skew: with the bound at 35 ps the routed tree came to 61 ps (run
 # layout_r25). Clusters of at most 20 sinks within 30 um shorten the leaf
 # wires, and the tree's own skew fell from 35 to 33 ps (run layout_r26).
+# The registers' routed spread was 46 ps at the bound of 35 (run
+# layout_r32) and 50 ps at 30 (run layout_r33), so the bound stays at 35.
 CTS_BUFFERS = BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
   -buf_list {$(CTS_BUFFERS)} -max_skew 35
@@ -22,13 +24,24 @@ export CTS_ARGS = -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
 export SSBM_EARLY_MIN_PS = 5
 export SSBM_EARLY_MAX_PS = 30
 
-# A macro behind its own clock gate hangs on an upper tap, and the gate's
-# delay shrinks more than the tree's from the slow to the fast corner: at
-# the window above the beam table ran 13 ps ahead of every register at the
-# fast corner and took the core tree's skew to 62 ps (run layout_r22)
-export SSBM_GATE_EARLY_MIN_PS = 0
-export SSBM_GATE_EARLY_MAX_PS = 15
+# A macro behind its own clock gate hangs on an upper tap, and its branch
+# (buffer, wire and gate) shrinks more than the tree from the slow to the
+# fast corner: routed, each gated macro ran 18 to 28 ps further ahead of the
+# registers' mean at the fast corner than at the slow one, and 4 ps (slow)
+# and 8 ps (fast) further than its tries had estimated (run layout_r33).
+# Its tries are timed at both corners, with these buffer sizes, against a
+# target for each corner that puts the routed pin inside the registers'
+# span at both, and the worse corner counts.
+export SSBM_GATE_TARGET_SLOW_PS = -16
+export SSBM_GATE_TARGET_FAST_PS = 2
+export SSBM_GATE_BUFFERS = BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export SSBM_GATE_REACH_FACTOR = 4
+
+# A gated macro's tap must run ahead of the mean by the slow target
+# plus the delay of its branch: the buffer, its wire and the clock gate
+# driving the macro's clock pin took 120 to 180 ps at the slow corner
+# (run layout_r31)
+export SSBM_GATE_DELAY_PS = 110
 
 # Buffer in front of each group of early sinks, report flops per group and
 # taps of each tree level tried for each group

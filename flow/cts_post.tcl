@@ -22,9 +22,11 @@ source $::env(SSBM_FLOW_SDC)
 estimate_parasitics -placement
 
 # Latency below an OCC's merge gate, the same for every clock that it passes
-proc tree_latency { pin_name root } {
+# With both corners loaded, the latest arrival is the slow corner's and the
+# earliest the fast corner's
+proc tree_latency { pin_name root { bound max } } {
   set pin [get_pins $pin_name]
-  return [expr { [get_property $pin arrival_max_rise] - [get_property [get_pins $root] arrival_max_rise] }]
+  return [expr { [get_property $pin arrival_${bound}_rise] - [get_property [get_pins $root] arrival_${bound}_rise] }]
 }
 
 proc pin_name { iterm } {
@@ -51,8 +53,9 @@ proc location { iterm } {
 
 # Taps are the nets behind the tree's buffers on ungated branches, walked
 # from the merge gate down. Registers behind clock gates count towards the
-# mean but offer no tap.
+# mean but offer no tap. Each net's parent is kept for the gated macros.
 set trees [dict create]
+set ::tree_parent [dict create]
 foreach source [lsort -unique [lmap entry $::ssbm_early_pins {lindex $entry 1}]] {
   set root_inst [$block findInst "$source.u_merge"]
   set root      "[$root_inst getName]/Y"
@@ -75,8 +78,10 @@ foreach source [lsort -unique [lmap entry $::ssbm_early_pins {lindex $entry 1}]]
         if { $ungated } {
           lappend taps [list $out [tree_latency "[$inst getName]/Y" $root] [net_box $out]]
         }
+        dict set ::tree_parent $out $net
         lappend queue [list $out $ungated]
       } elseif { [string match ICG* $master] } {
+        dict set ::tree_parent [[$inst findITerm GCLK] getNet] $net
         lappend queue [list [[$inst findITerm GCLK] getNet] 0]
       } elseif { [[$iterm getMTerm] getName] == "CLK" } {
         set sum [expr { $sum + [tree_latency [pin_name $iterm] $root] }]
@@ -141,12 +146,64 @@ proc candidate_taps { taps mean x y per_level } {
   return $found
 }
 
-proc mean_latency { pins root } {
+proc mean_latency { pins root { bound max } } {
   set sum 0.0
   foreach pin $pins {
-    set sum [expr { $sum + [tree_latency [pin_name $pin] $root] }]
+    set sum [expr { $sum + [tree_latency [pin_name $pin] $root $bound] }]
   }
   return [expr { $sum / [llength $pins] }]
+}
+
+# Taps above the leaves of the registers that drive a macro's inputs,
+# through buffers and inverters, nearest the leaves first: at most four of
+# each leaf's ancestors whose arrival runs ahead of the mean by the gate
+# window's start plus the branch's own delay, from the six leaves that
+# clock most of the macro's drivers
+proc feeder_taps { macro taps mean } {
+  set latency [dict create]
+  foreach tap $taps {
+    dict set latency [lindex $tap 0] [lindex $tap 1]
+  }
+  set leaves [dict create]
+  foreach iterm [$macro getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL"
+         || [lsearch -exact {clk wclk rclk} [[$iterm getMTerm] getName]] >= 0 } {
+      continue
+    }
+    set net [$iterm getNet]
+    for { set depth 0 } { $depth < 8 && $net != "NULL" } { incr depth } {
+      set output [$net getFirstOutput]
+      if { $output == "NULL" } {
+        break
+      }
+      set driver [$output getInst]
+      set clock  [$driver findITerm CLK]
+      if { $clock != "NULL" && [$clock getNet] != "NULL" } {
+        dict incr leaves [$clock getNet]
+        break
+      }
+      if { ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]] } {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  set found {}
+  set ranked [lsort -integer -decreasing -stride 2 -index 1 $leaves]
+  foreach {leaf count} [lrange $ranked 0 5] {
+    set taken 0
+    set net $leaf
+    while { $taken < 4 && [dict exists $::tree_parent $net] } {
+      set net [dict get $::tree_parent $net]
+      if { [dict exists $latency $net] && $mean - [dict get $latency $net] >= $::env(SSBM_GATE_TARGET_SLOW_PS) + $::env(SSBM_GATE_DELAY_PS) } {
+        if { [lsearch -exact $found $net] < 0 } {
+          lappend found $net
+        }
+        incr taken
+      }
+    }
+  }
+  return $found
 }
 
 # Groups as {name source x y pins timed}, where the timed pins are those
@@ -230,7 +287,7 @@ foreach group $groups {
   set input [$buffer findITerm A]
   if { $gate } {
     set group_reach [expr { $::env(SSBM_GATE_REACH_FACTOR) * $reach }]
-    set group_target [expr { ($::env(SSBM_GATE_EARLY_MIN_PS) + $::env(SSBM_GATE_EARLY_MAX_PS)) / 2.0 }]
+    set group_target $::env(SSBM_GATE_TARGET_SLOW_PS)
   } else {
     set group_reach $reach
     set group_target $target
@@ -239,25 +296,56 @@ foreach group $groups {
     lappend hung $pin
   }
 
+  # A gated macro takes its tap on the clock path of the registers that
+  # feed its pins, so that the derates act only below the tap, and hold
+  # into the macro's 146 to 522 inputs keeps the common path. The tap
+  # whose arrival lands in the gate window is chosen among those
+  # ancestors (runs layout_r26 to layout_r29 searched by distance instead).
+  # Nearby taps are tried after them, since a tree level moves the arrival
+  # by 20 to 30 ps and the window is narrower.
+  set saved_reach $reach
+  set reach $group_reach
+  if { $gate } {
+    set candidates [feeder_taps [[lindex $pins 0] getInst] $taps $mean]
+  } else {
+    set candidates {}
+  }
+  set planned [llength $candidates]
+  foreach tap [candidate_taps $taps $mean $x $y $tries] {
+    if { [lsearch -exact $candidates $tap] < 0 } {
+      lappend candidates $tap
+    }
+  }
+
   set best ""
   set best_miss 1e30
   set tried {}
   # Each try is timed against every fiftieth register, since the taps'
-  # added loads move the registers too
-  set saved_reach $reach
-  set reach $group_reach
-  foreach tap [candidate_taps $taps $mean $x $y $tries] {
+  # added loads move the registers too. A gated macro's branch shrinks more
+  # than the tree from the slow to the fast corner, so its tries are timed
+  # at both and the buffer's size is tried too, in steps of a few ps.
+  set sizes [expr { $gate ? $::env(SSBM_GATE_BUFFERS) : [list $::env(SSBM_EARLY_BUFFER)] }]
+  foreach tap $candidates {
     if { $gate } {
       $buffer setLocation {*}[[[$tap getFirstOutput] getInst] getLocation]
     }
     $input connect $tap
-    estimate_parasitics -placement
-    set ahead [expr { [mean_latency $sample $root] - [mean_latency $timed $root] }]
-    lappend tried [format %.1f $ahead]
-    set miss [expr { abs($ahead - $group_target) }]
-    if { $miss < $best_miss } {
-      set best_miss $miss
-      set best $tap
+    foreach size $sizes {
+      $buffer swapMaster [[ord::get_db] findMaster $size]
+      estimate_parasitics -placement
+      set ahead [expr { [mean_latency $sample $root] - [mean_latency $timed $root] }]
+      set miss [expr { abs($ahead - $group_target) }]
+      if { $gate } {
+        set ahead_fast [expr { [mean_latency $sample $root min] - [mean_latency $timed $root min] }]
+        set miss [expr { max($miss, abs($ahead_fast - $::env(SSBM_GATE_TARGET_FAST_PS))) }]
+        lappend tried [format %.0f/%.0f $ahead $ahead_fast]
+      } else {
+        lappend tried [format %.1f $ahead]
+      }
+      if { $miss < $best_miss } {
+        set best_miss $miss
+        set best [list $tap $size]
+      }
     }
     $input disconnect
   }
@@ -265,12 +353,14 @@ foreach group $groups {
   if { $best == "" } {
     error "Clock: no free tap within $group_reach um runs $early_min ps or more ahead for $name."
   }
+  lassign $best best best_size
+  $buffer swapMaster [[ord::get_db] findMaster $best_size]
   if { $gate } {
     $buffer setLocation {*}[[[$best getFirstOutput] getInst] getLocation]
   }
   $input connect $best
   lappend used $best
-  puts "Clock: $name tried [llength $tried] taps, ahead $tried ps"
+  puts "Clock: $name tried $planned feeder and [expr { [llength $candidates] - $planned }] nearby taps, ahead $tried ps, kept $best_size [format %.1f $best_miss] ps off"
 }
 
 # Latencies as built, against the registers' mean as it now stands
@@ -334,6 +424,13 @@ foreach inst [$block getInsts] {
 }
 set_clock_uncertainty -hold $macro_hold [get_pins $macro_clocks]
 puts "Clock: hold uncertainty $macro_hold ps on [llength $macro_clocks] macro clock pins"
+
+# The macros' views ask 50 ps of hold, and with buffers alone each repaired
+# macro input took 2.4 of them (run layout_r31). The kit's delay cells
+# (HB1xp67 to HB4xp67, which the platform bars with every *xp* cell) are
+# freed for this repair only, so that port buffering and the later repairs
+# keep to buffers.
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 
 estimate_parasitics -placement
 repair_timing_helper
