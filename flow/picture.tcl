@@ -27,9 +27,12 @@ proc ssbm_picture { } {
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Detailed view" visible true
+  # Spare cells in the first highlight colour, so that their groups stand
+  # out from the logic around them
+  select -type Inst -name spare_* -highlight 0
   set block  [ord::get_db_block]
   set height [expr { double([[$block getDieArea] dy]) / [$block getDbUnitsPerMicron] }]
-  save_image -resolution [expr { $height / 480.0 }] $::env(PNG_FILE)
+  save_image -resolution [expr { $height / 2000.0 }] $::env(PNG_FILE)
 }
 
 gui::show ssbm_picture false

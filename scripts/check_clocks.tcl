@@ -176,6 +176,9 @@ proc measure { corner clock } {
       lassign $sink name group gated
       set latency [get_property [get_pins $name] arrival_max_rise]
       dict lappend groups $group $latency
+      if { $group == "registers" } {
+        dict lappend groups [expr { $gated ? "registers_gated" : "registers_free" }] $latency
+      }
       if { [string match gates_* $group] } {
         continue
       }
@@ -187,7 +190,7 @@ proc measure { corner clock } {
         }
       }
     }
-    foreach group {registers sram regfile gates_rtl gates_bank gates_sram gates_regfile other} {
+    foreach group {registers registers_free registers_gated sram regfile gates_rtl gates_bank gates_sram gates_regfile other} {
       set values [expr { [dict exists $groups $group] ? [dict get $groups $group] : {} }]
       if { $values == {} } {
         puts "GROUP $occ $group 0"
@@ -284,7 +287,7 @@ foreach corner {slow fast} {
       }
 
       # Insertion by sink group
-      foreach group {registers sram regfile gates_rtl gates_bank gates_sram gates_regfile other} {
+      foreach group {registers registers_free registers_gated sram regfile gates_rtl gates_bank gates_sram gates_regfile other} {
         if { ![dict exists $groups $corner $clock $occ $group] } {
           set figures {0}
         } else {
