@@ -123,3 +123,36 @@ its failing case and its cover.
                     not be dropped without changing the         check counts 256, 512 and 512 reads a job
                     counted reads of a job frame
    =====  ========  ==========================================  ==========================================  ==============================
+
+3 Changes of release 1.2
+========================
+
+The plan of release 1.2 (register-file clocks, the core tree and hold) was
+reviewed against the requirements and the released design before the
+changes. Table 3.1 keeps each finding with the fix taken and its cover.
+
+.. table:: Table 3.1 Findings on the register-file clocks, the core tree and hold
+
+   =====  ========  ==========================================  ==========================================  ==============================
+   Item   Severity  Failing case                                Fix                                         Cover
+   =====  ========  ==========================================  ==========================================  ==============================
+   RR-1   serious   gates inside the two-port wrappers stop     the gates stand inside the wrappers with    unit-wrapper, unit-lane, the
+                    the two unit builds that compile the        no new port, and the two build scripts      fft unit checks, the top bench,
+                    wrappers without the gate's and the kit     take only those two sources                 both equivalence proofs
+                    cells' sources
+   RR-2   serious   idle-frame gating of the lane transform     no idle-frame gating; stage 1 is gated by   macro-edges, unit-lane-idle
+                    drops the last job's reads in the next      its enable, stages 2 and 3 run free         (a job before an idle frame,
+                    frame                                                                                   an idle frame between jobs)
+   RR-3   serious   the northern gated macros have no tap that  each gated macro's tap is taken on the      clock-check by group at both
+                    meets the early window, and a branch from   clock path of the registers that feed it,   corners (layout_r31 to
+                    the trunk adds derate pessimism to hold at  timed at both corners with a target for     layout_r35), macro-paths
+                    the macro inputs                            each                                        (hold at FF per macro)
+   RR-4   serious   test enable on scan_en would break the      the new gates keep their test enable tied   layout-check
+                    released test rule and its check            low; the scan swap and the floorplan check  (gate_test_enables), scan-shift,
+                                                                pick out a macro gate by its load           capture-pulses, macro-edges
+   RR-5   minor     the gates are one group in the skew         clock check by group (registers free and    clock-check, hold-census
+                    report, and the cause of the hold buffers   gated, SRAM and register-file pins, RTL,
+                    is not measured                             bank, SRAM and register-file gates),
+                                                                failing a gated macro pin outside the
+                                                                registers' span; hold census by class
+   =====  ========  ==========================================  ==========================================  ==============================
