@@ -146,6 +146,98 @@ foreach net [$block getNets] {
   set pin_count([$net getName]) [llength [$net getITerms]]
 }
 
+# ----------------------------------------------------------------------------
+# Gated macro clocks inside the registers' span
+# ----------------------------------------------------------------------------
+
+# A gated macro's early buffer is chosen before routing, and routed, its pin
+# can land a few ps outside the registers' span at one corner (run
+# layout_r35: 5 ps before the first register at FF). Such a buffer takes
+# the next smaller or larger size while the other corner stays inside, and
+# is placed and routed again with the hold buffers. With both corners
+# loaded, the latest arrival is the slow corner's and the earliest the fast
+# corner's.
+# The fast corner's margin is wider because, with the flow's constraints,
+# the ECO read a pin 5 ps less early than the clock check did (run
+# layout_r36).
+source $::env(FLOW_DIR)/common.tcl
+set span_margin 3
+set fast_margin 10
+set sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+           BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set slow_arrivals {}
+set fast_arrivals {}
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if { $clock == "NULL" || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+       || [ssbm_clock_source $clock] != "u_occ_core" } {
+    continue
+  }
+  set pin [get_pins "[$inst getName]/CLK"]
+  lappend slow_arrivals [get_property $pin arrival_max_rise]
+  lappend fast_arrivals [get_property $pin arrival_min_rise]
+}
+set slow_last  [expr { [::tcl::mathfunc::max {*}$slow_arrivals] - $span_margin }]
+set fast_first [expr { [::tcl::mathfunc::min {*}$fast_arrivals] + $fast_margin }]
+
+proc macro_arrivals { gate } {
+  set slow -1e30
+  set fast 1e30
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slow [expr { max($slow, [get_property $pin arrival_max_rise]) }]
+      set fast [expr { min($fast, [get_property $pin arrival_min_rise]) }]
+    }
+  }
+  return [list $slow $fast]
+}
+
+set resized {}
+foreach buffer [$block getInsts] {
+  if { ![string match *_early_clock_buffer [$buffer getName]] } {
+    continue
+  }
+  set gate [[lindex [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] \
+    {expr { [$iterm isInputSignal] ? $iterm : [continue] }}] 0] getInst]
+  if { ![string match ICG* [[$gate getMaster] getName]] || ![ssbm_macro_gate $gate] } {
+    continue
+  }
+  set original [[$buffer getMaster] getName]
+  lassign [macro_arrivals $gate] slow fast
+  set step 0
+  if { $fast < $fast_first && $slow < $slow_last } {
+    set step -1
+  } elseif { $slow > $slow_last && $fast > $fast_first } {
+    set step 1
+  }
+  set index [lsearch -exact $sizes $original]
+  while { $step != 0 && $index >= 0 && $index + $step >= 0 && $index + $step < [llength $sizes] } {
+    set master [[ord::get_db] findMaster [lindex $sizes [expr { $index + $step }]]]
+    set current [$buffer getMaster]
+    $buffer swapMaster $master
+    lassign [macro_arrivals $gate] new_slow new_fast
+    if { $new_slow > $slow_last + $span_margin || $new_fast < $fast_first - $fast_margin - 10 } {
+      $buffer swapMaster $current
+      break
+    }
+    incr index $step
+    set slow $new_slow
+    set fast $new_fast
+    if { ($step < 0 && $fast >= $fast_first) || ($step > 0 && $slow <= $slow_last) } {
+      break
+    }
+  }
+  if { [[$buffer getMaster] getName] != $original } {
+    lappend resized "[$buffer getName] $original -> [[$buffer getMaster] getName]"
+    unset placed([$buffer getName])
+  }
+}
+foreach line $resized {
+  puts "ECO: $line"
+}
+step_done macro_clocks
+
 # repair_timing -hold also pads ends that meet the margin narrowly, so the
 # platform's hold buffer goes in by insert_buffer, before the load pin of
 # each end that misses. An end is buffered only while it keeps 25 ps of
@@ -210,6 +302,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A resized macro clock buffer is placed again but is no new buffer
+incr buffers -[llength $resized]
 foreach net [$block getNets] {
   set name [$net getName]
   if { ![info exists pin_count($name)] || $pin_count($name) != [llength [$net getITerms]] } {
@@ -414,6 +508,10 @@ puts $report [format "%-30s %12d" "ends left unbuffered" [dict size $held_back]]
 puts $report [format "%-30s %12d" "nets routed again" [dict size $touched]]
 puts $report [format "%-30s %12d" "router violations" $violations]
 puts $report [format "%-30s %12d" "cells swapped to LVT" $swapped]
+puts $report [format "%-30s %12d" "gated macro buffers resized" [llength $resized]]
+foreach line $resized {
+  puts $report "  $line"
+}
 
 puts $report "\n[format "%-6s %8s %8s %8s %12s %12s" batch tried kept undone "setup SS" "hold FF"]"
 set number 0

@@ -45,7 +45,7 @@ LAYOUT_CTS_INPUTS   = $(LAYOUT_STAMPS)/place flow/cts.mk flow/cts_pre.tcl flow/c
   flow/scan_reorder.tcl
 LAYOUT_ROUTE_INPUTS = $(LAYOUT_STAMPS)/cts flow/route.mk flow/route_pre.tcl flow/route_post.tcl \
   flow/write_netlist.tcl
-LAYOUT_ECO_INPUTS   = $(LAYOUT_STAMPS)/route flow/eco.tcl
+LAYOUT_ECO_INPUTS   = $(LAYOUT_STAMPS)/route flow/eco.tcl flow/common.tcl
 LAYOUT_FINAL_INPUTS = $(LAYOUT_STAMPS)/eco flow/finish.mk flow/final_post.tcl
 LAYOUT_VIEWS_INPUTS = $(LAYOUT_STAMPS)/final flow/views.tcl scripts/flatten_sdc.tcl scripts/resolve_sdc.tcl \
   scripts/check_views.tcl scripts/check_views.py $(wildcard sdc/*.sdc sdc/*.tcl)
