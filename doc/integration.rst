@@ -183,19 +183,46 @@ func figures. The check's limits are 380 ps of insertion and 60 ps of skew.
    =============  ======  =========  ====  ==============  =====  ===========  ==========
    Mode           Corner  Port       Tree  Insertion (ps)  Skew   Macros (ps)  Run
    =============  ======  =========  ====  ==============  =====  ===========  ==========
-   func, capture  SS      clk_core   core  298 to 338      40 ps  302 to 325   layout_r29
-   func, capture  FF      clk_core   core  176 to 220      45 ps  175 to 204   layout_r29
-   func, capture  SS      clk_rx     rx    166 to 188      22 ps  none         layout_r29
-   func, capture  FF      clk_rx     rx    106 to 123      17 ps  none         layout_r29
-   shift          SS      clk_shift  core  297 to 336      40 ps  300 to 324   layout_r29
-   shift          SS      clk_shift  rx    288 to 309      22 ps  none         layout_r29
-   shift          FF      clk_shift  core  175 to 220      45 ps  175 to 203   layout_r29
-   shift          FF      clk_shift  rx    188 to 205      17 ps  none         layout_r29
+   func, capture  SS      clk_core   core  304 to 354      50 ps  304 to 352   layout_r37
+   func, capture  FF      clk_core   core  190 to 223      33 ps  190 to 203   layout_r37
+   func, capture  SS      clk_rx     rx    184 to 190      6 ps   none         layout_r37
+   func, capture  FF      clk_rx     rx    118 to 125      7 ps   none         layout_r37
+   shift          SS      clk_shift  core  301 to 351      50 ps  301 to 349   layout_r37
+   shift          SS      clk_shift  rx    305 to 311      6 ps   none         layout_r37
+   shift          FF      clk_shift  core  188 to 221      33 ps  188 to 202   layout_r37
+   shift          FF      clk_shift  rx    204 to 210      7 ps   none         layout_r37
    =============  ======  =========  ====  ==============  =====  ===========  ==========
 
-The five 256x256 macros take their clock through a clock gate in their
-wrapper, and their insertion is counted at the macro's own pin. The core
-tree's skew at SS is 40 ps, 20 ps within the limit.
+The five 256x256 macros and seven of the nine register files take their
+clock through a clock gate in their wrapper (the register files one for
+each of wclk and rclk), and their insertion is counted at the macro's own
+pin. The lane transform's stages 2 and 3 run on the free clock. Each gated
+macro's gate hangs on a tap of the clock path of the registers that feed
+the macro, chosen so that the pin lies inside the registers' span at both
+corners. Table 3.3 gives the insertion by group of sinks for the func mode
+of the core tree.
+
+.. table:: Table 3.3 Insertion by sink group, core tree, func mode, layout_r37
+
+   =============================  =====  ==================  ==================
+   Group                          Sinks  SS min/mean/max     FF min/mean/max
+   =============================  =====  ==================  ==================
+   registers, free clock          13964  305 / 328 / 343     200 / 214 / 223
+   registers behind a clock gate  13266  304 / 330 / 354     194 / 208 / 222
+   SRAM clock pins                5      343 / 346 / 350     194 / 199 / 201
+   register-file clock pins       18     304 / 336 / 352     190 / 198 / 203
+   RTL clock gates (CLK pin)      223    190 / 222 / 255     126 / 145 / 171
+   inferred bank gates            748    217 / 279 / 333     143 / 182 / 214
+   SRAM gates                     5      191 / 198 / 206     125 / 130 / 134
+   register-file gates            14     181 / 195 / 201     119 / 128 / 132
+   =============================  =====  ==================  ==================
+
+The core tree's skew is 50 ps at SS, 10 ps within the limit, and its late
+end is set by registers behind the inferred gates. Three register-file pins
+(the forward transform's stage 1 wclk and the RE buffer 0's two pins)
+arrive 2 to 4 ps before the first register at FF, so the clock check's
+gated-macro item fails at FF (run layout_r30, section 2). Their inputs keep
+at least 20.7 ps of hold at FF (run macros_r1).
 
 Run signoff_r8 measured, by its own method, a clk_core latency of
 322 ps in func mode and

@@ -20,28 +20,29 @@ rounded up to whole rows, and the width is the area that 66% needs over
 that height, rounded up to whole sites. The spare cells (section 2.4) count
 in the cell area, and since their number follows the core's size, the
 width is settled in a few rounds. Table 1.1 gives the derivation for the
-netlist of synth_r5 at LANES = 1 (layout_r29).
+netlist of release 1.2 at LANES = 1 (layout_r37).
 
 .. table:: Table 1.1 Core outline
 
    =============================  ==================  ====================================
    Quantity                       Value               Derivation
    =============================  ==================  ====================================
-   Standard cells, scan flops in  18,979 um2          16,903 + 2,076 for scan
+   Standard cells, scan flops in  19,142 um2          17,066 + 2,076 for scan
    Spare cells                    129 um2             130 groups of eight cells
    Macros                         16,399 um2          5 x 2,793 + 9 register files
-   Core area                      53,811 um2          35,507 / 0.66, in whole sites
+   Core area                      54,047 um2          35,670 / 0.66, in whole sites
    Macro column                   256.32 um           3 x 84 + 2 x 2.16
    Core height                    256.50 um           950 rows of 0.27 um
-   Core width                     209.79 um           3,885 sites of 0.054 um
+   Core width                     210.71 um           3,902 sites of 0.054 um
    Aspect                         1.22                limit 1.0 to 1.5
    Core margin                    2.16 um             8 rows, holds the pins
-   Die                            214.11 x 260.82 um  core and margins, 55,844 um2
+   Die                            215.03 x 260.82 um  core and margins, 56,084 um2
    =============================  ==================  ====================================
 
 A change of the netlist's area moves the width. Release 1.0 kept the
 outline of its frozen RTL (210.60 x 256.50 um); release 1.1 returns to the
-outline that the netlist gives, 0.81 um narrower.
+outline that the netlist gives, 0.81 um narrower. Release 1.2's netlist is
+0.5% larger in cell area, and its core 0.92 um wider than release 1.1's.
 
 2 Macros
 ========
@@ -93,7 +94,8 @@ so no row is left between them. Where the core is higher than the column,
 the gaps hold full rows.
 
 Each fakeram input needs about 50 ps of hold, which is several hold buffers
-at the fast corner. A soft blockage 6 um wide runs along every macro's pin
+at the fast corner, or one of the kit's delay cells (HB1xp67 to HB4xp67),
+which the repair after the tree may use. A soft blockage 6 um wide runs along every macro's pin
 edge, full height. Global placement leaves it empty, and the hold buffers
 and early clock buffers that come later are legalized into it. Table 2.2
 compares the room with the need at five BUFx2 of 0.073 um2 an input.
@@ -134,20 +136,20 @@ before global placement with a fixed status and count in the starting
 utilization, so the core's width takes them into account. The script
 writes ``spare_cells.rpt`` and fails if any kind lies more than 35 um from
 a point of the core outside the macros. Table 2.2 gives the spread of the
-final layout (layout_r29, ``spare_cells.rpt``).
+final layout (layout_r37, ``spare_cells.rpt``).
 
 .. table:: Table 2.2 Spare cells
 
    ==========  ===================  =====  ==========  =======================
    Kind        Cell                 Count  Area (um2)  Farthest core point (um)
    ==========  ===================  =====  ==========  =======================
-   tie         TIELOx1              130    5.7         17.9
-   inverter    INVx2                130    7.6         18.1
-   buffer      BUFx2                130    9.5         18.3
-   NAND2       NAND2x1              130    11.4        18.6
-   NOR2        NOR2x1               130    11.4        19.0
-   AO22        AO22x1               130    17.1        19.4
-   OAI22       OAI22x1              130    19.0        19.9
+   tie         TIELOx1              130    5.7         18.8
+   inverter    INVx2                130    7.6         19.0
+   buffer      BUFx2                130    9.5         19.2
+   NAND2       NAND2x1              130    11.4        19.5
+   NOR2        NOR2x1               130    11.4        19.8
+   AO22        AO22x1               130    17.1        19.5
+   OAI22       OAI22x1              130    19.0        19.0
    flop, core  SDFHx1               118    43.0        20.7 outside the rx region
    flop, rx    SDFHx1               12     4.4         14.8 inside the rx region
    total                            1,040  128.9
@@ -287,15 +289,24 @@ tree of their own, clocked well ahead of the registers. Each macro gets a
 BUFx12 of its own at its clock pins, whose 50 fF would otherwise slow a
 tap and every register behind it, and the report flops are hung in groups
 of twelve behind one BUFx12 each. Each buffer's input goes to a tap of the
-register tree within 50 um. The five 256x256 macros take their clock from a
-clock gate in their wrapper, which runs the clock only in cycles with an
-access. Such a macro hangs by its gate's clock pin, with no buffer, on a
-tap within 100 um, and its arrival is timed at the macro's own pin. The
-gate is moved to the macro's pin edge before the tree, and its window is 0
-to 15 ps ahead, because the gate's delay shrinks more than the tree's from
-the slow to the fast corner (``runs/layout_r19.rst``). The nearest taps of each level of the tree are
-tried, and the one that brings the sinks closest to the middle of 5 to
-30 ps ahead of the tree's mean register latency is kept. A macro clocked
+register tree within 50 um, the nearest taps of each level being tried,
+and the one that brings the sinks closest to the middle of 5 to 30 ps
+ahead of the tree's mean register latency is kept.
+
+The five 256x256 macros and seven register files take their clock from
+clock gates in their wrappers, which run each clock pin only in cycles
+with an access. Such a macro hangs by its gate's clock pin, through a
+buffer that stands at the tap, and its arrival is timed at the macro's own
+pin. The gate is moved to the macro's pin edge before the tree. The tap
+is taken first among the ancestors of the leaves that clock the registers
+driving the macro's inputs, so that the derates act only below it, and
+then among nearby taps. Each tap is tried with four buffer sizes (BUFx4 to
+BUFx16f) and timed at both corners. The branch shrinks more than the tree
+from the slow to the fast corner, by 18 to 28 ps against the registers'
+mean, so the targets are 16 ps behind the mean at SS and 2 ps ahead at FF,
+and the worse corner's miss counts. The ECO stage then moves a pin that
+routed outside the registers' span to the next buffer size (layout_r30
+to layout_r37). A macro clocked
 ahead of the flops that feed it gains that much hold margin on its inputs,
 and a report flop clocked ahead gains it on its output path. The tree
 itself spreads by about 30 ps, so the window keeps the skew inside 60 ps.
@@ -354,10 +365,13 @@ while the port's budget counts from the tree's mean arrival.
 
 Once the tree stands, each chain keeps its flops and ports but is
 reordered (``flow/scan_reorder.tcl``): its flops are grouped by the leaf net
-of the tree that clocks them, the groups follow each other in order of
-falling clock latency, and the flops of a group keep their stitching order.
-In shift no flop then captures much later than the flop that feeds it, so
-the scan inputs need few hold buffers, and the wires stay inside the
+of the tree that clocks them, the groups follow a depth-first walk of the
+tree with siblings in order of falling latency, and the flops of a group
+keep their stitching order. Most hops then join flops of one leaf, and the
+rest join leaves that part low in the tree, so the derates act on little
+unshared clock path. 874 scan inputs take a hold buffer, against 2,085
+when the groups followed latency alone (layout_r37 and layout_r29), and
+the wires stay inside the
 chain's patch. The report ``scan_chains.rpt`` lists each chain's domain,
 length and first and last flop, and ``scan_chains_order.txt`` every flop in
 shift order, both as reordered.
