@@ -226,9 +226,14 @@ the macro's own enable, so the macro is clocked only in cycles with an
 access. The macro's timing view charges its energy on every clock edge,
 whatever the enable, and the profile memories see no access for most of a
 report period. The gate's test enable is tied low, since no macro is on a
-scan chain. The register files keep a free-running clock, because the lane
-and RE buffer benches compile their wrappers without the clock gate, so
-their enables change no power figure.
+scan chain. The two-port wrappers (parameter ``GATED``, default 1) gate
+each clock pin the same way, wclk by the write enable and rclk by the read
+enable, both registered in the unit that drives them. The wrapper's read
+register stays on the free clock and holds the last word read. The lane
+transform's stages 2 and 3 read and write in every cycle after reset and
+instantiate their wrappers with ``GATED = 0``. A lane transform stage is
+never gated by frame: the frame after a job still reads that job's
+difference half in its first positions.
 
 The read-modify-write loop in front of the 256x256 macros skips the macro's
 read for an operation that does not use the old word (a profile clear)
