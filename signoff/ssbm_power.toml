@@ -171,30 +171,45 @@ sources.VDD = [
   ["M9", 175.160, 249.910]
 ]
 sources.VSS = [
+  ["M9", 40.160, 10.910],
+  ["M9", 40.160, 17.910],
+  ["M9", 40.160, 24.910],
   ["M9", 34.160, 10.910],
   ["M9", 34.160, 17.910],
   ["M9", 34.160, 24.910],
   ["M9", 28.160, 10.910],
   ["M9", 28.160, 17.910],
   ["M9", 28.160, 24.910],
+  ["M9", 40.160, 60.910],
+  ["M9", 40.160, 67.910],
+  ["M9", 40.160, 74.910],
   ["M9", 34.160, 60.910],
   ["M9", 34.160, 67.910],
   ["M9", 34.160, 74.910],
   ["M9", 28.160, 60.910],
   ["M9", 28.160, 67.910],
   ["M9", 28.160, 74.910],
+  ["M9", 40.160, 110.910],
+  ["M9", 40.160, 117.910],
+  ["M9", 40.160, 124.910],
   ["M9", 34.160, 110.910],
   ["M9", 34.160, 117.910],
   ["M9", 34.160, 124.910],
   ["M9", 28.160, 110.910],
   ["M9", 28.160, 117.910],
   ["M9", 28.160, 124.910],
+  ["M9", 40.160, 160.910],
+  ["M9", 40.160, 167.910],
+  ["M9", 40.160, 174.910],
   ["M9", 34.160, 160.910],
   ["M9", 34.160, 167.910],
   ["M9", 34.160, 174.910],
   ["M9", 28.160, 160.910],
   ["M9", 28.160, 167.910],
   ["M9", 28.160, 174.910],
+  ["M9", 40.160, 210.910],
+  ["M9", 40.160, 217.910],
+  ["M9", 40.160, 224.910],
   ["M9", 34.160, 210.910],
   ["M9", 34.160, 217.910],
   ["M9", 34.160, 224.910],
@@ -252,69 +267,69 @@ sources.VSS = [
   ["M9", 130.160, 10.910],
   ["M9", 130.160, 17.910],
   ["M9", 130.160, 24.910],
-  ["M9", 124.160, 10.910],
-  ["M9", 124.160, 17.910],
-  ["M9", 124.160, 24.910],
   ["M9", 136.160, 60.910],
   ["M9", 136.160, 67.910],
   ["M9", 136.160, 74.910],
   ["M9", 130.160, 60.910],
   ["M9", 130.160, 67.910],
   ["M9", 130.160, 74.910],
-  ["M9", 124.160, 60.910],
-  ["M9", 124.160, 67.910],
-  ["M9", 124.160, 74.910],
   ["M9", 136.160, 110.910],
   ["M9", 136.160, 117.910],
   ["M9", 136.160, 124.910],
   ["M9", 130.160, 110.910],
   ["M9", 130.160, 117.910],
   ["M9", 130.160, 124.910],
-  ["M9", 124.160, 110.910],
-  ["M9", 124.160, 117.910],
-  ["M9", 124.160, 124.910],
   ["M9", 136.160, 160.910],
   ["M9", 136.160, 167.910],
   ["M9", 136.160, 174.910],
   ["M9", 130.160, 160.910],
   ["M9", 130.160, 167.910],
   ["M9", 130.160, 174.910],
-  ["M9", 124.160, 160.910],
-  ["M9", 124.160, 167.910],
-  ["M9", 124.160, 174.910],
   ["M9", 136.160, 210.910],
   ["M9", 136.160, 217.910],
   ["M9", 136.160, 224.910],
   ["M9", 130.160, 210.910],
   ["M9", 130.160, 217.910],
   ["M9", 130.160, 224.910],
-  ["M9", 124.160, 210.910],
-  ["M9", 124.160, 217.910],
-  ["M9", 124.160, 224.910],
+  ["M9", 190.160, 10.910],
+  ["M9", 190.160, 17.910],
+  ["M9", 190.160, 24.910],
   ["M9", 184.160, 10.910],
   ["M9", 184.160, 17.910],
   ["M9", 184.160, 24.910],
   ["M9", 178.160, 10.910],
   ["M9", 178.160, 17.910],
   ["M9", 178.160, 24.910],
+  ["M9", 190.160, 60.910],
+  ["M9", 190.160, 67.910],
+  ["M9", 190.160, 74.910],
   ["M9", 184.160, 60.910],
   ["M9", 184.160, 67.910],
   ["M9", 184.160, 74.910],
   ["M9", 178.160, 60.910],
   ["M9", 178.160, 67.910],
   ["M9", 178.160, 74.910],
+  ["M9", 190.160, 110.910],
+  ["M9", 190.160, 117.910],
+  ["M9", 190.160, 124.910],
   ["M9", 184.160, 110.910],
   ["M9", 184.160, 117.910],
   ["M9", 184.160, 124.910],
   ["M9", 178.160, 110.910],
   ["M9", 178.160, 117.910],
   ["M9", 178.160, 124.910],
+  ["M9", 190.160, 160.910],
+  ["M9", 190.160, 167.910],
+  ["M9", 190.160, 174.910],
   ["M9", 184.160, 160.910],
   ["M9", 184.160, 167.910],
   ["M9", 184.160, 174.910],
   ["M9", 178.160, 160.910],
   ["M9", 178.160, 167.910],
   ["M9", 178.160, 174.910],
+  ["M9", 190.160, 210.910],
+  ["M9", 190.160, 217.910],
+  ["M9", 190.160, 224.910],
   ["M9", 184.160, 210.910],
   ["M9", 184.160, 217.910],
   ["M9", 184.160, 224.910],
