@@ -52,3 +52,12 @@ layout_r28,2026-12-23,5d012f6,final; core tree 59 ps; OCC gates' test enable fou
 layout_r29,2026-12-23,df2c24f,final; OCC gates keep their tied test enable; every own check passes (core tree 40 ps),0.0090,0.000,0.0073,35,0,123386,37076
 signoff_r8,2026-12-23,2b2f1d9,whole sign-off of layout_r29 with --record (SIGNOFF PASS),0.030,0.000,0.0070,,0,123386,37076
 signoff_r9,2026-12-23,2b2f1d9,release 1.1: make signoff --release from a clean checkout (SIGNOFF PASS; 17 of 17 steps),0.030,0.000,0.0070,,0,123386,37076
+layout_r30,2026-12-23,756c418,stopped in the tree step (gated macros 87 to 157 ps late on taps 30 ps ahead),,,,,,,
+layout_r31,2026-12-23,756c418,final; core skew 69 ps at SS (a register file 21 ps late); 8062 hold buffers,,,,,,,
+layout_r32,2026-12-23,756c418,final; delay cells in the post-tree hold repair (4816 hold buffers); a register file 10 ps early at FF,0.0142,0.000,0.0051,,0,124250,
+layout_r33,2026-12-23,756c418,final; tries at both corners; an SRAM gate 12 ps early at FF,0.0154,0.000,0.0064,,0,121016,
+layout_r34,2026-12-23,756c418,ECO failed (setup -0.78 ps at SS on a transform path),-0.0008,,,,0,,
+layout_r35,2026-12-23,f90511f,final; setup repair keeps 10 ps; a register file 5 ps early at FF,0.0190,0.000,0.0050,,0,,
+layout_r36,2026-12-23,f90511f,final; ECO resizes 4 early macro buffers; unchanged at FF,0.0190,0.000,0.0052,,0,,
+layout_r37,2026-12-23,6530954,final; ECO resizes 13 buffers; three register-file pins 2 to 4 ps early at FF,0.0175,0.000,0.0051,,0,122115,36939
+signoff_r10,2026-12-23,6530954,whole sign-off of layout_r37 with --record (FAIL on rebuilt: feed points of the old outline; ir and rebuilt rerun with --record),0.0332,0.000,0.0028,,0,122115,
