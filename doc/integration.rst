@@ -13,19 +13,19 @@ Dalhart-SSBM integration datasheet
 clock domains (clk_core at 678 ps and clk_rx at 2034.5 ps), an on-chip
 clock controller (OCC) at the root of each tree, and 80 scan chains shifted
 on clk_shift. It is signed off in three modes (func, shift, capture) at the
-SS, TT and FF corners. Release 1.1 is the layout described here, that of
-run layout_r29. It is built from commit 2b2f1d9 and signed off by
-run signoff_r9, and its sign-off figures are those of run signoff_r8.
-Release 1.0 is commit b30c39a (signoff_r7), and its datasheet is this file
-at that commit. The block's function, ports and report format are given in
+SS, TT and FF corners. Release 1.2 is the layout described here, that of
+run layout_r37. It is built from commit fdeea35 and signed off by
+run signoff_r11, and its sign-off figures are those of run signoff_r10.
+Releases 1.1 (commit 2b2f1d9, signoff_r9) and 1.0 (commit b30c39a,
+signoff_r7) have their datasheets in this file at those commits. The block's function, ports and report format are given in
 the interface specification.
 
 Every figure in this datasheet names the run that produced it. When a new
 layout is made, the figures are refreshed from its run record and from the
 sign-off run that judges it, and the run names are changed with them.
-Figures of layout_r29, which was made from commit df2c24f, were read from
+Figures of layout_r37, which was made from commit 6530954, were read from
 its final DEF and reports and from the project's own checks on it (run
-record ``runs/layout_r25.rst``).
+record ``runs/layout_r30.rst``).
 
 Table 1.1 gives the outline, contents and layers.
 
@@ -34,13 +34,13 @@ Table 1.1 gives the outline, contents and layers.
    ===========================  =========================================  ==========
    Item                         Value                                      Run
    ===========================  =========================================  ==========
-   Die                          214.11 x 260.82 um, 55,844 um2             layout_r29
-   Core                         209.79 x 256.50 um, 53,811 um2, 950 rows   layout_r29
-   Die to core                  2.16 um on every side, holds the pins      layout_r29
-   Utilization, start / routed  65.92% / 69.3%                             layout_r29
-   Cells, routed                123,386, of which 28,766 registers,        layout_r29
+   Die                          215.03 x 260.82 um, 56,084 um2             layout_r37
+   Core                         210.71 x 256.50 um, 54,047 um2, 950 rows   layout_r37
+   Die to core                  2.16 um on every side, holds the pins      layout_r37
+   Utilization, start / routed  65.94% / 68.35%                            layout_r37
+   Cells, routed                122,115, of which 28,766 registers,        layout_r37
                                 spare flops included
-   Spare cells                  1,040 in 130 groups, 130 of them flops     layout_r29
+   Spare cells                  1,040 in 130 groups, 130 of them flops     layout_r37
    Macros                       5 fakeram7_256x256, 7 fakeregfile_128x64,
                                 2 fakeregfile_64x64
    Signal routing               M2 to M7, cell pins on M1
@@ -59,8 +59,8 @@ connection is made at its pins. The macros are placed FIRM with 1.08 um
 halos. The four profile memories and the beam table stand in two columns
 in the east part, and the register files of the forward transform, the RE
 buffer and the lane stand in the west part (Floorplan, power grid and
-clocking, section 2). In layout_r29 the two 256x256 columns span x =
-115.48 to 148.73 um and x = 178.68 to 211.93 um, and the RE buffer column
+clocking, section 2). In layout_r37 the two 256x256 columns span x =
+116.38 to 149.63 um and x = 179.61 to 212.86 um, and the RE buffer column
 spans x = 40.51 to 48.87 um.
 
 2 Pins
@@ -80,13 +80,13 @@ DEF.
    =====  =====  ====  ===============================================  ====================  ==========
    Edge   Layer  Pins  Order, from the south or the west end            Span (um)             Run
    =====  =====  ====  ===============================================  ====================  ==========
-   west   M4     83    rx_data[0] to [31], rx_valid, rst_rx_n, clk_rx,  y 114.684 to 146.172  layout_r29
+   west   M4     83    rx_data[0] to [31], rx_valid, rst_rx_n, clk_rx,  y 114.684 to 146.172  layout_r37
                        rx_tag[0] to [15], rx_data[32] to [63]
-   east   M4     67    rpt_tdata[0] to [31], rpt_tready, rpt_tlast,     y 117.756 to 143.100  layout_r29
+   east   M4     67    rpt_tdata[0] to [31], rpt_tready, rpt_tlast,     y 117.756 to 143.100  layout_r37
                        rpt_tvalid, rpt_tdata[32] to [63]
-   south  M5     5     scan_en, test_mode, clk_shift, clk_core,         x 106.284 to 107.820  layout_r29
+   south  M5     5     scan_en, test_mode, clk_shift, clk_core,         x 106.764 to 108.300  layout_r37
                        rst_core_n
-   south  M5     160   scan_in[0], scan_out[0], scan_in[1], and so on   x 3.564 to 64.620     layout_r29
+   south  M5     160   scan_in[0], scan_out[0], scan_in[1], and so on   x 3.564 to 64.620     layout_r37
                        to scan_out[79]
    =====  =====  ====  ===============================================  ====================  ==========
 
@@ -132,7 +132,7 @@ constraints give each port delay a reference pin, the register clock pin
 whose latency lies nearest the tree's mean, found separately at each
 corner. The sign-off command counts its timing the same way, and on ASAP7
 it holds the registers on port paths within 5% of the period or 30 ps of
-the mean. Run signoff_r8 measured a port skew of 29 ps.
+the mean. Run signoff_r10 measured a port skew of 26 ps.
 
 For the chip this means that an input delay of 900 ps on rx_data is the
 time from the clk_rx edge at the block's registers (port edge plus the
@@ -224,11 +224,9 @@ arrive 2 to 4 ps before the first register at FF, so the clock check's
 gated-macro item fails at FF (run layout_r30, section 2). Their inputs keep
 at least 20.7 ps of hold at FF (run macros_r1).
 
-Run signoff_r8 measured, by its own method, a clk_core latency of
-322 ps in func mode and
-300 ps in shift mode at SS, a clock skew of
-47 ps and a clock slew of
-27.6 ps.
+Run signoff_r10 measured, by its own method, a clk_core latency of
+332 ps in func mode and 319 ps in shift mode at SS, a clock skew of 50 ps
+and a clock slew of 23.6 ps.
 
 3.3 What the chip balances against
 ----------------------------------
@@ -308,8 +306,8 @@ capture gave exactly two pulses at the functional period, with no runt, in
 Verilator and in the four-state simulator (6 of 6 cases as expected,
 including the expected failure of a one-cycle wait). In the sign-off modes,
 capture launches and captures at the functional periods, so its setup
-slack equals the func figures (+30.1 ps at SS, run
-signoff_r8).
+slack equals the func figures (+33.2 ps at SS, run
+signoff_r10).
 
 Paths that cross between clk_core and clk_rx launch in one domain's window
 and are captured in the other's at no fixed distance. Their capture is not
@@ -337,9 +335,9 @@ pattern generator needs. Table 5.1 gives the chains.
    ======  ========================  =====  =============  ==========
    Domain  Chains                    Count  Flops a chain  Run
    ======  ========================  =====  =============  ==========
-   all     0 to 79                   80     358 to 378     layout_r29
-   core    all but 8, 21, 23 and 31  76     358 or 359     layout_r29
-   rx      8, 21, 23, 31             4      378            layout_r29
+   all     0 to 79                   80     358 to 378     layout_r37
+   core    all but 8, 21, 23 and 31  76     358 or 359     layout_r37
+   rx      8, 21, 23, 31             4      378            layout_r37
    ======  ========================  =====  =============  ==========
 
 The 130 spare flops (section 10) are on the chains of their domain, the
@@ -365,7 +363,7 @@ the complement in these registers. One that works from the netlist needs
 no correction, because the netlist's flops hold the stored value.
 
 The scan shift check (``make scan-shift``) shifts every chain of the
-routed netlist and passed on layout_r29 (86 passed, 0 failed). The chain
+routed netlist and passed on layout_r37 (86 passed, 0 failed). The chain
 limit is 450 flops.
 
 5.2 Modes and shift
@@ -433,39 +431,64 @@ After both resets are high, beats on the first four clk_rx rises may be
 discarded, and the block accepts from the first configuration beat or the
 first beat of a symbol 1 (interface specification, section 3.3). The bench
 runs reset_core and reset_rx assert each reset alone at three points of a
-carrier-port, and both passed in run signoff_r8. The four-state reset
+carrier-port, and both passed in run signoff_r10. The four-state reset
 check of the RTL and the synthesized netlist looks for any output unknown
 after the release (``make reset-x``, 13 of 13 passed on the netlist of
-synth_r5 and in run signoff_r9).
+release 1.2 in run signoff_r10).
 
 7 Power and supply
 ==================
 
-Table 7.1 gives the power and the static drop of run signoff_r8. Power is
-that of the functional mode at the typical corner (0.7 V), on a workload
-simulated on the final netlist at 678 ps, without glitches.
+Table 7.1 gives the power and the static drop of run signoff_r10. Power is
+that of the functional mode at the typical corner (0.7 V), on the sign-off's
+workload simulated on the final netlist at 678 ps, without glitches.
 
 .. table:: Table 7.1 Power and drop
 
-   =========================  ================  ==========
+   =========================  ================  ===========
    Figure                     Value             Run
-   =========================  ================  ==========
-   Power, workload            162.0 mW          signoff_r8
-   of which macros            102.4 mW          signoff_r8
+   =========================  ================  ===========
+   Power, workload            117.1 mW          signoff_r10
+   of which macros            56.4 mW           signoff_r10
                               (estimate)
-   of which clock             18.9 mW           signoff_r8
-   of which leakage           2.24 mW           signoff_r8
-                              mW
-   Static IR drop, VDD / VSS  2.12% /           signoff_r8
-                              2.22%
-                              (15.6 mV),
+   of which registers         31.3 mW           signoff_r10
+   of which clock             21.0 mW           signoff_r10
+   of which leakage           2.18 mW           signoff_r10
+   Static IR drop             1.86% (13.0 mV),  signoff_r10
                               limit 3% (21 mV)
-   =========================  ================  ==========
+   =========================  ================  ===========
+
+The sign-off's workload (134,474 cycles of clk_core) runs eight beam walks
+with no profile accumulation, so the four profile memories see only their
+reset sweep, and the register files of the forward transform, the RE
+buffer and the lane are accessed in 2 to 50% of the cycles. A workload that accumulates profiles
+gives more. Table 7.2 gives, as the project's own analysis, the power of
+the bench run profile_rmw (325,985 cycles, seven walks with profile
+read-modify-writes) by the sign-off's power check on the same layout
+(``scripts/power_workload.sh``, run on layout_r37).
+
+.. table:: Table 7.2 Power by workload, layout_r37 (mW)
+
+   =====================  ========  ===========
+   Group                  workload  profile_rmw
+   =====================  ========  ===========
+   Macros                 56.35     57.28
+   Registers              31.31     31.59
+   Clock tree             20.98     21.06
+   Combinational logic    8.48      9.21
+   Total                  117.12    119.13
+   =====================  ========  ===========
+
+In profile_rmw the four profile memories are clocked 1,984 to 3,440 times,
+against 256, yet each stays near 3.2 mW, of which 3.0 mW is the fixed
+power that the limits file states for a 256x256 macro. The clock gates in
+front of the register files follow their enables in both runs, so a chip
+can scale the register-file share with its own duty.
 
 The block's supply pins are its M9 straps, 35 for VDD and 35 for VSS. They
 run north to south over the core (y 2.15 to 258.67 um), 2.0 um wide, with
 one strap of each rail every 6.0 um. VSS straps are centred at x = 4.16 +
-6k um and VDD straps at x = 7.16 + 6k um (layout_r29). Below them the grid
+6k um and VDD straps at x = 7.16 + 6k um (layout_r37). Below them the grid
 steps down through M8 to M5 straps to the M1 and M2 rails (Floorplan,
 power grid and clocking, section 4).
 
@@ -476,26 +499,23 @@ centred on the die. The rows of the two rails alternate 25 um apart, so
 every pad lies over two or three straps of its own rail. The feed points
 are three points on each such strap under the pad
 (``signoff/ssbm_power.toml``, written by ``flow/bumps.tcl``), 165 for VDD
-and 150 for VSS in layout_r29. Table 7.2 gives the pad centres of
-layout_r29 (``bumps.txt``).
+and 165 for VSS in layout_r37. Table 7.3 gives the pad centres of
+layout_r37 (``bumps.txt``).
 
-.. table:: Table 7.2 Bump pad centres
+.. table:: Table 7.3 Bump pad centres
 
    ====  ================================  ====================================
    Rail  x (um)                            y (um)
    ====  ================================  ====================================
-   VDD   32.055, 82.055, 132.055, 182.055  42.91, 92.91, 142.91, 192.91, 242.91
-   VSS   32.055, 82.055, 132.055, 182.055  17.91, 67.91, 117.91, 167.91, 217.91
+   VDD   32.514, 82.514, 132.514, 182.514  42.91, 92.91, 142.91, 192.91, 242.91
+   VSS   32.514, 82.514, 132.514, 182.514  17.91, 67.91, 117.91, 167.91, 217.91
    ====  ================================  ====================================
 
 From west to east, a VDD pad lies over three, two, three and three straps
-in the four columns, and a VSS pad over two, three, three and two. The die
-of release 1.1 is 0.81 um narrower than that of release 1.0, so the
-lattice lies 0.405 um further west. Each VSS pad of the westmost column
-now lies over the straps at x = 28.16 and 34.16 um only, one fewer than in
-release 1.0, and so does each VSS pad of the eastmost column (x = 178.16
-and 184.16 um), while those of the third column gained the strap at x =
-124.16 um.
+in the four columns, and a VSS pad over three, three, two and three. The
+die of release 1.2 is 0.92 um wider than that of release 1.1, so the
+lattice lies 0.46 um further east, and each VSS pad of the westmost column
+gains the strap at x = 40.16 um.
 
 The chip's bumps, or its grid above the block, must feed each rail at
 these sites at least. A chip that feeds the block elsewhere, or through a
@@ -559,13 +579,13 @@ hold 50 ps), which the constraints derate by 10% instead of 5%. Every
 figure that rests on them is an estimate: the setup and hold slacks of the
 macro paths, the macro power and therefore the total power, the static
 drop, and the insertion to the macro clock pins. Beyond that, run
-signoff_r8 left the following unchecked or sampled:
+signoff_r10 left the following unchecked or sampled:
 
 - DRC ran on 119 of the
   594 windows.
 - LVS traces metal and vias to the cells' pins with no device extracted,
   and the SRAMs are black boxes.
-- 1,597 of the 88,752
+- 1,612 of the 88,762
   compare points of the routed netlist's equivalence rest on 20,000
   random cycles, scan_out is not compared, and only
   scan_en = 0 is taken.
@@ -575,8 +595,9 @@ signoff_r8 left the following unchecked or sampled:
 8.3 Open weaknesses
 -------------------
 
-The block meets every target of the project's sign-off. These weaknesses
-remain open (Dalhart-SSBM top-level verification, section 5).
+The block meets every target of the sign-off. The project's clock check
+fails one item, and these weaknesses remain open (Dalhart-SSBM top-level
+verification, sections 5 and 8).
 
 - The sign-off mutant check runs the top-level bench alone, and four
   mutants of its draw and one of the control draw change no output in any
@@ -591,18 +612,23 @@ remain open (Dalhart-SSBM top-level verification, section 5).
   a stronger path lies 128 bins later on the pilot grid. A path beyond the
   span, whose image falls inside it, is not run.
 - Two lanes are not run.
-- Hold at the FF corner has 7.0 ps of margin
-  (run signoff_r8), and the core tree's skew at SS is 40 ps against the
-  limit of 60 ps (run layout_r29). The skew moves with the taps that the
-  two northern profile macros behind their own clock gates find (59 ps in
-  layout_r28), and it rests on the macros' typical views, as does hold at
-  the macro pins.
+- Three register-file clock pins arrive 2 to 4 ps before the first
+  register of the core tree at FF (section 3.2), so the clock check's
+  gated-macro item fails at FF. Their inputs keep at least 20.7 ps of
+  hold at FF.
+- Hold at the FF corner has 2.8 ps of margin (run signoff_r10), and the
+  core tree's skew at SS is 50 ps against the limit of 60 ps (run
+  layout_r37), set by registers behind the inferred clock gates. Both rest
+  on the macros' typical views, as does hold at the macro pins.
+- The workload bench run passes with the write gate of every gated 128x64
+  register file stuck closed in a two-state simulation; the edge monitor
+  and the wrapper bench catch that fault.
 
 9 Views
 =======
 
 The block ``ssbm`` is handed off as the views of the routed layout
-layout_r29, written by the views stage (``make layout-views``) into
+layout_r37, written by the views stage (``make layout-views``) into
 ``build/layout/views``. Table 9.1 lists each view, its file, the tool that
 reads it back at the end of that stage and the run that built it.
 
@@ -611,16 +637,16 @@ reads it back at the end of that stage and the run that built it.
    ==========================  =============================  ==========================  ==========
    View                        File                           Read back by                Run
    ==========================  =============================  ==========================  ==========
-   Layout                      ``ssbm.gds``                   KLayout stream reader       signoff_r8
-   Abstract                    ``ssbm.lef``                   OpenROAD, after tech LEF    signoff_r8
-   Netlist with scan           ``ssbm.v``                     OpenSTA, link_design        signoff_r8
-   Parasitics, per corner      ``ssbm_slow.spef`` and so on   OpenSTA, on the netlist     signoff_r8
-   Timing model, func          ``ssbm_slow.lib`` and so on    OpenSTA, read_liberty       signoff_r8
-   Timing model, capture       ``ssbm_capture_slow.lib`` ...  OpenSTA, read_liberty       signoff_r8
-   Constraints, per mode       ``ssbm_func.sdc``,             OpenSTA, on the netlist     signoff_r8
+   Layout                      ``ssbm.gds``                   KLayout stream reader       signoff_r10
+   Abstract                    ``ssbm.lef``                   OpenROAD, after tech LEF    signoff_r10
+   Netlist with scan           ``ssbm.v``                     OpenSTA, link_design        signoff_r10
+   Parasitics, per corner      ``ssbm_slow.spef`` and so on   OpenSTA, on the netlist     signoff_r10
+   Timing model, func          ``ssbm_slow.lib`` and so on    OpenSTA, read_liberty       signoff_r10
+   Timing model, capture       ``ssbm_capture_slow.lib`` ...  OpenSTA, read_liberty       signoff_r10
+   Constraints, per mode       ``ssbm_func.sdc``,             OpenSTA, on the netlist     signoff_r10
                                ``ssbm_shift.sdc``,
                                ``ssbm_capture.sdc``
-   Scan chains and flop order  ``ssbm_scan_chains.rpt``,      the views check, 80 chains  signoff_r8
+   Scan chains and flop order  ``ssbm_scan_chains.rpt``,      the views check, 80 chains  signoff_r10
                                ``ssbm_scan_order.txt``
    ==========================  =============================  ==========================  ==========
 
@@ -643,13 +669,13 @@ each group of port delays gives the mean, early and late arrival at every
 corner, so at typical and fast the delays move by the difference. Table 9.2
 gives the mean arrivals of the func mode.
 
-.. table:: Table 9.2 Mean clock arrival at the registers, func mode (ps), signoff_r8
+.. table:: Table 9.2 Mean clock arrival at the registers, func mode (ps), signoff_r10
 
    ========  ====  =======  ====
    Clock     Slow  Typical  Fast
    ========  ====  =======  ====
-   clk_core  322   248      208
-   clk_rx    183   141      119
+   clk_core  332   255      213
+   clk_rx    191   148      124
    ========  ====  =======  ====
 
 clk_shift reaches no register in the func and capture modes, so its port
@@ -659,10 +685,10 @@ delays there are the budgets themselves.
 ==============
 
 The block holds 1,040 tied-off spare cells for later metal-only changes,
-in 130 groups on a grid of 10 columns and 13 rows at a pitch of 20.98 x
+in 130 groups on a grid of 10 columns and 13 rows at a pitch of 21.07 x
 19.73 um over the core (``flow/spare_cells.tcl``). Each group is placed on
 the nearest free stretch of a row, and a group that falls on a macro is
-moved to the macro's edge, by at most 30.66 um in layout_r29. A group
+moved to the macro's edge, by at most 30.56 um in layout_r37. A group
 holds one cell of each kind of Table 10.1, all LVT, side by side from west
 to east in the order of the table, with a fixed placement. Column 0 is the
 westmost and row 0 the southmost.
@@ -677,22 +703,22 @@ low. The gates' outputs are left open.
 
 Table 10.1 gives the count of each kind and the farthest point of the core,
 outside the macros, from the nearest spare of that kind, sampled every
-5 um (layout_r29, ``spare_cells.rpt``).
+5 um (layout_r37, ``spare_cells.rpt``).
 
 .. table:: Table 10.1 Spare cells
 
    ==========  =======  =====  ============================  ==========
    Kind        Cell     Count  Farthest core point (um)      Run
    ==========  =======  =====  ============================  ==========
-   tie         TIELOx1  130    17.91                         layout_r29
-   inverter    INVx2    130    18.10                         layout_r29
-   buffer      BUFx2    130    18.34                         layout_r29
-   NAND2       NAND2x1  130    18.63                         layout_r29
-   NOR2        NOR2x1   130    18.96                         layout_r29
-   AO22        AO22x1   130    19.36                         layout_r29
-   OAI22       OAI22x1  130    19.86                         layout_r29
-   flop, core  SDFHx1   118    20.72, outside the rx region  layout_r29
-   flop, rx    SDFHx1   12     14.79, inside the rx region   layout_r29
+   tie         TIELOx1  130    18.77                         layout_r37
+   inverter    INVx2    130    18.96                         layout_r37
+   buffer      BUFx2    130    19.20                         layout_r37
+   NAND2       NAND2x1  130    19.50                         layout_r37
+   NOR2        NOR2x1   130    19.82                         layout_r37
+   AO22        AO22x1   130    19.46                         layout_r37
+   OAI22       OAI22x1  130    18.96                         layout_r37
+   flop, core  SDFHx1   118    20.72, outside the rx region  layout_r37
+   flop, rx    SDFHx1   12     14.79, inside the rx region   layout_r37
    total                1,040
    ==========  =======  =====  ============================  ==========
 
