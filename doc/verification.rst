@@ -866,31 +866,31 @@ input. Table 8.1 lists them.
 
 .. table:: Table 8.1 Checks of release 1.2
 
-   ===============================  =========================================  ==========================================
-   Check                            What it holds                              Seen to fail
-   ===============================  =========================================  ==========================================
-   ``make unit-wrapper``            both wrapper sizes against ungated twins   a write gate enabled by the read enable
-   (``tb/unit/wrapper``)            and a model in both simulators: data in    (data), a read gate tied open (edges);
-                                    the cycle after a read and after gated     both copies are run by the check itself
-                                    stretches, read during write returns the
-                                    old word, one edge per enabled cycle
-   ``make macro-edges``             on the workload, an edge at each macro     a 128x64 wrapper with its write gate stuck
-   (``tb/monitors/macro_edges.sv``) clock pin in every cycle with its enable   (6 pins fail), a monitor without one
-                                    high, and the edges without an enable      pin's line
-   ``make unit-lane-idle``          a job followed by an idle frame, and idle  the model one bin off (3 jobs fail)
-   (``tb/unit/lane/run_idle.sh``)   frames between jobs, against the model,
-                                    with the reads of each job frame
-   ``make capture-pulses``          capture pulses of the synthesized netlist  a read gate held open (run by the check
-   (``tb/unit/wrapper``)            at every macro clock pin, 256 seeds of     itself, which must see it fail)
-                                    eight captures
-   ``make clock-check``             insertion and skew by sink group, and      release 1.1's layout (SRAM pins 12 ps
-   (``scripts/check_clocks.tcl``)   every gated macro pin inside the           ahead of every register at FF), a copy
-                                    registers' span at both corners            of it with one SRAM gate on a late leaf
-   ``make hold-census``             hold buffers by mode and endpoint class    the placed database (no hold buffer), a
-   (``scripts/hold_census.tcl``)                                               missing or cut-off database
-   ``make macro-paths``             read setup at SS and input hold at FF of   a missing SPEF, a DEF without one macro,
-   (``scripts/macro_paths.tcl``)    each macro                                 a constraint set without clk_core
-   ===============================  =========================================  ==========================================
+   =================================  =========================================  ==========================================
+   Check                              What it holds                              Seen to fail
+   =================================  =========================================  ==========================================
+   ``make unit-wrapper``              both wrapper sizes against ungated twins   a write gate enabled by the read enable
+   (``tb/unit/wrapper``)              and a model in both simulators: data in    (data), a read gate tied open (edges);
+                                      the cycle after a read and after gated     both copies are run by the check itself
+                                      stretches, read during write returns the
+                                      old word, one edge per enabled cycle
+   ``make macro-edges``               on the workload, an edge at each macro     a 128x64 wrapper with its write gate stuck
+   (``tb/monitors/macro_edges.sv``)  clock pin in every cycle with its enable   (6 pins fail), a monitor without one
+                                      high, and the edges without an enable      pin's line
+   ``make unit-lane-idle``            a job followed by an idle frame, and idle  the model one bin off (3 jobs fail)
+   (``tb/unit/lane/run_idle.sh``)     frames between jobs, against the model,
+                                      with the reads of each job frame
+   ``make capture-pulses``            capture pulses of the synthesized netlist  a read gate held open (run by the check
+   (``tb/unit/wrapper``)              at every macro clock pin, 256 seeds of     itself, which must see it fail)
+                                      eight captures
+   ``make clock-check``               insertion and skew by sink group, and      release 1.1's layout (SRAM pins 12 ps
+   (``scripts/check_clocks.tcl``)     every gated macro pin inside the           ahead of every register at FF), a copy
+                                      registers' span at both corners            of it with one SRAM gate on a late leaf
+   ``make hold-census``               hold buffers by mode and endpoint class    the placed database (no hold buffer), a
+   (``scripts/hold_census.tcl``)                                                 missing or cut-off database
+   ``make macro-paths``               read setup at SS and input hold at FF of   a missing SPEF, a DEF without one macro,
+   (``scripts/macro_paths.tcl``)      each macro                                 a constraint set without clk_core
+   =================================  =========================================  ==========================================
 
 The capture check runs on the synthesized netlist before scan insertion,
 and a random state stands in for a scan load. The lane idle cases run in

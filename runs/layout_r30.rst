@@ -39,7 +39,7 @@ violation.
                                                                                                   (a transform path)
    layout_r35  setup repair keeps 10 ps                     48 / 34 ps   5,385        +18.95 /    a register file 5 ps
                                                                                       +5.04 ps    early at FF
-   layout_r36  ECO resizes an early macro buffer            48 / 34 ps   not read      +18.99 /    unchanged: the ECO read
+   layout_r36  ECO resizes an early macro buffer            48 / 34 ps   not read     +18.99 /    unchanged: the ECO read
                                                                                       +5.24 ps    5 ps less early
    layout_r37  ECO's fast margin 10 ps; 13 buffers          50 / 33 ps   5,397        +17.51 /    release layout; three
                resized                                                                +5.13 ps    pins 2 to 4 ps early at FF

@@ -2,9 +2,9 @@
 .. signoff_r11.rst : release 1.2 from a clean checkout
 .. ============================================================================
 
-=================================================
+==================================================
 Run signoff_r11: release 1.2 from a clean checkout
-=================================================
+==================================================
 
 1 Run
 =====
