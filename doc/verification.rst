@@ -875,7 +875,7 @@ input. Table 8.1 lists them.
                                       stretches, read during write returns the
                                       old word, one edge per enabled cycle
    ``make macro-edges``               on the workload, an edge at each macro     a 128x64 wrapper with its write gate stuck
-   (``tb/monitors/macro_edges.sv``)  clock pin in every cycle with its enable   (6 pins fail), a monitor without one
+   (``tb/monitors/macro_edges.sv``)   clock pin in every cycle with its enable   (6 pins fail), a monitor without one
                                       high, and the edges without an enable      pin's line
    ``make unit-lane-idle``            a job followed by an idle frame, and idle  the model one bin off (3 jobs fail)
    (``tb/unit/lane/run_idle.sh``)     frames between jobs, against the model,
