@@ -167,6 +167,17 @@ proc measure { corner clock } {
   # Pin properties need the timing graph, which a search builds
   worst_slack -max
 
+  # Pins that a caller asks for by name, such as candidates of a clock ECO.
+  # The names keep the backslashes of the database, so they are split on
+  # white space rather than read as a list.
+  if { [info exists ::env(CHECK_PINS)] } {
+    foreach name [regexp -all -inline {\S+} $::env(CHECK_PINS)] {
+      set pins [get_pins -quiet $name]
+      set value [expr { $pins == {} ? "none" : [get_property $pins arrival_max_rise] }]
+      puts "ARRIVAL $name $value"
+    }
+  }
+
   set occs [dict get {clk_core {u_occ_core} clk_rx {u_occ_rx} clk_shift {u_occ_core u_occ_rx}} $clock]
   foreach occ $occs {
     set latencies {}
