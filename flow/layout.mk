@@ -18,10 +18,31 @@ LAYOUT_NETLIST  ?= $(or $(SYNTH_NETLIST),build/synth/ssbm.v)
 LAYOUT_SDC      ?= $(or $(SYNTH_SDC),build/synth/ssbm.sdc)
 
 # Results that the rest of the project reads
-LAYOUT_PLACED_DEF    := $(LAYOUT_DIR)/ssbm_placed.def
-LAYOUT_FINAL_NETLIST := $(LAYOUT_DIR)/ssbm_routed.v
-LAYOUT_CHECKS        := $(LAYOUT_DIR)/ci_checks.txt
-PROJECT_CHECKS       += layout-check clock-check hold-census
+LAYOUT_PLACED_DEF     := $(LAYOUT_DIR)/ssbm_placed.def
+LAYOUT_ROUTED_NETLIST := $(LAYOUT_DIR)/ssbm_routed.v
+LAYOUT_CHECKS         := $(LAYOUT_DIR)/ci_checks.txt
+PROJECT_CHECKS        += layout-check clock-check hold-census
+
+# Release 1.2.1's own files, from the metal-only clock change
+ECO_DIR       := $(LAYOUT_DIR)/eco
+ECO_RESULTS   := $(LAYOUT_DIR)/results/asap7/ssbm/eco
+ECO_REPORTS   := $(LAYOUT_DIR)/reports/asap7/ssbm/eco
+ECO_START_DEF := $(ECO_DIR)/start.def
+ECO_FINAL_DEF := $(LAYOUT_DIR)/ssbm_eco_final.def
+ECO_FINAL_GDS := $(LAYOUT_DIR)/ssbm_eco_final.gds
+ECO_NETLIST   := $(LAYOUT_DIR)/ssbm_eco_routed.v
+
+# The project's checks judge release 1.2.1 (CHECK_LAYOUT=eco), or release
+# 1.2's files (base), which continuous integration builds without the change
+ifeq ($(CHECK_LAYOUT),base)
+  CHECK_RESULTS        := $(LAYOUT_RESULTS)
+  CHECK_DEF            := $(LAYOUT_DIR)/ssbm_final.def
+  LAYOUT_FINAL_NETLIST := $(LAYOUT_ROUTED_NETLIST)
+else
+  CHECK_RESULTS        := $(ECO_RESULTS)
+  CHECK_DEF            := $(ECO_FINAL_DEF)
+  LAYOUT_FINAL_NETLIST := $(ECO_NETLIST)
+endif
 
 LAYOUT_FLOW = $(MAKE) --no-print-directory -C $(LAYOUT_DIR) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(LAYOUT_DIR) NUM_CORES=$(LAYOUT_THREADS) \
@@ -49,6 +70,10 @@ LAYOUT_ECO_INPUTS   = $(LAYOUT_STAMPS)/route flow/eco.tcl flow/common.tcl
 LAYOUT_FINAL_INPUTS = $(LAYOUT_STAMPS)/eco flow/finish.mk flow/final_post.tcl
 LAYOUT_VIEWS_INPUTS = $(LAYOUT_STAMPS)/final flow/views.tcl scripts/flatten_sdc.tcl scripts/resolve_sdc.tcl \
   scripts/check_views.tcl scripts/check_views.py $(wildcard sdc/*.sdc sdc/*.tcl)
+LAYOUT_CLOCK_ECO_INPUTS = $(LAYOUT_STAMPS)/final flow/clock_eco.tcl flow/wire_rc.tcl scripts/clock_eco.py \
+  scripts/def_splice.py scripts/check_clocks.tcl flow/finish.mk flow/final_post.tcl flow/write_netlist.tcl \
+  $(wildcard sdc/*.sdc sdc/*.tcl)
+LAYOUT_ECO_VIEWS_INPUTS = $(LAYOUT_STAMPS)/clock_eco $(filter-out $(LAYOUT_STAMPS)/final,$(LAYOUT_VIEWS_INPUTS))
 
 # A stage runs again when the content of its inputs changes, and then every
 # later stage too. $(1) stage, $(2) inputs, $(3) commands, $(4) later stages
@@ -78,9 +103,9 @@ layout_def = mkdir -p $(LAYOUT_DIR)/logs && ODB_FILE=$(LAYOUT_RESULTS)/$(1).odb 
 # ----------------------------------------------------------------------------
 
 .PHONY: layout-reports layout layout-ci layout-floorplan layout-place layout-cts layout-route layout-eco layout-final \
-  layout-views layout-picture layout-check clock-check hold-census hold-census-selftest macro-paths layout-clean
+  layout-views layout-clock-eco clock-eco-selftest layout-eco-views layout-picture layout-check clock-check hold-census hold-census-selftest macro-paths layout-clean
 
-layout: layout-views layout-reports
+layout: layout-views layout-eco-views layout-reports
 
 # Size and timing of every stage that stands, from global placement on
 layout-reports:
@@ -107,25 +132,25 @@ layout-floorplan: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 	  cp $(abspath $(LAYOUT_SDC)) $(LAYOUT_RESULTS)/1_2_yosys.sdc && \
 	  $(LAYOUT_FLOW) do-1_synth do-floorplan && \
 	  $(call layout_def,2_floorplan,ssbm_floorplan), \
-	  place cts route eco final views)
+	  place cts route eco final views clock_eco eco_views)
 
 layout-place: layout-floorplan
 	$(call layout_stage,place,$(LAYOUT_PLACE_INPUTS), \
 	  $(LAYOUT_FLOW) do-place && \
 	  $(call layout_def,3_3_place_gp,ssbm_global_placed) && \
 	  $(call layout_def,3_place,ssbm_placed), \
-	  cts route eco final views)
+	  cts route eco final views clock_eco eco_views)
 
 layout-cts: layout-place
 	$(call layout_stage,cts,$(LAYOUT_CTS_INPUTS), \
 	  $(LAYOUT_FLOW) do-cts && \
 	  $(call layout_def,4_cts,ssbm_cts), \
-	  route eco final views)
+	  route eco final views clock_eco eco_views)
 
 layout-route: layout-cts
 	$(call layout_stage,route,$(LAYOUT_ROUTE_INPUTS), \
 	  $(LAYOUT_FLOW) do-route, \
-	  eco final views)
+	  eco final views clock_eco eco_views)
 
 # ECO on the routed database: hold buffers on the endpoints that routing
 # left below the margin at the fast corner, then SLVT cells with setup to
@@ -142,45 +167,104 @@ layout-eco: layout-route
 	  FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(LAYOUT_PLATFORM) \
 	  $(LAYOUT_RUN) flow/eco.tcl > $(LAYOUT_DIR)/logs/eco.log && \
 	  $(call layout_def,5_route,ssbm_routed) && \
-	  ODB_FILE=$(LAYOUT_RESULTS)/5_route.odb VERILOG_FILE=$(LAYOUT_FINAL_NETLIST) \
+	  ODB_FILE=$(LAYOUT_RESULTS)/5_route.odb VERILOG_FILE=$(LAYOUT_ROUTED_NETLIST) \
 	  $(LAYOUT_RUN) flow/write_netlist.tcl > $(LAYOUT_DIR)/logs/ssbm_routed_v.log, \
-	  final views)
+	  final views clock_eco eco_views)
 
 layout-final: layout-eco
 	$(call layout_stage,final,$(LAYOUT_FINAL_INPUTS), \
 	  $(LAYOUT_FLOW) do-finish do-gds && \
 	  cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_DIR)/ssbm_final.gds && \
 	  $(call layout_def,6_final,ssbm_final), \
-	  views)
+	  views clock_eco eco_views)
 
 # Hand-off views: GDS, LEF, netlist, and by corner SPEF and a timing model of
 # the func and capture modes, then a numeric SDC for each mode, the scan
 # chains and their check
-VIEWS_DIR    := $(LAYOUT_DIR)/views
-VIEWS_WORK   := $(LAYOUT_DIR)/views_work
-VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+VIEWS_DIR        := $(LAYOUT_DIR)/views
+VIEWS_WORK       := $(LAYOUT_DIR)/views_work
+ECO_VIEWS_DIR    := $(LAYOUT_DIR)/views_eco
+ECO_VIEWS_WORK   := $(LAYOUT_DIR)/views_eco_work
+VIEWS_PYTHON     ?= $(or $(PYTHON_EXE),python3)
+
+# $(call write_views,RESULTS,VIEWS,WORK,LOG_PREFIX)
+write_views = \
+  rm -rf $(2) $(3) && mkdir -p $(2) $(3) $(LAYOUT_DIR)/logs && \
+  for mode in func capture shift; do \
+    tclsh scripts/flatten_sdc.tcl sdc/ssbm_$$mode.sdc $(3)/ssbm_$${mode}_flat.sdc || exit 1; \
+  done && \
+  for corner in slow typical fast; do \
+    for mode in func capture shift; do \
+      CORNER_NAME=$$corner MODE_NAME=$$mode VIEWS_DIR=$(2) WORK_DIR=$(3) \
+      ODB_FILE=$(1)/6_final.odb PLATFORM_DIR=$(LAYOUT_PLATFORM) \
+      $(LAYOUT_RUN) flow/views.tcl > $(LAYOUT_DIR)/logs/$(4)_$${corner}_$$mode.log || exit 1; \
+    done; \
+  done && \
+  for mode in func capture shift; do \
+    tclsh scripts/resolve_sdc.tcl $$mode sdc/ssbm_$$mode.sdc $(3) $(2)/ssbm_$$mode.sdc || exit 1; \
+  done && \
+  cp $(1)/6_final.gds $(2)/ssbm.gds && \
+  cp $(LAYOUT_REPORTS)/scan_chains.rpt $(2)/ssbm_scan_chains.rpt && \
+  cp $(LAYOUT_REPORTS)/scan_chains_order.txt $(2)/ssbm_scan_order.txt && \
+  $(VIEWS_PYTHON) scripts/check_views.py $(2) --logs $(LAYOUT_DIR)/logs/check_$(4) \
+    --platform $(LAYOUT_PLATFORM) --openroad $(LAYOUT_OPENROAD) --threads $(LAYOUT_THREADS)
 
 layout-views: layout-final
 	$(call layout_stage,views,$(LAYOUT_VIEWS_INPUTS), \
-	  rm -rf $(VIEWS_DIR) $(VIEWS_WORK) && mkdir -p $(VIEWS_DIR) $(VIEWS_WORK) $(LAYOUT_DIR)/logs && \
-	  for mode in func capture shift; do \
-	    tclsh scripts/flatten_sdc.tcl sdc/ssbm_$$mode.sdc $(VIEWS_WORK)/ssbm_$${mode}_flat.sdc || exit 1; \
-	  done && \
-	  for corner in slow typical fast; do \
-	    for mode in func capture shift; do \
-	      CORNER_NAME=$$corner MODE_NAME=$$mode VIEWS_DIR=$(VIEWS_DIR) WORK_DIR=$(VIEWS_WORK) \
-	      ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb PLATFORM_DIR=$(LAYOUT_PLATFORM) \
-	      $(LAYOUT_RUN) flow/views.tcl > $(LAYOUT_DIR)/logs/views_$${corner}_$$mode.log || exit 1; \
-	    done; \
-	  done && \
-	  for mode in func capture shift; do \
-	    tclsh scripts/resolve_sdc.tcl $$mode sdc/ssbm_$$mode.sdc $(VIEWS_WORK) $(VIEWS_DIR)/ssbm_$$mode.sdc || exit 1; \
-	  done && \
-	  cp $(LAYOUT_RESULTS)/6_final.gds $(VIEWS_DIR)/ssbm.gds && \
-	  cp $(LAYOUT_REPORTS)/scan_chains.rpt $(VIEWS_DIR)/ssbm_scan_chains.rpt && \
-	  cp $(LAYOUT_REPORTS)/scan_chains_order.txt $(VIEWS_DIR)/ssbm_scan_order.txt && \
-	  $(VIEWS_PYTHON) scripts/check_views.py $(VIEWS_DIR) --logs $(LAYOUT_DIR)/logs/check_views \
-	    --platform $(LAYOUT_PLATFORM) --openroad $(LAYOUT_OPENROAD) --threads $(LAYOUT_THREADS),)
+	  $(call write_views,$(LAYOUT_RESULTS),$(VIEWS_DIR),$(VIEWS_WORK),views),)
+
+# ----------------------------------------------------------------------------
+# Metal-only clock change of release 1.2.1
+# ----------------------------------------------------------------------------
+
+# Release 1.2's final DEF is copied to a fixed start, the stage chooses and
+# routes the change with every other net held, and the flow's final report
+# and GDS steps then run on it as a variant of their own, so that release
+# 1.2's files keep their names
+ECO_JOBS ?= 6
+
+layout-clock-eco: layout-final
+	$(call layout_stage,clock_eco,$(LAYOUT_CLOCK_ECO_INPUTS), \
+	  rm -rf $(ECO_DIR) $(ECO_RESULTS) $(ECO_REPORTS) $(LAYOUT_DIR)/logs/asap7/ssbm/eco \
+	    $(LAYOUT_DIR)/objects/asap7/ssbm/eco $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_NETLIST) && \
+	  mkdir -p $(ECO_DIR) $(ECO_RESULTS) $(ECO_REPORTS) && \
+	  cp $(LAYOUT_DIR)/ssbm_final.def $(ECO_START_DEF) && \
+	  python3 scripts/clock_eco.py --pnr $(LAYOUT_PNR_EXE) --openroad $(LAYOUT_OPENROAD) \
+	    --platform $(LAYOUT_PLATFORM) --script flow/clock_eco.tcl --check scripts/check_clocks.tcl \
+	    --splice scripts/def_splice.py --start-def $(ECO_START_DEF) --start-spef $(LAYOUT_RESULTS)/6_final.spef \
+	    --start-odb $(LAYOUT_RESULTS)/6_final.odb --sdc $(LAYOUT_RESULTS)/6_1_fill.sdc --sdc-dir sdc --work $(ECO_DIR)/work \
+	    --report $(ECO_REPORTS)/clock_eco.rpt --odb $(ECO_RESULTS)/6_1_fill.odb \
+	    --threads $(LAYOUT_THREADS) --jobs $(ECO_JOBS) > $(LAYOUT_DIR)/logs/clock_eco.log && \
+	  cp $(LAYOUT_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+	  cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
+	  $(LAYOUT_FLOW) FLOW_VARIANT=eco do-6_report do-gds && \
+	  cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL_GDS) && \
+	  ODB_FILE=$(ECO_RESULTS)/6_final.odb DEF_FILE=$(ECO_FINAL_DEF) \
+	  $(LAYOUT_RUN) $(FLOW_HOME)/scripts/write_def.tcl > $(LAYOUT_DIR)/logs/ssbm_eco_final_def.log && \
+	  ODB_FILE=$(ECO_RESULTS)/6_final.odb VERILOG_FILE=$(ECO_NETLIST) \
+	  $(LAYOUT_RUN) flow/write_netlist.tcl > $(LAYOUT_DIR)/logs/ssbm_eco_routed_v.log && \
+	  cat $(ECO_REPORTS)/clock_eco.rpt, \
+	  eco_views)
+
+# The nearest spare buffer at every pin moves the pins before the first
+# register, so the stage's checks must fail and write no database
+clock-eco-selftest: layout-final
+	rm -rf $(ECO_DIR)/selftest && mkdir -p $(ECO_DIR)/selftest
+	cp $(LAYOUT_DIR)/ssbm_final.def $(ECO_DIR)/selftest/start.def
+	! python3 scripts/clock_eco.py --pnr $(LAYOUT_PNR_EXE) --openroad $(LAYOUT_OPENROAD) \
+	    --platform $(LAYOUT_PLATFORM) --script flow/clock_eco.tcl --check scripts/check_clocks.tcl \
+	    --splice scripts/def_splice.py --start-def $(ECO_DIR)/selftest/start.def \
+	    --start-spef $(LAYOUT_RESULTS)/6_final.spef --start-odb $(LAYOUT_RESULTS)/6_final.odb \
+	    --sdc $(LAYOUT_RESULTS)/6_1_fill.sdc --sdc-dir sdc --work $(ECO_DIR)/selftest/work --report $(ECO_DIR)/selftest/clock_eco.rpt \
+	    --odb $(ECO_DIR)/selftest/written.odb --threads $(LAYOUT_THREADS) --jobs $(ECO_JOBS) --force buffer \
+	    > $(ECO_DIR)/selftest/run.log
+	grep -q 'outside the span' $(ECO_DIR)/selftest/clock_eco.rpt
+	test ! -e $(ECO_DIR)/selftest/written.odb
+	tail -1 $(ECO_DIR)/selftest/clock_eco.rpt
+
+layout-eco-views: layout-clock-eco
+	$(call layout_stage,eco_views,$(LAYOUT_ECO_VIEWS_INPUTS), \
+	  $(call write_views,$(ECO_RESULTS),$(ECO_VIEWS_DIR),$(ECO_VIEWS_WORK),eco_views),)
 
 # ----------------------------------------------------------------------------
 # Picture and the project's own checks
@@ -195,21 +279,21 @@ layout-picture:
 
 layout-check:
 	FLOORPLAN_DEF=$(LAYOUT_DIR)/ssbm_floorplan.def PLACED_DEF=$(LAYOUT_DIR)/ssbm_placed.def \
-	ROUTED_DEF=$(lastword $(wildcard $(LAYOUT_DIR)/ssbm_routed.def $(LAYOUT_DIR)/ssbm_final.def)) CHAIN_REPORT=$(LAYOUT_REPORTS)/scan_chains.rpt \
+	ROUTED_DEF=$(lastword $(wildcard $(LAYOUT_DIR)/ssbm_routed.def $(CHECK_DEF))) CHAIN_REPORT=$(LAYOUT_REPORTS)/scan_chains.rpt \
 	FLOW_CONFIG=$(LAYOUT_CONFIG) PLATFORM_DIR=$(LAYOUT_PLATFORM) \
 	$(LAYOUT_OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Insertion and skew of the final trees, with the final parasitics
 clock-check:
-	DEF_FILE=$(LAYOUT_DIR)/ssbm_final.def SPEF_FILE=$(LAYOUT_RESULTS)/6_final.spef \
+	DEF_FILE=$(CHECK_DEF) SPEF_FILE=$(CHECK_RESULTS)/6_final.spef \
 	PLATFORM_DIR=$(LAYOUT_PLATFORM) $(LAYOUT_OPENROAD) -no_init -no_splash -exit scripts/check_clocks.tcl
 
 # Hold buffers of the final layout by the endpoint that needed them
 hold-census:
 	@mkdir -p $(LAYOUT_REPORTS)
-	ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb PLATFORM_DIR=$(LAYOUT_PLATFORM) \
-	$(LAYOUT_RUN) scripts/hold_census.tcl > $(LAYOUT_REPORTS)/hold_census.rpt; \
-	status=$$?; cat $(LAYOUT_REPORTS)/hold_census.rpt; exit $$status
+	ODB_FILE=$(CHECK_RESULTS)/6_final.odb PLATFORM_DIR=$(LAYOUT_PLATFORM) \
+	$(LAYOUT_RUN) scripts/hold_census.tcl > $(LAYOUT_REPORTS)/hold_census_$(CHECK_LAYOUT).rpt; \
+	status=$$?; cat $(LAYOUT_REPORTS)/hold_census_$(CHECK_LAYOUT).rpt; exit $$status
 
 # The placed database has no hold buffers, so the census must fail on it
 hold-census-selftest:
@@ -219,9 +303,10 @@ hold-census-selftest:
 # Read setup at SS and input hold at FF of every macro, functional mode
 macro-paths:
 	@mkdir -p $(LAYOUT_REPORTS)
-	DEF_FILE=$(LAYOUT_DIR)/ssbm_final.def SPEF_FILE=$(LAYOUT_RESULTS)/6_final.spef \
+	DEF_FILE=$(CHECK_DEF) SPEF_FILE=$(CHECK_RESULTS)/6_final.spef \
 	PLATFORM_DIR=$(LAYOUT_PLATFORM) $(LAYOUT_PNR_EXE) -no_init -no_splash -exit scripts/macro_paths.tcl \
-	  > $(LAYOUT_REPORTS)/macro_paths.rpt; status=$$?; cat $(LAYOUT_REPORTS)/macro_paths.rpt; exit $$status
+	  > $(LAYOUT_REPORTS)/macro_paths_$(CHECK_LAYOUT).rpt; status=$$?; cat $(LAYOUT_REPORTS)/macro_paths_$(CHECK_LAYOUT).rpt; \
+	  exit $$status
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)/results $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports \

@@ -58,7 +58,8 @@ reset-x-selftest:
 
 VT_SHARE = python3 scripts/vt_share.py --netlist $(LAYOUT_FINAL_NETLIST) \
   --routed-def $(CHECKS_LAYOUT)/ssbm_routed.def --floorplan-def $(CHECKS_LAYOUT)/ssbm_floorplan.def \
-  --final-def $(CHECKS_LAYOUT)/ssbm_final.def $(CHECKS_LAYOUT)/ssbm_routed.def --platform $(CHECKS_PLATFORM)
+  --final-def $(or $(CHECK_DEF),$(CHECKS_LAYOUT)/ssbm_final.def) $(CHECKS_LAYOUT)/ssbm_routed.def \
+  --platform $(CHECKS_PLATFORM)
 
 vt-share:
 	@mkdir -p $(CHECKS_DIR)
