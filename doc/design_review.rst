@@ -156,3 +156,36 @@ changes. Table 3.1 keeps each finding with the fix taken and its cover.
                                                                 failing a gated macro pin outside the
                                                                 registers' span; hold census by class
    =====  ========  ==========================================  ==========================================  ==============================
+
+4 Changes of release 1.2.1
+==========================
+
+The plan of release 1.2.1 (the metal-only clock change) was reviewed against
+the requirements, the released design and the sign-off command's notes
+before the change was made. Table 4.1 keeps each finding with the fix taken
+and its cover.
+
+.. table:: Table 4.1 Findings on the metal-only clock change
+
+   =====  ========  ==========================================  ==========================================  ==============================
+   Item   Severity  Failing case                                Fix                                         Cover
+   =====  ========  ==========================================  ==========================================  ==============================
+   EC-1   serious   a Vt swap of the branch's clock gate moves  no such fallback; a pin that no metal-only  candidate table of run eco_r1
+                    each pin 6.8 ps earlier at FF, and breaks   candidate fits stays listed with its
+                    the kept base layers and the no-resize      figure until the next full layout
+                    target
+   EC-2   serious   an incremental route moves other clock      the changed nets are routed with every      clock_eco.rpt (other gated
+                    pins and trunks; the tightest other gated   other net held as special wiring, and the   pins moved 0.2 ps at most),
+                    pin is 0.6 ps inside the span and hold at   whole clock check and hold at FF run on     clock-check, frozen
+                    FF is +2.8 ps                               the result before it is written             (nets_rerouted), slack
+   EC-3   serious   the sign-off's parasitics do not exist      the stage extracts with the flow's rules    clock_eco.rpt against the
+                    when the stage runs, and are not the        in the final report's own setting, and      clock check on the result
+                    check's                                     times each candidate in the clock check's
+                                                                sessions
+   EC-4   serious   a routed database cannot be the frozen      release 1.2's final DEF is copied to a      frozen, clock-check,
+                    start, and a stage that writes over the     fixed start, and release 1.2.1 has its own  hold-census and macro-paths on
+                    final DEF makes the release 1.2             DEF, SPEF, GDS and netlist, which the own   the new files
+                    configuration judge release 1.2.1           checks take
+   EC-5   minor     a spare group holds one inverter            the group's INVx2 and then its NOR2x1,      candidate table of run eco_r1
+                                                                with B on the tie net, is the pair
+   =====  ========  ==========================================  ==========================================  ==============================
