@@ -21,7 +21,7 @@ LAYOUT_SDC      ?= $(or $(SYNTH_SDC),build/synth/ssbm.sdc)
 LAYOUT_PLACED_DEF     := $(LAYOUT_DIR)/ssbm_placed.def
 LAYOUT_ROUTED_NETLIST := $(LAYOUT_DIR)/ssbm_routed.v
 LAYOUT_CHECKS         := $(LAYOUT_DIR)/ci_checks.txt
-PROJECT_CHECKS        += layout-check clock-check hold-census
+PROJECT_CHECKS        += layout-check clock-check hold-census macro-paths
 
 # Release 1.2.1's own files, from the metal-only clock change
 ECO_DIR       := $(LAYOUT_DIR)/eco
