@@ -10,6 +10,7 @@ import sys
 # Library and structure headers carry the time of writing
 BGNLIB = 0x01
 BGNSTR = 0x05
+ENDLIB = 0x04
 
 
 def digest(path):
@@ -18,6 +19,7 @@ def digest(path):
         data = handle.read()
     offset = 0
     records = 0
+    ended = False
     while offset < len(data):
         if offset + 4 > len(data):
             raise ValueError(f"{path}: record header cut short at byte {offset}")
@@ -30,10 +32,11 @@ def digest(path):
         sha.update(record)
         records += 1
         offset += length
-        if kind == 0x04:
+        if kind == ENDLIB:
+            ended = True
             break
-    if records == 0:
-        raise ValueError(f"{path}: no records")
+    if not ended:
+        raise ValueError(f"{path}: no end of library after {records} records")
     return sha.hexdigest(), records
 
 
@@ -41,7 +44,10 @@ def main():
     if len(sys.argv) < 2:
         sys.exit("usage: gds_digest.py FILE...")
     for path in sys.argv[1:]:
-        value, records = digest(path)
+        try:
+            value, records = digest(path)
+        except (OSError, ValueError) as error:
+            sys.exit(f"gds_digest: {error}")
         print(f"{value}  {records:9d} records  {path}")
 
 
