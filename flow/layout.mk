@@ -103,7 +103,7 @@ layout_def = mkdir -p $(LAYOUT_DIR)/logs && ODB_FILE=$(LAYOUT_RESULTS)/$(1).odb 
 # ----------------------------------------------------------------------------
 
 .PHONY: layout-reports layout layout-ci layout-floorplan layout-place layout-cts layout-route layout-eco layout-final \
-  layout-views layout-clock-eco clock-eco-selftest layout-eco-views layout-picture layout-check clock-check hold-census hold-census-selftest macro-paths layout-clean
+  layout-views layout-clock-eco clock-eco-selftest layout-eco-views layout-picture layout-picture-change layout-check clock-check hold-census hold-census-selftest macro-paths layout-clean
 
 layout: layout-views layout-eco-views layout-reports
 
@@ -276,6 +276,22 @@ layout-picture:
 	DEF_FILE=$(LAYOUT_PICTURE_DEF) PNG_FILE=$(LAYOUT_DIR)/ssbm_layout.png \
 	PLATFORM_DIR=$(LAYOUT_PLATFORM) QT_QPA_PLATFORM=offscreen \
 	$(LAYOUT_OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log
+
+# Close-ups of release 1.2's and release 1.2.1's wires to the changed
+# register-file clock pins: the RE buffer 0's two pins and the forward
+# transform's stage 1 wclk
+CHANGE_PICTURES = rebuf:_030630_+_030631_:34+104+42+114 fft:_030703_:7+171+17+184
+
+layout-picture-change:
+	for entry in $(CHANGE_PICTURES); do \
+	  IFS=: read -r name nets area <<< "$$entry"; \
+	  for release in before after; do \
+	    def=$(LAYOUT_DIR)/ssbm_final.def; [ $$release = after ] && def=$(ECO_FINAL_DEF); \
+	    DEF_FILE=$$def NETS="$${nets//+/ }" AREA="$${area//+/ }" PNG_FILE=$(LAYOUT_DIR)/eco_$${name}_$$release.png \
+	    PLATFORM_DIR=$(LAYOUT_PLATFORM) QT_QPA_PLATFORM=offscreen \
+	    $(LAYOUT_OPENROAD) -no_init -no_splash -exit flow/picture_change.tcl > $(LAYOUT_DIR)/logs/eco_$${name}_$$release.log || exit 1; \
+	  done; \
+	done
 
 layout-check:
 	FLOORPLAN_DEF=$(LAYOUT_DIR)/ssbm_floorplan.def PLACED_DEF=$(LAYOUT_DIR)/ssbm_placed.def \
