@@ -4,7 +4,8 @@
 
 # ECO_STEP marks   : keep marks of the release database
 # ECO_STEP plan    : the branch of each pin, its tap choices and spares
-# ECO_STEP route   : one change routed with every other net held fixed
+# ECO_STEP edit    : one change made, its nets' wires taken off
+# ECO_STEP route   : the change routed with every other net held fixed
 # ECO_STEP finish  : extraction, rule check and database of a spliced DEF
 
 set platform $::env(PLATFORM_DIR)
@@ -154,8 +155,9 @@ if { $step == "plan" } {
 # Route: apply one change and route it alone
 # ----------------------------------------------------------------------------
 
-# CHANGE_FILE holds one line a pin: the pin, then keep, detour HALF_UM,
-# buffer or invnor
+# CHANGE_FILE holds one line a pin: the pin, then keep, detour REACH_UM
+# (the gate's output wire), feed REACH_UM (the wire from the early buffer
+# to the gate), buffer or invnor
 proc reconnect { iterm net } {
   $iterm disconnect
   $iterm connect $net
@@ -167,8 +169,9 @@ proc new_net { name } {
   return $net
 }
 
-if { $step == "route" } {
+if { $step == "edit" } {
   set touched [dict create]
+  set feeds   [dict create]
   set blockages {}
   set used {}
   set log [open $::env(CHANGE_LOG) w]
@@ -193,7 +196,11 @@ if { $step == "route" } {
       detour {
         # A strip on every routing layer across the straight way from the
         # gate to the pin, so that the wire goes round it, about twice the
-        # strip's reach beyond the two ends longer
+        # strip's reach beyond the two ends longer. M5 and above are shut
+        # around it, so that the detour runs on M2 to M4, whose resistance
+        # for a given capacitance is about twice that of M5: the gate's
+        # output slew, 6 to 9 ps under the library's limit at SS, allows
+        # little added capacitance.
         lassign $start x0 y0
         lassign $point x1 y1
         set reach [expr { round($value * $dbu) }]
@@ -207,9 +214,49 @@ if { $step == "route" } {
           set box [list [expr { min($x0, $x1) - $reach }] [expr { $middle - $half }] \
                         [expr { max($x0, $x1) + $reach }] [expr { $middle + $half }]]
         }
-        lappend blockages $box
+        lappend blockages [list $box {M1 M2 M3 M4 M5 M6 M7}]
+        set margin [expr { 2 * $dbu }]
+        lappend blockages [list [list [expr { min($x0, $x1, [lindex $box 0]) - $margin }] \
+          [expr { min($y0, $y1, [lindex $box 1]) - $margin }] [expr { max($x0, $x1, [lindex $box 2]) + $margin }] \
+          [expr { max($y0, $y1, [lindex $box 3]) + $margin }]] {M5 M6 M7}]
         dict set touched [$net getName] $net
         puts $log [list $pin detour $value strip [lmap value $box { microns $value }] net [$net getName]]
+      }
+      feed {
+        # The wire from the early buffer to the gate's clock pin, routed
+        # again on M5 to M7 as the tree's wires are, round three walls
+        # about the pin that leave it open on the side away from the
+        # buffer. Capacitance added near the gate meets the whole wire's
+        # resistance, so it delays the gate's clock alike at both corners
+        # and leaves the gate's output slew as it is.
+        set feed [[$gate findITerm CLK] getNet]
+        lassign [centre [$gate findITerm CLK]] x0 y0
+        lassign [centre [$buffer findITerm Y]] x1 y1
+        set reach [expr { round($value * $dbu) }]
+        set half  [expr { round(0.2 * $dbu) }]
+        set walls {}
+        if { abs($x1 - $x0) >= abs($y1 - $y0) } {
+          set side [expr { $x1 > $x0 ? $x0 + $reach : $x0 - $reach }]
+          lappend walls [list [expr { $side - $half }] [expr { $y0 - $reach }] [expr { $side + $half }] [expr { $y0 + $reach }]]
+          foreach y [list [expr { $y0 - $reach }] [expr { $y0 + $reach }]] {
+            lappend walls [list [expr { $x0 - $reach }] [expr { $y - $half }] [expr { $x0 + $reach }] [expr { $y + $half }]]
+          }
+        } else {
+          set side [expr { $y1 > $y0 ? $y0 + $reach : $y0 - $reach }]
+          lappend walls [list [expr { $x0 - $reach }] [expr { $side - $half }] [expr { $x0 + $reach }] [expr { $side + $half }]]
+          foreach x [list [expr { $x0 - $reach }] [expr { $x0 + $reach }]] {
+            lappend walls [list [expr { $x - $half }] [expr { $y0 - $reach }] [expr { $x + $half }] [expr { $y0 + $reach }]]
+          }
+        }
+        foreach wall $walls {
+          lappend blockages [list $wall {M1 M2 M3 M4 M5 M6 M7}]
+        }
+        $feed setSigType CLOCK
+        dict set touched [$feed getName] $feed
+        set trim [expr { $reach + round(0.6 * $dbu) }]
+        dict set feeds [$feed getName] [list [expr { $x0 - $trim }] [expr { $y0 - $trim }] \
+          [expr { $x0 + $trim }] [expr { $y0 + $trim }]]
+        puts $log [list $pin feed $value walls [lmap wall $walls { lmap value $wall { microns $value } }] net [$feed getName]]
       }
       buffer {
         set spare {}
@@ -267,16 +314,55 @@ if { $step == "route" } {
   close $channel
   close $log
 
+  # A gate's clock wire keeps all but its end near the gate, which the
+  # splice script cuts from the DEF, so that the tree's wire stays where it
+  # is and only the end is routed again
   dict for {name net} $touched {
     set wire [$net getWire]
-    if { $wire != "NULL" } {
+    if { $wire != "NULL" && ![dict exists $feeds $name] } {
       odb::dbWire_destroy $wire
     }
   }
   write_def $::env(EDIT_DEF)
-  set nets [open $::env(NETS_FILE) w]
-  puts $nets [join [dict keys $touched] \n]
-  close $nets
+  set out [open $::env(NETS_FILE) w]
+  puts $out [join [dict keys $touched] \n]
+  close $out
+  set out [open $::env(TRIM_FILE) w]
+  dict for {name box} $feeds {
+    puts $out "$name [join $box ,]"
+  }
+  close $out
+  set out [open $::env(BLOCKAGE_FILE) w]
+  foreach entry $blockages {
+    puts $out $entry
+  }
+  close $out
+  exit
+}
+
+if { $step == "route" } {
+  set touched [dict create]
+  set channel [open $::env(NETS_FILE)]
+  foreach name [split [string trim [read $channel]] \n] {
+    dict set touched $name [$block findNet $name]
+  }
+  close $channel
+  set feeds [dict create]
+  set channel [open $::env(TRIM_FILE)]
+  foreach line [split [string trim [read $channel]] \n] {
+    if { $line != "" } {
+      dict set feeds [lindex $line 0] 1
+    }
+  }
+  close $channel
+  set blockages {}
+  set channel [open $::env(BLOCKAGE_FILE)]
+  foreach line [split [string trim [read $channel]] \n] {
+    if { $line != "" } {
+      lappend blockages $line
+    }
+  }
+  close $channel
 
   # Every other routed net becomes special wiring with the same shapes, so
   # that the router treats it as fixed and moves none of it
@@ -311,13 +397,23 @@ if { $step == "route" } {
   }
   puts "ECO: $held nets held as special wiring, [dict size $touched] to route"
 
-  foreach box $blockages {
-    foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  foreach entry $blockages {
+    lassign $entry box layers
+    foreach layer $layers {
       odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box
     }
   }
 
-  set_routing_layers -signal M2-M7 -clock M2-M7
+  # The gate's output wires and the spares' nets are routed as signals on
+  # M2 to M4, the gates' clock wires as clock nets on M5 to M7. The net
+  # types come back with the splice, which keeps the release's own net
+  # lines.
+  dict for {name net} $touched {
+    if { ![dict exists $feeds $name] } {
+      $net setSigType SIGNAL
+    }
+  }
+  set_routing_layers -signal M2-M4 -clock M5-M7
   global_route
   detailed_route -output_drc $::env(DRC_FILE) -droute_end_iter 64 -verbose 1
 

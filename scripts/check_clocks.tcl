@@ -173,8 +173,11 @@ proc measure { corner clock } {
   if { [info exists ::env(CHECK_PINS)] } {
     foreach name [regexp -all -inline {\S+} $::env(CHECK_PINS)] {
       set pins [get_pins -quiet $name]
-      set value [expr { $pins == {} ? "none" : [get_property $pins arrival_max_rise] }]
-      puts "ARRIVAL $name $value"
+      if { $pins == {} } {
+        puts "ARRIVAL $name none none"
+      } else {
+        puts "ARRIVAL $name [get_property $pins arrival_max_rise] [get_property $pins slew_max]"
+      }
     }
   }
 

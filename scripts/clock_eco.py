@@ -21,10 +21,16 @@ PINS = [
 # Clock-check sessions: func and capture time clk_core, shift clk_shift
 SESSIONS = [("slow", "clk_core"), ("fast", "clk_core"), ("slow", "clk_shift"), ("fast", "clk_shift")]
 
-# Wire into the 25 fF pin, from the plan, for the first detour
-PS_PER_UM = 0.9
+# Wire into the 25 fF pin, from the plan, for the first detour, and a
+# guess for the gate's clock wire
+PS_PER_UM = {"detour": 0.9, "feed": 0.5}
 FIRST_REACH_LIMIT = 4.0
 REACH_RANGE = (0.3, 12.0)
+
+# The libraries' default_max_transition at SS, less a margin for this
+# session's reading, which stood 1.5 to 2 ps above the sign-off's
+SLEW_LIMIT_PS = 320.0
+SLEW_MARGIN_PS = 3.0
 
 MODES = ["func", "shift", "capture"]
 
@@ -78,17 +84,18 @@ class Stage:
             with self.sessions:
                 self.run(command, log, dict(DEF_FILE=def_file, SPEF_FILE=spef_file, CHECK_CORNER=corner,
                                             CHECK_CLOCK=clock, CHECK_PINS=" ".join(escaped(pin) for pin in pins)))
-            result = {"arrival": {}, "gated": {}, "span": None}
+            result = {"arrival": {}, "slew": {}, "gated": {}, "span": None}
             with open(log) as handle:
                 text = handle.read()
             if "\nDONE" not in text:
                 raise RuntimeError(f"{log} did not finish")
             for line in text.splitlines():
-                match = re.match(r"ARRIVAL (\S+) (\S+)$", line)
+                match = re.match(r"ARRIVAL (\S+) (\S+) (\S+)$", line)
                 if match:
                     if match.group(2) == "none":
                         raise RuntimeError(f"{log}: no arrival at {match.group(1)}")
                     result["arrival"][match.group(1).replace("\\", "")] = float(match.group(2))
+                    result["slew"][match.group(1).replace("\\", "")] = float(match.group(3))
                 match = re.match(r"GROUP u_occ_core registers \d+ (\S+) \S+ (\S+)$", line)
                 if match:
                     result["span"] = (float(match.group(1)), float(match.group(2)))
@@ -113,10 +120,18 @@ class Stage:
         with open(path("change.txt"), "w") as handle:
             for pin, action, value in changes:
                 handle.write(f"{{{pin}}} {action} {value}\n")
-        self.pnr("route", path("route.log"), IN_DEF=self.args.start_def, CHANGE_FILE=path("change.txt"),
+        self.pnr("edit", path("edit.log"), IN_DEF=self.args.start_def, CHANGE_FILE=path("change.txt"),
                  CHANGE_LOG=path("change.log"), EDIT_DEF=path("edit.def"), NETS_FILE=path("nets.txt"),
+                 TRIM_FILE=path("trim.txt"), BLOCKAGE_FILE=path("blockages.txt"))
+        edited = path("edit.def")
+        if os.path.getsize(path("trim.txt")) > 1:
+            self.run([sys.executable, self.args.splice, "--trim", path("trim.txt"), edited, path("cut.def")],
+                     path("trim.log"))
+            edited = path("cut.def")
+        self.pnr("route", path("route.log"), IN_DEF=edited, NETS_FILE=path("nets.txt"),
+                 TRIM_FILE=path("trim.txt"), BLOCKAGE_FILE=path("blockages.txt"),
                  SCRATCH_DEF=path("scratch.def"), DRC_FILE=path("route_drc.rpt"))
-        self.run([sys.executable, self.args.splice, path("edit.def"), path("scratch.def"), path("nets.txt"),
+        self.run([sys.executable, self.args.splice, edited, path("scratch.def"), path("nets.txt"),
                   path("final.def")], path("splice.log"))
         env = dict(IN_DEF=path("final.def"), SDC_FILE=self.args.sdc, SPEF_FILE=path("final.spef"),
                    NETS_FILE=path("nets.txt"), CHECK_FILE=path("check_drc.rpt"))
@@ -124,8 +139,9 @@ class Stage:
             env["ODB_FILE"] = odb_file
             env["MARKS_FILE"] = self.marks
         self.pnr("finish", path("finish.log"), **env)
-        for scratch in ("scratch.def", "edit.def"):
-            os.remove(path(scratch))
+        for scratch in ("scratch.def", "edit.def", "cut.def"):
+            if os.path.exists(path(scratch)):
+                os.remove(path(scratch))
         with open(path("change.log")) as handle:
             detail = handle.read().strip()
         return path("final.def"), path("final.spef"), detail
@@ -143,7 +159,7 @@ class Stage:
 
     def candidate(self, name, changes, odb_file=None):
         def_file, spef_file, detail = self.build(name, changes, odb_file)
-        timing = self.time(name, def_file, spef_file, PINS)
+        timing = self.time(name, def_file, spef_file, self.watch)
         return {"name": name, "changes": changes, "timing": timing, "detail": detail,
                 "def": def_file, "spef": spef_file}
 
@@ -210,10 +226,17 @@ def run(stage, args):
             fields = [field.strip("{}") for field in fields]
             entry = dict(zip(fields[0::2], fields[1::2]))
             plans[entry["pin"]] = entry
+    # Slews are watched at the macro pin and at the gate's two clock pins
+    watched = {}
+    for pin in PINS:
+        gate = plans[pin]["gate"].replace("\\", "")
+        watched[pin] = [pin, f"{gate}/CLK", f"{gate}/GCLK"]
+    stage.watch = [name for pin in PINS for name in watched[pin]]
+    stage.watched = watched
     tap_pins = []
     for pin in PINS:
         tap_pins += [plans[pin]["buffer_in"], plans[pin]["tap_sink"].replace("\\", "")]
-    base = stage.time("release", args.start_def, args.start_spef, PINS + tap_pins)
+    base = stage.time("release", args.start_def, args.start_spef, stage.watch + tap_pins)
     if args.force:
         say(f"Change forced: {args.force} at every pin, no candidates")
         return finish(stage, args, base, [(pin, args.force, "") for pin in PINS], [])
@@ -225,72 +248,86 @@ def run(stage, args):
     for session, data in base.items():
         say(f"  {session[0]:5} {session[1]:9} registers {data['span'][0]:7.1f} to {data['span'][1]:7.1f}")
 
-    # Candidates
-    def first_reach(pin):
+    # Candidates: two kinds of detour, each in three passes, and the
+    # spare cells
+    def need_room(pin):
         fast = base[("fast", "clk_core")]
         slow = base[("slow", "clk_core")]
-        need = fast["span"][0] - fast["arrival"][pin]
-        room = slow["span"][1] - slow["arrival"][pin]
-        target = (need + room) / 2
-        return round(min(max(target / PS_PER_UM / 2, REACH_RANGE[0]), FIRST_REACH_LIMIT), 2)
+        return fast["span"][0] - fast["arrival"][pin], slow["span"][1] - slow["arrival"][pin]
 
+    def first_reach(pin, kind):
+        need, room = need_room(pin)
+        target = (need + room) / 2
+        return round(min(max(target / PS_PER_UM[kind] / 2, REACH_RANGE[0]), FIRST_REACH_LIMIT), 2)
+
+    kinds = ("detour", "feed")
     builds = {
         "buffer": [(pin, "buffer", "") for pin in PINS],
         "invnor": [(pin, "invnor", "") for pin in PINS],
-        "detour_1": [(pin, "detour", first_reach(pin)) for pin in PINS],
     }
+    for kind in kinds:
+        builds[f"{kind}_1"] = [(pin, kind, first_reach(pin, kind)) for pin in PINS]
     results = {}
-    with concurrent.futures.ThreadPoolExecutor(3) as pool:
+    with concurrent.futures.ThreadPoolExecutor(len(builds)) as pool:
         futures = {name: pool.submit(stage.candidate, name, changes) for name, changes in builds.items()}
         for name, future in futures.items():
             results[name] = future.result()
 
-    # Second detour: each pin's reach from the first detour's slope at each
-    # session, to the reach where the smaller margin is largest
-    second = []
-    for pin, _, reach in builds["detour_1"]:
+    # Each further pass fits every session's arrival, and the slews at SS,
+    # to a line in the reach (through the release for the second pass,
+    # through the last two passes for the third), and takes the reach
+    # whose smaller margin is largest with the slews under the limit
+    def fitted(pin, points, low, high):
+        (reach_1, result_1), (reach_2, result_2) = points
         lines = []
         for session in SESSIONS:
-            start = base[session]["arrival"][pin]
-            moved = results["detour_1"]["timing"][session]["arrival"][pin]
-            first, last = results["detour_1"]["timing"][session]["span"]
-            lines.append((start, (moved - start) / reach, first, last))
-        best = None
-        steps = int((REACH_RANGE[1] - REACH_RANGE[0]) / 0.05)
-        for index in range(steps + 1):
-            trial = REACH_RANGE[0] + index * 0.05
-            margin = min(min(start + slope * trial - first, last - start - slope * trial)
-                         for start, slope, first, last in lines)
-            if best is None or margin > best[1]:
-                best = (round(trial, 2), margin)
-        second.append((pin, "detour", best[0]))
-    results["detour_2"] = stage.candidate("detour_2", second)
-
-    # Third detour: the reach from the line through the first two, since
-    # the router's detour is not proportional to the strip
-    third = []
-    for (pin, _, reach_1), (_, _, reach_2) in zip(builds["detour_1"], second):
-        if abs(reach_2 - reach_1) < 0.05:
-            third.append((pin, "detour", reach_2))
-            continue
-        lines = []
-        for session in SESSIONS:
-            arrival_1 = results["detour_1"]["timing"][session]["arrival"][pin]
-            arrival_2 = results["detour_2"]["timing"][session]["arrival"][pin]
-            first, last = results["detour_2"]["timing"][session]["span"]
-            slope = (arrival_2 - arrival_1) / (reach_2 - reach_1)
-            lines.append((arrival_1 - slope * reach_1, slope, first, last))
-        low = max(REACH_RANGE[0], min(reach_1, reach_2) / 2)
-        high = min(REACH_RANGE[1], max(reach_1, reach_2) * 1.5)
+            first, last = result_2[session]["span"]
+            a_1 = result_1[session]["arrival"][pin]
+            a_2 = result_2[session]["arrival"][pin]
+            slope = (a_2 - a_1) / (reach_2 - reach_1)
+            lines.append((a_1 - slope * reach_1, slope, first, last))
+        slews = []
+        for session in SESSIONS[0::2]:
+            for name in watched[pin]:
+                s_1 = result_1[session]["slew"][name]
+                s_2 = result_2[session]["slew"][name]
+                slope = (s_2 - s_1) / (reach_2 - reach_1)
+                slews.append((s_1 - slope * reach_1, slope))
         best = None
         for index in range(int((high - low) / 0.05) + 1):
             trial = low + index * 0.05
             margin = min(min(start + slope * trial - first, last - start - slope * trial)
                          for start, slope, first, last in lines)
-            if best is None or margin > best[1]:
-                best = (round(trial, 2), margin)
-        third.append((pin, "detour", best[0]))
-    results["detour_3"] = stage.candidate("detour_3", third)
+            excess = max(start + slope * trial for start, slope in slews) - (SLEW_LIMIT_PS - SLEW_MARGIN_PS)
+            score = (excess <= 0, margin if excess <= 0 else -excess)
+            if best is None or score > best[1]:
+                best = (round(trial, 2), score)
+        return best[0]
+
+    with concurrent.futures.ThreadPoolExecutor(len(kinds)) as pool:
+        for step in (2, 3):
+            jobs = {}
+            for kind in kinds:
+                changes = []
+                for index, pin in enumerate(PINS):
+                    last = results[f"{kind}_{step - 1}"]
+                    reach_last = last["changes"][index][2]
+                    if step == 2:
+                        points = [(0.0, base), (reach_last, last["timing"])]
+                        low, high = REACH_RANGE
+                    else:
+                        before = results[f"{kind}_{step - 2}"]
+                        reach_before = before["changes"][index][2]
+                        if abs(reach_last - reach_before) < 0.05:
+                            changes.append((pin, kind, reach_last))
+                            continue
+                        points = [(reach_before, before["timing"]), (reach_last, last["timing"])]
+                        low = max(REACH_RANGE[0], min(reach_before, reach_last) / 2)
+                        high = min(REACH_RANGE[1], max(reach_before, reach_last) * 1.5)
+                    changes.append((pin, kind, fitted(pin, points, low, high)))
+                jobs[f"{kind}_{step}"] = pool.submit(stage.candidate, f"{kind}_{step}", changes)
+            for name, job in jobs.items():
+                results[name] = job.result()
 
     # Tap one level further down the tree, from the release timing: the
     # early buffer would take the arrival of the nearest load of that net
@@ -312,39 +349,50 @@ def run(stage, args):
     # Candidate table
     say()
     say("Candidates (func and capture: clk_core; shift: clk_shift); margin is the smaller distance")
-    say("to the register span's ends over the four sessions, negative outside")
+    say("to the register span's ends over the four sessions, negative outside; slew is the largest")
+    say(f"at SS of the macro pin and the gate's CLK and GCLK, against {SLEW_LIMIT_PS - SLEW_MARGIN_PS:.0f} ps")
     say()
-    header = f"{'pin':44} {'candidate':10} {'value':>6} {'SS':>7} {'FF':>7} {'SS shift':>9} {'FF shift':>9} {'margin':>7}"
-    say(header)
+    say(f"{'pin':44} {'candidate':10} {'value':>6} {'SS':>7} {'FF':>7} {'SS shift':>9} {'FF shift':>9} "
+        f"{'margin':>7} {'slew':>6}")
+    names = ["detour_1", "detour_2", "detour_3", "feed_1", "feed_2", "feed_3", "buffer", "invnor"]
     choice = {}
     for pin in PINS:
         rows = [("release", "", base, None)]
         rows.append(("tap", "est.", None, tap[pin]))
-        for name in ("detour_1", "detour_2", "detour_3", "buffer", "invnor"):
+        for name in names:
             value = next((str(value) for item, action, value in results[name]["changes"] if item == pin), "")
             rows.append((name, value, results[name]["timing"], None))
         for name, value, timing, estimate in rows:
             if timing is not None:
                 arrival = {session: timing[session]["arrival"][pin] for session in SESSIONS}
                 margin = min(margins(timing, pin).values())
+                slew = worst_slew(timing, stage.watched[pin])
+                slew_text = f"{slew:6.1f}"
             else:
                 arrival = estimate
                 margin = min(min(arrival[session] - base[session]["span"][0],
                                  base[session]["span"][1] - arrival[session]) for session in SESSIONS)
+                slew = None
+                slew_text = f"{'none':>6}"
             say(f"{pin:44} {name:10} {value:>6} {arrival[('slow', 'clk_core')]:7.1f} "
                 f"{arrival[('fast', 'clk_core')]:7.1f} {arrival[('slow', 'clk_shift')]:9.1f} "
-                f"{arrival[('fast', 'clk_shift')]:9.1f} {margin:7.1f}")
-            if timing is not None and name != "release":
+                f"{arrival[('fast', 'clk_shift')]:9.1f} {margin:7.1f} {slew_text}")
+            if timing is not None and name != "release" and slew <= SLEW_LIMIT_PS - SLEW_MARGIN_PS:
                 if pin not in choice or margin > choice[pin][1]:
                     choice[pin] = (name, margin)
         say()
 
     failures = []
     for pin in PINS:
+        if pin not in choice:
+            failures.append(f"{pin} fits no candidate within the slew limit")
+            continue
         name, margin = choice[pin]
         say(f"Chosen for {pin}: {name}, margin {margin:.1f} ps")
         if margin < 0:
             failures.append(f"{pin} fits no candidate (best {name}, {margin:.1f} ps)")
+    if failures:
+        return failures
 
     # The chosen change, built again as one
     final_changes = []
@@ -352,6 +400,11 @@ def run(stage, args):
         name = choice[pin][0]
         final_changes += [change for change in results[name]["changes"] if change[0] == pin]
     return finish(stage, args, base, final_changes, failures)
+
+
+def worst_slew(timing, names):
+    """Largest slew at SS, over both clocks, of the named pins"""
+    return max(timing[session]["slew"][name] for session in SESSIONS[0::2] for name in names)
 
 
 def finish(stage, args, base, final_changes, failures):
@@ -385,12 +438,16 @@ def finish(stage, args, base, final_changes, failures):
                 failures.append(f"{pin} outside the span at {session[0]} {session[1]}")
 
     say()
-    say(f"{'pin':44} {'SS':>7} {'FF':>7} {'SS shift':>9} {'FF shift':>9} {'margin':>7}")
+    say(f"{'pin':44} {'SS':>7} {'FF':>7} {'SS shift':>9} {'FF shift':>9} {'margin':>7} {'slew':>6} {'release':>8}")
     for pin in PINS:
         arrival = {session: final["timing"][session]["arrival"][pin] for session in SESSIONS}
+        slew = worst_slew(final["timing"], stage.watched[pin])
         say(f"{pin:44} {arrival[('slow', 'clk_core')]:7.1f} {arrival[('fast', 'clk_core')]:7.1f} "
             f"{arrival[('slow', 'clk_shift')]:9.1f} {arrival[('fast', 'clk_shift')]:9.1f} "
-            f"{min(margins(final['timing'], pin).values()):7.1f}")
+            f"{min(margins(final['timing'], pin).values()):7.1f} {slew:6.1f} "
+            f"{worst_slew(base, stage.watched[pin]):8.1f}")
+        if slew > SLEW_LIMIT_PS - SLEW_MARGIN_PS:
+            failures.append(f"slew {slew:.1f} ps on the branch of {pin}")
     say()
 
     check_log = os.path.join(work, "clock_check.log")

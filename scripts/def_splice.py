@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import re
 import sys
 
 
@@ -42,13 +43,85 @@ def connections(statement):
     return sorted(part.strip() for part in head.split("(")[1:])
 
 
+POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
+
+
+def trimmed(statement, box):
+    """The statement without the wire pieces that reach into box"""
+    if "+ ROUTED" not in statement:
+        sys.exit(f"def_splice: nothing to cut in {statement.split()[1]}")
+    head, wiring = statement.split("+ ROUTED", 1)
+    wiring = wiring.rstrip().rstrip(";")
+    pieces = re.split(r"\n\s*NEW", wiring)
+    kept = []
+    for piece in pieces:
+        body = piece.split("RECT")[0]
+        x = y = None
+        inside = False
+        for raw_x, raw_y in POINT.findall(body):
+            x = x if raw_x == "*" else int(raw_x)
+            y = y if raw_y == "*" else int(raw_y)
+            if box[0] <= x <= box[2] and box[1] <= y <= box[3]:
+                inside = True
+        if x is None:
+            sys.exit(f"def_splice: unread wire piece '{piece.strip()}'")
+        if not inside:
+            kept.append(piece.strip())
+    if not kept or len(kept) == len(pieces):
+        sys.exit(f"def_splice: the cut of {statement.split()[1]} keeps {len(kept)} of {len(pieces)} pieces")
+    lines = [head.rstrip(), "      + ROUTED " + kept[0]] + ["      NEW " + piece for piece in kept[1:]]
+    return "\n".join(lines) + " ;\n"
+
+
+def trim(args):
+    """Cut the end of each named net's wire inside its box"""
+    boxes = {}
+    with open(args.nets) as handle:
+        for line in handle:
+            if line.strip():
+                name, box = line.split()
+                boxes[name] = [int(value) for value in box.split(",")]
+    found = net_statements(args.target, set(boxes))
+    missing = sorted(set(boxes) - set(found))
+    if missing:
+        sys.exit(f"def_splice: not in {args.target}: {' '.join(missing)}")
+    inside = False
+    current = None
+    with open(args.target) as source, open(args.output, "w") as output:
+        for line in source:
+            if line.startswith("NETS "):
+                inside = True
+            elif line.startswith("END NETS"):
+                inside = False
+            stripped = line.strip()
+            if inside and current is None and stripped.startswith("- ") and stripped.split()[1] in boxes:
+                current = stripped.split()[1]
+            if current is None:
+                output.write(line)
+                continue
+            if stripped.endswith(";"):
+                output.write(trimmed(found[current], boxes[current]))
+                current = None
+    print(f"def_splice: {len(boxes)} wires cut in {args.output}")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="splice routed nets into a DEF")
-    parser.add_argument("target", help="DEF whose nets are replaced")
-    parser.add_argument("routed", help="DEF that holds the routed nets")
-    parser.add_argument("nets", help="file of net names, one a line")
-    parser.add_argument("output")
+    parser = argparse.ArgumentParser(description="splice routed nets into a DEF, or cut wires")
+    parser.add_argument("--trim", metavar="BOXES",
+                        help="cut each listed net's wire pieces inside its box (a line: name x0,y0,x1,y1); "
+                        "then the files are TARGET OUTPUT")
+    parser.add_argument("files", nargs="+", help="TARGET ROUTED NETS OUTPUT")
     args = parser.parse_args()
+    if args.trim:
+        if len(args.files) != 2:
+            sys.exit("def_splice: --trim takes TARGET OUTPUT")
+        args.target, args.output = args.files
+        args.nets = args.trim
+        trim(args)
+        return
+    if len(args.files) != 4:
+        sys.exit("def_splice: TARGET ROUTED NETS OUTPUT")
+    args.target, args.routed, args.nets, args.output = args.files
 
     with open(args.nets) as handle:
         names = {line.strip() for line in handle if line.strip()}
@@ -86,7 +159,12 @@ def main():
                 old = "".join(lines)
                 if connections(old) != connections(routed[current]):
                     sys.exit(f"def_splice: pins of {current} differ between the two files")
-                output.write(routed[current])
+                # The target's own lines (pins and net properties) stay, and
+                # the routed file's wiring, whole, takes the place of any
+                # piece that the target kept
+                head = old.split("+ ROUTED")[0].rstrip().rstrip(";").rstrip()
+                wiring = routed[current][routed[current].index("+ ROUTED"):].rstrip()
+                output.write(f"{head}\n      {wiring}\n")
                 replaced.add(current)
                 current = None
 
