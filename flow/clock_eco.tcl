@@ -172,6 +172,7 @@ proc new_net { name } {
 if { $step == "edit" } {
   set touched [dict create]
   set feeds   [dict create]
+  set stubs   [dict create]
   set blockages {}
   set used {}
   set log [open $::env(CHANGE_LOG) w]
@@ -258,6 +259,18 @@ if { $step == "edit" } {
           [expr { $x0 + $trim }] [expr { $y0 + $trim }]]
         puts $log [list $pin feed $value walls [lmap wall $walls { lmap value $wall { microns $value } }] net [$feed getName]]
       }
+      stub {
+        # A straight stub of VALUE um continues the longest run of the
+        # gate's clock wire past its end nearer the gate, where the wire's
+        # whole resistance stands in front of it. Its capacitance delays the
+        # gate's clock alike at both corners and leaves the gate's output
+        # as it is. The splice script draws it, and the rule check decides.
+        set feed [[$gate findITerm CLK] getNet]
+        lassign [centre [$gate findITerm CLK]] x0 y0
+        dict set touched [$feed getName] $feed
+        dict set stubs [$feed getName] [list [expr { round($value * $dbu) }] $x0 $y0]
+        puts $log [list $pin stub $value net [$feed getName]]
+      }
       buffer {
         set spare {}
         foreach entry [spares_near buf [list [expr { ([lindex $start 0] + [lindex $point 0]) / 2 }] \
@@ -319,7 +332,7 @@ if { $step == "edit" } {
   # is and only the end is routed again
   dict for {name net} $touched {
     set wire [$net getWire]
-    if { $wire != "NULL" && ![dict exists $feeds $name] } {
+    if { $wire != "NULL" && ![dict exists $feeds $name] && ![dict exists $stubs $name] } {
       odb::dbWire_destroy $wire
     }
   }
@@ -330,6 +343,11 @@ if { $step == "edit" } {
   set out [open $::env(TRIM_FILE) w]
   dict for {name box} $feeds {
     puts $out "$name [join $box ,]"
+  }
+  close $out
+  set out [open $::env(STUB_FILE) w]
+  dict for {name stub} $stubs {
+    puts $out "$name [join $stub ,]"
   }
   close $out
   set out [open $::env(BLOCKAGE_FILE) w]

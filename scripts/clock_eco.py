@@ -27,6 +27,12 @@ PS_PER_UM = {"detour": 0.9, "feed": 0.5}
 FIRST_REACH_LIMIT = 4.0
 REACH_RANGE = (0.3, 12.0)
 
+# Reaches of the walls round a gate's clock pin, in um
+FEED_REACHES = [2.0, 2.4]
+
+# Lengths of a stub on a gate's clock wire, in um
+STUB_LENGTHS = [6, 12, 18, 24, 30]
+
 # The libraries' default_max_transition at SS, less a margin for this
 # session's reading, which stood 1.5 to 2 ps above the sign-off's
 SLEW_LIMIT_PS = 320.0
@@ -122,7 +128,7 @@ class Stage:
                 handle.write(f"{{{pin}}} {action} {value}\n")
         self.pnr("edit", path("edit.log"), IN_DEF=self.args.start_def, CHANGE_FILE=path("change.txt"),
                  CHANGE_LOG=path("change.log"), EDIT_DEF=path("edit.def"), NETS_FILE=path("nets.txt"),
-                 TRIM_FILE=path("trim.txt"), BLOCKAGE_FILE=path("blockages.txt"))
+                 TRIM_FILE=path("trim.txt"), BLOCKAGE_FILE=path("blockages.txt"), STUB_FILE=path("stubs.txt"))
         edited = path("edit.def")
         if os.path.getsize(path("trim.txt")) > 1:
             self.run([sys.executable, self.args.splice, "--trim", path("trim.txt"), edited, path("cut.def")],
@@ -132,7 +138,13 @@ class Stage:
                  TRIM_FILE=path("trim.txt"), BLOCKAGE_FILE=path("blockages.txt"),
                  SCRATCH_DEF=path("scratch.def"), DRC_FILE=path("route_drc.rpt"))
         self.run([sys.executable, self.args.splice, edited, path("scratch.def"), path("nets.txt"),
-                  path("final.def")], path("splice.log"))
+                  path("spliced.def")], path("splice.log"))
+        if os.path.getsize(path("stubs.txt")) > 1:
+            self.run([sys.executable, self.args.splice, "--extend", path("stubs.txt"), path("spliced.def"),
+                      path("final.def")], path("stub.log"))
+            os.remove(path("spliced.def"))
+        else:
+            os.replace(path("spliced.def"), path("final.def"))
         env = dict(IN_DEF=path("final.def"), SDC_FILE=self.args.sdc, SPEF_FILE=path("final.spef"),
                    NETS_FILE=path("nets.txt"), CHECK_FILE=path("check_drc.rpt"))
         if odb_file:
@@ -162,6 +174,15 @@ class Stage:
         timing = self.time(name, def_file, spef_file, self.watch)
         return {"name": name, "changes": changes, "timing": timing, "detail": detail,
                 "def": def_file, "spef": spef_file}
+
+    def trial(self, name, changes):
+        """A candidate whose route or rule check may fail, which then
+        leaves it out with its reason"""
+        try:
+            return self.candidate(name, changes)
+        except RuntimeError as error:
+            return {"name": name, "changes": changes, "failed": str(error).splitlines()[0][:90]}
+
 
 
 def margins(timing, pin):
@@ -260,23 +281,31 @@ def run(stage, args):
         target = (need + room) / 2
         return round(min(max(target / PS_PER_UM[kind] / 2, REACH_RANGE[0]), FIRST_REACH_LIMIT), 2)
 
-    kinds = ("detour", "feed")
     builds = {
         "buffer": [(pin, "buffer", "") for pin in PINS],
         "invnor": [(pin, "invnor", "") for pin in PINS],
+        "detour_1": [(pin, "detour", first_reach(pin, "detour")) for pin in PINS],
     }
-    for kind in kinds:
-        builds[f"{kind}_1"] = [(pin, kind, first_reach(pin, kind)) for pin in PINS]
+    # The gate's clock wire answers its walls' reach unevenly, and the two
+    # RE buffer gates stand side by side, so its reach is scanned on a grid,
+    # as is the length of a stub on it
+    for reach in FEED_REACHES:
+        builds[f"feed_{reach}"] = [(pin, "feed", reach) for pin in PINS]
+    for length in STUB_LENGTHS:
+        builds[f"stub_{length}"] = [(pin, "stub", length) for pin in PINS]
     results = {}
-    with concurrent.futures.ThreadPoolExecutor(len(builds)) as pool:
-        futures = {name: pool.submit(stage.candidate, name, changes) for name, changes in builds.items()}
+    with concurrent.futures.ThreadPoolExecutor(4) as pool:
+        futures = {name: pool.submit(stage.trial, name, changes) for name, changes in builds.items()}
         for name, future in futures.items():
             results[name] = future.result()
+    for name in ("buffer", "invnor", "detour_1"):
+        if "failed" in results[name]:
+            raise RuntimeError(f"candidate {name}: {results[name]['failed']}")
 
-    # Each further pass fits every session's arrival, and the slews at SS,
-    # to a line in the reach (through the release for the second pass,
-    # through the last two passes for the third), and takes the reach
-    # whose smaller margin is largest with the slews under the limit
+    # A second detour of the gate's output wire: each session's arrival and
+    # the slews at SS fitted to a line through the release and the first,
+    # and the reach whose smaller margin is largest with the slews under
+    # the limit
     def fitted(pin, points, low, high):
         (reach_1, result_1), (reach_2, result_2) = points
         lines = []
@@ -304,30 +333,26 @@ def run(stage, args):
                 best = (round(trial, 2), score)
         return best[0]
 
-    with concurrent.futures.ThreadPoolExecutor(len(kinds)) as pool:
-        for step in (2, 3):
-            jobs = {}
-            for kind in kinds:
-                changes = []
-                for index, pin in enumerate(PINS):
-                    last = results[f"{kind}_{step - 1}"]
-                    reach_last = last["changes"][index][2]
-                    if step == 2:
-                        points = [(0.0, base), (reach_last, last["timing"])]
-                        low, high = REACH_RANGE
-                    else:
-                        before = results[f"{kind}_{step - 2}"]
-                        reach_before = before["changes"][index][2]
-                        if abs(reach_last - reach_before) < 0.05:
-                            changes.append((pin, kind, reach_last))
-                            continue
-                        points = [(reach_before, before["timing"]), (reach_last, last["timing"])]
-                        low = max(REACH_RANGE[0], min(reach_before, reach_last) / 2)
-                        high = min(REACH_RANGE[1], max(reach_before, reach_last) * 1.5)
-                    changes.append((pin, kind, fitted(pin, points, low, high)))
-                jobs[f"{kind}_{step}"] = pool.submit(stage.candidate, f"{kind}_{step}", changes)
-            for name, job in jobs.items():
-                results[name] = job.result()
+    second = [(pin, "detour", fitted(pin, [(0.0, base), (reach, results["detour_1"]["timing"])], *REACH_RANGE))
+              for pin, _, reach in builds["detour_1"]]
+    results["detour_2"] = stage.candidate("detour_2", second)
+
+    # A stub touches no other wire, so each pin takes the length of the
+    # grid that gave it the most margin within the slew limit, and the
+    # lengths are built together
+    def pin_best(pin):
+        scored = []
+        for length in STUB_LENGTHS:
+            result = results[f"stub_{length}"]
+            if "failed" in result or worst_slew(result["timing"], watched[pin]) > SLEW_LIMIT_PS - SLEW_MARGIN_PS:
+                continue
+            scored.append((min(margins(result["timing"], pin).values()), length))
+        return max(scored)[1] if scored else None
+
+    best_length = {pin: pin_best(pin) for pin in PINS}
+    mixed = [(pin, "stub", best_length[pin]) for pin in PINS if best_length[pin] is not None]
+    mixed += [(pin, "keep", "") for pin in PINS if best_length[pin] is None]
+    results["stub_mix"] = stage.trial("stub_mix", mixed)
 
     # Tap one level further down the tree, from the release timing: the
     # early buffer would take the arrival of the nearest load of that net
@@ -352,15 +377,19 @@ def run(stage, args):
     say("to the register span's ends over the four sessions, negative outside; slew is the largest")
     say(f"at SS of the macro pin and the gate's CLK and GCLK, against {SLEW_LIMIT_PS - SLEW_MARGIN_PS:.0f} ps")
     say()
-    say(f"{'pin':44} {'candidate':10} {'value':>6} {'SS':>7} {'FF':>7} {'SS shift':>9} {'FF shift':>9} "
+    say(f"{'pin':44} {'candidate':18} {'value':>6} {'SS':>7} {'FF':>7} {'SS shift':>9} {'FF shift':>9} "
         f"{'margin':>7} {'slew':>6}")
-    names = ["detour_1", "detour_2", "detour_3", "feed_1", "feed_2", "feed_3", "buffer", "invnor"]
+    names = (["detour_1", "detour_2"] + [f"feed_{reach}" for reach in FEED_REACHES]
+             + [f"stub_{length}" for length in STUB_LENGTHS] + ["stub_mix", "buffer", "invnor"])
     choice = {}
     for pin in PINS:
         rows = [("release", "", base, None)]
         rows.append(("tap", "est.", None, tap[pin]))
         for name in names:
             value = next((str(value) for item, action, value in results[name]["changes"] if item == pin), "")
+            if "failed" in results[name]:
+                say(f"{pin:44} {name:18} {value:>6} left out: {results[name]['failed']}")
+                continue
             rows.append((name, value, results[name]["timing"], None))
         for name, value, timing, estimate in rows:
             if timing is not None:
@@ -374,23 +403,37 @@ def run(stage, args):
                                  base[session]["span"][1] - arrival[session]) for session in SESSIONS)
                 slew = None
                 slew_text = f"{'none':>6}"
-            say(f"{pin:44} {name:10} {value:>6} {arrival[('slow', 'clk_core')]:7.1f} "
+            say(f"{pin:44} {name:18} {value:>6} {arrival[('slow', 'clk_core')]:7.1f} "
                 f"{arrival[('fast', 'clk_core')]:7.1f} {arrival[('slow', 'clk_shift')]:9.1f} "
                 f"{arrival[('fast', 'clk_shift')]:9.1f} {margin:7.1f} {slew_text}")
-            if timing is not None and name != "release" and slew <= SLEW_LIMIT_PS - SLEW_MARGIN_PS:
-                if pin not in choice or margin > choice[pin][1]:
-                    choice[pin] = (name, margin)
         say()
 
-    failures = []
+    # Pins of one macro take their change from the same build, since their
+    # gates stand side by side and each one's wires move the other's
+    groups = {}
     for pin in PINS:
-        if pin not in choice:
-            failures.append(f"{pin} fits no candidate within the slew limit")
+        groups.setdefault(pin.rsplit("/", 1)[0], []).append(pin)
+    failures = []
+    choice = {}
+    for macro, members in groups.items():
+        best = None
+        for name in names:
+            if "failed" in results[name]:
+                continue
+            timing = results[name]["timing"]
+            if any(worst_slew(timing, stage.watched[pin]) > SLEW_LIMIT_PS - SLEW_MARGIN_PS for pin in members):
+                continue
+            margin = min(min(margins(timing, pin).values()) for pin in members)
+            if best is None or margin > best[1]:
+                best = (name, margin)
+        if best is None:
+            failures.append(f"{macro} fits no candidate within the slew limit")
             continue
-        name, margin = choice[pin]
-        say(f"Chosen for {pin}: {name}, margin {margin:.1f} ps")
-        if margin < 0:
-            failures.append(f"{pin} fits no candidate (best {name}, {margin:.1f} ps)")
+        say(f"Chosen for {macro}: {best[0]}, margin {best[1]:.1f} ps")
+        if best[1] < 0:
+            failures.append(f"{macro} fits no candidate (best {best[0]}, {best[1]:.1f} ps)")
+        for pin in members:
+            choice[pin] = best
     if failures:
         return failures
 

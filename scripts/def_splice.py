@@ -73,6 +73,72 @@ def trimmed(statement, box):
     return "\n".join(lines) + " ;\n"
 
 
+SEGMENT = re.compile(r"^(M\d+)\s+\(\s*(\d+)\s+(\d+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)\s*$")
+
+
+def extended(statement, length, gate):
+    """The statement with a stub that continues its longest straight run
+    past the end nearer the gate"""
+    head, wiring = statement.split("+ ROUTED", 1)
+    wiring = wiring.rstrip().rstrip(";").rstrip()
+    best = None
+    for piece in re.split(r"\n\s*NEW", wiring):
+        match = SEGMENT.match(piece.strip())
+        if not match:
+            continue
+        layer, x1, y1, x2, y2 = match.groups()
+        x1, y1 = int(x1), int(y1)
+        x2 = x1 if x2 == "*" else int(x2)
+        y2 = y1 if y2 == "*" else int(y2)
+        run = abs(x2 - x1) + abs(y2 - y1)
+        if best is None or run > best[0]:
+            best = (run, layer, x1, y1, x2, y2)
+    if best is None:
+        sys.exit(f"def_splice: no straight run in {statement.split()[1]}")
+    _, layer, x1, y1, x2, y2 = best
+    if abs(x1 - gate[0]) + abs(y1 - gate[1]) < abs(x2 - gate[0]) + abs(y2 - gate[1]):
+        x1, y1, x2, y2 = x2, y2, x1, y1
+    step_x = (x2 > x1) - (x2 < x1)
+    step_y = (y2 > y1) - (y2 < y1)
+    end = (x2 + step_x * length, y2 + step_y * length)
+    stub = f"NEW {layer} ( {x2} {y2} ) ( {end[0]} {end[1]} )"
+    return f"{head}+ ROUTED{wiring}\n      {stub} ;\n", f"{layer} {x2},{y2} to {end[0]},{end[1]}"
+
+
+def extend(args):
+    """Draw a stub on each listed net"""
+    stubs = {}
+    with open(args.nets) as handle:
+        for line in handle:
+            if line.strip():
+                name, values = line.split()
+                length, gate_x, gate_y = (int(value) for value in values.split(","))
+                stubs[name] = (length, (gate_x, gate_y))
+    found = net_statements(args.target, set(stubs))
+    missing = sorted(set(stubs) - set(found))
+    if missing:
+        sys.exit(f"def_splice: not in {args.target}: {' '.join(missing)}")
+    inside = False
+    current = None
+    with open(args.target) as source, open(args.output, "w") as output:
+        for line in source:
+            if line.startswith("NETS "):
+                inside = True
+            elif line.startswith("END NETS"):
+                inside = False
+            stripped = line.strip()
+            if inside and current is None and stripped.startswith("- ") and stripped.split()[1] in stubs:
+                current = stripped.split()[1]
+            if current is None:
+                output.write(line)
+                continue
+            if stripped.endswith(";"):
+                text, where = extended(found[current], *stubs[current])
+                output.write(text)
+                print(f"def_splice: stub on {current}: {where}")
+                current = None
+
+
 def trim(args):
     """Cut the end of each named net's wire inside its box"""
     boxes = {}
@@ -111,7 +177,17 @@ def main():
                         help="cut each listed net's wire pieces inside its box (a line: name x0,y0,x1,y1); "
                         "then the files are TARGET OUTPUT")
     parser.add_argument("files", nargs="+", help="TARGET ROUTED NETS OUTPUT")
+    parser.add_argument("--extend", metavar="STUBS",
+                        help="draw a stub on each listed net (a line: name length,gate_x,gate_y in DEF units); "
+                        "then the files are TARGET OUTPUT")
     args = parser.parse_args()
+    if args.extend:
+        if len(args.files) != 2:
+            sys.exit("def_splice: --extend takes TARGET OUTPUT")
+        args.target, args.output = args.files
+        args.nets = args.extend
+        extend(args)
+        return
     if args.trim:
         if len(args.files) != 2:
             sys.exit("def_splice: --trim takes TARGET OUTPUT")
