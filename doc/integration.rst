@@ -13,11 +13,14 @@ Dalhart-SSBM integration datasheet
 clock domains (clk_core at 678 ps and clk_rx at 2034.5 ps), an on-chip
 clock controller (OCC) at the root of each tree, and 80 scan chains shifted
 on clk_shift. It is signed off in three modes (func, shift, capture) at the
-SS, TT and FF corners. Release 1.2 is the layout described here, that of
-run layout_r37. It is built from commit fdeea35 and signed off by
-run signoff_r11, and its sign-off figures are those of run signoff_r10.
-Releases 1.1 (commit 2b2f1d9, signoff_r9) and 1.0 (commit b30c39a,
-signoff_r7) have their datasheets in this file at those commits. The block's function, ports and report format are given in
+SS, TT and FF corners. Release 1.2.1 is the layout described here: that
+of run layout_r37 with the metal-only clock change of run eco_r1, in which
+the wires to three register-file clock pins take detours. It is built from
+commit @@REL@@ and signed off by run @@RELRUN@@, and its sign-off figures
+are those of run signoff_r12. Its cells, placement and base layers are
+those of release 1.2 (commit fdeea35, signoff_r11). Releases 1.2, 1.1
+(commit 2b2f1d9, signoff_r9) and 1.0 (commit b30c39a, signoff_r7) have
+their datasheets in this file at those commits. The block's function, ports and report format are given in
 the interface specification.
 
 Every figure in this datasheet names the run that produced it. When a new
@@ -25,7 +28,8 @@ layout is made, the figures are refreshed from its run record and from the
 sign-off run that judges it, and the run names are changed with them.
 Figures of layout_r37, which was made from commit 6530954, were read from
 its final DEF and reports and from the project's own checks on it (run
-record ``runs/layout_r30.rst``).
+record ``runs/layout_r30.rst``). The clock figures of section 3 come from
+the clock check on release 1.2.1's files (run eco_r1, commit 3cb0c3a).
 
 Table 1.1 gives the outline, contents and layers.
 
@@ -183,14 +187,14 @@ func figures. The check's limits are 380 ps of insertion and 60 ps of skew.
    =============  ======  =========  ====  ==============  =====  ===========  ==========
    Mode           Corner  Port       Tree  Insertion (ps)  Skew   Macros (ps)  Run
    =============  ======  =========  ====  ==============  =====  ===========  ==========
-   func, capture  SS      clk_core   core  304 to 354      50 ps  304 to 352   layout_r37
-   func, capture  FF      clk_core   core  190 to 223      33 ps  190 to 203   layout_r37
-   func, capture  SS      clk_rx     rx    184 to 190      6 ps   none         layout_r37
-   func, capture  FF      clk_rx     rx    118 to 125      7 ps   none         layout_r37
-   shift          SS      clk_shift  core  301 to 351      50 ps  301 to 349   layout_r37
-   shift          SS      clk_shift  rx    305 to 311      6 ps   none         layout_r37
-   shift          FF      clk_shift  core  188 to 221      33 ps  188 to 202   layout_r37
-   shift          FF      clk_shift  rx    204 to 210      7 ps   none         layout_r37
+   func, capture  SS      clk_core   core  304 to 354      50 ps  304 to 353   eco_r1
+   func, capture  FF      clk_core   core  194 to 223      29 ps  194 to 203   eco_r1
+   func, capture  SS      clk_rx     rx    184 to 190      6 ps   none         eco_r1
+   func, capture  FF      clk_rx     rx    118 to 125      7 ps   none         eco_r1
+   shift          SS      clk_shift  core  301 to 351      50 ps  301 to 350   eco_r1
+   shift          SS      clk_shift  rx    305 to 311      6 ps   none         eco_r1
+   shift          FF      clk_shift  core  192 to 221      29 ps  192 to 202   eco_r1
+   shift          FF      clk_shift  rx    204 to 210      7 ps   none         eco_r1
    =============  ======  =========  ====  ==============  =====  ===========  ==========
 
 The five 256x256 macros and seven of the nine register files take their
@@ -202,7 +206,7 @@ the macro, chosen so that the pin lies inside the registers' span at both
 corners. Table 3.3 gives the insertion by group of sinks for the func mode
 of the core tree.
 
-.. table:: Table 3.3 Insertion by sink group, core tree, func mode, layout_r37
+.. table:: Table 3.3 Insertion by sink group, core tree, func mode, eco_r1
 
    =============================  =====  ==================  ==================
    Group                          Sinks  SS min/mean/max     FF min/mean/max
@@ -210,7 +214,7 @@ of the core tree.
    registers, free clock          13964  305 / 328 / 343     200 / 214 / 223
    registers behind a clock gate  13266  304 / 330 / 354     194 / 208 / 222
    SRAM clock pins                5      343 / 346 / 350     194 / 199 / 201
-   register-file clock pins       18     304 / 336 / 352     190 / 198 / 203
+   register-file clock pins       18     304 / 338 / 353     194 / 199 / 203
    RTL clock gates (CLK pin)      223    190 / 222 / 255     126 / 145 / 171
    inferred bank gates            748    217 / 279 / 333     143 / 182 / 214
    SRAM gates                     5      191 / 198 / 206     125 / 130 / 134
@@ -218,11 +222,15 @@ of the core tree.
    =============================  =====  ==================  ==================
 
 The core tree's skew is 50 ps at SS, 10 ps within the limit, and its late
-end is set by registers behind the inferred gates. Three register-file pins
-(the forward transform's stage 1 wclk and the RE buffer 0's two pins)
-arrive 2 to 4 ps before the first register at FF, so the clock check's
-gated-macro item fails at FF (run layout_r30, section 2). Their inputs keep
-at least 20.7 ps of hold at FF (run macros_r1).
+end is set by registers behind the inferred gates. Every gated macro pin
+lies inside the registers' span at both corners. The three register-file
+pins that release 1.2 left 2 to 4 ps before the first register at FF (the
+forward transform's stage 1 wclk and the RE buffer 0's two pins) reach
+their macros over detours of 5.4 to 17.5 um more wire, and keep 1.3 ps
+(RE buffer 0) and 4.6 ps (transform) of margin to the nearer end of the
+span (run eco_r1). The tightest other gated pin, an SRAM clock of the
+accumulator, stands 0.6 ps after the first register at FF. Every macro
+input keeps at least 19.5 ps of hold at FF (``make macro-paths``).
 
 Run signoff_r10 measured, by its own method, a clk_core latency of
 332 ps in func mode and 319 ps in shift mode at SS, a clock skew of 50 ps
@@ -627,8 +635,9 @@ verification, sections 5 and 8).
 9 Views
 =======
 
-The block ``ssbm`` is handed off as the views of the routed layout
-layout_r37, written by the views stage (``make layout-views``) into
+The block ``ssbm`` is handed off as the views of release 1.2.1, written by
+the views stage of the change (``make layout-eco-views``) into
+``build/layout/views_eco``. Release 1.2's views stay in
 ``build/layout/views``. Table 9.1 lists each view, its file, the tool that
 reads it back at the end of that stage and the run that built it.
 
@@ -637,16 +646,16 @@ reads it back at the end of that stage and the run that built it.
    ==========================  =============================  ==========================  ==========
    View                        File                           Read back by                Run
    ==========================  =============================  ==========================  ==========
-   Layout                      ``ssbm.gds``                   KLayout stream reader       signoff_r10
-   Abstract                    ``ssbm.lef``                   OpenROAD, after tech LEF    signoff_r10
-   Netlist with scan           ``ssbm.v``                     OpenSTA, link_design        signoff_r10
-   Parasitics, per corner      ``ssbm_slow.spef`` and so on   OpenSTA, on the netlist     signoff_r10
-   Timing model, func          ``ssbm_slow.lib`` and so on    OpenSTA, read_liberty       signoff_r10
-   Timing model, capture       ``ssbm_capture_slow.lib`` ...  OpenSTA, read_liberty       signoff_r10
-   Constraints, per mode       ``ssbm_func.sdc``,             OpenSTA, on the netlist     signoff_r10
+   Layout                      ``ssbm.gds``                   KLayout stream reader       signoff_r12
+   Abstract                    ``ssbm.lef``                   OpenROAD, after tech LEF    signoff_r12
+   Netlist with scan           ``ssbm.v``                     OpenSTA, link_design        signoff_r12
+   Parasitics, per corner      ``ssbm_slow.spef`` and so on   OpenSTA, on the netlist     signoff_r12
+   Timing model, func          ``ssbm_slow.lib`` and so on    OpenSTA, read_liberty       signoff_r12
+   Timing model, capture       ``ssbm_capture_slow.lib`` ...  OpenSTA, read_liberty       signoff_r12
+   Constraints, per mode       ``ssbm_func.sdc``,             OpenSTA, on the netlist     signoff_r12
                                ``ssbm_shift.sdc``,
                                ``ssbm_capture.sdc``
-   Scan chains and flop order  ``ssbm_scan_chains.rpt``,      the views check, 80 chains  signoff_r10
+   Scan chains and flop order  ``ssbm_scan_chains.rpt``,      the views check, 80 chains  signoff_r12
                                ``ssbm_scan_order.txt``
    ==========================  =============================  ==========================  ==========
 
@@ -733,6 +742,11 @@ u_occ_rx, takes SE from scan_en and sits on a scan chain of its domain
 so repair leaves them as placed. The flops are not marked, because the
 tree builder does not accept a kept sink, and their fixed placement and
 their chain keep them in the layout.
+
+Release 1.2.1 uses no spare cell: its change is three detours of wire
+(run eco_r1), so all 1,040 spares stay on their tie nets. Its stage tried
+the nearest group's BUFx2, and its INVx2 followed by its NOR2x1 with B on
+the tie net, and both moved the pins outside the registers' span.
 
 An ECO uses a spare cell in place. The inputs that the change needs are
 disconnected from the group's tie net and connected by metal to the

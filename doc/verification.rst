@@ -892,6 +892,26 @@ input. Table 8.1 lists them.
    (``scripts/macro_paths.tcl``)      each macro                                 a constraint set without clk_core
    =================================  =========================================  ==========================================
 
+Release 1.2.1 adds the checks of its metal-only clock change (run eco_r1),
+listed in Table 8.2. The clock check of Table 8.1 failed on release 1.2
+itself (21 passed, 3 failed) and passes on release 1.2.1.
+
+.. table:: Table 8.2 Checks of release 1.2.1
+
+   =================================  =========================================  ==========================================
+   Check                              What it holds                              Seen to fail
+   =================================  =========================================  ==========================================
+   ``make layout-clock-eco``          the changed pins inside the registers'     ``make clock-eco-selftest``: the spare
+   (``scripts/clock_eco.py``)         span in four sessions, the other gated     BUFx2 forced at every pin (six pin
+                                      pins within 1 ps of the release, the       sessions and the whole clock check fail,
+                                      whole clock check, hold at FF no worse,    no database written)
+                                      no router violation or rule-check marker
+   ``scripts/def_splice.py``          every named net routed in the source and   a net whose pins differ, a net missing
+                                      with the same pins in the target           from the routed file
+   ``scripts/gds_digest.py``          one digest for GDS files that differ only  a file cut short (bad record length)
+                                      in their time stamps
+   =================================  =========================================  ==========================================
+
 The capture check runs on the synthesized netlist before scan insertion,
 and a random state stands in for a scan load. The lane idle cases run in
 one simulator only, as the locked lane check does. The edge monitor's rule

@@ -62,3 +62,4 @@ layout_r36,2026-12-23,f90511f,final; ECO resizes 4 early macro buffers; unchange
 layout_r37,2026-12-23,6530954,final; ECO resizes 13 buffers; three register-file pins 2 to 4 ps early at FF,0.0175,0.000,0.0051,,0,122115,36939
 signoff_r10,2026-12-23,6530954,whole sign-off of layout_r37 with --record (FAIL on rebuilt: feed points of the old outline; ir and rebuilt rerun with --record),0.0332,0.000,0.0028,,0,122115,
 signoff_r11,2026-12-23,fdeea35,release 1.2: make signoff --release from a clean checkout (SIGNOFF PASS; record 17 of 17; clock-check fails its gated-macro item at FF),0.0332,0.000,0.0028,,0,122115,
+eco_r1,2026-12-24,3cb0c3a,metal-only clock change of layout_r37 (three detours of 5.4 to 17.5 um; no cell added or moved; clock check 24 passed 0 failed),,,,,0,122115,

@@ -337,17 +337,40 @@ def run(stage, args):
               for pin, _, reach in builds["detour_1"]]
     results["detour_2"] = stage.candidate("detour_2", second)
 
-    # A stub touches no other wire, so each pin takes the length of the
-    # grid that gave it the most margin within the slew limit, and the
-    # lengths are built together
+    # A stub touches no other wire, and its delay grows smoothly with its
+    # length, so each pin's arrivals and slews are interpolated between the
+    # lengths of the grid that routed clean, and each pin takes the length
+    # whose smaller margin is largest within the slew limit. The lengths
+    # are then built together.
     def pin_best(pin):
-        scored = []
+        points = [(0, base)]
         for length in STUB_LENGTHS:
             result = results[f"stub_{length}"]
-            if "failed" in result or worst_slew(result["timing"], watched[pin]) > SLEW_LIMIT_PS - SLEW_MARGIN_PS:
-                continue
-            scored.append((min(margins(result["timing"], pin).values()), length))
-        return max(scored)[1] if scored else None
+            if "failed" in result:
+                break
+            points.append((length, result["timing"]))
+        if len(points) < 2:
+            return None
+
+        def at(value, pick):
+            for (low, low_timing), (high, high_timing) in zip(points, points[1:]):
+                if low <= value <= high:
+                    share = (value - low) / (high - low)
+                    return pick(low_timing) + share * (pick(high_timing) - pick(low_timing))
+            raise ValueError(value)
+
+        best = None
+        for step in range(int(points[-1][0] / 0.5) + 1):
+            length = step * 0.5
+            margin = min(min(at(length, lambda timing: timing[session]["arrival"][pin]) - first,
+                             last - at(length, lambda timing: timing[session]["arrival"][pin]))
+                         for session in SESSIONS
+                         for first, last in [base[session]["span"]])
+            slew = max(at(length, lambda timing: timing[session]["slew"][name])
+                       for session in SESSIONS[0::2] for name in watched[pin])
+            if slew <= SLEW_LIMIT_PS - SLEW_MARGIN_PS and (best is None or margin > best[1]):
+                best = (length, margin)
+        return best[0] if best and best[0] > 0 else None
 
     best_length = {pin: pin_best(pin) for pin in PINS}
     mixed = [(pin, "stub", best_length[pin]) for pin in PINS if best_length[pin] is not None]
