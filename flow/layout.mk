@@ -277,10 +277,12 @@ layout-picture:
 	PLATFORM_DIR=$(LAYOUT_PLATFORM) QT_QPA_PLATFORM=offscreen \
 	$(LAYOUT_OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log
 
-# Close-ups of release 1.2's and release 1.2.1's wires to the changed
-# register-file clock pins: the RE buffer 0's two pins and the forward
-# transform's stage 1 wclk
-CHANGE_PICTURES = rebuf:_030630_+_030631_:34+104+42+114 fft:_030703_:7+171+17+184
+# Close-ups of release 1.2's and release 1.2.1's clock wires of the changed
+# register-file clock gates: the RE buffer 0's two gates and the forward
+# transform's stage 1 write gate
+CHANGE_PICTURES = \
+  rebuf:u_rebuf_g_macro_0_u_ram_g_gated_u_rgate_u_gate_early_clock+u_rebuf_g_macro_0_u_ram_g_gated_u_wgate_u_gate_early_clock:12+84+42+114 \
+  fft:u_fft_u_stage1_g_ram128_u_ram_g_gated_u_wgate_u_gate_early_clock:6+176+28+208
 
 layout-picture-change:
 	for entry in $(CHANGE_PICTURES); do \
