@@ -175,7 +175,7 @@ and its cover.
                     the kept base layers and the no-resize      figure until the next full layout
                     target
    EC-2   serious   an incremental route moves other clock      the changed nets are routed with every      clock_eco.rpt (other gated
-                    pins and trunks; the tightest other gated   other net held as special wiring, and the   pins moved 0.2 ps at most),
+                    pins and trunks; the tightest other gated   other net held as special wiring, and the   pins moved 0.1 ps at most),
                     pin is 0.6 ps inside the span and hold at   whole clock check and hold at FF run on     clock-check, frozen
                     FF is +2.8 ps                               the result before it is written             (nets_rerouted), slack
    EC-3   serious   the sign-off's parasitics do not exist      the stage extracts with the flow's rules    clock_eco.rpt against the

@@ -15,9 +15,10 @@ clock controller (OCC) at the root of each tree, and 80 scan chains shifted
 on clk_shift. It is signed off in three modes (func, shift, capture) at the
 SS, TT and FF corners. Release 1.2.1 is the layout described here: that
 of run layout_r37 with the metal-only clock change of run eco_r1, in which
-the wires to three register-file clock pins take detours. It is built from
-commit @@REL@@ and signed off by run @@RELRUN@@, and its sign-off figures
-are those of run signoff_r12. Its cells, placement and base layers are
+the wires that clock three register-file clock gates get stubs on M6 and
+M7. It is built from
+the commit titled "Release 1.2.1", and its sign-off figures are those of
+run signoff_r13. Its cells, placement and base layers are
 those of release 1.2 (commit fdeea35, signoff_r11). Releases 1.2, 1.1
 (commit 2b2f1d9, signoff_r9) and 1.0 (commit b30c39a, signoff_r7) have
 their datasheets in this file at those commits. The block's function, ports and report format are given in
@@ -136,7 +137,7 @@ constraints give each port delay a reference pin, the register clock pin
 whose latency lies nearest the tree's mean, found separately at each
 corner. The sign-off command counts its timing the same way, and on ASAP7
 it holds the registers on port paths within 5% of the period or 30 ps of
-the mean. Run signoff_r10 measured a port skew of 26 ps.
+the mean. Run signoff_r13 measured a port skew of 26 ps.
 
 For the chip this means that an input delay of 900 ps on rx_data is the
 time from the clk_rx edge at the block's registers (port edge plus the
@@ -225,12 +226,13 @@ The core tree's skew is 50 ps at SS, 10 ps within the limit, and its late
 end is set by registers behind the inferred gates. Every gated macro pin
 lies inside the registers' span at both corners. The three register-file
 pins that release 1.2 left 2 to 4 ps before the first register at FF (the
-forward transform's stage 1 wclk and the RE buffer 0's two pins) reach
-their macros over detours of 5.4 to 17.5 um more wire, and keep 1.3 ps
-(RE buffer 0) and 4.6 ps (transform) of margin to the nearer end of the
-span (run eco_r1). The tightest other gated pin, an SRAM clock of the
+forward transform's stage 1 wclk and the RE buffer 0's two pins) are
+clocked later by stubs of 24, 22 and 15 um on the wires into their gates,
+and keep 4.6, 1.4 and 1.1 ps of margin to the nearer end of the span (run
+eco_r1). The three gates' output slews at SS stay 311 to 315 ps, under the
+libraries' 320 ps. The tightest other gated pin, an SRAM clock of the
 accumulator, stands 0.6 ps after the first register at FF. Every macro
-input keeps at least 19.5 ps of hold at FF (``make macro-paths``).
+input keeps at least 19.8 ps of hold at FF (``make macro-paths``).
 
 Run signoff_r10 measured, by its own method, a clk_core latency of
 332 ps in func mode and 319 ps in shift mode at SS, a clock skew of 50 ps
@@ -620,13 +622,12 @@ verification, sections 5 and 8).
   a stronger path lies 128 bins later on the pilot grid. A path beyond the
   span, whose image falls inside it, is not run.
 - Two lanes are not run.
-- Three register-file clock pins arrive 2 to 4 ps before the first
-  register of the core tree at FF (section 3.2), so the clock check's
-  gated-macro item fails at FF. Their inputs keep at least 20.7 ps of
-  hold at FF.
-- Hold at the FF corner has 2.8 ps of margin (run signoff_r10), and the
+- The three register-file clock pins of the change keep 1.1 to 4.6 ps of
+  margin inside the registers' span, and their gates' output slews stand
+  5 to 9 ps under the libraries' 320 ps at SS (section 3.2).
+- Hold at the FF corner has 4.0 ps of margin (run signoff_r13), and the
   core tree's skew at SS is 50 ps against the limit of 60 ps (run
-  layout_r37), set by registers behind the inferred clock gates. Both rest
+  eco_r1), set by registers behind the inferred clock gates. Both rest
   on the macros' typical views, as does hold at the macro pins.
 - The workload bench run passes with the write gate of every gated 128x64
   register file stuck closed in a two-state simulation; the edge monitor
@@ -646,16 +647,16 @@ reads it back at the end of that stage and the run that built it.
    ==========================  =============================  ==========================  ==========
    View                        File                           Read back by                Run
    ==========================  =============================  ==========================  ==========
-   Layout                      ``ssbm.gds``                   KLayout stream reader       signoff_r12
-   Abstract                    ``ssbm.lef``                   OpenROAD, after tech LEF    signoff_r12
-   Netlist with scan           ``ssbm.v``                     OpenSTA, link_design        signoff_r12
-   Parasitics, per corner      ``ssbm_slow.spef`` and so on   OpenSTA, on the netlist     signoff_r12
-   Timing model, func          ``ssbm_slow.lib`` and so on    OpenSTA, read_liberty       signoff_r12
-   Timing model, capture       ``ssbm_capture_slow.lib`` ...  OpenSTA, read_liberty       signoff_r12
-   Constraints, per mode       ``ssbm_func.sdc``,             OpenSTA, on the netlist     signoff_r12
+   Layout                      ``ssbm.gds``                   KLayout stream reader       signoff_r13
+   Abstract                    ``ssbm.lef``                   OpenROAD, after tech LEF    signoff_r13
+   Netlist with scan           ``ssbm.v``                     OpenSTA, link_design        signoff_r13
+   Parasitics, per corner      ``ssbm_slow.spef`` and so on   OpenSTA, on the netlist     signoff_r13
+   Timing model, func          ``ssbm_slow.lib`` and so on    OpenSTA, read_liberty       signoff_r13
+   Timing model, capture       ``ssbm_capture_slow.lib`` ...  OpenSTA, read_liberty       signoff_r13
+   Constraints, per mode       ``ssbm_func.sdc``,             OpenSTA, on the netlist     signoff_r13
                                ``ssbm_shift.sdc``,
                                ``ssbm_capture.sdc``
-   Scan chains and flop order  ``ssbm_scan_chains.rpt``,      the views check, 80 chains  signoff_r12
+   Scan chains and flop order  ``ssbm_scan_chains.rpt``,      the views check, 80 chains  signoff_r13
                                ``ssbm_scan_order.txt``
    ==========================  =============================  ==========================  ==========
 
@@ -743,10 +744,10 @@ so repair leaves them as placed. The flops are not marked, because the
 tree builder does not accept a kept sink, and their fixed placement and
 their chain keep them in the layout.
 
-Release 1.2.1 uses no spare cell: its change is three detours of wire
-(run eco_r1), so all 1,040 spares stay on their tie nets. Its stage tried
-the nearest group's BUFx2, and its INVx2 followed by its NOR2x1 with B on
-the tie net, and both moved the pins outside the registers' span.
+Release 1.2.1 uses no spare cell: its change is three stubs of wire (run
+eco_r1), so all 1,040 spares stay on their tie nets. Its stage tried the
+nearest group's BUFx2, and its INVx2 followed by its NOR2x1 with B on the
+tie net, and both moved the pins outside the registers' span.
 
 An ECO uses a spare cell in place. The inputs that the change needs are
 disconnected from the group's tie net and connected by metal to the

@@ -902,10 +902,13 @@ itself (21 passed, 3 failed) and passes on release 1.2.1.
    Check                              What it holds                              Seen to fail
    =================================  =========================================  ==========================================
    ``make layout-clock-eco``          the changed pins inside the registers'     ``make clock-eco-selftest``: the spare
-   (``scripts/clock_eco.py``)         span in four sessions, the other gated     BUFx2 forced at every pin (six pin
-                                      pins within 1 ps of the release, the       sessions and the whole clock check fail,
-                                      whole clock check, hold at FF no worse,    no database written)
-                                      no router violation or rule-check marker
+   (``scripts/clock_eco.py``)         span in four sessions, the slews at each   BUFx2 forced at every pin (six pin
+                                      gate's output and clock input and at the   sessions and the whole clock check fail,
+                                      macro pin under 317 ps at SS, the other    no database written); run signoff_r12's
+                                      gated pins within 1 ps of the release,     change (detours of the gates' outputs)
+                                      the whole clock check, hold at FF no       failed the sign-off's slew limit, and
+                                      worse, no router violation or rule-check   the stage's detour candidates of the
+                                      marker                                     same reach read 327.6 to 338.8 ps
    ``scripts/def_splice.py``          every named net routed in the source and   a net whose pins differ, a net missing
                                       with the same pins in the target           from the routed file
    ``scripts/gds_digest.py``          one digest for GDS files that differ only  a file cut short (bad record length)

@@ -62,4 +62,6 @@ layout_r36,2026-12-23,f90511f,final; ECO resizes 4 early macro buffers; unchange
 layout_r37,2026-12-23,6530954,final; ECO resizes 13 buffers; three register-file pins 2 to 4 ps early at FF,0.0175,0.000,0.0051,,0,122115,36939
 signoff_r10,2026-12-23,6530954,whole sign-off of layout_r37 with --record (FAIL on rebuilt: feed points of the old outline; ir and rebuilt rerun with --record),0.0332,0.000,0.0028,,0,122115,
 signoff_r11,2026-12-23,fdeea35,release 1.2: make signoff --release from a clean checkout (SIGNOFF PASS; record 17 of 17; clock-check fails its gated-macro item at FF),0.0332,0.000,0.0028,,0,122115,
-eco_r1,2026-12-24,3cb0c3a,metal-only clock change of layout_r37 (three detours of 5.4 to 17.5 um; no cell added or moved; clock check 24 passed 0 failed),,,,,0,122115,
+eco_r1,2026-12-24,47c09fe,metal-only clock change of layout_r37: stubs of 24/22/15 um on three gates' clock wires (first stage run at 3cb0c3a took detours of the gates' outputs and failed sign-off slew in signoff_r12); no cell added or moved; clock check 24 passed 0 failed,,,,,0,122115,
+signoff_r12,2026-12-24,3cb0c3a,whole sign-off of the first clock change with --record (FAIL on electrical: slew at 3 clock gate outputs 330 to 339 ps; figures not committed),0.0332,0.000,0.0028,,0,122115,
+signoff_r13,2026-12-24,47c09fe,whole sign-off of release 1.2.1 with --record (SIGNOFF PASS 30 passed; make signoff 23 passed 0 failed; clock-check 24 passed 0 failed),0.0332,0.000,0.0040,,0,122115,
