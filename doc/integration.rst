@@ -17,8 +17,8 @@ SS, TT and FF corners. Release 1.2.1 is the layout described here: that
 of run layout_r37 with the metal-only clock change of run eco_r1, in which
 the wires that clock three register-file clock gates get stubs on M6 and
 M7. It is built from
-the commit titled "Release 1.2.1", and its sign-off figures are those of
-run signoff_r13. Its cells, placement and base layers are
+commit fbe0a21 and signed off by run signoff_r14, and its sign-off figures
+are those of run signoff_r13. Its cells, placement and base layers are
 those of release 1.2 (commit fdeea35, signoff_r11). Releases 1.2, 1.1
 (commit 2b2f1d9, signoff_r9) and 1.0 (commit b30c39a, signoff_r7) have
 their datasheets in this file at those commits. The block's function, ports and report format are given in
@@ -30,7 +30,7 @@ sign-off run that judges it, and the run names are changed with them.
 Figures of layout_r37, which was made from commit 6530954, were read from
 its final DEF and reports and from the project's own checks on it (run
 record ``runs/layout_r30.rst``). The clock figures of section 3 come from
-the clock check on release 1.2.1's files (run eco_r1, commit 3cb0c3a).
+the clock check on release 1.2.1's files (run eco_r1, commit 47c09fe).
 
 Table 1.1 gives the outline, contents and layers.
 

@@ -65,3 +65,4 @@ signoff_r11,2026-12-23,fdeea35,release 1.2: make signoff --release from a clean 
 eco_r1,2026-12-24,47c09fe,metal-only clock change of layout_r37: stubs of 24/22/15 um on three gates' clock wires (first stage run at 3cb0c3a took detours of the gates' outputs and failed sign-off slew in signoff_r12); no cell added or moved; clock check 24 passed 0 failed,,,,,0,122115,
 signoff_r12,2026-12-24,3cb0c3a,whole sign-off of the first clock change with --record (FAIL on electrical: slew at 3 clock gate outputs 330 to 339 ps; figures not committed),0.0332,0.000,0.0028,,0,122115,
 signoff_r13,2026-12-24,47c09fe,whole sign-off of release 1.2.1 with --record (SIGNOFF PASS 30 passed; make signoff 23 passed 0 failed; clock-check 24 passed 0 failed),0.0332,0.000,0.0040,,0,122115,
+signoff_r14,2026-12-24,fbe0a21,release 1.2.1: make signoff --release from a clean checkout with an empty HOME (SIGNOFF PASS 31 passed; record 17 of 17; make signoff 23 passed 0 failed; clock-check 24 passed 0 failed),0.0332,0.000,0.0040,,0,122115,
