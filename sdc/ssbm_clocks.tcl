@@ -6,8 +6,9 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-# Each clock is created on its own port and keeps its name through its OCC
-create_clock -name clk_core  -period 678    [get_ports clk_core]
+# Each clock is created on its own port and keeps its name through its OCC.
+# The core period is the grade's, set by the file that sources this one.
+create_clock -name clk_core  -period $ssbm_core_period [get_ports clk_core]
 create_clock -name clk_rx    -period 2034.5 [get_ports clk_rx]
 create_clock -name clk_shift -period 10000  [get_ports clk_shift]
 

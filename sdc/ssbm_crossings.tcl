@@ -11,9 +11,9 @@
 # never more than one step away from a value that it held.
 set write_sync [get_pins u_fifo.g_wr_sync*.u_sync.stage*0*/D]
 set read_sync  [get_pins u_fifo.g_rd_sync*.u_sync.stage*0*/D]
-set_max_delay 678 -ignore_clock_latency -from [get_clocks clk_rx] -to $write_sync
+set_max_delay $ssbm_core_period -ignore_clock_latency -from [get_clocks clk_rx] -to $write_sync
 # Same bound on the read pointer into clk_rx
-set_max_delay 678 -ignore_clock_latency -from [get_clocks clk_core] -to $read_sync
+set_max_delay $ssbm_core_period -ignore_clock_latency -from [get_clocks clk_core] -to $read_sync
 # The write pointer synchronizer samples asynchronously, with no hold relation
 set_false_path -hold -from [get_clocks clk_rx] -to $write_sync
 # As above, for the read pointer
@@ -24,7 +24,7 @@ set_false_path -hold -from [get_clocks clk_core] -to $read_sync
 # word settled before that. The bound names the core clock, so that the
 # scan paths out of the words keep their own timing.
 set fifo_words [get_cells u_fifo.words*]
-set_max_delay 678 -ignore_clock_latency -from $fifo_words -to [get_clocks clk_core]
+set_max_delay $ssbm_core_period -ignore_clock_latency -from $fifo_words -to [get_clocks clk_core]
 # The stored words hold still while the core reads them
 set_false_path -hold -from $fifo_words -to [get_clocks clk_core]
 
@@ -35,21 +35,21 @@ set_false_path -hold -from $fifo_words -to [get_clocks clk_core]
 # The core requests a snapshot by a toggle, which crosses into clk_rx
 # through a two-flop synchronizer, within one core period
 set request_sync [get_pins u_ingress.u_sync_snap_req.stage*0*/D]
-set_max_delay 678 -ignore_clock_latency -from [get_clocks clk_core] -to $request_sync
+set_max_delay $ssbm_core_period -ignore_clock_latency -from [get_clocks clk_core] -to $request_sync
 # The request toggle is sampled asynchronously
 set_false_path -hold -from [get_clocks clk_core] -to $request_sync
 
 # The acknowledge toggle crosses back into clk_core through the report's
 # two-flop synchronizer, within one core period
 set acknowledge_sync [get_pins u_report.u_ack_sync.stage*0*/D]
-set_max_delay 678 -ignore_clock_latency -from [get_clocks clk_rx] -to $acknowledge_sync
+set_max_delay $ssbm_core_period -ignore_clock_latency -from [get_clocks clk_rx] -to $acknowledge_sync
 # The acknowledge toggle is sampled asynchronously
 set_false_path -hold -from [get_clocks clk_rx] -to $acknowledge_sync
 
 # The held counts change on the edge of the acknowledge toggle and are read
 # only after the core has synchronized that toggle, two core edges later
 set held_counts [get_cells {u_ingress.snap_received* u_ingress.snap_dropped*}]
-set_max_delay 678 -ignore_clock_latency -from $held_counts -to [get_clocks clk_core]
+set_max_delay $ssbm_core_period -ignore_clock_latency -from $held_counts -to [get_clocks clk_core]
 # The held counts stay still while the core reads them
 set_false_path -hold -from $held_counts -to [get_clocks clk_core]
 
@@ -66,7 +66,7 @@ if {$ssbm_mode eq "func"} {
   # Both raw resets are asynchronous and reach only the reset synchronizers,
   # which release on their own clock. One core period bounds the wire, so a
   # release reaches both flops of a synchronizer in the same cycle.
-  set_max_delay 678 -ignore_clock_latency -from $reset_ports -to $reset_pins
+  set_max_delay $ssbm_core_period -ignore_clock_latency -from $reset_ports -to $reset_pins
   # No hold or removal relation exists with a raw reset (bounded above)
   set_false_path -hold -from $reset_ports -to $reset_pins
 }
@@ -82,7 +82,7 @@ if {$ssbm_mode in {shift flow}} {
   # scan_en reaches each OCC's three-flop synchronizer, clocked by the
   # ungated functional clock. The tester's 4 ns on clk_shift comes first, and
   # one period of the OCC's clock is left for the wire.
-  set_max_delay 4678 -ignore_clock_latency -from [get_ports scan_en] -to $core_sync
+  set_max_delay [expr {4000 + $ssbm_core_period}] -ignore_clock_latency -from [get_ports scan_en] -to $core_sync
   # As above, for the rx OCC, whose clock period is 2034.5 ps
   set_max_delay 6034.5 -ignore_clock_latency -from [get_ports scan_en] -to $rx_sync
   # Asynchronous capture by the synchronizers has no hold relation

@@ -5,8 +5,11 @@
 # test_mode and scan_en are left free, so that both clocks of each OCC reach
 # the registers and the timer passes edges through both gates. Read again
 # after clock tree synthesis with ::clock_tree_built set.
-set ssbm_mode flow
-set sdc_dir   [file dirname [info script]]
+# The layout is closed at the faster grade's period, so that one netlist
+# serves both grades
+set ssbm_mode        flow
+set ssbm_core_period 606
+set sdc_dir          [file dirname [info script]]
 
 source [file join $sdc_dir ssbm_clocks.tcl]
 source [file join $sdc_dir ssbm_ports.tcl]
@@ -22,7 +25,7 @@ source [file join $sdc_dir ssbm_crossings.tcl]
 # capture pulse and the first shift edge. Each bound is the period of the
 # capturing clock, so it eases no real path and the capturing clock's own
 # uncertainty applies.
-set_max_delay 678 -from [get_clocks clk_shift] -to [get_clocks clk_core]
+set_max_delay $ssbm_core_period -from [get_clocks clk_shift] -to [get_clocks clk_core]
 # As above, for the rx tree
 set_max_delay 2034.5 -from [get_clocks clk_shift] -to [get_clocks clk_rx]
 # As above, from capture back into shift
@@ -40,7 +43,7 @@ set scan_inputs [get_ports {scan_en scan_in*}]
 # scan_en and scan_in change only while the functional gates are shut, after
 # the tester's 4 ns on clk_shift. One functional period then bounds their
 # paths into functional registers, as for the OCC synchronizers.
-set_max_delay 4678 -from $scan_inputs -to [get_clocks clk_core]
+set_max_delay [expr {4000 + $ssbm_core_period}] -from $scan_inputs -to [get_clocks clk_core]
 # As above, for the rx registers
 set_max_delay 6034.5 -from $scan_inputs -to [get_clocks clk_rx]
 # In shift the report outputs are strobed on clk_shift, as the shift SDC
