@@ -3,8 +3,10 @@
 # ============================================================================
 
 # Cells, spare cells and macros over the core at the start, scan flops
-# counted. The core's height is that of the west macro column and its width
-# follows from the netlist's area.
+# counted. The core's height is that of the west macro column. Its width is
+# that of release 1.2.1 (3,902 sites, 210.71 um), where the netlist of the
+# time filled it to 66%, so that both grades drop into the same slot.
+export SSBM_CORE_SITES     = 3902
 export SSBM_START_UTIL     = 0.66
 export SSBM_UTIL_TOLERANCE = 0.005
 export SSBM_ASPECT_MIN   = 1.0

@@ -66,19 +66,12 @@ set site_w    [expr { double([$site getWidth]) / $dbu }]
 set stack_h   [expr { 3 * $ram_h + 2 * $gap }]
 
 # The core is as high as the west column of 256x256 macros, rounded up to
-# whole rows, and as wide as the starting utilization then needs, in whole
-# sites. Spare cells join the cell area, and their count follows the core,
-# so the width is settled in a few rounds.
+# whole rows. Its width is fixed in whole sites, so that the outline and the
+# pins stay those of the released block, and the starting utilization is
+# checked against its window below.
 source $::env(FLOW_DIR)/spare_cells.tcl
-set target   $::env(SSBM_START_UTIL)
-set core_h   [expr { ceil($stack_h / $row_h - 1e-6) * $row_h }]
-set core_w   [expr { ($cell_area + $scan_delta + $macro_area) / $target / $core_h }]
-set spare_area 0.0
-for { set round 0 } { $round < 4 } { incr round } {
-  set spare_area [ssbm_spare_area $core_w $core_h]
-  set needed [expr { ($cell_area + $scan_delta + $spare_area + $macro_area) / $target / $core_h }]
-  set core_w [expr { ceil($needed / $site_w - 1e-6) * $site_w }]
-}
+set core_h [expr { ceil($stack_h / $row_h - 1e-6) * $row_h }]
+set core_w [expr { $::env(SSBM_CORE_SITES) * $site_w }]
 set spare_area [ssbm_spare_area $core_w $core_h]
 set util   [expr { ($cell_area + $scan_delta + $spare_area + $macro_area) / ($core_w * $core_h) }]
 set aspect [expr { $core_h / $core_w }]

@@ -298,7 +298,7 @@ layout-picture-change:
 layout-check:
 	FLOORPLAN_DEF=$(LAYOUT_DIR)/ssbm_floorplan.def PLACED_DEF=$(LAYOUT_DIR)/ssbm_placed.def \
 	ROUTED_DEF=$(lastword $(wildcard $(LAYOUT_DIR)/ssbm_routed.def $(CHECK_DEF))) CHAIN_REPORT=$(LAYOUT_REPORTS)/scan_chains.rpt \
-	FLOW_CONFIG=$(LAYOUT_CONFIG) PLATFORM_DIR=$(LAYOUT_PLATFORM) \
+	FLOW_CONFIG=$(LAYOUT_CONFIG) PLATFORM_DIR=$(LAYOUT_PLATFORM) PIN_TABLE=$(abspath flow/pin_plan.tsv) \
 	$(LAYOUT_OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Insertion and skew of the final trees, with the final parasitics

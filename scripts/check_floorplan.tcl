@@ -27,6 +27,8 @@ set sides {
 
 set results {}
 
+source [file join [file dirname [info script]] pin_table.tcl]
+
 proc verdict { ok name detail } {
   global results
   set word [expr { $ok ? "PASS" : "FAIL" }]
@@ -289,6 +291,30 @@ proc check_floorplan { } {
     "$count pins[expr { $wrong == {} ? " on their edges, M1 to M7" : ": [join [lrange $wrong 0 5] {; }]" }]"
   verdict [expr { $supply != {} && [lsort -unique $supply] == "M9" }] supply_pins \
     "[llength $supply] supply pin shapes on [lsort -unique $supply]"
+
+  # Outline and every signal pin shape as in the released block's table
+  set expected {}
+  set channel [open $::env(PIN_TABLE)]
+  foreach line [split [read $channel] \n] {
+    if { $line != "" && ![string match #* $line] } {
+      lappend expected [split $line \t]
+    }
+  }
+  close $channel
+  set actual [pin_rows $block]
+  set moved {}
+  foreach row $actual {
+    if { [lsearch -exact $expected $row] < 0 } {
+      lappend moved [join [lrange $row 0 2] " "]
+    }
+  }
+  foreach row $expected {
+    if { [lsearch -exact $actual $row] < 0 && [lsearch -exact $moved [join [lrange $row 0 2] " "]] < 0 } {
+      lappend moved "[join [lrange $row 0 2] " "] missing"
+    }
+  }
+  verdict [expr { [llength $expected] > 1 && $moved == {} }] pin_plan \
+    "[llength $actual] rows against [llength $expected] of [file tail $::env(PIN_TABLE)][expr { $moved == {} ? "" : ", moved: [join [lrange $moved 0 5] {; }]" }]"
 }
 
 # ----------------------------------------------------------------------------
