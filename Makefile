@@ -17,11 +17,11 @@ COUNT_DIR := $(BUILD)/synth_lanes2
 EQUIV_DIR := $(BUILD)/equiv
 CI_DIR    := $(BUILD)/ci
 STAMP     := scripts/stage_stamp.sh
-# Release 1.2.1 is judged by its own configuration; CHECK_LAYOUT=base judges
-# release 1.2's files with release 1.2's
-CHECK_LAYOUT   ?= eco
-SIGNOFF_CONFIG := $(if $(filter base,$(CHECK_LAYOUT)),signoff/ssbm.toml,signoff/ssbm_eco.toml)
-SIGNOFF        := signoff run $(SIGNOFF_CONFIG)
+# One layout, signed off at each grade: 1.475 GHz (the specification's) and
+# 1.65 GHz
+SIGNOFF_CONFIG      := signoff/ssbm.toml
+SIGNOFF_FAST_CONFIG := signoff/ssbm_fast.toml
+SIGNOFF             := signoff run $(SIGNOFF_CONFIG)
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -33,15 +33,16 @@ SDC_FILES := $(sort $(wildcard sdc/*.sdc sdc/*.tcl))
 
 # ASAP7 LVT at the slow corner. The first library sets the units, so the
 # macros come last.
-LIB_DIR   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SLOW_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
-             $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
-             $(LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
-             $(LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
-             $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
-             $(LIB_DIR)/fakeram7_256x256.lib \
-             $(LIB_DIR)/fakeregfile_128x64.lib \
-             $(LIB_DIR)/fakeregfile_64x64.lib
+LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LVT_LIBS   := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+              $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
+MACRO_LIBS := $(LIB_DIR)/fakeram7_256x256.lib \
+              $(LIB_DIR)/fakeregfile_128x64.lib \
+              $(LIB_DIR)/fakeregfile_64x64.lib
+SLOW_LIBS  := $(LVT_LIBS) $(MACRO_LIBS)
 
 # Timing repair in the layout also takes SLVT cells, which the proof of the
 # layout's netlist needs
@@ -50,6 +51,10 @@ SLVT_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
              $(LIB_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
              $(LIB_DIR)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
              $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
+
+# Synthesis maps logic to LVT and SLVT, which share footprints, so the
+# faster cells cost no area at the floorplan. Flops stay LVT.
+SYNTH_LIBS := $(LVT_LIBS) $(filter-out %SEQ_SLVT_SS_nldm_220123.lib,$(SLVT_LIBS)) $(MACRO_LIBS)
 
 # ----------------------------------------------------------------------------
 # Names shared with the layout
@@ -69,7 +74,7 @@ LAYOUT_CHECKS        ?= $(BUILD)/layout/ci_checks.txt
 include tools/tools.mk
 include scripts/checks.mk
 
-.PHONY: all synth cells equiv equiv-layout bench race-monitor mutants early layout-gate ci signoff clean FORCE
+.PHONY: all synth cells equiv equiv-layout bench bench-fast race-monitor mutants early layout-gate ci signoff clean FORCE
 FORCE:
 
 all: synth equiv layout
@@ -107,7 +112,7 @@ cells: $(SYNTH_NETLIST) $(COUNT_DIR)/ssbm.v
 equiv: $(EQUIV_DIR)/synth/pass
 
 $(EQUIV_DIR)/synth/inputs.stamp: FORCE $(SYNTH_NETLIST)
-	@$(STAMP) $@ 'lanes $(LANES) $(SLOW_LIBS)' $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv_job.yaml
+	@$(STAMP) $@ 'lanes $(LANES) $(SYNTH_LIBS)' $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv_job.yaml
 
 equiv-layout: $(EQUIV_DIR)/layout/pass
 
@@ -121,6 +126,10 @@ $(EQUIV_DIR)/layout/inputs.stamp: FORCE
 
 bench:
 	$(SIGNOFF) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench
+
+# The 1.65 GHz grade's design file and its runs at 606 ps
+bench-fast:
+	signoff run $(SIGNOFF_FAST_CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench_fast
 
 # profile_rmw on the RTL with monitors bound in, which count its races
 race-monitor:
@@ -225,24 +234,25 @@ occ:
 # in turn (scripts/run_steps.sh). Every target runs even when an earlier one
 # fails, and the last line counts them.
 CI_STEPS ?= synth \
-            equiv,bench>mutants^bench,layout-ci>layout-gate>layout-check>equiv-layout>early,unit-backend>unit-ingress>occ>race-monitor>unit-lane>unit-lane-idle>unit-wrapper>macro-edges>mutant-tests>capture-pulses
+            equiv,bench>bench-fast>mutants^bench,layout-ci>layout-gate>layout-check>equiv-layout>early,unit-backend>unit-ingress>occ>race-monitor>unit-lane>unit-lane-idle>unit-wrapper>macro-edges>mutant-tests>capture-pulses
 
-# The clock change of release 1.2.1 runs in make layout and make signoff
-# only, so the checks here judge the routed database of release 1.2
 ci:
-	@CHECK_LAYOUT=base scripts/run_steps.sh $(CI_DIR) $(foreach stage,$(CI_STEPS),'$(stage)')
+	@scripts/run_steps.sh $(CI_DIR) $(foreach stage,$(CI_STEPS),'$(stage)')
 
 # From a clean checkout: every result, then the whole sign-off run and the
 # project's own checks
-SIGNOFF_STEPS ?= synth cells,equiv,layout,unit-backend>unit-ingress>occ>race-monitor>unit-lane>unit-lane-idle>unit-wrapper>macro-edges>mutant-tests>capture-pulses equiv-layout full-signoff $(PROJECT_CHECKS)
+SIGNOFF_STEPS ?= synth cells,equiv,layout,unit-backend>unit-ingress>occ>race-monitor>unit-lane>unit-lane-idle>unit-wrapper>macro-edges>mutant-tests>capture-pulses equiv-layout full-signoff full-signoff-fast $(PROJECT_CHECKS)
 
 # SIGNOFF_FLAGS=--release judges the release bars, and --record renews
 # runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: full-signoff
+.PHONY: full-signoff full-signoff-fast
 full-signoff:
 	$(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+full-signoff-fast:
+	signoff run $(SIGNOFF_FAST_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff:
 	@scripts/run_steps.sh $(BUILD)/signoff_steps $(foreach stage,$(SIGNOFF_STEPS),'$(stage)')

@@ -23,26 +23,9 @@ LAYOUT_ROUTED_NETLIST := $(LAYOUT_DIR)/ssbm_routed.v
 LAYOUT_CHECKS         := $(LAYOUT_DIR)/ci_checks.txt
 PROJECT_CHECKS        += layout-check clock-check hold-census macro-paths
 
-# Release 1.2.1's own files, from the metal-only clock change
-ECO_DIR       := $(LAYOUT_DIR)/eco
-ECO_RESULTS   := $(LAYOUT_DIR)/results/asap7/ssbm/eco
-ECO_REPORTS   := $(LAYOUT_DIR)/reports/asap7/ssbm/eco
-ECO_START_DEF := $(ECO_DIR)/start.def
-ECO_FINAL_DEF := $(LAYOUT_DIR)/ssbm_eco_final.def
-ECO_FINAL_GDS := $(LAYOUT_DIR)/ssbm_eco_final.gds
-ECO_NETLIST   := $(LAYOUT_DIR)/ssbm_eco_routed.v
-
-# The project's checks judge release 1.2.1 (CHECK_LAYOUT=eco), or release
-# 1.2's files (base), which continuous integration builds without the change
-ifeq ($(CHECK_LAYOUT),base)
-  CHECK_RESULTS        := $(LAYOUT_RESULTS)
-  CHECK_DEF            := $(LAYOUT_DIR)/ssbm_final.def
-  LAYOUT_FINAL_NETLIST := $(LAYOUT_ROUTED_NETLIST)
-else
-  CHECK_RESULTS        := $(ECO_RESULTS)
-  CHECK_DEF            := $(ECO_FINAL_DEF)
-  LAYOUT_FINAL_NETLIST := $(ECO_NETLIST)
-endif
+CHECK_RESULTS        := $(LAYOUT_RESULTS)
+CHECK_DEF            := $(LAYOUT_DIR)/ssbm_final.def
+LAYOUT_FINAL_NETLIST := $(LAYOUT_ROUTED_NETLIST)
 
 LAYOUT_FLOW = $(MAKE) --no-print-directory -C $(LAYOUT_DIR) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(LAYOUT_DIR) NUM_CORES=$(LAYOUT_THREADS) \
@@ -70,11 +53,6 @@ LAYOUT_ECO_INPUTS   = $(LAYOUT_STAMPS)/route flow/eco.tcl flow/common.tcl
 LAYOUT_FINAL_INPUTS = $(LAYOUT_STAMPS)/eco flow/finish.mk flow/final_post.tcl
 LAYOUT_VIEWS_INPUTS = $(LAYOUT_STAMPS)/final flow/views.tcl scripts/flatten_sdc.tcl scripts/resolve_sdc.tcl \
   scripts/check_views.tcl scripts/check_views.py $(wildcard sdc/*.sdc sdc/*.tcl)
-LAYOUT_CLOCK_ECO_INPUTS = $(LAYOUT_STAMPS)/final flow/clock_eco.tcl flow/wire_rc.tcl scripts/clock_eco.py \
-  scripts/def_splice.py scripts/check_clocks.tcl flow/finish.mk flow/final_post.tcl flow/write_netlist.tcl \
-  $(wildcard sdc/*.sdc sdc/*.tcl)
-LAYOUT_ECO_VIEWS_INPUTS = $(LAYOUT_STAMPS)/clock_eco $(filter-out $(LAYOUT_STAMPS)/final,$(LAYOUT_VIEWS_INPUTS))
-
 # A stage runs again when the content of its inputs changes, and then every
 # later stage too. $(1) stage, $(2) inputs, $(3) commands, $(4) later stages
 define layout_stage
@@ -103,9 +81,9 @@ layout_def = mkdir -p $(LAYOUT_DIR)/logs && ODB_FILE=$(LAYOUT_RESULTS)/$(1).odb 
 # ----------------------------------------------------------------------------
 
 .PHONY: layout-reports layout layout-ci layout-floorplan layout-place layout-cts layout-route layout-eco layout-final \
-  layout-views layout-clock-eco clock-eco-selftest layout-eco-views layout-picture layout-picture-change layout-check clock-check hold-census hold-census-selftest macro-paths layout-clean
+  layout-views layout-picture layout-check clock-check hold-census hold-census-selftest macro-paths layout-clean
 
-layout: layout-views layout-eco-views layout-reports
+layout: layout-views layout-reports
 
 # Size and timing of every stage that stands, from global placement on
 layout-reports:
@@ -132,25 +110,25 @@ layout-floorplan: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 	  cp $(abspath $(LAYOUT_SDC)) $(LAYOUT_RESULTS)/1_2_yosys.sdc && \
 	  $(LAYOUT_FLOW) do-1_synth do-floorplan && \
 	  $(call layout_def,2_floorplan,ssbm_floorplan), \
-	  place cts route eco final views clock_eco eco_views)
+	  place cts route eco final views)
 
 layout-place: layout-floorplan
 	$(call layout_stage,place,$(LAYOUT_PLACE_INPUTS), \
 	  $(LAYOUT_FLOW) do-place && \
 	  $(call layout_def,3_3_place_gp,ssbm_global_placed) && \
 	  $(call layout_def,3_place,ssbm_placed), \
-	  cts route eco final views clock_eco eco_views)
+	  cts route eco final views)
 
 layout-cts: layout-place
 	$(call layout_stage,cts,$(LAYOUT_CTS_INPUTS), \
 	  $(LAYOUT_FLOW) do-cts && \
 	  $(call layout_def,4_cts,ssbm_cts), \
-	  route eco final views clock_eco eco_views)
+	  route eco final views)
 
 layout-route: layout-cts
 	$(call layout_stage,route,$(LAYOUT_ROUTE_INPUTS), \
 	  $(LAYOUT_FLOW) do-route, \
-	  eco final views clock_eco eco_views)
+	  eco final views)
 
 # ECO on the routed database: hold buffers on the endpoints that routing
 # left below the margin at the fast corner, then SLVT cells with setup to
@@ -169,22 +147,20 @@ layout-eco: layout-route
 	  $(call layout_def,5_route,ssbm_routed) && \
 	  ODB_FILE=$(LAYOUT_RESULTS)/5_route.odb VERILOG_FILE=$(LAYOUT_ROUTED_NETLIST) \
 	  $(LAYOUT_RUN) flow/write_netlist.tcl > $(LAYOUT_DIR)/logs/ssbm_routed_v.log, \
-	  final views clock_eco eco_views)
+	  final views)
 
 layout-final: layout-eco
 	$(call layout_stage,final,$(LAYOUT_FINAL_INPUTS), \
 	  $(LAYOUT_FLOW) do-finish do-gds && \
 	  cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_DIR)/ssbm_final.gds && \
 	  $(call layout_def,6_final,ssbm_final), \
-	  views clock_eco eco_views)
+	  views)
 
 # Hand-off views: GDS, LEF, netlist, and by corner SPEF and a timing model of
 # the func and capture modes, then a numeric SDC for each mode, the scan
 # chains and their check
 VIEWS_DIR        := $(LAYOUT_DIR)/views
 VIEWS_WORK       := $(LAYOUT_DIR)/views_work
-ECO_VIEWS_DIR    := $(LAYOUT_DIR)/views_eco
-ECO_VIEWS_WORK   := $(LAYOUT_DIR)/views_eco_work
 VIEWS_PYTHON     ?= $(or $(PYTHON_EXE),python3)
 
 # $(call write_views,RESULTS,VIEWS,WORK,LOG_PREFIX)
@@ -201,7 +177,9 @@ write_views = \
     done; \
   done && \
   for mode in func capture shift; do \
-    tclsh scripts/resolve_sdc.tcl $$mode sdc/ssbm_$$mode.sdc $(3) $(2)/ssbm_$$mode.sdc || exit 1; \
+    for grade in ssbm ssbm_fast; do \
+      tclsh scripts/resolve_sdc.tcl $$mode sdc/$${grade}_$$mode.sdc $(3) $(2)/$${grade}_$$mode.sdc || exit 1; \
+    done; \
   done && \
   cp $(1)/6_final.gds $(2)/ssbm.gds && \
   cp $(LAYOUT_REPORTS)/scan_chains.rpt $(2)/ssbm_scan_chains.rpt && \
@@ -214,59 +192,6 @@ layout-views: layout-final
 	  $(call write_views,$(LAYOUT_RESULTS),$(VIEWS_DIR),$(VIEWS_WORK),views),)
 
 # ----------------------------------------------------------------------------
-# Metal-only clock change of release 1.2.1
-# ----------------------------------------------------------------------------
-
-# Release 1.2's final DEF is copied to a fixed start, the stage chooses and
-# routes the change with every other net held, and the flow's final report
-# and GDS steps then run on it as a variant of their own, so that release
-# 1.2's files keep their names
-ECO_JOBS ?= 6
-
-layout-clock-eco: layout-final
-	$(call layout_stage,clock_eco,$(LAYOUT_CLOCK_ECO_INPUTS), \
-	  rm -rf $(ECO_DIR) $(ECO_RESULTS) $(ECO_REPORTS) $(LAYOUT_DIR)/logs/asap7/ssbm/eco \
-	    $(LAYOUT_DIR)/objects/asap7/ssbm/eco $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_NETLIST) && \
-	  mkdir -p $(ECO_DIR) $(ECO_RESULTS) $(ECO_REPORTS) && \
-	  cp $(LAYOUT_DIR)/ssbm_final.def $(ECO_START_DEF) && \
-	  python3 scripts/clock_eco.py --pnr $(LAYOUT_PNR_EXE) --openroad $(LAYOUT_OPENROAD) \
-	    --platform $(LAYOUT_PLATFORM) --script flow/clock_eco.tcl --check scripts/check_clocks.tcl \
-	    --splice scripts/def_splice.py --start-def $(ECO_START_DEF) --start-spef $(LAYOUT_RESULTS)/6_final.spef \
-	    --start-odb $(LAYOUT_RESULTS)/6_final.odb --sdc $(LAYOUT_RESULTS)/6_1_fill.sdc --sdc-dir sdc --work $(ECO_DIR)/work \
-	    --report $(ECO_REPORTS)/clock_eco.rpt --odb $(ECO_RESULTS)/6_1_fill.odb \
-	    --threads $(LAYOUT_THREADS) --jobs $(ECO_JOBS) > $(LAYOUT_DIR)/logs/clock_eco.log && \
-	  cp $(LAYOUT_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
-	  cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
-	  $(LAYOUT_FLOW) FLOW_VARIANT=eco do-6_report do-gds && \
-	  cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL_GDS) && \
-	  ODB_FILE=$(ECO_RESULTS)/6_final.odb DEF_FILE=$(ECO_FINAL_DEF) \
-	  $(LAYOUT_RUN) $(FLOW_HOME)/scripts/write_def.tcl > $(LAYOUT_DIR)/logs/ssbm_eco_final_def.log && \
-	  ODB_FILE=$(ECO_RESULTS)/6_final.odb VERILOG_FILE=$(ECO_NETLIST) \
-	  $(LAYOUT_RUN) flow/write_netlist.tcl > $(LAYOUT_DIR)/logs/ssbm_eco_routed_v.log && \
-	  cat $(ECO_REPORTS)/clock_eco.rpt, \
-	  eco_views)
-
-# The nearest spare buffer at every pin moves the pins before the first
-# register, so the stage's checks must fail and write no database
-clock-eco-selftest: layout-final
-	rm -rf $(ECO_DIR)/selftest && mkdir -p $(ECO_DIR)/selftest
-	cp $(LAYOUT_DIR)/ssbm_final.def $(ECO_DIR)/selftest/start.def
-	! python3 scripts/clock_eco.py --pnr $(LAYOUT_PNR_EXE) --openroad $(LAYOUT_OPENROAD) \
-	    --platform $(LAYOUT_PLATFORM) --script flow/clock_eco.tcl --check scripts/check_clocks.tcl \
-	    --splice scripts/def_splice.py --start-def $(ECO_DIR)/selftest/start.def \
-	    --start-spef $(LAYOUT_RESULTS)/6_final.spef --start-odb $(LAYOUT_RESULTS)/6_final.odb \
-	    --sdc $(LAYOUT_RESULTS)/6_1_fill.sdc --sdc-dir sdc --work $(ECO_DIR)/selftest/work --report $(ECO_DIR)/selftest/clock_eco.rpt \
-	    --odb $(ECO_DIR)/selftest/written.odb --threads $(LAYOUT_THREADS) --jobs $(ECO_JOBS) --force buffer \
-	    > $(ECO_DIR)/selftest/run.log
-	grep -q 'outside the span' $(ECO_DIR)/selftest/clock_eco.rpt
-	test ! -e $(ECO_DIR)/selftest/written.odb
-	tail -1 $(ECO_DIR)/selftest/clock_eco.rpt
-
-layout-eco-views: layout-clock-eco
-	$(call layout_stage,eco_views,$(LAYOUT_ECO_VIEWS_INPUTS), \
-	  $(call write_views,$(ECO_RESULTS),$(ECO_VIEWS_DIR),$(ECO_VIEWS_WORK),eco_views),)
-
-# ----------------------------------------------------------------------------
 # Picture and the project's own checks
 # ----------------------------------------------------------------------------
 
@@ -276,24 +201,6 @@ layout-picture:
 	DEF_FILE=$(LAYOUT_PICTURE_DEF) PNG_FILE=$(LAYOUT_DIR)/ssbm_layout.png \
 	PLATFORM_DIR=$(LAYOUT_PLATFORM) QT_QPA_PLATFORM=offscreen \
 	$(LAYOUT_OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log
-
-# Close-ups of release 1.2's and release 1.2.1's clock wires of the changed
-# register-file clock gates: the RE buffer 0's two gates and the forward
-# transform's stage 1 write gate
-CHANGE_PICTURES = \
-  rebuf:u_rebuf_g_macro_0_u_ram_g_gated_u_rgate_u_gate_early_clock+u_rebuf_g_macro_0_u_ram_g_gated_u_wgate_u_gate_early_clock:12+84+42+114 \
-  fft:u_fft_u_stage1_g_ram128_u_ram_g_gated_u_wgate_u_gate_early_clock:6+176+28+208
-
-layout-picture-change:
-	for entry in $(CHANGE_PICTURES); do \
-	  IFS=: read -r name nets area <<< "$$entry"; \
-	  for release in before after; do \
-	    def=$(LAYOUT_DIR)/ssbm_final.def; [ $$release = after ] && def=$(ECO_FINAL_DEF); \
-	    DEF_FILE=$$def NETS="$${nets//+/ }" AREA="$${area//+/ }" PNG_FILE=$(LAYOUT_DIR)/eco_$${name}_$$release.png \
-	    PLATFORM_DIR=$(LAYOUT_PLATFORM) QT_QPA_PLATFORM=offscreen \
-	    $(LAYOUT_OPENROAD) -no_init -no_splash -exit flow/picture_change.tcl > $(LAYOUT_DIR)/logs/eco_$${name}_$$release.log || exit 1; \
-	  done; \
-	done
 
 layout-check:
 	FLOORPLAN_DEF=$(LAYOUT_DIR)/ssbm_floorplan.def PLACED_DEF=$(LAYOUT_DIR)/ssbm_placed.def \
@@ -310,8 +217,8 @@ clock-check:
 hold-census:
 	@mkdir -p $(LAYOUT_REPORTS)
 	ODB_FILE=$(CHECK_RESULTS)/6_final.odb PLATFORM_DIR=$(LAYOUT_PLATFORM) \
-	$(LAYOUT_RUN) scripts/hold_census.tcl > $(LAYOUT_REPORTS)/hold_census_$(CHECK_LAYOUT).rpt; \
-	status=$$?; cat $(LAYOUT_REPORTS)/hold_census_$(CHECK_LAYOUT).rpt; exit $$status
+	$(LAYOUT_RUN) scripts/hold_census.tcl > $(LAYOUT_REPORTS)/hold_census.rpt; \
+	status=$$?; cat $(LAYOUT_REPORTS)/hold_census.rpt; exit $$status
 
 # The placed database has no hold buffers, so the census must fail on it
 hold-census-selftest:
@@ -323,7 +230,7 @@ macro-paths:
 	@mkdir -p $(LAYOUT_REPORTS)
 	DEF_FILE=$(CHECK_DEF) SPEF_FILE=$(CHECK_RESULTS)/6_final.spef \
 	PLATFORM_DIR=$(LAYOUT_PLATFORM) $(LAYOUT_PNR_EXE) -no_init -no_splash -exit scripts/macro_paths.tcl \
-	  > $(LAYOUT_REPORTS)/macro_paths_$(CHECK_LAYOUT).rpt; status=$$?; cat $(LAYOUT_REPORTS)/macro_paths_$(CHECK_LAYOUT).rpt; \
+	  > $(LAYOUT_REPORTS)/macro_paths.rpt; status=$$?; cat $(LAYOUT_REPORTS)/macro_paths.rpt; \
 	  exit $$status
 
 layout-clean:

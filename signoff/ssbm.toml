@@ -1,8 +1,10 @@
 # ============================================================================
-# ssbm.toml : sign-off configuration of the ssbm block, release 1.2
+# ssbm.toml : sign-off of the ssbm block at the 1.475 GHz grade (clk_core 678 ps)
 # ============================================================================
 
 include = ["signoff/ssbm.limits.toml", "signoff/ssbm_power.toml", "signoff/ssbm_block.toml"]
+
+design = "design.json"
 
 # A run can judge a copy of the results (-D layout=... -D synth=...)
 [vars]
@@ -13,3 +15,19 @@ layout = "build/layout"
 synth = "$synth/ssbm.v"
 def   = "$layout/ssbm_final.def"
 gds   = "$layout/ssbm_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["sdc/ssbm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["sdc/ssbm_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["sdc/ssbm_capture.sdc"]

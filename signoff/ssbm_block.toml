@@ -1,24 +1,6 @@
 # ============================================================================
-# ssbm_block.toml : modes, macros, crossings and scan of the ssbm block
+# ssbm_block.toml : macros, crossings and scan of the ssbm block
 # ============================================================================
-
-design = "design.json"
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["sdc/ssbm_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["sdc/ssbm_shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc  = ["sdc/ssbm_capture.sdc"]
 
 # ----------------------------------------------------------------------------
 # Macros
