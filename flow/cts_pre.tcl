@@ -36,6 +36,19 @@ proc ssbm_place_at_pin { gate iterm } {
   $gate setDoNotTouch $kept
 }
 
+# A register file's clock pin takes 25 fF, which an ICGx1 drove at 311 to
+# 315 ps of slew at SS against the library's 320 (release 1.2.1). Each
+# macro's own gate is therefore an ICGx2, for the 10% margin that the plan
+# asks.
+set macro_gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+
+proc ssbm_size_gate { gate master } {
+  set kept [$gate isDoNotTouch]
+  $gate setDoNotTouch 0
+  $gate swapMaster $master
+  $gate setDoNotTouch $kept
+}
+
 set gates {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] != "BLOCK" } {
@@ -54,6 +67,7 @@ foreach inst [$block getInsts] {
       if { [lsearch -exact $gates $driver] < 0 } {
         lappend gates $driver
         ssbm_place_at_pin $driver $iterm
+        ssbm_size_gate $driver $macro_gate_master
         set pins [lmap load [[$iterm getNet] getITerms] {expr { [$load isInputSignal] ? $load : [continue] }}]
         lappend ::ssbm_early_pins [list [$driver findITerm CLK] $source $pins]
       }
@@ -97,4 +111,5 @@ foreach entry $::ssbm_early_pins {
   $iterm disconnect
   $inst setDoNotTouch $kept
 }
+puts "Clock: [llength $gates] macro clock gates sized to [$macro_gate_master getName]"
 puts "Clock: [llength $::ssbm_early_pins] early sinks taken off before the tree"
