@@ -33,7 +33,7 @@ module ssbm
   logic core_clk;
   logic rx_clk;
 
-  occ #(.WAIT_CYCLES(16)) u_occ_core (
+  occ #(.WAIT_CYCLES(CORE_OCC_WAIT)) u_occ_core (
     .clk_func  (clk_core),
     .clk_shift (clk_shift),
     .test_mode (test_mode),
@@ -41,7 +41,7 @@ module ssbm
     .clk_out   (core_clk)
   );
 
-  occ #(.WAIT_CYCLES(6)) u_occ_rx (
+  occ #(.WAIT_CYCLES(RX_OCC_WAIT)) u_occ_rx (
     .clk_func  (clk_rx),
     .clk_shift (clk_shift),
     .test_mode (test_mode),

@@ -23,6 +23,12 @@ package ssbm_pkg;
   localparam int FIFO_DEPTH    = 16;
   localparam int PROFILE_SHIFT = 12;
 
+  // OCC waits after synchronized scan_en falls, in functional cycles. Each
+  // must last longer than one clk_shift period (10 ns) at the shortest period
+  // of its clock: 20 x 606 ps = 12.1 ns, 6 x 2034.5 ps = 12.2 ns.
+  localparam int CORE_OCC_WAIT = 20;
+  localparam int RX_OCC_WAIT   = 6;
+
   // Configuration opcodes, rx_data[63:60]
   localparam logic [3:0] OP_CELL   = 4'h1;
   localparam logic [3:0] OP_DETECT = 4'h2;
