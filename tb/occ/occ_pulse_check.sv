@@ -17,6 +17,7 @@ module occ_pulse_check #(
   real  rise_time      = 0.0;
   real  capture_rise   = 0.0;
   real  function_rise  = 0.0;
+  real  capture_start  = 0.0;
   logic rise_capture   = 1'b0;
   logic rise_function  = 1'b0;
   logic function_seen  = 1'b0;
@@ -30,6 +31,8 @@ module occ_pulse_check #(
   real  width_min      = 1.0e9;
   real  period_min     = 1.0e9;
   real  period_max     = 0.0;
+  real  launch_min     = 1.0e9;
+  real  launch_max     = 0.0;
 
   initial begin
     high_time = PERIOD / 2.0;
@@ -50,6 +53,14 @@ module occ_pulse_check #(
     rise_capture  = capture;
     rise_function = functional;
     if (capture) begin
+      if (capture_count == 0) begin
+        if (rise_time - capture_start < launch_min) begin
+          launch_min = rise_time - capture_start;
+        end
+        if (rise_time - capture_start > launch_max) begin
+          launch_max = rise_time - capture_start;
+        end
+      end
       if (capture_count > 0) begin
         if (!near(rise_time - capture_rise, PERIOD)) begin
           fail($sformatf("capture period %0.1f ps", rise_time - capture_rise));
@@ -93,6 +104,11 @@ module occ_pulse_check #(
     end else if (!near(width, SHIFT_HIGH)) begin
       fail($sformatf("shift pulse of %0.1f ps", width));
     end
+  end
+
+  // Launch delay, from the scan_en fall that starts each capture
+  always @(posedge capture) begin
+    capture_start = $realtime;
   end
 
   // End of each capture
