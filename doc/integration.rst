@@ -271,9 +271,10 @@ passes clk_shift while scan_en is high. A three-flop synchronizer of
 scan_en runs on the free-running functional clock. Once it has seen
 scan_en low for WAIT_CYCLES cycles, the functional gate opens for exactly
 two cycles of its own clock (launch and capture) and stays closed until
-scan_en has been high again. WAIT_CYCLES is 16 for clk_core and 6 for
-clk_rx. Both gates latch their enables in the low phase of their clock, so
-no switch between them makes a runt pulse.
+scan_en has been high again. WAIT_CYCLES is 20 for clk_core (13.6 ns at
+678 ps, 12.1 ns at 606 ps) and 6 for clk_rx (12.2 ns), longer than one
+clk_shift period at both grades. Both gates latch their enables in the low
+phase of their clock, so no switch between them makes a runt pulse.
 
 Table 4.1 gives the sequence for one capture. The times after the scan_en
 fall are those of a zero-delay simulation of both OCCs. The two OCCs run
@@ -293,8 +294,9 @@ each other.
    3     scan_en falls                        At any point of the clk_shift period. The shift gates
                                               close at the next clk_shift low phase.
    4     Wait                                 Three synchronizer cycles and WAIT_CYCLES.
-   5     clk_core launch and capture          20th and 21st clk_core rise after the fall: launch
-                                              12.9 to 13.6 ns after it, capture 678 ps later.
+   5     clk_core launch and capture          24th and 25th clk_core rise after the fall: launch
+                                              15.6 to 16.3 ns after it at 678 ps and 14.0 to
+                                              14.5 ns at 606 ps, capture one period later.
    6     clk_rx launch and capture            10th and 11th clk_rx rise after the fall: launch 18.3
                                               to 20.3 ns after it, capture 2034.5 ps later.
    7     scan_en rises, shift out             Not before 30 ns after the fall (below). The next
@@ -309,15 +311,16 @@ the layout. scan_en is therefore held low for at least 30 ns (three
 clk_shift periods). The OCC testbench (``tb/occ``) holds it low for
 100 ns.
 
-The OCC testbench drives both OCCs at their periods with free-running clocks
-of unrelated phase, and lets scan_en fall at 113 instants spread over the
-clk_shift period, with fine steps next to both clk_shift edges. Every
-capture gave exactly two pulses at the functional period, with no runt, in
-Verilator and in the four-state simulator (6 of 6 cases as expected,
-including the expected failure of a one-cycle wait). In the sign-off modes,
-capture launches and captures at the functional periods, so its setup
-slack equals the func figures (+33.2 ps at SS, run
-signoff_r10).
+The OCC testbench drives both OCCs with the top's waits and free-running
+clocks of unrelated phase, once with clk_core at 678 ps and once at 606 ps,
+and lets scan_en fall at 113 instants spread over the clk_shift period, with
+fine steps next to both clk_shift edges. At both periods every capture gave
+exactly two pulses at the functional period, with no runt, and every wait
+lasted longer than one clk_shift period, in Verilator and in the four-state
+simulator. ``make occ`` ran 24 of 24 simulations as expected, including the
+failing cases listed in the verification document, section 9. In the
+sign-off modes, capture launches and captures at the functional periods, so
+its setup slack equals the func figures (+33.2 ps at SS, run signoff_r10).
 
 Paths that cross between clk_core and clk_rx launch in one domain's window
 and are captured in the other's at no fixed distance. Their capture is not

@@ -96,8 +96,9 @@ test_mode low, or by the pulse window. A three-flop synchronizer of scan_en
 runs on the ungated functional clock. When it has seen scan_en low for
 WAIT_CYCLES cycles, the window opens for exactly two functional cycles
 (launch and capture) and then stays closed until scan_en has been high
-again. WAIT_CYCLES is 16 for clk_core (10.8 ns) and 6 for clk_rx (12.2 ns),
-longer than one clk_shift period. Both gates latch their enables in the low
+again. WAIT_CYCLES must last longer than one clk_shift period at every
+period of its clock. It is 20 for clk_core (13.6 ns at 678 ps, 12.1 ns at
+606 ps) and 6 for clk_rx (12.2 ns). Both gates latch their enables in the low
 phase of their own clock, and the wait ensures that the shift gate has closed
 and scan_en has settled at every scan flop before the launch pulse, so
 neither switch makes a runt pulse. The OCC's own flops are not scanned.
@@ -132,13 +133,49 @@ Resets
 rst_core_n and rst_rx_n are asynchronous at the port. Each goes through a
 two-flop reset synchronizer (DFFASRHQNx1, not scanned) that asserts at once
 and releases on its own clock. The FIFO and the parser are reset by either
-port through two more synchronizers, one per clock. The rx side releases at
-least two clk_rx edges (4.1 ns) after the raw reset and the core side within
-two clk_core edges (1.4 ns), so the write side always leaves reset after the
+port through two more synchronizers, one per clock. The rx side releases on
+the second clk_rx edge after the raw reset, at least one clk_rx period
+(2.03 ns) later, and the core side within two clk_core periods (1.36 ns at
+678 ps, 1.21 ns at 606 ps), so the write side always leaves reset after the
 read side. Functional registers take the synchronized reset synchronously,
 because ASAP7 scan flops have no reset pin. In test mode the synchronizers
 are bypassed and the tester drives reset directly. What each reset does alone
 is given in the interface specification, section 7.
+
+Counts of cycles
+----------------
+
+The 1.65 GHz grade runs clk_core at 606 ps on the same netlist as the
+1.475 GHz grade (678 ps). clk_rx and clk_shift are the same at both grades.
+Table 4.3 lists every count in the RTL that stands for a time, with that time
+at both clk_core periods. Counts of samples, beats, jobs, bursts and
+detections (the lane's 512-cycle frame, the FIFO depth, the report period,
+the confirmation count) are not times and are left out. The snapshot
+handshake waits for its own acknowledge, so it holds no count.
+
+.. table:: Table 4.3 Counts that stand for time
+
+   ================================  ==============  ================  ================  ========================================  =========
+   Count                             Cycles          At 678 ps         At 606 ps         Requirement                               At 606 ps
+   ================================  ==============  ================  ================  ========================================  =========
+   OCC wait, clk_core                20 clk_core     13.56 ns          12.12 ns          longer than one clk_shift period (10 ns)  met
+   OCC wait, clk_rx                  6 clk_rx        12.21 ns          12.21 ns          longer than one clk_shift period          met
+   OCC re-arm, clk_core              3 + 1 clk_core  2.71 ns           2.42 ns           shorter than one clk_shift period         met
+   OCC re-arm, clk_rx                3 + 1 clk_rx    8.14 ns           8.14 ns           shorter than one clk_shift period         met
+   Reset release, core side          2 clk_core      at most 1.36 ns   at most 1.21 ns   before the rx side of the FIFO            met
+   Reset release, rx side            2 clk_rx        at least 2.03 ns  at least 2.03 ns  after the core side of the FIFO           met
+   FIFO read pacing, a beat          2 clk_core      1.36 ns           1.21 ns           below one clk_rx period (2.03 ns)         met
+   Settling, two-flop synchronizers  1 clk_core      678 ps            606 ps            none stated                               not rated
+   Settling, scan_en synchronizer    2 clk_core      1.36 ns           1.21 ns           none stated                               not rated
+   ================================  ==============  ================  ================  ========================================  =========
+
+The OCC wait of clk_core was 16 cycles before the 1.65 GHz grade, 10.85 ns
+at 678 ps but 9.70 ns at 606 ps, which fails its requirement. It is 20 cycles
+at both grades, inside the OCC's five-bit counter. No other count changes.
+The synchronizers into clk_core (FIFO write pointer, snapshot acknowledge,
+scan_en of the core OCC) leave a metastable first flop 10.6% less time to
+settle at 606 ps. No MTBF target is specified for them, so the table gives
+the figure without a verdict.
 
 Crossings
 =========

@@ -919,3 +919,65 @@ The capture check runs on the synthesized netlist before scan insertion,
 and a random state stands in for a scan load. The lane idle cases run in
 one simulator only, as the locked lane check does. The edge monitor's rule
 that a pin never enabled in a run fails was not seen to fail.
+
+9 Checks of release 1.3
+=======================
+
+9.1 OCC simulation
+------------------
+
+Release 1.3 adds the 1.65 GHz grade, with clk_core at 606 ps on the same
+netlist, and the OCC of clk_core waits 20 cycles instead of 16. The OCC
+testbench (``make occ``) now runs with clk_core at 678 ps and at 606 ps and
+takes both waits from the package that the top uses, so that it simulates
+the waits of the netlist. Every case runs in Verilator and in the four-state
+simulator. Two checks are added, and both were seen to fail:
+
+- wait_longer_than_shift measures each OCC's wait from the clk_func edge
+  that drops synchronized scan_en to the edge that opens the window, and
+  fails any wait that is not longer than one clk_shift period (10 ns).
+- A run fails when either OCC opened fewer measured windows than there were
+  scan_en falls, so that the wait check cannot pass without having fired.
+
+Table 9.1 lists the cases. The pulse checks, window_shut_in_shift and the
+earlier failing cases are kept unchanged and run at both periods.
+
+.. table:: Table 9.1 OCC simulation cases
+
+   ==================  ========  ================  ========  ================================================
+   Case                clk_core  Waits, core, rx   Expected  Failing check seen
+   ==================  ========  ================  ========  ================================================
+   nominal             both      20, 6 (the top)   pass
+   wait_too_low        both      1, 1              fail      pulse count and shift pulse width,
+                                                             wait_longer_than_shift on both OCCs
+   wait_long           both      36, 6             pass
+   window_open         both      20, 6, counter    fail      window_shut_in_shift
+                                 runs in shift
+   wait_16_678         678 ps    16, 6             pass
+   wait_16_606         606 ps    16, 6             fail      wait_longer_than_shift on clk_core (9,696 ps)
+   rx_wait_4_678       678 ps    20, 4             fail      wait_longer_than_shift on clk_rx (8,138 ps)
+   wait_200_678        678 ps    200, 6            fail      fewer windows than scan_en falls
+   ==================  ========  ================  ========  ================================================
+
+Table 9.2 gives the nominal cases' figures from ``make occ``. Verilator and
+the four-state simulator agree on every figure. The four-state simulator
+counts one scan_en rise fewer in the window check, because its first rise
+leaves an unknown value rather than 0.
+
+.. table:: Table 9.2 OCC simulation at both periods
+
+   ===================================  ===================  ===================
+   Figure                               clk_core at 678 ps   clk_core at 606 ps
+   ===================================  ===================  ===================
+   Captures with two good pulses        114 of 114 (both)    114 of 114 (both)
+   Narrowest clk_core pulse             339.0 ps             303.0 ps
+   clk_core wait to the window          13,560 ps            12,120 ps
+   clk_rx wait to the window            12,207 ps            12,207 ps
+   clk_core launch after scan_en fall   15,606 to 16,270 ps  13,952 to 14,542 ps
+   clk_rx launch after scan_en fall     18,365 to 20,270 ps  18,365 to 20,270 ps
+   Failed checks                        0                    0
+   ===================================  ===================  ===================
+
+The simulation is at zero delay on the RTL of the OCC. The OCC in the
+synthesized or routed netlist is not simulated by this testbench, and
+clk_rx runs at its one period only.
