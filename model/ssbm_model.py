@@ -48,7 +48,8 @@ ORIGIN_RANGE = (-128, 127)
 # beam, and is refused when it may arrive before that time with less margin.
 # A later result adds, as the slot's weakest-holder searches only delay the
 # search further.
-CORE_PER_RX = 2.0345 / 0.678
+RX_PERIOD_NS = 2.0345
+CORE_PERIOD_NS = 0.678
 RESULT_LATENCY = (1805, 2131)
 JOB_CYCLES = 512
 SEARCH_START = 300
@@ -511,8 +512,9 @@ def filter_step(y, x, shift):
 class BlockModel:
     """Beam tracker, slots, profiles and report walks of sections 5 and 6."""
 
-    def __init__(self, waveforms, track_beams=True, exact_cells=()):
+    def __init__(self, waveforms, track_beams=True, exact_cells=(), core_period_ns=CORE_PERIOD_NS):
         self.measurer = Measurer(waveforms)
+        self.core_per_rx = RX_PERIOD_NS / core_period_ns
         self.track_beams = track_beams
         # cells (carrier, cell slot) whose profiles are checked on the
         # window of their exact origin
@@ -650,7 +652,7 @@ class BlockModel:
         if cp.may_drop:
             raise AmbiguousCase("a carrier-port that may be dropped while beams are tracked")
 
-        last_beat = self.search_clock + (cp.last_beat - cp.first_beat) * CORE_PER_RX
+        last_beat = self.search_clock + (cp.last_beat - cp.first_beat) * self.core_per_rx
         for order, (cell, n_id) in enumerate(jobs):
             exact = (cp.carrier, cell) in self.exact_cells
             result = self.measurer.measure(cp.wave, cp.gain, n_id, self.config["det_threshold"],
@@ -900,9 +902,9 @@ class BlockModel:
             if isinstance(item, Config):
                 for word in item.words:
                     self.config_word(word)
-                self.search_clock += len(item.words) * CORE_PER_RX
+                self.search_clock += len(item.words) * self.core_per_rx
             elif isinstance(item, Idle):
-                self.search_clock += item.cycles * CORE_PER_RX
+                self.search_clock += item.cycles * self.core_per_rx
             elif isinstance(item, WaitWalk):
                 if self.open_walk is None:
                     self.search = None
@@ -919,7 +921,7 @@ class BlockModel:
                     self.rx_reset()
             elif isinstance(item, CarrierPort):
                 self.schedule_carrier_port(item)
-                self.search_clock += max(item.spacing, item.last_beat - item.first_beat) * CORE_PER_RX
+                self.search_clock += max(item.spacing, item.last_beat - item.first_beat) * self.core_per_rx
         self.close_walk()
         self.close_counters()
         return self.walks
