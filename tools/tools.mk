@@ -10,11 +10,11 @@ EQUIV_EXE  := eqcheck
 # ----------------------------------------------------------------------------
 
 # $(call synthesize,LANES,DIR)
-synthesize = SSBM_LIBS="$(SYNTH_LIBS)" $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(THREADS) > $(2)/synth.log 2>&1
+synthesize = SSBM_LIBS="$(SLOW_LIBS)" $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(THREADS) > $(2)/synth.log 2>&1
 
 # Stamp text: a change of tool, script or libraries redoes the stage. The
 # thread count leaves the netlist as it is.
-SYNTH_SETTINGS = $(SYNTH_EXE) $(shell $(SYNTH_EXE) --version) tools/synth.tcl $(SYNTH_LIBS)
+SYNTH_SETTINGS = $(SYNTH_EXE) $(shell $(SYNTH_EXE) --version) tools/synth.tcl $(SLOW_LIBS)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 	$(call synthesize,$(LANES),$(SYNTH_DIR)) || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -58,7 +58,7 @@ $(EQUIV_DIR)/synth/pass: $(EQUIV_DIR)/synth/inputs.stamp
 	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/synth/in/ssbm.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/synth/in/stages
 	$(call equiv_reference,$(EQUIV_DIR)/synth,)
-	$(call equiv_job,$(EQUIV_DIR)/synth,,'in/stages',$(SYNTH_LIBS))
+	$(call equiv_job,$(EQUIV_DIR)/synth,,'in/stages',$(SLOW_LIBS))
 	$(call equiv_run,$(EQUIV_DIR)/synth)
 	touch $@
 
