@@ -52,10 +52,6 @@ SLVT_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
              $(LIB_DIR)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
              $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
 
-# Synthesis maps logic to LVT and SLVT, which share footprints, so the
-# faster cells cost no area at the floorplan. Flops stay LVT.
-SYNTH_LIBS := $(LVT_LIBS) $(filter-out %SEQ_SLVT_SS_nldm_220123.lib,$(SLVT_LIBS)) $(MACRO_LIBS)
-
 # ----------------------------------------------------------------------------
 # Names shared with the layout
 # ----------------------------------------------------------------------------
@@ -112,7 +108,7 @@ cells: $(SYNTH_NETLIST) $(COUNT_DIR)/ssbm.v
 equiv: $(EQUIV_DIR)/synth/pass
 
 $(EQUIV_DIR)/synth/inputs.stamp: FORCE $(SYNTH_NETLIST)
-	@$(STAMP) $@ 'lanes $(LANES) $(SYNTH_LIBS)' $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv_job.yaml
+	@$(STAMP) $@ 'lanes $(LANES) $(SLOW_LIBS)' $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv_job.yaml
 
 equiv-layout: $(EQUIV_DIR)/layout/pass
 
