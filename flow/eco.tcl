@@ -154,17 +154,27 @@ foreach net [$block getNets] {
 # can land a few ps outside the registers' span at one corner (run
 # layout_r35: 5 ps before the first register at FF). Such a buffer takes
 # the next smaller or larger size while the other corner stays inside, and
-# is placed and routed again with the hold buffers. With both corners
-# loaded, the latest arrival is the slow corner's and the earliest the fast
-# corner's.
-# The fast corner's margin is wider because, with the flow's constraints,
-# the ECO read a pin 5 ps less early than the clock check did (run
-# layout_r36).
+# is placed and routed again with the hold buffers.
+# Pins and registers are compared by their late arrivals at each corner,
+# as the clock check reads them. With both corners loaded a pin's early
+# arrival is the fast corner's, and at FF it ran 3 to 8 ps ahead of the
+# late one, so an early reading put pins inside the span that the check
+# found outside it (release 1.2.1).
 source $::env(FLOW_DIR)/common.tcl
 set span_margin 3
-set fast_margin 10
 set sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
            BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+
+proc late_arrival { pin scene } {
+  sta::redirect_string_begin
+  report_arrival -scene $scene -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if { ![regexp {\(clk_core \^\) r [-0-9.]+:([-0-9.]+)} $text -> late] } {
+    error "ECO: no late clk_core arrival at [get_full_name $pin] at $scene"
+  }
+  return $late
+}
+
 set slow_arrivals {}
 set fast_arrivals {}
 foreach inst [$block getInsts] {
@@ -174,11 +184,13 @@ foreach inst [$block getInsts] {
     continue
   }
   set pin [get_pins "[$inst getName]/CLK"]
-  lappend slow_arrivals [get_property $pin arrival_max_rise]
-  lappend fast_arrivals [get_property $pin arrival_min_rise]
+  lappend slow_arrivals [late_arrival $pin slow]
+  lappend fast_arrivals [late_arrival $pin fast]
 }
 set slow_last  [expr { [::tcl::mathfunc::max {*}$slow_arrivals] - $span_margin }]
-set fast_first [expr { [::tcl::mathfunc::min {*}$fast_arrivals] + $fast_margin }]
+set fast_first [expr { [::tcl::mathfunc::min {*}$fast_arrivals] + $span_margin }]
+puts [format "ECO: registers' span, late arrivals, ends at %.1f ps at SS and starts at %.1f ps at FF" \
+  [expr { $slow_last + $span_margin }] [expr { $fast_first - $span_margin }]]
 
 proc macro_arrivals { gate } {
   set slow -1e30
@@ -186,8 +198,8 @@ proc macro_arrivals { gate } {
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if { [$iterm isInputSignal] } {
       set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set slow [expr { max($slow, [get_property $pin arrival_max_rise]) }]
-      set fast [expr { min($fast, [get_property $pin arrival_min_rise]) }]
+      set slow [expr { max($slow, [late_arrival $pin slow]) }]
+      set fast [expr { min($fast, [late_arrival $pin fast]) }]
     }
   }
   return [list $slow $fast]
@@ -217,7 +229,7 @@ foreach buffer [$block getInsts] {
     set current [$buffer getMaster]
     $buffer swapMaster $master
     lassign [macro_arrivals $gate] new_slow new_fast
-    if { $new_slow > $slow_last + $span_margin || $new_fast < $fast_first - $fast_margin - 10 } {
+    if { $new_slow > $slow_last + $span_margin || $new_fast < $fast_first - $span_margin } {
       $buffer swapMaster $current
       break
     }
