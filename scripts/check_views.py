@@ -13,6 +13,8 @@ import sys
 
 CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "shift", "capture")
+GRADES = ("ssbm", "ssbm_fast")
+CORE_PERIODS = {"ssbm": "678", "ssbm_fast": "606"}
 SIGNAL_LAYERS = {f"M{index}" for index in range(1, 8)}
 SUPPLY_LAYERS = {"M9"}
 SESSION_SECONDS = 900
@@ -22,7 +24,7 @@ here = os.path.dirname(os.path.abspath(__file__))
 
 def views_list():
     views = [("netlist", "ssbm.v", None), ("gds", "ssbm.gds", None), ("lef", "ssbm.lef", None)]
-    views += [("sdc", f"ssbm_{mode}.sdc", mode) for mode in MODES]
+    views += [("sdc", f"{grade}_{mode}.sdc", mode) for grade in GRADES for mode in MODES]
     views += [("liberty", f"ssbm_{corner}.lib", corner) for corner in CORNERS]
     views += [("liberty", f"ssbm_capture_{corner}.lib", corner) for corner in CORNERS]
     views += [("spef", f"ssbm_{corner}.spef", corner) for corner in CORNERS]
@@ -161,6 +163,11 @@ def check(args, kind, name, corner, ports):
             problems.append(f"supply pins {supplies}")
     if kind == "sdc" and number(results, "clocks") != 3:
         problems.append(f"{number(results, 'clocks')} clocks")
+    if kind == "sdc":
+        grade = name.rsplit("_", 1)[0]
+        period = results.get("core_period", ["none"])[0]
+        if period != CORE_PERIODS[grade]:
+            problems.append(f"clk_core period {period} ps, the grade's is {CORE_PERIODS[grade]}")
     if kind == "spef" and number(results, "unannotated_loaded") != 0:
         problems.append(f"{number(results, 'unannotated_loaded')} loaded nets without parasitics")
     return problems, None

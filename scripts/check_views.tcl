@@ -71,6 +71,7 @@ switch -- $step {
     puts "VIEW begin"
     read_sdc $file
     puts "VIEW clocks [llength [all_clocks]]"
+    puts "VIEW core_period [format %g [get_property [get_clocks clk_core] period]]"
     puts "VIEW read"
     report_checks -path_delay min_max -format end
   }
