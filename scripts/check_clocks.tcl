@@ -23,9 +23,10 @@
 set script_dir [file normalize [file dirname [info script]]]
 
 set limits {
-  insertion_ps 380
-  skew_ps      60
-  core_budget  250
+  insertion_ps  380
+  skew_ps       60
+  core_budget   250
+  regfile_slew  288
 }
 
 set modes {
@@ -202,6 +203,14 @@ proc measure { corner clock } {
         if { $gated } {
           puts [format "GATED %s %s %.1f" $occ [string map {\\ ""} $name] $latency]
         }
+        # The gate's output is read with the pin, since the timer can give
+        # the driver a slower edge than the load
+        if { $gated && $group == "regfile" } {
+          set pin    [get_pins $name]
+          set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+          set slew   [expr { max([get_property $pin slew_max], [get_property $driver slew_max]) }]
+          puts [format "SLEW %s %s %.1f" $occ [get_full_name $driver] $slew]
+        }
       }
     }
     foreach group {registers registers_free registers_gated sram regfile gates_rtl gates_bank gates_sram gates_regfile other} {
@@ -250,6 +259,7 @@ foreach corner {slow fast} {
 set measured [dict create]
 set groups   [dict create]
 set gated    [dict create]
+set slews    [dict create]
 while { $queue != {} } {
   set running {}
   foreach job [lrange $queue 0 [expr { $jobs - 1 }]] {
@@ -272,6 +282,8 @@ while { $queue != {} } {
         dict set groups $corner $clock $occ $group [list $count {*}$values]
       } elseif { [regexp {^GATED (\S+) (\S+) (\S+)$} $line -> occ pin arrival] } {
         dict lappend gated "$corner $clock $occ" [list $pin $arrival]
+      } elseif { [regexp {^SLEW (\S+) (\S+) (\S+)$} $line -> occ pin slew] } {
+        dict lappend slews "$corner $clock $occ" [list $pin $slew]
       } elseif { $line == "DONE" } {
         set done 1
       }
@@ -316,6 +328,22 @@ foreach corner {slow fast} {
         lassign $figures number minimum mean maximum
         puts [format "      %-14s sinks %6d  insertion %5.0f min %5.0f mean %5.0f max ps  skew %4.0f ps" \
           $group $number $minimum $mean $maximum [expr { $maximum - $minimum }]]
+      }
+
+      # Register-file clock pins behind their own gates, 10% inside the
+      # library's 320 ps slew limit at SS
+      if { $corner == "slow" && [dict exists $slews "$corner $clock $occ"] } {
+        set worst {}
+        foreach entry [dict get $slews "$corner $clock $occ"] {
+          if { $worst == {} || [lindex $entry 1] > [lindex $worst 1] } {
+            set worst $entry
+          }
+        }
+        set ok [expr { [lindex $worst 1] <= [dict get $limits regfile_slew] }]
+        puts [format "%s  %-8s %-5s %-10s %-10s register-file clock pins %3d  slew at most %.0f ps (%s), limit %d ps" \
+          [expr { $ok ? "PASS" : "FAIL" }] $mode $corner $clock $occ [llength [dict get $slews "$corner $clock $occ"]] \
+          [lindex $worst 1] [lindex $worst 0] [dict get $limits regfile_slew]]
+        incr [expr { $ok ? "passed" : "failed" }]
       }
 
       # Gated macro clock pins inside the registers' span
