@@ -120,6 +120,48 @@ discards its remaining beats and counts one dropped carrier-port.
 
 A configuration packet cut by a drop or a reset is discarded whole.
 
+3.4 Burst changes
+-----------------
+
+Table 3.3 gives the least time from the start of the last carrier-port of a
+burst to the start of the first carrier-port of the next burst. A
+carrier-port without an enabled cell belongs to no burst and does not count.
+
+.. table:: Table 3.3 Least start-to-start time at a burst change
+
+   =========  ========  ==========================  ==========================
+   Grade      clk_core  Drain, 1,536 clk_core       Least start-to-start time
+                        cycles
+   =========  ========  ==========================  ==========================
+   1.475 GHz  678 ps    1.041 us                    2.95 us
+   1.65 GHz   606 ps    0.931 us                    2.84 us
+   =========  ========  ==========================  ==========================
+
+A stream that keeps 2.95 us meets both grades. The time is derived as
+follows. Before the first job of a new burst the block finishes every job
+of the old one, so that the burst's report is complete. A lane is busy until
+1,344 clk_core cycles after its last job starts, and its next job then
+starts at its next start position, 2,048 cycles after the last one instead
+of 512. The change therefore costs 1,536 cycles of lane time. One lane has
+2,802 - 5 x 512 = 242 cycles to spare for each carrier-port at 1.475 GHz
+with five cells, and 3,135 - 6 x 512 = 63 at 1.65 GHz with six. It would
+need 7 or 25 carrier-ports to win the time back, while the RE buffer holds
+only one carrier-port beyond the one being measured. The stream therefore
+gives the 1,536 cycles back at the change, and the least start-to-start time
+is 1.9 us plus 1,536 cycles, rounded up to 10 ns.
+
+NR streams keep this time by a wide margin. The 256-point transform at
+30.72 Msps implies 120 kHz subcarrier spacing, at which the SS/PBCH blocks
+follow case D of 3GPP TS 38.213, section 4.1 (Cell search). The first
+symbols of the candidate blocks are {4, 8, 16, 20} + 28n of the half frame,
+with n = 0 to 3, 5 to 8, 10 to 13 and 15 to 18. The last block of a burst
+therefore ends with symbol 527 at the latest, and the bursts repeat every
+5 ms or more, so the next burst's first block starts at symbol 564 of the
+same count at the earliest. That leaves at least 36 symbols, 321 us at
+14 symbols per 125 us slot, between the two bursts on the air. A burst of
+64 blocks with 32 carrier-ports each also takes only 3.89 ms of every 5 ms
+at one carrier-port per 1.9 us.
+
 4 Configuration
 ===============
 

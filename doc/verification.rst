@@ -986,3 +986,41 @@ cases end in BENCH FAIL (first error ``walk 0: carrier-ports dropped 1,
 expected 0 to 0`` at 678 ps and the same in walk 3 at 606 ps). These two
 failures are misses of the released RTL and are kept as they are. The
 five-cell case at 606 ps passes with 317 cycles to spare.
+
+9.2 Burst changes
+-----------------
+
+The cases burst_gap (678 ps, five cells) and burst_gap_six (606 ps, six
+cells) send nine episodes in the frame sweep of section 9.1. Each episode
+sends three carrier-ports of one burst and four of the next, all at the
+full rate and 1.9 us apart, except that the first of the new burst starts
+exactly the least time of interface section 3.4 after the last of the old
+one: 1,450 clk_rx cycles (2.950 us) at 678 ps and 1,396 (2.840 us) at
+606 ps. Nothing may be dropped. Both pass on the RTL of release 1.2.1.
+
+The same monitor gives the margins of Table 9.2, the least over the nine
+episodes for the third carrier-port of the new burst, which needs the half
+of the first. The drain and the least time were also tried in three
+variants of the case that are not kept: the new burst 1.9 us after the old
+one, the same episodes without a parity change, and the new burst's first
+carrier-port right behind the old one's last (0.78 us start to start).
+
+.. table:: Table 9.2 Burst changes on the RTL of release 1.2.1, clk_core cycles
+
+   ======================================  ==============  ==============
+   Episodes                                678 ps, five    606 ps, six
+                                           cells           cells
+   ======================================  ==============  ==============
+   no parity change, 1.9 us                1,545 to 1,990  1,575 to 2,020
+   parity change, 1.9 us                   203 to 664      105 to 550
+   parity change, least time (burst_gap)   1,557 to 2,002  1,590 to 2,036
+   parity change, 0.78 us                  dropped in 9    dropped in 9
+                                           of 9            of 9
+   ======================================  ==============  ==============
+
+The drain costs about 1,330 cycles at 678 ps and 1,470 at 606 ps here,
+within the 1,536 of the interface. At the full rate on both sides the
+released RTL keeps a margin even at 1.9 us, and the least time gives back
+the whole drain. The variant at 0.78 us, which also breaks the 1.9 us rate,
+is the input on which the case was seen to fail (first error ``walk 1:
+carrier-ports dropped 1, expected 0 to 0`` at 678 ps).

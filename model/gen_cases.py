@@ -795,6 +795,10 @@ FRAME_CYCLES = 512
 PHASES = 8
 CLOSING_SPACING = 1100
 
+# Least time from the start of a burst's last carrier-port to the start of
+# the next burst's first, interface specification section 3.4
+BURST_CHANGE_NS = {CORE_PERIOD_NS: 2950, FAST_PERIOD_NS: 2840}
+
 
 def loaded_carriers(run, lane_cells):
     """Three carriers with lane_cells enabled cells each, one waveform apiece."""
@@ -856,6 +860,28 @@ def run_mixed_pacing(name, seed, period_ns, lane_cells):
     return run
 
 
+def run_burst_gap(name, seed, period_ns, lane_cells):
+    run = Run(name, seed, track_beams=False, auto_wait=False, period_ns=period_ns,
+              lane_cells=lane_cells)
+    ids, waves = loaded_carriers(run, lane_cells)
+    quiet = run.wave([])
+    run.setup(ids, confirm=7)
+
+    # Three carrier-ports of one burst and four of the next, all at the full
+    # rate, and the least start-to-start time at the change
+    gap = math.ceil(BURST_CHANGE_NS[period_ns] / RX_PERIOD_NS)
+
+    def episode():
+        for index, carrier in enumerate((0, 1, 2)):
+            run.cp(waves[carrier], carrier, index, 1, spacing=0 if index == 0 else CP_SPACING)
+        run.next_burst()
+        for index, carrier in enumerate((0, 1, 2, 0)):
+            run.cp(waves[carrier], carrier, index + 3, 2, spacing=gap if index == 0 else CP_SPACING)
+
+    phased(run, quiet, episode)
+    return run
+
+
 RELEASED_RUNS = ("workload", "reset_core", "reset_rx", "overflow", "backpressure", "config",
                  "profile_rmw", "delay", "levels", "burst_end", "slots", "even_pacing")
 
@@ -874,6 +900,8 @@ RUNS = {
     "even_pacing": run_even_pacing,
     "mixed_pacing": lambda: run_mixed_pacing("mixed_pacing", 113, CORE_PERIOD_NS, LANE_CELLS),
     "mixed_pacing_six": lambda: run_mixed_pacing("mixed_pacing_six", 114, FAST_PERIOD_NS, FAST_CELLS),
+    "burst_gap": lambda: run_burst_gap("burst_gap", 116, CORE_PERIOD_NS, LANE_CELLS),
+    "burst_gap_six": lambda: run_burst_gap("burst_gap_six", 117, FAST_PERIOD_NS, FAST_CELLS),
 }
 
 
