@@ -1024,3 +1024,31 @@ released RTL keeps a margin even at 1.9 us, and the least time gives back
 the whole drain. The variant at 0.78 us, which also breaks the 1.9 us rate,
 is the input on which the case was seen to fail (first error ``walk 1:
 carrier-ports dropped 1, expected 0 to 0`` at 678 ps).
+
+9.3 Six-cell workload
+---------------------
+
+workload_six is the workload run of the 1.65 GHz grade and gives its
+figures (section 3.2) and its power. Three carriers have six enabled cells
+each. Its paced burst sends twelve carrier-ports at one per 1.9 us, of which
+the first, fifth and ninth are evenly paced and the others come at the full
+rate, so the burst holds the case of section 9.1 three times at different
+frame positions. The burst closes at the least time of interface section
+3.4. burst_drops counts against 72 jobs, and profile_cycles divides the
+difference of the spans by six rounds.
+
+The spans of profile_cycles are placed differently from those of the
+workload run. A walk that ends while the lane is idle ends a fixed time
+after a carrier-port rather than at a fixed frame position, so two spans
+that each start after such a walk can start at different frame positions,
+and their difference then holds part of a frame. In trials with a wait
+before each span the figure read 511 or 529 cycles, depending on the idle
+time before the first span. The second span therefore follows the first
+without a wait, its first beat 10,983 clk_rx cycles of the bench (2.034 ns
+each, Table 1.1) later, which is 0.27 clk_core cycles less than 72 frames.
+
+On the RTL of release 1.2.1 at 606 ps the run ends in BENCH FAIL. The third
+carrier-port after the first and after the ninth is dropped, as in section
+9.1, so burst_drops reads 12, and profile_cycles reads 512. The run is the
+cover of the rate statement of the 1.65 GHz grade (finding SG-6), which
+holds only when the run passes.

@@ -256,14 +256,16 @@ def write_run(run):
 # Runs
 # ----------------------------------------------------------------------------
 
-def run_workload():
-    run = Run("workload", 101, track_beams=False, auto_wait=False)
-    ids = {(c, s): 8 * c + 3 * s + 40 * c + 1 for c in range(3) for s in range(LANE_CELLS)}
+def run_workload(name="workload", seed=101, period_ns=CORE_PERIOD_NS, lane_cells=LANE_CELLS,
+                 paced=(), closing=CP_SPACING, locked_spans=False):
+    run = Run(name, seed, track_beams=False, auto_wait=False, period_ns=period_ns,
+              lane_cells=lane_cells)
+    ids = {(c, s): 8 * c + 3 * s + 40 * c + 1 for c in range(3) for s in range(lane_cells)}
     waves = {}
     for carrier in range(3):
         for variant in range(2):
             cells = []
-            for slot in range(LANE_CELLS):
+            for slot in range(lane_cells):
                 delays = sorted(run.rng.uniform(-4, 20, 1 + (slot % 2)))
                 amplitude = BASE_AMPLITUDE * 10 ** (run.rng.uniform(-6, 0) / 20)
                 cells.append(run.cell(ids[(carrier, slot)], int(run.rng.integers(8)),
@@ -275,9 +277,10 @@ def run_workload():
     # paced burst, the full cell load of one lane
     for port in range(4):
         for carrier in range(3):
-            run.cp(waves[(carrier, port % 2)], carrier, port, 0)
+            pacing = 1 if 3 * port + carrier in paced else 0
+            run.cp(waves[(carrier, port % 2)], carrier, port, 0, pacing=pacing)
     run.next_burst()
-    run.cp(quiet, 3, 7)
+    run.cp(quiet, 3, 7, spacing=closing)
     run.wait()
 
     # From an idle lane, one carrier-port and then two back to back. The
@@ -287,17 +290,20 @@ def run_workload():
     # carrier-port must start after the first half is released (about 2.7
     # us, 3.1 us with a whole frame of wait) and be in the RE buffer before
     # the lane drains (about 5.2 us), so it starts 3.6 us after the pair.
-    for count, trigger in ((1, BEATS), (2, 1770 - BEATS)):
-        run.next_burst()
-        run.cp(quiet, 3, 7)
-        run.wait()
-        run.idle(5)
-        for index in range(count):
-            run.cp(waves[(index, 0)], index, 0, 1, spacing=0 if index == 0 else BEATS,
-                   mark=index == 0)
-        run.next_burst()
-        run.cp(quiet, 3, 7, spacing=trigger)
-        run.wait()
+    if locked_spans:
+        locked_lane_spans(run, waves, quiet)
+    else:
+        for count, trigger in ((1, BEATS), (2, 1770 - BEATS)):
+            run.next_burst()
+            run.cp(quiet, 3, 7)
+            run.wait()
+            run.idle(5)
+            for index in range(count):
+                run.cp(waves[(index, 0)], index, 0, 1, spacing=0 if index == 0 else BEATS,
+                       mark=index == 0)
+            run.next_burst()
+            run.cp(quiet, 3, 7, spacing=trigger)
+            run.wait()
 
     # saturating bursts: both RE buffer halves fill and carrier-ports drop
     for burst in range(2):
@@ -310,12 +316,45 @@ def run_workload():
     run.cp(quiet, 3, 7)
     run.wait()
 
-    # Carrier 3 carries one job a carrier-port against five elsewhere. Its
-    # five carrier-ports before the last walk give 4 x 5, and the last one
-    # may be counted as received, computed or both.
-    run.figures = {0: (1, LANE_CELLS * 12), 2: (2, LANE_CELLS), 4: (3, 2 * LANE_CELLS)}
-    run.relations = {7: (LANE_CELLS, 4 * 5 - 1, 4 * 5 + LANE_CELLS)}
+    # Carrier 3 carries one job a carrier-port against lane_cells elsewhere.
+    # Its five carrier-ports before the last walk give 5 x (lane_cells - 1),
+    # and the last one may be counted as received, computed or both.
+    quiet_share = 5 * (lane_cells - 1)
+    run.figures = {0: (1, lane_cells * 12), 2: (2, lane_cells), 4: (3, 2 * lane_cells)}
+    run.relations = {7: (lane_cells, quiet_share - 1, quiet_share + lane_cells)}
     return run
+
+
+def locked_lane_spans(run, waves, quiet):
+    """The spans of the profile figure, started a whole number of lane frames apart.
+
+    A walk that ends while the lane is idle ends a fixed time after a
+    carrier-port, not at a fixed frame position, so spans started after two
+    such walks can start at different frame positions, and their difference
+    then holds part of a frame. Here the second span follows the first
+    without a wait, its first beat just under a whole number of frames
+    later. Each span's walk comes after the slot search of the walk before.
+    """
+    lead = BEATS + int(5 * 1000 / RX_PERIOD_NS)
+    core_per_rx = BENCH_RX_PERIOD_NS / run.period_ns
+    least = int(22 * 1000 / RX_PERIOD_NS)
+    apart = min(range(least, least + 1000), key=lambda n: -(n * core_per_rx) % FRAME_CYCLES)
+
+    run.next_burst()
+    run.cp(quiet, 3, 7)
+    run.wait()
+    run.idle(5)
+    run.cp(waves[(0, 0)], 0, 0, 1, spacing=0, mark=True)
+    run.next_burst()
+    run.cp(quiet, 3, 7, spacing=BEATS)
+    run.next_burst()
+    run.cp(quiet, 3, 7, spacing=apart - BEATS - lead)
+    for index in range(2):
+        run.cp(waves[(index, 0)], index, 0, 1, spacing=lead if index == 0 else BEATS,
+               mark=index == 0)
+    run.next_burst()
+    run.cp(quiet, 3, 7, spacing=1770 - BEATS)
+    run.wait()
 
 
 def reset_case(run, kind, beat, leftover, cells, waves, quiet):
@@ -791,6 +830,9 @@ def run_even_pacing():
 # Runs of release 1.3
 # ----------------------------------------------------------------------------
 
+# The bench runs clk_rx at 2,034 ps, its half period rounded to the 1 ps
+# resolution, so the frame positions of its starts follow that period
+BENCH_RX_PERIOD_NS = 2.034
 FRAME_CYCLES = 512
 PHASES = 8
 CLOSING_SPACING = 1100
@@ -817,7 +859,7 @@ def loaded_carriers(run, lane_cells):
 
 def phase_step(run):
     """Idle step in clk_rx cycles that moves a start by an eighth of the lane's frame."""
-    core_per_rx = RX_PERIOD_NS / run.period_ns
+    core_per_rx = BENCH_RX_PERIOD_NS / run.period_ns
     return math.ceil(FRAME_CYCLES / PHASES / core_per_rx)
 
 
@@ -902,6 +944,9 @@ RUNS = {
     "mixed_pacing_six": lambda: run_mixed_pacing("mixed_pacing_six", 114, FAST_PERIOD_NS, FAST_CELLS),
     "burst_gap": lambda: run_burst_gap("burst_gap", 116, CORE_PERIOD_NS, LANE_CELLS),
     "burst_gap_six": lambda: run_burst_gap("burst_gap_six", 117, FAST_PERIOD_NS, FAST_CELLS),
+    "workload_six": lambda: run_workload(
+        "workload_six", 115, FAST_PERIOD_NS, FAST_CELLS, paced=(0, 4, 8),
+        closing=math.ceil(BURST_CHANGE_NS[FAST_PERIOD_NS] / RX_PERIOD_NS), locked_spans=True),
 }
 
 
