@@ -1042,8 +1042,8 @@ workload run. A walk that ends while the lane is idle ends a fixed time
 after a carrier-port rather than at a fixed frame position, so two spans
 that each start after such a walk can start at different frame positions,
 and their difference then holds part of a frame. In trials with a wait
-before each span the figure read 511 or 529 cycles, depending on the idle
-time before the first span. The second span therefore follows the first
+before each span the figure read 511 or 529 cycles, depending on when the
+paced burst closed. The second span therefore follows the first
 without a wait, its first beat 10,983 clk_rx cycles of the bench (2.034 ns
 each, Table 1.1) later, which is 0.27 clk_core cycles less than 72 frames.
 
@@ -1052,3 +1052,45 @@ carrier-port after the first and after the ninth is dropped, as in section
 9.1, so burst_drops reads 12, and profile_cycles reads 512. The run is the
 cover of the rate statement of the 1.65 GHz grade (finding SG-6), which
 holds only when the run passes.
+
+9.4 Design file of the 1.65 GHz grade
+-------------------------------------
+
+designs/ssbm_fast.json is the design file of the 1.65 GHz grade. It equals
+design.json except for clk_core, whose period_ns and target_ns are 0.606,
+and for the run workload_six in place of workload. The other eleven runs
+are those of design.json, because none of them depends on the ratio of the
+two clocks. Each of the twelve runs of design.json passed at
++period_ns=0.606 on the RTL of release 1.2.1 in Verilator, and the model,
+given a period of 606 ps, writes the same stimulus and expected report for
+every one of them, line for line below the header. The slot search timing
+of the config run, the only rule of the model in clk_core cycles that
+clk_rx times feed, keeps its decisions at 606 ps. So no run needs a twin.
+
+Table 9.3 gives the runs of the grade's design file on the RTL of release
+1.2.1, from ``signoff run`` with --only lock,design,bench on a configuration
+that includes signoff/ssbm_fast.limits.toml and names designs/ssbm_fast.json
+(lock and design passed). The twelve runs took 29.5 s together.
+
+.. table:: Table 9.3 Runs of designs/ssbm_fast.json at 606 ps, release 1.2.1
+
+   ============  ===========================================  ==========
+   Run           Result                                       Wall time
+   ============  ===========================================  ==========
+   workload_six  BENCH FAIL, two carrier-ports dropped        2.4 s
+                 (section 9.3)
+   reset_core    BENCH PASS                                   1.7 s
+   reset_rx      BENCH PASS                                   1.2 s
+   overflow      BENCH PASS                                   0.6 s
+   backpressure  BENCH PASS                                   1.9 s
+   config        BENCH PASS                                   2.9 s
+   profile_rmw   BENCH PASS                                   5.7 s
+   delay         BENCH PASS                                   2.6 s
+   levels        BENCH PASS                                   1.7 s
+   burst_end     BENCH PASS                                   0.9 s
+   slots         BENCH PASS                                   6.9 s
+   even_pacing   BENCH PASS                                   0.9 s
+   ============  ===========================================  ==========
+
+The race monitor (section 3) runs profile_rmw at 678 ps only. At 606 ps
+its races are not counted, and the bench accepts either order of each race.
