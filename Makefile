@@ -225,7 +225,7 @@ occ:
 # in turn (scripts/run_steps.sh). Every target runs even when an earlier one
 # fails, and the last line counts them.
 CI_STEPS ?= synth \
-            equiv,bench>mutants^bench,layout-ci>layout-gate>layout-check>equiv-layout>early,unit-backend>unit-ingress>occ>race-monitor>unit-lane>unit-lane-idle>unit-wrapper>macro-edges>mutant-tests>capture-pulses
+            equiv,bench>mutants^bench,layout-ci>layout-gate>layout-check>equiv-layout>early,unit-backend>unit-ingress>occ>race-monitor>cases-extra>unit-lane>unit-lane-idle>unit-wrapper>macro-edges>mutant-tests>capture-pulses
 
 # The clock change of release 1.2.1 runs in make layout and make signoff
 # only, so the checks here judge the routed database of release 1.2

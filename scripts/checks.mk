@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : scan shift, reset and threshold checks of the layout
+# checks.mk : own checks of the layout, and the extra bench cases
 # ============================================================================
 
 CHECKS_DIR      := $(BUILD)/checks
@@ -10,10 +10,11 @@ CHECKS_LAYOUT   := $(or $(LAYOUT_DIR),$(abspath $(BUILD)/layout))
 CHECKS_REPORTS  := $(CHECKS_LAYOUT)/reports/asap7/ssbm/base
 CHECKS_OPENROAD := $(or $(LAYOUT_OPENROAD),openroad)
 
-PROJECT_CHECKS  += scan-shift reset-x vt-share
+PROJECT_CHECKS  += scan-shift reset-x vt-share cases-extra
 CHECKS_SELFTESTS := scan-shift-selftest reset-x-selftest vt-share-selftest
 
-.PHONY: scan-shift scan-shift-selftest reset-x reset-x-selftest vt-share vt-share-selftest checks-selftest
+.PHONY: scan-shift scan-shift-selftest reset-x reset-x-selftest vt-share vt-share-selftest checks-selftest \
+        cases-extra
 
 checks-selftest: $(CHECKS_SELFTESTS)
 
@@ -68,3 +69,14 @@ vt-share:
 vt-share-selftest:
 	@mkdir -p $(CHECKS_DIR)
 	$(VT_SHARE) --selftest $(CHECKS_DIR)/vt_share_selftest | tee $(CHECKS_DIR)/vt_share_selftest.log
+
+# ----------------------------------------------------------------------------
+# Bench cases beyond the runs of the design files
+# ----------------------------------------------------------------------------
+
+CASES_DIR := $(BUILD)/cases_extra
+
+cases-extra:
+	@mkdir -p $(CASES_DIR)
+	python3 scripts/run_cases.py --build $(CASES_DIR) --threads $(CHECKS_THREADS) | tee $(CASES_DIR)/run.log
+	grep -Eq '^cases-extra: [1-9][0-9]* passed, 0 failed$$' $(CASES_DIR)/run.log

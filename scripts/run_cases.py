@@ -1,0 +1,160 @@
+#!/usr/bin/env python3
+# ============================================================================
+# run_cases.py : bench cases beyond the runs of the design files
+# ============================================================================
+
+import argparse
+import concurrent.futures
+import json
+import pathlib
+import subprocess
+import sys
+import time
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+
+# Case and clk_core period. A five-cell case runs at both grades, a six-cell
+# case at 606 ps only.
+CASES = [
+    ("mixed_pacing", 0.678),
+    ("mixed_pacing", 0.606),
+    ("mixed_pacing_six", 0.606),
+    ("burst_gap", 0.678),
+    ("burst_gap", 0.606),
+    ("burst_gap_six", 0.606),
+    ("workload", 0.606),
+]
+
+CASE_FILES = ("wave.hex", "stim.hex", "expect.hex")
+KIT_CELLS = "tb/cells/kit_cells.v"
+MONITOR = "scripts/half_margin.sv"
+
+
+def parse_args():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default="build/cases_extra")
+    parser.add_argument("--source", default=str(ROOT),
+                        help="tree whose design.json and RTL are simulated")
+    parser.add_argument("--case", action="append", metavar="NAME:PERIOD_NS",
+                        help="run these cases instead of the list")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--timeout", type=float, default=300.0,
+                        help="seconds for each run")
+    parser.add_argument("--margins", action="store_true",
+                        help="bind the RE buffer half monitor and print the least margin")
+    return parser.parse_args()
+
+
+def case_list(args):
+    if not args.case:
+        return CASES
+    cases = []
+    for item in args.case:
+        name, _, period = item.partition(":")
+        cases.append((name, float(period)))
+    return cases
+
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+
+def build(args, build_dir):
+    source = pathlib.Path(args.source).resolve()
+    design = json.loads((source / "design.json").read_text())
+    rtl = [str(source / name) for name in design["files"]]
+    bench = [str(ROOT / name) for name in [KIT_CELLS] + design["bench"]["files"]]
+    if args.margins:
+        bench.append(str(ROOT / MONITOR))
+
+    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
+               "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-j", str(args.threads),
+               "--x-initial", "unique", "--x-assign", "unique",
+               "--top-module", design["bench"]["top"], "-Mdir", str(build_dir / "obj"),
+               "-o", "sim"] + rtl + bench
+    log = build_dir / "build.log"
+    with open(log, "w") as handle:
+        status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT).returncode
+    simulator = build_dir / "obj" / "sim"
+    if status != 0 or not simulator.exists():
+        return None, f"build failed (exit {status}), see {log}"
+    return simulator, ""
+
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+def least_margin(lines):
+    margins = [int(line.split(":")[1].split()[0]) for line in lines
+               if line.startswith("HALF margin carrier-port")]
+    return min(margins) if margins else None
+
+
+def run_case(simulator, run_dir, name, period, args):
+    missing = [f for f in CASE_FILES if not (ROOT / "tests" / "cases" / name / f).is_file()]
+    if missing:
+        return False, f"case files missing: {', '.join(missing)}", 0.0
+
+    log = run_dir.parent / f"{name}_{period:.3f}.log"
+    start = time.monotonic()
+    try:
+        with open(log, "w") as handle:
+            status = subprocess.run([str(simulator), "+verilator+seed+1", f"+test={name}",
+                                     f"+period_ns={period}"], cwd=run_dir, stdout=handle,
+                                    stderr=subprocess.STDOUT, timeout=args.timeout).returncode
+    except subprocess.TimeoutExpired:
+        return False, f"no verdict after {args.timeout:.0f} s, see {log}", args.timeout
+    seconds = time.monotonic() - start
+
+    lines = log.read_text(errors="replace").splitlines()
+    verdicts = [line for line in lines if line.startswith("BENCH ")]
+    errors = [line for line in lines if "%Error" in line or "$error" in line]
+    fails = [line for line in verdicts if line.startswith("BENCH FAIL")]
+    margin = least_margin(lines) if args.margins else None
+    note = f", least half margin {margin} cycles" if margin is not None else ""
+
+    if status != 0:
+        return False, f"exit status {status}, see {log}", seconds
+    if fails:
+        return False, fails[0] + note, seconds
+    if errors:
+        return False, f"{errors[0]}, see {log}", seconds
+    if "BENCH PASS" not in verdicts:
+        return False, f"no BENCH PASS line, see {log}", seconds
+    return True, "BENCH PASS" + note, seconds
+
+
+def main():
+    args = parse_args()
+    build_dir = pathlib.Path(args.build).resolve()
+    run_dir = build_dir / "run"
+    (run_dir / "tests").mkdir(parents=True, exist_ok=True)
+    link = run_dir / "tests" / "cases"
+    if link.is_symlink() or link.exists():
+        link.unlink()
+    link.symlink_to(ROOT / "tests" / "cases")
+
+    cases = case_list(args)
+    simulator, reason = build(args, build_dir)
+    if simulator is None:
+        print(f"FAIL build: {reason}")
+        print(f"cases-extra: 0 passed, {len(cases)} failed")
+        return 1
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
+        jobs = [pool.submit(run_case, simulator, run_dir, name, period, args)
+                for name, period in cases]
+        results = [job.result() for job in jobs]
+
+    passed = 0
+    for (name, period), (ok, message, seconds) in zip(cases, results):
+        passed += ok
+        print(f"{'PASS' if ok else 'FAIL'}  {name:18s} {period * 1000:.0f} ps  {seconds:5.1f} s  {message}")
+    print(f"cases-extra: {passed} passed, {len(cases) - passed} failed")
+    return 0 if passed == len(cases) and cases else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
