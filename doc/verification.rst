@@ -456,6 +456,16 @@ Table 3.3 gives the findings of the design review that the runs cover.
                                                empty profiles flagged
    SR-5                      config, slots     old N_ID and old owners' results
                                                absent from the new owner
+   SG-1                      mixed_pacing,     an evenly paced carrier-port and
+                             mixed_pacing_six  three at the full rate, nine
+                                               frame phases, nothing dropped
+                                               (section 9.1)
+   SG-2                      burst_gap,        burst change at the least time
+                             burst_gap_six     of interface section 3.4, full
+                                               rate on both sides (section 9.2)
+   SG-6                      workload_six      six cells a carrier-port at
+                                               606 ps: burst_drops 0 and
+                                               profile_cycles 512 (section 9.3)
    ========================  ================  ================================
 
 The walk that closes a burst may wait for the next burst's first
@@ -1094,3 +1104,42 @@ that includes signoff/ssbm_fast.limits.toml and names designs/ssbm_fast.json
 
 The race monitor (section 3) runs profile_rmw at 678 ps only. At 606 ps
 its races are not counted, and the bench accepts either order of each race.
+
+9.5 Extra cases check
+---------------------
+
+``make cases-extra`` (scripts/run_cases.py) runs the cases that the design
+files leave out, each at the periods of Table 9.4. It builds the bench once
+in Verilator as tb/monitors/run.sh does, under build/cases_extra, and runs
+four cases at a time. The check passes only if every run exits with status
+0 and prints BENCH PASS with no BENCH FAIL or error line. A missing case
+file, a failed build, a crash or a run without a verdict after 300 s fails
+it. The option --margins binds the half monitor of section 9.1 and adds
+each run's least margin, and --source takes the design file and RTL of
+another tree. The check is one of the project's checks of ``make signoff``
+and runs in the continuous integration after the race monitor.
+
+.. table:: Table 9.4 Cases of make cases-extra
+
+   ================  ======  ===================================  =======  ================
+   Case              Period  Cover                                Finding  Release 1.2.1
+   ================  ======  ===================================  =======  ================
+   mixed_pacing      678 ps  mixed pacing, five cells             SG-1     fails, listed
+                                                                           miss
+   mixed_pacing      606 ps  mixed pacing, five cells             SG-1     passes, 317
+                                                                           cycles
+   mixed_pacing_six  606 ps  mixed pacing, six cells              SG-1     fails, listed
+                                                                           miss
+   burst_gap         678 ps  burst change at 2.95 us, five cells  SG-2     passes
+   burst_gap         606 ps  burst change at 2.95 us, five cells  SG-2     passes
+   burst_gap_six     606 ps  burst change at 2.84 us, six cells   SG-2     passes
+   workload          606 ps  five-cell workload at the faster     none     passes
+                             clock
+   ================  ======  ===================================  =======  ================
+
+The check was seen to fail on three inputs. On the RTL of release 1.2.1 it
+ends with ``cases-extra: 5 passed, 2 failed``, the two being the listed
+misses of section 9.1. A case name without files fails with ``case files
+missing``, and a time-out of 1 s fails with ``no verdict after 1 s``. The
+whole check took 39 s on the RTL of release 1.2.1, 22 s of it for the
+build. A crash of the simulator was not tried.
