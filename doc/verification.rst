@@ -105,9 +105,11 @@ run past its watchdog (twice the stimulus time plus 200 us), fails the run.
 
 The model (model/ssbm_model.py, with the sequences in model/nr.py) computes
 the report of sections 5 and 6 of the interface specification for the
-stimulus of a run. model/gen_cases.py describes the twelve runs and writes
-their files. ``python3 model/gen_cases.py`` regenerates every file byte for
-byte from fixed seeds, after running model/selftest.py.
+stimulus of a run. model/gen_cases.py describes the twelve runs and the
+cases of section 9 and writes their files. ``python3 model/gen_cases.py``
+regenerates every file byte for byte from fixed seeds, after running
+model/selftest.py. The model takes the clk_core period of the case, which
+enters only where clk_rx times are compared with clk_core cycles.
 
 2.1 Signals
 -----------
@@ -411,7 +413,8 @@ its early path, and it refuses the run when the model's guard is taken out
 The block is built with one lane, which measures five cells a carrier-port at
 one carrier-port per 1.9 us (interface specification, section 9). No run
 enables more than five cells on a carrier, and the generator refuses a
-configuration with more. The workload also takes +lanes=N, the lane count of
+configuration with more, except in the cases of the 1.65 GHz grade
+(section 9), where the limit is six. The workload also takes +lanes=N, the lane count of
 the design under test, which is 1 by default.
 
 3.1 Review findings
