@@ -3,6 +3,8 @@
 # ============================================================================
 
 # simulate_four_state TOP LOG [NAME=VALUE ...] -- FILES ...
+# SIMULATOR_THREADS caps the threads of one simulation and its build (4 by
+# default)
 simulate_four_state() {
   local top=$1
   local log=$2
@@ -13,5 +15,7 @@ simulate_four_state() {
     shift
   done
   shift
-  poppy sim --timescale 1ps/1fs --top "$top" --seed 1 "${parameters[@]}" "$@" > "$log" 2>&1
+  poppy sim --timescale 1ps/1fs --top "$top" --seed 1 --threads "${SIMULATOR_THREADS:-4}" \
+    --build-threads "${SIMULATOR_THREADS:-4}" \
+    "${parameters[@]}" "$@" > "$log" 2>&1
 }
