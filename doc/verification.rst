@@ -1114,13 +1114,16 @@ its races are not counted, and the bench accepts either order of each race.
 ``make cases-extra`` (scripts/run_cases.py) runs the cases that the design
 files leave out, each at the periods of Table 9.4. It builds the bench once
 in Verilator as tb/monitors/run.sh does, under build/cases_extra, and runs
-four cases at a time. The check passes only if every run exits with status
-0 and prints BENCH PASS with no BENCH FAIL or error line. A missing case
-file, a failed build, a crash or a run without a verdict after 300 s fails
-it. The option --margins binds the half monitor of section 9.1 and adds
-each run's least margin, and --source takes the design file and RTL of
-another tree. The check is one of the project's checks of ``make signoff``
-and runs in the continuous integration after the race monitor.
+each case both there and in the four-state simulator through the simulator
+hook, four runs at a time with one thread each. The check passes only if
+every run exits with status 0 and prints BENCH PASS with no BENCH FAIL or
+error line. A missing case file, a failed build, a missing log, a crash or
+a run without a verdict after 300 s fails it, and a run past its time-out
+is ended with its whole process group. The option --margins binds the half
+monitor of section 9.1 and adds each run's least margin, and --source takes
+the design file and RTL of another tree. The check is one of the project's
+checks of ``make signoff`` and runs in the continuous integration after the
+race monitor.
 
 .. table:: Table 9.4 Cases of make cases-extra
 
@@ -1140,9 +1143,15 @@ and runs in the continuous integration after the race monitor.
                              clock
    ================  ======  ===================================  =======  ================
 
-The check was seen to fail on three inputs. On the RTL of release 1.2.1 it
-ends with ``cases-extra: 5 passed, 2 failed``, the two being the listed
-misses of section 9.1. A case name without files fails with ``case files
-missing``, and a time-out of 1 s fails with ``no verdict after 1 s``. The
-whole check took 39 s on the RTL of release 1.2.1, 22 s of it for the
-build. A crash of the simulator was not tried.
+The check was seen to fail on each of the following inputs.
+
+- The RTL of release 1.2.1: ``cases-extra: 10 passed, 4 failed``, the two
+  listed misses of section 9.1 in both simulators, with the same first
+  error in each.
+- A case name without files: ``case files missing``.
+- A time-out of 0.5 s: ``no verdict after 0.5 s`` for both runs.
+- A hook path that does not exist: ``no log``, exit status 1.
+- A hook that ends in a segmentation fault: ``exit status -11``.
+
+The whole check took 41 s on the RTL of release 1.2.1 with the build, 22 s
+of it for the build.

@@ -6,7 +6,9 @@
 import argparse
 import concurrent.futures
 import json
+import os
 import pathlib
+import signal
 import subprocess
 import sys
 import time
@@ -28,6 +30,7 @@ CASES = [
 CASE_FILES = ("wave.hex", "stim.hex", "expect.hex")
 KIT_CELLS = "tb/cells/kit_cells.v"
 MONITOR = "scripts/half_margin.sv"
+HOOK = os.environ.get("SIMULATOR_HOOK", str(ROOT / "tools" / "simulator.sh"))
 
 
 def parse_args():
@@ -59,20 +62,24 @@ def case_list(args):
 # Build
 # ----------------------------------------------------------------------------
 
-def build(args, build_dir):
+def sources(args):
     source = pathlib.Path(args.source).resolve()
     design = json.loads((source / "design.json").read_text())
     rtl = [str(source / name) for name in design["files"]]
     bench = [str(ROOT / name) for name in [KIT_CELLS] + design["bench"]["files"]]
     if args.margins:
         bench.append(str(ROOT / MONITOR))
+    return design["bench"]["top"], rtl + bench
 
+
+def build(args, build_dir):
+    top, files = sources(args)
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
                "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-j", str(args.threads),
                "--x-initial", "unique", "--x-assign", "unique",
-               "--top-module", design["bench"]["top"], "-Mdir", str(build_dir / "obj"),
-               "-o", "sim"] + rtl + bench
+               "--top-module", top, "-Mdir", str(build_dir / "obj"),
+               "-o", "sim"] + files
     log = build_dir / "build.log"
     with open(log, "w") as handle:
         status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT).returncode
@@ -86,31 +93,53 @@ def build(args, build_dir):
 # Runs
 # ----------------------------------------------------------------------------
 
+def run_limited(command, run_dir, output, env, timeout):
+    """Exit status of the command, or None after the time-out with its whole group ended."""
+    process = subprocess.Popen(command, cwd=run_dir, stdout=output, stderr=subprocess.STDOUT,
+                               env=env, start_new_session=True)
+    try:
+        return process.wait(timeout=timeout)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        process.wait()
+        return None
+
+
 def least_margin(lines):
     margins = [int(line.split(":")[1].split()[0]) for line in lines
                if line.startswith("HALF margin carrier-port")]
     return min(margins) if margins else None
 
 
-def run_case(simulator, run_dir, name, period, args):
+def run_case(simulator, run_dir, name, period, four_state, args):
     missing = [f for f in CASE_FILES if not (ROOT / "tests" / "cases" / name / f).is_file()]
     if missing:
         return False, f"case files missing: {', '.join(missing)}", 0.0
 
-    log = run_dir.parent / f"{name}_{period:.3f}.log"
+    # The four-state simulator writes its own log through the hook
+    plusargs = [f"+test={name}", f"+period_ns={period}"]
+    env = dict(os.environ, SIMULATOR_THREADS="1")
+    log = run_dir.parent / f"{name}_{period:.3f}{'_four_state' if four_state else ''}.log"
+    log.unlink(missing_ok=True)
     start = time.monotonic()
-    try:
+    if four_state:
+        top, files = sources(args)
+        command = ["bash", "-c", 'source "$0" && simulate_four_state "$@"', HOOK, top,
+                   str(log), "--"] + files + plusargs
+        status = run_limited(command, run_dir, subprocess.DEVNULL, env, args.timeout)
+    else:
+        command = [str(simulator), "+verilator+seed+1"] + plusargs
         with open(log, "w") as handle:
-            status = subprocess.run([str(simulator), "+verilator+seed+1", f"+test={name}",
-                                     f"+period_ns={period}"], cwd=run_dir, stdout=handle,
-                                    stderr=subprocess.STDOUT, timeout=args.timeout).returncode
-    except subprocess.TimeoutExpired:
-        return False, f"no verdict after {args.timeout:.0f} s, see {log}", args.timeout
+            status = run_limited(command, run_dir, handle, env, args.timeout)
     seconds = time.monotonic() - start
 
+    if status is None:
+        return False, f"no verdict after {args.timeout:g} s, see {log}", seconds
+    if not log.is_file():
+        return False, f"no log {log}, exit status {status}", seconds
     lines = log.read_text(errors="replace").splitlines()
     verdicts = [line for line in lines if line.startswith("BENCH ")]
-    errors = [line for line in lines if "%Error" in line or "$error" in line]
+    errors = [line for line in lines if "%Error" in line or line.startswith("ERROR:")]
     fails = [line for line in verdicts if line.startswith("BENCH FAIL")]
     margin = least_margin(lines) if args.margins else None
     note = f", least half margin {margin} cycles" if margin is not None else ""
@@ -140,20 +169,23 @@ def main():
     simulator, reason = build(args, build_dir)
     if simulator is None:
         print(f"FAIL build: {reason}")
-        print(f"cases-extra: 0 passed, {len(cases)} failed")
+        print(f"cases-extra: 0 passed, {2 * len(cases)} failed")
         return 1
 
+    runs = [(name, period, four_state) for name, period in cases for four_state in (False, True)]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
-        jobs = [pool.submit(run_case, simulator, run_dir, name, period, args)
-                for name, period in cases]
+        jobs = [pool.submit(run_case, simulator, run_dir, name, period, four_state, args)
+                for name, period, four_state in runs]
         results = [job.result() for job in jobs]
 
     passed = 0
-    for (name, period), (ok, message, seconds) in zip(cases, results):
+    for (name, period, four_state), (ok, message, seconds) in zip(runs, results):
         passed += ok
-        print(f"{'PASS' if ok else 'FAIL'}  {name:18s} {period * 1000:.0f} ps  {seconds:5.1f} s  {message}")
-    print(f"cases-extra: {passed} passed, {len(cases) - passed} failed")
-    return 0 if passed == len(cases) and cases else 1
+        kind = "four-state" if four_state else "two-state"
+        print(f"{'PASS' if ok else 'FAIL'}  {name:18s} {period * 1000:.0f} ps  {kind:10s}"
+              f"  {seconds:5.1f} s  {message}")
+    print(f"cases-extra: {passed} passed, {len(runs) - passed} failed")
+    return 0 if passed == len(runs) and runs else 1
 
 
 if __name__ == "__main__":
