@@ -230,7 +230,7 @@ occ:
 # in turn (scripts/run_steps.sh). Every target runs even when an earlier one
 # fails, and the last line counts them.
 CI_STEPS ?= synth \
-            equiv,bench>bench-fast>mutants^bench,layout-ci>layout-gate>layout-check>equiv-layout>early,unit-backend>unit-ingress>occ>race-monitor>unit-lane>unit-lane-idle>unit-wrapper>macro-edges>mutant-tests>capture-pulses
+            equiv,bench>bench-fast>mutants^bench,layout-ci>layout-gate>layout-check>equiv-layout>early,unit-backend>unit-ingress>occ>race-monitor>cases-extra>unit-lane>unit-lane-idle>unit-wrapper>macro-edges>mutant-tests>capture-pulses
 
 ci:
 	@scripts/run_steps.sh $(CI_DIR) $(foreach stage,$(CI_STEPS),'$(stage)')

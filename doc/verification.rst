@@ -105,9 +105,11 @@ run past its watchdog (twice the stimulus time plus 200 us), fails the run.
 
 The model (model/ssbm_model.py, with the sequences in model/nr.py) computes
 the report of sections 5 and 6 of the interface specification for the
-stimulus of a run. model/gen_cases.py describes the twelve runs and writes
-their files. ``python3 model/gen_cases.py`` regenerates every file byte for
-byte from fixed seeds, after running model/selftest.py.
+stimulus of a run. model/gen_cases.py describes the twelve runs and the
+cases of section 9 and writes their files. ``python3 model/gen_cases.py``
+regenerates every file byte for byte from fixed seeds, after running
+model/selftest.py. The model takes the clk_core period of the case, which
+enters only where clk_rx times are compared with clk_core cycles.
 
 2.1 Signals
 -----------
@@ -411,7 +413,8 @@ its early path, and it refuses the run when the model's guard is taken out
 The block is built with one lane, which measures five cells a carrier-port at
 one carrier-port per 1.9 us (interface specification, section 9). No run
 enables more than five cells on a carrier, and the generator refuses a
-configuration with more. The workload also takes +lanes=N, the lane count of
+configuration with more, except in the cases of the 1.65 GHz grade
+(section 9), where the limit is six. The workload also takes +lanes=N, the lane count of
 the design under test, which is 1 by default.
 
 3.1 Review findings
@@ -456,6 +459,16 @@ Table 3.3 gives the findings of the design review that the runs cover.
                                                empty profiles flagged
    SR-5                      config, slots     old N_ID and old owners' results
                                                absent from the new owner
+   SG-1                      mixed_pacing,     an evenly paced carrier-port and
+                             mixed_pacing_six  three at the full rate, nine
+                                               frame phases, nothing dropped
+                                               (section 10.1)
+   SG-2                      burst_gap,        burst change at the least time
+                             burst_gap_six     of interface section 3.4, full
+                                               rate on both sides (section 10.2)
+   SG-6                      workload_six      six cells a carrier-port at
+                                               606 ps: burst_drops 0 and
+                                               profile_cycles 512 (section 10.3)
    ========================  ================  ================================
 
 The walk that closes a burst may wait for the next burst's first
@@ -992,8 +1005,8 @@ cells on each loaded carrier, the load of one lane at the 1.65 GHz grade.
 The others are generated for 678 ps and five cells. Each file names the
 command that writes it in its first line.
 
-9.1 Mixed pacing
-----------------
+10.1 Mixed pacing
+-----------------
 
 The interface lets each carrier-port arrive at its own pacing. An evenly
 paced carrier-port k (one beat every 4.95 ns, 384 beats over 1.9 us) is
@@ -1047,3 +1060,159 @@ cases end in BENCH FAIL (first error ``walk 0: carrier-ports dropped 1,
 expected 0 to 0`` at 678 ps and the same in walk 3 at 606 ps). These two
 failures are misses of the released RTL and are kept as they are. The
 five-cell case at 606 ps passes with 317 cycles to spare.
+
+10.2 Burst changes
+------------------
+
+The cases burst_gap (678 ps, five cells) and burst_gap_six (606 ps, six
+cells) send nine episodes in the frame sweep of section 10.1. Each episode
+sends three carrier-ports of one burst and four of the next, all at the
+full rate and 1.9 us apart, except that the first of the new burst starts
+exactly the least time of interface section 3.4 after the last of the old
+one: 1,450 clk_rx cycles (2.950 us) at 678 ps and 1,396 (2.840 us) at
+606 ps. Nothing may be dropped. Both pass on the RTL of release 1.2.1.
+
+The same monitor gives the margins of Table 9.2, the least over the nine
+episodes for the third carrier-port of the new burst, which needs the half
+of the first. The drain and the least time were also tried in three
+variants of the case that are not kept: the new burst 1.9 us after the old
+one, the same episodes without a parity change, and the new burst's first
+carrier-port right behind the old one's last (0.78 us start to start).
+
+.. table:: Table 9.2 Burst changes on the RTL of release 1.2.1, clk_core cycles
+
+   ======================================  ==============  ==============
+   Episodes                                678 ps, five    606 ps, six
+                                           cells           cells
+   ======================================  ==============  ==============
+   no parity change, 1.9 us                1,545 to 1,990  1,575 to 2,020
+   parity change, 1.9 us                   203 to 664      105 to 550
+   parity change, least time (burst_gap)   1,557 to 2,002  1,590 to 2,036
+   parity change, 0.78 us                  dropped in 9    dropped in 9
+                                           of 9            of 9
+   ======================================  ==============  ==============
+
+The drain costs about 1,330 cycles at 678 ps and 1,470 at 606 ps here,
+within the 1,536 of the interface. At the full rate on both sides the
+released RTL keeps a margin even at 1.9 us, and the least time gives back
+the whole drain. The variant at 0.78 us, which also breaks the 1.9 us rate,
+is the input on which the case was seen to fail (first error ``walk 1:
+carrier-ports dropped 1, expected 0 to 0`` at 678 ps).
+
+10.3 Six-cell workload
+----------------------
+
+workload_six is the workload run of the 1.65 GHz grade and gives its
+figures (section 3.2) and its power. Three carriers have six enabled cells
+each. Its paced burst sends twelve carrier-ports at one per 1.9 us, of which
+the first, fifth and ninth are evenly paced and the others come at the full
+rate, so the burst holds the case of section 10.1 three times at different
+frame positions. The burst closes at the least time of interface section
+3.4. burst_drops counts against 72 jobs, and profile_cycles divides the
+difference of the spans by six rounds.
+
+The spans of profile_cycles are placed differently from those of the
+workload run. A walk that ends while the lane is idle ends a fixed time
+after a carrier-port rather than at a fixed frame position, so two spans
+that each start after such a walk can start at different frame positions,
+and their difference then holds part of a frame. In trials with a wait
+before each span the figure read 511 or 529 cycles, depending on when the
+paced burst closed. The second span therefore follows the first
+without a wait, its first beat 10,983 clk_rx cycles of the bench (2.034 ns
+each, Table 1.1) later, which is 0.27 clk_core cycles less than 72 frames.
+
+On the RTL of release 1.2.1 at 606 ps the run ends in BENCH FAIL. The third
+carrier-port after the first and after the ninth is dropped, as in section
+10.1, so burst_drops reads 12, and profile_cycles reads 512. The run is the
+cover of the rate statement of the 1.65 GHz grade (finding SG-6), which
+holds only when the run passes.
+
+10.4 Design file of the 1.65 GHz grade
+--------------------------------------
+
+designs/ssbm_fast.json is the design file of the 1.65 GHz grade. It equals
+design.json except for clk_core, whose period_ns and target_ns are 0.606,
+and for the run workload_six in place of workload. The other eleven runs
+are those of design.json, because none of them depends on the ratio of the
+two clocks. Each of the twelve runs of design.json passed at
++period_ns=0.606 on the RTL of release 1.2.1 in Verilator, and the model,
+given a period of 606 ps, writes the same stimulus and expected report for
+every one of them, line for line below the header. The slot search timing
+of the config run, the only rule of the model in clk_core cycles that
+clk_rx times feed, keeps its decisions at 606 ps. So no run needs a twin.
+
+Table 9.3 gives the runs of the grade's design file on the RTL of release
+1.2.1, from ``signoff run`` with --only lock,design,bench on a configuration
+that includes signoff/ssbm_fast.limits.toml and names designs/ssbm_fast.json
+(lock and design passed). The twelve runs took 29.5 s together.
+
+.. table:: Table 9.3 Runs of designs/ssbm_fast.json at 606 ps, release 1.2.1
+
+   ============  ===========================================  ==========
+   Run           Result                                       Wall time
+   ============  ===========================================  ==========
+   workload_six  BENCH FAIL, two carrier-ports dropped        2.4 s
+                 (section 10.3)
+   reset_core    BENCH PASS                                   1.7 s
+   reset_rx      BENCH PASS                                   1.2 s
+   overflow      BENCH PASS                                   0.6 s
+   backpressure  BENCH PASS                                   1.9 s
+   config        BENCH PASS                                   2.9 s
+   profile_rmw   BENCH PASS                                   5.7 s
+   delay         BENCH PASS                                   2.6 s
+   levels        BENCH PASS                                   1.7 s
+   burst_end     BENCH PASS                                   0.9 s
+   slots         BENCH PASS                                   6.9 s
+   even_pacing   BENCH PASS                                   0.9 s
+   ============  ===========================================  ==========
+
+The race monitor (section 3) runs profile_rmw at 678 ps only. At 606 ps
+its races are not counted, and the bench accepts either order of each race.
+
+10.5 Extra cases check
+----------------------
+
+``make cases-extra`` (scripts/run_cases.py) runs the cases that the design
+files leave out, each at the periods of Table 9.4. It builds the bench once
+in Verilator as tb/monitors/run.sh does, under build/cases_extra, and runs
+each case both there and in the four-state simulator through the simulator
+hook, four runs at a time with one thread each. The check passes only if
+every run exits with status 0 and prints BENCH PASS with no BENCH FAIL or
+error line. A missing case file, a failed build, a missing log, a crash or
+a run without a verdict after 300 s fails it, and a run past its time-out
+is ended with its whole process group. The option --margins binds the half
+monitor of section 10.1 and adds each run's least margin, and --source takes
+the design file and RTL of another tree. The check is one of the project's
+checks of ``make signoff`` and runs in the continuous integration after the
+race monitor.
+
+.. table:: Table 9.4 Cases of make cases-extra
+
+   ================  ======  ===================================  =======  ================
+   Case              Period  Cover                                Finding  Release 1.2.1
+   ================  ======  ===================================  =======  ================
+   mixed_pacing      678 ps  mixed pacing, five cells             SG-1     fails, listed
+                                                                           miss
+   mixed_pacing      606 ps  mixed pacing, five cells             SG-1     passes, 317
+                                                                           cycles
+   mixed_pacing_six  606 ps  mixed pacing, six cells              SG-1     fails, listed
+                                                                           miss
+   burst_gap         678 ps  burst change at 2.95 us, five cells  SG-2     passes
+   burst_gap         606 ps  burst change at 2.95 us, five cells  SG-2     passes
+   burst_gap_six     606 ps  burst change at 2.84 us, six cells   SG-2     passes
+   workload          606 ps  five-cell workload at the faster     none     passes
+                             clock
+   ================  ======  ===================================  =======  ================
+
+The check was seen to fail on each of the following inputs.
+
+- The RTL of release 1.2.1: ``cases-extra: 10 passed, 4 failed``, the two
+  listed misses of section 10.1 in both simulators, with the same first
+  error in each.
+- A case name without files: ``case files missing``.
+- A time-out of 0.5 s: ``no verdict after 0.5 s`` for both runs.
+- A hook path that does not exist: ``no log``, exit status 1.
+- A hook that ends in a segmentation fault: ``exit status -11``.
+
+The whole check took 41 s on the RTL of release 1.2.1 with the build, 22 s
+of it for the build.
