@@ -3,4 +3,5 @@
 # ============================================================================
 
 set ssbm_core_period 678
-source [file join [file dirname [info script]] ssbm_func.tcl]
+set sdc_dir [file dirname [info script]]
+source [file join $sdc_dir ssbm_func.tcl]
