@@ -32,8 +32,12 @@ export SSBM_EARLY_MAX_PS = 30
 # Its tries are timed at both corners, with these buffer sizes, against a
 # target for each corner that puts the routed pin inside the registers'
 # span at both, and the worse corner counts.
-export SSBM_GATE_TARGET_SLOW_PS = -16
-export SSBM_GATE_TARGET_FAST_PS = 2
+# With ICGx2 gates at 606 ps the routed pins ran 338 to 360 ps at SS against
+# registers that ended at 354 ps, and 9 to 21 ps inside the start at FF
+# (run layout_r38). Targets 8 ps further ahead gave 319 to 348 ps at SS and
+# 4 ps early to 9 ps inside at FF (run layout_r39), so they stand between.
+export SSBM_GATE_TARGET_SLOW_PS = -10
+export SSBM_GATE_TARGET_FAST_PS = 7
 export SSBM_GATE_BUFFERS = BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export SSBM_GATE_REACH_FACTOR = 4
 

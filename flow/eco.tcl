@@ -3,6 +3,7 @@
 # ============================================================================
 
 set hold_margin [expr { [info exists ::env(SSBM_ECO_HOLD_PS)] ? $::env(SSBM_ECO_HOLD_PS) : 5 }]
+set port_hold_margin [expr { [info exists ::env(SSBM_ECO_PORT_HOLD_PS)] ? $::env(SSBM_ECO_PORT_HOLD_PS) : 12 }]
 set vt_margin   [expr { [info exists ::env(SSBM_ECO_VT_MARGIN_PS)] ? $::env(SSBM_ECO_VT_MARGIN_PS) : 40 }]
 set report_file $::env(SSBM_ECO_REPORT)
 set report_root [file rootname $report_file]
@@ -69,15 +70,22 @@ proc is_slvt { inst } {
   return [expr { ![$master isFiller] && [string match *_ASAP7_75t_SL [$master getName]] }]
 }
 
-# Ends under the hold margin at the fast corner, as pin and slack
-proc hold_misses { margin } {
+# Ends under the hold margin at the fast corner, as pin and slack. Ends fed
+# from an input port keep a wider margin: sign-off's shift mode read the
+# ingress flops 0.6 ps short where this stage had read them above 5 ps (run
+# layout_r38), since it times the tester's inputs from the mean of all
+# clk_shift registers, and the ingress flops sit late on the rx tree.
+proc hold_misses { margin port_margin } {
   set misses [dict create]
-  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $margin \
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max [expr { max($margin, $port_margin) }] \
                   -group_path_count 1000000 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    set name [get_full_name $pin]
-    if { ![dict exists $misses $name] } {
-      dict set misses $name [list $pin [get_property $path slack]]
+    set pin   [get_property $path endpoint]
+    set name  [get_full_name $pin]
+    set slack [get_property $path slack]
+    set start [get_full_name [get_property $path startpoint]]
+    set limit [expr { [string first / $start] < 0 ? $port_margin : $margin }]
+    if { $slack < $limit && ![dict exists $misses $name] } {
+      dict set misses $name [list $pin $slack]
     }
   }
   return [dict values $misses]
@@ -98,13 +106,13 @@ proc slow_leakage { file } {
 }
 
 proc figures { label } {
-  global block hold_margin report_root
+  global block hold_margin port_hold_margin report_root
   set slvt 0
   foreach inst [$block getInsts] {
     incr slvt [is_slvt $inst]
   }
   return [dict create \
-    endpoints [llength [hold_misses $hold_margin]] \
+    endpoints [llength [hold_misses $hold_margin $port_hold_margin]] \
     setup_ss  [worst_slack -max -corner slow] \
     setup_ff  [worst_slack -max -corner fast] \
     hold_ss   [worst_slack -min -corner slow] \
@@ -161,6 +169,8 @@ foreach net [$block getNets] {
 # late one, so an early reading put pins inside the span that the check
 # found outside it (release 1.2.1).
 source $::env(FLOW_DIR)/common.tcl
+# The clock check reads the same pins without derates and port drivers, and
+# a pin 2 ps inside here read 1 ps late there (run layout_r40)
 set span_margin 3
 set sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
            BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
@@ -217,6 +227,7 @@ foreach buffer [$block getInsts] {
   }
   set original [[$buffer getMaster] getName]
   lassign [macro_arrivals $gate] slow fast
+  puts [format "ECO: %s %s, pins at %.1f ps at SS and %.1f ps at FF" [$buffer getName] $original $slow $fast]
   set step 0
   if { $fast < $fast_first && $slow < $slow_last } {
     set step -1
@@ -229,7 +240,9 @@ foreach buffer [$block getInsts] {
     set current [$buffer getMaster]
     $buffer swapMaster $master
     lassign [macro_arrivals $gate] new_slow new_fast
-    if { $new_slow > $slow_last + $span_margin || $new_fast < $fast_first - $span_margin } {
+    # A step that takes the other corner's pin within the margin of its end
+    # of the span is taken back
+    if { ($step < 0 && $new_slow > $slow_last) || ($step > 0 && $new_fast < $fast_first) } {
       $buffer swapMaster $current
       break
     }
@@ -261,7 +274,7 @@ set held_back   [dict create]
 global_route -start_incremental
 while { $rounds < 8 } {
   set inserted 0
-  foreach miss [hold_misses $hold_margin] {
+  foreach miss [hold_misses $hold_margin $port_hold_margin] {
     lassign $miss pin slack
     set name  [get_full_name $pin]
     set setup [get_property $pin slack_max]
@@ -500,10 +513,10 @@ step_done write
 
 set report [open $report_file w]
 puts $report "ECO on $::env(ODB_FILE)"
-puts $report "Hold margin $hold_margin ps at FF, Vt margin $vt_margin ps at SS, parasitics extracted with [file tail $rules]\n"
+puts $report "Hold margin $hold_margin ps at FF ($port_hold_margin ps from ports), Vt margin $vt_margin ps at SS, parasitics extracted with [file tail $rules]\n"
 puts $report [format "%-30s %12s %12s %12s" "" before "after hold" "after Vt"]
 foreach {key label format} [list \
-  endpoints "hold endpoints < $hold_margin ps, FF" %12d \
+  endpoints "hold ends under margin, FF" %12d \
   setup_ss  "setup WNS SS (ps)"                   %12.2f \
   setup_ff  "setup WNS FF (ps)"                   %12.2f \
   hold_ss   "hold WNS SS (ps)"                    %12.2f \

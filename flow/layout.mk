@@ -135,12 +135,13 @@ layout-route: layout-cts
 # spare back to LVT. It reads the router's filled database, so it can run
 # again, and writes the one that the finishing stage takes.
 SSBM_ECO_HOLD_PS      ?= 5
+SSBM_ECO_PORT_HOLD_PS ?= 12
 SSBM_ECO_VT_MARGIN_PS ?= 40
 
 layout-eco: layout-route
 	$(call layout_stage,eco,$(LAYOUT_ECO_INPUTS), \
 	  ODB_FILE=$(LAYOUT_RESULTS)/5_3_fillcell.odb ECO_ODB_FILE=$(LAYOUT_RESULTS)/5_route.odb \
-	  SSBM_ECO_REPORT=$(LAYOUT_REPORTS)/eco.rpt SSBM_ECO_HOLD_PS=$(SSBM_ECO_HOLD_PS) \
+	  SSBM_ECO_REPORT=$(LAYOUT_REPORTS)/eco.rpt SSBM_ECO_HOLD_PS=$(SSBM_ECO_HOLD_PS) SSBM_ECO_PORT_HOLD_PS=$(SSBM_ECO_PORT_HOLD_PS) \
 	  SSBM_ECO_VT_MARGIN_PS=$(SSBM_ECO_VT_MARGIN_PS) SSBM_FLOW_SDC=$(abspath $(LAYOUT_SDC)) \
 	  FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(LAYOUT_PLATFORM) \
 	  $(LAYOUT_RUN) flow/eco.tcl > $(LAYOUT_DIR)/logs/eco.log && \
