@@ -33,6 +33,10 @@ module lane
   // started at this position, 34 cycles ahead of frame position 0.
   localparam logic [8:0] START_POS = 9'd478;
 
+  // The frame waits here for a job in set-up. Stage 1 of the transform
+  // neither reads nor writes its macro at this position.
+  localparam logic [8:0] HOLD_POS = START_POS - 9'd1;
+
   // --------------------------------------------------------------------------
   // Reset, read data registers, frame counter
   // --------------------------------------------------------------------------
@@ -41,6 +45,12 @@ module lane
   logic [2:0]       data_valid;
   logic [2:0][63:0] data;
   logic [8:0]       frame_pos;
+  logic [8:0]       lead_pos;
+  logic             advance_next;
+  logic             advance_2;
+  logic             advance_1;
+  logic             advance;
+  logic             frame_clk;
 
   always_ff @(posedge clk) begin
     rst <= ~rst_n;
@@ -58,13 +68,37 @@ module lane
     data <= rd_data;
   end
 
+  // The advance of each cycle is decided three cycles ahead, from lead_pos,
+  // the position that the frame will have then. The transform's free reads
+  // take their addresses from lead_pos, and the rest of the transform and
+  // the input side of phase C run on frame_clk. Reset leaves the frame three
+  // cycles before HOLD_POS, so an idle lane stops there at once.
   always_ff @(posedge clk) begin
     if (rst) begin
-      frame_pos <= '0;
+      frame_pos <= HOLD_POS - 9'd3;
+      lead_pos  <= HOLD_POS;
+      advance_2 <= 1'b1;
+      advance_1 <= 1'b1;
+      advance   <= 1'b1;
     end else begin
-      frame_pos <= frame_pos + 9'd1;
+      if (advance) begin
+        frame_pos <= frame_pos + 9'd1;
+      end
+      if (advance_next) begin
+        lead_pos <= lead_pos + 9'd1;
+      end
+      advance_2 <= advance_next;
+      advance_1 <= advance_2;
+      advance   <= advance_1;
     end
   end
+
+  clock_gate u_frame_gate (
+    .clk     (clk),
+    .enable  (advance),
+    .scan_en (scan_en),
+    .gclk    (frame_clk)
+  );
 
   // --------------------------------------------------------------------------
   // Read ports
@@ -216,8 +250,32 @@ module lane
   logic [1:0]   head_tag;
   logic [3:0]   info_en;
   logic [3:0]   info_clk;
+  logic [1:0]   streams;
+  logic         waiting;
+  logic         hold;
 
   assign b_start = b_ready && (frame_pos == START_POS) && (in_flight != 2'd3);
+
+  // The frame stops at HOLD_POS while a job is in phase A or in set-up, and
+  // while no started job has samples left in the transform or at the input
+  // of phase C. It never stops with three jobs in the lane, because their
+  // results may need the frame to move before one of them can leave.
+  assign waiting      = job_valid || !job_ready || (!b_idle && !b_ready);
+  assign hold         = (lead_pos == HOLD_POS) && !b_ready && (in_flight != 2'd3) &&
+                        (waiting || (streams == 2'd0));
+  assign advance_next = !hold;
+
+  // A job's stream has passed phase C's input once the frame has left
+  // HOLD_POS twice after its start
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      streams <= '0;
+    end else if (b_start) begin
+      streams <= 2'd2;
+    end else if (advance && (frame_pos == HOLD_POS) && (streams != 2'd0)) begin
+      streams <= streams - 2'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -243,7 +301,7 @@ module lane
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
-      info_en[e] <= (frame_pos == START_POS - 9'd1) && (start_tag == 2'(e));
+      info_en[e] <= (frame_pos == HOLD_POS) && advance && (start_tag == 2'(e));
     end
   end
 
@@ -287,8 +345,10 @@ module lane
 
   lane_ifft u_ifft (
     .clk       (clk),
+    .frame_clk (frame_clk),
     .rst       (rst),
     .frame_pos (frame_pos),
+    .lead_pos  (lead_pos),
     .in_i      (feed_i),
     .in_q      (feed_q),
     .out_pos   (h_pos),
@@ -298,6 +358,7 @@ module lane
 
   lane_phase_c u_phase_c (
     .clk             (clk),
+    .frame_clk       (frame_clk),
     .rst             (rst),
     .scan_en         (scan_en),
     .t               (h_pos),
@@ -319,10 +380,14 @@ module lane
 
   assign busy = !job_ready || !b_idle || (in_flight != 2'd0);
 
-  // Sample 0 of a job must meet frame position 0
+  // Sample 0 of a job must meet frame position 0, and the frame stops
+  // nowhere but at HOLD_POS
   always_ff @(posedge clk) begin
     if (!rst && feed_first) begin
       assert (frame_pos == 9'd0);
+    end
+    if (rst_n && !rst && !advance) begin
+      assert (frame_pos == HOLD_POS);
     end
   end
 

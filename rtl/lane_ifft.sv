@@ -3,8 +3,10 @@
 // ============================================================================
 module lane_ifft (
   input  logic               clk,
+  input  logic               frame_clk,
   input  logic               rst,
   input  logic [8:0]         frame_pos,
+  input  logic [8:0]         lead_pos,
   input  logic signed [11:0] in_i,
   input  logic signed [11:0] in_q,
   output logic [8:0]         out_pos,
@@ -43,7 +45,7 @@ module lane_ifft (
   logic [2:0]         pos_tw8;
   logic [8:0]         pos_stage9;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     pos_stage1  <= frame_pos + 9'd1;
     pos_stage2  <= frame_pos - AT_STAGE2 + 9'd1;
     pos_tw512   <= frame_pos - AT_TW512 + 9'd1;
@@ -86,71 +88,73 @@ module lane_ifft (
 
   // Pair 1, spans 256 and 128
   lane_sdf_stage #(.SHIFT(8), .WIN(12), .WOUT(13), .SCALE(1'b0), .TRIV(1'b0)) u_stage1 (
-    .clk (clk), .rst (rst), .pos (pos_stage1),
+    .clk (frame_clk), .mem_clk (clk), .rst (rst), .pos (pos_stage1), .read_pos ('0),
     .in_i (in_i), .in_q (in_q), .out_i (s1_i), .out_q (s1_q)
   );
 
   lane_sdf_stage #(.SHIFT(7), .WIN(13), .WOUT(14), .SCALE(1'b0), .TRIV(1'b1)) u_stage2 (
-    .clk (clk), .rst (rst), .pos (pos_stage2),
+    .clk (frame_clk), .mem_clk (clk), .rst (rst), .pos (pos_stage2),
+    .read_pos (lead_pos - AT_STAGE2),
     .in_i (s1_i), .in_q (s1_q), .out_i (s2_i), .out_q (s2_q)
   );
 
   lane_twiddle #(.SHIFT(7), .WIDTH(14)) u_tw512 (
-    .clk (clk), .pos (pos_tw512),
+    .clk (frame_clk), .pos (pos_tw512),
     .in_i (s2_i), .in_q (s2_q), .out_i (t1_i), .out_q (t1_q)
   );
 
   // Pair 2, spans 64 and 32
   lane_sdf_stage #(.SHIFT(6), .WIN(14), .WOUT(15), .SCALE(1'b0), .TRIV(1'b0)) u_stage3 (
-    .clk (clk), .rst (rst), .pos (pos_stage3),
+    .clk (frame_clk), .mem_clk (clk), .rst (rst), .pos (pos_stage3),
+    .read_pos (lead_pos - AT_STAGE3),
     .in_i (t1_i), .in_q (t1_q), .out_i (s3_i), .out_q (s3_q)
   );
 
   lane_sdf_stage #(.SHIFT(5), .WIN(15), .WOUT(16), .SCALE(1'b0), .TRIV(1'b1)) u_stage4 (
-    .clk (clk), .rst (rst), .pos (pos_stage4),
+    .clk (frame_clk), .mem_clk (clk), .rst (rst), .pos (pos_stage4), .read_pos ('0),
     .in_i (s3_i), .in_q (s3_q), .out_i (s4_i), .out_q (s4_q)
   );
 
   lane_twiddle #(.SHIFT(5), .WIDTH(16)) u_tw128 (
-    .clk (clk), .pos (pos_tw128),
+    .clk (frame_clk), .pos (pos_tw128),
     .in_i (s4_i), .in_q (s4_q), .out_i (t2_i), .out_q (t2_q)
   );
 
   // Pair 3, spans 16 and 8
   lane_sdf_stage #(.SHIFT(4), .WIN(16), .WOUT(16), .SCALE(1'b1), .TRIV(1'b0)) u_stage5 (
-    .clk (clk), .rst (rst), .pos (pos_stage5),
+    .clk (frame_clk), .mem_clk (clk), .rst (rst), .pos (pos_stage5), .read_pos ('0),
     .in_i (t2_i), .in_q (t2_q), .out_i (s5_i), .out_q (s5_q)
   );
 
   lane_sdf_stage #(.SHIFT(3), .WIN(16), .WOUT(16), .SCALE(1'b1), .TRIV(1'b1)) u_stage6 (
-    .clk (clk), .rst (rst), .pos (pos_stage6),
+    .clk (frame_clk), .mem_clk (clk), .rst (rst), .pos (pos_stage6), .read_pos ('0),
     .in_i (s5_i), .in_q (s5_q), .out_i (s6_i), .out_q (s6_q)
   );
 
   lane_twiddle #(.SHIFT(3), .WIDTH(16)) u_tw32 (
-    .clk (clk), .pos (pos_tw32),
+    .clk (frame_clk), .pos (pos_tw32),
     .in_i (s6_i), .in_q (s6_q), .out_i (t3_i), .out_q (t3_q)
   );
 
   // Pair 4, spans 4 and 2
   lane_sdf_stage #(.SHIFT(2), .WIN(16), .WOUT(16), .SCALE(1'b1), .TRIV(1'b0)) u_stage7 (
-    .clk (clk), .rst (rst), .pos (pos_stage7),
+    .clk (frame_clk), .mem_clk (clk), .rst (rst), .pos (pos_stage7), .read_pos ('0),
     .in_i (t3_i), .in_q (t3_q), .out_i (s7_i), .out_q (s7_q)
   );
 
   lane_sdf_stage #(.SHIFT(1), .WIN(16), .WOUT(16), .SCALE(1'b1), .TRIV(1'b1)) u_stage8 (
-    .clk (clk), .rst (rst), .pos (pos_stage8),
+    .clk (frame_clk), .mem_clk (clk), .rst (rst), .pos (pos_stage8), .read_pos ('0),
     .in_i (s7_i), .in_q (s7_q), .out_i (s8_i), .out_q (s8_q)
   );
 
   lane_twiddle8 #(.WIDTH(16)) u_tw8 (
-    .clk (clk), .pos (pos_tw8),
+    .clk (frame_clk), .pos (pos_tw8),
     .in_i (s8_i), .in_q (s8_q), .out_i (t4_i), .out_q (t4_q)
   );
 
   // Radix-2 stage, span 1
   lane_sdf_stage #(.SHIFT(0), .WIN(16), .WOUT(16), .SCALE(1'b1), .TRIV(1'b0)) u_stage9 (
-    .clk (clk), .rst (rst), .pos (pos_stage9),
+    .clk (frame_clk), .mem_clk (clk), .rst (rst), .pos (pos_stage9), .read_pos ('0),
     .in_i (t4_i), .in_q (t4_q), .out_i (out_i), .out_q (out_q)
   );
 

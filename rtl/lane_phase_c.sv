@@ -5,6 +5,7 @@ module lane_phase_c
   import ssbm_pkg::*;
 (
   input  logic               clk,
+  input  logic               frame_clk,
   input  logic               rst,
   input  logic               scan_en,
 
@@ -225,7 +226,7 @@ module lane_phase_c
   logic [15:0]        ll_q;
   logic [31:0]        power;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     h_i_0 <= h_i;
     h_q_0 <= h_q;
     t_0   <= t;
@@ -247,7 +248,7 @@ module lane_phase_c
   assign low_i  = {1'b0, h_i_0[7:0]};
   assign low_q  = {1'b0, h_q_0[7:0]};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     hh_i <= 16'(high_i * high_i);
     hh_q <= 16'(high_q * high_q);
     hl_i <= high_i * low_i;
@@ -257,7 +258,7 @@ module lane_phase_c
   end
 
   // power lines up with t_2
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     power <= ({16'(hh_i) + 16'(hh_q), 16'd0}) + (32'(hl_i) <<< 9) + (32'(hl_q) <<< 9) +
              32'(ll_i) + 32'(ll_q);
   end
@@ -285,12 +286,12 @@ module lane_phase_c
 
   assign span_t1 = ((t_1[1:0] == 2'd0) && (r_t1 <= 7'd71)) || ((t_1[1:0] == 2'd3) && (r_t1 >= 7'd72));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     gain_2 <= span_t1 ? {1'b0, correction(r_t1)} : 11'd1024;
   end
 
   lane_mul #(.AW(33), .BW(12)) u_correct (
-    .clk     (clk),
+    .clk     (frame_clk),
     .a       ($signed({1'b0, power})),
     .b       ($signed({1'b0, gain_2})),
     .product (corrected)
@@ -311,14 +312,14 @@ module lane_phase_c
   logic               prev_valid;
   logic [1:0]         prev_tag;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     first_2 <= (u_1 == 9'd0);
   end
 
   assign active_2 = first_2 ? job_valid : stream_valid;
   assign bank_2   = first_2 ? job_tag : stream_tag;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (rst) begin
       stream_valid <= 1'b0;
       prev_valid   <= 1'b0;
@@ -328,7 +329,7 @@ module lane_phase_c
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (first_2) begin
       stream_tag <= job_tag;
       prev_tag   <= stream_tag;
@@ -354,7 +355,7 @@ module lane_phase_c
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     window_pos <= (u_1[2:0] == 3'd0);
     tail_pos   <= ((u_1[1:0] == 2'b00) && (r_1 >= 7'd112)) ||
                   ((u_1[1:0] == 2'b10) && ((r_1 < 7'd8) || (r_1 >= 7'd80))) ||
@@ -400,7 +401,7 @@ module lane_phase_c
   assign span_lo_next = (first_2 ? 21'd0 : 21'(span_lo)) + (span_2 ? 21'(power_c[19:0]) : 21'd0);
   assign tail_lo_next = (first_2 ? 21'd0 : 21'(tail_lo)) + (tail_2 ? 21'(power_c[19:0]) : 21'd0);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     span_lo    <= span_lo_next[19:0];
     span_carry <= span_lo_next[20];
     span_top   <= span_2 ? power_c[31:20] : 12'd0;
@@ -433,7 +434,7 @@ module lane_phase_c
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     span_hi <= ((u_3 == 9'd0) ? 19'd0 : span_hi) + 19'(span_top) + 19'(span_carry);
     tail_hi <= ((u_3 == 9'd0) ? 19'd0 : tail_hi) + 19'(tail_top) + 19'(tail_carry);
   end
@@ -461,7 +462,7 @@ module lane_phase_c
   assign power_top = top_bit({7'd0, power_c});
   assign float_exp = (power_top > 6'd10) ? 5'(power_top - 6'd10) : 5'd0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     span_3      <= span_2;
     bank_3      <= bank_2;
     power_3     <= power_c;
@@ -470,7 +471,7 @@ module lane_phase_c
 
   assign float_3 = {float_exp_3, 11'(power_3 >> float_exp_3)};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (rst) begin
       store_wr_en <= 1'b0;
     end else begin
@@ -481,7 +482,7 @@ module lane_phase_c
   logic [2:0] stage_en;
   logic [2:0] stage_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     for (int j = 0; j < 3; j++) begin
       stage_en[j] <= span_2 && (u_2[3:2] == 2'(j));
     end
@@ -504,7 +505,7 @@ module lane_phase_c
     assign span_stage[16 * j +: 16] = slot;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     store_wr_addr   <= {bank_3, u_3[8:4]};
     store_wr_data_n <= ~{float_3, span_stage};
   end

@@ -10,8 +10,10 @@ module lane_sdf_stage #(
 ) (
   input  logic                   clk,
   /* verilator lint_off UNUSEDSIGNAL */
-  // Only the macro delay lines use the reset, for their enables
+  // Only the macro delay lines use these
+  input  logic                   mem_clk,
   input  logic                   rst,
+  input  logic [8:0]             read_pos,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [8:0]             pos,
   input  logic signed [WIN-1:0]  in_i,
@@ -122,7 +124,7 @@ module lane_sdf_stage #(
     assign wr_data = {16'(fb_q), 16'(fb_i), 16'(hold_q), 16'(hold_i)};
 
     ram_2p_128x64 u_delay (
-      .clk     (clk),
+      .clk     (mem_clk),
       .wr_en   (wr_en),
       .wr_addr (wr_addr),
       .wr_data (wr_data),
@@ -146,13 +148,20 @@ module lane_sdf_stage #(
     logic [63:0] rd_data;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge mem_clk) begin
       run <= ~rst;
     end
 
+    // The register file and its output register run on the free clock and
+    // read in every cycle, so the address is taken from the position that
+    // the stage will have two cycles on. A read before a held frame thus
+    // returns the word that the stage needs when the frame moves again.
     always_ff @(posedge clk) begin
       wr_addr <= pos[6:0];
-      rd_addr <= 7'(pos + 9'd3);
+    end
+
+    always_ff @(posedge mem_clk) begin
+      rd_addr <= read_pos[6:0];
     end
 
     assign wr_data = {32'd0, 16'(fb_q), 16'(fb_i)};
@@ -160,7 +169,7 @@ module lane_sdf_stage #(
     // Stages 2 and 3 have their enables high in every cycle after reset,
     // so their register file runs on the free clock
     ram_2p_128x64 #(.GATED(1'b0)) u_delay (
-      .clk     (clk),
+      .clk     (mem_clk),
       .wr_en   (run),
       .wr_addr (wr_addr),
       .wr_data (wr_data),
@@ -184,20 +193,24 @@ module lane_sdf_stage #(
     logic [63:0] rd_data;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge mem_clk) begin
       run <= ~rst;
     end
 
     always_ff @(posedge clk) begin
       wr_addr <= pos[5:0];
-      rd_addr <= 6'(pos + 9'd3);
+    end
+
+    // As above: the address is that of two cycles on
+    always_ff @(posedge mem_clk) begin
+      rd_addr <= read_pos[5:0];
     end
 
     assign wr_data = {32'd0, 16'(fb_q), 16'(fb_i)};
 
     // As above: the enables are high in every cycle after reset
     ram_2p_64x64 #(.GATED(1'b0)) u_delay (
-      .clk     (clk),
+      .clk     (mem_clk),
       .wr_en   (run),
       .wr_addr (wr_addr),
       .wr_data (wr_data),
