@@ -12,6 +12,7 @@ module lane
   output logic                 job_ready,
   input  job_t                 job,
   input  logic [9:0]           first_threshold,
+  input  logic                 job_expected,
 
   output logic [2:0]           rd_req,
   output logic [2:0][6:0]      rd_addr,
@@ -256,11 +257,12 @@ module lane
 
   assign b_start = b_ready && (frame_pos == START_POS) && (in_flight != 2'd3);
 
-  // The frame stops at HOLD_POS while a job is in phase A or in set-up, and
-  // while no started job has samples left in the transform or at the input
-  // of phase C. It never stops with three jobs in the lane, because their
-  // results may need the frame to move before one of them can leave.
-  assign waiting      = job_valid || !job_ready || (!b_idle && !b_ready);
+  // The frame stops at HOLD_POS while a job is in phase A or in set-up or
+  // is expected from a half being written, and while no started job has
+  // samples left in the transform or at the input of phase C. It never
+  // stops with three jobs in the lane, because their results may need the
+  // frame to move before one of them can leave.
+  assign waiting      = job_valid || !job_ready || (!b_idle && !b_ready) || job_expected;
   assign hold         = (lead_pos == HOLD_POS) && !b_ready && (in_flight != 2'd3) &&
                         (waiting || (streams == 2'd0));
   assign advance_next = !hold;

@@ -19,6 +19,7 @@ module lane_sched
   input  logic                   cp_ready_half,
   input  cp_hdr_t [1:0]          half_hdr,
   input  logic [1:0][2:0][4:0]   half_shift,
+  input  logic [1:0]             half_writing,
   output logic                   half_release,
   output logic                   release_half,
 
@@ -28,6 +29,7 @@ module lane_sched
   input  logic [LANES-1:0]       b_done,
   input  logic [LANES-1:0]       b_done_half,
   input  logic [LANES-1:0]       lane_busy,
+  output logic                   job_expected,
 
   output logic                   burst_done
 );
@@ -238,6 +240,33 @@ module lane_sched
       end else if (release_any & active[~release_pick]) begin
         older <= ~release_pick;
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Jobs on their way
+  // --------------------------------------------------------------------------
+
+  // A half of the running burst that is being written with enabled cells,
+  // or is queued with jobs left, brings jobs that start without a burst end.
+  // The lanes keep their frames for them. A half of a new burst is left out,
+  // because its first job waits for the lanes to drain. cp_ready bridges the
+  // cycle between the end of the writing and the half joining the queue.
+  logic [1:0] coming;
+  logic [1:0] filling;
+
+  for (genvar half = 0; half < 2; half++) begin : g_coming
+    assign filling[half] = (half_writing[half] | (cp_ready & (cp_ready_half == 1'(half)))) &
+                           (total[half] != 4'd0);
+    assign coming[half]  = (filling[half] | pending_issue[half]) &
+                           (~have_last | (half_hdr[half].parity == last_parity));
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      job_expected <= 1'b0;
+    end else begin
+      job_expected <= |coming;
     end
   end
 

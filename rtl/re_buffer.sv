@@ -31,6 +31,7 @@ module re_buffer
   output logic                        cp_ready_half,
   output cp_hdr_t [1:0]               half_hdr,
   output logic [1:0][2:0][4:0]        half_shift,
+  output logic [1:0]                  half_writing,
   input  logic                        half_release,
   input  logic                        release_half,
 
@@ -200,6 +201,10 @@ module re_buffer
   end
 
   assign cp_drop = drop_waiting & ~parser_drop;
+
+  for (genvar half = 0; half < 2; half++) begin : g_writing
+    assign half_writing[half] = (state[half] == WRITING);
+  end
 
   always_ff @(posedge clk) begin
     if (cp_start) begin

@@ -240,6 +240,7 @@ module ssbm
   logic                       cp_ready_half;
   cp_hdr_t [1:0]              half_hdr;
   logic [1:0][2:0][4:0]       half_shift;
+  logic [1:0]                 half_writing;
   logic                       half_release;
   logic                       release_half;
   logic                       cp_assign;
@@ -294,6 +295,7 @@ module ssbm
     .cp_ready_half (cp_ready_half),
     .half_hdr      (half_hdr),
     .half_shift    (half_shift),
+    .half_writing  (half_writing),
     .half_release  (half_release),
     .release_half  (release_half),
     .rd_req        (rd_req),
@@ -317,6 +319,7 @@ module ssbm
   logic [LANES-1:0]          b_done;
   logic [LANES-1:0]          b_done_half;
   logic [LANES-1:0]          lane_busy;
+  logic                      job_expected;
   logic                      burst_done;
   logic [LANES-1:0]          res_valid;
   logic [LANES-1:0]          res_ready;
@@ -335,6 +338,7 @@ module ssbm
     .cp_ready_half (cp_ready_half),
     .half_hdr      (half_hdr),
     .half_shift    (half_shift),
+    .half_writing  (half_writing),
     .half_release  (half_release),
     .release_half  (release_half),
     .job_valid     (job_valid),
@@ -343,6 +347,7 @@ module ssbm
     .b_done        (b_done),
     .b_done_half   (b_done_half),
     .lane_busy     (lane_busy),
+    .job_expected  (job_expected),
     .burst_done    (burst_done)
   );
 
@@ -355,6 +360,7 @@ module ssbm
       .job_ready   (job_ready[index]),
       .job         (job),
       .first_threshold (first_threshold),
+      .job_expected (job_expected),
       .rd_req      (rd_req[index]),
       .rd_addr     (rd_addr[index]),
       .rd_gnt      (rd_gnt[index]),
