@@ -24,9 +24,9 @@ The work is split into three phases that run on different jobs at once.
 - Phase C turns the transform output into power, measures noise and RSRP,
   searches the first path and sends the result (section 7).
 
-The transform runs without pause on a 512-cycle frame, so a lane finishes one
-job every 512 cycles when jobs are waiting and its output is taken
-(section 9). The top contains LANES lanes, and each lane contains four
+The transform runs on a frame of 512 positions, one a cycle, which waits at
+one position while a job is being set up. A lane therefore finishes one job
+every 512 cycles when jobs are waiting and its output is taken (section 9). The top contains LANES lanes, and each lane contains four
 register-file macros (section 10).
 
 2 Ports
@@ -47,6 +47,8 @@ Table 2.1 lists the ports. All are on clk_core. Outputs come from flops.
                                 low while the lane is in reset
    job              in   46     job_t (Table 3.1)
    first_threshold  in   10     first-path threshold, Q6.4 log2 units
+   job_expected     in   1      jobs of the running burst are on their way
+                                (section 9.1)
    rd_req           out  3      read request, one per RE buffer macro
    rd_addr          out  3x7    word address, half x 64 + word
    rd_gnt           in   3      request granted in this cycle
@@ -592,17 +594,22 @@ Table 8.1.
 9 Timeline
 ==========
 
-The lane runs on a free 512-cycle frame counter, frame_pos, which starts at
-0 in the first cycle after reset. Let frame f be the frame in which the
-samples of a job enter the transform. Table 9.1 gives the events of one job
-with the output taken at once.
+9.1 Frame
+---------
+
+The transform, phase C up to the span store write, and the sample feed of
+phase B keep step with a 512-position frame counter, frame_pos. The counter
+advances by one in every cycle except at the hold position 477, where it
+may wait any number of cycles. Let frame f be the frame in which the samples
+of a job enter the transform. Table 9.1 gives the events of one job with the
+output taken at once and no wait between its start and its last beat.
 
 .. table:: Table 9.1 Timeline of a job
 
    ========================================  =======  ===========  =====
    Event                                     Frame    frame_pos    Phase
    ========================================  =======  ===========  =====
-   job started (rule below)                  f - 1    478          B
+   job started (section 9.2)                 f - 1    478          B
    DMRS reads of word w, all symbols         f - 1    479 + 4w     B
    SSS reads of word w (14..45), macro 1     f - 1    488 + 4w     B
    sample k at the transform input           f        k            B
@@ -617,11 +624,72 @@ with the output taken at once.
    last beat                                 f + 2    286          C
    ========================================  =======  ===========  =====
 
-Positions past 511 fall in the next frame. A read request is made at the
-position given and is granted within four cycles under contention. Phase B
-takes the data of DMRS word w from its queue 11 cycles after the request and
-those of SSS word w 13 cycles after, and queues of two words absorb the
-spread of the grants.
+Positions past 511 fall in the next frame. Phase B and the back end of
+phase C (from the noise and RSRP steps on) run on cycles, so their rows hold
+as cycles after the start and after the end of the stream. A wait at
+position 477 of frame f or f + 1 moves the later rows of phase C by its
+length, and the latency from the start of a job to its last beat is
+1,344 cycles plus the cycles that the frame waits in between. A read request
+is made at the position given and is granted within four cycles under
+contention. Phase B takes the data of DMRS word w from its queue 11 cycles
+after the request and those of SSS word w 13 cycles after, and queues of two
+words absorb the spread of the grants.
+
+The registers that keep step with the frame take their clock from one clock
+gate (frame_clk), whose enable is the advance of the cycle. The advance is
+decided three cycles ahead, from lead_pos, the position that the frame will
+have then, and passes through three registers to the gate. Table 9.2 lists
+the registers of the frame.
+
+.. table:: Table 9.2 Frame registers
+
+   ==========  ====  =====  ========================================================
+   Register    Bits  Reset  Function
+   ==========  ====  =====  ========================================================
+   frame_pos   9     474    position, advances when advance is high
+   lead_pos    9     477    frame_pos three cycles on, advances with the decision
+   advance_2   1     1      decision for the cycle two on
+   advance_1   1     1      decision for the next cycle
+   advance     1     1      the frame advances in this cycle, enable of frame_clk
+   streams     2     0      frame passes left before the last started job's stream
+                            has reached phase C, set to 2 at a start
+   ==========  ====  =====  ========================================================
+
+The frame moves on from position 477 unless all of the following hold in
+the cycle of the decision (lead_pos = 477):
+
+- phase B is not READY,
+- fewer than three started jobs are in the lane (started and not yet sent),
+- a job is offered to the lane, phase A holds a job, phase B is loading or
+  setting one up, job_expected is high, or streams is 0.
+
+So the frame waits for a job on its way through phase A and set-up or still
+in the RE buffer, and it rests at position 477 when the lane has nothing in
+the transform. The scheduler raises job_expected while a half of the running
+burst is being written or queued with jobs left (scheduler datasheet,
+section 5.1). A wait for job_expected lasts until the carrier-port is READY
+and its job reaches the lane, or until the carrier-port is aborted, and
+meanwhile only delays the results of jobs already in the transform. The
+frame never waits on the output or on the rule of three jobs, because the
+results of those jobs may themselves need the frame to move. Phase A and the set-up
+need nothing from the frame, and every wait therefore ends. streams falls
+by one each time the frame leaves position 477. It reaches 0 when the frame
+leaves position 477 of frame f + 1, and the stream of the job has passed the
+span store write (frame f + 2, position 35) before the frame next comes to
+position 477. After reset the frame stops at position 477 three cycles after
+the reset is released.
+
+9.2 Job start
+-------------
+
+A job starts at frame_pos 478 when phase B is set up and fewer than three
+earlier jobs are still in the lane. When phase B becomes READY while the
+frame waits at position 477, the frame leaves it three cycles later and the
+job starts in the fourth cycle. A job that is set up while the frame is
+elsewhere starts the next time the frame reaches position 478. The rule
+holds the span bank and the job table entry of a job (section 10) until its
+last beat has been taken, whatever the stalls of the output, so a stalled
+output stalls the lane and no result is lost.
 
 Phase A takes a job whenever it is idle, so it works on job j + 1 while
 phase B holds job j. It reads the 144 DMRS REs, at most one a cycle, and
@@ -633,26 +701,114 @@ request that it has already loaded until it is granted. Phase B takes the
 result of phase A when it is idle and spends at most 118 cycles on its
 set-up (the longest is stepping the SSS generators to m1 = 111).
 
-A job starts at frame_pos 478 when phase B is set up and fewer than three
-earlier jobs are still in the lane (started and not yet sent). A job that
-misses this point waits a whole frame. The rule holds the span bank and the
-job table entry of a job (section 10) until its last beat has been taken,
-whatever the stalls of the output, so a stalled output stalls the lane and
-no result is lost.
-
-In steady state a job starts at frame_pos 478 of every frame, so the lane
-finishes one job every 512 cycles. Phase A then has about 620 cycles for a
-job, from taking it at frame_pos 241 of frame f to frame_pos 360 of frame
-f + 1, when phase B must begin its set-up, and it needs about 330 under
-contention. The back end of phase C is busy about 250 cycles of each 512.
-The latency from the start of a job to its last beat is 1,344 cycles with
-the output taken at once.
+In steady state a job starts at frame_pos 478 of every frame without a
+wait, so the lane finishes one job every 512 cycles. Phase A then has about
+620 cycles for a job, from taking it at frame_pos 241 of frame f to frame_pos
+360 of frame f + 1, when phase B must begin its set-up, and it needs about
+330 under contention. A later job makes the frame wait instead of losing a
+frame. The back end of phase C is busy about 250 cycles of each 512.
 
 busy is high while phase A holds a job, phase B is not idle, or a started
 job has not been sent. When no job starts, phase B feeds zeros, so the
 transform is flushed on zeros. Stream positions that belong to no job are
 ignored by phase C, and data left in the transform and the macros never
 reach a result.
+
+9.3 Start latency
+-----------------
+
+L is the time from a carrier-port's READY to the start of its first job. A
+carrier-port's half is written for at least 900 cycles before it is READY,
+and job_expected is high all that time. So a lane whose own earlier jobs
+have started finds the frame waiting at position 477, or about to wait
+there, and
+
+  L = issue + A + B + 4,
+
+where issue is the scheduler's delay from READY to the job's transfer, A
+the time in phase A, B the set-up and 4 the cycles from READY of phase B to
+the start. Two cases are longer. A job whose lane started its previous job
+less than 512 cycles before this one is set up starts 512 cycles after
+that start, because the transform takes one job a frame. The first job of
+a new burst waits for the lanes to drain (scheduler datasheet, section 5),
+and the frame does not wait for it. Without job_expected (a lane on its
+own) a job offered just after the frame has passed position 477 to drain
+earlier streams waits until the frame comes round, and L reaches 512 plus
+issue.
+
+Table 9.3 gives L as measured on release 1.3 and on release 1.2.1. The
+probe testbench holds one lane with job_expected low, and an RE buffer that
+grants every request or, for two lanes, every other request of each port.
+Its L counts from the job's offer. The idle rows sweep the offer over the
+frame in steps of two cycles after reset, and the next two rows offer the
+job at every fourth cycle from 0 to 1,600 cycles after the previous job's
+start, after one and after five earlier jobs (N_ID 333). The top-level rows
+count L from READY and take the start as 249 cycles before the first
+b_done. They are the mixed_pacing and mixed_pacing_six cases (nine frame
+phases each) and two sweeps generated with the same generator and
+waveforms, in which an evenly paced carrier-port k - 1 comes before the
+evenly paced k, k starts later than the full rate by 0 to 172 clk_rx cycles
+in steps of 4 (606 ps, six cells, 44 episodes) or by 160 to 418 in steps of
+6 (678 ps, five cells, 44 episodes), and k + 1 to k + 3 follow at the full
+rate. The sweeps put READY of k from 314 to 877 and from 465 to 1,221 cycles
+after the last start of k - 1. They are not kept as cases.
+
+.. table:: Table 9.3 Start latency L, clk_core cycles
+
+   ================================================  ============  =============
+   Condition                                         Release 1.3   Release 1.2.1
+   ================================================  ============  =============
+   probe, idle lane, N_ID 0, one lane                246           242 to 752
+   probe, idle lane, N_ID 333 (longest set-up)       341           338 to 848
+   probe, idle lane, N_ID 0, two lanes               387           384 to 892
+   probe, idle lane, N_ID 333, two lanes             482           480 to 988
+   probe, offer after a start or a pass, one lane    up to 511     up to 863
+   probe, offer after a start or a pass, two lanes   up to 596     up to 1,023
+   mixed_pacing, 678 ps, five cells                  248           263 to 711
+   mixed_pacing_six, 606 ps, six cells               248           275 to 720
+   sweep after k - 1, 678 ps, five cells             248           248 to 752
+   sweep after k - 1, 606 ps, six cells              248           252 to 752
+   ================================================  ============  =============
+
+9.4 Half release
+----------------
+
+A half of the RE buffer is released at the last job's b_done, 251 cycles
+after that job starts (b_done and the scheduler's release pulse), so the
+half of carrier-port k with n jobs is free at
+
+  READY(k) + L + (n - 1) x 512 + 251.
+
+Carrier-port k + 2, sent at the full rate 2P after k, takes its first RE at
+READY(k) + P + D, where P is the cycles of a carrier-port and D the first RE
+of k + 2 after its first beat less READY of k after its own first beat. The
+mixed-pacing runs give D = 133 at 678 ps and D = 179 at 606 ps. The margin
+of that first RE is therefore
+
+  M = P + D - 251 - (n - 1) x 512 - L.
+
+Table 9.4 gives M for both grades.
+
+.. table:: Table 9.4 Margin of the next-but-one carrier-port's first RE
+
+   =======  =====  ===  ===  =======  =======  =======  =======
+   Grade    P      D    n    M        L = 248  L = 341  L = 511
+   =======  =====  ===  ===  =======  =======  =======  =======
+   678 ps   2,802  133  5    636 - L  388      295      125
+   606 ps   3,135  179  6    503 - L  255      162      -8
+   =======  =====  ===  ===  =======  =======  =======  =======
+
+The mixed-pacing runs and both sweeps of section 9.3 measured 388 and 255
+cycles (L = 248) in every episode. When the frame waits for the job, L is at
+most 341 plus the scheduler's delay at one lane, which leaves at least 295
+cycles at 678 ps and 162 at 606 ps. Evenly paced carrier-ports at the full
+rate leave at least 754 - 341 = 413 cycles (678 ps, five cells) and
+575 - 341 = 234 (606 ps, six cells) from the last start of k - 1 to READY
+of k, so the limit of one job a frame holds L to at most 99 and 278, below
+the set-up path. The column L = 511 is a lane whose frame passes position
+477 just before READY while it drains the previous carrier-port, which
+job_expected prevents. On the RTL without job_expected the 606 ps sweep
+reached L = 509 and dropped carrier-port k + 2 for want of 6 cycles.
 
 10 Memories
 ===========
@@ -689,8 +845,8 @@ counted at each start. It also selects the job's entry in a four-entry job
 table that holds hdr, cell_index, n_id, origin, hyp, metric, delay_est and
 the exponent e from the start of the job until its last beat. The entry
 of the next tag is never in use at a start position, because at most three
-jobs are in the lane, so it is written at every start position whether a
-job starts or not.
+jobs are in the lane, so it is written in every cycle at frame_pos 478
+whether a job starts or not.
 
 Words that are loaded only now and then take their clock from the project's
 clock gate, one gate a word or group of words, with the enable from a flop
@@ -708,34 +864,47 @@ Table 10.2 lists them.
    phase A x1 generator            31    at set-up and with each pilot
    phase B pilot REs and codes     55    once every four cycles while feeding
    phase B SSS word                64    once every four cycles of the SSS
-   job table entries, four         91    at each start position, for its tag
+   job table entries, four         91    at frame_pos 478, for its tag
    finished-job queue, two         47    at step 8 of the end sequence
    span store staging, three       16    with each span bin, for its slot
+   transform and phase C input     4139  in every cycle that the frame advances
+   side (frame_clk)
    ==============================  ====  ==========================================
 
 10.1 Activity
 -------------
 
 A delay RAM is read, and a gated word is loaded, only in cycles whose data
-are taken. The transform runs in every frame, and in each 512-cycle frame
-stage 1 reads one word in every second cycle (its read enable follows bit 0
-of the stage position), and both samples of the word are used, the second
-one from a hold register in the next cycle. Stages 2 and 3 read in every
-cycle from the end of reset, because their butterflies take the delayed
-sample in every cycle. Phase B loads the SSS word once for each of its 32
+are taken. In each frame of 512 positions stage 1 reads one word at every
+second position (its read enable follows bit 0 of the stage position), and
+both samples of the word are used, the second one from a hold register at
+the next position. Its read and write enables are low at position 477, so
+it neither reads nor writes while the frame waits. Stages 2 and 3 read in
+every cycle from the end of reset, held cycles included, because they run
+on the free clock and their butterflies take the delayed sample at every
+position. Their read address is registered from lead_pos less the stage's
+offset (257 for stage 2, 389 for stage 3), which is the position that the
+stage will have two cycles after the address register, so that a word read
+before a wait is still the one the stage needs when the frame moves on.
+While the frame waits they write the same word to the same address again.
+The span store's write enable and the staging enables are low at position
+477. Phase B loads the SSS word once for each of its 32
 words, at the ends of bc = 78 + 4w (w = 0 to 31), one cycle before the word
 is first used. Table 10.3 gives the counts of one job, which the lane unit
 check holds exactly. The frame of a job is counted from its first sample at
-the transform input, and the SSS loads from its start to b_done.
+the transform input, and the SSS loads from its start to b_done. The counts
+of stages 2 and 3 grow by the cycles that the frame waits within the job's
+frame. Their clock pins are not gated, so a wait costs their macros nothing
+beyond the free clock that they already take.
 
-.. table:: Table 10.3 Reads and loads of one job
+.. table:: Table 10.3 Reads and loads of one job (W cycles of wait in its frame)
 
    ===========================  ======
    Enable                       Cycles
    ===========================  ======
    u_ifft.u_stage1 read enable  256
-   u_ifft.u_stage2 read enable  512
-   u_ifft.u_stage3 read enable  512
+   u_ifft.u_stage2 read enable  512 + W
+   u_ifft.u_stage3 read enable  512 + W
    phase B SSS word gate        32
    ===========================  ======
 

@@ -33,6 +33,7 @@ Table 2.1 lists the ports. L is the parameter LANES.
    cp_ready        in   1           half cp_ready_half became READY
    half_hdr        in   2 x 9       header of each half
    half_shift      in   2 x 3 x 5   shifts of each half
+   half_writing    in   2           each half is being written
    half_release    out  1           one-cycle pulse, free half release_half
    job_valid       out  L           a job is offered to that lane, one-hot
    job_ready       in   L           the lane can take a job
@@ -40,6 +41,8 @@ Table 2.1 lists the ports. L is the parameter LANES.
    b_done          in   L           a lane finished phase B of a job
    b_done_half     in   L           the half of that job
    lane_busy       in   L           the lane holds a job or unsent results
+   job_expected    out  1           jobs of the running burst are on their way
+                                    (section 5.1)
    burst_done      out  1           one-cycle pulse, end of a burst
    ==============  ===  ==========  ============================================
 
@@ -129,6 +132,25 @@ next cycle at the earliest. The first carrier-port after reset sends no
 burst_done. A half without enabled cells does not count as started and does
 not change the kept parity.
 
+5.1 Jobs on their way
+---------------------
+
+job_expected tells the lanes that jobs will come without a burst end, so
+that a lane keeps its frame waiting for them (lane unit datasheet, section
+9). A half counts when its parity equals the kept parity, or no parity is
+kept yet, and either of the following holds:
+
+- it is being written (half_writing, or cp_ready naming it in this cycle)
+  and its carrier has an enabled cell,
+- it is queued with jobs still to issue.
+
+job_expected is the OR over the two halves, registered. A half of a new
+burst does not count, because its first job waits until the lanes are idle,
+and a lane that waited for it would never become idle. cp_ready covers the
+cycle in which a half has left WRITING and has not yet joined the queue.
+A half whose carrier-port is aborted leaves WRITING, and job_expected
+falls.
+
 6 Rate
 ======
 
@@ -141,9 +163,10 @@ is all the RE buffer has.
 With one lane, five cells and evenly paced carrier-ports at 1.9 us, the
 even_pacing run of the top-level bench gives the following times from a
 carrier-port's cp_start. Its half is assigned after 953 cycles, is READY after
-3,078 and is released after 5,766. The next-but-one carrier-port takes its
-first RE after 6,557 cycles, so the half is free with about 790 cycles to
-spare. A half taken at cp_start would have been needed again after 5,604.
+3,078 and is released after 5,625 (5,766 in release 1.2.1, whose first job
+waited for its frame position). The next-but-one carrier-port takes its
+first RE after 6,556 cycles, so the half is free with 931 cycles to spare.
+A half taken at cp_start would have been needed again after 5,604.
 
 7 Outcomes of meeting requests
 ==============================

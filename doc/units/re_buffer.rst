@@ -51,6 +51,7 @@ Table 2.1 lists the ports. L is the parameter LANES.
    cp_ready        out  1          one-cycle pulse, half cp_ready_half is READY
    half_hdr        out  2 x 9      header of each half
    half_shift      out  2 x 3 x 5  shifts of symbols 1 to 3 of each half
+   half_writing    out  2          each half is WRITING
    half_release    in   1          the scheduler frees half release_half
    rd_req          in   L x 3      read request of each lane on each macro
    rd_addr         in   L x 3 x 7  its word address
@@ -60,8 +61,9 @@ Table 2.1 lists the ports. L is the parameter LANES.
    ==============  ===  =========  =============================================
 
 The tags re_wr_tag and sym_done_tag are {sequence bit, symbol - 1}. rd_gnt is
-combinational from rd_req, and cp_drop from a state register and parser_drop.
-All other outputs are registered.
+combinational from rd_req, cp_drop from a state register and parser_drop,
+and half_writing is decoded from the half states. All other outputs are
+registered.
 
 3 Carrier-ports and halves
 ==========================
