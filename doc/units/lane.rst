@@ -867,8 +867,8 @@ Table 10.2 lists them.
    job table entries, four         91    at frame_pos 478, for its tag
    finished-job queue, two         47    at step 8 of the end sequence
    span store staging, three       16    with each span bin, for its slot
-   transform and phase C input     4139  in every cycle that the frame advances
-   side (frame_clk)
+   transform, phase C input side   4139  in every cycle that the frame advances
+                                         (frame_clk)
    ==============================  ====  ==========================================
 
 10.1 Activity
