@@ -250,8 +250,9 @@ module lane_sched
   // A half of the running burst that is being written with enabled cells,
   // or is queued with jobs left, brings jobs that start without a burst end.
   // The lanes keep their frames for them. A half of a new burst is left out,
-  // because its first job waits for the lanes to drain. cp_ready bridges the
-  // cycle between the end of the writing and the half joining the queue.
+  // and nothing counts while the head waits for a burst end, because that
+  // wait needs the lanes to drain. cp_ready bridges the cycle between the
+  // end of the writing and the half joining the queue.
   logic [1:0] coming;
   logic [1:0] filling;
 
@@ -266,7 +267,7 @@ module lane_sched
     if (reset) begin
       job_expected <= 1'b0;
     end else begin
-      job_expected <= |coming;
+      job_expected <= (|coming) & ~(head_valid & need_burst);
     end
   end
 
