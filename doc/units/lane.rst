@@ -733,8 +733,9 @@ that start, because the transform takes one job a frame. The first job of
 a new burst waits for the lanes to drain (scheduler datasheet, section 5),
 and the frame does not wait for it. Without job_expected (a lane on its
 own) a job offered just after the frame has passed position 477 to drain
-earlier streams waits until the frame comes round, and L reaches 512 plus
-issue.
+earlier streams waits until the frame comes round, and L reaches 515 plus
+issue, three cycles more than the frame because the wait is decided three
+cycles ahead.
 
 Table 9.3 gives L as measured on release 1.3 and on release 1.2.1. The
 probe testbench holds one lane with job_expected low, and an RE buffer that
@@ -762,7 +763,7 @@ after the last start of k - 1. They are not kept as cases.
    probe, idle lane, N_ID 333 (longest set-up)       341           338 to 848
    probe, idle lane, N_ID 0, two lanes               387           384 to 892
    probe, idle lane, N_ID 333, two lanes             482           480 to 988
-   probe, offer after a start or a pass, one lane    up to 511     up to 863
+   probe, offer after a start or a pass, one lane    up to 515     up to 863
    probe, offer after a start or a pass, two lanes   up to 596     up to 1,023
    mixed_pacing, 678 ps, five cells                  248           263 to 711
    mixed_pacing_six, 606 ps, six cells               248           275 to 720
@@ -792,10 +793,10 @@ Table 9.4 gives M for both grades.
 .. table:: Table 9.4 Margin of the next-but-one carrier-port's first RE
 
    =======  =====  ===  ===  =======  =======  =======  =======
-   Grade    P      D    n    M        L = 248  L = 341  L = 511
+   Grade    P      D    n    M        L = 248  L = 341  L = 515
    =======  =====  ===  ===  =======  =======  =======  =======
-   678 ps   2,802  133  5    636 - L  388      295      125
-   606 ps   3,135  179  6    503 - L  255      162      -8
+   678 ps   2,802  133  5    636 - L  388      295      121
+   606 ps   3,135  179  6    503 - L  255      162      -12
    =======  =====  ===  ===  =======  =======  =======  =======
 
 The mixed-pacing runs and both sweeps of section 9.3 measured 388 and 255
@@ -805,7 +806,7 @@ cycles at 678 ps and 162 at 606 ps. Evenly paced carrier-ports at the full
 rate leave at least 754 - 341 = 413 cycles (678 ps, five cells) and
 575 - 341 = 234 (606 ps, six cells) from the last start of k - 1 to READY
 of k, so the limit of one job a frame holds L to at most 99 and 278, below
-the set-up path. The column L = 511 is a lane whose frame passes position
+the set-up path. The column L = 515 is a lane whose frame passes position
 477 just before READY while it drains the previous carrier-port, which
 job_expected prevents. On the RTL without job_expected the 606 ps sweep
 reached L = 509 and dropped carrier-port k + 2 for want of 6 cycles.
