@@ -249,25 +249,30 @@ module lane_sched
 
   // A half of the running burst that is being written with enabled cells,
   // or is queued with jobs left, brings jobs that start without a burst end.
-  // The lanes keep their frames for them. A half of a new burst is left out,
-  // and nothing counts while the head waits for a burst end, because that
-  // wait needs the lanes to drain. cp_ready bridges the cycle between the
-  // end of the writing and the half joining the queue.
-  logic [1:0] coming;
+  // The lanes keep their frames for them. Nothing counts while a half of a
+  // new burst is queued, because its burst end needs the lanes to drain.
+  // cp_ready bridges the cycle between the end of the writing and the half
+  // joining the queue. The halves are judged apart, not through the head,
+  // to keep the path short.
+  logic [1:0] same_burst;
   logic [1:0] filling;
+  logic [1:0] coming;
+  logic       burst_wait;
 
   for (genvar half = 0; half < 2; half++) begin : g_coming
-    assign filling[half] = (half_writing[half] | (cp_ready & (cp_ready_half == 1'(half)))) &
-                           (total[half] != 4'd0);
-    assign coming[half]  = (filling[half] | pending_issue[half]) &
-                           (~have_last | (half_hdr[half].parity == last_parity));
+    assign same_burst[half] = ~have_last | (half_hdr[half].parity == last_parity);
+    assign filling[half]    = (half_writing[half] | (cp_ready & (cp_ready_half == 1'(half)))) &
+                              (total[half] != 4'd0);
+    assign coming[half]     = (filling[half] | pending_issue[half]) & same_burst[half];
   end
+
+  assign burst_wait = |(pending_issue & ~same_burst);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       job_expected <= 1'b0;
     end else begin
-      job_expected <= (|coming) & ~(head_valid & need_burst);
+      job_expected <= (|coming) & ~burst_wait;
     end
   end
 

@@ -145,9 +145,10 @@ kept yet, and either of the following holds:
 - it is queued with jobs still to issue.
 
 job_expected is the OR over the two halves, registered, and it is low
-while the head waits for a burst end. A half of a new burst does not count,
-and nothing counts during that wait, because the burst end needs every lane
-idle, and a lane that waited for a job would never become idle. cp_ready covers the
+while a half of a new burst is queued with jobs left. A half of a new burst
+does not count, and nothing counts while one is queued, because its burst
+end needs every lane idle, and a lane that waited for a job would never
+become idle. cp_ready covers the
 cycle in which a half has left WRITING and has not yet joined the queue.
 A half whose carrier-port is aborted leaves WRITING, and job_expected
 falls.
