@@ -719,7 +719,8 @@ reach a result.
 
 L is the time from a carrier-port's READY to the start of its first job. A
 carrier-port's half is written for at least 900 cycles before it is READY,
-and job_expected is high all that time. So a lane whose own earlier jobs
+and job_expected is high all that time unless a half of a new burst is
+queued. So a lane whose own earlier jobs
 have started finds the frame waiting at position 477, or about to wait
 there, and
 
