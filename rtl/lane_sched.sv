@@ -19,6 +19,7 @@ module lane_sched
   input  logic                   cp_ready_half,
   input  cp_hdr_t [1:0]          half_hdr,
   input  logic [1:0][2:0][4:0]   half_shift,
+  input  logic [1:0]             half_writing,
   output logic                   half_release,
   output logic                   release_half,
 
@@ -28,6 +29,7 @@ module lane_sched
   input  logic [LANES-1:0]       b_done,
   input  logic [LANES-1:0]       b_done_half,
   input  logic [LANES-1:0]       lane_busy,
+  output logic                   job_expected,
 
   output logic                   burst_done
 );
@@ -238,6 +240,39 @@ module lane_sched
       end else if (release_any & active[~release_pick]) begin
         older <= ~release_pick;
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Jobs on their way
+  // --------------------------------------------------------------------------
+
+  // A half of the running burst that is being written with enabled cells,
+  // or is queued with jobs left, brings jobs that start without a burst end.
+  // The lanes keep their frames for them. Nothing counts while a half of a
+  // new burst is queued, because its burst end needs the lanes to drain.
+  // cp_ready bridges the cycle between the end of the writing and the half
+  // joining the queue. The halves are judged apart, not through the head,
+  // to keep the path short.
+  logic [1:0] same_burst;
+  logic [1:0] filling;
+  logic [1:0] coming;
+  logic       burst_wait;
+
+  for (genvar half = 0; half < 2; half++) begin : g_coming
+    assign same_burst[half] = ~have_last | (half_hdr[half].parity == last_parity);
+    assign filling[half]    = (half_writing[half] | (cp_ready & (cp_ready_half == 1'(half)))) &
+                              (total[half] != 4'd0);
+    assign coming[half]     = (filling[half] | pending_issue[half]) & same_burst[half];
+  end
+
+  assign burst_wait = |(pending_issue & ~same_burst);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      job_expected <= 1'b0;
+    end else begin
+      job_expected <= (|coming) & ~burst_wait;
     end
   end
 
