@@ -18,10 +18,42 @@ both PBCH symbols of every carrier-port, estimates the channel of each
 configured cell on every antenna port, tracks the beams that it finds, and
 reports SS-RSRP, mean delay and RMS delay spread of up to 128 beams on a
 64-bit AXI4-Stream. It is one flat ASAP7 block named ``ssbm`` with 18 SRAM
-macros, sized by the parameter ``LANES`` (planned 2). clk_core runs at
-1.475 GHz (678 ps) at the SS corner (0.63 V, 100 C). The ports, configuration
+macros, sized by the parameter ``LANES`` (planned 2). The ports, configuration
 words, report fields and reset behaviour are given in the interface
 specification, which this document does not repeat.
+
+The block is made in two speed grades of clk_core at the SS corner (0.63 V,
+100 C), the specification's 1.475 GHz grade and a 1.65 GHz grade. Both come
+from one netlist and one layout, which is closed at 606 ps, and the chip
+selects the grade by the frequency of its PLL. The grades differ only in
+the clk_core period and in what follows from it. clk_rx, clk_shift, the
+corners, the ports, the modes and the clock names are the same at both.
+Each grade is signed off separately, against the limits and with the design
+file, workload and mode constraints that Table 1.1 gives.
+
+.. table:: Table 1.1 Speed grades
+
+   ==============================  ===============================  =================================
+   Item                            1.475 GHz grade                  1.65 GHz grade
+   ==============================  ===============================  =================================
+   clk_core period                 678 ps                           606 ps
+   clk_core cycles a carrier-port  2,802                            3,135
+   Cells a carrier-port, one lane  5                                6
+   Limits                          ``signoff/ssbm.limits.toml``     ``signoff/ssbm_fast.limits.toml``
+   Sign-off configuration          ``signoff/ssbm.toml``            ``signoff/ssbm_fast.toml``
+   Design file                     ``design.json``                  ``designs/ssbm_fast.json``
+   Workload run                    workload                         workload_six
+   Mode constraints                ``sdc/ssbm_func.sdc``,           ``sdc/ssbm_fast_func.sdc``,
+                                   ``sdc/ssbm_shift.sdc``,          ``sdc/ssbm_fast_shift.sdc``,
+                                   ``sdc/ssbm_capture.sdc``         ``sdc/ssbm_fast_capture.sdc``
+   ==============================  ===============================  =================================
+
+Each mode file of a grade sets the clk_core period and sources the mode's
+shared constraints (``sdc/ssbm_func.tcl``, ``sdc/ssbm_shift.tcl`` or
+``sdc/ssbm_capture.tcl``), which read the clocks, the port budgets and the
+crossings from ``sdc/ssbm_clocks.tcl``, ``sdc/ssbm_ports.tcl`` and
+``sdc/ssbm_crossings.tcl``. Synthesis and the layout are constrained at
+606 ps by ``sdc/ssbm_flow.sdc``.
 
 Data flow
 =========
@@ -60,11 +92,40 @@ Rates
 =====
 
 A carrier-port is 384 beats and arrives at most once every 1.9 us, which is
-2,802 clk_core cycles. The FIFO's read side takes one beat every second core
-cycle at most, 737 Mbeat/s against 491.52 Mbeat/s written, and the forward
+2,802 clk_core cycles at 678 ps and 3,135 at 606 ps. The FIFO's read side
+takes one beat every second core cycle at most, 737 Mbeat/s at 678 ps and
+825 Mbeat/s at 606 ps against 491.52 Mbeat/s written, and the forward
 transform takes a sample in every cycle, so the FIFO drains faster than it
-fills. Eight cells of a carrier-port on two lanes need 4 x 512 = 2,048 cycles
-of lane time, and five cells on one lane need 2,560, both inside 2,802.
+fills.
+
+The lane's rate is set by its frame (Measurement lane, section 9). A busy
+lane starts a job at position 478 of every 512-cycle frame, exactly 512
+cycles after the one before. The scheduler's issue, phase A and the set-up
+of the next job run during the current job's frame and add nothing to that
+spacing. The cells of a carrier-port on one lane therefore take 512 cycles
+each. Table 3.1 gives the lane time of a carrier-port at the full rate.
+
+.. table:: Table 3.1 Lane time of a carrier-port at the full rate
+
+   =========  ========  ====================  ===============  ==========  =====
+   Grade      clk_core  Cycles a              Cells, one lane  Lane time   Spare
+                        carrier-port
+   =========  ========  ====================  ===============  ==========  =====
+   1.475 GHz  678 ps    2,802                 5                2,560       242
+   1.65 GHz   606 ps    3,135                 6                3,072       63
+   =========  ========  ====================  ===============  ==========  =====
+
+Eight cells of a carrier-port on two lanes need 4 x 512 = 2,048 cycles,
+inside both grades.
+
+The spare cycles absorb the start latency L of a carrier-port whose beats
+come late. The RE buffer half that it holds must be free by the first RE
+of the next-but-one carrier-port, which leaves a margin of 636 - L cycles
+at 678 ps with five cells and 503 - L at 606 ps with six (Measurement lane,
+section 9.4). L is 248 cycles in every mixed-pacing run, a margin of 388
+and 255 cycles. A burst change costs 1,536 cycles of lane time, more than
+either grade's spare, and the stream gives it back as a longer
+start-to-start time (interface specification, section 3.4).
 
 Clocks, modes and resets
 ========================
@@ -75,13 +136,15 @@ Clocks
 Each functional clock passes through its own on-chip clock controller at the
 root of its tree. Table 4.1 gives the clocks. Each is created on its port
 under the port's name in every mode and keeps the name through the OCC.
+clk_core runs at the period of the grade (Table 1.1), and the other rows
+hold at both grades.
 
 .. table:: Table 4.1 Clocks
 
    =========  ==========  ===========  ==============  ====================================
    Clock      Source      Period       Setup, hold     Reaches
    =========  ==========  ===========  ==============  ====================================
-   clk_core   chip PLL    678 ps       20 ps, 8 ps     every unit but the ingress
+   clk_core   chip PLL    678, 606 ps  20 ps, 8 ps     every unit but the ingress
    clk_rx     front end   2034.5 ps    60 ps, 8 ps     ingress, FIFO write side
    clk_shift  tester      10 ns        300 ps, 8 ps    both trees, in shift mode only
    =========  ==========  ===========  ==============  ====================================
@@ -183,10 +246,12 @@ Crossings
 Table 5.1 lists every crossing. Each is bounded in the constraints by a
 maximum delay that ignores clock latency, with the hold check of the same
 path removed, and each exception carries its written reason. The bound is one
-clk_core period (678 ps), which keeps the bit skew of a Gray pointer within
-one read clock, except for scan_en into each OCC, which is bounded by its
-4 ns port budget plus one period of that OCC's clock (4,678 ps and 6,035 ps).
-There are no clock groups.
+clk_core period of the grade (678 ps or 606 ps), which keeps the bit skew of
+a Gray pointer within one read clock. scan_en into each OCC is bounded
+instead by its 4 ns port budget plus one period of that OCC's clock: 4,678 ps
+or 4,606 ps into the core OCC and 6,035 ps into the rx OCC. Each grade's
+constraints take these bounds from its own period. There are no clock
+groups.
 
 .. table:: Table 5.1 Crossings
 
@@ -204,15 +269,15 @@ There are no clock groups.
    ===========================  ============  ======================================
 
 Every asynchronous input is synchronized before any logic uses it, as the
-discussion "VHDL Synchronization: two stage FF on all inputs?" recommends.
-No single-cycle pulse crosses from the core to clk_rx, since a 678 ps pulse
-can fall between two clk_rx edges. Events cross as toggles instead, and data
-crosses only while held stable. The pointer synchronizers use two stages and
-Gray code, so that a pointer sampled in mid-change is off by at most one
-position. The case in "ESNUG 281 Item 6: Synch Probs W/ 2 Clock Domains W/
-Close Freqs", where data was lost between two clocks of nearly equal
-frequency, came from a binary value sampled while several bits changed,
-which Gray coding prevents.
+discussion "VHDL Synchronization: two stage FF on all inputs?" recommends. No
+single-cycle pulse crosses from the core to clk_rx, since a pulse of one core
+period can fall between two clk_rx edges at either grade. Events cross as
+toggles instead, and data crosses only while held stable. The pointer
+synchronizers use two stages and Gray code, so that a pointer sampled in mid-
+change is off by at most one position. The case in "ESNUG 281 Item 6: Synch
+Probs W/ 2 Clock Domains W/ Close Freqs", where data was lost between two
+clocks of nearly equal frequency, came from a binary value sampled while
+several bits changed, which Gray coding prevents.
 
 Units
 =====
@@ -308,32 +373,49 @@ such a register loads its stored value.
 Timing budget
 =============
 
-A clk_core stage has 678 ps. Table 10.1 derives what is left for logic.
+A clk_core stage has 678 ps at the 1.475 GHz grade and 606 ps at the
+1.65 GHz grade. Table 10.1 derives what is left for logic at each. The
+layout is closed at 606 ps, so the faster column sets the design rules.
 
 .. table:: Table 10.1 Stage budget at SS
 
-   ===================================  ========
-   Item                                 ps
-   ===================================  ========
-   Period                               678
-   Setup uncertainty                    -20
-   Local skew                           -25
-   Derate on the unshared clock path    -15
-   Derate on the data path (5%)         -25
-   Scan flop clock to output            -85
-   Setup                                -25
-   Left for logic                       about 480
-   ===================================  ========
+   ===================================  ===========  ===========
+   Item                                 678 ps (ps)  606 ps (ps)
+   ===================================  ===========  ===========
+   Period                               678          606
+   Setup uncertainty                    -20          -20
+   Local skew                           -25          -25
+   Derate on the unshared clock path    -15          -15
+   Derate on the data path (5%)         -25          -25
+   Scan flop clock to output            -85          -85
+   Setup                                -25          -25
+   Left for logic                       about 480    about 410
+   ===================================  ===========  ===========
 
-That is about 15 loaded LVT gates. So 16 x 16 multiplies take two stages,
-adders wider than 32 bits are split, SRAM read data (240 ps with the
-typical-view derate) is registered first, and the profile loop's select, add
-and saturation stay within one placement cluster.
+That is about 15 loaded LVT gates at 678 ps and 13 at 606 ps. So 16 x 16
+multiplies take two stages, adders wider than 32 bits are split, SRAM read
+data (240 ps with the typical-view derate) is registered first, and the
+profile loop's select, add and saturation stay within one placement
+cluster.
 
-The report outputs have 340 ps of output delay, so data must reach the rpt
-pins 678 - 340 - 20 = 318 ps after the clock edge at the port. With the
-output flops clocked at insertion delay t and 85 ps of clock to output, t
-must stay below about 200 ps including the output buffer. The report's
-output flops are therefore tapped early on the core tree, whose insertion
-including the OCC is budgeted at 250 ps, within the 380 ps limit and 60 ps of
-skew.
+The report stream's port budgets are the same in ps at both grades: 340 ps
+of output delay on rpt_tdata, rpt_tvalid and rpt_tlast, and 300 ps of input
+delay on rpt_tready. Each counts from the mean clock arrival at the block's
+registers, and the block keeps the rest of the period less 20 ps of setup
+uncertainty, as Table 10.2 gives.
+
+.. table:: Table 10.2 Report port budgets inside the block at SS
+
+   ================================  =======  =========  =========
+   Ports                             Outside  Inside at  Inside at
+                                              678 ps     606 ps
+   ================================  =======  =========  =========
+   rpt_tdata, rpt_tvalid, rpt_tlast  340 ps   318 ps     246 ps
+   rpt_tready                        300 ps   358 ps     286 ps
+   ================================  =======  =========  =========
+
+From an output flop clocked at the registers' mean, 85 ps of clock to output
+leaves 233 ps at 678 ps and 161 ps at 606 ps for the output buffer and the
+route to the east edge. The report's output flops are therefore tapped 5 to
+30 ps ahead of the mean on the core tree, whose insertion is budgeted within
+the 380 ps limit and 60 ps of skew.
