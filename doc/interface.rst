@@ -26,7 +26,8 @@ Table 2.1 lists every port. Times are at the SS corner.
    ===============  ====  =====  ====================================  =====
    Port             Dir   Width  Timing                                Edge
    ===============  ====  =====  ====================================  =====
-   clk_core         in    1      1.475 GHz (678 ps)                    south
+   clk_core         in    1      1.475 GHz (678 ps) or 1.65 GHz        south
+                                 (606 ps), by grade
    clk_rx           in    1      491.52 MHz (2034.5 ps), asynchronous  west
    clk_shift        in    1      100 MHz, scan shift only              south
    rst_core_n       in    1      asynchronous, active low              south
@@ -45,6 +46,10 @@ Table 2.1 lists every port. Times are at the SS corner.
    ===============  ====  =====  ====================================  =====
 
 In functional operation test_mode and scan_en are 0 and scan_out is 0.
+
+The block is made in two speed grades, 1.475 GHz and 1.65 GHz, which differ
+only in the clk_core period and in the cells measured on each carrier-port
+(section 9). Every other port, budget and behaviour is the same at both.
 
 3 Sample stream
 ===============
@@ -280,11 +285,12 @@ the new owner's profiles are added. Each detected cell-port of a beam with a
 slot adds its 64 bins into the slot's profile, scaled to a common unit of
 2^12 LSB^2, saturating at 2^32 - 1.
 
-The slot search visits the 2,048 beams in turn, about five clk_core cycles
-a beam (10,600 cycles, 7.2 us, after the walk), and each weakest-holder search
-adds up to about 2,500 cycles. Measurement goes on meanwhile. A detected
-cell-port of a beam that this search gives a slot adds nothing to the slot
-when its result arrives before the search has reached the beam.
+The slot search visits the 2,048 beams in turn, about five clk_core cycles a
+beam (10,600 cycles after the walk, 7.2 us at 678 ps and 6.4 us at 606 ps),
+and each weakest-holder search adds up to about 2,500 cycles. Measurement goes
+on meanwhile. A detected cell-port of a beam that this search gives a slot
+adds nothing to the slot when its result arrives before the search has reached
+the beam.
 
 5.5 Delay origin
 ----------------
@@ -418,6 +424,16 @@ that about 4 % of single readings lie outside it even without a bias.
 ============
 
 Each lane finishes one cell-port profile per 512 clk_core cycles. The block
-is built with one lane (LANES = 1), which measures five cells on every
-carrier-port at one carrier-port per 1.9 us without a miss. Two lanes would
-measure eight.
+is built with one lane (LANES = 1). At one carrier-port per 1.9 us it
+measures every enabled cell of each carrier-port without a miss up to the
+count of Table 9.1, provided that the stream keeps the start-to-start time
+of section 3.4 at every burst change. Two lanes would measure eight.
+
+.. table:: Table 9.1 Cells measured on each carrier-port, one lane
+
+   =========  ========  ================================  =====
+   Grade      clk_core  clk_core cycles in 1.9 us         Cells
+   =========  ========  ================================  =====
+   1.475 GHz  678 ps    2,802                             5
+   1.65 GHz   606 ps    3,135                             6
+   =========  ========  ================================  =====
