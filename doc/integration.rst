@@ -10,19 +10,46 @@ Dalhart-SSBM integration datasheet
 =======
 
 ``ssbm`` is one flat ASAP7 hard block with 14 SRAM macros, two functional
-clock domains (clk_core at 678 ps and clk_rx at 2034.5 ps), an on-chip
-clock controller (OCC) at the root of each tree, and 80 scan chains shifted
-on clk_shift. It is signed off in three modes (func, shift, capture) at the
-SS, TT and FF corners. Release 1.2.1 is the layout described here: that
-of run layout_r37 with the metal-only clock change of run eco_r1, in which
-the wires that clock three register-file clock gates get stubs on M6 and
-M7. It is built from
-commit fbe0a21 and signed off by run signoff_r14, and its sign-off figures
-are those of run signoff_r13. Its cells, placement and base layers are
-those of release 1.2 (commit fdeea35, signoff_r11). Releases 1.2, 1.1
-(commit 2b2f1d9, signoff_r9) and 1.0 (commit b30c39a, signoff_r7) have
-their datasheets in this file at those commits. The block's function, ports and report format are given in
-the interface specification.
+clock domains (clk_core and clk_rx at 2034.5 ps), an on-chip clock
+controller (OCC) at the root of each tree, and 80 scan chains shifted on
+clk_shift. It is signed off in three modes (func, shift, capture) at the
+SS, TT and FF corners. The block's function, ports and report format are
+given in the interface specification.
+
+The block comes in two speed grades from one netlist and one layout. The
+layout is closed at 606 ps, and the chip chooses the grade by the frequency
+that its PLL gives clk_core. Each grade has its own sign-off, which judges
+the same files against the limits, design file, workload and constraints
+of that grade. Table 1.1 gives the two grades.
+
+.. table:: Table 1.1 Speed grades
+
+   ==============================  ===============================  =================================
+   Item                            1.475 GHz grade                  1.65 GHz grade
+   ==============================  ===============================  =================================
+   clk_core period                 678 ps                           606 ps
+   Cells a carrier-port, one lane  5                                6
+   Sign-off configuration          ``signoff/ssbm.toml``            ``signoff/ssbm_fast.toml``
+   Limits                          ``signoff/ssbm.limits.toml``     ``signoff/ssbm_fast.limits.toml``
+   Design file                     ``design.json``                  ``designs/ssbm_fast.json``
+   Workload run                    workload                         workload_six
+   Hand-off constraints            ``ssbm_func.sdc``,               ``ssbm_fast_func.sdc``,
+                                   ``ssbm_shift.sdc``,              ``ssbm_fast_shift.sdc``,
+                                   ``ssbm_capture.sdc``             ``ssbm_fast_capture.sdc``
+   ==============================  ===============================  =================================
+
+Release 1.3 keeps the outline, the pins and the pin order of release 1.2.1
+and builds the placement, the macro positions and the trees anew. The
+layout figures of this datasheet that name layout_r37, eco_r1 or
+signoff_r10 to signoff_r14 are those of release 1.2.1, timed at 678 ps.
+Release 1.2.1 is the layout of run layout_r37 with the metal-only clock
+change of run eco_r1, in which the wires that clock three register-file
+clock gates get stubs on M6 and M7. It is built from commit fbe0a21 and
+signed off by run signoff_r14, and its sign-off figures are those of run
+signoff_r13. Its cells, placement and base layers are those of release 1.2
+(commit fdeea35, signoff_r11). Releases 1.2.1, 1.2, 1.1 (commit 2b2f1d9,
+signoff_r9) and 1.0 (commit b30c39a, signoff_r7) have their datasheets in
+this file at those commits.
 
 Every figure in this datasheet names the run that produced it. When a new
 layout is made, the figures are refreshed from its run record and from the
@@ -32,9 +59,9 @@ its final DEF and reports and from the project's own checks on it (run
 record ``runs/layout_r30.rst``). The clock figures of section 3 come from
 the clock check on release 1.2.1's files (run eco_r1, commit 47c09fe).
 
-Table 1.1 gives the outline, contents and layers.
+Table 1.2 gives the outline, contents and layers.
 
-.. table:: Table 1.1 Outline and layers
+.. table:: Table 1.2 Outline and layers
 
    ===========================  =========================================  ==========
    Item                         Value                                      Run
@@ -110,22 +137,23 @@ port.
 ----------------
 
 Table 2.2 gives the port delays of the constraints (``sdc/ssbm_ports.tcl``),
-which match the port entries of the sign-off limits. The percentage is of
-the period of the port's clock.
+which match the port entries of the sign-off limits. They are the same in
+ps at both grades. The percentage is of the period of the port's clock,
+for clk_core at 678 ps and at 606 ps.
 
 .. table:: Table 2.2 Port budgets
 
-   =========================  =========  ====  ==============  ============  =============
-   Ports                      Clock      Dir   Max             Min           Modes
-   =========================  =========  ====  ==============  ============  =============
-   rx_valid, rx_data, rx_tag  clk_rx     in    900 ps (44.2%)  80 ps (3.9%)  func, capture
-   rpt_tready                 clk_core   in    300 ps (44.2%)  0             func, capture
-   rpt_tdata, rpt_tvalid,     clk_core   out   340 ps (50.1%)  0             func, capture
+   =========================  =========  ====  =======================  ============  =============
+   Ports                      Clock      Dir   Max                      Min           Modes
+   =========================  =========  ====  =======================  ============  =============
+   rx_valid, rx_data, rx_tag  clk_rx     in    900 ps (44.2%)           80 ps (3.9%)  func, capture
+   rpt_tready                 clk_core   in    300 ps (44.2%, 49.5%)    0             func, capture
+   rpt_tdata, rpt_tvalid,     clk_core   out   340 ps (50.1%, 56.1%)    0             func, capture
    rpt_tlast
-   scan_en, scan_in           clk_shift  in    4 ns (40%)      0             every mode
-   scan_out                   clk_shift  out   4 ns (40%)      0             every mode
-   every other port           clk_shift  both  4 ns (40%)      0             shift
-   =========================  =========  ====  ==============  ============  =============
+   scan_en, scan_in           clk_shift  in    4 ns (40%)               0             every mode
+   scan_out                   clk_shift  out   4 ns (40%)               0             every mode
+   every other port           clk_shift  both  4 ns (40%)               0             shift
+   =========================  =========  ====  =======================  ============  =============
 
 test_mode is static. The resets are asynchronous. In the func mode their
 wires to the synchronizers are bounded by one clk_core period, and in the
@@ -145,7 +173,9 @@ block's mean insertion) to the data at the block's pin. An output delay of
 340 ps on rpt_tdata is the time that the chip needs from the block's pin to
 its capturing register, counted against the next clk_core edge at the
 block's registers. The block takes the rest of the period, less the setup
-uncertainty of section 3.
+uncertainty of section 3: 318 ps for the report outputs and 358 ps for
+rpt_tready at 678 ps, and 246 ps and 286 ps at 606 ps (design
+specification, section 10).
 
 3 Clocks
 ========
@@ -154,19 +184,20 @@ uncertainty of section 3.
 --------------------
 
 Table 3.1 gives the three clock ports. Each clock is created on its own port
-in every mode and keeps its name through its OCC.
+in every mode and keeps its name through its OCC. clk_core has the period
+of the grade (Table 1.1), and every other entry holds at both grades.
 
 .. table:: Table 3.1 Clocks
 
-   =========  ======  ==================  ==========  ===============================
-   Clock      Period  Uncertainty, setup  Tree        Registers reached
-              (ps)    / hold (ps)
-   =========  ======  ==================  ==========  ===============================
-   clk_core   678     20 / 8              u_occ_core  every unit but the ingress,
-                                                      SRAM macros
-   clk_rx     2034.5  60 / 8              u_occ_rx    ingress, sample FIFO write side
-   clk_shift  10,000  300 / 8             both OCCs   every scan flop, in shift only
-   =========  ======  ==================  ==========  ===============================
+   =========  ==========  ==================  ==========  ===============================
+   Clock      Period      Uncertainty, setup  Tree        Registers reached
+              (ps)        / hold (ps)
+   =========  ==========  ==================  ==========  ===============================
+   clk_core   678 or 606  20 / 8              u_occ_core  every unit but the ingress,
+                                                          SRAM macros
+   clk_rx     2034.5      60 / 8              u_occ_rx    ingress, sample FIFO write side
+   clk_shift  10,000      300 / 8             both OCCs   every scan flop, in shift only
+   =========  ==========  ==================  ==========  ===============================
 
 clk_core and clk_rx are asynchronous to each other. Every crossing between
 them goes through a synchronizer and is bounded in the constraints by a
@@ -318,9 +349,10 @@ fine steps next to both clk_shift edges. At both periods every capture gave
 exactly two pulses at the functional period, with no runt, and every wait
 lasted longer than one clk_shift period, in Verilator and in the four-state
 simulator. ``make occ`` ran 24 of 24 simulations as expected, including the
-failing cases listed in the verification document, section 9. In the
-sign-off modes, capture launches and captures at the functional periods, so
-its setup slack equals the func figures (+33.2 ps at SS, run signoff_r10).
+failing cases listed in Dalhart-SSBM top-level verification, section 9. In
+the sign-off modes, capture launches and captures at the functional periods,
+so its setup slack equals the func figures (+33.2 ps at SS and 678 ps, run
+signoff_r10).
 
 Paths that cross between clk_core and clk_rx launch in one domain's window
 and are captured in the other's at no fixed distance. Their capture is not
@@ -421,8 +453,8 @@ Table 6.1 gives the two reset ports. Both are active low.
    Port        Edge   Clock     Release                    Effect when asserted alone
    ==========  =====  ========  =========================  ======================================
    rst_core_n  south  clk_core  within two clk_core edges  every core unit and the sample FIFO
-                                (1.4 ns)                   reset, rpt_tvalid low, beams, profiles
-                                                           and slots cleared by a 256-cycle
+                                (1.36 ns at 678 ps,        reset, rpt_tvalid low, beams, profiles
+                                1.21 ns at 606 ps)         and slots cleared by a 256-cycle
                                                            sweep, configuration to reset values
    rst_rx_n    west   clk_rx    at least two clk_rx edges  rx domain and the sample FIFO reset, a
                                 (4.1 ns)                   carrier-port in progress dropped, rx
@@ -452,33 +484,41 @@ release 1.2 in run signoff_r10).
 7 Power and supply
 ==================
 
-Table 7.1 gives the power and the static drop of run signoff_r10. Power is
-that of the functional mode at the typical corner (0.7 V), on the sign-off's
-workload simulated on the final netlist at 678 ps, without glitches.
+Table 7.1 gives the power and the static drop of each grade on its own
+workload run, beside those of release 1.2.1. Power is that of the
+functional mode at the typical corner (0.7 V), on the workload simulated on
+the final netlist at the grade's clk_core period, without glitches. The
+macro power and therefore the totals are estimates (section 8.2).
 
 .. table:: Table 7.1 Power and drop
 
-   =========================  ================  ===========
-   Figure                     Value             Run
-   =========================  ================  ===========
-   Power, workload            117.1 mW          signoff_r10
-   of which macros            56.4 mW           signoff_r10
-                              (estimate)
-   of which registers         31.3 mW           signoff_r10
-   of which clock             21.0 mW           signoff_r10
-   of which leakage           2.18 mW           signoff_r10
-   Static IR drop             1.86% (13.0 mV),  signoff_r10
-                              limit 3% (21 mV)
-   =========================  ================  ===========
+   ==========================  ===============  ===============  ================
+   Figure                      1.475 GHz grade  1.65 GHz grade   Release 1.2.1
+   ==========================  ===============  ===============  ================
+   clk_core                    678 ps           606 ps           678 ps
+   Workload run                workload         workload_six     workload
+   Sign-off run                @@FIG@@          @@FIG@@          signoff_r10
+   Power, workload             @@FIG@@          @@FIG@@          117.1 mW
+   of which macros             @@FIG@@          @@FIG@@          56.4 mW
+   of which registers          @@FIG@@          @@FIG@@          31.3 mW
+   of which clock              @@FIG@@          @@FIG@@          21.0 mW
+   of which leakage            @@FIG@@          @@FIG@@          2.18 mW
+   Static IR drop, limit 3%    @@FIG@@          @@FIG@@          1.86% (13.0 mV)
+   (21 mV)
+   ==========================  ===============  ===============  ================
 
-The sign-off's workload (134,474 cycles of clk_core) runs eight beam walks
-with no profile accumulation, so the four profile memories see only their
-reset sweep, and the register files of the forward transform, the RE
-buffer and the lane are accessed in 2 to 50% of the cycles. A workload that accumulates profiles
-gives more. Table 7.2 gives, as the project's own analysis, the power of
-the bench run profile_rmw (325,985 cycles, seven walks with profile
-read-modify-writes) by the sign-off's power check on the same layout
-(``scripts/power_workload.sh``, run on layout_r37).
+The workload run (134,474 cycles of clk_core in run signoff_r10) sends
+carrier-ports at one per 1.9 us with five cells a carrier and runs eight
+beam walks with no profile accumulation, so the four profile memories see
+only their reset sweep, and the register files of the forward transform, the
+RE buffer and the lane are accessed in 2 to 50% of the cycles. workload_six
+has three carriers with six enabled cells each and sends a paced burst of
+twelve carrier-ports at one per 1.9 us (Dalhart-SSBM top-level verification,
+section 10.3). A workload that accumulates profiles gives more. Table 7.2
+gives, as the project's own analysis, the power of the bench run profile_rmw
+(325,985 cycles, seven walks with profile read-modify-writes) by the
+sign-off's power check (``scripts/power_workload.sh``, run on layout_r37 at
+678 ps).
 
 .. table:: Table 7.2 Power by workload, layout_r37 (mW)
 
@@ -557,18 +597,38 @@ Table 8.1 gives the conditions under which the block was signed off.
                        time, held high in shift and capture
    test_mode, scan_en  0 in functional use, test_mode static
    Sample stream       one beat on every clk_rx rise with rx_valid high, no
-                       backpressure, at most one carrier-port starting in any 1.9 us
-   Report stream       AXI4-Stream rules of Table 8.2
+                       backpressure, at most one carrier-port starting in any 1.9 us,
+                       the least start-to-start time of Table 8.2 at a burst change
+   Report stream       AXI4-Stream rules of Table 8.3
    ==================  =================================================================
 
 The sample stream has no ready signal. A carrier-port is 384 beats of three
 symbols of 128 beats, in the order 1, 2, 3, and configuration beats go
 between carrier-ports. A carrier-port that breaks these rules, or that
 arrives while the sample FIFO is full, is dropped whole and counted
-(interface specification, section 3.3). Table 8.2 gives the report
-stream's handshake.
+(interface specification, section 3.3).
 
-.. table:: Table 8.2 Report stream handshake
+One lane starts a job every 512 clk_core cycles, so the cells that it
+measures on each carrier-port at the full rate depend on the grade. A burst
+change costs 1,536 cycles of lane time while every job of the old burst
+finishes, and the stream gives that time back as a longer start-to-start
+time from the last carrier-port of a burst to the first of the next
+(interface specification, section 3.4). Table 8.2 gives the rate of each
+grade. A stream that keeps 2.95 us at every burst change meets both.
+
+.. table:: Table 8.2 Rate by grade, one lane
+
+   =========  ========  ============  ==================  ==========================
+   Grade      clk_core  Cycles in     Cells measured on   Least start-to-start time
+                        1.9 us        each carrier-port   at a burst change
+   =========  ========  ============  ==================  ==========================
+   1.475 GHz  678 ps    2,802         5                   2.95 us
+   1.65 GHz   606 ps    3,135         6                   2.84 us
+   =========  ========  ============  ==================  ==========================
+
+Table 8.3 gives the report stream's handshake.
+
+.. table:: Table 8.3 Report stream handshake
 
    ========  ========================================================
    Rule      Behaviour
@@ -639,34 +699,41 @@ verification, sections 5 and 8).
 9 Views
 =======
 
-The block ``ssbm`` is handed off as the views of release 1.2.1, written by
-the views stage of the change (``make layout-eco-views``) into
-``build/layout/views_eco``. Release 1.2's views stay in
-``build/layout/views``. Table 9.1 lists each view, its file, the tool that
-reads it back at the end of that stage and the run that built it.
+The block ``ssbm`` is handed off as the views that the layout's views stage
+(``make layout-views``) writes into ``build/layout/views``. Both grades take
+the same views except the constraints, of which each grade has one SDC a
+mode. Table 9.1 lists each view, its file, the tool that reads it back at
+the end of that stage and the run that built it. The rows that name
+signoff_r13 were built for release 1.2.1, which had the 1.475 GHz SDCs
+only.
 
 .. table:: Table 9.1 Hand-off views
 
-   ==========================  =============================  ==========================  ==========
-   View                        File                           Read back by                Run
-   ==========================  =============================  ==========================  ==========
-   Layout                      ``ssbm.gds``                   KLayout stream reader       signoff_r13
-   Abstract                    ``ssbm.lef``                   OpenROAD, after tech LEF    signoff_r13
-   Netlist with scan           ``ssbm.v``                     OpenSTA, link_design        signoff_r13
-   Parasitics, per corner      ``ssbm_slow.spef`` and so on   OpenSTA, on the netlist     signoff_r13
-   Timing model, func          ``ssbm_slow.lib`` and so on    OpenSTA, read_liberty       signoff_r13
-   Timing model, capture       ``ssbm_capture_slow.lib`` ...  OpenSTA, read_liberty       signoff_r13
-   Constraints, per mode       ``ssbm_func.sdc``,             OpenSTA, on the netlist     signoff_r13
-                               ``ssbm_shift.sdc``,
-                               ``ssbm_capture.sdc``
-   Scan chains and flop order  ``ssbm_scan_chains.rpt``,      the views check, 80 chains  signoff_r13
-                               ``ssbm_scan_order.txt``
-   ==========================  =============================  ==========================  ==========
+   ===============================  =============================  ==========================  ===========
+   View                             File                           Read back by                Run
+   ===============================  =============================  ==========================  ===========
+   Layout                           ``ssbm.gds``                   KLayout stream reader       signoff_r13
+   Abstract                         ``ssbm.lef``                   OpenROAD, after tech LEF    signoff_r13
+   Netlist with scan                ``ssbm.v``                     OpenSTA, link_design        signoff_r13
+   Parasitics, per corner           ``ssbm_slow.spef`` and so on   OpenSTA, on the netlist     signoff_r13
+   Timing model, func               ``ssbm_slow.lib`` and so on    OpenSTA, read_liberty       signoff_r13
+   Timing model, capture            ``ssbm_capture_slow.lib`` ...  OpenSTA, read_liberty       signoff_r13
+   Constraints, 1.475 GHz, per      ``ssbm_func.sdc``,             OpenSTA, on the netlist     signoff_r13
+   mode                             ``ssbm_shift.sdc``,
+                                    ``ssbm_capture.sdc``
+   Constraints, 1.65 GHz, per mode  ``ssbm_fast_func.sdc``,        OpenSTA, on the netlist     @@FIG@@
+                                    ``ssbm_fast_shift.sdc``,
+                                    ``ssbm_fast_capture.sdc``
+   Scan chains and flop order       ``ssbm_scan_chains.rpt``,      the views check, 80 chains  signoff_r13
+                                    ``ssbm_scan_order.txt``
+   ===============================  =============================  ==========================  ===========
 
 The corners are slow (SS), typical (TT) and fast (FF). Each timing model is
 written in a session of its own corner and mode, from the mode's
-constraints without ``set_driving_cell``, because the model would otherwise
-count the clock port's driver into every arc. The shift mode has no model.
+constraints of the 1.475 GHz grade without ``set_driving_cell``, because
+the model would otherwise count the clock port's driver into every arc.
+The shift mode has no model. The views check reads back every hand-off SDC
+and fails one whose clk_core period is not that of its grade.
 
 The abstract carries the signal pins on M4 and M5 and the supply pins
 ``VDD`` and ``VSS`` on M9, with every layer that the block uses, M1 to M9,
@@ -680,9 +747,46 @@ number against its clock's port, which holds the slow corner's arrival:
 the late one for ``-max`` and the early one for ``-min``. The comment above
 each group of port delays gives the mean, early and late arrival at every
 corner, so at typical and fast the delays move by the difference. Table 9.2
-gives the mean arrivals of the func mode.
+gives the project's constraint files of each grade and mode, which the
+hand-off SDCs of Table 9.1 resolve.
 
-.. table:: Table 9.2 Mean clock arrival at the registers, func mode (ps), signoff_r10
+.. table:: Table 9.2 Constraint files by grade and mode
+
+   =======  ========================  ==========================  ===============================
+   Mode     Shared mode file          1.475 GHz grade             1.65 GHz grade
+   =======  ========================  ==========================  ===============================
+   func     ``sdc/ssbm_func.tcl``     ``sdc/ssbm_func.sdc``       ``sdc/ssbm_fast_func.sdc``
+   shift    ``sdc/ssbm_shift.tcl``    ``sdc/ssbm_shift.sdc``      ``sdc/ssbm_fast_shift.sdc``
+   capture  ``sdc/ssbm_capture.tcl``  ``sdc/ssbm_capture.sdc``    ``sdc/ssbm_fast_capture.sdc``
+   =======  ========================  ==========================  ===============================
+
+Each grade's file sets the clk_core period and sources the shared mode
+file, which takes the clocks, the port budgets and the crossings from
+``sdc/ssbm_clocks.tcl``, ``sdc/ssbm_ports.tcl`` and
+``sdc/ssbm_crossings.tcl``. The two SDCs of a mode differ only in the
+period and in the bounds derived from it, which Table 9.3 gives.
+Everything else is the same in both: clk_rx, clk_shift, the uncertainties,
+the derates, the drivers and loads, the port budgets in ps and the mode
+settings. Both grades share one layout, so their hand-off SDCs of a mode
+also carry the same clock arrivals. Synthesis and the layout are
+constrained at 606 ps by ``sdc/ssbm_flow.sdc``, which is not handed off.
+
+.. table:: Table 9.3 Constraints derived from the clk_core period (ps)
+
+   ===============================================  =============  ======  ======
+   Constraint                                       Modes          678 ps  606 ps
+   ===============================================  =============  ======  ======
+   clk_core period                                  every mode     678     606
+   Crossing bounds (FIFO pointers and words,        every mode     678     606
+   snapshot request and acknowledge, held counts)
+   Raw resets to the reset synchronizers            func           678     606
+   scan_en to the core OCC's synchronizer           shift          4,678   4,606
+   scan_in to clk_core registers                    func, capture  4,678   4,606
+   ===============================================  =============  ======  ======
+
+Table 9.4 gives the mean arrivals of the func mode.
+
+.. table:: Table 9.4 Mean clock arrival at the registers, func mode (ps), signoff_r10
 
    ========  ====  =======  ====
    Clock     Slow  Typical  Fast
