@@ -189,3 +189,45 @@ and its cover.
    EC-5   minor     a spare group holds one inverter            the group's INVx2 and then its NOR2x1,      candidate table of run eco_r1
                                                                 with B on the tie net, is the pair
    =====  ========  ==========================================  ==========================================  ==============================
+
+5 Changes of release 1.3
+========================
+
+The plan of release 1.3 (the 1.65 GHz grade on the same layout) was
+reviewed against the requirements, the released design and the sign-off
+command's notes before the work began. Two findings, SG-1 and SG-2, are
+faults of release 1.2.1 at 1.475 GHz as well. Table 5.1 keeps each finding
+with the fix taken and its cover.
+
+.. table:: Table 5.1 Findings on the 1.65 GHz grade
+
+   =====  ========  ==========================================  ==========================================  ==============================
+   Item   Severity  Failing case                                Fix                                         Cover
+   =====  ========  ==========================================  ==========================================  ==============================
+   SG-1   serious   an evenly paced carrier-port followed by    the lane's frame waits at position 477      mixed_pacing (678 ps) and
+                    full-rate ones: the first job waits up to   while a job is in phase A or set-up, or     mixed_pacing_six (606 ps),
+                    a whole frame, so L runs to about 830       while the scheduler expects one of the      nine frame phases each, in
+                    cycles and carrier-port k + 2 finds both    running burst (job_expected), so L is 248   make cases-extra; both failed
+                    halves in use; release 1.2.1 dropped it in  cycles in every run; the transform and      on release 1.2.1's RTL (3 and
+                    three of nine phases at 678 ps and four at  phase C's input side run on a gated frame   4 phases) before the change;
+                    606 ps                                      clock; lane datasheet section 9             lane unit check of L
+   SG-2   serious   a burst change at the full rate costs the   interface section 3.4 states the least      burst_gap (678 ps) and
+                    lane drain, about 1,536 cycles, against     start-to-start time at a burst change,      burst_gap_six (606 ps) at
+                    242 (678 ps) or 63 (606 ps) cycles of       2.95 us and 2.84 us, derived from the       exactly that time, full rate
+                    margin a carrier-port                       drain and the SS/PBCH block positions of    on both sides, nine episodes
+                                                                case D (at least 321 us between bursts)     each, in make cases-extra
+   SG-3   serious   the core width followed the netlist's       the core is pinned at 3,902 sites           layout-check (pin_plan,
+                    area, and one more site took the die past   (210.71 um); the floorplan check compares   start_utilization); the
+                    the 56,100 um2 goal                         the outline and every signal pin with       synthesis and floorplan
+                                                                release 1.2.1's table and holds the 66 +/-  figures of the run records
+                                                                0.5% window
+   SG-4   serious   the OCC bench fixed 678 ps and a wait of    the clk_core OCC waits 20 cycles (12.1 ns   make occ: both grades with a
+                    16, which at 606 ps is 9.70 ns, shorter     at 606 ps); the bench takes the period and  wait of 20, and its failing
+                    than one clk_shift period                   the top's wait as parameters                cases (a wait of 16 at 606 ps
+                                                                                                            among them)
+   SG-5   minor     the port budgets inside the block were      246 ps (rpt_*) and 286 ps (rpt_tready) at   the sign-off's sdc and slack
+                    stated without the 20 ps of uncertainty     606 ps, stated in the design specification  checks of signoff/ssbm_fast.toml
+   SG-6   minor     the rate counted issue cycles that the      the rate is derived from the lane's         workload_six (606 ps, six
+                    frame hides                                 timeline, 63 cycles to spare at 606 ps      cells): burst_drops 0,
+                                                                with six cells                              profile_cycles 512
+   =====  ========  ==========================================  ==========================================  ==============================
