@@ -14,15 +14,25 @@ import numpy as np
 import lane_model as M
 import run_lane as L
 
-FRAME = 512
+HOLD_POS = 477
 
 # Jobs of run_lane.py's case, by index, the cycles for which the bench holds
-# each job back after the one before it is accepted, and the idle frames
-# that must follow each job frame
+# each job back after the one before it is accepted, the level of
+# job_expected (0 held low, 1 driven as the scheduler drives it for one
+# burst) and the idle frames that follow each job frame.
+#
+# Job 2 is offered before job 0's frame reaches position 477, so the frame
+# waits for its set-up at either level. Job 4 is offered 1,700 cycles after
+# job 2. With job_expected low the frame leaves position 477 twice after
+# job 2's start and then rests there, which leaves two idle frames. With
+# job_expected high the frame waits for job 4 at its first pass. After the
+# last job the frame passes position 0 twice and rests at position 477.
 CASES = {
-    'job_then_idle': dict(jobs=[0], hold=[0], idle=[1]),
-    'idle_between':  dict(jobs=[0, 2, 4], hold=[0, 700, 1700], idle=[1, 2, 1]),
+    'job_then_idle': dict(jobs=[0], hold=[0], expected=1, idle=[1]),
+    'idle_between':  dict(jobs=[0, 2, 4], hold=[0, 700, 1700], expected=0, idle=[0, 2, 1]),
+    'idle_expected': dict(jobs=[0, 2, 4], hold=[0, 700, 1700], expected=1, idle=[0, 0, 1]),
 }
+OTHER_LEVEL = {'idle_between': 'idle_expected', 'idle_expected': 'idle_between'}
 
 
 def write_case(directory, name, rng):
@@ -31,28 +41,8 @@ def write_case(directory, name, rng):
     picked = [jobs[i] for i in CASES[name]['jobs']]
     with open(os.path.join(directory, 'case_jobs.hex'), 'w') as fh:
         fh.write(''.join('%016x\n' % L.pack(L.JOB_FIELDS, j) for j in picked))
-    with open(os.path.join(directory, 'case_settings.hex'), 'w') as fh:
-        fh.write('%016x\n%016x\n%016x\n%016x\n' % (len(picked), 64, 1, 1))
-    with open(os.path.join(directory, 'case_hold.hex'), 'w') as fh:
-        fh.write(''.join('%016x\n' % h for h in CASES[name]['hold']))
+    L.write_settings(directory, len(picked), 64, 1, 1, CASES[name]['expected'], CASES[name]['hold'])
     return picked
-
-
-def read_output(directory):
-    out = dict(beats=[], frames=[], reads={}, sss={}, end=None)
-    for line in open(os.path.join(directory, 'case_out.txt')):
-        f = line.split()
-        if f[0] == 'beat':
-            out['beats'].append((int(f[1]), int(f[2]), int(f[3], 16)))
-        elif f[0] == 'frame':
-            out['frames'].append(int(f[1]))
-        elif f[0] == 'reads':
-            out['reads'][int(f[1])] = [int(x) for x in f[2:5]]
-        elif f[0] == 'sss_loads':
-            out['sss'][int(f[1])] = int(f[2])
-        elif f[0] in ('end', 'timeout'):
-            out['end'] = (f[0], int(f[1]))
-    return out
 
 
 def compare(index, job, result, bad):
@@ -88,6 +78,8 @@ def main():
     parser.add_argument('--build', required=True, help='folder of the case files and the output')
     parser.add_argument('--sim', required=True, help='simulator binary of the bench')
     parser.add_argument('--bad', action='store_true', help='compare against a model run one bin off')
+    parser.add_argument('--wrong-idle', action='store_true',
+                        help='expect the idle frames of the other level of job_expected')
     args = parser.parse_args()
 
     directory = os.path.abspath(args.build)
@@ -105,7 +97,7 @@ def main():
         print('0 passed, 1 failed')
         return 1
 
-    out = read_output(directory)
+    out = L.read_output(out_file)
     errors = []
     if out['end'] is None or out['end'][0] != 'end':
         errors.append('simulation did not finish: %s' % (out['end'],))
@@ -115,26 +107,23 @@ def main():
     if len(out['frames']) != len(jobs):
         errors.append('%d job frames for %d jobs' % (len(out['frames']), len(jobs)))
 
-    # Idle frames: a job frame starts every 512 cycles at most, so the frames
-    # between two job frames and after the last one are counted from the
-    # cycles of their first samples
-    frames = out['frames']
-    between = [(b - a) // FRAME - 1 for a, b in zip(frames, frames[1:])]
-    after = (out['end'][1] - frames[-1]) // FRAME - 1 if frames and out['end'] else 0
+    # Idle frames, counted in passes of frame position 0
+    expected_idle = CASES[OTHER_LEVEL[args.case] if args.wrong_idle else args.case]['idle']
+    frames = [number for _, number in out['frames']]
+    between = [b - a - 1 for a, b in zip(frames, frames[1:])]
+    after = out['passes'] - frames[-1] - 2 if frames and out['passes'] is not None else None
     idle = between + [after]
-    if idle[:-1] != CASES[args.case]['idle'][:-1] or after < CASES[args.case]['idle'][-1]:
-        errors.append('idle frames after each job %s, %s expected (or more after the last)' % (
-            idle, CASES[args.case]['idle']))
+    if idle != expected_idle:
+        errors.append('idle frames after each job %s, %s expected' % (idle, expected_idle))
+    if out['rest'] != HOLD_POS:
+        errors.append('frame at position %s at the end, %d expected' % (out['rest'], HOLD_POS))
+    if out['full_waits'] != 0:
+        errors.append('frame waits with three jobs in the lane: %s cycles' % out['full_waits'])
 
     passed = failed = 0
     for index, (job, result) in enumerate(zip(jobs, results)):
         job_errors = compare(index, job, result, args.bad)
-        if out['reads'].get(index) != L.FRAME_READS:
-            job_errors.append('job %d: delay RAM reads of stages 1 to 3 %s, schedule %s' % (
-                index, out['reads'].get(index, 'missing'), L.FRAME_READS))
-        if out['sss'].get(index) != L.SSS_LOADS:
-            job_errors.append('job %d: SSS word loads %s, schedule %d' % (
-                index, out['sss'].get(index, 'missing'), L.SSS_LOADS))
+        job_errors += L.activity_errors(index, out['reads'].get(index), out['sss'].get(index))
         errors += job_errors
         passed += not job_errors
         failed += bool(job_errors)
@@ -142,8 +131,10 @@ def main():
 
     for line in errors:
         print('%s: %s' % (args.case, line))
-    print('%s: job frames at cycles %s, idle frames between %s and after %d' % (
-        args.case, frames, between, after))
+    print('%s: job frames (cycle, frame) %s, idle frames between %s and after %s' % (
+        args.case, out['frames'], between, after))
+    print('%s: delay RAM reads, cycles and wait per job frame %s' % (
+        args.case, [out['reads'].get(i) for i in range(len(jobs))]))
     if errors and failed == 0:
         failed = 1
     print('%s: %d passed, %d failed' % (args.case, passed, failed))

@@ -68,8 +68,7 @@ def write_case(directory, pair):
             fh.write(''.join(f'{w:016x}\n' for w in words[m]))
     with open(os.path.join(directory, 'case_jobs.hex'), 'w') as fh:
         fh.write(''.join(f'{run_lane.pack(run_lane.JOB_FIELDS, j):016x}\n' for j in jobs))
-    with open(os.path.join(directory, 'case_settings.hex'), 'w') as fh:
-        fh.write(''.join(f'{v:016x}\n' for v in (len(jobs), FIRST_THRESHOLD, 1, 1)))
+    run_lane.write_settings(directory, len(jobs), FIRST_THRESHOLD, 1, 1, 1)
 
 
 # ----------------------------------------------------------------------------

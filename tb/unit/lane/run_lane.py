@@ -28,9 +28,68 @@ RESULT_FIELDS = [('delay_est', 8), ('first_bin', 8), ('first_valid', 1), ('bin_e
 SIGNED = {'delay_est', 'first_bin', 'origin'}
 
 # Power intent, per job: reads of the delay RAMs of transform stages 1 to 3
-# in the job's 512-cycle frame, and loads of the SSS word in phase B
-FRAME_READS = [256, 512, 512]
+# in the job's frame of 512 positions and W cycles of wait, and loads of the
+# SSS word in phase B
 SSS_LOADS = 32
+
+
+def frame_reads(wait):
+    return [256, 512 + wait, 512 + wait]
+
+
+def activity_errors(index, reads, loads):
+    """Reads and loads of one job against the schedule, as lines of text."""
+    errors = []
+    if reads is None:
+        errors.append('job %d: delay RAM reads missing' % index)
+    else:
+        counts, cycles, wait = reads[:3], reads[3], reads[4]
+        if cycles != 512 + wait:
+            errors.append('job %d: frame of %d cycles with %d cycles of wait' % (index, cycles, wait))
+        if counts != frame_reads(wait):
+            errors.append('job %d: delay RAM reads of stages 1 to 3 %s, schedule %s (wait %d)' % (
+                index, counts, frame_reads(wait), wait))
+    if loads != SSS_LOADS:
+        errors.append('job %d: SSS word loads %s, schedule %d' % (
+            index, 'missing' if loads is None else loads, SSS_LOADS))
+    return errors
+
+
+def write_settings(directory, count, threshold, contention, stall, expected, hold=None):
+    with open(os.path.join(directory, 'case_settings.hex'), 'w') as fh:
+        fh.write(''.join('%016x\n' % v for v in (count, threshold, contention, stall, expected)))
+    with open(os.path.join(directory, 'case_hold.hex'), 'w') as fh:
+        fh.write(''.join('%016x\n' % h for h in (hold or [0] * 16)))
+
+
+def read_output(path):
+    out = dict(beats=[], accepts=[], offers={}, starts={}, b_done=[], frames=[], reads={},
+               sss={}, full_waits=None, passes=None, rest=None, end=None)
+    for line in open(path):
+        f = line.split()
+        if f[0] == 'beat':
+            out['beats'].append((int(f[1]), int(f[2]), int(f[3], 16)))
+        elif f[0] == 'accept':
+            out['accepts'].append(int(f[2]))
+        elif f[0] == 'offer':
+            out['offers'][int(f[1])] = int(f[2])
+        elif f[0] == 'start':
+            out['starts'][int(f[1])] = (int(f[2]), int(f[3]))
+        elif f[0] == 'b_done':
+            out['b_done'].append((int(f[1]), int(f[2])))
+        elif f[0] == 'frame':
+            out['frames'].append((int(f[1]), int(f[2])))
+        elif f[0] == 'reads':
+            out['reads'][int(f[1])] = [int(x) for x in f[2:7]]
+        elif f[0] == 'sss_loads':
+            out['sss'][int(f[1])] = int(f[2])
+        elif f[0] == 'frames':
+            out['passes'], out['rest'] = int(f[1]), int(f[2])
+        elif f[0] == 'full_waits':
+            out['full_waits'] = int(f[1])
+        elif f[0] in ('end', 'timeout'):
+            out['end'] = (f[0], int(f[1]))
+    return out
 
 
 def pack(fields, values):
@@ -52,7 +111,7 @@ def unpack(fields, word):
     return out
 
 
-def build(threshold, contention, stall, rng):
+def build(threshold, contention, stall, rng, expected=1):
     # Half 0: cell A on time, cell B 6 dB weaker and 200 ns early (12.29 bins)
     amp = 20.0
     half0 = [(503, 5, [(4.0, amp * np.exp(0.7j)), (11.0, 0.5 * amp * np.exp(2.1j))]),
@@ -87,8 +146,7 @@ def build(threshold, contention, stall, rng):
             fh.write(''.join('%016x\n' % w for w in words[m]))
     with open(os.path.join(BUILD, 'case_jobs.hex'), 'w') as fh:
         fh.write(''.join('%016x\n' % pack(JOB_FIELDS, j) for j in jobs))
-    with open(os.path.join(BUILD, 'case_settings.hex'), 'w') as fh:
-        fh.write('%016x\n%016x\n%016x\n%016x\n' % (len(jobs), threshold, contention, stall))
+    write_settings(BUILD, len(jobs), threshold, contention, stall, expected)
     return jobs
 
 
@@ -98,6 +156,7 @@ def main():
     parser.add_argument('--no-contention', action='store_true')
     parser.add_argument('--no-stall', action='store_true')
     parser.add_argument('--long-stall', action='store_true', help='out_ready low for 3,000 cycles')
+    parser.add_argument('--no-expected', action='store_true', help='job_expected held low')
     parser.add_argument('--no-run', action='store_true')
     parser.add_argument('--seed', type=int, default=11)
     parser.add_argument('--bad', action='store_true', help='compare against a model run one bin off')
@@ -105,27 +164,13 @@ def main():
     rng = np.random.default_rng(args.seed)
     os.makedirs(BUILD, exist_ok=True)
     stall = 2 if args.long_stall else int(not args.no_stall)
-    jobs = build(args.threshold, int(not args.no_contention), stall, rng)
+    jobs = build(args.threshold, int(not args.no_contention), stall, rng, int(not args.no_expected))
     if not args.no_run:
         subprocess.run(['bash', os.path.join(HERE, 'run_lane.sh')], check=True,
                        env=dict(os.environ, BUILD_DIR=BUILD))
 
-    beats, accepts, b_done, end = [], [], [], None
-    frame_reads, sss_loads = {}, {}
-    for line in open(os.path.join(BUILD, 'case_out.txt')):
-        f = line.split()
-        if f[0] == 'beat':
-            beats.append((int(f[1]), int(f[2]), int(f[3], 16)))
-        elif f[0] == 'accept':
-            accepts.append(int(f[2]))
-        elif f[0] == 'b_done':
-            b_done.append((int(f[1]), int(f[2])))
-        elif f[0] == 'reads':
-            frame_reads[int(f[1])] = [int(x) for x in f[2:5]]
-        elif f[0] == 'sss_loads':
-            sss_loads[int(f[1])] = int(f[2])
-        elif f[0] in ('end', 'timeout'):
-            end = (f[0], int(f[1]))
+    out = read_output(os.path.join(BUILD, 'case_out.txt'))
+    beats, b_done, end = out['beats'], out['b_done'], out['end']
     passed = failed = 0
     if end is None or end[0] != 'end':
         print('simulation did not finish:', end)
@@ -163,13 +208,8 @@ def main():
         if lasts != [0] * 8 + [1]:
             print('out_last pattern', lasts)
             ok = False
-        if frame_reads.get(index) != FRAME_READS:
-            print('job %d: delay RAM reads of stages 1 to 3 %s, schedule %s' % (
-                index, frame_reads.get(index, 'missing'), FRAME_READS))
-            ok = False
-        if sss_loads.get(index) != SSS_LOADS:
-            print('job %d: SSS word loads %s, schedule %d' % (
-                index, sss_loads.get(index, 'missing'), SSS_LOADS))
+        for line in activity_errors(index, out['reads'].get(index), out['sss'].get(index)):
+            print(line)
             ok = False
         passed += ok
         failed += not ok
@@ -181,8 +221,14 @@ def main():
                   head['first_bin'] if head['first_valid'] else '-', head['rsrp'] * 3.0103 / 16,
                   rsrp_true, head['noise'] * 3.0103 / 16, 10 * math.log10(j['noise']),
                   int(np.argmax(bins))))
-    if len(frame_reads) != len(jobs) or len(sss_loads) != len(jobs):
-        print('activity of %d and %d jobs for %d jobs' % (len(frame_reads), len(sss_loads), len(jobs)))
+    if len(out['reads']) != len(jobs) or len(out['sss']) != len(jobs):
+        print('activity of %d and %d jobs for %d jobs' % (len(out['reads']), len(out['sss']), len(jobs)))
+        failed += 1
+    if out['full_waits'] != 0:
+        print('frame waits with three jobs in the lane: %s cycles' % out['full_waits'])
+        failed += 1
+    if out['rest'] != 477:
+        print('frame at position %s after the last result, 477 expected' % out['rest'])
         failed += 1
     done = [c for c, _ in b_done]
     last_beats = [r[-1][0] for r in results]
@@ -190,8 +236,8 @@ def main():
         gaps = np.diff(last_beats)
         print('cycles between results:', list(gaps))
     print('b_done at', done)
-    print('delay RAM reads per job frame:', [frame_reads.get(i) for i in range(len(jobs))])
-    print('SSS word loads per job:', [sss_loads.get(i) for i in range(len(jobs))])
+    print('delay RAM reads, cycles and wait per job frame:', [out['reads'].get(i) for i in range(len(jobs))])
+    print('SSS word loads per job:', [out['sss'].get(i) for i in range(len(jobs))])
     print('%d passed, %d failed' % (passed, failed))
     return 1 if failed else 0
 

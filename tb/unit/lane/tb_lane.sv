@@ -13,6 +13,7 @@ module tb_lane;
   logic             job_ready;
   job_t             job;
   logic [9:0]       first_threshold;
+  logic             job_expected = 1'b0;
   logic [2:0]       rd_req;
   logic [2:0][6:0]  rd_addr;
   logic [2:0]       rd_gnt;
@@ -34,6 +35,7 @@ module tb_lane;
     .job_ready       (job_ready),
     .job             (job),
     .first_threshold (first_threshold),
+    .job_expected    (job_expected),
     .rd_req          (rd_req),
     .rd_addr         (rd_addr),
     .rd_gnt          (rd_gnt),
@@ -58,14 +60,17 @@ module tb_lane;
   logic [63:0] buffer1 [128];
   logic [63:0] buffer2 [128];
   logic [63:0] jobs [MAX_JOBS];
-  logic [63:0] settings [4];
+  logic [63:0] settings [5];
+  logic [63:0] hold [MAX_JOBS];
   integer      job_count;
   integer      contention;
   integer      stall;
+  integer      expected_mode;
   integer      fd;
   integer      cycle = 0;
   integer      next_job = 0;
   integer      results = 0;
+  integer      done_at = -1;
   integer      seed = 1;
 
   initial begin
@@ -74,10 +79,12 @@ module tb_lane;
     $readmemh("case_buffer2.hex", buffer2);
     $readmemh("case_jobs.hex", jobs);
     $readmemh("case_settings.hex", settings);
+    $readmemh("case_hold.hex", hold);
     job_count       = int'(settings[0]);
     first_threshold = settings[1][9:0];
     contention      = int'(settings[2]);
     stall           = int'(settings[3]);
+    expected_mode   = int'(settings[4]);
     fd = $fopen("case_out.txt", "w");
   end
 
@@ -85,14 +92,30 @@ module tb_lane;
   // Jobs
   // --------------------------------------------------------------------------
 
-  assign job_valid = rst_n && (next_job < job_count);
+  // Each job is held back for its cycles of case_hold.hex after the one
+  // before it is accepted
+  integer offer_at = 0;
+  logic   offered  = 1'b0;
+
+  assign job_valid = rst_n && (next_job < job_count) && (cycle >= offer_at);
   assign job       = job_t'(jobs[next_job % MAX_JOBS][$bits(job_t)-1:0]);
 
   always @(posedge clk) begin
+    if (job_valid && !offered) begin
+      $fwrite(fd, "offer %0d %0d\n", next_job, cycle);
+    end
+    offered <= job_valid && !job_ready;
     if (job_valid && job_ready) begin
       $fwrite(fd, "accept %0d %0d\n", next_job, cycle);
       next_job <= next_job + 1;
+      offer_at <= cycle + int'(hold[(next_job + 1) % MAX_JOBS]);
     end
+  end
+
+  // Scheduler view of the case as one burst: jobs are expected, one cycle
+  // late, while any job is still to be offered
+  always @(posedge clk) begin
+    job_expected <= rst_n && (expected_mode == 1) && (next_job + int'(job_valid) < job_count);
   end
 
   // --------------------------------------------------------------------------
@@ -154,11 +177,15 @@ module tb_lane;
   // --------------------------------------------------------------------------
 
   // The read enables are taken at the RAM ports, so that a change of the
-  // connection is seen as well as one of the schedule.
-  localparam int FRAME = 512;
+  // connection is seen as well as one of the schedule. A job's frame runs
+  // from its first sample to frame position 511, waits included.
+  localparam logic [8:0] LAST_POS = 9'd511;
 
-  integer frame_left = 0;
+  logic   in_frame   = 1'b0;
   integer frame_job  = 0;
+  integer frames     = 0;
+  integer window     = 0;
+  integer waited     = 0;
   integer reads [3];
   integer sss_loads  = 0;
   integer b_jobs     = 0;
@@ -170,20 +197,30 @@ module tb_lane;
                         dut.u_ifft.u_stage1.g_packed.u_delay.rd_en};
 
   always @(posedge clk) begin
+    if (rst_n && (dut.frame_pos == 9'd0)) begin
+      frames <= frames + 1;
+    end
+
     if (dut.feed_first) begin
-      frame_left <= FRAME - 1;
+      $fwrite(fd, "frame %0d %0d\n", cycle, frames);
+      in_frame <= 1'b1;
+      window   <= 1;
+      waited   <= int'(!dut.advance);
       for (int stage = 0; stage < 3; stage++) begin
         reads[stage] <= int'(read_enable[stage]);
       end
-    end else if (frame_left > 0) begin
-      frame_left <= frame_left - 1;
+    end else if (in_frame) begin
+      window <= window + 1;
+      waited <= waited + int'(!dut.advance);
       for (int stage = 0; stage < 3; stage++) begin
         reads[stage] <= reads[stage] + int'(read_enable[stage]);
       end
-      if (frame_left == 1) begin
-        $fwrite(fd, "reads %0d %0d %0d %0d\n", frame_job, reads[0] + int'(read_enable[0]),
-                reads[1] + int'(read_enable[1]), reads[2] + int'(read_enable[2]));
+      if (dut.frame_pos == LAST_POS) begin
+        $fwrite(fd, "reads %0d %0d %0d %0d %0d %0d\n", frame_job, reads[0] + int'(read_enable[0]),
+                reads[1] + int'(read_enable[1]), reads[2] + int'(read_enable[2]), window + 1,
+                waited + int'(!dut.advance));
         frame_job <= frame_job + 1;
+        in_frame  <= 1'b0;
       end
     end
 
@@ -194,6 +231,28 @@ module tb_lane;
       $fwrite(fd, "sss_loads %0d %0d\n", b_jobs, sss_loads);
       b_jobs    <= b_jobs + 1;
       sss_loads <= 0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Starts, and frame waits with three jobs in the lane
+  // --------------------------------------------------------------------------
+
+  integer started = 0;
+  integer in_lane = 0;
+  integer full_waits = 0;
+
+  always @(posedge clk) begin
+    if (dut.b_start) begin
+      $fwrite(fd, "start %0d %0d %0d\n", started, cycle, in_lane);
+      started <= started + 1;
+    end
+    in_lane <= in_lane + int'(dut.b_start) - int'(out_valid && out_ready && out_last);
+    if (rst_n && !dut.advance && (in_lane == 3)) begin
+      if (full_waits == 0) begin
+        $fwrite(fd, "full_wait %0d\n", cycle);
+      end
+      full_waits <= full_waits + 1;
     end
   end
 
@@ -220,8 +279,15 @@ module tb_lane;
     if (b_done) begin
       $fwrite(fd, "b_done %0d %0d\n", cycle, b_done_half);
     end
-    if ((results == job_count) && !busy) begin
+    // The run goes on for a frame after the last result, so that the rest
+    // of the frame is seen
+    if ((results == job_count) && !busy && (done_at < 0)) begin
       $fwrite(fd, "end %0d\n", cycle);
+      done_at <= cycle;
+    end
+    if ((done_at >= 0) && (cycle == done_at + 600)) begin
+      $fwrite(fd, "full_waits %0d\n", full_waits);
+      $fwrite(fd, "frames %0d %0d\n", frames, dut.frame_pos);
       $fclose(fd);
       $finish;
     end
