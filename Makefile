@@ -165,8 +165,9 @@ unit-ingress:
 	grep -Eq '^unit_ingress: [1-9][0-9]* passed, 0 failed$$' $(BUILD)/unit_ingress/run.log
 
 # The lane against its bit-level model, the noise of late paths against the
-# ideal bounds, and the first-path alias guard. Each must end with a count
-# of passes and no failure.
+# ideal bounds, the first-path alias guard, the transform with and without
+# frame waits, and the start latency over the frame with its failing lane
+# copies. Each must end with a count of passes and no failure.
 UNIT_LANE := $(BUILD)/unit_lane
 
 unit-lane:
@@ -174,9 +175,13 @@ unit-lane:
 	BUILD_DIR=$(abspath $(UNIT_LANE))/run_lane python3 tb/unit/lane/run_lane.py | tee $(UNIT_LANE)/run_lane.log
 	python3 tb/unit/lane/check_late_path.py --build $(abspath $(UNIT_LANE))/late_path | tee $(UNIT_LANE)/late_path.log
 	python3 tb/unit/lane/check_alias.py | tee $(UNIT_LANE)/alias.log
+	BUILD_DIR=$(abspath $(UNIT_LANE))/ifft python3 tb/unit/lane/check_ifft.py | tee $(UNIT_LANE)/ifft.log
+	python3 tb/unit/lane/check_start.py --build $(abspath $(UNIT_LANE))/start | tee $(UNIT_LANE)/start.log
 	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(UNIT_LANE)/run_lane.log
 	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(UNIT_LANE)/late_path.log
 	grep -Eq '^([1-9][0-9]*) of \1 early paths found: pass$$' $(UNIT_LANE)/alias.log
+	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(UNIT_LANE)/ifft.log
+	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(UNIT_LANE)/start.log
 
 # Lane jobs followed by idle frames and between them, against the model
 unit-lane-idle:

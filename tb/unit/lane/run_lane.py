@@ -63,7 +63,7 @@ def write_settings(directory, count, threshold, contention, stall, expected, hol
 
 
 def read_output(path):
-    out = dict(beats=[], accepts=[], offers={}, starts={}, b_done=[], frames=[], reads={},
+    out = dict(beats=[], accepts=[], offers={}, readies={}, starts={}, b_done=[], frames=[], reads={},
                sss={}, full_waits=None, passes=None, rest=None, end=None)
     for line in open(path):
         f = line.split()
@@ -72,7 +72,9 @@ def read_output(path):
         elif f[0] == 'accept':
             out['accepts'].append(int(f[2]))
         elif f[0] == 'offer':
-            out['offers'][int(f[1])] = int(f[2])
+            out['offers'][int(f[1])] = tuple(int(x) for x in f[2:7])
+        elif f[0] == 'ready':
+            out['readies'][int(f[1])] = int(f[2])
         elif f[0] == 'start':
             out['starts'][int(f[1])] = (int(f[2]), int(f[3]))
         elif f[0] == 'b_done':

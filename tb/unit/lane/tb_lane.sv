@@ -102,7 +102,8 @@ module tb_lane;
 
   always @(posedge clk) begin
     if (job_valid && !offered) begin
-      $fwrite(fd, "offer %0d %0d\n", next_job, cycle);
+      $fwrite(fd, "offer %0d %0d %0d %0d %0d %0d\n", next_job, cycle, dut.frame_pos, int'(dut.advance),
+              int'(busy), dut.lead_pos);
     end
     offered <= job_valid && !job_ready;
     if (job_valid && job_ready) begin
@@ -239,10 +240,17 @@ module tb_lane;
   // --------------------------------------------------------------------------
 
   integer started = 0;
+  integer readies = 0;
   integer in_lane = 0;
   integer full_waits = 0;
+  logic   was_ready = 1'b0;
 
   always @(posedge clk) begin
+    was_ready <= dut.b_ready;
+    if (dut.b_ready && !was_ready) begin
+      $fwrite(fd, "ready %0d %0d\n", readies, cycle);
+      readies <= readies + 1;
+    end
     if (dut.b_start) begin
       $fwrite(fd, "start %0d %0d %0d\n", started, cycle, in_lane);
       started <= started + 1;
