@@ -890,9 +890,10 @@ input. Table 8.1 lists them.
    ``make macro-edges``               on the workload, an edge at each macro     a 128x64 wrapper with its write gate stuck
    (``tb/monitors/macro_edges.sv``)   clock pin in every cycle with its enable   (6 pins fail), a monitor without one
                                       high, and the edges without an enable      pin's line
-   ``make unit-lane-idle``            a job followed by an idle frame, and idle  the model one bin off (3 jobs fail)
-   (``tb/unit/lane/run_idle.sh``)     frames between jobs, against the model,
-                                      with the reads of each job frame
+   ``make unit-lane-idle``            a job followed by idle frames, and idle    the model one bin off (3 jobs fail), the
+   (``tb/unit/lane/run_idle.sh``)     frames between jobs with job_expected      idle frames of the other level of
+                                      low and high, against the model, with the  job_expected (section 9.2)
+                                      reads of each job frame
    ``make capture-pulses``            capture pulses of the synthesized netlist  a read gate held open (run by the check
    (``tb/unit/wrapper``)              at every macro clock pin, 256 seeds of     itself, which must see it fail)
                                       eight captures
@@ -995,6 +996,59 @@ The simulation is at zero delay on the RTL of the OCC. The OCC in the
 synthesized or routed netlist is not simulated by this testbench, and
 clk_rx runs at its one period only.
 
+9.2 Lane frame
+--------------
+
+The lane frame of release 1.3 waits at position 477 for a job in phase A
+or set-up, for a job that job_expected announces, and when nothing is left
+in the transform (lane unit datasheet, section 9.1). The lane benches
+count in frame positions instead of cycles, drive job_expected as the
+scheduler does for one burst or hold it low, and check the rule itself.
+Every check that the benches made on release 1.2.1 is kept. Table 9.3 lists
+the lane checks and the expectations that the wait changed.
+
+.. table:: Table 9.3 Lane checks of release 1.3
+
+   ==============================  ============================================  ============================================
+   Check                           What it holds                                 Seen to fail
+   ==============================  ============================================  ============================================
+   ``run_lane.py``                 seven jobs against the model, job_expected    the model one bin off (7 jobs fail)
+   (``make unit-lane``)            high; reads of stage 1 256 and of stages 2
+                                   and 3 512 + W in each job's frame, W the
+                                   cycles of wait (lane unit datasheet,
+                                   Table 10.3); no wait with three jobs in
+                                   the lane; the frame at rest at position
+                                   477 a frame after the last result
+   ``run_idle.sh``                 idle frames between and after jobs,           the other level's idle frames; a lane copy
+   (``make unit-lane-idle``)       counted in passes of position 0: 0, 2, 1      whose stage 1 read enable runs on the free
+                                   with job_expected low and 0, 0, 1 with it     clock read 498 words against 256 in a
+                                   high (1, 2, 1 on release 1.2.1)               frame with 242 cycles of wait
+   ``check_ifft.py``               the transform alone against the model with    the model one LSB off (3,072 outputs); a
+   (``make unit-lane``)            waits of 0, 0 to 3 and 0 to 135 cycles at     copy that takes stage 2's read address
+                                   position 477, every held cycle included       from frame_pos + 3 (512 outputs in each
+                                                                                 run with waits)
+   ``check_start.py``              the start rule over 401 offers a frame        three lane copies, run by the check
+   (``make unit-lane``)            phase apart at N_ID 0 and 333 and both        itself: no wait (L to 863), job_expected
+                                   levels; L from an idle lane at most 246       left out (frame passes 477 with a job
+                                   and 341, at most 515 with job_expected low;   expected), the three-job term left out
+                                   no wait with three jobs in the lane           (1,485 cycles of wait with three jobs)
+   ``check_late_path.py``          as in section 5, with job_expected high, in   as in section 5
+   (``make unit-lane``)            both simulators
+   ==============================  ============================================  ============================================
+
+In ``make unit-lane`` the start check measured L from the offer of 245 to
+515 cycles at N_ID 0 and 340 to 515 at N_ID 333 with job_expected low, and
+245 to 511 and 340 to 511 with it high. The longest cases are offers just
+after the frame has passed position 477, where the job waits for the
+frame's next pass or for one frame after the previous start. On release
+1.3 the old lane benches ended with 0 passed, 4 failed in the late-path
+check (job_expected left unconnected, so the four-state simulation timed
+out), 15 passed, 1,009 failed in the transform check (ports missing), and
+idle frames of 0, 2, 1 with reads of 239, 512, 512 in the idle check,
+because they counted 512 cycles as a frame. Only ``check_late_path.py``
+runs in the four-state simulator, and the start and transform checks run
+in Verilator alone.
+
 10 Cases of release 1.3
 =======================
 
@@ -1033,10 +1087,10 @@ half became free, and for a carrier-port dropped for want of a half, how
 late the half was freed. L is taken from the first b_done of carrier-port
 k, which comes 249 cycles after its job started (lane unit datasheet,
 section 9). The monitor was compiled into the bench in Verilator as in
-tb/monitors/run.sh and changes no result. Table 9.1 gives the margin of
+tb/monitors/run.sh and changes no result. Table 10.1 gives the margin of
 carrier-port k + 2 in each episode on the RTL of release 1.2.1.
 
-.. table:: Table 9.1 Mixed pacing on the RTL of release 1.2.1, clk_core cycles
+.. table:: Table 10.1 Mixed pacing on the RTL of release 1.2.1, clk_core cycles
 
    =======  ===================  =======================  ===================
    Episode  mixed_pacing,        mixed_pacing_six,        mixed_pacing,
@@ -1072,14 +1126,14 @@ exactly the least time of interface section 3.4 after the last of the old
 one: 1,450 clk_rx cycles (2.950 us) at 678 ps and 1,396 (2.840 us) at
 606 ps. Nothing may be dropped. Both pass on the RTL of release 1.2.1.
 
-The same monitor gives the margins of Table 9.2, the least over the nine
+The same monitor gives the margins of Table 10.2, the least over the nine
 episodes for the third carrier-port of the new burst, which needs the half
 of the first. The drain and the least time were also tried in three
 variants of the case that are not kept: the new burst 1.9 us after the old
 one, the same episodes without a parity change, and the new burst's first
 carrier-port right behind the old one's last (0.78 us start to start).
 
-.. table:: Table 9.2 Burst changes on the RTL of release 1.2.1, clk_core cycles
+.. table:: Table 10.2 Burst changes on the RTL of release 1.2.1, clk_core cycles
 
    ======================================  ==============  ==============
    Episodes                                678 ps, five    606 ps, six
@@ -1141,12 +1195,12 @@ every one of them, line for line below the header. The slot search timing
 of the config run, the only rule of the model in clk_core cycles that
 clk_rx times feed, keeps its decisions at 606 ps. So no run needs a twin.
 
-Table 9.3 gives the runs of the grade's design file on the RTL of release
+Table 10.3 gives the runs of the grade's design file on the RTL of release
 1.2.1, from ``signoff run`` with --only lock,design,bench on a configuration
 that includes signoff/ssbm_fast.limits.toml and names designs/ssbm_fast.json
 (lock and design passed). The twelve runs took 29.5 s together.
 
-.. table:: Table 9.3 Runs of designs/ssbm_fast.json at 606 ps, release 1.2.1
+.. table:: Table 10.3 Runs of designs/ssbm_fast.json at 606 ps, release 1.2.1
 
    ============  ===========================================  ==========
    Run           Result                                       Wall time
@@ -1173,7 +1227,7 @@ its races are not counted, and the bench accepts either order of each race.
 ----------------------
 
 ``make cases-extra`` (scripts/run_cases.py) runs the cases that the design
-files leave out, each at the periods of Table 9.4. It builds the bench once
+files leave out, each at the periods of Table 10.4. It builds the bench once
 in Verilator as tb/monitors/run.sh does, under build/cases_extra, and runs
 each case both there and in the four-state simulator through the simulator
 hook, four runs at a time with one thread each. The check passes only if
@@ -1186,7 +1240,7 @@ the design file and RTL of another tree. The check is one of the project's
 checks of ``make signoff`` and runs in the continuous integration after the
 race monitor.
 
-.. table:: Table 9.4 Cases of make cases-extra
+.. table:: Table 10.4 Cases of make cases-extra
 
    ================  ======  ===================================  =======  ================
    Case              Period  Cover                                Finding  Release 1.2.1
