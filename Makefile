@@ -70,7 +70,7 @@ LAYOUT_CHECKS        ?= $(BUILD)/layout/ci_checks.txt
 include tools/tools.mk
 include scripts/checks.mk
 
-.PHONY: all synth cells equiv equiv-layout bench bench-fast race-monitor mutants early layout-gate ci signoff clean FORCE
+.PHONY: all synth cells equiv equiv-layout bench bench-fast race-monitor race-monitor-released mutants early layout-gate ci signoff clean FORCE
 FORCE:
 
 all: synth equiv layout
@@ -127,9 +127,15 @@ bench:
 bench-fast:
 	signoff run $(SIGNOFF_FAST_CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench_fast
 
-# profile_rmw on the RTL with monitors bound in, which count its races
+# profile_rmw on the RTL with monitors bound in, which count its races. The
+# race case of tests/race runs at both periods. The released case no longer
+# races on release 1.3's lane timing and must fail with a missing race only.
 race-monitor:
-	BUILD_DIR=$(BUILD)/race_monitor tb/monitors/run.sh
+	BUILD_DIR=$(BUILD)/race_monitor tb/monitors/run.sh tests/race
+	BUILD_DIR=$(BUILD)/race_monitor scripts/race_monitor.sh 0.606 tests/race
+
+race-monitor-released:
+	BUILD_DIR=$(BUILD)/race_miss scripts/race_miss.sh tests/cases
 
 mutants:
 	$(SIGNOFF) --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
@@ -230,14 +236,14 @@ occ:
 # in turn (scripts/run_steps.sh). Every target runs even when an earlier one
 # fails, and the last line counts them.
 CI_STEPS ?= synth \
-            equiv,bench>bench-fast>mutants^bench,layout-ci>layout-gate>layout-check>equiv-layout>early,unit-backend>unit-ingress>occ>race-monitor>cases-extra>unit-lane>unit-lane-idle>unit-wrapper>macro-edges>mutant-tests>capture-pulses
+            equiv,bench>bench-fast>mutants^bench,layout-ci>layout-gate>layout-check>equiv-layout>early,unit-backend>unit-ingress>occ>race-monitor>race-monitor-released>cases-extra>unit-lane>unit-lane-idle>unit-wrapper>macro-edges>mutant-tests>capture-pulses
 
 ci:
 	@scripts/run_steps.sh $(CI_DIR) $(foreach stage,$(CI_STEPS),'$(stage)')
 
 # From a clean checkout: every result, then the whole sign-off run and the
 # project's own checks
-SIGNOFF_STEPS ?= synth cells,equiv,layout,unit-backend>unit-ingress>occ>race-monitor>unit-lane>unit-lane-idle>unit-wrapper>macro-edges>mutant-tests>capture-pulses equiv-layout full-signoff full-signoff-fast $(PROJECT_CHECKS)
+SIGNOFF_STEPS ?= synth cells,equiv,layout,unit-backend>unit-ingress>occ>race-monitor>race-monitor-released>unit-lane>unit-lane-idle>unit-wrapper>macro-edges>mutant-tests>capture-pulses equiv-layout full-signoff full-signoff-fast $(PROJECT_CHECKS)
 
 # SIGNOFF_FLAGS=--release judges the release bars, and --record renews
 # runs/signoff.csv
