@@ -590,8 +590,8 @@ def run_race_profile_rmw():
     # cycles after the carrier-port that opens the walk instead of 934, which
     # puts an add of slot 71 (slot 81 at 606 ps) across the lock in the
     # first walk and result lookups inside replies in the second, at both
-    # periods. Leads of 994 to 1,014 race at 678 ps, and only some of them
-    # at 606 ps.
+    # periods. The first walk races at both periods for leads of 994 to
+    # 1,015, the second at both for only a few leads, 1,011 among them.
     return run_profile_rmw(leads=(1011, 1011), cases=RACE_CASES, command="race_profile_rmw")
 
 
