@@ -358,11 +358,11 @@ placements rest on these counts of holders.
 The ports cannot show that these races take place, because a result
 arrives 1,805 to 2,131 cycles after its carrier-port's last beat, as the
 port drifts against the lane's 512-cycle frame. The race monitor step
-(``make race-monitor``, tb/monitors/run.sh) therefore runs profile_rmw on
-the RTL in Verilator with monitors bound into the design, which the bench
-of the sign-off tool never compiles. Walks are counted from the tracker's
-walk start, from 0 as the bench counts them. Table 3.2 gives what is
-counted in each walk.
+(``make race-monitor``, tb/monitors/run.sh) therefore runs a profile_rmw
+case on the RTL in Verilator with monitors bound into the design, which the
+bench of the sign-off tool never compiles. Walks are counted from the
+tracker's walk start, from 0 as the bench counts them. Table 3.2 gives what
+is counted in each walk.
 
 .. table:: Table 3.2 Race counts
 
@@ -381,16 +381,21 @@ counted in each walk.
 The step prints the counts of every walk and fails when walk 4 has no add
 across the lock, when walk 6 has no lookup in a reply, when the two
 monitors count different walks, when the bench does not pass, or when a
-line is missing. On the RTL of this commit walk 4 has one add across the
-lock (slot 71) and walk 6 one lookup in a reply (slot 40), and no other
-walk has either. Copies of the run with rpt_tready stalled at random during
-both racing walks were tried and not kept. With stalls of up to 400 cycles
-the bench passed and the step failed with no lookup in a reply in walk 6,
-and with stalls of up to 2,000 cycles it failed with neither race in its
-walk. Delaying all the racers, or all but the first, by 0.2 to 1 us moved
-neither race, because the walk waits for the first racer and the results
-keep to the lane's frame. The step runs in the continuous integration and
-in the sign-off steps, in about one minute with its build.
+line is missing. On the RTL before release 1.3 walk 4 of profile_rmw had
+one add across the lock (slot 71) and walk 6 one lookup in a reply (slot
+40), and no other walk had either. Copies of the run with rpt_tready
+stalled at random during both racing walks were tried and not kept. With
+stalls of up to 400 cycles the bench passed and the step failed with no
+lookup in a reply in walk 6, and with stalls of up to 2,000 cycles it
+failed with neither race in its walk. Delaying all the racers, or all but
+the first, by 0.2 to 1 us moved neither race, because the walk waits for
+the first racer and the results kept to the lane's frame.
+
+Both racing walks depend on where results land in time against the walk,
+and the bench cannot see the difference. Release 1.3's lane timeline moves
+the results, and profile_rmw no longer races on it while it still passes
+the bench. The step therefore runs the race case of section 10.6 at both
+core periods, and keeps profile_rmw as a listed miss.
 
 The delay run ends with a new configuration: det_threshold 8, N_ID 713 on
 carrier 0 and a cell 10 dB under the noise on carrier 1, which opens each
@@ -1166,8 +1171,9 @@ that includes signoff/ssbm_fast.limits.toml and names designs/ssbm_fast.json
    even_pacing   BENCH PASS                                   0.9 s
    ============  ===========================================  ==========
 
-The race monitor (section 3) runs profile_rmw at 678 ps only. At 606 ps
-its races are not counted, and the bench accepts either order of each race.
+The bench accepts either order of each race at both periods. The race
+monitor counts the races of its own case at 678 ps and at 606 ps (section
+10.6).
 
 10.5 Extra cases check
 ----------------------
@@ -1216,3 +1222,92 @@ The check was seen to fail on each of the following inputs.
 
 The whole check took 41 s on the RTL of release 1.2.1 with the build, 22 s
 of it for the build.
+
+10.6 Race case
+--------------
+
+tests/race/profile_rmw is profile_rmw with a later first racer in both
+racing walks. ``python3 model/gen_cases.py race_profile_rmw`` writes it, and
+each file names that command in its first line. The first racer of walk 4
+and of walk 6 starts 1,011 clk_rx cycles after the carrier-port that opens
+the walk instead of 934. Every other item of the stimulus, the waveforms
+and the expected report equal those of profile_rmw, and the model given
+606 ps writes the same files below the header. The case lies outside
+tests/cases, so the sign-off bench does not run it.
+
+On release 1.3 a job starts four cycles after its set-up when the frame
+waits at position 477 (lane unit datasheet, section 9.2), instead of at the
+next frame. The results then keep to their carrier-ports rather than to the
+512-cycle frame. In profile_rmw at 678 ps the add of slot 71 now begins 332
+cycles before the walk locks that slot, and an add lasts only 154 cycles
+from word 0 to word 7. The closest result lookup of walk 4 falls one cycle
+after a reply's four-cycle beam-table read. These figures come from a probe
+bound to the accumulator and the tracker in one simulation, which is not
+part of any check.
+
+The lead was chosen by a sweep from 964 to 1,064 clk_rx cycles in steps of
+one, with the same lead in both walks and the race monitor at both periods.
+The sweep is not part of the check. Walk 4 has an add across the lock at
+both periods for every lead from 994 to 1,015. Walk 6 has a lookup in a
+reply at both periods for twelve leads only (1,000 to 1,002, 1,008, 1,010,
+1,011, 1,014, 1,015, 1,031, 1,032, 1,035 and 1,038), because a reply's read
+lasts four of the 174 cycles between replies. At 1,011 walk 6 has three
+lookups at 678 ps and two at 606 ps. A lead one cycle later loses those of
+606 ps, so a change of the RTL that moves results by a few cycles can lose
+the race again, and the step then fails.
+
+Table 10.1 gives the counts that the monitors print for both cases on the
+RTL of release 1.3 (commit ec7942f). The slot is the last one counted in
+the walk.
+
+.. table:: Table 10.1 Race counts on release 1.3
+
+   ===========  ======  ==================  ==================  ======================  ==========
+   Case         Period  Walk 4 adds across  Walk 6 lookups in   Other walks             Verdict
+                        the lock (slot)     a reply (slot)
+   ===========  ======  ==================  ==================  ======================  ==========
+   race case    678 ps  1 (71)              3 (111)             walk 4, 1 lookup (27)   RACE PASS
+   race case    606 ps  1 (81)              2 (50)              walk 4, 4 lookups       RACE PASS
+                                                                (113)
+   profile_rmw  678 ps  0                   0                   none                    RACE FAIL
+   profile_rmw  606 ps  0                   0                   walk 4, 1 lookup (83);  RACE FAIL
+                                                                walk 6, 1 add (36)
+   ===========  ======  ==================  ==================  ======================  ==========
+
+profile_rmw stays unchanged among the runs of both design files, where it
+passes the bench at both periods. It no longer races on release 1.3, so its
+walks 4 and 6 no longer hold the add across the lock and the lookup in a
+reply, and it is kept as a listed miss. ``make race-monitor-released``
+passes only while the locked case passes the bench and the monitors fail
+with a missing race and no other error. A case that races again fails it.
+
+Table 10.2 gives the steps. Both run in the continuous integration and in
+the sign-off steps, one after the other.
+
+.. table:: Table 10.2 Race monitor steps
+
+   =====================  ===========  ======  ========================  ======================================
+   Step                   Case         Period  Script                    Passes when
+   =====================  ===========  ======  ========================  ======================================
+   race-monitor           tests/race   678 ps  tb/monitors/run.sh        BENCH PASS, RACE PASS, no error
+   race-monitor           tests/race   606 ps  scripts/race_monitor.sh   the same, and the run took the period
+   race-monitor-released  tests/cases  678 ps  scripts/race_miss.sh,     BENCH PASS, a failed run, a missing
+                                               through                   race in walk 4 or 6, no other error
+                                               tb/monitors/run.sh
+   =====================  ===========  ======  ========================  ======================================
+
+From an empty build folder race-monitor took 46 s and race-monitor-released
+41 s. Each simulation takes about 5.6 s, and the rest is the Verilator
+build, which the two runs of race-monitor share. The steps were seen to
+fail on each of the following inputs.
+
+- scripts/race_monitor.sh at 606 ps on profile_rmw: ``no line matching
+  '^RACE PASS'``.
+- scripts/race_monitor.sh on a folder without the case: ``no profile_rmw``.
+- scripts/race_miss.sh on the race case: ``the monitors passed``.
+- scripts/race_miss.sh on a folder without the case: ``no BENCH PASS``.
+
+The race case ran in Verilator only, not in the four-state simulator. The
+held-owner mutant of section 5.1 was caught by walk 6 of profile_rmw. The
+mutant draw was not rerun on release 1.3, and the race case was not run
+with that mutant applied.
