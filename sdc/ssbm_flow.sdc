@@ -20,12 +20,15 @@ source [file join $sdc_dir ssbm_crossings.tcl]
 # ----------------------------------------------------------------------------
 
 # The OCC merge never passes the functional and the shift clock together.
-# A change of mode leaves at least six functional periods between the last
-# shift edge and the launch pulse, and at least one shift period between the
-# capture pulse and the first shift edge. Each bound is the period of the
-# capturing clock, so it eases no real path and the capturing clock's own
-# uncertainty applies.
-set_max_delay $ssbm_core_period -from [get_clocks clk_shift] -to [get_clocks clk_core]
+# A change of mode leaves the OCC's wait of 20 functional periods between
+# the last shift edge and the launch pulse, and at least one shift period
+# between the capture pulse and the first shift edge. The bound into
+# clk_core is two of its periods: the timer takes no common-path credit
+# between two clocks on one tree, which cost these paths about 20 ps against
+# the same paths on clk_core alone (run layout_r41), and two periods still
+# lie far inside the wait. The other bounds are the capturing clock's period.
+# The sign-off's mode constraints never time these paths.
+set_max_delay [expr {2 * $ssbm_core_period}] -from [get_clocks clk_shift] -to [get_clocks clk_core]
 # As above, for the rx tree
 set_max_delay 2034.5 -from [get_clocks clk_shift] -to [get_clocks clk_rx]
 # As above, from capture back into shift
