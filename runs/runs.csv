@@ -66,3 +66,9 @@ eco_r1,2026-12-24,47c09fe,metal-only clock change of layout_r37: stubs of 24/22/
 signoff_r12,2026-12-24,3cb0c3a,whole sign-off of the first clock change with --record (FAIL on electrical: slew at 3 clock gate outputs 330 to 339 ps; figures not committed),0.0332,0.000,0.0028,,0,122115,
 signoff_r13,2026-12-24,47c09fe,whole sign-off of release 1.2.1 with --record (SIGNOFF PASS 30 passed; make signoff 23 passed 0 failed; clock-check 24 passed 0 failed),0.0332,0.000,0.0040,,0,122115,
 signoff_r14,2026-12-24,fbe0a21,release 1.2.1: make signoff --release from a clean checkout with an empty HOME (SIGNOFF PASS 31 passed; record 17 of 17; make signoff 23 passed 0 failed; clock-check 24 passed 0 failed),0.0332,0.000,0.0040,,0,122115,
+synth_r5_lanes1,2026-12-24,ab24be0,synthesis at 606 ps (release 1.3 RTL; estimate -252 ps),,,,,,110257,33352
+layout_r38,2026-12-24,f44b9e0,trial at 606 ps on release 1.2.1's RTL with the OCC wait of 20: SRAM pin 1 ps late at SS; shift hold -0.6 ps in a sign-off --only run,0.0003,,0.0054,,0,,
+layout_r39,2026-12-24,f44b9e0,gate tap targets -8/+10 ps (not committed): a register file 4 ps early at FF,0.0031,,0.0064,,0,,
+layout_r40,2026-12-24,1535e4b,targets -10/+7 ps; ECO steps buffers until inside; 12 ps hold from ports: clock check 27 of 27,0.0051,,0.0057,,0,,
+layout_r41,2026-12-24,b64bc31,lane frame wait RTL: routed -19.9 ps on fft stage 3 paths from clk_shift into clk_core; ECO failed,-0.0199,,,,0,,
+layout_r42,2026-12-24,ab24be0,release 1.3 layout: flow bound from clk_shift into clk_core at two periods; clock check 27 of 27,0.0050,0.000,0.0052,26,0,127379,
