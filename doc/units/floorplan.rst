@@ -9,28 +9,33 @@ Floorplan, power grid and clocking
 1 Outline
 =========
 
-The block is one flat ASAP7 layout. Its core is a rectangle sized from the
-synthesized netlist at 66% starting utilization, counting standard cells
-(with the scan flops that replace the plain flops) and macros over the core
-area. The layout flow computes the outline itself before the floorplan is
-drawn (``flow/floorplan_pre.tcl``), so the outline follows the netlist.
+The block is one flat ASAP7 layout. Its core is a rectangle of 3,902 sites
+by 950 rows, 210.71 x 256.50 um, the outline of release 1.2.1, so that the
+two speed grades of release 1.3 drop into the same slot with the same pins
+(``SSBM_CORE_SITES`` in ``flow/floorplan.mk``). The floorplan computes the
+starting utilization of the synthesized netlist on that core, counting
+standard cells (with the scan flops that replace the plain flops), the
+spare cells and the macros, and stops unless it lies within 66 +/- 0.5%
+(``flow/floorplan_pre.tcl``). The floorplan check compares the die outline
+and every signal pin shape with release 1.2.1's table
+(``flow/pin_plan.tsv``, written by ``scripts/pin_table.tcl`` from release
+1.2.1's final DEF), and a pin moved by 3 um fails it.
 
 The core height is that of the west column of three 256x256 macros,
-rounded up to whole rows, and the width is the area that 66% needs over
-that height, rounded up to whole sites. The spare cells (section 2.4) count
-in the cell area, and since their number follows the core's size, the
-width is settled in a few rounds. Table 1.1 gives the derivation for the
-netlist of release 1.2 at LANES = 1 (layout_r37).
+rounded up to whole rows. Release 1.2.1 derived the width from its netlist
+at 66%, and its netlist filled the core to 66.00%. Table 1.1 gives the
+figures for the netlist of release 1.3 at LANES = 1 (layout_r42).
 
 .. table:: Table 1.1 Core outline
 
    =============================  ==================  ====================================
    Quantity                       Value               Derivation
    =============================  ==================  ====================================
-   Standard cells, scan flops in  19,142 um2          17,066 + 2,076 for scan
+   Standard cells, scan flops in  19,281 um2          17,207 + 2,073 for scan
    Spare cells                    129 um2             130 groups of eight cells
    Macros                         16,399 um2          5 x 2,793 + 9 register files
-   Core area                      54,047 um2          35,670 / 0.66, in whole sites
+   Core area                      54,047 um2          3,902 sites by 950 rows
+   Starting utilization           66.26%              35,809 / 54,047, window 65.5 to 66.5%
    Macro column                   256.32 um           3 x 84 + 2 x 2.16
    Core height                    256.50 um           950 rows of 0.27 um
    Core width                     210.71 um           3,902 sites of 0.054 um
@@ -39,10 +44,10 @@ netlist of release 1.2 at LANES = 1 (layout_r37).
    Die                            215.03 x 260.82 um  core and margins, 56,084 um2
    =============================  ==================  ====================================
 
-A change of the netlist's area moves the width. Release 1.0 kept the
-outline of its frozen RTL (210.60 x 256.50 um); release 1.1 returns to the
-outline that the netlist gives, 0.81 um narrower. Release 1.2's netlist is
-0.5% larger in cell area, and its core 0.92 um wider than release 1.1's.
+The window leaves room for about 270 um2 of growth of the netlist over
+release 1.2.1's. Synthesis at 606 ps moves the netlist's area by up to
+1.5% with small changes (run layout_r38, Table 1), so a change of the RTL
+or the flow SDC is judged against the window before the layout goes on.
 
 2 Macros
 ========
@@ -136,7 +141,8 @@ before global placement with a fixed status and count in the starting
 utilization, so the core's width takes them into account. The script
 writes ``spare_cells.rpt`` and fails if any kind lies more than 35 um from
 a point of the core outside the macros. Table 2.2 gives the spread of the
-final layout (layout_r37, ``spare_cells.rpt``).
+final layout (layout_r42, ``spare_cells.rpt``), the same as release
+1.2.1's.
 
 .. table:: Table 2.2 Spare cells
 
@@ -295,21 +301,34 @@ ahead of the tree's mean register latency is kept.
 
 The five 256x256 macros and seven register files take their clock from
 clock gates in their wrappers, which run each clock pin only in cycles
-with an access. Such a macro hangs by its gate's clock pin, through a
-buffer that stands at the tap, and its arrival is timed at the macro's own
-pin. The gate is moved to the macro's pin edge before the tree. The tap
-is taken first among the ancestors of the leaves that clock the registers
-driving the macro's inputs, so that the derates act only below it, and
-then among nearby taps. Each tap is tried with four buffer sizes (BUFx4 to
-BUFx16f) and timed at both corners. The branch shrinks more than the tree
-from the slow to the fast corner, by 18 to 28 ps against the registers'
-mean, so the targets are 16 ps behind the mean at SS and 2 ps ahead at FF,
-and the worse corner's miss counts. The ECO stage then moves a pin that
-routed outside the registers' span to the next buffer size (layout_r30
-to layout_r37). A macro clocked
-ahead of the flops that feed it gains that much hold margin on its inputs,
-and a report flop clocked ahead gains it on its output path. The tree
-itself spreads by about 30 ps, so the window keeps the skew inside 60 ps.
+with an access. Each such gate is an ICGx2 in the layout (the RTL
+instantiates an ICGx1, which drove a register file's 25 fF clock pin at 311
+to 315 ps of slew at SS against the libraries' 320 ps; the ICGx2 drives it
+at 161 ps, and the clock check allows 288). Such a macro hangs by its
+gate's clock pin, through a buffer that stands at the tap, and its arrival
+is timed at the macro's own pin. The gate is moved to the macro's pin edge
+before the tree. The tap is taken first among the ancestors of the leaves
+that clock the registers driving the macro's inputs, so that the derates
+act only below it, and then among nearby taps. Each tap is tried with four
+buffer sizes (BUFx4 to BUFx16f) and timed at both corners. The branch
+shrinks more than the tree from the slow to the fast corner, so each
+corner has a target, 10 ps behind the registers' mean at SS and 7 ps ahead
+of it at FF, and the worse corner's miss counts (runs layout_r38 to
+layout_r40 set them for the ICGx2 gates at 606 ps).
+
+The ECO stage on the routed database then reads each gated macro pin and
+the registers by their late arrivals at each corner, as the clock check
+does, and steps the pin's early buffer through its sizes until the pin
+lies 3 ps inside the registers' span at the corner where it was outside,
+undoing a step that takes the other corner within 3 ps of its end. In
+layout_r42 it stepped the lane's stage 1 register file down two sizes.
+Release 1.2.1 read early arrivals at FF, which stood 3 to 8 ps ahead of the
+late ones, and left three pins 2 to 4 ps early there.
+
+A macro clocked ahead of the flops that feed it gains that much hold
+margin on its inputs, and a report flop clocked ahead gains it on its
+output path. The tree itself spreads by about 30 to 50 ps, so the window
+keeps the skew inside 60 ps.
 
 5.3 Budgets
 -----------
