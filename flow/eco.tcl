@@ -263,6 +263,75 @@ foreach line $resized {
 }
 step_done macro_clocks
 
+# ----------------------------------------------------------------------------
+# Port buffers and slew
+# ----------------------------------------------------------------------------
+
+# Timing repair may split an input port's net and leave logic on the port
+# itself (scan_en fed a synchronizer flop directly in layout_r42), which the
+# sign-off fails. Such a port gets a buffer of its own again, which takes
+# every load of the net.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] != "INPUT" || $net == "NULL" || [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr { [$iterm isInputSignal] ? $iterm : [continue] }}]
+  set first [expr { $loads == {} ? "" : [[[[lindex $loads 0] getInst] getMaster] getName] }]
+  if { $loads == {} || ([llength $loads] == 1 && [regexp {^(BUF|HB)} $first]) } {
+    continue
+  }
+  set name [string map {[ _ ] _} [$bterm getName]]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] \
+    -buffer_name ${name}_eco_port_buffer -net_name ${name}_eco_port_net
+  lappend port_buffers [$bterm getName]
+}
+foreach name $port_buffers {
+  puts "ECO: port $name buffered again"
+}
+
+# A buffer or inverter whose output runs slow at SS takes the next larger
+# size. This stage's extraction read 275 ps on a BUFx2 into two SRAM data
+# pins, whose LVT twin sign-off read at 324.8 ps against the libraries' 320
+# (layout_r42), so the bound stands well under the limit.
+set slew_bound [expr { [info exists ::env(SSBM_ECO_SLEW_PS)] ? $::env(SSBM_ECO_SLEW_PS) : 260 }]
+set drive_steps {
+  BUF {x2 x3 x4 x5 x8 x12 x16f}
+  INV {x1 x2 x3 x4 x5 x6 x8 x11 x13}
+}
+set upsized {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { ![regexp {^(BUF|INV)(x[0-9a-z]+)_ASAP7_75t_(L|SL)$} $master -> family size vt] } {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if { $output == "NULL" || [$output getNet] == "NULL" } {
+    continue
+  }
+  set slew [get_property [get_pins "[$inst getName]/Y"] slew_max]
+  if { ![string is double -strict $slew] || $slew <= $slew_bound } {
+    continue
+  }
+  set steps [dict get $drive_steps $family]
+  set index [lsearch -exact $steps $size]
+  if { $index < 0 || $index + 1 >= [llength $steps] } {
+    continue
+  }
+  set bigger [[ord::get_db] findMaster "${family}[lindex $steps [expr { $index + 1 }]]_ASAP7_75t_$vt"]
+  if { $bigger == "NULL" } {
+    continue
+  }
+  $inst swapMaster $bigger
+  unset placed([$inst getName])
+  lappend upsized [format "%s %s -> %s (%.1f ps)" [$inst getName] $master [$bigger getName] $slew]
+}
+foreach line $upsized {
+  puts "ECO: $line"
+}
+step_done ports_and_slew
+
 # repair_timing -hold also pads ends that meet the margin narrowly, so the
 # platform's hold buffer goes in by insert_buffer, before the load pin of
 # each end that misses. An end is buffered only while it keeps 25 ps of
@@ -328,7 +397,7 @@ foreach inst [$block getInsts] {
   }
 }
 # A resized macro clock buffer is placed again but is no new buffer
-incr buffers -[llength $resized]
+incr buffers -[expr { [llength $resized] + [llength $upsized] + [llength $port_buffers] }]
 foreach net [$block getNets] {
   set name [$net getName]
   if { ![info exists pin_count($name)] || $pin_count($name) != [llength [$net getITerms]] } {
@@ -401,6 +470,7 @@ proc pin_slacks { inst } {
 
 # Clock tree cells keep their Vt, since a slower tree cell moves the skew of
 # every register below it
+set vt_slew_bound 200
 set remaining {}
 foreach inst [$block getInsts] {
   if { ![is_slvt $inst] || [$inst isDoNotTouch] } {
@@ -414,6 +484,16 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net != "NULL" && [$net getSigType] == "CLOCK" } {
+      set clocked 1
+    }
+  }
+  # An LVT twin drives more slowly, and a swapped BUFx2 into two SRAM pins
+  # broke the 320 ps slew limit in sign-off (layout_r42), so a cell whose
+  # output already runs slow keeps its SLVT
+  set output [$inst findITerm Y]
+  if { !$clocked && $output != "NULL" && [$output getNet] != "NULL" } {
+    set slew [get_property [get_pins "[$inst getName]/Y"] slew_max]
+    if { [string is double -strict $slew] && $slew > $vt_slew_bound } {
       set clocked 1
     }
   }
@@ -533,6 +613,14 @@ puts $report [format "%-30s %12d" "ends left unbuffered" [dict size $held_back]]
 puts $report [format "%-30s %12d" "nets routed again" [dict size $touched]]
 puts $report [format "%-30s %12d" "router violations" $violations]
 puts $report [format "%-30s %12d" "cells swapped to LVT" $swapped]
+puts $report [format "%-30s %12d" "input ports buffered again" [llength $port_buffers]]
+foreach name $port_buffers {
+  puts $report "  $name"
+}
+puts $report [format "%-30s %12d" "drivers upsized for slew" [llength $upsized]]
+foreach line $upsized {
+  puts $report "  $line"
+}
 puts $report [format "%-30s %12d" "gated macro buffers resized" [llength $resized]]
 foreach line $resized {
   puts $report "  $line"
