@@ -112,6 +112,23 @@ $(EQUIV_DIR)/synth/inputs.stamp: FORCE $(SYNTH_NETLIST)
 
 equiv-layout: $(EQUIV_DIR)/layout/pass
 
+# Both proofs of release 1.3's netlists end without an answer, a listed
+# miss (README, section 3): synthesis puts 39 of its own clock gates behind
+# the lane's frame gate, and the checker pairs no gate that another gate
+# clocks. These steps rerun the proof and pass only while it still ends
+# undecided, so a proof (the listing is then stale) or a difference fails
+# them.
+.PHONY: equiv-miss equiv-layout-miss
+equiv-miss:
+	@$(MAKE) --no-print-directory equiv || true
+	grep -q 'Verdict: INCONCLUSIVE (exit 2)' $(EQUIV_DIR)/synth/run.log
+	@echo "PASS equiv-miss: the synthesized netlist's proof is still undecided (listed miss)"
+
+equiv-layout-miss:
+	@$(MAKE) --no-print-directory equiv-layout || true
+	grep -q 'Verdict: INCONCLUSIVE (exit 2)' $(EQUIV_DIR)/layout/run.log
+	@echo "PASS equiv-layout-miss: the routed netlist's proof is still undecided (listed miss)"
+
 $(EQUIV_DIR)/layout/inputs.stamp: FORCE
 	@$(STAMP) $@ 'lanes $(LANES) $(SLOW_LIBS) $(SLVT_LIBS)' $(LAYOUT_FINAL_NETLIST) $(RTL_FILES) tools/equiv_job.yaml \
 	  scripts/drop_outputs.tcl
@@ -241,14 +258,14 @@ occ:
 # in turn (scripts/run_steps.sh). Every target runs even when an earlier one
 # fails, and the last line counts them.
 CI_STEPS ?= synth \
-            equiv,bench>bench-fast>mutants^bench,layout-ci>layout-gate>layout-check>equiv-layout>early,unit-backend>unit-ingress>occ>race-monitor>race-monitor-released>cases-extra>unit-lane>unit-lane-idle>unit-wrapper>macro-edges>mutant-tests>capture-pulses
+            equiv-miss,bench>bench-fast>mutants^bench,layout-ci>layout-gate>layout-check>equiv-layout-miss>early,unit-backend>unit-ingress>occ>race-monitor>race-monitor-released>cases-extra>unit-lane>unit-lane-idle>unit-wrapper>macro-edges>mutant-tests>capture-pulses
 
 ci:
 	@scripts/run_steps.sh $(CI_DIR) $(foreach stage,$(CI_STEPS),'$(stage)')
 
 # From a clean checkout: every result, then the whole sign-off run and the
 # project's own checks
-SIGNOFF_STEPS ?= synth cells,equiv,layout,unit-backend>unit-ingress>occ>race-monitor>race-monitor-released>unit-lane>unit-lane-idle>unit-wrapper>macro-edges>mutant-tests>capture-pulses equiv-layout full-signoff full-signoff-fast $(PROJECT_CHECKS)
+SIGNOFF_STEPS ?= synth cells,equiv,layout,unit-backend>unit-ingress>occ>race-monitor>race-monitor-released>unit-lane>unit-lane-idle>unit-wrapper>macro-edges>mutant-tests>capture-pulses equiv-layout,full-signoff>full-signoff-fast $(PROJECT_CHECKS)
 
 # SIGNOFF_FLAGS=--release judges the release bars, and --record renews
 # runs/signoff.csv

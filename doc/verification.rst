@@ -1365,3 +1365,17 @@ The race case ran in Verilator only, not in the four-state simulator. The
 held-owner mutant of section 5.1 was caught by walk 6 of profile_rmw. The
 mutant draw was not rerun on release 1.3, and the race case was not run
 with that mutant applied.
+
+9.3 Equivalence proofs, a listed miss
+-------------------------------------
+
+The proofs of the synthesized and the routed netlist against the RTL end
+undecided on release 1.3 (exit 2, no relation found for 1,524 registers):
+synthesis puts 39 of its clock gates behind the lane's frame gate, and the
+checker pairs no gate that another gate clocks. The same flow on release
+1.2.1's RTL proves in about a minute, and a synthesis that keeps those 39
+registers ungated proves in 26 s but takes the netlist 277 um2 past the
+floorplan window. ``make equiv`` and ``make equiv-layout`` stay the real
+proofs and fail. ``make equiv-miss`` and ``make equiv-layout-miss``, which
+CI runs, rerun them and pass only while the verdict stays undecided; the
+verdict test was seen to fail on the proved log of release 1.2.1's RTL.

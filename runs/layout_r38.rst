@@ -148,3 +148,22 @@ register stages. Repair after the tree sizes them and swaps them to SLVT;
 none stayed outside -30 ps, so the RTL took no change for timing.
 
 Figures not read in this run: power and drop, which the sign-off gives.
+
+4 ECO stage again, layout_r43
+=============================
+
+A first whole sign-off on layout_r42 failed electrical alone: a BUFx2 that
+the Vt recovery had swapped to LVT (``rebuffer11227``, into two SRAM data
+pins) read 324.8 ps of slew at SS against 320 ps, where this stage's own
+extraction had read 275 ps on its SLVT form, and timing repair had left
+scan_en driving a synchronizer flop directly beside two buffers. The ECO
+stage now buffers such input ports again (scan_en and six scan inputs),
+takes a buffer or inverter above 260 ps to the next size, and keeps cells
+above 200 ps in SLVT. Commit f7b27d4 reran it on layout_r42's routed
+database at eight threads (``make layout-views``; the report equals the
+one of a run at six threads): setup +4.14 ps at SS and hold +5.17 ps at FF
+in the flow's extraction, one hold buffer, 6,155 cells back to LVT, and
+the lane's stage 1 register-file buffers two sizes down. The clock check
+passed 27 of 27 (skew 49 ps at SS, 29 ps at FF, gated pins 1 ps and 6 ps
+inside), the views stage read back all 20 views, and the floorplan check
+19 of 19. The hold census counts 4,879 hold buffers.

@@ -72,3 +72,6 @@ layout_r39,2026-12-24,f44b9e0,gate tap targets -8/+10 ps (not committed): a regi
 layout_r40,2026-12-24,1535e4b,targets -10/+7 ps; ECO steps buffers until inside; 12 ps hold from ports: clock check 27 of 27,0.0051,,0.0057,,0,,
 layout_r41,2026-12-24,b64bc31,lane frame wait RTL: routed -19.9 ps on fft stage 3 paths from clk_shift into clk_core; ECO failed,-0.0199,,,,0,,
 layout_r42,2026-12-24,ab24be0,release 1.3 layout: flow bound from clk_shift into clk_core at two periods; clock check 27 of 27,0.0050,0.000,0.0052,26,0,127379,
+layout_r43,2026-12-24,f7b27d4,ECO stage on layout_r42's routed database: input ports buffered again; a slow BUFx2 upsized and kept SLVT; clock check 27 of 27,0.0041,0.000,0.0052,26,0,127386,
+signoff_r15,2026-12-24,f7b27d4,whole sign-off of signoff/ssbm_fast.toml (1.65 GHz) on layout_r43 with --record (SIGNOFF PASS 29 passed),0.0080,0.000,0.0052,,0,127386,20945
+signoff_r16,2026-12-24,f7b27d4,whole sign-off of signoff/ssbm.toml (1.475 GHz) on layout_r43 with --record (SIGNOFF PASS 29 passed),0.0800,0.000,0.0052,,0,127386,20945
