@@ -497,13 +497,13 @@ macro power and therefore the totals are estimates (section 8.2).
    ==========================  ===============  ===============  ================
    clk_core                    678 ps           606 ps           678 ps
    Workload run                workload         workload_six     workload
-   Sign-off run                @@FIG@@          @@FIG@@          signoff_r10
-   Power, workload             @@FIG@@          @@FIG@@          117.1 mW
-   of which macros             @@FIG@@          @@FIG@@          56.4 mW
-   of which registers          @@FIG@@          @@FIG@@          31.3 mW
-   of which clock              @@FIG@@          @@FIG@@          21.0 mW
-   of which leakage            @@FIG@@          @@FIG@@          2.18 mW
-   Static IR drop, limit 3%    @@FIG@@          @@FIG@@          1.86% (13.0 mV)
+   Sign-off run                signoff_r16      signoff_r15              signoff_r10
+   Power, workload             109.9 mW         117.6 mW                 117.1 mW
+   of which macros             54.7 mW          56.9 mW                  56.4 mW
+   of which registers          28.3 mW          31.2 mW                  31.3 mW
+   of which clock              18.5 mW          20.5 mW                  21.0 mW
+   of which leakage            2.33 mW          2.33 mW                  2.18 mW
+   Static IR drop, limit 3%    1.79% (12.5 mV)  1.96% (13.7 mV)          1.86% (13.0 mV)
    (21 mV)
    ==========================  ===============  ===============  ================
 
@@ -703,28 +703,27 @@ The block ``ssbm`` is handed off as the views that the layout's views stage
 (``make layout-views``) writes into ``build/layout/views``. Both grades take
 the same views except the constraints, of which each grade has one SDC a
 mode. Table 9.1 lists each view, its file, the tool that reads it back at
-the end of that stage and the run that built it. The rows that name
-signoff_r13 were built for release 1.2.1, which had the 1.475 GHz SDCs
-only.
+the end of that stage and the run that built it, layout_r43, whose views
+stage read back all 20 views.
 
 .. table:: Table 9.1 Hand-off views
 
    ===============================  =============================  ==========================  ===========
    View                             File                           Read back by                Run
    ===============================  =============================  ==========================  ===========
-   Layout                           ``ssbm.gds``                   KLayout stream reader       signoff_r13
-   Abstract                         ``ssbm.lef``                   OpenROAD, after tech LEF    signoff_r13
-   Netlist with scan                ``ssbm.v``                     OpenSTA, link_design        signoff_r13
-   Parasitics, per corner           ``ssbm_slow.spef`` and so on   OpenSTA, on the netlist     signoff_r13
-   Timing model, func               ``ssbm_slow.lib`` and so on    OpenSTA, read_liberty       signoff_r13
-   Timing model, capture            ``ssbm_capture_slow.lib`` ...  OpenSTA, read_liberty       signoff_r13
-   Constraints, 1.475 GHz, per      ``ssbm_func.sdc``,             OpenSTA, on the netlist     signoff_r13
+   Layout                           ``ssbm.gds``                   KLayout stream reader       layout_r43 
+   Abstract                         ``ssbm.lef``                   OpenROAD, after tech LEF    layout_r43 
+   Netlist with scan                ``ssbm.v``                     OpenSTA, link_design        layout_r43 
+   Parasitics, per corner           ``ssbm_slow.spef`` and so on   OpenSTA, on the netlist     layout_r43 
+   Timing model, func               ``ssbm_slow.lib`` and so on    OpenSTA, read_liberty       layout_r43 
+   Timing model, capture            ``ssbm_capture_slow.lib`` ...  OpenSTA, read_liberty       layout_r43 
+   Constraints, 1.475 GHz, per      ``ssbm_func.sdc``,             OpenSTA, on the netlist     layout_r43 
    mode                             ``ssbm_shift.sdc``,
                                     ``ssbm_capture.sdc``
-   Constraints, 1.65 GHz, per mode  ``ssbm_fast_func.sdc``,        OpenSTA, on the netlist     @@FIG@@
+   Constraints, 1.65 GHz, per mode  ``ssbm_fast_func.sdc``,        OpenSTA, on the netlist     layout_r43
                                     ``ssbm_fast_shift.sdc``,
                                     ``ssbm_fast_capture.sdc``
-   Scan chains and flop order       ``ssbm_scan_chains.rpt``,      the views check, 80 chains  signoff_r13
+   Scan chains and flop order       ``ssbm_scan_chains.rpt``,      the views check, 80 chains  layout_r43 
                                     ``ssbm_scan_order.txt``
    ===============================  =============================  ==========================  ===========
 
