@@ -39,40 +39,42 @@ of that grade. Table 1.1 gives the two grades.
    ==============================  ===============================  =================================
 
 Release 1.3 keeps the outline, the pins and the pin order of release 1.2.1
-and builds the placement, the macro positions and the trees anew. The
-layout figures of this datasheet that name layout_r37, eco_r1 or
-signoff_r10 to signoff_r14 are those of release 1.2.1, timed at 678 ps.
-Release 1.2.1 is the layout of run layout_r37 with the metal-only clock
-change of run eco_r1, in which the wires that clock three register-file
-clock gates get stubs on M6 and M7. It is built from commit fbe0a21 and
-signed off by run signoff_r14, and its sign-off figures are those of run
-signoff_r13. Its cells, placement and base layers are those of release 1.2
-(commit fdeea35, signoff_r11). Releases 1.2.1, 1.2, 1.1 (commit 2b2f1d9,
+and builds the placement, the macro positions and the trees anew. Its
+layout is run layout_r43, which is the routed database of run layout_r42
+(commit ab24be0) with the ECO stage of commit f7b27d4 run again on it, so
+its floorplan, spare cells, chains and bump sites were written by
+layout_r42's stages. It is signed off at 1.65 GHz by run signoff_r15 and at
+1.475 GHz by run signoff_r16, both on the same files. Release 1.2.1 is the
+layout of run layout_r37 with the metal-only clock change of run eco_r1,
+built from commit fbe0a21 and signed off by run signoff_r14 at 678 ps.
+Releases 1.2.1, 1.2 (commit fdeea35, signoff_r11), 1.1 (commit 2b2f1d9,
 signoff_r9) and 1.0 (commit b30c39a, signoff_r7) have their datasheets in
 this file at those commits.
 
 Every figure in this datasheet names the run that produced it. When a new
 layout is made, the figures are refreshed from its run record and from the
-sign-off run that judges it, and the run names are changed with them.
-Figures of layout_r37, which was made from commit 6530954, were read from
-its final DEF and reports and from the project's own checks on it (run
-record ``runs/layout_r30.rst``). The clock figures of section 3 come from
-the clock check on release 1.2.1's files (run eco_r1, commit 47c09fe).
+sign-off runs that judge it, and the run names are changed with them.
+Figures of layout_r43 were read from its final DEF, its reports and the
+project's own checks on it (Runs layout_r38 to layout_r42, section 4). The
+clock figures of section 3 come from the clock check on layout_r43's final
+DEF and parasitics. The few figures that were not measured again on
+release 1.3 name layout_r37, eco_r1 or signoff_r10 and say that they are
+release 1.2.1's.
 
 Table 1.2 gives the outline, contents and layers.
 
 .. table:: Table 1.2 Outline and layers
 
-   ===========================  =========================================  ==========
+   ===========================  =========================================  ===========
    Item                         Value                                      Run
-   ===========================  =========================================  ==========
-   Die                          215.03 x 260.82 um, 56,084 um2             layout_r37
-   Core                         210.71 x 256.50 um, 54,047 um2, 950 rows   layout_r37
-   Die to core                  2.16 um on every side, holds the pins      layout_r37
-   Utilization, start / routed  65.94% / 68.35%                            layout_r37
-   Cells, routed                122,115, of which 28,766 registers,        layout_r37
+   ===========================  =========================================  ===========
+   Die                          215.03 x 260.82 um, 56,084 um2             signoff_r15
+   Core                         210.71 x 256.50 um, 54,047 um2, 950 rows   layout_r43
+   Die to core                  2.16 um on every side, holds the pins      layout_r43
+   Utilization, start / routed  66.25% / 69.10%                            layout_r43
+   Cells, routed                127,386, of which 28,766 registers,        signoff_r15
                                 spare flops included
-   Spare cells                  1,040 in 130 groups, 130 of them flops     layout_r37
+   Spare cells                  1,040 in 130 groups, 130 of them flops     layout_r43
    Macros                       5 fakeram7_256x256, 7 fakeregfile_128x64,
                                 2 fakeregfile_64x64
    Signal routing               M2 to M7, cell pins on M1
@@ -80,20 +82,27 @@ Table 1.2 gives the outline, contents and layers.
    Supply                       M1 and M2 rails, straps on M5 to M9,
                                 block supply pins on M9
    Corners                      SS (0.63 V, 100 C), TT and FF
-   ===========================  =========================================  ==========
+   ===========================  =========================================  ===========
 
-The die is the core plus the 2.16 um margin on each side, and the core is
-sized from the netlist at 66% starting utilization, spare cells included,
-with the height of a column of three 256x256 macros (Floorplan, power grid
-and clocking, section 1). The abstract LEF obstructs M1 to M9 over the
+The utilization is that of the project's threshold check, cells and macros
+over the core on the floorplan and the final DEF. The sign-off counts
+69.49% for the routed layout by its own method. The 28,766 registers are
+the 28,636 of the netlist and the 130 spare flops, as counted by the
+sign-off's clock slew check.
+
+The die is the core plus the 2.16 um margin on each side. The core keeps
+release 1.2.1's outline, which was sized from that release's netlist at
+66% starting utilization, spare cells included, with the height of a
+column of three 256x256 macros (Floorplan, power grid and clocking,
+section 1). The abstract LEF obstructs M1 to M9 over the
 whole outline, so no chip wiring passes over the block and every
 connection is made at its pins. The macros are placed FIRM with 1.08 um
 halos. The four profile memories and the beam table stand in two columns
 in the east part, and the register files of the forward transform, the RE
 buffer and the lane stand in the west part (Floorplan, power grid and
-clocking, section 2). In layout_r37 the two 256x256 columns span x =
+clocking, section 2). In layout_r43 the two 256x256 columns span x =
 116.38 to 149.63 um and x = 179.61 to 212.86 um, and the RE buffer column
-spans x = 40.51 to 48.87 um.
+spans x = 40.51 to 48.87 um, as in release 1.2.1.
 
 2 Pins
 ======
@@ -105,20 +114,21 @@ Every signal pin lies on the die edge at a pitch of 0.384 um (eight
 tracks). Pins on the west and east edges are 0.192 x 0.024 um on M4, and
 pins on the south edge are 0.024 x 0.192 um on M5. The north edge has no
 pins. Table 2.1 gives the groups, with the positions read from the final
-DEF.
+DEF of layout_r43. They are those of release 1.2.1, which the floorplan
+check compares shape by shape.
 
 .. table:: Table 2.1 Pin groups
 
    =====  =====  ====  ===============================================  ====================  ==========
    Edge   Layer  Pins  Order, from the south or the west end            Span (um)             Run
    =====  =====  ====  ===============================================  ====================  ==========
-   west   M4     83    rx_data[0] to [31], rx_valid, rst_rx_n, clk_rx,  y 114.684 to 146.172  layout_r37
+   west   M4     83    rx_data[0] to [31], rx_valid, rst_rx_n, clk_rx,  y 114.684 to 146.172  layout_r43
                        rx_tag[0] to [15], rx_data[32] to [63]
-   east   M4     67    rpt_tdata[0] to [31], rpt_tready, rpt_tlast,     y 117.756 to 143.100  layout_r37
+   east   M4     67    rpt_tdata[0] to [31], rpt_tready, rpt_tlast,     y 117.756 to 143.100  layout_r43
                        rpt_tvalid, rpt_tdata[32] to [63]
-   south  M5     5     scan_en, test_mode, clk_shift, clk_core,         x 106.764 to 108.300  layout_r37
+   south  M5     5     scan_en, test_mode, clk_shift, clk_core,         x 106.764 to 108.300  layout_r43
                        rst_core_n
-   south  M5     160   scan_in[0], scan_out[0], scan_in[1], and so on   x 3.564 to 64.620     layout_r37
+   south  M5     160   scan_in[0], scan_out[0], scan_in[1], and so on   x 3.564 to 64.620     layout_r43
                        to scan_out[79]
    =====  =====  ====  ===============================================  ====================  ==========
 
@@ -165,7 +175,9 @@ constraints give each port delay a reference pin, the register clock pin
 whose latency lies nearest the tree's mean, found separately at each
 corner. The sign-off command counts its timing the same way, and on ASAP7
 it holds the registers on port paths within 5% of the period or 30 ps of
-the mean. Run signoff_r13 measured a port skew of 26 ps.
+the mean. Runs signoff_r15 and signoff_r16 measured a port skew of 16.8 ps
+on the clk_core port registers and 19.4 ps on the clk_shift registers, both
+at SS.
 
 For the chip this means that an input delay of 900 ps on rx_data is the
 time from the clk_rx edge at the block's registers (port edge plus the
@@ -210,23 +222,24 @@ edge. The trees are built from SLVT buffers.
 
 Table 3.2 gives the insertion from each clock port to every register and
 macro clock pin of its tree, and the tree's skew, as measured by the
-project's clock check (``make clock-check``) with the final parasitics. The
-capture mode opens the same gates as the func mode, so its figures are the
-func figures. The check's limits are 380 ps of insertion and 60 ps of skew.
+project's clock check (``make clock-check``) on layout_r43 with the final
+parasitics. The capture mode opens the same gates as the func mode, so its
+figures are the func figures. The check's limits are 380 ps of insertion
+and 60 ps of skew. The tree is the same at both grades.
 
 .. table:: Table 3.2 Insertion and skew by mode and corner
 
    =============  ======  =========  ====  ==============  =====  ===========  ==========
    Mode           Corner  Port       Tree  Insertion (ps)  Skew   Macros (ps)  Run
    =============  ======  =========  ====  ==============  =====  ===========  ==========
-   func, capture  SS      clk_core   core  304 to 354      50 ps  304 to 353   eco_r1
-   func, capture  FF      clk_core   core  194 to 223      29 ps  194 to 203   eco_r1
-   func, capture  SS      clk_rx     rx    184 to 190      6 ps   none         eco_r1
-   func, capture  FF      clk_rx     rx    118 to 125      7 ps   none         eco_r1
-   shift          SS      clk_shift  core  301 to 351      50 ps  301 to 350   eco_r1
-   shift          SS      clk_shift  rx    305 to 311      6 ps   none         eco_r1
-   shift          FF      clk_shift  core  192 to 221      29 ps  192 to 202   eco_r1
-   shift          FF      clk_shift  rx    204 to 210      7 ps   none         eco_r1
+   func, capture  SS      clk_core   core  280 to 330      49 ps  280 to 329   layout_r43
+   func, capture  FF      clk_core   core  186 to 215      29 ps  187 to 202   layout_r43
+   func, capture  SS      clk_rx     rx    201 to 211      10 ps  none         layout_r43
+   func, capture  FF      clk_rx     rx    132 to 141      9 ps   none         layout_r43
+   shift          SS      clk_shift  core  279 to 328      49 ps  279 to 327   layout_r43
+   shift          SS      clk_shift  rx    299 to 308      10 ps  none         layout_r43
+   shift          FF      clk_shift  core  185 to 214      29 ps  186 to 200   layout_r43
+   shift          FF      clk_shift  rx    201 to 210      9 ps   none         layout_r43
    =============  ======  =========  ====  ==============  =====  ===========  ==========
 
 The five 256x256 macros and seven of the nine register files take their
@@ -238,36 +251,36 @@ the macro, chosen so that the pin lies inside the registers' span at both
 corners. Table 3.3 gives the insertion by group of sinks for the func mode
 of the core tree.
 
-.. table:: Table 3.3 Insertion by sink group, core tree, func mode, eco_r1
+.. table:: Table 3.3 Insertion by sink group, core tree, func mode, layout_r43
 
    =============================  =====  ==================  ==================
    Group                          Sinks  SS min/mean/max     FF min/mean/max
    =============================  =====  ==================  ==================
-   registers, free clock          13964  305 / 328 / 343     200 / 214 / 223
-   registers behind a clock gate  13266  304 / 330 / 354     194 / 208 / 222
-   SRAM clock pins                5      343 / 346 / 350     194 / 199 / 201
-   register-file clock pins       18     304 / 338 / 353     194 / 199 / 203
-   RTL clock gates (CLK pin)      223    190 / 222 / 255     126 / 145 / 171
-   inferred bank gates            748    217 / 279 / 333     143 / 182 / 214
-   SRAM gates                     5      191 / 198 / 206     125 / 130 / 134
-   register-file gates            14     181 / 195 / 201     119 / 128 / 132
+   registers, free clock          9822   295 / 314 / 324     196 / 207 / 214
+   registers behind a clock gate  17408  292 / 312 / 330     186 / 202 / 215
+   SRAM clock pins                5      310 / 318 / 324     193 / 198 / 202
+   register-file clock pins       18     280 / 314 / 329     187 / 196 / 201
+   RTL clock gates (CLK pin)      224    108 / 219 / 253     72 / 147 / 168
+   inferred bank gates            752    197 / 259 / 312     132 / 172 / 205
+   SRAM gates                     5      220 / 231 / 240     149 / 155 / 160
+   register-file gates            14     226 / 233 / 239     149 / 154 / 159
    =============================  =====  ==================  ==================
 
-The core tree's skew is 50 ps at SS, 10 ps within the limit, and its late
-end is set by registers behind the inferred gates. Every gated macro pin
-lies inside the registers' span at both corners. The three register-file
-pins that release 1.2 left 2 to 4 ps before the first register at FF (the
-forward transform's stage 1 wclk and the RE buffer 0's two pins) are
-clocked later by stubs of 24, 22 and 15 um on the wires into their gates,
-and keep 4.6, 1.4 and 1.1 ps of margin to the nearer end of the span (run
-eco_r1). The three gates' output slews at SS stay 311 to 315 ps, under the
-libraries' 320 ps. The tightest other gated pin, an SRAM clock of the
-accumulator, stands 0.6 ps after the first register at FF. Every macro
-input keeps at least 19.8 ps of hold at FF (``make macro-paths``).
+The core tree's skew is 49 ps at SS, 11 ps within the limit. Its late end
+is set by registers behind clock gates, and its early end by a
+register-file pin on the free clock, which need not lie inside the
+registers' span. The registers alone span 38 ps at SS and 29 ps at FF.
+Every one of the 19 gated macro pins lies inside the registers' span at
+both corners without a metal change. The tightest are the rclk pin of the
+lane's stage 1 register file, 1 ps inside at SS (329 ps against 330 ps),
+and the clock pin of the accumulator's first SRAM, 6 ps inside at FF. The
+register-file gates are ICGx2 cells and drive their pins at 161 ps of slew
+at most at SS, against the check's 288 ps. Every macro input keeps at
+least 15.0 ps of hold at FF (``make macro-paths``, layout_r43).
 
-Run signoff_r10 measured, by its own method, a clk_core latency of
-332 ps in func mode and 319 ps in shift mode at SS, a clock skew of 50 ps
-and a clock slew of 23.6 ps.
+Runs signoff_r15 and signoff_r16 measured, by their own method, a clk_core
+latency of 313 ps in func mode and 304 ps in shift mode at SS, a clock
+skew of 38 ps and a clock slew of 23.6 ps.
 
 3.3 What the chip balances against
 ----------------------------------
@@ -351,8 +364,8 @@ lasted longer than one clk_shift period, in Verilator and in the four-state
 simulator. ``make occ`` ran 24 of 24 simulations as expected, including the
 failing cases listed in Dalhart-SSBM top-level verification, section 9. In
 the sign-off modes, capture launches and captures at the functional periods,
-so its setup slack equals the func figures (+33.2 ps at SS and 678 ps, run
-signoff_r10).
+so its setup slack equals the func figures (+80.0 ps at SS and 678 ps, run
+signoff_r16, and +8.0 ps at 606 ps, run signoff_r15).
 
 Paths that cross between clk_core and clk_rx launch in one domain's window
 and are captured in the other's at no fixed distance. Their capture is not
@@ -380,9 +393,9 @@ pattern generator needs. Table 5.1 gives the chains.
    ======  ========================  =====  =============  ==========
    Domain  Chains                    Count  Flops a chain  Run
    ======  ========================  =====  =============  ==========
-   all     0 to 79                   80     358 to 378     layout_r37
-   core    all but 8, 21, 23 and 31  76     358 or 359     layout_r37
-   rx      8, 21, 23, 31             4      378            layout_r37
+   all     0 to 79                   80     358 to 378     layout_r43
+   core    all but 4, 11, 22 and 23  76     358 or 359     layout_r43
+   rx      4, 11, 22, 23             4      378            layout_r43
    ======  ========================  =====  =============  ==========
 
 The 130 spare flops (section 10) are on the chains of their domain, the
@@ -408,7 +421,7 @@ the complement in these registers. One that works from the netlist needs
 no correction, because the netlist's flops hold the stored value.
 
 The scan shift check (``make scan-shift``) shifts every chain of the
-routed netlist and passed on layout_r37 (86 passed, 0 failed). The chain
+routed netlist and passed on layout_r43 (86 passed, 0 failed). The chain
 limit is 450 flops.
 
 5.2 Modes and shift
@@ -476,10 +489,11 @@ After both resets are high, beats on the first four clk_rx rises may be
 discarded, and the block accepts from the first configuration beat or the
 first beat of a symbol 1 (interface specification, section 3.3). The bench
 runs reset_core and reset_rx assert each reset alone at three points of a
-carrier-port, and both passed in run signoff_r10. The four-state reset
-check of the RTL and the synthesized netlist looks for any output unknown
-after the release (``make reset-x``, 13 of 13 passed on the netlist of
-release 1.2 in run signoff_r10).
+carrier-port, and both passed in runs signoff_r15 and signoff_r16, in the
+RTL and in the synthesized and final netlists. The four-state reset check
+of the RTL and the synthesized netlist looks for any output unknown after
+the release (``make reset-x``, 13 of 13 passed on the netlist of release
+1.3 among the project's own checks on layout_r43).
 
 7 Power and supply
 ==================
@@ -497,53 +511,57 @@ macro power and therefore the totals are estimates (section 8.2).
    ==========================  ===============  ===============  ================
    clk_core                    678 ps           606 ps           678 ps
    Workload run                workload         workload_six     workload
-   Sign-off run                signoff_r16      signoff_r15              signoff_r10
-   Power, workload             109.9 mW         117.6 mW                 117.1 mW
-   of which macros             54.7 mW          56.9 mW                  56.4 mW
-   of which registers          28.3 mW          31.2 mW                  31.3 mW
-   of which clock              18.5 mW          20.5 mW                  21.0 mW
-   of which leakage            2.33 mW          2.33 mW                  2.18 mW
-   Static IR drop, limit 3%    1.79% (12.5 mV)  1.96% (13.7 mV)          1.86% (13.0 mV)
+   Sign-off run                signoff_r16      signoff_r15      signoff_r10
+   Power, workload             109.9 mW         117.6 mW         117.1 mW
+   of which macros             54.7 mW          56.9 mW          56.4 mW
+   of which registers          28.3 mW          31.2 mW          31.3 mW
+   of which clock              18.5 mW          20.5 mW          21.0 mW
+   of which leakage            2.33 mW          2.33 mW          2.18 mW
+   Static IR drop, limit 3%    1.79% (12.5 mV)  1.96% (13.7 mV)  1.86% (13.0 mV)
    (21 mV)
    ==========================  ===============  ===============  ================
 
-The workload run (134,474 cycles of clk_core in run signoff_r10) sends
-carrier-ports at one per 1.9 us with five cells a carrier and runs eight
-beam walks with no profile accumulation, so the four profile memories see
-only their reset sweep, and the register files of the forward transform, the
-RE buffer and the lane are accessed in 2 to 50% of the cycles. workload_six
-has three carriers with six enabled cells each and sends a paced burst of
-twelve carrier-ports at one per 1.9 us (Dalhart-SSBM top-level verification,
+The workload run (90.8 us of simulated time at 678 ps in run signoff_r16)
+sends carrier-ports at one per 1.9 us with five cells a carrier and runs
+eight beam walks with no profile accumulation, so the four profile memories
+see only their reset sweep, and the register files of the forward
+transform, the RE buffer and the lane are accessed in 2 to 50% of the
+cycles. workload_six (93.5 us at 606 ps in run signoff_r15) has three
+carriers with six enabled cells each and sends a paced burst of twelve
+carrier-ports at one per 1.9 us (Dalhart-SSBM top-level verification,
 section 10.3). A workload that accumulates profiles gives more. Table 7.2
-gives, as the project's own analysis, the power of the bench run profile_rmw
-(325,985 cycles, seven walks with profile read-modify-writes) by the
-sign-off's power check (``scripts/power_workload.sh``, run on layout_r37 at
-678 ps).
+gives the power of the bench run profile_rmw (325,985 cycles, seven walks
+with profile read-modify-writes) by the sign-off's power check
+(``scripts/power_workload.sh``). That analysis was run on release 1.2.1's
+layout_r37 at 678 ps and not again on layout_r43, so the two right-hand
+columns are release 1.2.1's. The left-hand column gives release 1.3's
+workload by the same groups from run signoff_r16.
 
-.. table:: Table 7.2 Power by workload, layout_r37 (mW)
+.. table:: Table 7.2 Power by workload at 678 ps (mW)
 
-   =====================  ========  ===========
-   Group                  workload  profile_rmw
-   =====================  ========  ===========
-   Macros                 56.35     57.28
-   Registers              31.31     31.59
-   Clock tree             20.98     21.06
-   Combinational logic    8.48      9.21
-   Total                  117.12    119.13
-   =====================  ========  ===========
+   =====================  ===========  ===========  ============
+   Group                  workload,    workload,    profile_rmw,
+                          signoff_r16  layout_r37   layout_r37
+   =====================  ===========  ===========  ============
+   Macros                 54.68        56.35        57.28
+   Registers              28.31        31.31        31.59
+   Clock tree             18.49        20.98        21.06
+   Combinational logic    8.46         8.48         9.21
+   Total                  109.95       117.12       119.13
+   =====================  ===========  ===========  ============
 
-In profile_rmw the four profile memories are clocked 1,984 to 3,440 times,
-against 256, yet each stays near 3.2 mW, of which 3.0 mW is the fixed
-power that the limits file states for a 256x256 macro. The clock gates in
-front of the register files follow their enables in both runs, so a chip
-can scale the register-file share with its own duty.
+In profile_rmw on layout_r37 the four profile memories are clocked 1,984
+to 3,440 times, against 256, yet each stays near 3.2 mW, of which 3.0 mW
+is the fixed power that the limits file states for a 256x256 macro. The
+clock gates in front of the register files follow their enables in both
+runs, so a chip can scale the register-file share with its own duty.
 
 The block's supply pins are its M9 straps, 35 for VDD and 35 for VSS. They
 run north to south over the core (y 2.15 to 258.67 um), 2.0 um wide, with
 one strap of each rail every 6.0 um. VSS straps are centred at x = 4.16 +
-6k um and VDD straps at x = 7.16 + 6k um (layout_r37). Below them the grid
-steps down through M8 to M5 straps to the M1 and M2 rails (Floorplan,
-power grid and clocking, section 4).
+6k um and VDD straps at x = 7.16 + 6k um (layout_r43, as in release
+1.2.1). Below them the grid steps down through M8 to M5 straps to the M1
+and M2 rails (Floorplan, power grid and clocking, section 4).
 
 The drop of Table 7.1 was computed with each rail fed at its bump pads
 only, with the supply ideal at every feed point. Each rail has 20 pads of
@@ -552,10 +570,11 @@ centred on the die. The rows of the two rails alternate 25 um apart, so
 every pad lies over two or three straps of its own rail. The feed points
 are three points on each such strap under the pad
 (``signoff/ssbm_power.toml``, written by ``flow/bumps.tcl``), 165 for VDD
-and 165 for VSS in layout_r37. Table 7.3 gives the pad centres of
-layout_r37 (``bumps.txt``).
+and 165 for VSS in layout_r43, which runs signoff_r15 and signoff_r16 used.
+Table 7.3 gives the pad centres of layout_r43 (``bumps.txt``), which are
+those of release 1.2.1.
 
-.. table:: Table 7.3 Bump pad centres
+.. table:: Table 7.3 Bump pad centres, layout_r43
 
    ====  ================================  ====================================
    Rail  x (um)                            y (um)
@@ -651,26 +670,30 @@ The SRAM macros have typical timing views only (access 218 ps, setup and
 hold 50 ps), which the constraints derate by 10% instead of 5%. Every
 figure that rests on them is an estimate: the setup and hold slacks of the
 macro paths, the macro power and therefore the total power, the static
-drop, and the insertion to the macro clock pins. Beyond that, run
-signoff_r10 left the following unchecked or sampled:
+drop, and the insertion to the macro clock pins. Beyond that, runs
+signoff_r15 and signoff_r16 left the following unchecked or sampled:
 
-- DRC ran on 119 of the
-  594 windows.
+- DRC ran on 119 of the 594 windows.
 - LVS traces metal and vias to the cells' pins with no device extracted,
   and the SRAMs are black boxes.
-- 1,612 of the 88,762
-  compare points of the routed netlist's equivalence rest on 20,000
-  random cycles, scan_out is not compared, and only
-  scan_en = 0 is taken.
+- 1,538 of the 88,753 compare points of the RTL match rest on 20,000
+  random cycles, scan_out is not compared, and only scan_en = 0 is taken.
+- The equivalence proofs of the synthesized and the routed netlist against
+  the RTL end undecided (section 8.3).
 - One set of RC rules serves every corner, and glitch power is left out.
 - The top-level bench does not toggle clk_shift.
 
 8.3 Open weaknesses
 -------------------
 
-The block meets every target of the sign-off. The project's clock check
-fails one item, and these weaknesses remain open (Dalhart-SSBM top-level
-verification, sections 5 and 8).
+The block meets every target of both sign-offs, and the project's clock
+check passes all 27 items on layout_r43. These weaknesses remain open
+(Dalhart-SSBM top-level verification, sections 5 and 8).
+
+- The equivalence proofs of the synthesized and the routed netlist against
+  the RTL end undecided since the lane's frame wait (Dalhart-SSBM,
+  section 3). The sign-off's own equivalence of the final netlist to the
+  synthesized one and its RTL match pass.
 
 - The sign-off mutant check runs the top-level bench alone, and four
   mutants of its draw and one of the control draw change no output in any
@@ -685,13 +708,14 @@ verification, sections 5 and 8).
   a stronger path lies 128 bins later on the pilot grid. A path beyond the
   span, whose image falls inside it, is not run.
 - Two lanes are not run.
-- The three register-file clock pins of the change keep 1.1 to 4.6 ps of
-  margin inside the registers' span, and their gates' output slews stand
-  5 to 9 ps under the libraries' 320 ps at SS (section 3.2).
-- Hold at the FF corner has 4.0 ps of margin (run signoff_r13), and the
-  core tree's skew at SS is 50 ps against the limit of 60 ps (run
-  eco_r1), set by registers behind the inferred clock gates. Both rest
-  on the macros' typical views, as does hold at the macro pins.
+- The gated macro pins keep 1 ps (SS) and 6 ps (FF) of margin inside the
+  registers' span (layout_r43, section 3.2).
+- Setup at SS and 606 ps keeps 8.0 ps (run signoff_r15), on the drain
+  paths of the forward transform's register stage 3. Hold at the FF corner
+  has 5.2 ps of margin at both grades (runs signoff_r15 and signoff_r16),
+  and the core tree's skew at SS is 49 ps against the limit of 60 ps
+  (layout_r43). These rest on the macros' typical views, as does hold at
+  the macro pins.
 - The workload bench run passes with the write gate of every gated 128x64
   register file stuck closed in a two-state simulation; the edge monitor
   and the wrapper bench catch that fault.
@@ -783,15 +807,16 @@ constrained at 606 ps by ``sdc/ssbm_flow.sdc``, which is not handed off.
    scan_in to clk_core registers                    func, capture  4,678   4,606
    ===============================================  =============  ======  ======
 
-Table 9.4 gives the mean arrivals of the func mode.
+Table 9.4 gives the mean arrivals of the func mode, which are the same in
+both sign-offs because both time the one layout.
 
-.. table:: Table 9.4 Mean clock arrival at the registers, func mode (ps), signoff_r10
+.. table:: Table 9.4 Mean clock arrival at the registers, func mode (ps), signoff_r15 and signoff_r16
 
    ========  ====  =======  ====
    Clock     Slow  Typical  Fast
    ========  ====  =======  ====
-   clk_core  332   255      213
-   clk_rx    191   148      124
+   clk_core  313   242      204
+   clk_rx    209   163      139
    ========  ====  =======  ====
 
 clk_shift reaches no register in the func and capture modes, so its port
@@ -804,7 +829,7 @@ The block holds 1,040 tied-off spare cells for later metal-only changes,
 in 130 groups on a grid of 10 columns and 13 rows at a pitch of 21.07 x
 19.73 um over the core (``flow/spare_cells.tcl``). Each group is placed on
 the nearest free stretch of a row, and a group that falls on a macro is
-moved to the macro's edge, by at most 30.56 um in layout_r37. A group
+moved to the macro's edge, by at most 30.56 um in layout_r43. A group
 holds one cell of each kind of Table 10.1, all LVT, side by side from west
 to east in the order of the table, with a fixed placement. Column 0 is the
 westmost and row 0 the southmost.
@@ -819,22 +844,24 @@ low. The gates' outputs are left open.
 
 Table 10.1 gives the count of each kind and the farthest point of the core,
 outside the macros, from the nearest spare of that kind, sampled every
-5 um (layout_r37, ``spare_cells.rpt``).
+5 um (layout_r43, ``spare_cells.rpt``). The figures equal release
+1.2.1's, because the grid, the outline and the macro positions are the
+same.
 
 .. table:: Table 10.1 Spare cells
 
    ==========  =======  =====  ============================  ==========
    Kind        Cell     Count  Farthest core point (um)      Run
    ==========  =======  =====  ============================  ==========
-   tie         TIELOx1  130    18.77                         layout_r37
-   inverter    INVx2    130    18.96                         layout_r37
-   buffer      BUFx2    130    19.20                         layout_r37
-   NAND2       NAND2x1  130    19.50                         layout_r37
-   NOR2        NOR2x1   130    19.82                         layout_r37
-   AO22        AO22x1   130    19.46                         layout_r37
-   OAI22       OAI22x1  130    18.96                         layout_r37
-   flop, core  SDFHx1   118    20.72, outside the rx region  layout_r37
-   flop, rx    SDFHx1   12     14.79, inside the rx region   layout_r37
+   tie         TIELOx1  130    18.77                         layout_r43
+   inverter    INVx2    130    18.96                         layout_r43
+   buffer      BUFx2    130    19.20                         layout_r43
+   NAND2       NAND2x1  130    19.50                         layout_r43
+   NOR2        NOR2x1   130    19.82                         layout_r43
+   AO22        AO22x1   130    19.46                         layout_r43
+   OAI22       OAI22x1  130    18.96                         layout_r43
+   flop, core  SDFHx1   118    20.72, outside the rx region  layout_r43
+   flop, rx    SDFHx1   12     14.79, inside the rx region   layout_r43
    total                1,040
    ==========  =======  =====  ============================  ==========
 
@@ -850,10 +877,11 @@ so repair leaves them as placed. The flops are not marked, because the
 tree builder does not accept a kept sink, and their fixed placement and
 their chain keep them in the layout.
 
-Release 1.2.1 uses no spare cell: its change is three stubs of wire (run
-eco_r1), so all 1,040 spares stay on their tie nets. Its stage tried the
-nearest group's BUFx2, and its INVx2 followed by its NOR2x1 with B on the
-tie net, and both moved the pins outside the registers' span.
+Release 1.3 uses no spare cell, and every one of the 130 tie nets of
+layout_r43 still holds all 16 pins of its group. Its ECO stage on the
+routed database placed cells of its own (one hold buffer and seven port
+buffers) and resized three buffers. Release 1.2.1 used none either, since
+its change was three stubs of wire (run eco_r1).
 
 An ECO uses a spare cell in place. The inputs that the change needs are
 disconnected from the group's tie net and connected by metal to the
