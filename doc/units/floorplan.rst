@@ -388,8 +388,8 @@ of the tree that clocks them, the groups follow a depth-first walk of the
 tree with siblings in order of falling latency, and the flops of a group
 keep their stitching order. Most hops then join flops of one leaf, and the
 rest join leaves that part low in the tree, so the derates act on little
-unshared clock path. 874 scan inputs take a hold buffer, against 2,085
-when the groups followed latency alone (layout_r37 and layout_r29), and
+unshared clock path. 791 scan inputs take a hold buffer in layout_r43,
+against 2,085 when the groups followed latency alone (layout_r29), and
 the wires stay inside the
 chain's patch. The report ``scan_chains.rpt`` lists each chain's domain,
 length and first and last flop, and ``scan_chains_order.txt`` every flop in
