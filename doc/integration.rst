@@ -696,10 +696,14 @@ check passes all 27 items on layout_r43. These weaknesses remain open
   synthesized one and its RTL match pass.
 
 - The sign-off mutant check runs the top-level bench alone, and four
-  mutants of its draw and one of the control draw change no output in any
-  bench run. One of them is proved equivalent, and unit checks catch the
-  other four (``make mutant-tests``). The bin scaler's mutant needs a bin
-  exponent of 42 or 43, which no input at the ports can give.
+  mutants of its draw survive at both grades, with one of the control draw
+  at 1.65 GHz (signoff_r15) and two at 1.475 GHz (signoff_r16). Unit checks
+  catch four of them (``make mutant-tests``). The bin scaler's mutant needs
+  a bin exponent of 42 or 43, which no input at the ports can give. The
+  second control survivor at 1.475 GHz (``slot_port_done`` held at 1 in
+  the tracker's owner logic) was caught by profile_rmw's walk 6 race,
+  which release 1.3's lane timing no longer produces; no check catches it
+  now.
 - A path late in the delay window reads the noise within the bounds at 20
   dB SNR. At 25 dB SNR the bit-level model reads one unit above the
   upper bound at 49 to 51 and 55 bins after the origin, and no check
