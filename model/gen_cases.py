@@ -940,6 +940,47 @@ def run_burst_gap(name, seed, period_ns, lane_cells):
     return run
 
 
+# ----------------------------------------------------------------------------
+# Level range, origin images, confirmation and the parser word
+# ----------------------------------------------------------------------------
+
+def re_amplitude(power):
+    """Cell amplitude for a channel power per RE of Y in LSB^2."""
+    return math.sqrt(power)
+
+
+def run_level_range(name="level_range", seed=118):
+    run = Run(name, seed)
+    n_id = 436
+    hypothesis = 3
+    quiet = run.wave([])
+
+    def port_wave(power):
+        amplitude = re_amplitude(power)
+        return run.wave([run.cell(n_id, hypothesis, (14.0,), amplitude=amplitude)],
+                        snr_db=25.0, amplitude=amplitude)
+
+    # One path at bin 14, 25 dB SNR. Three bursts of one carrier-port at
+    # 1e9 LSB^2 per RE (-25 dBFS) and one of four carrier-ports at 3e8
+    # (-30 dBFS), each carrier-port with noise of its own. The peak bin
+    # reaches about 1.4e10 units in one carrier-port at 1e9 and 1.7e10 in
+    # the sum of the four at 3e8, both past 2^32. The bins are checked
+    # exactly on the origin that the lane finds.
+    loud = [port_wave(1e9) for _ in range(3)]
+    soft = [port_wave(3e8) for _ in range(4)]
+    run.exact_cells.add((0, 0))
+    run.setup({(0, 0): n_id}, det=64, confirm=1, period=1, rel=5)
+    for burst, wave in enumerate(loud):
+        if burst:
+            run.new_burst(quiet)
+        run.cp(wave, 0, 0, 2)
+    run.new_burst(quiet)
+    for port, wave in enumerate(soft):
+        run.cp(wave, 0, port, 2)
+    run.new_burst(quiet)
+    return run
+
+
 RELEASED_RUNS = ("workload", "reset_core", "reset_rx", "overflow", "backpressure", "config",
                  "profile_rmw", "delay", "levels", "burst_end", "slots", "even_pacing")
 
@@ -964,6 +1005,7 @@ RUNS = {
     "workload_six": lambda: run_workload(
         "workload_six", 115, FAST_PERIOD_NS, FAST_CELLS, paced=(0, 4, 8),
         closing=math.ceil(BURST_CHANGE_NS[FAST_PERIOD_NS] / RX_PERIOD_NS), locked_spans=True),
+    "level_range": run_level_range,
 }
 
 

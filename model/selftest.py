@@ -2,10 +2,11 @@
 # ============================================================================
 # selftest.py : checks of the NR sequence generators
 # ============================================================================
-"""Compares the generators of nr.py with second, independent computations.
+"""Compares the generators of nr.py and the profile bin words of
+ssbm_model.py with second, independent computations.
 
---inject NAME corrupts one reference on purpose (gold, sss or dmrs), and
-the test must then fail.
+--inject NAME corrupts one reference on purpose (gold, sss, dmrs or bins),
+and the test must then fail.
 """
 
 import argparse
@@ -14,6 +15,7 @@ import sys
 import numpy as np
 
 import nr
+import ssbm_model as sm
 
 
 # ----------------------------------------------------------------------------
@@ -97,6 +99,64 @@ def sss_by_register(n_id, x0_taps=(4, 0)):
 
 
 # ----------------------------------------------------------------------------
+# Profile bin words by their values
+# ----------------------------------------------------------------------------
+
+def kept_bits(value, bits, round_half=False):
+    """value cut to its leading bits, truncated or rounded."""
+    drop = max(0, value.bit_length() - bits)
+    if round_half and drop:
+        value += 1 << (drop - 1)
+        drop = max(0, value.bit_length() - bits)
+    return (value >> drop) << drop
+
+
+def sum_by_value(a, b, round_half=False):
+    """Value of a + b: b cut to the unit of the larger word, a carry to twice that unit."""
+    if sm.bin_base(b) > sm.bin_base(a):
+        a, b = b, a
+    unit = 1 << (sm.bin_base(a) - 1)
+    total = sm.bin_value(a) + (sm.bin_value(b) // unit) * unit
+    if total >= unit << sm.BIN_MANTISSA_BITS:
+        total += unit if round_half else 0
+        total = (total // (2 * unit)) * 2 * unit
+    return total
+
+
+def bin_checks(check, inject):
+    rng = np.random.default_rng(7)
+    rounded = inject == "bins"
+    values = sorted({int(v) for v in rng.integers(0, 1 << 62, 400, dtype=np.int64)}
+                    | {int(v) for v in rng.integers(0, 1 << 27, 400)}
+                    | {0, 1, (1 << 25) - 1, 1 << 25, (1 << 25) + 1, (1 << 26) - 1, 1 << 26,
+                       (1 << 26) + 1, (1 << 32) - 1, 1 << 44, 1 << 55})
+    words = [sm.bin_encode(v) for v in values]
+
+    check("bin words exact below 2^25", all(w == v for v, w in zip(values, words) if v < 1 << 25))
+    check("bin words keep 26 leading bits",
+          all(sm.bin_value(w) == kept_bits(v, 26, rounded) for v, w in zip(values, words)))
+    check("bin words canonical",
+          all((w >> 26) == 0 or (w >> 25) & 1 for w in words))
+    check("bin words ordered as their values", words == sorted(words))
+    check("bin words of 2^25 and 2^26",
+          sm.bin_encode(1 << 25) == 0x6000000 and sm.bin_encode(1 << 26) == 0xA000000
+          and sm.bin_add(0x6000000, 0x6000000) == 0xA000000)
+
+    pairs = [(words[i], words[j]) for i, j in rng.integers(0, len(words), (2000, 2))]
+    check("bin sums by value",
+          all(sm.bin_value(sm.bin_add(a, b)) == sum_by_value(a, b, rounded) for a, b in pairs))
+    check("bin sums in either order",
+          all(sm.bin_add(a, b) == sm.bin_add(b, a) for a, b in pairs))
+    check("bin sum of a word and 0", all(sm.bin_add(w, 0) == w for w in words))
+
+    # A bin on the peak's scale keeps the bits above the peak's unit
+    peak = sm.bin_encode(3 << 40)
+    scaled = sm.bin_fractions([peak, sm.bin_encode(5 << 30), 12345])
+    check("bins on the peak's scale",
+          scaled == [sm.bin_mantissa(peak), (5 << 30) >> (sm.bin_base(peak) - 1), 0])
+
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -136,6 +196,8 @@ def run(inject, quiet=False):
           len(places) == 144 and places[0] == (1, 1) and places[60] == (2, 1)
           and places[72] == (2, 193) and places[-1] == (3, 237))
 
+    bin_checks(check, inject)
+
     if not quiet:
         print(f"{len(failures)} failed")
     return 1 if failures else 0
@@ -143,7 +205,7 @@ def run(inject, quiet=False):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--inject", choices=("gold", "sss", "dmrs"))
+    parser.add_argument("--inject", choices=("gold", "sss", "dmrs", "bins"))
     args = parser.parse_args()
     sys.exit(run(args.inject))
 

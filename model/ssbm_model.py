@@ -32,11 +32,15 @@ SLOTS = 128
 COUNTER_MAX = 0xFFFF
 SATURATION_MAX = 0x3FFF
 
-# Profile scale: the interface does not tie a bin to RE power. The model
-# takes the unnormalised sum over subcarriers, and trusts a profile only when
-# it neither vanishes at 2^-18 of that scale (a 1/512-normalised transform)
-# nor saturates at it.
+# Profile scale: the model takes the unnormalised sum over subcarriers, and
+# trusts a profile only when it does not vanish at 2^-18 of that scale (a
+# 1/512-normalised transform).
 PROFILE_GAIN_RANGE = (1.0, float(1 << 18))
+
+# Profile bin word {E[5:0], M[25:0]}, value M 2^(max(E, 1) - 1) units
+BIN_MANTISSA_BITS = 26
+BIN_EXPONENT_MAX = 63
+BIN_SATURATED = (BIN_EXPONENT_MAX << BIN_MANTISSA_BITS) | ((1 << BIN_MANTISSA_BITS) - 1)
 
 # Delay origin, interface section 5.5, as a signed byte
 ORIGIN_RANGE = (-128, 127)
@@ -85,6 +89,59 @@ def hull(a, b):
 
 def add(counter, low, high=None):
     return (counter[0] + low, counter[1] + (low if high is None else high))
+
+
+# ----------------------------------------------------------------------------
+# Profile bin words
+# ----------------------------------------------------------------------------
+
+def bin_base(word):
+    return max(word >> BIN_MANTISSA_BITS, 1)
+
+
+def bin_mantissa(word):
+    return word & ((1 << BIN_MANTISSA_BITS) - 1)
+
+
+def bin_value(word):
+    return bin_mantissa(word) << (bin_base(word) - 1)
+
+
+def bin_encode(value):
+    """Word of a value in units of 2^12 LSB^2, exact below 2^25."""
+    if value < 1 << (BIN_MANTISSA_BITS - 1):
+        return value
+    exponent = value.bit_length() - (BIN_MANTISSA_BITS - 1)
+    if exponent > BIN_EXPONENT_MAX:
+        return BIN_SATURATED
+    return (exponent << BIN_MANTISSA_BITS) | (value >> (exponent - 1))
+
+
+def bin_add(a, b):
+    """The accumulator's sum of two words, the smaller aligned and truncated."""
+    if bin_base(b) > bin_base(a):
+        a, b = b, a
+    base = bin_base(a)
+    shift = base - bin_base(b)
+    total = bin_mantissa(a) + (bin_mantissa(b) >> shift if shift < BIN_MANTISSA_BITS else 0)
+    if total >= 1 << BIN_MANTISSA_BITS:
+        total >>= 1
+        base += 1
+    if base == 1 and total < 1 << (BIN_MANTISSA_BITS - 1):
+        return total
+    if base > BIN_EXPONENT_MAX:
+        return BIN_SATURATED
+    return (base << BIN_MANTISSA_BITS) | total
+
+
+def bin_fractions(words):
+    """Bins on the scale of the peak word, as the report takes them."""
+    peak = bin_base(max(words))
+    fractions = []
+    for word in words:
+        shift = peak - bin_base(word)
+        fractions.append(bin_mantissa(word) >> shift if shift < BIN_MANTISSA_BITS else 0)
+    return fractions
 
 
 # ----------------------------------------------------------------------------
@@ -169,8 +226,8 @@ class CellPort:
     profile: np.ndarray
     paths: list
     detected: bool
-    # the 64 window bins in units of 2^12 LSB^2 as the lane and the bin
-    # scaling compute them, for cells checked on their exact origin
+    # the 64 window bin words as the lane and the bin scaling compute
+    # them, for cells checked on their exact origin
     exact_bins: list = None
 
 
@@ -262,10 +319,9 @@ class Measurer:
         return self.cache[key]
 
     def window_bins(self, wave_index, gain, n_id, origin, first_threshold):
-        """The lane's 64 bins, scaled as the back end scales them:
-        floor(m 2^bin_exp / 2^12), saturated at 2^32 - 1."""
+        """The lane's 64 bins as the back end's words of floor(m 2^bin_exp / 2^12)."""
         job = self.lane_job(wave_index, gain, n_id, origin, first_threshold)
-        return [min((1 << 32) - 1, (m << job["bin_exp"]) >> 12) for m in job["bins"]]
+        return [bin_encode((m << job["bin_exp"]) >> 12) for m in job["bins"]]
 
     def measure(self, wave_index, gain, n_id, det_threshold, origin=None):
         """A cell-port's results; origin, when the model knows it exactly,
@@ -344,21 +400,24 @@ def moments(contributions, rel_threshold, settled=True, origin=None):
     """Expected fields of beats A and B for a sum of cell-port profiles.
 
     The model's own profile is the unnormalised inverse transform of the
-    ideal channel, in units of 2^12 LSB^2, with the slot's saturation, and
-    the moments are the exact integer arithmetic of section 6.2 on it.
-    With the period's origin known exactly, the 64 bins are those of the
-    window, origin - 8 to origin + 55, wherever the paths lie.
+    ideal channel, in units of 2^12 LSB^2, and the moments are the exact
+    integer arithmetic of section 6.2 on it. With the period's origin known
+    exactly, the 64 bins are those of the window, origin - 8 to origin + 55,
+    wherever the paths lie.
     """
     if not contributions:
         # every bin is at least P_max / 2^rel_threshold = 0, so all 64 count
         return Moments(1, (64, 64), (0, 0), (0, 0), True)
     if origin is not None and all(c.exact_bins is not None for c in contributions):
-        # exact: the slot's saturating sum of the lane's scaled bins
-        profile = [min((1 << 32) - 1, sum(column)) for column in
-                   zip(*(c.exact_bins for c in contributions))]
+        # exact: the slot's words summed in arrival order, then taken on the
+        # peak word's scale
+        words = [0] * 64
+        for contribution in contributions:
+            words = [bin_add(w, b) for w, b in zip(words, contribution.exact_bins)]
         delays = list(range(origin - 8, origin + 56))
-        if max(profile) == 0:
+        if max(words) == 0:
             return Moments(1, (64, 64), (0, 0), (0, 0), True)
+        profile = bin_fractions(words)
         mean, spread = report_fields(profile, delays, rel_threshold)
         counted = sum(1 for p in profile if p >= max(profile) >> rel_threshold)
         return Moments(0, (counted, counted), (mean, mean), (spread, spread), True)
@@ -370,11 +429,10 @@ def moments(contributions, rel_threshold, settled=True, origin=None):
     else:
         delays = list(range(origin - 8, origin + 56))
     power = total[np.array(delays) % nr.PROFILE_SIZE]
-    bins = [min(int(p), (1 << 32) - 1) for p in power]
+    bins = [int(p) for p in power]
     peak = max(bins)
     low_gain, high_gain = PROFILE_GAIN_RANGE
     trusted = (peak / high_gain * low_gain >= 64
-               and peak < 2 ** 31
                and (origin is not None
                     or (max(paths) - min(paths) <= 26
                         and (settled or (min(paths) >= -5 and max(paths) <= 50)))))
