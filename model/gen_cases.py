@@ -12,6 +12,7 @@ are generated for clk_core at 606 ps and six cells a carrier.
 import math
 import pathlib
 import sys
+from dataclasses import replace
 
 import numpy as np
 
@@ -58,6 +59,7 @@ class Run:
         self.parity = 0
         self.figures = {}
         self.relations = {}
+        self.unchecked_profiles = set()
         self.exact_cells = set()
 
     def wave(self, cells, snr_db=20.0, noise_rms=None, amplitude=BASE_AMPLITUDE):
@@ -241,6 +243,9 @@ def write_run(run):
         walks[index].status.figure, walks[index].status.figure_jobs = figure
     for index, relation in run.relations.items():
         walks[index].status.relation = relation
+    for index in run.unchecked_profiles:
+        for beam in walks[index].beams:
+            beam.alternatives = [replace(alt, empty=3, checked=False) for alt in beam.alternatives]
 
     directory = run.cases / run.name
     directory.mkdir(parents=True, exist_ok=True)
@@ -981,6 +986,38 @@ def run_level_range(name="level_range", seed=118):
     return run
 
 
+def run_origin_image(name="origin_image", seed=119, late_bursts=8):
+    run = Run(name, seed)
+    n_id = 271
+    hypothesis = 5
+    quiet = run.wave([])
+
+    def port_wave(delays):
+        return run.wave([run.cell(n_id, hypothesis, delays, (0.0, -5.0))], snr_db=22.0)
+
+    # Two paths 9.5 bins apart, the second 5 dB down. Two bursts at 5 bins,
+    # then the same cell-port with its paths 59.74 and 69.24 bins after
+    # origin 0. The second path lies past the span of the origin that the
+    # first bursts give, and its image 128 bins earlier must not move the
+    # origin: the cell is detected and measured in every burst, its origin
+    # near 55 bins.
+    early = [port_wave((5.0, 14.5)) for _ in range(2)]
+    late = [port_wave((59.74, 69.24)) for _ in range(late_bursts)]
+    run.setup({(0, 0): n_id}, det=32, confirm=1, period=1, first=64)
+    for burst, wave in enumerate(early + late):
+        if burst:
+            run.new_burst(quiet)
+        run.cp(wave, 0, 0, 1)
+    run.new_burst(quiet)
+
+    # The burst that first carries the late paths is measured on the
+    # window of the early origin, which cuts the profile. The ideal
+    # profile does not give that cut, so the report of that burst leaves
+    # the profile unchecked and checks the beam's other fields.
+    run.unchecked_profiles = {len(early)}
+    return run
+
+
 RELEASED_RUNS = ("workload", "reset_core", "reset_rx", "overflow", "backpressure", "config",
                  "profile_rmw", "delay", "levels", "burst_end", "slots", "even_pacing")
 
@@ -1006,6 +1043,7 @@ RUNS = {
         "workload_six", 115, FAST_PERIOD_NS, FAST_CELLS, paced=(0, 4, 8),
         closing=math.ceil(BURST_CHANGE_NS[FAST_PERIOD_NS] / RX_PERIOD_NS), locked_spans=True),
     "level_range": run_level_range,
+    "origin_image": run_origin_image,
 }
 
 

@@ -27,6 +27,8 @@ CASES = [
     ("workload", 0.606),
     ("level_range", 0.678),
     ("level_range", 0.606),
+    ("origin_image", 0.678),
+    ("origin_image", 0.606),
 ]
 
 CASE_FILES = ("wave.hex", "stim.hex", "expect.hex")
