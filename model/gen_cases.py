@@ -1018,6 +1018,26 @@ def run_origin_image(name="origin_image", seed=119, late_bursts=8):
     return run
 
 
+def run_confirm_zero(name="confirm_zero", seed=120):
+    run = Run(name, seed)
+    n_id = 618
+    seen = run.single(n_id, 2, 4.0)
+    quiet = run.wave([])
+
+    # confirm_count 0: one beam seen in two bursts, then three bursts in
+    # which no beam is seen. Only that beam takes a slot, and it loses it
+    # after the walk of the first burst without it.
+    run.setup({(0, 0): n_id}, confirm=0, period=1)
+    for burst in range(2):
+        if burst:
+            run.new_burst(quiet)
+        run.cp(seen, 0, 0, 4)
+    for _ in range(3):
+        run.new_burst(quiet)
+    run.new_burst(quiet)
+    return run
+
+
 RELEASED_RUNS = ("workload", "reset_core", "reset_rx", "overflow", "backpressure", "config",
                  "profile_rmw", "delay", "levels", "burst_end", "slots", "even_pacing")
 
@@ -1044,6 +1064,7 @@ RUNS = {
         closing=math.ceil(BURST_CHANGE_NS[FAST_PERIOD_NS] / RX_PERIOD_NS), locked_spans=True),
     "level_range": run_level_range,
     "origin_image": run_origin_image,
+    "confirm_zero": run_confirm_zero,
 }
 
 

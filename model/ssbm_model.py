@@ -817,7 +817,7 @@ class BlockModel:
                                                 filter_step(rest[1], x[1], shift))
             beam.seen_once = True
             beam.run = min(beam.run + 1, 7)
-            beam.confirmed = beam.run >= config["confirm_count"]
+            beam.confirmed = beam.run >= max(1, config["confirm_count"])
             noise = None
             for r in results:
                 noise = hull(noise, r.noise)
