@@ -1038,6 +1038,25 @@ def run_confirm_zero(name="confirm_zero", seed=120):
     return run
 
 
+def run_parser_word(name="parser_word", seed=121):
+    run = Run(name, seed)
+    cells = {(0, 0): 35, (1, 0): 512, (2, 1): 900}
+    waves = {key: run.single(n_id, key[0] + 1, 3.0 + 2 * key[0]) for key, n_id in cells.items()}
+    quiet = run.wave([])
+
+    # Ordinary traffic, two bursts of three carrier-ports and a packet
+    # between them, for the bound check of the parser's word register
+    run.setup(cells)
+    for burst in range(2):
+        if burst:
+            run.new_burst(quiet)
+            run.config([detect_word(64, 1, 2, 16), COMMIT_WORD])
+        for (carrier, cell), wave in sorted(waves.items()):
+            run.cp(wave, carrier, cell, 3)
+    run.new_burst(quiet)
+    return run
+
+
 RELEASED_RUNS = ("workload", "reset_core", "reset_rx", "overflow", "backpressure", "config",
                  "profile_rmw", "delay", "levels", "burst_end", "slots", "even_pacing")
 
@@ -1065,6 +1084,7 @@ RUNS = {
     "level_range": run_level_range,
     "origin_image": run_origin_image,
     "confirm_zero": run_confirm_zero,
+    "parser_word": run_parser_word,
 }
 
 

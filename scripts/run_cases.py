@@ -31,11 +31,17 @@ CASES = [
     ("origin_image", 0.606),
     ("confirm_zero", 0.678),
     ("confirm_zero", 0.606),
+    ("parser_word", 0.678),
+    ("parser_word", 0.606),
 ]
+
+# Cases that also check the parser's word register against its FIFO reads
+WORD_CHECKED = ("parser_word",)
 
 CASE_FILES = ("wave.hex", "stim.hex", "expect.hex")
 KIT_CELLS = "tb/cells/kit_cells.v"
 MONITOR = "scripts/half_margin.sv"
+WORD_MONITOR = "scripts/parser_word_monitor.sv"
 HOOK = os.environ.get("SIMULATOR_HOOK", str(ROOT / "tools" / "simulator.sh"))
 
 
@@ -72,7 +78,7 @@ def sources(args):
     source = pathlib.Path(args.source).resolve()
     design = json.loads((source / "design.json").read_text())
     rtl = [str(source / name) for name in design["files"]]
-    bench = [str(ROOT / name) for name in [KIT_CELLS] + design["bench"]["files"]]
+    bench = [str(ROOT / name) for name in [KIT_CELLS] + design["bench"]["files"] + [WORD_MONITOR]]
     if args.margins:
         bench.append(str(ROOT / MONITOR))
     return design["bench"]["top"], rtl + bench
@@ -124,6 +130,8 @@ def run_case(simulator, run_dir, name, period, four_state, args):
 
     # The four-state simulator writes its own log through the hook
     plusargs = [f"+test={name}", f"+period_ns={period}"]
+    if name in WORD_CHECKED:
+        plusargs.append("+parser_word_check")
     env = dict(os.environ, SIMULATOR_THREADS="1")
     log = run_dir.parent / f"{name}_{period:.3f}{'_four_state' if four_state else ''}.log"
     log.unlink(missing_ok=True)
