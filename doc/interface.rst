@@ -123,6 +123,9 @@ discards its remaining beats and counts one dropped carrier-port.
   its first resource element.
 - A configuration word arrives inside it.
 
+A carrier-port ends with the 128th beat of its symbol 3. Sample beats after
+it that start no carrier-port are discarded without a drop.
+
 A configuration packet cut by a drop or a reset is discarded whole.
 
 3.4 Burst changes
@@ -181,6 +184,7 @@ carrier-port uses the active set in force at its first beat. A packet without
 COMMIT, or cut by a drop or a reset, leaves the active set unchanged, and the
 shadow set is reloaded from the active set at the start of the next packet.
 Words with an opcode not listed are ignored. Bits not listed are ignored.
+A packet still open at the first beat of a carrier-port is cut there.
 A packet that starts while an earlier COMMIT waits for its boundary builds on
 the same shadow set, so if that packet is cut, the waiting COMMIT is
 discarded with it.
@@ -309,6 +313,8 @@ when its power is at least that of the strongest. The origin changes only at rep
 profiles of a report period share one origin. The move takes effect at the
 end of the period's last burst, before any cell-port of the next period is
 measured.
+The origin stays within -128 to 127 bins, so profiles hold paths from -136
+to +182 bins of the stream's symbol timing.
 
 6 Report
 ========
@@ -317,7 +323,10 @@ measured.
 --------
 
 A report boundary comes after every report_period bursts, once every
-cell-port of the last burst has been measured. The report then walks the 128
+cell-port of the last burst has been measured. A new report_period applies
+from the next burst end, and the bursts of the period so far count towards
+it, so that burst end is a boundary when they reach or exceed the new value. The report
+then walks the 128
 slots in order and sends two beats for each slot that holds a beam, then one
 status beat with rpt_tlast high. Each slot's profile is read and cleared
 as it is walked. rpt_tvalid stays high until rpt_tready takes each beat, and
@@ -406,6 +415,10 @@ tolerances of Table 8.1. Above 25 dB the rounding of the 8-bit REs, about
 allows for the scatter of an estimate taken from 128 bins of the delay
 profile that hold no path, whose standard deviation is about 0.75 dB, so
 that about 4 % of single readings lie outside it even without a bias.
+The 1.5 dB with about 4 % outside holds up to an SNR per RE of 15 dB. Above
+it the noise reads high by up to 10 log10(1 + 10^((SNR - 28) / 10)) dB,
+0.6 dB at 20 dB and 1.8 dB at 25 dB, because rsrp - noise of a noiseless path
+has a floor of 28 to 30 dB.
 
 .. table:: Table 8.1 Tolerances
 
