@@ -940,6 +940,62 @@ def run_burst_gap(name, seed, period_ns, lane_cells):
     return run
 
 
+# ----------------------------------------------------------------------------
+# Report boundaries, slots and configuration timing
+# ----------------------------------------------------------------------------
+
+# The bench draws its rpt_tready stretches from one xorshift sequence that
+# starts afresh in every run. Its first draw modulo HOLD_DRAW_LIMIT is
+# 38,751, so the first stall of a run lasts 38,752 clk_core cycles unless
+# the schedule ends it earlier with rpt_tready held high again.
+HOLD_DRAW_LIMIT = 65535
+
+
+def run_held_walk_origin():
+    run = Run("held_walk_origin", 118)
+    fillers = [run.single(101, hyp, 3.0) for hyp in (2, 5, 7)]
+    near = run.single(404, 3, 10.0)
+    far = run.single(404, 3, 40.0)
+    quiet = run.wave([])
+    run.setup({(0, 0): 101, (1, 0): 404}, confirm=1, period=1)
+
+    def send_fillers():
+        for position, wave in enumerate(fillers):
+            run.cp(wave, 0, position, position)
+
+    # Beam X (carrier 1) takes slot 3, after the three beams of carrier 0.
+    # Its origin settles near its path at 10 bins, then moves by about 30
+    # bins at the boundary after the burst with its path at 40 bins.
+    for burst, wave in enumerate((near, near, far)):
+        if burst:
+            run.new_burst(quiet)
+        send_fillers()
+        run.cp(wave, 1, 0, 1)
+    measurer = sm.Measurer(run.waves)
+    before = measurer.first_path(near, 4096, 404, 0, 64)
+    after = measurer.first_path(far, 4096, 404, before, 64)
+    if before is None or after is None or after - before < 20:
+        raise sm.AmbiguousCase(f"run {run.name}: origins {before} and {after}")
+
+    # rpt_tready falls before the walk of that boundary and stays low for
+    # about 12,000 clk_core cycles after its first beat, so the walk waits
+    # in slot 0. X is measured again 1.9 us after the opener, at 40 bins
+    # under the moved origin, while its slot still holds the old period.
+    run.auto_wait = False
+    run.tready(1, HOLD_DRAW_LIMIT, 0)
+    run.new_burst(quiet)
+    run.cp(far, 1, 0, 1)
+    run.idle(7)
+    run.tready(0)
+    run.wait(timeout_us=200)
+    run.auto_wait = True
+    run.new_burst(quiet)
+    send_fillers()
+    run.cp(far, 1, 0, 1)
+    run.new_burst(quiet)
+    return run
+
+
 RELEASED_RUNS = ("workload", "reset_core", "reset_rx", "overflow", "backpressure", "config",
                  "profile_rmw", "delay", "levels", "burst_end", "slots", "even_pacing")
 
@@ -964,6 +1020,7 @@ RUNS = {
     "workload_six": lambda: run_workload(
         "workload_six", 115, FAST_PERIOD_NS, FAST_CELLS, paced=(0, 4, 8),
         closing=math.ceil(BURST_CHANGE_NS[FAST_PERIOD_NS] / RX_PERIOD_NS), locked_spans=True),
+    "held_walk_origin": run_held_walk_origin,
 }
 
 

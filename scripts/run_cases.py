@@ -25,6 +25,8 @@ CASES = [
     ("burst_gap", 0.606),
     ("burst_gap_six", 0.606),
     ("workload", 0.606),
+    ("held_walk_origin", 0.678),
+    ("held_walk_origin", 0.606),
 ]
 
 CASE_FILES = ("wave.hex", "stim.hex", "expect.hex")
