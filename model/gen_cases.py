@@ -996,6 +996,38 @@ def run_held_walk_origin():
     return run
 
 
+def burst_change_cycles(period_ns):
+    """Least start-to-start time at a burst change in clk_rx cycles of the bench and the model."""
+    ns = BURST_CHANGE_NS[period_ns]
+    return max(math.ceil(ns / RX_PERIOD_NS), math.ceil(ns / BENCH_RX_PERIOD_NS))
+
+
+def run_short_bursts(name, seed, period_ns):
+    run = Run(name, seed, auto_wait=False, period_ns=period_ns)
+    wave = run.single(612, 5, 4.0)
+    quiet = run.wave([])
+    run.setup({(0, 0): 612}, confirm=1, period=1)
+
+    # The beam takes its slot first, so that the search after each later
+    # walk has no beam to place. The sentinel of carrier 3 opens the second
+    # burst and has no carrier-port after it.
+    run.cp(wave, 0, 0, 2)
+    run.new_burst(quiet)
+    run.wait()
+    run.idle(12)
+    run.cp(wave, 0, 0, 2)
+
+    # 30 bursts of one carrier-port, the least start-to-start time apart
+    spacing = burst_change_cycles(period_ns)
+    for burst in range(30):
+        run.next_burst()
+        run.cp(wave, 0, 0, 2, spacing=spacing)
+    run.next_burst()
+    run.cp(quiet, 3, 7, spacing=spacing)
+    run.wait(timeout_us=200)
+    return run
+
+
 RELEASED_RUNS = ("workload", "reset_core", "reset_rx", "overflow", "backpressure", "config",
                  "profile_rmw", "delay", "levels", "burst_end", "slots", "even_pacing")
 
@@ -1021,6 +1053,8 @@ RUNS = {
         "workload_six", 115, FAST_PERIOD_NS, FAST_CELLS, paced=(0, 4, 8),
         closing=math.ceil(BURST_CHANGE_NS[FAST_PERIOD_NS] / RX_PERIOD_NS), locked_spans=True),
     "held_walk_origin": run_held_walk_origin,
+    "short_bursts": lambda: run_short_bursts("short_bursts", 119, CORE_PERIOD_NS),
+    "short_bursts_fast": lambda: run_short_bursts("short_bursts_fast", 120, FAST_PERIOD_NS),
 }
 
 

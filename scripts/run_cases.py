@@ -16,7 +16,7 @@ import time
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 # Case and clk_core period. A five-cell case runs at both grades, a six-cell
-# case at 606 ps only.
+# case, or one paced for the 1.65 GHz grade, at 606 ps only.
 CASES = [
     ("mixed_pacing", 0.678),
     ("mixed_pacing", 0.606),
@@ -27,6 +27,9 @@ CASES = [
     ("workload", 0.606),
     ("held_walk_origin", 0.678),
     ("held_walk_origin", 0.606),
+    ("short_bursts", 0.678),
+    ("short_bursts", 0.606),
+    ("short_bursts_fast", 0.606),
 ]
 
 CASE_FILES = ("wave.hex", "stim.hex", "expect.hex")
