@@ -1028,6 +1028,35 @@ def run_short_bursts(name, seed, period_ns):
     return run
 
 
+def run_config_first_beat(name, seed, period_ns):
+    run = Run(name, seed, auto_wait=False, period_ns=period_ns)
+    waves = [run.wave([run.cell(733, hyp, (6.0,))], snr_db=22.0) for hyp in (1, 4, 6)]
+    quiet = run.wave([])
+    run.setup({(0, 0): 733}, det=32, confirm=1, period=1)
+
+    # Each burst: CP1 at the threshold of 32, then a packet that raises it
+    # to 1000 for CP2 and one that lowers it again for CP3. Every packet
+    # lies between two carrier-ports. The phase of the lane's frame at CP1
+    # moves by an eighth from burst to burst, with CP2 1.9 us after CP1 in
+    # the first eight bursts and right after the packet in the last four.
+    step = phase_step(run)
+    for burst in range(PHASES + 4):
+        run.next_burst()
+        run.cp(quiet, 3, 7, spacing=CP_SPACING)
+        run.wait()
+        run.idle(5)
+        run.schedule.append(Idle((burst % PHASES) * step))
+        run.cp(waves[0], 0, 0, 0, spacing=0)
+        run.config([detect_word(1000, 1, 2, 16), COMMIT_WORD])
+        run.cp(waves[1], 0, 0, 1, spacing=CP_SPACING if burst < PHASES else BEATS)
+        run.config([detect_word(32, 1, 2, 16), COMMIT_WORD])
+        run.cp(waves[2], 0, 0, 2)
+    run.next_burst()
+    run.cp(quiet, 3, 7, spacing=CP_SPACING)
+    run.wait()
+    return run
+
+
 RELEASED_RUNS = ("workload", "reset_core", "reset_rx", "overflow", "backpressure", "config",
                  "profile_rmw", "delay", "levels", "burst_end", "slots", "even_pacing")
 
@@ -1055,6 +1084,7 @@ RUNS = {
     "held_walk_origin": run_held_walk_origin,
     "short_bursts": lambda: run_short_bursts("short_bursts", 119, CORE_PERIOD_NS),
     "short_bursts_fast": lambda: run_short_bursts("short_bursts_fast", 120, FAST_PERIOD_NS),
+    "config_first_beat": lambda: run_config_first_beat("config_first_beat", 121, CORE_PERIOD_NS),
 }
 
 

@@ -30,6 +30,8 @@ CASES = [
     ("short_bursts", 0.678),
     ("short_bursts", 0.606),
     ("short_bursts_fast", 0.606),
+    ("config_first_beat", 0.678),
+    ("config_first_beat", 0.606),
 ]
 
 CASE_FILES = ("wave.hex", "stim.hex", "expect.hex")
