@@ -1057,6 +1057,94 @@ def run_config_first_beat(name, seed, period_ns):
     return run
 
 
+def run_reassign_state():
+    run = Run("reassign_state", 122)
+    waves = [run.single(455, hyp, 2.0) for hyp in range(8)]
+    quiet = run.wave([])
+    run.setup({(0, 0): 455}, confirm=1, period=1)
+
+    # 64 beams of one cell, one carrier-port each, take slots 0 to 63 in
+    # SSB order
+    def all_beams():
+        for position in range(8):
+            for hyp in range(8):
+                run.cp(waves[hyp], 0, hyp, position)
+
+    all_beams()
+    run.new_burst(quiet)
+    run.idle(12)
+    all_beams()
+
+    # A burst of the opener and one carrier-port, closed at the least
+    # start-to-start time while the walk of the 64 slots still runs. Its
+    # report lists the 64 slots, 63 of them empty.
+    run.auto_wait = False
+    run.new_burst(quiet)
+    run.cp(waves[3], 0, 3, 5)
+    run.next_burst()
+    run.cp(quiet, 3, 7, spacing=burst_change_cycles(CORE_PERIOD_NS))
+    run.wait(timeout_us=200)
+    run.auto_wait = True
+    for _ in range(2):
+        run.idle(12)
+        run.cp(waves[3], 0, 3, 5)
+        run.new_burst(quiet)
+    return run
+
+
+def run_reassign_hold():
+    run = Run("reassign_hold", 123)
+    beam_x = run.single(321, 2, 4.5)
+    fillers = [run.single(722, hyp, 4.5) for hyp in range(8)]
+    quiet = run.wave([])
+    cells = {(0, 0): 321}
+    cells.update({(1, slot): 722 for slot in range(LANE_CELLS)})
+    run.setup(cells, confirm=1, period=1)
+
+    # X takes slot 0. Carrier 1 carries N_ID 722 in all five cell slots,
+    # so its eight carrier-ports give 40 beams in slots 1 to 40, and the
+    # walk takes well over 2.7 us.
+    def burst(with_x):
+        if with_x:
+            run.cp(beam_x, 0, 0, 0)
+        for position, wave in enumerate(fillers):
+            run.cp(wave, 1, position, position)
+
+    burst(True)
+    run.new_burst(quiet)
+    run.idle(12)
+    burst(True)
+    run.idle(10)
+
+    # The walk of B1 starts within 2.6 us of the opener and has passed
+    # slot 0 when rpt_tready falls 3 us after it, long before the walk
+    # ends. X's add of B2 reaches slot 0 after that. B3 has no X, and B2
+    # and B3 both end while the walk is held.
+    run.auto_wait = False
+    run.new_burst(quiet)
+    run.cp(beam_x, 0, 0, 0)
+    run.idle(0.32)
+    run.tready(1, HOLD_DRAW_LIMIT, 0)
+    burst(False)
+    run.next_burst()
+    burst(False)
+    run.new_burst(quiet)
+    run.tready(0)
+    run.wait(timeout_us=200)
+    run.auto_wait = True
+    run.idle(120000 * CORE_PERIOD_NS / 1000)
+
+    # B4 has no X either, so the report of B2 to B4 lists X with its add
+    # of B2 and frees its slot. Then X comes back.
+    burst(False)
+    for _ in range(2):
+        run.new_burst(quiet)
+        run.idle(12)
+        burst(True)
+    run.new_burst(quiet)
+    return run
+
+
 RELEASED_RUNS = ("workload", "reset_core", "reset_rx", "overflow", "backpressure", "config",
                  "profile_rmw", "delay", "levels", "burst_end", "slots", "even_pacing")
 
@@ -1085,6 +1173,8 @@ RUNS = {
     "short_bursts": lambda: run_short_bursts("short_bursts", 119, CORE_PERIOD_NS),
     "short_bursts_fast": lambda: run_short_bursts("short_bursts_fast", 120, FAST_PERIOD_NS),
     "config_first_beat": lambda: run_config_first_beat("config_first_beat", 121, CORE_PERIOD_NS),
+    "reassign_state": run_reassign_state,
+    "reassign_hold": run_reassign_hold,
 }
 
 

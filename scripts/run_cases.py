@@ -32,6 +32,10 @@ CASES = [
     ("short_bursts_fast", 0.606),
     ("config_first_beat", 0.678),
     ("config_first_beat", 0.606),
+    ("reassign_state", 0.678),
+    ("reassign_state", 0.606),
+    ("reassign_hold", 0.678),
+    ("reassign_hold", 0.606),
 ]
 
 CASE_FILES = ("wave.hex", "stim.hex", "expect.hex")
