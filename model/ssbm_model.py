@@ -56,6 +56,22 @@ SEARCH_START = 300
 SEARCH_PER_BEAM = 5
 SEARCH_MARGIN = 2000
 
+# Report boundaries, interface section 6.1. A burst end is a boundary only
+# once the walk of the last boundary has read its last slot and its slot
+# search is over. The model takes that time, in clk_core cycles after the
+# start of the carrier-port that ends the boundary's burst, as
+# BOUNDARY_BUSY plus WALK_PER_SLOT for each slot walked and WEAKEST_SEARCH
+# (high end) for each search of the weakest holder, and SEARCH_AFTER_WALK
+# after a wait for the walk. A burst end inside either range is refused.
+# A walk whose results race is taken as open until the high end of
+# BOUNDARY_WALK plus WALK_PER_SLOT for each slot. While rpt_tready is held
+# (a Tready item without high stretches), no walk ends.
+BOUNDARY_BUSY = (10000, 12600)
+BOUNDARY_WALK = (200, 1500)
+WALK_PER_SLOT = (100, 200)
+WEAKEST_SEARCH = 2500
+SEARCH_AFTER_WALK = (9500, 11800)
+
 RESET_CONFIG = dict(det_threshold=64, confirm_count=2, filter_shift=2,
                     margin=16, report_period=4, rel_threshold=5,
                     first_threshold=64)
@@ -172,6 +188,8 @@ class CellPort:
     # the 64 window bins in units of 2^12 LSB^2 as the lane and the bin
     # scaling compute them, for cells checked on their exact origin
     exact_bins: list = None
+    # filter_shift of the carrier-port's configuration
+    filter_shift: int = None
 
 
 def re_sets(n_id):
@@ -524,6 +542,10 @@ class BlockModel:
         self.group_count = 0
         self.received = (0, 0)
         self.rx_dropped = (0, 0)
+        self.now = 0.0
+        self.last_start = -1e9
+        self.held = False
+        self.released = None
         self.core_reset()
 
     # ------------------------------------------------------------------------
@@ -553,6 +575,11 @@ class BlockModel:
         self.search = None
         self.search_clock = 0.0
         self.unslotted = set()
+        self.busy = None
+        self.walk_end = None
+        self.walk_start = None
+        self.hold_start = None
+        self.burst_time = 0.0
 
     def rx_reset(self):
         self.received = (0, 0)
@@ -638,7 +665,6 @@ class BlockModel:
                     raise AmbiguousCase("configuration change on the first carrier-port of a burst")
                 self.burst_end()
             self.parity = cp.parity
-        racing = self.open_walk is not None
 
         self.received = add(self.received, 1)
         if cp.may_drop:
@@ -679,15 +705,17 @@ class BlockModel:
                 result = replace(result, exact_bins=self.measurer.window_bins(
                     cp.wave, cp.gain, n_id, self.origin[(cp.carrier, cell)],
                     self.config["first_threshold"]))
+            result = replace(result, filter_shift=self.config["filter_shift"])
             key = (cp.carrier, cell, cp.burst_pos * 8 + result.hypothesis)
             self.burst_seen.setdefault(key, []).append(result)
             self.period_cells.add((cp.carrier, cell))
             beam = self.beams.get(key)
-            if racing:
+            arrival = (last_beat + RESULT_LATENCY[0] + JOB_CYCLES * order,
+                       last_beat + RESULT_LATENCY[1] + JOB_CYCLES * (order + 1))
+            if self.racing(key, self.now + (cp.last_beat - cp.first_beat) * self.core_per_rx
+                           + RESULT_LATENCY[0] + JOB_CYCLES * order):
                 self.racing_contribution(key, result)
             elif beam is not None and beam.slot is not None:
-                arrival = (last_beat + RESULT_LATENCY[0] + JOB_CYCLES * order,
-                           last_beat + RESULT_LATENCY[1] + JOB_CYCLES * (order + 1))
                 if self.before_search(key, arrival):
                     self.unslotted.add(key)
                 else:
@@ -706,24 +734,42 @@ class BlockModel:
                                 f" slot search from {reach}")
         return False
 
+    def racing(self, key, arrival):
+        """A result that may arrive before the open walk has passed its beam's slot."""
+        if self.open_walk is None:
+            return False
+        if arrival >= self.walk_end:
+            self.close_walk()
+            return False
+        walk, snapshot = self.open_walk
+        if key in snapshot:
+            index = [record.slot for record in walk.beams].index(snapshot[key])
+            passed = self.walk_start + BOUNDARY_WALK[1] + WALK_PER_SLOT[1] * (index + 1)
+            if arrival >= passed and (self.hold_start is None or self.hold_start >= passed):
+                return False
+        return True
+
     def racing_contribution(self, key, result):
         """A profile finishing during a walk lands before or after its read.
 
         Group bit 1 means before the read, in the open walk; bit 0 means
         after it, in the next period, or nowhere when the beam has no slot
-        at that time.
+        at that time. The walk's period takes the add only when the cell's
+        origin did not move at the boundary, and otherwise it is lost.
         """
         walk, snapshot = self.open_walk
         old_slot = snapshot.get(key)
         beam = self.beams.get(key)
         new_slot = beam.slot if beam is not None else None
+        moved = any(record.slot == old_slot and record.origin != self.origin[(key[0], key[1])]
+                    for record in walk.beams)
         if old_slot is None and new_slot is None:
             return
         if old_slot is not None and new_slot is not None and old_slot != new_slot:
             raise AmbiguousCase(f"beam {key} changes slot while its profile races the walk")
         group = self.group_count
         self.group_count += 1
-        if old_slot is not None:
+        if old_slot is not None and not moved:
             for record in walk.beams:
                 if record.slot == old_slot:
                     record.pending.append((result, group, 1))
@@ -747,16 +793,16 @@ class BlockModel:
             if not beam.seen_once:
                 beam.filtered = {"restart": x, "continue": x}
             else:
-                shift = config["filter_shift"]
-                cont = beam.filtered["continue"]
-                beam.filtered["continue"] = (filter_step(cont[0], x[0], shift),
-                                             filter_step(cont[1], x[1], shift))
+                # the largest proposal over the burst's cell-ports, each
+                # with the filter_shift of its own carrier-port
+                def step(y):
+                    return (max(filter_step(y[0], r.rsrp[0], r.filter_shift) for r in results),
+                            max(filter_step(y[1], r.rsrp[1], r.filter_shift) for r in results))
+                beam.filtered["continue"] = step(beam.filtered["continue"])
                 if beam.run == 0:
                     beam.filtered["restart"] = x
                 else:
-                    rest = beam.filtered["restart"]
-                    beam.filtered["restart"] = (filter_step(rest[0], x[0], shift),
-                                                filter_step(rest[1], x[1], shift))
+                    beam.filtered["restart"] = step(beam.filtered["restart"])
             beam.seen_once = True
             beam.run = min(beam.run + 1, 7)
             beam.confirmed = beam.run >= config["confirm_count"]
@@ -769,9 +815,22 @@ class BlockModel:
         self.burst_seen = {}
         self.unslotted = set()
         self.bursts += 1
-        if self.bursts >= max(1, config["report_period"]):
+        if self.bursts >= max(1, config["report_period"]) and self.boundary_free():
             self.bursts = 0
             self.report_boundary()
+
+    def boundary_free(self):
+        """A burst end is a boundary only after the last walk and slot search."""
+        if self.busy is None:
+            return True
+        low, high = self.busy
+        if self.burst_time >= high:
+            self.busy = None
+            return True
+        if self.burst_time < low or self.held:
+            return False
+        raise AmbiguousCase(f"burst end at {self.burst_time:.0f} cycles, last walk and slot search"
+                            f" over between {low:.0f} and {high:.0f}")
 
     def filtered(self, beam):
         return hull(beam.filtered["restart"], beam.filtered["continue"])
@@ -806,8 +865,17 @@ class BlockModel:
         self.settled |= self.period_cells
         self.period_cells = set()
         self.move_origins()
-        self.assign_slots()
+        weakest = self.assign_slots()
         self.open_walk = (walk, snapshot)
+        slots = len(walk.beams)
+        start = self.burst_time
+        self.walk_start = start
+        self.hold_start = start if self.held else None
+        self.walk_end = (math.inf if self.held else
+                         start + BOUNDARY_WALK[1] + WALK_PER_SLOT[1] * slots)
+        self.busy = (start + BOUNDARY_BUSY[0] + WALK_PER_SLOT[0] * slots,
+                     math.inf if self.held else
+                     start + BOUNDARY_BUSY[1] + WALK_PER_SLOT[1] * slots + WEAKEST_SEARCH * weakest)
 
     def move_origins(self):
         """Section 5.5: each cell's origin moves to its earliest first path."""
@@ -857,7 +925,9 @@ class BlockModel:
     # ------------------------------------------------------------------------
 
     def assign_slots(self):
+        """Frees and takes of the slot search; returns its weakest-holder searches."""
         margin = self.config["margin"]
+        weakest_searches = 0
         self.search = set()
         for slot, key in enumerate(self.slots):
             if key is not None and not self.beams[key].confirmed:
@@ -871,6 +941,7 @@ class BlockModel:
                 self.take_slot(key, self.slots.index(None))
                 self.search.add(key)
                 continue
+            weakest_searches += 1
             strength = self.filtered(beam)
             holders = [(self.filtered(self.beams[k]), s) for s, k in enumerate(self.slots)]
             floor_high = min(h[0][1] for h in holders)
@@ -886,6 +957,7 @@ class BlockModel:
                 self.search.add(key)
             elif strength[1] - weakest[0] > margin:
                 raise AmbiguousCase(f"beam {key} against slot {slot}: margin undecided")
+        return weakest_searches
 
     def take_slot(self, key, slot):
         self.slots[slot] = key
@@ -903,14 +975,35 @@ class BlockModel:
                 for word in item.words:
                     self.config_word(word)
                 self.search_clock += len(item.words) * self.core_per_rx
+                self.now += len(item.words) * self.core_per_rx
             elif isinstance(item, Idle):
                 self.search_clock += item.cycles * self.core_per_rx
+                self.now += item.cycles * self.core_per_rx
+            elif isinstance(item, Tready):
+                held = item.mode != 0 and item.high_max == 0
+                if self.held and not held:
+                    self.released = self.now
+                if held and not self.held and self.open_walk is not None:
+                    self.hold_start = self.now
+                    self.walk_end = math.inf
+                    if self.busy is not None:
+                        self.busy = (self.busy[0], math.inf)
+                self.held = held
             elif isinstance(item, WaitWalk):
                 if self.open_walk is None:
                     self.search = None
                 self.close_walk()
                 self.close_counters()
                 self.search_clock = 0.0
+                if self.held:
+                    raise AmbiguousCase("wait for a walk while rpt_tready is held")
+                if self.busy is not None:
+                    # the walk has ended, after any hold
+                    low, high = self.busy
+                    if self.released is not None:
+                        low = max(low, self.released + SEARCH_AFTER_WALK[0])
+                    self.busy = (low, min(high, self.now + SEARCH_AFTER_WALK[1]))
+                self.released = None
                 item.walks = len(self.walks)
             elif isinstance(item, Reset):
                 if self.open_walk is not None:
@@ -920,8 +1013,14 @@ class BlockModel:
                 else:
                     self.rx_reset()
             elif isinstance(item, CarrierPort):
+                # the bench starts a carrier-port spacing clk_rx cycles after
+                # the last one's start, or at once when that time has passed
+                self.now = max(self.now, self.last_start + item.spacing * self.core_per_rx)
+                self.last_start = self.now
+                self.burst_time = self.now
                 self.schedule_carrier_port(item)
                 self.search_clock += max(item.spacing, item.last_beat - item.first_beat) * self.core_per_rx
+                self.now += (item.last_beat - item.first_beat) * self.core_per_rx
         self.close_walk()
         self.close_counters()
         return self.walks
