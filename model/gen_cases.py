@@ -1057,6 +1057,211 @@ def run_parser_word(name="parser_word", seed=121):
     return run
 
 
+# ----------------------------------------------------------------------------
+# Report boundaries, slots and configuration timing
+# ----------------------------------------------------------------------------
+
+# The bench draws its rpt_tready stretches from one xorshift sequence that
+# starts afresh in every run. Its first draw modulo HOLD_DRAW_LIMIT is
+# 38,751, so the first stall of a run lasts 38,752 clk_core cycles unless
+# the schedule ends it earlier with rpt_tready held high again.
+HOLD_DRAW_LIMIT = 65535
+
+
+def run_held_walk_origin():
+    run = Run("held_walk_origin", 118)
+    fillers = [run.single(101, hyp, 3.0) for hyp in (2, 5, 7)]
+    near = run.single(404, 3, 10.0)
+    far = run.single(404, 3, 40.0)
+    quiet = run.wave([])
+    run.setup({(0, 0): 101, (1, 0): 404}, confirm=1, period=1)
+
+    def send_fillers():
+        for position, wave in enumerate(fillers):
+            run.cp(wave, 0, position, position)
+
+    # Beam X (carrier 1) takes slot 3, after the three beams of carrier 0.
+    # Its origin settles near its path at 10 bins, then moves by about 30
+    # bins at the boundary after the burst with its path at 40 bins.
+    for burst, wave in enumerate((near, near, far)):
+        if burst:
+            run.new_burst(quiet)
+        send_fillers()
+        run.cp(wave, 1, 0, 1)
+    measurer = sm.Measurer(run.waves)
+    before = measurer.first_path(near, 4096, 404, 0, 64)
+    after = measurer.first_path(far, 4096, 404, before, 64)
+    if before is None or after is None or after - before < 20:
+        raise sm.AmbiguousCase(f"run {run.name}: origins {before} and {after}")
+
+    # rpt_tready falls before the walk of that boundary and stays low for
+    # about 12,000 clk_core cycles after its first beat, so the walk waits
+    # in slot 0. X is measured again 1.9 us after the opener, at 40 bins
+    # under the moved origin, while its slot still holds the old period.
+    run.auto_wait = False
+    run.tready(1, HOLD_DRAW_LIMIT, 0)
+    run.new_burst(quiet)
+    run.cp(far, 1, 0, 1)
+    run.idle(7)
+    run.tready(0)
+    run.wait(timeout_us=200)
+    run.auto_wait = True
+    run.new_burst(quiet)
+    send_fillers()
+    run.cp(far, 1, 0, 1)
+    run.new_burst(quiet)
+    return run
+
+
+def burst_change_cycles(period_ns):
+    """Least start-to-start time at a burst change in clk_rx cycles of the bench and the model."""
+    ns = BURST_CHANGE_NS[period_ns]
+    return max(math.ceil(ns / RX_PERIOD_NS), math.ceil(ns / BENCH_RX_PERIOD_NS))
+
+
+def run_short_bursts(name, seed, period_ns):
+    run = Run(name, seed, auto_wait=False, period_ns=period_ns)
+    wave = run.single(612, 5, 4.0)
+    quiet = run.wave([])
+    run.setup({(0, 0): 612}, confirm=1, period=1)
+
+    # The beam takes its slot first, so that the search after each later
+    # walk has no beam to place. The sentinel of carrier 3 opens the second
+    # burst and has no carrier-port after it.
+    run.cp(wave, 0, 0, 2)
+    run.new_burst(quiet)
+    run.wait()
+    run.idle(12)
+    run.cp(wave, 0, 0, 2)
+
+    # 30 bursts of one carrier-port, the least start-to-start time apart
+    spacing = burst_change_cycles(period_ns)
+    for burst in range(30):
+        run.next_burst()
+        run.cp(wave, 0, 0, 2, spacing=spacing)
+    run.next_burst()
+    run.cp(quiet, 3, 7, spacing=spacing)
+    run.wait(timeout_us=200)
+    return run
+
+
+def run_config_first_beat(name, seed, period_ns):
+    run = Run(name, seed, auto_wait=False, period_ns=period_ns)
+    waves = [run.wave([run.cell(733, hyp, (6.0,))], snr_db=22.0) for hyp in (1, 4, 6)]
+    quiet = run.wave([])
+    run.setup({(0, 0): 733}, det=32, confirm=1, period=1)
+
+    # Each burst: CP1 at the threshold of 32, then a packet that raises it
+    # to 1000 for CP2 and one that lowers it again for CP3. Every packet
+    # lies between two carrier-ports. The phase of the lane's frame at CP1
+    # moves by an eighth from burst to burst, with CP2 1.9 us after CP1 in
+    # the first eight bursts and right after the packet in the last four.
+    step = phase_step(run)
+    for burst in range(PHASES + 4):
+        run.next_burst()
+        run.cp(quiet, 3, 7, spacing=CP_SPACING)
+        run.wait()
+        run.idle(5)
+        run.schedule.append(Idle((burst % PHASES) * step))
+        run.cp(waves[0], 0, 0, 0, spacing=0)
+        run.config([detect_word(1000, 1, 2, 16), COMMIT_WORD])
+        run.cp(waves[1], 0, 0, 1, spacing=CP_SPACING if burst < PHASES else BEATS)
+        run.config([detect_word(32, 1, 2, 16), COMMIT_WORD])
+        run.cp(waves[2], 0, 0, 2)
+    run.next_burst()
+    run.cp(quiet, 3, 7, spacing=CP_SPACING)
+    run.wait()
+    return run
+
+
+def run_reassign_state():
+    run = Run("reassign_state", 122)
+    waves = [run.single(455, hyp, 2.0) for hyp in range(8)]
+    quiet = run.wave([])
+    run.setup({(0, 0): 455}, confirm=1, period=1)
+
+    # 64 beams of one cell, one carrier-port each, take slots 0 to 63 in
+    # SSB order
+    def all_beams():
+        for position in range(8):
+            for hyp in range(8):
+                run.cp(waves[hyp], 0, hyp, position)
+
+    all_beams()
+    run.new_burst(quiet)
+    run.idle(12)
+    all_beams()
+
+    # A burst of the opener and one carrier-port, closed at the least
+    # start-to-start time while the walk of the 64 slots still runs. Its
+    # report lists the 64 slots, 63 of them empty.
+    run.auto_wait = False
+    run.new_burst(quiet)
+    run.cp(waves[3], 0, 3, 5)
+    run.next_burst()
+    run.cp(quiet, 3, 7, spacing=burst_change_cycles(CORE_PERIOD_NS))
+    run.wait(timeout_us=200)
+    run.auto_wait = True
+    for _ in range(2):
+        run.idle(12)
+        run.cp(waves[3], 0, 3, 5)
+        run.new_burst(quiet)
+    return run
+
+
+def run_reassign_hold():
+    run = Run("reassign_hold", 123)
+    beam_x = run.single(321, 2, 4.5)
+    fillers = [run.single(722, hyp, 4.5) for hyp in range(8)]
+    quiet = run.wave([])
+    cells = {(0, 0): 321}
+    cells.update({(1, slot): 722 for slot in range(LANE_CELLS)})
+    run.setup(cells, confirm=1, period=1)
+
+    # X takes slot 0. Carrier 1 carries N_ID 722 in all five cell slots,
+    # so its eight carrier-ports give 40 beams in slots 1 to 40, and the
+    # walk takes well over 2.7 us.
+    def burst(with_x):
+        if with_x:
+            run.cp(beam_x, 0, 0, 0)
+        for position, wave in enumerate(fillers):
+            run.cp(wave, 1, position, position)
+
+    burst(True)
+    run.new_burst(quiet)
+    run.idle(12)
+    burst(True)
+    run.idle(10)
+
+    # The walk of B1 starts within 2.6 us of the opener and has passed
+    # slot 0 when rpt_tready falls 3 us after it, long before the walk
+    # ends. X's add of B2 reaches slot 0 after that. B3 has no X, and B2
+    # and B3 both end while the walk is held.
+    run.auto_wait = False
+    run.new_burst(quiet)
+    run.cp(beam_x, 0, 0, 0)
+    run.idle(0.32)
+    run.tready(1, HOLD_DRAW_LIMIT, 0)
+    burst(False)
+    run.next_burst()
+    burst(False)
+    run.new_burst(quiet)
+    run.tready(0)
+    run.wait(timeout_us=200)
+    run.auto_wait = True
+    run.idle(120000 * CORE_PERIOD_NS / 1000)
+
+    # B4 has no X either, so the report of B2 to B4 lists X with its add
+    # of B2 and frees its slot. Then X comes back.
+    burst(False)
+    for _ in range(2):
+        run.new_burst(quiet)
+        run.idle(12)
+        burst(True)
+    run.new_burst(quiet)
+    return run
+
+
 RELEASED_RUNS = ("workload", "reset_core", "reset_rx", "overflow", "backpressure", "config",
                  "profile_rmw", "delay", "levels", "burst_end", "slots", "even_pacing")
 
@@ -1085,6 +1290,12 @@ RUNS = {
     "origin_image": run_origin_image,
     "confirm_zero": run_confirm_zero,
     "parser_word": run_parser_word,
+    "held_walk_origin": run_held_walk_origin,
+    "short_bursts": lambda: run_short_bursts("short_bursts", 119, CORE_PERIOD_NS),
+    "short_bursts_fast": lambda: run_short_bursts("short_bursts_fast", 120, FAST_PERIOD_NS),
+    "config_first_beat": lambda: run_config_first_beat("config_first_beat", 121, CORE_PERIOD_NS),
+    "reassign_state": run_reassign_state,
+    "reassign_hold": run_reassign_hold,
 }
 
 

@@ -16,7 +16,7 @@ import time
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 # Case and clk_core period. A five-cell case runs at both grades, a six-cell
-# case at 606 ps only.
+# case, or one paced for the 1.65 GHz grade, at 606 ps only.
 CASES = [
     ("mixed_pacing", 0.678),
     ("mixed_pacing", 0.606),
@@ -33,6 +33,17 @@ CASES = [
     ("confirm_zero", 0.606),
     ("parser_word", 0.678),
     ("parser_word", 0.606),
+    ("held_walk_origin", 0.678),
+    ("held_walk_origin", 0.606),
+    ("short_bursts", 0.678),
+    ("short_bursts", 0.606),
+    ("short_bursts_fast", 0.606),
+    ("config_first_beat", 0.678),
+    ("config_first_beat", 0.606),
+    ("reassign_state", 0.678),
+    ("reassign_state", 0.606),
+    ("reassign_hold", 0.678),
+    ("reassign_hold", 0.606),
 ]
 
 # Cases that also check the parser's word register against its FIFO reads
