@@ -1,5 +1,5 @@
 // ============================================================================
-// bin_scaler.sv : one profile bin to the common 2^12 LSB^2 unit
+// bin_scaler.sv : one profile bin to the 2^12 LSB^2 bin format
 // ============================================================================
 module bin_scaler (
   input  logic        clk,
@@ -16,34 +16,36 @@ module bin_scaler (
   output logic [31:0] out_value
 );
 
-  // floor(mantissa * 2^exponent / 2^12), saturated to 32 bits, in three stages
-  logic        coarse_valid;
-  logic [2:0]  coarse_index;
-  logic [62:0] coarse;
-  logic [2:0]  fine_shift;
-  logic        saturate;
+  // v = floor(mantissa * 2^exponent / 2^12) as {E, M}, in three stages
+  logic        place_valid;
+  logic [2:0]  place_index;
+  logic [15:0] place_mantissa;
+  logic [5:0]  place_shift;
+  logic [5:0]  place_exponent;
   logic [3:0]  leading;
+  logic        floating;
+  logic [6:0]  top;
   logic        held_valid;
   logic [2:0]  held_index;
   logic [15:0] held_mantissa;
   logic [5:0]  held_exponent;
-  logic [62:0] fine;
+  logic [25:0] placed;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      held_valid   <= 1'b0;
-      coarse_valid <= 1'b0;
-      out_valid    <= 1'b0;
-      out_select   <= 8'd0;
+      held_valid  <= 1'b0;
+      place_valid <= 1'b0;
+      out_valid   <= 1'b0;
+      out_select  <= 8'd0;
     end else begin
-      held_valid   <= in_valid;
-      coarse_valid <= held_valid;
-      out_valid    <= coarse_valid;
-      out_select   <= coarse_valid ? 8'(1) << coarse_index : 8'd0;
+      held_valid  <= in_valid;
+      place_valid <= held_valid;
+      out_valid   <= place_valid;
+      out_select  <= place_valid ? 8'(1) << place_index : 8'd0;
     end
   end
 
-  assign busy = held_valid || coarse_valid;
+  assign busy = held_valid || place_valid;
 
   always_ff @(posedge clk) begin
     held_index    <= in_index;
@@ -61,23 +63,27 @@ module bin_scaler (
     end
   end
 
-  // Coarse shift by whole bytes, and saturation when the leading one lands
-  // at 2^44 or above
+  // Values from 2^25 up keep their leading one at M[25], which puts it at
+  // bit 37 of mantissa << shift. Smaller values are exact with E = 0.
+  assign top   = {3'd0, leading} + {1'b0, held_exponent};
+  assign floating = held_mantissa != 16'd0 && top >= 7'd37;
+
   always_ff @(posedge clk) begin
-    coarse_index <= held_index;
-    fine_shift   <= held_exponent[2:0];
-    saturate     <= held_mantissa != 16'd0 && {3'd0, leading} + {1'b0, held_exponent} >= 7'd44;
-    coarse       <= {47'd0, held_mantissa} << {held_exponent[5:3], 3'b000};
+    place_index    <= held_index;
+    place_mantissa <= held_mantissa;
+    if (floating) begin
+      place_shift    <= 6'd37 - {2'd0, leading};
+      place_exponent <= 6'(top - 7'd36);
+    end else begin
+      place_shift    <= held_exponent;
+      place_exponent <= 6'd0;
+    end
   end
 
-  assign fine = coarse << fine_shift;
+  assign placed = 26'(({38'd0, place_mantissa} << place_shift) >> 12);
 
   always_ff @(posedge clk) begin
-    if (saturate) begin
-      out_value <= 32'hFFFF_FFFF;
-    end else begin
-      out_value <= fine[43:12];
-    end
+    out_value <= {place_exponent, placed};
   end
 
 endmodule
