@@ -83,7 +83,10 @@ module beam_table (
     .modify_address (modify_address),
     .modify_tag     (modify_tag),
     .modify_old     (modify_old),
-    .modify_new     (modify_new)
+    .modify_new     (modify_new),
+    .flight_valid   (),
+    .flight_word    (),
+    .compare_old    ()
   );
 
   logic [7:0] entry_select;

@@ -1,7 +1,11 @@
 // ============================================================================
 // ram_1p_256x256.sv : single-port 256x256 SRAM, gated clock, registered read
 // ============================================================================
-module ram_1p_256x256 (
+module ram_1p_256x256 #(
+  // Without READ_REGISTER the macro's output is given as it is, for a user
+  // that registers the word after its own select
+  parameter bit READ_REGISTER = 1'b1
+) (
   input  logic         clk,
   input  logic         enable,
   input  logic         wr_en,
@@ -32,8 +36,12 @@ module ram_1p_256x256 (
     .rd_out  (macro_rdata)
   );
 
-  always_ff @(posedge clk) begin
-    rd_data <= macro_rdata;
+  if (READ_REGISTER) begin : g_register
+    always_ff @(posedge clk) begin
+      rd_data <= macro_rdata;
+    end
+  end else begin : g_direct
+    assign rd_data = macro_rdata;
   end
 
 endmodule
