@@ -110,7 +110,7 @@ module report_moments (
           end
         end
         FINISH: begin
-          if (drain == 3'd5) begin
+          if (drain == 3'd6) begin
             state <= DONE;
           end
         end
@@ -163,7 +163,8 @@ module report_moments (
   logic [31:0] select_bin;
   logic [2:0]  bin_position;
   logic [31:0] peak;
-  logic [31:0] threshold;
+  logic [5:0]  peak_base;
+  logic [25:0] threshold;
 
   assign bin_position = 3'd7 - bin;
 
@@ -185,42 +186,69 @@ module report_moments (
     end
   end
 
-  // First pass: peak, then the threshold it sets
+  // First pass: peak word, whose order is that of the values, then the
+  // threshold on its mantissa
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
       peak <= 32'd0;
     end else if (select_valid && !select_sum && select_bin > peak) begin
       peak <= select_bin;
     end
-    threshold <= peak >> rel_threshold;
+    peak_base <= {peak[31:27], peak[26] || peak[31:27] == 5'd0};
+    threshold <= peak[25:0] >> rel_threshold;
   end
 
-  // Second pass: bins under the threshold count as zero
+  // Second pass: each bin in units of the peak's mantissa step,
+  // M >> (max(E_peak,1) - max(E,1)), which is the bin itself when the peak
+  // is below 2^25
+  logic        scale_valid;
+  logic        scale_a;
+  logic [5:0]  bin_base;
+  logic [5:0]  drop;
+  logic [25:0] scaled;
+
+  assign bin_base = {select_bin[31:27], select_bin[26] || select_bin[31:27] == 5'd0};
+  assign drop     = peak_base - bin_base;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      scale_valid <= 1'b0;
+    end else begin
+      scale_valid <= select_valid && select_sum;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scale_a <= select_a;
+    scaled  <= select_bin[25:0] >> drop;
+  end
+
+  // Bins under the threshold count as zero
   logic        gate_valid;
   logic        gate_a;
-  logic [31:0] gated;
+  logic [25:0] gated;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       gate_valid <= 1'b0;
     end else begin
-      gate_valid <= select_valid && select_sum;
+      gate_valid <= scale_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    gate_a <= select_a;
-    if (select_valid && select_sum && select_a && select_bin >= threshold) begin
-      gated <= select_bin;
+    gate_a <= scale_a;
+    if (scale_valid && scale_a && scaled >= threshold) begin
+      gated <= scaled;
     end else begin
-      gated <= 32'd0;
+      gated <= 26'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
       counted <= 7'd0;
-    end else if (select_valid && select_sum && select_a && select_bin >= threshold) begin
+    end else if (scale_valid && scale_a && scaled >= threshold) begin
       counted <= counted + 7'd1;
     end
   end
@@ -230,17 +258,18 @@ module report_moments (
   // --------------------------------------------------------------------------
 
   // S sums the bins, A sums S and B sums A, so that after the pass
-  // S = M0, A = M1 and B = sum n (n + 1) / 2 P[n]
+  // S = M0, A = M1 and B = sum n (n + 1) / 2 P[n]. With bins below 2^26,
+  // S < 2^32, A < 2^37 and B < 2^42.
   logic [23:0] sum_s_low;
-  logic [13:0] sum_s_high;
+  logic [7:0]  sum_s_high;
   logic        carry_s;
   logic [23:0] sum_a_low;
-  logic [18:0] sum_a_high;
+  logic [12:0] sum_a_high;
   logic        carry_a;
   logic [23:0] sum_b_low;
-  logic [23:0] sum_b_high;
+  logic [17:0] sum_b_high;
   logic        carry_b;
-  logic [7:0]  gated_high;
+  logic [1:0]  gated_high;
   logic        high_a;
   logic        high_b;
   logic        low_a;
@@ -252,29 +281,29 @@ module report_moments (
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
       sum_s_low  <= 24'd0;
-      sum_s_high <= 14'd0;
+      sum_s_high <= 8'd0;
       carry_s    <= 1'b0;
       sum_a_low  <= 24'd0;
-      sum_a_high <= 19'd0;
+      sum_a_high <= 13'd0;
       carry_a    <= 1'b0;
       sum_b_low  <= 24'd0;
-      sum_b_high <= 24'd0;
+      sum_b_high <= 18'd0;
       carry_b    <= 1'b0;
-      gated_high <= 8'd0;
+      gated_high <= 2'd0;
       high_a     <= 1'b0;
       high_b     <= 1'b0;
     end else begin
       {carry_s, sum_s_low} <= {1'b0, sum_s_low} + {1'b0, gated[23:0]};
-      gated_high           <= gated[31:24];
-      sum_s_high           <= sum_s_high + {6'd0, gated_high} + {13'd0, carry_s};
+      gated_high           <= gated[25:24];
+      sum_s_high           <= sum_s_high + {6'd0, gated_high} + {7'd0, carry_s};
 
       {carry_a, sum_a_low} <= {1'b0, sum_a_low} + (low_a ? {1'b0, sum_s_low} : 25'd0);
       high_a               <= low_a;
-      sum_a_high           <= sum_a_high + (high_a ? {5'd0, sum_s_high} : 19'd0) + {18'd0, carry_a};
+      sum_a_high           <= sum_a_high + (high_a ? {5'd0, sum_s_high} : 13'd0) + {12'd0, carry_a};
 
       {carry_b, sum_b_low} <= {1'b0, sum_b_low} + (low_b ? {1'b0, sum_a_low} : 25'd0);
       high_b               <= low_b;
-      sum_b_high           <= sum_b_high + (high_b ? {5'd0, sum_a_high} : 24'd0) + {23'd0, carry_b};
+      sum_b_high           <= sum_b_high + (high_b ? {5'd0, sum_a_high} : 18'd0) + {17'd0, carry_b};
     end
   end
 
@@ -282,18 +311,18 @@ module report_moments (
   // M2 = 2 B - M1, split in two halves
   // --------------------------------------------------------------------------
 
-  logic [48:0] twice_b;
+  logic [42:0] twice_b;
   logic        borrow_m2;
 
   assign twice_b = {sum_b_high, sum_b_low, 1'b0};
 
   always_ff @(posedge clk) begin
-    if (state == FINISH && drain == 3'd4) begin
-      m0                    <= {sum_s_high, sum_s_low};
-      m1                    <= {sum_a_high, sum_a_low};
+    if (state == FINISH && drain == 3'd5) begin
+      m0                    <= {6'd0, sum_s_high, sum_s_low};
+      m1                    <= {6'd0, sum_a_high, sum_a_low};
       {borrow_m2, m2[24:0]} <= {1'b0, twice_b[24:0]} - {1'b0, sum_a_high[0], sum_a_low};
-    end else if (state == FINISH && drain == 3'd5) begin
-      m2[48:25] <= twice_b[48:25] - {6'd0, m1[42:25]} - {23'd0, borrow_m2};
+    end else if (state == FINISH && drain == 3'd6) begin
+      m2[48:25] <= {6'd0, twice_b[42:25] - {6'd0, m1[36:25]} - {17'd0, borrow_m2}};
     end
   end
 
