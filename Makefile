@@ -174,11 +174,18 @@ layout-gate:
 # Unit and OCC simulations
 # ----------------------------------------------------------------------------
 
-.PHONY: unit-backend unit-ingress unit-lane unit-lane-idle unit-wrapper macro-edges capture-pulses mutant-tests occ
+.PHONY: unit-backend unit-bins unit-ingress unit-lane unit-lane-idle unit-wrapper macro-edges capture-pulses mutant-tests occ
 
 unit-backend:
 	@mkdir -p $(BUILD)/unit_backend
 	BUILD_DIR=$(BUILD)/unit_backend THREADS=$(THREADS) tb/unit/backend/run.sh | tee $(BUILD)/unit_backend/run.log
+
+# Bin scaler and accumulator against the profile bin format, with pairs of
+# accesses to one word at distances 1 to 6
+unit-bins:
+	@mkdir -p $(BUILD)/unit_bins
+	BUILD_DIR=$(BUILD)/unit_bins THREADS=$(THREADS) tb/bins/run.sh | tee $(BUILD)/unit_bins/run.log
+	grep -Eq '^unit_bins: [1-9][0-9]* passed, 0 failed$$' $(BUILD)/unit_bins/run.log
 
 # Ingress, FIFO, parser and configuration, lint and benches in both
 # simulators, with the fault runs expected to fail
