@@ -174,11 +174,19 @@ layout-gate:
 # Unit and OCC simulations
 # ----------------------------------------------------------------------------
 
-.PHONY: unit-backend unit-bins unit-ingress unit-lane unit-lane-idle unit-wrapper macro-edges capture-pulses mutant-tests occ
+.PHONY: unit-backend unit-backend-miss unit-bins unit-ingress unit-lane unit-lane-idle unit-wrapper macro-edges capture-pulses mutant-tests occ
 
 unit-backend:
 	@mkdir -p $(BUILD)/unit_backend
 	BUILD_DIR=$(BUILD)/unit_backend THREADS=$(THREADS) tb/unit/backend/run.sh | tee $(BUILD)/unit_backend/run.log
+
+# The same benches with their listed misses: the bin scaler, profile pair and
+# report benches expect the 32-bit saturating bin of release 1.3 and must fail
+# on those values alone, the other two must pass
+unit-backend-miss:
+	@mkdir -p $(BUILD)/unit_backend
+	BUILD_DIR=$(BUILD)/unit_backend THREADS=$(THREADS) tb/unit/backend/run.sh | tee $(BUILD)/unit_backend/run.log || true
+	python3 scripts/backend_miss.py $(BUILD)/unit_backend
 
 # Bin scaler and accumulator against the profile bin format, with pairs of
 # accesses to one word at distances 1 to 6
@@ -265,14 +273,14 @@ occ:
 # in turn (scripts/run_steps.sh). Every target runs even when an earlier one
 # fails, and the last line counts them.
 CI_STEPS ?= synth \
-            equiv-miss,bench>bench-fast>mutants^bench,layout-ci>layout-gate>layout-check>equiv-layout-miss>early,unit-backend>unit-ingress>occ>race-monitor>race-monitor-released>cases-extra>unit-lane>unit-lane-idle>unit-wrapper>macro-edges>mutant-tests>capture-pulses
+            equiv-miss,bench>bench-fast>mutants^bench,layout-ci>layout-gate>layout-check>equiv-layout-miss>early,unit-backend-miss>unit-bins>unit-ingress>occ>race-monitor>race-monitor-released>cases-extra>unit-lane>unit-lane-idle>unit-wrapper>macro-edges>mutant-tests>capture-pulses
 
 ci:
 	@scripts/run_steps.sh $(CI_DIR) $(foreach stage,$(CI_STEPS),'$(stage)')
 
 # From a clean checkout: every result, then the whole sign-off run and the
 # project's own checks
-SIGNOFF_STEPS ?= synth cells,equiv,layout,unit-backend>unit-ingress>occ>race-monitor>race-monitor-released>unit-lane>unit-lane-idle>unit-wrapper>macro-edges>mutant-tests>capture-pulses equiv-layout,full-signoff>full-signoff-fast $(PROJECT_CHECKS)
+SIGNOFF_STEPS ?= synth cells,equiv,layout,unit-backend-miss>unit-bins>unit-ingress>occ>race-monitor>race-monitor-released>unit-lane>unit-lane-idle>unit-wrapper>macro-edges>mutant-tests>capture-pulses equiv-layout,full-signoff>full-signoff-fast $(PROJECT_CHECKS)
 
 # SIGNOFF_FLAGS=--release judges the release bars, and --record renews
 # runs/signoff.csv
