@@ -3,10 +3,11 @@
 # selftest.py : checks of the NR sequence generators
 # ============================================================================
 """Compares the generators of nr.py and the profile bin words of
-ssbm_model.py with second, independent computations.
+ssbm_model.py with second, independent computations, and checks the
+model's configuration packets against the rules of the ingress datasheet.
 
---inject NAME corrupts one reference on purpose (gold, sss, dmrs or bins),
-and the test must then fail.
+--inject NAME corrupts one reference on purpose (gold, sss, dmrs, bins or
+packets), and the test must then fail.
 """
 
 import argparse
@@ -157,6 +158,42 @@ def bin_checks(check, inject):
 
 
 # ----------------------------------------------------------------------------
+# Configuration packets
+# ----------------------------------------------------------------------------
+
+class _LooseCut(sm.BlockModel):
+    """Packets that start from the active set and a cut that spares a COMMIT."""
+
+    def config_word(self, word):
+        if self.shadow is None:
+            self.shadow = dict(config=dict(self.config), cells=dict(self.cells))
+        super().config_word(word)
+
+    def end_packet(self):
+        self.shadow = None
+
+
+def _applied(inject, *packets):
+    """Cells of carrier 0 enabled after the packets and one carrier-port."""
+    model = (_LooseCut if inject == "packets" else sm.BlockModel)(
+        [sm.ToneWaveform([], 0.0)], track_beams=False)
+    for words in packets:
+        model.run([sm.Config(words)])
+    model.run([sm.CarrierPort(0, 0, 0, 0, 0)])
+    return sorted(slot for (carrier, slot), (enable, _) in model.cells.items()
+                  if carrier == 0 and enable)
+
+
+def packet_checks(check, inject):
+    first = [sm.cell_word(0, 1, 1, 11), sm.COMMIT_WORD]
+    second = [sm.cell_word(0, 2, 1, 12), sm.COMMIT_WORD]
+    check("packet applied at the next carrier-port", _applied(inject, first) == [1])
+    check("two committed packets applied together", _applied(inject, first, second) == [1, 2])
+    check("open packet cuts a waiting COMMIT",
+          _applied(inject, first, second[:1]) == [])
+
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -197,6 +234,7 @@ def run(inject, quiet=False):
           and places[72] == (2, 193) and places[-1] == (3, 237))
 
     bin_checks(check, inject)
+    packet_checks(check, inject)
 
     if not quiet:
         print(f"{len(failures)} failed")
@@ -205,7 +243,7 @@ def run(inject, quiet=False):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--inject", choices=("gold", "sss", "dmrs", "bins"))
+    parser.add_argument("--inject", choices=("gold", "sss", "dmrs", "bins", "packets"))
     args = parser.parse_args()
     sys.exit(run(args.inject))
 

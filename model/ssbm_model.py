@@ -615,7 +615,7 @@ class BlockModel:
     def rx_reset(self):
         self.received = (0, 0)
         self.rx_dropped = (0, 0)
-        self.shadow = None
+        self.end_packet()
 
     # ------------------------------------------------------------------------
     # Configuration
@@ -623,7 +623,9 @@ class BlockModel:
 
     def config_word(self, word):
         if self.shadow is None:
-            self.shadow = dict(config=dict(self.config), cells=dict(self.cells))
+            # a packet behind a waiting COMMIT builds on its shadow set
+            base = self.pending or dict(config=self.config, cells=self.cells)
+            self.shadow = dict(config=dict(base["config"]), cells=dict(base["cells"]))
         opcode = word >> 60
         if opcode == 1:
             key = ((word >> 56) & 3, (word >> 52) & 7)
@@ -642,7 +644,10 @@ class BlockModel:
             self.shadow = None
 
     def end_packet(self):
-        self.shadow = None
+        """A sample beat or a reset cuts an open packet and a waiting COMMIT."""
+        if self.shadow is not None:
+            self.shadow = None
+            self.pending = None
 
     def apply_pending(self):
         if self.pending is None:
@@ -684,8 +689,8 @@ class BlockModel:
             self.end_packet()
             return
 
-        changed = self.apply_pending()
         self.end_packet()
+        changed = self.apply_pending()
         jobs = [(cell, n_id) for (carrier, cell), (enable, n_id) in sorted(self.cells.items())
                 if carrier == cp.carrier and enable]
 
