@@ -25,6 +25,8 @@ import nr
 LOG_TOLERANCE = 0.5 * 16 / (10 * math.log10(2))
 NOISE_TOLERANCE = 1.5 * 16 / (10 * math.log10(2))
 DELAY_TOLERANCE = 0.5
+# Widest spread of paths, in bins, that the delay tolerance holds for
+DELAY_SPREAD_MAX = 25
 SPAN_BINS = 128
 BIN_SLACK_DB = 0.5
 PROFILE_UNIT = 4096.0
@@ -41,6 +43,10 @@ PROFILE_GAIN_RANGE = (1.0, float(1 << 18))
 BIN_MANTISSA_BITS = 26
 BIN_EXPONENT_MAX = 63
 BIN_SATURATED = (BIN_EXPONENT_MAX << BIN_MANTISSA_BITS) | ((1 << BIN_MANTISSA_BITS) - 1)
+
+# Band-edge taper w_k of the lane's transform input
+EDGE_DISTANCE = np.minimum(np.arange(nr.SUBCARRIERS), nr.SUBCARRIERS - 1 - np.arange(nr.SUBCARRIERS))
+BAND_TAPER = np.where(EDGE_DISTANCE < 8, (2 * EDGE_DISTANCE + 1) / 16, 1.0)
 
 # Delay origin, interface section 5.5, as a signed byte
 ORIGIN_RANGE = (-128, 127)
@@ -360,7 +366,7 @@ class Measurer:
                 raise AmbiguousCase(f"detection of N_ID {n_id} on waveform {wave_index}"
                                     f" gain {gain}: rsrp - noise {margin}, threshold {det_threshold}")
             padded = np.zeros(nr.PROFILE_SIZE, dtype=np.complex128)
-            padded[:nr.SUBCARRIERS] = response * scale
+            padded[:nr.SUBCARRIERS] = response * scale * BAND_TAPER
             profile = np.abs(np.fft.ifft(padded) * nr.PROFILE_SIZE) ** 2 / PROFILE_UNIT
             result = CellPort(cell.hypothesis, rsrp, noise_power, profile, paths, detected)
         self.cache[key] = result
@@ -399,11 +405,11 @@ def report_fields(profile, delays, rel_threshold):
 def moments(contributions, rel_threshold, settled=True, origin=None):
     """Expected fields of beats A and B for a sum of cell-port profiles.
 
-    The model's own profile is the unnormalised inverse transform of the
-    ideal channel, in units of 2^12 LSB^2, and the moments are the exact
-    integer arithmetic of section 6.2 on it. With the period's origin known
-    exactly, the 64 bins are those of the window, origin - 8 to origin + 55,
-    wherever the paths lie.
+    The model's own profile is P[n] of section 5.2 on the true channel,
+    band-edge taper included, in units of 2^12 LSB^2, and the moments are
+    the exact integer arithmetic of section 6.2 on it. With the period's
+    origin known exactly, the 64 bins are those of the window, origin - 8
+    to origin + 55, wherever the paths lie.
     """
     if not contributions:
         # every bin is at least P_max / 2^rel_threshold = 0, so all 64 count
@@ -434,7 +440,7 @@ def moments(contributions, rel_threshold, settled=True, origin=None):
     low_gain, high_gain = PROFILE_GAIN_RANGE
     trusted = (peak / high_gain * low_gain >= 64
                and (origin is not None
-                    or (max(paths) - min(paths) <= 26
+                    or (max(paths) - min(paths) <= DELAY_SPREAD_MAX
                         and (settled or (min(paths) >= -5 and max(paths) <= 50)))))
     mean, spread = report_fields(bins, delays, rel_threshold)
     threshold = peak / 2 ** rel_threshold
