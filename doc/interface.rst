@@ -257,9 +257,17 @@ For each enabled cell of the carrier of a carrier-port, the block measures:
 - noise, the power per resource element of everything that is not the
   cell's own signal, thermal noise and the other cells of the carrier-port
   alike, as a log value;
-- a 64-bin power delay profile, bin 8 at the cell's delay origin.
+- a 64-bin power delay profile P[n] (n = 0 to 63), bin 8 at the cell's
+  delay origin.
 
-A cell-port is detected when rsrp - noise is at least det_threshold.
+A cell-port is detected when rsrp - noise is at least det_threshold. The
+profile is
+
+  P[n] = abs(sum over k of w_k H_k exp(+j 2 pi (k - 120)(n + origin - 8) / 512))^2 / 2^12,
+
+in units of 2^12 LSB^2, with H_k the cell's channel on subcarrier k in Y
+units and w_k the band-edge taper of the lane datasheet (section 5.6), which
+is (2k + 1) / 16 on the outer eight subcarriers at each edge and 1 elsewhere.
 
 5.3 Beams
 ---------
@@ -420,6 +428,12 @@ it the noise reads high by up to 10 log10(1 + 10^((SNR - 28) / 10)) dB,
 0.6 dB at 20 dB and 1.8 dB at 25 dB, because rsrp - noise of a noiseless path
 has a floor of 28 to 30 dB.
 
+For mean delay and RMS delay spread the ideal computes P[n] of section 5.2
+from the true channel of each cell, not from the pilot interpolation. With
+the paths within the spread of Table 8.1, noise puts up to about 4 % of
+single readings outside 0.5 bins at 15 to 25 dB, and up to about 15 % at
+10 dB when the paths are more than 20 bins apart.
+
 .. table:: Table 8.1 Tolerances
 
    ==================  ===========================================
@@ -428,8 +442,8 @@ has a floor of 28 to 30 dB.
    rsrp                0.5 dB
    noise               1.5 dB for one cell-port
    hypothesis          exact at SNR of 0 dB or more
-   mean delay          0.5 bins, channels of up to four paths
-   RMS delay spread    0.5 bins, channels of up to four paths
+   mean delay          0.5 bins, up to four paths within 25 bins
+   RMS delay spread    0.5 bins, up to four paths within 25 bins
    counters            exact
    ==================  ===========================================
 
