@@ -26,10 +26,10 @@ instantiates. Table 1.1 lists the modules.
    ===============  =============  ==============================================
    Module           Parent         Function
    ===============  =============  ==============================================
-   rmw_loop         beam_table,    four-cycle loop, bypass, reset sweep, macros
-                    profile_accum
+   rmw_loop         beam_table,    read-modify-write loop, bypass or finish
+                    profile_accum  stage, reset sweep, macros
    beam_table       beam_tracker   beam entry operations on the loop
-   bin_scaler       beam_tracker   one bin to the 2^12 LSB^2 profile unit
+   bin_scaler       beam_tracker   one lane bin to a bin word {E, M}
    beam_tracker     ssbm           result engine, sweep, slots, origins
    profile_accum    ssbm           add, clear, read and read-and-clear of words
    report_moments   report         two passes over a profile, M0, M1, M2
@@ -48,10 +48,10 @@ specification and the design specification. Table 2.1 lists the signals
 added between the three units. Every data field is driven from a register.
 update_ready and readout_ready come from the accumulator's arbiter in the
 same cycle as the request. The operand of an update is not taken with the
-request. The accumulator reads update_data in the third cycle after the
-grant, in its modify cycle, so the tracker's staging register serves as the
-operand store. beam_tracker and profile_accum also take scan_en, which goes
-to the test pins of their clock gates.
+request. The accumulator reads update_data in the second and third cycles
+after the grant, its compare and modify cycles, so the tracker's staging
+register serves as the operand store. beam_tracker and profile_accum also
+take scan_en, which goes to the test pins of their clock gates.
 
 .. table:: Table 2.1 Back-end signals
 
@@ -62,9 +62,9 @@ to the test pins of their clock gates.
    update_clear        1      beam_tracker   1 clears, 0 adds update_data
    update_slot         7      beam_tracker   slot
    update_word         3      beam_tracker   word, bins 8w to 8w+7
-   update_data         256    beam_tracker   eight scaled bins, bin 8w+j at bit 32j,
-                                             of the update granted three cycles
-                                             before
+   update_data         256    beam_tracker   eight bin words, bin 8w+j at bit 32j,
+                                             of the add granted two and three
+                                             cycles before
    update_ready        1      profile_accum  the request is taken this cycle
    readout_valid       1      report         read one profile word
    readout_keep        1      report         1 reads, 0 reads and clears
@@ -95,31 +95,39 @@ to the test pins of their clock gates.
 3.1 Timing
 ----------
 
-Every access to a profile word or a beam-table word is one pass of the same
-fixed loop. An access is granted in cycle 0 and its macro inputs are loaded
-into flops at the end of that cycle. Table 3.1 gives the cycles that follow.
+Every access to a profile word or a beam-table word is one pass of a fixed
+loop. An access is granted in cycle 0 and its macro inputs are loaded into
+flops at the end of that cycle. The beam table's loop writes back in cycle 4
+and forwards its results through a bypass. The profile loop (parameter
+``FINISH_STAGE``) takes one more cycle for the add of section 5, writes back
+in cycle 5 and has no bypass. Table 3.1 gives the cycles of both.
 
 .. table:: Table 3.1 Loop cycles of an access granted in cycle 0
 
-   =====  =========  ===========================================================
-   Cycle  Stage      Work
-   =====  =========  ===========================================================
-   1      read       read request at the macro, inputs straight from flops
-   2      compare    read data registered in the wrapper; the address is
-                     compared with the accesses in modify and write, and the
-                     source of the old value is registered one-hot
-   3      modify     one-hot select of the old value, the operand from
-                     update_data, the operation, result registered as the
-                     write data
-   4      write      write data at the macro; the same register is the first
-                     bypass source
-   5      last       the written word is held one more cycle in the
-                     last-written register, the second bypass source
-   =====  =========  ===========================================================
+   =====  ====================================  ====================================
+   Cycle  Beam table                            Profiles
+   =====  ====================================  ====================================
+   1      read: read request at the macro,      read: as in the beam table
+          inputs straight from flops
+   2      compare: read data registered in the  compare: the access's word selected
+          wrapper, the address compared with    from the unregistered macro outputs
+          the accesses in modify and write,     and registered once, the bases of
+          the source of the old value           the add ordered
+          registered one-hot
+   3      modify: one-hot select of the old     modify: the smaller mantissa of the
+          value, the operation, result          add aligned
+          registered as the write data
+   4      write: write data at the macro, the   finish: the add summed and
+          same register the first bypass        normalized, result registered as
+          source                                the write data
+   5      last: the written word held in the    write: write data at the macro
+          last-written register, the second
+          bypass source
+   =====  ====================================  ====================================
 
-The diagram below shows three accesses to one word of one macro. A and B are
-granted in consecutive cycles. C would be granted in cycle 3, where the
-macro is busy with the write of A, so it is held to cycle 4.
+The diagram below shows three accesses to one word of the beam table. A and
+B are granted in consecutive cycles. C would be granted in cycle 3, where
+the macro is busy with the write of A, so it is held to cycle 4.
 
 ::
 
@@ -130,18 +138,18 @@ macro is busy with the write of A, so it is held to cycle 4.
    C (held)                            held     grant    read     compare  modify
                                                          (A in memory, B in write data)
 
-The select cycle holds only the one-hot select, the add, its saturation and
-the operation mask. The bypass select and the operation decode are
-registered in the compare cycle and copied once for every 8 bits of the
-word, so that none drives more than 8 loads. The decode is low without an
-access, so the write data is zero during the reset sweep without a mask in
-the modify cycle.
+In the beam table's loop the modify cycle holds only the one-hot select and
+the operation. The bypass select and the operation decode are registered in
+the compare cycle and copied once for every 8 bits of the word, so that none
+drives more than 8 loads. In the profile loop the add decode is registered
+once for each bin, and the finish cycle returns zero without an add, so the
+write data is zero during the reset sweep and for a clear without a mask.
 
-3.2 Bypass
-----------
+3.2 Bypass and holds
+--------------------
 
-The old value that an access sees in its modify cycle is the youngest of the
-following, in this order.
+The old value that an access sees in the beam table's modify cycle is the
+youngest of the following, in this order.
 
 1. The write data register, when the access one cycle ahead is to the same
    word (distance 1).
@@ -151,12 +159,18 @@ following, in this order.
 
 A single-port macro cannot read and write in one cycle. A request whose
 macro will be written in the cycle of its read is held, which is the case
-exactly when the access in the modify stage targets the same macro. On one
-macro an access therefore never follows another at distance 3, and a held
-access is granted at distance 4, when the macro already holds the written
-value. Four immediate assertions in rmw_loop check that no read is granted
-at a write-back and that the registered select matches the youngest older
-access to the same word.
+exactly when the access in the beam table's modify stage, or in the profile
+loop's finish stage, targets the same macro. On one macro an access
+therefore never follows another at distance 3 in the beam table, or 4 in
+the profiles, and is granted one cycle later. Four immediate assertions in
+the beam table's loop check that no read is granted at a write-back and that
+the registered select matches the youngest older access to the same word.
+
+The profile loop has no bypass. profile_accum holds an access to a word
+that is in the read, compare or modify stage, so a second access to one
+word is granted at distance 5 or more and reads the word that the first
+wrote back. Two immediate assertions check that no read is granted at a
+write-back and that no access is granted while its word is in flight.
 
 Each user names, by a mask and value on the tag, the operations that do
 not use the old word and those that leave it unchanged (parameters
@@ -165,25 +179,25 @@ loop then enables the macro for no read or no write-back in those cycles.
 The profiles name the clear as needing no read and the plain read as
 keeping its word. The beam table names an operation with none of the
 merge, set-slot, age and clear flags as keeping its word; its clears still
-read, because the table returns the old word of every operation. The
-bypass still forwards every result, and the hold of an access that meets
-a write-back to its macro is decided as before, so the loop's timing at
-its ports does not change. Over the workload the beam table's enabled
+read, because the table returns the old word of every operation. The beam
+table's bypass still forwards every result, and the hold of an access that
+meets a write-back to its macro is decided as before, so the loop's timing
+at its ports does not change. Over the workload the beam table's enabled
 cycles fell from 35,527 to 20,068 (run baseline_r1).
 
 3.3 Operations
 --------------
 
 Table 3.2 gives the operations of the profile accumulator. Each bin is a
-32-bit unsigned value.
+bin word of section 5.2.
 
 .. table:: Table 3.2 Profile operations
 
    ==============  ==========  =================================================
    Operation       Requester   New word and return
    ==============  ==========  =================================================
-   update          tracker     each bin old + update_data, saturating at
-                               2^32 - 1
+   update          tracker     each bin old + update_data, the add of
+                               section 5.3
    clear           tracker     zero
    read            report      unchanged, old value returned
    read-and-clear  report      zero, old value returned
@@ -196,10 +210,11 @@ Two accesses to one word always take effect in grant order: the second sees
 the word exactly as the first left it, whatever their distance. Table 3.3
 gives the outcome for every pair of update (U), clear (C) and read-and-clear
 (R), with w the word before the first access, a and b the operands, and + the
-saturating add. Distance 3 on one macro is held to 4, so rows 3 and 4 are the
-same.
+add of section 5.3 (w + a + b is (w + a) + b). In the profiles a second
+access at distance 1 to 4 is held to 5, and in the beam table distance 3 on
+one macro is held to 4, so the outcome is the same at every distance.
 
-.. table:: Table 3.3 Same-word pairs at distances 1 to 4
+.. table:: Table 3.3 Same-word pairs
 
    ======  ========  ==================  ==================  ==================
    First   Second    First returns       Second returns      Word after
@@ -216,8 +231,10 @@ same.
    ======  ========  ==================  ==================  ==================
 
 For two different words of one macro the results are those of the two
-accesses alone, and only the grant of the second changes: at distance 3 it
-is held one cycle. Accesses to different macros never wait for each other.
+accesses alone, and only the grant of the second changes: at distance 3 in
+the beam table, or 4 in the profiles, it is held one cycle. An add in the
+cycle after an add's grant is held one cycle, whatever its word
+(section 5.3). Accesses to different macros never wait for each other.
 The read operation behaves as read-and-clear without the clear. In the beam
 table the same rule holds for its own operations (section 4.1).
 
@@ -226,10 +243,10 @@ table the same rule holds for its own operations (section 4.1).
 
 profile_accum grants one access per cycle. A read from the report goes
 first, and an update or clear from the tracker is granted when the report
-has no request or when the report's macro is held. An update of the slot in
-lock_slot is held while lock_valid is high, unless it continues a result's
-add that began before the lock. Inside the tracker the clears of an owner
-change go before the updates of results.
+has no request or when the report's read is held (section 3.2). An update of
+the slot in lock_slot is held while lock_valid is high, unless it continues
+a result's add that began before the lock. Inside the tracker the clears of
+an owner change go before the updates of results.
 
 A result adds words 0 to 7 of its slot in order. The accumulator marks the
 add from the grant of word 0 to the grant of word 7, and an add of another
@@ -314,12 +331,12 @@ result header taken. A result is handled in this order.
 4. With first_valid, origin + first_bin lowers the cell's earliest path of
    the period.
 
-Each bin is scaled serially, one a cycle, to floor(m 2^bin_exp / 2^12),
-saturating at 2^32 - 1, and lands in its 32-bit part of the staging
-register, which has one clock gate for each bin. A result that adds takes
-about 180 cycles from its header to its last update, and one that does not
-about 21 with its beats. In run profile_rmw on the RTL a header at frame
-position 176 had word 0 granted at 200 and word 7 at 354, 178 cycles.
+Each bin is encoded serially, one a cycle, into a bin word (section 5.2),
+and lands in its 32-bit part of the staging register, which has one clock
+gate for each bin. A result that adds takes about 180 cycles from its header
+to its last update, and one that does not about 21 with its beats. In run
+profile_rmw on the RTL a header at frame position 176 had word 0 granted at
+200 and word 7 at 354, 178 cycles.
 
 New results are not taken from a burst_done pulse until the burst sweep has
 finished, so that no result of the next burst is counted in the old one.
@@ -432,15 +449,82 @@ differs from its cell's origin in force adds nothing to a profile.
 5 Profile accumulator
 =====================
 
+5.1 Words
+---------
+
 Slot s word w (bins 8w to 8w+7) is macro s[6:5], address {s[4:0], w}, and
 bin 8w+j sits in bits [32j+31:32j]. Only the operation travels with an
-access. The operand of an update is read from update_data in the modify
-cycle, three cycles after the grant, so updates can follow each other at
-distance 1 as long as the requester presents each operand in its own modify
-cycle. The tracker writes the first bin of its next beat into the staging
-register four cycles after a grant at the earliest, so the operand is
-stable when it is read. The returned word of a read is registered behind a
-clock gate that opens for the return and held until the next read returns.
+access. The returned word of a read is the word registered in its compare
+cycle, loaded into a return register behind a clock gate and held until the
+next read returns. readout_data_valid pulses four cycles after the grant.
+
+5.2 Bin word
+------------
+
+A profile bin is a 32-bit word {E, M} in units of 2^12 LSB^2 of Y. Table 5.1
+gives its fields.
+
+.. table:: Table 5.1 Bin word
+
+   =====  =====  ==========================================================
+   Bits   Field  Meaning
+   =====  =====  ==========================================================
+   31:26  E      exponent, 0 to 63
+   25:0   M      mantissa, value M 2^(max(E, 1) - 1) units
+   =====  =====  ==========================================================
+
+E = 0 holds a value below 2^25 exactly, with M[25] = 0, and every word with
+E of 1 or more has M[25] = 1. An unsigned compare of two words therefore
+orders their values, and a value below 2^25 units is the plain integer.
+
+bin_scaler encodes the lane's bin m (16 bits) and bin_exp e as follows, one
+bin a cycle, in three stages (inputs, leading one of m with the shift and E,
+one 16-to-26-bit shift).
+
+1. v = floor(m 2^e / 2^12).
+2. A v below 2^25 gives {0, v}.
+3. Otherwise, with k = floor(log2 v), E = k - 24 and M = floor(v / 2^(E - 1)),
+   which keeps the 26 leading bits of v.
+
+An E above 63 would give {63, 2^26 - 1}. v is below 2^67, so E stays at 42
+or below.
+
+5.3 Add
+-------
+
+The accumulator adds two words a and b over the compare, modify and finish
+cycles of the loop, as Table 5.2 gives. Each word has the base
+max(E, 1), and a is the word with the larger base (either when they are
+equal).
+
+.. table:: Table 5.2 Add of two bin words
+
+   =======  ==============================================================
+   Cycle    Work
+   =======  ==============================================================
+   compare  The bases of the old word, taken from the macro outputs, and
+            of the operand are compared. Their difference and order are
+            registered, with four copies of the order.
+   modify   M_a and M_b >> (base_a - base_b), 0 for a shift of 26 or
+            more, are registered with base = base_a.
+   finish   S is the sum of the two. An S of 2^26 or more is halved
+            (floor) and base rises by one. The word is {0, S} when base
+            is 1 and S is below 2^25, otherwise {base, S}, and a base above
+            63 gives {63, 2^26 - 1}.
+   =======  ==============================================================
+
+The bits of b below the step of a are lost, so a sum keeps 26 significant
+bits and is exact below 2^26 units. Adds to one word take effect in grant
+order, and above 2^26 units the result depends on that order. A word holds
+up to about 2^88 units and a lane bin is below 2^67, so a bin would need
+2^21 adds of the largest lane bin to saturate.
+
+update_data holds the operand in the compare and modify cycles of its add,
+two and three cycles after the grant. The tracker writes the first bin of
+its next beat into the staging register four cycles after a grant at the
+earliest, so the operand is stable when it is read. The cycles of two adds
+in a row would overlap, so an add is not granted in the cycle after an
+add's grant. Clears and reads may be.
 
 6 Report
 ========
@@ -469,16 +553,22 @@ slots took 27,025 cycles in the unit check with random stalls on both sides.
 6.2 Moments
 -----------
 
-Bins are taken from 63 down to 0, and a bin counts when it is at least
-peak >> rel_threshold. Three running sums replace the products.
+The first pass keeps the largest word P by unsigned compare, and the
+threshold is M_P >> rel_threshold. The second pass takes each bin {E, M} on
+the scale of the peak, as f = M >> (max(E_P, 1) - max(E, 1)), 0 for a shift
+of 26 or more, in one pipeline stage of its own. f is below 2^26, the peak
+gives M_P, and while P is below 2^26 units f is the bin itself. Bins are
+taken from 63 down to 0, and a bin counts when f is at least the threshold.
+Three running sums replace the products.
 
-- S = S + P[n]
+- S = S + f[n]
 - A = A + S (the S of the step before), for the 64 bins
 - B = B + A (the A of the step before), for the 64 bins and one empty step
 
 After the pass M0 = S, M1 = A and M2 = 2B - M1, since B = sum n (n + 1) / 2
-P[n]. M0 has 38 bits, M1 43 and M2 49. Each sum is split into a 24-bit low
-half and a high half that runs one cycle behind on the registered carry.
+f[n]. M0 is below 2^32, M1 below 2^37 and M2 below 2^43, on ports of 38, 43
+and 49 bits. Each sum is split into a 24-bit low half and a high half that
+runs one cycle behind on the registered carry.
 
 6.3 Mean and spread
 -------------------
@@ -530,7 +620,13 @@ has been sent and the snapshot has arrived.
 The unit checks stand in tb/unit/backend and run in Verilator with run.sh,
 which prints a pass and fail count. ``make unit-backend`` runs them in CI
 and in sign-off, and a check passes only with a clean exit and its PASS
-line. They also pass in the four-state simulator. Table 7.1 lists them.
+line. Table 7.1 lists them. tb_profile_pairs, tb_bin_scaler and tb_report
+expect the saturating 32-bit bins that came before the bin word of
+section 5.2 and fail on it: the first two expect saturated words where the
+accumulator and scaler give {E, M}, and tb_report gives profiles with
+plain words of 2^26 and above, which the report reads as {E, M}. They stay
+as listed misses, and the checks of Table 7.2 test the bin word instead.
+tb_beam_pairs and tb_backend_slots pass.
 
 .. table:: Table 7.1 Unit checks
 
@@ -566,13 +662,38 @@ line. They also pass in the four-state simulator. Table 7.1 lists them.
                      weakest holder.
    ================  ==============================================================
 
+The bin format checks stand in tb/bins and run in Verilator with
+``make unit-bins``, against the encode and add of section 5 written out in
+tb/bins/format.svh. Table 7.2 lists them. Both fail on the saturating
+scaler and accumulator that came before.
+
+.. table:: Table 7.2 Bin format checks
+
+   =================  ==============================================================
+   Check              Content
+   =================  ==============================================================
+   tb_bin_format      15,360 bins over every exponent against the encode, and the
+                      one-hot bin select of each. At each exponent the mantissas
+                      0 to 15 and the smallest and largest of each leading-one
+                      position come first, then 200 random ones.
+   tb_profile_format  every pair of add, clear, read-and-clear and read at
+                      distances 1 to 6, on one word and on the next word, with
+                      operands of every exponent, each presented in its compare
+                      and modify cycles; 4,000 random accesses on a few words of
+                      all four macros; every return against the add of
+                      section 5.3 in grant order, and no word granted within
+                      5 cycles of its last access
+   =================  ==============================================================
+
 Each check was seen to fail on a changed design: without the second bypass
 source (the assertion fires), without the write-back hold, without
 saturation, with a strict threshold compare, with a wrong square-root trial,
 without the ownership check, without the owner-change clear and with the
 bin select taken one stage early. With bit 2 of the mantissa left out of the
-leading-one search, tb_bin_scaler fails at exponents 42 and 43 (``make
-mutant-tests``).
+leading-one search, the mutant of ``make mutant-tests``, tb_bin_format fails
+on 486 bins, those of 2^25 units or more whose mantissa leads with that bit.
+The mutant run itself still takes tb_bin_scaler, which fails on the bin
+word with or without the mutant.
 
 Not covered by these checks: more than one pending cell clear at once,
 report boundaries that arrive while a walk is still running (they are served
@@ -593,20 +714,19 @@ typical views.
    =============  =====  =========  ===========  =====================================
    Unit           Cells  Registers  Worst slack  Worst stage
    =============  =====  =========  ===========  =====================================
-   beam_tracker   15387  5775       38.2 ps      slot valid bits from the cell clear
-                                                 compare
-   profile_accum  5112   2148       -13.5 ps     loop modify cycle: select, 32-bit
-                                                 add, saturation fan-out
-   report         7341   1856       -7.3 ps      square-root remainder half
+   beam_tracker   13973  5761       -12.5 ps     res_ready from the lane select
+   profile_accum  6223   1666       -80.0 ps     loop modify cycle: swap and
+                                                 alignment shift of the add
+   report         5849   1854       -11.6 ps     divider remainder half
    =============  =====  =========  ===========  =====================================
 
-The back end comes to 27,840 cells. The tracker holds 138 clock gates, one
+The back end comes to 26,045 cells. The tracker holds 138 clock gates, one
 for each slot entry, each staging bin, the header and the kept origins, and
 the accumulator one for the returned word. The slot table is still the
 largest part of the tracker: 2,688 gated flops for owner and noise, 128
 reset valid bits and a 22-bit, 128-way read port.
 
-The modify cycle misses by 13.5 ps in this count, which times every net at
-its full fan-out. Synthesis itself rates the cycle as met once the
-saturation net, which drives all 32 bits of its bin, is buffered, and it
-trades the rest of the cycle for area.
+The modify cycle misses by 80.0 ps in this count, which times every net at
+its full fan-out: the order of the bases steers 26 bits of swap in each bin
+before the alignment shift. Synthesis's estimate of the layout, with those
+nets buffered, rates the accumulator as met at 678 ps with 0 ps to spare.
