@@ -261,6 +261,15 @@ For each enabled cell of the carrier of a carrier-port, the block measures:
 
 A cell-port is detected when rsrp - noise is at least det_threshold.
 
+A profile bin is in units of 2^12 LSB^2 of Y. A path of power P LSB^2 per RE
+of Y at a whole bin gives about 232^2 P / 2^12 units (13.1 P) in that bin,
+232 being the sum of the estimate's weights over the 240 subcarriers, whose
+band edges are tapered. A bin holds 26 significant bits: values below 2^26
+units are exact, and each add truncates the smaller value to the step of
+the larger. With 16-bit samples one cell-port adds less than 2^45 units to a
+bin, so the sum over every port of a carrier for a report_period of 15 stays
+below 2^52 units, and a bin never saturates.
+
 5.3 Beams
 ---------
 
@@ -337,9 +346,12 @@ counts whole, either in the walk's period or in the next.
 6.2 Moments
 -----------
 
-For the slot's profile P[n] (n = 0 to 63), with peak P_max, the bins with
-P[n] at least P_max / 2^rel_threshold (integer division) count. Over them
-M0 = sum P[n], M1 = sum n P[n], M2 = sum n^2 P[n], computed exactly. With
+For the slot's profile P[n] (n = 0 to 63), with peak P_max, each bin is
+taken on the step of the peak's 26 significant bits as p[n] = floor(P[n] / q),
+q = 2^max(0, floor(log2 P_max) - 25), so that p[n] = P[n] while P_max is
+below 2^26. The bins with p[n] at least p_max / 2^rel_threshold (integer
+division) count, p_max being the peak's p. Over them M0 = sum p[n],
+M1 = sum n p[n], M2 = sum n^2 p[n], computed exactly. With
 V = M0 M2 - M1^2 and the origin in force during the period, the results in
 units of 2^-16 bins are as follows.
 
