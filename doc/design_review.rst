@@ -24,8 +24,9 @@ are named as in the verification plan. No requirement was eased.
                     channel need 96.5 um, but the east third    about 182 x 266 um, three-high west         macro orientation, pin sides;
                     of a 216 um core is 72 um                   column, two-high east column                layout picture
    DR-2   serious   the loop's add cycle with match, 256-way    match made in cycle 2 and registered        sign-off slack, func at SS;
-                    select, bypass, add and saturation came to  one-hot, cycle 3 holds select, add and      the loop's worst path in the
-                    520 ps against a 450 ps stage               saturation                                  sign-off run records
+                    select, bypass, add and saturation came to  one-hot, cycle 3 holds select and           the loop's worst path in the
+                    520 ps against a 450 ps stage               operation; the profile add takes three      sign-off run records
+                                                                cycles and waits out a word in flight
    DR-3   serious   scan_en with 4 ns of input delay failed a   bounded at 4 ns plus one period of the      early sign-off and sign-off
                     678 ps bound into the OCC synchronizer      OCC's clock                                 slack in shift mode
    DR-4   serious   one feed point per bump gave 3.6 to 5.5%    feed points are 16 um pads at 50 um pitch,  sign-off ir check with the
@@ -45,11 +46,12 @@ are named as in the verification plan. No requirement was eased.
                     and the transform out of step               cut carrier-ports aborted throughout        overflow
    DR-10  serious   configuration before traffic was lost, and  shadow registers, commit at a carrier-port  config, reset_core, reset_rx
                     an N_ID change in mid-job merged two cells  boundary, N_ID carried in each job
-   DR-11  serious   the profile loop bypassed distance 1 only   second bypass source, compares in cycle 2,  profile_rmw and its race
-                                                                operation-dependent result                  monitor; back-end unit checks
-                                                                                                            tb_profile_pairs and
-                                                                                                            tb_beam_pairs at distances 1
-                                                                                                            to 4, with assertions
+   DR-11  serious   the profile loop bypassed distance 1 only   beam table: second bypass source,           profile_rmw and its race
+                                                                compares in cycle 2, operation-dependent    monitor; back-end unit check
+                                                                result; profiles: an access waits while     tb_beam_pairs and bin format
+                                                                its word is in the loop                     check tb_profile_format at
+                                                                                                            distances 1 to 4 and 1 to 6,
+                                                                                                            with assertions
    DR-12  serious   beams near rank 128 swapped slots several   filtered RSRP, a margin, reassignment only  slots
                     times a burst, and two beams took slot 0    at a report boundary by sequential search
                     after a reset

@@ -340,9 +340,11 @@ difference half in its first positions.
 The read-modify-write loop in front of the 256x256 macros skips the macro's
 read for an operation that does not use the old word (a profile clear)
 and its write-back for one that leaves the word as it was (a profile read,
-a beam-table read, a beam-table update with no flag to change). The
-bypass still forwards every result, and a blocked access is held exactly
-as before, so the loop's ports keep their timing.
+a beam-table read, a beam-table update with no flag to change). The beam
+table's bypass still forwards every result, and a blocked access is held
+exactly as before, so the loop's ports keep their timing. The profile loop
+has no bypass: it takes one more cycle for the add of two bin words, and an
+access waits while its word is still in the loop.
 
 Scan and test
 =============
@@ -394,9 +396,10 @@ layout is closed at 606 ps, so the faster column sets the design rules.
 
 That is about 15 loaded LVT gates at 678 ps and 13 at 606 ps. So 16 x 16
 multiplies take two stages, adders wider than 32 bits are split, SRAM read
-data (240 ps with the typical-view derate) is registered first, and the
-profile loop's select, add and saturation stay within one placement
-cluster.
+data (240 ps with the typical-view derate) is registered first (in the
+profile loop after a four-way select), and the profile loop spreads the add
+of two bin words over three cycles (order of the bases, alignment, sum and
+normalization).
 
 The report stream's port budgets are the same in ps at both grades: 340 ps
 of output delay on rpt_tdata, rpt_tvalid and rpt_tlast, and 300 ps of input

@@ -184,11 +184,11 @@ P_max / 2^rel_threshold, widened by two bins for each path.
 A slot without a profile in the period (M0 = 0) is expected empty with all
 64 bins counted, because every bin is at least P_max / 2^rel_threshold = 0.
 
-A profile is checked only when it is trusted: it must neither fall below 64
-units nor reach 2^31 over the range of scales that the interface allows, its
-paths must span 26 bins or less, and, while the cell's delay origin is still
-0, they must lie within bins -5 to 50. Otherwise empty, bins, mean and spread
-of that beam are not checked.
+A profile is checked only when it is trusted: it must not fall below 64
+units over the range of scales of section 4, its paths must span 26 bins or
+less, and, while the cell's delay origin is still 0, they must lie within
+bins -5 to 50. Otherwise empty, bins, mean and spread of that beam are not
+checked.
 
 For a cell listed as exact (N_ID 77 in the delay run), the model follows the
 delay origin of interface section 5.5 and the profile to the bit. The
@@ -199,9 +199,11 @@ to 7) fixes that estimate, the first-path test and the 64 bins with their
 exponent, and model/lane_model.py follows it on the REs of model/fft_model.py.
 The model then moves the cell's origin to its earliest first path at each
 report boundary, and expects the beam's empty flag, bin count, mean delay and
-spread exactly, from the bins scaled as the back end scales them
-(floor(m 2^bin_exp / 2^12), saturating) and summed in the slot. rsrp and
-noise of such a cell keep the bounds of section 2.2. The origins that the
+spread exactly, from the bins encoded as the back end encodes them
+(floor(m 2^bin_exp / 2^12) as a bin word {E, M}), summed in the slot with
+the accumulator's add in arrival order and taken on the peak's step as
+interface section 6.2 gives. rsrp and noise of such a cell keep the bounds
+of section 2.2. The origins that the
 model computes this way for every cell of the delay, levels, profile_rmw,
 config, slots, overflow, backpressure, burst_end and even_pacing runs were
 compared once with those that the RTL sets, printed by a copy of the RTL
@@ -555,10 +557,12 @@ takes the reading given here, and where two readings remain it accepts both.
   in the last burst reports the noise of its last detected cell-port of an
   earlier burst.
 - A profile with M0 = 0 counts all 64 bins (section 2.3).
-- The interface does not tie a profile bin to RE power. The lane unit
-  datasheet (section 7.2) takes the unnormalised sum over subcarriers, which
-  makes the largest input level saturate a slot, so profiles are checked
-  only where no allowed scale makes them vanish or saturate.
+- Section 5.2 ties a profile bin to RE power through the estimate's
+  tapered weights. The model's profile takes the unnormalised sum over the
+  240 subcarriers without the taper, 0.3 dB above the block's bins, which
+  leaves the moments as they are. Profiles are checked only where no scale
+  from that sum down to 2^-18 of it (a 1/512-normalised transform) makes
+  them vanish.
 - Mean delay and spread use the origin in force, which the block chooses.
   The absolute values do not depend on it while the window holds the
   paths, which section 2.3 requires.
@@ -596,10 +600,11 @@ takes the reading given here, and where two readings remain it accepts both.
 
 The bench cannot choose the cycle in which two updates, or an update and
 the walk's read-and-clear, meet on one profile or beam-table word. The
-distances 1 to 4 of DR-11 are therefore tested at the loop's own ports by
-the back-end unit checks tb_profile_pairs and tb_beam_pairs (beam_tracker,
-profile_accum and report unit datasheet, section 7), which run with the
-other back-end unit checks in CI and in sign-off (``make unit-backend``).
+distances of DR-11 are therefore tested at the loop's own ports: 1 to 4 in
+the beam table by tb_beam_pairs (beam_tracker, profile_accum and report unit
+datasheet, section 7), which runs with the other back-end unit checks in CI
+and in sign-off (``make unit-backend``), and 1 to 6 in the profiles by
+tb_profile_format (``make unit-bins``).
 The bench runs the top with its default of one lane, so two lanes are not
 run.
 
@@ -769,14 +774,17 @@ the commands, verdicts and times.
                                 because both samples of a word are taken in
                                 the cycle after the intended read, and the
                                 extra reads only cost power.
-   bin_scaler held_mantissa[2]  Caught by tb_bin_scaler, which now drives
-   stuck at 0                   mantissas 0 to 15 and the smallest and
-                                largest mantissa of every leading-one
-                                position at each of the 64 exponents. The
-                                mutant misses the saturation of mantissas 4
-                                to 7 at exponents 42 and 43 (24 errors). The
-                                bench cannot reach it, because no input at
-                                the ports gives a bin exponent above 41.
+   bin_scaler held_mantissa[2]  Caught by tb_bin_format of the bin format
+   stuck at 0                   checks, which drives mantissas 0 to 15
+                                and the smallest and largest mantissa of
+                                every leading-one position at each of the 64
+                                exponents. The mutant encodes 486 bins
+                                wrong, those of 2^25 units or more whose
+                                mantissa leads with bit 2. The mutant run
+                                still takes tb_bin_scaler, which expects the
+                                saturating bins of release 1.3 and fails
+                                with or without the mutant. No input at the
+                                ports gives a bin exponent above 41.
                                 The estimate is linear in each symbol's
                                 samples, so abs(h_Y[n]) is at most 32768
                                 sqrt(2) x 256 times the 2-norm of the RE
@@ -805,9 +813,8 @@ answer after about 1,700 s each, are left out of ``make mutant-proofs``
 because the unit checks now catch both.
 
 The winning hypothesis below 10 dB SNR (except for the echo cell of the
-delay run), the saturation of a slot's profile, report_period above 1, a
-COMMIT pending while a new packet starts, and the wrap of the 16-bit
-counters are not run. Scan and the OCC are outside this bench. Accuracy
+delay run), report_period above 1, a COMMIT pending while a new packet
+starts, and the wrap of the 16-bit counters are not run. Scan and the OCC are outside this bench. Accuracy
 of rsrp and noise beyond the 0.5 dB of section 8 is not measured.
 
 6 Equivalence
