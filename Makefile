@@ -174,7 +174,7 @@ layout-gate:
 # Unit and OCC simulations
 # ----------------------------------------------------------------------------
 
-.PHONY: unit-backend unit-backend-miss unit-bins unit-ingress unit-lane unit-lane-idle unit-wrapper macro-edges capture-pulses mutant-tests occ
+.PHONY: unit-backend unit-backend-miss unit-bins unit-ingress unit-lane unit-lane-idle unit-wrapper macro-edges capture-pulses mutant-tests mutant-bins occ
 
 unit-backend:
 	@mkdir -p $(BUILD)/unit_backend
@@ -252,7 +252,9 @@ capture-pulses: $(SYNTH_NETLIST)
 
 # Survivors of the mutant check that a unit check now catches. Each patch
 # is applied to a copy of rtl/, and its check must fail with its own message.
-MUTANT_TESTS := bin_scaler_sat sdf_rd_en sss_en parser_port
+# bin_scaler_sat is caught by the format bench (mutant-bins): the back-end
+# bench that tb/mutants/run.sh names for it fails without the mutant too
+MUTANT_TESTS := sdf_rd_en sss_en parser_port
 
 mutant-tests:
 	@mkdir -p $(BUILD)/mutant_tests
@@ -260,6 +262,15 @@ mutant-tests:
 	  BUILD_DIR=$(abspath $(BUILD)/mutant_tests) THREADS=$(THREADS) tb/mutants/run.sh $$name || true; \
 	done | tee $(BUILD)/mutant_tests/run.log
 	test "$$(grep -c '^PASS' $(BUILD)/mutant_tests/run.log)" -eq $(words $(MUTANT_TESTS))
+
+mutant-bins:
+	@rm -rf $(BUILD)/mutant_bins && mkdir -p $(BUILD)/mutant_bins
+	cp -r rtl $(BUILD)/mutant_bins/
+	patch --quiet -d $(BUILD)/mutant_bins -p1 < tb/mutants/bin_scaler_sat.patch
+	RTL_DIR=$(BUILD)/mutant_bins BUILD_DIR=$(BUILD)/mutant_bins/unit THREADS=$(THREADS) tb/bins/run.sh \
+	  > $(BUILD)/mutant_bins/check.log 2>&1 || true
+	grep -q '^FAIL encoded [0-9a-f]* expected' $(BUILD)/mutant_bins/unit/tb_bin_format.log
+	@echo "PASS mutant-bins: bin_scaler_sat caught, $$(grep -m 1 '^FAIL encoded' $(BUILD)/mutant_bins/unit/tb_bin_format.log)"
 
 occ:
 	@mkdir -p $(BUILD)/occ
@@ -273,14 +284,14 @@ occ:
 # in turn (scripts/run_steps.sh). Every target runs even when an earlier one
 # fails, and the last line counts them.
 CI_STEPS ?= synth \
-            equiv-miss,bench>bench-fast>mutants^bench,layout-ci>layout-gate>layout-check>equiv-layout-miss>early,unit-backend-miss>unit-bins>unit-ingress>occ>race-monitor>race-monitor-released>cases-extra>unit-lane>unit-lane-idle>unit-wrapper>macro-edges>mutant-tests>capture-pulses
+            equiv-miss,bench>bench-fast>mutants^bench,layout-ci>layout-gate>layout-check>equiv-layout-miss>early,unit-backend-miss>unit-bins>unit-ingress>occ>race-monitor>race-monitor-released>cases-extra>unit-lane>unit-lane-idle>unit-wrapper>macro-edges>mutant-tests>mutant-bins>capture-pulses
 
 ci:
 	@scripts/run_steps.sh $(CI_DIR) $(foreach stage,$(CI_STEPS),'$(stage)')
 
 # From a clean checkout: every result, then the whole sign-off run and the
 # project's own checks
-SIGNOFF_STEPS ?= synth cells,equiv,layout,unit-backend-miss>unit-bins>unit-ingress>occ>race-monitor>race-monitor-released>unit-lane>unit-lane-idle>unit-wrapper>macro-edges>mutant-tests>capture-pulses equiv-layout,full-signoff>full-signoff-fast $(PROJECT_CHECKS)
+SIGNOFF_STEPS ?= synth cells,equiv,layout,unit-backend-miss>unit-bins>unit-ingress>occ>race-monitor>race-monitor-released>unit-lane>unit-lane-idle>unit-wrapper>macro-edges>mutant-tests>mutant-bins>capture-pulses equiv-layout,full-signoff>full-signoff-fast $(PROJECT_CHECKS)
 
 # SIGNOFF_FLAGS=--release judges the release bars, and --record renews
 # runs/signoff.csv
