@@ -141,9 +141,12 @@ C_TAIL = int(round(16 * math.log2(len(TAIL) * GAIN_TAIL)))
 C_RSRP = int(round(16 * math.log2(512 * TAPER_ENERGY))) - 32
 C_PEAK = 112
 
-# Alias guard: the last G span bins, whose images fall in the first G
+# Alias guard: bins 64 to 111 have images 128 bins earlier, in the span.
+# Span bins up to G above the last image are guarded, with a 3 dB margin.
 ALIAS_GUARD = 8
-EDGE = list(range(72 - ALIAS_GUARD, 72))
+EDGE = list(range(64, 112))
+GUARDED = EDGE[-1] - 128 + ALIAS_GUARD + 56 + 1
+GUARD_MARGIN = 16
 
 
 

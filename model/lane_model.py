@@ -327,13 +327,9 @@ def phase_c(re, im, top, threshold):
     base = log16(sum_tail) + threshold
     peak_limit = log16(max_span) - K.C_PEAK
 
-    # Edge peak, first largest in transform order
-    edge_max, edge = 0, 0
-    for t in range(512):
-        n = bitrev(t, 9)
-        if n in K.EDGE and power[n] > edge_max:
-            edge_max, edge = power[n], n - K.EDGE[0]
-    edge_limit = log16(edge_max)
+    # Peak of the bins whose images fall in the span
+    edge_max = max(power[n] for n in K.EDGE)
+    edge_limit = log16(edge_max) + K.GUARD_MARGIN
 
     first = None
     for si in range(128):
@@ -341,7 +337,7 @@ def phase_c(re, im, top, threshold):
         g = abs(si - 56) >> 2
         p = stored(power[n])
         noise_pass = sum_tail == 0 or log16(p) >= base + K.GAIN_SPAN[g]
-        alias_pass = si > edge or log16(p) >= edge_limit
+        alias_pass = si >= K.GUARDED or log16(p) >= edge_limit
         if p != 0 and noise_pass and log16(p) >= peak_limit and alias_pass:
             first = si
             break
@@ -349,7 +345,7 @@ def phase_c(re, im, top, threshold):
                 first_valid=int(first is not None),
                 first_bin=(first - 64) if first is not None else 0,
                 power=power, sum_tail=sum_tail, sum_span=sum_span, x=x,
-                edge=edge, edge_max=edge_max)
+                edge_max=edge_max)
 
 
 def run_job(syms, n_id, origin, shifts, threshold):

@@ -343,7 +343,6 @@ module lane_phase_c
   logic       tail_pos;
   logic       span_pos;
   logic       edge_pos;
-  logic [2:0] edge_bin_2;
   logic       window_2;
   logic       tail_2;
   logic       span_2;
@@ -362,9 +361,8 @@ module lane_phase_c
                   ((u_1[1:0] == 2'b01) && ((r_1 < 7'd8) || (r_1 >= 7'd88))) ||
                   ((u_1[1:0] == 2'b11) && (r_1 < 7'd8));
     span_pos   <= ((u_1[1:0] == 2'd0) && (r_1 <= 7'd71)) || ((u_1[1:0] == 2'd3) && (r_1 >= 7'd72));
-    // edge: span bins 64..71
-    edge_pos   <= (u_1[1:0] == 2'd0) && (r_1[6:3] == 4'b1000);
-    edge_bin_2 <= r_1[2:0];
+    // edge: bins 64..111, from the span's last eight to the first tail bin
+    edge_pos   <= (u_1[1:0] == 2'd0) && r_1[6] && !(r_1[5] && r_1[4]);
   end
 
   assign window_2 = active_2 && window_pos;
@@ -394,9 +392,7 @@ module lane_phase_c
   logic [31:0] end_max;
   logic [31:0] end_span_max;
   logic [31:0] edge_max;
-  logic [2:0]  edge_bin;
   logic [31:0] end_edge_max;
-  logic [2:0]  end_edge_bin;
 
   assign span_lo_next = (first_2 ? 21'd0 : 21'(span_lo)) + (span_2 ? 21'(power_c[19:0]) : 21'd0);
   assign tail_lo_next = (first_2 ? 21'd0 : 21'(tail_lo)) + (tail_2 ? 21'(power_c[19:0]) : 21'd0);
@@ -415,11 +411,9 @@ module lane_phase_c
       end_max      <= win_max;
       end_span_max <= span_max;
       end_edge_max <= edge_max;
-      end_edge_bin <= edge_bin;
       win_max      <= window_2 ? power_c : 32'd0;
       span_max     <= span_2 ? power_c : 32'd0;
       edge_max     <= 32'd0;
-      edge_bin     <= 3'd0;
     end else begin
       if (window_2 && (power_c > win_max)) begin
         win_max <= power_c;
@@ -429,7 +423,6 @@ module lane_phase_c
       end
       if (edge_2 && (power_c > edge_max)) begin
         edge_max <= power_c;
-        edge_bin <= edge_bin_2;
       end
     end
   end
@@ -643,7 +636,7 @@ module lane_phase_c
       log_peak <= log_out;
     end
     if (end_step == 4'd4) begin
-      log_edge <= log_out;
+      log_edge <= log_out + 10'd16;
     end
   end
 
@@ -665,7 +658,6 @@ module lane_phase_c
     logic signed [11:0] threshold;
     logic signed [10:0] peak_limit;
     logic [9:0]         edge_limit;
-    logic [2:0]         edge_bin;
     logic               tail_zero;
   } scan_job_t;
 
@@ -690,7 +682,6 @@ module lane_phase_c
     finished.threshold  = 12'(log_tail) + 12'(end_threshold);
     finished.peak_limit = 11'(log_peak) - 11'(C_PEAK);
     finished.edge_limit = log_edge;
-    finished.edge_bin   = end_edge_bin;
     finished.tail_zero  = tail_zero;
   end
 
@@ -887,9 +878,10 @@ module lane_phase_c
   assign scan_limit = job_q.threshold + span_gain(scan_group);
   assign noise_pass = job_q.tail_zero || ($signed({2'b00, scan_log}) >= scan_limit);
   assign peak_pass  = $signed({1'b0, scan_log}) >= job_q.peak_limit;
-  // The image of an edge path lies 128 bins earlier. A bin up to eight bins
-  // above that image must be as strong as the edge peak to be taken.
-  assign alias_pass = (si_6 > 7'(job_q.edge_bin)) || (scan_log >= job_q.edge_limit);
+  // A path in bins 64..111 has an image 128 bins earlier that is about as
+  // strong as the path. Span bins -56..-9 (the images and eight bins above)
+  // must be 3 dB above the peak of bins 64..111 to be taken.
+  assign alias_pass = (si_6 >= 7'd48) || (scan_log >= job_q.edge_limit);
   assign qualify    = !scan_zero && noise_pass && peak_pass && alias_pass;
 
   always_ff @(posedge clk) begin

@@ -27,7 +27,7 @@ def main():
     parser.add_argument('--no-guard', action='store_true', help='model without the alias guard')
     args = parser.parse_args()
     if args.no_guard:
-        lane_consts.EDGE = []
+        lane_consts.GUARDED = 0
 
     missed = total = 0
     for late in LATE_PATHS:

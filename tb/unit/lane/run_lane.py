@@ -138,6 +138,9 @@ def build(threshold, contention, stall, rng, expected=1):
         # origins that put a path in the edge bins, so the alias guard decides
         dict(half=1, hdr=0x0c2, cell_index=1, n_id=1000, origin=-21, truth=half1[0], noise=noise1),
         dict(half=0, hdr=0x1a5, cell_index=0, n_id=503, origin=-50, truth=half0[0], noise=noise0),
+        # origins that put a path past the span, with its image in the span
+        dict(half=1, hdr=0x0c2, cell_index=1, n_id=1000, origin=-27, truth=half1[0], noise=noise1),
+        dict(half=0, hdr=0x1a5, cell_index=0, n_id=503, origin=-70, truth=half0[0], noise=noise0),
     ]
     for j in jobs:
         sh = shifts0 if j['half'] == 0 else shifts1
