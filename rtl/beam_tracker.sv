@@ -444,10 +444,12 @@ module beam_tracker
   // ==========================================================================
 
   logic [31:0]      earliest_valid;
+  logic [31:0]      signal_seen;
   logic [31:0][8:0] earliest;
   logic [31:0][7:0] period_origin;
   logic [31:0][7:0] cell_origin_n;
   logic             earliest_write;
+  logic             signal_write;
   logic [4:0]       earliest_cell;
   logic [8:0]       earliest_value;
   logic             period_clock;
@@ -470,8 +472,10 @@ module beam_tracker
   for (genvar c = 0; c < 32; c++) begin : g_origin
     logic [7:0] moved;
     logic       hit;
+    logic       signal_hit;
 
-    assign hit = earliest_write && earliest_cell == 5'(c);
+    assign hit        = earliest_write && earliest_cell == 5'(c);
+    assign signal_hit = signal_write && earliest_cell == 5'(c);
 
     always_comb begin
       if ($signed(earliest[c]) > 9'sd127) begin
@@ -484,21 +488,33 @@ module beam_tracker
     end
 
     // Stored inverted, so that the copy into period_origin and the port take
-    // the flops' inverted outputs
+    // the flops' inverted outputs. A cell that was seen in the period but
+    // left no first path in a detected result has its paths past the span
+    // or in the tail, and its origin steps 64 bins later, modulo 256.
     always_ff @(posedge clk) begin
       if (reset) begin
         cell_origin_n[c]  <= 8'hFF;
         earliest_valid[c] <= 1'b0;
+        signal_seen[c]    <= 1'b0;
       end else if (cell_changed[c]) begin
         cell_origin_n[c]  <= 8'hFF;
         earliest_valid[c] <= 1'b0;
+        signal_seen[c]    <= 1'b0;
       end else if (origin_move) begin
         if (earliest_valid[c]) begin
           cell_origin_n[c] <= ~moved;
+        end else if (signal_seen[c]) begin
+          cell_origin_n[c][7:6] <= cell_origin_n[c][7:6] - 2'd1;
         end
         earliest_valid[c] <= hit;
-      end else if (hit) begin
-        earliest_valid[c] <= 1'b1;
+        signal_seen[c]    <= signal_hit;
+      end else begin
+        if (hit) begin
+          earliest_valid[c] <= 1'b1;
+        end
+        if (signal_hit) begin
+          signal_seen[c] <= 1'b1;
+        end
       end
     end
 
@@ -1206,12 +1222,15 @@ module beam_tracker
     end
   end
 
+  // A cell is seen when detected, or when the lane found a first path
   always_ff @(posedge clk) begin
     if (reset) begin
       earliest_write <= 1'b0;
+      signal_write   <= 1'b0;
     end else begin
       earliest_write <= result_state == RESULT_DECIDE && cell_ok && header.first_valid
                      && (!earliest_seen || $signed(first_path) < $signed(earliest_old));
+      signal_write   <= result_state == RESULT_GATE && cell_ok && (detected || header.first_valid);
     end
   end
 
