@@ -678,8 +678,8 @@ delay run failed on that lane with these lines:
    ERROR at 70931.343 ns: walk 5 slot 0: noise 0 outside 332 to 350
    ERROR at 81260.673 ns: walk 6: no beam in slot 0 (carrier 0 cell 0 SSB 2 N_ID 713)
 
-The first-path rule of interface section 5.5 now rejects a bin near the
-image of the strongest edge path unless it is at least as strong (lane unit
+The first-path rule of interface section 5.5 rejects a bin near the image
+of a path at the span's end or past it unless it is 3 dB stronger (lane unit
 datasheet, section 7.6). The echo is measured at first_threshold 64, its
 first path is at bin 6 and its origin moves 2 bins. The delay run is the
 test of the rule at the top, and all twelve runs pass. The lane unit check
@@ -688,11 +688,14 @@ early path 40 to 60 bins ahead of a 3 dB stronger late path at bins 58 to
 71, at 20 dB SNR (seeds 300 to 302). It finds all 90 early paths within 8
 bins, and 30 of 90 with the guard taken out (--no-guard). It checks the
 model only. In the RTL the rule is checked by the delay run's echo and by
-two of the seven jobs of tb/unit/lane/run_lane.py (N_ID 1000 at origin -21
-and N_ID 503 at origin -50), which put a path in the edge bins. With the
-guard taken out of the RTL those two jobs fail (first_bin -63 and -64
-against 48 and 44 by the model) and the other five pass. A path beyond the span has its image in the span
-itself, and no run checks that case.
+four of the nine jobs of tb/unit/lane/run_lane.py. N_ID 1000 at origin -21
+and N_ID 503 at origin -50 put a path in the last span bins. With the guard
+taken out of the RTL those two jobs fail (first_bin -63 and -64 against 48
+and 44 by the model). N_ID 1000 at origin -27 and N_ID 503 at origin -70
+put a path past the span, with its image in the span. Against the model of
+the earlier guard, which watched only bins 64 to 71, those two fail
+(first_bin -62 and -59 by that model, the image, against 50 and no first
+path by the RTL).
 
 5.1 Mutants
 -----------

@@ -513,14 +513,13 @@ round(16 log2(512 x 229.3125)) - 32, the 32 undoing the quarter of Pc.
 --------------
 
 The noise per bin at bin n is ST G(n) C[n] / (1024 x 128 G_T) in Pc units,
-and PS is the largest Pc over the span. PE is the largest Pc over the edge
-bins 64..71, and e is its bin (the first of equal values in transform
-order, e = 64 when every edge bin is zero). Bin n of the span qualifies
-when Ps[n] > 0 and
+and PS is the largest Pc over the span. PE is the largest Pc over bins
+64..111, the last eight span bins and the bins between the span and the
+tail (Pc = P from bin 72 on). Bin n of the span qualifies when Ps[n] > 0 and
 
   ST = 0 or lg(Ps[n]) >= lg(ST) + first_threshold + GS[g], and
   lg(Ps[n]) >= lg(PS) - 112, and
-  n > e - 128 + G or lg(Ps[n]) >= lg(PE), with G = 8,
+  n > 111 - 128 + G or lg(Ps[n]) >= lg(PE) + 16, with G = 8,
 
 with g = floor(abs(n) / 4), first_threshold sampled when the job's
 transform output ends, GS[g] = round(16 log2(G_g / (128 G_T))), G_g the mean
@@ -532,18 +531,23 @@ the first qualifying bin gives first_valid = 1 and first_bin = n - 8. Table
 
 The third test is the alias guard. The interpolator cannot tell a path at
 bin n from the image of a path at n + 128, and that image is nearly as
-strong as the path (section 7.1). Only paths in the edge bins have images
-whose sidelobes reach the span, so a bin up to G bins above the image of the
-edge peak is taken only when it is at least as strong as that peak. A real
-path there is lost when a stronger path lies about 128 bins later, which
-the lane cannot tell from its own image.
+strong as the path (section 7.1). A path at bins 64..111 has its image, or
+the image's sidelobes, in the span bins -56..-9. For one path at bins 72 to
+111 the bit-level model puts the image from 24 units below to 12 units
+above the path's own P, while a real path at bins -56 to -9 lies at least
+34 units above its own image at n + 128. The guard therefore takes bins
+-56..-9 only 16 units (3 dB) above PE. A real path there is lost when a
+bin of 64..111 lies less than 3 dB below it, that is, when a path about 64
+to 128 bins later is nearly as strong. A path in the tail bins 112..135
+is not guarded against. It raises the noise reading, and the origin step
+of the beam_tracker datasheet (section 4.8) recovers the cell.
 
 G follows from the width of the image's sidelobes. Table 7.4 gives, for one
 noiseless path (hypotheses 2 and 5 agree within two units), lg(Ps) - lg(PS) +
 112 at k bins above the image, where a positive value passes the peak test.
 Up to k = 6 the image passes it. From k = 7 on every value is at least 24
 units (4.5 dB) below it, and from k = 9 on at least 28 units. G = 8 covers
-the six bins with two bins of margin, and the edge bin e then needs 3 bits.
+the six bins with two bins of margin.
 
 .. table:: Table 7.4 Image of a late path against the peak test, lg units
 
@@ -558,10 +562,10 @@ the six bins with two bins of margin, and the edge bin e then needs 3 bits.
    71.5    86    27    40    38    -57   22    -20   -34   -57   -53
    ======  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
 
-A dot marks a bin below the span. The guard costs 123 registers: the edge
-peak and its bin, their copies at the end of the job, lg(PE), taken from
-the shared log unit in an idle cycle of the job's end, and 13 bits in each
-of the two queue entries and in the scanned job.
+A dot marks a bin below the span. The guard costs 105 registers: the peak
+PE, its copy at the end of the job, lg(PE) + 16, taken from the shared log
+unit in an idle cycle of the job's end, 10 bits in each of the two queue
+entries and in the scanned job, and the bin class flag.
 
 .. table:: Table 7.3 Span noise gain GS[g], Q6.4
 
@@ -960,8 +964,9 @@ top-level delay run (two paths 61 bins apart at 4 dB SNR) takes a sidelobe
 at bin -55 at first_threshold 64, which passes the noise test by 4 units,
 and its origin moves 63 bins early. With the guard its first path is at
 bin 6, a sidelobe of the early path at bin 9, and the origin moves 2 bins.
-A path at bins 72 and above has its image in the span itself, and the guard
-does not reject that image.
+A path at bins 72 to 111 has its image in the span itself, and the guard
+rejects that image as well. Such a job gives a first path in bins -8..71,
+often a sidelobe of the path at the span's end, or none.
 
 REs of other cells on the carrier-port that carry no reference of the cell
 measured count as noise in every result.
