@@ -301,11 +301,14 @@ origin moves to the earliest path seen during the period: the earliest bin,
 over the 128 bins from origin - 64 to origin + 63, whose power is at least
 the noise per bin times 2^(first_threshold / 16) and at least the span's
 peak / 128 (21 dB down, so that sidelobes of a strong path are not taken for
-a path), over all detected cell-ports of that cell. A path in the last 8
-bins of the span, at origin + 56 to origin + 63, has an image 128 bins
-earlier that the estimate cannot tell from a path. A bin no more than 8 bins
-above the image of the strongest of those 8 bins is therefore taken only
-when its power is at least that of the strongest. The origin changes only at report boundaries, so all
+a path), over all detected cell-ports of that cell. A path at origin + 56 to
+origin + 103 has an image 128 bins earlier that the estimate cannot tell
+from a path. A bin from origin - 64 to origin - 17 is therefore taken only
+when its power is at least twice (3 dB above) the largest at origin + 56 to
+origin + 103. A cell that has a detected cell-port or a path by these tests
+in the period, but no path in a detected cell-port, has its paths past the
+span or among the noise bins, and its origin moves 64 bins later, modulo 256
+as a signed byte. The origin changes only at report boundaries, so all
 profiles of a report period share one origin. The move takes effect at the
 end of the period's last burst, before any cell-port of the next period is
 measured.

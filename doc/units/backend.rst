@@ -303,7 +303,9 @@ result header taken. A result is handled in this order.
 
 1. The cell (carrier x 8 + cell slot) must be enabled with the result's
    N_ID, and rsrp must be at least noise + det_threshold. Otherwise its
-   eight bin beats are taken and dropped.
+   eight bin beats are taken and dropped. A result of an enabled cell with
+   its N_ID that is detected or has first_valid marks the cell as seen in
+   the period.
 2. The beam's entry is read. The candidate is y + ((rsrp - y) >> filter_shift)
    with an arithmetic shift, or rsrp when known is 0, and is merged into the
    entry. The cell check is repeated when the merge is issued.
@@ -417,14 +419,17 @@ the change.
 A cell_changed pulse queues the cell for a clear. Cells are cleared one at a
 time, lowest first. Every slot owned by a beam of the cell is freed in one
 cycle, then the cell's eight beam-table words are cleared. The pulse also
-sets the cell's origin to 0 and drops its earliest path. This happens on a
-change of the cell's enable as well as of its N_ID.
+sets the cell's origin to 0 and drops its earliest path and its seen flag.
+This happens on a change of the cell's enable as well as of its N_ID.
 
 cell_origin is a signed bin count per cell, 0 after reset. In the cycle of
 the burst_done that closes a report period every cell with an earliest path
-in the period takes it as its origin, saturated to -128 to 127, and the
-previous origins are kept for the walk in a register bank behind one clock
-gate. The lanes are idle at burst_done, so every result of the period has
+in the period takes it as its origin, saturated to -128 to 127. A cell
+without one that was seen in the period (section 4.2) adds 64 to its origin
+modulo 256, so 127 becomes -65. Its paths then lie past the span or in the
+tail, and the step brings them back to the window within two periods. The
+other origins stay. The previous origins are kept for the walk in a register
+bank behind one clock gate. The lanes are idle at burst_done, so every result of the period has
 passed its first-path update, and the scheduler issues no job in that cycle,
 so the next period's first job carries the new origin. A result whose origin
 differs from its cell's origin in force adds nothing to a profile.
