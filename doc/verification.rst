@@ -694,8 +694,8 @@ taken out of the RTL those two jobs fail (first_bin -63 and -64 against 48
 and 44 by the model). N_ID 1000 at origin -27 and N_ID 503 at origin -70
 put a path past the span, with its image in the span. Against the model of
 the earlier guard, which watched only bins 64 to 71, those two fail
-(first_bin -62 and -59 by that model, the image, against 50 and no first
-path by the RTL).
+(first_bin -62 and -59 by that model, the image, against 50 and 69 by the
+RTL, a sidelobe at the span's end and the path past the span).
 
 5.1 Mutants
 -----------

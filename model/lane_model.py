@@ -331,16 +331,22 @@ def phase_c(re, im, top, threshold):
     edge_max = max(power[n] for n in K.EDGE)
     edge_limit = log16(edge_max) + K.GUARD_MARGIN
 
-    first = None
+    # A bin that only the guard rejects is the image of a path 128 bins later
+    first = image = None
     for si in range(128):
         n = (si - 56) % 512
         g = abs(si - 56) >> 2
         p = stored(power[n])
         noise_pass = sum_tail == 0 or log16(p) >= base + K.GAIN_SPAN[g]
         alias_pass = si >= K.GUARDED or log16(p) >= edge_limit
-        if p != 0 and noise_pass and log16(p) >= peak_limit and alias_pass:
-            first = si
-            break
+        if p != 0 and noise_pass and log16(p) >= peak_limit:
+            if alias_pass:
+                first = si
+                break
+            if image is None:
+                image = si
+    if first is None and image is not None:
+        first = image + 128
     return dict(bins=bins, bin_exp=bin_exp, noise=noise, rsrp=rsrp,
                 first_valid=int(first is not None),
                 first_bin=(first - 64) if first is not None else 0,

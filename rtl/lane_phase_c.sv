@@ -864,8 +864,11 @@ module lane_phase_c
   logic               peak_pass;
   logic               alias_pass;
   logic               qualify;
+  logic               imaged;
   logic               first_found;
   logic [6:0]         first_si;
+  logic               image_found;
+  logic [5:0]         image_si;
 
   lane_log16 #(.WIDTH(32)) u_scan_log (
     .clk       (clk),
@@ -883,6 +886,7 @@ module lane_phase_c
   // must be 3 dB above the peak of bins 64..111 to be taken.
   assign alias_pass = (si_6 >= 7'd48) || (scan_log >= job_q.edge_limit);
   assign qualify    = !scan_zero && noise_pass && peak_pass && alias_pass;
+  assign imaged     = !scan_zero && noise_pass && peak_pass && !alias_pass;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -904,6 +908,24 @@ module lane_phase_c
     end
   end
 
+  // A bin that only the guard rejects is taken for the image of a path
+  // 128 bins later, which is the first path when no span bin qualifies
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      image_found <= 1'b0;
+    end else if (queue_pop) begin
+      image_found <= 1'b0;
+    end else if (scan_pipe[5] && imaged && !image_found) begin
+      image_found <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_pipe[5] && imaged && !image_found) begin
+      image_si <= si_6[5:0];
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Result beats
   // --------------------------------------------------------------------------
@@ -921,8 +943,14 @@ module lane_phase_c
     header.rsrp        = job_q.rsrp;
     header.noise       = job_q.noise;
     header.bin_exp     = job_q.bin_exp;
-    header.first_valid = first_found;
-    header.first_bin   = first_found ? 8'(first_si) - 8'd64 : 8'd0;
+    header.first_valid = first_found || image_found;
+    if (first_found) begin
+      header.first_bin = 8'(first_si) - 8'd64;
+    end else if (image_found) begin
+      header.first_bin = 8'(image_si) + 8'd64;
+    end else begin
+      header.first_bin = 8'd0;
+    end
   end
 
   always_ff @(posedge clk) begin
