@@ -488,9 +488,9 @@ module beam_tracker
     end
 
     // Stored inverted, so that the copy into period_origin and the port take
-    // the flops' inverted outputs. A cell that was seen in the period but
-    // left no first path in a detected result has its paths past the span
-    // or in the tail, and its origin steps 64 bins later, modulo 256.
+    // the flops' inverted outputs. A cell with a first path only in
+    // undetected results has its paths in the tail, and its origin steps 64
+    // bins later, modulo 256.
     always_ff @(posedge clk) begin
       if (reset) begin
         cell_origin_n[c]  <= 8'hFF;
@@ -1222,7 +1222,7 @@ module beam_tracker
     end
   end
 
-  // A cell is seen when detected, or when the lane found a first path
+  // A cell is seen when the lane found a first path, detected or not
   always_ff @(posedge clk) begin
     if (reset) begin
       earliest_write <= 1'b0;
@@ -1230,7 +1230,7 @@ module beam_tracker
     end else begin
       earliest_write <= result_state == RESULT_DECIDE && cell_ok && header.first_valid
                      && (!earliest_seen || $signed(first_path) < $signed(earliest_old));
-      signal_write   <= result_state == RESULT_GATE && cell_ok && (detected || header.first_valid);
+      signal_write   <= result_state == RESULT_GATE && cell_ok && header.first_valid;
     end
   end
 
