@@ -305,11 +305,12 @@ a path), over all detected cell-ports of that cell. A path at origin + 56 to
 origin + 103 has an image 128 bins earlier that the estimate cannot tell
 from a path. A bin from origin - 64 to origin - 17 is therefore taken only
 when its power is at least twice (3 dB above) the largest at origin + 56 to
-origin + 103. A cell that has a detected cell-port or a path by these tests
-in the period, but no path in a detected cell-port, has its paths past the
-span or among the noise bins, and its origin moves 64 bins later, modulo 256
-as a signed byte. The origin changes only at report boundaries, so all
-profiles of a report period share one origin. The move takes effect at the
+origin + 103. When only such bins pass the other two tests, the path is
+taken 128 bins after the first of them. A cell with paths by these tests in
+the period, but none in a detected cell-port, has its paths among the noise
+bins, and its origin moves 64 bins later, modulo 256 as a signed byte. The
+origin changes only at report boundaries, so all profiles of a report
+period share one origin. The move takes effect at the
 end of the period's last burst, before any cell-port of the next period is
 measured.
 

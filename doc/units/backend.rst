@@ -304,8 +304,8 @@ result header taken. A result is handled in this order.
 1. The cell (carrier x 8 + cell slot) must be enabled with the result's
    N_ID, and rsrp must be at least noise + det_threshold. Otherwise its
    eight bin beats are taken and dropped. A result of an enabled cell with
-   its N_ID that is detected or has first_valid marks the cell as seen in
-   the period.
+   its N_ID that has first_valid, detected or not, marks the cell as seen
+   in the period.
 2. The beam's entry is read. The candidate is y + ((rsrp - y) >> filter_shift)
    with an arithmetic shift, or rsrp when known is 0, and is merged into the
    entry. The cell check is repeated when the merge is issued.
@@ -426,9 +426,9 @@ cell_origin is a signed bin count per cell, 0 after reset. In the cycle of
 the burst_done that closes a report period every cell with an earliest path
 in the period takes it as its origin, saturated to -128 to 127. A cell
 without one that was seen in the period (section 4.2) adds 64 to its origin
-modulo 256, so 127 becomes -65. Its paths then lie past the span or in the
-tail, and the step brings them back to the window within two periods. The
-other origins stay. The previous origins are kept for the walk in a register
+modulo 256, so 127 becomes -65. Its paths then lie in the tail, where the
+noise reading hides them, and the step brings them into the span. The other
+origins stay. The previous origins are kept for the walk in a register
 bank behind one clock gate. The lanes are idle at burst_done, so every result of the period has
 passed its first-path update, and the scheduler issues no job in that cycle,
 so the next period's first job carries the new origin. A result whose origin

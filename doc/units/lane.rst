@@ -526,8 +526,10 @@ transform output ends, GS[g] = round(16 log2(G_g / (128 G_T))), G_g the mean
 of G(n) C[n] / 1024 over the span bins with abs(n) in 4g..4g+3, and 112 =
 16 log2(128). The second test is the interface's peak / 128 rule, taken to
 the resolution of lg (about 0.2 dB). The search runs from n = -56 to 71, and
-the first qualifying bin gives first_valid = 1 and first_bin = n - 8. Table
-7.3 gives GS.
+the first qualifying bin gives first_valid = 1 and first_bin = n - 8. When
+no bin qualifies but a bin passes the first two tests and fails only the
+third, the first such bin n gives first_valid = 1 and first_bin = n + 120,
+the path 128 bins after its image (64 to 111). Table 7.3 gives GS.
 
 The third test is the alias guard. The interpolator cannot tell a path at
 bin n from the image of a path at n + 128, and that image is nearly as
@@ -538,9 +540,11 @@ above the path's own P, while a real path at bins -56 to -9 lies at least
 34 units above its own image at n + 128. The guard therefore takes bins
 -56..-9 only 16 units (3 dB) above PE. A real path there is lost when a
 bin of 64..111 lies less than 3 dB below it, that is, when a path about 64
-to 128 bins later is nearly as strong. A path in the tail bins 112..135
-is not guarded against. It raises the noise reading, and the origin step
-of the beam_tracker datasheet (section 4.8) recovers the cell.
+to 128 bins later is nearly as strong. When only images remain, their
+first bin names the path past the span, a sidelobe a few bins before it. A
+path in the tail bins 112..135 is not guarded against. It raises the noise
+reading, and the origin step of the beam_tracker datasheet (section 4.8)
+recovers the cell.
 
 G follows from the width of the image's sidelobes. Table 7.4 gives, for one
 noiseless path (hypotheses 2 and 5 agree within two units), lg(Ps) - lg(PS) +
@@ -562,10 +566,11 @@ the six bins with two bins of margin.
    71.5    86    27    40    38    -57   22    -20   -34   -57   -53
    ======  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
 
-A dot marks a bin below the span. The guard costs 105 registers: the peak
+A dot marks a bin below the span. The guard costs 112 registers: the peak
 PE, its copy at the end of the job, lg(PE) + 16, taken from the shared log
 unit in an idle cycle of the job's end, 10 bits in each of the two queue
-entries and in the scanned job, and the bin class flag.
+entries and in the scanned job, the bin class flag, and the first rejected
+bin with its flag.
 
 .. table:: Table 7.3 Span noise gain GS[g], Q6.4
 
@@ -966,7 +971,8 @@ and its origin moves 63 bins early. With the guard its first path is at
 bin 6, a sidelobe of the early path at bin 9, and the origin moves 2 bins.
 A path at bins 72 to 111 has its image in the span itself, and the guard
 rejects that image as well. Such a job gives a first path in bins -8..71,
-often a sidelobe of the path at the span's end, or none.
+often a sidelobe of the path at the span's end, or past the span, at the
+path.
 
 REs of other cells on the carrier-port that carry no reference of the cell
 measured count as noise in every result.
