@@ -56,8 +56,12 @@ module ingress_parser
     end
   end
 
+  // Loaded only with the read enable, so that every load takes a word that
+  // the synchronized write pointer has already passed
   always_ff @(posedge clk) begin
-    word <= fifo_rd_data;
+    if (fifo_rd_en) begin
+      word <= fifo_rd_data;
+    end
   end
 
   // --------------------------------------------------------------------------

@@ -209,7 +209,8 @@ runs that show it. The storage flops are not reset.
 ----------------------
 
 The parser raises fifo_rd_en for one cycle whenever rd_empty is low and it did
-not read in the previous cycle, and registers fifo_rd_data in the same cycle.
+not read in the previous cycle, and registers fifo_rd_data at the end of that
+cycle. The word register loads in no other cycle.
 Each word then takes the fixed path of Table 4.1, where cycle r is the cycle of
 fifo_rd_en.
 
