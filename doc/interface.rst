@@ -213,7 +213,8 @@ are 3.01 dB.
    cell enable       1      0      per carrier and cell slot, 32 in all
    N_ID              10     0      physical cell ID, 0 to 1007
    det_threshold     10     64     detection: rsrp - noise at least this (log)
-   confirm_count     4      2      bursts in a row above detection to confirm
+   confirm_count     4      2      bursts in a row above detection to confirm;
+                                   0 acts as 1
    filter_shift      3      2      RSRP filter over bursts, 0 takes the latest
    margin            10     16     a beam displaces a slot holder when this
                                    much stronger (log)

@@ -557,7 +557,8 @@ module beam_tracker
   assign done_entry_raw      = done_data[32*done_entry +: 32];
   assign stale_now           = candidate_stale || clear_pending[candidate_word[7:3]]
                             || (clear_active && clear_cell == candidate_word[7:3]);
-  assign candidate_confirmed = {1'b0, candidate_run} >= confirm_count && !stale_now;
+  // A run count of 0 never confirms, so confirm_count 0 acts as 1
+  assign candidate_confirmed = candidate_run != 3'd0 && {1'b0, candidate_run} >= confirm_count && !stale_now;
   assign candidate_wanted    = candidate_confirmed && !candidate_owned;
   assign weakest_limit       = {1'b0, weakest_filtered} + {1'b0, margin};
   assign entry_done          = candidate_entry == 3'd7;
@@ -676,7 +677,7 @@ module beam_tracker
         end
         FREE_READ: begin
           if (awaiting && returned) begin
-            if ({1'b0, done_entry_raw[11:9]} < confirm_count) begin
+            if (done_entry_raw[11:9] == 3'd0 || {1'b0, done_entry_raw[11:9]} < confirm_count) begin
               free_write <= 1'b1;
             end
             if (walk_slot == 7'd127) begin

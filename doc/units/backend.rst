@@ -335,7 +335,8 @@ follows.
 - not seen: run = 0
 - in both cases seen = 0
 
-A beam is confirmed while run is at least confirm_count. The sweep takes
+A beam is confirmed while run is at least confirm_count and not 0, so
+confirm_count 0 acts as 1. The sweep takes
 511 cycles (reads and writes share the one macro port). Every
 report_period sweeps (0 counts as 1) make a report boundary.
 
