@@ -187,20 +187,24 @@ unit-ingress:
 	INGRESS_WORK=$(abspath $(BUILD)/unit_ingress) tb/unit/ingress/run.sh | tee $(BUILD)/unit_ingress/run.log
 	grep -Eq '^unit_ingress: [1-9][0-9]* passed, 0 failed$$' $(BUILD)/unit_ingress/run.log
 
-# The lane against its bit-level model, the noise of late paths against the
-# ideal bounds, the first-path alias guard, the transform with and without
-# frame waits, and the start latency over the frame with its failing lane
-# copies. Each must end with a count of passes and no failure.
+# The lane against its bit-level model, also with its output held for 3,000
+# cycles, the noise of late paths against the ideal bounds, the first-path
+# alias guard, the transform with and without frame waits, and the start
+# latency over the frame with its failing lane copies. Each must end with a
+# count of passes and no failure.
 UNIT_LANE := $(BUILD)/unit_lane
 
 unit-lane:
 	@mkdir -p $(UNIT_LANE)
 	BUILD_DIR=$(abspath $(UNIT_LANE))/run_lane python3 tb/unit/lane/run_lane.py | tee $(UNIT_LANE)/run_lane.log
+	BUILD_DIR=$(abspath $(UNIT_LANE))/run_lane_stall python3 tb/unit/lane/run_lane.py --long-stall \
+	  | tee $(UNIT_LANE)/run_lane_stall.log
 	python3 tb/unit/lane/check_late_path.py --build $(abspath $(UNIT_LANE))/late_path | tee $(UNIT_LANE)/late_path.log
 	python3 tb/unit/lane/check_alias.py | tee $(UNIT_LANE)/alias.log
 	BUILD_DIR=$(abspath $(UNIT_LANE))/ifft python3 tb/unit/lane/check_ifft.py | tee $(UNIT_LANE)/ifft.log
 	python3 tb/unit/lane/check_start.py --build $(abspath $(UNIT_LANE))/start | tee $(UNIT_LANE)/start.log
 	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(UNIT_LANE)/run_lane.log
+	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(UNIT_LANE)/run_lane_stall.log
 	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(UNIT_LANE)/late_path.log
 	grep -Eq '^([1-9][0-9]*) of \1 early paths found: pass$$' $(UNIT_LANE)/alias.log
 	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(UNIT_LANE)/ifft.log

@@ -979,7 +979,8 @@ module beam_tracker
     end
   end
 
-  // Checks against the active configuration, refreshed every cycle
+  // Checks against the active cells and against det_threshold, which comes
+  // with the result from its carrier-port's settings, refreshed every cycle
   always_ff @(posedge clk) begin
     cell_ok  <= cell_en[header_cell] && cell_nid[header_cell] == header.n_id;
 

@@ -11,7 +11,7 @@ module lane
   input  logic                 job_valid,
   output logic                 job_ready,
   input  job_t                 job,
-  input  logic [9:0]           first_threshold,
+  input  cp_settings_t         job_settings,
   input  logic                 job_expected,
 
   output logic [2:0]           rd_req,
@@ -27,7 +27,8 @@ module lane
   output logic                 out_valid,
   input  logic                 out_ready,
   output logic                 out_last,
-  output logic [127:0]         out_data
+  output logic [127:0]         out_data,
+  output cp_settings_t         out_settings
 );
 
   // Phase B hands sample k to the transform at frame position k. It is
@@ -179,6 +180,8 @@ module lane
   logic               feed_first;
   lane_result_t       b_header;
   lane_result_t       b_header_n;
+  cp_settings_t       a_settings;
+  cp_settings_t       b_settings;
   logic [2:0][4:0]    a_shift;
 
   assign a_shift = {a_job.shift3, a_job.shift2, a_job.shift1};
@@ -227,6 +230,16 @@ module lane
 
   assign b_header = ~b_header_n;
 
+  // Settings of the job in phase A and in set-up
+  always_ff @(posedge clk) begin
+    if (job_valid && job_ready) begin
+      a_settings <= job_settings;
+    end
+    if (a_take_job) begin
+      b_settings <= a_settings;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Job start and frame slots
   // --------------------------------------------------------------------------
@@ -243,6 +256,7 @@ module lane
   logic         pend_valid;
   logic [1:0]   pend_tag;
   logic [4:0]   info_exp [4];
+  cp_settings_t info_settings [4];
   logic         slot1_valid;
   logic [1:0]   slot1_tag;
   logic         slot2_valid;
@@ -317,14 +331,17 @@ module lane
 
     lane_result_t entry;
     logic [4:0]   entry_exp;
+    cp_settings_t entry_settings;
 
     always_ff @(posedge info_clk[e]) begin
-      entry     <= b_header;
-      entry_exp <= b_exponent;
+      entry          <= b_header;
+      entry_exp      <= b_exponent;
+      entry_settings <= b_settings;
     end
 
-    assign info[e]     = entry;
-    assign info_exp[e] = entry_exp;
+    assign info[e]          = entry;
+    assign info_exp[e]      = entry_exp;
+    assign info_settings[e] = entry_settings;
   end
 
   always_ff @(posedge clk) begin
@@ -368,9 +385,9 @@ module lane
     .h_q             (h_q),
     .job_valid       (slot2_valid),
     .job_tag         (slot2_tag),
-    .first_threshold (first_threshold),
     .end_tag         (end_tag),
     .end_exponent    (info_exp[end_tag]),
+    .end_threshold   (info_settings[end_tag].first_threshold),
     .head_tag        (head_tag),
     .head_info       (info[head_tag]),
     .out_valid       (out_valid),
@@ -379,6 +396,10 @@ module lane
     .out_data        (out_data),
     .sent            (sent)
   );
+
+  // The settings of the result at the output hold from its header to its
+  // last beat
+  assign out_settings = info_settings[head_tag];
 
   assign busy = !job_ready || !b_idle || (in_flight != 2'd0);
 

@@ -15,10 +15,10 @@ module lane_phase_c
 
   input  logic               job_valid,
   input  logic [1:0]         job_tag,
-  input  logic [9:0]         first_threshold,
 
   output logic [1:0]         end_tag,
   input  logic [4:0]         end_exponent,
+  input  logic [9:0]         end_threshold,
   output logic [1:0]         head_tag,
   input  lane_result_t       head_info,
 
@@ -533,7 +533,6 @@ module lane_phase_c
   logic               end_busy;
   logic [38:0]        sum_span;
   logic [38:0]        sum_tail;
-  logic [9:0]         end_threshold;
   logic [4:0]         bin_shift;
   logic [4:0]         sum_shift;
   logic [15:0]        span_scaled;
@@ -575,10 +574,9 @@ module lane_phase_c
 
   always_ff @(posedge clk) begin
     if (end_start) begin
-      sum_span      <= {span_hi, end_span_lo};
-      sum_tail      <= {tail_hi, end_tail_lo};
-      end_tag       <= prev_tag;
-      end_threshold <= first_threshold;
+      sum_span <= {span_hi, end_span_lo};
+      sum_tail <= {tail_hi, end_tail_lo};
+      end_tag  <= prev_tag;
     end
   end
 

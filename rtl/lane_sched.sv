@@ -14,6 +14,7 @@ module lane_sched
   input  logic [31:0]            cell_en,
   input  logic [31:0][9:0]       cell_nid,
   input  logic [31:0][7:0]       cell_origin,
+  input  cp_settings_t           settings,
 
   input  logic                   cp_ready,
   input  logic                   cp_ready_half,
@@ -26,6 +27,7 @@ module lane_sched
   output logic [LANES-1:0]       job_valid,
   input  logic [LANES-1:0]       job_ready,
   output job_t                   job,
+  output cp_settings_t           job_settings,
   input  logic [LANES-1:0]       b_done,
   input  logic [LANES-1:0]       b_done_half,
   input  logic [LANES-1:0]       lane_busy,
@@ -41,7 +43,8 @@ module lane_sched
   end
 
   // --------------------------------------------------------------------------
-  // Cell list of the carrier, copied when the RE buffer assigns the half
+  // Cell list of the carrier and the settings, copied when the RE buffer
+  // assigns the half
   // --------------------------------------------------------------------------
 
   logic [1:0]           copy_carrier;
@@ -52,6 +55,7 @@ module lane_sched
   logic [1:0]           active;
   logic [3:0]           enabled_count;
   logic [7:0]           carrier_en;
+  cp_settings_t [1:0]   settings_copy;
 
   assign copy_carrier = half_hdr[assign_half].carrier;
   assign carrier_en   = cell_en[8*copy_carrier +: 8];
@@ -63,11 +67,15 @@ module lane_sched
     end
   end
 
-  // A half still queued here is never overwritten by a stray assignment
+  // A half still queued here is never overwritten by a stray assignment.
+  // The assignment comes at the carrier-port's first RE, long before the
+  // next carrier-port's first beat can apply a COMMIT, so the copy holds the
+  // active set in force at the carrier-port's own first beat.
   always_ff @(posedge clk) begin
     if (cp_assign & ~active[assign_half]) begin
-      total[assign_half]      <= enabled_count;
-      cells_copy[assign_half] <= carrier_en;
+      total[assign_half]         <= enabled_count;
+      cells_copy[assign_half]    <= carrier_en;
+      settings_copy[assign_half] <= settings;
       for (int c = 0; c < 8; c++) begin
         nid[assign_half][c] <= cell_nid[8*copy_carrier + c];
       end
@@ -277,7 +285,8 @@ module lane_sched
   end
 
   // --------------------------------------------------------------------------
-  // Job fields, taken at issue
+  // Job fields, taken at issue, and the settings of the job's half, which
+  // stay while the half is queued
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
@@ -292,5 +301,7 @@ module lane_sched
       job.shift3     <= half_shift[head][2];
     end
   end
+
+  assign job_settings = settings_copy[job.half];
 
 endmodule

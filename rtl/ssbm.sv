@@ -180,6 +180,7 @@ module ssbm
   logic [3:0]       report_period;
   logic [3:0]       rel_threshold;
   logic [9:0]       first_threshold;
+  cp_settings_t     settings;
 
   ingress_parser u_parser (
     .clk          (core_clk),
@@ -221,6 +222,10 @@ module ssbm
     .rel_threshold   (rel_threshold),
     .first_threshold (first_threshold)
   );
+
+  assign settings.det_threshold   = det_threshold;
+  assign settings.filter_shift    = filter_shift;
+  assign settings.first_threshold = first_threshold;
 
   // --------------------------------------------------------------------------
   // Forward transform and RE buffer
@@ -316,6 +321,7 @@ module ssbm
   logic [LANES-1:0]          job_valid;
   logic [LANES-1:0]          job_ready;
   job_t                      job;
+  cp_settings_t              job_settings;
   logic [LANES-1:0]          b_done;
   logic [LANES-1:0]          b_done_half;
   logic [LANES-1:0]          lane_busy;
@@ -325,6 +331,7 @@ module ssbm
   logic [LANES-1:0]          res_ready;
   logic [LANES-1:0]          res_last;
   logic [LANES-1:0][127:0]   res_data;
+  cp_settings_t [LANES-1:0]  res_settings;
 
   lane_sched #(.LANES(LANES)) u_sched (
     .clk           (core_clk),
@@ -334,6 +341,7 @@ module ssbm
     .cell_en       (cell_en),
     .cell_nid      (cell_nid),
     .cell_origin   (cell_origin),
+    .settings      (settings),
     .cp_ready      (cp_ready),
     .cp_ready_half (cp_ready_half),
     .half_hdr      (half_hdr),
@@ -344,6 +352,7 @@ module ssbm
     .job_valid     (job_valid),
     .job_ready     (job_ready),
     .job           (job),
+    .job_settings  (job_settings),
     .b_done        (b_done),
     .b_done_half   (b_done_half),
     .lane_busy     (lane_busy),
@@ -359,7 +368,7 @@ module ssbm
       .job_valid   (job_valid[index]),
       .job_ready   (job_ready[index]),
       .job         (job),
-      .first_threshold (first_threshold),
+      .job_settings (job_settings),
       .job_expected (job_expected),
       .rd_req      (rd_req[index]),
       .rd_addr     (rd_addr[index]),
@@ -372,7 +381,8 @@ module ssbm
       .out_valid   (res_valid[index]),
       .out_ready   (res_ready[index]),
       .out_last    (res_last[index]),
-      .out_data    (res_data[index])
+      .out_data    (res_data[index]),
+      .out_settings (res_settings[index])
     );
   end
 
@@ -408,6 +418,31 @@ module ssbm
   logic [9:0]   slot_rsrp;
   logic [9:0]   slot_noise;
   logic [7:0]   slot_origin;
+  cp_settings_t taken_settings;
+
+  // The tracker judges a result with the settings of its carrier-port. A
+  // lane holds them from its result's header to its last beat, and the
+  // tracker takes one result at a time, from the lane of the last transfer.
+  if (LANES == 1) begin : g_one_lane
+    assign taken_settings = res_settings[0];
+  end else begin : g_lanes
+    logic [LANES-1:0] taken_lane;
+
+    always_ff @(posedge core_clk) begin
+      if ((res_valid & res_ready) != '0) begin
+        taken_lane <= res_valid & res_ready;
+      end
+    end
+
+    always_comb begin
+      taken_settings = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (taken_lane[lane]) begin
+          taken_settings = res_settings[lane];
+        end
+      end
+    end
+  end
 
   beam_tracker #(.LANES(LANES)) u_tracker (
     .clk             (core_clk),
@@ -421,9 +456,9 @@ module ssbm
     .cell_en         (cell_en),
     .cell_nid        (cell_nid),
     .cell_changed    (cell_changed),
-    .det_threshold   (det_threshold),
+    .det_threshold   (taken_settings.det_threshold),
     .confirm_count   (confirm_count),
-    .filter_shift    (filter_shift),
+    .filter_shift    (taken_settings.filter_shift),
     .margin          (margin),
     .report_period   (report_period),
     .cell_origin     (cell_origin),

@@ -43,6 +43,13 @@ package ssbm_pkg;
     logic       parity;
   } cp_hdr_t;
 
+  // Settings that judge a carrier-port's results, from its first beat
+  typedef struct packed {
+    logic [9:0] det_threshold;
+    logic [2:0] filter_shift;
+    logic [9:0] first_threshold;
+  } cp_settings_t;
+
   // Lane job
   typedef struct packed {
     logic              half;

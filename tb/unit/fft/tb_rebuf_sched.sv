@@ -40,9 +40,11 @@ module tb_rebuf_sched;
   logic [31:0]                cell_en = '0;
   logic [31:0][9:0]           cell_nid = '0;
   logic [31:0][7:0]           cell_origin = '0;
+  cp_settings_t               settings = '0;
   logic [LANES-1:0]           job_valid;
   logic [LANES-1:0]           job_ready;
   job_t                       job;
+  cp_settings_t               job_settings;
   logic [LANES-1:0]           b_done;
   logic [LANES-1:0]           b_done_half;
   logic [LANES-1:0]           lane_busy;
@@ -95,6 +97,7 @@ module tb_rebuf_sched;
     .cell_en       (cell_en),
     .cell_nid      (cell_nid),
     .cell_origin   (cell_origin),
+    .settings      (settings),
     .cp_ready      (cp_ready),
     .cp_ready_half (cp_ready_half),
     .half_hdr      (half_hdr),
@@ -104,6 +107,7 @@ module tb_rebuf_sched;
     .job_valid     (job_valid),
     .job_ready     (job_ready),
     .job           (job),
+    .job_settings  (job_settings),
     .b_done        (b_done),
     .b_done_half   (b_done_half),
     .lane_busy     (lane_busy),
@@ -134,10 +138,11 @@ module tb_rebuf_sched;
 
   int   lane_timer [LANES];
   bit   lane_hold = 1'b0;
-  job_t taken [$];
-  int   taken_lane [$];
-  int   burst_count = 0;
-  int   release_count [2] = '{0, 0};
+  job_t         taken [$];
+  cp_settings_t taken_settings [$];
+  int           taken_lane [$];
+  int           burst_count = 0;
+  int           release_count [2] = '{0, 0};
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic half_of_job;
@@ -149,6 +154,7 @@ module tb_rebuf_sched;
         lane_timer[lane] <= BUSY_TIME;
         half_of_job      <= job.half;
         taken.push_back(job);
+        taken_settings.push_back(job_settings);
         taken_lane.push_back(lane);
       end else if (lane_timer[lane] != 0) begin
         lane_timer[lane] <= lane_timer[lane] - 1;
@@ -312,6 +318,7 @@ module tb_rebuf_sched;
       cell_origin[c] = 8'(c);
     end
     cell_en = 32'h0000_0500;               // carrier 1, cells 0 and 2
+    settings = '{det_threshold: 10'd40, filter_shift: 3'd1, first_threshold: 10'd70};
     start_cp(2'd1, 1'b0, seq_a);
     tick(20);
     expect_true(u_rebuf.state == '0 && assign_count == 0, "cp_start takes no half");
@@ -321,6 +328,7 @@ module tb_rebuf_sched;
     expect_true(assign_count == 1, "first RE assigns a half");
     half_a = last_assign;
     cell_en[8 + 7] = 1'b1;                 // too late for this carrier-port
+    settings = '{det_threshold: 10'd900, filter_shift: 3'd6, first_threshold: 10'd300};
     expect_true(u_rebuf.state[half_a] == 2'd1, "assigned half is WRITING");
     expect_true(half_hdr[half_a].carrier == 2'd1 && half_hdr[half_a].port == 3'd2,
                 "header loaded at the assignment");
@@ -380,6 +388,8 @@ module tb_rebuf_sched;
       expect_true(taken[1].n_id == 10'(100 + 8 + 2) && taken[1].origin == 8'(8 + 2)
                   && taken[1].hdr.carrier == 2'd1 && taken[1].shift2 == 5'd4
                   && taken[1].half == half_a, "job fields");
+      expect_true(taken_settings[0].det_threshold == 10'd40 && taken_settings[2].filter_shift == 3'd1
+                  && taken_settings[1].first_threshold == 10'd70, "settings copied at the first RE");
     end
     expect_true(release_count[half_a] == 1, "half released after phase B of all jobs");
     expect_true(burst_count == 0, "no burst end before the first carrier-port");

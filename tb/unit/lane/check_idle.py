@@ -39,9 +39,8 @@ def write_case(directory, name, rng):
     L.BUILD = directory
     jobs = L.build(64, 1, 1, rng)
     picked = [jobs[i] for i in CASES[name]['jobs']]
-    with open(os.path.join(directory, 'case_jobs.hex'), 'w') as fh:
-        fh.write(''.join('%016x\n' % L.pack(L.JOB_FIELDS, j) for j in picked))
-    L.write_settings(directory, len(picked), 64, 1, 1, CASES[name]['expected'], CASES[name]['hold'])
+    L.write_jobs(directory, picked)
+    L.write_settings(directory, len(picked), 1, 1, CASES[name]['expected'], CASES[name]['hold'])
     return picked
 
 
@@ -49,7 +48,8 @@ def compare(index, job, result, bad):
     """Differences of one result against the model, as lines of text."""
     errors = []
     origin = job['origin'] + (1 if bad else 0)
-    want = M.run_job(job['syms'], job['n_id'], origin, (job['shift1'], job['shift2'], job['shift3']), 64)
+    want = M.run_job(job['syms'], job['n_id'], origin, (job['shift1'], job['shift2'], job['shift3']),
+                     job['first_threshold'])
     head = L.unpack(L.RESULT_FIELDS, result[0][2])
     fields = dict(hdr=job['hdr'], cell_index=job['cell_index'], n_id=job['n_id'], origin=origin,
                   hyp=want['hyp'], metric=want['metric'], rsrp=want['rsrp'], noise=want['noise'],

@@ -66,9 +66,8 @@ def write_case(directory, pair):
     for m in range(3):
         with open(os.path.join(directory, f'case_buffer{m}.hex'), 'w') as fh:
             fh.write(''.join(f'{w:016x}\n' for w in words[m]))
-    with open(os.path.join(directory, 'case_jobs.hex'), 'w') as fh:
-        fh.write(''.join(f'{run_lane.pack(run_lane.JOB_FIELDS, j):016x}\n' for j in jobs))
-    run_lane.write_settings(directory, len(jobs), FIRST_THRESHOLD, 1, 1, 1)
+    run_lane.write_jobs(directory, jobs, FIRST_THRESHOLD)
+    run_lane.write_settings(directory, len(jobs), 1, 1, 1)
 
 
 # ----------------------------------------------------------------------------

@@ -86,9 +86,8 @@ def mutant(directory, name):
 
 def run_case(binary, directory, jobs, hold, expected, stall):
     os.makedirs(directory, exist_ok=True)
-    with open(os.path.join(directory, 'case_jobs.hex'), 'w') as fh:
-        fh.write(''.join('%016x\n' % L.pack(L.JOB_FIELDS, j) for j in jobs))
-    L.write_settings(directory, len(jobs), 64, 0, stall, expected, hold)
+    L.write_jobs(directory, jobs)
+    L.write_settings(directory, len(jobs), 0, stall, expected, hold)
     out_file = os.path.join(directory, 'case_out.txt')
     if os.path.exists(out_file):
         os.remove(out_file)

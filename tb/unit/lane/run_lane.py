@@ -22,10 +22,12 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 
 JOB_FIELDS = [('shift3', 5), ('shift2', 5), ('shift1', 5), ('origin', 8), ('n_id', 10),
               ('cell_index', 3), ('hdr', 9), ('half', 1)]
+SETTINGS_FIELDS = [('first_threshold', 10), ('filter_shift', 3), ('det_threshold', 10)]
 RESULT_FIELDS = [('delay_est', 8), ('first_bin', 8), ('first_valid', 1), ('bin_exp', 6),
                  ('noise', 10), ('rsrp', 10), ('metric', 10), ('hyp', 3), ('origin', 8),
                  ('n_id', 10), ('cell_index', 3), ('hdr', 9)]
 SIGNED = {'delay_est', 'first_bin', 'origin'}
+FIRST_OFFSETS = [36, -44, 96, 0, -44, 0, 0]
 
 # Power intent, per job: reads of the delay RAMs of transform stages 1 to 3
 # in the job's frame of 512 positions and W cycles of wait, and loads of the
@@ -55,11 +57,23 @@ def activity_errors(index, reads, loads):
     return errors
 
 
-def write_settings(directory, count, threshold, contention, stall, expected, hold=None):
+def write_settings(directory, count, contention, stall, expected, hold=None):
     with open(os.path.join(directory, 'case_settings.hex'), 'w') as fh:
-        fh.write(''.join('%016x\n' % v for v in (count, threshold, contention, stall, expected)))
+        fh.write(''.join('%016x\n' % v for v in (count, contention, stall, expected)))
     with open(os.path.join(directory, 'case_hold.hex'), 'w') as fh:
         fh.write(''.join('%016x\n' % h for h in (hold or [0] * 16)))
+
+
+def write_jobs(directory, jobs, threshold=64):
+    """Job words, the settings from bit 64, first_threshold from each job or
+    else threshold."""
+    words = []
+    for j in jobs:
+        settings = dict(det_threshold=0, filter_shift=0, first_threshold=threshold)
+        settings.update({name: j[name] for name, _ in SETTINGS_FIELDS if name in j})
+        words.append(pack(SETTINGS_FIELDS, settings) << 64 | pack(JOB_FIELDS, j))
+    with open(os.path.join(directory, 'case_jobs.hex'), 'w') as fh:
+        fh.write(''.join('%032x\n' % w for w in words))
 
 
 def read_output(path):
@@ -68,7 +82,7 @@ def read_output(path):
     for line in open(path):
         f = line.split()
         if f[0] == 'beat':
-            out['beats'].append((int(f[1]), int(f[2]), int(f[3], 16)))
+            out['beats'].append((int(f[1]), int(f[2]), int(f[3], 16), int(f[4], 16)))
         elif f[0] == 'accept':
             out['accepts'].append(int(f[2]))
         elif f[0] == 'offer':
@@ -139,6 +153,13 @@ def build(threshold, contention, stall, rng, expected=1):
         dict(half=1, hdr=0x0c2, cell_index=1, n_id=1000, origin=-21, truth=half1[0], noise=noise1),
         dict(half=0, hdr=0x1a5, cell_index=0, n_id=503, origin=-50, truth=half0[0], noise=noise0),
     ]
+    # Each job brings its own settings. The first thresholds move the first
+    # path of jobs 0 to 4 against those of their neighbours, and jobs 5 and 6
+    # keep the threshold of the alias guard's runs.
+    for index, (j, offset) in enumerate(zip(jobs, FIRST_OFFSETS)):
+        j['first_threshold'] = threshold + offset
+        j['det_threshold'] = 100 + 37 * index
+        j['filter_shift'] = index % 8
     for j in jobs:
         sh = shifts0 if j['half'] == 0 else shifts1
         j['shift1'], j['shift2'], j['shift3'] = sh
@@ -146,9 +167,8 @@ def build(threshold, contention, stall, rng, expected=1):
     for m in range(3):
         with open(os.path.join(BUILD, 'case_buffer%d.hex' % m), 'w') as fh:
             fh.write(''.join('%016x\n' % w for w in words[m]))
-    with open(os.path.join(BUILD, 'case_jobs.hex'), 'w') as fh:
-        fh.write(''.join('%016x\n' % pack(JOB_FIELDS, j) for j in jobs))
-    write_settings(BUILD, len(jobs), threshold, contention, stall, expected)
+    write_jobs(BUILD, jobs, threshold)
+    write_settings(BUILD, len(jobs), contention, stall, expected)
     return jobs
 
 
@@ -184,7 +204,7 @@ def main():
     for index, (j, res) in enumerate(zip(jobs, results)):
         origin = j['origin'] + (1 if args.bad else 0)
         exp = M.run_job(j['syms'], j['n_id'], origin, (j['shift1'], j['shift2'], j['shift3']),
-                        args.threshold)
+                        j['first_threshold'])
         head = unpack(RESULT_FIELDS, res[0][2])
         want = dict(hdr=j['hdr'], cell_index=j['cell_index'], n_id=j['n_id'], origin=origin,
                     hyp=exp['hyp'], metric=exp['metric'], rsrp=exp['rsrp'], noise=exp['noise'],
@@ -209,6 +229,11 @@ def main():
             ok = False
         if lasts != [0] * 8 + [1]:
             print('out_last pattern', lasts)
+            ok = False
+        settings = [unpack(SETTINGS_FIELDS, b[3]) for b in res]
+        if any(s != {name: j[name] for name, _ in SETTINGS_FIELDS} for s in settings):
+            print('job n_id %d origin %d: settings at the output %s, job %s' % (
+                j['n_id'], j['origin'], settings[0], {name: j[name] for name, _ in SETTINGS_FIELDS}))
             ok = False
         for line in activity_errors(index, out['reads'].get(index), out['sss'].get(index)):
             print(line)

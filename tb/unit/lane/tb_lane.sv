@@ -12,7 +12,7 @@ module tb_lane;
   logic             job_valid;
   logic             job_ready;
   job_t             job;
-  logic [9:0]       first_threshold;
+  cp_settings_t     job_settings;
   logic             job_expected = 1'b0;
   logic [2:0]       rd_req;
   logic [2:0][6:0]  rd_addr;
@@ -26,6 +26,7 @@ module tb_lane;
   logic             out_ready;
   logic             out_last;
   logic [127:0]     out_data;
+  cp_settings_t     out_settings;
 
   lane dut (
     .clk             (clk),
@@ -34,7 +35,7 @@ module tb_lane;
     .job_valid       (job_valid),
     .job_ready       (job_ready),
     .job             (job),
-    .first_threshold (first_threshold),
+    .job_settings    (job_settings),
     .job_expected    (job_expected),
     .rd_req          (rd_req),
     .rd_addr         (rd_addr),
@@ -47,7 +48,8 @@ module tb_lane;
     .out_valid       (out_valid),
     .out_ready       (out_ready),
     .out_last        (out_last),
-    .out_data        (out_data)
+    .out_data        (out_data),
+    .out_settings    (out_settings)
   );
 
   always #1 clk = ~clk;
@@ -56,22 +58,22 @@ module tb_lane;
   // Stimulus files
   // --------------------------------------------------------------------------
 
-  logic [63:0] buffer0 [128];
-  logic [63:0] buffer1 [128];
-  logic [63:0] buffer2 [128];
-  logic [63:0] jobs [MAX_JOBS];
-  logic [63:0] settings [5];
-  logic [63:0] hold [MAX_JOBS];
-  integer      job_count;
-  integer      contention;
-  integer      stall;
-  integer      expected_mode;
-  integer      fd;
-  integer      cycle = 0;
-  integer      next_job = 0;
-  integer      results = 0;
-  integer      done_at = -1;
-  integer      seed = 1;
+  logic [63:0]  buffer0 [128];
+  logic [63:0]  buffer1 [128];
+  logic [63:0]  buffer2 [128];
+  logic [127:0] jobs [MAX_JOBS];
+  logic [63:0]  settings [4];
+  logic [63:0]  hold [MAX_JOBS];
+  integer       job_count;
+  integer       contention;
+  integer       stall;
+  integer       expected_mode;
+  integer       fd;
+  integer       cycle = 0;
+  integer       next_job = 0;
+  integer       results = 0;
+  integer       done_at = -1;
+  integer       seed = 1;
 
   initial begin
     $readmemh("case_buffer0.hex", buffer0);
@@ -80,11 +82,10 @@ module tb_lane;
     $readmemh("case_jobs.hex", jobs);
     $readmemh("case_settings.hex", settings);
     $readmemh("case_hold.hex", hold);
-    job_count       = int'(settings[0]);
-    first_threshold = settings[1][9:0];
-    contention      = int'(settings[2]);
-    stall           = int'(settings[3]);
-    expected_mode   = int'(settings[4]);
+    job_count     = int'(settings[0]);
+    contention    = int'(settings[1]);
+    stall         = int'(settings[2]);
+    expected_mode = int'(settings[3]);
     fd = $fopen("case_out.txt", "w");
   end
 
@@ -98,7 +99,8 @@ module tb_lane;
   logic   offered  = 1'b0;
 
   assign job_valid = rst_n && (next_job < job_count) && (cycle >= offer_at);
-  assign job       = job_t'(jobs[next_job % MAX_JOBS][$bits(job_t)-1:0]);
+  assign job          = job_t'(jobs[next_job % MAX_JOBS][$bits(job_t)-1:0]);
+  assign job_settings = cp_settings_t'(jobs[next_job % MAX_JOBS][64 +: $bits(cp_settings_t)]);
 
   always @(posedge clk) begin
     if (job_valid && !offered) begin
@@ -279,7 +281,7 @@ module tb_lane;
       out_ready <= (stall == 0) || ($urandom(seed + cycle) % 4 != 0);
     end
     if (out_valid && out_ready) begin
-      $fwrite(fd, "beat %0d %0d %032x\n", cycle, out_last, out_data);
+      $fwrite(fd, "beat %0d %0d %032x %06x\n", cycle, out_last, out_data, out_settings);
       if (out_last) begin
         results <= results + 1;
       end
