@@ -177,9 +177,14 @@ Configuration words are beats with rx_tag bit 0 set. A packet is a sequence
 of configuration words ending in a COMMIT word. Words write shadow registers.
 COMMIT copies the whole shadow set to the active set at the next carrier-port
 boundary, which is the first beat of the next carrier-port's symbol 1. A
-carrier-port uses the active set in force at its first beat. A packet without
-COMMIT, or cut by a drop or a reset, leaves the active set unchanged, and the
-shadow set is reloaded from the active set at the start of the next packet.
+carrier-port uses the active set in force at its first beat. Its cell
+enables and N_IDs choose the cells that it measures, and its det_threshold,
+filter_shift and first_threshold judge their results, however late they are
+judged. The other registers act when they are used: report_period at each
+burst end, confirm_count and margin during the slot search after each walk,
+and rel_threshold at the start of each walk. A packet without COMMIT, or cut
+by a drop or a reset, leaves the active set unchanged, and the shadow set is
+reloaded from the active set at the start of the next packet.
 Words with an opcode not listed are ignored. Bits not listed are ignored.
 A packet that starts while an earlier COMMIT waits for its boundary builds on
 the same shadow set, so if that packet is cut, the waiting COMMIT is
@@ -266,10 +271,12 @@ beam's burst RSRP is the largest rsrp over its detected cell-ports (3GPP
 TS 38.215, section 5.1.1: not lower than any receiver branch). At the end of
 each burst every beam is updated as follows.
 
-- Seen in the burst: filtered RSRP y becomes y + (x - y) / 2^filter_shift
-  (arithmetic shift, truncated) with x its burst RSRP, or x on its first burst,
-  and its run count rises by one, up to 7. It is confirmed while its run count
-  is at least confirm_count.
+- Seen in the burst: filtered RSRP y becomes the largest y + (x - y) /
+  2^filter_shift (arithmetic shift, truncated) over its detected cell-ports,
+  each with x its rsrp and filter_shift that of its carrier-port, or the
+  largest x on its first burst. With one filter_shift in the burst, x is
+  therefore the burst RSRP. Its run count rises by one, up to 7. It is
+  confirmed while its run count is at least confirm_count.
 - Not seen: its run count becomes 0 and it is no longer confirmed. Its slot,
   if any, is freed at the next report.
 

@@ -267,18 +267,19 @@ burst sweep needs no arithmetic.
    =====  ==========  =====================================================
    31:22  filtered    filtered RSRP y (log)
    21:12  candidate   largest y + (x - y) / 2^filter_shift of this burst,
-                      or x when known is 0, over the detected results
+                      or x when known is 0, over the detected results,
+                      each with its own filter_shift
    11:9   run         bursts in a row seen, up to 7
    8      seen        seen in the current burst
    7      known       y holds a value (the beam has been seen before)
    6:0    slot        last slot assigned to the beam
    =====  ==========  =====================================================
 
-The candidate is exact because y only changes at the burst sweep and the
-filter is non-decreasing in x, so its largest value belongs to the burst
-RSRP x. The beam holds a slot when that slot is valid and its owner is the
-beam. A slot number left in the entry after the beam lost the slot is never
-trusted.
+The candidate is exact because y only changes at the burst sweep. When
+every result of the burst has the same filter_shift, the filter is
+non-decreasing in x, so the largest value belongs to the burst RSRP x. The
+beam holds a slot when that slot is valid and its owner is the beam. A slot
+number left in the entry after the beam lost the slot is never trusted.
 
 Table 4.2 gives the beam-table operations.
 
@@ -299,7 +300,11 @@ Table 4.2 gives the beam-table operations.
 
 The tracker takes one result at a time, round robin over the lanes, and
 holds res_ready low on the other lane. profile_done pulses once for every
-result header taken. A result is handled in this order.
+result header taken. The det_threshold and filter_shift inputs carry the
+settings of the result being taken, those in force at the first beat of its
+carrier-port. The top level takes them from the lane of the last transfer,
+which holds them from the result's header to its last beat. A result is
+handled in this order.
 
 1. The cell (carrier x 8 + cell slot) must be enabled with the result's
    N_ID, and rsrp must be at least noise + det_threshold. Otherwise its
@@ -578,8 +583,8 @@ mutant-tests``).
 Not covered by these checks: more than one pending cell clear at once,
 report boundaries that arrive while a walk is still running (they are served
 by one walk, so two periods merge), results that meet the burst sweep from
-both lanes under stall, and a filter_shift change in the middle of a burst
-(the candidate uses the value in force when each result is taken).
+both lanes under stall, and results of one beam and burst with different
+filter_shift values.
 
 8 Size and timing
 =================

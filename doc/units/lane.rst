@@ -32,7 +32,8 @@ register-file macros (section 10).
 2 Ports
 =======
 
-Table 2.1 lists the ports. All are on clk_core. Outputs come from flops.
+Table 2.1 lists the ports. All are on clk_core. Outputs come from flops,
+out_settings through a four-way multiplexer.
 
 .. table:: Table 2.1 Ports
 
@@ -46,7 +47,7 @@ Table 2.1 lists the ports. All are on clk_core. Outputs come from flops.
    job_ready        out  1      phase A takes the job in this cycle if job_valid,
                                 low while the lane is in reset
    job              in   46     job_t (Table 3.1)
-   first_threshold  in   10     first-path threshold, Q6.4 log2 units
+   job_settings     in   23     cp_settings_t of the offered job (Table 3.2)
    job_expected     in   1      jobs of the running burst are on their way
                                 (section 9.1)
    rd_req           out  3      read request, one per RE buffer macro
@@ -60,7 +61,8 @@ Table 2.1 lists the ports. All are on clk_core. Outputs come from flops.
    out_valid        out  1      result beat valid
    out_ready        in   1      result beat taken when both are high
    out_last         out  1      last beat of a result
-   out_data         out  128    result beat (Table 3.2)
+   out_data         out  128    result beat (Table 3.3)
+   out_settings     out  23     settings of the result at the output
    ===============  ===  =====  ===================================================
 
 A request on rd_req stays with its address until rd_gnt. Read data are
@@ -88,12 +90,28 @@ Table 3.1 gives the job fields that the lane uses.
    shift1..3   5 each  RE scaling of symbols 1, 2, 3: RE = Y / 2^shift
    ==========  ======  ============================================================
 
+job_settings comes with the job and is taken with it. It holds the active
+configuration in force at the first beat of the job's carrier-port, as Table
+3.2 gives. The lane keeps it with the job until the job's last beat, uses
+first_threshold for the first-path search and gives the whole set on
+out_settings from the result's header to its last beat, for the tracker.
+
+.. table:: Table 3.2 Job settings (cp_settings_t)
+
+   ===============  ====  ========================================================
+   Field            Bits  Use
+   ===============  ====  ========================================================
+   det_threshold    10    not used in the lane, given on out_settings
+   filter_shift     3     not used in the lane, given on out_settings
+   first_threshold  10    first-path threshold, Q6.4 log2 units (section 7.6)
+   ===============  ====  ========================================================
+
 A result is nine beats. Beat 0 carries lane_result_t in out_data[85:0] with
 out_data[127:86] zero. Beats 1 to 8 carry the profile: beat b holds bins
 8(b-1) to 8(b-1)+7, bin 8(b-1)+j in out_data[16j+15:16j]. out_last is high
-on beat 8. Table 3.2 gives the fields of beat 0.
+on beat 8. Table 3.3 gives the fields of beat 0.
 
-.. table:: Table 3.2 Result header (lane_result_t)
+.. table:: Table 3.3 Result header (lane_result_t)
 
    ===========  ====  ===========================================================
    Field        Bits  Value
@@ -522,10 +540,9 @@ when Ps[n] > 0 and
   lg(Ps[n]) >= lg(PS) - 112, and
   n > e - 128 + G or lg(Ps[n]) >= lg(PE), with G = 8,
 
-with g = floor(abs(n) / 4), first_threshold sampled when the job's
-transform output ends, GS[g] = round(16 log2(G_g / (128 G_T))), G_g the mean
-of G(n) C[n] / 1024 over the span bins with abs(n) in 4g..4g+3, and 112 =
-16 log2(128). The second test is the interface's peak / 128 rule, taken to
+with g = floor(abs(n) / 4), first_threshold from the job's settings,
+GS[g] = round(16 log2(G_g / (128 G_T))), G_g the mean of G(n) C[n] / 1024
+over the span bins with abs(n) in 4g..4g+3, and 112 = 16 log2(128). The second test is the interface's peak / 128 rule, taken to
 the resolution of lg (about 0.2 dB). The search runs from n = -56 to 71, and
 the first qualifying bin gives first_valid = 1 and first_bin = n - 8. Table
 7.3 gives GS.
@@ -844,11 +861,11 @@ of t = 16a to 16a + 15, that of group g = floor(t / 4) in bits
 16(g mod 4) + 15 to 16(g mod 4), at address {tag, a}. Span bin n is read
 back from group g = bitrev7(n mod 128). The tag is the job's 2-bit number,
 counted at each start. It also selects the job's entry in a four-entry job
-table that holds hdr, cell_index, n_id, origin, hyp, metric, delay_est and
-the exponent e from the start of the job until its last beat. The entry
-of the next tag is never in use at a start position, because at most three
-jobs are in the lane, so it is written in every cycle at frame_pos 478
-whether a job starts or not.
+table that holds hdr, cell_index, n_id, origin, hyp, metric, delay_est, the
+exponent e and the job's settings from the start of the job until its last
+beat. The entry of the next tag is never in use at a start position, because
+at most three jobs are in the lane, so it is written in every cycle at
+frame_pos 478 whether a job starts or not.
 
 Words that are loaded only now and then take their clock from the project's
 clock gate, one gate a word or group of words, with the enable from a flop
@@ -866,7 +883,7 @@ Table 10.2 lists them.
    phase A x1 generator            31    at set-up and with each pilot
    phase B pilot REs and codes     55    once every four cycles while feeding
    phase B SSS word                64    once every four cycles of the SSS
-   job table entries, four         91    at frame_pos 478, for its tag
+   job table entries, four         114   at frame_pos 478, for its tag
    finished-job queue, two         47    at step 8 of the end sequence
    span store staging, three       16    with each span bin, for its slot
    transform, phase C input side   4139  in every cycle that the frame advances

@@ -30,6 +30,8 @@ Table 2.1 lists the ports. L is the parameter LANES.
    cell_en         in   32          cell enables, index carrier x 8 + cell
    cell_nid        in   32 x 10     N_ID of each cell
    cell_origin     in   32 x 8      delay origin of each cell
+   settings        in   23          det_threshold, filter_shift and
+                                    first_threshold of the active set
    cp_ready        in   1           half cp_ready_half became READY
    half_hdr        in   2 x 9       header of each half
    half_shift      in   2 x 3 x 5   shifts of each half
@@ -38,6 +40,7 @@ Table 2.1 lists the ports. L is the parameter LANES.
    job_valid       out  L           a job is offered to that lane, one-hot
    job_ready       in   L           the lane can take a job
    job             out  job_t       the job, shared by all lanes
+   job_settings    out  23          the settings of the job's half
    b_done          in   L           a lane finished phase B of a job
    b_done_half     in   L           the half of that job
    lane_busy       in   L           the lane holds a job or unsent results
@@ -46,15 +49,19 @@ Table 2.1 lists the ports. L is the parameter LANES.
    burst_done      out  1           one-cycle pulse, end of a burst
    ==============  ===  ==========  ============================================
 
-All outputs are registered.
+All outputs are registered, job_settings through a two-way multiplexer
+selected by the job's half.
 
 3 Cell lists
 ============
 
 In the cycle of cp_assign the unit copies the enables and N_IDs of the eight
 cells of the half's carrier (taken from half_hdr, which the RE buffer loads
-with the assignment) into that half's list, with the count of enabled cells.
-The list of a half that is still queued is never overwritten. The delay
+with the assignment) into that half's list, with the count of enabled cells,
+and copies the settings into that half's set. The list and set of a half
+that is still queued are never overwritten. job_settings gives the set of
+the half of the job on offer, which stays queued until the job has finished
+phase B, and the lane takes it with the job. The delay
 origin is not copied. It is read from cell_origin when the job is issued.
 
 The RE buffer assigns the half at the carrier-port's first RE, which leaves
@@ -73,6 +80,10 @@ keeps the configuration in force at its first beat for the following reasons.
   symbol 1, so the copy always precedes it.
 - A carrier-port broken before the next boundary takes no list, because its
   half is freed or it never had one.
+
+The settings copied with the list are therefore those of the carrier-port's
+first beat, as section 4.1 of the interface specification requires, however
+late its jobs are issued and its results judged.
 
 4 Queue and issue
 =================
