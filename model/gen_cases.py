@@ -1018,6 +1018,37 @@ def run_origin_image(name="origin_image", seed=119, late_bursts=8):
     return run
 
 
+def run_origin_tail(name="origin_tail", seed=122, tail_delay=118.0, late_bursts=10):
+    run = Run(name, seed)
+    n_id = 583
+    hypothesis = 6
+    quiet = run.wave([])
+
+    def port_wave(delays):
+        return run.wave([run.cell(n_id, hypothesis, delays, (0.0, -5.0))], snr_db=22.0)
+
+    # Two paths 9.5 bins apart, the second 5 dB down. Two bursts at 5 bins,
+    # then the same cell-port with its paths in the tail bins of the origin
+    # that the first bursts give. There the noise reading takes the paths
+    # and the cell is not detected, but the lane still finds their image in
+    # the span, so the origin steps 64 bins and the paths come back into the
+    # span. The cell is checked on its exact origin throughout. The bursts
+    # end well after each slot search, so that every burst end is a report
+    # boundary.
+    early = [port_wave((5.0, 14.5)) for _ in range(2)]
+    late = [port_wave((tail_delay, tail_delay + 9.5)) for _ in range(late_bursts)]
+    run.exact_cells.add((0, 0))
+    run.setup({(0, 0): n_id}, det=32, confirm=1, period=1, first=64)
+    for burst, wave in enumerate(early + late):
+        if burst:
+            run.idle(12)
+            run.new_burst(quiet)
+        run.cp(wave, 0, 0, 1)
+    run.idle(12)
+    run.new_burst(quiet)
+    return run
+
+
 def run_confirm_zero(name="confirm_zero", seed=120):
     run = Run(name, seed)
     n_id = 618
@@ -1288,6 +1319,7 @@ RUNS = {
         closing=math.ceil(BURST_CHANGE_NS[FAST_PERIOD_NS] / RX_PERIOD_NS), locked_spans=True),
     "level_range": run_level_range,
     "origin_image": run_origin_image,
+    "origin_tail": run_origin_tail,
     "confirm_zero": run_confirm_zero,
     "parser_word": run_parser_word,
     "held_walk_origin": run_held_walk_origin,
