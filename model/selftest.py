@@ -4,10 +4,11 @@
 # ============================================================================
 """Compares the generators of nr.py and the profile bin words of
 ssbm_model.py with second, independent computations, and checks the
-model's configuration packets against the rules of the ingress datasheet.
+model's configuration packets against the rules of the ingress datasheet
+and its origin moves against the interface specification (section 5.5).
 
---inject NAME corrupts one reference on purpose (gold, sss, dmrs, bins or
-packets), and the test must then fail.
+--inject NAME corrupts one reference on purpose (gold, sss, dmrs, bins,
+packets or origins), and the test must then fail.
 """
 
 import argparse
@@ -194,6 +195,59 @@ def packet_checks(check, inject):
 
 
 # ----------------------------------------------------------------------------
+# Origin moves
+# ----------------------------------------------------------------------------
+
+class _DetectedOnly(sm.BlockModel):
+    """Origins that follow detected cell-ports only."""
+
+    def move_origins(self):
+        self.period_seen = set()
+        super().move_origins()
+
+
+def _moved(inject, origin, firsts=(), seen=False):
+    model = (_DetectedOnly if inject == "origins" else sm.BlockModel)([], track_beams=False)
+    cell = (0, 0)
+    model.origin[cell] = origin
+    if firsts:
+        model.period_first[cell] = list(firsts)
+    if seen:
+        model.period_seen.add(cell)
+    model.move_origins()
+    return model.origin[cell]
+
+
+def _tail_origins(inject):
+    """Origins of a cell after a burst with paths at 5 bins, then in the tail."""
+    rng = np.random.default_rng(11)
+    waves = []
+    for delay in (5.0, 118.0):
+        cell = sm.Cell(583, 6, [(1.0, delay)], 4096.0)
+        waves.append(sm.Waveform([cell], 4096.0 / (16.0 * 10 ** 1.1), int(rng.integers(1 << 31))))
+    model = (_DetectedOnly if inject == "origins" else sm.BlockModel)(waves, exact_cells={(0, 0)})
+    model.run([sm.Config([sm.cell_word(0, 0, 1, 583), sm.detect_word(32, 1),
+                          sm.report_word(1), sm.COMMIT_WORD])])
+    origins = []
+    for parity, wave in enumerate((0, 1, 1)):
+        model.run([sm.CarrierPort(wave, 0, 0, 0, parity % 2), sm.WaitWalk(0), sm.Idle(20000)])
+        origins.append(model.origin[(0, 0)])
+    return origins[1:]
+
+
+def origin_checks(check, inject):
+    check("origin to the earliest detected first path", _moved(inject, 0, (12, 7, 30)) == 7)
+    check("origin saturated at 127", _moved(inject, 100, (140,)) == 127)
+    check("detected first path before the step", _moved(inject, 20, (30,), seen=True) == 30)
+    check("origin steps 64 without a detected first path",
+          [_moved(inject, o, seen=True) for o in (-1, 0, 63, 64, 127, -128)]
+          == [63, 64, 127, -128, -65, -64])
+    check("origin kept without first paths", _moved(inject, 45) == 45)
+    origins = _tail_origins(inject)
+    check("paths in the tail step the origin", 0 <= origins[0] <= 5 and origins[1] == origins[0] + 64)
+
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -235,6 +289,7 @@ def run(inject, quiet=False):
 
     bin_checks(check, inject)
     packet_checks(check, inject)
+    origin_checks(check, inject)
 
     if not quiet:
         print(f"{len(failures)} failed")
@@ -243,7 +298,7 @@ def run(inject, quiet=False):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--inject", choices=("gold", "sss", "dmrs", "bins", "packets"))
+    parser.add_argument("--inject", choices=("gold", "sss", "dmrs", "bins", "packets", "origins"))
     args = parser.parse_args()
     sys.exit(run(args.inject))
 

@@ -8,7 +8,9 @@ intervals: the ideal floating-point value widened by the tolerance of the
 interface specification, section 8. Decisions taken on such values
 (detection, slot ranking) must be decided by the intervals, otherwise the
 schedule is rejected with AmbiguousCase, so that every expected beat follows
-from the specification alone. Counters are exact; the count of clipped RE
+from the specification alone. Cells checked on their exact origin follow the
+lane unit datasheet bit for bit instead where the intervals leave detection
+open. Counters are exact; the count of clipped RE
 components follows the arithmetic of the fft256 unit datasheet, section 4,
 through the bit-accurate transform of fft_model.py.
 """
@@ -50,6 +52,7 @@ BAND_TAPER = np.where(EDGE_DISTANCE < 8, (2 * EDGE_DISTANCE + 1) / 16, 1.0)
 
 # Delay origin, interface section 5.5, as a signed byte
 ORIGIN_RANGE = (-128, 127)
+ORIGIN_STEP = 64
 
 # Slot search after a walk, interface section 5.4, in clk_core cycles after
 # the status beat of the walk. The model does not follow the search. A
@@ -380,6 +383,14 @@ class Measurer:
                 detected = True
             elif margin[1] < det_threshold:
                 detected = False
+            elif origin is not None:
+                # Paths outside the span (tail bins) leave the ideal margin
+                # open. On an exact origin the lane's own rsrp and noise
+                # decide it, as lane_model gives them bit for bit.
+                job = self.lane_job(wave_index, gain, n_id, origin, RESET_CONFIG["first_threshold"])
+                detected = job["rsrp"] >= job["noise"] + det_threshold
+                rsrp = hull(rsrp, (job["rsrp"], job["rsrp"]))
+                noise_power = hull(noise_power, (job["noise"], job["noise"]))
             else:
                 raise AmbiguousCase(f"detection of N_ID {n_id} on waveform {wave_index}"
                                     f" gain {gain}: rsrp - noise {margin}, threshold {det_threshold}")
@@ -629,6 +640,7 @@ class BlockModel:
         self.settled = set()
         self.origin = {(c, s): 0 for c in range(4) for s in range(8)}
         self.period_first = {}
+        self.period_seen = set()
         self.parity = None
         self.bursts = 0
         self.computed = (0, 0)
@@ -708,6 +720,7 @@ class BlockModel:
         self.period_cells.discard((carrier, cell))
         self.origin[(carrier, cell)] = 0
         self.period_first.pop((carrier, cell), None)
+        self.period_seen.discard((carrier, cell))
 
     # ------------------------------------------------------------------------
     # Carrier-ports
@@ -752,17 +765,12 @@ class BlockModel:
             exact = (cp.carrier, cell) in self.exact_cells
             result = self.measurer.measure(cp.wave, cp.gain, n_id, self.config["det_threshold"],
                                            self.origin[(cp.carrier, cell)] if exact else None)
-            if result is None or not result.detected:
-                # the origin follows detected cell-ports only: keep a cell
-                # whose window is checked clear of undetected first paths
-                if exact and self.measurer.first_path(
-                        cp.wave, cp.gain, n_id, self.origin[(cp.carrier, cell)],
-                        self.config["first_threshold"]) is not None:
-                    raise AmbiguousCase(f"undetected cell-port of cell {cp.carrier},{cell}"
-                                        " with a first path")
-                continue
             first = self.measurer.first_path(cp.wave, cp.gain, n_id, self.origin[(cp.carrier, cell)],
                                              self.config["first_threshold"])
+            if result is None or not result.detected:
+                if first is not None:
+                    self.period_seen.add((cp.carrier, cell))
+                continue
             if first is not None:
                 self.period_first.setdefault((cp.carrier, cell), []).append(first)
             if exact:
@@ -947,10 +955,17 @@ class BlockModel:
                      start + BOUNDARY_BUSY[1] + WALK_PER_SLOT[1] * slots + WEAKEST_SEARCH * weakest)
 
     def move_origins(self):
-        """Section 5.5: each cell's origin moves to its earliest first path."""
+        """Section 5.5: each cell's origin moves to its earliest first path.
+
+        A cell with first paths in the period, but none in a detected
+        cell-port, steps 64 bins later as a signed byte instead.
+        """
         for cell_key, firsts in self.period_first.items():
             self.origin[cell_key] = max(ORIGIN_RANGE[0], min(ORIGIN_RANGE[1], min(firsts)))
+        for cell_key in self.period_seen - set(self.period_first):
+            self.origin[cell_key] = (self.origin[cell_key] + ORIGIN_STEP + 128) % 256 - 128
         self.period_first = {}
+        self.period_seen = set()
 
     def total_dropped(self):
         return add(self.rx_dropped, *self.core_dropped)
