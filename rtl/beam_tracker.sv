@@ -385,8 +385,16 @@ module beam_tracker
   logic        sweep_active;
   logic [3:0]  burst_count;
   logic [3:0]  period;
+  logic        boundary;
+  logic        closing;
   logic        report_pending;
+  logic        walk_open;
   logic        walk_go;
+
+  // A burst end is a boundary only once the last boundary's walk has ended,
+  // so that a report never waits behind another walk and keeps one origin. A
+  // later burst end takes the boundary instead.
+  assign boundary      = burst_count + 4'd1 >= period && !walk_open;
 
   assign reassigning   = slot_state != SLOT_IDLE && slot_state != SERVE
                       && slot_state != SERVE_LOOK && slot_state != SERVE_READ
@@ -400,10 +408,12 @@ module beam_tracker
       sweep_active   <= 1'b0;
       sweep_word     <= 8'd0;
       burst_count    <= 4'd0;
+      closing        <= 1'b0;
       report_pending <= 1'b0;
     end else begin
       if (burst_done) begin
         burst_pending <= 1'b1;
+        closing       <= boundary;
       end
       if (!sweep_active && burst_pending && result_idle && !reassigning && !table_sweeping) begin
         sweep_active <= 1'b1;
@@ -415,10 +425,10 @@ module beam_tracker
         sweep_word <= sweep_word + 8'd1;
         if (sweep_word == 8'hFF) begin
           sweep_active <= 1'b0;
-          if (burst_count + 4'd1 >= period) begin
+          if (closing) begin
             burst_count    <= 4'd0;
             report_pending <= 1'b1;
-          end else begin
+          end else if (burst_count + 4'd1 < period) begin
             burst_count <= burst_count + 4'd1;
           end
         end
@@ -458,7 +468,7 @@ module beam_tracker
   // passed its first-path update by then, since the lanes are idle.
   logic origin_move;
 
-  assign origin_move = burst_done && burst_count + 4'd1 >= period;
+  assign origin_move = burst_done && boundary;
 
   clock_gate u_period_gate (
     .clk     (clk),
@@ -568,8 +578,10 @@ module beam_tracker
   assign assign_now          = slot_state == CAND_CHECK && assign_take && !noise_window;
   assign assign_target_now   = free_any ? free_lowest : weakest_slot;
 
-  // Slot-table reads
-  assign looking           = slot_state == SERVE_LOOK || slot_state == FREE_LOOK
+  // Slot-table reads. The walk's lookup of a slot waits while a result that
+  // may add to that slot has not had its first word granted, so that an add
+  // judged to come before the walk does.
+  assign looking           = (slot_state == SERVE_LOOK && !walk_claimed) || slot_state == FREE_LOOK
                           || (slot_state == CAND_LOOK && candidate_confirmed) || slot_state == SEARCH_LOOK;
   assign slot_port_request = looking && !port_waiting;
 
@@ -870,6 +882,34 @@ module beam_tracker
     end
   end
 
+  // Walk position: the last slot asked for, and whether its lookup has been
+  // accepted. A walk is open from its boundary to its last read.
+  logic [6:0] walk_at;
+  logic       walk_serving;
+  logic       walk_claimed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      walk_open <= 1'b0;
+    end else if (origin_move) begin
+      walk_open <= 1'b1;
+    end else if (walk_done) begin
+      walk_open <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (origin_move) begin
+      walk_at      <= 7'd0;
+      walk_serving <= 1'b0;
+    end else if (slot_request) begin
+      walk_at      <= slot_index;
+      walk_serving <= 1'b0;
+    end else if (slot_port_accept && slot_state == SERVE_LOOK) begin
+      walk_serving <= 1'b1;
+    end
+  end
+
   // Free the slot just read
   always_ff @(posedge clk) begin
     if (slot_state == FREE_READ && returned) begin
@@ -921,6 +961,10 @@ module beam_tracker
   logic [10:0]        header_beam;
   logic               cell_ok;
   logic               origin_ok;
+  logic               walk_origin_ok;
+  logic               before_walk;
+  logic               after_walk;
+  logic               origin_fits;
   logic               detected;
   logic [31:0]        result_entry;
   logic               lookup_valid;
@@ -1102,7 +1146,7 @@ module beam_tracker
         earliest_old  <= earliest[header_cell];
       end
       RESULT_DECIDE: begin
-        adding      <= lookup_valid && lookup_open && lookup_owner == header_beam && cell_ok && origin_ok;
+        adding      <= lookup_valid && lookup_open && lookup_owner == header_beam && cell_ok && origin_fits;
         result_slot <= result_entry[6:0];
         shifted     <= $signed(difference) >>> filter_shift;
       end
@@ -1130,6 +1174,19 @@ module beam_tracker
       end
     endcase
   end
+
+  // A result adds only with the origin of the report that will hold the add:
+  // the walk's for a slot the walk has not passed, the current one for a
+  // slot it has, both while the walk is at the slot
+  always_ff @(posedge clk) begin
+    walk_origin_ok <= header.origin == period_origin[header_cell];
+  end
+
+  assign before_walk  = walk_open && result_entry[6:0] >= walk_at;
+  assign after_walk   = !walk_open || result_entry[6:0] < walk_at
+                     || (result_entry[6:0] == walk_at && walk_serving);
+  assign origin_fits  = (!before_walk || walk_origin_ok) && (!after_walk || origin_ok);
+  assign walk_claimed = result_busy && beat == 4'd0 && result_entry[6:0] == slot_index;
 
   // The header register follows the lane while the header is offered
   clock_gate u_header_gate (
@@ -1175,7 +1232,7 @@ module beam_tracker
 
   // Noise of the slot and the cell's earliest path
   assign noise_now = result_state == RESULT_DECIDE && lookup_valid && lookup_open
-                  && lookup_owner == header_beam && cell_ok;
+                  && lookup_owner == header_beam && cell_ok && origin_fits;
 
   // Owner and noise are written through one port, a cycle after the one-hot
   // select is registered. An owner change waits while a result is between
