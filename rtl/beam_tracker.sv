@@ -178,6 +178,8 @@ module beam_tracker
   logic               open_write;
   logic               free_write;
   logic [6:0]         free_slot;
+  logic               free_marked;
+  logic [127:0]       slot_marked;
   logic               cell_free;
   logic [4:0]         cell_free_index;
   logic               assign_now;
@@ -195,8 +197,19 @@ module beam_tracker
         slot_valid[slot] <= 1'b1;
       end else if (cell_free && slot_owner[slot][10:6] == cell_free_index) begin
         slot_valid[slot] <= 1'b0;
-      end else if (free_write && free_slot == 7'(slot)) begin
+      end else if (free_marked && slot_marked[slot]) begin
         slot_valid[slot] <= 1'b0;
+      end
+    end
+  end
+
+  // Holders found unconfirmed at a boundary, freed together after its walk
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (reset || free_marked) begin
+        slot_marked[slot] <= 1'b0;
+      end else if (free_write && free_slot == 7'(slot)) begin
+        slot_marked[slot] <= 1'b1;
       end
     end
   end
@@ -364,7 +377,7 @@ module beam_tracker
     SERVE,
     SERVE_LOOK,
     SERVE_READ,
-    REASSIGN_WAIT,
+    START,
     FREE_LOOK,
     FREE_READ,
     CAND_READ,
@@ -379,7 +392,6 @@ module beam_tracker
   } slot_state_t;
 
   slot_state_t slot_state;
-  logic        reassigning;
   logic        result_idle;
   logic        burst_pending;
   logic        sweep_active;
@@ -388,6 +400,9 @@ module beam_tracker
   logic        boundary;
   logic        closing;
   logic        report_pending;
+  logic        mark_due;
+  logic        mark_end;
+  logic        reassigning;
   logic        walk_open;
   logic        walk_go;
 
@@ -395,10 +410,11 @@ module beam_tracker
   // so that a report never waits behind another walk and keeps one origin. A
   // later burst end takes the boundary instead.
   assign boundary      = burst_count + 4'd1 >= period && !walk_open;
-
-  assign reassigning   = slot_state != SLOT_IDLE && slot_state != SERVE
-                      && slot_state != SERVE_LOOK && slot_state != SERVE_READ
-                      && slot_state != REASSIGN_WAIT;
+  assign reassigning   = mark_due || slot_state == CAND_READ || slot_state == CAND_WAIT
+                      || slot_state == CAND_LOOK || slot_state == CAND_CHECK
+                      || slot_state == SEARCH_LOOK || slot_state == SEARCH_READ
+                      || slot_state == ASSIGN_SET || slot_state == ASSIGN_WAIT
+                      || slot_state == ASSIGN_CLEAR;
   assign sweep_request = sweep_active;
   assign period        = (report_period == 4'd0) ? 4'd1 : report_period;
 
@@ -410,6 +426,7 @@ module beam_tracker
       burst_count    <= 4'd0;
       closing        <= 1'b0;
       report_pending <= 1'b0;
+      mark_due       <= 1'b0;
     end else begin
       if (burst_done) begin
         burst_pending <= 1'b1;
@@ -428,6 +445,7 @@ module beam_tracker
           if (closing) begin
             burst_count    <= 4'd0;
             report_pending <= 1'b1;
+            mark_due       <= 1'b1;
           end else if (burst_count + 4'd1 < period) begin
             burst_count <= burst_count + 4'd1;
           end
@@ -436,10 +454,13 @@ module beam_tracker
       if (walk_go) begin
         report_pending <= 1'b0;
       end
+      if (mark_end) begin
+        mark_due <= 1'b0;
+      end
     end
   end
 
-  assign walk_go = report_pending && slot_state == SLOT_IDLE && walk_ready && !walk_start;
+  assign walk_go = report_pending && slot_state == START && walk_ready && !walk_start;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -573,6 +594,7 @@ module beam_tracker
   assign entry_done          = candidate_entry == 3'd7;
   assign word_done           = candidate_word == 8'hFF;
   assign last_candidate      = entry_done && word_done;
+
   assign assign_take         = candidate_wanted
                             && (free_any || (weakest_known && {1'b0, candidate_filtered} > weakest_limit));
   assign assign_now          = slot_state == CAND_CHECK && assign_take && !noise_window;
@@ -598,6 +620,9 @@ module beam_tracker
   assign reading              = slot_state == SERVE_READ || slot_state == FREE_READ
                              || slot_state == SEARCH_READ;
   assign slot_table_request   = (reading && !awaiting) || slot_state == CAND_READ || slot_state == ASSIGN_SET;
+  assign mark_end             = walk_slot == 7'd127
+                             && ((slot_state == FREE_LOOK && slot_port_done && !read_valid)
+                                 || (slot_state == FREE_READ && awaiting && returned));
   assign slot_table_operation = (slot_state == ASSIGN_SET) ? BEAM_SETSLOT : BEAM_READ;
   assign slot_clear_request   = slot_state == ASSIGN_CLEAR;
   assign returned             = done_valid && done_source == SOURCE_SLOT && done_operation == BEAM_READ;
@@ -621,13 +646,15 @@ module beam_tracker
       assign_write  <= 1'b0;
       open_write    <= 1'b0;
       free_write    <= 1'b0;
+      free_marked   <= 1'b0;
       weakest_known <= 1'b0;
     end else begin
       slot_reply   <= 1'b0;
       assign_write <= 1'b0;
       open_write   <= 1'b0;
       free_write   <= 1'b0;
-      if (assign_write || cell_free) begin
+      free_marked  <= slot_state == SERVE && walk_done;
+      if (assign_write || cell_free || free_marked || sweep_active) begin
         weakest_known <= 1'b0;
       end
       if (slot_table_grant && slot_table_operation == BEAM_READ) begin
@@ -643,6 +670,13 @@ module beam_tracker
 
       case (slot_state)
         SLOT_IDLE: begin
+          if (report_pending && mark_due) begin
+            slot_state <= FREE_LOOK;
+          end else if (report_pending) begin
+            slot_state <= START;
+          end
+        end
+        START: begin
           if (walk_go) begin
             slot_state <= SERVE;
           end
@@ -651,7 +685,7 @@ module beam_tracker
         // Walk service
         SERVE: begin
           if (walk_done) begin
-            slot_state <= REASSIGN_WAIT;
+            slot_state <= CAND_READ;
           end else if (slot_request) begin
             slot_state <= SERVE_LOOK;
           end
@@ -671,19 +705,13 @@ module beam_tracker
           end
         end
 
-        // A pending burst sweep goes first, so that one burst's state is used
-        REASSIGN_WAIT: begin
-          if (!burst_pending && !sweep_active) begin
-            slot_state <= FREE_LOOK;
-          end
-        end
-
-        // Unconfirmed holders lose their slots
+        // Holders unconfirmed at the boundary are marked before the next
+        // sweep, and lose their slots when the boundary's walk ends
         FREE_LOOK: begin
           if (slot_port_done && read_valid) begin
             slot_state <= FREE_READ;
-          end else if (slot_port_done && walk_slot == 7'd127) begin
-            slot_state <= CAND_READ;
+          end else if (mark_end) begin
+            slot_state <= START;
           end
         end
         FREE_READ: begin
@@ -691,8 +719,8 @@ module beam_tracker
             if ({1'b0, done_entry_raw[11:9]} < confirm_count) begin
               free_write <= 1'b1;
             end
-            if (walk_slot == 7'd127) begin
-              slot_state <= CAND_READ;
+            if (mark_end) begin
+              slot_state <= START;
             end else begin
               slot_state <= FREE_LOOK;
             end
