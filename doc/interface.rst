@@ -270,14 +270,17 @@ each burst every beam is updated as follows.
   and its run count rises by one, up to 7. It is confirmed while its run count
   is at least confirm_count.
 - Not seen: its run count becomes 0 and it is no longer confirmed. Its slot,
-  if any, is freed at the next report.
+  if any, is freed at the next report boundary at which it is still not
+  confirmed (section 5.4).
 
 5.4 Slots and profiles
 ----------------------
 
-Profiles are kept for up to 128 beams, in slots. At each report boundary,
-after the report walk, unconfirmed beams lose their slots. Then confirmed
-beams without a slot are taken in beam order (carrier, cell slot, SSB index).
+Profiles are kept for up to 128 beams, in slots. At each report boundary the
+beams that hold a slot and are not confirmed at the boundary lose their slots
+when the report walk has read its last profile, and a profile added to such a
+slot after the walk has read it is not reported. Then confirmed beams without
+a slot are taken in beam order (carrier, cell slot, SSB index).
 Each takes the lowest free slot, or, when no slot is free, the slot of the
 weakest holder, but only when its filtered RSRP exceeds the holder's by more
 than margin. A slot that changes owner is emptied before
@@ -285,12 +288,15 @@ the new owner's profiles are added. Each detected cell-port of a beam with a
 slot adds its 64 bins into the slot's profile, scaled to a common unit of
 2^12 LSB^2, saturating at 2^32 - 1.
 
-The slot search visits the 2,048 beams in turn, about five clk_core cycles a
-beam (10,600 cycles after the walk, 7.2 us at 678 ps and 6.4 us at 606 ps),
-and each weakest-holder search adds up to about 2,500 cycles. Measurement goes
-on meanwhile. A detected cell-port of a beam that this search gives a slot
-adds nothing to the slot when its result arrives before the search has reached
-the beam.
+The slot search reads the beams eight at a time and visits only those with a
+run count above 0, about seven clk_core cycles for eight beams and eight more
+for each beam visited (about 1,800 cycles after the walk with few beams seen,
+1.2 us at 678 ps), and each weakest-holder search adds up to about 2,500
+cycles. Measurement goes on meanwhile. A burst that ends during the search is
+applied to the beams after it, so the search judges the beams as they stood
+when the walk ended. A detected cell-port of a beam that this search gives a
+slot adds nothing to the slot when its result arrives before the search has
+reached the beam.
 
 5.5 Delay origin
 ----------------
@@ -316,14 +322,23 @@ measured.
 6.1 Walk
 --------
 
-A report boundary comes after every report_period bursts, once every
-cell-port of the last burst has been measured. The report then walks the 128
+A report boundary comes at the end of a burst, once every cell-port of it has
+been measured, when at least report_period bursts have ended since the last
+boundary and the last boundary's walk has read its last profile. A burst
+that ends earlier belongs to the next period, so a period holds more than
+report_period bursts while a walk is stalled or long, and every report
+covers exactly one period. A boundary that comes during the slot search of
+section 5.4 is served once the search has ended. The report then walks the 128
 slots in order and sends two beats for each slot that holds a beam, then one
 status beat with rpt_tlast high. Each slot's profile is read and cleared
 as it is walked. rpt_tvalid stays high until rpt_tready takes each beat, and
 the beat does not change while it waits. Measurement goes on during a walk
-and any stall. A cell-port's profile that is added while its slot is walked
-counts whole, either in the walk's period or in the next.
+and any stall. A cell-port's profile counts whole in the walk's period when
+it is added before the walk reaches its slot, in the next period when added
+after the walk has passed the slot, and in either when it meets the walk at
+the slot. It is added only when it was measured with the origin that the
+report holding it applies (section 5.5), so until the walk has passed a slot,
+a cell whose origin moved at the boundary adds nothing to it.
 
 6.2 Moments
 -----------
