@@ -327,17 +327,22 @@ finished, so that no result of the next burst is counted in the old one.
 4.3 Burst sweep
 ---------------
 
-After burst_done, once the result in progress has merged and no slot
-reassignment is running, the sweep ages all 256 words. Each entry becomes as
-follows.
+After burst_done, once the result in progress has merged and neither part
+of the reassignment (section 4.6) is running, the sweep ages all 256 words.
+Each entry becomes as follows.
 
 - seen: filtered = candidate, known = 1, run = min(run + 1, 7)
 - not seen: run = 0
 - in both cases seen = 0
 
 A beam is confirmed while run is at least confirm_count. The sweep takes
-511 cycles (reads and writes share the one macro port). Every
-report_period sweeps (0 counts as 1) make a report boundary.
+511 cycles (reads and writes share the one macro port). A burst_done is a
+report boundary when report_period bursts (0 counts as 1) or more have ended
+since the last boundary and the last boundary's walk has ended (walk_done).
+The decision is taken in the cycle of burst_done, together with the origin
+move, and a burst_done that is not a boundary leaves the burst count at its
+last value. A boundary during the slot search waits for it, as its sweep
+does.
 
 4.4 Slot table
 --------------
@@ -362,23 +367,43 @@ copied once for every 16 slots.
 4.5 Report boundary and walk service
 ------------------------------------
 
-At a boundary, when the slot engine is idle and the report can begin, the
-tracker pulses walk_start. The origins have already moved at the burst end
-that closed the period (section 4.8). For every
+At a boundary the slot engine first marks the slots to be freed (section
+4.6). Then, when the report can begin, the tracker pulses walk_start. The
+origins have already moved at the burst end that closed the period (section
+4.8). For every
 slot_request it replies with the slot's fields. For a slot that holds a
 beam, slot_rsrp is the filtered RSRP read from the beam table at that time,
 slot_nid the cell's active N_ID and slot_origin the cell's origin in force
 during the period. Results, sweeps and cell clears go on during the walk.
 
+The walk is open from the boundary to walk_done. The tracker keeps the last
+slot_index asked for and whether the slot engine's lookup of it has been
+accepted. At its decision a result to slot s is before the walk when s is
+above that slot, or is that slot and its lookup has not been accepted, and
+after the walk when s is below it, its lookup has been accepted or no walk
+is open. A result before the walk adds only when its origin equals the
+cell's origin kept for the walk, and one after the walk only when it equals
+the cell's origin in force. The walk's lookup of a slot waits while a result
+to that slot is between its slot lookup and the grant of its word 0, so an
+add judged before the walk is granted before the slot is locked (section
+3.5), and one judged after it is held by the lock or comes after it.
+
 4.6 Slot reassignment
 ---------------------
 
-After walk_done, and after any burst sweep that is pending, the slot engine
-updates the slots from the beam table of that moment.
+The reassignment has two parts.
 
-1. Every valid slot whose owner is not confirmed is freed.
-2. All beams are taken in beam order, one beam-table read for each beam,
-   which keeps only the entry's filtered RSRP, run and slot. A confirmed
+1. At the boundary, after the sweep of the period's last burst and before
+   walk_start, the marking pass reads the beam entry of every valid slot's
+   owner and marks the slot when the owner is not confirmed. Sweeps wait for
+   the pass, which takes three cycles for an empty slot and about eight for
+   a held one (about 400 to 1,000 cycles). The marked slots are freed
+   together in the cycle after walk_done, so the frees follow the state of
+   the boundary that the walk reported, however long the walk was stalled.
+2. After walk_done the beams are taken in beam order. Each beam-table read
+   keeps the entry's filtered RSRP, run and slot, and the word's eight
+   entries with a run above 0, and the search then reads only those
+   entries, since no other beam can be confirmed. A confirmed
    beam that does not hold a slot takes the lowest free slot. When no slot is free, the weakest holder
    is found by a sequential search over the slots, one beam-table read and
    one compare for each holder, lowest slot first on equal RSRP. The beam
@@ -387,10 +412,11 @@ updates the slots from the beam table of that moment.
    the table.
 
 A beam whose cell has a clear pending or received one after its entry was
-read is not taken. Sweeps wait for the reassignment to finish. Without a
-displacement the reassignment of 2,048 beams takes about 10,600 cycles
-(about 390 to start, then five a beam, as measured in the config run), and
-each search for the weakest holder adds 1,500 to 2,500.
+read is not taken. Sweeps wait for the search, so it acts on the table as it
+stood at walk_done. The search takes about seven cycles for each of the 256
+words and eight for each entry with a run, 1,840 cycles with one such beam
+and 4,070 after the second walk of the slots run (128 holders), and each
+search for the weakest holder adds 1,500 to 2,500.
 
 4.7 Owner change
 ----------------
@@ -575,8 +601,8 @@ leading-one search, tb_bin_scaler fails at exponents 42 and 43 (``make
 mutant-tests``).
 
 Not covered by these checks: more than one pending cell clear at once,
-report boundaries that arrive while a walk is still running (they are served
-by one walk, so two periods merge), results that meet the burst sweep from
+burst ends while a walk is open (they make no boundary), results that race
+a walk under another origin, results that meet the burst sweep from
 both lanes under stall, and a filter_shift change in the middle of a burst
 (the candidate uses the value in force when each result is taken).
 
