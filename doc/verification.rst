@@ -216,14 +216,18 @@ for each job ahead of it, counted from the status beat that the bench waited
 for, and the search to reach beam b no earlier than 300 + 5 b cycles after
 that beat. A result at least 2,000 cycles before that time adds nothing, a
 result after it adds, and a schedule in between is rejected. The config
-run sends two new beams into the search. Beam (3, 7, 57) gets a slot about
-10,600 cycles after its walk, and its next result, at about 3,800 cycles,
-must leave the slot empty in the next walk. Beam (0, 0, 14) gets a slot
-after about 470 cycles, and its result at about 5,800 cycles must add.
-These times come from a probe bound to the tracker in one simulation of the
-config run, which is not part of the bench. A copy of the model without the
-rule, and one that dropped the early beam's result as well, each made the
-bench fail in walk 5 of the config run.
+run sends two new beams into the search. On release 1.3 beam (3, 7, 57) got
+a slot about 10,600 cycles after its walk, and its next result, at about
+3,800 cycles, must leave the slot empty in the next walk. Beam (0, 0, 14)
+gets a slot after about 470 cycles, and its result at about 5,800 cycles
+must add. These times come from a probe bound to the tracker in one
+simulation of the config run, which is not part of the bench. A copy of the
+model without the rule, and one that dropped the early beam's result as
+well, each made the bench fail in walk 5 of the config run. The search now
+reads only the beams with a run count and reaches beam (3, 7, 57) about
+1,800 cycles after the walk, so that result adds: the config run fails in
+walks 5 and 6 (slot 1 not empty, noise 277) at both periods and is kept as
+a listed miss, since its expectation rests on the search of release 1.3.
 
 A profile whose job can finish during a walk is counted either in that walk
 or in the next period. Each such profile gets a group, and a beam's
