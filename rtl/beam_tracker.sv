@@ -944,7 +944,7 @@ module beam_tracker
   end
 
   always_ff @(posedge clk) begin
-    if (origin_move) begin
+    if (reset || walk_done) begin
       walk_at      <= 7'd0;
       walk_serving <= 1'b0;
     end else if (slot_request) begin
