@@ -177,7 +177,7 @@ module beam_tracker
   logic [6:0]         assign_target;
   logic               open_write;
   logic               free_write;
-  logic [6:0]         free_slot;
+  logic               mark_step;
   logic               free_marked;
   logic [127:0]       slot_marked;
   logic               cell_free;
@@ -203,14 +203,12 @@ module beam_tracker
     end
   end
 
-  // Holders found unconfirmed at a boundary, freed together after its walk
+  // Holders found unconfirmed at a boundary, freed together after its walk.
+  // The marking pass visits every slot in order, so its marks are shifted in
+  // and slot 0's ends in bit 0 after the last step.
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (reset || free_marked) begin
-        slot_marked[slot] <= 1'b0;
-      end else if (free_write && free_slot == 7'(slot)) begin
-        slot_marked[slot] <= 1'b1;
-      end
+    if (mark_step) begin
+      slot_marked <= {free_write, slot_marked[127:1]};
     end
   end
 
@@ -660,6 +658,7 @@ module beam_tracker
       assign_write  <= 1'b0;
       open_write    <= 1'b0;
       free_write    <= 1'b0;
+      mark_step     <= 1'b0;
       free_marked   <= 1'b0;
       weakest_known <= 1'b0;
     end else begin
@@ -667,6 +666,8 @@ module beam_tracker
       assign_write <= 1'b0;
       open_write   <= 1'b0;
       free_write   <= 1'b0;
+      mark_step    <= (slot_state == FREE_LOOK && slot_port_done && !read_valid)
+                   || (slot_state == FREE_READ && awaiting && returned);
       free_marked  <= slot_state == SERVE && walk_done;
       if (assign_write || cell_free || free_marked || sweep_active) begin
         weakest_known <= 1'b0;
@@ -952,13 +953,6 @@ module beam_tracker
       walk_serving <= 1'b0;
     end else if (slot_port_accept && slot_state == SERVE_LOOK) begin
       walk_serving <= 1'b1;
-    end
-  end
-
-  // Free the slot just read
-  always_ff @(posedge clk) begin
-    if (slot_state == FREE_READ && returned) begin
-      free_slot <= walk_slot;
     end
   end
 
