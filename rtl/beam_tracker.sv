@@ -177,7 +177,9 @@ module beam_tracker
   logic [6:0]         assign_target;
   logic               open_write;
   logic               free_write;
-  logic [6:0]         free_slot;
+  logic               mark_step;
+  logic               free_marked;
+  logic [127:0]       slot_marked;
   logic               cell_free;
   logic [4:0]         cell_free_index;
   logic               assign_now;
@@ -195,9 +197,18 @@ module beam_tracker
         slot_valid[slot] <= 1'b1;
       end else if (cell_free && slot_owner[slot][10:6] == cell_free_index) begin
         slot_valid[slot] <= 1'b0;
-      end else if (free_write && free_slot == 7'(slot)) begin
+      end else if (free_marked && slot_marked[slot]) begin
         slot_valid[slot] <= 1'b0;
       end
+    end
+  end
+
+  // Holders found unconfirmed at a boundary, freed together after its walk.
+  // The marking pass visits every slot in order, so its marks are shifted in
+  // and slot 0's ends in bit 0 after the last step.
+  always_ff @(posedge clk) begin
+    if (mark_step) begin
+      slot_marked <= {free_write, slot_marked[127:1]};
     end
   end
 
@@ -364,7 +375,7 @@ module beam_tracker
     SERVE,
     SERVE_LOOK,
     SERVE_READ,
-    REASSIGN_WAIT,
+    START,
     FREE_LOOK,
     FREE_READ,
     CAND_READ,
@@ -379,18 +390,29 @@ module beam_tracker
   } slot_state_t;
 
   slot_state_t slot_state;
-  logic        reassigning;
   logic        result_idle;
   logic        burst_pending;
   logic        sweep_active;
   logic [3:0]  burst_count;
   logic [3:0]  period;
+  logic        boundary;
+  logic        closing;
   logic        report_pending;
+  logic        mark_due;
+  logic        mark_end;
+  logic        reassigning;
+  logic        walk_open;
   logic        walk_go;
 
-  assign reassigning   = slot_state != SLOT_IDLE && slot_state != SERVE
-                      && slot_state != SERVE_LOOK && slot_state != SERVE_READ
-                      && slot_state != REASSIGN_WAIT;
+  // A burst end is a boundary only once the last boundary's walk has ended,
+  // so that a report never waits behind another walk and keeps one origin. A
+  // later burst end takes the boundary instead.
+  assign boundary      = burst_count + 4'd1 >= period && !walk_open;
+  assign reassigning   = mark_due || slot_state == CAND_READ || slot_state == CAND_WAIT
+                      || slot_state == CAND_LOOK || slot_state == CAND_CHECK
+                      || slot_state == SEARCH_LOOK || slot_state == SEARCH_READ
+                      || slot_state == ASSIGN_SET || slot_state == ASSIGN_WAIT
+                      || slot_state == ASSIGN_CLEAR;
   assign sweep_request = sweep_active;
   assign period        = (report_period == 4'd0) ? 4'd1 : report_period;
 
@@ -400,10 +422,13 @@ module beam_tracker
       sweep_active   <= 1'b0;
       sweep_word     <= 8'd0;
       burst_count    <= 4'd0;
+      closing        <= 1'b0;
       report_pending <= 1'b0;
+      mark_due       <= 1'b0;
     end else begin
       if (burst_done) begin
         burst_pending <= 1'b1;
+        closing       <= boundary;
       end
       if (!sweep_active && burst_pending && result_idle && !reassigning && !table_sweeping) begin
         sweep_active <= 1'b1;
@@ -415,10 +440,11 @@ module beam_tracker
         sweep_word <= sweep_word + 8'd1;
         if (sweep_word == 8'hFF) begin
           sweep_active <= 1'b0;
-          if (burst_count + 4'd1 >= period) begin
+          if (closing) begin
             burst_count    <= 4'd0;
             report_pending <= 1'b1;
-          end else begin
+            mark_due       <= 1'b1;
+          end else if (burst_count + 4'd1 < period) begin
             burst_count <= burst_count + 4'd1;
           end
         end
@@ -426,10 +452,13 @@ module beam_tracker
       if (walk_go) begin
         report_pending <= 1'b0;
       end
+      if (mark_end) begin
+        mark_due <= 1'b0;
+      end
     end
   end
 
-  assign walk_go = report_pending && slot_state == SLOT_IDLE && walk_ready && !walk_start;
+  assign walk_go = report_pending && slot_state == START && walk_ready && !walk_start;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -460,7 +489,7 @@ module beam_tracker
   // passed its first-path update by then, since the lanes are idle.
   logic origin_move;
 
-  assign origin_move = burst_done && burst_count + 4'd1 >= period;
+  assign origin_move = burst_done && boundary;
 
   clock_gate u_period_gate (
     .clk     (clk),
@@ -564,6 +593,9 @@ module beam_tracker
   logic         returned;
   logic         looking;
   logic         reading;
+  logic [7:0]   word_seen;
+  logic [7:0]   entry_rest;
+  logic [2:0]   entry_next;
   logic         entry_done;
   logic         word_done;
   logic         last_candidate;
@@ -577,16 +609,30 @@ module beam_tracker
   assign candidate_confirmed = candidate_run != 3'd0 && {1'b0, candidate_run} >= confirm_count && !stale_now;
   assign candidate_wanted    = candidate_confirmed && !candidate_owned;
   assign weakest_limit       = {1'b0, weakest_filtered} + {1'b0, margin};
-  assign entry_done          = candidate_entry == 3'd7;
+  assign entry_done          = entry_rest == 8'd0;
   assign word_done           = candidate_word == 8'hFF;
   assign last_candidate      = entry_done && word_done;
+  // The search steps only to entries of the word with a run count, since no
+  // other beam can be confirmed
+  always_comb begin
+    entry_next = 3'd0;
+    for (int entry = 7; entry >= 0; entry--) begin
+      entry_rest[entry] = word_seen[entry] && 3'(entry) > candidate_entry;
+      if (entry_rest[entry]) begin
+        entry_next = 3'(entry);
+      end
+    end
+  end
+
   assign assign_take         = candidate_wanted
                             && (free_any || (weakest_known && {1'b0, candidate_filtered} > weakest_limit));
   assign assign_now          = slot_state == CAND_CHECK && assign_take && !noise_window;
   assign assign_target_now   = free_any ? free_lowest : weakest_slot;
 
-  // Slot-table reads
-  assign looking           = slot_state == SERVE_LOOK || slot_state == FREE_LOOK
+  // Slot-table reads. The walk's lookup of a slot waits while a result that
+  // may add to that slot has not had its first word granted, so that an add
+  // judged to come before the walk does.
+  assign looking           = (slot_state == SERVE_LOOK && !walk_claimed) || slot_state == FREE_LOOK
                           || (slot_state == CAND_LOOK && candidate_confirmed) || slot_state == SEARCH_LOOK;
   assign slot_port_request = looking && !port_waiting;
 
@@ -603,6 +649,9 @@ module beam_tracker
   assign reading              = slot_state == SERVE_READ || slot_state == FREE_READ
                              || slot_state == SEARCH_READ;
   assign slot_table_request   = (reading && !awaiting) || slot_state == CAND_READ || slot_state == ASSIGN_SET;
+  assign mark_end             = walk_slot == 7'd127
+                             && ((slot_state == FREE_LOOK && slot_port_done && !read_valid)
+                                 || (slot_state == FREE_READ && awaiting && returned));
   assign slot_table_operation = (slot_state == ASSIGN_SET) ? BEAM_SETSLOT : BEAM_READ;
   assign slot_clear_request   = slot_state == ASSIGN_CLEAR;
   assign returned             = done_valid && done_source == SOURCE_SLOT && done_operation == BEAM_READ;
@@ -626,13 +675,18 @@ module beam_tracker
       assign_write  <= 1'b0;
       open_write    <= 1'b0;
       free_write    <= 1'b0;
+      mark_step     <= 1'b0;
+      free_marked   <= 1'b0;
       weakest_known <= 1'b0;
     end else begin
       slot_reply   <= 1'b0;
       assign_write <= 1'b0;
       open_write   <= 1'b0;
       free_write   <= 1'b0;
-      if (assign_write || cell_free) begin
+      mark_step    <= (slot_state == FREE_LOOK && slot_port_done && !read_valid)
+                   || (slot_state == FREE_READ && awaiting && returned);
+      free_marked  <= slot_state == SERVE && walk_done;
+      if (assign_write || cell_free || free_marked || sweep_active) begin
         weakest_known <= 1'b0;
       end
       if (slot_table_grant && slot_table_operation == BEAM_READ) begin
@@ -648,6 +702,13 @@ module beam_tracker
 
       case (slot_state)
         SLOT_IDLE: begin
+          if (report_pending && mark_due) begin
+            slot_state <= FREE_LOOK;
+          end else if (report_pending) begin
+            slot_state <= START;
+          end
+        end
+        START: begin
           if (walk_go) begin
             slot_state <= SERVE;
           end
@@ -656,7 +717,7 @@ module beam_tracker
         // Walk service
         SERVE: begin
           if (walk_done) begin
-            slot_state <= REASSIGN_WAIT;
+            slot_state <= CAND_READ;
           end else if (slot_request) begin
             slot_state <= SERVE_LOOK;
           end
@@ -676,19 +737,13 @@ module beam_tracker
           end
         end
 
-        // A pending burst sweep goes first, so that one burst's state is used
-        REASSIGN_WAIT: begin
-          if (!burst_pending && !sweep_active) begin
-            slot_state <= FREE_LOOK;
-          end
-        end
-
-        // Unconfirmed holders lose their slots
+        // Holders unconfirmed at the boundary are marked before the next
+        // sweep, and lose their slots when the boundary's walk ends
         FREE_LOOK: begin
           if (slot_port_done && read_valid) begin
             slot_state <= FREE_READ;
-          end else if (slot_port_done && walk_slot == 7'd127) begin
-            slot_state <= CAND_READ;
+          end else if (mark_end) begin
+            slot_state <= START;
           end
         end
         FREE_READ: begin
@@ -696,8 +751,8 @@ module beam_tracker
             if (done_entry_raw[11:9] == 3'd0 || {1'b0, done_entry_raw[11:9]} < confirm_count) begin
               free_write <= 1'b1;
             end
-            if (walk_slot == 7'd127) begin
-              slot_state <= CAND_READ;
+            if (mark_end) begin
+              slot_state <= START;
             end else begin
               slot_state <= FREE_LOOK;
             end
@@ -821,12 +876,15 @@ module beam_tracker
           candidate_filtered <= done_entry_raw[31:22];
           candidate_run      <= done_entry_raw[11:9];
           candidate_slot     <= done_entry_raw[6:0];
+          for (int entry = 0; entry < 8; entry++) begin
+            word_seen[entry] <= done_data[32*entry + 9 +: 3] != 3'd0;
+          end
         end
       end
       CAND_LOOK: begin
         candidate_owned <= read_valid && read_owner == {candidate_word, candidate_entry};
         if (!candidate_confirmed && !port_waiting) begin
-          candidate_entry <= candidate_entry + 3'd1;
+          candidate_entry <= entry_next;
           if (entry_done) begin
             candidate_word <= candidate_word + 8'd1;
           end
@@ -837,7 +895,7 @@ module beam_tracker
         weakest_found <= 1'b0;
         if (!candidate_wanted
             || (!free_any && weakest_known && {1'b0, candidate_filtered} <= weakest_limit)) begin
-          candidate_entry <= candidate_entry + 3'd1;
+          candidate_entry <= entry_next;
           if (entry_done) begin
             candidate_word <= candidate_word + 8'd1;
           end
@@ -862,7 +920,7 @@ module beam_tracker
         if (slot_clear_grant) begin
           slot_clear_word <= slot_clear_word + 3'd1;
           if (slot_clear_word == 3'd7) begin
-            candidate_entry <= candidate_entry + 3'd1;
+            candidate_entry <= entry_next;
             if (entry_done) begin
               candidate_word <= candidate_word + 8'd1;
             end
@@ -887,10 +945,31 @@ module beam_tracker
     end
   end
 
-  // Free the slot just read
+  // Walk position: the last slot asked for, and whether its lookup has been
+  // accepted. A walk is open from its boundary to its last read.
+  logic [6:0] walk_at;
+  logic       walk_serving;
+  logic       walk_claimed;
+
   always_ff @(posedge clk) begin
-    if (slot_state == FREE_READ && returned) begin
-      free_slot <= walk_slot;
+    if (reset) begin
+      walk_open <= 1'b0;
+    end else if (origin_move) begin
+      walk_open <= 1'b1;
+    end else if (walk_done) begin
+      walk_open <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || walk_done) begin
+      walk_at      <= 7'd0;
+      walk_serving <= 1'b0;
+    end else if (slot_request) begin
+      walk_at      <= slot_index;
+      walk_serving <= 1'b0;
+    end else if (slot_port_accept && slot_state == SERVE_LOOK) begin
+      walk_serving <= 1'b1;
     end
   end
 
@@ -938,6 +1017,10 @@ module beam_tracker
   logic [10:0]        header_beam;
   logic               cell_ok;
   logic               origin_ok;
+  logic               walk_origin_ok;
+  logic               before_walk;
+  logic               after_walk;
+  logic               origin_fits;
   logic               detected;
   logic [31:0]        result_entry;
   logic               lookup_valid;
@@ -1120,7 +1203,7 @@ module beam_tracker
         earliest_old  <= earliest[header_cell];
       end
       RESULT_DECIDE: begin
-        adding      <= lookup_valid && lookup_open && lookup_owner == header_beam && cell_ok && origin_ok;
+        adding      <= lookup_valid && lookup_open && lookup_owner == header_beam && cell_ok && origin_fits;
         result_slot <= result_entry[6:0];
         shifted     <= $signed(difference) >>> filter_shift;
       end
@@ -1148,6 +1231,19 @@ module beam_tracker
       end
     endcase
   end
+
+  // A result adds only with the origin of the report that will hold the add:
+  // the walk's for a slot the walk has not passed, the current one for a
+  // slot it has, both while the walk is at the slot
+  always_ff @(posedge clk) begin
+    walk_origin_ok <= header.origin == period_origin[header_cell];
+  end
+
+  assign before_walk  = walk_open && result_entry[6:0] >= walk_at;
+  assign after_walk   = !walk_open || result_entry[6:0] < walk_at
+                     || (result_entry[6:0] == walk_at && walk_serving);
+  assign origin_fits  = (!before_walk || walk_origin_ok) && (!after_walk || origin_ok);
+  assign walk_claimed = result_busy && beat == 4'd0 && result_entry[6:0] == slot_index;
 
   // The header register follows the lane while the header is offered
   clock_gate u_header_gate (
@@ -1193,7 +1289,7 @@ module beam_tracker
 
   // Noise of the slot and the cell's earliest path
   assign noise_now = result_state == RESULT_DECIDE && lookup_valid && lookup_open
-                  && lookup_owner == header_beam && cell_ok;
+                  && lookup_owner == header_beam && cell_ok && origin_fits;
 
   // Owner and noise are written through one port, a cycle after the one-hot
   // select is registered. An owner change waits while a result is between
