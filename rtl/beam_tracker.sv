@@ -593,9 +593,6 @@ module beam_tracker
   logic         returned;
   logic         looking;
   logic         reading;
-  logic [7:0]   word_seen;
-  logic [7:0]   entry_rest;
-  logic [2:0]   entry_next;
   logic         entry_done;
   logic         word_done;
   logic         last_candidate;
@@ -609,20 +606,9 @@ module beam_tracker
   assign candidate_confirmed = candidate_run != 3'd0 && {1'b0, candidate_run} >= confirm_count && !stale_now;
   assign candidate_wanted    = candidate_confirmed && !candidate_owned;
   assign weakest_limit       = {1'b0, weakest_filtered} + {1'b0, margin};
-  assign entry_done          = entry_rest == 8'd0;
+  assign entry_done          = candidate_entry == 3'd7;
   assign word_done           = candidate_word == 8'hFF;
   assign last_candidate      = entry_done && word_done;
-  // The search steps only to entries of the word with a run count, since no
-  // other beam can be confirmed
-  always_comb begin
-    entry_next = 3'd0;
-    for (int entry = 7; entry >= 0; entry--) begin
-      entry_rest[entry] = word_seen[entry] && 3'(entry) > candidate_entry;
-      if (entry_rest[entry]) begin
-        entry_next = 3'(entry);
-      end
-    end
-  end
 
   assign assign_take         = candidate_wanted
                             && (free_any || (weakest_known && {1'b0, candidate_filtered} > weakest_limit));
@@ -876,15 +862,12 @@ module beam_tracker
           candidate_filtered <= done_entry_raw[31:22];
           candidate_run      <= done_entry_raw[11:9];
           candidate_slot     <= done_entry_raw[6:0];
-          for (int entry = 0; entry < 8; entry++) begin
-            word_seen[entry] <= done_data[32*entry + 9 +: 3] != 3'd0;
-          end
         end
       end
       CAND_LOOK: begin
         candidate_owned <= read_valid && read_owner == {candidate_word, candidate_entry};
         if (!candidate_confirmed && !port_waiting) begin
-          candidate_entry <= entry_next;
+          candidate_entry <= candidate_entry + 3'd1;
           if (entry_done) begin
             candidate_word <= candidate_word + 8'd1;
           end
@@ -895,7 +878,7 @@ module beam_tracker
         weakest_found <= 1'b0;
         if (!candidate_wanted
             || (!free_any && weakest_known && {1'b0, candidate_filtered} <= weakest_limit)) begin
-          candidate_entry <= entry_next;
+          candidate_entry <= candidate_entry + 3'd1;
           if (entry_done) begin
             candidate_word <= candidate_word + 8'd1;
           end
@@ -920,7 +903,7 @@ module beam_tracker
         if (slot_clear_grant) begin
           slot_clear_word <= slot_clear_word + 3'd1;
           if (slot_clear_word == 3'd7) begin
-            candidate_entry <= entry_next;
+            candidate_entry <= candidate_entry + 3'd1;
             if (entry_done) begin
               candidate_word <= candidate_word + 8'd1;
             end
