@@ -302,6 +302,10 @@ each burst every beam is updated as follows.
   if any, is freed at the next report boundary at which it is still not
   confirmed (section 5.4).
 
+The burst-end update and the slot search use the active set in force when
+they run, apart from each cell-port's filter_shift, which is that of its
+carrier-port (section 4.1).
+
 5.4 Slots and profiles
 ----------------------
 
@@ -314,17 +318,16 @@ Each takes the lowest free slot, or, when no slot is free, the slot of the
 weakest holder, but only when its filtered RSRP exceeds the holder's by more
 than margin. A slot that changes owner is emptied before
 the new owner's profiles are added. Each detected cell-port of a beam with a
-slot adds its 64 bins into the slot's profile, scaled to a common unit of
-2^12 LSB^2, saturating at 2^32 - 1.
+slot adds its 64 bins into the slot's profile, in the bin format of
+section 5.2.
 
-The slot search reads the beams eight at a time and visits only those with a
-run count above 0, about seven clk_core cycles for eight beams and eight more
-for each beam visited (about 1,800 cycles after the walk with few beams seen,
-1.2 us at 678 ps), and each weakest-holder search adds up to about 2,500
-cycles. Measurement goes on meanwhile. A burst that ends during the search is
-applied to the beams after it, so the search judges the beams as they stood
-when the walk ended. A detected cell-port of a beam that this search gives a
-slot adds nothing to the slot when its result arrives before the search has
+The slot search visits the 2,048 beams in turn, about five clk_core cycles a
+beam (10,600 cycles after the walk, 7.2 us at 678 ps and 6.4 us at 606 ps),
+and each weakest-holder search adds up to about 2,500 cycles. Measurement goes
+on meanwhile, but a burst that ends during the search is applied to the
+beams only once the search has ended, and results of later carrier-ports
+wait until it has been. A detected cell-port of a beam that this search gives
+a slot adds nothing to the slot when its result arrives before the search has
 reached the beam.
 
 5.5 Delay origin
