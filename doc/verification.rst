@@ -225,11 +225,12 @@ gets a slot after about 470 cycles, and its result at about 5,800 cycles
 must add. These times come from a probe bound to the tracker in one
 simulation of the config run, which is not part of the bench. A copy of the
 model without the rule, and one that dropped the early beam's result as
-well, each made the bench fail in walk 5 of the config run. The search now
-reads only the beams with a run count and reaches beam (3, 7, 57) about
-1,800 cycles after the walk, so that result adds: the config run fails in
-walks 5 and 6 (slot 1 not empty, noise 277) at both periods and is kept as
-a listed miss, since its expectation rests on the search of release 1.3.
+well, each made the bench fail in walk 5 of the config run. A search that
+reads only the beams with a run count reaches beam (3, 7, 57) about 1,800
+cycles after the walk, so that result adds and the config run fails in
+walks 5 and 6 (slot 1 not empty, noise 277) at both periods. The search
+therefore keeps this pace, and the drops at the least burst-change time
+that it causes stay open (short_bursts, section 10.1).
 
 A profile whose job can finish during a walk is counted either in that walk
 or in the next period. Each such profile gets a group, and a beam's

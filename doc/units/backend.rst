@@ -438,10 +438,11 @@ The reassignment has two parts.
 
 A beam whose cell has a clear pending or received one after its entry was
 read is not taken. Sweeps wait for the search, so it acts on the table as it
-stood at walk_done. The search takes about seven cycles for each of the 256
-words and eight for each entry with a run, 1,840 cycles with one such beam
-and 4,070 after the second walk of the slots run (128 holders), and each
-search for the weakest holder adds 1,500 to 2,500.
+stood at walk_done. Without a displacement the search of 2,048 beams takes
+about 10,600 cycles (about 390 to start, then five a beam, as measured in the
+config run), and each search for the weakest holder adds 1,500 to 2,500.
+Results wait while a sweep is pending, so a burst that ends during the
+search holds the lane until the search and the sweep are over.
 
 4.7 Owner change
 ----------------
