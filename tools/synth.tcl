@@ -76,7 +76,10 @@ read_sdc -read_dir /opt/signoff sdc/ssbm_flow.sdc
 # comes tied low, and the layout's scan swap connects it to scan_en.
 set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
 
-synthesize -effort high -stages $out_dir/stages
+# One build's area moves by about 1% with the seed, which is more than the
+# start utilization's tolerance, so the best of three seeds by the estimate
+# stands.
+synthesize -effort high -tries 3 -stages $out_dir/stages
 
 write_netlist $out_dir/ssbm.v
 write_register_record -flat $out_dir/ssbm.registers.tsv
