@@ -70,20 +70,40 @@ SEARCH_PER_BEAM = 5
 SEARCH_MARGIN = 2000
 
 # Report boundaries, interface section 6.1. A burst end is a boundary only
-# once the walk of the last boundary has read its last slot and its slot
-# search is over. The model takes that time, in clk_core cycles after the
-# start of the carrier-port that ends the boundary's burst, as
-# BOUNDARY_BUSY plus WALK_PER_SLOT for each slot walked and WEAKEST_SEARCH
-# (high end) for each search of the weakest holder, and SEARCH_AFTER_WALK
-# after a wait for the walk. A burst end inside either range is refused.
-# A walk whose results race is taken as open until the high end of
+# once the walk of the last boundary has read its last slot; a burst end
+# during the slot search after it is a boundary, and its walk starts after
+# the search. Times are clk_core cycles on the scale of carrier-port starts
+# (a burst end taken at the start of the carrier-port that ends it). The
+# walk ends WALK_DONE after the later of its boundary and the end of the
+# last search, plus WALK_DONE_PER_SLOT for each slot walked (marking pass
+# included, low end only past the slots that the report pipeline holds),
+# plus ADD_WAIT when it reads a slot whose add is in flight. A result held
+# back by the sweep that waits for the search is added just before the
+# walk starts, so the walk waits for it.
+# The search ends SEARCH_DONE after the walk, plus up to
+# SEARCH_PER_TAKE for each slot it gives and WEAKEST_SEARCH for each search
+# of the weakest holder. A burst end inside the walk's range is refused. A
+# walk whose results race is taken as open until the high end of
 # BOUNDARY_WALK plus WALK_PER_SLOT for each slot. While rpt_tready is held
-# (a Tready item without high stretches), no walk ends.
-BOUNDARY_BUSY = (10000, 12600)
+# (a Tready item without high stretches), no walk ends, and after a wait
+# for the walk its search ends within SEARCH_AFTER_WAIT.
+BURST_END_LATENCY = 1436
+BURST_END_AFTER_JOB = 86 - BURST_END_LATENCY
+JOB_READY = (RESULT_LATENCY[0] - JOB_CYCLES, RESULT_LATENCY[1] - JOB_CYCLES)
+LANE_QUEUE = 3
+WALK_DONE = (1795, 1815)
+WALK_READ = (890, 920)
+ADD_WAIT = (500, 512)
+ADD_CYCLES = 520
+WALK_DONE_PER_SLOT = (100, 240)
+WALK_PIPELINE_SLOTS = 3
+WALK_PIPELINE_PER_SLOT = 10
+SEARCH_DONE = (10230, 10270)
+SEARCH_PER_TAKE = 50
 BOUNDARY_WALK = (200, 1500)
 WALK_PER_SLOT = (100, 200)
 WEAKEST_SEARCH = 2500
-SEARCH_AFTER_WALK = (9500, 11800)
+SEARCH_AFTER_WAIT = (8000, 10400)
 
 RESET_CONFIG = dict(det_threshold=64, confirm_count=2, filter_shift=2,
                     margin=16, report_period=4, rel_threshold=5,
@@ -651,7 +671,11 @@ class BlockModel:
         self.search = None
         self.search_clock = 0.0
         self.unslotted = set()
-        self.busy = None
+        self.walk_done = None
+        self.search_done = None
+        self.lane_done = (-math.inf, -math.inf)
+        self.search_extra = 0
+        self.taken = set()
         self.walk_end = None
         self.walk_start = None
         self.hold_start = None
@@ -748,6 +772,15 @@ class BlockModel:
                 self.burst_end()
             self.parity = cp.parity
 
+        # The lane's jobs in arrival order, for the time at which the burst
+        # ends. No more than the RE buffer's halves and the lane's own
+        # carrier-port wait, as a later one is dropped.
+        end = self.now + (cp.last_beat - cp.first_beat) * self.core_per_rx
+        queued = JOB_CYCLES * len(jobs)
+        self.lane_done = (max(self.lane_done[0], end + JOB_READY[0]) + (0 if cp.may_drop else queued),
+                          min(max(self.lane_done[1], end + JOB_READY[1]) + queued,
+                              end + JOB_READY[1] + LANE_QUEUE * queued))
+
         self.received = add(self.received, 1)
         if cp.may_drop:
             self.rx_dropped = add(self.rx_dropped, 0, 1)
@@ -789,8 +822,14 @@ class BlockModel:
             beam = self.beams.get(key)
             arrival = (last_beat + RESULT_LATENCY[0] + JOB_CYCLES * order,
                        last_beat + RESULT_LATENCY[1] + JOB_CYCLES * (order + 1))
-            if self.racing(key, self.now + (cp.last_beat - cp.first_beat) * self.core_per_rx
-                           + RESULT_LATENCY[0] + JOB_CYCLES * order):
+            if self.open_walk is not None and key in self.open_walk[1]:
+                self.walk_add((end + RESULT_LATENCY[0] + JOB_CYCLES * order,
+                               end + RESULT_LATENCY[1] + JOB_CYCLES * (order + 1)))
+            latest = end + RESULT_LATENCY[1] + JOB_CYCLES * (order + 1) - BURST_END_LATENCY
+            if self.walk_done is not None and self.before_read(key, latest):
+                self.walk_contribution(key, result)
+            elif self.racing(key, self.now + (cp.last_beat - cp.first_beat) * self.core_per_rx
+                             + RESULT_LATENCY[0] + JOB_CYCLES * order):
                 self.racing_contribution(key, result)
             elif beam is not None and beam.slot is not None:
                 if self.before_search(key, arrival):
@@ -826,6 +865,22 @@ class BlockModel:
                 return False
         return True
 
+    def before_read(self, key, latest):
+        """A result that surely reaches the tracker before the open walk starts reading."""
+        return (self.open_walk is not None and key in self.open_walk[1]
+                and latest < self.walk_reads[0])
+
+    def walk_contribution(self, key, result):
+        """Section 6.1: the walk waits for an add to a slot it has not reached."""
+        walk, snapshot = self.open_walk
+        for record in walk.beams:
+            if record.slot == snapshot[key]:
+                if record.origin == self.origin[(key[0], key[1])]:
+                    record.pending.append((result, None, None))
+                    record.noise = hull(record.noise, result.noise)
+                else:
+                    self.unslotted.add(key)
+
     def racing_contribution(self, key, result):
         """A profile finishing during a walk lands before or after its read.
 
@@ -860,6 +915,11 @@ class BlockModel:
 
     def burst_end(self):
         config = self.config
+        # A burst aged while the walk is open is seen by the search after
+        # it, which the model ran at the boundary: its takes must not move.
+        during_walk = self.walk_open()
+        if during_walk:
+            before = {key: beam.confirmed for key, beam in self.beams.items()}
         for key, beam in self.beams.items():
             if key not in self.burst_seen:
                 beam.run = 0
@@ -889,6 +949,12 @@ class BlockModel:
             beam.noise = noise
             if beam.slot is not None and key not in self.unslotted:
                 beam.slot_noise = noise
+        if during_walk:
+            for key, beam in self.beams.items():
+                if ((beam.slot is None or key in self.taken)
+                        and beam.confirmed != before.get(key, False)):
+                    raise AmbiguousCase(f"beam {key} changes confirmation during a walk,"
+                                        " before the slot search")
         self.burst_seen = {}
         self.unslotted = set()
         self.bursts += 1
@@ -896,18 +962,28 @@ class BlockModel:
             self.bursts = 0
             self.report_boundary()
 
+    def burst_end_time(self):
+        """The burst ends at its opener, or later when the lane still measures it."""
+        return (max(self.burst_time, self.lane_done[0] + BURST_END_AFTER_JOB),
+                max(self.burst_time, self.lane_done[1] + BURST_END_AFTER_JOB))
+
     def boundary_free(self):
-        """A burst end is a boundary only after the last walk and slot search."""
-        if self.busy is None:
+        """A burst end is a boundary only after the last walk has read its last slot."""
+        if self.walk_done is None:
             return True
-        low, high = self.busy
-        if self.burst_time >= high:
-            self.busy = None
+        low, high = self.walk_done
+        end = self.burst_end_time()
+        if end[0] >= high:
+            self.walk_done = None
             return True
-        if self.burst_time < low or self.held:
+        if end[1] < low or self.held:
             return False
-        raise AmbiguousCase(f"burst end at {self.burst_time:.0f} cycles, last walk and slot search"
+        raise AmbiguousCase(f"burst end at {end[0]:.0f} to {end[1]:.0f} cycles, last walk"
                             f" over between {low:.0f} and {high:.0f}")
+
+    def walk_open(self):
+        """The walk of the last boundary may still be open at this burst end."""
+        return self.walk_done is not None and self.burst_end_time()[0] < self.walk_done[1]
 
     def filtered(self, beam):
         return hull(beam.filtered["restart"], beam.filtered["continue"])
@@ -942,17 +1018,56 @@ class BlockModel:
         self.settled |= self.period_cells
         self.period_cells = set()
         self.move_origins()
-        weakest = self.assign_slots()
+        weakest, takes = self.assign_slots()
         self.open_walk = (walk, snapshot)
         slots = len(walk.beams)
-        start = self.burst_time
-        self.walk_start = start
-        self.hold_start = start if self.held else None
+
+        # the walk starts after the last slot search
+        start = self.burst_end_time()
+        if self.search_done is not None:
+            start = (max(start[0], self.search_done[0]), max(start[1], self.search_done[1]))
+        self.walk_start = start[1]
+        self.hold_start = start[1] if self.held else None
         self.walk_end = (math.inf if self.held else
-                         start + BOUNDARY_WALK[1] + WALK_PER_SLOT[1] * slots)
-        self.busy = (start + BOUNDARY_BUSY[0] + WALK_PER_SLOT[0] * slots,
-                     math.inf if self.held else
-                     start + BOUNDARY_BUSY[1] + WALK_PER_SLOT[1] * slots + WEAKEST_SEARCH * weakest)
+                         start[1] + BOUNDARY_WALK[1] + WALK_PER_SLOT[1] * slots)
+        self.walk_done = (start[0] + WALK_DONE[0]
+                          + WALK_DONE_PER_SLOT[0] * max(0, slots - WALK_PIPELINE_SLOTS),
+                          math.inf if self.held else
+                          start[1] + WALK_DONE[1] + WALK_PIPELINE_PER_SLOT * slots
+                          + WALK_DONE_PER_SLOT[1] * max(0, slots - WALK_PIPELINE_SLOTS))
+        self.search_extra = SEARCH_PER_TAKE * takes + WEAKEST_SEARCH * weakest
+        self.walk_reads = (start[0] + WALK_READ[0],
+                           start[1] + WALK_READ[1] + WALK_DONE_PER_SLOT[1] * slots)
+        self.walk_after_search = (self.search_done is not None
+                                  and self.search_done[0] > self.burst_end_time()[1])
+        self.walk_held_back = self.search_done[0] if self.walk_after_search else None
+        self.walk_wait = 0
+        self.set_search_done()
+        self.taken = {key for key in self.search}
+
+    def set_search_done(self):
+        self.search_done = (self.walk_done[0] + SEARCH_DONE[0],
+                            self.walk_done[1] + SEARCH_DONE[1] + self.search_extra)
+
+    def walk_add(self, arrival):
+        """A walked slot's add in flight when the walk reads it makes the walk wait."""
+        if self.walk_done is None or self.walk_wait == 2:
+            return
+        arrival = (arrival[0] - BURST_END_LATENCY, arrival[1] - BURST_END_LATENCY)
+        if self.walk_held_back is not None and arrival[1] < self.walk_held_back:
+            wait = 2
+        elif arrival[1] + ADD_CYCLES < self.walk_reads[0] or arrival[0] > self.walk_reads[1]:
+            return
+        else:
+            wait = 1
+        low, high = self.walk_done
+        if wait == 2:
+            low += ADD_WAIT[0]
+        if self.walk_wait == 0:
+            high += ADD_WAIT[1]
+        self.walk_wait = wait
+        self.walk_done = (low, high)
+        self.set_search_done()
 
     def move_origins(self):
         """Section 5.5: each cell's origin moves to its earliest first path.
@@ -1009,9 +1124,10 @@ class BlockModel:
     # ------------------------------------------------------------------------
 
     def assign_slots(self):
-        """Frees and takes of the slot search; returns its weakest-holder searches."""
+        """Frees and takes of the slot search; returns its weakest-holder searches and takes."""
         margin = self.config["margin"]
         weakest_searches = 0
+        takes = 0
         self.search = set()
         for slot, key in enumerate(self.slots):
             if key is not None and not self.beams[key].confirmed:
@@ -1024,6 +1140,7 @@ class BlockModel:
             if None in self.slots:
                 self.take_slot(key, self.slots.index(None))
                 self.search.add(key)
+                takes += 1
                 continue
             weakest_searches += 1
             strength = self.filtered(beam)
@@ -1039,9 +1156,10 @@ class BlockModel:
                 self.beams[self.slots[slot]].slot = None
                 self.take_slot(key, slot)
                 self.search.add(key)
+                takes += 1
             elif strength[1] - weakest[0] > margin:
                 raise AmbiguousCase(f"beam {key} against slot {slot}: margin undecided")
-        return weakest_searches
+        return weakest_searches, takes
 
     def take_slot(self, key, slot):
         self.slots[slot] = key
@@ -1070,8 +1188,9 @@ class BlockModel:
                 if held and not self.held and self.open_walk is not None:
                     self.hold_start = self.now
                     self.walk_end = math.inf
-                    if self.busy is not None:
-                        self.busy = (self.busy[0], math.inf)
+                    if self.walk_done is not None:
+                        self.walk_done = (self.walk_done[0], math.inf)
+                        self.search_done = (self.search_done[0], math.inf)
                 self.held = held
             elif isinstance(item, WaitWalk):
                 if self.open_walk is None:
@@ -1081,12 +1200,15 @@ class BlockModel:
                 self.search_clock = 0.0
                 if self.held:
                     raise AmbiguousCase("wait for a walk while rpt_tready is held")
-                if self.busy is not None:
-                    # the walk has ended, after any hold
-                    low, high = self.busy
+                if self.walk_done is not None:
+                    # the walk has ended, after any hold, and its search
+                    # ends at its own pace from there
+                    low, high = self.search_done
                     if self.released is not None:
-                        low = max(low, self.released + SEARCH_AFTER_WALK[0])
-                    self.busy = (low, min(high, self.now + SEARCH_AFTER_WALK[1]))
+                        low = max(low, self.released + SEARCH_AFTER_WAIT[0])
+                    high = min(high, self.now + SEARCH_AFTER_WAIT[1] + self.search_extra)
+                    self.search_done = (min(low, high), high)
+                    self.walk_done = None
                 self.released = None
                 item.walks = len(self.walks)
             elif isinstance(item, Reset):
