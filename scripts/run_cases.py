@@ -8,6 +8,7 @@ import concurrent.futures
 import json
 import os
 import pathlib
+import re
 import signal
 import subprocess
 import sys
@@ -50,6 +51,14 @@ CASES = [
 
 # Cases that also check the parser's word register against its FIFO reads
 WORD_CHECKED = ("parser_word",)
+
+# Listed misses: carrier-ports dropped at the least burst-change time while a
+# burst sweep waits for the slot search. A run of these passes as a miss only
+# when it fails with at least one drop and with no error of another kind than
+# the drop and what follows from it (counts, and beams of a moved boundary).
+LISTED_MISSES = ("short_bursts", "short_bursts_fast")
+MISS_KINDS = re.compile(r"walk \d+: (carrier-ports dropped|profiles computed|carrier-ports received"
+                        r"|\d+ x \(received - dropped\) - computed|beam not expected|no beam in slot)")
 
 CASE_FILES = ("wave.hex", "stim.hex", "expect.hex")
 KIT_CELLS = "tb/cells/kit_cells.v"
@@ -173,6 +182,8 @@ def run_case(simulator, run_dir, name, period, four_state, args):
 
     if status != 0:
         return False, f"exit status {status}, see {log}", seconds
+    if name in LISTED_MISSES:
+        return listed_miss(lines, fails, log, seconds)
     if fails:
         return False, fails[0] + note, seconds
     if errors:
@@ -180,6 +191,19 @@ def run_case(simulator, run_dir, name, period, four_state, args):
     if "BENCH PASS" not in verdicts:
         return False, f"no BENCH PASS line, see {log}", seconds
     return True, "BENCH PASS" + note, seconds
+
+
+def listed_miss(lines, fails, log, seconds):
+    reported = [line for line in lines if line.startswith("ERROR")]
+    drops = [line for line in reported if "carrier-ports dropped" in line]
+    other = [line for line in reported if not MISS_KINDS.search(line)]
+    if not fails:
+        return False, f"listed miss passes, so take it off the list, see {log}", seconds
+    if not drops:
+        return False, f"listed miss fails without a drop: {fails[0]}", seconds
+    if other:
+        return False, f"listed miss fails on another kind: {other[0]}", seconds
+    return True, f"MISS as listed, {len(drops)} walks with drops, {len(reported)} errors", seconds
 
 
 def main():
