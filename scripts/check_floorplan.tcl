@@ -383,7 +383,7 @@ proc tie_low { net } {
 }
 
 # A net that a port drives, not inverted, through buffers and the inverter
-# pairs that repair puts on a long net
+# pairs that repair puts on a long net (clock inverters among them)
 proc from_port { net port } {
   set inverted 0
   for { set depth 0 } { $depth < 64 && $net != "NULL" } { incr depth } {
@@ -393,10 +393,10 @@ proc from_port { net port } {
       }
     }
     set driver [$net getFirstOutput]
-    if { $driver == "NULL" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]] } {
+    if { $driver == "NULL" || ![regexp {^(BUF|HB|INV|CKINV)} [[[$driver getInst] getMaster] getName]] } {
       return 0
     }
-    set inverted [expr { $inverted ^ [string match INV* [[[$driver getInst] getMaster] getName]] }]
+    set inverted [expr { $inverted ^ [regexp {^(INV|CKINV)} [[[$driver getInst] getMaster] getName]] }]
     set net [[[$driver getInst] findITerm A] getNet]
   }
   return 0
