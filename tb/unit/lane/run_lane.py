@@ -27,7 +27,7 @@ RESULT_FIELDS = [('delay_est', 8), ('first_bin', 8), ('first_valid', 1), ('bin_e
                  ('noise', 10), ('rsrp', 10), ('metric', 10), ('hyp', 3), ('origin', 8),
                  ('n_id', 10), ('cell_index', 3), ('hdr', 9)]
 SIGNED = {'delay_est', 'first_bin', 'origin'}
-FIRST_OFFSETS = [36, -44, 96, 0, -44, 0, 0]
+FIRST_OFFSETS = [36, -44, 96, 0, -44, 0, 0, 0, 0]
 
 # Power intent, per job: reads of the delay RAMs of transform stages 1 to 3
 # in the job's frame of 512 positions and W cycles of wait, and loads of the
@@ -157,8 +157,9 @@ def build(threshold, contention, stall, rng, expected=1):
         dict(half=0, hdr=0x1a5, cell_index=0, n_id=503, origin=-70, truth=half0[0], noise=noise0),
     ]
     # Each job brings its own settings. The first thresholds move the first
-    # path of jobs 0 to 4 against those of their neighbours, and jobs 5 and 6
+    # path of jobs 0 to 4 against those of their neighbours, and jobs 5 to 8
     # keep the threshold of the alias guard's runs.
+    assert len(FIRST_OFFSETS) == len(jobs), 'a first-threshold offset for every job'
     for index, (j, offset) in enumerate(zip(jobs, FIRST_OFFSETS)):
         j['first_threshold'] = threshold + offset
         j['det_threshold'] = 100 + 37 * index
