@@ -1298,9 +1298,9 @@ of it for the build.
 tests/race/profile_rmw is profile_rmw with a later first racer in both
 racing walks. ``python3 model/gen_cases.py race_profile_rmw`` writes it, and
 each file names that command in its first line. The first racer of walk 4
-and of walk 6 starts 1,318 clk_rx cycles after the carrier-port that opens
+and of walk 6 starts 1,335 clk_rx cycles after the carrier-port that opens
 the walk instead of 934, since each walk starts after the marking pass of
-its boundary (backend unit datasheet, section 4.6). Every other item of the stimulus, the waveforms
+its boundary and the slot search (backend unit datasheet, section 4.6). Every other item of the stimulus, the waveforms
 and the expected report equal those of profile_rmw, and the model given
 606 ps writes the same files below the header. The case lies outside
 tests/cases, so the sign-off bench does not run it.
@@ -1315,19 +1315,21 @@ after a reply's four-cycle beam-table read. These figures come from a probe
 bound to the accumulator and the tracker in one simulation, which is not
 part of any check.
 
-The lead was chosen by a sweep from 1,296 to 1,345 clk_rx cycles in steps
-of one, with the same lead in both walks and the race monitor at both
-periods, after a coarser sweep from 1,100 to 1,510. The sweep is not part of
-the check. Walk 4 has an add across the lock at both periods for every lead
-from 1,298 to 1,341. Walk 6 has a lookup in a reply at both periods for
-twelve leads only (1,302, 1,311, 1,314, 1,315, 1,317 to 1,320, 1,322,
-1,334, 1,335, 1,338, 1,339 and 1,341), because a reply's read lasts four of
-the 174 cycles between replies. A change of the RTL that moves results by a
-few cycles can therefore lose the race again, and the step then fails.
+The lead was chosen by a sweep from 1,290 to 1,350 clk_rx cycles in steps
+of one on the RTL of release 1.3.1, with the same lead in both walks and the
+race monitor at both periods. The sweep is not part of the check. Walk 4 has
+an add across the lock at both periods for every lead from 1,316 to 1,350.
+Walk 6 has a lookup in a reply at both periods for nine leads only (1,320,
+1,322, 1,330, 1,335, 1,336, 1,340, 1,341, 1,344 and 1,345), because a
+reply's read lasts four of the 174 cycles between replies. A change of the
+RTL that moves results by a few cycles can therefore lose the race again,
+and the step then fails, as it did at the former lead of 1,318 once the slot
+search returned to its full length.
 
 Table 10.1 gives the counts that the monitors print for both cases on the
-RTL of release 1.3 (commit ec7942f), and for the race case on the RTL with
-the marking pass. The slot is the last one counted in the walk.
+RTL of release 1.3 (commit ec7942f), and for the race case at the lead of
+1,335 on the RTL of release 1.3.1. The slot is the last one counted in the
+walk.
 
 .. table:: Table 10.1 Race counts on release 1.3
 
@@ -1341,10 +1343,10 @@ the marking pass. The slot is the last one counted in the walk.
    profile_rmw  678 ps  0                   0                   none                    RACE FAIL
    profile_rmw  606 ps  0                   0                   walk 4, 1 lookup (83);  RACE FAIL
                                                                 walk 6, 1 add (36)
-   race case,   678 ps  1 (71)              1 (69)              none                    RACE PASS
-   marking
-   race case,   606 ps  1 (59)              1 (98)              none                    RACE PASS
-   marking
+   race case,   678 ps  1 (71)              2 (66)              walk 4, 1 lookup (81)   RACE PASS
+   1.3.1
+   race case,   606 ps  1 (59)              1 (57)              none                    RACE PASS
+   1.3.1
    ===========  ======  ==================  ==================  ======================  ==========
 
 profile_rmw stays unchanged among the runs of both design files, where it

@@ -592,13 +592,13 @@ def run_race_profile_rmw():
     # The lane starts a job four cycles after its set-up instead of at the
     # next frame, so results keep to the carrier-ports rather than to the
     # lane's frame, and each walk starts after the marking pass of its
-    # boundary. The first racer of each long walk starts 1,318 clk_rx cycles
+    # boundary. The first racer of each long walk starts 1,335 clk_rx cycles
     # after the carrier-port that opens the walk instead of 934, which puts
     # an add of slot 71 (slot 59 at 606 ps) across the lock in the first walk
     # and result lookups inside replies in the second, at both periods. The
-    # first walk races at both periods for leads of 1,298 to 1,341, the
-    # second at both for some leads only, 1,317 to 1,320 among them.
-    return run_profile_rmw(leads=(1318, 1318), cases=RACE_CASES, command="race_profile_rmw")
+    # first walk races at both periods for leads of 1,316 to 1,350, the
+    # second at both for some leads only, 1,335 among them.
+    return run_profile_rmw(leads=(1335, 1335), cases=RACE_CASES, command="race_profile_rmw")
 
 
 def run_delay():
