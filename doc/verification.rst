@@ -106,10 +106,11 @@ run past its watchdog (twice the stimulus time plus 200 us), fails the run.
 The model (model/ssbm_model.py, with the sequences in model/nr.py) computes
 the report of sections 5 and 6 of the interface specification for the
 stimulus of a run. model/gen_cases.py describes the twelve runs and the
-cases of section 9 and writes their files. ``python3 model/gen_cases.py``
-regenerates every file byte for byte from fixed seeds, after running
-model/selftest.py. The model takes the clk_core period of the case, which
-enters only where clk_rx times are compared with clk_core cycles.
+cases of sections 10 and 11 and writes their files.
+``python3 model/gen_cases.py`` regenerates every file byte for byte from
+fixed seeds, after running model/selftest.py. The model takes the clk_core
+period of the case, which enters only where clk_rx times are compared with
+clk_core cycles.
 
 2.1 Signals
 -----------
@@ -230,7 +231,7 @@ reads only the beams with a run count reaches beam (3, 7, 57) about 1,800
 cycles after the walk, so that result adds and the config run fails in
 walks 5 and 6 (slot 1 not empty, noise 277) at both periods. The search
 therefore keeps this pace, and the drops at the least burst-change time
-that it causes stay open (short_bursts, section 10.1).
+that it causes stay open (short_bursts, section 11.2).
 
 A profile whose job can finish during a walk is counted either in that walk
 or in the next period. Each such profile gets a group, and a beam's
@@ -426,7 +427,7 @@ The block is built with one lane, which measures five cells a carrier-port at
 one carrier-port per 1.9 us (interface specification, section 9). No run
 enables more than five cells on a carrier, and the generator refuses a
 configuration with more, except in the cases of the 1.65 GHz grade
-(section 9), where the limit is six. The workload also takes +lanes=N, the lane count of
+(section 10), where the limit is six. The workload also takes +lanes=N, the lane count of
 the design under test, which is 1 by default.
 
 3.1 Review findings
@@ -608,8 +609,8 @@ the walk's read-and-clear, meet on one profile or beam-table word. The
 distances of DR-11 are therefore tested at the loop's own ports: 1 to 4 in
 the beam table by tb_beam_pairs (beam_tracker, profile_accum and report unit
 datasheet, section 7), which runs with the other back-end unit checks in CI
-and in sign-off (``make unit-backend``), and 1 to 6 in the profiles by
-tb_profile_format (``make unit-bins``).
+and in sign-off (``make unit-backend-miss``, section 11.3), and 1 to 6 in
+the profiles by tb_profile_format (``make unit-bins``).
 The bench runs the top with its default of one lane, so two lanes are not
 run.
 
@@ -735,9 +736,10 @@ Table 5.2 gives the four survivors of the sign-off draw and the one of the
 control draw, and how each is answered. None of them changes an output in
 any run of the bench, so the sign-off counts above stay as they are. Four
 are caught by unit checks instead, each seen to fail with its mutant
-applied to a copy of the RTL (``make mutant-tests``, in CI and sign-off
-after the lane unit checks). A proof compares the mutated design, from
-synthesis, with the original RTL in the equivalence tool and counts only
+applied to a copy of the RTL. ``make mutant-tests`` runs three of them, and
+``make mutant-bins`` the bin scaler's (section 11.3), both in CI and
+sign-off after the lane unit checks. A proof compares the mutated design,
+from synthesis, with the original RTL in the equivalence tool and counts only
 with exit code 0, and ``make mutant-proofs`` gives each proof a wrong
 variant that must end in a difference. The run record mutant_proofs gives
 the commands, verdicts and times.
@@ -788,10 +790,12 @@ the commands, verdicts and times.
                                 every leading-one position at each of the 64
                                 exponents. The mutant encodes 486 bins
                                 wrong, those of 2^25 units or more whose
-                                mantissa leads with bit 2. The mutant run
-                                still takes tb_bin_scaler, which expects the
-                                saturating bins of release 1.3 and fails
-                                with or without the mutant. No input at the
+                                mantissa leads with bit 2. tb_bin_scaler,
+                                which the mutant runner names for it,
+                                expects the saturating bins of release 1.3
+                                and fails with or without the mutant, so
+                                ``make mutant-bins`` runs tb_bin_format on
+                                the mutated copy instead. No input at the
                                 ports gives a bin exponent above 41.
                                 The estimate is linear in each symbol's
                                 samples, so abs(h_Y[n]) is at most 32768
@@ -1069,6 +1073,20 @@ because they counted 512 cycles as a frame. Only ``check_late_path.py``
 runs in the four-state simulator, and the start and transform checks run
 in Verilator alone.
 
+9.3 Equivalence proofs, a listed miss
+-------------------------------------
+
+The proofs of the synthesized and the routed netlist against the RTL end
+undecided on release 1.3 (exit 2, no relation found for 1,524 registers):
+synthesis puts 39 of its clock gates behind the lane's frame gate, and the
+checker pairs no gate that another gate clocks. The same flow on release
+1.2.1's RTL proves in about a minute, and a synthesis that keeps those 39
+registers ungated proves in 26 s but takes the netlist 277 um2 past the
+floorplan window. ``make equiv`` and ``make equiv-layout`` stay the real
+proofs and fail. ``make equiv-miss`` and ``make equiv-layout-miss``, which
+CI runs, rerun them and pass only while the verdict stays undecided; the
+verdict test was seen to fail on the proved log of release 1.2.1's RTL.
+
 10 Cases of release 1.3
 =======================
 
@@ -1248,18 +1266,19 @@ monitor counts the races of its own case at 678 ps and at 606 ps (section
 ----------------------
 
 ``make cases-extra`` (scripts/run_cases.py) runs the cases that the design
-files leave out, each at the periods of Table 10.4. It builds the bench once
-in Verilator as tb/monitors/run.sh does, under build/cases_extra, and runs
-each case both there and in the four-state simulator through the simulator
-hook, four runs at a time with one thread each. The check passes only if
-every run exits with status 0 and prints BENCH PASS with no BENCH FAIL or
-error line. A missing case file, a failed build, a missing log, a crash or
-a run without a verdict after 300 s fails it, and a run past its time-out
-is ended with its whole process group. The option --margins binds the half
-monitor of section 10.1 and adds each run's least margin, and --source takes
-the design file and RTL of another tree. The check is one of the project's
-checks of ``make signoff`` and runs in the continuous integration after the
-race monitor.
+files leave out, each at the periods of Table 10.4 and Table 11.1, 28 case
+and period pairs and so 56 runs. It builds the bench once in Verilator as
+tb/monitors/run.sh does, under build/cases_extra, and runs each case both
+there and in the four-state simulator through the simulator hook, four runs
+at a time with one thread each. The check passes only if every run exits
+with status 0 and prints BENCH PASS with no BENCH FAIL or error line, except
+the runs of the listed misses of section 11.2. A missing case file, a failed
+build, a missing log, a crash or a run without a verdict after 300 s fails
+it, and a run past its time-out is ended with its whole process group. The
+option --margins binds the half monitor of section 10.1 and adds each run's
+least margin, and --source takes the design file and RTL of another tree.
+The check is one of the project's checks of ``make signoff`` and runs in the
+continuous integration after the race monitor.
 
 .. table:: Table 10.4 Cases of make cases-extra
 
@@ -1325,11 +1344,11 @@ twelve leads only (1,302, 1,311, 1,314, 1,315, 1,317 to 1,320, 1,322,
 the 174 cycles between replies. A change of the RTL that moves results by a
 few cycles can therefore lose the race again, and the step then fails.
 
-Table 10.1 gives the counts that the monitors print for both cases on the
+Table 10.5 gives the counts that the monitors print for both cases on the
 RTL of release 1.3 (commit ec7942f), and for the race case on the RTL with
 the marking pass. The slot is the last one counted in the walk.
 
-.. table:: Table 10.1 Race counts on release 1.3
+.. table:: Table 10.5 Race counts on release 1.3
 
    ===========  ======  ==================  ==================  ======================  ==========
    Case         Period  Walk 4 adds across  Walk 6 lookups in   Other walks             Verdict
@@ -1354,10 +1373,10 @@ reply, and it is kept as a listed miss. ``make race-monitor-released``
 passes only while the locked case passes the bench and the monitors fail
 with a missing race and no other error. A case that races again fails it.
 
-Table 10.2 gives the steps. Both run in the continuous integration and in
+Table 10.6 gives the steps. Both run in the continuous integration and in
 the sign-off steps, one after the other.
 
-.. table:: Table 10.2 Race monitor steps
+.. table:: Table 10.6 Race monitor steps
 
    =====================  ===========  ======  ========================  ======================================
    Step                   Case         Period  Script                    Passes when
@@ -1385,16 +1404,134 @@ held-owner mutant of section 5.1 was caught by walk 6 of profile_rmw. The
 mutant draw was not rerun on release 1.3, and the race case was not run
 with that mutant applied.
 
-9.3 Equivalence proofs, a listed miss
--------------------------------------
+11 Cases of release 1.3.1
+=========================
 
-The proofs of the synthesized and the routed netlist against the RTL end
-undecided on release 1.3 (exit 2, no relation found for 1,524 registers):
-synthesis puts 39 of its clock gates behind the lane's frame gate, and the
-checker pairs no gate that another gate clocks. The same flow on release
-1.2.1's RTL proves in about a minute, and a synthesis that keeps those 39
-registers ungated proves in 26 s but takes the netlist 277 um2 past the
-floorplan window. ``make equiv`` and ``make equiv-layout`` stay the real
-proofs and fail. ``make equiv-miss`` and ``make equiv-layout-miss``, which
-CI runs, rerun them and pass only while the verdict stays undecided; the
-verdict test was seen to fail on the proved log of release 1.2.1's RTL.
+Release 1.3.1 mends faults of release 1.3's RTL (commit 9a98682, whose rtl/
+is that of commit ab24be0). Each fault has a case, generated by the model
+like those of section 10 (``python3 model/gen_cases.py NAME``, named in the
+first line of each file) and committed while it still failed on release
+1.3's RTL, before its mend. ``make cases-extra`` runs them with the cases
+of Table 10.4 in both simulators (section 10.5). For parser_word the check
+also binds scripts/parser_word_monitor.sv into the ingress parser, turned on
+by +parser_word_check, which reports an error whenever the parser's word
+register changes at a clk_core edge that fifo_rd_en did not precede.
+
+11.1 Results
+------------
+
+Table 11.1 gives the cases, the rule that each checks and its results on
+release 1.3's RTL and on commit ce95bdd. The results on release 1.3 come
+from runs of scripts/run_cases.py with --source on release 1.3's design
+file and rtl/, with the case files of commit ce95bdd. Both simulators gave
+the same verdict and error count in every run.
+
+.. table:: Table 11.1 Cases of release 1.3.1
+
+   =================  ===========  ==============================  ====================================  ====================
+   Case               Periods      Rule checked                    Release 1.3                           Commit ce95bdd
+   =================  ===========  ==============================  ====================================  ====================
+   level_range        678, 606 ps  bins past 2^32 units keep 26    fails in walks 1 to 3, bins           passes
+                                   significant bits (interface     saturated at 2^32 - 1 (walk 1: 8
+                                   specification, section 5.2)     bins counted, 5 expected), 3 errors
+   origin_image       678, 606 ps  a path past the span is taken   fails, 7 errors: walk 3 slot 0        passes
+                                   128 bins after its image        empty, then no beam in walks 4 to 9
+                                   (interface specification,       (origin moved to the image)
+                                   section 5.5)
+   origin_tail        678, 606 ps  a cell with paths only in the   fails, 8 errors, first ``walk 4: no   passes
+                                   noise bins moves its origin     beam in slot 0``
+                                   64 bins later (interface
+                                   specification, section 5.5)
+   confirm_zero       678, 606 ps  confirm_count 0 acts as 1       fails, 517 errors: the walks list     passes
+                                   (interface specification,       128 slots of beams never seen
+                                   section 4.2)
+   parser_word        678, 606 ps  a FIFO word is read only after  bench passes, word check fails        passes, no word
+                                   its pointer has crossed         (3,089 loads with fifo_rd_en low in   load without
+                                   (ingress unit datasheet,        29,834 core cycles at 678 ps, 3,090   fifo_rd_en
+                                   section 3.2)                    in 32,114 at 606 ps)
+   held_walk_origin   678, 606 ps  a cell whose origin moved at    fails, 1 error: walk 2 slot 3 gives   passes
+                                   the boundary adds nothing to    8 bins, mean 23.9 and spread 16.0
+                                   the held walk (interface        bins, two origins in one profile
+                                   specification, section 6.1)
+   short_bursts       678, 606 ps  nothing dropped at the least    fails, 19 and 22 errors, drops from   listed miss, 17 and
+                                   start-to-start time of a        walk 4 and walk 6, 4 and 2 dropped    21 errors, drops
+                                   burst change, 2.95 us           by walk 12                            from walk 4 and
+                                   (interface specification,                                             walk 5, 4 and 3
+                                   section 3.4)                                                          dropped by walk 12
+   short_bursts_fast  606 ps       the same at 2.84 us             fails, 20 errors, drops from walk 5,  listed miss, 18
+                                                                   3 dropped by walk 13                  errors, drops from
+                                                                                                         walk 4, 3 dropped
+                                                                                                         by walk 13
+   config_first_beat  678, 606 ps  a carrier-port's results are    fails, 11 errors at 678 ps (CP2's     passes
+                                   judged by the det_threshold of  beam in slot 0 in walks 1 to 11) and
+                                   its first beat (interface       4 at 606 ps (slot 0 empty in walk 8,
+                                   specification, section 4.1)     no beam in walks 9 to 11)
+   reassign_state     678, 606 ps  a holder not confirmed at a     fails, 70 errors: walk 2 has no beam  passes
+                                   boundary loses its slot only    in the 63 slots of beams not seen
+                                   once the walk has read it       in the last burst
+                                   (interface specification,
+                                   section 5.4)
+   reassign_hold      678, 606 ps  a holder keeps its slot and     fails, 55 and 56 errors: walk 2 has   passes
+                                   its add through a held walk     no beam in slot 0 and slots 13 to 40
+                                   (interface specification,       empty
+                                   sections 5.4 and 6.1)
+   =================  ===========  ==============================  ====================================  ====================
+
+Where two figures are given, the first is for 678 ps and the second for
+606 ps.
+
+11.2 Listed misses
+------------------
+
+short_bursts and short_bursts_fast send 30 bursts of one carrier-port each,
+at the least start-to-start time of a burst change. The model expects no
+drop and a report boundary at every burst end once the last walk has ended
+(13 walks in short_bursts, 14 in short_bursts_fast), so the cases fail on
+the dropped carrier-ports and their consequences alone. The slot search
+after each walk still takes about 10,600 clk_core cycles (interface
+specification, section 5.4), and the next burst sweep waits for it. A
+pending sweep holds the results, so the lane falls behind and carrier-ports
+are dropped. The faster search that mended this is not kept, because the
+config run fails on it (section 2.3).
+
+scripts/run_cases.py lists both cases (LISTED_MISSES). A run of a listed
+miss passes only when it exits with status 0 and ends in BENCH FAIL with at
+least one ``carrier-ports dropped`` error, and when every error is of a kind
+that follows from a drop: carrier-ports dropped or received, profiles
+computed, the count balance, a beam not expected, or no beam in a slot. A
+passing run, which asks for the case to be taken off the list, a failure
+without a drop and an error of another kind each fail the check, and the
+listing was seen to fail on each of these three inputs.
+
+11.3 Back-end unit checks and the bin scaler mutant
+---------------------------------------------------
+
+The locked back-end run script (tb/unit/backend/run.sh) runs five benches
+(backend unit datasheet, section 7). tb_bin_scaler, tb_profile_pairs and
+tb_report expect the 32-bit saturating profile bin of release 1.3 and fail
+on the bin word of interface section 5.2, so ``make unit-backend`` fails.
+``make unit-backend-miss`` replaces it in CI and in the sign-off steps. It
+runs the same script and passes only when scripts/backend_miss.py finds the
+following in the logs.
+
+- tb_beam_pairs and tb_backend_slots each print one PASS line and no
+  failure.
+- tb_bin_scaler, tb_profile_pairs and tb_report each fail, with a closing
+  line whose error count equals their failure lines, and every failure
+  line is the bench's own mismatch of a value against its expected one
+  (scaled bin, readout word or report beat).
+- Every bin of tb_bin_scaler that differs is expected at 2^25 units or
+  more, since the bin word differs from the saturating bin only there.
+
+A listed bench that passes fails the target, which then asks for it to be
+taken off the list. The target was seen to fail on a log with a failure line
+of another kind and on a differing bin below 2^25 units. The bin format
+checks (``make unit-bins``, section 5) test the bin word instead and join
+both lists.
+
+``make mutant-bins`` applies the bin scaler mutant of Table 5.2
+(tb/mutants/bin_scaler_sat.patch) to a copy of rtl/, runs the bin format
+checks on it and passes when tb_bin_format prints a ``FAIL encoded`` line.
+``make mutant-tests`` keeps the other three mutants. Neither
+``make unit-backend-miss`` nor ``make mutant-bins`` was run on commit
+ce95bdd for this section.
