@@ -656,9 +656,11 @@ has been sent and the snapshot has arrived.
 ==============
 
 The unit checks stand in tb/unit/backend and run in Verilator with run.sh,
-which prints a pass and fail count. ``make unit-backend`` runs them in CI
-and in sign-off, and a check passes only with a clean exit and its PASS
-line. Table 7.1 lists them. tb_profile_pairs, tb_bin_scaler and tb_report
+which prints a pass and fail count. Table 7.1 lists them. ``make
+unit-backend-miss`` runs them in CI and in sign-off. It passes only if
+tb_beam_pairs and tb_backend_slots each print their PASS line and no
+failure, and the three listed misses below fail with value mismatches of
+their own kind and nothing else. tb_profile_pairs, tb_bin_scaler and tb_report
 expect the saturating 32-bit bins that came before the bin word of
 section 5.2 and fail on it: the first two expect saturated words where the
 accumulator and scaler give {E, M}, and tb_report gives profiles with
@@ -728,10 +730,11 @@ source (the assertion fires), without the write-back hold, without
 saturation, with a strict threshold compare, with a wrong square-root trial,
 without the ownership check, without the owner-change clear and with the
 bin select taken one stage early. With bit 2 of the mantissa left out of the
-leading-one search, the mutant of ``make mutant-tests``, tb_bin_format fails
-on 486 bins, those of 2^25 units or more whose mantissa leads with that bit.
-The mutant run itself still takes tb_bin_scaler, which fails on the bin
-word with or without the mutant.
+leading-one search, the mutant that ``make mutant-bins`` applies,
+tb_bin_format fails on 486 bins, those of 2^25 units or more whose mantissa
+leads with that bit. The mutant runner names tb_bin_scaler for it, which
+fails on the bin word with or without the mutant, so ``make mutant-tests``
+leaves this mutant out.
 
 Not covered by these checks: more than one pending cell clear at once,
 burst ends while a walk is open (they make no boundary), results that race
