@@ -11,7 +11,7 @@ Dalhart-SSBM top-level verification
 
 The top-level testbench ``ssbm_tb`` (tb/ssbm_tb.sv) instantiates ``ssbm dut``
 with its default parameters and checks it through its ports only, against the
-interface specification (doc/interface.rst). It is written from that
+interface specification. It is written from that
 specification and from the reference model in model/, not from the RTL. It
 runs in Verilator (``--binary --timing``) and in the simulator, uses no DPI,
 writes no files and reaches into no instance.
