@@ -254,11 +254,12 @@ capture-pulses: $(SYNTH_NETLIST)
 	grep -q '^PASS capture pulses$$' $(BUILD)/capture/run.log
 	grep -q '^PASS capture pulses, bad input' $(BUILD)/capture/bad.log
 
-# Survivors of the mutant check that a unit check now catches. Each patch
-# is applied to a copy of rtl/, and its check must fail with its own message.
+# Survivors of the mutant check that a unit check or an extra case now
+# catches. Each patch is applied to a copy of rtl/, and its check must fail
+# with its own message.
 # bin_scaler_sat is caught by the format bench (mutant-bins): the back-end
 # bench that tb/mutants/run.sh names for it fails without the mutant too
-MUTANT_TESTS := sdf_rd_en sss_en parser_port
+MUTANT_TESTS := sdf_rd_en sss_en parser_port origin_reset origin_step_cell9
 
 mutant-tests:
 	@mkdir -p $(BUILD)/mutant_tests

@@ -1019,7 +1019,8 @@ def run_origin_image(name="origin_image", seed=119, late_bursts=8):
     return run
 
 
-def run_origin_tail(name="origin_tail", seed=122, tail_delay=118.0, late_bursts=10):
+def run_origin_tail(name="origin_tail", seed=122, tail_delay=118.0, late_bursts=10, cell=(0, 0),
+                    lead_us=0.0):
     run = Run(name, seed)
     n_id = 583
     hypothesis = 6
@@ -1035,16 +1036,20 @@ def run_origin_tail(name="origin_tail", seed=122, tail_delay=118.0, late_bursts=
     # the span, so the origin steps 64 bins and the paths come back into the
     # span. The cell is checked on its exact origin throughout. The bursts
     # end well after each slot search, so that every burst end is a report
-    # boundary.
+    # boundary. A cell late in beam order needs a lead (lead_us) before its
+    # carrier-port, so that its result arrives after the slot search has
+    # met its beam.
     early = [port_wave((5.0, 14.5)) for _ in range(2)]
     late = [port_wave((tail_delay, tail_delay + 9.5)) for _ in range(late_bursts)]
-    run.exact_cells.add((0, 0))
-    run.setup({(0, 0): n_id}, det=32, confirm=1, period=1, first=64)
+    run.exact_cells.add(cell)
+    run.setup({cell: n_id}, det=32, confirm=1, period=1, first=64)
     for burst, wave in enumerate(early + late):
         if burst:
             run.idle(12)
             run.new_burst(quiet)
-        run.cp(wave, 0, 0, 1)
+            if lead_us:
+                run.idle(lead_us)
+        run.cp(wave, cell[0], 0, 1)
     run.idle(12)
     run.new_burst(quiet)
     return run
@@ -1321,6 +1326,8 @@ RUNS = {
     "level_range": run_level_range,
     "origin_image": run_origin_image,
     "origin_tail": run_origin_tail,
+    # Cell 1 of carrier 1, index 9, takes the same origin step
+    "origin_tail_cell9": lambda: run_origin_tail("origin_tail_cell9", 124, cell=(1, 1), lead_us=0.5),
     "confirm_zero": run_confirm_zero,
     "parser_word": run_parser_word,
     "held_walk_origin": run_held_walk_origin,

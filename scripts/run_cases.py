@@ -32,6 +32,8 @@ CASES = [
     ("origin_image", 0.606),
     ("origin_tail", 0.678),
     ("origin_tail", 0.606),
+    ("origin_tail_cell9", 0.678),
+    ("origin_tail_cell9", 0.606),
     ("confirm_zero", 0.678),
     ("confirm_zero", 0.606),
     ("parser_word", 0.678),
