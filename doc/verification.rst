@@ -735,8 +735,9 @@ gave one walk that does both.
 Table 5.2 gives the four survivors of the sign-off draw and the one of the
 control draw, and how each is answered. None of them changes an output in
 any run of the bench, so the sign-off counts above stay as they are. Four
-are caught by unit checks instead, each seen to fail with its mutant
-applied to a copy of the RTL. ``make mutant-tests`` runs three of them, and
+are caught by unit checks or extra cases instead, each seen to fail with
+its mutant applied to a copy of the RTL. ``make mutant-tests`` runs five of
+them, and
 ``make mutant-bins`` the bin scaler's (section 11.3), both in CI and
 sign-off after the lane unit checks. A proof compares the mutated design,
 from synthesis, with the original RTL in the equivalence tool and counts only
@@ -809,6 +810,19 @@ the commands, verdicts and times.
                                 section 7.3).
                                 tb/unit/lane/probe_bin_exp.py prints the
                                 bound.
+   beam_tracker cell_origin_n   Caught by case level_range (section 11),
+   bit 4 stuck at 0 after an    whose mean delay of walk 1 reads 16 bins
+   N_ID change (control draw)   late. Every cell starts with an N_ID
+                                change at set-up, so the mutant starts each
+                                origin at 16 bins instead of 0, and the
+                                other cases place their paths where that
+                                changes no output.
+   beam_tracker signal_seen[9]  Caught by case origin_tail_cell9, the case
+   stuck at 0 as the condition  origin_tail on cell index 9 (cell 1 of
+   of the 64-bin origin step    carrier 1): without the step the cell's
+   (control draw)               beam is missing from walk 4 on. The locked
+                                runs and origin_tail use other cell
+                                indices.
    lane_phase_b sss_en with     Caught by the lane unit check, which counts
    bc >= 77 stuck at 1          the loads of the SSS word gate in each job
    (control draw)               against 32 (lane unit datasheet, section
@@ -1266,8 +1280,8 @@ monitor counts the races of its own case at 678 ps and at 606 ps (section
 ----------------------
 
 ``make cases-extra`` (scripts/run_cases.py) runs the cases that the design
-files leave out, each at the periods of Table 10.4 and Table 11.1, 28 case
-and period pairs and so 56 runs. It builds the bench once in Verilator as
+files leave out, each at the periods of Table 10.4 and Table 11.1 and
+origin_tail_cell9 at both, 30 case and period pairs and so 60 runs. It builds the bench once in Verilator as
 tb/monitors/run.sh does, under build/cases_extra, and runs each case both
 there and in the four-state simulator through the simulator hook, four runs
 at a time with one thread each. The check passes only if every run exits
@@ -1481,6 +1495,13 @@ the same verdict and error count in every run.
 
 Where two figures are given, the first is for 678 ps and the second for
 606 ps.
+
+Case origin_tail_cell9 is origin_tail on cell index 9 (cell 1 of carrier
+1), with 0.5 us more before each later carrier-port so that no result meets
+the slot search. It was added after the mends to catch a mutant that
+removes that cell's origin step (section 5.1), and passes at both periods
+in both simulators. With it, ``make cases-extra`` runs 30 case and period
+pairs.
 
 11.2 Listed misses
 ------------------
