@@ -811,12 +811,13 @@ the commands, verdicts and times.
                                 tb/unit/lane/probe_bin_exp.py prints the
                                 bound.
    beam_tracker cell_origin_n   Caught by case level_range (section 11),
-   bit 4 stuck at 0 after an    whose mean delay of walk 1 reads 16 bins
-   N_ID change (control draw)   late. Every cell starts with an N_ID
+   bit 4 stuck at 0 after an    whose mean delay of walk 1 then reads
+   N_ID change (control draw)   918,044 instead of 917,911 (units of 2^-16
+                                bin). Every cell starts with an N_ID
                                 change at set-up, so the mutant starts each
-                                origin at 16 bins instead of 0, and the
-                                other cases place their paths where that
-                                changes no output.
+                                origin at 16 bins instead of 0, which moves
+                                the profile window but keeps the paths of
+                                the other cases inside it.
    beam_tracker signal_seen[9]  Caught by case origin_tail_cell9, the case
    stuck at 0 as the condition  origin_tail on cell index 9 (cell 1 of
    of the 64-bin origin step    carrier 1): without the step the cell's
