@@ -359,8 +359,8 @@ wait lasted longer than one clk_shift period, in Verilator and in the
 four-state simulator. ``make occ`` ran 24 of 24 simulations as expected,
 including the failing cases listed in Dalhart-SSBM top-level verification,
 section 9. In the sign-off modes, capture launches and captures at the
-functional periods, so its setup slack equals the func figures (+80.0 ps at
-SS and 678 ps, run signoff_r16, and +16.3 ps at 606 ps, run signoff_r18).
+functional periods, so its setup slack equals the func figures (+88.3 ps at
+SS and 678 ps, run signoff_r19, and +16.3 ps at 606 ps, run signoff_r18).
 
 Paths that cross between clk_core and clk_rx launch in one domain's window
 and are captured in the other's at no fixed distance. Their capture is not
@@ -484,7 +484,8 @@ After both resets are high, beats on the first four clk_rx rises may be
 discarded, and the block accepts from the first configuration beat or the
 first beat of a symbol 1 (interface specification, section 3.3). The bench
 runs reset_core and reset_rx assert each reset alone at three points of a
-carrier-port, and both passed in run signoff_r18, in the RTL and in the
+carrier-port, and both passed in runs signoff_r18 and signoff_r19, in the
+RTL and in the
 synthesized and final netlists. The four-state reset check of the RTL and
 the synthesized netlist looks for any output unknown after the release
 (``make reset-x``, 13 of 13 passed on the netlist of release 1.3.1 among
@@ -506,17 +507,17 @@ macro power and therefore the totals are estimates (section 8.2).
    ==========================  ===============  ===============  ================
    clk_core                    678 ps           606 ps           678 ps
    Workload run                workload         workload_six     workload
-   Sign-off run                signoff_r16      signoff_r18      signoff_r10
-   Power, workload             109.9 mW         113.2 mW         117.1 mW
-   of which macros             54.7 mW          56.8 mW          56.4 mW
-   of which registers          28.3 mW          28.8 mW          31.3 mW
-   of which clock              18.5 mW          18.8 mW          21.0 mW
-   of which leakage            2.33 mW          2.31 mW          2.18 mW
-   Static IR drop, limit 3%    1.79% (12.5 mV)  1.95% (13.7 mV)  1.86% (13.0 mV)
+   Sign-off run                signoff_r19      signoff_r18      signoff_r10
+   Power, workload             106.0 mW         113.2 mW         117.1 mW
+   of which macros             54.6 mW          56.8 mW          56.4 mW
+   of which registers          26.1 mW          28.8 mW          31.3 mW
+   of which clock              17.0 mW          18.8 mW          21.0 mW
+   of which leakage            2.31 mW          2.31 mW          2.18 mW
+   Static IR drop, limit 3%    1.78% (12.5 mV)  1.95% (13.7 mV)  1.86% (13.0 mV)
    (21 mV)
    ==========================  ===============  ===============  ================
 
-The workload run (90.8 us of simulated time at 678 ps in run signoff_r16)
+The workload run (92 us of simulated time at 678 ps in run signoff_r19)
 sends carrier-ports at one per 1.9 us with five cells a carrier and runs
 eight beam walks with no profile accumulation, so the four profile memories
 see only their reset sweep, and the register files of the forward
@@ -529,20 +530,20 @@ gives the power of the bench run profile_rmw (325,985 cycles, seven walks
 with profile read-modify-writes) by the sign-off's power check
 (``scripts/power_workload.sh``). That analysis was run on release 1.2.1's
 layout_r37 at 678 ps and not again on layout_r44, so the two right-hand
-columns are release 1.2.1's. The left-hand column gives release 1.3's
-workload by the same groups from run signoff_r16.
+columns are release 1.2.1's. The left-hand column gives release 1.3.1's
+workload by the same groups from run signoff_r19.
 
 .. table:: Table 7.2 Power by workload at 678 ps (mW)
 
    =====================  ===========  ===========  ============
    Group                  workload,    workload,    profile_rmw,
-                          signoff_r16  layout_r37   layout_r37
+                          signoff_r19  layout_r37   layout_r37
    =====================  ===========  ===========  ============
-   Macros                 54.68        56.35        57.28
-   Registers              28.31        31.31        31.59
-   Clock tree             18.49        20.98        21.06
-   Combinational logic    8.46         8.48         9.21
-   Total                  109.95       117.12       119.13
+   Macros                 54.62        56.35        57.28
+   Registers              26.11        31.31        31.59
+   Clock tree             16.98        20.98        21.06
+   Combinational logic    8.24         8.48         9.21
+   Total                  105.95       117.12       119.13
    =====================  ===========  ===========  ============
 
 In profile_rmw on layout_r37 the four profile memories are clocked 1,984
@@ -565,7 +566,7 @@ centred on the die. The rows of the two rails alternate 25 um apart, so
 every pad lies over two or three straps of its own rail. The feed points
 are three points on each such strap under the pad
 (``signoff/ssbm_power.toml``, written by ``flow/bumps.tcl``), 165 for VDD
-and 165 for VSS in layout_r44, which run signoff_r18 used.
+and 165 for VSS in layout_r44, which runs signoff_r18 and signoff_r19 used.
 Table 7.3 gives the pad centres of layout_r44 (``bumps.txt``), which are
 those of release 1.2.1.
 
@@ -665,8 +666,8 @@ The SRAM macros have typical timing views only (access 218 ps, setup and
 hold 50 ps), which the constraints derate by 10% instead of 5%. Every
 figure that rests on them is an estimate: the setup and hold slacks of the
 macro paths, the macro power and therefore the total power, the static
-drop, and the insertion to the macro clock pins. Beyond that, run
-signoff_r18 left the following unchecked or sampled:
+drop, and the insertion to the macro clock pins. Beyond that, runs
+signoff_r18 and signoff_r19 left the following unchecked or sampled:
 
 - DRC ran on 119 of the 594 windows.
 - LVS traces metal and vias to the cells' pins with no device extracted,
@@ -681,7 +682,8 @@ signoff_r18 left the following unchecked or sampled:
 8.3 Open weaknesses
 -------------------
 
-The block meets every target of the 1.65 GHz sign-off (run signoff_r18),
+The block meets every target of both sign-offs (runs signoff_r18 and
+signoff_r19),
 and the project's clock check passes all 27 items on layout_r44. These
 weaknesses remain open (Dalhart-SSBM top-level verification, sections 5 and
 8).
@@ -691,32 +693,27 @@ weaknesses remain open (Dalhart-SSBM top-level verification, sections 5 and
   section 3). The sign-off's own equivalence of the final netlist to the
   synthesized one and its RTL match pass.
 
-- The sign-off mutant check runs the top-level bench alone. At 1.65 GHz
-  (signoff_r18) three mutants of its draw survive (the read enable of the
-  lane's stage 1 register file held at 1, a step bit of the report's square
-  root inverted and a header bit of the parser held at 1) and three of the
-  control draw (two in the tracker's cell origin logic, and the lower count
-  bound of the SSS enable in the lane's phase B removed). At 1.475 GHz four
-  mutants of its draw survive, with two of the control draw (signoff_r16).
-  Unit checks catch four of them (``make mutant-tests``). The bin scaler's
-  mutant needs a bin exponent of 42 or 43, which no input at the ports can
-  give. The second control survivor at 1.475 GHz (``slot_port_done`` held
-  at 1 in the tracker's owner logic) was caught by profile_rmw's walk 6
-  race, which release 1.3's lane timing no longer produces; no check
-  catches it now.
+- The sign-off mutant check runs the top-level bench alone. At both grades
+  (signoff_r18 and signoff_r19) three mutants of its draw survive (the read
+  enable of the lane's stage 1 register file held at 1, a step bit of the
+  report's square root inverted and a header bit of the parser held at 1)
+  and three of the control draw (two in the tracker's cell origin logic,
+  and the lower count bound of the SSS enable in the lane's phase B
+  removed). Unit checks and extra cases catch five of them (``make
+  mutant-tests``), and the square root's step mutant was proved equivalent
+  on its module.
 - A path late in the delay window reads the noise within the bounds at 20
   dB SNR. At 25 dB SNR the bit-level model reads one unit above the
   upper bound at 49 to 51 and 55 bins after the origin, and no check
   covers that case.
 - The first-path alias guard finds a real early path to within 8 bins when
-  a stronger path lies 128 bins later on the pilot grid. A path beyond the
-  span, whose image falls inside it, is not run.
+  a stronger path lies 128 bins later on the pilot grid.
 - Two lanes are not run.
 - The gated macro pins keep 2 ps (SS) and 1 ps (FF) of margin inside the
   registers' span (layout_r44, section 3.2).
 - Setup at SS and 606 ps keeps 16.3 ps (run signoff_r18), on a path inside
   the forward transform's third twiddle multiplier. Hold at the FF corner
-  has 6.4 ps of margin at 606 ps (run signoff_r18), and the core tree's
+  has 6.4 ps of margin at both periods (runs signoff_r18 and signoff_r19), and the core tree's
   skew at SS is 34 ps against the limit of 60 ps (layout_r44). These rest
   on the macros' typical views, as does hold at the macro pins.
 - The workload bench run passes with the write gate of every gated 128x64

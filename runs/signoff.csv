@@ -1,19 +1,19 @@
 name,figure,value
 ssbm,bench_burst_drops,0
 ssbm,bench_profile_cycles,512
-ssbm,cell_area_um2,20944.7
+ssbm,cell_area_um2,20831.3
 ssbm,core_area_um2,54046.6
 ssbm,die_area_um2,56083.6
 ssbm,excepted_endpoints,828
 ssbm,exceptions,29
-ssbm,hold_slack_ns,0.005177
+ssbm,hold_slack_ns,0.006377
 ssbm,max_delays_ns,11.3905
 ssbm,period_ns,0.678
-ssbm,power_mw,109.946
-ssbm,setup_slack_ns,0.080013
-ssbm,synth_cells,110243
-ssbm,timed_endpoints,211135
-ssbm,wire_length_um,877797
+ssbm,power_mw,105.953
+ssbm,setup_slack_ns,0.088286
+ssbm,synth_cells,109010
+ssbm,timed_endpoints,210361
+ssbm,wire_length_um,913258
 ssbm_fast,bench_burst_drops,0
 ssbm_fast,bench_profile_cycles,512
 ssbm_fast,cell_area_um2,20831.3
