@@ -732,8 +732,12 @@ profile_rmw (section 3) fails it at walk 6 slot 40. The first racing walk,
 which found the split profile, does not, and no count of holders tried
 gave one walk that does both.
 
-Table 5.2 gives the four survivors of the sign-off draw and the one of the
-control draw, and how each is answered. None of them changes an output in
+On release 1.3.1 both grades (runs signoff_r18 and signoff_r19) catch 27
+of 30 of the draw over all modules and 17 of 20 of the control draw, with
+the same survivors: report_isqrt, ingress_parser and lane_sdf_stage below,
+and the control draw's lane_phase_b and two in the tracker. Table 5.2 gives
+the survivors of release 1.3's and release 1.3.1's draws, and how each is
+answered. None of them changes an output in
 any run of the bench, so the sign-off counts above stay as they are. Four
 are caught by unit checks or extra cases instead, each seen to fail with
 its mutant applied to a copy of the RTL. ``make mutant-tests`` runs five of
