@@ -259,14 +259,19 @@ capture-pulses: $(SYNTH_NETLIST)
 # with its own message.
 # bin_scaler_sat is caught by the format bench (mutant-bins): the back-end
 # bench that tb/mutants/run.sh names for it fails without the mutant too
-MUTANT_TESTS := sdf_rd_en sss_en parser_port origin_reset origin_step_cell9
+# The tracker's two are caught by extra cases (scripts/mutant_cases.sh)
+MUTANT_TESTS      := sdf_rd_en sss_en parser_port
+MUTANT_CASE_TESTS := origin_reset origin_step_cell9
 
 mutant-tests:
 	@mkdir -p $(BUILD)/mutant_tests
-	for name in $(MUTANT_TESTS); do \
-	  BUILD_DIR=$(abspath $(BUILD)/mutant_tests) THREADS=$(THREADS) tb/mutants/run.sh $$name || true; \
-	done | tee $(BUILD)/mutant_tests/run.log
-	test "$$(grep -c '^PASS' $(BUILD)/mutant_tests/run.log)" -eq $(words $(MUTANT_TESTS))
+	{ for name in $(MUTANT_TESTS); do \
+	    BUILD_DIR=$(abspath $(BUILD)/mutant_tests) THREADS=$(THREADS) tb/mutants/run.sh $$name || true; \
+	  done; \
+	  for name in $(MUTANT_CASE_TESTS); do \
+	    BUILD_DIR=$(abspath $(BUILD)/mutant_tests) THREADS=$(THREADS) scripts/mutant_cases.sh $$name || true; \
+	  done; } | tee $(BUILD)/mutant_tests/run.log
+	test "$$(grep -c '^PASS' $(BUILD)/mutant_tests/run.log)" -eq $(words $(MUTANT_TESTS) $(MUTANT_CASE_TESTS))
 
 mutant-bins:
 	@rm -rf $(BUILD)/mutant_bins && mkdir -p $(BUILD)/mutant_bins

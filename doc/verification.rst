@@ -741,7 +741,8 @@ answered. None of them changes an output in
 any run of the bench, so the sign-off counts above stay as they are. Four
 are caught by unit checks or extra cases instead, each seen to fail with
 its mutant applied to a copy of the RTL. ``make mutant-tests`` runs five of
-them, and
+them (the tracker's two through scripts/mutant_cases.sh, with their patches
+and the square root's in scripts/mutants), and
 ``make mutant-bins`` the bin scaler's (section 11.3), both in CI and
 sign-off after the lane unit checks. A proof compares the mutated design,
 from synthesis, with the original RTL in the equivalence tool and counts only

@@ -1,12 +1,11 @@
 #!/bin/bash
 # ============================================================================
-# run.sh : a mutant's catching check, expected to fail
+# run.sh : a mutant's catching unit check, expected to fail
 # ============================================================================
 #
 # tb/mutants/run.sh NAME, from the project's root. NAME.patch is applied to
-# a copy of rtl/, and the check passes only when the unit check or case
-# fails with its own message. A case runs on the copy's RTL and design file
-# with the project's own bench and case files.
+# a copy of rtl/, and the check passes only when the unit check fails with
+# its own message.
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -33,16 +32,6 @@ case $name in
              status=\$?; cat $build/unit/chain.verilator.log; exit \$status"
     catch='BENCH FAIL carrier-port [0-9]* header [0-9a-f]*, expected'
     ;;
-  origin_reset)
-    command="python3 $PWD/scripts/run_cases.py --source . --build $build/cases --threads ${THREADS:-4} \
-             --case level_range:0.678"
-    catch='level_range .*BENCH FAIL: [0-9]* errors, first: walk 1 slot 0: .* mean [0-9]* spread'
-    ;;
-  origin_step_cell9)
-    command="python3 $PWD/scripts/run_cases.py --source . --build $build/cases --threads ${THREADS:-4} \
-             --case origin_tail_cell9:0.678"
-    catch='origin_tail_cell9 .*BENCH FAIL: [0-9]* errors, first: walk [0-9]*: no beam in slot 0 (carrier 1 cell 1 SSB 14'
-    ;;
   *)
     echo "FAIL $name: no unit check for this mutant"
     exit 1
@@ -52,7 +41,7 @@ esac
 # Copy of the sources with the mutant
 rm -rf "$build"
 mkdir -p "$build/tree"
-cp -r rtl tb model design.json "$build/tree/"
+cp -r rtl tb model "$build/tree/"
 if ! patch --quiet -d "$build/tree" -p1 < "tb/mutants/$name.patch"; then
   echo "FAIL $name: patch does not apply"
   exit 1

@@ -1,0 +1,47 @@
+#!/bin/bash
+# ============================================================================
+# mutant_cases.sh : a mutant caught by an extra case, expected to fail
+# ============================================================================
+#
+# scripts/mutant_cases.sh NAME, from the project's root. scripts/mutants/
+# NAME.patch is applied to a copy of rtl/, and the check passes only when the
+# named case fails on that copy with its own message.
+set -u
+cd "$(dirname "$0")/.."
+name=$1
+build=$(mkdir -p "${BUILD_DIR:-build/mutant_tests}" && cd "${BUILD_DIR:-build/mutant_tests}" && pwd)/$name
+
+case $name in
+  origin_reset)
+    case_run=level_range:0.678
+    catch='level_range .*BENCH FAIL: [0-9]* errors, first: walk 1 slot 0: .* mean [0-9]* spread'
+    ;;
+  origin_step_cell9)
+    case_run=origin_tail_cell9:0.678
+    catch='origin_tail_cell9 .*BENCH FAIL: [0-9]* errors, first: walk [0-9]*: no beam in slot 0 (carrier 1 cell 1 SSB 14'
+    ;;
+  *)
+    echo "FAIL $name: no case for this mutant"
+    exit 1
+    ;;
+esac
+
+# Copy of the design with the mutant
+rm -rf "$build"
+mkdir -p "$build/tree"
+cp -r rtl design.json "$build/tree/"
+if ! patch --quiet -d "$build/tree" -p1 < "scripts/mutants/$name.patch"; then
+  echo "FAIL $name: patch does not apply"
+  exit 1
+fi
+
+status=0
+python3 scripts/run_cases.py --source "$build/tree" --build "$build/cases" --threads "${THREADS:-4}" \
+  --case "$case_run" > "$build/check.log" 2>&1 || status=$?
+
+if [ $status -ne 0 ] && grep -q "$catch" "$build/check.log"; then
+  echo "PASS $name: caught, exit $status, $(grep -m 1 "$catch" "$build/check.log")"
+else
+  echo "FAIL $name: not caught, exit $status, see $build/check.log"
+  exit 1
+fi
