@@ -79,3 +79,4 @@ signoff_r17,2026-12-24,9a98682,release 1.3: make signoff --release from a clean 
 layout_r44,2026-12-25,58afc52,release 1.3.1 layout: new run of the flow on the mended RTL (best of three synthesis seeds); clock check 27 of 27,0.0117,0.000,0.0050,,0,125802,20831
 signoff_r18,2026-12-25,ce95bdd,whole sign-off of signoff/ssbm_fast.toml (1.65 GHz) on layout_r44 with --record (SIGNOFF PASS 29 passed),0.0163,0.000,0.0064,,0,125802,20831
 signoff_r19,2026-12-25,7f17d11,whole sign-off of signoff/ssbm.toml (1.475 GHz) on layout_r44 with --record (SIGNOFF PASS 29 passed),0.0883,0.000,0.0064,,0,125802,20831
+signoff_r20,2026-12-25,886752d,release 1.3.1: make signoff --release from a clean checkout with an empty HOME (SIGNOFF PASS at both grades; record 17 of 17 each; lock compared by --only lock runs; 26 of 28 make steps passed; the two equivalence proofs undecided as listed),0.0163,0.000,0.0064,,0,125802,20831
