@@ -188,6 +188,11 @@ module beam_tracker
   logic [127:0]       entry_write_n;
   logic [7:0][10:0]   entry_owner;
   logic [7:0][9:0]    entry_noise;
+  logic [127:0]       slot_waiting;
+  logic [11:0]        pace_beam;
+  logic [2:0]         pace_step;
+  logic               pace_done;
+  logic               search_begin;
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -264,6 +269,7 @@ module beam_tracker
   logic       result_port_accept;
   logic       read_valid;
   logic       read_open;
+  logic       read_waiting;
   logic [10:0] read_owner;
   logic [9:0]  read_noise;
 
@@ -293,10 +299,11 @@ module beam_tracker
       port_index      <= slot_port_index;
       port_for_result <= 1'b0;
     end
-    read_valid <= slot_valid[port_index];
-    read_open  <= !(slot_changing && port_index == assign_target);
-    read_owner <= slot_owner[port_index];
-    read_noise <= slot_last_noise[port_index];
+    read_valid   <= slot_valid[port_index];
+    read_open    <= !(slot_changing && port_index == assign_target);
+    read_waiting <= slot_waiting[port_index];
+    read_owner   <= slot_owner[port_index];
+    read_noise   <= slot_last_noise[port_index];
   end
 
   // Lowest free slot
@@ -458,7 +465,7 @@ module beam_tracker
     end
   end
 
-  assign walk_go = report_pending && slot_state == START && walk_ready && !walk_start;
+  assign walk_go = report_pending && slot_state == START && walk_ready && !walk_start && pace_done;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -593,6 +600,9 @@ module beam_tracker
   logic         returned;
   logic         looking;
   logic         reading;
+  logic [7:0]   word_seen;
+  logic [7:0]   entry_rest;
+  logic [2:0]   entry_next;
   logic         entry_done;
   logic         word_done;
   logic         last_candidate;
@@ -606,9 +616,21 @@ module beam_tracker
   assign candidate_confirmed = candidate_run != 3'd0 && {1'b0, candidate_run} >= confirm_count && !stale_now;
   assign candidate_wanted    = candidate_confirmed && !candidate_owned;
   assign weakest_limit       = {1'b0, weakest_filtered} + {1'b0, margin};
-  assign entry_done          = candidate_entry == 3'd7;
+  assign entry_done          = entry_rest == 8'd0;
   assign word_done           = candidate_word == 8'hFF;
   assign last_candidate      = entry_done && word_done;
+
+  // Only entries with a run count can be confirmed, so the search reads
+  // entry 0 of every word and then only those
+  always_comb begin
+    entry_next = 3'd0;
+    for (int entry = 7; entry >= 0; entry--) begin
+      entry_rest[entry] = word_seen[entry] && 3'(entry) > candidate_entry;
+      if (entry_rest[entry]) begin
+        entry_next = 3'(entry);
+      end
+    end
+  end
 
   assign assign_take         = candidate_wanted
                             && (free_any || (weakest_known && {1'b0, candidate_filtered} > weakest_limit));
@@ -862,12 +884,15 @@ module beam_tracker
           candidate_filtered <= done_entry_raw[31:22];
           candidate_run      <= done_entry_raw[11:9];
           candidate_slot     <= done_entry_raw[6:0];
+          for (int entry = 0; entry < 8; entry++) begin
+            word_seen[entry] <= done_data[32*entry + 9 +: 3] != 3'd0;
+          end
         end
       end
       CAND_LOOK: begin
         candidate_owned <= read_valid && read_owner == {candidate_word, candidate_entry};
         if (!candidate_confirmed && !port_waiting) begin
-          candidate_entry <= candidate_entry + 3'd1;
+          candidate_entry <= entry_next;
           if (entry_done) begin
             candidate_word <= candidate_word + 8'd1;
           end
@@ -878,7 +903,7 @@ module beam_tracker
         weakest_found <= 1'b0;
         if (!candidate_wanted
             || (!free_any && weakest_known && {1'b0, candidate_filtered} <= weakest_limit)) begin
-          candidate_entry <= candidate_entry + 3'd1;
+          candidate_entry <= entry_next;
           if (entry_done) begin
             candidate_word <= candidate_word + 8'd1;
           end
@@ -903,7 +928,7 @@ module beam_tracker
         if (slot_clear_grant) begin
           slot_clear_word <= slot_clear_word + 3'd1;
           if (slot_clear_word == 3'd7) begin
-            candidate_entry <= candidate_entry + 3'd1;
+            candidate_entry <= entry_next;
             if (entry_done) begin
               candidate_word <= candidate_word + 8'd1;
             end
@@ -916,6 +941,44 @@ module beam_tracker
     if (slot_state == CAND_CHECK) begin
       slot_clear_word <= 3'd0;
       assign_target   <= assign_target_now;
+    end
+  end
+
+  // ==========================================================================
+  // Search pace
+  // ==========================================================================
+
+  // The search reads only the beams with a run count, but a slot that it
+  // gives stays closed to results until the pace, one beam every five
+  // cycles from walk_done, has passed the slot's beam. A result then adds
+  // only when a search that read every beam would have given the slot, while
+  // sweeps and results wait for the reads alone. The next walk waits for
+  // the pace to end.
+  assign pace_done    = pace_beam[11];
+  assign search_begin = slot_state == SERVE && walk_done;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pace_beam <= 12'd2048;
+      pace_step <= 3'd0;
+    end else if (search_begin) begin
+      pace_beam <= 12'd0;
+      pace_step <= 3'd0;
+    end else if (!pace_done && pace_step == 3'd4) begin
+      pace_beam <= pace_beam + 12'd1;
+      pace_step <= 3'd0;
+    end else if (!pace_done) begin
+      pace_step <= pace_step + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (reset || search_begin) begin
+        slot_waiting[slot] <= 1'b0;
+      end else if (assign_write && assign_target == 7'(slot)) begin
+        slot_waiting[slot] <= 1'b1;
+      end
     end
   end
 
@@ -1259,7 +1322,7 @@ module beam_tracker
   always_ff @(posedge clk) begin
     if (result_port_done) begin
       lookup_valid <= read_valid;
-      lookup_open  <= read_open;
+      lookup_open  <= read_open && !(read_waiting && {1'b0, read_owner} >= pace_beam);
       lookup_owner <= read_owner;
     end
   end
