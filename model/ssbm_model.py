@@ -77,9 +77,13 @@ SEARCH_MARGIN = 2000
 # walk ends WALK_DONE after the later of its boundary and the end of the
 # last search, plus WALK_DONE_PER_SLOT for each slot walked (marking pass
 # included, low end only past the slots that the report pipeline holds),
-# plus ADD_WAIT when it reads a slot whose add is in flight. A result held
-# back by the sweep that waits for the search is added just before the
-# walk starts, so the walk waits for it.
+# plus ADD_WAIT when it reads a slot whose add is in flight. A boundary
+# during the search has its sweep and marking pass meanwhile, so its walk
+# starts at the end of the search and ends WALK_AFTER_SEARCH after it. Its
+# first slots are read within WALK_READ_LEAD of its start, since the marking
+# pass is over.
+# The sweep of a later burst that meets its beam-table reads delays its end
+# by up to SWEEP_CYCLES, and ages the walked beams before the walk reads them.
 # The search ends SEARCH_DONE after the walk, plus up to
 # SEARCH_PER_TAKE for each slot it gives and WEAKEST_SEARCH for each search
 # of the weakest holder. A burst end inside the walk's range is refused. A
@@ -93,7 +97,10 @@ JOB_READY = (RESULT_LATENCY[0] - JOB_CYCLES, RESULT_LATENCY[1] - JOB_CYCLES)
 LANE_QUEUE = 3
 WALK_DONE = (1795, 1815)
 WALK_READ = (890, 920)
-ADD_WAIT = (500, 512)
+SWEEP_CYCLES = 520
+WALK_AFTER_SEARCH = (895, 915)
+WALK_READ_LEAD = 20
+ADD_WAIT = 512
 ADD_CYCLES = 520
 WALK_DONE_PER_SLOT = (100, 240)
 WALK_PIPELINE_SLOTS = 3
@@ -676,6 +683,7 @@ class BlockModel:
         self.lane_done = (-math.inf, -math.inf)
         self.search_extra = 0
         self.taken = set()
+        self.walk_deferred = False
         self.walk_end = None
         self.walk_start = None
         self.hold_start = None
@@ -961,6 +969,24 @@ class BlockModel:
         if self.bursts >= max(1, config["report_period"]) and self.boundary_free():
             self.bursts = 0
             self.report_boundary()
+        else:
+            self.sweep_in_walk()
+
+    def sweep_in_walk(self):
+        """A burst aged around a walk after the search delays it and moves its levels."""
+        if self.walk_done is None or not self.walk_deferred:
+            return
+        end = self.burst_end_time()
+        if end[0] < self.walk_reads[1] and self.open_walk is not None:
+            walk, _ = self.open_walk
+            for record in walk.beams:
+                key = (record.carrier, record.cell, record.ssb)
+                if key in self.beams:
+                    record.rsrp = hull(record.rsrp, self.filtered(self.beams[key]))
+        if end[1] + SWEEP_CYCLES < self.walk_go[0] or end[0] >= self.walk_reads[1]:
+            return
+        self.walk_done = (self.walk_done[0], self.walk_done[1] + SWEEP_CYCLES)
+        self.set_search_done()
 
     def burst_end_time(self):
         """The burst ends at its opener, or later when the lane still measures it."""
@@ -1022,25 +1048,33 @@ class BlockModel:
         self.open_walk = (walk, snapshot)
         slots = len(walk.beams)
 
-        # the walk starts after the last slot search
+        # the walk starts after the last slot search, which the boundary's
+        # sweep and marking pass no longer wait for
         start = self.burst_end_time()
-        if self.search_done is not None:
-            start = (max(start[0], self.search_done[0]), max(start[1], self.search_done[1]))
+        walk_time = WALK_DONE
+        self.walk_deferred = (self.search_done is not None
+                              and self.search_done[1] > start[0] + WALK_READ[0])
+        if self.walk_deferred:
+            go = (max(start[0] + WALK_READ[0], self.search_done[0]),
+                  max(start[1] + WALK_READ[1], self.search_done[1]))
+            start = (go[0] - WALK_READ[0], go[1] - WALK_READ[1])
+            walk_time = (WALK_READ[0] + WALK_AFTER_SEARCH[0], WALK_READ[1] + WALK_AFTER_SEARCH[1])
         self.walk_start = start[1]
         self.hold_start = start[1] if self.held else None
         self.walk_end = (math.inf if self.held else
                          start[1] + BOUNDARY_WALK[1] + WALK_PER_SLOT[1] * slots)
-        self.walk_done = (start[0] + WALK_DONE[0]
+        self.walk_done = (start[0] + walk_time[0]
                           + WALK_DONE_PER_SLOT[0] * max(0, slots - WALK_PIPELINE_SLOTS),
                           math.inf if self.held else
-                          start[1] + WALK_DONE[1] + WALK_PIPELINE_PER_SLOT * slots
+                          start[1] + walk_time[1] + WALK_PIPELINE_PER_SLOT * slots
                           + WALK_DONE_PER_SLOT[1] * max(0, slots - WALK_PIPELINE_SLOTS))
         self.search_extra = SEARCH_PER_TAKE * takes + WEAKEST_SEARCH * weakest
         self.walk_reads = (start[0] + WALK_READ[0],
                            start[1] + WALK_READ[1] + WALK_DONE_PER_SLOT[1] * slots)
-        self.walk_after_search = (self.search_done is not None
-                                  and self.search_done[0] > self.burst_end_time()[1])
-        self.walk_held_back = self.search_done[0] if self.walk_after_search else None
+        self.walk_go = (start[0] + WALK_READ[0], start[1] + WALK_READ[1])
+        if self.walk_deferred:
+            self.walk_reads = (self.walk_go[0], self.walk_go[1] + WALK_READ_LEAD
+                               + WALK_DONE_PER_SLOT[1] * max(0, slots - WALK_PIPELINE_SLOTS))
         self.walk_wait = 0
         self.set_search_done()
         self.taken = {key for key in self.search}
@@ -1051,22 +1085,13 @@ class BlockModel:
 
     def walk_add(self, arrival):
         """A walked slot's add in flight when the walk reads it makes the walk wait."""
-        if self.walk_done is None or self.walk_wait == 2:
+        if self.walk_done is None or self.walk_wait:
             return
         arrival = (arrival[0] - BURST_END_LATENCY, arrival[1] - BURST_END_LATENCY)
-        if self.walk_held_back is not None and arrival[1] < self.walk_held_back:
-            wait = 2
-        elif arrival[1] + ADD_CYCLES < self.walk_reads[0] or arrival[0] > self.walk_reads[1]:
+        if arrival[1] + ADD_CYCLES < self.walk_reads[0] or arrival[0] > self.walk_reads[1]:
             return
-        else:
-            wait = 1
-        low, high = self.walk_done
-        if wait == 2:
-            low += ADD_WAIT[0]
-        if self.walk_wait == 0:
-            high += ADD_WAIT[1]
-        self.walk_wait = wait
-        self.walk_done = (low, high)
+        self.walk_wait = 1
+        self.walk_done = (self.walk_done[0], self.walk_done[1] + ADD_WAIT)
         self.set_search_done()
 
     def move_origins(self):
