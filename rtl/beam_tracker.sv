@@ -465,7 +465,7 @@ module beam_tracker
     end
   end
 
-  assign walk_go = report_pending && slot_state == START && walk_ready && !walk_start && pace_done;
+  assign walk_go = report_pending && slot_state == START && walk_ready && !walk_start;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -952,8 +952,9 @@ module beam_tracker
   // gives stays closed to results until the pace, one beam every five
   // cycles from walk_done, has passed the slot's beam. A result then adds
   // only when a search that read every beam would have given the slot, while
-  // sweeps and results wait for the reads alone. The next walk waits for
-  // the pace to end.
+  // sweeps, results and the next walk wait for the reads alone. A slot that
+  // the pace has not reached when the next walk ends opens there, as the
+  // next search restarts the pace.
   assign pace_done    = pace_beam[11];
   assign search_begin = slot_state == SERVE && walk_done;
 
