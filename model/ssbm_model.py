@@ -105,12 +105,14 @@ ADD_CYCLES = 520
 WALK_DONE_PER_SLOT = (100, 240)
 WALK_PIPELINE_SLOTS = 3
 WALK_PIPELINE_PER_SLOT = 10
-SEARCH_DONE = (10235, 10255)
+SEARCH_DONE = (1281, 1285)
+SEARCH_PER_BEAM_READ = 8
+SEARCH_TO_WALK = (895, 925)
 SEARCH_PER_TAKE = 50
 BOUNDARY_WALK = (200, 1500)
 WALK_PER_SLOT = (100, 200)
 WEAKEST_SEARCH = 2500
-SEARCH_AFTER_WAIT = (8000, 10400)
+SEARCH_AFTER_WAIT = (-954, 1430)
 
 RESET_CONFIG = dict(det_threshold=64, confirm_count=2, filter_shift=2,
                     margin=16, report_period=4, rel_threshold=5,
@@ -1044,6 +1046,7 @@ class BlockModel:
         self.settled |= self.period_cells
         self.period_cells = set()
         self.move_origins()
+        self.search_overtaken()
         weakest, takes = self.assign_slots()
         self.open_walk = (walk, snapshot)
         slots = len(walk.beams)
@@ -1053,10 +1056,11 @@ class BlockModel:
         start = self.burst_end_time()
         walk_time = WALK_DONE
         self.walk_deferred = (self.search_done is not None
-                              and self.search_done[1] > start[0] + WALK_READ[0])
+                              and self.search_done[1] + SEARCH_TO_WALK[1] > start[0] + WALK_READ[0])
         if self.walk_deferred:
-            go = (max(start[0] + WALK_READ[0], self.search_done[0]),
-                  max(start[1] + WALK_READ[1], self.search_done[1]))
+            go = (max(start[0] + WALK_READ[0], self.search_done[0] + SEARCH_TO_WALK[0]),
+                  max(start[1] + WALK_READ[1], self.search_done[1] + SEARCH_TO_WALK[1]
+                      + ADD_CYCLES))
             start = (go[0] - WALK_READ[0], go[1] - WALK_READ[1])
             walk_time = (WALK_READ[0] + WALK_AFTER_SEARCH[0], WALK_READ[1] + WALK_AFTER_SEARCH[1])
         self.walk_start = start[1]
@@ -1068,7 +1072,8 @@ class BlockModel:
                           math.inf if self.held else
                           start[1] + walk_time[1] + WALK_PIPELINE_PER_SLOT * slots
                           + WALK_DONE_PER_SLOT[1] * max(0, slots - WALK_PIPELINE_SLOTS))
-        self.search_extra = SEARCH_PER_TAKE * takes + WEAKEST_SEARCH * weakest
+        self.search_extra = (SEARCH_PER_TAKE * takes + WEAKEST_SEARCH * weakest
+                             + SEARCH_PER_BEAM_READ * len(self.beams))
         self.walk_reads = (start[0] + WALK_READ[0],
                            start[1] + WALK_READ[1] + WALK_DONE_PER_SLOT[1] * slots)
         self.walk_go = (start[0] + WALK_READ[0], start[1] + WALK_READ[1])
@@ -1078,6 +1083,16 @@ class BlockModel:
         self.walk_wait = 0
         self.set_search_done()
         self.taken = {key for key in self.search}
+
+    def search_overtaken(self):
+        """A slot still closed at the next walk's end opens there, which the model does not follow."""
+        if not self.search:
+            return
+        for key in self.search:
+            beam_index = (key[0] << 9) | (key[1] << 6) | key[2]
+            if self.search_clock < SEARCH_START + SEARCH_PER_BEAM * beam_index + SEARCH_MARGIN:
+                raise AmbiguousCase(f"beam {key}: a boundary before the search pace has passed"
+                                    " its new slot")
 
     def set_search_done(self):
         self.search_done = (self.walk_done[0] + SEARCH_DONE[0],
