@@ -54,11 +54,11 @@ CASES = [
 # Cases that also check the parser's word register against its FIFO reads
 WORD_CHECKED = ("parser_word",)
 
-# Listed misses: carrier-ports dropped at the least burst-change time while a
-# burst sweep waits for the slot search. A run of these passes as a miss only
-# when it fails with at least one drop and with no error of another kind than
-# the drop and what follows from it (counts, and beams of a moved boundary).
-LISTED_MISSES = ("short_bursts", "short_bursts_fast")
+# Listed misses, none at present: cases that drop carrier-ports. A run of
+# these passes as a miss only when it fails with at least one drop and with
+# no error of another kind than the drop and what follows from it (counts,
+# and beams of a moved boundary).
+LISTED_MISSES = ()
 MISS_KINDS = re.compile(r"walk \d+: (carrier-ports dropped|profiles computed|carrier-ports received"
                         r"|\d+ x \(received - dropped\) - computed|beam not expected|no beam in slot)")
 
