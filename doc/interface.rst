@@ -321,14 +321,19 @@ the new owner's profiles are added. Each detected cell-port of a beam with a
 slot adds its 64 bins into the slot's profile, in the bin format of
 section 5.2.
 
-The slot search visits the 2,048 beams in turn, about five clk_core cycles a
-beam (10,600 cycles after the walk, 7.2 us at 678 ps and 6.4 us at 606 ps),
-and each weakest-holder search adds up to about 2,500 cycles. Measurement goes
-on meanwhile, but a burst that ends during the search is applied to the
-beams only once the search has ended, and results of later carrier-ports
-wait until it has been. A detected cell-port of a beam that this search gives
-a slot adds nothing to the slot when its result arrives before the search has
-reached the beam.
+The slot search reads the beams in beam order, skipping beams whose run count
+is 0, and ends about 1,300 clk_core cycles after the walk plus about 8 cycles
+for each beam with a run count (2,649 cycles, 1.8 us at 678 ps, with 129 such
+beams; all 2,048 would take about 17,700 cycles); each weakest-holder search
+adds up to about 2,500 cycles. Measurement goes on meanwhile, but a burst
+that ends during the search is applied to the beams only once the search has
+ended, and results of later carrier-ports wait until it has been. A slot that
+the search gives opens to results at the pace of one beam every five clk_core
+cycles from the end of the walk: a detected cell-port of its beam adds
+nothing to the slot when its result arrives before about 5 (b + 1) cycles
+after the walk's end, b being the beam index carrier x 512 + cell slot x 64 +
+SSB index (up to 10,240 cycles, 6.9 us at 678 ps), unless the next walk has
+ended first, at which the slot opens.
 
 5.5 Delay origin
 ----------------
@@ -368,7 +373,9 @@ report_period bursts while a walk is stalled or long, and every report
 covers exactly one period. A new report_period applies from the next burst
 end, and the bursts of the period so far count towards it. A boundary that
 comes during the slot search of section 5.4 is served once the search has
-ended. The report then walks the 128
+ended, so that at the start-to-start time of section 3.4 each burst end is
+a boundary of its own while the walks are short (a few slots and rpt_tready
+high). The report then walks the 128
 slots in order and sends two beats for each slot that holds a beam, then one
 status beat with rpt_tlast high. Each slot's profile is read and cleared
 as it is walked. rpt_tvalid stays high until rpt_tready takes each beat, and

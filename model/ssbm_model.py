@@ -78,15 +78,20 @@ SEARCH_MARGIN = 2000
 # last search, plus WALK_DONE_PER_SLOT for each slot walked (marking pass
 # included, low end only past the slots that the report pipeline holds),
 # plus ADD_WAIT when it reads a slot whose add is in flight. A boundary
-# during the search has its sweep and marking pass meanwhile, so its walk
-# starts at the end of the search and ends WALK_AFTER_SEARCH after it. Its
-# first slots are read within WALK_READ_LEAD of its start, since the marking
-# pass is over.
+# during the search has its sweep and marking pass after the search's
+# reads, so its walk starts SEARCH_TO_WALK after them (up to ADD_CYCLES
+# later for results held back by the reads) and ends WALK_AFTER_SEARCH
+# after its start. Its first slots are read within WALK_READ_LEAD of its
+# start, since the marking pass is over.
 # The sweep of a later burst that meets its beam-table reads delays its end
 # by up to SWEEP_CYCLES, and ages the walked beams before the walk reads them.
-# The search ends SEARCH_DONE after the walk, plus up to
-# SEARCH_PER_TAKE for each slot it gives and WEAKEST_SEARCH for each search
-# of the weakest holder. A burst end inside the walk's range is refused. A
+# The search's reads end SEARCH_DONE after the walk, plus up to
+# SEARCH_PER_BEAM_READ for each tracked beam, SEARCH_PER_TAKE for each slot
+# it gives and WEAKEST_SEARCH for each search of the weakest holder. Its
+# pace, which opens the slots it gives (SEARCH_START, SEARCH_PER_BEAM), goes
+# on after the reads, and the next walk does not wait for it; a boundary
+# before the pace has passed a slot given by the last search is refused. A
+# burst end inside the walk's range is refused. A
 # walk whose results race is taken as open until the high end of
 # BOUNDARY_WALK plus WALK_PER_SLOT for each slot. While rpt_tready is held
 # (a Tready item without high stretches), no walk ends, and after a wait

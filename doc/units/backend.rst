@@ -366,8 +366,8 @@ report boundary when report_period bursts (0 counts as 1) or more have ended
 since the last boundary and the last boundary's walk has ended (walk_done).
 The decision is taken in the cycle of burst_done, together with the origin
 move, and a burst_done that is not a boundary leaves the burst count at its
-last value. A boundary during the slot search waits for it, as its sweep
-does.
+last value. A boundary during the slot search's reads waits for them, as
+its sweep does.
 
 4.4 Slot table
 --------------
@@ -437,12 +437,23 @@ The reassignment has two parts.
    the table.
 
 A beam whose cell has a clear pending or received one after its entry was
-read is not taken. Sweeps wait for the search, so it acts on the table as it
-stood at walk_done. Without a displacement the search of 2,048 beams takes
-about 10,600 cycles (about 390 to start, then five a beam, as measured in the
-config run), and each search for the weakest holder adds 1,500 to 2,500.
-Results wait while a sweep is pending, so a burst that ends during the
-search holds the lane until the search and the sweep are over.
+read is not taken. Sweeps wait for the search's reads, so it acts on the
+table as it stood at walk_done. Without a displacement the reads end 1,281
+cycles after walk_done, plus about 8 for each beam with a run above 0 and
+about 14 for each slot given (1,281 to 2,649 cycles in the extra cases),
+and each search for the weakest holder adds 1,500 to 2,500. Results wait
+while a sweep is pending, so a burst that ends during the reads holds the
+lane until the reads and the sweep are over. The next walk_start also
+waits only for the reads.
+
+A slot that the search gives stays closed to results (its slot_waiting bit)
+until the search pace has passed the owner's beam index b (carrier x 512 +
+cell slot x 64 + SSB index). The pace counts one beam every five cycles
+from walk_done, so the slot opens about 5 (b + 1) cycles after walk_done,
+no earlier than a search that read every beam would have given it. A
+result's slot lookup sees the slot closed while its bit is set and the
+pace has not passed b. The bits are cleared at the next walk_done, where
+the pace starts again, so a slot still closed then opens there.
 
 4.7 Owner change
 ----------------
