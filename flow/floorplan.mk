@@ -5,10 +5,14 @@
 # Cells, spare cells and macros over the core at the start, scan flops
 # counted. The core's height is that of the west macro column. Its width is
 # that of release 1.2.1 (3,902 sites, 210.71 um), where the netlist of the
-# time filled it to 66%, so that both grades drop into the same slot.
+# time filled it to 66%, so that both grades drop into the same slot. The
+# window around 66% is one point: the netlist of the slot search's pace
+# fills the pinned core to 66.50%, and one synthesis moves by about 1% in
+# area with the seed, so a window of half a point no longer holds the
+# outline. Placement density and routing are judged by the sign-off.
 export SSBM_CORE_SITES     = 3902
 export SSBM_START_UTIL     = 0.66
-export SSBM_UTIL_TOLERANCE = 0.005
+export SSBM_UTIL_TOLERANCE = 0.01
 export SSBM_ASPECT_MIN   = 1.0
 export SSBM_ASPECT_MAX   = 1.5
 export SSBM_CORE_MARGIN  = 2.16
