@@ -226,12 +226,16 @@ gets a slot after about 470 cycles, and its result at about 5,800 cycles
 must add. These times come from a probe bound to the tracker in one
 simulation of the config run, which is not part of the bench. A copy of the
 model without the rule, and one that dropped the early beam's result as
-well, each made the bench fail in walk 5 of the config run. A search that
-reads only the beams with a run count reaches beam (3, 7, 57) about 1,800
-cycles after the walk, so that result adds and the config run fails in
-walks 5 and 6 (slot 1 not empty, noise 277) at both periods. The search
-therefore keeps this pace, and the drops at the least burst-change time
-that it causes stay open (short_bursts, section 11.2).
+well, each made the bench fail in walk 5 of the config run. The search now
+reads only the beams with a run count and ends about 1,300 cycles after the
+walk, but a slot that it gives opens only when a pace of one beam every five
+cycles from the walk's end has passed the slot's beam (interface
+specification, section 5.4), so both results keep their outcome. Without
+the pace, the search reached beam (3, 7, 57) about 1,800 cycles after the
+walk, that result added and the config run failed in walks 5 and 6 (slot 1
+not empty, noise 277) at both periods. The model refuses a boundary that
+comes before the pace has passed a slot given by the last search, since that
+slot then opens at the next walk's end.
 
 A profile whose job can finish during a walk is counted either in that walk
 or in the next period. Each such profile gets a group, and a beam's
@@ -1292,7 +1296,7 @@ tb/monitors/run.sh does, under build/cases_extra, and runs each case both
 there and in the four-state simulator through the simulator hook, four runs
 at a time with one thread each. The check passes only if every run exits
 with status 0 and prints BENCH PASS with no BENCH FAIL or error line, except
-the runs of the listed misses of section 11.2. A missing case file, a failed
+the runs of listed misses (section 11.2, none at present). A missing case file, a failed
 build, a missing log, a crash or a run without a verdict after 300 s fails
 it, and a run past its time-out is ended with its whole process group. The
 option --margins binds the half monitor of section 10.1 and adds each run's
@@ -1475,15 +1479,13 @@ the same verdict and error count in every run.
                                    the boundary adds nothing to    8 bins, mean 23.9 and spread 16.0
                                    the held walk (interface        bins, two origins in one profile
                                    specification, section 6.1)
-   short_bursts       678, 606 ps  nothing dropped at the least    fails, 19 and 22 errors, drops from   listed miss, 17 and
-                                   start-to-start time of a        walk 4 and walk 6, 4 and 2 dropped    21 errors, drops
-                                   burst change, 2.95 us           by walk 12                            from walk 4 and
-                                   (interface specification,                                             walk 5, 4 and 3
-                                   section 3.4)                                                          dropped by walk 12
-   short_bursts_fast  606 ps       the same at 2.84 us             fails, 20 errors, drops from walk 5,  listed miss, 18
-                                                                   3 dropped by walk 13                  errors, drops from
-                                                                                                         walk 4, 3 dropped
-                                                                                                         by walk 13
+   short_bursts       678, 606 ps  nothing dropped at the least    fails, 19 and 22 errors, drops from   fails, 17 and 21
+                                   start-to-start time of a        walk 4 and walk 6, 4 and 2 dropped    errors, drops from
+                                   burst change, 2.95 us           by walk 12 (see section 11.2 for      walk 4 and walk 5
+                                   (interface specification,       the regenerated case)                 (see section 11.2)
+                                   section 3.4)
+   short_bursts_fast  606 ps       the same at 2.84 us             fails, 20 errors, drops from walk 5,  fails, 18 errors,
+                                                                   3 dropped by walk 13                  drops from walk 4
    config_first_beat  678, 606 ps  a carrier-port's results are    fails, 11 errors at 678 ps (CP2's     passes
                                    judged by the det_threshold of  beam in slot 0 in walks 1 to 11) and
                                    its first beat (interface       4 at 606 ps (slot 0 empty in walk 8,
@@ -1509,28 +1511,56 @@ removes that cell's origin step (section 5.1), and passes at both periods
 in both simulators. With it, ``make cases-extra`` runs 30 case and period
 pairs.
 
-11.2 Listed misses
-------------------
+11.2 Short bursts
+-----------------
 
 short_bursts and short_bursts_fast send 30 bursts of one carrier-port each,
-at the least start-to-start time of a burst change. The model expects no
-drop and a report boundary at every burst end once the last walk has ended
-(13 walks in short_bursts, 14 in short_bursts_fast), so the cases fail on
-the dropped carrier-ports and their consequences alone. The slot search
-after each walk still takes about 10,600 clk_core cycles (interface
-specification, section 5.4), and the next burst sweep waits for it. A
-pending sweep holds the results, so the lane falls behind and carrier-ports
-are dropped. The faster search that mended this is not kept, because the
-config run fails on it (section 2.3).
+at the least start-to-start time of a burst change. As first committed,
+their expected reports had a boundary at the first burst end after the
+slot search of about 10,600 cycles (13 and 14 walks), and they ran as
+listed misses in scripts/run_cases.py until the search was shortened. The
+search now reads only the beams with a run count and the next walk waits
+for its reads alone (interface specification, section 5.4), so every
+burst end is a boundary and the model, which now gives the search's reads
+about 1,300 cycles, expects 32 walks and no drop. ``python3
+model/gen_cases.py short_bursts`` (and short_bursts_fast) wrote the case
+files again; the stimulus is unchanged apart from the walk count in its
+header. Because each burst has its own walk at both periods, the case made
+at 678 ps also holds at 606 ps.
 
-scripts/run_cases.py lists both cases (LISTED_MISSES). A run of a listed
-miss passes only when it exits with status 0 and ends in BENCH FAIL with at
-least one ``carrier-ports dropped`` error, and when every error is of a kind
-that follows from a drop: carrier-ports dropped or received, profiles
-computed, the count balance, a beam not expected, or no beam in a slot. A
-passing run, which asks for the case to be taken off the list, a failure
-without a drop and an error of another kind each fail the check, and the
-listing was seen to fail on each of these three inputs.
+Table 11.2 gives the regenerated cases on the RTL of the two releases
+before, from runs of scripts/run_cases.py with --source on a checkout of
+each, in both simulators with the same verdicts and counts, and on the RTL
+of this release. The bench stops counting after the first few errors.
+
+.. table:: Table 11.2 The regenerated short-burst cases
+
+   =================  ======  ==============================  ==============================  ===========
+   Case               Period  Release 1.3 (9a98682)           Release 1.3.1 (886752d)         This release
+   =================  ======  ==============================  ==============================  ===========
+   short_bursts       678 ps  fails, 11 errors, first drop    fails, 10 errors, first drop    passes
+                              in walk 4                       in walk 4
+   short_bursts       606 ps  fails, 11 errors, first drop    fails, 10 errors, first drop    passes
+                              in walk 6                       in walk 5
+   short_bursts_fast  606 ps  fails, 11 errors, first drop    fails, 11 errors, first drop    passes
+                              in walk 5                       in walk 4
+   =================  ======  ==============================  ==============================  ===========
+
+scripts/run_cases.py keeps its rule for listed misses with an empty list.
+A run of a listed miss passes only when it exits with status 0 and ends in
+BENCH FAIL with at least one ``carrier-ports dropped`` error, and when every
+error is of a kind that follows from a drop: carrier-ports dropped or
+received, profiles computed, the count balance, a beam not expected, or no
+beam in a slot. A passing run, which asks for the case to be taken off the
+list, a failure without a drop and an error of another kind each fail the
+check, and the listing was seen to fail on each of these three inputs.
+
+No case has more than 129 beams with a run count at a search. With many
+more, the search's reads grow by about 8 cycles a beam (interface
+specification, section 5.4) and pass the former 10,600 cycles at about
+1,160 beams, where a burst end during the reads holds the lane as before;
+at report_period 1 and the least start-to-start time, carrier-ports may
+then be dropped. No case or run checks that load.
 
 11.3 Back-end unit checks and the bin scaler mutant
 ---------------------------------------------------
