@@ -89,11 +89,15 @@ SEARCH_MARGIN = 2000
 # SEARCH_PER_BEAM_READ for each tracked beam, SEARCH_PER_TAKE for each slot
 # it gives and WEAKEST_SEARCH for each search of the weakest holder. Its
 # pace, which opens the slots it gives (SEARCH_START, SEARCH_PER_BEAM), goes
-# on after the reads, and the next walk does not wait for it; a boundary
-# before the pace has passed a slot given by the last search is refused. A
+# on after the reads, and the next walk does not wait for it. A slot that
+# the pace has not passed at the next boundary opens at the end of that
+# boundary's walk, so a result of its beam before the pace would have passed
+# it is refused. A
 # burst end inside the walk's range is refused. A
 # walk whose results race is taken as open until the high end of
-# BOUNDARY_WALK plus WALK_PER_SLOT for each slot. While rpt_tready is held
+# BOUNDARY_WALK plus WALK_PER_SLOT for each slot, and a slot as passed only
+# after the high end of BOUNDARY_WALK, MARK_PER_SLOT for each held slot (the
+# marking pass before walk_start) and WALK_PER_SLOT for each slot up to it. While rpt_tready is held
 # (a Tready item without high stretches), no walk ends, and after a wait
 # for the walk its search ends within SEARCH_AFTER_WAIT.
 BURST_END_LATENCY = 1436
@@ -116,6 +120,7 @@ SEARCH_TO_WALK = (895, 925)
 SEARCH_PER_TAKE = 50
 BOUNDARY_WALK = (200, 1500)
 WALK_PER_SLOT = (100, 200)
+MARK_PER_SLOT = 8
 WEAKEST_SEARCH = 2500
 SEARCH_AFTER_WAIT = (-954, 1430)
 
@@ -683,6 +688,7 @@ class BlockModel:
         self.open_walk = None
         self.counting = []
         self.search = None
+        self.overtaken = set()
         self.search_clock = 0.0
         self.unslotted = set()
         self.walk_done = None
@@ -854,10 +860,13 @@ class BlockModel:
 
     def before_search(self, key, arrival):
         """Section 5.4: a result that the slot search has not yet met adds nothing."""
-        if self.search is None or key not in self.search:
-            return False
         beam_index = (key[0] << 9) | (key[1] << 6) | key[2]
         reach = SEARCH_START + SEARCH_PER_BEAM * beam_index
+        if key in self.overtaken and arrival[0] < reach:
+            raise AmbiguousCase(f"beam {key}: result at {arrival[0]:.0f} to {arrival[1]:.0f} cycles,"
+                                f" before the pace of {reach} that a later walk's end cuts short")
+        if self.search is None or key not in self.search:
+            return False
         if arrival[1] + SEARCH_MARGIN <= reach:
             return True
         if arrival[0] < reach:
@@ -875,7 +884,8 @@ class BlockModel:
         walk, snapshot = self.open_walk
         if key in snapshot:
             index = [record.slot for record in walk.beams].index(snapshot[key])
-            passed = self.walk_start + BOUNDARY_WALK[1] + WALK_PER_SLOT[1] * (index + 1)
+            passed = (self.walk_start + BOUNDARY_WALK[1] + MARK_PER_SLOT * len(walk.beams)
+                      + WALK_PER_SLOT[1] * (index + 1))
             if arrival >= passed and (self.hold_start is None or self.hold_start >= passed):
                 return False
         return True
@@ -1090,14 +1100,15 @@ class BlockModel:
         self.taken = {key for key in self.search}
 
     def search_overtaken(self):
-        """A slot still closed at the next walk's end opens there, which the model does not follow."""
-        if not self.search:
-            return
-        for key in self.search:
+        """A slot still closed at the next walk's end opens there, which the model does not follow.
+
+        A result of such a beam before the pace would have passed it is
+        refused; a later one adds.
+        """
+        for key in self.search or ():
             beam_index = (key[0] << 9) | (key[1] << 6) | key[2]
             if self.search_clock < SEARCH_START + SEARCH_PER_BEAM * beam_index + SEARCH_MARGIN:
-                raise AmbiguousCase(f"beam {key}: a boundary before the search pace has passed"
-                                    " its new slot")
+                self.overtaken.add(key)
 
     def set_search_done(self):
         self.search_done = (self.walk_done[0] + SEARCH_DONE[0],
@@ -1240,6 +1251,8 @@ class BlockModel:
             elif isinstance(item, WaitWalk):
                 if self.open_walk is None:
                     self.search = None
+                # the walk waited for has ended, so every slot it cut short is open
+                self.overtaken = set()
                 self.close_walk()
                 self.close_counters()
                 self.search_clock = 0.0
