@@ -233,12 +233,16 @@ cycles from the walk's end has passed the slot's beam (interface
 specification, section 5.4), so both results keep their outcome. Without
 the pace, the search reached beam (3, 7, 57) about 1,800 cycles after the
 walk, that result added and the config run failed in walks 5 and 6 (slot 1
-not empty, noise 277) at both periods. The model refuses a boundary that
-comes before the pace has passed a slot given by the last search, since that
-slot then opens at the next walk's end.
+not empty, noise 277) at both periods. A slot that the pace has not passed
+when the next walk ends opens there, which the model does not follow: it
+refuses a result of such a beam that may arrive before the pace would have
+passed it, and lets a later one add.
 
 A profile whose job can finish during a walk is counted either in that walk
-or in the next period. Each such profile gets a group, and a beam's
+or in the next period. The model takes the walk to have passed a slot only
+after the high end of its start (1,500 cycles after the boundary), the
+marking pass (8 cycles for each held slot, backend unit datasheet, section
+4.6) and 200 cycles for each slot up to it. Each such profile gets a group, and a beam's
 expected fields are given for every choice of its groups. The bench accepts
 any choice that matches, and holds each group to one choice over all the
 walks in which it appears. A profile counted twice or lost therefore fails.
