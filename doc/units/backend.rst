@@ -766,20 +766,20 @@ typical views.
    =============  =====  =========  ===========  =====================================
    Unit           Cells  Registers  Worst slack  Worst stage
    =============  =====  =========  ===========  =====================================
-   beam_tracker   15066  5930       -21.5 ps     pending cell clear to the slots'
-                                                 valid bits
+   beam_tracker   15627  6081       -13.6 ps     report_period input to the cells'
+                                                 origins at a burst end
    profile_accum  6223   1666       -80.0 ps     loop modify cycle: swap and
                                                  alignment shift of the add
    report         5849   1854       -11.6 ps     divider remainder half
    =============  =====  =========  ===========  =====================================
 
-The back end comes to 27,138 cells. The tracker holds 244 clock gates and
+The back end comes to 27,699 cells. The tracker holds 244 clock gates and
 the accumulator one for the returned word. The slot table is still the
 largest part of the tracker: 2,688 gated flops for owner and noise, 128
-reset valid bits and a 22-bit, 128-way read port.
+reset valid bits, 128 slot_waiting bits and a 23-bit, 128-way read port.
 
 Synthesis's estimate of the layout rates the tracker as met at 678 ps with
-9 ps to spare. The modify cycle misses by 80.0 ps in this count, which times every net at
+1 ps to spare. The modify cycle misses by 80.0 ps in this count, which times every net at
 its full fan-out: the order of the bases steers 26 bits of swap in each bin
 before the alignment shift. Synthesis's estimate of the layout, with those
 nets buffered, rates the accumulator as met at 678 ps with 0 ps to spare.
