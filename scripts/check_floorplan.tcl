@@ -90,8 +90,8 @@ proc clock_source { iterm } {
   return none
 }
 
-# Pins that a net leads to through buffers and inverters, which repair
-# puts on long scan wires in pairs
+# Pins that a net leads to through buffers and inverters (clock inverters
+# among them), which repair puts on long scan wires in pairs
 proc loads_through_buffers { net { inverted 0 } } {
   set found {}
   foreach iterm [$net getITerms] {
@@ -100,8 +100,8 @@ proc loads_through_buffers { net { inverted 0 } } {
     }
     set inst   [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if { [regexp {^(BUF|HB|INV)} $master] } {
-      set flip [expr { $inverted ^ [string match INV* $master] }]
+    if { [regexp {^(BUF|HB|INV|CKINV)} $master] } {
+      set flip [expr { $inverted ^ [regexp {^(INV|CKINV)} $master] }]
       set found [concat $found [loads_through_buffers [[$inst findITerm Y] getNet] $flip]]
     } elseif { !$inverted } {
       lappend found $iterm
