@@ -748,9 +748,9 @@ the survivors of release 1.3's and release 1.3.1's draws, and how each is
 answered. None of them changes an output in
 any run of the bench, so the sign-off counts above stay as they are. Four
 are caught by unit checks or extra cases instead, each seen to fail with
-its mutant applied to a copy of the RTL. ``make mutant-tests`` runs five of
-them (the tracker's two through scripts/mutant_cases.sh, with their patches
-and the square root's in scripts/mutants), and
+its mutant applied to a copy of the RTL. ``make mutant-tests`` runs six of
+them (the tracker's three through scripts/mutant_cases.sh, with their
+patches and the square root's in scripts/mutants), and
 ``make mutant-bins`` the bin scaler's (section 11.3), both in CI and
 sign-off after the lane unit checks. A proof compares the mutated design,
 from synthesis, with the original RTL in the equivalence tool and counts only
@@ -837,6 +837,12 @@ the commands, verdicts and times.
    (control draw)               beam is missing from walk 4 on. The locked
                                 runs and origin_tail use other cell
                                 indices.
+   beam_tracker signal_seen     Caught by case origin_tail_cell10, origin_tail
+   [10], the same on cell 10    on cell index 10 (cell 2 of carrier 1), in
+   (control draw of release     the same way (walk 4, no beam in slot 0).
+   1.3.2)                       Each cell index needs a case of its own, so
+                                the other 29 indices of this mutant are
+                                caught by no check.
    lane_phase_b sss_en with     Caught by the lane unit check, which counts
    bc >= 77 stuck at 1          the loads of the SSS word gate in each job
    (control draw)               against 32 (lane unit datasheet, section
@@ -1295,7 +1301,8 @@ monitor counts the races of its own case at 678 ps and at 606 ps (section
 
 ``make cases-extra`` (scripts/run_cases.py) runs the cases that the design
 files leave out, each at the periods of Table 10.4 and Table 11.1 and
-origin_tail_cell9 at both, 30 case and period pairs and so 60 runs. It builds the bench once in Verilator as
+origin_tail_cell9 and origin_tail_cell10 at both, 32 case and period pairs
+and so 64 runs. It builds the bench once in Verilator as
 tb/monitors/run.sh does, under build/cases_extra, and runs each case both
 there and in the four-state simulator through the simulator hook, four runs
 at a time with one thread each. The check passes only if every run exits
@@ -1512,7 +1519,9 @@ Case origin_tail_cell9 is origin_tail on cell index 9 (cell 1 of carrier
 1), with 0.5 us more before each later carrier-port so that no result meets
 the slot search. It was added after the mends to catch a mutant that
 removes that cell's origin step (section 5.1), and passes at both periods
-in both simulators. With it, ``make cases-extra`` runs 30 case and period
+in both simulators. Case origin_tail_cell10 does the same on cell index 10
+(cell 2 of carrier 1), for the same mutant on that cell, which release
+1.3.2's draw made. With both, ``make cases-extra`` runs 32 case and period
 pairs.
 
 11.2 Short bursts

@@ -1328,6 +1328,8 @@ RUNS = {
     "origin_tail": run_origin_tail,
     # Cell 1 of carrier 1, index 9, takes the same origin step
     "origin_tail_cell9": lambda: run_origin_tail("origin_tail_cell9", 124, cell=(1, 1), lead_us=0.5),
+    # Cell 2 of carrier 1, index 10
+    "origin_tail_cell10": lambda: run_origin_tail("origin_tail_cell10", 125, cell=(1, 2), lead_us=0.5),
     "confirm_zero": run_confirm_zero,
     "parser_word": run_parser_word,
     "held_walk_origin": run_held_walk_origin,

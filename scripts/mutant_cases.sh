@@ -20,6 +20,10 @@ case $name in
     case_run=origin_tail_cell9:0.678
     catch='origin_tail_cell9 .*BENCH FAIL: [0-9]* errors, first: walk [0-9]*: no beam in slot 0 (carrier 1 cell 1 SSB 14'
     ;;
+  origin_step_cell10)
+    case_run=origin_tail_cell10:0.678
+    catch='origin_tail_cell10 .*BENCH FAIL: [0-9]* errors, first: walk [0-9]*: no beam in slot 0 (carrier 1 cell 2 SSB 14'
+    ;;
   *)
     echo "FAIL $name: no case for this mutant"
     exit 1

@@ -34,6 +34,8 @@ CASES = [
     ("origin_tail", 0.606),
     ("origin_tail_cell9", 0.678),
     ("origin_tail_cell9", 0.606),
+    ("origin_tail_cell10", 0.678),
+    ("origin_tail_cell10", 0.606),
     ("confirm_zero", 0.678),
     ("confirm_zero", 0.606),
     ("parser_word", 0.678),
