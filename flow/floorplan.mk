@@ -6,13 +6,14 @@
 # counted. The core's height is that of the west macro column. Its width is
 # that of release 1.2.1 (3,902 sites, 210.71 um), where the netlist of the
 # time filled it to 66%, so that both grades drop into the same slot. The
-# window around 66% is one point: the netlist of the slot search's pace
-# fills the pinned core to 66.50%, and one synthesis moves by about 1% in
-# area with the seed, so a window of half a point no longer holds the
-# outline. Placement density and routing are judged by the sign-off.
+# floorplan stage counts scan flops by an estimate of the swap, which read
+# 66.50% where the floorplan DEF holds 66.46% (layout_r45), so its gate
+# allows SSBM_UTIL_ESTIMATE beyond the window. The floorplan check judges
+# the window itself on the DEF.
 export SSBM_CORE_SITES     = 3902
 export SSBM_START_UTIL     = 0.66
-export SSBM_UTIL_TOLERANCE = 0.01
+export SSBM_UTIL_TOLERANCE = 0.005
+export SSBM_UTIL_ESTIMATE  = 0.001
 export SSBM_ASPECT_MIN   = 1.0
 export SSBM_ASPECT_MAX   = 1.5
 export SSBM_CORE_MARGIN  = 2.16

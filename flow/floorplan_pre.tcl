@@ -92,9 +92,10 @@ if { $aspect < $::env(SSBM_ASPECT_MIN) || $aspect > $::env(SSBM_ASPECT_MAX) } {
   error [format "Floorplan: core aspect %.3f is outside %s to %s." \
     $aspect $::env(SSBM_ASPECT_MIN) $::env(SSBM_ASPECT_MAX)]
 }
-if { abs($util - $::env(SSBM_START_UTIL)) > $::env(SSBM_UTIL_TOLERANCE) } {
+set util_window [expr { $::env(SSBM_UTIL_TOLERANCE) + $::env(SSBM_UTIL_ESTIMATE) }]
+if { abs($util - $::env(SSBM_START_UTIL)) > $util_window } {
   error [format "Floorplan: starting utilization %.2f%% is more than %.1f points from %.0f%%." \
-    [expr { 100 * $util }] [expr { 100 * $::env(SSBM_UTIL_TOLERANCE) }] [expr { 100 * $::env(SSBM_START_UTIL) }]]
+    [expr { 100 * $util }] [expr { 100 * $util_window }] [expr { 100 * $::env(SSBM_START_UTIL) }]]
 }
 
 set margin $::env(SSBM_CORE_MARGIN)

@@ -13,10 +13,15 @@ Release 1.3.2 changes the tracker's slot search (the reads skip beams
 without a run count, a 128-bit slot_waiting mask and a pace counter open
 the slots it gives, and the next walk waits only for the reads), so the
 layout is a new run of the whole flow. The outline, the pinned core, the
-pin table and every flow setting are those of release 1.3.1, apart from
-the floorplan check's window for the starting utilization, which is now
-one point around 66% instead of half a point: the first run of this
-netlist stopped in the floorplan stage at 66.50%.
+pin table and every flow setting are those of release 1.3.1. The first
+run of this netlist stopped in the floorplan stage, whose gate read 66.50%
+against the window of 66 +/- 0.5%. That gate counts scan flops by an
+estimate of the swap, and the floorplan DEF holds 66.46%, inside the
+window. This run was made with the gate widened to one point (commit
+f40e1e0). The gate now allows 0.1 point for its estimate beyond the
+half-point window (flow/floorplan.mk), which passes the same netlist, and
+the floorplan check judges the window on the DEF. The gate only stops the
+stage, so the layout does not depend on it.
 
 Table 1 compares the netlists at 606 ps. Release 1.3.1's row is run
 layout_r44's.
@@ -31,7 +36,7 @@ layout_r44's.
    ============================  ========  ===========  =========  ==========  =================
 
 The floorplan stage's own estimate, with spares and scan, read 66.50%; the
-project's utilization check on the floorplan DEF reads 66.46%. The tracker
+floorplan check and the utilization check on the floorplan DEF read 66.46%. The tracker
 synthesized alone grows by 561 cells and 151 registers (backend unit
 datasheet, Table 8.1).
 
