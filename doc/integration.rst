@@ -364,8 +364,8 @@ wait lasted longer than one clk_shift period, in Verilator and in the
 four-state simulator. ``make occ`` ran 24 of 24 simulations as expected,
 including the failing cases listed in Dalhart-SSBM top-level verification,
 section 9. In the sign-off modes, capture launches and captures at the
-functional periods, so its setup slack equals the func figures (+88.3 ps at
-SS and 678 ps, run signoff_r19, and +12.6 ps at 606 ps, run signoff_r21).
+functional periods, so its setup slack equals the func figures (+84.6 ps at
+SS and 678 ps, run signoff_r22, and +12.6 ps at 606 ps, run signoff_r21).
 
 Paths that cross between clk_core and clk_rx launch in one domain's window
 and are captured in the other's at no fixed distance. Their capture is not
@@ -489,11 +489,11 @@ After both resets are high, beats on the first four clk_rx rises may be
 discarded, and the block accepts from the first configuration beat or the
 first beat of a symbol 1 (interface specification, section 3.3). The bench
 runs reset_core and reset_rx assert each reset alone at three points of a
-carrier-port, and both passed in run signoff_r21, in the RTL and in the
-synthesized and final netlists. The four-state reset check of the RTL and
-the synthesized netlist looks for any output unknown after the release
-(``make reset-x``, 13 of 13 passed on the netlist of release 1.3.2 among
-the project's own checks on layout_r45).
+carrier-port, and both passed in runs signoff_r21 and signoff_r22, in the
+RTL and in the synthesized and final netlists. The four-state reset check
+of the RTL and the synthesized netlist looks for any output unknown after
+the release (``make reset-x``, 13 of 13 passed on the netlist of release
+1.3.2 among the project's own checks on layout_r45).
 
 7 Power and supply
 ==================
@@ -511,17 +511,17 @@ macro power and therefore the totals are estimates (section 8.2).
    ==========================  ===============  ===============  ================
    clk_core                    678 ps           606 ps           678 ps
    Workload run                workload         workload_six     workload
-   Sign-off run                signoff_r19      signoff_r21      signoff_r10
-   Power, workload             106.0 mW         116.6 mW         117.1 mW
-   of which macros             54.6 mW          57.2 mW          56.4 mW
-   of which registers          26.1 mW          29.6 mW          31.3 mW
-   of which clock              17.0 mW          20.2 mW          21.0 mW
-   of which leakage            2.31 mW          2.28 mW          2.18 mW
-   Static IR drop, limit 3%    1.78% (12.5 mV)  1.97% (13.8 mV)  1.86% (13.0 mV)
+   Sign-off run                signoff_r22      signoff_r21      signoff_r10
+   Power, workload             111.6 mW         116.6 mW         117.1 mW
+   of which macros             55.8 mW          57.2 mW          56.4 mW
+   of which registers          27.5 mW          29.6 mW          31.3 mW
+   of which clock              18.5 mW          20.2 mW          21.0 mW
+   of which leakage            2.27 mW          2.28 mW          2.18 mW
+   Static IR drop, limit 3%    1.81% (12.6 mV)  1.97% (13.8 mV)  1.86% (13.0 mV)
    (21 mV)
    ==========================  ===============  ===============  ================
 
-The workload run (92 us of simulated time at 678 ps in run signoff_r19)
+The workload run (77.9 us of simulated time at 678 ps in run signoff_r22)
 sends carrier-ports at one per 1.9 us with five cells a carrier and runs
 eight beam walks with no profile accumulation, so the four profile memories
 see only their reset sweep, and the register files of the forward
@@ -534,20 +534,20 @@ gives the power of the bench run profile_rmw (325,985 cycles, seven walks
 with profile read-modify-writes) by the sign-off's power check
 (``scripts/power_workload.sh``). That analysis was run on release 1.2.1's
 layout_r37 at 678 ps and not again on layout_r45, so the two right-hand
-columns are release 1.2.1's. The left-hand column gives release 1.3.1's
-workload by the same groups from run signoff_r19.
+columns are release 1.2.1's. The left-hand column gives release 1.3.2's
+workload by the same groups from run signoff_r22.
 
 .. table:: Table 7.2 Power by workload at 678 ps (mW)
 
    =====================  ===========  ===========  ============
    Group                  workload,    workload,    profile_rmw,
-                          signoff_r19  layout_r37   layout_r37
+                          signoff_r22  layout_r37   layout_r37
    =====================  ===========  ===========  ============
-   Macros                 54.62        56.35        57.28
-   Registers              26.11        31.31        31.59
-   Clock tree             16.98        20.98        21.06
-   Combinational logic    8.24         8.48         9.21
-   Total                  105.95       117.12       119.13
+   Macros                 55.75        56.35        57.28
+   Registers              27.49        31.31        31.59
+   Clock tree             18.49        20.98        21.06
+   Combinational logic    9.83         8.48         9.21
+   Total                  111.56       117.12       119.13
    =====================  ===========  ===========  ============
 
 In profile_rmw on layout_r37 the four profile memories are clocked 1,984
@@ -570,7 +570,7 @@ centred on the die. The rows of the two rails alternate 25 um apart, so
 every pad lies over two or three straps of its own rail. The feed points
 are three points on each such strap under the pad
 (``signoff/ssbm_power.toml``, written by ``flow/bumps.tcl``), 165 for VDD
-and 165 for VSS in layout_r45, which run signoff_r21 used.
+and 165 for VSS in layout_r45, which runs signoff_r21 and signoff_r22 used.
 Table 7.3 gives the pad centres of layout_r45 (``bumps.txt``), which are
 those of release 1.2.1.
 
@@ -670,8 +670,8 @@ The SRAM macros have typical timing views only (access 218 ps, setup and
 hold 50 ps), which the constraints derate by 10% instead of 5%. Every
 figure that rests on them is an estimate: the setup and hold slacks of the
 macro paths, the macro power and therefore the total power, the static
-drop, and the insertion to the macro clock pins. Beyond that, run
-signoff_r21 left the following unchecked or sampled:
+drop, and the insertion to the macro clock pins. Beyond that, runs
+signoff_r21 and signoff_r22 left the following unchecked or sampled:
 
 - DRC ran on 119 of the 594 windows.
 - LVS traces metal and vias to the cells' pins with no device extracted,
@@ -686,27 +686,28 @@ signoff_r21 left the following unchecked or sampled:
 8.3 Open weaknesses
 -------------------
 
-The block meets every target of the 1.65 GHz sign-off (run signoff_r21),
-and the project's clock check passes all 27 items on layout_r45. These
-weaknesses remain open (Dalhart-SSBM top-level verification, sections 5 and
-8).
+The block meets every target of both sign-offs (runs signoff_r21 and
+signoff_r22), and the project's clock check passes all 27 items on
+layout_r45. These weaknesses remain open (Dalhart-SSBM top-level
+verification, sections 5 and 8).
 
 - The equivalence proofs of the synthesized and the routed netlist against
   the RTL end undecided since the lane's frame wait (Dalhart-SSBM,
   section 3). The sign-off's own equivalence of the final netlist to the
   synthesized one and its RTL match pass.
 
-- The sign-off mutant check runs the top-level bench alone. At 1.65 GHz
-  (signoff_r21) three mutants of its draw survive (the read enable of the
-  lane's stage 1 register file held at 1, a step bit of the report's square
-  root inverted and a header bit of the parser held at 1) and three of the
-  control draw (two in the tracker's cell origin logic, and the lower count
-  bound of the SSS enable in the lane's phase B removed). Unit checks and
-  extra cases catch four of them (``make mutant-tests``), and the square
-  root's step mutant was proved equivalent on its module. The tracker's
-  origin step survives with ``signal_seen[10]`` held at 0, where release
-  1.3.1's draw held ``signal_seen[9]``. The extra case origin_tail_cell9
-  catches the cell 9 mutant and was not run against the cell 10 one.
+- The sign-off mutant check runs the top-level bench alone. At both grades
+  (signoff_r21 and signoff_r22) three mutants of its draw survive (the read
+  enable of the lane's stage 1 register file held at 1, a step bit of the
+  report's square root inverted and a header bit of the parser held at 1)
+  and three of the control draw (two in the tracker's cell origin logic,
+  and the lower count bound of the SSS enable in the lane's phase B
+  removed). Unit checks and extra cases catch four of them (``make
+  mutant-tests``), and the square root's step mutant was proved equivalent
+  on its module. The tracker's origin step survives with
+  ``signal_seen[10]`` held at 0, where release 1.3.1's draw held
+  ``signal_seen[9]``. The extra case origin_tail_cell9 catches the cell 9
+  mutant and was not run against the cell 10 one.
 - A path late in the delay window reads the noise within the bounds at 20
   dB SNR. At 25 dB SNR the bit-level model reads one unit above the
   upper bound at 49 to 51 and 55 bins after the origin, and no check
@@ -718,10 +719,11 @@ weaknesses remain open (Dalhart-SSBM top-level verification, sections 5 and
   registers' span (layout_r45, section 3.2).
 - Setup at SS and 606 ps keeps 12.6 ps (run signoff_r21), on a path from
   the read data of the accumulator's third profile memory to a bin
-  register. Hold at the FF corner has 7.0 ps of margin at 606 ps (run
-  signoff_r21), on a scan path inside the forward transform, and the core
-  tree's skew at SS is 43 ps against the limit of 60 ps (layout_r45).
-  These rest on the macros' typical views, as does hold at the macro pins.
+  register. Hold at the FF corner has 7.0 ps of margin at both periods
+  (runs signoff_r21 and signoff_r22), on a scan path inside the forward
+  transform, and the core tree's skew at SS is 43 ps against the limit of
+  60 ps (layout_r45). These rest on the macros' typical views, as does
+  hold at the macro pins.
 - The workload bench run passes with the write gate of every gated 128x64
   register file stuck closed in a two-state simulation; the edge monitor
   and the wrapper bench catch that fault.
