@@ -702,12 +702,12 @@ verification, sections 5 and 8).
   report's square root inverted and a header bit of the parser held at 1)
   and three of the control draw (two in the tracker's cell origin logic,
   and the lower count bound of the SSS enable in the lane's phase B
-  removed). Unit checks and extra cases catch four of them (``make
+  removed). Unit checks and extra cases catch five of them (``make
   mutant-tests``), and the square root's step mutant was proved equivalent
   on its module. The tracker's origin step survives with
   ``signal_seen[10]`` held at 0, where release 1.3.1's draw held
-  ``signal_seen[9]``. The extra case origin_tail_cell9 catches the cell 9
-  mutant and was not run against the cell 10 one.
+  ``signal_seen[9]``. The extra cases origin_tail_cell9 and
+  origin_tail_cell10 catch that mutant on those two cells only.
 - A path late in the delay window reads the noise within the bounds at 20
   dB SNR. At 25 dB SNR the bit-level model reads one unit above the
   upper bound at 49 to 51 and 55 bins after the origin, and no check
