@@ -743,9 +743,11 @@ gave one walk that does both.
 On release 1.3.1 both grades (runs signoff_r18 and signoff_r19) catch 27
 of 30 of the draw over all modules and 17 of 20 of the control draw, with
 the same survivors: report_isqrt, ingress_parser and lane_sdf_stage below,
-and the control draw's lane_phase_b and two in the tracker. Table 5.2 gives
-the survivors of release 1.3's and release 1.3.1's draws, and how each is
-answered. None of them changes an output in
+and the control draw's lane_phase_b and two in the tracker. Release
+1.3.2's draws (runs signoff_r21 and signoff_r22) give the same counts and
+survivors, except that the tracker's origin-step mutant falls on cell 10
+instead of cell 9. Table 5.2 gives the survivors of the draws of releases
+1.3 to 1.3.2, and how each is answered. None of them changes an output in
 any run of the bench, so the sign-off counts above stay as they are. Four
 are caught by unit checks or extra cases instead, each seen to fail with
 its mutant applied to a copy of the RTL. ``make mutant-tests`` runs six of
