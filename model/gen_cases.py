@@ -61,6 +61,7 @@ class Run:
         self.relations = {}
         self.unchecked_profiles = set()
         self.exact_cells = set()
+        self.walk_check = None
 
     def wave(self, cells, snr_db=20.0, noise_rms=None, amplitude=BASE_AMPLITUDE):
         if noise_rms is None:
@@ -246,6 +247,8 @@ def write_run(run):
     for index in run.unchecked_profiles:
         for beam in walks[index].beams:
             beam.alternatives = [replace(alt, empty=3, checked=False) for alt in beam.alternatives]
+    if run.walk_check:
+        run.walk_check(walks)
 
     directory = run.cases / run.name
     directory.mkdir(parents=True, exist_ok=True)
@@ -1150,6 +1153,60 @@ def run_held_walk_origin():
     return run
 
 
+def run_walk_origin(name, seed, delays):
+    run = Run(name, seed, auto_wait=False)
+    filler_id = 262
+    x_id = 519
+    x_hypothesis = 3
+    amplitude = re_amplitude(1.5e8)
+
+    def port_wave(n_id, hypothesis, delay):
+        return run.wave([run.cell(n_id, hypothesis, (delay,), amplitude=amplitude)],
+                        snr_db=22.0, amplitude=amplitude)
+
+    fillers = [port_wave(filler_id, hypothesis, 12.5) for hypothesis in range(8)]
+    beam_x = [port_wave(x_id, x_hypothesis, delays[burst % len(delays)]) for burst in range(12)]
+    quiet = run.wave([])
+    run.setup({(0, 0): filler_id, (1, 0): x_id}, det=32, confirm=1, filt=0, period=1, first=64)
+
+    # Each burst opens with X, which closes the burst before, so X's result
+    # is measured on the origin of the new period while the walk of the old
+    # one reads the 24 filler slots ahead of X's slot 24
+    change = burst_change_cycles(CORE_PERIOD_NS)
+    for burst, wave in enumerate(beam_x):
+        run.next_burst()
+        if burst == 1:
+            # The slots are taken at the first boundary. A burst of noise
+            # closes it and the bench waits out the slot search, because the
+            # model follows the search's pace only from a wait for the walk.
+            run.cp(quiet, 3, 7, spacing=change)
+            run.wait()
+            run.idle(12)
+            run.cp(wave, 1, 0, 3)
+        else:
+            run.cp(wave, 1, 0, 3, spacing=change)
+        for index in range(24):
+            run.cp(fillers[index % 8], 0, index % 8, index // 8)
+    run.next_burst()
+    run.cp(quiet, 3, 7, spacing=change)
+    run.wait(timeout_us=200)
+    run.walk_check = lambda walks: check_moved_adds(name, walks, 1, 3)
+    return run
+
+
+def check_moved_adds(name, walks, carrier, least):
+    """Walks whose report may take an add measured on the next period's origin."""
+    moved = []
+    for index, walk in enumerate(walks):
+        for record in walk.beams:
+            origins = {result.origin for result, _, _ in record.pending} - {record.origin}
+            if record.carrier == carrier and origins:
+                moved.append(f"{index} (slot {record.slot}, origin {record.origin} to {min(origins)})")
+    print(f"{name}: adds on a moved origin ahead of the walk in walks {', '.join(moved)}")
+    if len(moved) < least:
+        raise ValueError(f"run {name}: {len(moved)} walks with a moved add, {least} needed")
+
+
 def burst_change_cycles(period_ns):
     """Least start-to-start time at a burst change in clk_rx cycles of the bench and the model."""
     ns = BURST_CHANGE_NS[period_ns]
@@ -1333,6 +1390,10 @@ RUNS = {
     "confirm_zero": run_confirm_zero,
     "parser_word": run_parser_word,
     "held_walk_origin": run_held_walk_origin,
+    "walk_origin_steady": lambda: run_walk_origin("walk_origin_steady", 126, (12.0,)),
+    # A path more than 8 bins before the origin lies outside the window, so
+    # X's path falls by only 10 bins from burst to burst
+    "walk_origin_alternate": lambda: run_walk_origin("walk_origin_alternate", 127, (10.5, 20.5)),
     "short_bursts": lambda: run_short_bursts("short_bursts", 119, CORE_PERIOD_NS),
     "short_bursts_fast": lambda: run_short_bursts("short_bursts_fast", 120, FAST_PERIOD_NS),
     "config_first_beat": lambda: run_config_first_beat("config_first_beat", 121, CORE_PERIOD_NS),

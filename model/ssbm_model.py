@@ -295,6 +295,8 @@ class CellPort:
     exact_bins: list = None
     # filter_shift of the carrier-port's configuration
     filter_shift: int = None
+    # delay origin of the cell when it was measured
+    origin: int = None
 
 
 def re_sets(n_id):
@@ -470,14 +472,51 @@ def report_fields(profile, delays, rel_threshold):
     return (m1 << 16) // m0, math.isqrt(variance << 32) // m0
 
 
-def moments(contributions, rel_threshold, settled=True, origin=None):
+def shared_window(contribution, aligned):
+    """Delays kept by an add measured on one origin and aligned to another."""
+    return (max(contribution.origin, aligned) - 8, min(contribution.origin, aligned) + 55)
+
+
+def moved(contribution, aligned):
+    return aligned is not None and contribution.origin is not None and contribution.origin != aligned
+
+
+def aligned_words(contribution, aligned):
+    """Window words of an add, bin n moved to bin n + d with zero fill."""
+    if not moved(contribution, aligned):
+        return contribution.exact_bins
+    shift = contribution.origin - aligned
+    words = [0] * 64
+    for n, word in enumerate(contribution.exact_bins):
+        if 0 <= n + shift < 64:
+            words[n + shift] = word
+    return words
+
+
+def aligned_profile(contribution, aligned):
+    """Ideal profile of an add, cut to the delays that both windows hold."""
+    # An add on the report's own origin keeps its whole profile, because
+    # the first-path window of an inexact origin may reach past its window
+    if not moved(contribution, aligned):
+        return contribution.profile
+    low, high = shared_window(contribution, aligned)
+    kept = np.zeros_like(contribution.profile)
+    if low <= high:
+        delays = np.arange(low, high + 1) % nr.PROFILE_SIZE
+        kept[delays] = contribution.profile[delays]
+    return kept
+
+
+def moments(contributions, rel_threshold, settled=True, origin=None, aligned=None):
     """Expected fields of beats A and B for a sum of cell-port profiles.
 
     The model's own profile is P[n] of section 5.2 on the true channel,
     band-edge taper included, in units of 2^12 LSB^2, and the moments are
     the exact integer arithmetic of section 6.2 on it. With the period's
     origin known exactly, the 64 bins are those of the window, origin - 8
-    to origin + 55, wherever the paths lie.
+    to origin + 55, wherever the paths lie. An add measured on another
+    origin than the report's (aligned) moves by the difference, and keeps
+    only the delays that both windows hold.
     """
     if not contributions:
         # every bin is at least P_max / 2^rel_threshold = 0, so all 64 count
@@ -487,7 +526,7 @@ def moments(contributions, rel_threshold, settled=True, origin=None):
         # peak word's scale
         words = [0] * 64
         for contribution in contributions:
-            words = [bin_add(w, b) for w, b in zip(words, contribution.exact_bins)]
+            words = [bin_add(w, b) for w, b in zip(words, aligned_words(contribution, aligned))]
         delays = list(range(origin - 8, origin + 56))
         if max(words) == 0:
             return Moments(1, (64, 64), (0, 0), (0, 0), True)
@@ -495,8 +534,13 @@ def moments(contributions, rel_threshold, settled=True, origin=None):
         mean, spread = report_fields(profile, delays, rel_threshold)
         counted = sum(1 for p in profile if p >= max(profile) >> rel_threshold)
         return Moments(0, (counted, counted), (mean, mean), (spread, spread), True)
-    total = sum(c.profile for c in contributions)
+    total = sum(aligned_profile(c, aligned) for c in contributions)
     paths = sorted({d for c in contributions for d in c.paths})
+
+    # A moved add whose path lies outside the shared delays leaves only a
+    # cut profile, which the ideal channel does not give
+    cut = any(not shared_window(c, aligned)[0] <= d <= shared_window(c, aligned)[1]
+              for c in contributions if moved(c, aligned) for d in c.paths)
     first = math.floor(min(paths))
     if origin is None:
         delays = list(range(first - 8, first + 41))
@@ -506,7 +550,7 @@ def moments(contributions, rel_threshold, settled=True, origin=None):
     bins = [int(p) for p in power]
     peak = max(bins)
     low_gain, high_gain = PROFILE_GAIN_RANGE
-    trusted = (peak / high_gain * low_gain >= 64
+    trusted = (peak / high_gain * low_gain >= 64 and not cut
                and (origin is not None
                     or (max(paths) - min(paths) <= DELAY_SPREAD_MAX
                         and (settled or (min(paths) >= -5 and max(paths) <= 50)))))
@@ -836,7 +880,8 @@ class BlockModel:
                 result = replace(result, exact_bins=self.measurer.window_bins(
                     cp.wave, cp.gain, n_id, self.origin[(cp.carrier, cell)],
                     self.config["first_threshold"]))
-            result = replace(result, filter_shift=self.config["filter_shift"])
+            result = replace(result, filter_shift=self.config["filter_shift"],
+                             origin=self.origin[(cp.carrier, cell)])
             key = (cp.carrier, cell, cp.burst_pos * 8 + result.hypothesis)
             self.burst_seen.setdefault(key, []).append(result)
             self.period_cells.add((cp.carrier, cell))
@@ -896,37 +941,36 @@ class BlockModel:
                 and latest < self.walk_reads[0])
 
     def walk_contribution(self, key, result):
-        """Section 6.1: the walk waits for an add to a slot it has not reached."""
+        """Section 6.1: the walk waits for an add to a slot it has not reached.
+
+        The add counts in the walk's report on the record's origin, also
+        when the cell's origin moved at the boundary (moments aligns it).
+        """
         walk, snapshot = self.open_walk
         for record in walk.beams:
             if record.slot == snapshot[key]:
-                if record.origin == self.origin[(key[0], key[1])]:
-                    record.pending.append((result, None, None))
-                    record.noise = hull(record.noise, result.noise)
-                else:
-                    self.unslotted.add(key)
+                record.pending.append((result, None, None))
+                record.noise = hull(record.noise, result.noise)
 
     def racing_contribution(self, key, result):
         """A profile finishing during a walk lands before or after its read.
 
         Group bit 1 means before the read, in the open walk; bit 0 means
         after it, in the next period, or nowhere when the beam has no slot
-        at that time. The walk's period takes the add only when the cell's
-        origin did not move at the boundary, and otherwise it is lost.
+        at that time. Either report aligns the add to its own origin, so an
+        origin moved at the boundary shifts the add in the walk's report.
         """
         walk, snapshot = self.open_walk
         old_slot = snapshot.get(key)
         beam = self.beams.get(key)
         new_slot = beam.slot if beam is not None else None
-        moved = any(record.slot == old_slot and record.origin != self.origin[(key[0], key[1])]
-                    for record in walk.beams)
         if old_slot is None and new_slot is None:
             return
         if old_slot is not None and new_slot is not None and old_slot != new_slot:
             raise AmbiguousCase(f"beam {key} changes slot while its profile races the walk")
         group = self.group_count
         self.group_count += 1
-        if old_slot is not None and not moved:
+        if old_slot is not None:
             for record in walk.beams:
                 if record.slot == old_slot:
                     record.pending.append((result, group, 1))
@@ -1173,7 +1217,7 @@ class BlockModel:
             bits = {g: (choice >> i) & 1 for i, g in enumerate(groups)}
             chosen = [r for r, g, want in contributions if g is None or bits[g] == want]
             record.alternatives.append(moments(chosen, record.rel_threshold, record.settled,
-                                               origin))
+                                               origin, record.origin))
 
     # ------------------------------------------------------------------------
     # Slot assignment, section 5.4
