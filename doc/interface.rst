@@ -383,9 +383,13 @@ the beat does not change while it waits. Measurement goes on during a walk
 and any stall. A cell-port's profile counts whole in the walk's period when
 it is added before the walk reaches its slot, in the next period when added
 after the walk has passed the slot, and in either when it meets the walk at
-the slot. It is added only when it was measured with the origin that the
-report holding it applies (section 5.5), so until the walk has passed a slot,
-a cell whose origin moved at the boundary adds nothing to it.
+the slot. A profile measured with another origin than the one that the
+report holding it applies (section 5.5) is added aligned to that origin. With
+o_m the origin it was measured with and o_r the report's, both signed bytes,
+its bin n is added to bin n + o_m - o_r, and bins that fall outside 0 to 63
+are dropped. This is the case for a profile of the next period that is
+added before the walk reaches its slot when the cell's origin moved at the
+boundary.
 
 6.2 Moments
 -----------

@@ -47,7 +47,10 @@ module beam_tracker
   output logic [9:0]              slot_nid,
   output logic [9:0]              slot_rsrp,
   output logic [9:0]              slot_noise,
-  output logic [7:0]              slot_origin
+  output logic [7:0]              slot_origin,
+
+  input  logic                    lock_valid,
+  input  logic [6:0]              lock_slot
 );
 
   // Beam-table operations
@@ -996,6 +999,7 @@ module beam_tracker
   // accepted. A walk is open from its boundary to its last read.
   logic [6:0] walk_at;
   logic       walk_serving;
+  logic       walk_read;
   logic       walk_claimed;
 
   always_ff @(posedge clk) begin
@@ -1020,6 +1024,16 @@ module beam_tracker
     end
   end
 
+  // The report has locked the slot last asked for, so its profile is being
+  // or has been read
+  always_ff @(posedge clk) begin
+    if (reset || walk_done || slot_request) begin
+      walk_read <= 1'b0;
+    end else if (lock_valid && lock_slot == walk_at) begin
+      walk_read <= 1'b1;
+    end
+  end
+
   // Walk replies
   always_ff @(posedge clk) begin
     slot_holds  <= slot_state == SERVE_READ;
@@ -1034,7 +1048,7 @@ module beam_tracker
   // Result engine
   // ==========================================================================
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     RESULT_IDLE,
     RESULT_HEADER,
     RESULT_CHECK,
@@ -1048,6 +1062,15 @@ module beam_tracker
     RESULT_SCALE,
     RESULT_TAKE,
     RESULT_ADD,
+    RESULT_CLAIM,
+    RESULT_ALIGN,
+    RESULT_STEP,
+    RESULT_SKIP,
+    RESULT_LOW,
+    RESULT_PUT,
+    RESULT_HIGH,
+    RESULT_NEXT,
+    RESULT_PASS,
     RESULT_DRAIN
   } result_state_t;
 
@@ -1068,6 +1091,18 @@ module beam_tracker
   logic               before_walk;
   logic               after_walk;
   logic               origin_fits;
+  logic               plain;
+  logic [7:0]         walk_origin;
+  logic [7:0]         current_origin;
+  logic               align_after;
+  logic [8:0]         align_shift;
+  logic               leading;
+  logic [2:0]         word_step;
+  logic [3:0]         taken;
+  logic signed [6:0]  source_beat;
+  logic               source_valid;
+  logic               feeding;
+  logic               zero_operand;
   logic               detected;
   logic [31:0]        result_entry;
   logic               lookup_valid;
@@ -1103,10 +1138,10 @@ module beam_tracker
   assign header_beam     = {header.hdr.carrier, header.cell_index, header.hdr.burst_pos, header.hyp};
   assign first_path      = {header.origin[7], header.origin} + {header.first_bin[7], header.first_bin};
   assign noise_window    = result_state == RESULT_LOOKUP || result_state == RESULT_DECIDE;
-  assign result_busy     = result_state == RESULT_LOOKUP || result_state == RESULT_DECIDE
-                        || result_state == RESULT_FILTER || result_state == RESULT_MERGE
-                        || result_state == RESULT_SCALE || result_state == RESULT_TAKE
-                        || result_state == RESULT_ADD;
+  assign result_busy     = result_state != RESULT_IDLE && result_state != RESULT_HEADER
+                        && result_state != RESULT_CHECK && result_state != RESULT_GATE
+                        && result_state != RESULT_READ && result_state != RESULT_WAIT
+                        && result_state != RESULT_DRAIN;
 
   // One lane stays at lane 0, because a lane number of one bit would read
   // past the end of the one-entry lane arrays
@@ -1198,8 +1233,10 @@ module beam_tracker
           if (!cell_ok) begin
             res_ready[lane] <= 1'b1;
             result_state    <= RESULT_DRAIN;
-          end else if (result_table_grant && adding) begin
+          end else if (result_table_grant && adding && plain) begin
             result_state <= RESULT_SCALE;
+          end else if (result_table_grant && adding) begin
+            result_state <= RESULT_CLAIM;
           end else if (result_table_grant) begin
             res_ready[lane] <= 1'b1;
             result_state    <= RESULT_DRAIN;
@@ -1222,6 +1259,76 @@ module beam_tracker
             result_state <= RESULT_IDLE;
           end else if (result_add_grant) begin
             result_state <= RESULT_SCALE;
+          end
+        end
+
+        // Aligned add: the claim fixes the report, then each slot word takes
+        // the high bins of one lane beat and the low bins of the next
+        RESULT_CLAIM: begin
+          if (result_add_grant) begin
+            result_state <= RESULT_ALIGN;
+          end
+        end
+        RESULT_ALIGN: begin
+          result_state <= RESULT_STEP;
+        end
+        RESULT_STEP: begin
+          if (leading && align_shift[2:0] == 3'd0) begin
+            result_state <= RESULT_STEP;
+          end else if (source_valid && taken != source_beat[3:0]) begin
+            res_ready[lane] <= 1'b1;
+            result_state    <= RESULT_SKIP;
+          end else if (leading) begin
+            result_state <= RESULT_HIGH;
+          end else begin
+            result_state <= RESULT_LOW;
+          end
+        end
+        RESULT_SKIP: begin
+          if (transfer[lane]) begin
+            res_ready[lane] <= 1'b0;
+            result_state    <= RESULT_STEP;
+          end
+        end
+        RESULT_LOW: begin
+          if (feeding && bin == ~align_shift[2:0]) begin
+            result_state <= RESULT_PUT;
+          end
+        end
+        RESULT_PUT: begin
+          if (result_add_grant && align_shift[2:0] != 3'd0 && word_step != 3'd7) begin
+            result_state <= RESULT_HIGH;
+          end else if (result_add_grant) begin
+            result_state <= RESULT_NEXT;
+          end
+        end
+        RESULT_HIGH: begin
+          if (feeding && bin == 3'd7) begin
+            result_state <= RESULT_NEXT;
+          end
+        end
+        RESULT_NEXT: begin
+          if (source_valid) begin
+            res_ready[lane] <= 1'b1;
+            result_state    <= RESULT_PASS;
+          end else if (!leading && word_step == 3'd7 && taken == 4'd8) begin
+            result_state <= RESULT_IDLE;
+          end else if (!leading && word_step == 3'd7) begin
+            res_ready[lane] <= 1'b1;
+            result_state    <= RESULT_DRAIN;
+          end else begin
+            result_state <= RESULT_STEP;
+          end
+        end
+        RESULT_PASS: begin
+          if (transfer[lane] && !leading && word_step == 3'd7 && taken == 4'd7) begin
+            res_ready[lane] <= 1'b0;
+            result_state    <= RESULT_IDLE;
+          end else if (transfer[lane] && !leading && word_step == 3'd7) begin
+            result_state <= RESULT_DRAIN;
+          end else if (transfer[lane]) begin
+            res_ready[lane] <= 1'b0;
+            result_state    <= RESULT_STEP;
           end
         end
         default: begin
@@ -1250,7 +1357,8 @@ module beam_tracker
         earliest_old  <= earliest[header_cell];
       end
       RESULT_DECIDE: begin
-        adding      <= lookup_valid && lookup_open && lookup_owner == header_beam && cell_ok && origin_fits;
+        adding      <= lookup_valid && lookup_open && lookup_owner == header_beam && cell_ok;
+        plain       <= origin_fits;
         result_slot <= result_entry[6:0];
         shifted     <= $signed(difference) >>> filter_shift;
       end
@@ -1274,14 +1382,93 @@ module beam_tracker
           beat <= beat + 4'd1;
         end
       end
+      RESULT_CLAIM: begin
+        if (result_add_grant) begin
+          align_after <= !walk_open || result_slot < walk_at || (result_slot == walk_at && walk_read);
+        end
+      end
+      RESULT_ALIGN: begin
+        align_shift <= {header.origin[7], header.origin}
+                     - (align_after ? {current_origin[7], current_origin} : {walk_origin[7], walk_origin});
+        leading     <= 1'b1;
+        word_step   <= 3'd0;
+        taken       <= 4'd0;
+      end
+      RESULT_STEP: begin
+        if (leading && align_shift[2:0] == 3'd0) begin
+          leading <= 1'b0;
+        end else if (leading) begin
+          bin <= -align_shift[2:0];
+        end else begin
+          bin <= 3'd0;
+        end
+      end
+      RESULT_SKIP: begin
+        if (transfer[lane]) begin
+          taken <= taken + 4'd1;
+        end
+      end
+      RESULT_LOW, RESULT_HIGH: begin
+        if (feeding) begin
+          bin <= bin + 3'd1;
+        end
+      end
+      RESULT_PUT: begin
+        if (result_add_grant) begin
+          beat <= beat + 4'd1;
+          bin  <= -align_shift[2:0];
+        end
+      end
+      RESULT_NEXT: begin
+        if (!source_valid && leading) begin
+          leading <= 1'b0;
+        end else if (!source_valid) begin
+          word_step <= word_step + 3'd1;
+        end
+      end
+      RESULT_PASS: begin
+        if (transfer[lane]) begin
+          taken <= taken + 4'd1;
+          if (leading) begin
+            leading <= 1'b0;
+          end else begin
+            word_step <= word_step + 3'd1;
+          end
+        end
+      end
       default: begin
       end
     endcase
   end
 
-  // A result adds only with the origin of the report that will hold the add:
-  // the walk's for a slot the walk has not passed, the current one for a
-  // slot it has, both while the walk is at the slot
+  // Lane beat of this step. Slot word w takes the high bins of beat w - q - 1
+  // and the low bins of beat w - q, for a shift of 8 q + r bins.
+  assign source_beat  = (leading ? -7'sd1 : $signed({4'd0, word_step})) - $signed({align_shift[8], align_shift[8:3]});
+  assign source_valid = !source_beat[6] && source_beat[5:3] == 3'd0;
+  assign feeding      = (result_state == RESULT_LOW || result_state == RESULT_HIGH)
+                     && (!source_valid || res_valid[lane]);
+
+  // The claim's operand is zero until the first aligned bin reaches the
+  // staging word, well after the accumulator has read it
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      zero_operand <= 1'b0;
+    end else if (result_state == RESULT_MERGE && result_table_grant && adding && !plain) begin
+      zero_operand <= 1'b1;
+    end else if (scaled_valid) begin
+      zero_operand <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    walk_origin    <= period_origin[header_cell];
+    current_origin <= cell_origin[header_cell];
+  end
+
+  // A result measured with the origin of the report that will hold it adds
+  // at once: the walk's for a slot the walk has not passed, the current one
+  // for a slot it has, both while the walk is at the slot. Any other result
+  // is aligned to that report's origin.
   always_ff @(posedge clk) begin
     walk_origin_ok <= header.origin == period_origin[header_cell];
   end
@@ -1336,7 +1523,7 @@ module beam_tracker
 
   // Noise of the slot and the cell's earliest path
   assign noise_now = result_state == RESULT_DECIDE && lookup_valid && lookup_open
-                  && lookup_owner == header_beam && cell_ok && origin_fits;
+                  && lookup_owner == header_beam && cell_ok;
 
   // Owner and noise are written through one port, a cycle after the one-hot
   // select is registered. An owner change waits while a result is between
@@ -1385,12 +1572,26 @@ module beam_tracker
   end
 
   // Serial bin scaling into the staging word
+  logic [2:0]  position;
+  logic [15:0] mantissa;
+
+  always_comb begin
+    position = bin;
+    mantissa = res_data[lane][16*bin +: 16];
+    if (result_state == RESULT_LOW || result_state == RESULT_HIGH) begin
+      position = bin + align_shift[2:0];
+      if (!source_valid) begin
+        mantissa = 16'd0;
+      end
+    end
+  end
+
   bin_scaler u_scaler (
     .clk        (clk),
     .reset      (reset),
-    .in_valid   (result_state == RESULT_SCALE && res_valid[lane]),
-    .in_index   (bin),
-    .mantissa   (res_data[lane][16*bin +: 16]),
+    .in_valid   ((result_state == RESULT_SCALE && res_valid[lane]) || feeding),
+    .in_index   (position),
+    .mantissa   (mantissa),
     .exponent   (header.bin_exp),
     .busy       (scaler_busy),
     .out_valid  (scaled_valid),
@@ -1421,7 +1622,9 @@ module beam_tracker
     assign staging[32*staged +: 32] = ~bin_value_n;
   end
 
-  assign result_add_request = result_state == RESULT_ADD && !scaler_busy && !scaled_valid;
+  assign result_add_request = ((result_state == RESULT_ADD || result_state == RESULT_PUT)
+                               && !scaler_busy && !scaled_valid)
+                            || result_state == RESULT_CLAIM;
   assign result_add_grant   = update_ready && !slot_clear_request && result_add_request;
 
   // ==========================================================================
@@ -1431,7 +1634,7 @@ module beam_tracker
   always_comb begin
     update_valid = slot_clear_request || result_add_request;
     update_clear = slot_clear_request;
-    update_data  = staging;
+    update_data  = zero_operand ? 256'd0 : staging;
     if (slot_clear_request) begin
       update_slot = assign_target;
       update_word = slot_clear_word;

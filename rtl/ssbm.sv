@@ -480,7 +480,9 @@ module ssbm
     .slot_nid        (slot_nid),
     .slot_rsrp       (slot_rsrp),
     .slot_noise      (slot_noise),
-    .slot_origin     (slot_origin)
+    .slot_origin     (slot_origin),
+    .lock_valid      (lock_valid),
+    .lock_slot       (lock_slot)
   );
 
   profile_accum u_accum (

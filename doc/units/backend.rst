@@ -334,7 +334,8 @@ handled in this order.
 3. The slot in the entry is looked up in the slot table. When it is valid,
    open and owned by the beam, the slot's noise becomes the result's noise
    and each of the eight bin beats becomes one update of the slot's words 0
-   to 7.
+   to 7, or, for a result measured with another origin than its report's,
+   the aligned add of section 4.5 is made.
 4. With first_valid, origin + first_bin lowers the cell's earliest path of
    the period.
 
@@ -406,12 +407,27 @@ slot_index asked for and whether the slot engine's lookup of it has been
 accepted. At its decision a result to slot s is before the walk when s is
 above that slot, or is that slot and its lookup has not been accepted, and
 after the walk when s is below it, its lookup has been accepted or no walk
-is open. A result before the walk adds only when its origin equals the
-cell's origin kept for the walk, and one after the walk only when it equals
-the cell's origin in force. The walk's lookup of a slot waits while a result
+is open. A result before the walk adds at once when its origin equals the
+cell's origin kept for the walk, and one after the walk when it equals the
+cell's origin in force. The walk's lookup of a slot waits while a result
 to that slot is between its slot lookup and the grant of its word 0, so an
 add judged before the walk is granted before the slot is locked (section
 3.5), and one judged after it is held by the lock or comes after it.
+
+Any other result that adds is aligned. It first claims the slot with an
+update of word 0 that adds zero. The claim opens the add sequence of
+section 5.4 when the slot is not locked, so the whole add then falls into
+the walk's report, and otherwise it waits for the lock to end. At the
+claim's grant the result is after the walk when no walk is open, s is below
+the last slot asked for, or s is that slot and the report's lock has been
+seen on it (lock_valid with lock_slot). The shift is d = origin - o, o being
+the cell's origin kept for the walk before the walk and the one in force
+after it, with d = 8 q + r and r from 0 to 7. Slot word w (0 to 7) then
+takes bins 8 - r to 7 of lane beat w - q - 1 in its bins 0 to r - 1 and bins
+0 to 7 - r of beat w - q in its bins r to 7, and a beat outside 0 to 7
+gives zeros. The beats are taken in order and those that no word uses are
+dropped. All eight words are updated, so the sequence ends at word 7. An
+aligned add takes about 40 cycles longer than a plain one.
 
 4.6 Slot reassignment
 ---------------------
@@ -493,7 +509,8 @@ origins stay. The previous origins are kept for the walk in a register
 bank behind one clock gate. The lanes are idle at burst_done, so every result of the period has
 passed its first-path update, and the scheduler issues no job in that cycle,
 so the next period's first job carries the new origin. A result whose origin
-differs from its cell's origin in force adds nothing to a profile.
+differs from that of the report holding its add is aligned to it (section
+4.5).
 
 5 Profile accumulator
 =====================
