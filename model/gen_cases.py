@@ -1356,6 +1356,76 @@ def run_reassign_hold():
     return run
 
 
+def run_search_displace():
+    run = Run("search_displace", 129, auto_wait=False)
+    holder_ids = {cell: 101 + 113 * cell for cell in range(LANE_CELLS)}
+    displacer_id = 689
+    power = 7.5e7
+
+    def port_wave(n_id, hypothesis, level):
+        amplitude = re_amplitude(level)
+        return run.wave([run.cell(n_id, hypothesis, (10.5,), amplitude=amplitude)],
+                        snr_db=22.0, amplitude=amplitude)
+
+    holder_waves = {(cell, hyp): port_wave(n_id, hyp, power)
+                    for cell, n_id in holder_ids.items() for hyp in range(8)}
+    displacer_waves = [port_wave(displacer_id, hyp, 4 * power) for hyp in range(2)]
+    quiet = run.wave([])
+    cells = {(0, cell): n_id for cell, n_id in holder_ids.items()}
+    cells.update({(1, cell): displacer_id for cell in range(LANE_CELLS)})
+    run.setup(cells, det=32, confirm=1, filt=0, margin=16, period=1, rel=5, first=64)
+
+    # Carrier-port k of carrier 0 carries cell k mod 5 with SSB index
+    # floor(k / 5), 128 beams in all. Ten of them lie 2 to 20 dB down in
+    # 2 dB steps, which keeps the weakest holder to one slot at each
+    # displacement. All five cells of carrier 1 take one N_ID, and each of
+    # its two carrier-ports gives five beams 6 dB over the rest.
+    weak = [6 + 13 * step for step in range(10)]
+
+    def send_holders():
+        for k in range(128):
+            db = -2.0 * (weak.index(k) + 1) if k in weak else 0.0
+            ssb = k // 5
+            run.cp(holder_waves[(k % 5, ssb % 8)], 0, k % 8, ssb // 8,
+                   gain=int(round(4096 * 10 ** (db / 20))))
+
+    def send_displacers(spacing):
+        for hyp, wave in enumerate(displacer_waves):
+            run.cp(wave, 1, hyp, 0, spacing=spacing if hyp == 0 else CP_SPACING)
+
+    # Burst A0 gives the holders their slots. Burst A sends them again with
+    # the ten displacers, after the search of A0 has ended.
+    run.cp(quiet, 0, 7, 0)
+    send_holders()
+    run.next_burst()
+    run.cp(quiet, 0, 7, 0)
+    run.wait()
+    run.idle(12)
+    send_holders()
+    send_displacers(CP_SPACING)
+
+    # Burst S1 repeats the displacers at the least start-to-start time and
+    # makes the boundary of A. The walk reads 128 slots, and the search then
+    # displaces ten holders, each after a search of every slot. S2, noise
+    # alone on carrier 0, starts when the walk ends, and S1 ends early in
+    # the search. Its update must not wait for the search, because the
+    # carrier-ports of S2 come at the full rate. S1 keeps the confirmation
+    # and the level of every beam that the search compares.
+    run.next_burst()
+    send_displacers(burst_change_cycles(run.period_ns))
+    run.wait(timeout_us=200)
+    run.next_burst()
+    for index in range(6):
+        run.cp(quiet, 0, 7, 0, spacing=0 if index == 0 else CP_SPACING)
+
+    # S2 ends well after the search
+    run.idle(40)
+    run.next_burst()
+    run.cp(quiet, 0, 7, 0)
+    run.wait(timeout_us=200)
+    return run
+
+
 RELEASED_RUNS = ("workload", "reset_core", "reset_rx", "overflow", "backpressure", "config",
                  "profile_rmw", "delay", "levels", "burst_end", "slots", "even_pacing")
 
@@ -1399,6 +1469,7 @@ RUNS = {
     "config_first_beat": lambda: run_config_first_beat("config_first_beat", 121, CORE_PERIOD_NS),
     "reassign_state": run_reassign_state,
     "reassign_hold": run_reassign_hold,
+    "search_displace": run_search_displace,
 }
 
 

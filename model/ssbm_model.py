@@ -59,8 +59,9 @@ ORIGIN_STEP = 64
 # result of a beam that the search gives a slot adds nothing when it arrives
 # SEARCH_MARGIN cycles before the earliest time the search can reach the
 # beam, and is refused when it may arrive before that time with less margin.
-# A later result adds, as the slot's weakest-holder searches only delay the
-# search further.
+# A later result adds. A beam that displaces the weakest holder takes the
+# slot only after a search of every slot, and its result is refused when it
+# may come before the search has ended.
 RX_PERIOD_NS = 2.0345
 CORE_PERIOD_NS = 0.678
 RESULT_LATENCY = (1805, 2131)
@@ -70,36 +71,36 @@ SEARCH_PER_BEAM = 5
 SEARCH_MARGIN = 2000
 
 # Report boundaries, interface section 6.1. A burst end is a boundary only
-# once the walk of the last boundary has read its last slot; a burst end
-# during the slot search after it is a boundary, and its walk starts after
-# the search. Times are clk_core cycles on the scale of carrier-port starts
-# (a burst end taken at the start of the carrier-port that ends it). The
-# walk ends WALK_DONE after the later of its boundary and the end of the
-# last search, plus WALK_DONE_PER_SLOT for each slot walked (marking pass
-# included, low end only past the slots that the report pipeline holds),
-# plus ADD_WAIT when it reads a slot whose add is in flight. A boundary
-# during the search has its sweep and marking pass after the search's
-# reads, so its walk starts SEARCH_TO_WALK after them (up to ADD_CYCLES
-# later for results held back by the reads) and ends WALK_AFTER_SEARCH
-# after its start. Its first slots are read within WALK_READ_LEAD of its
-# start, since the marking pass is over.
-# The sweep of a later burst that meets its beam-table reads delays its end
-# by up to SWEEP_CYCLES, and ages the walked beams before the walk reads them.
+# once the walk of the last boundary and the slot search after it have
+# ended. A burst end before that belongs to the next period, and one that
+# may fall on either side is refused. Times are clk_core cycles on the scale
+# of carrier-port starts (a burst end taken at the start of the carrier-port
+# that ends it). The walk starts at its boundary and ends WALK_DONE after
+# it, plus WALK_DONE_PER_SLOT for each slot walked (marking pass included,
+# low end only past the slots that the report pipeline holds), plus
+# ADD_WAIT when it reads a slot whose add is in flight.
 # The search's reads end SEARCH_DONE after the walk, plus up to
 # SEARCH_PER_BEAM_READ for each tracked beam, SEARCH_PER_TAKE for each slot
-# it gives and WEAKEST_SEARCH for each search of the weakest holder. Its
+# it gives and WEAKEST_SEARCH for each search of the weakest holder. A
+# weakest-holder search reads all 128 held slots, WEAKEST_PER_SLOT cycles
+# each at least, and one comes before each displacement. A burst update
+# does not wait for the search. It costs the search up to SWEEP_CYCLES, and
+# a weakest-holder search that it meets starts again. The search reads each
+# beam once in the state it finds it, so an update during the walk or the
+# search must leave its takes as the model has them (check_search). Its
 # pace, which opens the slots it gives (SEARCH_START, SEARCH_PER_BEAM), goes
 # on after the reads, and the next walk does not wait for it. A slot that
 # the pace has not passed at the next boundary opens at the end of that
 # boundary's walk, so a result of its beam before the pace would have passed
-# it is refused. A
-# burst end inside the walk's range is refused. A
+# it is refused. A result of a beam that the search gives a slot adds
+# nothing when it arrives before the walk can have ended. A
 # walk whose results race is taken as open until the high end of
 # BOUNDARY_WALK plus WALK_PER_SLOT for each slot, and a slot as passed only
 # after the high end of BOUNDARY_WALK, MARK_PER_SLOT for each held slot (the
 # marking pass before walk_start) and WALK_PER_SLOT for each slot up to it. While rpt_tready is held
 # (a Tready item without high stretches), no walk ends, and after a wait
-# for the walk its search ends within SEARCH_AFTER_WAIT.
+# for the walk its search ends within SEARCH_AFTER_WAIT, plus the time of
+# its weakest-holder searches.
 BURST_END_LATENCY = 1436
 BURST_END_AFTER_JOB = 86 - BURST_END_LATENCY
 JOB_READY = (RESULT_LATENCY[0] - JOB_CYCLES, RESULT_LATENCY[1] - JOB_CYCLES)
@@ -107,8 +108,6 @@ LANE_QUEUE = 3
 WALK_DONE = (1795, 1815)
 WALK_READ = (890, 920)
 SWEEP_CYCLES = 520
-WALK_AFTER_SEARCH = (895, 915)
-WALK_READ_LEAD = 20
 ADD_WAIT = 512
 ADD_CYCLES = 520
 WALK_DONE_PER_SLOT = (100, 240)
@@ -116,12 +115,12 @@ WALK_PIPELINE_SLOTS = 3
 WALK_PIPELINE_PER_SLOT = 10
 SEARCH_DONE = (1281, 1285)
 SEARCH_PER_BEAM_READ = 8
-SEARCH_TO_WALK = (895, 925)
 SEARCH_PER_TAKE = 50
 BOUNDARY_WALK = (200, 1500)
 WALK_PER_SLOT = (100, 200)
 MARK_PER_SLOT = 8
 WEAKEST_SEARCH = 2500
+WEAKEST_PER_SLOT = 7
 SEARCH_AFTER_WAIT = (-954, 1430)
 
 RESET_CONFIG = dict(det_threshold=64, confirm_count=2, filter_shift=2,
@@ -739,8 +738,8 @@ class BlockModel:
         self.search_done = None
         self.lane_done = (-math.inf, -math.inf)
         self.search_extra = 0
-        self.taken = set()
-        self.walk_deferred = False
+        self.search_least = 0
+        self.search_from = None
         self.walk_end = None
         self.walk_start = None
         self.hold_start = None
@@ -894,6 +893,9 @@ class BlockModel:
             latest = end + RESULT_LATENCY[1] + JOB_CYCLES * (order + 1) - BURST_END_LATENCY
             if self.walk_done is not None and self.before_read(key, latest):
                 self.walk_contribution(key, result)
+            elif self.before_take(key, (end + RESULT_LATENCY[0] + JOB_CYCLES * order
+                                        - BURST_END_LATENCY, latest)):
+                self.unslotted.add(key)
             elif self.racing(key, self.now + (cp.last_beat - cp.first_beat) * self.core_per_rx
                              + RESULT_LATENCY[0] + JOB_CYCLES * order):
                 self.racing_contribution(key, result)
@@ -917,6 +919,20 @@ class BlockModel:
         if arrival[0] < reach:
             raise AmbiguousCase(f"beam {key}: result at {arrival[0]:.0f} to {arrival[1]:.0f} cycles,"
                                 f" slot search from {reach}")
+        return False
+
+    def before_take(self, key, arrival):
+        """A result of a beam that the last search gives a slot, sure to come before the take."""
+        if self.search is None or key not in self.search or self.search_done is None:
+            return False
+        if self.open_walk is not None and key in self.open_walk[1]:
+            return False
+        if self.walk_done is not None and arrival[1] < self.walk_done[0]:
+            return True
+        if key in self.search_from["displacing"] and arrival[0] < self.search_done[1]:
+            raise AmbiguousCase(f"beam {key}: result at {arrival[0]:.0f} to {arrival[1]:.0f} cycles,"
+                                f" slot given by a weakest-holder search that ends by"
+                                f" {self.search_done[1]:.0f}")
         return False
 
     def racing(self, key, arrival):
@@ -984,11 +1000,7 @@ class BlockModel:
 
     def burst_end(self):
         config = self.config
-        # A burst aged while the walk is open is seen by the search after
-        # it, which the model ran at the boundary: its takes must not move.
-        during_walk = self.walk_open()
-        if during_walk:
-            before = {key: beam.confirmed for key, beam in self.beams.items()}
+        searching = self.search_open()
         for key, beam in self.beams.items():
             if key not in self.burst_seen:
                 beam.run = 0
@@ -1018,36 +1030,14 @@ class BlockModel:
             beam.noise = noise
             if beam.slot is not None and key not in self.unslotted:
                 beam.slot_noise = noise
-        if during_walk:
-            for key, beam in self.beams.items():
-                if ((beam.slot is None or key in self.taken)
-                        and beam.confirmed != before.get(key, False)):
-                    raise AmbiguousCase(f"beam {key} changes confirmation during a walk,"
-                                        " before the slot search")
+        if searching:
+            self.check_search()
         self.burst_seen = {}
         self.unslotted = set()
         self.bursts += 1
         if self.bursts >= max(1, config["report_period"]) and self.boundary_free():
             self.bursts = 0
             self.report_boundary()
-        else:
-            self.sweep_in_walk()
-
-    def sweep_in_walk(self):
-        """A burst aged around a walk after the search delays it and moves its levels."""
-        if self.walk_done is None or not self.walk_deferred:
-            return
-        end = self.burst_end_time()
-        if end[0] < self.walk_reads[1] and self.open_walk is not None:
-            walk, _ = self.open_walk
-            for record in walk.beams:
-                key = (record.carrier, record.cell, record.ssb)
-                if key in self.beams:
-                    record.rsrp = hull(record.rsrp, self.filtered(self.beams[key]))
-        if end[1] + SWEEP_CYCLES < self.walk_go[0] or end[0] >= self.walk_reads[1]:
-            return
-        self.walk_done = (self.walk_done[0], self.walk_done[1] + SWEEP_CYCLES)
-        self.set_search_done()
 
     def burst_end_time(self):
         """The burst ends at its opener, or later when the lane still measures it."""
@@ -1055,22 +1045,37 @@ class BlockModel:
                 max(self.burst_time, self.lane_done[1] + BURST_END_AFTER_JOB))
 
     def boundary_free(self):
-        """A burst end is a boundary only after the last walk has read its last slot."""
-        if self.walk_done is None:
-            return True
-        low, high = self.walk_done
+        """A burst end is a boundary only after the last walk and the slot search after it."""
         end = self.burst_end_time()
-        if end[0] >= high:
+        if self.walk_done is not None and end[0] >= self.walk_done[1]:
             self.walk_done = None
+        if self.search_done is None:
+            return True
+        low, high = self.search_done
+        if end[0] >= high:
+            self.search_done = None
             return True
         if end[1] < low or self.held:
             return False
-        raise AmbiguousCase(f"burst end at {end[0]:.0f} to {end[1]:.0f} cycles, last walk"
+        raise AmbiguousCase(f"burst end at {end[0]:.0f} to {end[1]:.0f} cycles, last slot search"
                             f" over between {low:.0f} and {high:.0f}")
 
-    def walk_open(self):
-        """The walk of the last boundary may still be open at this burst end."""
-        return self.walk_done is not None and self.burst_end_time()[0] < self.walk_done[1]
+    def search_open(self):
+        """The walk of the last boundary or its slot search may still run at this burst end.
+
+        The update then costs the search a sweep, and restarts a
+        weakest-holder search that it meets.
+        """
+        if self.search_done is None:
+            return False
+        end = self.burst_end_time()
+        if end[0] >= self.search_done[1]:
+            return False
+        if self.walk_done is None or end[1] >= self.walk_done[0]:
+            restart = SWEEP_CYCLES + (WEAKEST_SEARCH if self.search_from["weakest"] else 0)
+            self.search_extra += restart
+            self.search_done = (self.search_done[0], self.search_done[1] + restart)
+        return True
 
     def filtered(self, beam):
         return hull(beam.filtered["restart"], beam.filtered["continue"])
@@ -1110,38 +1115,23 @@ class BlockModel:
         self.open_walk = (walk, snapshot)
         slots = len(walk.beams)
 
-        # the walk starts after the last slot search, which the boundary's
-        # sweep and marking pass no longer wait for
         start = self.burst_end_time()
-        walk_time = WALK_DONE
-        self.walk_deferred = (self.search_done is not None
-                              and self.search_done[1] + SEARCH_TO_WALK[1] > start[0] + WALK_READ[0])
-        if self.walk_deferred:
-            go = (max(start[0] + WALK_READ[0], self.search_done[0] + SEARCH_TO_WALK[0]),
-                  max(start[1] + WALK_READ[1], self.search_done[1] + SEARCH_TO_WALK[1]
-                      + ADD_CYCLES))
-            start = (go[0] - WALK_READ[0], go[1] - WALK_READ[1])
-            walk_time = (WALK_READ[0] + WALK_AFTER_SEARCH[0], WALK_READ[1] + WALK_AFTER_SEARCH[1])
         self.walk_start = start[1]
         self.hold_start = start[1] if self.held else None
         self.walk_end = (math.inf if self.held else
                          start[1] + BOUNDARY_WALK[1] + WALK_PER_SLOT[1] * slots)
-        self.walk_done = (start[0] + walk_time[0]
+        self.walk_done = (start[0] + WALK_DONE[0]
                           + WALK_DONE_PER_SLOT[0] * max(0, slots - WALK_PIPELINE_SLOTS),
                           math.inf if self.held else
-                          start[1] + walk_time[1] + WALK_PIPELINE_PER_SLOT * slots
+                          start[1] + WALK_DONE[1] + WALK_PIPELINE_PER_SLOT * slots
                           + WALK_DONE_PER_SLOT[1] * max(0, slots - WALK_PIPELINE_SLOTS))
         self.search_extra = (SEARCH_PER_TAKE * takes + WEAKEST_SEARCH * weakest
                              + SEARCH_PER_BEAM_READ * len(self.beams))
+        self.search_least = WEAKEST_PER_SLOT * SLOTS * len(self.search_from["displacing"])
         self.walk_reads = (start[0] + WALK_READ[0],
                            start[1] + WALK_READ[1] + WALK_DONE_PER_SLOT[1] * slots)
-        self.walk_go = (start[0] + WALK_READ[0], start[1] + WALK_READ[1])
-        if self.walk_deferred:
-            self.walk_reads = (self.walk_go[0], self.walk_go[1] + WALK_READ_LEAD
-                               + WALK_DONE_PER_SLOT[1] * max(0, slots - WALK_PIPELINE_SLOTS))
         self.walk_wait = 0
         self.set_search_done()
-        self.taken = {key for key in self.search}
 
     def search_overtaken(self):
         """A slot still closed at the next walk's end opens there, which the model does not follow.
@@ -1155,7 +1145,7 @@ class BlockModel:
                 self.overtaken.add(key)
 
     def set_search_done(self):
-        self.search_done = (self.walk_done[0] + SEARCH_DONE[0],
+        self.search_done = (self.walk_done[0] + SEARCH_DONE[0] + self.search_least,
                             self.walk_done[1] + SEARCH_DONE[1] + self.search_extra)
 
     def walk_add(self, arrival):
@@ -1225,41 +1215,87 @@ class BlockModel:
 
     def assign_slots(self):
         """Frees and takes of the slot search; returns its weakest-holder searches and takes."""
-        margin = self.config["margin"]
-        weakest_searches = 0
-        takes = 0
-        self.search = set()
         for slot, key in enumerate(self.slots):
             if key is not None and not self.beams[key].confirmed:
                 self.beams[key].slot = None
                 self.slots[slot] = None
-        for key in sorted(self.beams):
-            beam = self.beams[key]
-            if not beam.confirmed or beam.slot is not None:
+        levels = {key: self.filtered(beam) for key, beam in self.beams.items()}
+        confirmed = {key: beam.confirmed for key, beam in self.beams.items()}
+        margin = self.config["margin"]
+        takes, weakest_searches = self.plan_search(self.slots, levels, confirmed, margin)
+
+        # Beams that the search reads with a slot: the holders, less those
+        # that a beam earlier in beam order displaces
+        displaced = {holder for key, _, holder in takes if holder is not None and key < holder}
+        self.search_from = dict(slots=list(self.slots), levels=levels, confirmed=confirmed,
+                                margin=margin, takes=takes, weakest=weakest_searches,
+                                held={key for key in self.slots if key is not None} - displaced,
+                                displacing={key for key, _, holder in takes if holder is not None})
+        self.search = set()
+        for key, slot, holder in takes:
+            if holder is not None:
+                self.beams[holder].slot = None
+            self.take_slot(key, slot)
+            self.search.add(key)
+        return weakest_searches, len(takes)
+
+    def plan_search(self, slots, levels, confirmed, margin):
+        """Takes in beam order, as (beam, slot, holder displaced), and weakest-holder searches."""
+        slots = list(slots)
+        owners = {key for key in slots if key is not None}
+        takes = []
+        weakest_searches = 0
+        for key in sorted(confirmed):
+            if not confirmed[key] or key in owners:
                 continue
-            if None in self.slots:
-                self.take_slot(key, self.slots.index(None))
-                self.search.add(key)
-                takes += 1
-                continue
-            weakest_searches += 1
-            strength = self.filtered(beam)
-            holders = [(self.filtered(self.beams[k]), s) for s, k in enumerate(self.slots)]
-            floor_high = min(h[0][1] for h in holders)
-            bottom = [h for h in holders if h[0][0] <= floor_high]
-            if all(strength[1] - h[0][0] <= margin for h in bottom):
-                continue
-            if len(bottom) != 1:
-                raise AmbiguousCase(f"beam {key}: weakest holder not unique")
-            (weakest, slot), = bottom
-            if strength[0] - weakest[1] > margin:
-                self.beams[self.slots[slot]].slot = None
-                self.take_slot(key, slot)
-                self.search.add(key)
-                takes += 1
-            elif strength[1] - weakest[0] > margin:
-                raise AmbiguousCase(f"beam {key} against slot {slot}: margin undecided")
-        return weakest_searches, takes
+            if None in slots:
+                slot = slots.index(None)
+                takes.append((key, slot, None))
+            else:
+                weakest_searches += 1
+                strength = levels[key]
+                holders = [(levels[k], s) for s, k in enumerate(slots)]
+                floor_high = min(h[0][1] for h in holders)
+                bottom = [h for h in holders if h[0][0] <= floor_high]
+                if all(strength[1] - h[0][0] <= margin for h in bottom):
+                    continue
+                if len(bottom) != 1:
+                    raise AmbiguousCase(f"beam {key}: weakest holder not unique")
+                (weakest, slot), = bottom
+                if strength[0] - weakest[1] <= margin:
+                    if strength[1] - weakest[0] > margin:
+                        raise AmbiguousCase(f"beam {key} against slot {slot}: margin undecided")
+                    continue
+                owners.discard(slots[slot])
+                takes.append((key, slot, slots[slot]))
+            slots[slot] = key
+            owners.add(key)
+        return takes, weakest_searches
+
+    def check_search(self):
+        """A burst update that the slot search may meet must leave its takes as they are.
+
+        The model has run the search at the boundary, but the search reads
+        each beam once, in beam order, as it finds it, and a weakest-holder
+        search that an update meets starts again on the new levels. No beam
+        that the search reads without a slot may change its confirmation,
+        and the takes must stand with each level widened over every update
+        that the search may meet.
+        """
+        start = self.search_from
+        for key, beam in self.beams.items():
+            if key not in start["held"] and beam.confirmed != start["confirmed"].get(key, False):
+                raise AmbiguousCase(f"beam {key} changes confirmation before the slot search"
+                                    " may read it")
+        for key, level in start["levels"].items():
+            if key in self.beams:
+                start["levels"][key] = hull(level, self.filtered(self.beams[key]))
+        if self.config["margin"] != start["margin"]:
+            raise AmbiguousCase("margin changed while the slot search may run")
+        takes, _ = self.plan_search(start["slots"], start["levels"], start["confirmed"],
+                                    start["margin"])
+        if takes != start["takes"]:
+            raise AmbiguousCase("a burst update may change the takes of the slot search")
 
     def take_slot(self, key, slot):
         self.slots[slot] = key
@@ -1306,6 +1342,7 @@ class BlockModel:
                     # the walk has ended, after any hold, and its search
                     # ends at its own pace from there
                     low, high = self.search_done
+                    low = min(low, self.now + SEARCH_AFTER_WAIT[0] + self.search_least)
                     if self.released is not None:
                         low = max(low, self.released + SEARCH_AFTER_WAIT[0])
                     high = min(high, self.now + SEARCH_AFTER_WAIT[1] + self.search_extra)

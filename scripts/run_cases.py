@@ -55,6 +55,8 @@ CASES = [
     ("reassign_state", 0.606),
     ("reassign_hold", 0.678),
     ("reassign_hold", 0.606),
+    ("search_displace", 0.678),
+    ("search_displace", 0.606),
 ]
 
 # Cases that also check the parser's word register against its FIFO reads
