@@ -325,9 +325,11 @@ The slot search reads the beams in beam order, skipping beams whose run count
 is 0, and ends about 1,300 clk_core cycles after the walk plus about 8 cycles
 for each beam with a run count (2,649 cycles, 1.8 us at 678 ps, with 129 such
 beams; all 2,048 would take about 17,700 cycles); each weakest-holder search
-adds up to about 2,500 cycles. Measurement goes on meanwhile, but a burst
-that ends during the search is applied to the beams only once the search has
-ended, and results of later carrier-ports wait until it has been. A slot that
+adds up to about 2,500 cycles. Measurement goes on meanwhile, and a burst
+that ends during the search is applied to the beams at once. The search
+takes each beam in the state in which it reads it, so a beam that it reads
+after such a burst's update is judged on the updated run count and filtered
+RSRP, and a weakest-holder search during the update starts again. A slot that
 the search gives opens to results at the pace of one beam every five clk_core
 cycles from the end of the walk: a detected cell-port of its beam adds
 nothing to the slot when its result arrives before about 5 (b + 1) cycles
@@ -367,15 +369,12 @@ to +182 bins of the stream's symbol timing.
 
 A report boundary comes at the end of a burst, once every cell-port of it has
 been measured, when at least report_period bursts have ended since the last
-boundary and the last boundary's walk has read its last profile. A burst
-that ends earlier belongs to the next period, so a period holds more than
-report_period bursts while a walk is stalled or long, and every report
-covers exactly one period. A new report_period applies from the next burst
-end, and the bursts of the period so far count towards it. A boundary that
-comes during the slot search of section 5.4 is served once the search has
-ended, so that at the start-to-start time of section 3.4 each burst end is
-a boundary of its own while the walks are short (a few slots and rpt_tready
-high). The report then walks the 128
+boundary, the last boundary's walk has read its last profile and the slot
+search after it (section 5.4) has ended. A burst that ends earlier belongs
+to the next period, so a period holds more than report_period bursts while
+a walk is stalled or long or a search is long, and every report covers
+exactly one period. A new report_period applies from the next burst end,
+and the bursts of the period so far count towards it. The report then walks the 128
 slots in order and sends two beats for each slot that holds a beam, then one
 status beat with rpt_tlast high. Each slot's profile is read and cleared
 as it is walked. rpt_tvalid stays high until rpt_tready takes each beat, and

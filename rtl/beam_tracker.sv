@@ -410,15 +410,17 @@ module beam_tracker
   logic        report_pending;
   logic        mark_due;
   logic        mark_end;
-  logic        reassigning;
+  logic        searching;
   logic        walk_open;
   logic        walk_go;
 
-  // A burst end is a boundary only once the last boundary's walk has ended,
-  // so that a report never waits behind another walk and keeps one origin. A
-  // later burst end takes the boundary instead.
-  assign boundary      = burst_count + 4'd1 >= period && !walk_open;
-  assign reassigning   = mark_due || slot_state == CAND_READ || slot_state == CAND_WAIT
+  // A burst end is a boundary only once the last boundary's walk and slot
+  // search have ended, so that a report never waits behind another walk and
+  // keeps one origin. A later burst end takes the boundary instead. The
+  // burst's update does not wait for the search, which reads each beam as
+  // it finds it.
+  assign boundary      = burst_count + 4'd1 >= period && !walk_open && !searching;
+  assign searching     = slot_state == CAND_READ || slot_state == CAND_WAIT
                       || slot_state == CAND_LOOK || slot_state == CAND_CHECK
                       || slot_state == SEARCH_LOOK || slot_state == SEARCH_READ
                       || slot_state == ASSIGN_SET || slot_state == ASSIGN_WAIT
@@ -440,7 +442,7 @@ module beam_tracker
         burst_pending <= 1'b1;
         closing       <= boundary;
       end
-      if (!sweep_active && burst_pending && result_idle && !reassigning && !table_sweeping) begin
+      if (!sweep_active && burst_pending && result_idle && !mark_due && !table_sweeping) begin
         sweep_active <= 1'b1;
         sweep_word   <= 8'd0;
         if (!burst_done) begin
@@ -590,6 +592,7 @@ module beam_tracker
   logic         candidate_wanted;
   logic         weakest_known;
   logic         weakest_found;
+  logic         weakest_stale;
   logic [9:0]   weakest_filtered;
   logic [6:0]   weakest_slot;
   logic [6:0]   search_slot;
@@ -813,13 +816,13 @@ module beam_tracker
           if (slot_port_done && read_valid) begin
             slot_state <= SEARCH_READ;
           end else if (slot_port_done && search_slot == 7'd127) begin
-            weakest_known <= weakest_found;
+            weakest_known <= weakest_found && !weakest_stale && !sweep_active;
             slot_state    <= CAND_CHECK;
           end
         end
         SEARCH_READ: begin
           if (awaiting && returned && search_slot == 7'd127) begin
-            weakest_known <= 1'b1;
+            weakest_known <= !weakest_stale && !sweep_active;
             slot_state    <= CAND_CHECK;
           end else if (awaiting && returned) begin
             slot_state <= SEARCH_LOOK;
@@ -983,6 +986,15 @@ module beam_tracker
       end else if (assign_write && assign_target == 7'(slot)) begin
         slot_waiting[slot] <= 1'b1;
       end
+    end
+  end
+
+  // A burst update during a weakest-holder search makes it start again
+  always_ff @(posedge clk) begin
+    if (slot_state == CAND_CHECK) begin
+      weakest_stale <= 1'b0;
+    end else if (sweep_active) begin
+      weakest_stale <= 1'b1;
     end
   end
 

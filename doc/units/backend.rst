@@ -352,8 +352,9 @@ finished, so that no result of the next burst is counted in the old one.
 4.3 Burst sweep
 ---------------
 
-After burst_done, once the result in progress has merged and neither part
-of the reassignment (section 4.6) is running, the sweep ages all 256 words.
+After burst_done, once the result in progress has merged and the marking
+pass (section 4.6) is not running, the sweep ages all 256 words. It does not
+wait for the slot search.
 Each entry becomes as follows.
 
 - seen: filtered = candidate, known = 1, run = min(run + 1, 7)
@@ -364,11 +365,10 @@ A beam is confirmed while run is at least confirm_count and not 0, so
 confirm_count 0 acts as 1. The sweep takes
 511 cycles (reads and writes share the one macro port). A burst_done is a
 report boundary when report_period bursts (0 counts as 1) or more have ended
-since the last boundary and the last boundary's walk has ended (walk_done).
-The decision is taken in the cycle of burst_done, together with the origin
-move, and a burst_done that is not a boundary leaves the burst count at its
-last value. A boundary during the slot search's reads waits for them, as
-its sweep does.
+since the last boundary, the last boundary's walk has ended (walk_done) and
+the slot engine is not in the search that follows it. The decision is taken
+in the cycle of burst_done, together with the origin move, and a burst_done
+that is not a boundary leaves the burst count at its last value.
 
 4.4 Slot table
 --------------
@@ -453,14 +453,14 @@ The reassignment has two parts.
    the table.
 
 A beam whose cell has a clear pending or received one after its entry was
-read is not taken. Sweeps wait for the search's reads, so it acts on the
-table as it stood at walk_done. Without a displacement the reads end 1,281
-cycles after walk_done, plus about 8 for each beam with a run above 0 and
-about 14 for each slot given (1,281 to 2,649 cycles in the extra cases),
-and each search for the weakest holder adds 1,500 to 2,500. Results wait
-while a sweep is pending, so a burst that ends during the reads holds the
-lane until the reads and the sweep are over. The next walk_start also
-waits only for the reads.
+read is not taken. Without a displacement the reads end 1,281 cycles after
+walk_done, plus about 8 for each beam with a run above 0 and about 14 for
+each slot given (1,281 to 2,649 cycles in the extra cases), and each search
+for the weakest holder adds 1,500 to 2,500. A burst that ends during the
+search is swept at once, and results wait only for that sweep. The search
+reads each entry in the state in which it finds it, and a weakest-holder
+search during which a sweep runs starts again (weakest_stale). The next
+walk_start also waits only for the reads.
 
 A slot that the search gives stays closed to results (its slot_waiting bit)
 until the search pace has passed the owner's beam index b (carrier x 512 +
