@@ -783,14 +783,14 @@ typical views.
    =============  =====  =========  ===========  =====================================
    Unit           Cells  Registers  Worst slack  Worst stage
    =============  =====  =========  ===========  =====================================
-   beam_tracker   15627  6081       -13.6 ps     report_period input to the cells'
-                                                 origins at a burst end
+   beam_tracker   16142  6118       -1.4 ps      aligned add: lane beat of the step
+                                                 to the result engine's state
    profile_accum  6223   1666       -80.0 ps     loop modify cycle: swap and
                                                  alignment shift of the add
    report         5849   1854       -11.6 ps     divider remainder half
    =============  =====  =========  ===========  =====================================
 
-The back end comes to 27,699 cells. The tracker holds 244 clock gates and
+The back end comes to 28,214 cells. The tracker holds 249 clock gates and
 the accumulator one for the returned word. The slot table is still the
 largest part of the tracker: 2,688 gated flops for owner and noise, 128
 reset valid bits, 128 slot_waiting bits and a 23-bit, 128-way read port.
