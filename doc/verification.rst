@@ -1659,9 +1659,19 @@ monitor bound into the bench for these runs, outside the repository,
 compared every word of each aligned add with the lane's bins moved by the
 shift and found no difference.
 
-The model no longer writes held_walk_origin, slots, workload and
-workload_six, since in each a burst ends soon after a wait for a walk,
-within the model's bounds on the end of the slot search that follows, and
-whether that burst end is a boundary then is open to it. The RTL takes
-each as a boundary, and the committed files pass.
+After a wait for a walk the model bounds the end of the slot search that
+follows from the walk's status beat: the bench goes on one clk_rx cycle
+after it, the status beat comes at least 2 cycles after walk_done, and a
+burst end reaches the tracker at least 950 ns after its carrier-port
+starts. A probe bound into the bench outside the repository measured 293
+waits of the cases at both periods, and none came nearer the bound than 53
+cycles. With it the model writes workload and workload_six byte for byte as
+committed, and held_walk_origin with one added racing alternative in walk 2
+(slot 3), which gives the same fields. It cannot decide slots: after its
+second wait the search's bound allows three weakest-holder searches of up
+to 2,500 cycles where the RTL's search took 4,061 cycles, and a burst end
+falls inside that spread. The RTL takes it as a boundary, and the
+committed file passes. The model's earliest search end after a wait is
+not a sound bound (searches after a core reset or under a random rpt_tready
+end up to 4,400 cycles earlier), but no case puts a burst end there.
 

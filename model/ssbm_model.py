@@ -98,9 +98,14 @@ SEARCH_MARGIN = 2000
 # BOUNDARY_WALK plus WALK_PER_SLOT for each slot, and a slot as passed only
 # after the high end of BOUNDARY_WALK, MARK_PER_SLOT for each held slot (the
 # marking pass before walk_start) and WALK_PER_SLOT for each slot up to it. While rpt_tready is held
-# (a Tready item without high stretches), no walk ends, and after a wait
-# for the walk its search ends within SEARCH_AFTER_WAIT, plus the time of
-# its weakest-holder searches.
+# (a Tready item without high stretches), no walk ends. After a wait for the
+# walk, its search ends no earlier than SEARCH_AFTER_WAIT after the wait,
+# plus the time of its weakest-holder searches. The bench goes on one clk_rx
+# cycle after the first clk_rx slot past the walk's status beat, which comes
+# STATUS_DRAIN or more after the walk's end, so the search ends by SEARCH_DONE
+# and its terms after that point less the lead of the status beat and the
+# wait. A carrier-port's burst end reaches the tracker BURST_END_NS or more
+# after its start, taken as no more than BURST_END_LATENCY.
 BURST_END_LATENCY = 1436
 BURST_END_AFTER_JOB = 86 - BURST_END_LATENCY
 JOB_READY = (RESULT_LATENCY[0] - JOB_CYCLES, RESULT_LATENCY[1] - JOB_CYCLES)
@@ -121,7 +126,9 @@ WALK_PER_SLOT = (100, 200)
 MARK_PER_SLOT = 8
 WEAKEST_SEARCH = 2500
 WEAKEST_PER_SLOT = 7
-SEARCH_AFTER_WAIT = (-954, 1430)
+SEARCH_AFTER_WAIT = -954
+STATUS_DRAIN = 2
+BURST_END_NS = 950
 
 RESET_CONFIG = dict(det_threshold=64, confirm_count=2, filter_shift=2,
                     margin=16, report_period=4, rel_threshold=5,
@@ -736,6 +743,7 @@ class BlockModel:
         self.unslotted = set()
         self.walk_done = None
         self.search_done = None
+        self.resume = None
         self.lane_done = (-math.inf, -math.inf)
         self.search_extra = 0
         self.search_least = 0
@@ -1144,6 +1152,24 @@ class BlockModel:
             if self.search_clock < SEARCH_START + SEARCH_PER_BEAM * beam_index + SEARCH_MARGIN:
                 self.overtaken.add(key)
 
+    def resume_search(self, push):
+        """The search's end after a wait, bounded from the walk's status beat.
+
+        The model runs on from the wait as if the bench went on there. A
+        carrier-port that its spacing holds back (push) starts as late on
+        the bench only when the bench went on before, so the bound moves
+        with it.
+        """
+        wait, extra = self.resume
+        self.resume = None
+        if self.search_done is None:
+            return
+        latency = min(BURST_END_LATENCY, BURST_END_NS * self.core_per_rx / RX_PERIOD_NS)
+        low, high = self.search_done
+        high = min(high, wait + push + SEARCH_DONE[1] + extra - STATUS_DRAIN
+                   - self.core_per_rx - latency)
+        self.search_done = (min(low, high), high)
+
     def set_search_done(self):
         self.search_done = (self.walk_done[0] + SEARCH_DONE[0] + self.search_least,
                             self.walk_done[1] + SEARCH_DONE[1] + self.search_extra)
@@ -1342,11 +1368,11 @@ class BlockModel:
                     # the walk has ended, after any hold, and its search
                     # ends at its own pace from there
                     low, high = self.search_done
-                    low = min(low, self.now + SEARCH_AFTER_WAIT[0] + self.search_least)
+                    low = min(low, self.now + SEARCH_AFTER_WAIT + self.search_least)
                     if self.released is not None:
-                        low = max(low, self.released + SEARCH_AFTER_WAIT[0])
-                    high = min(high, self.now + SEARCH_AFTER_WAIT[1] + self.search_extra)
-                    self.search_done = (min(low, high), high)
+                        low = max(low, self.released + SEARCH_AFTER_WAIT)
+                    self.search_done = (low, high)
+                    self.resume = (self.now, self.search_extra)
                     self.walk_done = None
                 self.released = None
                 item.walks = len(self.walks)
@@ -1360,7 +1386,10 @@ class BlockModel:
             elif isinstance(item, CarrierPort):
                 # the bench starts a carrier-port spacing clk_rx cycles after
                 # the last one's start, or at once when that time has passed
-                self.now = max(self.now, self.last_start + item.spacing * self.core_per_rx)
+                start = max(self.now, self.last_start + item.spacing * self.core_per_rx)
+                if self.resume is not None:
+                    self.resume_search(start - self.now)
+                self.now = start
                 self.last_start = self.now
                 self.burst_time = self.now
                 self.schedule_carrier_port(item)
