@@ -261,7 +261,7 @@ capture-pulses: $(SYNTH_NETLIST)
 # bench that tb/mutants/run.sh names for it fails without the mutant too
 # The tracker's two are caught by extra cases (scripts/mutant_cases.sh)
 MUTANT_TESTS      := sdf_rd_en sss_en parser_port
-MUTANT_CASE_TESTS := origin_reset origin_step_cell9 origin_step_cell10
+MUTANT_CASE_TESTS := origin_reset origin_step_cell9 origin_step_cell10 origin_step_cell11 aligned_word
 
 mutant-tests:
 	@mkdir -p $(BUILD)/mutant_tests

@@ -1457,6 +1457,8 @@ RUNS = {
     "origin_tail_cell9": lambda: run_origin_tail("origin_tail_cell9", 124, cell=(1, 1), lead_us=0.5),
     # Cell 2 of carrier 1, index 10
     "origin_tail_cell10": lambda: run_origin_tail("origin_tail_cell10", 125, cell=(1, 2), lead_us=0.5),
+    # Cell 3 of carrier 1, index 11
+    "origin_tail_cell11": lambda: run_origin_tail("origin_tail_cell11", 128, cell=(1, 3), lead_us=1.0),
     "confirm_zero": run_confirm_zero,
     "parser_word": run_parser_word,
     "held_walk_origin": run_held_walk_origin,

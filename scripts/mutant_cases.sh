@@ -24,6 +24,14 @@ case $name in
     case_run=origin_tail_cell10:0.678
     catch='origin_tail_cell10 .*BENCH FAIL: [0-9]* errors, first: walk [0-9]*: no beam in slot 0 (carrier 1 cell 2 SSB 14'
     ;;
+  origin_step_cell11)
+    case_run=origin_tail_cell11:0.678
+    catch='origin_tail_cell11 .*BENCH FAIL: [0-9]* errors, first: walk [0-9]*: no beam in slot 0 (carrier 1 cell 3 SSB 14'
+    ;;
+  aligned_word)
+    case_run=walk_origin_alternate:0.678
+    catch='walk_origin_alternate .*BENCH FAIL: [0-9]* errors, first: walk [0-9]* slot 24: '
+    ;;
   *)
     echo "FAIL $name: no case for this mutant"
     exit 1

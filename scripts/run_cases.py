@@ -36,6 +36,8 @@ CASES = [
     ("origin_tail_cell9", 0.606),
     ("origin_tail_cell10", 0.678),
     ("origin_tail_cell10", 0.606),
+    ("origin_tail_cell11", 0.678),
+    ("origin_tail_cell11", 0.606),
     ("confirm_zero", 0.678),
     ("confirm_zero", 0.606),
     ("parser_word", 0.678),
