@@ -83,11 +83,13 @@ SEARCH_MARGIN = 2000
 # SEARCH_PER_BEAM_READ for each tracked beam, SEARCH_PER_TAKE for each slot
 # it gives and WEAKEST_SEARCH for each search of the weakest holder. A
 # weakest-holder search reads all 128 held slots, WEAKEST_PER_SLOT cycles
-# each at least, and one comes before each displacement. A burst update
-# does not wait for the search. It costs the search up to SWEEP_CYCLES, and
-# a weakest-holder search that it meets starts again. The search reads each
-# beam once in the state it finds it, so an update during the walk or the
-# search must leave its takes as the model has them (check_search). Its
+# each at least, and one comes before each displacement. Its result serves
+# every later beam that finds no free slot, up to the next take. A burst
+# update does not wait for the search. It costs the search up to
+# SWEEP_CYCLES, and a weakest-holder search that it meets, or whose result
+# it clears, runs again. The search reads each beam once in the state it
+# finds it, so an update during the walk or the search must leave its takes
+# as the model has them (check_search). Its
 # pace, which opens the slots it gives (SEARCH_START, SEARCH_PER_BEAM), goes
 # on after the reads, and the next walk does not wait for it. A slot that
 # the pace has not passed at the next boundary opens at the end of that
@@ -1271,6 +1273,7 @@ class BlockModel:
         owners = {key for key in slots if key is not None}
         takes = []
         weakest_searches = 0
+        weakest_known = False
         for key in sorted(confirmed):
             if not confirmed[key] or key in owners:
                 continue
@@ -1278,7 +1281,10 @@ class BlockModel:
                 slot = slots.index(None)
                 takes.append((key, slot, None))
             else:
-                weakest_searches += 1
+                # One search serves every beam up to the next take
+                if not weakest_known:
+                    weakest_searches += 1
+                    weakest_known = True
                 strength = levels[key]
                 holders = [(levels[k], s) for s, k in enumerate(slots)]
                 floor_high = min(h[0][1] for h in holders)
@@ -1294,6 +1300,7 @@ class BlockModel:
                     continue
                 owners.discard(slots[slot])
                 takes.append((key, slot, slots[slot]))
+            weakest_known = False
             slots[slot] = key
             owners.add(key)
         return takes, weakest_searches
