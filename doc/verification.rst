@@ -1668,9 +1668,9 @@ waits of the cases at both periods, and none came nearer the bound than 53
 cycles. With it the model writes workload and workload_six byte for byte as
 committed, and held_walk_origin with one added racing alternative in walk 2
 (slot 3), which gives the same fields. It cannot decide slots: after its
-second wait the search's bound allows three weakest-holder searches of up
-to 2,500 cycles where the RTL's search took 4,061 cycles, and a burst end
-falls inside that spread. The RTL takes it as a boundary, and the
+second wait the search's bound allows 7,557 cycles, two weakest-holder
+searches of up to 2,500 cycles among them, where the RTL's search took
+4,061 cycles, and a burst end falls 3,348 cycles before the bound. The RTL takes it as a boundary, and the
 committed file passes. The model's earliest search end after a wait is
 not a sound bound (searches after a core reset or under a random rpt_tready
 end up to 4,400 cycles earlier), but no case puts a burst end there.
