@@ -38,28 +38,30 @@ of that grade. Table 1.1 gives the two grades.
                                    ``ssbm_capture.sdc``             ``ssbm_fast_capture.sdc``
    ==============================  ===============================  =================================
 
-The layout of release 1.3.2 is run layout_r45, a new run of the flow from
-synthesis on release 1.3.2's RTL, built from the files of commit f40e1e0.
-It keeps release 1.3's outline, pins and pin order, which are those of
-release 1.2.1. The floorplan check finds the pins equal to the 316 rows of
-the project's pin table. It is signed off at 1.65 GHz by run signoff_r21
-and at 1.475 GHz by run signoff_r22, both on the same files. Release 1.2.1
-is the layout of run layout_r37 with the metal-only clock change of run
-eco_r1, built from commit fbe0a21 and signed off by run signoff_r14 at
-678 ps. Releases 1.3.1 (commit 886752d, layout_r44, signoff_r18 and
-signoff_r19), 1.3 (commit 9a98682, signoff_r15 and signoff_r16), 1.2.1,
-1.2 (commit fdeea35, signoff_r11), 1.1 (commit 2b2f1d9, signoff_r9) and 1.0
-(commit b30c39a, signoff_r7) have their datasheets in this file at those
-commits.
+The layout of release 1.3.3 is run layout_r46, a new run of the flow from
+synthesis on release 1.3.3's RTL, built from the files of commit 9d67a15.
+The flow and the constraints are those of release 1.3.2. It keeps release
+1.3's outline, pins and pin order, which are those of release 1.2.1. The
+floorplan check finds the pins equal to the 316 rows of the project's pin
+table. It is signed off at 1.65 GHz by run signoff_r24 and at 1.475 GHz by
+run signoff_r25, both on the same files. Release 1.2.1 is the layout of run
+layout_r37 with the metal-only clock change of run eco_r1, built from
+commit fbe0a21 and signed off by run signoff_r14 at 678 ps. Releases 1.3.2
+(commit 94ecea3, layout_r45, signoff_r21 to signoff_r23), 1.3.1 (commit
+886752d, layout_r44, signoff_r18 and signoff_r19), 1.3 (commit 9a98682,
+signoff_r15 and signoff_r16), 1.2.1, 1.2 (commit fdeea35, signoff_r11), 1.1
+(commit 2b2f1d9, signoff_r9) and 1.0 (commit b30c39a, signoff_r7) have
+their datasheets in this file at those commits.
 
 Every figure in this datasheet names the run that produced it. When a new
 layout is made, the figures are refreshed from its run record and from the
 sign-off runs that judge it, and the run names are changed with them.
-Figures of layout_r45 were read from its final DEF, its reports and the
+Figures of layout_r46 were read from its final DEF, its reports and the
 project's own checks on it. The clock figures of section 3 come from the
-clock check on layout_r45's final DEF and parasitics. The few figures that
-were not measured again on release 1.3.2 name layout_r37, eco_r1 or
-signoff_r10 and say that they are release 1.2.1's.
+clock check on layout_r46's final DEF and parasitics. The few figures that
+were not measured again on release 1.3.3 name the run that measured them,
+layout_r45 for release 1.3.2's and layout_r37, eco_r1 or signoff_r10 for
+release 1.2.1's.
 
 Table 1.2 gives the outline, contents and layers.
 
@@ -68,13 +70,13 @@ Table 1.2 gives the outline, contents and layers.
    ===========================  =========================================  ===========
    Item                         Value                                      Run
    ===========================  =========================================  ===========
-   Die                          215.03 x 260.82 um, 56,084 um2             signoff_r21
-   Core                         210.71 x 256.50 um, 54,047 um2, 950 rows   layout_r45
-   Die to core                  2.16 um on every side, holds the pins      layout_r45
-   Utilization, start / routed  66.46% / 69.16%                            layout_r45
-   Cells, routed                126,799, of which 28,745 registers,        signoff_r21
+   Die                          215.03 x 260.82 um, 56,084 um2             signoff_r24
+   Core                         210.71 x 256.50 um, 54,047 um2, 950 rows   layout_r46
+   Die to core                  2.16 um on every side, holds the pins      layout_r46
+   Utilization, start / routed  66.36% / 69.38%                            layout_r46
+   Cells, routed                128,472, of which 28,794 registers,        signoff_r24
                                 spare flops included
-   Spare cells                  1,040 in 130 groups, 130 of them flops     layout_r45
+   Spare cells                  1,040 in 130 groups, 130 of them flops     layout_r46
    Macros                       5 fakeram7_256x256, 7 fakeregfile_128x64,
                                 2 fakeregfile_64x64
    Signal routing               M2 to M7, cell pins on M1
@@ -86,8 +88,8 @@ Table 1.2 gives the outline, contents and layers.
 
 The utilization is that of the project's threshold check, cells and macros
 over the core on the floorplan and the final DEF. The sign-off counts
-69.56% for the routed layout by its own method. The 28,745 registers are
-the 28,615 of the netlist and the 130 spare flops, as counted by the
+69.77% for the routed layout by its own method. The 28,794 registers are
+the 28,664 of the netlist and the 130 spare flops, as counted by the
 sign-off's clock slew check.
 
 The die is the core plus the 2.16 um margin on each side. The core keeps
@@ -100,7 +102,7 @@ connection is made at its pins. The macros are placed FIRM with 1.08 um
 halos. The four profile memories and the beam table stand in two columns
 in the east part, and the register files of the forward transform, the RE
 buffer and the lane stand in the west part (Floorplan, power grid and
-clocking, section 2). In layout_r45 the two 256x256 columns span x =
+clocking, section 2). In layout_r46 the two 256x256 columns span x =
 116.38 to 149.63 um and x = 179.61 to 212.86 um, and the RE buffer column
 spans x = 40.51 to 48.87 um, as in release 1.2.1.
 
@@ -114,7 +116,7 @@ Every signal pin lies on the die edge at a pitch of 0.384 um (eight
 tracks). Pins on the west and east edges are 0.192 x 0.024 um on M4, and
 pins on the south edge are 0.024 x 0.192 um on M5. The north edge has no
 pins. Table 2.1 gives the groups, with the positions read from the final
-DEF of layout_r45. They are those of release 1.2.1, which the floorplan
+DEF of layout_r46. They are those of release 1.2.1, which the floorplan
 check compares shape by shape.
 
 .. table:: Table 2.1 Pin groups
@@ -122,13 +124,13 @@ check compares shape by shape.
    =====  =====  ====  ===============================================  ====================  ==========
    Edge   Layer  Pins  Order, from the south or the west end            Span (um)             Run
    =====  =====  ====  ===============================================  ====================  ==========
-   west   M4     83    rx_data[0] to [31], rx_valid, rst_rx_n, clk_rx,  y 114.684 to 146.172  layout_r45
+   west   M4     83    rx_data[0] to [31], rx_valid, rst_rx_n, clk_rx,  y 114.684 to 146.172  layout_r46
                        rx_tag[0] to [15], rx_data[32] to [63]
-   east   M4     67    rpt_tdata[0] to [31], rpt_tready, rpt_tlast,     y 117.756 to 143.100  layout_r45
+   east   M4     67    rpt_tdata[0] to [31], rpt_tready, rpt_tlast,     y 117.756 to 143.100  layout_r46
                        rpt_tvalid, rpt_tdata[32] to [63]
-   south  M5     5     scan_en, test_mode, clk_shift, clk_core,         x 106.764 to 108.300  layout_r45
+   south  M5     5     scan_en, test_mode, clk_shift, clk_core,         x 106.764 to 108.300  layout_r46
                        rst_core_n
-   south  M5     160   scan_in[0], scan_out[0], scan_in[1], and so on   x 3.564 to 64.620     layout_r45
+   south  M5     160   scan_in[0], scan_out[0], scan_in[1], and so on   x 3.564 to 64.620     layout_r46
                        to scan_out[79]
    =====  =====  ====  ===============================================  ====================  ==========
 
@@ -175,8 +177,8 @@ constraints give each port delay a reference pin, the register clock pin
 whose latency lies nearest the tree's mean, found separately at each
 corner. The sign-off command counts its timing the same way, and on ASAP7
 it holds the registers on port paths within 5% of the period or 30 ps of
-the mean. Run signoff_r21 measured a port skew of 17.9 ps on the clk_core
-port registers and 21.4 ps on the clk_shift registers, both at SS.
+the mean. Run signoff_r24 measured a port skew of 18.6 ps on the clk_core
+port registers and 24.8 ps on the clk_shift registers, both at SS.
 
 For the chip this means that an input delay of 900 ps on rx_data is the
 time from the clk_rx edge at the block's registers (port edge plus the
@@ -221,7 +223,7 @@ edge. The trees are built from SLVT buffers.
 
 Table 3.2 gives the insertion from each clock port to every register and
 macro clock pin of its tree, and the tree's skew, as measured by the
-project's clock check (``make clock-check``) on layout_r45 with the final
+project's clock check (``make clock-check``) on layout_r46 with the final
 parasitics. The capture mode opens the same gates as the func mode, so its
 figures are the func figures. The check's limits are 380 ps of insertion
 and 60 ps of skew. The tree is the same at both grades.
@@ -231,14 +233,14 @@ and 60 ps of skew. The tree is the same at both grades.
    =============  ======  =========  ====  ==============  =====  ===========  ==========
    Mode           Corner  Port       Tree  Insertion (ps)  Skew   Macros (ps)  Run
    =============  ======  =========  ====  ==============  =====  ===========  ==========
-   func, capture  SS      clk_core   core  304 to 347      43 ps  304 to 343   layout_r45
-   func, capture  FF      clk_core   core  194 to 224      31 ps  197 to 211   layout_r45
-   func, capture  SS      clk_rx     rx    188 to 202      14 ps  none         layout_r45
-   func, capture  FF      clk_rx     rx    123 to 132      9 ps   none         layout_r45
-   shift          SS      clk_shift  core  302 to 344      43 ps  302 to 341   layout_r45
-   shift          SS      clk_shift  rx    306 to 320      14 ps  none         layout_r45
-   shift          FF      clk_shift  core  192 to 223      31 ps  195 to 209   layout_r45
-   shift          FF      clk_shift  rx    202 to 211      9 ps   none         layout_r45
+   func, capture  SS      clk_core   core  298 to 348      50 ps  301 to 337   layout_r46
+   func, capture  FF      clk_core   core  191 to 221      30 ps  195 to 207   layout_r46
+   func, capture  SS      clk_rx     rx    192 to 212      21 ps  none         layout_r46
+   func, capture  FF      clk_rx     rx    126 to 142      15 ps  none         layout_r46
+   shift          SS      clk_shift  core  296 to 346      50 ps  300 to 336   layout_r46
+   shift          SS      clk_shift  rx    298 to 319      21 ps  none         layout_r46
+   shift          FF      clk_shift  core  190 to 221      30 ps  194 to 206   layout_r46
+   shift          FF      clk_shift  rx    201 to 216      16 ps  none         layout_r46
    =============  ======  =========  ====  ==============  =====  ===========  ==========
 
 The five 256x256 macros and seven of the nine register files take their
@@ -250,37 +252,35 @@ the macro, chosen so that the pin lies inside the registers' span at both
 corners. Table 3.3 gives the insertion by group of sinks for the func mode
 of the core tree.
 
-.. table:: Table 3.3 Insertion by sink group, core tree, func mode, layout_r45
+.. table:: Table 3.3 Insertion by sink group, core tree, func mode, layout_r46
 
    =============================  =====  ==================  ==================
    Group                          Sinks  SS min/mean/max     FF min/mean/max
    =============================  =====  ==================  ==================
-   registers, free clock          8775   308 / 327 / 339     202 / 215 / 224
-   registers behind a clock gate  18434  305 / 326 / 347     194 / 209 / 224
-   SRAM clock pins                5      322 / 332 / 343     200 / 205 / 211
-   register-file clock pins       18     304 / 324 / 335     197 / 201 / 206
-   RTL clock gates (CLK pin)      224    122 / 229 / 247     81 / 152 / 164
-   inferred bank gates            876    212 / 277 / 329     140 / 182 / 215
-   SRAM gates                     5      228 / 242 / 251     155 / 162 / 166
-   register-file gates            14     234 / 245 / 249     154 / 160 / 165
+   registers, free clock          8753   305 / 326 / 339     200 / 212 / 221
+   registers behind a clock gate  18505  298 / 320 / 348     191 / 205 / 221
+   SRAM clock pins                5      326 / 330 / 337     200 / 203 / 207
+   register-file clock pins       18     301 / 322 / 333     195 / 199 / 203
+   RTL clock gates (CLK pin)      224    117 / 219 / 268     78 / 146 / 177
+   inferred bank gates            885    207 / 271 / 335     135 / 178 / 216
+   SRAM gates                     5      240 / 244 / 250     159 / 161 / 164
+   register-file gates            14     231 / 242 / 249     152 / 158 / 162
    =============================  =====  ==================  ==================
 
-The core tree's skew is 43 ps at SS, 17 ps within the limit, and 31 ps at
-FF. At FF its early and late ends are registers, so the skew is the
-registers' span, and every macro clock pin lies inside that span. At SS the
-earliest sink is an ungated register-file clock pin of the lane's stages 2
-and 3 at 304 ps, 1 ps before the earliest register, so the skew is 2 ps
-more than the registers' span of 41 ps. Of the 19 gated macro pins the
-tightest are the clock pin of the beam table's SRAM, 4 ps inside at SS
-(343 ps against 347 ps), and the wclk pin of the lane's stage 1 register
-file, 3 ps inside at FF (197 ps against 194 ps). The register-file gates
-are ICGx2 cells and drive their pins at 159 ps of slew at most at SS,
-against the check's 288 ps. Every macro input keeps at least 16.8 ps of
-hold at FF (``make macro-paths``, layout_r45).
+The core tree's skew is 50 ps at SS, 10 ps within the limit, and 30 ps at
+FF. At both corners its early and late ends are registers, so the skew is
+the registers' span, and every macro clock pin lies inside that span. Of
+the 19 gated macro pins the tightest are the clock pin of the
+accumulator's second profile memory, 10 ps inside the latest register at
+SS, and the wclk pin of the lane's stage 1 register file, 4 ps inside the
+earliest register at FF (195 ps against 191 ps). The register-file gates
+are ICGx2 cells and drive their pins at 161 ps of slew at most at SS,
+against the check's 288 ps. Every macro input keeps at least 15.0 ps of
+hold at FF (``make macro-paths``, layout_r46).
 
-Run signoff_r21 measured, by its own method, a clk_core latency of 327 ps
-in func mode and 323 ps in shift mode at SS, a clock skew of 39 ps and a
-clock slew of 25.0 ps.
+Run signoff_r24 measured, by its own method, a clk_core latency of 324 ps
+in func mode and 321 ps in shift mode at SS, a clock skew of 48 ps and a
+clock slew of 22.7 ps.
 
 3.3 What the chip balances against
 ----------------------------------
@@ -364,8 +364,8 @@ wait lasted longer than one clk_shift period, in Verilator and in the
 four-state simulator. ``make occ`` ran 24 of 24 simulations as expected,
 including the failing cases listed in Dalhart-SSBM top-level verification,
 section 9. In the sign-off modes, capture launches and captures at the
-functional periods, so its setup slack equals the func figures (+84.6 ps at
-SS and 678 ps, run signoff_r22, and +12.6 ps at 606 ps, run signoff_r21).
+functional periods, so its setup slack equals the func figures (+90.7 ps at
+SS and 678 ps, run signoff_r25, and +18.7 ps at 606 ps, run signoff_r24).
 
 Paths that cross between clk_core and clk_rx launch in one domain's window
 and are captured in the other's at no fixed distance. Their capture is not
@@ -393,14 +393,14 @@ pattern generator needs. Table 5.1 gives the chains.
    ======  ========================  =====  =============  ==========
    Domain  Chains                    Count  Flops a chain  Run
    ======  ========================  =====  =============  ==========
-   all     0 to 79                   80     357 to 378     layout_r45
-   core    all but 9, 19, 24 and 25  76     357 or 358     layout_r45
-   rx      9, 19, 24, 25             4      378            layout_r45
+   all     0 to 79                   80     358 to 378     layout_r46
+   core    all but 8, 11, 20 and 22  76     358 or 359     layout_r46
+   rx      8, 11, 20, 22             4      378            layout_r46
    ======  ========================  =====  =============  ==========
 
 The 130 spare flops (section 10) are on the chains of their domain, the
-118 core flops spread over the core chains and the 12 rx flops on the four
-rx chains.
+118 core flops spread over 59 of the core chains and the 12 rx flops on rx
+chains 8, 20 and 22.
 They shift like any other flop. Their D is tied low, so a capture loads
 them with 0.
 
@@ -421,8 +421,9 @@ the complement in these registers. One that works from the netlist needs
 no correction, because the netlist's flops hold the stored value.
 
 The scan shift check (``make scan-shift``) shifts every chain of the
-routed netlist and passed on layout_r45 (86 passed, 0 failed). The chain
-limit is 450 flops.
+routed netlist. It passed on layout_r46 (86 passed, 0 failed), and the
+layout check traces the 80 chains, each of one domain, and finds them as
+listed in ``scan_chains.rpt``. The chain limit is 450 flops.
 
 5.2 Modes and shift
 -------------------
@@ -489,11 +490,11 @@ After both resets are high, beats on the first four clk_rx rises may be
 discarded, and the block accepts from the first configuration beat or the
 first beat of a symbol 1 (interface specification, section 3.3). The bench
 runs reset_core and reset_rx assert each reset alone at three points of a
-carrier-port, and both passed in runs signoff_r21 and signoff_r22, in the
+carrier-port, and both passed in runs signoff_r24 and signoff_r25, in the
 RTL and in the synthesized and final netlists. The four-state reset check
 of the RTL and the synthesized netlist looks for any output unknown after
-the release (``make reset-x``, 13 of 13 passed on the netlist of release
-1.3.2 among the project's own checks on layout_r45).
+the release (``make reset-x``). It passed 13 of 13 on release 1.3.3's
+RTL and netlist (layout_r46).
 
 7 Power and supply
 ==================
@@ -511,43 +512,43 @@ macro power and therefore the totals are estimates (section 8.2).
    ==========================  ===============  ===============  ================
    clk_core                    678 ps           606 ps           678 ps
    Workload run                workload         workload_six     workload
-   Sign-off run                signoff_r22      signoff_r21      signoff_r10
-   Power, workload             111.6 mW         116.6 mW         117.1 mW
+   Sign-off run                signoff_r25      signoff_r24      signoff_r10
+   Power, workload             112.1 mW         117.2 mW         117.1 mW
    of which macros             55.8 mW          57.2 mW          56.4 mW
-   of which registers          27.5 mW          29.6 mW          31.3 mW
-   of which clock              18.5 mW          20.2 mW          21.0 mW
-   of which leakage            2.27 mW          2.28 mW          2.18 mW
+   of which registers          27.8 mW          29.8 mW          31.3 mW
+   of which clock              18.8 mW          20.6 mW          21.0 mW
+   of which leakage            2.30 mW          2.30 mW          2.18 mW
    Static IR drop, limit 3%    1.81% (12.6 mV)  1.97% (13.8 mV)  1.86% (13.0 mV)
    (21 mV)
    ==========================  ===============  ===============  ================
 
-The workload run (77.9 us of simulated time at 678 ps in run signoff_r22)
+The workload run (77.9 us of simulated time at 678 ps in run signoff_r25)
 sends carrier-ports at one per 1.9 us with five cells a carrier and runs
 eight beam walks with no profile accumulation, so the four profile memories
 see only their reset sweep, and the register files of the forward
 transform, the RE buffer and the lane are accessed in 2 to 50% of the
-cycles. workload_six (89.0 us at 606 ps in run signoff_r21) has three
+cycles. workload_six (89.0 us at 606 ps in run signoff_r24) has three
 carriers with six enabled cells each and sends a paced burst of twelve
 carrier-ports at one per 1.9 us (Dalhart-SSBM top-level verification,
 section 10.3). A workload that accumulates profiles gives more. Table 7.2
 gives the power of the bench run profile_rmw (325,985 cycles, seven walks
 with profile read-modify-writes) by the sign-off's power check
 (``scripts/power_workload.sh``). That analysis was run on release 1.2.1's
-layout_r37 at 678 ps and not again on layout_r45, so the two right-hand
-columns are release 1.2.1's. The left-hand column gives release 1.3.2's
-workload by the same groups from run signoff_r22.
+layout_r37 at 678 ps and not again on layout_r46, so the two right-hand
+columns are release 1.2.1's. The left-hand column gives release 1.3.3's
+workload by the same groups from run signoff_r25.
 
 .. table:: Table 7.2 Power by workload at 678 ps (mW)
 
    =====================  ===========  ===========  ============
    Group                  workload,    workload,    profile_rmw,
-                          signoff_r22  layout_r37   layout_r37
+                          signoff_r25  layout_r37   layout_r37
    =====================  ===========  ===========  ============
    Macros                 55.75        56.35        57.28
-   Registers              27.49        31.31        31.59
-   Clock tree             18.49        20.98        21.06
-   Combinational logic    9.83         8.48         9.21
-   Total                  111.56       117.12       119.13
+   Registers              27.76        31.31        31.59
+   Clock tree             18.77        20.98        21.06
+   Combinational logic    9.82         8.48         9.21
+   Total                  112.10       117.12       119.13
    =====================  ===========  ===========  ============
 
 In profile_rmw on layout_r37 the four profile memories are clocked 1,984
@@ -559,7 +560,7 @@ runs, so a chip can scale the register-file share with its own duty.
 The block's supply pins are its M9 straps, 35 for VDD and 35 for VSS. They
 run north to south over the core (y 2.15 to 258.67 um), 2.0 um wide, with
 one strap of each rail every 6.0 um. VSS straps are centred at x = 4.16 +
-6k um and VDD straps at x = 7.16 + 6k um (layout_r45, as in release
+6k um and VDD straps at x = 7.16 + 6k um (layout_r46, as in release
 1.2.1). Below them the grid steps down through M8 to M5 straps to the M1
 and M2 rails (Floorplan, power grid and clocking, section 4).
 
@@ -570,11 +571,11 @@ centred on the die. The rows of the two rails alternate 25 um apart, so
 every pad lies over two or three straps of its own rail. The feed points
 are three points on each such strap under the pad
 (``signoff/ssbm_power.toml``, written by ``flow/bumps.tcl``), 165 for VDD
-and 165 for VSS in layout_r45, which runs signoff_r21 and signoff_r22 used.
-Table 7.3 gives the pad centres of layout_r45 (``bumps.txt``), which are
+and 165 for VSS in layout_r46, which runs signoff_r24 and signoff_r25 used.
+Table 7.3 gives the pad centres of layout_r46 (``bumps.txt``), which are
 those of release 1.2.1.
 
-.. table:: Table 7.3 Bump pad centres, layout_r45
+.. table:: Table 7.3 Bump pad centres, layout_r46
 
    ====  ================================  ====================================
    Rail  x (um)                            y (um)
@@ -671,12 +672,12 @@ hold 50 ps), which the constraints derate by 10% instead of 5%. Every
 figure that rests on them is an estimate: the setup and hold slacks of the
 macro paths, the macro power and therefore the total power, the static
 drop, and the insertion to the macro clock pins. Beyond that, runs
-signoff_r21 and signoff_r22 left the following unchecked or sampled:
+signoff_r24 and signoff_r25 left the following unchecked or sampled:
 
 - DRC ran on 119 of the 594 windows.
 - LVS traces metal and vias to the cells' pins with no device extracted,
   and the SRAMs are black boxes.
-- 1,572 of the 88,690 compare points of the RTL match rest on 20,000
+- 1,569 of the 88,840 compare points of the RTL match rest on 20,000
   random cycles, scan_out is not compared, and only scan_en = 0 is taken.
 - The equivalence proofs of the synthesized and the routed netlist against
   the RTL end undecided (section 8.3).
@@ -686,9 +687,9 @@ signoff_r21 and signoff_r22 left the following unchecked or sampled:
 8.3 Open weaknesses
 -------------------
 
-The block meets every target of both sign-offs (runs signoff_r21 and
-signoff_r22), and the project's clock check passes all 27 items on
-layout_r45. These weaknesses remain open (Dalhart-SSBM top-level
+The block meets every target of both sign-offs (runs signoff_r24 and
+signoff_r25), and the project's clock check passes all 27 items on
+layout_r46. These weaknesses remain open (Dalhart-SSBM top-level
 verification, sections 5 and 8).
 
 - The equivalence proofs of the synthesized and the routed netlist against
@@ -697,17 +698,20 @@ verification, sections 5 and 8).
   synthesized one and its RTL match pass.
 
 - The sign-off mutant check runs the top-level bench alone. At both grades
-  (signoff_r21 and signoff_r22) three mutants of its draw survive (the read
+  (signoff_r24 and signoff_r25) three mutants of its draw survive (the read
   enable of the lane's stage 1 register file held at 1, a step bit of the
   report's square root inverted and a header bit of the parser held at 1)
-  and three of the control draw (two in the tracker's cell origin logic,
-  and the lower count bound of the SSS enable in the lane's phase B
-  removed). Unit checks and extra cases catch five of them (``make
-  mutant-tests``), and the square root's step mutant was proved equivalent
-  on its module. The tracker's origin step survives with
-  ``signal_seen[10]`` held at 0, where release 1.3.1's draw held
-  ``signal_seen[9]``. The extra cases origin_tail_cell9 and
-  origin_tail_cell10 catch that mutant on those two cells only.
+  and three of the control draw (the lower count bound of the SSS enable in
+  the lane's phase B removed, the tracker's origin step with
+  ``signal_seen[11]`` held at 0, and bit 1 of the word count of the
+  tracker's aligned add inverted). The eight checks of ``make
+  mutant-tests`` catch five of them, and the square root's step mutant was
+  proved equivalent on its module. The case walk_origin_alternate catches
+  the aligned add's mutant. The origin step has survived on another cell
+  in each release's draw, cell 9 in release 1.3.1's, cell 10 in release
+  1.3.2's and cell 11 in release 1.3.3's, and the extra cases
+  origin_tail_cell9 to origin_tail_cell11 catch it on those three cells
+  only.
 - A path late in the delay window reads the noise within the bounds at 20
   dB SNR. At 25 dB SNR the bit-level model reads one unit above the
   upper bound at 49 to 51 and 55 bins after the origin, and no check
@@ -715,15 +719,16 @@ verification, sections 5 and 8).
 - The first-path alias guard finds a real early path to within 8 bins when
   a stronger path lies 128 bins later on the pilot grid.
 - Two lanes are not run.
-- The gated macro pins keep 4 ps (SS) and 3 ps (FF) of margin inside the
-  registers' span (layout_r45, section 3.2).
-- Setup at SS and 606 ps keeps 12.6 ps (run signoff_r21), on a path from
-  the read data of the accumulator's third profile memory to a bin
-  register. Hold at the FF corner has 7.0 ps of margin at both periods
-  (runs signoff_r21 and signoff_r22), on a scan path inside the forward
-  transform, and the core tree's skew at SS is 43 ps against the limit of
-  60 ps (layout_r45). These rest on the macros' typical views, as does
-  hold at the macro pins.
+- The gated macro pins keep 10 ps (SS) and 4 ps (FF) of margin inside the
+  registers' span (layout_r46, section 3.2).
+- Setup at SS and 606 ps keeps 18.7 ps (run signoff_r24), on a path inside
+  the forward transform's third twiddle multiplier, and 18.9 ps on a path
+  from the read data of the accumulator's third profile memory to a bin
+  register. Hold at the FF corner has 6.5 ps of margin at both periods
+  (runs signoff_r24 and signoff_r25), on a scan path inside the lane's
+  phase C, and the core tree's skew at SS is 50 ps against the limit of 60
+  ps (layout_r46). The macro path's slack rests on the macros' typical
+  views, as does hold at the macro pins.
 - The workload bench run passes with the write gate of every gated 128x64
   register file stuck closed in a two-state simulation; the edge monitor
   and the wrapper bench catch that fault.
@@ -735,7 +740,7 @@ The block ``ssbm`` is handed off as the views that the layout's views stage
 (``make layout-views``) writes into ``build/layout/views``. Both grades take
 the same views except the constraints, of which each grade has one SDC a
 mode. Table 9.1 lists each view, its file, the tool that reads it back at
-the end of that stage and the run that built it, layout_r45, whose views
+the end of that stage and the run that built it, layout_r46, whose views
 stage read back all 20 views.
 
 .. table:: Table 9.1 Hand-off views
@@ -743,19 +748,19 @@ stage read back all 20 views.
    ===============================  =============================  ==========================  ===========
    View                             File                           Read back by                Run
    ===============================  =============================  ==========================  ===========
-   Layout                           ``ssbm.gds``                   KLayout stream reader       layout_r45
-   Abstract                         ``ssbm.lef``                   OpenROAD, after tech LEF    layout_r45
-   Netlist with scan                ``ssbm.v``                     OpenSTA, link_design        layout_r45
-   Parasitics, per corner           ``ssbm_slow.spef`` and so on   OpenSTA, on the netlist     layout_r45
-   Timing model, func               ``ssbm_slow.lib`` and so on    OpenSTA, read_liberty       layout_r45
-   Timing model, capture            ``ssbm_capture_slow.lib`` ...  OpenSTA, read_liberty       layout_r45
-   Constraints, 1.475 GHz, per      ``ssbm_func.sdc``,             OpenSTA, on the netlist     layout_r45
+   Layout                           ``ssbm.gds``                   KLayout stream reader       layout_r46
+   Abstract                         ``ssbm.lef``                   OpenROAD, after tech LEF    layout_r46
+   Netlist with scan                ``ssbm.v``                     OpenSTA, link_design        layout_r46
+   Parasitics, per corner           ``ssbm_slow.spef`` and so on   OpenSTA, on the netlist     layout_r46
+   Timing model, func               ``ssbm_slow.lib`` and so on    OpenSTA, read_liberty       layout_r46
+   Timing model, capture            ``ssbm_capture_slow.lib`` ...  OpenSTA, read_liberty       layout_r46
+   Constraints, 1.475 GHz, per      ``ssbm_func.sdc``,             OpenSTA, on the netlist     layout_r46
    mode                             ``ssbm_shift.sdc``,
                                     ``ssbm_capture.sdc``
-   Constraints, 1.65 GHz, per mode  ``ssbm_fast_func.sdc``,        OpenSTA, on the netlist     layout_r45
+   Constraints, 1.65 GHz, per mode  ``ssbm_fast_func.sdc``,        OpenSTA, on the netlist     layout_r46
                                     ``ssbm_fast_shift.sdc``,
                                     ``ssbm_fast_capture.sdc``
-   Scan chains and flop order       ``ssbm_scan_chains.rpt``,      the views check, 80 chains  layout_r45
+   Scan chains and flop order       ``ssbm_scan_chains.rpt``,      the views check, 80 chains  layout_r46
                                     ``ssbm_scan_order.txt``
    ===============================  =============================  ==========================  ===========
 
@@ -818,13 +823,13 @@ constrained at 606 ps by ``sdc/ssbm_flow.sdc``, which is not handed off.
 Table 9.4 gives the mean arrivals of the func mode. Both grades time the
 one layout, so they share these arrivals.
 
-.. table:: Table 9.4 Mean clock arrival at the registers, func mode (ps), signoff_r21
+.. table:: Table 9.4 Mean clock arrival at the registers, func mode (ps), signoff_r24
 
    ========  ====  =======  ====
    Clock     Slow  Typical  Fast
    ========  ====  =======  ====
-   clk_core  327   252      211
-   clk_rx    194   150      127
+   clk_core  324   250      209
+   clk_rx    198   154      130
    ========  ====  =======  ====
 
 clk_shift reaches no register in the func and capture modes, so its port
@@ -837,7 +842,7 @@ The block holds 1,040 tied-off spare cells for later metal-only changes,
 in 130 groups on a grid of 10 columns and 13 rows at a pitch of 21.07 x
 19.73 um over the core (``flow/spare_cells.tcl``). Each group is placed on
 the nearest free stretch of a row, and a group that falls on a macro is
-moved to the macro's edge, by at most 30.56 um in layout_r45. A group
+moved to the macro's edge, by at most 30.56 um in layout_r46. A group
 holds one cell of each kind of Table 10.1, all LVT, side by side from west
 to east in the order of the table, with a fixed placement. Column 0 is the
 westmost and row 0 the southmost.
@@ -852,7 +857,7 @@ low. The gates' outputs are left open.
 
 Table 10.1 gives the count of each kind and the farthest point of the core,
 outside the macros, from the nearest spare of that kind, sampled every
-5 um (layout_r45, ``spare_cells.rpt``). The figures equal release
+5 um (layout_r46, ``spare_cells.rpt``). The figures equal release
 1.2.1's, because the grid, the outline and the macro positions are the
 same.
 
@@ -861,15 +866,15 @@ same.
    ==========  =======  =====  ============================  ==========
    Kind        Cell     Count  Farthest core point (um)      Run
    ==========  =======  =====  ============================  ==========
-   tie         TIELOx1  130    18.77                         layout_r45
-   inverter    INVx2    130    18.96                         layout_r45
-   buffer      BUFx2    130    19.20                         layout_r45
-   NAND2       NAND2x1  130    19.50                         layout_r45
-   NOR2        NOR2x1   130    19.82                         layout_r45
-   AO22        AO22x1   130    19.46                         layout_r45
-   OAI22       OAI22x1  130    18.96                         layout_r45
-   flop, core  SDFHx1   118    20.72, outside the rx region  layout_r45
-   flop, rx    SDFHx1   12     14.79, inside the rx region   layout_r45
+   tie         TIELOx1  130    18.77                         layout_r46
+   inverter    INVx2    130    18.96                         layout_r46
+   buffer      BUFx2    130    19.20                         layout_r46
+   NAND2       NAND2x1  130    19.50                         layout_r46
+   NOR2        NOR2x1   130    19.82                         layout_r46
+   AO22        AO22x1   130    19.46                         layout_r46
+   OAI22       OAI22x1  130    18.96                         layout_r46
+   flop, core  SDFHx1   118    20.72, outside the rx region  layout_r46
+   flop, rx    SDFHx1   12     14.79, inside the rx region   layout_r46
    total                1,040
    ==========  =======  =====  ============================  ==========
 
@@ -885,10 +890,10 @@ so repair leaves them as placed. The flops are not marked, because the
 tree builder does not accept a kept sink, and their fixed placement and
 their chain keep them in the layout.
 
-Release 1.3.2 uses no spare cell, and every one of the 130 tie nets of
-layout_r45 still holds all 16 pins of its group. Its ECO stage on the
-routed database placed cells of its own (60 hold buffers and new buffers
-at six input ports) and moved 8,959 cells from SLVT to LVT.
+Release 1.3.3 uses no spare cell, and every one of the 130 tie nets of
+layout_r46 still holds all 16 pins of its group. Its ECO stage on the
+routed database placed cells of its own (one hold buffer and new buffers
+at 25 input ports) and moved 10,866 cells from SLVT to LVT.
 Release 1.2.1 used none either, since its change was three stubs of wire
 (run eco_r1).
 
