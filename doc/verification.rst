@@ -746,13 +746,17 @@ the same survivors: report_isqrt, ingress_parser and lane_sdf_stage below,
 and the control draw's lane_phase_b and two in the tracker. Release
 1.3.2's draws (runs signoff_r21 and signoff_r22) give the same counts and
 survivors, except that the tracker's origin-step mutant falls on cell 10
-instead of cell 9. Table 5.2 gives the survivors of the draws of releases
-1.3 to 1.3.2, and how each is answered. None of them changes an output in
-any run of the bench, so the sign-off counts above stay as they are. Four
-are caught by unit checks or extra cases instead, each seen to fail with
-its mutant applied to a copy of the RTL. ``make mutant-tests`` runs six of
-them (the tracker's three through scripts/mutant_cases.sh, with their
-patches and the square root's in scripts/mutants), and
+instead of cell 9. Release 1.3.3's draws (runs signoff_r24 and
+signoff_r25) give the same counts, with the origin-step mutant on cell 11
+and, in place of the older tracker survivor, bit 1 of the aligned add's
+word count inverted. Table 5.2 gives the survivors of the draws of
+releases 1.3 to 1.3.3, and how each is answered. None of them changes an
+output in any run of the bench, so the sign-off counts above stay as they
+are. The others are caught by unit checks or extra cases instead, each
+seen to fail with its mutant applied to a copy of the RTL. ``make
+mutant-tests`` runs eight of them (the tracker's five through
+scripts/mutant_cases.sh, with their patches and the square root's in
+scripts/mutants), and
 ``make mutant-bins`` the bin scaler's (section 11.3), both in CI and
 sign-off after the lane unit checks. A proof compares the mutated design,
 from synthesis, with the original RTL in the equivalence tool and counts only
@@ -843,8 +847,19 @@ the commands, verdicts and times.
    [10], the same on cell 10    on cell index 10 (cell 2 of carrier 1), in
    (control draw of release     the same way (walk 4, no beam in slot 0).
    1.3.2)                       Each cell index needs a case of its own, so
-                                the other 29 indices of this mutant are
+                                the other indices of this mutant are
                                 caught by no check.
+   beam_tracker signal_seen     Caught by case origin_tail_cell11, origin_tail
+   [11], the same on cell 11    on cell index 11 (cell 3 of carrier 1), in
+   (control draw of release     the same way (walk 4, no beam in slot 0).
+   1.3.3)                       Cells 9, 10 and 11 are the only indices
+                                with a case.
+   beam_tracker beat, bit 1     Caught by case walk_origin_alternate
+   inverted in the aligned      (section 12), whose first aligned add then
+   add's word count (control    lands in the wrong words: walk 1 slot 24
+   draw of release 1.3.3)       reads a mean of 27.5 bins against 20.0 to
+                                21.0 (10 errors). The bench runs of the
+                                design files make no aligned add.
    lane_phase_b sss_en with     Caught by the lane unit check, which counts
    bc >= 77 stuck at 1          the loads of the SSS word gate in each job
    (control draw)               against 32 (lane unit datasheet, section
