@@ -87,3 +87,4 @@ signoff_r23,2026-12-25,94ecea3,release 1.3.2: make signoff --release from a clea
 layout_r46,2026-12-25,9d67a15,release 1.3.3 layout: new run of the flow on the aligned add and the search's new rules; clock check 27 of 27,0.0080,0.000,0.0066,,0,128472,21096
 signoff_r24,2026-12-25,9d67a15,whole sign-off of signoff/ssbm_fast.toml (1.65 GHz) on layout_r46 with --record (SIGNOFF PASS 29 passed),0.0187,0.000,0.0065,,0,128472,21096
 signoff_r25,2026-12-25,9d67a15,whole sign-off of signoff/ssbm.toml (1.475 GHz) on layout_r46 with --record (SIGNOFF PASS 29 passed),0.0907,0.000,0.0065,,0,128472,21096
+signoff_r26,2026-12-25,7033d89,release 1.3.3: make signoff --release from a clean checkout with an empty HOME (SIGNOFF PASS at both grades; lock 3 of 3 and record 17 of 17 each; 26 of 28 make steps passed; the two equivalence proofs undecided as listed),0.0187,0.000,0.0065,,0,128472,21096
