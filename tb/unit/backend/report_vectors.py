@@ -4,7 +4,8 @@
 # ============================================================================
 """Writes the slot descriptions, profiles and expected beam beats of a few
 report walks, computed exactly as the interface specification, section 6.2,
-defines them."""
+defines them. Profile bins are bin words {E, M} (backend datasheet, section
+5.2)."""
 
 import math
 import os
@@ -14,28 +15,54 @@ import sys
 WALKS = 4
 SLOTS = 128
 BINS = 64
-FULL = 2**32 - 1
+TOP = (63 << 26) | (2**26 - 1)
+
+
+def units_of(word):
+    """Units of 2^12 LSB^2 that a bin word holds: M 2^(max(E, 1) - 1)."""
+    exponent, mantissa = word >> 26, word & (2**26 - 1)
+    return mantissa << (max(exponent, 1) - 1)
+
+
+def encode(units):
+    """The bin word of a value, its 26 leading bits kept."""
+    if units < 2**25:
+        return units
+    exponent = units.bit_length() - 1 - 24
+    if exponent > 63:
+        return TOP
+    return (exponent << 26) | (units >> (exponent - 1))
 
 
 def moments(profile, rel_threshold):
-    peak = max(profile)
-    threshold = peak >> rel_threshold
-    counted = [n for n in range(BINS) if profile[n] >= threshold]
-    m0 = sum(profile[n] for n in counted)
-    m1 = sum(n * profile[n] for n in counted)
-    m2 = sum(n * n * profile[n] for n in counted)
+    """Interface 6.2: each bin on the step of the peak's 26 significant bits."""
+    units = [units_of(word) for word in profile]
+    peak = max(units)
+    step = 2 ** max(0, peak.bit_length() - 1 - 25) if peak else 1
+    taken = [u // step for u in units]
+    threshold = max(taken) >> rel_threshold
+    counted = [n for n in range(BINS) if taken[n] >= threshold]
+    m0 = sum(taken[n] for n in counted)
+    m1 = sum(n * taken[n] for n in counted)
+    m2 = sum(n * n * taken[n] for n in counted)
     return m0, m1, m2, len(counted)
 
 
 def running_sums(profile, rel_threshold):
-    """The same moments by the three running sums of the hardware."""
+    """The same moments as the hardware forms them (backend datasheet, section
+    6.2): the largest word, bins shifted to its base, three running sums."""
     peak = max(profile)
-    threshold = peak >> rel_threshold
+    peak_base = max(peak >> 26, 1)
+    threshold = (peak & (2**26 - 1)) >> rel_threshold
     s = a = b = 0
     for step in range(BINS + 1):
         n = BINS - 1 - step
-        value = profile[n] if n >= 0 and profile[n] >= threshold else 0
-        new_s = s + value
+        value_n = 0
+        if n >= 0:
+            shift = peak_base - max(profile[n] >> 26, 1)
+            scaled = 0 if shift >= 26 else (profile[n] & (2**26 - 1)) >> shift
+            value_n = scaled if scaled >= threshold else 0
+        new_s = s + value_n
         new_a = a + s if step < BINS else a
         new_b = b + a
         s, a, b = new_s, new_a, new_b
@@ -62,37 +89,55 @@ def beats(slot, info, profile, rel_threshold):
     return beat_a, beat_b
 
 
+def random_word():
+    """Any bin word: an exponent of 0 to 63 with its mantissa."""
+    exponent = random.randrange(64)
+    if exponent == 0:
+        return random.randrange(2**25)
+    return (exponent << 26) | random.randrange(2**25, 2**26)
+
+
 def random_profile(kind):
     if kind == 0:
         return [0] * BINS
     if kind == 1:
         profile = [0] * BINS
-        profile[random.randrange(BINS)] = random.randrange(1, FULL + 1)
+        profile[random.randrange(BINS)] = random_word() or 1
         return profile
     if kind == 2:
         profile = [0] * BINS
-        profile[0] = FULL
-        profile[63] = FULL
+        profile[0] = TOP
+        profile[63] = TOP
         return profile
     if kind == 3:
-        return [FULL] * BINS
+        return [TOP] * BINS
     if kind == 4:
-        # Bins placed exactly at and just under the threshold
-        peak = random.randrange(2**20, FULL)
-        profile = [random.randrange(0, peak >> 3) for _ in range(BINS)]
-        profile[random.randrange(BINS)] = peak
+        # Bins placed exactly at and just under the threshold of
+        # rel_threshold 5, plain or at a larger exponent
+        if random.random() < 0.5:
+            peak = random.randrange(2**20, 2**25)
+            profile = [random.randrange(0, peak >> 3) for _ in range(BINS)]
+            profile[random.randrange(BINS)] = peak
+            for n in random.sample(range(BINS), 6):
+                profile[n] = max(0, (peak >> 5) - random.randrange(2))
+            return profile
+        exponent = random.randrange(7, 60)
+        mantissa = random.randrange(2**25 + 64, 2**26)
+        profile = [encode(random.randrange(0, units_of((exponent - 3) << 26 | mantissa)))
+                   for _ in range(BINS)]
+        profile[random.randrange(BINS)] = (exponent << 26) | mantissa
         for n in random.sample(range(BINS), 6):
-            profile[n] = max(0, (peak >> 5) - random.randrange(2))
+            profile[n] = ((exponent - 5) << 26) | (mantissa - 32 * random.randrange(2))
         return profile
     if kind == 5:
         # Two paths with a decaying tail, as a delay profile looks
-        profile = [random.randrange(0, 4096) for _ in range(BINS)]
+        units = [random.randrange(0, 4096) for _ in range(BINS)]
         for start in (8, random.randrange(9, 60)):
-            power = random.randrange(2**24, 2**31)
+            power = random.randrange(2**24, 2**60)
             for n in range(start, BINS):
-                profile[n] = min(FULL, profile[n] + (power >> (2 * (n - start))))
-        return profile
-    return [random.randrange(0, FULL + 1) for _ in range(BINS)]
+                units[n] += power >> (2 * (n - start))
+        return [encode(u) for u in units]
+    return [random_word() for _ in range(BINS)]
 
 
 def main():

@@ -1,5 +1,5 @@
 // ============================================================================
-// tb_bin_scaler.sv : bin scaling against floor(m 2^e / 2^12), saturated
+// tb_bin_scaler.sv : bin scaling into the bin word {E, M}
 // ============================================================================
 module tb_bin_scaler;
 
@@ -23,11 +23,29 @@ module tb_bin_scaler;
   int          errors = 0;
   int          checks = 0;
 
+  // Bin word of the backend datasheet, section 5.2: v = floor(m 2^e / 2^12),
+  // {0, v} below 2^25, else E = floor(log2 v) - 24 and the 26 leading bits
   function automatic logic [31:0] reference(logic [15:0] m, logic [5:0] e);
     logic [79:0] wide;
+    int          lead;
+    int          exponent;
     wide = {64'd0, m} << e;
     wide = wide >> 12;
-    return (wide > 80'hFFFF_FFFF) ? 32'hFFFF_FFFF : wide[31:0];
+    if (wide < 80'h200_0000) begin
+      return {6'd0, wide[25:0]};
+    end
+    lead = 0;
+    for (int bit_index = 0; bit_index < 80; bit_index++) begin
+      if (wide[bit_index]) begin
+        lead = bit_index;
+      end
+    end
+    exponent = lead - 24;
+    if (exponent > 63) begin
+      return {6'd63, 26'h3FF_FFFF};
+    end
+    wide = wide >> (exponent - 1);
+    return {6'(exponent), wide[25:0]};
   endfunction
 
   always @(negedge clk) begin
@@ -46,8 +64,8 @@ module tb_bin_scaler;
     end
   end
 
-  // Saturation edges: every leading-one position at its smallest and
-  // largest mantissa, and every mantissa below 16
+  // Format edges: every leading-one position at its smallest and largest
+  // mantissa, and every mantissa below 16
   logic [15:0] edges [$];
 
   initial begin

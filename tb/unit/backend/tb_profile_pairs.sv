@@ -29,16 +29,18 @@ module tb_profile_pairs;
 
   always #1 clk = !clk;
 
-  // The operand of an update is presented in the third cycle after its grant
+  // The operand of an add is presented in its compare and modify cycles, two
+  // and three cycles after its grant (backend datasheet, section 5.3), x
+  // otherwise
   logic [2:0][255:0] operand_line = '0;
+  logic [2:0]        operand_valid = '0;
 
   always @(posedge clk) begin
-    operand_line[0] <= (update_valid && update_ready) ? update_operand : 'x;
-    operand_line[1] <= operand_line[0];
-    operand_line[2] <= operand_line[1];
+    operand_valid <= {operand_valid[1:0], update_valid && update_ready && !update_clear};
+    operand_line  <= {operand_line[1:0], update_operand};
   end
 
-  assign update_data = operand_line[2];
+  assign update_data = operand_valid[1] ? operand_line[1] : (operand_valid[2] ? operand_line[2] : 'x);
 
   profile_accum dut (
     .clk                (clk),
@@ -75,12 +77,42 @@ module tb_profile_pairs;
     cycle <= cycle + 1;
   end
 
-  function automatic logic [255:0] saturating_add(logic [255:0] a, logic [255:0] b);
+  // Add of two bin words, backend datasheet Table 5.2: a has the larger
+  // base max(E, 1), b is shifted to it, and a sum of 2^26 or more is halved
+  function automatic logic [31:0] word_add(logic [31:0] x, logic [31:0] y);
+    logic [31:0] a;
+    logic [31:0] b;
+    int          base_a;
+    int          base_b;
+    int          shift;
+    logic [26:0] sum;
+    a = x;
+    b = y;
+    if ((y[31:26] > 6'd1 ? int'(y[31:26]) : 1) > (x[31:26] > 6'd1 ? int'(x[31:26]) : 1)) begin
+      a = y;
+      b = x;
+    end
+    base_a = a[31:26] > 6'd1 ? int'(a[31:26]) : 1;
+    base_b = b[31:26] > 6'd1 ? int'(b[31:26]) : 1;
+    shift  = base_a - base_b;
+    sum    = {1'b0, a[25:0]} + ((shift >= 26) ? 27'd0 : ({1'b0, b[25:0]} >> shift));
+    if (sum[26]) begin
+      sum    = sum >> 1;
+      base_a = base_a + 1;
+    end
+    if (base_a == 1 && !sum[25]) begin
+      return {6'd0, sum[25:0]};
+    end
+    if (base_a > 63) begin
+      return {6'd63, 26'h3FF_FFFF};
+    end
+    return {6'(base_a), sum[25:0]};
+  endfunction
+
+  function automatic logic [255:0] word_add_8(logic [255:0] a, logic [255:0] b);
     logic [255:0] result;
     for (int bin = 0; bin < 8; bin++) begin
-      logic [32:0] sum;
-      sum = {1'b0, a[32*bin +: 32]} + {1'b0, b[32*bin +: 32]};
-      result[32*bin +: 32] = sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+      result[32*bin +: 32] = word_add(a[32*bin +: 32], b[32*bin +: 32]);
     end
     return result;
   endfunction
@@ -89,15 +121,23 @@ module tb_profile_pairs;
     return {slot[6:5], slot[4:0], word};
   endfunction
 
-  // Operand with bins near saturation and small bins mixed
+  // Operand of bin words (section 5.2): small, plain below 2^25, around the
+  // change to E = 1, any exponent, and near the top word, which saturates
+  function automatic logic [31:0] random_word();
+    case ($urandom_range(0, 5))
+      0:       return 32'($urandom_range(0, 255));
+      1:       return {6'd0, 1'b0, 25'($urandom)};
+      2:       return $urandom_range(0, 1) ? {6'd0, 26'h1FF_FFFF - 26'($urandom_range(0, 255))}
+                                           : {6'd1, 26'h200_0000 + 26'($urandom_range(0, 255))};
+      3:       return {6'd63, 26'h3FF_FF00 + 26'($urandom_range(0, 255))};
+      default: return {6'($urandom_range(1, 63)), 1'b1, 25'($urandom)};
+    endcase
+  endfunction
+
   function automatic logic [255:0] random_operand();
     logic [255:0] value;
     for (int bin = 0; bin < 8; bin++) begin
-      case ($urandom_range(0, 3))
-        0:       value[32*bin +: 32] = $urandom_range(0, 255);
-        1:       value[32*bin +: 32] = 32'hFFFF_FF00 + $urandom_range(0, 255);
-        default: value[32*bin +: 32] = $urandom;
-      endcase
+      value[32*bin +: 32] = random_word();
     end
     return value;
   endfunction
@@ -159,7 +199,7 @@ module tb_profile_pairs;
       if (operation == CLEAR) begin
         model[word_index(slot, word)] = '0;
       end else begin
-        model[word_index(slot, word)] = saturating_add(model[word_index(slot, word)], operand);
+        model[word_index(slot, word)] = word_add_8(model[word_index(slot, word)], operand);
       end
       @(negedge clk);
       update_valid = 1'b0;
