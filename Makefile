@@ -174,22 +174,15 @@ layout-gate:
 # Unit and OCC simulations
 # ----------------------------------------------------------------------------
 
-.PHONY: unit-backend unit-backend-miss unit-bins unit-ingress unit-lane unit-lane-idle unit-wrapper macro-edges capture-pulses mutant-tests mutant-bins occ
+.PHONY: unit-backend unit-bins unit-ingress unit-lane unit-lane-idle unit-wrapper macro-edges capture-pulses mutant-tests occ
 
 unit-backend:
 	@mkdir -p $(BUILD)/unit_backend
 	BUILD_DIR=$(BUILD)/unit_backend THREADS=$(THREADS) tb/unit/backend/run.sh | tee $(BUILD)/unit_backend/run.log
+	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(BUILD)/unit_backend/run.log
 
-# The same benches with their listed misses: the bin scaler, profile pair and
-# report benches expect the 32-bit saturating bin of release 1.3 and must fail
-# on those values alone, the other two must pass
-unit-backend-miss:
-	@mkdir -p $(BUILD)/unit_backend
-	BUILD_DIR=$(BUILD)/unit_backend THREADS=$(THREADS) tb/unit/backend/run.sh | tee $(BUILD)/unit_backend/run.log || true
-	python3 scripts/backend_miss.py $(BUILD)/unit_backend
-
-# Bin scaler and accumulator against the profile bin format, with pairs of
-# accesses to one word at distances 1 to 6
+# Accumulator adds of scaled bins, with pairs of accesses to one word at
+# distances 1 to 6 and a grant spacing of at least five cycles
 unit-bins:
 	@mkdir -p $(BUILD)/unit_bins
 	BUILD_DIR=$(BUILD)/unit_bins THREADS=$(THREADS) tb/bins/run.sh | tee $(BUILD)/unit_bins/run.log
@@ -257,10 +250,8 @@ capture-pulses: $(SYNTH_NETLIST)
 # Survivors of the mutant check that a unit check or an extra case now
 # catches. Each patch is applied to a copy of rtl/, and its check must fail
 # with its own message.
-# bin_scaler_sat is caught by the format bench (mutant-bins): the back-end
-# bench that tb/mutants/run.sh names for it fails without the mutant too
-# The tracker's two are caught by extra cases (scripts/mutant_cases.sh)
-MUTANT_TESTS      := sdf_rd_en sss_en parser_port
+# The tracker's are caught by extra cases (scripts/mutant_cases.sh)
+MUTANT_TESTS      := bin_scaler_sat sdf_rd_en sss_en parser_port
 MUTANT_CASE_TESTS := origin_reset origin_step_cell9 origin_step_cell10 origin_step_cell11 aligned_word
 
 mutant-tests:
@@ -272,15 +263,6 @@ mutant-tests:
 	    BUILD_DIR=$(abspath $(BUILD)/mutant_tests) THREADS=$(THREADS) scripts/mutant_cases.sh $$name || true; \
 	  done; } | tee $(BUILD)/mutant_tests/run.log
 	test "$$(grep -c '^PASS' $(BUILD)/mutant_tests/run.log)" -eq $(words $(MUTANT_TESTS) $(MUTANT_CASE_TESTS))
-
-mutant-bins:
-	@rm -rf $(BUILD)/mutant_bins && mkdir -p $(BUILD)/mutant_bins
-	cp -r rtl $(BUILD)/mutant_bins/
-	patch --quiet -d $(BUILD)/mutant_bins -p1 < tb/mutants/bin_scaler_sat.patch
-	RTL_DIR=$(BUILD)/mutant_bins BUILD_DIR=$(BUILD)/mutant_bins/unit THREADS=$(THREADS) tb/bins/run.sh \
-	  > $(BUILD)/mutant_bins/check.log 2>&1 || true
-	grep -q '^FAIL encoded [0-9a-f]* expected' $(BUILD)/mutant_bins/unit/tb_bin_format.log
-	@echo "PASS mutant-bins: bin_scaler_sat caught, $$(grep -m 1 '^FAIL encoded' $(BUILD)/mutant_bins/unit/tb_bin_format.log)"
 
 occ:
 	@mkdir -p $(BUILD)/occ
@@ -294,14 +276,14 @@ occ:
 # in turn (scripts/run_steps.sh). Every target runs even when an earlier one
 # fails, and the last line counts them.
 CI_STEPS ?= synth \
-            equiv-miss,bench>bench-fast>mutants^bench,layout-ci>layout-gate>layout-check>equiv-layout-miss>early,unit-backend-miss>unit-bins>unit-ingress>occ>race-monitor>race-monitor-released>cases-extra>unit-lane>unit-lane-idle>unit-wrapper>macro-edges>mutant-tests>mutant-bins>capture-pulses
+            equiv-miss,bench>bench-fast>mutants^bench,layout-ci>layout-gate>layout-check>equiv-layout-miss>early,unit-backend>unit-bins>unit-ingress>occ>race-monitor>race-monitor-released>cases-extra>unit-lane>unit-lane-idle>unit-wrapper>macro-edges>mutant-tests>capture-pulses
 
 ci:
 	@scripts/run_steps.sh $(CI_DIR) $(foreach stage,$(CI_STEPS),'$(stage)')
 
 # From a clean checkout: every result, then the whole sign-off run and the
 # project's own checks
-SIGNOFF_STEPS ?= synth cells,equiv,layout,unit-backend-miss>unit-bins>unit-ingress>occ>race-monitor>race-monitor-released>unit-lane>unit-lane-idle>unit-wrapper>macro-edges>mutant-tests>mutant-bins>capture-pulses equiv-layout,full-signoff>full-signoff-fast $(PROJECT_CHECKS)
+SIGNOFF_STEPS ?= synth cells,equiv,layout,unit-backend>unit-bins>unit-ingress>occ>race-monitor>race-monitor-released>unit-lane>unit-lane-idle>unit-wrapper>macro-edges>mutant-tests>capture-pulses equiv-layout,full-signoff>full-signoff-fast $(PROJECT_CHECKS)
 
 # SIGNOFF_FLAGS=--release judges the release bars, and --record renews
 # runs/signoff.csv

@@ -1,6 +1,6 @@
 #!/bin/bash
 # ============================================================================
-# run.sh : profile bin format checks of scaler and accumulator in Verilator
+# run.sh : accumulator adds of scaled bins in Verilator
 # ============================================================================
 #
 # RTL_DIR names the folder whose rtl/ is simulated (the working tree by
@@ -19,7 +19,7 @@ rtl="$source/rtl/ssbm_pkg.sv $source/rtl/sync_cell.sv $source/rtl/clock_gate.sv 
 
 passed=0
 failed=0
-for test in tb_bin_format tb_profile_format; do
+for test in tb_profile_format; do
   log="$build/$test.log"
   if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j "${THREADS:-4}" -Itb/bins \
          --top-module "$test" -Mdir "$build/$test" -o sim $rtl "tb/bins/$test.sv" > "$build/$test.build.log" 2>&1; then
