@@ -617,7 +617,7 @@ the walk's read-and-clear, meet on one profile or beam-table word. The
 distances of DR-11 are therefore tested at the loop's own ports: 1 to 4 in
 the beam table by tb_beam_pairs (beam_tracker, profile_accum and report unit
 datasheet, section 7), which runs with the other back-end unit checks in CI
-and in sign-off (``make unit-backend-miss``, section 11.3), and 1 to 6 in
+and in sign-off (``make unit-backend``, section 11.3), and 1 to 6 in
 the profiles by tb_profile_format (``make unit-bins``).
 The bench runs the top with its default of one lane, so two lanes are not
 run.
@@ -754,10 +754,9 @@ releases 1.3 to 1.3.3, and how each is answered. None of them changes an
 output in any run of the bench, so the sign-off counts above stay as they
 are. The others are caught by unit checks or extra cases instead, each
 seen to fail with its mutant applied to a copy of the RTL. ``make
-mutant-tests`` runs eight of them (the tracker's five through
+mutant-tests`` runs nine of them (the tracker's five through
 scripts/mutant_cases.sh, with their patches and the square root's in
-scripts/mutants), and
-``make mutant-bins`` the bin scaler's (section 11.3), both in CI and
+scripts/mutants, and the other four through tb/mutants/run.sh), in CI and
 sign-off after the lane unit checks. A proof compares the mutated design,
 from synthesis, with the original RTL in the equivalence tool and counts only
 with exit code 0, and ``make mutant-proofs`` gives each proof a wrong
@@ -804,18 +803,13 @@ the commands, verdicts and times.
                                 because both samples of a word are taken in
                                 the cycle after the intended read, and the
                                 extra reads only cost power.
-   bin_scaler held_mantissa[2]  Caught by tb_bin_format of the bin format
-   stuck at 0                   checks, which drives mantissas 0 to 15
+   bin_scaler held_mantissa[2]  Caught by tb_bin_scaler of the back-end
+   stuck at 0                   unit checks, which drives mantissas 0 to 15
                                 and the smallest and largest mantissa of
                                 every leading-one position at each of the 64
-                                exponents. The mutant encodes 486 bins
+                                exponents. The mutant encodes 485 bins
                                 wrong, those of 2^25 units or more whose
-                                mantissa leads with bit 2. tb_bin_scaler,
-                                which the mutant runner names for it,
-                                expects the saturating bins of release 1.3
-                                and fails with or without the mutant, so
-                                ``make mutant-bins`` runs tb_bin_format on
-                                the mutated copy instead. No input at the
+                                mantissa leads with bit 2. No input at the
                                 ports gives a bin exponent above 41.
                                 The estimate is linear in each symbol's
                                 samples, so abs(h_Y[n]) is at most 32768
@@ -1588,38 +1582,20 @@ check, and the listing was seen to fail on each of these three inputs.
 A burst end during the slot search no longer waits for it, however long
 the search is (section 12).
 
-11.3 Back-end unit checks and the bin scaler mutant
----------------------------------------------------
+11.3 Back-end unit checks
+-------------------------
 
-The locked back-end run script (tb/unit/backend/run.sh) runs five benches
-(backend unit datasheet, section 7). tb_bin_scaler, tb_profile_pairs and
-tb_report expect the 32-bit saturating profile bin of release 1.3 and fail
-on the bin word of interface section 5.2, so ``make unit-backend`` fails.
-``make unit-backend-miss`` replaces it in CI and in the sign-off steps. It
-runs the same script and passes only when scripts/backend_miss.py finds the
-following in the logs.
-
-- tb_beam_pairs and tb_backend_slots each print one PASS line and no
-  failure.
-- tb_bin_scaler, tb_profile_pairs and tb_report each fail, with a closing
-  line whose error count equals their failure lines, and every failure
-  line is the bench's own mismatch of a value against its expected one
-  (scaled bin, readout word or report beat).
-- Every bin of tb_bin_scaler that differs is expected at 2^25 units or
-  more, since the bin word differs from the saturating bin only there.
-
-A listed bench that passes fails the target, which then asks for it to be
-taken off the list. The target was seen to fail on a log with a failure line
-of another kind and on a differing bin below 2^25 units. The bin format
-checks (``make unit-bins``, section 5) test the bin word instead and join
-both lists.
-
-``make mutant-bins`` applies the bin scaler mutant of Table 5.2
-(tb/mutants/bin_scaler_sat.patch) to a copy of rtl/, runs the bin format
-checks on it and passes when tb_bin_format prints a ``FAIL encoded`` line.
-``make mutant-tests`` keeps the other three mutants. Neither
-``make unit-backend-miss`` nor ``make mutant-bins`` was run on commit
-ce95bdd for this section.
+The five back-end unit benches (backend unit datasheet, section 7) expect
+the bin word of interface section 5.2. ``make unit-backend`` runs them in
+CI and in the sign-off steps, and passes only when tb/unit/backend/run.sh
+exits with status 0 and ends with a count of passes and no failure. On
+release 1.3.3's RTL they pass with 715 returns (tb_profile_pairs), 3,576
+accesses (tb_beam_pairs), 15,360 bins (tb_bin_scaler), 480 beats over 4
+walks (tb_report) and the slot bench's 148,987 cycles. ``make unit-bins``
+adds tb_profile_format (section 5), which runs access pairs at distances 5
+and 6 and checks the grant spacing, neither of which the back-end benches
+do. The bin scaler mutant of Table 5.2 runs with the other mutant checks in
+``make mutant-tests``.
 
 
 12 Cases of release 1.3.3

@@ -685,16 +685,8 @@ has been sent and the snapshot has arrived.
 
 The unit checks stand in tb/unit/backend and run in Verilator with run.sh,
 which prints a pass and fail count. Table 7.1 lists them. ``make
-unit-backend-miss`` runs them in CI and in sign-off. It passes only if
-tb_beam_pairs and tb_backend_slots each print their PASS line and no
-failure, and the three listed misses below fail with value mismatches of
-their own kind and nothing else. tb_profile_pairs, tb_bin_scaler and tb_report
-expect the saturating 32-bit bins that came before the bin word of
-section 5.2 and fail on it: the first two expect saturated words where the
-accumulator and scaler give {E, M}, and tb_report gives profiles with
-plain words of 2^26 and above, which the report reads as {E, M}. They stay
-as listed misses, and the checks of Table 7.2 test the bin word instead.
-tb_beam_pairs and tb_backend_slots pass.
+unit-backend`` runs them in CI and in sign-off, and passes only when all
+five print their PASS line and no failure.
 
 .. table:: Table 7.1 Unit checks
 
@@ -703,22 +695,26 @@ tb_beam_pairs and tb_backend_slots pass.
    ================  ==============================================================
    tb_profile_pairs  every pair of update, clear, read-and-clear and read at
                      distances 1 to 4, on one word and on two words of one
-                     macro, against a model, with each operand presented
-                     three cycles after its grant; 2,000 random accesses on a few
-                     words of all four macros; the slot lock; no request
-                     taken during the reset sweep
+                     macro, against the add of Table 5.2 in grant order;
+                     operands of small, plain, near-2^25, any-exponent and
+                     near-top words, each presented in its compare and
+                     modify cycles; 2,000 random accesses on a few words of
+                     all four macros; the slot lock; no request taken
+                     during the reset sweep
    tb_beam_pairs     every pair of merge, clear and read at distances 1 to 4,
                      on one word and on the next word; 3,000 random
                      accesses of all five operations on four words
-   tb_bin_scaler     15,360 bins over every exponent against
-                     floor(m 2^e / 2^12) saturated, and the one-hot bin
-                     select of each. At each exponent the mantissas 0
-                     to 15 and the smallest and largest of each
-                     leading-one position come first, then 200 random
-                     ones, so that every saturation edge is driven.
-   tb_report         four walks, 254 profiles from report_vectors.py, which
-                     computes section 6.2 of the interface in Python;
-                     random stalls on the reads and on rpt_tready, beats held
+   tb_bin_scaler     15,360 bins over every exponent against the encode of
+                     section 5.2, and the one-hot bin select of each. At
+                     each exponent the mantissas 0 to 15 and the smallest
+                     and largest of each leading-one position come first,
+                     then 200 random ones.
+   tb_report         four walks, 254 profiles of bin words of every exponent
+                     from report_vectors.py, which computes section 6.2 of
+                     the interface in Python and asserts that the running
+                     sums of section 6.2 agree, with bins at the threshold
+                     and one step below it at large exponents; random
+                     stalls on the reads and on rpt_tready, beats held
                      while stalled, latched rel_threshold, status counters
                      with the saturation count driven past its limit
    tb_backend_slots  tracker, accumulator and report together: a beam takes
@@ -730,39 +726,24 @@ tb_beam_pairs and tb_backend_slots pass.
                      weakest holder.
    ================  ==============================================================
 
-The bin format checks stand in tb/bins and run in Verilator with
-``make unit-bins``, against the encode and add of section 5 written out in
-tb/bins/format.svh. Table 7.2 lists them. Both fail on the saturating
-scaler and accumulator that came before.
+tb/bins holds one more accumulator check, tb_profile_format, which
+``make unit-bins`` runs in Verilator. It adds operands from the encode of
+section 5.2 (tb/bins/format.svh) and runs every pair of add, clear,
+read-and-clear and read at distances 1 to 6, on one word and on the next
+word, then 4,000 random accesses. Every return is compared with the add of
+section 5.3 in grant order, and no word may be granted within 5 cycles of
+its last access.
 
-.. table:: Table 7.2 Bin format checks
-
-   =================  ==============================================================
-   Check              Content
-   =================  ==============================================================
-   tb_bin_format      15,360 bins over every exponent against the encode, and the
-                      one-hot bin select of each. At each exponent the mantissas
-                      0 to 15 and the smallest and largest of each leading-one
-                      position come first, then 200 random ones.
-   tb_profile_format  every pair of add, clear, read-and-clear and read at
-                      distances 1 to 6, on one word and on the next word, with
-                      operands of every exponent, each presented in its compare
-                      and modify cycles; 4,000 random accesses on a few words of
-                      all four macros; every return against the add of
-                      section 5.3 in grant order, and no word granted within
-                      5 cycles of its last access
-   =================  ==============================================================
-
-Each check was seen to fail on a changed design: without the second bypass
-source (the assertion fires), without the write-back hold, without
-saturation, with a strict threshold compare, with a wrong square-root trial,
-without the ownership check, without the owner-change clear and with the
-bin select taken one stage early. With bit 2 of the mantissa left out of the
-leading-one search, the mutant that ``make mutant-bins`` applies,
-tb_bin_format fails on 486 bins, those of 2^25 units or more whose mantissa
-leads with that bit. The mutant runner names tb_bin_scaler for it, which
-fails on the bin word with or without the mutant, so ``make mutant-tests``
-leaves this mutant out.
+Each check was seen to fail on a changed design. tb_profile_pairs fails
+when a sum past the top word is not saturated, tb_report with a strict
+threshold compare, and tb_bin_scaler on 485 bins with bit 2 of the mantissa
+left out of the leading-one search (those of 2^25 units or more whose
+mantissa leads with that bit). ``make mutant-tests`` runs the last. The
+checks were seen to fail, in the forms they had before the bin word,
+without the second bypass source (the assertion fires), without the
+write-back hold, with a wrong square-root trial, without the ownership
+check, without the owner-change clear and with the bin select taken one
+stage early.
 
 Not covered by these checks: more than one pending cell clear at once,
 burst ends while a walk is open (they make no boundary), results that race
