@@ -1426,6 +1426,36 @@ def run_search_displace():
     return run
 
 
+def run_reset_read(name="reset_read", seed=130, leads=(205, 206, 207, 208, 209, 210, 231, 232, 233, 234)):
+    run = Run(name, seed)
+    ids = {(0, 0): 137, (1, 2): 602}
+    waves = [run.single(137, 2, 3.0), run.single(602, 5, 9.5)]
+    quiet = run.wave([])
+    run.setup(ids)
+
+    # Each core reset follows a carrier-port of cell (0, 0) by a lead of
+    # clk_rx cycles, so that it lands while the lane feeds that cell's
+    # transform and reads SSS words (bc 64 to 188, one issue every four
+    # clk_core cycles). Leads 205 to 210 reach bc 114 to 132 at 606 ps and
+    # leads 231 to 234 reach bc 120 to 129 at 678 ps. Steps of three or more
+    # clk_core cycles a lead put at least one reset of each group on an
+    # issue cycle, which scripts/reset_issue_monitor.sv counts.
+    def measured_burst():
+        run.cp(waves[0], 0, 0, 1, spacing=0)
+        run.cp(waves[1], 1, 1, 1)
+        run.new_burst(quiet)
+
+    measured_burst()
+    for lead in leads:
+        run.cp(waves[0], 0, 0, 1, spacing=0)
+        run.schedule.append(Idle(lead))
+        run.schedule.append(Reset("core"))
+        run.setup(ids, nops=RESET_END_BEATS)
+        measured_burst()
+        measured_burst()
+    return run
+
+
 RELEASED_RUNS = ("workload", "reset_core", "reset_rx", "overflow", "backpressure", "config",
                  "profile_rmw", "delay", "levels", "burst_end", "slots", "even_pacing")
 
@@ -1472,6 +1502,7 @@ RUNS = {
     "reassign_state": run_reassign_state,
     "reassign_hold": run_reassign_hold,
     "search_displace": run_search_displace,
+    "reset_read": run_reset_read,
 }
 
 

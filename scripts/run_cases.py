@@ -59,10 +59,15 @@ CASES = [
     ("reassign_hold", 0.606),
     ("search_displace", 0.678),
     ("search_displace", 0.606),
+    ("reset_read", 0.678),
+    ("reset_read", 0.606),
 ]
 
 # Cases that also check the parser's word register against its FIFO reads
 WORD_CHECKED = ("parser_word",)
+
+# Cases whose core resets must meet the lane's SSS read issue at least once
+ISSUE_CHECKED = ("reset_read",)
 
 # Listed misses, none at present: cases that drop carrier-ports. A run of
 # these passes as a miss only when it fails with at least one drop and with
@@ -76,6 +81,7 @@ CASE_FILES = ("wave.hex", "stim.hex", "expect.hex")
 KIT_CELLS = "tb/cells/kit_cells.v"
 MONITOR = "scripts/half_margin.sv"
 WORD_MONITOR = "scripts/parser_word_monitor.sv"
+ISSUE_MONITOR = "scripts/reset_issue_monitor.sv"
 HOOK = os.environ.get("SIMULATOR_HOOK", str(ROOT / "tools" / "simulator.sh"))
 
 
@@ -112,7 +118,7 @@ def sources(args):
     source = pathlib.Path(args.source).resolve()
     design = json.loads((source / "design.json").read_text())
     rtl = [str(source / name) for name in design["files"]]
-    bench = [str(ROOT / name) for name in [KIT_CELLS] + design["bench"]["files"] + [WORD_MONITOR]]
+    bench = [str(ROOT / name) for name in [KIT_CELLS] + design["bench"]["files"] + [WORD_MONITOR, ISSUE_MONITOR]]
     if args.margins:
         bench.append(str(ROOT / MONITOR))
     return design["bench"]["top"], rtl + bench
@@ -166,6 +172,8 @@ def run_case(simulator, run_dir, name, period, four_state, args):
     plusargs = [f"+test={name}", f"+period_ns={period}"]
     if name in WORD_CHECKED:
         plusargs.append("+parser_word_check")
+    if name in ISSUE_CHECKED:
+        plusargs.append("+reset_issue_check")
     env = dict(os.environ, SIMULATOR_THREADS="1")
     log = run_dir.parent / f"{name}_{period:.3f}{'_four_state' if four_state else ''}.log"
     log.unlink(missing_ok=True)
@@ -202,7 +210,20 @@ def run_case(simulator, run_dir, name, period, four_state, args):
         return False, f"{errors[0]}, see {log}", seconds
     if "BENCH PASS" not in verdicts:
         return False, f"no BENCH PASS line, see {log}", seconds
+    if name in ISSUE_CHECKED:
+        return issue_check(lines, log, note, seconds)
     return True, "BENCH PASS" + note, seconds
+
+
+def issue_check(lines, log, note, seconds):
+    counts = [re.match(r"RESET issues: (\d+) core resets, (\d+) while feeding, (\d+) with an SSS read issued",
+                       line) for line in lines if line.startswith("RESET issues:")]
+    if len(counts) != 1 or counts[0] is None:
+        return False, f"no single count of core resets at read issues, see {log}", seconds
+    resets, feeding, sss = (int(value) for value in counts[0].groups())
+    if sss == 0:
+        return False, f"no core reset met an SSS read issue ({resets} resets, {feeding} while feeding), see {log}", seconds
+    return True, f"BENCH PASS, {sss} of {resets} core resets at an SSS read issue" + note, seconds
 
 
 def listed_miss(lines, fails, log, seconds):
