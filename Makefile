@@ -252,7 +252,8 @@ capture-pulses: $(SYNTH_NETLIST)
 # with its own message.
 # The tracker's are caught by extra cases (scripts/mutant_cases.sh)
 MUTANT_TESTS      := bin_scaler_sat sdf_rd_en sss_en parser_port
-MUTANT_CASE_TESTS := origin_reset origin_step_cell9 origin_step_cell10 origin_step_cell11 aligned_word
+MUTANT_CASE_TESTS := origin_reset origin_step_cell9 origin_step_cell10 origin_step_cell11 aligned_word \
+                     sss_issue_reset
 
 mutant-tests:
 	@mkdir -p $(BUILD)/mutant_tests

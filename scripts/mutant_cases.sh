@@ -9,6 +9,7 @@
 set -u
 cd "$(dirname "$0")/.."
 name=$1
+catch_log=check.log
 build=$(mkdir -p "${BUILD_DIR:-build/mutant_tests}" && cd "${BUILD_DIR:-build/mutant_tests}" && pwd)/$name
 
 case $name in
@@ -32,6 +33,13 @@ case $name in
     case_run=walk_origin_alternate:0.678
     catch='walk_origin_alternate .*BENCH FAIL: [0-9]* errors, first: walk [0-9]* slot 24: '
     ;;
+  sss_issue_reset)
+    # The lane's queue assertion stops the two-state run, so the report is
+    # judged in the four-state run's own log.
+    case_run=reset_read:0.678
+    catch='^BENCH FAIL: [0-9]* errors, first: walk [0-9]*: no beam in slot 0 (carrier 0 cell 0 '
+    catch_log=cases/reset_read_0.678_four_state.log
+    ;;
   *)
     echo "FAIL $name: no case for this mutant"
     exit 1
@@ -51,8 +59,8 @@ status=0
 python3 scripts/run_cases.py --source "$build/tree" --build "$build/cases" --threads "${THREADS:-4}" \
   --case "$case_run" > "$build/check.log" 2>&1 || status=$?
 
-if [ $status -ne 0 ] && grep -q "$catch" "$build/check.log"; then
-  echo "PASS $name: caught, exit $status, $(grep -m 1 "$catch" "$build/check.log")"
+if [ $status -ne 0 ] && grep -q "$catch" "$build/$catch_log"; then
+  echo "PASS $name: caught, exit $status, $(grep -m 1 "$catch" "$build/$catch_log")"
 else
   echo "FAIL $name: not caught, exit $status, see $build/check.log"
   exit 1
