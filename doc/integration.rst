@@ -704,7 +704,7 @@ verification, sections 5 and 8).
   and three of the control draw (the lower count bound of the SSS enable in
   the lane's phase B removed, the tracker's origin step with
   ``signal_seen[11]`` held at 0, and bit 1 of the word count of the
-  tracker's aligned add inverted). The nine checks of ``make
+  tracker's aligned add inverted). The ten checks of ``make
   mutant-tests`` catch five of them, and the square root's step mutant was
   proved equivalent on its module. The case walk_origin_alternate catches
   the aligned add's mutant. The origin step has survived on another cell

@@ -756,7 +756,8 @@ are. The others are caught by unit checks or extra cases instead, each
 seen to fail with its mutant applied to a copy of the RTL. ``make
 mutant-tests`` runs nine of them (the tracker's five through
 scripts/mutant_cases.sh, with their patches and the square root's in
-scripts/mutants, and the other four through tb/mutants/run.sh), in CI and
+scripts/mutants, and the other four through tb/mutants/run.sh), and the
+mutant of section 13, which no draw chose, as its tenth check, in CI and
 sign-off after the lane unit checks. A proof compares the mutated design,
 from synthesis, with the original RTL in the equivalence tool and counts only
 with exit code 0, and ``make mutant-proofs`` gives each proof a wrong
@@ -1311,14 +1312,16 @@ monitor counts the races of its own case at 678 ps and at 606 ps (section
 ----------------------
 
 ``make cases-extra`` (scripts/run_cases.py) runs the cases that the design
-files leave out, each at the periods of Table 10.4 and Table 11.1 and
-origin_tail_cell9 and origin_tail_cell10 at both, 32 case and period pairs
-and so 64 runs. It builds the bench once in Verilator as
+files leave out, each at the periods of Tables 10.4, 11.1, 12.1 and 13.1,
+and origin_tail_cell9 to origin_tail_cell11 at both, 42 case and period
+pairs and so 84 runs. It builds the bench once in Verilator as
 tb/monitors/run.sh does, under build/cases_extra, and runs each case both
 there and in the four-state simulator through the simulator hook, four runs
 at a time with one thread each. The check passes only if every run exits
 with status 0 and prints BENCH PASS with no BENCH FAIL or error line, except
-the runs of listed misses (section 11.2, none at present). A missing case file, a failed
+the runs of listed misses (section 11.2, none at present). A run of
+reset_read must also print the count of its reset monitor (section 13),
+with at least one core reset on an SSS read issue. A missing case file, a failed
 build, a missing log, a crash or a run without a verdict after 300 s fails
 it, and a run past its time-out is ended with its whole process group. The
 option --margins binds the half monitor of section 10.1 and adds each run's
@@ -1666,3 +1669,65 @@ committed file passes. The model's earliest search end after a wait is
 not a sound bound (searches after a core reset or under a random rpt_tready
 end up to 4,400 cycles earlier), but no case puts a burst end there.
 
+
+
+13 Cases of release 1.3.5
+=========================
+
+Phase B of the lane registers its read issues (dmrs_issue, sss_issue) a
+cycle ahead of the read requests that they set. A core reset in the cycle
+after an issue must cancel that read, because a word that returns after
+the reset is left in the SSS queue ahead of the next job's words. With the
+reset of sss_issue removed (scripts/mutants/sss_issue_reset.patch) every
+run of the bench passed. reset_core and reset_rx reset the core while the
+lane is idle, and at power-up the flag is 0 in the two-state simulator and
+unknown in the four-state one, where the RTL reads an unknown flag as not
+set. The power-up side of the fault is therefore shown only through a
+reset in mid-feed.
+
+reset_read configures cells (0, 0) and (1, 2) as reset_core does. After a
+measured burst it repeats ten times a carrier-port of cell (0, 0), a lead
+of clk_rx cycles, a core reset of 10 clk_rx cycles, the configuration from
+the first cycle after it and two measured bursts, the second of which
+reports both beams. The lane issues an SSS read every four clk_core cycles
+for bc 64 to 188 of the cell's feed. Leads 231 to 234 reach bc 120 to 129
+at 678 ps, in steps of exactly three clk_core cycles, so one of the four
+lands on an issue cycle whatever the phase. Leads 205 to 210 reach bc 114
+to 132 at 606 ps, in steps of about 3.36 cycles, and six of them are needed
+for the same. The other group lands elsewhere in the feed at each period.
+The monitor scripts/reset_issue_monitor.sv, bound into lane_phase_b, counts
+on the first cycle of each core reset the resets during the feed and those
+with sss_issue or dmrs_issue set, and ``make cases-extra`` fails a run of
+reset_read without a count or without a reset on an SSS issue. A change of
+the lane's timing by about 50 clk_core cycles or more can move the groups
+out of the SSS window, and the case then fails in this way.
+
+Table 13.1 gives the results of scripts/run_cases.py on the RTL of this
+release and on a copy with the mutant.
+
+.. table:: Table 13.1 Cases of release 1.3.5
+
+   ==========  ======  =====================================  ==========================================
+   Case        Period  This release                           Mutant sss_issue_reset
+   ==========  ======  =====================================  ==========================================
+   reset_read  678 ps  passes, 10 resets during the feed, 1   fails, walk 20: no beam in slot 0 (cell
+                       on an SSS issue and 2 on a DMRS        (0, 0)), 2 errors, four-state; queue
+                       issue, in both simulators              assertion of lane_phase_b in both
+   reset_read  606 ps  passes, 10 resets during the feed, 1   fails, walk 6: no beam in slot 0 (cell
+                       (two-state) or 2 (four-state) on an    (0, 0)), 6 errors, four-state; queue
+                       SSS issue and 3 on a DMRS issue        assertion of lane_phase_b in both
+   ==========  ======  =====================================  ==========================================
+
+With the mutant the returning word fills the SSS queue beyond its two
+entries, which the queue assertion of lane_phase_b reports. Verilator stops
+at that assertion, and the four-state simulator goes on to the report, in
+which cell (0, 0) has no beam after the reset. ``make mutant-tests`` runs
+the mutant on reset_read at 678 ps and passes only when the four-state
+run's report fails in this way. The count check was seen to fail on a
+version of the case with leads 100 to 103, whose four resets all fall
+before the feed (``no core reset met an SSS read issue (4 resets, 0 while
+feeding)`` in both simulators).
+
+The two simulators place the third reset at 606 ps one clk_core cycle
+apart (bc 122 and 121), so their SSS counts differ. Resets on a DMRS issue
+are counted, but no mutant of that flag was run.
