@@ -89,3 +89,4 @@ signoff_r24,2026-12-25,9d67a15,whole sign-off of signoff/ssbm_fast.toml (1.65 GH
 signoff_r25,2026-12-25,9d67a15,whole sign-off of signoff/ssbm.toml (1.475 GHz) on layout_r46 with --record (SIGNOFF PASS 29 passed),0.0907,0.000,0.0065,,0,128472,21096
 signoff_r26,2026-12-25,7033d89,release 1.3.3: make signoff --release from a clean checkout with an empty HOME (SIGNOFF PASS at both grades; lock 3 of 3 and record 17 of 17 each; 26 of 28 make steps passed; the two equivalence proofs undecided as listed),0.0187,0.000,0.0065,,0,128472,21096
 signoff_r27,2026-12-26,e3a9262,release 1.3.4: make signoff --release from a clean checkout with an empty HOME (SIGNOFF PASS at both grades; lock 3 of 3 and record 17 of 17 each; the five back-end unit benches pass; 25 of 27 make steps passed; the two equivalence proofs undecided as listed),0.0187,0.000,0.0065,,0,128472,21096
+signoff_r28,2026-12-27,ea5015d,release 1.3.5: make signoff --release from a clean checkout with an empty HOME (SIGNOFF PASS at both grades; lock 3 of 3 and record 17 of 17 each; reset_read passes at both periods and the sss_issue_reset mutant is caught; 25 of 27 make steps passed; the two equivalence proofs undecided as listed),0.0187,0.000,0.0065,,0,128472,21096
